@@ -1,0 +1,457 @@
+============================================
+Sea-Clutter Decorrelator: Specification
+============================================
+
+1. Design
+=========
+
+The sea-clutter decorrelator suppresses sea clutter in the noncoherent log
+video of a marine navigation radar that hops over four carriers from pulse to
+pulse. It takes one range cell per ``clk`` cycle at 115 MHz, up to 1,024 cells
+a sweep. For each carrier and range cell it keeps a running log mean and log
+deviation in SRAM and normalizes the sample against them. It then combines
+the latest normalized values of the four carriers by rank, and integrates the
+result with the cell's previous 16 scans, which the chip's memory fabric
+streams in and takes back shifted by one scan. A weighted sum of order
+statistics gives 8-bit video and a detection flag for the scan converter.
+
+The block is one flat level, ``scd`` (top module ``scd_top``), on IHP SG13G2
+with ten RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs. Its ports, stream
+rules, register map and reset behaviour are given in *Sea-Clutter
+Decorrelator: Ports and Registers*, which this document does not repeat.
+Sustained throughput is one cell per clock, 115 Mcells/s, and 14.7 Gb/s on
+each history stream.
+
+2. Units
+========
+
+The block has five units and four wrappers, one module each.
+
+================== ======================== =================================================
+Unit               Module                   Function
+================== ======================== =================================================
+Intake and control scd_intake               input buffer, header decode, cell index, framing
+                                            errors, pipeline advance, short-sweep interlock,
+                                            map initialization, configuration apply
+Map engine         scd_map_engine           read of mean and deviation, normalization,
+                                            exponential update, write-back
+Map channel        scd_map_bank             bank select and read register, write register
+                                            and initialization data of one macro pair
+Combiner           scd_combiner             byte insert, four-value sort, rank select,
+                                            combiner write-back
+Integrator         scd_integrator           history join, rank by counting, weighted sum,
+                                            saturation and threshold, output buffers
+APB slave          scd_apb_regs             shadow registers in pclk, copy handshake,
+                                            staging set, counters and status
+SRAM wrapper       scd_sram_2p512x32        macro with BIST inputs inactive, DLY high,
+                                            enables low during scan shift
+Clock gate         scd_clock_gate           sg13g2_slgcp_1 with the test enable on scan_en
+Synchronizer       scd_sync                 two-flop synchronizer
+Reset synchronizer scd_reset_sync           asynchronous assert, two-flop release,
+                                            bypassed by test_mode
+================== ======================== =================================================
+
+The macros are instantiated in ``scd_top`` under the names used by the
+floorplan: ``u_map_c0_b0`` to ``u_map_c3_b1`` for carrier c and bank b, and
+``u_comb_b0``, ``u_comb_b1`` for the combiner history.
+
+3. Arithmetic
+=============
+
+All values are unsigned unless marked signed. ``>>>`` is an arithmetic shift
+right, which rounds towards minus infinity. ``clamp(v, 0, 255)`` limits v to
+the range 0 to 255.
+
+3.1 Normalization
+-----------------
+
+The map word of a carrier and cell holds the log mean m in bits 15:0 and the
+log deviation d in bits 31:16, both in the units of the 16-bit sample x. The
+normalized value n has 16 steps per deviation, with 128 at the mean. The
+division is replaced by a reciprocal table of the deviation and one multiply.
+
+=============== ==================================================================
+Quantity        Definition
+=============== ==================================================================
+diff            x - m, signed, 17 bits
+a               abs(diff), 16 bits
+d1              d, or 1 where d is 0
+e               position of the leading one of d1, 0 to 15
+j               the five bits of d1 below its leading one, zero-filled where e < 5:
+                bits 14:10 of (d1 << (15 - e))
+R               floor(8192 / (32 + j)), 130 to 256
+p               diff * R, signed, 26 bits
+n               clamp(128 + ((p + 2^(3+e)) >>> (4 + e)), 0, 255)
+=============== ==================================================================
+
+R is 2^8 times the reciprocal of the mantissa 1 + j/32, so p / 2^(8+e) is
+diff / d to within 3%, and n rounds 16 times that to the nearest step. The
+32-entry table R is a constant of the RTL.
+
+3.2 Map update
+--------------
+
+The mean and deviation follow the sample by exponential averaging, with rates
+that are powers of two. The deviation uses the mean before the update.
+
+=============== ==================================================================
+Quantity        Definition
+=============== ==================================================================
+m'              m + (diff >>> MEAN_RATE)
+d'              d + ((a - d) >>> DEV_RATE), with a - d signed, 17 bits
+written word    {d'[15:0], m'[15:0]}
+=============== ==================================================================
+
+Both results lie between their old value and their target, so neither can
+leave 0 to 65,535 and no saturation is needed.
+
+3.3 Combiner
+------------
+
+The combiner word of a cell holds, in byte k, the latest normalized value of
+carrier k. For a beat of carrier k, byte k of the word read is replaced by n,
+giving w'. The four bytes of w' are sorted into s0 <= s1 <= s2 <= s3, and the
+combined value is c = s[COMB_RANK]. Only byte k is written back (byte mask),
+and the other bytes of the memory word are those read, since no other write
+to that word can be in flight (section 4.4).
+
+3.4 Integrator
+--------------
+
+The integrator ranks 17 values: v0 = c and, for k from 0 to 15, v(k+1) = byte
+k of the history word. The rank of v(i) counts the values that are smaller,
+and the equal values that come earlier, so the ranks are a permutation of 0 to
+16:
+
+  rank(i) = #{ j : v(j) < v(i) } + #{ j < i : v(j) = v(i) }
+
+Each of the ``STAT_COUNT`` statistics takes the value whose rank equals its
+RANK field, or 0 where the field is above 16:
+
+  t(s) = v(i) with rank(i) = RANK_s
+
+  sum = sum over s of t(s) * WEIGHT_s, with WEIGHT_s signed, 22 bits signed
+
+3.5 Output
+----------
+
+The video y = clamp(sum >>> OUT_SHIFT, 0, 255), and the detection flag is
+y >= THRESHOLD. The returned history word is {hist_in_data[119:0], c}.
+
+4. Pipeline
+===========
+
+4.1 Stages
+----------
+
+One beat enters the pipeline per cycle. Stages are named by the edge that
+loads them, counted from the edge E0 at which the beat transfers on
+``vid_in``. Without stalls the beat is loaded into the ``vid_out`` buffer at
+E17 and transfers on ``vid_out`` at E18, which is the 18-cycle latency of the
+port document. Header beats pass every stage without accessing memory.
+
+========= ================================================== ======================
+Edge      Registered at the edge                             Place
+========= ================================================== ======================
+E0        input buffer; header decode, cell index, carrier,  intake, north band west
+          framing
+E1        stage register; launches the port-A address of the intake
+          beat's map bank and combiner bank
+E2        SRAM captures the read address                     macros
+E3        bank select and read register of each pair         pair channels
+E4        carrier select of the map word                     spine south
+E5        diff, a, e, R                                      spine south
+E6        p; m' and d' (rates used here)                     spine south
+E7        n; map write register in the pair channel          spine south, channels
+E8        map port-B write; byte insert and four-value sort  macros; spine north
+E9        c (COMB_RANK used here); combiner write register   spine north
+E10       combiner port-B write; join with the history word; north band
+          hist_out buffer loads
+E11       136 pairwise compares                              north band
+E12       17 ranks, values and ranks registered with a copy  north band
+          for each group of four selectors
+E13       STAT_COUNT statistics by rank match (RANK_s)       north band
+E14       weight products (WEIGHT_s)                         north band
+E15       partial sums of groups of four products            north band
+E16       sum                                                north band, east
+E17       y and detection flag (OUT_SHIFT, THRESHOLD) into   east edge
+          the vid_out buffer
+========= ================================================== ======================
+
+The map word is read at E2 and written at E8; the combiner word is read at E2
+and written at E10. Each stage register carries the beat's tag (valid,
+header, last, commit flag, carrier, cell index) and a 16-bit payload, which
+is the sample for a cell and the header word for a header.
+
+4.2 Advance and buffers
+-----------------------
+
+One signal, ``advance``, moves the whole pipeline from E1 to E17. It is
+computed from registers only:
+
+  advance = vid_out buffer not full AND hist_out buffer not full AND
+  (E9 holds no cell OR the hist_in buffer holds a word)
+
+Each port has a registered two-entry buffer. The input buffer feeds E1 on
+``advance``; the hist_in buffer is read when a cell moves from E9 to E10;
+the hist_out buffer is written at the same edge; the vid_out buffer is
+written when a beat moves from E16 to E17. In steady flow each buffer holds
+one entry, so the registered "not full" costs no throughput, and the second
+entry absorbs the cycle in which a port's ready falls.
+
+A discarded beat (a framing error) is never written into the input buffer.
+
+4.3 Clock gating
+----------------
+
+Each stage group loads through an ``scd_clock_gate`` enabled by the beat's
+valid bit and ``advance``. The pair channels' read and write registers load
+only for their own carrier. The APB shadow registers are gated by their write
+strobes, and the staging and active configuration registers by their load
+conditions. Valid bits, buffer pointers, counters, synchronizers and
+handshake state run on the free clock. With no traffic only these and the
+clock gates toggle, which keeps the idle standard-cell power under 15% of
+full load.
+
+4.4 Memory access and the interlock
+-----------------------------------
+
+Port A of a macro is enabled at E1 only for the bank ``cell[9]`` of the beat's
+own carrier pair and of the combiner pair, and only with ``advance``, so a
+held read keeps its data on DOUT. Port B is enabled only for the bank being
+written, with ``advance``, or by the initialization. The address is
+``cell[8:0]``.
+
+Two beats with the same cell index must be 9 or more pipeline slots apart,
+so that the later read (E2) comes after the earlier combiner write (E10).
+This also covers the map, whose write comes earlier (E8), and it keeps the
+two ports of a macro off one word in one cycle. Two mechanisms keep it:
+
+* Before acceptance, the intake holds ``vid_in_ready`` low while the
+  predicted index of the next beat equals the index of a cell beat in the
+  input buffer or in E1 to E7. Without stalls this is the rule of the port
+  document, section 2.2, and no accepted beat is held later.
+* At entry to E1, the head of the input buffer waits, and a bubble enters
+  E1 instead, while a cell beat of the same index is in E1 to E8. This acts
+  only after a stall, when the buffer already holds beats.
+
+4.5 Configuration in the pipeline
+---------------------------------
+
+The APB slave copies the shadow registers into the staging set in the clk
+domain. A field used by the logic that loads stage Es is held in an active
+register beside that logic. It loads from the staging set at the edge that
+loads the flagged header into E(s-1), so that the beat ahead of the header
+has already used the old value.
+
+=================== ============= ==================================
+Fields              Used for      Load when the flagged header enters
+=================== ============= ==================================
+MEAN_RATE, DEV_RATE E6            E5
+INIT_DEV            initialization E5
+COMB_RANK           E9            E8
+RANK_s              E13           E12
+WEIGHT_s            E14           E13
+OUT_SHIFT,          E17           E16
+THRESHOLD
+=================== ============= ==================================
+
+A header takes the commit flag when it is accepted while the staging set is
+pending and no earlier header has taken it. The set stays pending, and the
+staging registers unchanged, until the flagged header is loaded into E16.
+While a set is pending, no sweep is open, the input buffer and E1 to E16 hold
+no beat, and no initialization is running, the intake applies it at once:
+every active register loads from the staging set at one edge (``cfg_apply``).
+
+5. Configuration handshake
+==========================
+
+5.1 pclk side
+-------------
+
+A COMMAND write, or the clk domain's request for a copy after ``rst_n``
+(``fetch_req``), starts a four-phase handshake from the pclk side, whose
+request ``copy_req`` carries the command bits and the shadow registers as
+data held stable. While it runs, APB writes to configuration registers and
+COMMAND are held with ``apb_pready`` low. The pclk side raises ``copy_req``,
+waits for the synchronized acknowledge, takes the clk side's reject bit, drops
+the request, waits for the acknowledge to fall and completes the transfer.
+It rejects a COMMAND at once, without a handshake, while the synchronized
+clk reset state is set, and abandons the handshake with an error if that
+state rises while it waits.
+
+5.2 clk side
+------------
+
+On a rising synchronized ``copy_req`` the clk side checks the command: it
+rejects a COMMIT while a set is pending. Otherwise it copies the shadow
+registers into the staging set and then waits 3 cycles. If the synchronized
+request falls or the synchronized pclk reset state rises in that time, it
+discards the copy, because the shadows may have been changing under
+``presetn``. Otherwise it carries out the command (set pending, REINIT
+request, counter snapshot) and raises the acknowledge with the reject bit
+held stable. It drops the acknowledge when the request falls, or at once
+when the pclk domain enters reset. After ``rst_n``, ``fetch_req`` is high
+until a copy with COMMIT has been carried out. The intake waits for that set
+to be applied before it initializes the maps.
+
+5.3 Crossings
+-------------
+
+The crossings between clk and pclk are listed below. Each is bounded in timing
+by a maximum delay of one ``clk`` period, 8.695 ns.
+
+===================== ============ ================================================
+Signal                Direction    Scheme
+===================== ============ ================================================
+copy_req              pclk to clk  two-flop synchronizer
+copy_ack              clk to pclk  two-flop synchronizer
+fetch_req             clk to pclk  two-flop synchronizer
+clk reset state       clk to pclk  two-flop synchronizer
+pclk reset state      pclk to clk  two-flop synchronizer
+pending, init busy    clk to pclk  two-flop synchronizers, status only
+shadow registers,     pclk to clk  held stable while copy_req is high, qualified
+command bits                       by the synchronized copy_req
+reject bit, counter   clk to pclk  held stable while copy_ack is high, qualified by
+snapshots                          the synchronized copy_ack
+===================== ============ ================================================
+
+6. Clocks, resets and modes
+===========================
+
+=========== ============ ============ ================== =================
+Clock       func         shift        Setup uncertainty  Hold uncertainty
+=========== ============ ============ ================== =================
+clk         8.695 ns     40 ns        300 ps             50 ps
+pclk        20 ns        40 ns        600 ps             50 ps
+=========== ============ ============ ================== =================
+
+clk and pclk are asynchronous. In mode func, ``scan_en`` and ``test_mode`` are
+0. In mode shift both are 1, and each domain shifts its own chains: eight
+chains in clk and one in pclk. Timing uses 5% derates early and late, with
+setup and hold at slow_1p08V_125C and hold at fast_1p32V_m40C. Power and drop
+use the typical corner.
+
+``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
+asserted asynchronously and released through ``scd_reset_sync``, which
+``test_mode`` bypasses. Each domain's reset state reaches the other through
+``scd_sync``. The reset lengths are derived in section 6.1.
+
+6.1 Minimum reset length
+------------------------
+
+After ``rst_n`` falls, the pclk side sees the clk reset state within three
+``pclk`` edges and drops ``copy_req`` at the fourth. The clk side's request
+synchronizer is held in reset until 2 ``clk`` edges after ``rst_n`` rises,
+and must then sample a low request. Holding ``rst_n`` for 4 ``pclk`` cycles
+covers this. The same count in the other direction needs 4 ``clk`` cycles for
+``presetn``, which 4 ``pclk`` cycles exceed at the functional clocks. Both
+resets are therefore specified at 4 cycles of each clock, whichever is
+longer.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+Utilization is the area of standard cells and macros over the core, at the
+floorplan, from the synthesized netlist. Each macro is 685.49 by 219.77 um
+(0.1507 mm2), so the ten take 1.507 mm2. With the synthesized cells added,
+53% gives the core area, at 3:2 with the long edges north and south. The
+plan's estimate of 0.41 mm2 of cells gives about 2,330 by 1,550 um. The
+measured figures are in the README.
+
+7.2 Macro placement
+-------------------
+
+Each pair of banks faces across an 80 um channel. The lower bank is mirrored
+(MX, pins up) and the upper unrotated (R0, pins down), so bit i of both banks
+has the same x, and the pair is 2 x 219.77 + 80 = 519.5 um tall. The channel
+holds the pair's ``scd_map_bank``: the bank multiplexer, read register and
+write register. No macro is rotated by 90 degrees.
+
+=============== ================ ================ ==================================
+Region          x (um)           y (um)           Content
+=============== ================ ================ ==================================
+West column     0 to 685         0 to 1,080       carrier 0 pair (south), carrier 1
+                                                  pair; channels open east
+East column     W-685 to W       0 to 1,080       carrier 2 pair (south), carrier 3
+                                                  pair; channels open west
+Spine, south    685 to W-685     0 to 540         normalize and update pipeline, APB
+                                                  slave and synchronizers, clock entry
+Spine, north    785 to W-785     540 to 1,080     combiner pair and combiner logic
+North band      0 to W           1,080 to H       intake at the west, join under the
+                                                  history pins, sort and weighted
+                                                  sum running east, output stage
+=============== ================ ================ ==================================
+
+The two pairs of a column stand 40 um apart, so a column is 2 x 519.5 + 40 =
+1,079 um tall. Each column stands at least 100 um from the combiner pair, so
+the macros need a core at least 3 x 685.5 + 2 x 100 = 2,256 um wide. Channel
+mouths get soft placement blockages. The history pins are interleaved in and
+out by bit, west to east, across the middle of the north edge.
+
+7.3 Power grid and clock tree
+-----------------------------
+
+The grid has Metal1 followpins, horizontal Metal5 straps that also cross each
+macro's Metal4 VDD!, VDDARRAY! and VSS! pins, and vertical TopMetal1 straps,
+which are the block's supply pins. Signals stay on Metal1 to Metal5 and
+nothing is drawn on TopMetal2.
+
+The clk root enters at the middle of the south edge. The 20 macro clock pins
+form their own branch, balanced to lead the register leaves by about 0.7 ns
+at the slow corner, which adds to the read cycle and reduces the macros'
+input hold deficit. Hold repair on the macro inputs closes the rest. Port
+registers stay on the register tree near its mean arrival. pclk has a small
+tree in the south spine.
+
+8. Budgets
+==========
+
+8.1 Read cycle
+--------------
+
+The read cycle, E2 to E3, is the tightest path. The macro's clock to DOUT is
+6.65 ns at the slow corner, and DOUT may drive only 64 fF, so it is buffered
+at the pin.
+
+=================================================== ===========
+Item                                                ns
+=================================================== ===========
+Period less setup uncertainty                       8.395
+Macro clock to DOUT with 5% derate                  6.98
+DOUT buffer, channel wire, bank multiplexer, setup  about 0.8
+Margin without the macro clock lead                 about 0.6
+Margin with the 0.7 ns lead, derated on both        about 1.15
+branches
+=================================================== ===========
+
+8.2 Other stages
+----------------
+
+Other stages have about 7.4 ns for logic and wire after clock-to-output,
+setup, uncertainty and derate. At the slow corner an 8-bit compare takes about
+1.2 ns and an 8 by 8 product about 4 ns. The integrator's sort is a rank by
+counting, because a compare-exchange network of 17 values needs ten layers,
+about 16 ns: E11 holds the 136 compare results, E12 the rank counts, and E13
+selects by equality with RANK_s.
+
+8.3 Size
+--------
+
+The size is counted in the synthesized netlist without buffers and ties.
+``STAT_COUNT`` moves it most, through the selectors, multipliers and adder
+tree. It is set from the first synthesis to come nearest the planned 30,000
+instances, within 4 to 17. The counts measured are in the run records.
+
+9. Design for test
+==================
+
+Every flip-flop becomes a scan flip-flop after the floorplan, and the chains
+are stitched by location after placement: eight in clk and one in pclk, none
+ending on a synchronizer's first stage. In the RTL the scan ports exist and
+``scan_out`` is tied low. The SRAM wrappers hold both memory enables low
+while ``scan_en`` is high. Clock gates pass the clock while ``scan_en`` is
+high.
