@@ -1,0 +1,154 @@
+# =============================================================================
+# Makefile : scd synthesis, layout and CI targets
+# =============================================================================
+
+include tools/tools.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+TOP         := scd_top
+STAT_COUNT  ?= 8
+BUILD       ?= build
+TECH_DIR    := $(BUILD)/tech
+SYN_DIR     := $(BUILD)/syn
+FLOW_DIR    := $(BUILD)/flow
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+HASH        := scripts/content_hash.sh
+
+export TECH_DIR FLOW_DIR PDK_ROOT
+
+.PHONY: all tech synth flow report picture FORCE
+
+all: flow
+
+# -----------------------------------------------------------------------------
+# Technology set-up
+# -----------------------------------------------------------------------------
+
+tech: $(TECH_DIR)/libraries.tcl
+
+$(TECH_DIR)/inputs.sha: FORCE
+	@$(HASH) $@ flow/tech_setup.tcl design.json -- $(PDK_ROOT)
+
+$(TECH_DIR)/libraries.tcl: $(TECH_DIR)/inputs.sha
+	tclsh flow/tech_setup.tcl design.json $(TECH_DIR)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+SDC_FILES   := $(wildcard constraints/*.sdc)
+
+synth: $(SYN_DIR)/$(TOP).v
+
+$(SYN_DIR)/rtl.f: FORCE
+	@mkdir -p $(SYN_DIR)
+	@printf '%s\n' $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYN_DIR)/inputs.sha: $(TECH_DIR)/libraries.tcl $(SYN_DIR)/rtl.f FORCE
+	@$(HASH) $@ tools/synth.tcl $(SYN_DIR)/rtl.f $(RTL_FILES) $(SDC_FILES) $(TECH_DIR)/libraries.tcl -- STAT_COUNT=$(STAT_COUNT)
+
+$(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha
+	@echo "synthesis: STAT_COUNT=$(STAT_COUNT), log in $(SYN_DIR)/synth.log"
+	$(SYNTH_RUN) libraries $(TECH_DIR)/libraries.tcl files $(SYN_DIR)/rtl.f top $(TOP) \
+	    stat $(STAT_COUNT) sdc constraints/scd_flow.sdc out $(SYN_DIR) > $(SYN_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
+	tclsh scripts/cell_count.tcl $@ $(TOP) | tee $(SYN_DIR)/cell_count.txt
+
+# -----------------------------------------------------------------------------
+# Layout stages: each reruns when the content of its inputs changes
+# -----------------------------------------------------------------------------
+
+STAGES      := 1_floorplan 2_scan 3_pdn 4_place 5_repair 6_detail
+FLOW_COMMON := flow/common.tcl flow/config.tcl $(TECH_DIR)/libraries.tcl $(SDC_FILES)
+
+INPUTS_1_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(SYN_DIR)/$(TOP).v
+INPUTS_2_scan      := flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb
+INPUTS_3_pdn       := flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_scan.odb
+INPUTS_4_place     := flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.odb
+INPUTS_5_repair    := flow/repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_place.odb
+INPUTS_6_detail    := flow/detail.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_repair.odb
+
+$(FLOW_DIR)/1_floorplan.sha: $(SYN_DIR)/$(TOP).v
+$(FLOW_DIR)/2_scan.sha: $(FLOW_DIR)/1_floorplan.odb
+$(FLOW_DIR)/3_pdn.sha: $(FLOW_DIR)/2_scan.odb
+$(FLOW_DIR)/4_place.sha: $(FLOW_DIR)/3_pdn.odb
+$(FLOW_DIR)/5_repair.sha: $(FLOW_DIR)/4_place.odb
+$(FLOW_DIR)/6_detail.sha: $(FLOW_DIR)/5_repair.odb
+
+$(FLOW_DIR)/%.sha: $(TECH_DIR)/libraries.tcl FORCE
+	@$(HASH) $@ $(INPUTS_$*)
+
+$(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha
+	@echo "layout: $*, log in $(FLOW_DIR)/$*.log"
+	@start=$$(date +%s); \
+	NETLIST=$(SYN_DIR)/$(TOP).v $(PNR_RUN) flow/$(word 2,$(subst _, ,$*)).tcl > $(FLOW_DIR)/$*.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }; \
+	echo "layout: $* took $$(( $$(date +%s) - start )) s"
+
+flow: $(FLOW_DIR)/6_detail.odb report picture
+
+report: $(FLOW_DIR)/reports/6_detail_summary.txt
+
+$(FLOW_DIR)/reports/6_detail_summary.txt: $(FLOW_DIR)/6_detail.odb flow/report.tcl
+	STAGE=6_detail $(PNR_RUN) flow/report.tcl > $(FLOW_DIR)/report.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/report.log; exit 1; }
+	cat $@
+
+picture: $(FLOW_DIR)/6_detail.png
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+	DEF=$(FLOW_DIR)/$*.def IMAGE=$@ RESOLUTION=2.5 $(VIEW_RUN) flow/picture.tcl > $(FLOW_DIR)/$*.png.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/$*.png.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# CI
+# -----------------------------------------------------------------------------
+
+.PHONY: ci ci-flow ci-eqcheck ci-early ci-floorplan check-withdrawn
+
+CI_STAGE    := 4_place
+
+ci: check-withdrawn ci-flow ci-floorplan ci-early ci-eqcheck
+
+# Synthesis through global placement, then the flow's own checks in each
+# constraints file
+ci-flow: $(FLOW_DIR)/$(CI_STAGE).odb
+	@for sdc in constraints/scd_flow.sdc constraints/scd_func.sdc constraints/scd_shift.sdc; do \
+	    STAGE=$(CI_STAGE) SDC=$$sdc $(PNR_RUN) scripts/check_flow.tcl > $(FLOW_DIR)/check_flow_$$(basename $$sdc .sdc).log 2>&1 \
+	        || { grep -E "^FAIL|Error" $(FLOW_DIR)/check_flow_$$(basename $$sdc .sdc).log; exit 1; }; \
+	    grep -E "^check_flow" $(FLOW_DIR)/check_flow_$$(basename $$sdc .sdc).log; \
+	done
+
+# The placed netlist against the RTL
+ci-eqcheck: $(FLOW_DIR)/$(CI_STAGE).odb
+	$(EQUIV_RUN) $(BUILD)/eqcheck $(SYN_DIR)/rtl.f $(FLOW_DIR)/$(CI_STAGE).v $(SYN_DIR)/stages \
+	    $$(tclsh scripts/liberty_list.tcl $(TECH_DIR)/libraries.tcl slow)
+
+# Constraints of the placed layout, judged by the sign-off command
+ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
+	signoff run signoff/scd.toml --early $(FLOW_DIR)/$(CI_STAGE).def --out $(BUILD)/signoff-early
+
+# Floorplan and scan targets of the placed layout; a copy with a macro turned
+# by 90 degrees must fail the same check
+ci-floorplan: $(FLOW_DIR)/$(CI_STAGE).odb
+	DESIGN=$(FLOW_DIR)/1_floorplan.odb $(PNR_RUN) scripts/check_utilization.tcl \
+	    2>&1 | grep -E "^(ok|FAIL|check_|Error)"
+	DESIGN=$(FLOW_DIR)/$(CI_STAGE).odb $(PNR_RUN) scripts/check_floorplan.tcl \
+	    2>&1 | grep -E "^(ok|FAIL|check_|Error)"
+	sed -E '/u_map_c0_b0\.u_macro/s/\) FS ;/) W ;/' $(FLOW_DIR)/$(CI_STAGE).def > $(FLOW_DIR)/turned_macro.def
+	@if DESIGN=$(FLOW_DIR)/turned_macro.def $(PNR_RUN) scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/turned_macro.log 2>&1; then \
+	    echo "ci-floorplan: the check passed a layout with a turned macro"; exit 1; \
+	fi
+	@grep -E "^FAIL macro u_map_c0_b0.u_macro is R90" $(FLOW_DIR)/turned_macro.log
+
+# A netlist that names the withdrawn macro must fail to link
+check-withdrawn: $(TECH_DIR)/libraries.tcl
+	PNR_RUN='$(PNR_RUN)' scripts/check_withdrawn.sh $(TECH_DIR) $(BUILD)/withdrawn
+
+# =============================================================================
+# Testbench targets
+# =============================================================================

@@ -1,0 +1,88 @@
+# =============================================================================
+# config.tcl : layout settings of scd by stage
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Run
+# -----------------------------------------------------------------------------
+
+set threads           4
+set top               scd_top
+set flow_sdc          constraints/scd_flow.sdc
+set mode_sdc(func)    constraints/scd_func.sdc
+set mode_sdc(shift)   constraints/scd_shift.sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+set utilization       0.53
+set aspect            1.5
+set site_name         CoreSite
+set site_width        0.48
+set row_height        3.78
+set core_margin_x     15.36
+set core_margin_y     15.12
+
+# Macro arrangement, in um from the core's lower left corner
+set macro_cell        RM_IHPSG13_2P_512x32_c2_bm_bist
+set pair_channel      80.0
+set pair_gap          40.0
+set column_clearance  100.0
+set spine_split       540.0
+set macro_halo        10.0
+set mouth_depth       40.0
+
+# Routing tracks on Metal1 to Metal5, and TopMetal1 for the supply straps
+set track_pitch_x     0.48
+set track_pitch_y     0.42
+set top_track_offset  1.64
+set top_track_pitch   2.28
+set signal_layers     Metal2-Metal5
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+set pin_layer_vertical    Metal4
+set pin_layer_horizontal  Metal3
+set history_pin_pitch     3.84
+set south_pin_pitch       4.80
+set side_pin_pitch        9.60
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+set rail_width        0.44
+set core_m5_width     1.2
+set core_m5_pitch     52.92
+set core_m5_offset    1.40
+set macro_m5_width    2.0
+set macro_m5_pitch    21.0
+set macro_m5_offset   5.0
+set tm1_width         2.2
+set tm1_pitch         75.6
+set tm1_offset        13.6
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+set scan_flops        {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+                       sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_chains(clk)  8
+set scan_chains(pclk) 1
+set scan_first_port(clk)  0
+set scan_first_port(pclk) 8
+
+# -----------------------------------------------------------------------------
+# Placement and repair
+# -----------------------------------------------------------------------------
+
+set place_density     0.60
+set place_seed        1
+set timing_driven     1
+set slew_margin       10
+set cap_margin        10
+set legal_stages      {6_detail}

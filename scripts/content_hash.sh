@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+# =============================================================================
+# content_hash.sh : stamp that changes only with its inputs' content
+# =============================================================================
+#
+# Usage: scripts/content_hash.sh STAMP FILE.. [-- WORD..]
+# STAMP is rewritten only when the hash of the files and words differs from
+# the one it holds, so make reruns a step on a change of content, not of date.
+
+set -euo pipefail
+
+stamp=$1
+shift
+files=()
+words=()
+while [ $# -gt 0 ]; do
+    if [ "$1" = "--" ]; then
+        shift
+        words=("$@")
+        break
+    fi
+    files+=("$1")
+    shift
+done
+
+for file in "${files[@]}"; do
+    if [ ! -f "$file" ]; then
+        echo "content_hash: missing input $file" >&2
+        exit 1
+    fi
+done
+
+new=$( { sha256sum "${files[@]}" | awk '{print $1}'; printf '%s\n' "${words[@]}"; } | sha256sum | awk '{print $1}')
+mkdir -p "$(dirname "$stamp")"
+if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$new" ]; then
+    echo "$new" > "$stamp"
+fi
