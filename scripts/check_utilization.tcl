@@ -1,0 +1,46 @@
+# =============================================================================
+# check_utilization.tcl : starting utilization and outline of the floorplan
+# =============================================================================
+#
+# Run by the layout tool with TECH_DIR, FLOW_DIR and DESIGN set, which names
+# the floorplan's .odb or .def, before scan flops and buffers are added.
+
+source flow/common.tcl
+
+read_libraries slow
+if {[file extension $::env(DESIGN)] eq ".def"} {
+    read_def $::env(DESIGN)
+} else {
+    read_db $::env(DESIGN)
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set core [$block getCoreArea]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set measured [expr {$used / ($core_width * $core_height)}]
+
+set failures 0
+if {abs($measured - $utilization) > 0.005} {
+    puts [format "FAIL utilization %.2f%% at the floorplan, target %.0f%%" [expr {100 * $measured}] [expr {100 * $utilization}]]
+    incr failures
+} else {
+    puts [format "ok   utilization %.2f%% at the floorplan" [expr {100 * $measured}]]
+}
+if {abs($core_width / $core_height - $aspect) > 0.01} {
+    puts [format "FAIL core %.2f x %.2f um is not %.1f:1 with the long edges north and south" \
+        $core_width $core_height $aspect]
+    incr failures
+} else {
+    puts [format "ok   core %.2f x %.2f um, %.3f:1" $core_width $core_height [expr {$core_width / $core_height}]]
+}
+if {$failures} {
+    error "check_utilization: $failures failure(s) in $::env(DESIGN)"
+}
+puts "check_utilization: $::env(DESIGN) passed"
