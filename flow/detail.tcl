@@ -11,6 +11,9 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $flow_dir/6_detail_placement.rpt
 
+# New buffers take their supplies here
+global_connect
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

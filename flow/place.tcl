@@ -23,6 +23,9 @@ global_placement {*}$options
 
 source flow/stitch.tcl
 
+# New buffers take their supplies here
+global_connect
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

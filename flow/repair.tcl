@@ -20,6 +20,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 repair_timing -setup
 
+# New buffers take their supplies here
+global_connect
+
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
