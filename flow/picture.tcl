@@ -11,4 +11,14 @@ foreach lef $macro_lefs {
 }
 read_def $::env(DEF)
 
+# The grid covers the cells at this scale, so its wires are left out of the
+# picture; the database on disk keeps them
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+    }
+}
+
 save_image -resolution $::env(RESOLUTION) $::env(IMAGE)
