@@ -61,7 +61,6 @@ $(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha
 # Layout stages: each reruns when the content of its inputs changes
 # -----------------------------------------------------------------------------
 
-STAGES      := 1_floorplan 2_scan 3_pdn 4_place 5_repair 6_detail
 FLOW_COMMON := flow/common.tcl flow/config.tcl $(TECH_DIR)/libraries.tcl $(SDC_FILES)
 
 INPUTS_1_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(SYN_DIR)/$(TOP).v
@@ -92,7 +91,7 @@ flow: $(FLOW_DIR)/6_detail.odb report picture
 
 report: $(FLOW_DIR)/reports/6_detail_summary.txt
 
-$(FLOW_DIR)/reports/6_detail_summary.txt: $(FLOW_DIR)/6_detail.odb flow/report.tcl
+$(FLOW_DIR)/reports/6_detail_summary.txt: $(FLOW_DIR)/6_detail.odb flow/report.tcl $(SDC_FILES)
 	STAGE=6_detail $(PNR_RUN) flow/report.tcl > $(FLOW_DIR)/report.log 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/report.log; exit 1; }
 	cat $@
@@ -122,9 +121,11 @@ ci-flow: $(FLOW_DIR)/$(CI_STAGE).odb
 	    grep -E "^check_flow" $(FLOW_DIR)/check_flow_$$(basename $$sdc .sdc).log; \
 	done
 
-# The placed netlist against the RTL
-ci-eqcheck: $(FLOW_DIR)/$(CI_STAGE).odb
-	$(EQUIV_RUN) $(BUILD)/eqcheck $(SYN_DIR)/rtl.f $(FLOW_DIR)/$(CI_STAGE).v $(SYN_DIR)/stages \
+# The placed netlist against the RTL; EQ_STAGE=6_detail proves a later stage
+EQ_STAGE    ?= $(CI_STAGE)
+
+ci-eqcheck: $(FLOW_DIR)/$(EQ_STAGE).odb
+	$(EQUIV_RUN) $(BUILD)/eqcheck $(SYN_DIR)/rtl.f $(FLOW_DIR)/$(EQ_STAGE).v $(SYN_DIR)/stages \
 	    $$(tclsh scripts/liberty_list.tcl $(TECH_DIR)/libraries.tcl slow)
 
 # Constraints of the placed layout, judged by the sign-off command
