@@ -56,12 +56,17 @@ module scd_integrator_buffer #(
   // ---------------------------------------------------------------------------
 
   logic             head_clk;
+  logic             head_enable;
   logic             spare_clk;
   logic [WIDTH-1:0] spare_data;
 
+  // The gate stays open during reset, so the port register is cleared by a
+  // clocked reset even where the reset net never shows a falling edge.
+  assign head_enable = head_load | ~rst_n;
+
   scd_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_enable),
     .test_enable (scan_en),
     .gclk        (head_clk)
   );
