@@ -60,8 +60,8 @@ module scd_integrator_buffer #(
   logic             spare_clk;
   logic [WIDTH-1:0] spare_data;
 
-  // The gate stays open during reset, so the port register is cleared by a
-  // clocked reset even where the reset net never shows a falling edge.
+  // The gate stays open during reset, so the port register also clears in a
+  // simulation that starts with the reset already low.
   assign head_enable = head_load | ~rst_n;
 
   scd_clock_gate u_head_gate (
