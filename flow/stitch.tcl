@@ -150,7 +150,7 @@ foreach clock {clk pclk} {
             set previous [[$inst findITerm Q] getNet]
         }
         drive_port "scan_out\[$port\]" $previous
-        puts $chain_file "chain $port $clock [llength $chain] [lmap inst $chain { $inst getName }]"
+        puts $chain_file "chain $port $clock [llength $chain] [join [lmap inst $chain { $inst getName }] " "]"
         puts "stitch: chain $port on $clock, [llength $chain] flops"
         incr port
     }
