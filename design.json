@@ -8,6 +8,7 @@
     "rtl/scd_map_bank.sv",
     "rtl/scd_map_engine.sv",
     "rtl/scd_combiner.sv",
+    "rtl/scd_integrator_buffer.sv",
     "rtl/scd_integrator.sv",
     "rtl/scd_intake.sv",
     "rtl/scd_apb_regs.sv",

@@ -18,30 +18,30 @@ values is defined in *Sea-Clutter Decorrelator: Specification*, section 3.
 The ports are listed below with the clock that times them. ``W`` is the
 parameter ``STAT_COUNT`` (section 4.3).
 
-=================== ====== ===== ======= ==========================================
-Port                Dir    Bits  Clock   Function
-=================== ====== ===== ======= ==========================================
-clk                 in     1             video clock, 115 MHz
-rst_n               in     1     async   reset of the clk domain, active low
-pclk                in     1             APB clock, 50 MHz
-presetn             in     1     async   reset of the pclk domain, active low
-vid_in_valid        in     1     clk     input video stream
+=================== ====== ===== ========= ============================================
+Port                Dir    Bits  Clock     Function
+=================== ====== ===== ========= ============================================
+clk                 in     1               video clock, 115 MHz
+rst_n               in     1     async     reset of the clk domain, active low
+pclk                in     1               APB clock, 50 MHz
+presetn             in     1     async     reset of the pclk domain, active low
+vid_in_valid        in     1     clk       input video stream
 vid_in_ready        out    1     clk
-vid_in_header       in     1     clk     beat is a sweep header
-vid_in_last         in     1     clk     beat is the last of its sweep
-vid_in_data         in     16    clk     log sample, or header word
-hist_in_valid       in     1     clk     history from the memory fabric
+vid_in_header       in     1     clk       beat is a sweep header
+vid_in_last         in     1     clk       beat is the last of its sweep
+vid_in_data         in     16    clk       log sample, or header word
+hist_in_valid       in     1     clk       history from the memory fabric
 hist_in_ready       out    1     clk
-hist_in_data        in     128   clk     16 previous scans of one cell
-hist_out_valid      out    1     clk     history back to the memory fabric
+hist_in_data        in     128   clk       16 previous scans of one cell
+hist_out_valid      out    1     clk       history back to the memory fabric
 hist_out_ready      in     1     clk
 hist_out_data       out    128   clk
-vid_out_valid       out    1     clk     output video stream
+vid_out_valid       out    1     clk       output video stream
 vid_out_ready       in     1     clk
 vid_out_header      out    1     clk
 vid_out_last        out    1     clk
 vid_out_data        out    16    clk
-apb_psel            in     1     pclk    APB slave
+apb_psel            in     1     pclk      APB slave
 apb_penable         in     1     pclk
 apb_pwrite          in     1     pclk
 apb_paddr           in     12    pclk
@@ -49,11 +49,12 @@ apb_pwdata          in     32    pclk
 apb_prdata          out    32    pclk
 apb_pready          out    1     pclk
 apb_pslverr         out    1     pclk
-scan_en             in     1     static  scan shift enable, 0 in functional mode
-test_mode           in     1     static  bypasses the reset synchronizers, 0 in functional mode
-scan_in             in     9     clk/pclk scan chain inputs, bits 7 to 0 in clk, bit 8 in pclk
-scan_out            out    9     clk/pclk scan chain outputs
-=================== ====== ===== ======= ==========================================
+scan_en             in     1     static    scan shift enable, 0 in functional mode
+test_mode           in     1     static    bypasses the reset synchronizers, 0 in
+                                           functional mode
+scan_in             in     9     clk, pclk scan chain inputs, bits 7 to 0 in clk, bit 8 in pclk
+scan_out            out    9     clk, pclk scan chain outputs
+=================== ====== ===== ========= ============================================
 
 1.2 Streams
 -----------
@@ -236,7 +237,8 @@ completes in its first access cycle. A write to a configuration register
 completes in its first access cycle, except while a configuration copy is in
 progress (section 4.4), when it is held with ``apb_pready`` low until the
 copy has finished. A write to COMMAND holds ``apb_pready`` low until the
-command has been carried out in the clk domain, about 150 ns.
+command has been carried out in the clk domain, 8 to 10 ``pclk`` cycles at the
+functional clocks.
 
 ``apb_pslverr`` is high in the completing cycle of a transfer to an address
 that is not in the map, of a write to a read-only register, and of a
@@ -312,8 +314,9 @@ SNAPSHOT         the three counters are copied into SWEEPS, FRAME_ERRORS and
 A command is rejected, with ``apb_pslverr`` high and none of its actions
 carried out, when the clk domain is in reset (STATUS.CLK_IN_RESET), or when
 it holds COMMIT while an earlier committed set is still pending
-(STATUS.COMMIT_PENDING). A COMMAND write with no bit set completes at once and
-does nothing.
+(STATUS.COMMIT_PENDING). A COMMAND write with no bit set does nothing and
+completes in its first access cycle, or after the copy of section 5.2 if one
+is in progress.
 
 Every sweep is processed with exactly one configuration set. A set
 committed by a COMMAND that completed before a header was accepted applies to
@@ -334,9 +337,10 @@ copy has finished, so the copy never sees a partly written register.
 
 The clk domain counts accepted headers (SWEEPS), framing errors of section 1.3
 (FRAME_ERRORS) and output cell beats with the detection flag set (DETECTIONS),
-each in 32 bits with wrap-around. A cell is counted as a detection when its
-output beat is formed, one cycle before it can transfer. The counters and
-their snapshots are cleared by ``rst_n``.
+each in 32 bits with wrap-around. A SNAPSHOT copies the three counters, and
+the registers read the copy taken by the last SNAPSHOT that completed. The
+counters are cleared by ``rst_n``. The copies read 0 after either reset
+until the next SNAPSHOT.
 
 4.6 Status
 ----------

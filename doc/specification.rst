@@ -244,17 +244,17 @@ register beside that logic. It loads from the staging set at the edge that
 loads the flagged header into E(s-1), so that the beat ahead of the header
 has already used the old value.
 
-=================== ============= ==================================
-Fields              Used for      Load when the flagged header enters
-=================== ============= ==================================
-MEAN_RATE, DEV_RATE E6            E5
-INIT_DEV            initialization E5
-COMB_RANK           E9            E8
-RANK_s              E13           E12
-WEIGHT_s            E14           E13
-OUT_SHIFT,          E17           E16
+=================== =============== ==================================
+Fields              Used for        Load when the flagged header enters
+=================== =============== ==================================
+MEAN_RATE, DEV_RATE E6              E5
+INIT_DEV            initialization  E5
+COMB_RANK           E9              E8
+RANK_s              E13             E12
+WEIGHT_s            E14             E13
+OUT_SHIFT,          E17             E16
 THRESHOLD
-=================== ============= ==================================
+=================== =============== ==================================
 
 A header takes the commit flag when it is accepted while the staging set is
 pending and no earlier header has taken it. The set stays pending, and the
@@ -285,7 +285,8 @@ state rises while it waits.
 
 On a rising synchronized ``copy_req`` the clk side checks the command: it
 rejects a COMMIT while a set is pending. Otherwise it copies the shadow
-registers into the staging set and then waits 3 cycles. If the synchronized
+registers into the staging set, unless a set is pending there, and then waits
+3 cycles. If the synchronized
 request falls or the synchronized pclk reset state rises in that time, it
 discards the copy, because the shadows may have been changing under
 ``presetn``. Otherwise it carries out the command (set pending, REINIT
@@ -312,8 +313,8 @@ pclk reset state      pclk to clk  two-flop synchronizer
 pending, init busy    clk to pclk  two-flop synchronizers, status only
 shadow registers,     pclk to clk  held stable while copy_req is high, qualified
 command bits                       by the synchronized copy_req
-reject bit, counter   clk to pclk  held stable while copy_ack is high, qualified by
-snapshots                          the synchronized copy_ack
+reject bit, counter   clk to pclk  held stable while copy_ack is high, loaded into
+snapshots                          pclk registers by the synchronized copy_ack
 ===================== ============ ================================================
 
 6. Clocks, resets and modes
