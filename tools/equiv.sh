@@ -3,7 +3,9 @@
 # equiv.sh : eqcheck proof of a layout netlist against the RTL
 # =============================================================================
 #
-# Usage: tools/equiv.sh WORK_DIR RTL_LIST NETLIST STAGES_DIR LIBERTY..
+# Usage: tools/equiv.sh WORK_DIR RTL_LIST NETLIST STAGES_DIR PARAMETERS LIBERTY..
+# PARAMETERS gives the top's parameters as the netlist was built, such as
+# STAT_COUNT=8, with commas between them.
 # WORK_DIR is resolved to a real path: eqcheck refuses a path through a link
 # and inputs in its own folder, so the inputs go one folder below it.
 
@@ -13,7 +15,8 @@ work=$1
 rtl_list=$2
 netlist=$3
 stages=$4
-shift 4
+parameters=$5
+shift 5
 libraries=("$@")
 
 mkdir -p "$work"
@@ -38,8 +41,12 @@ lib_args=()
 for lib in "${libraries[@]}"; do
     lib_args+=(--lib "$lib")
 done
+parameter_args=()
+for parameter in ${parameters//,/ }; do
+    parameter_args+=(-G "$parameter")
+done
 mapfile -t sources < "$rtl_list"
-gatesyn ref --top scd_top "${lib_args[@]}" --remove-port scan_out \
+gatesyn ref --top scd_top "${lib_args[@]}" "${parameter_args[@]}" --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}"
 
 # The netlist's copy loses the scan outputs too; the chains are compared in
