@@ -30,9 +30,9 @@ foreach lef $macro_lefs {
     read_lef $lef
 }
 
-# Scan flops are swapped in after the floorplan, and the plain latch gates
-# only come from the RTL's own clock gate wrapper
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate*}
+# Scan flops are swapped in after the floorplan; clock gates come only from
+# the RTL's own wrapper, since no clock gating is inferred
+set_dont_use {sg13g2_sdf* sg13g2_sighold sg13g2_dlygate*}
 set_tie_cells -low {sg13g2_tielo L_LO} -high {sg13g2_tiehi L_HI} -per_port
 
 # -----------------------------------------------------------------------------
