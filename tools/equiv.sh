@@ -3,11 +3,7 @@
 # equiv.sh : eqcheck proof of a layout netlist against the RTL
 # =============================================================================
 #
-# Usage: tools/equiv.sh WORK_DIR RTL_LIST NETLIST STAGES_DIR PARAMETERS LIBERTY..
-# PARAMETERS gives the top's parameters as the netlist was built, such as
-# STAT_COUNT=8, with commas between them.
-# WORK_DIR is resolved to a real path: eqcheck refuses a path through a link
-# and inputs in its own folder, so the inputs go one folder below it.
+# Usage: tools/equiv.sh WORK_DIR RTL_LIST NETLIST STAGES_DIR STAT_COUNT=N[,..] LIBERTY..
 
 set -euo pipefail
 
@@ -19,6 +15,8 @@ parameters=$5
 shift 5
 libraries=("$@")
 
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so the work folder is resolved and the inputs go one folder below
 mkdir -p "$work"
 work=$(realpath "$work")
 rm -rf "$work/in" "$work/out"

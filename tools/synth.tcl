@@ -2,10 +2,7 @@
 # synth.tcl : gatesyn synthesis of scd_top
 # =============================================================================
 #
-# Usage: gatesyn tools/synth.tcl KEY VALUE ..
-#   libraries  build/tech/libraries.tcl   top      scd_top
-#   files      rtl file list (one a line) stat     STAT_COUNT value
-#   sdc        constraints file           out      netlist folder
+# Usage: gatesyn tools/synth.tcl libraries TCL files LIST top NAME stat N sdc SDC out DIR
 
 array set option $argv
 foreach key {libraries files top stat sdc out} {
