@@ -3,7 +3,6 @@
 # =============================================================================
 #
 # Usage: tclsh flow/tech_setup.tcl DESIGN_JSON OUTPUT_DIR
-# Writes OUTPUT_DIR/libraries.tcl and OUTPUT_DIR/libraries.mk.
 
 package require json
 

@@ -2,9 +2,7 @@
 # check_floorplan.tcl : placed layout against the floorplan and scan targets
 # =============================================================================
 #
-# Run by the layout tool with TECH_DIR, FLOW_DIR and DESIGN set, which names a
-# placed .odb or .def. Utilization is held at the floorplan by
-# scripts/check_utilization.tcl.
+# Usage: DESIGN=placed .odb or .def, run by the layout tool
 
 source flow/common.tcl
 

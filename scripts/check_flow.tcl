@@ -2,9 +2,7 @@
 # check_flow.tcl : constraints, macros and supplies of a layout stage
 # =============================================================================
 #
-# Run by the layout tool with STAGE, SDC, TECH_DIR and FLOW_DIR set, once for
-# each constraints file. Every failure is listed, and the script stops with an
-# error if there was one.
+# Usage: STAGE=NAME SDC=FILE, run by the layout tool once per constraints file
 
 source flow/common.tcl
 

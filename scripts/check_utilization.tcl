@@ -2,8 +2,7 @@
 # check_utilization.tcl : starting utilization and outline of the floorplan
 # =============================================================================
 #
-# Run by the layout tool with TECH_DIR, FLOW_DIR and DESIGN set, which names
-# the floorplan's .odb or .def, before scan flops and buffers are added.
+# Usage: DESIGN=floorplan .odb or .def, run by the layout tool
 
 source flow/common.tcl
 

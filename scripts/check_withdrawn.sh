@@ -4,8 +4,6 @@
 # =============================================================================
 #
 # Usage: PNR_RUN='..' scripts/check_withdrawn.sh TECH_DIR OUT_DIR
-# Passes only when the withdrawn macro's netlist fails for the unknown cell and
-# a netlist with the listed macro links with the same library list.
 
 set -uo pipefail
 
@@ -27,6 +25,7 @@ link() {
     TECH_DIR=$tech_dir NETLIST=tests/cases/$1.v TOP=$1 $PNR_RUN flow/link.tcl > "$out/$1.log" 2>&1
 }
 
+# The listed macro must link, so a failure below is the withdrawn cell's
 link listed_macro
 status=$?
 if [ $status -ne 0 ]; then

@@ -4,8 +4,6 @@
 # =============================================================================
 #
 # Usage: scripts/content_hash.sh STAMP FILE.. [-- WORD..]
-# STAMP is rewritten only when the hash of the files and words differs from
-# the one it holds, so make reruns a step on a change of content, not of date.
 
 set -euo pipefail
 
