@@ -144,7 +144,9 @@ ci-floorplan: $(FLOW_DIR)/$(CI_STAGE).odb
 	    > $(FLOW_DIR)/turned_macro.log 2>&1; then \
 	    echo "ci-floorplan: the check passed a layout with a turned macro"; exit 1; \
 	fi
-	@grep -E "^FAIL macro u_map_c0_b0.u_macro is R90" $(FLOW_DIR)/turned_macro.log
+	@grep -q "^FAIL macro u_map_c0_b0.u_macro is R90" $(FLOW_DIR)/turned_macro.log \
+	    || { echo "ci-floorplan: the turned macro failed for another reason"; exit 1; }
+	@echo "ci-floorplan: the layout with a turned macro fails the check, as it must"
 
 # A netlist that names the withdrawn macro must fail to link
 check-withdrawn: $(TECH_DIR)/libraries.tcl
