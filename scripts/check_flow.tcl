@@ -33,10 +33,10 @@ if {[catch {read_constraints $sdc} message]} {
     set category ""
     foreach line [split $report \n] {
         if {[regexp {There (?:are|is) (\d+) (.*)\.$} $line -> count category]} {
-            if {$category ne "input ports missing set_input_delay"} {
+            if {![regexp {^input ports? missing set_input_delay$} $category]} {
                 fail "$sdc: $count $category"
             }
-        } elseif {$category eq "input ports missing set_input_delay" && [regexp {^\s+(\S+)$} $line -> port]} {
+        } elseif {[regexp {^input ports? missing} $category] && [regexp {^\s+(\S+)$} $line -> port]} {
             if {$port ni $asynchronous_inputs} {
                 fail "$sdc: input $port has no input delay"
             }
