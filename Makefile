@@ -125,7 +125,7 @@ ci-flow: $(FLOW_DIR)/$(CI_STAGE).odb
 EQ_STAGE    ?= $(CI_STAGE)
 
 ci-eqcheck: $(FLOW_DIR)/$(EQ_STAGE).odb
-	$(EQUIV_RUN) $(BUILD)/eqcheck $(SYN_DIR)/rtl.f $(FLOW_DIR)/$(EQ_STAGE).v $(SYN_DIR)/stages STAT_COUNT=$(STAT_COUNT) \
+	$(EQUIV_RUN) $(BUILD)/equiv $(SYN_DIR)/rtl.f $(FLOW_DIR)/$(EQ_STAGE).v $(SYN_DIR)/stages STAT_COUNT=$(STAT_COUNT) \
 	    $$(tclsh scripts/liberty_list.tcl $(TECH_DIR)/libraries.tcl slow)
 
 # Constraints of the placed layout, judged by the sign-off command
