@@ -15,22 +15,12 @@ typedef struct {
   int        gap;
 } beat_t;
 
-class scd_stimulus;
+class scd_random;
   int unsigned rng_state;
-  beat_t       beats [$];
-  int          cells [$];
-  bit          open;
-  int          next_index;
-  int          azimuth;
-  int          scans [4];
 
-  function new(int unsigned seed);
-    rng_state  = seed * 32'h9e37_79b9 + 32'h6d2b_79f5;
+  function new(int unsigned seed, int unsigned stream);
+    rng_state = seed * 32'h9e37_79b9 + stream * 32'h6d2b_79f5 + 32'h1234_5677;
     if (rng_state == 0) rng_state = 1;
-    open       = 0;
-    next_index = 0;
-    azimuth    = 0;
-    foreach (scans[k]) scans[k] = 0;
   endfunction
 
   function int unsigned next_random();
@@ -46,6 +36,23 @@ class scd_stimulus;
 
   function bit chance(int percent);
     return random_range(0, 99) < percent;
+  endfunction
+endclass
+
+class scd_stimulus extends scd_random;
+  beat_t beats [$];
+  int    cells [$];
+  bit    open;
+  int    next_index;
+  int    azimuth;
+  int    scans [4];
+
+  function new(int unsigned seed);
+    super.new(seed, 0);
+    open       = 0;
+    next_index = 0;
+    azimuth    = 0;
+    foreach (scans[k]) scans[k] = 0;
   endfunction
 
   // Cells to come, framed as the block will frame them
@@ -152,10 +159,10 @@ module scd_tb;
   // Ports of the block
   // ===========================================================================
 
-  logic         clk;
-  logic         pclk;
-  logic         rst_n;
-  logic         presetn;
+  logic         clk     = 1'b0;
+  logic         pclk    = 1'b0;
+  logic         rst_n   = 1'b1;
+  logic         presetn = 1'b1;
   logic         scan_en;
   logic         test_mode;
   logic [8:0]   scan_in;
@@ -238,6 +245,11 @@ module scd_tb;
 
   scd_scoreboard scoreboard;
   scd_stimulus   stim;
+  scd_random     source_random;
+  scd_random     fabric_random;
+  scd_random     sink_random;
+  scd_random     bus_random;
+  scd_random     command_random;
   scd_cfg_t      shadow;
 
   string       test_name;
@@ -309,6 +321,7 @@ module scd_tb;
   int          command_id;
   int          commits_ok;
   bit          set_outstanding;
+  bit          set_certain;
   int          set_end_cycle;
   int          set_carrier_seq;
   int          set_idle_run;
@@ -384,7 +397,7 @@ module scd_tb;
     int high_ps;
     period_ns = 8.695;
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps = int'(period_ns * 1000.0 + 0.5);
+    period_ps = int'(period_ns * 1000.0);
     high_ps   = period_ps / 2;
     clk = 1'b0;
     forever begin
@@ -451,17 +464,18 @@ module scd_tb;
     return ADDR_STAT + 12'(4 * s);
   endfunction
 
-  function automatic scd_cfg_t random_config();
+  function automatic scd_cfg_t random_config(scd_random gen);
     scd_cfg_t cfg;
-    cfg.mean_rate = 4'(stim.chance(80) ? stim.random_range(1, 6) : stim.random_range(0, 15));
-    cfg.dev_rate  = 4'(stim.chance(80) ? stim.random_range(1, 6) : stim.random_range(0, 15));
-    cfg.init_dev  = 16'(stim.chance(10) ? 0 : stim.random_range(1, 65535) >> stim.random_range(0, 12));
-    cfg.comb_rank = 2'(stim.random_range(0, 3));
-    cfg.out_shift = 5'(stim.chance(85) ? stim.random_range(3, 9) : stim.random_range(0, 31));
-    cfg.threshold = 8'(stim.random_range(40, 255));
+    cfg.mean_rate = 4'(gen.chance(80) ? gen.random_range(1, 6) : gen.random_range(0, 15));
+    cfg.dev_rate  = 4'(gen.chance(80) ? gen.random_range(1, 6) : gen.random_range(0, 15));
+    cfg.init_dev  = 16'(gen.random_range(1, 65535));
+    cfg.init_dev  = gen.chance(10) ? 16'd0 : cfg.init_dev >> gen.random_range(0, 12);
+    cfg.comb_rank = 2'(gen.random_range(0, 3));
+    cfg.out_shift = 5'(gen.chance(85) ? gen.random_range(3, 9) : gen.random_range(0, 31));
+    cfg.threshold = 8'(gen.random_range(40, 255));
     for (int s = 0; s < STAT_COUNT; s++) begin
-      cfg.stat_rank[s] = 5'(stim.chance(90) ? stim.random_range(0, 16) : stim.random_range(17, 31));
-      cfg.weight[s]    = 8'(stim.chance(70) ? stim.random_range(0, 40) : stim.random_range(-128, 127));
+      cfg.stat_rank[s] = 5'(gen.chance(90) ? gen.random_range(0, 16) : gen.random_range(17, 31));
+      cfg.weight[s]    = 8'(gen.chance(70) ? gen.random_range(0, 40) : gen.random_range(-128, 127));
     end
     return cfg;
   endfunction
@@ -480,16 +494,16 @@ module scd_tb;
     stim.replan(vid_in_valid && !vid_fire, offered);
   endfunction
 
-  always @(negedge clk) begin
+  always @(negedge clk) if (stim != null) begin
     beat_t beat;
     if (vid_fire) begin
       vid_in_valid = 1'b0;
       vid_fire     = 1'b0;
     end
     if (!vid_in_valid) begin
-      vid_in_header = 1'(stim.next_random());
-      vid_in_last   = 1'(stim.next_random());
-      vid_in_data   = 16'(stim.next_random());
+      vid_in_header = 1'(source_random.next_random());
+      vid_in_last   = 1'(source_random.next_random());
+      vid_in_data   = 16'(source_random.next_random());
       if (stim.beats.size() > 0) begin
         if (!vid_head_armed) begin
           vid_head_armed = 1;
@@ -497,7 +511,7 @@ module scd_tb;
         end
         if (vid_gap_left > 0) begin
           vid_gap_left--;
-        end else if (vid_stall_pct == 0 || !stim.chance(vid_stall_pct)) begin
+        end else if (vid_stall_pct == 0 || !source_random.chance(vid_stall_pct)) begin
           beat           = stim.beats.pop_front();
           vid_head_armed = 0;
           vid_in_valid   = 1'b1;
@@ -509,27 +523,27 @@ module scd_tb;
     end
   end
 
-  always @(negedge clk) begin
+  always @(negedge clk) if (stim != null) begin
     if (hist_fire) begin
       hist_in_valid = 1'b0;
       hist_fire     = 1'b0;
     end
     if (!hist_in_valid) begin
-      hist_in_data = {stim.next_random(), stim.next_random(), stim.next_random(), stim.next_random()};
-      if (stim.cells.size() > 0 && (hist_stall_pct == 0 || !stim.chance(hist_stall_pct))) begin
+      for (int k = 0; k < 4; k++) hist_in_data[32*k +: 32] = fabric_random.next_random();
+      if (stim.cells.size() > 0 && (hist_stall_pct == 0 || !fabric_random.chance(hist_stall_pct))) begin
         hist_in_valid = 1'b1;
         hist_in_data  = hist_store[stim.cells[0]];
       end
     end
   end
 
-  always @(negedge clk) begin
+  always @(negedge clk) if (stim != null) begin
     if (smooth) begin
       vid_out_ready  = !vid_out_hold;
       hist_out_ready = 1'b1;
     end else begin
-      if (vid_out_low_left == 0 && stim.chance(out_stall_pct)) vid_out_low_left = stim.random_range(1, out_burst_max);
-      if (hist_out_low_left == 0 && stim.chance(out_stall_pct)) hist_out_low_left = stim.random_range(1, out_burst_max);
+      if (vid_out_low_left == 0 && sink_random.chance(out_stall_pct)) vid_out_low_left = sink_random.random_range(1, out_burst_max);
+      if (hist_out_low_left == 0 && sink_random.chance(out_stall_pct)) hist_out_low_left = sink_random.random_range(1, out_burst_max);
       vid_out_ready  = vid_out_low_left == 0 && !vid_out_hold;
       hist_out_ready = hist_out_low_left == 0;
       if (vid_out_low_left > 0) vid_out_low_left--;
@@ -807,6 +821,7 @@ module scd_tb;
     count_detections   = 0;
     snap_known       = 0;
     set_outstanding  = 0;
+    set_certain      = 0;
     reinit_requested = 0;
     reinit_committed = 0;
     reinit_window    = 0;
@@ -879,13 +894,13 @@ module scd_tb;
   bit           apb_error;
   bit [31:0]    apb_data;
 
-  always @(negedge pclk) begin
+  always @(negedge pclk) if (stim != null) begin
     if (!apb_busy) begin
       apb_psel    = 1'b0;
       apb_penable = 1'b0;
-      apb_pwrite  = 1'(stim.next_random());
-      apb_paddr   = 12'(stim.next_random());
-      apb_pwdata  = stim.next_random();
+      apb_pwrite  = 1'(bus_random.next_random());
+      apb_paddr   = 12'(bus_random.next_random());
+      apb_pwdata  = bus_random.next_random();
     end
   end
 
@@ -897,7 +912,6 @@ module scd_tb;
     waits     = 0;
     rdata     = '0;
     error     = 0;
-    @(negedge pclk);
     apb_psel    = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite  = write;
@@ -955,7 +969,7 @@ module scd_tb;
     end
     if (!set_outstanding && !commit_in_flight && clk_side_idle(now) && now > set_clear_time + 4 * PCLK_NS) begin
       mask |= ST_PENDING;
-    end else if (set_outstanding && headers_seen == set_start_headers && frame_open
+    end else if (set_outstanding && set_certain && headers_seen == set_start_headers && frame_open
                  && now > set_end_time + 4 * PCLK_NS && rst_n && !reset_window) begin
       expected |= ST_PENDING;
       mask     |= ST_PENDING;
@@ -1002,6 +1016,7 @@ module scd_tb;
       if (must_accept && !abandoned && error) fail("COMMIT rejected with no set pending");
       if (abandoned || !error) begin
         set_outstanding = 1;
+        set_certain     = !abandoned;
         set_end_cycle   = cycle;
         set_end_time    = $realtime;
         set_carrier_seq = -1;
@@ -1094,6 +1109,8 @@ module scd_tb;
     forever begin
       wait (apb_queue.size() > 0);
       request = apb_queue.pop_front();
+      apb_busy = 1;
+      @(negedge pclk);
       start   = $realtime;
       if (request.kind == APB_COMMAND) command_start(request, must_accept, counts);
       if (request.kind == APB_STATUS) status_expectation(expected_start, mask_start);
@@ -1135,15 +1152,15 @@ module scd_tb;
   endtask
 
   task automatic reg_read(bit [11:0] addr, bit [31:0] expected, bit [31:0] mask);
-    apb_call(APB_READ, 0, addr, stim.next_random(), expected, mask);
+    apb_call(APB_READ, 0, addr, command_random.next_random(), expected, mask);
   endtask
 
   task automatic reg_check(bit [11:0] addr);
-    apb_call(APB_CHECK, 0, addr, stim.next_random());
+    apb_call(APB_CHECK, 0, addr, command_random.next_random());
   endtask
 
   task automatic reg_error(bit write, bit [11:0] addr);
-    apb_call(APB_FAULT, write, addr, stim.next_random());
+    apb_call(APB_FAULT, write, addr, command_random.next_random());
   endtask
 
   task automatic command(bit [31:0] bits, int expect_error, output bit error);
@@ -1152,11 +1169,11 @@ module scd_tb;
   endtask
 
   task automatic check_status(bit [31:0] required = 0, bit [31:0] required_mask = 0);
-    apb_call(APB_STATUS, 0, ADDR_STATUS, stim.next_random(), required, required_mask);
+    apb_call(APB_STATUS, 0, ADDR_STATUS, command_random.next_random(), required, required_mask);
   endtask
 
   task automatic check_counters();
-    for (int i = 0; i < 3; i++) apb_call(APB_COUNTER, 0, ADDR_SWEEPS + 12'(4 * i), stim.next_random());
+    for (int i = 0; i < 3; i++) apb_call(APB_COUNTER, 0, ADDR_SWEEPS + 12'(4 * i), command_random.next_random());
   endtask
 
   function automatic bit [31:0] config_field(scd_cfg_t cfg, int register_index, bit [31:0] noise);
@@ -1172,7 +1189,7 @@ module scd_tb;
   endfunction
 
   task automatic write_config(scd_cfg_t cfg);
-    for (int i = 0; i < 4 + STAT_COUNT; i++) reg_write(config_address(i), config_field(cfg, i, stim.next_random()));
+    for (int i = 0; i < 4 + STAT_COUNT; i++) reg_write(config_address(i), config_field(cfg, i, command_random.next_random()));
   endtask
 
   task automatic check_config_registers();
@@ -1310,6 +1327,7 @@ module scd_tb;
     int carrier;
     int cells;
     int kind;
+    int stray;
     for (int i = 0; i < sweeps; i++) begin
       while (stim.beats.size() > 600) @(posedge clk);
       carrier = stim.random_range(0, 3);
@@ -1318,7 +1336,10 @@ module scd_tb;
       else if (kind < 75) cells = stim.random_range(10, 120);
       else if (kind < 92) cells = stim.random_range(400, 1023);
       else                cells = stim.random_range(1024, 1040);
-      if (stim.chance(6)) stim.cells_from(carrier, 0, stim.random_range(1, 3), stim.chance(50));
+      if (stim.chance(6)) begin
+        stray = stim.random_range(1, 3);
+        stim.cells_from(carrier, 0, stray, stim.chance(50));
+      end
       if (stim.chance(6)) begin
         stim.header(carrier, 0, stim.random_range(0, 3));
         stim.cells_from(carrier, 0, stim.random_range(0, 12), 0);
@@ -1331,17 +1352,19 @@ module scd_tb;
 
   task automatic random_commands(bit with_reinit);
     bit error;
+    int statistic;
     int reinit_left = with_reinit ? 2 : 0;
     int action;
     while (!traffic_done) begin
-      wait_cycles(stim.random_range(20, 400));
+      wait_cycles(command_random.random_range(20, 400));
       if (traffic_done) break;
-      action = stim.random_range(0, 99);
+      action = command_random.random_range(0, 99);
       if (action < 30) begin
-        write_config(random_config());
+        write_config(random_config(command_random));
         command(CMD_COMMIT, -1, error);
       end else if (action < 50) begin
-        reg_write(stat_address(stim.random_range(0, STAT_COUNT - 1)), stim.next_random());
+        statistic = command_random.random_range(0, STAT_COUNT - 1);
+        reg_write(stat_address(statistic), command_random.next_random());
         reg_check(ADDR_OUTPUT);
       end else if (action < 70) begin
         check_status();
@@ -1357,7 +1380,7 @@ module scd_tb;
 
   task automatic test_stalls();
     startup();
-    write_config(random_config());
+    write_config(random_config(stim));
     commit_until_accepted();
     set_smooth(0);
     vid_stall_pct  = 10;
@@ -1377,7 +1400,7 @@ module scd_tb;
     bit error;
     startup();
     set_smooth(1);
-    write_config(random_config());
+    write_config(random_config(stim));
     for (int round = 0; round < 6; round++)
       for (int carrier = 0; carrier < CARRIERS; carrier++) stim.sweep(carrier, 160);
     for (int sweep = 0; sweep < 24; sweep++) begin
@@ -1387,10 +1410,10 @@ module scd_tb;
       if (sweep % 3 == 1) begin
         wait_cycles(4);
         check_status(ST_PENDING, ST_PENDING);
-        write_config(random_config());
+        write_config(random_config(stim));
         command(CMD_COMMIT, 1, error);
       end else begin
-        write_config(random_config());
+        write_config(random_config(stim));
       end
     end
     wait_drained();
@@ -1407,18 +1430,18 @@ module scd_tb;
 
     step("commit with no video, then writes at once");
     for (int i = 0; i < 3; i++) begin
-      write_config(random_config());
+      write_config(random_config(stim));
       command(CMD_COMMIT, 0, error);
-      write_config(random_config());
+      write_config(random_config(stim));
       wait_cycles(8);
       check_status(0, ST_PENDING);
       for (int carrier = 0; carrier < CARRIERS; carrier++) stim.sweep(carrier, 40);
       wait_drained();
     end
     command(CMD_COMMIT, 0, error);
-    write_config(random_config());
+    write_config(random_config(stim));
     command(CMD_COMMIT, 0, error);
-    write_config(random_config());
+    write_config(random_config(stim));
     stim.sweep(1, 30);
     wait_drained();
 
@@ -1429,7 +1452,7 @@ module scd_tb;
       wait_headers(1);
       wait_cycles(phase);
       command(CMD_COMMIT, -1, error);
-      write_config(random_config());
+      write_config(random_config(stim));
       wait_drained();
     end
 
@@ -1440,7 +1463,7 @@ module scd_tb;
     wait_headers(1);
     wait_cycles(5);
     command(CMD_COMMIT, 0, error);
-    write_config(random_config());
+    write_config(random_config(stim));
     command(CMD_COMMIT, 1, error);
     check_status(ST_PENDING, ST_PENDING);
     wait_headers(1);
@@ -1452,25 +1475,43 @@ module scd_tb;
 
   // R3: each reset at minimum length in mid-traffic
   task automatic background_traffic();
+    int carrier;
     while (!traffic_done) begin
-      if (stim.beats.size() < 200) stim.sweep(stim.random_range(0, 3), stim.random_range(5, 260));
+      if (stim.beats.size() < 200) begin
+        carrier = stim.random_range(0, 3);
+        stim.sweep(carrier, stim.random_range(5, 260));
+      end
       @(posedge clk);
     end
   endtask
 
   task automatic apb_activity(int count);
     bit error;
+    int statistic;
     int action;
     for (int i = 0; i < count && !apb_quiet; i++) begin
-      action = stim.random_range(0, 9);
-      if (action < 4)      reg_write(stat_address(stim.random_range(0, STAT_COUNT - 1)), stim.next_random());
+      action = command_random.random_range(0, 9);
+      statistic = command_random.random_range(0, STAT_COUNT - 1);
+      if (action < 4)      reg_write(stat_address(statistic), command_random.next_random());
       else if (action < 7) reg_check(ADDR_OUTPUT);
       else if (action < 8) check_status();
       else                 command(CMD_COMMIT, -1, error);
     end
   endtask
 
+  // Resets are applied between clock edges of both domains, and released
+  // 80 ns later, also clear of the edges, so that no edge sees them change.
+  task automatic wait_reset_moment();
+    real phase;
+    @(negedge clk);
+    #(0.6 + 0.1 * command_random.random_range(0, 15));
+    phase = $realtime - 3.3;
+    phase = phase - 10.0 * $floor(phase / 10.0);
+    if (phase < 0.4 || phase > 9.6) #(0.8);
+  endtask
+
   task automatic reset_pulse(int kind, real skew);
+    bit [11:0] addr;
     bit [31:0] value;
     fork
       begin
@@ -1489,7 +1530,10 @@ module scd_tb;
       begin
         #(80.0 + (kind == 2 ? skew : 0.0));
         if (kind == 1) reg_check(ADDR_COMB_RANK);
-        else reg_write(stim.random_range(0, 1) ? ADDR_OUTPUT : ADDR_INIT_DEV, stim.next_random());
+        else begin
+          addr = command_random.chance(50) ? ADDR_OUTPUT : ADDR_INIT_DEV;
+          reg_write(addr, command_random.next_random());
+        end
       end
     join
   endtask
@@ -1497,6 +1541,7 @@ module scd_tb;
   task automatic test_resets();
     bit error;
     int kind;
+    int delay;
     startup();
     set_smooth(1);
     traffic_done = 0;
@@ -1505,23 +1550,25 @@ module scd_tb;
     join_none
     for (int episode = 0; episode < 6; episode++) begin
       kind = episode / 2;
-      wait_cycles(stim.random_range(100, 500));
+      wait_cycles(command_random.random_range(100, 500));
       while (commits_ok % 2 != (episode + 1) % 2) begin
-        write_config(random_config());
+        write_config(random_config(command_random));
         commit_until_accepted();
       end
       apb_quiet = 0;
+      delay     = command_random.random_range(0, 80);
       fork
-        apb_activity(stim.random_range(2, 8));
+        apb_activity(command_random.random_range(2, 8));
         begin
-          #(stim.random_range(0, 2000) * 0.137);
+          wait_cycles(delay);
           if (kind == 0) wait (!commit_in_flight);
+          wait_reset_moment();
           apb_quiet = 1;
           reset_pulse(kind, (episode == 5) ? 40.0 : 0.0);
         end
       join
       wait_ready();
-      wait_cycles(stim.random_range(50, 300));
+      wait_cycles(command_random.random_range(50, 300));
       check_status();
       if (kind != 1) check_counters();
       if (kind != 0) check_config_registers();
@@ -1537,7 +1584,7 @@ module scd_tb;
     scd_cfg_t cfg;
     startup();
     set_smooth(1);
-    cfg = random_config();
+    cfg = random_config(stim);
     cfg.init_dev = 16'h0800;
     write_config(cfg);
     command(CMD_COMMIT, 0, error);
@@ -1634,7 +1681,7 @@ module scd_tb;
     snapshot_and_check();
 
     step("commit in a gap of an open sweep");
-    write_config(random_config());
+    write_config(random_config(stim));
     stim.header(1);
     stim.cells_from(1, 0, 100, 0);
     stim.cells_from(1, 100, 100, 1, 300);
@@ -1647,7 +1694,7 @@ module scd_tb;
     wait_drained();
 
     step("rank change, last cell directly followed by the flagged header");
-    cfg = random_config();
+    cfg = random_config(stim);
     for (int s = 0; s < STAT_COUNT; s++) cfg.stat_rank[s] = 5'(16 - s);
     write_config(cfg);
     stim.sweep(2, 300);
@@ -1673,7 +1720,7 @@ module scd_tb;
     reg_read(ADDR_COMMAND, 0, 32'hffff_ffff);
     reg_read(ADDR_PARAMS, STAT_COUNT, 32'hffff_ffff);
     check_counters();
-    write_config(random_config());
+    write_config(random_config(stim));
     check_config_registers();
     reg_write(ADDR_MAP_RATES, 32'hffff_ffff);
     reg_write(ADDR_INIT_DEV, 32'hffff_ffff);
@@ -1716,7 +1763,7 @@ module scd_tb;
     step("pending commit seen in status, reinit and init_busy");
     stim.sweep(3, 400);
     wait_headers(1);
-    write_config(random_config());
+    write_config(random_config(stim));
     command(CMD_COMMIT | CMD_SNAPSHOT, 0, error);
     wait_cycles(6);
     check_status(ST_PENDING, ST_PENDING);
@@ -1739,7 +1786,7 @@ module scd_tb;
     snapshot_and_check();
 
     step("presetn alone");
-    write_config(random_config());
+    write_config(random_config(stim));
     stim.sweep(1, 200);
     wait_headers(1);
     wait_cycles(30);
@@ -1764,7 +1811,7 @@ module scd_tb;
     check_status(ST_CLK_RESET, ST_CLK_RESET);
     command(CMD_COMMIT, 1, error);
     command(CMD_SNAPSHOT, 1, error);
-    write_config(random_config());
+    write_config(random_config(stim));
     check_config_registers();
     release_clk_reset();
     #(2500.0);
@@ -1823,8 +1870,6 @@ module scd_tb;
     apb_quiet     = 0;
     scoreboard    = new(reset_config());
     shadow        = reset_config();
-    rst_n         = 1'b0;
-    presetn       = 1'b0;
     scan_en       = 1'b0;
     test_mode     = 1'b0;
     scan_in       = 9'd0;
@@ -1879,11 +1924,22 @@ module scd_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    stim = new(seed);
+    stim          = new(seed);
+    source_random = new(seed, 1);
+    fabric_random = new(seed, 2);
+    sink_random   = new(seed, 3);
+    bus_random    = new(seed, 4);
+    command_random = new(seed, 5);
     for (int i = 0; i < CELLS; i++)
       for (int k = 0; k < 16; k++) hist_store[i][8*k +: 8] = 8'(stim.random_range(70, 190));
 
     clear_clk_state();
+
+    // Both resets fall before the first clock edge, so that every register
+    // sees an asynchronous reset edge whatever its start value
+    #(1.0);
+    rst_n   = 1'b0;
+    presetn = 1'b0;
     void'($value$plusargs("period_ns=%f", period_ns));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     if (!(test_name inside {"workload", "stalls", "commits", "shadow", "resets", "reinit", "short", "half",
