@@ -1,0 +1,88 @@
+# =============================================================================
+# sim.mk : testbench runs in Verilator and in poppy
+# =============================================================================
+
+SIM           ?= poppy
+VERILATOR     ?= verilator
+BENCH_DIR     ?= build/bench
+BENCH_THREADS ?= 4
+
+DESIGN_FIELD   = python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+BENCH_RTL     := $(shell $(DESIGN_FIELD) '" ".join(d["files"])')
+BENCH_SOURCES := $(shell $(DESIGN_FIELD) '" ".join(d["bench"]["files"])')
+BENCH_TOP     := $(shell $(DESIGN_FIELD) 'd["bench"]["top"]')
+BENCH_PERIOD  := $(shell $(DESIGN_FIELD) 'd["clocks"][0]["period_ns"]')
+BENCH_RUNS    ?= $(shell $(DESIGN_FIELD) '" ".join(a.replace(" ", ",") for a in d["bench"]["plusargs"])')
+
+SRAM_VERILOG  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_MODELS  := $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                 tb/models/sg13g2_slgcp_1.v
+
+# A run passes on exit code 0, BENCH PASS as the last line of its own
+# output (Verilator's closing report aside), and no failure anywhere.
+BENCH_VERDICT  = grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' \
+                 && ! grep -qE 'BENCH FAIL|MISMATCH|%Error|Assertion failed|[Ee]rror:' $$log
+
+.PHONY: bench-verilator bench-sim
+
+$(BENCH_DIR)/files.f: FORCE
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# -----------------------------------------------------------------------------
+# Verilator
+# -----------------------------------------------------------------------------
+
+$(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_DIR)/files.f $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_DIR)/verilator
+	@echo "bench: building in Verilator, log in $(BENCH_DIR)/verilator/build.log"
+	$(VERILATOR) --binary --timing --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $(BENCH_TOP) -f $(BENCH_DIR)/files.f -Mdir $(BENCH_DIR)/verilator \
+	    -j $(BENCH_THREADS) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	    || { grep -E '%Error' $(BENCH_DIR)/verilator/build.log | head -20; exit 1; }
+
+bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    name=$$(echo "$$run" | tr -d '+' | tr '=' '-' | tr ',' '_'); \
+	    log=$(BENCH_DIR)/verilator/$$name.log; \
+	    start=$$(date +%s%N); rc=0; \
+	    $(BENCH_DIR)/verilator/V$(BENCH_TOP) +verilator+seed+1 $$(echo "$$run" | tr ',' ' ') \
+	        +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || rc=$$?; \
+	    ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    if [ $$rc -eq 0 ] && $(BENCH_VERDICT); then \
+	        echo "pass  $$name  $$ms ms"; \
+	    else \
+	        echo "FAIL  $$name  $$ms ms, log in $$log"; grep -E 'MISMATCH|%Error' $$log | head -5; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "bench-verilator: $$failed runs failed"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# poppy
+# -----------------------------------------------------------------------------
+
+bench-sim: $(BENCH_DIR)/files.f
+	@mkdir -p $(BENCH_DIR)/sim
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    name=$$(echo "$$run" | tr -d '+' | tr '=' '-' | tr ',' '_'); \
+	    log=$(BENCH_DIR)/sim/$$name.log; \
+	    start=$$(date +%s%N); rc=0; \
+	    $(SIM) sim -f $(BENCH_DIR)/files.f -DFUNCTIONAL --top $(BENCH_TOP) --seed 1 \
+	        --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/sim/cache \
+	        $$(echo "$$run" | tr ',' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1 || rc=$$?; \
+	    ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    if [ $$rc -eq 0 ] && $(BENCH_VERDICT); then \
+	        echo "pass  $$name  $$ms ms"; \
+	    else \
+	        echo "FAIL  $$name  $$ms ms, log in $$log"; grep -E 'MISMATCH|rror' $$log | head -5; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "bench-sim: $$failed runs failed"; exit 1; }
+
+FORCE:
