@@ -1,0 +1,95 @@
+=======================================
+Sea-Clutter Decorrelator: Design Review
+=======================================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was later raised by
+reading the same documents. Each finding below was worked through a concrete
+case. The table gives the failing case, its severity, the fix now in
+*Sea-Clutter Decorrelator: Specification* and *Sea-Clutter Decorrelator:
+Ports and Registers*, or the reason for none, and the test or run that covers
+it. Test names are runs of the testbench (``+test=NAME``), described in
+*Sea-Clutter Decorrelator: Test Plan*.
+
+2. Findings of the first review
+===============================
+
+The ten findings of the first review are listed below.
+
+==== ==================================== ========= ========================================== ======================
+ID   Failing case                         Severity  Fix                                        Covered by
+==== ==================================== ========= ========================================== ======================
+R1   A COMMIT during sweep S of back-to-  serious   The header carries a commit flag; each     commits
+     back full sweeps copied at the next            field group loads from the staging set as
+     header's decode: the last cells of S           the flagged header reaches it; staging is
+     thresholded and weighted with the              locked until the header has loaded the
+     new set                                        last group (specification 4.5)
+R2   THRESHOLD written again while the    serious   A four-phase copy into the clk-side        shadow
+     copy waits for a header; with no               staging set at once; the COMMIT transfer
+     video the copy never happens                   is held for the round trip only
+                                                    (specification 5)
+R3   A toggle handshake left out of phase serious   Four-phase handshake that either reset     resets
+     by one reset alone, with odd or even           returns to idle; reset states crossed
+     commit counts                                  both ways; COMMIT rejected during clk
+                                                    reset; own copy after rst_n; minimum
+                                                    lengths (interface 5)
+R4   Re-initialization requested as the   serious   Start only with the input buffer and E1    reinit
+     last cell is accepted: hangs with              to E9 free of cells; hist_in_ready keeps
+     hist_in_ready held, or write-backs             following its buffer (interface 5.3)
+     land on initialized words
+R5   A 3-cell sweep followed by another   serious   Hold vid_in_ready before acceptance by     short
+     carrier's sweep: cell 0 held inside            the predicted index; gaps tabled
+     the block, latency 23                          (interface 2.2, 2.3)
+R6   A 519-cell sweep followed by another serious   Port A enabled only on the beat's own      half, and the port
+     reads and writes word 0 of combiner            bank; an assertion on every macro          collision assertion
+     bank 1 in one cycle                                                                       in every run
+R7   A compare-exchange sort of 17 values serious   Rank by counting over E11 and E12,         placed timing of
+     needs ten layers, about 16 ns                  selection by rank match at E13             E11 to E13 (runs/)
+R8   The macro clock lead leaves hold     minor     Hold repair on macro inputs after the      hold at both corners
+     slack of -0.29 ns (slow) and                   tree, about 240 delay cells                after the clock tree
+     -0.10 ns (fast) on B_DIN                                                                  (next layout pass)
+R9   The locked cells setting admits 1.5  minor     Not a change of the limits: the setting    cell counts per
+     times 60,000                                   is a ceiling; STAT_COUNT is set from the   STAT_COUNT (runs/)
+                                                    measured count
+R10  The history interfaces have 260      minor     Corrected in the plan                      pin placement check
+     pins, not 262                                                                             in CI
+==== ==================================== ========= ========================================== ======================
+
+3. Cases of the second review
+=============================
+
+Six cases were raised later by reading the plan. Each held for the plan as it
+then stood, and each is fixed in the specification.
+
+==== ==================================== ========= ========================================== ======================
+ID   Failing case                         Severity  Fix                                        Covered by
+==== ==================================== ========= ========================================== ======================
+S1   After rst_n in mid-traffic, words    serious   rst_n restarts both history streams by     resets
+     offered for lost cells are taken               contract; hist_in_ready stays low until
+     during initialization and every                the first initialization ends
+     later cell is joined with another              (interface 5.2)
+     cell's history
+S2   presetn between the copy request     serious   The clk side waits 3 cycles after its      resets, shadow
+     and the clk copy makes clk copy                copy and discards it if the request falls
+     reset values; APB writes land on               or the pclk reset state rises; writes are
+     the copying edge of the fetch                  held during the own copy (specification
+                                                    5.2)
+S3   19 registers from vid_in to vid_out  serious   The E17 stage loads the vid_out buffer;    every run: latency
+     make the transfer-to-transfer                  latency is measured transfer to transfer   on every stall-free
+     latency 19, one cell off the                   (interface 1.6)                            beat
+     display's raw video delay
+S4   A COMMIT in a 40-cycle gap inside an serious   Apply at once only with no sweep open and  commits
+     open sweep applied at once: the                the pipeline empty (specification 4.5)
+     sweep's two halves use two sets
+S5   Statistic ranks loaded when the      serious   A field used to load stage Es loads as     commits
+     flagged header reaches E11 change              the flagged header enters E(s-1): ranks
+     the last cell of the previous sweep            at E12, weights at E13 (specification
+                                                    4.5)
+S6   A cell accepted at the edge of a     serious   Start only with the input buffer free of   reinit
+     re-initialization request writes               cells; the initialization writes are not
+     back over it; a vid_out stall                  qualified by advance, so no word is
+     skips words of the initialization              skipped (specification 4.4)
+==== ==================================== ========= ========================================== ======================
