@@ -310,6 +310,7 @@ module scd_tb;
   real         clk_release_time;
   real         pclk_reset_time;
   real         pclk_release_time;
+  int          pclk_resets;
   bit          reinit_requested;
   bit          reinit_committed;
   bit          reinit_window;
@@ -849,6 +850,7 @@ module scd_tb;
 
   task automatic assert_pclk_reset();
     presetn         = 1'b0;
+    pclk_resets++;
     pclk_reset_time = $realtime;
     shadow          = reset_config();
     stale_state     = 1;
@@ -907,6 +909,7 @@ module scd_tb;
   task automatic apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                               output bit [31:0] rdata, output bit error, output int waits,
                               output bit abandoned);
+    int resets_at_start = pclk_resets;
     apb_busy  = 1;
     abandoned = 0;
     waits     = 0;
@@ -917,14 +920,15 @@ module scd_tb;
     apb_pwrite  = write;
     apb_paddr   = addr;
     apb_pwdata  = wdata;
-    @(negedge pclk);
-    apb_penable = 1'b1;
+    @(negedge pclk or negedge presetn);
+    if (presetn && pclk_resets == resets_at_start) apb_penable = 1'b1;
     forever begin
-      @(posedge pclk or negedge presetn);
-      if (!presetn) begin
+      if (!presetn || pclk_resets != resets_at_start) begin
         abandoned = 1;
         break;
       end
+      @(posedge pclk or negedge presetn);
+      if (!presetn) continue;
       if (apb_pready === 1'b1) break;
       waits++;
       if (waits > APB_LIMIT) begin
@@ -1418,6 +1422,18 @@ module scd_tb;
     end
     wait_drained();
     check_status(0, ST_PENDING);
+
+    step("commit in a 40-cycle gap of an open sweep");
+    write_config(random_config(stim));
+    stim.header(1);
+    stim.cells_from(1, 0, 80, 0);
+    stim.cells_from(1, 80, 80, 1, 40);
+    stim.sweep(2, 60);
+    wait_cell_index(79);
+    wait_cycles(2);
+    command(CMD_COMMIT, 0, error);
+    check_status(ST_PENDING, ST_PENDING);
+    wait_drained();
     snapshot_and_check();
   endtask
 
@@ -1573,6 +1589,42 @@ module scd_tb;
       if (kind != 1) check_counters();
       if (kind != 0) check_config_registers();
     end
+
+    // A set in use that differs from the reset values, so that a copy of
+    // reset values cannot pass for either allowed outcome
+    step("presetn at each phase of a commit");
+    for (int phase = 0; phase < 16; phase++) begin
+      write_config(random_config(command_random));
+      commit_until_accepted();
+      while (set_outstanding) @(posedge clk);
+      write_config(random_config(command_random));
+      wait_cycles(command_random.random_range(20, 60));
+      fork
+        command(CMD_COMMIT, -1, error);
+        begin
+          @(negedge pclk);
+          #(2.1 + 9.0 * phase);
+          assert_pclk_reset();
+          #(80.0);
+          release_pclk_reset();
+        end
+      join
+      wait_cycles(12);
+      check_config_registers();
+      check_status();
+    end
+
+    step("commands rejected while rst_n is held");
+    wait_cycles(50);
+    wait_reset_moment();
+    assert_clk_reset();
+    #(300.0);
+    check_status(ST_CLK_RESET, ST_CLK_RESET);
+    command(CMD_COMMIT, 1, error);
+    wait_reset_moment();
+    release_clk_reset();
+    wait_ready();
+    check_counters();
     traffic_done = 1;
     wait_drained();
     snapshot_and_check();
@@ -1918,6 +1970,7 @@ module scd_tb;
     pclk_reset_time = 0.0;
     pclk_release_time = 0.0;
     release_cycle = 0;
+    pclk_resets   = 0;
     traffic_done  = 0;
     stale_state   = 1;
     stale_dirty   = 0;
