@@ -1835,6 +1835,11 @@ module scd_tb;
     wait_ready();
     stim.sweep(0, 100);
     wait_drained();
+    write_config(random_config(stim));
+    command(CMD_COMMIT | CMD_REINIT, 0, error);
+    wait_ready();
+    stim.sweep(1, 100);
+    wait_drained();
     snapshot_and_check();
 
     step("presetn alone");
