@@ -69,6 +69,10 @@ INPUTS_3_pdn       := flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_scan.odb
 INPUTS_4_place     := flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.odb
 INPUTS_5_repair    := flow/repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_place.odb
 INPUTS_6_detail    := flow/detail.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_repair.odb
+INPUTS_7_cts       := flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_detail.odb
+INPUTS_8_timing    := flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_cts.odb
+INPUTS_9_groute    := flow/groute.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_timing.odb
+INPUTS_10_route    := flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_groute.odb
 
 $(FLOW_DIR)/1_floorplan.sha: $(SYN_DIR)/$(TOP).v
 $(FLOW_DIR)/2_scan.sha: $(FLOW_DIR)/1_floorplan.odb
@@ -76,6 +80,10 @@ $(FLOW_DIR)/3_pdn.sha: $(FLOW_DIR)/2_scan.odb
 $(FLOW_DIR)/4_place.sha: $(FLOW_DIR)/3_pdn.odb
 $(FLOW_DIR)/5_repair.sha: $(FLOW_DIR)/4_place.odb
 $(FLOW_DIR)/6_detail.sha: $(FLOW_DIR)/5_repair.odb
+$(FLOW_DIR)/7_cts.sha: $(FLOW_DIR)/6_detail.odb
+$(FLOW_DIR)/8_timing.sha: $(FLOW_DIR)/7_cts.odb
+$(FLOW_DIR)/9_groute.sha: $(FLOW_DIR)/8_timing.odb
+$(FLOW_DIR)/10_route.sha: $(FLOW_DIR)/9_groute.odb
 
 $(FLOW_DIR)/%.sha: $(TECH_DIR)/libraries.tcl FORCE
 	@$(HASH) $@ $(INPUTS_$*)

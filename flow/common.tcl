@@ -60,3 +60,85 @@ proc read_constraints {sdc} {
         error "constraints: $sdc gave warnings"
     }
 }
+
+# -----------------------------------------------------------------------------
+# Repairs
+# -----------------------------------------------------------------------------
+
+# The SRAM inputs get a wider hold margin than the registers, because their
+# hold times are large and move most between the corners. The extra
+# uncertainty on the macro clock pins lasts for the repair only.
+proc repair_hold {} {
+    set macro_clocks [get_pins -of_objects [get_cells -hier -filter "ref_name == $::macro_cell"] \
+        -filter "name =~ *_CLK"]
+    set_clock_uncertainty -hold [expr {0.05 + $::macro_hold_margin - $::hold_margin}] $macro_clocks
+    repair_timing -hold -hold_margin $::hold_margin
+    set_clock_uncertainty -hold 0.05 $macro_clocks
+}
+
+proc write_summary {file} {
+    set summary [open $file w]
+    foreach corner {slow fast} {
+        puts $summary [format "%-5s setup wns %8.3f tns %10.3f hold wns %8.3f tns %10.3f" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    }
+    close $summary
+    puts [read [open $file]]
+}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Global route with the stage settings; returns the total overflow from the
+# router's final table
+proc route_globally {report} {
+    set_routing_layers -signal $::route_layers -clock $::route_layers
+    dict for {layer adjustment} $::layer_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    with_output_to_variable messages {
+        global_route -allow_congestion -verbose -congestion_report_file $report
+    }
+    puts -nonewline $messages
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow]} {
+        error "route: no overflow total in the router's report"
+    }
+    return $overflow
+}
+
+# -----------------------------------------------------------------------------
+# Clock arrivals
+# -----------------------------------------------------------------------------
+
+# Mean late arrival of the rising clock; pins that no clock reaches are left out
+proc mean_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "mean_arrival: no clock reaches the pins"
+    }
+    return [expr {$sum / $count}]
+}
+
+proc macro_lead {} {
+    set registers {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ne $::macro_cell} {
+            lappend registers $pin
+        }
+    }
+    return [expr {[mean_arrival $registers] - [mean_arrival [get_pins [macro_clock_pins]]]}]
+}
+
+proc macro_clock_pins {} {
+    return [get_pins -of_objects [get_cells -hier -filter "ref_name == $::macro_cell"] -filter "name =~ *_CLK"]
+}

@@ -83,6 +83,40 @@ set scan_first_port(pclk) 8
 set place_density     0.60
 set place_seed        1
 set timing_driven     1
+set routability_driven 1
+set routability_target 0.9
 set slew_margin       10
 set cap_margin        10
 set legal_stages      {6_detail}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size  8
+set cts_max_skew      0.15
+set macro_clock_pins  {A_CLK B_CLK}
+set macro_lead        0.70
+set macro_lead_step   sg13g2_buf_2
+set macro_root_cell   sg13g2_buf_8
+set macro_root_height 30.0
+
+# -----------------------------------------------------------------------------
+# Repair after the tree
+# -----------------------------------------------------------------------------
+
+set hold_margin       0.05
+set macro_hold_margin 0.10
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set route_layers      Metal2-Metal5
+set layer_adjustment  {Metal2 0.5 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+set antenna_cell      sg13g2_antennanp
+set antenna_margin    30
+set groute_setup_floor -0.10
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_rounds    3

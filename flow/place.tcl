@@ -14,6 +14,9 @@ read_constraints $flow_sdc
 set options [list -density $place_density -random_seed $place_seed -skip_io]
 if {$timing_driven} {
     set options [list -density $place_density -random_seed $place_seed -timing_driven]
+    if {$routability_driven} {
+        lappend options -routability_driven -routability_target_rc_metric $routability_target
+    }
 }
 global_placement {*}$options
 

@@ -1,0 +1,123 @@
+# =============================================================================
+# cts.tcl : clock trees of clk and pclk, and the macro clock branch
+# =============================================================================
+
+source flow/common.tcl
+
+open_stage 6_detail slow
+read_constraints $flow_sdc
+estimate_parasitics -placement
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Macro clock pins off the register tree
+# -----------------------------------------------------------------------------
+
+# The SRAM clock pins are taken off clk before the tree is built, so the tree
+# builder balances the registers alone; they get their own branch below
+set macro_net [odb::dbNet_create $block clk_macro]
+$macro_net setSigType CLOCK
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach pin $macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        $iterm connect $macro_net
+        lappend macro_pins "[$inst getName]/$pin"
+    }
+}
+puts "cts: [llength $macro_pins] macro clock pins on their own branch"
+
+# -----------------------------------------------------------------------------
+# Register trees
+# -----------------------------------------------------------------------------
+
+clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+    -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Macro branch
+# -----------------------------------------------------------------------------
+
+# The branch starts at the clock entry, beside the register tree's root
+set clk_port [$block findBTerm clk]
+set clk_net [$clk_port getNet]
+set port_box [$clk_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [$port_box yMax]
+set root [odb::dbInst_create $block [$db findMaster $macro_root_cell] clk_macro_root]
+[$root findITerm A] connect $clk_net
+[$root findITerm X] connect $macro_net
+$root setLocation $port_x [expr {$port_y + round($macro_root_height * $dbu)}]
+$root setPlacementStatus PLACED
+global_connect
+
+clock_tree_synthesis -clk_nets clk_macro -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc add_delay_step {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set root_net [[$::root findITerm X] getNet]
+    set buffer [insert_buffer -buffer_cell $::macro_lead_step -net [$root_net getName] \
+        -buffer_name clk_macro_delay -net_name clk_macro_delay \
+        -location [list [expr {double($::port_x) / $dbu}] [expr {double($::port_y) / $dbu + $::macro_root_height}]]]
+    estimate_parasitics -placement
+    return $buffer
+}
+
+proc drop_buffer {buffer} {
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+}
+
+# Buffers at the branch root delay the macros until they lead the registers
+# by the planned amount; the last one stays only if it brings the lead nearer
+set lead [macro_lead]
+set steps 0
+while {$lead > $macro_lead} {
+    set buffer [add_delay_step]
+    set new_lead [macro_lead]
+    puts [format "cts: lead %.3f ns with %d delay buffers" $new_lead [expr {$steps + 1}]]
+    if {abs($new_lead - $macro_lead) >= abs($lead - $macro_lead)} {
+        drop_buffer $buffer
+        break
+    }
+    set lead $new_lead
+    incr steps
+}
+puts [format "cts: macro branch leads the registers by %.3f ns at the slow corner, %d delay buffers" \
+    [macro_lead] $steps]
+
+# -----------------------------------------------------------------------------
+# Legalize and save
+# -----------------------------------------------------------------------------
+
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_tns
+
+save_stage 7_cts
