@@ -1,0 +1,89 @@
+# =============================================================================
+# own_checks.mk : scan, reset and idle power checks of scd
+# =============================================================================
+
+.PHONY: check-scan check-xreset check-idle-power
+.PHONY: own-checks-bad check-scan-bad check-xreset-bad check-idle-power-bad
+
+OWN_DIR        := $(BUILD)/own
+
+# The final layout if there is one, else the latest numbered stage
+OWN_STAGE      ?= $(or $(if $(wildcard $(FLOW_DIR)/final.odb),final), \
+                  $(shell ls $(FLOW_DIR) 2>/dev/null | sed -n 's/^\([0-9][0-9]*_[a-z_]*\)\.odb$$/\1/p' | sort -n | tail -1))
+OWN_NETLIST    ?= $(FLOW_DIR)/$(OWN_STAGE).v
+OWN_SPEF       ?= $(wildcard $(FLOW_DIR)/$(OWN_STAGE).spef)
+SCAN_CHAINS    ?= $(FLOW_DIR)/scan_chains.txt
+IDLE_LIMIT_PCT ?= 15
+
+# Gate-level runs go through the hook with THREADS threads
+OWN_ENV        := SIM_HOOK=tools/gate_sim.sh THREADS=$(THREADS) PNR_RUN='$(PNR_RUN)'
+
+SCAN_CHECK     := $(OWN_ENV) python3 scripts/check_scan.py --netlist $(OWN_NETLIST) --chains $(SCAN_CHAINS)
+XRESET_CHECK   := $(OWN_ENV) python3 scripts/check_xreset.py --netlist $(OWN_NETLIST)
+POWER_CHECK     = $(OWN_ENV) python3 scripts/check_idle_power.py --stage $(OWN_STAGE) --flow-dir $(FLOW_DIR) \
+                  --stat-count $(STAT_COUNT) $(if $(OWN_SPEF),--spef $(OWN_SPEF))
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+check-scan:
+	$(SCAN_CHECK) --work $(OWN_DIR)/scan
+
+check-xreset:
+	$(XRESET_CHECK) --work $(OWN_DIR)/xreset
+
+check-idle-power:
+	$(POWER_CHECK) --limit-pct $(IDLE_LIMIT_PCT) --work $(OWN_DIR)/power
+
+# -----------------------------------------------------------------------------
+# Bad inputs: each must fail, and for the reason given
+# -----------------------------------------------------------------------------
+
+own-checks-bad: check-scan-bad check-xreset-bad check-idle-power-bad
+
+# One flop of chain 5 fed from two flops back, and one scan input of chain 3
+# tied low
+check-scan-bad:
+	@mkdir -p $(OWN_DIR)
+	@for case in "skip-chain 5" "cut-chain 3"; do \
+	    set -- $$case; \
+	    log=$(OWN_DIR)/scan_$$1.log; \
+	    if $(SCAN_CHECK) --work $(OWN_DIR)/scan_$$1 --$$1 $$2 > $$log 2>&1; then \
+	        echo "check-scan-bad: a netlist with $$case passed"; exit 1; \
+	    fi; \
+	    grep -E "^(SCAN chain $$2 |check_scan: FAIL)" $$log; \
+	    grep -qE "^SCAN chain $$2 .* wrong [1-9]" $$log \
+	        || { echo "check-scan-bad: $$case failed for another reason"; exit 1; }; \
+	done
+	@echo "check-scan-bad: both broken chains fail, as they must"
+
+# The intake's re-initialization flag without its reset
+check-xreset-bad:
+	@mkdir -p $(OWN_DIR)
+	@if $(XRESET_CHECK) --work $(OWN_DIR)/xreset_tied --tie-reset 'u_intake.reinit_wait$$_DFFE_PP0P_' \
+	    > $(OWN_DIR)/xreset_tied.log 2>&1; then \
+	    echo "check-xreset-bad: a register without reset passed"; exit 1; \
+	fi
+	@grep -E "^(check_xreset: (RESET_B|FAIL)|XRESET (ready|samples))" $(OWN_DIR)/xreset_tied.log
+	@grep -qE "^check_xreset: FAIL, [1-9][0-9]* unknown control outputs" $(OWN_DIR)/xreset_tied.log \
+	    || { echo "check-xreset-bad: failed for another reason"; exit 1; }
+	@echo "check-xreset-bad: the register without reset fails, as it must"
+
+# A limit of 1%, and an idle window of zero length
+check-idle-power-bad:
+	@mkdir -p $(OWN_DIR)
+	@if $(POWER_CHECK) --limit-pct 1 --work $(OWN_DIR)/power_limit > $(OWN_DIR)/power_limit.log 2>&1; then \
+	    echo "check-idle-power-bad: a limit of 1% passed"; exit 1; \
+	fi
+	@grep -E "^(FIGURE|check_idle_power: FAIL)" $(OWN_DIR)/power_limit.log
+	@grep -qE "^check_idle_power: FAIL, idle power is .* over 1%" $(OWN_DIR)/power_limit.log \
+	    || { echo "check-idle-power-bad: the 1% limit failed for another reason"; exit 1; }
+	@if $(POWER_CHECK) --limit-pct $(IDLE_LIMIT_PCT) --idle 80000 80000 --work $(OWN_DIR)/power_zero \
+	    > $(OWN_DIR)/power_zero.log 2>&1; then \
+	    echo "check-idle-power-bad: an idle window of zero length passed"; exit 1; \
+	fi
+	@grep -E "^check_idle_power: (idle window|FAIL)" $(OWN_DIR)/power_zero.log
+	@grep -q "^check_idle_power: FAIL, the idle window has zero length" $(OWN_DIR)/power_zero.log \
+	    || { echo "check-idle-power-bad: the empty window failed for another reason"; exit 1; }
+	@echo "check-idle-power-bad: both fail, as they must"
