@@ -163,3 +163,13 @@ check-withdrawn: $(TECH_DIR)/libraries.tcl
 # =============================================================================
 # Testbench targets
 # =============================================================================
+
+# =============================================================================
+# Own sign-off checks: scan shift, reset from X, idle power
+# =============================================================================
+
+include tools/own_checks.mk
+
+.PHONY: own-checks
+
+own-checks: check-scan check-xreset check-idle-power
