@@ -22,12 +22,13 @@ SCOPE_SAIF = "activity_top/bench/dut"
 ANNOTATED_SHARE = 0.9
 
 
+# The command line may open with settings of its own, so the shell runs it
 def layout_run(script, work, log, settings):
-    command = shlex.split(sim.need_env("PNR_RUN")) + [script]
+    command = "%s %s" % (sim.need_env("PNR_RUN"), shlex.quote(script))
     environment = dict(os.environ, FLOW_DIR=work, **settings)
     start = time.time()
     with open(log, "w") as handle:
-        status = subprocess.call(command, stdout=handle, stderr=subprocess.STDOUT, env=environment)
+        status = subprocess.call(command, shell=True, stdout=handle, stderr=subprocess.STDOUT, env=environment)
     if status != 0:
         raise sim.CheckError("%s exited with %d, see %s" % (script, status, log))
     return open(log).read().splitlines(), time.time() - start
