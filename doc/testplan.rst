@@ -103,11 +103,13 @@ Registers        reset values, field masks, ``apb_paddr[1:0]`` ignored,         
                  completion in the first access cycle
 Errors           ``apb_pslverr`` on unmapped addresses and writes to read-only    4.1, 4.4
                  registers, with nothing changed
-Commands         a COMMIT rejected while a set is pending in an open sweep,       4.4
-                 accepted when none can be, rejected while ``rst_n`` is held
+Commands         a COMMIT rejected while a set is pending in an open sweep,       4.1, 4.4
+                 accepted when none can be, rejected in the first access cycle
+                 while ``rst_n`` is held, ``apb_pready`` low for 8 to 10 cycles
+                 otherwise
 Counters         SWEEPS, FRAME_ERRORS and DETECTIONS within the counts seen at    4.5
                  the start and end of the SNAPSHOT, exact when idle, 0 after
-                 ``rst_n``
+                 either reset
 Status           each STATUS bit where its value is settled at both ends of the   4.6
                  read, three pclk cycles of lag allowed
 Scan output      ``scan_out`` is 0 in functional mode                             1.1
@@ -218,9 +220,7 @@ staging copied when the command is carried out  resets
 =========
 
 Scan shift is not exercised, and ``scan_en`` stays low in every run. Latency,
-ready and history timing are checked exactly only without stalls; with stalls
+ready and history timing are checked exactly only without stalls. With stalls
 only their bounds are checked. STATUS.SHADOW_STALE is checked only where
 writes since the last COMMIT cannot matter, because the documents name
-``presetn`` alone as what sets it. The SWEEPS, FRAME_ERRORS and DETECTIONS
-registers are not checked between ``presetn`` alone and the next SNAPSHOT,
-because the documents do not say whether ``presetn`` clears them.
+``presetn`` alone as what sets it.

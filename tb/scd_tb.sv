@@ -855,8 +855,12 @@ module scd_tb;
     shadow          = reset_config();
     stale_state     = 1;
     stale_dirty     = 0;
-    snap_known      = 0;
+    snap_known      = 1;
     apb_psel        = 1'b0;
+    foreach (snap_low[i]) begin
+      snap_low[i]  = 0;
+      snap_high[i] = 0;
+    end
     apb_penable     = 1'b0;
     if (reset_window) scoreboard.reset_choice(shadow);
   endtask
@@ -1011,8 +1015,14 @@ module scd_tb;
                                       int waits, bit abandoned, real start);
     bit [31:0] bits = request.data;
     int        detections;
-    if (bits[2:0] == 3'd0 && !abandoned && (waits != 0 || error) && pclk_settled(start))
+    if (bits[2:0] == 3'd0 && !abandoned && (waits != 0 || error) && pclk_settled(start) && !reset_window)
       fail($sformatf("COMMAND %0h with no bit set took %0d wait cycles, pslverr %0b", bits, waits, error));
+    if (bits[2:0] != 3'd0 && !abandoned && clk_side_idle(start) && clk_reset_time < start && pclk_settled(start)
+        && (waits < 8 || waits > 10))
+      fail($sformatf("COMMAND %0h held pready low for %0d cycles, expected 8 to 10", bits, waits));
+    if (bits[2:0] != 3'd0 && !abandoned && !rst_n && start > clk_reset_time + 4 * PCLK_NS
+        && (waits != 0 || !error))
+      fail($sformatf("COMMAND %0h during rst_n took %0d wait cycles, pslverr %0b", bits, waits, error));
     if (bits[0]) begin
       commit_in_flight = 0;
       scoreboard.commit_end(command_id, abandoned ? END_UNKNOWN : error ? END_ERROR : END_OK, frame_open);
@@ -1586,7 +1596,7 @@ module scd_tb;
       wait_ready();
       wait_cycles(command_random.random_range(50, 300));
       check_status();
-      if (kind != 1) check_counters();
+      check_counters();
       if (kind != 0) check_config_registers();
     end
 
@@ -1853,6 +1863,7 @@ module scd_tb;
     release_pclk_reset();
     wait_cycles(12);
     check_config_registers();
+    check_counters();
     check_status(ST_STALE, ST_STALE);
     wait_drained();
     commit_until_accepted();
