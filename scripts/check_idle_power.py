@@ -17,8 +17,8 @@ import netlist_sim as sim
 
 NAME = "check_idle_power"
 HERE = os.path.dirname(os.path.abspath(__file__))
-SCOPE_SIM = "activity_top.bench.dut"
-SCOPE_SAIF = "activity_top/bench/dut"
+SCOPE_SIM = "activity_top.bench.dut.core"
+SCOPE_SAIF = "activity_top/bench/dut/core"
 ANNOTATED_SHARE = 0.9
 
 
@@ -52,6 +52,31 @@ def bench_files(work, stat_count):
         open(copy, "w").write(text)
         files.append(copy)
     return files, bench["plusargs"]
+
+
+# The bench requires scan_out low in functional mode, as the RTL ties it. The
+# netlist becomes scd_top_core under a scd_top that ties the port, so the
+# chain ends keep their own loads and drivers.
+def functional_top(text):
+    header = re.search(r"^module\s+scd_top\s*\(([^;]*)\);", text, re.M)
+    if not header:
+        raise sim.CheckError("the netlist has no module scd_top")
+    ports = [name.strip() for name in header.group(1).split(",")]
+    body = text[header.end():]
+    declarations = re.findall(r"^\s*((?:input|output)\s*(?:\[\d+:\d+\])?\s*(\w+))\s*;", body, re.M)
+    declared = {name: line for line, name in declarations}
+    if sorted(declared) != sorted(ports) or "scan_out" not in declared:
+        raise sim.CheckError("the ports of scd_top are not all declared")
+    connections = ",\n    ".join(".%s(%s)" % (name, "chain_ends" if name == "scan_out" else name)
+                                   for name in ports)
+    return "".join([
+        text[:header.start()], "module scd_top_core (", header.group(1), ");", body,
+        "\nmodule scd_top (%s);\n" % ", ".join(ports),
+        "".join(" %s;\n" % declared[name] for name in ports),
+        " wire [8:0] chain_ends;\n",
+        " scd_top_core core (\n    %s);\n" % connections,
+        " assign scan_out = 9'd0;\n",
+        "endmodule\n"])
 
 
 def window(lines, name, override):
@@ -103,14 +128,8 @@ def main():
     layout_run(os.path.join(HERE, "stage_netlist.tcl"), work, os.path.join(work, "stage_netlist.log"),
                {"STAGE": options.stage, "NETLIST": netlist})
 
-    # The bench requires scan_out low in functional mode, as the RTL ties it;
-    # the chain ends keep their other loads
-    text, count = re.subn(r"^(\s*assign\s+scan_out\[\d+\]\s*=\s*)[^;]+;", r"\g<1>1'b0;",
-                          open(netlist).read(), flags=re.M)
-    if count != 9:
-        raise sim.CheckError("%d scan_out assignments in the netlist, not 9" % count)
     functional = os.path.join(work, "functional.v")
-    open(functional, "w").write(text)
+    open(functional, "w").write(functional_top(open(netlist).read()))
 
     files, plusargs = bench_files(work, options.stat_count)
     files = sim.liberty_models(work) + [functional] + files
