@@ -254,24 +254,22 @@ package scd_model_pkg;
   // ---------------------------------------------------------------------------
 
   class scd_scoreboard;
-    scd_model  states [$];
-    op_t       ops [$];
+    scd_model   states [$];
+    op_t        ops [$];
     bit [127:0] history_words [$];
-    int        history_cells [$];
-    scd_cfg_t  reset_choices [$];
-    bit        reset_open;
-    int        last_reset_commit;
-    int        forks;
-    int        widest;
-    string     note;
+    int         history_cells [$];
+    scd_cfg_t   reset_choices [$];
+    bit         reset_open;
+    int         forks;
+    int         widest;
+    string      note;
 
     function new(scd_cfg_t start_cfg);
       scd_model first = new(start_cfg);
       states.push_back(first);
-      reset_open        = 0;
-      last_reset_commit = -1;
-      forks             = 0;
-      widest            = 1;
+      reset_open = 0;
+      forks      = 0;
+      widest     = 1;
     endfunction
 
     function void add(op_t op);
@@ -328,7 +326,7 @@ package scd_model_pkg;
     endfunction
 
     // Beats in flight and words not yet joined are lost in the reset
-    function void reset_begin(int commit_count);
+    function void reset_begin();
       op_t op;
       ops.delete();
       history_cells.delete();
@@ -338,9 +336,8 @@ package scd_model_pkg;
         states[i].expected_history.delete();
       end
       reset_choices.delete();
-      reset_open        = 1;
-      last_reset_commit = commit_count;
-      op.kind = OP_RESET;
+      reset_open = 1;
+      op.kind    = OP_RESET;
       ops.push_back(op);
     endfunction
 

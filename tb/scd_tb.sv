@@ -263,12 +263,12 @@ module scd_tb;
   bit          vid_fire;
   bit          vid_head_armed;
   int          vid_gap_left;
-  int          vid_stall_pct;
+  int          vid_stall_percent;
   int          hist_return_cells [$];
   bit          hist_fire;
-  int          hist_stall_pct;
+  int          hist_stall_percent;
   bit [127:0]  hist_store [CELLS];
-  int          out_stall_pct;
+  int          out_stall_percent;
   int          out_burst_max;
   int          vid_out_low_left;
   int          hist_out_low_left;
@@ -281,7 +281,7 @@ module scd_tb;
   int          last_accept [CELLS];
 
   // Ordering, latency and history timing
-  bit          smooth;
+  bit          stall_free;
   int          epoch;
   int          beat_seq;
   int          output_seq;
@@ -512,7 +512,7 @@ module scd_tb;
         end
         if (vid_gap_left > 0) begin
           vid_gap_left--;
-        end else if (vid_stall_pct == 0 || !source_random.chance(vid_stall_pct)) begin
+        end else if (vid_stall_percent == 0 || !source_random.chance(vid_stall_percent)) begin
           beat           = stim.beats.pop_front();
           vid_head_armed = 0;
           vid_in_valid   = 1'b1;
@@ -531,7 +531,7 @@ module scd_tb;
     end
     if (!hist_in_valid) begin
       for (int k = 0; k < 4; k++) hist_in_data[32*k +: 32] = fabric_random.next_random();
-      if (stim.cells.size() > 0 && (hist_stall_pct == 0 || !fabric_random.chance(hist_stall_pct))) begin
+      if (stim.cells.size() > 0 && (hist_stall_percent == 0 || !fabric_random.chance(hist_stall_percent))) begin
         hist_in_valid = 1'b1;
         hist_in_data  = hist_store[stim.cells[0]];
       end
@@ -539,12 +539,12 @@ module scd_tb;
   end
 
   always @(negedge clk) if (stim != null) begin
-    if (smooth) begin
+    if (stall_free) begin
       vid_out_ready  = !vid_out_hold;
       hist_out_ready = 1'b1;
     end else begin
-      if (vid_out_low_left == 0 && sink_random.chance(out_stall_pct)) vid_out_low_left = sink_random.random_range(1, out_burst_max);
-      if (hist_out_low_left == 0 && sink_random.chance(out_stall_pct)) hist_out_low_left = sink_random.random_range(1, out_burst_max);
+      if (vid_out_low_left == 0 && sink_random.chance(out_stall_percent)) vid_out_low_left = sink_random.random_range(1, out_burst_max);
+      if (hist_out_low_left == 0 && sink_random.chance(out_stall_percent)) hist_out_low_left = sink_random.random_range(1, out_burst_max);
       vid_out_ready  = vid_out_low_left == 0 && !vid_out_hold;
       hist_out_ready = hist_out_low_left == 0;
       if (vid_out_low_left > 0) vid_out_low_left--;
@@ -589,7 +589,7 @@ module scd_tb;
       beat_records.push_back(record);
       cell_records.push_back(record);
       accepted_beats++;
-      if (smooth) consume_at.push_back(cycle + 10);
+      if (stall_free) consume_at.push_back(cycle + 10);
       if (vid_in_last) frame_open = 0;
       last_cell_index = index;
       cells_seen++;
@@ -623,7 +623,7 @@ module scd_tb;
       return;
     end
     record = cell_records.pop_front();
-    if (smooth && record.epoch == epoch) begin
+    if (stall_free && record.epoch == epoch) begin
       if (cycle != record.cycle + 11)
         fail($sformatf("cell %0d returned its history %0d cycles after acceptance, expected 11",
                        record.index, cycle - record.cycle));
@@ -652,7 +652,7 @@ module scd_tb;
     end
     record  = beat_records.pop_front();
     latency = cycle - record.cycle;
-    if (smooth && record.epoch == epoch) begin
+    if (stall_free && record.epoch == epoch) begin
       exact_latency++;
       if (latency != LATENCY)
         fail($sformatf("beat %0d latency %0d cycles without stalls, expected %0d", record.seq, latency, LATENCY));
@@ -684,7 +684,7 @@ module scd_tb;
       scoreboard.reset_end();
       check_note();
     end else if (reinit_requested && run >= INIT_CYCLES) begin
-      if (smooth && run > INIT_CYCLES + REINIT_SLACK)
+      if (stall_free && run > INIT_CYCLES + REINIT_SLACK)
         fail($sformatf("re-initialization held vid_in_ready low for %0d cycles", run));
       reinit_requested = 0;
       reinit_committed = 0;
@@ -703,7 +703,7 @@ module scd_tb;
     if (vid_in_ready === 1'b1 && interlock)
       fail($sformatf("vid_in_ready high while cell %0d was accepted %0d cycles ago",
                      frame_next, cycle - last_accept[frame_next]));
-    exact = smooth && !reset_window && !reinit_window && rst_n;
+    exact = stall_free && !reset_window && !reinit_window && rst_n;
     if (exact) exact_ready++;
     if (exact && vid_in_ready !== !interlock)
       fail($sformatf("vid_in_ready %0b, expected %0b from the interlock rule (predicted cell %0d)",
@@ -716,7 +716,7 @@ module scd_tb;
     end
     if (reset_window && (!clk_released || cycle - release_cycle < INIT_CYCLES) && hist_in_ready !== 1'b0)
       fail("hist_in_ready high during reset or initialization");
-    if (smooth && !reset_window && rst_n && hist_in_ready !== (hist_count < 2))
+    if (stall_free && !reset_window && rst_n && hist_in_ready !== (hist_count < 2))
       fail($sformatf("hist_in_ready %0b with %0d words in the input buffer", hist_in_ready, hist_count));
   endfunction
 
@@ -802,7 +802,7 @@ module scd_tb;
   // ===========================================================================
 
   function automatic void clear_clk_state();
-    scoreboard.reset_begin(commits_ok);
+    scoreboard.reset_begin();
     beat_records.delete();
     cell_records.delete();
     consume_at.delete();
@@ -898,7 +898,6 @@ module scd_tb;
   int           apb_issued;
   int           apb_completed;
   bit           apb_error;
-  bit [31:0]    apb_data;
 
   always @(negedge pclk) if (stim != null) begin
     if (!apb_busy) begin
@@ -971,7 +970,7 @@ module scd_tb;
     end
     if (clk_side_idle(now) && !reinit_window) begin
       mask |= ST_INIT_BUSY;
-    end else if (reinit_committed && low_run > 40 && low_run < INIT_CYCLES - 40 && smooth) begin
+    end else if (reinit_committed && low_run > 40 && low_run < INIT_CYCLES - 40 && stall_free) begin
       expected |= ST_INIT_BUSY;
       mask     |= ST_INIT_BUSY;
     end
@@ -1130,7 +1129,6 @@ module scd_tb;
       if (request.kind == APB_STATUS) status_expectation(expected_start, mask_start);
       apb_transfer(request.write, request.addr, request.data, rdata, error, waits, abandoned);
       apb_error = error;
-      apb_data  = rdata;
       case (request.kind)
         APB_COMMAND: command_end(request, must_accept, counts, error, waits, abandoned, start);
         APB_WRITE:   if (!abandoned) write_end(request, error, waits, start);
@@ -1252,7 +1250,7 @@ module scd_tb;
     while (reset_window || reinit_window) @(posedge clk);
   endtask
 
-  task automatic set_smooth(bit on);
+  task automatic set_stall_free(bit on);
     if (on) begin
       vid_out_hold = 0;
       wait_drained();
@@ -1260,10 +1258,10 @@ module scd_tb;
       consume_at.delete();
     end
     epoch++;
-    smooth = on;
+    stall_free = on;
     if (on) begin
-      vid_stall_pct  = 0;
-      hist_stall_pct = 0;
+      vid_stall_percent  = 0;
+      hist_stall_percent = 0;
     end
   endtask
 
@@ -1309,7 +1307,7 @@ module scd_tb;
     int  first_cycle;
     int  first_beats;
     startup();
-    set_smooth(1);
+    set_stall_free(1);
     for (int round = 0; round < 2; round++)
       for (int carrier = 0; carrier < CARRIERS; carrier++) stim.sweep(carrier, CELLS);
     wait_headers(2);
@@ -1396,16 +1394,16 @@ module scd_tb;
     startup();
     write_config(random_config(stim));
     commit_until_accepted();
-    set_smooth(0);
-    vid_stall_pct  = 10;
-    hist_stall_pct = 25;
-    out_stall_pct  = 8;
+    set_stall_free(0);
+    vid_stall_percent  = 10;
+    hist_stall_percent = 25;
+    out_stall_percent  = 8;
     out_burst_max  = 12;
     fork
       random_traffic(70);
       random_commands(1);
     join
-    set_smooth(1);
+    set_stall_free(1);
     snapshot_and_check();
   endtask
 
@@ -1413,7 +1411,7 @@ module scd_tb;
   task automatic test_commits();
     bit error;
     startup();
-    set_smooth(1);
+    set_stall_free(1);
     write_config(random_config(stim));
     for (int round = 0; round < 6; round++)
       for (int carrier = 0; carrier < CARRIERS; carrier++) stim.sweep(carrier, 160);
@@ -1452,7 +1450,7 @@ module scd_tb;
     bit       error;
     scd_cfg_t next;
     startup();
-    set_smooth(1);
+    set_stall_free(1);
 
     step("commit with no video, then writes at once");
     for (int i = 0; i < 3; i++) begin
@@ -1569,7 +1567,7 @@ module scd_tb;
     int kind;
     int delay;
     startup();
-    set_smooth(1);
+    set_stall_free(1);
     traffic_done = 0;
     fork
       background_traffic();
@@ -1645,7 +1643,7 @@ module scd_tb;
     bit       error;
     scd_cfg_t cfg;
     startup();
-    set_smooth(1);
+    set_stall_free(1);
     cfg = random_config(stim);
     cfg.init_dev = 16'h0800;
     write_config(cfg);
@@ -1665,7 +1663,7 @@ module scd_tb;
     cfg.init_dev = 16'h0033;
     write_config(cfg);
     command(CMD_COMMIT, 0, error);
-    set_smooth(0);
+    set_stall_free(0);
     stim.sweep(2, CELLS);
     wait_headers(1);
     wait_cell_index(990);
@@ -1675,7 +1673,7 @@ module scd_tb;
     wait_cycles(40);
     vid_out_hold = 0;
     wait_ready();
-    set_smooth(1);
+    set_stall_free(1);
     for (int carrier = 3; carrier >= 0; carrier--) stim.sweep(carrier, CELLS);
     wait_drained();
     snapshot_and_check();
@@ -1686,7 +1684,7 @@ module scd_tb;
     int symbols = CARRIERS * 9;
     int order [$];
     startup();
-    set_smooth(1);
+    set_stall_free(1);
     for (int first = 0; first < symbols; first++) begin
       order.push_back(first);
       for (int second = first + 1; second < symbols; second++) begin
@@ -1708,7 +1706,7 @@ module scd_tb;
   // R6: back-to-back sweeps of 512 to 520 cells
   task automatic test_half();
     startup();
-    set_smooth(1);
+    set_stall_free(1);
     for (int cells = 512; cells <= 520; cells++) stim.sweep(0, cells);
     for (int cells = 512; cells <= 520; cells++) stim.sweep((cells + 1) % 4, cells);
     stim.sweep(2, 520);
@@ -1721,7 +1719,7 @@ module scd_tb;
     bit       error;
     scd_cfg_t cfg;
     startup();
-    set_smooth(1);
+    set_stall_free(1);
     stim.cells_from(0, 0, 3, 1);
     stim.cells_from(0, 0, 2, 0);
     stim.sweep(0, 5);
@@ -1776,7 +1774,7 @@ module scd_tb;
     bit [11:0] unmapped [] = '{12'h00C, 12'h02C, 12'h030, 12'h0FC, 12'h120, 12'h124, 12'h1FC, 12'h400, 12'hFFC};
     bit [11:0] read_only [] = '{ADDR_STATUS, ADDR_PARAMS, ADDR_SWEEPS, ADDR_FRAME_ERRORS, ADDR_DETECTIONS};
     startup();
-    set_smooth(1);
+    set_stall_free(1);
 
     step("reset values and masks");
     reg_read(ADDR_COMMAND, 0, 32'hffff_ffff);
@@ -1958,15 +1956,15 @@ module scd_tb;
     vid_fire      = 0;
     vid_head_armed = 0;
     vid_gap_left  = 0;
-    vid_stall_pct = 0;
+    vid_stall_percent = 0;
     hist_fire     = 0;
-    hist_stall_pct = 0;
-    out_stall_pct = 0;
+    hist_stall_percent = 0;
+    out_stall_percent = 0;
     out_burst_max = 1;
     vid_out_low_left  = 0;
     hist_out_low_left = 0;
     vid_out_hold  = 0;
-    smooth        = 1;
+    stall_free        = 1;
     epoch         = 0;
     beat_seq      = 0;
     max_latency   = 0;
