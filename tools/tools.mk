@@ -17,8 +17,9 @@ THREADS    := 4
 # Synthesis: tools/synth.tcl KEY VALUE ..
 SYNTH_RUN   = $(SYNTH) tools/synth.tcl
 
-# Layout scripts, OpenROAD Tcl, one session a stage
-PNR_RUN     = $(PNR) -exit -no_init -threads $(THREADS)
+# Layout scripts, OpenROAD Tcl, one session a stage; FLOW_HOOKS holds the
+# procedures that use the layout tool's own commands
+PNR_RUN     = FLOW_HOOKS=tools/hooks $(PNR) -exit -no_init -threads $(THREADS)
 
 # Pictures from a DEF, which the layout tool does not draw
 VIEW_RUN    = QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) -no_init -exit
