@@ -73,6 +73,7 @@ INPUTS_7_cts       := flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_detail.odb
 INPUTS_8_timing    := flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_cts.odb
 INPUTS_9_groute    := flow/groute.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_timing.odb
 INPUTS_10_route    := flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_groute.odb
+INPUTS_11_eco      := flow/eco.tcl tools/hooks/routed_repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/10_route.odb
 
 $(FLOW_DIR)/1_floorplan.sha: $(SYN_DIR)/$(TOP).v
 $(FLOW_DIR)/2_scan.sha: $(FLOW_DIR)/1_floorplan.odb
@@ -84,6 +85,7 @@ $(FLOW_DIR)/7_cts.sha: $(FLOW_DIR)/6_detail.odb
 $(FLOW_DIR)/8_timing.sha: $(FLOW_DIR)/7_cts.odb
 $(FLOW_DIR)/9_groute.sha: $(FLOW_DIR)/8_timing.odb
 $(FLOW_DIR)/10_route.sha: $(FLOW_DIR)/9_groute.odb
+$(FLOW_DIR)/11_eco.sha: $(FLOW_DIR)/10_route.odb
 
 $(FLOW_DIR)/%.sha: $(TECH_DIR)/libraries.tcl FORCE
 	@$(HASH) $@ $(INPUTS_$*)
@@ -95,7 +97,60 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha
 	    || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }; \
 	echo "layout: $* took $$(( $$(date +%s) - start )) s"
 
-flow: $(FLOW_DIR)/6_detail.odb report picture
+FINAL_STAGE := 11_eco
+
+flow: final gds report picture
+
+# -----------------------------------------------------------------------------
+# Final database, GDS and pictures
+# -----------------------------------------------------------------------------
+
+.PHONY: final gds doc-picture skew handoff
+
+-include $(TECH_DIR)/libraries.mk
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+final: $(FLOW_DIR)/final.odb
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_STAGE).odb
+	cp $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/final.def
+	cp $(FLOW_DIR)/$(FINAL_STAGE).v $(FLOW_DIR)/final.v
+	cp $< $@
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$(FLOW_DIR)/final.def -rd out=$@ \
+	    -rd lefs=$(subst $(space),$(comma),$(strip $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))) \
+	    -rd gds=$(subst $(space),$(comma),$(strip $(CELL_GDS) $(MACRO_GDS))) \
+	    -rd map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	    > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	tail -1 $(FLOW_DIR)/gds.log
+
+# Skew and insertion delay by clock, mode and corner on the final layout;
+# SKEW_SPEF_DIR takes the sign-off command's parasitics in place of extraction
+SKEW_SPEF_DIR ?=
+
+skew: $(FLOW_DIR)/final.odb scripts/clock_skew.tcl
+	@mkdir -p $(FLOW_DIR)/reports
+	@rows=$(FLOW_DIR)/reports/clock_skew.rows; rm -f $$rows; \
+	for mode in func shift; do for corner in slow typical fast; do \
+	    spef=; [ -n "$(SKEW_SPEF_DIR)" ] && spef=$(SKEW_SPEF_DIR)/$$corner.spef; \
+	    MODE=$$mode CORNER=$$corner SPEF=$$spef OUT=$$rows $(PNR_RUN) scripts/clock_skew.tcl \
+	        > $(FLOW_DIR)/skew_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(FLOW_DIR)/skew_$${mode}_$$corner.log; exit 1; }; \
+	done; done; \
+	{ printf '%-5s %-6s %-8s %-10s %6s %8s %8s %8s %8s %8s\n' clock mode corner wires sinks first mean last skew macros; \
+	  cat $$rows; } > $(FLOW_DIR)/reports/clock_skew.txt; \
+	[ $$(wc -l < $$rows) -eq 12 ] || { echo "skew: $$(wc -l < $$rows) rows, 12 expected"; exit 1; }
+	cat $(FLOW_DIR)/reports/clock_skew.txt
+
+# doc/layout.png is the routed block drawn by this target, without the grid
+doc-picture: $(FLOW_DIR)/final.png
+	cp $< doc/layout.png
 
 report: $(FLOW_DIR)/reports/6_detail_summary.txt
 
@@ -104,7 +159,7 @@ $(FLOW_DIR)/reports/6_detail_summary.txt: $(FLOW_DIR)/6_detail.odb flow/report.t
 	    || { tail -30 $(FLOW_DIR)/report.log; exit 1; }
 	cat $@
 
-picture: $(FLOW_DIR)/6_detail.png
+picture: $(FLOW_DIR)/6_detail.png $(FLOW_DIR)/final.png
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	DEF=$(FLOW_DIR)/$*.def IMAGE=$@ RESOLUTION=2.5 $(VIEW_RUN) flow/picture.tcl > $(FLOW_DIR)/$*.png.log 2>&1 \

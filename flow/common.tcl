@@ -129,9 +129,10 @@ proc mean_arrival {pins} {
     return [expr {$sum / $count}]
 }
 
+# Registers as the port budgets count them: clock gates and macros left out
 proc macro_lead {} {
     set registers {}
-    foreach pin [all_registers -clock clk -clock_pins] {
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] ref_name] ne $::macro_cell} {
             lappend registers $pin
         }
@@ -139,6 +140,34 @@ proc macro_lead {} {
     return [expr {[mean_arrival $registers] - [mean_arrival [get_pins [macro_clock_pins]]]}]
 }
 
+# Takes a buffer out, its loads back onto its input net
+proc drop_buffer {buffer} {
+    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
 proc macro_clock_pins {} {
     return [get_pins -of_objects [get_cells -hier -filter "ref_name == $::macro_cell"] -filter "name =~ *_CLK"]
+}
+
+# -----------------------------------------------------------------------------
+# Hooks
+# -----------------------------------------------------------------------------
+
+# Steps that only the layout tool's own commands do well stand in FLOW_HOOKS;
+# a stage that needs one stops if it is missing
+proc use_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)] || ![file isfile $::env(FLOW_HOOKS)/$name.tcl]} {
+        error "hook $name: no $name.tcl in FLOW_HOOKS"
+    }
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
 }

@@ -74,21 +74,6 @@ proc add_delay_step {} {
     return $buffer
 }
 
-proc drop_buffer {buffer} {
-    set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm X] getNet]
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    estimate_parasitics -placement
-}
-
 # Buffers at the branch root delay the macros until they lead the registers
 # by the planned amount; the last one stays only if it brings the lead nearer
 set lead [macro_lead]
@@ -99,6 +84,7 @@ while {$lead > $macro_lead} {
     puts [format "cts: lead %.3f ns with %d delay buffers" $new_lead [expr {$steps + 1}]]
     if {abs($new_lead - $macro_lead) >= abs($lead - $macro_lead)} {
         drop_buffer $buffer
+        estimate_parasitics -placement
         break
     }
     set lead $new_lead

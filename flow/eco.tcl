@@ -1,0 +1,134 @@
+# =============================================================================
+# eco.tcl : macro clock lead and timing repair on the routed block
+# =============================================================================
+
+source flow/common.tcl
+use_hook routed_repair
+
+open_stage 10_route {slow fast}
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $route_layers -clock $route_layers
+dict for {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set reports $flow_dir/reports
+file mkdir $reports
+
+extract_parasitics -ext_model_file $rcx_rules
+write_summary $reports/11_eco_before.txt
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# -----------------------------------------------------------------------------
+# Macro clock lead on extracted wires
+# -----------------------------------------------------------------------------
+
+# The tree was balanced on estimated wires, which are slower on the long
+# register tree than routed ones, so the lead is set again here
+proc root_net {} {
+    return [[[[ord::get_db_block] findInst clk_macro_root] findITerm X] getNet]
+}
+
+proc add_delay_step {} {
+    set root [[ord::get_db_block] findInst clk_macro_root]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$root getLocation] x y
+    insert_buffer -buffer_cell $::macro_lead_step -net [[root_net] getName] \
+        -buffer_name clk_macro_delay -net_name clk_macro_delay \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Takes out the delay buffer next to the root
+proc drop_delay_step {} {
+    foreach iterm [[root_net] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match clk_macro_delay* [$inst getName]]} {
+            drop_buffer [get_cells [$inst getName]]
+            return
+        }
+    }
+    error "eco: no delay buffer left on the macro branch"
+}
+
+# Each step is routed and extracted before it is judged, and the last one is
+# taken back if it did not bring the lead nearer
+proc reroute_branch {} {
+    set block [ord::get_db_block]
+    set nets [list [root_net]]
+    foreach inst [$block getInsts] {
+        if {[string match clk_macro_delay* [$inst getName]]} {
+            lappend nets [[$inst findITerm X] getNet]
+        }
+    }
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 0
+    extract_parasitics -ext_model_file $::rcx_rules
+}
+
+remove_fillers
+set lead [macro_lead]
+puts [format "eco: lead %.3f ns on routed wires" $lead]
+while {abs($lead - $macro_lead) > $macro_lead_tolerance} {
+    if {$lead > $macro_lead} {
+        set edit add_delay_step
+        set undo drop_delay_step
+    } else {
+        set edit drop_delay_step
+        set undo add_delay_step
+    }
+    global_route -start_incremental
+    $edit
+    reroute_branch
+    set new_lead [macro_lead]
+    puts [format "eco: lead %.3f ns after %s" $new_lead $edit]
+    if {abs($new_lead - $macro_lead) >= abs($lead - $macro_lead)} {
+        global_route -start_incremental
+        $undo
+        reroute_branch
+        break
+    }
+    set lead $new_lead
+}
+puts [format "eco: the macro branch leads the registers by %.3f ns at the slow corner" [macro_lead]]
+
+# -----------------------------------------------------------------------------
+# Repair on extracted wires
+# -----------------------------------------------------------------------------
+
+set macro_clocks [macro_clock_pins]
+set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin - $hold_margin}] $macro_clocks
+repair_routed $hold_margin $rcx_rules
+set_clock_uncertainty -hold 0.05 $macro_clocks
+
+# -----------------------------------------------------------------------------
+# Antennas and fill
+# -----------------------------------------------------------------------------
+
+set antenna_nets [check_antennas -report_file $reports/11_eco_antenna.rpt]
+puts "eco: $antenna_nets antenna violations"
+filler_placement $fill_cells
+check_placement -verbose -report_file_name $flow_dir/11_eco_placement.rpt
+global_connect
+
+detailed_route -check_only -output_drc $reports/11_eco_drc.rpt
+set channel [open $reports/11_eco_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
+puts "eco: $markers router violations after fill"
+
+save_stage 11_eco
+
+extract_parasitics -ext_model_file $rcx_rules
+write_summary $reports/11_eco_summary.txt
