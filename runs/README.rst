@@ -29,7 +29,25 @@ first_placement        13e55f5 12     detailed       +0.799     0        -0.369 
 first_placement        13e55f5 17     detailed       +0.794     0        -0.410     not run    not   542,785
                                       placement                                                run
 equivalence_parameters e95bff9 12, 17 placement      n/a        n/a      n/a        n/a        n/a   n/a
+scan_shift             ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
+reset_x                ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
+idle_power             ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
+
+The project's own checks measure what the sign-off command does not. Their
+figures on the final layout are given in the table below.
+
+================ ============================= ======== ============
+Record           Figure                        Value    Limit
+================ ============================= ======== ============
+scan_shift       scan_chains_passed            9        9 of 9
+scan_shift       scan_flops_shifted            5,108    every flop
+reset_x          xreset_unknown_samples        0        0
+reset_x          xreset_ready_cycles           529      n/a
+idle_power       idle_power_mw                 4.213    n/a
+idle_power       busy_power_mw                 32.830   n/a
+idle_power       idle_power_ratio_pct          12.8     15
+================ ============================= ======== ============
 
 2. CI times
 ===========
@@ -47,3 +65,16 @@ ci-floorplan       0.8
 ci-early           19.2
 ci-eqcheck         6.7
 ================== ========
+
+The own checks took the times below on the final layout at ``STAT_COUNT``
+17, with four threads and other runs on the machine.
+
+==================== ========
+Target               Time (s)
+==================== ========
+check-scan           1.5
+check-xreset         0.6
+check-idle-power     51
+own-checks           65
+own-checks-bad       62
+==================== ========
