@@ -92,6 +92,8 @@ Input ready      on stall-free cycles outside initialization, ``vid_in_ready``  
                  high exactly when the interlock allows
 History ready    on stall-free cycles, ``hist_in_ready`` high exactly when the    1.5
                  input buffer holds fewer than two words
+Handshake source ``vid_in_ready``, ``hist_in_ready`` and both output valids do    1.2
+                 not change between clock edges while the inputs do
 Held outputs     data, header and last of an idle stream hold the last beat       1.2
                  offered, 0 after reset, and an offered beat does not change
                  until it transfers
@@ -192,28 +194,30 @@ twelve runs take about 4 s in Verilator, and the build about 20 s.
 6. Sensitivity
 ==============
 
-The bench was run against copies of the RTL with one fault each. Every fault
-below failed at least the runs listed.
+The bench was run against copies of the RTL with one fault each. Each fault
+below failed the runs listed.
 
 =============================================== ==========================================
 Fault                                           Runs that failed
 =============================================== ==========================================
 normalization shift one bit off                 all
 mean updated at DEV_RATE                        stalls, commits, shadow, resets, reinit,
-                                                framing
+                                                framing, registers
 combined value one rank off                     all
 interlock one cycle short                       stalls, short, framing
-detection at video above THRESHOLD              workload, stalls, commits, shadow, reinit,
-                                                short, registers
-COMMIT never rejected                           stalls, commits, shadow
+detection at video above THRESHOLD              workload, stalls, commits, shadow, resets,
+                                                short, framing, registers
+COMMIT never rejected                           stalls, commits, shadow, resets
 history bytes shifted by one                    all
 no framing error for a header in an open sweep  stalls, framing, registers
-statistic ranks loaded one stage early          stalls, commits, shadow, framing
-saturation at 512 instead of 256                stalls, commits, shadow, framing
-combiner history left out of initialization     stalls, resets, reinit, registers
+statistic ranks loaded one stage early          stalls, commits, shadow, resets, framing
+saturation at 512 instead of 256                stalls, commits, shadow, resets, framing,
+                                                registers
+combiner history left out of initialization     resets, reinit, registers
 STATUS bits 0 and 1 swapped                     stalls, commits, shadow, resets, framing,
                                                 registers
 staging copied when the command is carried out  resets
+``vid_in_ready`` gated by idle input data       all
 =============================================== ==========================================
 
 7. Limits

@@ -768,6 +768,25 @@ module scd_tb;
     end
   endfunction
 
+  // Handshake outputs come from registers, so they hold from just after one
+  // rising edge to the next, while the inputs change at the falling edge
+  bit [3:0] handshake_early;
+  real      handshake_time;
+
+  always @(posedge clk) begin
+    #(0.001);
+    handshake_early = {vid_in_ready, hist_in_ready, vid_out_valid, hist_out_valid};
+    handshake_time  = $realtime;
+  end
+
+  function automatic void check_handshake_source();
+    bit [3:0] now = {vid_in_ready, hist_in_ready, vid_out_valid, hist_out_valid};
+    if (handshake_time > clk_reset_time && handshake_time > clk_release_time && handshake_time > pclk_reset_time
+        && handshake_time > pclk_release_time && rst_n && now !== handshake_early)
+      fail($sformatf("handshake outputs changed within a cycle (ready %02b valid %02b, then %02b %02b)",
+                     handshake_early[3:2], handshake_early[1:0], now[3:2], now[1:0]));
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     if (!checks_armed) begin
@@ -778,6 +797,7 @@ module scd_tb;
   end
 
   function automatic void monitor_edge();
+    check_handshake_source();
     check_held_outputs();
     check_ready_rules();
     if (vid_in_valid === 1'b1 && vid_in_ready === 1'b1) accept_beat();
@@ -1926,6 +1946,7 @@ module scd_tb;
     test_started  = 0;
     test_finished = 0;
     errors        = 0;
+    handshake_time = 0.0;
     checked_beats = 0;
     cycle         = 0;
     checks_armed  = 0;
