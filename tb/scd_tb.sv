@@ -1046,7 +1046,7 @@ module scd_tb;
       commit_in_flight = 0;
       scoreboard.commit_end(command_id, abandoned ? END_UNKNOWN : error ? END_ERROR : END_OK, frame_open);
       check_note();
-      if (must_accept && !abandoned && error) fail("COMMIT rejected with no set pending");
+      if (must_accept && !abandoned && error && clk_reset_time < start) fail("COMMIT rejected with no set pending");
       if (abandoned || !error) begin
         set_outstanding = 1;
         set_certain     = !abandoned;
@@ -1640,6 +1640,27 @@ module scd_tb;
       wait_cycles(12);
       check_config_registers();
       check_status();
+    end
+
+    step("rst_n at each phase of a commit");
+    for (int phase = 0; phase < 8; phase++) begin
+      write_config(random_config(command_random));
+      wait_cycles(command_random.random_range(20, 60));
+      fork
+        command(CMD_COMMIT, -1, error);
+        begin
+          @(negedge pclk);
+          #(17.0 * phase);
+          wait_reset_moment();
+          assert_clk_reset();
+          #(80.0);
+          release_clk_reset();
+        end
+      join
+      wait_ready();
+      wait_cycles(12);
+      check_status();
+      check_counters();
     end
 
     step("commands rejected while rst_n is held");
