@@ -30,3 +30,8 @@ set_input_delay {*}[at_mean_arrival clk] -max 4.0 $test_controls
 set_input_delay {*}[at_mean_arrival clk] -min 0.0 $test_controls
 set_input_delay {*}[at_mean_arrival pclk] -max 4.0 -add_delay $test_controls
 set_input_delay {*}[at_mean_arrival pclk] -min 0.0 -add_delay $test_controls
+
+# scan_en also opens the gate in front of each scan output, added with the
+# chains; it is held by case analysis in both modes, so this path never
+# switches in use
+set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]

@@ -75,6 +75,7 @@ set scan_chains(clk)  8
 set scan_chains(pclk) 1
 set scan_first_port(clk)  0
 set scan_first_port(pclk) 8
+set scan_out_gate     sg13g2_and2_1
 
 # -----------------------------------------------------------------------------
 # Placement and repair
@@ -96,6 +97,9 @@ set legal_stages      {6_detail}
 set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size  8
 set cts_max_skew      0.15
+# The wide spacing rule on upper tree levels took two tracks a net at the
+# channel mouths, where a gcell beside a macro has four
+set cts_ndr           none
 set macro_clock_pins  {A_CLK B_CLK}
 set macro_lead        0.70
 set macro_lead_step   sg13g2_buf_2
@@ -117,6 +121,7 @@ set macro_hold_margin 0.10
 set route_layers      Metal2-Metal5
 set layer_adjustment  {Metal2 0.5 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 set antenna_cell      sg13g2_antennanp
+set congestion_rounds 100
 set antenna_margin    30
 set groute_setup_floor -0.10
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

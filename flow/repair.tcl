@@ -9,8 +9,11 @@ read_constraints $flow_sdc
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
-# Electrical limits
+# Port buffers and electrical limits
 # -----------------------------------------------------------------------------
+
+# Every port that switches meets a buffer of its own before any logic
+buffer_ports -inputs -outputs
 
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 

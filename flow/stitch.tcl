@@ -135,7 +135,22 @@ proc drive_port {name q_net} {
             odb::dbNet_destroy $old_net
         }
     }
-    $bterm connect $q_net
+
+    # The port reads the chain only while scan_en is high, so in functional
+    # mode it stays low as the RTL ties it
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] ${name}_gate]
+    [$gate findITerm A] connect $q_net
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set out_net [odb::dbNet_create $block ${name}_gated]
+    [$gate findITerm X] connect $out_net
+    $bterm connect $out_net
+
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax], [$box xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 }
 
 set chain_file [open $flow_dir/scan_chains.txt w]
