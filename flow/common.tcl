@@ -99,7 +99,8 @@ proc route_globally {report} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     with_output_to_variable messages {
-        global_route -allow_congestion -verbose -congestion_report_file $report
+        global_route -allow_congestion -verbose -congestion_iterations $::congestion_rounds \
+            -congestion_report_file $report
     }
     puts -nonewline $messages
     if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $messages -> overflow]} {

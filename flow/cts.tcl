@@ -39,7 +39,7 @@ puts "cts: [llength $macro_pins] macro clock pins on their own branch"
 # -----------------------------------------------------------------------------
 
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
-    -max_skew $cts_max_skew
+    -max_skew $cts_max_skew -apply_ndr $cts_ndr
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
@@ -60,7 +60,7 @@ $root setPlacementStatus PLACED
 global_connect
 
 clock_tree_synthesis -clk_nets clk_macro -buf_list $cts_buffers \
-    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
