@@ -1778,6 +1778,10 @@ module scd_tb;
     stim.header(2);
     stim.cells_from(2, 0, 1024, 1);
     stim.sweep(3, 12);
+    stim.sweep(2, 2);
+    stim.header(3);
+    stim.header(0, 1);
+    stim.sweep(1, 3);
     wait_drained();
     snapshot_and_check();
 
