@@ -148,6 +148,44 @@ skew: $(FLOW_DIR)/final.odb scripts/clock_skew.tcl
 	[ $$(wc -l < $$rows) -eq 12 ] || { echo "skew: $$(wc -l < $$rows) rows, 12 expected"; exit 1; }
 	cat $(FLOW_DIR)/reports/clock_skew.txt
 
+# Views for the chip top, each corner's model in a session of its own
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	    VIEW=model CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl \
+	        > $(HANDOFF_DIR)/model_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/model_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	    VIEW=sdc MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl \
+	        > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
+	done
+	VIEW=abstract HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl \
+	    > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/scd_top.gds
+	@for view in scd_top.gds scd_top.lef scd_top.v scd_top_slow.lib scd_top_fast.lib \
+	        scd_top_slow.spef scd_top_fast.spef scd_top_func.sdc scd_top_shift.sdc; do \
+	    [ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	ls -l $(HANDOFF_DIR)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# Every stage to GDS, the sign-off command over both modes, then the project's
+# own checks, which run even when sign-off fails
+SIGNOFF_OUT ?= $(BUILD)/signoff-full
+
+signoff: final gds
+	@status=0; \
+	signoff run signoff/scd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 # doc/layout.png is the routed block drawn by this target, without the grid
 doc-picture: $(FLOW_DIR)/final.png
 	cp $< doc/layout.png
