@@ -186,9 +186,11 @@ signoff: final gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# doc/layout.png is the routed block drawn by this target, without the grid
-doc-picture: $(FLOW_DIR)/final.png
-	cp $< doc/layout.png
+# doc/layout.png is the routed block drawn by this target, without the grid,
+# at 3.5 um a pixel
+doc-picture: $(FLOW_DIR)/final.odb flow/picture.tcl
+	DEF=$(FLOW_DIR)/final.def IMAGE=doc/layout.png RESOLUTION=3.5 $(VIEW_RUN) flow/picture.tcl \
+	    > $(FLOW_DIR)/doc_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/doc_picture.log; exit 1; }
 
 report: $(FLOW_DIR)/reports/6_detail_summary.txt
 
