@@ -117,7 +117,7 @@ proc port_net {name} {
 
 # The RTL ties each scan output low: the tie cell goes and the last flop
 # drives the port
-proc drive_port {name q_net} {
+proc drive_port {name index q_net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
     set old_net [$bterm getNet]
@@ -138,10 +138,10 @@ proc drive_port {name q_net} {
 
     # The port reads the chain only while scan_en is high, so in functional
     # mode it stays low as the RTL ties it
-    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] ${name}_gate]
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_gate] scan_out_gate_$index]
     [$gate findITerm A] connect $q_net
     [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
-    set out_net [odb::dbNet_create $block ${name}_gated]
+    set out_net [odb::dbNet_create $block scan_out_gated_$index]
     [$gate findITerm X] connect $out_net
     $bterm connect $out_net
 
@@ -164,7 +164,7 @@ foreach clock {clk pclk} {
             $scan_data connect $previous
             set previous [[$inst findITerm Q] getNet]
         }
-        drive_port "scan_out\[$port\]" $previous
+        drive_port "scan_out\[$port\]" $port $previous
         puts $chain_file "chain $port $clock [llength $chain] [join [lmap inst $chain { $inst getName }] " "]"
         puts "stitch: chain $port on $clock, [llength $chain] flops"
         incr port
