@@ -6,7 +6,7 @@
 
 package scd_model_pkg;
 
-  localparam int STAT_COUNT = 8;
+  localparam int STAT_LIMIT = 32;
   localparam int CELLS      = 1024;
   localparam int CARRIERS   = 4;
   localparam int MAX_FORKS  = 16;
@@ -18,9 +18,12 @@ package scd_model_pkg;
     logic [1:0]                 comb_rank;
     logic [4:0]                 out_shift;
     logic [7:0]                 threshold;
-    logic [STAT_COUNT-1:0][4:0] stat_rank;
-    logic [STAT_COUNT-1:0][7:0] weight;
+    logic [STAT_LIMIT-1:0][4:0] stat_rank;
+    logic [STAT_LIMIT-1:0][7:0] weight;
   } scd_cfg_t;
+
+  // STAT_COUNT of the block, read from PARAMS before the first beat
+  int stat_count = 8;
 
   typedef enum int {
     OP_HEADER,
@@ -61,7 +64,7 @@ package scd_model_pkg;
     cfg.comb_rank = 2'd1;
     cfg.out_shift = 5'd7;
     cfg.threshold = 8'd160;
-    for (int s = 0; s < STAT_COUNT; s++) begin
+    for (int s = 0; s < STAT_LIMIT; s++) begin
       cfg.stat_rank[s] = 5'((2 * s + 1 > 16) ? 16 : 2 * s + 1);
       cfg.weight[s]    = 8'd16;
     end
@@ -146,7 +149,7 @@ package scd_model_pkg;
         if (values[j] < values[i] || (j < i && values[j] == values[i])) ranks[i]++;
     end
     sum = 0;
-    for (int s = 0; s < STAT_COUNT; s++) begin
+    for (int s = 0; s < stat_count; s++) begin
       taken = 0;
       for (int i = 0; i < 17; i++)
         if (ranks[i] == int'(cfg.stat_rank[s])) taken = values[i];

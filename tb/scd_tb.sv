@@ -437,7 +437,7 @@ module scd_tb;
   function automatic bit is_config_register(bit [11:0] addr);
     bit [11:0] word = addr & 12'hffc;
     if (word inside {ADDR_MAP_RATES, ADDR_INIT_DEV, ADDR_COMB_RANK, ADDR_OUTPUT}) return 1;
-    return word >= ADDR_STAT && word < ADDR_STAT + 4 * STAT_COUNT;
+    return word >= ADDR_STAT && word < ADDR_STAT + 4 * stat_count;
   endfunction
 
   function automatic void shadow_write(bit [11:0] addr, bit [31:0] data);
@@ -467,6 +467,7 @@ module scd_tb;
 
   function automatic scd_cfg_t random_config(scd_random gen);
     scd_cfg_t cfg;
+    cfg = reset_config();
     cfg.mean_rate = 4'(gen.chance(80) ? gen.random_range(1, 6) : gen.random_range(0, 15));
     cfg.dev_rate  = 4'(gen.chance(80) ? gen.random_range(1, 6) : gen.random_range(0, 15));
     cfg.init_dev  = 16'(gen.random_range(1, 65535));
@@ -474,7 +475,7 @@ module scd_tb;
     cfg.comb_rank = 2'(gen.random_range(0, 3));
     cfg.out_shift = 5'(gen.chance(85) ? gen.random_range(3, 9) : gen.random_range(0, 31));
     cfg.threshold = 8'(gen.random_range(40, 255));
-    for (int s = 0; s < STAT_COUNT; s++) begin
+    for (int s = 0; s < stat_count; s++) begin
       cfg.stat_rank[s] = 5'(gen.chance(90) ? gen.random_range(0, 16) : gen.random_range(17, 31));
       cfg.weight[s]    = 8'(gen.chance(70) ? gen.random_range(0, 40) : gen.random_range(-128, 127));
     end
@@ -918,6 +919,7 @@ module scd_tb;
   int           apb_issued;
   int           apb_completed;
   bit           apb_error;
+  bit [31:0]    apb_value;
 
   always @(negedge pclk) if (stim != null) begin
     if (!apb_busy) begin
@@ -1149,6 +1151,7 @@ module scd_tb;
       if (request.kind == APB_STATUS) status_expectation(expected_start, mask_start);
       apb_transfer(request.write, request.addr, request.data, rdata, error, waits, abandoned);
       apb_error = error;
+      apb_value = rdata;
       case (request.kind)
         APB_COMMAND: command_end(request, must_accept, counts, error, waits, abandoned, start);
         APB_WRITE:   if (!abandoned) write_end(request, error, waits, start);
@@ -1200,6 +1203,16 @@ module scd_tb;
     error = apb_error;
   endtask
 
+  // The model follows the block's STAT_COUNT, which the specification
+  // allows from 4 to 17 and synthesis fixes
+  task automatic read_params();
+    apb_call(APB_READ, 0, ADDR_PARAMS, command_random.next_random());
+    if (apb_value[31:5] != 0 || apb_value[4:0] < 4 || apb_value[4:0] > 17)
+      fail($sformatf("PARAMS reads %08h, STAT_COUNT outside 4 to 17", apb_value));
+    else
+      stat_count = int'(apb_value[4:0]);
+  endtask
+
   task automatic check_status(bit [31:0] required = 0, bit [31:0] required_mask = 0);
     apb_call(APB_STATUS, 0, ADDR_STATUS, command_random.next_random(), required, required_mask);
   endtask
@@ -1221,11 +1234,11 @@ module scd_tb;
   endfunction
 
   task automatic write_config(scd_cfg_t cfg);
-    for (int i = 0; i < 4 + STAT_COUNT; i++) reg_write(config_address(i), config_field(cfg, i, command_random.next_random()));
+    for (int i = 0; i < 4 + stat_count; i++) reg_write(config_address(i), config_field(cfg, i, command_random.next_random()));
   endtask
 
   task automatic check_config_registers();
-    for (int i = 0; i < 4 + STAT_COUNT; i++) reg_check(config_address(i));
+    for (int i = 0; i < 4 + stat_count; i++) reg_check(config_address(i));
   endtask
 
   task automatic commit_until_accepted(int tries = 200);
@@ -1296,6 +1309,7 @@ module scd_tb;
     #(7.0);
     release_clk_reset();
     wait_ready();
+    read_params();
     wait_cycles(12);
     check_status(0, 32'hf);
     check_config_registers();
@@ -1395,7 +1409,7 @@ module scd_tb;
         write_config(random_config(command_random));
         command(CMD_COMMIT, -1, error);
       end else if (action < 50) begin
-        statistic = command_random.random_range(0, STAT_COUNT - 1);
+        statistic = command_random.random_range(0, stat_count - 1);
         reg_write(stat_address(statistic), command_random.next_random());
         reg_check(ADDR_OUTPUT);
       end else if (action < 70) begin
@@ -1449,6 +1463,7 @@ module scd_tb;
       end
     end
     wait_drained();
+    wait_cycles(20);
     check_status(0, ST_PENDING);
 
     step("commit in a 40-cycle gap of an open sweep");
@@ -1535,7 +1550,7 @@ module scd_tb;
     int action;
     for (int i = 0; i < count && !apb_quiet; i++) begin
       action = command_random.random_range(0, 9);
-      statistic = command_random.random_range(0, STAT_COUNT - 1);
+      statistic = command_random.random_range(0, stat_count - 1);
       if (action < 4)      reg_write(stat_address(statistic), command_random.next_random());
       else if (action < 7) reg_check(ADDR_OUTPUT);
       else if (action < 8) check_status();
@@ -1800,7 +1815,7 @@ module scd_tb;
 
     step("rank change, last cell directly followed by the flagged header");
     cfg = random_config(stim);
-    for (int s = 0; s < STAT_COUNT; s++) cfg.stat_rank[s] = 5'(16 - s);
+    for (int s = 0; s < stat_count; s++) cfg.stat_rank[s] = 5'(16 - s % 17);
     write_config(cfg);
     stim.sweep(2, 300);
     stim.sweep(3, 300);
@@ -1816,14 +1831,14 @@ module scd_tb;
   task automatic test_registers();
     bit        error;
     scd_cfg_t  cfg;
-    bit [11:0] unmapped [] = '{12'h00C, 12'h02C, 12'h030, 12'h0FC, 12'h120, 12'h124, 12'h1FC, 12'h400, 12'hFFC};
+    bit [11:0] unmapped [];
     bit [11:0] read_only [] = '{ADDR_STATUS, ADDR_PARAMS, ADDR_SWEEPS, ADDR_FRAME_ERRORS, ADDR_DETECTIONS};
     startup();
     set_stall_free(1);
 
     step("reset values and masks");
     reg_read(ADDR_COMMAND, 0, 32'hffff_ffff);
-    reg_read(ADDR_PARAMS, STAT_COUNT, 32'hffff_ffff);
+    reg_read(ADDR_PARAMS, stat_count, 32'hffff_ffff);
     check_counters();
     write_config(random_config(stim));
     check_config_registers();
@@ -1831,7 +1846,7 @@ module scd_tb;
     reg_write(ADDR_INIT_DEV, 32'hffff_ffff);
     reg_write(ADDR_COMB_RANK, 32'hffff_ffff);
     reg_write(ADDR_OUTPUT, 32'hffff_ffff);
-    for (int s = 0; s < STAT_COUNT; s++) reg_write(stat_address(s), 32'hffff_ffff);
+    for (int s = 0; s < stat_count; s++) reg_write(stat_address(s), 32'hffff_ffff);
     check_config_registers();
     reg_write(ADDR_OUTPUT | 12'h3, 32'h0000_5a05);
     reg_write(ADDR_STAT | 12'h1, 32'h0000_f311);
@@ -1839,13 +1854,15 @@ module scd_tb;
     check_config_registers();
 
     step("errors change nothing");
+    unmapped = '{12'h00C, 12'h02C, 12'h030, 12'h0FC, stat_address(stat_count), stat_address(stat_count) + 12'h004,
+                 12'h1FC, 12'h400, 12'hFFC};
     foreach (unmapped[i]) begin
       reg_error(0, unmapped[i]);
       reg_error(1, unmapped[i]);
     end
     foreach (read_only[i]) reg_error(1, read_only[i]);
     check_config_registers();
-    reg_read(ADDR_PARAMS, STAT_COUNT, 32'hffff_ffff);
+    reg_read(ADDR_PARAMS, stat_count, 32'hffff_ffff);
     check_counters();
     command(32'h0, 0, error);
     check_status(0, ST_PENDING | ST_INIT_BUSY | ST_CLK_RESET);
