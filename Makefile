@@ -72,8 +72,9 @@ INPUTS_6_detail    := flow/detail.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_repair.odb
 INPUTS_7_cts       := flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_detail.odb
 INPUTS_8_timing    := flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_cts.odb
 INPUTS_9_groute    := flow/groute.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_timing.odb
-INPUTS_10_route    := flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_groute.odb
-INPUTS_11_eco      := flow/eco.tcl tools/hooks/routed_repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/10_route.odb
+INPUTS_10_route    := flow/route.tcl tools/hooks/extraction.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_groute.odb
+INPUTS_11_eco      := flow/eco.tcl tools/hooks/routed_repair.tcl tools/hooks/extraction.tcl $(FLOW_COMMON) \
+                      $(FLOW_DIR)/10_route.odb
 
 $(FLOW_DIR)/1_floorplan.sha: $(SYN_DIR)/$(TOP).v
 $(FLOW_DIR)/2_scan.sha: $(FLOW_DIR)/1_floorplan.odb
@@ -134,11 +135,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
 # SKEW_SPEF_DIR takes the sign-off command's parasitics in place of extraction
 SKEW_SPEF_DIR ?=
 
-skew: $(FLOW_DIR)/final.odb scripts/clock_skew.tcl
+skew: $(FLOW_DIR)/final.odb scripts/clock_skew.tcl tools/hooks/extraction.tcl
 	@mkdir -p $(FLOW_DIR)/reports
 	@rows=$(FLOW_DIR)/reports/clock_skew.rows; rm -f $$rows; \
-	for mode in func shift; do for corner in slow typical fast; do \
-	    spef=; [ -n "$(SKEW_SPEF_DIR)" ] && spef=$(SKEW_SPEF_DIR)/$$corner.spef; \
+	for mode in func shift; do for pair in slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	    corner=$${pair%%:*}; spef=; [ -n "$(SKEW_SPEF_DIR)" ] && spef=$(SKEW_SPEF_DIR)/$${pair#*:}.spef; \
 	    MODE=$$mode CORNER=$$corner SPEF=$$spef OUT=$$rows $(PNR_RUN) scripts/clock_skew.tcl \
 	        > $(FLOW_DIR)/skew_$${mode}_$$corner.log 2>&1 \
 	        || { tail -5 $(FLOW_DIR)/skew_$${mode}_$$corner.log; exit 1; }; \

@@ -172,3 +172,13 @@ proc use_hook {name} {
     }
     uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
 }
+
+# Extraction of the routed wires, for the timer or for a SPEF file
+proc extract_wires {{use timing}} {
+    use_hook extraction
+    switch $use {
+        timing  { extract_for_timing $::rcx_rules }
+        spef    { extract_for_spef $::rcx_rules }
+        default { error "extract_wires: timing or spef" }
+    }
+}

@@ -17,7 +17,7 @@ dict for {layer adjustment} $layer_adjustment {
 set reports $flow_dir/reports
 file mkdir $reports
 
-extract_parasitics -ext_model_file $rcx_rules
+extract_wires
 write_summary $reports/11_eco_before.txt
 
 set block [ord::get_db_block]
@@ -74,7 +74,7 @@ proc reroute_branch {} {
     global_connect
     global_route -end_incremental
     detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 0
-    extract_parasitics -ext_model_file $::rcx_rules
+    extract_wires
 }
 
 remove_fillers
@@ -130,5 +130,5 @@ puts "eco: $markers router violations after fill"
 
 save_stage 11_eco
 
-extract_parasitics -ext_model_file $rcx_rules
+extract_wires
 write_summary $reports/11_eco_summary.txt

@@ -38,9 +38,10 @@ switch $::env(VIEW) {
         set ::clock_tree_built 1
         read_constraints $out/sdc/[file tail $mode_sdc(func)]
         set_propagated_clock [all_clocks]
-        extract_parasitics -ext_model_file $rcx_rules
-        write_timing_model -corner $corner -library_name scd_top_$corner $out/scd_top_$corner.lib
+        extract_wires spef
         write_spef $out/scd_top_$corner.spef
+        extract_wires timing
+        write_timing_model -corner $corner -library_name scd_top_$corner $out/scd_top_$corner.lib
     }
     sdc {
         set mode $::env(MODE)

@@ -62,5 +62,5 @@ puts "route: $markers router violations after fill"
 
 save_stage 10_route
 
-extract_parasitics -ext_model_file $rcx_rules
+extract_wires
 write_summary $reports/10_route_summary.txt

@@ -21,7 +21,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     set source spef
 } else {
-    extract_parasitics -ext_model_file $rcx_rules
+    extract_wires
     set source extracted
 }
 
