@@ -291,7 +291,7 @@ RANK_s        rank (0 for the smallest, 16 the largest) of the value taken as
 WEIGHT_s      signed weight of statistic s
 OUT_SHIFT     right shift of the weighted sum before saturation
 THRESHOLD     the detection flag is set where the video is at least THRESHOLD
-STAT_COUNT    the number of weighted statistics, fixed at synthesis (8)
+STAT_COUNT    the number of weighted statistics, fixed at synthesis (17)
 ============= =====================================================================
 
 4.4 Commands and the configuration copy

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module scd_top #(
-  parameter int STAT_COUNT = 8
+  parameter int STAT_COUNT = 17
 ) (
   input  logic         clk,
   input  logic         rst_n,
