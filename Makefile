@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 TOP         := scd_top
-STAT_COUNT  ?= 8
+STAT_COUNT  ?= 17
 BUILD       ?= build
 TECH_DIR    := $(BUILD)/tech
 SYN_DIR     := $(BUILD)/syn
