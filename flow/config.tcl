@@ -102,7 +102,7 @@ set cts_max_skew      0.15
 set cts_ndr           none
 set macro_clock_pins  {A_CLK B_CLK}
 set macro_lead        0.70
-set macro_lead_step   sg13g2_buf_2
+set macro_lead_step   sg13g2_buf_8
 set macro_lead_tolerance 0.05
 set macro_root_cell   sg13g2_buf_8
 set macro_root_height 30.0
