@@ -108,8 +108,9 @@ Errors           ``apb_pslverr`` on unmapped addresses and writes to read-only  
                  registers, with nothing changed
 Commands         a COMMIT rejected while a set is pending in an open sweep,       4.1, 4.4
                  accepted when none can be, rejected in the first access cycle
-                 while ``rst_n`` is held, ``apb_pready`` low for 8 to 10 cycles
-                 otherwise
+                 while ``rst_n`` is held, completed within 8 pclk cycles of
+                 ``rst_n`` falling during it, ``apb_pready`` low for 8 to 10
+                 cycles otherwise
 Counters         SWEEPS, FRAME_ERRORS and DETECTIONS within the counts seen at    4.5
                  the start and end of the SNAPSHOT, exact when idle, 0 after
                  either reset
@@ -149,7 +150,8 @@ Run                      Content                                                
 ``+test=resets +seed=2`` the same with another seed                                 R3, S1, S2 5             1.0
 ``+test=reinit``         REINIT during the last cells of a full sweep, with and     R4, S6     5.3           0.7
                          without ``vid_out`` held, then each carrier's next full
-                         sweep from initial values
+                         sweep from initial values, and REINIT during the first
+                         cells of a sweep
 ``+test=short``          sweeps of 0 to 8 cells back to back in every order of      R5         2.2, 2.3      0.6
                          carrier and length (1,297 sweeps), and the example of
                          interface 2.3
@@ -219,6 +221,9 @@ STATUS bits 0 and 1 swapped                     stalls, commits, shadow, resets,
                                                 registers
 staging copied when the command is carried out  resets
 ``vid_in_ready`` gated by idle input data       all
+COMMAND not abandoned when ``rst_n`` rises in   resets
+the other domain
+initialization started with cells in E1 to E10  stalls, reinit
 =============================================== ==========================================
 
 7. Limits

@@ -1044,6 +1044,8 @@ module scd_tb;
     if (bits[2:0] != 3'd0 && !abandoned && !rst_n && start > clk_reset_time + 4 * PCLK_NS
         && (waits != 0 || !error))
       fail($sformatf("COMMAND %0h during rst_n took %0d wait cycles, pslverr %0b", bits, waits, error));
+    if (bits[2:0] != 3'd0 && !abandoned && clk_reset_time > start && $realtime > clk_reset_time + 8 * PCLK_NS)
+      fail($sformatf("COMMAND %0h in progress at rst_n completed %0.1f ns after it", bits, $realtime - clk_reset_time));
     if (bits[0]) begin
       commit_in_flight = 0;
       scoreboard.commit_end(command_id, abandoned ? END_UNKNOWN : error ? END_ERROR : END_OK, frame_open);
@@ -1731,6 +1733,20 @@ module scd_tb;
     wait_ready();
     set_stall_free(1);
     for (int carrier = 3; carrier >= 0; carrier--) stim.sweep(carrier, CELLS);
+    wait_drained();
+
+    // Cells in flight now have low addresses, which the initialization
+    // writes first, so a write-back after it starts would show
+    step("re-initialization in the first cells of a sweep");
+    cfg.init_dev = 16'h0123;
+    write_config(cfg);
+    command(CMD_COMMIT, 0, error);
+    stim.sweep(3, 300);
+    wait_headers(1);
+    wait_cell_index(4);
+    command(CMD_REINIT, 0, error);
+    wait_ready();
+    for (int carrier = 0; carrier < CARRIERS; carrier++) stim.sweep(carrier, 64);
     wait_drained();
     snapshot_and_check();
   endtask
