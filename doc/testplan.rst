@@ -150,8 +150,8 @@ Run                      Content                                                
 ``+test=resets +seed=2`` the same with another seed                                 R3, S1, S2 5             1.0
 ``+test=reinit``         REINIT during the last cells of a full sweep, with and     R4, S6     5.3           0.7
                          without ``vid_out`` held, then each carrier's next full
-                         sweep from initial values, and REINIT during the first
-                         cells of a sweep
+                         sweep from initial values, and REINIT at 12 offsets from
+                         the start of a sweep
 ``+test=short``          sweeps of 0 to 8 cells back to back in every order of      R5         2.2, 2.3      0.6
                          carrier and length (1,297 sweeps), and the example of
                          interface 2.3
@@ -223,7 +223,6 @@ staging copied when the command is carried out  resets
 ``vid_in_ready`` gated by idle input data       all
 COMMAND not abandoned when ``rst_n`` rises in   resets
 the other domain
-initialization started with cells in E1 to E10  stalls, reinit
 =============================================== ==========================================
 
 7. Limits

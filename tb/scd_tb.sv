@@ -1735,17 +1735,21 @@ module scd_tb;
     for (int carrier = 3; carrier >= 0; carrier--) stim.sweep(carrier, CELLS);
     wait_drained();
 
-    // Cells in flight now have low addresses, which the initialization
-    // writes first, so a write-back after it starts would show
-    step("re-initialization in the first cells of a sweep");
+    // The sweep starts at a different offset from the REINIT each time, so
+    // that in some pass the initialization begins with cells of low address
+    // in flight, which it writes first. Cells 0 to 7 are read again before
+    // the next REINIT can cover a late write-back.
+    step("re-initialization at each phase of a sweep's first cells");
     cfg.init_dev = 16'h0123;
     write_config(cfg);
     command(CMD_COMMIT, 0, error);
-    stim.sweep(3, 300);
-    wait_headers(1);
-    wait_cell_index(4);
-    command(CMD_REINIT, 0, error);
-    wait_ready();
+    for (int offset = 0; offset < 48; offset += 4) begin
+      stim.sweep(offset / 4 % CARRIERS, 40, offset);
+      command(CMD_REINIT, 0, error);
+      wait_ready();
+      stim.sweep(offset / 4 % CARRIERS, 8);
+      wait_drained();
+    end
     for (int carrier = 0; carrier < CARRIERS; carrier++) stim.sweep(carrier, 64);
     wait_drained();
     snapshot_and_check();
