@@ -130,38 +130,38 @@ Verilator.
 ======================== ========================================================== ========== ============= ========
 Run                      Content                                                    Findings   Interface     Time (s)
 ======================== ========================================================== ========== ============= ========
-``+test=workload``       two rounds of full sweeps over the four carriers back to   S3         1.4 to 1.6,   0.6
+``+test=workload``       two rounds of full sweeps over the four carriers back to   S3         1.4 to 1.6,   0.5
                          back, then 2,000 idle cycles and a SNAPSHOT                           4.5
-``+test=stalls +seed=1`` 70 random sweeps of 0 to 1,040 cells with stray cells and  S3         1.2 to 1.6,   1.1
+``+test=stalls +seed=1`` 70 random sweeps of 0 to 1,040 cells with stray cells and  S3         1.2 to 1.6,   1.3
                          cut sweeps, random stalls on all four streams, random                 4, 5.3
                          commits, writes, STATUS reads, SNAPSHOTs and two REINITs
 ``+test=stalls +seed=2`` the same with another seed                                 S3         as above      1.5
 ``+test=commits``        24 back-to-back sweeps of 160 cells with every field       R1, S4, S5 4.4, 4.5      0.3
                          changed at each header, a second COMMIT rejected while
                          pending, a COMMIT in a 40-cycle gap of an open sweep
-``+test=shadow``         writes to every shadow register right after each COMMIT,   R2, S2     4.4           0.2
+``+test=shadow``         writes to every shadow register right after each COMMIT,   R2, S2     4.4           0.4
                          COMMITs with no video, a header at each of 48 phases of a
                          COMMIT, a second COMMIT rejected while pending
-``+test=resets +seed=1`` ``rst_n``, ``presetn`` and both for 80 ns in mid-traffic   R3, S1, S2 5             0.8
+``+test=resets +seed=1`` ``rst_n``, ``presetn`` and both for 80 ns in mid-traffic   R3, S1, S2 5             1.1
                          from random states, after odd and even commit counts, with
                          an APB access and a beat offered in the first cycle after
                          each; ``presetn`` at 16 phases and ``rst_n`` at 8 phases
                          of a COMMIT; a COMMIT rejected under ``rst_n``
-``+test=resets +seed=2`` the same with another seed                                 R3, S1, S2 5             1.0
-``+test=reinit``         REINIT during the last cells of a full sweep, with and     R4, S6     5.3           0.7
+``+test=resets +seed=2`` the same with another seed                                 R3, S1, S2 5             0.9
+``+test=reinit``         REINIT during the last cells of a full sweep, with and     R4, S6     5.3           1.1
                          without ``vid_out`` held, then each carrier's next full
                          sweep from initial values, and REINIT at 12 offsets from
                          the start of a sweep
-``+test=short``          sweeps of 0 to 8 cells back to back in every order of      R5         2.2, 2.3      0.6
+``+test=short``          sweeps of 0 to 8 cells back to back in every order of      R5         2.2, 2.3      0.5
                          carrier and length (1,297 sweeps), and the example of
                          interface 2.3
-``+test=half``           back-to-back sweeps of 512 to 520 cells, on one carrier    R6         1.6           0.6
+``+test=half``           back-to-back sweeps of 512 to 520 cells, on one carrier    R6         1.6           0.8
                          and on changing carriers
 ``+test=framing``        cells before any header, sweeps of 1,024, 1,027 and 1,030  S4, S5     1.3, 4.4      0.2
                          cells, headers in open sweeps, a COMMIT in a gap of an
                          open sweep, a rank change with the flagged header directly
                          after the last cell
-``+test=registers``      register map, masks and errors, every COMMAND combination, R3         4, 5.4, 5.5   0.3
+``+test=registers``      register map, masks and errors, every COMMAND combination, R3         4, 5.4, 5.5   0.4
                          counters, STATUS bits, ``presetn`` alone, a long ``rst_n``
                          with rejected commands, ``rst_n`` with ``test_mode`` high
 ======================== ========================================================== ========== ============= ========
@@ -192,7 +192,7 @@ Figure                    Meaning
 ``make bench-verilator`` builds the bench in Verilator and runs every run that
 design.json lists. ``make bench-sim`` runs them in the simulator. Both add the
 kit's SRAM model and a clock-gate cell model, and fail when any run fails. All
-twelve runs take about 8 s in Verilator, and the build about 20 s.
+twelve runs take about 10 s in Verilator, and the build about 20 s.
 
 6. Sensitivity
 ==============
