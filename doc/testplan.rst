@@ -11,9 +11,10 @@ Sea-Clutter Decorrelator: Test Plan
 The testbench ``scd_tb`` drives one instance of ``scd_top``, named ``dut``,
 with its parameters at their defaults. It reaches the block only through its
 ports, and reads ``STAT_COUNT`` from PARAMS after the first initialization,
-so that the model sums as many statistics as the block. A reference model, the package ``scd_model_pkg``, computes every output
-beat and every returned history word from the accepted inputs, bit for bit as
-*Sea-Clutter Decorrelator: Specification*, section 3, defines them. It keeps
+so that the model sums as many statistics as the block. A reference model,
+the package ``scd_model_pkg``, computes every output beat and every returned
+history word from the accepted inputs, bit for bit as *Sea-Clutter
+Decorrelator: Specification*, section 3, defines them. It keeps
 the four maps of 1,024 words, the combiner history, the configuration set in
 use and the set pending, and it applies the sweep framing and discards of
 *Sea-Clutter Decorrelator: Ports and Registers*, section 1.3.
