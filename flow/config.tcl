@@ -85,7 +85,7 @@ set place_density     0.60
 set place_seed        1
 set timing_driven     1
 set routability_driven 1
-set routability_target 0.9
+set routability_target 0.8
 set slew_margin       10
 set cap_margin        10
 set legal_stages      {6_detail}
