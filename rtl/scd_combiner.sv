@@ -229,10 +229,12 @@ module scd_combiner (
   logic [7:0]  layer2 [4];
   logic [7:0]  sorted [4];
 
-  always_comb begin
-    inserted = e7_word;
-    inserted[e7_carrier*8 +: 8] = e7_norm;
-  end
+  // Written as a mask and a shift, since one reader of the RTL mistranslates
+  // a part-select with a variable base here
+  logic [4:0] byte_shift;
+
+  assign byte_shift = {e7_carrier, 3'b000};
+  assign inserted   = (e7_word & ~(32'h0000_00ff << byte_shift)) | ({24'd0, e7_norm} << byte_shift);
 
   // Compare-exchange network (0,1)(2,3), (0,2)(1,3), (1,2)
   always_comb begin
