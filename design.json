@@ -28,7 +28,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=commits",
+                 "+test=shadow", "+test=resets +seed=1", "+test=resets +seed=2", "+test=reinit",
+                 "+test=short", "+test=half", "+test=framing", "+test=registers"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/scd_model.sv",
