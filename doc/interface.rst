@@ -207,9 +207,9 @@ Cells n     Next header at   Next sweep's cell 0 at Cycles with ready low
 8 or more   t+n+1            t+n+2                  0
 =========== ================ ====================== ==========================
 
-An empty sweep (a header with ``vid_in_last`` high) accesses no memory and is
-never held, but the beat after it is still held by the rule, which counts the
-cells of any earlier sweep. For example, 3 cells, an empty sweep and then a
+An empty sweep (a header with ``vid_in_last`` high) accesses no memory. Its
+header and the beat after it are held by the rule like any other beat, which
+counts the cells of any earlier sweep. For example, 3 cells, an empty sweep and then a
 sweep of 2 cells: headers at t, t+4 and t+5, and cell 0 of the third sweep at
 t+10.
 
@@ -237,7 +237,7 @@ completes in its first access cycle. A write to a configuration register
 completes in its first access cycle, except while a configuration copy is in
 progress (section 4.4), when it is held with ``apb_pready`` low until the
 copy has finished. A write to COMMAND holds ``apb_pready`` low until the
-command has been carried out in the clk domain, 8 to 10 ``pclk`` cycles at the
+command has been carried out in the clk domain, 8 or 9 ``pclk`` cycles at the
 functional clocks.
 
 ``apb_pslverr`` is high in the completing cycle of a transfer to an address
@@ -349,7 +349,8 @@ STATUS.COMMIT_PENDING, CLK_IN_RESET and INIT_BUSY come from the clk domain
 through synchronizers and lag it by up to three ``pclk`` cycles.
 SHADOW_STALE is set by ``presetn`` and cleared when a COMMIT (or the copy of
 section 5.2) completes. It shows that the shadow registers may differ from
-the set in use.
+the set in use after a reset of the pclk domain alone. Register writes do
+not set it.
 
 5. Resets and initialization
 ============================
