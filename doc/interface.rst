@@ -240,7 +240,9 @@ copy has finished. A write to COMMAND holds ``apb_pready`` low until the
 command has been carried out in the clk domain, 8 or 9 ``pclk`` cycles at the
 functional clocks.
 
-``apb_pslverr`` is high in the completing cycle of a transfer to an address
+``apb_prdata`` holds the data of the last read that completed until the next
+read completes, and is 0 after ``presetn``. ``apb_pslverr`` is high in the
+completing cycle of a transfer to an address
 that is not in the map, of a write to a read-only register, and of a
 rejected command. A transfer with an error changes nothing. Fields not listed
 read as 0 and ignore writes. No transfer completes while the pclk domain is
@@ -395,7 +397,9 @@ clk domain; beats accepted before that use the old maps. The initialization
 starts once every accepted cell has written back its words, and runs with
 the configuration in use at that time. Beats accepted after it use the
 initial values. For a beat accepted while the REINIT transfer is in
-progress, the order is free. ``hist_in_ready`` keeps following its buffer during a
+progress, the order is free. A REINIT carried out while an initialization is
+running or due (after ``rst_n``, or from an earlier REINIT) adds nothing: the
+initialization that is running or due stands for it. ``hist_in_ready`` keeps following its buffer during a
 re-initialization, and the outputs keep draining. An open sweep stays open,
 and its cell index continues.
 
