@@ -193,7 +193,11 @@ doc-picture: $(FLOW_DIR)/final.odb flow/picture.tcl
 	DEF=$(FLOW_DIR)/final.def IMAGE=doc/layout.png RESOLUTION=3.5 $(VIEW_RUN) flow/picture.tcl \
 	    > $(FLOW_DIR)/doc_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/doc_picture.log; exit 1; }
 
-report: $(FLOW_DIR)/reports/6_detail_summary.txt
+report: $(FLOW_DIR)/reports/6_detail_summary.txt $(FLOW_DIR)/reports/9_groute_map.txt
+
+$(FLOW_DIR)/reports/9_groute_map.txt: $(FLOW_DIR)/9_groute.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(FLOW_DIR)/9_groute.guide $(FLOW_DIR)/9_groute.def 50 > $@
+	tail -1 $@
 
 $(FLOW_DIR)/reports/6_detail_summary.txt: $(FLOW_DIR)/6_detail.odb flow/report.tcl $(SDC_FILES)
 	STAGE=6_detail $(PNR_RUN) flow/report.tcl > $(FLOW_DIR)/report.log 2>&1 \
@@ -210,11 +214,11 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 # CI
 # -----------------------------------------------------------------------------
 
-.PHONY: ci ci-flow ci-eqcheck ci-early ci-floorplan check-withdrawn
+.PHONY: ci ci-all ci-bench ci-flow ci-eqcheck ci-early ci-floorplan check-withdrawn
 
 CI_STAGE    := 4_place
 
-ci: check-withdrawn ci-flow ci-floorplan ci-early ci-eqcheck
+ci: ci-all
 
 # Synthesis through global placement, then the flow's own checks in each
 # constraints file
@@ -259,6 +263,26 @@ check-withdrawn: $(TECH_DIR)/libraries.tcl
 # =============================================================================
 # Testbench targets
 # =============================================================================
+
+include tools/sim.mk
+
+# The sign-off command's lock, design, bench, coverage and mutant checks
+ci-bench:
+	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+
+# Every CI piece runs; the closing line counts passes and failures
+CI_TARGETS := ci-bench check-withdrawn ci-flow ci-floorplan ci-early ci-eqcheck
+
+ci-all:
+	@passed=0; failed=0; failures=""; \
+	for target in $(CI_TARGETS); do \
+	    echo "=== $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$target"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # =============================================================================
 # Own sign-off checks: scan shift, reset from X, idle power
