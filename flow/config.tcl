@@ -119,7 +119,7 @@ set macro_hold_margin 0.10
 # -----------------------------------------------------------------------------
 
 set route_layers      Metal2-Metal5
-set layer_adjustment  {Metal2 0.5 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+set layer_adjustment  {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set antenna_cell      sg13g2_antennanp
 set congestion_rounds 100
 set antenna_margin    30
