@@ -117,7 +117,6 @@ Counters         SWEEPS, FRAME_ERRORS and DETECTIONS within the counts seen at  
                  either reset
 Status           each STATUS bit where its value is settled at both ends of the   4.6
                  read, three pclk cycles of lag allowed
-Scan output      ``scan_out`` is 0 in functional mode                             1.1
 ================ ================================================================ =========
 
 3. Runs
@@ -164,7 +163,7 @@ Run                      Content                                                
                          after the last cell
 ``+test=registers``      register map, masks and errors, every COMMAND combination, R3         4, 5.4, 5.5   0.4
                          counters, STATUS bits, ``presetn`` alone, a long ``rst_n``
-                         with rejected commands, ``rst_n`` with ``test_mode`` high
+                         with rejected commands
 ======================== ========================================================== ========== ============= ========
 
 The macro port collision assertion of the SRAM wrapper is active in every run,
@@ -229,7 +228,11 @@ the other domain
 7. Limits
 =========
 
-Scan shift is not exercised, and ``scan_en`` stays low in every run. Latency,
+Scan shift is not exercised. ``scan_en`` and ``test_mode`` stay low in every
+run, and ``scan_out`` is not checked, because after layout the scan chains
+drive it in every mode and the gate-level runs on the final netlist must pass.
+The ``test_mode`` bypass of the reset synchronizers is left to the scan shift
+check on the netlist. Latency,
 ready and history timing are checked exactly only without stalls. With stalls
 only their bounds are checked. STATUS.SHADOW_STALE is checked only where
 writes since the last COMMIT cannot matter, because the documents name

@@ -724,7 +724,6 @@ module scd_tb;
   function automatic void check_held_outputs();
     bit [17:0] video;
     video = {vid_out_header, vid_out_last, vid_out_data};
-    if (scan_out !== 9'd0) fail($sformatf("scan_out %03h in functional mode", scan_out));
     if (!rst_n) begin
       if (vid_in_ready !== 1'b0 || hist_in_ready !== 1'b0 || vid_out_valid !== 1'b0 || hist_out_valid !== 1'b0)
         fail("stream handshake outputs not low in reset");
@@ -1969,18 +1968,6 @@ module scd_tb;
     check_status(0, ST_INIT_BUSY | ST_CLK_RESET | ST_STALE);
     check_counters();
     stim.sweep(2, 100);
-    wait_drained();
-
-    step("reset synchronizers bypassed in test mode");
-    test_mode = 1'b1;
-    wait_cycles(4);
-    #(2.1);
-    assert_clk_reset();
-    #(100.0);
-    release_clk_reset();
-    wait_ready();
-    test_mode = 1'b0;
-    stim.sweep(3, 60);
     wait_drained();
     snapshot_and_check();
   endtask
