@@ -105,6 +105,9 @@ Initialization   512 or more cycles of ``vid_in_ready`` low, at most 560 after a
                  REINIT without stalls
 Registers        reset values, field masks, ``apb_paddr[1:0]`` ignored,           4.1, 4.2
                  completion in the first access cycle
+Read data        in every pclk cycle, ``apb_prdata`` holds the data of the last   4.1
+                 completed read, changes only in the completing cycle of a read,
+                 and is 0 from ``presetn`` until the next read completes
 Errors           ``apb_pslverr`` on unmapped addresses and writes to read-only    4.1, 4.4
                  registers, with nothing changed
 Commands         a COMMIT rejected while a set is pending in an open sweep,       4.1, 4.4

@@ -338,6 +338,10 @@ module scd_tb;
   int          snap_low  [3];
   int          snap_high [3];
 
+  bit          prdata_armed;
+  bit [31:0]   prdata_held;
+  int          prdata_cycles;
+
   int          checked_beats;
   int          checked_words;
   int          exact_latency;
@@ -363,6 +367,7 @@ module scd_tb;
     $display("%s: %0d commits accepted, %0d rejected, %0d initializations, %0d status and %0d counter reads, %0d model forks, %0d states at most",
              test_name, commits_ok, commits_rejected, initializations, status_reads, counter_reads,
              scoreboard.forks, scoreboard.widest);
+    $display("%s: apb_prdata checked on %0d pclk cycles", test_name, prdata_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -927,6 +932,25 @@ module scd_tb;
       apb_pwrite  = 1'(bus_random.next_random());
       apb_paddr   = 12'(bus_random.next_random());
       apb_pwdata  = bus_random.next_random();
+    end
+  end
+
+  // apb_prdata changes only in the completing cycle of a read, and is 0 from
+  // presetn until the first read after it
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      prdata_armed = 1;
+      prdata_held  = '0;
+    end
+    if (prdata_armed) begin
+      prdata_cycles++;
+      if (presetn === 1'b1 && apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1
+          && apb_pwrite === 1'b0) begin
+        prdata_held = apb_prdata;
+      end else if (apb_prdata !== prdata_held) begin
+        fail($sformatf("apb_prdata %08h outside a completing read, expected %08h held", apb_prdata, prdata_held));
+        prdata_held = apb_prdata;
+      end
     end
   end
 
@@ -1997,6 +2021,8 @@ module scd_tb;
     errors        = 0;
     handshake_time = 0.0;
     checked_beats = 0;
+    prdata_armed  = 0;
+    prdata_cycles = 0;
     cycle         = 0;
     checks_armed  = 0;
     headers_seen  = 0;
