@@ -314,11 +314,16 @@ module scd_tb;
   bit          reinit_requested;
   bit          reinit_committed;
   bit          reinit_window;
+  bit          reinit_optional;
+  int          reinit_settle_cycle;
+  bit          command_in_reset;
   int          low_run;
   real         init_done_time;
 
   // Commands and counters
   bit          apb_busy;
+  int          apb_started;
+  real         apb_setup_time;
   int          command_id;
   int          commits_ok;
   bit          set_outstanding;
@@ -685,8 +690,10 @@ module scd_tb;
         snap_low[i]  = 0;
         snap_high[i] = 0;
       end
+      // presetn after the release of rst_n may leave the own copy answered
+      // in clk but never completed in pclk, so SHADOW_STALE may stay set
       stale_state = 0;
-      stale_dirty = 0;
+      stale_dirty = pclk_reset_time > clk_release_time;
       scoreboard.reset_end();
       check_note();
     end else if (reinit_requested && run >= INIT_CYCLES) begin
@@ -814,6 +821,13 @@ module scd_tb;
       hist_count--;
     end
     track_commit_release();
+    if (reinit_optional && cycle >= reinit_settle_cycle) begin
+      reinit_optional = 0;
+      if (low_run < 20) begin
+        reinit_requested = 0;
+        reinit_window    = 0;
+      end
+    end
     check_note();
     if (accepted_beats > output_beats && cycle - last_progress > STALL_LIMIT) begin
       fail("no output beat for too long");
@@ -851,6 +865,7 @@ module scd_tb;
     reinit_requested = 0;
     reinit_committed = 0;
     reinit_window    = 0;
+    reinit_optional  = 0;
     reset_window     = 1;
     clk_released     = 0;
     epoch++;
@@ -968,6 +983,8 @@ module scd_tb;
     apb_pwrite  = write;
     apb_paddr   = addr;
     apb_pwdata  = wdata;
+    apb_setup_time = $realtime;
+    apb_started++;
     @(negedge pclk or negedge presetn);
     if (presetn && pclk_resets == resets_at_start) apb_penable = 1'b1;
     forever begin
@@ -1034,6 +1051,8 @@ module scd_tb;
         mask |= ST_STALE;
       end
     end
+    // The status synchronizers restart with the pclk domain
+    if (!presetn || now < pclk_release_time + 6 * PCLK_NS) mask &= ~(ST_PENDING | ST_CLK_RESET | ST_INIT_BUSY);
     mask |= 32'hffff_fff0;
   endfunction
 
@@ -1043,6 +1062,7 @@ module scd_tb;
     must_accept = bits[0] && !set_outstanding && !commit_in_flight && clk_side_idle(now)
                   && pclk_settled(now - 8 * PCLK_NS);
     counts = '{count_sweeps, count_frame_errors, count_detections};
+    command_in_reset = reset_window;
     command_id++;
     if (bits[0]) begin
       scoreboard.commit_start(command_id, shadow);
@@ -1057,8 +1077,19 @@ module scd_tb;
 
   function automatic void command_end(apb_request_t request, bit must_accept, int counts [3], bit error,
                                       int waits, bit abandoned, real start);
-    bit [31:0] bits = request.data;
+    bit [31:0] bits   = request.data;
+    real       access = start + PCLK_NS / 2.0;
+    bit        discarded;
     int        detections;
+
+    // The clk side answers no earlier than 2 synchronizer edges, 1 edge and
+    // 3 wait cycles after copy_req rises at the start of the access phase
+    discarded = abandoned && pclk_reset_time > start && pclk_reset_time < access + 3 * period_ns;
+    if (bits[2:0] != 3'd0 && !abandoned && !error && clk_reset_time > start && clk_reset_time < access + 4 * period_ns)
+      fail($sformatf("COMMAND %0h completed without error, though rst_n fell %0.1f ns into its access phase",
+                     bits, clk_reset_time - access));
+    if (bits[2:0] != 3'd0 && !abandoned && !error && clk_reset_time < start && pclk_settled(start) && waits < 8)
+      fail($sformatf("COMMAND %0h completed after %0d wait cycles, too early to have been carried out", bits, waits));
     if (bits[2:0] == 3'd0 && !abandoned && (waits != 0 || error) && pclk_settled(start) && !reset_window)
       fail($sformatf("COMMAND %0h with no bit set took %0d wait cycles, pslverr %0b", bits, waits, error));
     if (bits[2:0] != 3'd0 && !abandoned && clk_side_idle(start) && clk_reset_time < start && pclk_settled(start)
@@ -1071,10 +1102,11 @@ module scd_tb;
       fail($sformatf("COMMAND %0h in progress at rst_n completed %0.1f ns after it", bits, $realtime - clk_reset_time));
     if (bits[0]) begin
       commit_in_flight = 0;
-      scoreboard.commit_end(command_id, abandoned ? END_UNKNOWN : error ? END_ERROR : END_OK, frame_open);
+      scoreboard.commit_end(command_id, discarded ? END_ERROR : abandoned ? END_UNKNOWN : error ? END_ERROR : END_OK,
+                            frame_open);
       check_note();
       if (must_accept && !abandoned && error && clk_reset_time < start) fail("COMMIT rejected with no set pending");
-      if (abandoned || !error) begin
+      if ((abandoned && !discarded) || !error) begin
         set_outstanding = 1;
         set_certain     = !abandoned;
         set_end_cycle   = cycle;
@@ -1089,17 +1121,28 @@ module scd_tb;
         stale_dirty = 0;
       end
     end
+    // A REINIT carried out while an initialization is running or due adds
+    // nothing. Where the documents leave it open whether it acted, the
+    // monitor settles it from vid_in_ready once the clk side has decided.
     if (bits[1]) begin
-      if (!abandoned && !error && reinit_requested) reinit_committed = 1;
-      if (!abandoned && error) begin
+      if ((!abandoned && error) || discarded || reset_window) begin
         reinit_requested = 0;
         reinit_window    = 0;
+      end else if (abandoned || command_in_reset) begin
+        reinit_optional     = 1;
+        reinit_settle_cycle = cycle + 40;
+      end else if (reinit_requested) begin
+        reinit_committed = 1;
       end
     end
     if (bits[2] && !abandoned && !error) begin
       detections = count_detections + ((accepted_beats > output_beats) ? 2 : 0);
       snap_low   = counts;
       snap_high  = '{count_sweeps, count_frame_errors, detections};
+      if (clk_reset_time > start) begin
+        snap_low  = '{0, 0, 0};
+        snap_high = '{0, 0, 0};
+      end
       snap_known = 1;
     end
     if (!abandoned && request.expect_error >= 0 && error != request.expect_error[0])
@@ -1622,10 +1665,90 @@ module scd_tb;
     join
   endtask
 
+  // Each sweep runs from the start of the access phase, or from the release
+  // of rst_n, until past the end of an undisturbed copy handshake
+  localparam int  COPY_OFFSETS   = 26;
+  localparam int  FETCH_OFFSETS  = 34;
+  localparam int  FETCH_COMMANDS = 16;
+  localparam real RESET_NS       = 80.0;
+
+  // kind 0 is rst_n alone, 1 presetn alone, 2 both
+  task automatic reset_once(int kind);
+    if (kind != 1) assert_clk_reset();
+    if (kind != 0) assert_pclk_reset();
+    #(RESET_NS);
+    if (kind != 0) release_pclk_reset();
+    if (kind != 1) release_clk_reset();
+  endtask
+
+  task automatic random_shadow_writes(int count);
+    for (int i = 0; i < count; i++)
+      reg_write(stat_address(command_random.random_range(0, stat_count - 1)), command_random.next_random());
+  endtask
+
+  // After every episode the block must take commands and pass traffic again.
+  // The rest of a sweep that rst_n cut off arrives as stray cells, which are
+  // discarded, so the first output beat can take a few hundred cycles.
+  task automatic check_recovery(int kind);
+    int beats = checked_beats;
+    int limit;
+    wait_ready();
+    limit = cycle + 1000;
+    while (checked_beats == beats && cycle < limit) @(posedge clk);
+    if (checked_beats == beats) fail("no output beat in the 1,000 cycles after recovery");
+    check_status();
+    check_counters();
+    if (kind != 0) check_config_registers();
+  endtask
+
+  task automatic cut_command(int kind, int offset, bit [31:0] bits);
+    bit error;
+    int started;
+    wait_cycles(command_random.random_range(20, 200));
+    write_config(random_config(command_random));
+    commit_until_accepted();
+    while (set_outstanding) @(posedge clk);
+    write_config(random_config(command_random));
+    started = apb_started;
+    fork
+      command(bits, -1, error);
+      begin
+        wait (apb_started > started);
+        #(apb_setup_time + PCLK_NS / 2.0 + offset * period_ns - $realtime);
+        wait_reset_moment();
+        reset_once(kind);
+      end
+    join
+    check_recovery(kind);
+  endtask
+
+  task automatic cut_fetch(int kind, int offset);
+    wait_cycles(command_random.random_range(20, 200));
+    random_shadow_writes(2);
+    wait_reset_moment();
+    reset_once(0);
+    #(offset * period_ns);
+    wait_reset_moment();
+    reset_once(kind);
+    check_recovery(kind);
+  endtask
+
+  task automatic command_behind_fetch(int offset, bit [31:0] bits);
+    bit error;
+    wait_cycles(command_random.random_range(20, 200));
+    random_shadow_writes(2);
+    wait_reset_moment();
+    reset_once(0);
+    #(offset * PCLK_NS);
+    command(bits, -1, error);
+    check_recovery(0);
+  endtask
+
   task automatic test_resets();
     bit error;
     int kind;
     int delay;
+    watchdog_ns = 6.0e6;
     startup();
     set_stall_free(1);
     traffic_done = 0;
@@ -1658,50 +1781,18 @@ module scd_tb;
       if (kind != 0) check_config_registers();
     end
 
-    // A set in use that differs from the reset values, so that a copy of
-    // reset values cannot pass for either allowed outcome
-    step("presetn at each phase of a commit");
-    for (int phase = 0; phase < 16; phase++) begin
-      write_config(random_config(command_random));
-      commit_until_accepted();
-      while (set_outstanding) @(posedge clk);
-      write_config(random_config(command_random));
-      wait_cycles(command_random.random_range(20, 60));
-      fork
-        command(CMD_COMMIT, -1, error);
-        begin
-          @(negedge pclk);
-          #(2.1 + 9.0 * phase);
-          assert_pclk_reset();
-          #(80.0);
-          release_pclk_reset();
-        end
-      join
-      wait_cycles(12);
-      check_config_registers();
-      check_status();
-    end
+    step("each reset at every clk cycle of a COMMAND copy");
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < COPY_OFFSETS; offset++)
+        cut_command(kind, offset, ((offset + seed) % 2 == 0) ? CMD_COMMIT | CMD_SNAPSHOT : CMD_REINIT | CMD_SNAPSHOT);
 
-    step("rst_n at each phase of a commit");
-    for (int phase = 0; phase < 8; phase++) begin
-      write_config(random_config(command_random));
-      wait_cycles(command_random.random_range(20, 60));
-      fork
-        command(CMD_COMMIT, -1, error);
-        begin
-          @(negedge pclk);
-          #(17.0 * phase);
-          wait_reset_moment();
-          assert_clk_reset();
-          #(80.0);
-          release_clk_reset();
-        end
-      join
-      wait_ready();
-      wait_cycles(12);
-      check_status();
-      check_counters();
-    end
+    step("each reset at every clk cycle of the copy after rst_n");
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < FETCH_OFFSETS; offset++) cut_fetch(kind, offset);
+
+    step("a COMMAND at every pclk cycle of the copy after rst_n");
+    for (int offset = 0; offset < FETCH_COMMANDS; offset++)
+      command_behind_fetch(offset, ((offset + seed) % 2 == 0) ? CMD_REINIT | CMD_SNAPSHOT : CMD_COMMIT | CMD_SNAPSHOT);
 
     step("commands rejected while rst_n is held");
     wait_cycles(50);
@@ -2074,6 +2165,10 @@ module scd_tb;
     set_carrier_seq = -1;
     set_idle_run  = 0;
     low_run       = 0;
+    reinit_optional = 0;
+    command_in_reset = 0;
+    apb_started   = 0;
+    apb_setup_time = 0.0;
     init_done_time = 0.0;
     clk_reset_time = 0.0;
     clk_release_time = 0.0;
