@@ -10,9 +10,11 @@ Runs of scd
 =======
 
 Each run that decided something has a record of its own. The table below
-lists them in order, with the stage that each reached. Slacks are setup and
-hold at the slow corner in mode func, with ideal clocks and estimated
-parasitics, so hold on the macro inputs is still open by plan.
+lists them in order, with the stage that each reached. Up to placement the
+slacks are setup and hold at the slow corner in mode func, with ideal clocks
+and estimated parasitics, so hold on the macro inputs is still open by plan.
+For the routed block they are sign-off's, on extracted parasitics, with hold
+at the fast corner, where it is worst.
 
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 Record                 Commit  STAT   Stage reached  Setup WNS  TNS      Hold WNS   Overflow   DRC   Cell area
@@ -32,6 +34,8 @@ equivalence_parameters e95bff9 12, 17 placement      n/a        n/a      n/a    
 scan_shift             ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
 reset_x                ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
 idle_power             ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
+routed_signoff         a8a748f 17     GDS, full      +0.694     0        +0.119     0          0     586,276
+                                      sign-off
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
