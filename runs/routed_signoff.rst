@@ -36,10 +36,11 @@ the 411 of pclk in 8. The 20 SRAM clock pins are taken off clk before the
 tree and hung on a branch of their own from the clock entry, with buf_8
 delay steps at its root. The stage sets the lead to 0.71 ns on estimated
 wires, and the ECO measures it again on extracted wires (0.66 ns) and keeps
-it, since one step is 0.1 ns.
+it, since one step is 0.1 ns. On sign-off's parasitics the lead is 0.71 ns.
 
 The table below gives sign-off's clock figures at the slow corner in mode
-func.
+func. ``make skew SKEW_SPEF_DIR=build/signoff-full/parasitics`` gives each
+clock's late arrivals by mode and corner on the same parasitics.
 
 ============================== ============
 Figure                         Value
@@ -99,7 +100,8 @@ capacitance:
 
 Every routed stage, the skew table and the hand-off models now extract
 through a hook that gives the option. With it, the flow's own extraction
-reads the macro lead within 0.02 ns of sign-off's parasitics.
+reads the macro lead 0.05 ns below sign-off's parasitics (0.66 against
+0.71 ns).
 
 5. Sign-off
 ===========
