@@ -273,6 +273,7 @@ module scd_tb;
   int          vid_out_low_left;
   int          hist_out_low_left;
   bit          vid_out_hold;
+  bit          hist_hold;
 
   // Framing as the block sees it
   bit          frame_open;
@@ -542,7 +543,8 @@ module scd_tb;
     end
     if (!hist_in_valid) begin
       for (int k = 0; k < 4; k++) hist_in_data[32*k +: 32] = fabric_random.next_random();
-      if (stim.cells.size() > 0 && (hist_stall_percent == 0 || !fabric_random.chance(hist_stall_percent))) begin
+      if (stim.cells.size() > 0 && !hist_hold
+          && (hist_stall_percent == 0 || !fabric_random.chance(hist_stall_percent))) begin
         hist_in_valid = 1'b1;
         hist_in_data  = hist_store[stim.cells[0]];
       end
@@ -1866,6 +1868,39 @@ module scd_tb;
     end
     for (int carrier = 0; carrier < CARRIERS; carrier++) stim.sweep(carrier, 64);
     wait_drained();
+
+    // The fabric withholds the word of cell 0, so cells 0 to 7 stand in E2
+    // to E9 when the REINIT arrives. The hold outlasts an initialization,
+    // because it overwrites write-backs made while it runs, and only those
+    // made after it would show that it started too early.
+    step("re-initialization with cells held in E2 to E9");
+    set_stall_free(0);
+    hist_hold = 1;
+    stim.sweep(1, 8);
+    wait_plan_done();
+    wait_cycles(20);
+    command(CMD_REINIT, 0, error);
+    wait_cycles(INIT_CYCLES + 80);
+    hist_hold = 0;
+    wait_ready();
+    for (int carrier = 0; carrier < CARRIERS; carrier++) stim.sweep(carrier, 16);
+    wait_drained();
+
+    // vid_out held stops the pipeline with the cells of the first sweep past
+    // E9. The next header and its cell 0 then wait in the input buffer, the
+    // cell in the second entry, when the REINIT arrives.
+    step("re-initialization with a cell in the second input buffer entry");
+    vid_out_hold = 1;
+    stim.sweep(2, 4);
+    stim.sweep(1, 1, 30);
+    wait_plan_done();
+    command(CMD_REINIT, 0, error);
+    wait_cycles(100);
+    vid_out_hold = 0;
+    wait_ready();
+    set_stall_free(1);
+    for (int carrier = 0; carrier < CARRIERS; carrier++) stim.sweep(carrier, 16);
+    wait_drained();
     snapshot_and_check();
   endtask
 
@@ -2151,6 +2186,7 @@ module scd_tb;
     vid_out_low_left  = 0;
     hist_out_low_left = 0;
     vid_out_hold  = 0;
+    hist_hold     = 0;
     stall_free        = 1;
     epoch         = 0;
     beat_seq      = 0;
