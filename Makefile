@@ -108,7 +108,11 @@ flow: final gds report picture
 
 .PHONY: final gds doc-picture skew handoff
 
+# Written with libraries.tcl; make reads it again once it is there
 -include $(TECH_DIR)/libraries.mk
+
+$(TECH_DIR)/libraries.mk: $(TECH_DIR)/libraries.tcl
+	@test -f $@
 
 empty :=
 space := $(empty) $(empty)
