@@ -19,7 +19,8 @@ SYNTH_RUN   = $(SYNTH) tools/synth.tcl
 
 # Layout scripts, OpenROAD Tcl, one session a stage; FLOW_HOOKS holds the
 # procedures that use the layout tool's own commands
-PNR_RUN     = FLOW_HOOKS=tools/hooks $(PNR) -exit -no_init -threads $(THREADS)
+export FLOW_HOOKS := tools/hooks
+PNR_RUN     = $(PNR) -exit -no_init -threads $(THREADS)
 
 # Pictures from a DEF, which the layout tool does not draw
 VIEW_RUN    = QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEW) -no_init -exit
