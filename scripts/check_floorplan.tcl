@@ -217,6 +217,27 @@ if {!$scan_count || $plain_count} {
     pass "$scan_count scan flops, no plain flop"
 }
 
+# The scan output port behind a chain's last Q: on its net, or behind the
+# scan_en gate and the port buffer
+proc scan_port_after {net} {
+    for {set hop 0} {$hop < 3 && $net ne "NULL"} {incr hop} {
+        foreach out [$net getBTerms] {
+            if {[string match scan_out* [$out getName]]} {
+                return [$out getName]
+            }
+        }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "A" && ($master eq $::scan_out_gate || [string match sg13g2_buf_* $master])} {
+                set next [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
 # Follows each chain from its scan_in port through SCD and Q to a scan_out port
 set chained 0
 set chains 0
@@ -237,11 +258,7 @@ foreach bterm [$block getBTerms] {
             }
         }
         if {$next eq "NULL"} {
-            foreach out [$net getBTerms] {
-                if {[string match scan_out* [$out getName]]} {
-                    set end [$out getName]
-                }
-            }
+            set end [scan_port_after $net]
             break
         }
         set net $next
