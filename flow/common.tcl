@@ -76,6 +76,37 @@ proc repair_hold {} {
     set_clock_uncertainty -hold 0.05 $macro_clocks
 }
 
+# Hold at every SRAM input but the clocks, at both corners, one row a pin;
+# pins that no path reaches are listed as untimed
+proc report_macro_hold {file} {
+    set macro_inputs [get_pins -of_objects [get_cells -hier -filter "ref_name == $::macro_cell"] \
+        -filter "direction == input && name !~ *_CLK"]
+    set worst [dict create slow 1e9 fast 1e9]
+    set slacks [dict create]
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -corner $corner -path_delay min -to $macro_inputs \
+                -group_path_count [llength $macro_inputs] -endpoint_path_count 1] {
+            set pin [get_full_name [get_property $path endpoint]]
+            set slack [get_property $path slack]
+            dict set slacks $pin $corner $slack
+            if {$slack < [dict get $worst $corner]} {
+                dict set worst $corner $slack
+            }
+        }
+    }
+    set table [open $file w]
+    puts $table [format "%-40s %10s %10s" pin slow fast]
+    foreach pin [lsort -dictionary [lmap pin $macro_inputs { get_full_name $pin }]] {
+        set row [expr {[dict exists $slacks $pin] ? [dict get $slacks $pin] : {}}]
+        set slow [expr {[dict exists $row slow] ? [format %.3f [dict get $row slow]] : "untimed"}]
+        set fast [expr {[dict exists $row fast] ? [format %.3f [dict get $row fast]] : "untimed"}]
+        puts $table [format "%-40s %10s %10s" $pin $slow $fast]
+    }
+    close $table
+    puts [format "macro hold: %d of %d inputs timed, worst %.3f ns slow and %.3f ns fast" \
+        [dict size $slacks] [llength $macro_inputs] [dict get $worst slow] [dict get $worst fast]]
+}
+
 proc write_summary {file} {
     set summary [open $file w]
     foreach corner {slow fast} {

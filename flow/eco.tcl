@@ -132,3 +132,4 @@ save_stage 11_eco
 
 extract_wires
 write_summary $reports/11_eco_summary.txt
+report_macro_hold $reports/11_eco_macro_hold.txt
