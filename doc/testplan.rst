@@ -122,9 +122,9 @@ Held outputs     data, header and last of an idle stream hold the last beat     
 Reset outputs    both readies and both output valids low in reset, and            5.2, 5.3
                  ``hist_in_ready`` low for 512 cycles after it
 Recovery         after every reset of the sweeps of section 3.1, an output beat   5
-                 within 1,000 cycles of ``vid_in_ready`` rising, STATUS, the
-                 counters, and the shadow registers after ``presetn``, with the
-                 next COMMIT accepted
+                 within 1,000 cycles of ``vid_in_ready`` rising, then a
+                 SNAPSHOT that must be accepted, the counters, STATUS, and the
+                 shadow registers after ``presetn``
 Initialization   512 or more cycles of ``vid_in_ready`` low, at most 560 after a  5.3
                  REINIT without stalls, none for a REINIT during a running or
                  due initialization
@@ -232,8 +232,8 @@ After ``rst_n`` the own copy starts at most 3 clk and 3 pclk cycles after
 the release and takes as long as a COMMAND, so it ends within about 290 ns,
 which the 34 offsets of 8.695 ns pass. Seed 1 cuts the COMMIT at odd offsets
 and seed 2 at even ones, so the two runs together cut each command at every
-offset. After each reset the recovery checks of section 2 are made, and the
-next episode starts with a COMMIT that must be accepted.
+offset. After each reset the recovery checks of section 2 are made, and each
+episode of the first sweep starts with a COMMIT that must be accepted.
 
 4. Review findings
 ==================

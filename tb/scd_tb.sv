@@ -1698,8 +1698,8 @@ module scd_tb;
     limit = cycle + 1000;
     while (checked_beats == beats && cycle < limit) @(posedge clk);
     if (checked_beats == beats) fail("no output beat in the 1,000 cycles after recovery");
+    snapshot_and_check();
     check_status();
-    check_counters();
     if (kind != 0) check_config_registers();
   endtask
 
@@ -1784,13 +1784,14 @@ module scd_tb;
     end
 
     step("each reset at every clk cycle of a COMMAND copy");
-    for (int kind = 0; kind < 3; kind++)
+    for (int reset_kind = 0; reset_kind < 3; reset_kind++)
       for (int offset = 0; offset < COPY_OFFSETS; offset++)
-        cut_command(kind, offset, ((offset + seed) % 2 == 0) ? CMD_COMMIT | CMD_SNAPSHOT : CMD_REINIT | CMD_SNAPSHOT);
+        cut_command(reset_kind, offset,
+                    ((offset + seed) % 2 == 0) ? CMD_COMMIT | CMD_SNAPSHOT : CMD_REINIT | CMD_SNAPSHOT);
 
     step("each reset at every clk cycle of the copy after rst_n");
-    for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset < FETCH_OFFSETS; offset++) cut_fetch(kind, offset);
+    for (int reset_kind = 0; reset_kind < 3; reset_kind++)
+      for (int offset = 0; offset < FETCH_OFFSETS; offset++) cut_fetch(reset_kind, offset);
 
     step("a COMMAND at every pclk cycle of the copy after rst_n");
     for (int offset = 0; offset < FETCH_COMMANDS; offset++)
