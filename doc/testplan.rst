@@ -390,7 +390,8 @@ Scan shift is not exercised. ``scan_en`` and ``test_mode`` stay low in every
 run, and ``scan_out`` is not checked, because after layout the scan chains
 drive it in every mode and the gate-level runs on the final netlist must pass.
 The ``test_mode`` bypass of the reset synchronizers is left to the scan shift
-check on the netlist.
+check on the netlist, and its arm in ``scd_reset_sync`` is the one branch of
+the RTL that the runs leave uncovered (223 of 224).
 
 Latency, ready and history timing are checked exactly only without stalls.
 With stalls only their bounds are checked. STATUS.SHADOW_STALE is checked
