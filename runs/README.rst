@@ -34,7 +34,7 @@ equivalence_parameters e95bff9 12, 17 placement      n/a        n/a      n/a    
 scan_shift             ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
 reset_x                ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
 idle_power             ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
-routed_signoff         a8a748f 17     GDS, full      +0.694     0        +0.119     0          0     586,276
+routed_signoff         975dd6d 17     GDS, full      +0.694     0        +0.119     0          0     586,276
                                       sign-off
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 

@@ -106,7 +106,7 @@ reads the macro lead 0.05 ns below sign-off's parasitics (0.66 against
 5. Sign-off
 ===========
 
-Six full runs were made. The run started at 20:33 was stopped, because an RTL
+Seven full runs were made. The run started at 20:33 was stopped, because an RTL
 commit rebuilt the synthesized netlist under it. The table below gives the
 checks that failed in each run.
 
@@ -121,6 +121,7 @@ Run   Layout                                 Passed  Failed
 4     buf_8 delay steps                      26      electrical, coverage, mutants, record
 5     port buffers kept, flat adjustment     29      record
 6     as run 5, with ``--record``            25      bench, coverage, mutants, gatesim
+7     as run 5, ECO hold table added         30      none: ``SIGNOFF PASS``
 ===== ====================================== ======= ===========================================
 
 The layout's failures and their fixes were the following.
@@ -151,6 +152,19 @@ to settle:
           fail run/test=resets,seed=1: BENCH FAIL, after: [89873.3 ns] MISMATCH resets:
           no output beat in the 100 cycles after recovery
 
+The bench was corrected before run 7, which judged the same layout, rebuilt
+from the committed flow, and ended as follows:
+
+::
+
+  PASS  slack        39 of 39 items passed, 68 s
+  PASS  lvs          10 of 10 items passed, 447 s
+  PASS  drc          3 of 3 items passed, 451 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS scd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Nothing is on the pending list.
+
 Run 5 ended as follows:
 
 ::
@@ -164,7 +178,7 @@ Run 5 ended as follows:
 6. Result
 =========
 
-The table below gives sign-off's figures on the final layout (run 5).
+The table below gives sign-off's figures on the final layout (runs 5 and 7).
 
 =============================== ================= =================
 Figure                          func              shift
@@ -177,8 +191,19 @@ Hold WNS, typical               +0.212 ns         +0.212 ns
 Hold WNS, fast                  +0.119 ns         +0.119 ns
 =============================== ================= =================
 
-No endpoint fails, so TNS is 0 in every mode and corner. The layout figures
-are listed below.
+No endpoint fails, so TNS is 0 in every mode and corner. Of the 3,080 SRAM
+inputs, the 584 address, enable, mask and ``B_DIN`` pins are timed, and the
+others are tied. On the flow's extraction the worst hold among them is
++0.326 ns at the slow corner and +0.186 ns at the fast one
+(``reports/11_eco_macro_hold.txt``):
+
+::
+
+  pin                                            slow       fast
+  u_map_c0_b0.u_macro/B_DIN[31]                 0.353      0.186
+  u_map_c0_b1.u_macro/B_DIN[29]                 0.326      0.188
+
+The layout figures are listed below.
 
 =============================== ================================
 Figure                          Value
