@@ -157,41 +157,41 @@ Status           each STATUS bit where its value is settled at both ends of the 
 
 The runs are listed below with the design review findings of *Sea-Clutter
 Decorrelator: Design Review* that each covers. Times are for one run in
-Verilator.
+Verilator, as sign-off's bench check measured them.
 
 ======================== ========================================================== ========== ============= ========
 Run                      Content                                                    Findings   Interface     Time (s)
 ======================== ========================================================== ========== ============= ========
-``+test=workload``       two rounds of full sweeps over the four carriers back to   S3         1.4 to 1.6,   0.4
+``+test=workload``       two rounds of full sweeps over the four carriers back to   S3         1.4 to 1.6,   0.5
                          back, then 2,000 idle cycles and a SNAPSHOT                           4.5
-``+test=stalls +seed=1`` 70 random sweeps of 0 to 1,040 cells with stray cells and  S3         1.2 to 1.6,   1.4
+``+test=stalls +seed=1`` 70 random sweeps of 0 to 1,040 cells with stray cells and  S3         1.2 to 1.6,   1.3
                          cut sweeps, random stalls on all four streams, random                 4, 5.3
                          commits, writes, STATUS reads, SNAPSHOTs and two REINITs
-``+test=stalls +seed=2`` the same with another seed                                 S3         as above      1.2
-``+test=commits``        24 back-to-back sweeps of 160 cells with every field       R1, S4, S5 4.4, 4.5      0.2
+``+test=stalls +seed=2`` the same with another seed                                 S3         as above      1.0
+``+test=commits``        24 back-to-back sweeps of 160 cells with every field       R1, S4, S5 4.4, 4.5      0.1
                          changed at each header, a second COMMIT rejected while
                          pending, a COMMIT in a 40-cycle gap of an open sweep
 ``+test=shadow``         writes to every shadow register right after each COMMIT,   R2, S2     4.4           0.3
                          COMMITs with no video, a header at each of 48 phases of a
                          COMMIT, a second COMMIT rejected while pending
-``+test=resets +seed=1`` ``rst_n``, ``presetn`` and both for 80 ns in mid-traffic   R3, S1, S2 4.1, 4.4 to   7.0
+``+test=resets +seed=1`` ``rst_n``, ``presetn`` and both for 80 ns in mid-traffic   R3, S1, S2 4.1, 4.4 to   6.4
                          from random states, after odd and even commit counts, with            4.6, 5
                          an APB access and a beat offered in the first cycle after
                          each; the three reset sweeps of section 3.1; a COMMIT
                          rejected under ``rst_n``
-``+test=resets +seed=2`` the same with another seed, the COMMIT and the REINIT of   R3, S1, S2 as above      6.1
+``+test=resets +seed=2`` the same with another seed, the COMMIT and the REINIT of   R3, S1, S2 as above      6.4
                          the sweeps on the other offsets
-``+test=reinit``         REINIT during the last cells of a full sweep, with and     R4, S6     5.3           0.9
+``+test=reinit``         REINIT during the last cells of a full sweep, with and     R4, S6     5.3           1.3
                          without ``vid_out`` held, then each carrier's next full
                          sweep from initial values; REINIT at 12 offsets from the
                          start of a sweep; REINIT with cells 0 to 7 held in E2 to
                          E9 for 600 cycles by a withheld history word, and with a
                          header and a cell waiting in the input buffer behind a
                          held ``vid_out``
-``+test=short``          sweeps of 0 to 8 cells back to back in every order of      R5         2.2, 2.3      0.4
+``+test=short``          sweeps of 0 to 8 cells back to back in every order of      R5         2.2, 2.3      0.3
                          carrier and length (1,297 sweeps), and the example of
                          interface 2.3
-``+test=half``           back-to-back sweeps of 512 to 520 cells, on one carrier    R6         1.6           0.5
+``+test=half``           back-to-back sweeps of 512 to 520 cells, on one carrier    R6         1.6           0.3
                          and on changing carriers
 ``+test=framing``        cells before any header, sweeps of 1,024, 1,027 and 1,030  S4, S5     1.3, 4.4      0.2
                          cells, headers in open sweeps, a COMMIT in a gap of an
@@ -297,8 +297,9 @@ Figure                    Meaning
 ``make bench-verilator`` builds the bench in Verilator and runs every run that
 design.json lists. ``make bench-sim`` runs them in the simulator. Both add the
 kit's SRAM model and a clock-gate cell model, and fail when any run fails. All
-twelve runs take about 19 s in Verilator, of which the two resets runs take
-13 s, and the build about 20 s. The runs must stay under 40 s together,
+twelve runs take about 16 s in Verilator, of which the two resets runs take
+13 s, and the build about 20 s. In sign-off's gate-level simulation each
+resets run takes about 75 s. The runs must stay under 40 s together,
 because sign-off repeats them for every mutant and in gate-level simulation.
 
 7. Sensitivity
