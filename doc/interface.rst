@@ -348,11 +348,14 @@ until the next SNAPSHOT.
 ----------
 
 STATUS.COMMIT_PENDING, CLK_IN_RESET and INIT_BUSY come from the clk domain
-through synchronizers and lag it by up to three ``pclk`` cycles.
+through synchronizers and lag it by up to three ``pclk`` cycles. After
+``presetn`` they read 0 until their synchronizers have refilled, for up to 6
+``pclk`` cycles.
 SHADOW_STALE is set by ``presetn`` and cleared when a COMMIT (or the copy of
 section 5.2) completes. It shows that the shadow registers may differ from
 the set in use after a reset of the pclk domain alone. Register writes do
-not set it.
+not set it. A ``presetn`` during the clk domain's own copy after ``rst_n`` can
+leave it set although the copy was applied, until the next COMMIT.
 
 5. Resets and initialization
 ============================
