@@ -1,5 +1,5 @@
 # =============================================================================
-# cts.tcl : clock trees of clk and pclk, and the macro clock branch
+# cts.tcl : register clock trees and the SRAM clock branch
 # =============================================================================
 
 source flow/common.tcl

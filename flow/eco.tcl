@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl : macro clock lead and timing repair on the routed block
+# eco.tcl : SRAM clock lead and timing repair after routing
 # =============================================================================
 
 source flow/common.tcl
@@ -27,8 +27,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Macro clock lead on extracted wires
 # -----------------------------------------------------------------------------
 
-# The tree was balanced on estimated wires, which are slower on the long
-# register tree than routed ones, so the lead is set again here
+# The tree was balanced on estimated wires, and routing moves the two
+# branches apart by up to 0.1 ns, so the lead is measured again here
 proc root_net {} {
     return [[[[ord::get_db_block] findInst clk_macro_root] findITerm X] getNet]
 }

@@ -1,5 +1,5 @@
 # =============================================================================
-# clock_skew.tcl : skew and insertion delay of each clock on the final layout
+# clock_skew.tcl : skew and insertion delay of each clock
 # =============================================================================
 
 # Usage, in the layout tool: MODE=func CORNER=slow [SPEF=F.spef] OUT=ROWS clock_skew.tcl

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# congestion_map.py : routing demand map of a global route from its guides
+# congestion_map.py : routing demand by tile from global-route guides
 # =============================================================================
 
 # Usage: scripts/congestion_map.py STAGE.guide STAGE.def TILE_UM
