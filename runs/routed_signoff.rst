@@ -163,7 +163,14 @@ from the committed flow, and ended as follows:
   PASS  record       21 of 21 items passed, 0 s
   SIGNOFF PASS scd: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Nothing is on the pending list.
+Nothing is on the pending list. ``make signoff`` then repeated the pass and
+ran the project's own checks: the scan shift and the reset from X passed, and
+the idle power check stopped before simulating, because the bench's model no
+longer fixes ``STAT_COUNT`` in a local parameter:
+
+::
+
+  check_idle_power: FAIL, tb/scd_model.sv sets STAT_COUNT 0 times, not once
 
 Run 5 ended as follows:
 
