@@ -34,29 +34,14 @@ def layout_run(script, work, log, settings):
     return open(log).read().splitlines(), time.time() - start
 
 
-def bench_files(work, stat_count):
+def bench_files():
     design = json.load(open(sim.need_file("design.json")))
     bench = design["bench"]
-    files = []
-    for name in bench["files"]:
-        if name != design["model"]:
-            files.append(sim.need_file(name))
-            continue
-        # The model fixes STAT_COUNT in a local parameter, so it is compiled
-        # with the netlist's value from a copy
-        text, count = re.subn(r"(localparam\s+int\s+STAT_COUNT\s*=\s*)\d+;", r"\g<1>%d;" % stat_count,
-                              open(sim.need_file(name)).read())
-        if count != 1:
-            raise sim.CheckError("%s sets STAT_COUNT %d times, not once" % (name, count))
-        copy = os.path.join(work, os.path.basename(name))
-        open(copy, "w").write(text)
-        files.append(copy)
-    return files, bench["plusargs"]
+    return [sim.need_file(name) for name in bench["files"]], bench["plusargs"]
 
 
-# The bench requires scan_out low in functional mode, as the RTL ties it. The
-# netlist becomes scd_top_core under a scd_top that ties the port, so the
-# chain ends keep their own loads and drivers.
+# The netlist becomes scd_top_core under a scd_top that ties scan_out low,
+# as the RTL does, while the chain ends keep their own loads and drivers.
 def functional_top(text):
     header = re.search(r"^module\s+scd_top\s*\(([^;]*)\);", text, re.M)
     if not header:
@@ -131,7 +116,7 @@ def main():
     functional = os.path.join(work, "functional.v")
     open(functional, "w").write(functional_top(open(netlist).read()))
 
-    files, plusargs = bench_files(work, options.stat_count)
+    files, plusargs = bench_files()
     files = sim.liberty_models(work) + [functional] + files
 
     # -------------------------------------------------------------------------
