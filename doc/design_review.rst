@@ -48,9 +48,10 @@ R6   A 519-cell sweep followed by another serious   Port A enabled only on the b
      bank 1 in one cycle                                                                       in every run
 R7   A compare-exchange sort of 17 values serious   Rank by counting over E11 and E12,         placed timing of
      needs ten layers, about 16 ns                  selection by rank match at E13             E11 to E13 (runs/)
-R8   The macro clock lead leaves hold     minor     Hold repair on macro inputs after the      hold at both corners
-     slack of -0.29 ns (slow) and                   tree, about 240 delay cells                after the clock tree
-     -0.10 ns (fast) on B_DIN                                                                  (next layout pass)
+R8   The macro clock lead leaves hold     minor     Hold repair on macro inputs after the      hold table of every
+     slack of -0.29 ns (slow) and                   tree, about 240 delay cells                SRAM input after the
+     -0.10 ns (fast) on B_DIN                                                                  tree and the ECO;
+                                                                                               sign-off slack
 R9   The locked cells setting admits 1.5  minor     Not a change of the limits: the setting    cell counts per
      times 60,000                                   is a ceiling; STAT_COUNT is set from the   STAT_COUNT (runs/)
                                                     measured count
