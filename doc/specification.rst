@@ -329,7 +329,9 @@ pclk        20 ns        40 ns        600 ps             50 ps
 
 clk and pclk are asynchronous. In mode func, ``scan_en`` and ``test_mode`` are
 0. In mode shift both are 1, and each domain shifts its own chains: eight
-chains in clk and one in pclk. Timing uses 5% derates early and late, with
+chains in clk and one in pclk. The scan ports, which the interface budgets
+do not name, are given 4.0 ns in and out from the mean clock arrival in both
+modes, with the same driver and load as the other ports. Timing uses 5% derates early and late, with
 setup and hold at slow_1p08V_125C and hold at fast_1p32V_m40C. Power and drop
 use the typical corner.
 
