@@ -36,6 +36,9 @@ reset_x                ffb8953 17     final          n/a        n/a      n/a    
 idle_power             ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
 routed_signoff         975dd6d 17     GDS, full      +0.694     0        +0.119     0          0     586,276
                                       sign-off
+routed_signoff, 8      be41201 17     GDS, full      +0.694     0        +0.119     0          0     586,276
+                                      sign-off from
+                                      a clean clone
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -48,9 +51,9 @@ scan_shift       scan_chains_passed            9        9 of 9
 scan_shift       scan_flops_shifted            5,108    every flop
 reset_x          xreset_unknown_samples        0        0
 reset_x          xreset_ready_cycles           529      n/a
-idle_power       idle_power_mw                 4.213    n/a
-idle_power       busy_power_mw                 32.830   n/a
-idle_power       idle_power_ratio_pct          12.8     15
+idle_power       idle_power_mw                 3.975    n/a
+idle_power       busy_power_mw                 32.935   n/a
+idle_power       idle_power_ratio_pct          12.1     15
 ================ ============================= ======== ============
 
 2. CI times

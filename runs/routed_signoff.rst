@@ -237,3 +237,26 @@ notes were not run. The hold margin of 0.1 ns on the SRAM inputs comes from
 experience with these SRAMs elsewhere, not from a measurement of this block.
 The flow was not tried from a clean clone in these runs; each stage was
 rebuilt in place by its content hash.
+
+8. Reproduction from a clean clone
+==================================
+
+Commit be41201 was cloned into an empty folder beside the project and
+``make signoff`` was run there with an empty ``build/``. It rebuilt every
+stage from synthesis to GDS, ran the full sign-off and then the own checks,
+in 8 minutes 35 seconds on four threads. The final DEF was the one of run 7,
+and every figure lay within the recorded ones:
+
+::
+
+  PASS  slack        39 of 39 items passed, 71 s
+  PASS  drc          3 of 3 items passed, 405 s
+  PASS  lvs          10 of 10 items passed, 411 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS scd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  FIGURE scan_chains_passed 9
+  FIGURE xreset_unknown_samples 0
+  FIGURE idle_power_ratio_pct 12.1
+
+The idle power ratio is 12.1% here against 12.8% in the record of the own
+checks, which was measured on the layout before the seventh run.
