@@ -218,7 +218,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 # CI
 # -----------------------------------------------------------------------------
 
-.PHONY: ci ci-all ci-bench ci-flow ci-eqcheck ci-early ci-floorplan check-withdrawn
+.PHONY: ci ci-all ci-bench ci-flow ci-equiv ci-early ci-floorplan check-withdrawn
 
 CI_STAGE    := 4_place
 
@@ -236,7 +236,7 @@ ci-flow: $(FLOW_DIR)/$(CI_STAGE).odb
 # The placed netlist against the RTL; EQ_STAGE=6_detail proves a later stage
 EQ_STAGE    ?= $(CI_STAGE)
 
-ci-eqcheck: $(FLOW_DIR)/$(EQ_STAGE).odb
+ci-equiv: $(FLOW_DIR)/$(EQ_STAGE).odb
 	$(EQUIV_RUN) $(BUILD)/equiv $(SYN_DIR)/rtl.f $(FLOW_DIR)/$(EQ_STAGE).v $(SYN_DIR)/stages STAT_COUNT=$(STAT_COUNT) \
 	    $$(tclsh scripts/liberty_list.tcl $(TECH_DIR)/libraries.tcl slow)
 
@@ -275,7 +275,7 @@ ci-bench:
 	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Every CI piece runs; the closing line counts passes and failures
-CI_TARGETS := ci-bench check-withdrawn ci-flow ci-floorplan ci-early ci-eqcheck
+CI_TARGETS := ci-bench check-withdrawn ci-flow ci-floorplan ci-early ci-equiv
 
 ci-all:
 	@passed=0; failed=0; failures=""; \

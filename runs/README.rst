@@ -70,7 +70,7 @@ check-withdrawn    0.2
 ci-flow            8.6
 ci-floorplan       0.8
 ci-early           19.2
-ci-eqcheck         6.7
+ci-equiv         6.7
 ================== ========
 
 The own checks took the times below on the final layout at ``STAT_COUNT``
