@@ -75,7 +75,7 @@ proc add_delay_step {} {
 }
 
 # Buffers at the branch root delay the macros until they lead the registers
-# by the planned amount; the last one stays only if it brings the lead nearer
+# by the planned amount; the last one stays only if it brings the clock lead nearer
 set lead [macro_lead]
 set steps 0
 while {$lead > $macro_lead} {

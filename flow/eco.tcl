@@ -28,7 +28,7 @@ set dbu [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 
 # The tree was balanced on estimated wires, and routing moves the two
-# branches apart by up to 0.1 ns, so the lead is measured again here
+# branches apart by up to 0.1 ns, so the clock lead is measured again here
 proc root_net {} {
     return [[[[ord::get_db_block] findInst clk_macro_root] findITerm X] getNet]
 }
@@ -55,7 +55,7 @@ proc drop_delay_step {} {
 }
 
 # Each step is routed and extracted before it is judged, and the last one is
-# taken back if it did not bring the lead nearer
+# taken back if it did not bring the clock lead nearer
 proc reroute_branch {} {
     set block [ord::get_db_block]
     set nets [list [root_net]]

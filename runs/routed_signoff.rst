@@ -34,9 +34,9 @@ says. Each run prints that note.
 The tree builder balances the 4,697 register sinks of clk in 11 levels and
 the 411 of pclk in 8. The 20 SRAM clock pins are taken off clk before the
 tree and hung on a branch of their own from the clock entry, with buf_8
-delay steps at its root. The stage sets the lead to 0.71 ns on estimated
+delay steps at its root. The stage sets the clock lead to 0.71 ns on estimated
 wires, and the ECO measures it again on extracted wires (0.66 ns) and keeps
-it, since one step is 0.1 ns. On sign-off's parasitics the lead is 0.71 ns.
+it, since one step is 0.1 ns. On sign-off's parasitics the clock lead is 0.71 ns.
 
 The table below gives sign-off's clock figures at the slow corner in mode
 func. ``make skew SKEW_SPEF_DIR=build/signoff-full/parasitics`` gives each
