@@ -5,9 +5,9 @@ Sea-Clutter Decorrelator: Design Review
 1. Scope
 ========
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was later raised by
-reading the same documents. Each finding below was worked through a concrete
+The plan went through a design review before design work, working from the
+requirements and the plan alone, and a second set of cases was later raised
+from the same documents. Each finding below comes with a concrete failing
 case. The table gives the failing case, its severity, the fix now in
 *Sea-Clutter Decorrelator: Specification* and *Sea-Clutter Decorrelator:
 Ports and Registers*, or the reason for none, and the test or run that covers
@@ -62,8 +62,8 @@ R10  The history interfaces have 260      minor     Corrected in the plan       
 3. Cases of the second review
 =============================
 
-Six cases were raised later by reading the plan. Each held for the plan as it
-then stood, and each is fixed in the specification.
+Six cases were raised later from the plan. Each held for the plan as it then
+stood, and each is fixed in the specification.
 
 ==== ==================================== ========= ========================================== ======================
 ID   Failing case                         Severity  Fix                                        Covered by
