@@ -36,7 +36,7 @@ reset_x                ffb8953 17     final          n/a        n/a      n/a    
 idle_power             ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
 routed_signoff         975dd6d 17     GDS, full      +0.694     0        +0.119     0          0     586,276
                                       sign-off
-routed_signoff, 8      be41201 17     GDS, full      +0.694     0        +0.119     0          0     586,276
+routed_signoff, 8      f564c7d 17     GDS, full      +0.694     0        +0.119     0          0     586,276
                                       sign-off from
                                       a clean clone
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
@@ -60,8 +60,10 @@ idle_power       idle_power_ratio_pct          12.1     15
 ===========
 
 The CI pieces took the times below from a clean clone on this machine, with
-four threads; ``ci-flow`` includes synthesis and the stages through global
-placement.
+four threads, at ``STAT_COUNT`` 8; ``ci-flow`` includes synthesis and the
+stages through global placement. The whole of ``make ci``, with the bench,
+coverage and mutants of ``ci-bench`` first, took 150 s from a clean clone of
+commit f564c7d at ``STAT_COUNT`` 17.
 
 ================== ========
 Target             Time (s)
@@ -70,7 +72,7 @@ check-withdrawn    0.2
 ci-flow            8.6
 ci-floorplan       0.8
 ci-early           19.2
-ci-equiv         6.7
+ci-equiv           6.7
 ================== ========
 
 The own checks took the times below on the final layout at ``STAT_COUNT``

@@ -241,17 +241,18 @@ rebuilt in place by its content hash.
 8. Reproduction from a clean clone
 ==================================
 
-Commit be41201 was cloned into an empty folder beside the project and
-``make signoff`` was run there with an empty ``build/``. It rebuilt every
-stage from synthesis to GDS, ran the full sign-off and then the own checks,
-in 8 minutes 35 seconds on four threads. The final DEF was the one of run 7,
-and every figure lay within the recorded ones:
+Commit be41201, and later commit f564c7d, were cloned into an empty folder
+beside the project and ``make signoff`` was run there with an empty
+``build/``. Each run rebuilt every stage from synthesis to GDS, ran the full
+sign-off and then the own checks, in 8 minutes 35 seconds and 7 minutes 54
+seconds on four threads. Both gave the final DEF of run 7, and every figure
+lay within the recorded ones. The run on f564c7d ended as follows:
 
 ::
 
-  PASS  slack        39 of 39 items passed, 71 s
-  PASS  drc          3 of 3 items passed, 405 s
-  PASS  lvs          10 of 10 items passed, 411 s
+  PASS  slack        39 of 39 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          10 of 10 items passed
   PASS  record       21 of 21 items passed, 0 s
   SIGNOFF PASS scd: 30 passed; not applicable: frozen, rebuilt, levels, faults
   FIGURE scan_chains_passed 9
