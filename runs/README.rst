@@ -31,12 +31,12 @@ first_placement        13e55f5 12     detailed       +0.799     0        -0.369 
 first_placement        13e55f5 17     detailed       +0.794     0        -0.410     not run    not   542,785
                                       placement                                                run
 equivalence_parameters e95bff9 12, 17 placement      n/a        n/a      n/a        n/a        n/a   n/a
-scan_shift             ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
-reset_x                ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
-idle_power             ffb8953 17     final          n/a        n/a      n/a        n/a        n/a   n/a
-routed_signoff         975dd6d 17     GDS, full      +0.694     0        +0.119     0          0     586,276
+scan_shift             7096626 17     final          n/a        n/a      n/a        n/a        n/a   n/a
+reset_x                7096626 17     final          n/a        n/a      n/a        n/a        n/a   n/a
+idle_power             7096626 17     final          n/a        n/a      n/a        n/a        n/a   n/a
+routed_signoff         46ccac6 17     GDS, full      +0.694     0        +0.119     0          0     586,276
                                       sign-off
-routed_signoff, 8      f564c7d 17     GDS, full      +0.694     0        +0.119     0          0     586,276
+routed_signoff, 8      c1a783e 17     GDS, full      +0.694     0        +0.119     0          0     586,276
                                       sign-off from
                                       a clean clone
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
@@ -63,7 +63,7 @@ The CI pieces took the times below from a clean clone on this machine, with
 four threads, at ``STAT_COUNT`` 8; ``ci-flow`` includes synthesis and the
 stages through global placement. The whole of ``make ci``, with the bench,
 coverage and mutants of ``ci-bench`` first, took 150 s from a clean clone of
-commit f564c7d at ``STAT_COUNT`` 17.
+commit c1a783e at ``STAT_COUNT`` 17.
 
 ================== ========
 Target             Time (s)

@@ -9,8 +9,8 @@ Run record: idle power of scd
 1. Run
 ======
 
-``make check-idle-power STAT_COUNT=17`` ran at commit ffb8953 on the final
-layout (flow of commit 915829a). The limit is 15%: the block stays clocked
+``make check-idle-power STAT_COUNT=17`` ran at commit 7096626 on the final
+layout (flow of commit ebe8940). The limit is 15%: the block stays clocked
 in standby, and its standard cells must then draw at most 15% of their power
 at full load.
 

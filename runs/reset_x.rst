@@ -9,8 +9,8 @@ Run record: reset from X of scd
 1. Run
 ======
 
-``make check-xreset`` ran at commit ffb8953 on the final layout (flow of
-commit 915829a) with the kit's cell models, in four states and without
+``make check-xreset`` ran at commit 7096626 on the final layout (flow of
+commit ebe8940) with the kit's cell models, in four states and without
 timing. No register is initialized, so the netlist and the macro contents
 start at X. The resets are X for the first 11 ns, then both are held low
 for 80 ns, the minimum of *Sea-Clutter Decorrelator: Ports and Registers*,

@@ -241,12 +241,12 @@ rebuilt in place by its content hash.
 8. Reproduction from a clean clone
 ==================================
 
-Commit be41201, and later commit f564c7d, were cloned into an empty folder
+Commit 60d1e19, and later commit c1a783e, were cloned into an empty folder
 beside the project and ``make signoff`` was run there with an empty
 ``build/``. Each run rebuilt every stage from synthesis to GDS, ran the full
 sign-off and then the own checks, in 8 minutes 35 seconds and 7 minutes 54
 seconds on four threads. Both gave the final DEF of run 7, and every figure
-lay within the recorded ones. The run on f564c7d ended as follows:
+lay within the recorded ones. The run on c1a783e ended as follows:
 
 ::
 

@@ -9,8 +9,8 @@ Run record: scan shift of scd
 1. Run
 ======
 
-``make check-scan STAT_COUNT=17`` ran at commit ffb8953 on the final layout
-(routed and repaired, flow of commit 915829a). The netlist holds 5,108 scan
+``make check-scan STAT_COUNT=17`` ran at commit 7096626 on the final layout
+(routed and repaired, flow of commit ebe8940). The netlist holds 5,108 scan
 flip-flops, and the chain list accounts for every one of them. The simulator
 ran the netlist in four states with the kit's cell models and without
 timing, in shift mode: ``scan_en`` and ``test_mode`` at 1, both resets
