@@ -17,8 +17,8 @@ import netlist_sim as sim
 
 NAME = "check_idle_power"
 HERE = os.path.dirname(os.path.abspath(__file__))
-SCOPE_SIM = "activity_top.bench.dut.core"
-SCOPE_SAIF = "activity_top/bench/dut/core"
+SCOPE_SIM = "activity_top.bench.dut"
+SCOPE_SAIF = "activity_top/bench/dut"
 ANNOTATED_SHARE = 0.9
 
 
@@ -38,30 +38,6 @@ def bench_files():
     design = json.load(open(sim.need_file("design.json")))
     bench = design["bench"]
     return [sim.need_file(name) for name in bench["files"]], bench["plusargs"]
-
-
-# The netlist becomes scd_top_core under a scd_top that ties scan_out low,
-# as the RTL does, while the chain ends keep their own loads and drivers.
-def functional_top(text):
-    header = re.search(r"^module\s+scd_top\s*\(([^;]*)\);", text, re.M)
-    if not header:
-        raise sim.CheckError("the netlist has no module scd_top")
-    ports = [name.strip() for name in header.group(1).split(",")]
-    body = text[header.end():]
-    declarations = re.findall(r"^\s*((?:input|output)\s*(?:\[\d+:\d+\])?\s*(\w+))\s*;", body, re.M)
-    declared = {name: line for line, name in declarations}
-    if sorted(declared) != sorted(ports) or "scan_out" not in declared:
-        raise sim.CheckError("the ports of scd_top are not all declared")
-    connections = ",\n    ".join(".%s(%s)" % (name, "chain_ends" if name == "scan_out" else name)
-                                   for name in ports)
-    return "".join([
-        text[:header.start()], "module scd_top_core (", header.group(1), ");", body,
-        "\nmodule scd_top (%s);\n" % ", ".join(ports),
-        "".join(" %s;\n" % declared[name] for name in ports),
-        " wire [8:0] chain_ends;\n",
-        " scd_top_core core (\n    %s);\n" % connections,
-        " assign scan_out = 9'd0;\n",
-        "endmodule\n"])
 
 
 def window(lines, name, override):
@@ -95,7 +71,6 @@ def main():
     parser.add_argument("--stage", required=True, help="layout stage, such as 6_detail")
     parser.add_argument("--flow-dir", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--stat-count", type=int, required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--spef", help="extracted parasitics; placement estimates without it")
     parser.add_argument("--busy", type=int, nargs=2, metavar=("START_NS", "END_NS"))
@@ -106,18 +81,15 @@ def main():
     os.makedirs(work, exist_ok=True)
     database = sim.snapshot(os.path.join(options.flow_dir, options.stage + ".odb"), work)
     spef = sim.snapshot(options.spef, work) if options.spef else ""
-    print("%s: stage %s, STAT_COUNT %d, limit %g%%" % (NAME, options.stage, options.stat_count, options.limit_pct))
+    print("%s: stage %s, limit %g%%" % (NAME, options.stage, options.limit_pct))
 
     # Netlist of the copied database, so simulation and power see one layout
     netlist = os.path.join(work, options.stage + ".v")
     layout_run(os.path.join(HERE, "stage_netlist.tcl"), work, os.path.join(work, "stage_netlist.log"),
                {"STAGE": options.stage, "NETLIST": netlist})
 
-    functional = os.path.join(work, "functional.v")
-    open(functional, "w").write(functional_top(open(netlist).read()))
-
     files, plusargs = bench_files()
-    files = sim.liberty_models(work) + [functional] + files
+    files = sim.liberty_models(work) + [netlist] + files
 
     # -------------------------------------------------------------------------
     # Workload run for the windows, then one run per window with activity
