@@ -21,7 +21,7 @@ OWN_ENV        := SIM_HOOK=tools/gate_sim.sh THREADS=$(THREADS) PNR_RUN='$(PNR_R
 SCAN_CHECK     := $(OWN_ENV) python3 scripts/check_scan.py --netlist $(OWN_NETLIST) --chains $(SCAN_CHAINS)
 XRESET_CHECK   := $(OWN_ENV) python3 scripts/check_xreset.py --netlist $(OWN_NETLIST)
 POWER_CHECK     = $(OWN_ENV) python3 scripts/check_idle_power.py --stage $(OWN_STAGE) --flow-dir $(FLOW_DIR) \
-                  --stat-count $(STAT_COUNT) $(if $(OWN_SPEF),--spef $(OWN_SPEF))
+                  $(if $(OWN_SPEF),--spef $(OWN_SPEF))
 
 # -----------------------------------------------------------------------------
 # Checks
