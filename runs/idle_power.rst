@@ -74,11 +74,15 @@ analysis had only the ports. The Liberty models fixed it, with the bench's
 own model of the clock gate, whose Liberty description gives no function to
 build from.
 
-The bench checks that ``scan_out`` is 0 in functional mode, as the RTL ties
-it, and the stitched chains drive it. The netlist is therefore renamed and
-placed under a wrapper that ties the port, so the chain ends keep their
-loads. The model in the bench fixes ``STAT_COUNT`` at 8, so the check
-compiles a copy with the netlist's 17.
+In this run the bench still checked that ``scan_out`` is 0 in functional
+mode, which the stitched chains broke, and its model fixed ``STAT_COUNT`` at
+8. The check therefore placed the netlist under a wrapper that tied the
+port, and compiled a copy of the model with 17. Both were later taken out:
+the layout now gates each scan output with ``scan_en``, the bench no longer
+looks at ``scan_out``, and its model reads ``STAT_COUNT`` from the register
+PARAMS. On the final layout of the clean-clone sign-off run
+(``runs/routed_signoff.rst``, section 8) the simplified check reads 3.975 mW
+idle against 32.935 mW busy, a ratio of 12.1%.
 
 4. Failing inputs
 =================
