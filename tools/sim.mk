@@ -2,7 +2,6 @@
 # sim.mk : testbench runs in Verilator and in poppy
 # =============================================================================
 
-SIM           ?= poppy
 VERILATOR     ?= verilator
 BENCH_DIR     ?= build/bench
 BENCH_THREADS ?= 4
