@@ -21,8 +21,7 @@ set aspect            1.5
 set site_name         CoreSite
 set site_width        0.48
 set row_height        3.78
-set core_margin_x     15.36
-set core_margin_y     15.12
+set core_margin_min   11.0
 
 # Macro arrangement, in um from the core's lower left corner
 set macro_cell        RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -82,6 +81,8 @@ set scan_out_gate     sg13g2_and2_1
 # -----------------------------------------------------------------------------
 
 set place_density     0.60
+# Unit regions hold their members; other cells may stand in them too
+set region_type       INCLUSIVE
 set place_seed        1
 set timing_driven     1
 set routability_driven 1

@@ -48,6 +48,10 @@ estimate_parasitics -global_routing
 write_summary $reports/9_groute_summary.txt
 report_design_area
 
+# The guides are kept for the demand map even when the route is refused
+write_guides $flow_dir/9_groute.guide
+write_def $flow_dir/9_groute_judged.def
+
 # Detailed routing starts only from a route with no overflow and setup nearly met
 set setup [worst_slack -max -corner slow]
 puts [format "groute: overflow %d, setup wns %.3f ns" $overflow $setup]
@@ -59,4 +63,3 @@ if {$setup < $groute_setup_floor} {
 }
 
 save_stage 9_groute
-write_guides $flow_dir/9_groute.guide
