@@ -249,6 +249,14 @@ ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
 ci-floorplan: $(FLOW_DIR)/$(CI_STAGE).odb
 	DESIGN=$(FLOW_DIR)/1_floorplan.odb $(PNR_RUN) scripts/check_utilization.tcl \
 	    2>&1 | grep -E "^(ok|FAIL|check_|Error)"
+	awk '/^DIEAREA/ { $$8 = $$8 + 30000 } { print }' $(FLOW_DIR)/1_floorplan.def > $(FLOW_DIR)/tall_die.def
+	@if DESIGN=$(FLOW_DIR)/tall_die.def $(PNR_RUN) scripts/check_utilization.tcl \
+	    > $(FLOW_DIR)/tall_die.log 2>&1; then \
+	    echo "ci-floorplan: the check passed a die 30 um too tall"; exit 1; \
+	fi
+	@grep -q "^FAIL die" $(FLOW_DIR)/tall_die.log \
+	    || { echo "ci-floorplan: the tall die failed for another reason"; exit 1; }
+	@echo "ci-floorplan: the die 30 um too tall fails the check, as it must"
 	DESIGN=$(FLOW_DIR)/$(CI_STAGE).odb $(PNR_RUN) scripts/check_floorplan.tcl \
 	    2>&1 | grep -E "^(ok|FAIL|check_|Error)"
 	sed -E '/u_map_c0_b0\.u_macro/s/\) FS ;/) W ;/' $(FLOW_DIR)/$(CI_STAGE).def > $(FLOW_DIR)/turned_macro.def

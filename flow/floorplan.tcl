@@ -66,6 +66,16 @@ if {[llength $macros] != 10} {
 # Outline, rows and tracks
 # -----------------------------------------------------------------------------
 
+# The die keeps the aspect ratio too: the y margin is the smallest in whole
+# rows, since the rows snap to that grid, and the x margin, in whole sites,
+# makes up the width
+set core_margin_y [expr {ceil($core_margin_min / $row_height - 1e-6) * $row_height}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_margin_x [expr {round(($aspect * $die_height - $core_width) / 2 / $site_width) * $site_width}]
+if {$core_margin_x < $core_margin_min} {
+    error [format "floorplan: a %.1f:1 die leaves an x margin of %.2f um" $aspect $core_margin_x]
+}
+
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

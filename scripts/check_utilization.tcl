@@ -39,6 +39,17 @@ if {abs($core_width / $core_height - $aspect) > 0.01} {
 } else {
     puts [format "ok   core %.2f x %.2f um, %.3f:1" $core_width $core_height [expr {$core_width / $core_height}]]
 }
+# The die is held to the ratio within one site across and one row up
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+if {abs($die_width - $aspect * $die_height) > $site_width || abs($die_height - $die_width / $aspect) > $row_height} {
+    puts [format "FAIL die %.2f x %.2f um is not %.1f:1 within one site and one row" \
+        $die_width $die_height $aspect]
+    incr failures
+} else {
+    puts [format "ok   die %.2f x %.2f um, %.4f:1" $die_width $die_height [expr {$die_width / $die_height}]]
+}
 if {$failures} {
     error "check_utilization: $failures failure(s) in $::env(DESIGN)"
 }

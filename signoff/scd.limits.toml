@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 60000                   # ceiling: twice the planned 30,000 instances
+cells = 44000                   # ceiling: twice the planned size, 22,000 logic cells at STAT_COUNT 17
 
 [limits]
 ir_drop_pct = 3                 # static drop on each rail
@@ -92,3 +92,9 @@ max = 18
 [[goal]]
 figure = "bench_beats_per_kcycle"   # sustained input beats per 1,000 clk cycles
 min = 1000
+
+# Outline frozen with the RTL: 2,372.16 x 1,591.38 um die from 53% starting utilization at 3:2
+
+[[goal]]
+figure = "die_area_um2"
+max = 3775100
