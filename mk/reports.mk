@@ -1,0 +1,25 @@
+# =============================================================================
+# reports.mk : timing reports on the final layout
+# =============================================================================
+
+.PHONY: worst-paths
+
+# Worst setup paths by clock, worst hold paths and clock slew, on the sign-off
+# command's parasitics, one session a corner
+WORST_SPEF_DIR ?= $(BUILD)/signoff-full/parasitics
+WORST_DIR       = $(FLOW_DIR)/reports
+WORST_PATHS     = $(WORST_DIR)/worst_paths.txt
+WORST_CORNERS  := slow:slow_1p08V_125C fast:fast_1p32V_m40C typical:typ_1p20V_25C
+
+worst-paths: $(FLOW_DIR)/final.odb scripts/worst_paths.tcl
+	@mkdir -p $(WORST_DIR)
+	@rm -f $(WORST_PATHS) $(WORST_PATHS).new
+	@echo "worst paths of $(FLOW_DIR)/final.odb, mode func, parasitics from $(WORST_SPEF_DIR)" > $(WORST_PATHS).new
+	@for pair in $(WORST_CORNERS); do \
+	    corner=$${pair%%:*}; log=$(WORST_DIR)/worst_paths_$$corner.log; start=$$(date +%s); \
+	    CORNER=$$corner SPEF=$(WORST_SPEF_DIR)/$${pair#*:}.spef OUT=$(WORST_PATHS).new \
+	        $(PNR_RUN) scripts/worst_paths.tcl > $$log 2>&1 || { tail -5 $$log; rm -f $(WORST_PATHS).new; exit 1; }; \
+	    echo "worst-paths: $$corner took $$(( $$(date +%s) - start )) s"; \
+	done
+	@mv $(WORST_PATHS).new $(WORST_PATHS)
+	cat $(WORST_PATHS)
