@@ -1,0 +1,93 @@
+#!/usr/bin/env python3
+# =============================================================================
+# handoff_bad.py : hand-off folders with one view broken on purpose
+# =============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+VIEWS = ["scd_top.gds", "scd_top.lef", "scd_top.v", "scd_top_slow.lib", "scd_top_fast.lib",
+         "scd_top_slow.spef", "scd_top_fast.spef", "scd_top_func.sdc", "scd_top_shift.sdc"]
+
+
+# Obstruction on TopMetal2
+def broken_lef(text):
+    text, count = re.subn(r"^(  OBS\n)", r"\1    LAYER TopMetal2 ;\n     RECT  100 100 110 110 ;\n", text, flags=re.M)
+    return text, count, "TopMetal2 obstruction 100 100 110 110 added"
+
+
+# Setup arc of vid_in_valid to clk 100 ps later
+def broken_liberty(text):
+    pin = re.search(r'^    pin\("vid_in_valid"\) \{$', text, re.M)
+    arc = re.compile(r'related_pin : "clk";\s*timing_type : setup_rising;(.*?)\n      \}', re.S)
+    match = arc.search(text, pin.end()) if pin else None
+    if match is None:
+        return text, 0, ""
+
+    def later(values):
+        numbers = [f"{float(number) + 0.1:.5f}" for number in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", values.group(1))]
+        rows = values.group(1).count('"') // 2
+        per_row = len(numbers) // rows
+        lines = ['"' + ",".join(numbers[row * per_row:(row + 1) * per_row]) + '"' for row in range(rows)]
+        return "values(" + ",\\\n ".join(lines) + ");"
+
+    body, changed = re.subn(r"values\((.*?)\);", later, match.group(1), flags=re.S)
+    text = text[:match.start(1)] + body + text[match.end(1):]
+    return text, changed, f"vid_in_valid setup_rising to clk: {changed} tables 0.1 ns later"
+
+
+# Input delay on a port that does not exist
+def broken_sdc(text):
+    text, count = re.subn(r"(set_input_delay [^\n]*\[get_ports \{)vid_in_valid(\}\])", r"\1vid_in_vaild\2", text, count=1)
+    return text, count, "one set_input_delay on vid_in_vaild in place of vid_in_valid"
+
+
+# First nand2 turned into a nor2
+def broken_netlist(text):
+    match = re.search(r"^(\s*)sg13g2_nand2_1(\s+(\S+)\s)", text, re.M)
+    if match is None:
+        return text, 0, ""
+    text = text[:match.start()] + match.group(1) + "sg13g2_nor2_1" + match.group(2) + text[match.end():]
+    return text, 1, f"instance {match.group(3)}: sg13g2_nand2_1 turned into sg13g2_nor2_1"
+
+
+CASES = {
+    "lef": ("scd_top.lef", broken_lef),
+    "liberty": ("scd_top_slow.lib", broken_liberty),
+    "sdc": ("scd_top_func.sdc", broken_sdc),
+    "netlist": ("scd_top.v", broken_netlist),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", choices=sorted(CASES))
+    parser.add_argument("handoff_dir")
+    parser.add_argument("out_dir")
+    args = parser.parse_args()
+
+    # Every other view is linked, so each check reads a whole hand-off
+    os.makedirs(args.out_dir, exist_ok=True)
+    view, breaker = CASES[args.case]
+    for name in VIEWS:
+        source = os.path.realpath(os.path.join(args.handoff_dir, name))
+        target = os.path.join(args.out_dir, name)
+        if os.path.lexists(target):
+            os.remove(target)
+        if not os.path.isfile(source):
+            sys.exit(f"handoff_bad: {source} is missing")
+        if name != view:
+            os.symlink(source, target)
+
+    text, count, change = breaker(open(os.path.join(args.handoff_dir, view)).read())
+    if count == 0:
+        sys.exit(f"handoff_bad: nothing to break in {view}")
+    with open(os.path.join(args.out_dir, view), "w") as out:
+        out.write(text)
+    print(f"handoff_bad {args.case}: {view}, {change}")
+
+
+if __name__ == "__main__":
+    main()
