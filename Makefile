@@ -66,7 +66,7 @@ FLOW_COMMON := flow/common.tcl flow/config.tcl $(TECH_DIR)/libraries.tcl $(SDC_F
 INPUTS_1_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(SYN_DIR)/$(TOP).v
 INPUTS_2_scan      := flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb
 INPUTS_3_pdn       := flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_scan.odb
-INPUTS_4_place     := flow/place.tcl flow/regions.tcl flow/stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.odb
+INPUTS_4_place     := flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.odb
 INPUTS_5_repair    := flow/repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_place.odb
 INPUTS_6_detail    := flow/detail.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_repair.odb
 INPUTS_7_cts       := flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_detail.odb
@@ -267,6 +267,15 @@ ci-floorplan: $(FLOW_DIR)/$(CI_STAGE).odb
 	@grep -q "^FAIL macro u_map_c0_b0.u_macro is R90" $(FLOW_DIR)/turned_macro.log \
 	    || { echo "ci-floorplan: the turned macro failed for another reason"; exit 1; }
 	@echo "ci-floorplan: the layout with a turned macro fails the check, as it must"
+	sed -E '/^ *- port_diode_vid_in_valid sg13g2_antennanp/s/sg13g2_antennanp/sg13g2_buf_1/' \
+	    $(FLOW_DIR)/$(CI_STAGE).def > $(FLOW_DIR)/bare_input.def
+	@if DESIGN=$(FLOW_DIR)/bare_input.def $(PNR_RUN) scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/bare_input.log 2>&1; then \
+	    echo "ci-floorplan: the check passed a layout with an input without its diode"; exit 1; \
+	fi
+	@grep -q "^FAIL 1 of .* inputs without a sg13g2_antennanp: vid_in_valid" $(FLOW_DIR)/bare_input.log \
+	    || { echo "ci-floorplan: the input without its diode failed for another reason"; exit 1; }
+	@echo "ci-floorplan: the layout with an input without its diode fails the check, as it must"
 
 # A netlist that names the withdrawn macro must fail to link
 check-withdrawn: $(TECH_DIR)/libraries.tcl
@@ -305,3 +314,10 @@ include tools/own_checks.mk
 .PHONY: own-checks
 
 own-checks: check-scan check-xreset check-idle-power
+
+# =============================================================================
+# Reports and hand-off read-back
+# =============================================================================
+
+include mk/reports.mk
+include mk/handoff.mk

@@ -31,6 +31,7 @@ set column_clearance  100.0
 set spine_split       540.0
 set macro_halo        10.0
 set mouth_depth       40.0
+set corridor_density  20
 
 # Routing tracks on Metal1 to Metal5, and TopMetal1 for the supply straps
 set track_pitch_x     0.48
@@ -47,7 +48,7 @@ set pin_layer_vertical    Metal4
 set pin_layer_horizontal  Metal3
 set history_pin_pitch     3.84
 set south_pin_pitch       4.80
-set side_pin_pitch        9.60
+set side_pin_pitch        9.66
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -80,9 +81,7 @@ set scan_out_gate     sg13g2_and2_1
 # Placement and repair
 # -----------------------------------------------------------------------------
 
-set place_density     0.60
-# Unit regions hold their members; other cells may stand in them too
-set region_type       INCLUSIVE
+set place_density     0.50
 set place_seed        1
 set timing_driven     1
 set routability_driven 1

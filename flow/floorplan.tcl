@@ -137,13 +137,16 @@ foreach inst $macros {
 # Halos, channel mouths and rows
 # -----------------------------------------------------------------------------
 
-proc add_blockage {x0 y0 x1 y1 soft} {
+proc add_blockage {x0 y0 x1 y1 soft {max_density 0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set blockage [odb::dbBlockage_create [ord::get_db_block] \
         [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
     if {$soft} {
         $blockage setSoft
+    }
+    if {$max_density > 0} {
+        $blockage setMaxDensity $max_density
     }
     return $blockage
 }
@@ -173,6 +176,17 @@ foreach pair {map_c0 map_c1 map_c2 map_c3 comb} {
         add_blockage $mouth_x0 $channel_y0 $mouth_x1 $channel_y1 1
     }
 }
+
+# The corridors beside the combiner pair carry every route between the south
+# spine and the north band. Left open, they fill with integrator and APB
+# registers, whose own nets then take the tracks; a density limit leaves room
+# for the combiner's logic and the buffers of the long routes only.
+set comb_y0 [expr {[lindex $pair_origin(comb) 1] - $macro_halo}]
+set comb_y1 [expr {[lindex $pair_origin(comb) 1] + $pair_height + $macro_halo}]
+add_blockage [expr {$west_x + $macro_width + $macro_halo}] $comb_y0 [expr {$middle_x - $macro_halo}] $comb_y1 \
+    0 $corridor_density
+add_blockage [expr {$middle_x + $macro_width + $macro_halo}] $comb_y0 [expr {$east_x - $macro_halo}] $comb_y1 \
+    0 $corridor_density
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 

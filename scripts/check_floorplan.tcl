@@ -238,6 +238,48 @@ proc scan_port_after {net} {
     return ""
 }
 
+# Nets that a net reaches through a buffer, a delay cell or a pair of
+# inverters, which repair puts into long chain links
+proc buffered_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] ne "A"} {
+            continue
+        }
+        if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+            lappend found [[$inst findITerm X] getNet]
+        } elseif {[regexp {^sg13g2_inv_} $master]} {
+            foreach second [[[$inst findITerm Y] getNet] getITerms] {
+                if {[[$second getMTerm] getName] eq "A" && [regexp {^sg13g2_inv_} [[[$second getInst] getMaster] getName]]} {
+                    lappend found [[[$second getInst] findITerm Y] getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The scan input pin that a link leads to, directly or through up to three
+# such cells
+proc next_scan_input {net depth} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD" && [[[$iterm getInst] getMaster] getName] in $::scan_masters} {
+            return $iterm
+        }
+    }
+    if {$depth > 0} {
+        foreach next [buffered_nets $net] {
+            set iterm [next_scan_input $next [expr {$depth - 1}]]
+            if {$iterm ne ""} {
+                return $iterm
+            }
+        }
+    }
+    return ""
+}
+
 # Follows each chain from its scan_in port through SCD and Q to a scan_out port
 set chained 0
 set chains 0
@@ -250,14 +292,11 @@ foreach bterm [$block getBTerms] {
     set end ""
     while {$net ne "NULL" && $length <= $scan_count} {
         set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SCD" && [[[$iterm getInst] getMaster] getName] in $scan_masters} {
-                set next [[[$iterm getInst] findITerm Q] getNet]
-                incr length
-                break
-            }
-        }
-        if {$next eq "NULL"} {
+        set iterm [next_scan_input $net 3]
+        if {$iterm ne ""} {
+            set next [[[$iterm getInst] findITerm Q] getNet]
+            incr length
+        } else {
             set end [scan_port_after $net]
             break
         }
@@ -315,6 +354,35 @@ if {$above} {
     pass "signals on Metal2 to Metal5, nothing on TopMetal2"
 }
 
+# -----------------------------------------------------------------------------
+# Antenna diodes at the inputs
+# -----------------------------------------------------------------------------
+
+set inputs 0
+set bare {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    incr inputs
+    set found 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq $antenna_cell} {
+            set found 1
+        }
+    }
+    if {!$found} {
+        lappend bare [$bterm getName]
+    }
+}
+if {$inputs == 0} {
+    fail "no input port found"
+} elseif {[llength $bare]} {
+    fail "[llength $bare] of $inputs inputs without a $antenna_cell: [lrange $bare 0 4]"
+} else {
+    pass "$inputs inputs, each with a $antenna_cell on its net"
+}
 
 # -----------------------------------------------------------------------------
 # Verdict

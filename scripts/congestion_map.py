@@ -6,8 +6,9 @@
 # Usage: scripts/congestion_map.py STAGE.guide STAGE.def TILE_UM
 # Each character is one tile: the guides' wire length in the busier direction
 # over the tracks the router may use there, in tenths ('#' at 100% or more,
-# '.' under 5%). Macro areas are left out of the capacity, so a tile over a
-# macro counts only its free part.
+# '.' under 5%). A guide's wire is shared among the tiles that it crosses.
+# The capacity is that of open ground on Metal2 to Metal5, so a tile over a
+# macro, where only Metal5 is free, reads lower than the router's share.
 
 import re
 import sys
@@ -47,10 +48,22 @@ with open(guide_path) as guide:
         # A guide is one gcell wide; the wire runs between the centres of its
         # end gcells, and a one-gcell guide only holds a via
         gcell = (x1 - x0) if direction == "v" else (y1 - y0)
-        length = max(0.0, ((y1 - y0) if direction == "v" else (x1 - x0)) - gcell)
-        column = min(columns - 1, int(((x0 + x1) / 2) // tile_um))
-        row = min(rows - 1, int(((y0 + y1) / 2) // tile_um))
-        demand[direction][row][column] += length
+        if direction == "v":
+            low, high = y0 + gcell / 2, y1 - gcell / 2
+            column = min(columns - 1, int(((x0 + x1) / 2) // tile_um))
+        else:
+            low, high = x0 + gcell / 2, x1 - gcell / 2
+            row = min(rows - 1, int(((y0 + y1) / 2) // tile_um))
+        # Each tile along the wire takes the part that crosses it
+        first = int(low // tile_um)
+        for index in range(first, int(high // tile_um) + 1):
+            part = min(high, (index + 1) * tile_um) - max(low, index * tile_um)
+            if part <= 0:
+                continue
+            if direction == "v":
+                demand["v"][min(rows - 1, index)][column] += part
+            else:
+                demand["h"][row][min(columns - 1, index)] += part
         guides += 1
 if guides == 0:
     sys.exit("congestion_map: no guides on Metal2 to Metal5 in " + guide_path)
