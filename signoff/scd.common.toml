@@ -28,6 +28,25 @@ lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 # -----------------------------------------------------------------------------
+# Corners
+# -----------------------------------------------------------------------------
+
+# The cells are timed with the kit's own Liberty, revision 0.1.4, which the
+# flow and the hand-off models use; the stock flow platform's copy is the
+# older revision 0.1.3
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 
