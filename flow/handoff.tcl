@@ -2,9 +2,9 @@
 # handoff.tcl : abstract, timing models and views for the chip top
 # =============================================================================
 
-# VIEW=model CORNER=slow writes one corner's timing model and parasitics,
-# VIEW=sdc MODE=func one mode's constraints, and VIEW=abstract the LEF and the
-# netlist; each runs in a session of its own
+# VIEW=model CORNER=slow MODE=func SPEF=F writes one corner's timing model of
+# one mode, VIEW=sdc MODE=func one mode's constraints, and VIEW=abstract the
+# LEF and the netlist; each runs in a session of its own
 
 source flow/common.tcl
 
@@ -34,14 +34,21 @@ foreach sdc [glob constraints/scd_*.sdc] {
 switch $::env(VIEW) {
     model {
         set corner $::env(CORNER)
+        set mode $::env(MODE)
         open_stage final [list $corner]
         set ::clock_tree_built 1
-        read_constraints $out/sdc/[file tail $mode_sdc(func)]
+        read_constraints $out/sdc/[file tail $mode_sdc($mode)]
         set_propagated_clock [all_clocks]
-        extract_wires spef
-        write_spef $out/scd_top_$corner.spef
-        extract_wires timing
-        write_timing_model -corner $corner -library_name scd_top_$corner $out/scd_top_$corner.lib
+
+        # The model is timed on the sign-off command's parasitics of its
+        # corner, which carry the corner's capacitance and cut resistances
+        set spef $::env(SPEF)
+        if {![file isfile $spef]} {
+            error "handoff: no sign-off parasitics $spef; run make signoff first"
+        }
+        read_spef $spef
+        set name [expr {$mode eq "func" ? "scd_top_$corner" : "scd_top_${corner}_$mode"}]
+        write_timing_model -corner $corner -library_name $name $out/$name.lib
     }
     sdc {
         set mode $::env(MODE)

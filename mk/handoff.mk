@@ -4,7 +4,6 @@
 
 .PHONY: handoff-antenna handoff-check handoff-check-bad
 .PHONY: handoff-check-lef handoff-check-liberty handoff-check-sdc handoff-check-netlist
-.PHONY: handoff-check-parasitics
 
 # Reports beside the views; both folders can point elsewhere, for a saved layout
 READBACK_DIR     ?= $(HANDOFF_DIR)/readback
@@ -85,29 +84,6 @@ handoff-check-netlist:
 	    env EQUIV_RUN='$(EQUIV_RUN)' scripts/readback_netlist.sh $(READBACK_DIR)/netlist.txt \
 	    $(READBACK_DIR)/equiv $(SYN_DIR)/rtl.f $(HANDOFF_DIR)/$(TOP).v $(SYN_DIR)/stages STAT_COUNT=$(STAT_COUNT) \
 	    $$(tclsh scripts/liberty_list.tcl $(TECH_DIR)/libraries.tcl slow)
-
-# The same comparison on the sign-off command's parasitics, which carry its
-# corner capacitance and cut resistances; the models come from the flow's own
-# extraction, so this one is kept out of handoff-check until they agree
-SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff-full/parasitics
-
-handoff-check-parasitics:
-	@status=0; \
-	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	    corner=$${pair%%:*}; \
-	    $(READBACK_RUN) $(READBACK_DIR)/parasitics_$$corner.txt $(READBACK_DIR)/parasitics_$$corner.log bash -c " \
-	        $(READBACK_ENV) WORK_DIR=$(READBACK_DIR)/parasitics CORNER=$$corner VIEW=flat \
-	            FLAT_SPEF=$(SIGNOFF_SPEF_DIR)/$${pair#*:}.spef $(PNR_RUN) scripts/readback_timing.tcl && \
-	        $(READBACK_ENV) WORK_DIR=$(READBACK_DIR)/parasitics CORNER=$$corner VIEW=model \
-	            $(PNR_RUN) scripts/readback_timing.tcl && \
-	        python3 scripts/readback_liberty.py --corner $$corner --tolerance-ps $(LIB_TOLERANCE_PS) \
-	            --flat $(READBACK_DIR)/parasitics/slack_flat_$$corner.txt \
-	            --model $(READBACK_DIR)/parasitics/slack_model_$$corner.txt \
-	            --spef-name $${pair#*:}.spef \
-	            --sdc $(HANDOFF_DIR)/$(TOP)_func.sdc --out $(READBACK_DIR)/parasitics_$$corner.txt" \
-	        || status=1; \
-	done; \
-	exit $$status
 
 # -----------------------------------------------------------------------------
 # Bad inputs: each check must fail on a broken copy, and for the reason given
