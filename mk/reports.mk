@@ -23,3 +23,13 @@ worst-paths: $(FLOW_DIR)/final.odb scripts/worst_paths.tcl
 	done
 	@mv $(WORST_PATHS).new $(WORST_PATHS)
 	cat $(WORST_PATHS)
+
+.PHONY: macro-hold
+
+# Hold at every SRAM input on the sign-off command's parasitics, beside the
+# flow's own tables of the same pins after the tree and after the ECO
+macro-hold: $(FLOW_DIR)/final.odb scripts/macro_hold.tcl
+	@mkdir -p $(WORST_DIR)
+	SPEF_DIR=$(WORST_SPEF_DIR) OUT=$(WORST_DIR)/signoff_macro_hold.txt $(PNR_RUN) scripts/macro_hold.tcl \
+	    > $(WORST_DIR)/signoff_macro_hold.log 2>&1 || { tail -5 $(WORST_DIR)/signoff_macro_hold.log; exit 1; }
+	@grep -h "^macro hold" $(FLOW_DIR)/8_timing.log $(FLOW_DIR)/11_eco.log $(WORST_DIR)/signoff_macro_hold.log
