@@ -362,8 +362,12 @@ Utilization is the area of standard cells and macros over the core, at the
 floorplan, from the synthesized netlist. Each macro is 685.49 by 219.77 um
 (0.1507 mm2), so the ten take 1.507 mm2. With the synthesized cells added,
 53% gives the core area, at 3:2 with the long edges north and south. The
-plan's estimate of 0.41 mm2 of cells gives about 2,330 by 1,550 um. The
-measured figures are in the README.
+plan's estimate of 0.41 mm2 of cells gives about 2,330 by 1,550 um. The die
+is 3:2 as well, within one site across and one row up. Its y margin is the
+smallest whole number of rows above 11 um, because the rows snap to that
+grid, and its x margin is the whole number of sites that makes up the
+width. With the core frozen at 2,341.44 by 1,561.14 um, that gives a die of
+2,376.00 by 1,583.82 um (3.763 mm2).
 
 7.2 Macro placement
 -------------------
@@ -394,6 +398,15 @@ The two pairs of a column stand 40 um apart, so a column is 2 x 519.5 + 40 =
 the macros need a core at least 3 x 685.5 + 2 x 100 = 2,256 um wide. Channel
 mouths get soft placement blockages. The history pins are interleaved in and
 out by bit, west to east, across the middle of the north edge.
+
+The two corridors beside the combiner pair are the only vertical passages
+between the south spine and the north band below Metal5, so every route
+between them crosses there. Each corridor carries a placement blockage that
+limits the cell density to 20%, which keeps the integrator and APB
+registers out and leaves room for the combiner's logic and for repeaters.
+Each input port has an antenna diode (sg13g2_antennanp) beside its buffer,
+so that a long wire at the chip's top level cannot charge an input's gate
+beyond the kit's antenna ratio, whatever the chip's router does.
 
 7.3 Power grid and clock tree
 -----------------------------
@@ -446,8 +459,12 @@ selects by equality with RANK_s.
 
 The size is counted in the synthesized netlist without buffers and ties.
 ``STAT_COUNT`` moves it most, through the selectors, multipliers and adder
-tree. It is set from the first synthesis to come nearest the planned 30,000
-instances, within 4 to 17. The counts measured are in the run records.
+tree. The first synthesis counted 12,523 to 21,872 logic cells for
+``STAT_COUNT`` 4 to 17, so the requirements' estimate of about 30,000 is not
+reached within the accepted range. ``STAT_COUNT`` is 17, the top of the
+range, and the planned size is corrected to about 22,000 logic cells, as
+measured. Nothing is added to reach a size. The counts are in the run
+records.
 
 9. Design for test
 ==================
