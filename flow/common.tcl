@@ -213,3 +213,34 @@ proc extract_wires {{use timing}} {
         default { error "extract_wires: timing or spef" }
     }
 }
+
+# -----------------------------------------------------------------------------
+# Input antenna diodes
+# -----------------------------------------------------------------------------
+
+# Each input's diode, found by its name, on the port's own net; returns the
+# diodes that stood elsewhere, after moving them back when asked
+proc port_diodes_home {move} {
+    set block [ord::get_db_block]
+    set strays {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set diode [$block findInst "port_diode_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"]
+        if {$diode eq "NULL"} {
+            error "input [$bterm getName] has no antenna diode"
+        }
+        set iterm [$diode findITerm A]
+        if {[$iterm getNet] ne [$bterm getNet]} {
+            lappend strays [$diode getName]
+            if {$move} {
+                $diode setDoNotTouch 0
+                $iterm disconnect
+                $iterm connect [$bterm getNet]
+                $diode setDoNotTouch 1
+            }
+        }
+    }
+    return $strays
+}

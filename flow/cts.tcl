@@ -42,6 +42,10 @@ clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_s
     -max_skew $cts_max_skew -apply_ndr $cts_ndr
 set_propagated_clock [all_clocks]
 
+# The tree builder takes the clock ports' antenna diodes for sinks and hangs
+# them on leaf nets; they go back on the port nets
+puts "cts: diodes moved back to their ports: [port_diodes_home 1]"
+
 # -----------------------------------------------------------------------------
 # Macro branch
 # -----------------------------------------------------------------------------

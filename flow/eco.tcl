@@ -128,6 +128,11 @@ set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
 puts "eco: $markers router violations after fill"
 
+set strays [port_diodes_home 0]
+if {[llength $strays]} {
+    error "eco: antenna diodes off their ports' nets: $strays"
+}
+
 save_stage 11_eco
 
 extract_wires

@@ -53,11 +53,11 @@ puts "place: $kept port buffers kept untouched"
 # Antenna diodes at the inputs
 # -----------------------------------------------------------------------------
 
-# The abstract that the chip routes against carries no antenna figures, so a
-# long wire at the top could charge an input's gate unseen. Each input gets a
-# diode beside the first cell on its net, or at its pin where it is unread;
-# detailed placement legalizes it.
+# A long wire at the chip's top level could charge an input's gate beyond the
+# kit's antenna ratio, where no check of the block sees it. Each input gets a
+# diode at its pin, beside the port buffer; detailed placement legalizes it.
 set block [ord::get_db_block]
+set core [$block getCoreArea]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diodes 0
 foreach bterm [$block getBTerms] {
@@ -65,25 +65,13 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set anchor ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set anchor [$iterm getInst]
-            break
-        }
-    }
-    if {$anchor ne ""} {
-        set location [$anchor getLocation]
-    } else {
-        set pin [$bterm getBBox]
-        set core [$block getCoreArea]
-        set location [list [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}] \
-            [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]]
-    }
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
     set name "port_diode_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
     set diode [odb::dbInst_create $block $diode_master $name]
     [$diode findITerm A] connect $net
-    $diode setLocation {*}$location
+    $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     $diode setDoNotTouch 1
     incr diodes

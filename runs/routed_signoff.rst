@@ -233,8 +233,9 @@ integration notes state this pitch.
 ==============
 
 The IHP extra rules, metal density and the stricter antenna deck of the kit
-notes were not run. The hold margin of 0.1 ns on the SRAM inputs comes from
-experience with these SRAMs elsewhere, not from a measurement of this block.
+notes were not run. The extra hold margin of 0.1 ns on the SRAM inputs is a
+setting of the flow and was not measured in these runs; the closure record
+gives the SRAM input hold on sign-off's parasitics.
 The flow was not tried from a clean clone in these runs; each stage was
 rebuilt in place by its content hash.
 

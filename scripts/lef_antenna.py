@@ -79,7 +79,7 @@ def main():
                 faults.append(f"{name}: LEF gate {max(gate_now):.4f}, layout {row['gate']:.4f}")
             counts["kept"] += 1
         elif wants_gate:
-            if row["gate"] == 0 and row["state"] != "open":
+            if row["gate"] == 0 and row["state"] != "unread":
                 faults.append(f"{name}: input without gate area")
             if not re.search(r"^\s*ANTENNAMODEL\s", body, re.M):
                 added.append("    ANTENNAMODEL OXIDE1 ;\n")

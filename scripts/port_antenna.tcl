@@ -71,20 +71,21 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
         }
     }
 
-    # An input that reaches no cell is left open by the design (apb_paddr[1:0],
-    # apb_pwdata[31:16]) and has a figure of zero
+    # Every input has its antenna diode. An input that reaches no cell besides
+    # it is left unread by the design (apb_paddr[1:0], apb_pwdata[31:16]) and
+    # has a gate area of zero.
     set state ok
-    if {[llength $iterms] == 0} {
-        set state open
+    if {$direction eq "input" && $diodes == 0} {
+        set state "no diode"
     } elseif {$direction eq "input" && $gate == 0.0} {
-        set state "no gate area"
+        set state unread
     } elseif {$direction eq "output" && ($drivers == 0 || $diffusion == 0.0)} {
         set state "no driver diffusion"
     }
     if {$layer eq ""} {
         set state "no pin shape"
     }
-    if {$state ni {ok open}} {
+    if {$state ni {ok unread}} {
         lappend faults "$name: $state"
     }
     lappend rows [format "%-22s %-7s %-9s %9.4f %9.4f %5d %7d %6d  %s" \
