@@ -66,6 +66,8 @@ No. Change                                      Overflow Tightest     Where     
 7   as 6, routability target 0.7 for 0.8        0        99%          integrator logic       3,260,355    +0.261
 8   as 6, one site of padding on every cell     10       92%          east column            3,449,531    +0.122
 9   as 6, side pins at 9.66 um (23 tracks)      0        90%          integrator logic       3,317,220    +0.316
+10  as 9, each diode at its pin in place of     0        86%          mouth of the carrier 3 3,287,113    +0.546
+    the first cell of its net                                         channel
 === =========================================== ======== ============ ====================== ============ ==========
 
 Attempts 1 to 3 failed for one reason. The intake controls every stage and
@@ -92,51 +94,56 @@ remaining hot spot, which lies inside the integrator's rank and select
 logic, not in a corridor. A lower routability target (7) and cell padding
 (8) made it worse and were dropped.
 
+Attempts 5 to 9 placed each input's diode at the first cell on the port's
+net. For clk and pclk that is a register anywhere in the core, so the repair
+and tree stages pulled long nets across the die to two diodes. Attempt 10
+places every diode at its pin, which removed those nets and lowered the
+tightest area to 86%.
+
 3. Result
 =========
 
-The flow keeps attempt 9. The demand map of ``make report`` (50 um tiles,
+The flow keeps attempt 10. The demand map of ``make report`` (50 um tiles,
 tenths of the open ground's tracks) shows the corridor columns before (left,
-starting layout) and after (right). The combiner pair stands in rows 11 to
-20 from the top, between the corridor columns.
+starting layout) and after (right, attempt 10), x from 600 to 2,000 um and y
+from 550 to 1,100 um. The combiner pair stands between the two corridor
+columns.
 
 ::
 
-  1.211110001112223633.....  ..0111211110.00011224220000..
-  1.2.............2622.....  ..111.............2412.......
-  1.2.............2632.....  ..111.............2412.......
-  1.2.............2643.....  ..111.............2412.......
-  1311100000.0000364222111   ..11111110......0024221100000
-  4213556555444443335555543  2233324666554443333353364432
-  0525222111000011136730...  0013263222111000011253410000
-  .535.............2773....  ..327.............2533......
-  .645.............2663....  ..327.............2533......
-  .645.............2663....  ..327.............2533......
+  ..1.211110001112223633......  .0112211110.00011224120000..
+  ..1.2.............2622......  ..111.............2412......
+  ..1.2.............2632......  ..111.............2412......
+  ..1.2.............2643......  ..111.............2412......
+  111.311100000.00003642221111  0011111110......002412111000
+  3421355655544444333555554322  2232455655443333344336443222
+  .0525222111000011136730.....  00326222211111111124341000..
+  ..535.............2773......  ..326.............2433......
+  ..645.............2663......  ..326.............2433......
+  ..645.............2663......  ..326.............2433......
+  0053522211100112233552110000  11326211110..0011124332110..
 
 The figures in the table below come from the judged global route of the
-starting layout and of attempt 9, and for the routed layout from the
-sign-off run of section 4.
+starting layout and of attempt 10.
 
 ================================== ================= =================
-Figure                             Starting layout   Attempt 9
+Figure                             Starting layout   Attempt 10
 ================================== ================= =================
-Tightest area (router)             99%, east         90%, integrator
-                                   corridor          logic
-East corridor vertical wire        135,541 um        96,800 um
-Busiest 50 um tile (demand map)    79%               75%
+Tightest area (router)             99%, east         86%, mouth of the
+                                   corridor          carrier 3 channel
+East corridor vertical wire        135,541 um        92,552 um
+Busiest 50 um tile (demand map)    79%               72%
 Busiest corridor tile              70 to 79%         50 to 59%
 Overflow                           0                 0
 ================================== ================= =================
 
-The corridors now stand at about half of their tracks. The tightest area lies in
-the integrator's logic in the north band, where the rank and select stages
-are dense in pins; it is at 90%, so the aim of no area above 90% is met
-exactly and not with margin. A metal-only ECO in the corridors has room.
-The sign-off setup slack of the kept layout is given in the run table.
+The corridors now stand at about half of their tracks, and no area of the
+judged route is above 90%. A metal-only ECO in the corridors has room. The
+sign-off setup slack of the kept layout is given in the run table.
 
 4. Not checked
 ==============
 
-The attempts were judged at global route. Only attempt 4 and the kept
-attempt 9 went through detailed routing and sign-off. The demand map's
+The attempts were judged at global route. Only attempt 4, attempt 9 and the
+kept attempt 10 went through detailed routing and sign-off. The demand map's
 capacity is that of open ground, so tiles over macros read low.
