@@ -93,7 +93,7 @@ Rank Startpoint                            Endpoint                           Sl
 ==== ===================================== ================================== ===== ============= ===== ===== ===== ===== ===== ====== =======
 1    u_map.e5_reciprocal[2]$_DFF_P_/CLK    u_map.e6_product[25]$_DFF_P_/D     0.891 u_map         depth 34    7.035 0.017 7.053 287    28
 2    u_map.e5_deviation[1]$_DFF_P_/CLK     u_map.e6_updated_dev[15]$_DFF_P_/D 0.922 u_map         depth 38    6.993 0.015 7.008 280    20
-3    u_intake.next_cell[5]$_DFFE_PP0P_/CLK vid_in_ready                       0.996 u_intake>port wire  13    3.266 0.081 3.347 1,912  1,180
+3    u_intake.next_cell[5]$_DFFE_PP0P_/CLK vid_in_ready                       0.941 u_intake>port wire  13    3.266 0.081 3.347 1,912  1,180
 4    u_map.e5_reciprocal[2]$_DFF_P_/CLK    u_map.e6_product[24]$_DFF_P_/D     1.005 u_map         depth 33    6.924 0.017 6.942 294    28
 5    u_map.e5_deviation[1]$_DFF_P_/CLK     u_map.e6_updated_dev[14]$_DFF_P_/D 1.033 u_map         depth 37    6.881 0.015 6.897 283    20
 6    u_map.e6_exponent[2]$_DFF_P_/CLK      u_map.e7_norm[5]$_DFF_P_/D         1.126 u_map         depth 32    6.684 0.021 6.705 382    78
@@ -142,11 +142,11 @@ The table below gives the five worst hold endpoints at the fast corner.
 Rank Startpoint        Endpoint                                    Slack Unit         Limit Cells Cell  Wire  Data  Length Longest
                                                                    (ns)                           (ns)  (ns)  (ns)  (um)   (um)
 ==== ================= =========================================== ===== ============ ===== ===== ===== ===== ===== ====== =======
-1    hist_in_data[38]  u_integ.u_hist_in.spare_data[38]$_DFF_P_/D  0.079 port>u_integ depth 2     0.130 0.001 0.131 52     37
-2    hist_in_data[88]  u_integ.u_hist_in.spare_data[88]$_DFF_P_/D  0.080 port>u_integ depth 2     0.132 0.001 0.133 55     37
-3    hist_in_data[73]  u_integ.u_hist_in.spare_data[73]$_DFF_P_/D  0.081 port>u_integ depth 2     0.129 0.001 0.131 55     39
-4    hist_in_data[71]  u_integ.u_hist_in.spare_data[71]$_DFF_P_/D  0.081 port>u_integ depth 2     0.129 0.001 0.130 60     39
-5    hist_in_data[124] u_integ.u_hist_in.spare_data[124]$_DFF_P_/D 0.081 port>u_integ depth 2     0.133 0.001 0.134 73     53
+1    hist_in_data[38]  u_integ.u_hist_in.spare_data[38]$_DFF_P_/D  0.073 port>u_integ depth 2     0.130 0.001 0.131 52     37
+2    hist_in_data[88]  u_integ.u_hist_in.spare_data[88]$_DFF_P_/D  0.074 port>u_integ depth 2     0.132 0.001 0.133 55     37
+3    hist_in_data[73]  u_integ.u_hist_in.spare_data[73]$_DFF_P_/D  0.074 port>u_integ depth 2     0.129 0.001 0.131 55     39
+4    hist_in_data[71]  u_integ.u_hist_in.spare_data[71]$_DFF_P_/D  0.074 port>u_integ depth 2     0.129 0.001 0.130 60     39
+5    hist_in_data[124] u_integ.u_hist_in.spare_data[124]$_DFF_P_/D 0.074 port>u_integ depth 2     0.133 0.001 0.134 73     53
 ==== ================= =========================================== ===== ============ ===== ===== ===== ===== ===== ====== =======
 
 All five run from the history input port through its input buffer and one
@@ -154,7 +154,7 @@ hold delay cell (``sg13g2_dlygate4sd1_1``) to the spare word register of the
 history input buffer. Their slack is set by the clock arrivals more than by
 the path, so the limit column says little here. The port's minimum input
 delay of 0 counts from the reference register of the port budgets, whose
-clock arrives at 0.721 ns, while the capturing register sits behind the
+clock arrives at 0.714 ns, while the capturing register sits behind the
 spare word's clock gate and receives its clock at 0.823 ns.
 
 3.3 Clock slew
@@ -224,19 +224,15 @@ to be in *Sea-Clutter Decorrelator: Specification*, section 8.1.
 Sign-off run so-c2 reports a setup slack of +0.892 ns at the slow corner and
 a hold slack of +0.073 ns at the fast corner. The setup figure is row 1 of
 the clk table (+0.8911 ns here, +0.8916 ns there), and the register paths
-agree. The port paths differ, because their budgets count from a register
-clock pin near the mean clock arrival, which is chosen when the constraints
-are read. This session reads the constraints before the SPEF, so it takes
-that register on the layout tool's own estimate (``u_map.e6_product[24]``,
-clock at 0.721 ns at fast), where sign-off takes it on its own parasitics
-(``u_integ.act_rank[76]``, 0.715 ns). The hold figure is on the endpoint of
-row 1 of the hold table, which reads 6 ps more here, and +0.073 ns with the
-SPEF read first, outside the make rule. On the output ``vid_in_ready``
-(row 3) sign-off reports +1.127 ns. Its timer captures the output delay at
-the reference register's late clock arrival (1.867 ns), where the layout
-tool takes the early arrival (1.642 ns with the SPEF read first) and credits
-0.040 ns of reconvergence pessimism, so this report is 0.13 ns more
-pessimistic there.
+agree. The port paths' budgets count from a register clock pin near the mean
+clock arrival, chosen by timing when the constraints are read, so the
+script reads the SPEF first, as sign-off does. Both then take the same
+register, and the hold figure, row 1 of the hold table, is sign-off's
++0.073 ns. On the output ``vid_in_ready`` (row 3) sign-off reports
++1.127 ns. Its timer captures the output delay at the reference register's
+late clock arrival (1.867 ns), where the layout tool takes the early arrival
+(1.642 ns) and credits 0.040 ns of reconvergence pessimism, so this report
+is 0.19 ns more pessimistic there.
 
 The figures against those of the layout of commit c1a783e are given in the
 table below.
@@ -248,7 +244,7 @@ Figure                             Layout of commit   Final layout
 Worst setup, clk, this report      +0.406 ns          +0.891 ns
 Worst setup, pclk, this report     +1.173 ns          +2.051 ns
 Worst SRAM read, this report       +1.127 ns          +1.273 ns
-Worst hold, fast, this report      +0.107 ns          +0.079 ns
+Worst hold, fast, this report      +0.107 ns          +0.073 ns
 Register clock slew, typical       71 ps              70 ps
 Sign-off setup, slow               +0.694 ns          +0.892 ns
 Sign-off hold, fast                +0.119 ns          +0.073 ns

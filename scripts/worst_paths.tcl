@@ -24,16 +24,21 @@ if {![file isfile $spef]} {
     error "worst_paths: no parasitics file $spef"
 }
 
+# The parasitics come before the constraints, because the port budgets pick
+# their reference register by timing as the constraints are read
 open_stage final [list $corner]
 set ::clock_tree_built 1
+with_output_to_variable messages {
+    read_spef $spef
+}
 read_constraints $mode_sdc(func)
 set_propagated_clock [all_clocks]
 
 # Nets that the SPEF leaves out are only warned of at the first timing update
-with_output_to_variable messages {
-    read_spef $spef
+with_output_to_variable update_messages {
     worst_slack -max
 }
+append messages $update_messages
 puts -nonewline $messages
 if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $messages]} {
     error "worst_paths: $spef gave warnings"
