@@ -14,9 +14,10 @@ behaviour at the ports is given in *Sea-Clutter Decorrelator: Ports and
 Registers*, and its design in *Sea-Clutter Decorrelator: Specification*.
 These notes state what the chip must provide around it.
 
-Every figure below was taken from the layout built by the flow of commit
-1f1236a (final DEF with SHA-256 beginning f2c3b5d9). Each figure names its
-run by the labels of section 11, where the commands are listed.
+Every figure below was taken from the final layout, built by the flow of
+commit 6af2e73 (final DEF with SHA-256 beginning d65ffc5f), and from its GDS
+with metal and active fill added by ``make gds``. Each figure names its run
+by the labels of section 11, where the commands are listed.
 
 2. Outline and pins
 ===================
@@ -106,28 +107,31 @@ west   vid_in_data[15:0]                              1,283.52 to 1,428.42
 2.3 Antennas
 ------------
 
-Each input meets a buffer at the pin, with an sg13g2_antennanp diode on the
-same net, so a long wire of the chip cannot charge the block's gates beyond
-the kit's ratio. In this layout that holds for 210 of the 212 inputs. The
-diodes of clk and pclk sit on leaf nets of their clock trees
-(``clknet_leaf_72_clk``, ``clknet_leaf_16_pclk``), so these two pins reach
-the gates of the tree roots only, and the chip must keep their wires within
-the antenna ratio itself (R7).
+Every one of the 212 inputs carries an sg13g2_antennanp diode on its port
+net, placed within 24 um of its pin, so a long wire of the chip discharges
+through the diode before it can charge the block's gates beyond the kit's
+ratio. This holds for clk and pclk as well, whose diodes stand in the first
+row under their pins (R7). The gates of 191 of the 194 connected inputs
+stand within 30 um of the pin. The others are ``apb_paddr[4]``, whose repair
+buffer stands about 200 um inside, pclk, whose tree root stands about 45 um
+away, and clk, whose register tree root stands about 510 um north of the
+pin while its SRAM branch root stands at the pin.
 
-The hand-off LEF carries the layout tool's antenna figures, with an
-ANTENNAGATEAREA or ANTENNADIFFAREA on every signal pin. The figures by
-group are listed below (R6).
+The hand-off LEF carries an ANTENNAGATEAREA and an ANTENNADIFFAREA on every
+input and an ANTENNADIFFAREA on every output. The figures by group are
+listed below (R5).
 
 =================================== ======= ============= ===============
 Pins                                Count   Gate (um2)    Diffusion (um2)
 =================================== ======= ============= ===============
-inputs, one buffer and a diode      190     0.1092 or     2.0154
-                                            0.1807
-apb_paddr[4], buffer and diode      1       0.3146        2.0154
-test_mode, buffer and diode         1       1.4508        2.0154
-clk, two tree roots                 1       2.1762        none
-pclk, one tree root                 1       1.4508        none
-inputs the design does not read     18      none          2.0154
+inputs into one sg13g2_buf_1        169     0.1807        2.0154
+history inputs into one hold delay  21      0.1092        2.0154
+cell
+apb_paddr[4], into a repair buffer  1       0.3146        2.0154
+pclk and test_mode, into one        2       1.4508        2.0154
+sg13g2_buf_16 each
+clk, into two tree roots            1       2.1762        2.0154
+inputs the design does not read     18      0             2.0154
 (apb_paddr[1:0], apb_pwdata[31:16])
 outputs, one driver each            193     none          0.7086
 =================================== ======= ============= ===============
@@ -162,15 +166,15 @@ the chip owns over the whole outline.
 The chip feeds the block through TopVia2 from its horizontal TopMetal2
 straps onto the TopMetal1 straps. The static drop inside the block was
 computed for two feeds, at the typical corner with the workload's power of
-48.03 mW, against the limit of 3% on each rail. The results are given
+47.69 mW, against the limit of 3% on each rail. The results are given
 below.
 
 ================================== ======== =================== ===================
 Feed                               Run      VDD                 VSS
 ================================== ======== =================== ===================
-every strap, each 100 um along y,  R2       0.076% (0.907 mV)   0.077% (0.919 mV)
+every strap, each 100 um along y,  R1       0.068% (0.812 mV)   0.063% (0.752 mV)
 from y = 50 um (496 points a net)
-strap ends only, 1 um inside the   R3       0.339% (4.06 mV)    0.351% (4.22 mV)
+strap ends only, 1 um inside the   R2       0.339% (4.07 mV)    0.334% (4.01 mV)
 north and south edges (62 points)
 ================================== ======== =================== ===================
 
@@ -178,9 +182,9 @@ The strap-end feed is enough for the block to stay within 3%. The chip must
 therefore connect every TopMetal1 strap of both nets at least at its north
 and south ends, and any further crossing lowers the drop. Against a budget
 of 3% (36 mV) for the whole path from the chip's supply to the cells, the
-block's own drop takes 2.6% of the budget with the 100 um feed and 11.7%
-with the strap-end feed. This leaves 35.1 mV or 31.8 mV to the chip's
-grid.
+block's own drop on the worse rail takes 2.3% of the budget with the 100 um
+feed and 11.3% with the strap-end feed. This leaves 35.2 mV or 31.9 mV to
+the chip's grid.
 
 4. Clocks
 =========
@@ -189,16 +193,16 @@ grid.
 -----------
 
 clk (115 MHz) and pclk (50 MHz) are asynchronous to each other, and both run
-at 25 MHz in mode shift. Both enter on the south edge, as given below (R6,
-R7).
+at 25 MHz in mode shift. Both enter on the south edge, as given below (R5,
+R7). Each clock port net also carries its antenna diode at the pin.
 
 ====== ========= ============== ======================================= =================
 Clock  Pin x     Layer          First cells                             Pin capacitance
        (um)                                                             (slow, fast)
 ====== ========= ============== ======================================= =================
-clk    1,188.00  Metal4         sg13g2_buf_16 (register tree root) and  81.8, 74.0 fF
+clk    1,188.00  Metal4         sg13g2_buf_16 (register tree root) and  90.5, 81.1 fF
                                 sg13g2_buf_8 (SRAM branch root)
-pclk   1,178.40  Metal4         sg13g2_buf_16 (register tree root)      19.0, 21.4 fF
+pclk   1,178.40  Metal4         sg13g2_buf_16 (register tree root)      26.0, 27.2 fF
 ====== ========= ============== ======================================= =================
 
 4.2 Insertion delay
@@ -214,10 +218,10 @@ shift.
 Clock  Mode    Slow (ns)  Typical    Fast (ns)
                           (ns)
 ====== ======= ========== ========== ==========
-clk    func    2.017      1.284      0.865
-clk    shift   2.017      1.284      0.865
-pclk   func    1.290      0.818      0.555
-pclk   shift   1.290      0.818      0.555
+clk    func    1.756      1.132      0.769
+clk    shift   1.756      1.132      0.769
+pclk   func    1.222      0.776      0.526
+pclk   shift   1.222      0.776      0.526
 ====== ======= ========== ========== ==========
 
 To balance a port, the chip must deliver the edge to the block's clock pin
@@ -232,7 +236,7 @@ clock tree paths of both clocks.
 The 20 SRAM clock pins hang on their own branch of clk, which leads the
 register leaves so that the SRAM read has more of the cycle. The table below
 gives the late arrivals, with the 5% late derate, at the 4,697 register
-clock pins of clk, the 411 of pclk and the SRAM clock pins (R4). The lead
+clock pins of clk, the 411 of pclk and the SRAM clock pins (R3). The lead
 is the register mean less the SRAM mean. The figures of mode shift are the
 same.
 
@@ -240,18 +244,18 @@ same.
 Clock  Corner  First     Mean      Last      Spread    SRAM mean  Lead
                (ns)      (ns)      (ns)      (ns)      (ns)       (ns)
 ====== ======= ========= ========= ========= ========= ========== ========
-clk    slow    1.989     2.139     2.281     0.292     1.379      0.760
-clk    typical 1.270     1.365     1.454     0.184     0.865      0.500
-clk    fast    0.858     0.923     1.000     0.141     0.576      0.347
-pclk   slow    1.292     1.369     1.647     0.355     n/a        n/a
-pclk   typical 0.815     0.871     1.018     0.203     n/a        n/a
-pclk   fast    0.542     0.593     0.662     0.119     n/a        n/a
+clk    slow    1.756     1.867     1.991     0.235     1.187      0.680
+clk    typical 1.134     1.207     1.286     0.152     0.742      0.465
+clk    fast    0.776     0.823     0.875     0.099     0.491      0.332
+pclk   slow    1.258     1.301     1.356     0.098     n/a        n/a
+pclk   typical 0.796     0.829     0.860     0.065     n/a        n/a
+pclk   fast    0.538     0.563     0.586     0.048     n/a        n/a
 ====== ======= ========= ========= ========= ========= ========== ========
 
-The sign-off run gives a clock skew of 0.338 ns, a spread of the port
-registers around their mean of 0.087 ns on clk (limit 0.5 ns) and 0.266 ns
+The sign-off run gives a clock skew of 0.219 ns and a spread of the port
+registers around their mean of 0.099 ns on clk (limit 0.5 ns) and 0.054 ns
 on pclk (limit 0.6 ns) at the slow corner, and a worst register clock slew
-of 72 ps at the typical corner (limit 150 ps) (R1).
+of 69 ps at the typical corner (limit 150 ps) (R1).
 
 5. Resets
 =========
@@ -279,14 +283,26 @@ Mode shift                     rst_n and presetn held high while the chains
 
 The block's constraints bound each reset from its pin to the registers it
 reaches with ``set_max_delay 8.695 -ignore_clock_latency`` and take it off
-hold. The Liberty models cannot hold this bound, because they turn each
-reset pin into setup and hold arcs against the clock pin with the tree's
-insertion folded in. The chip must therefore apply the same bound from the
-block's ``rst_n`` and ``presetn`` pins in its own timing, on the block's
-netlist and parasitics. On the snapshot layout of commit c1a783e the models
-showed 1.78 ns (``rst_n``) and 1.22 ns (``presetn``) more slack at the slow
-corner than the flat block (*Run record: read-back of the hand-off views of
-scd*, section 2.3).
+hold. In mode func each reset is timed to the two flops of its
+synchronizer, and in mode shift ``test_mode`` takes it past the synchronizer
+to every register of its domain. The worst slack against the bound inside the
+block, at the slow corner, is given below (R1).
+
+========== ============ ============
+Reset      func (ns)    shift (ns)
+========== ============ ============
+rst_n      +8.117       +5.978
+presetn    +8.121       +6.495
+========== ============ ============
+
+The chip must apply the same maximum delay of 8.695 ns from the block's
+``rst_n`` and ``presetn`` pins in its own timing, on the block's netlist and
+parasitics. The Liberty models cannot hold this bound, because they turn
+each reset pin into setup and hold arcs against the clock pin with the
+tree's insertion folded in. On this layout the func models show 1.49 ns
+(``rst_n``) and 1.06 ns (``presetn``) more slack than the flat block at the
+slow corner, and 0.66 ns and 0.46 ns more at the fast corner (*Run record:
+read-back of the hand-off views of scd*, section 2.3).
 
 6. Scan
 =======
@@ -304,8 +320,9 @@ Chains     Clock  Input           Output           Length
 8          pclk   scan_in[8]      scan_out[8]      411
 ========== ====== =============== ================ ==========
 
-The chains hold all 5,108 flip-flops. The test controls are static and are
-set as given below.
+The chains hold all 5,108 flip-flops, and the scan check shifted all nine
+chains through the routed netlist without a wrong bit (R4). The test
+controls are static and are set as given below.
 
 ========== ========== ============ =============================================
 Mode       scan_en    test_mode    Clocks
@@ -314,10 +331,11 @@ func       0          0            clk 115 MHz, pclk 50 MHz
 shift      1          1            clk and pclk 25 MHz
 ========== ========== ============ =============================================
 
-In mode shift the sign-off run found a worst setup slack of +5.674 ns at the
-slow corner and a worst hold slack of +0.093 ns at the fast corner (R1).
-Capture, with ``scan_en`` low and ``test_mode`` high, has no constraints and
-was not timed.
+In mode shift the sign-off run found a worst setup slack of +5.978 ns at the
+slow corner, on the reset of a register from ``rst_n``, and a worst hold
+slack of +0.073 ns at the fast corner, on the history input
+``hist_in_data[38]`` (R1). Capture, with ``scan_en`` low and ``test_mode``
+high, has no constraints and was not timed.
 
 7. Port budgets
 ===============
@@ -346,7 +364,11 @@ The hand-off SDC expresses each budget as a port delay with a
 mean arrival. It applies to the block's own netlist and cannot be used at
 the chip top. There the Liberty models are to be used, since their arcs
 count from the block's clock pins and include the insertion delay. The
-sign-off run found every port within its budget in both modes (R1).
+sign-off run found every port within its budget in both modes (R1). In mode
+func the output ``vid_in_ready`` keeps the least setup slack of the ports,
++1.127 ns at the slow corner, and the input ``hist_in_data[38]`` the least
+hold slack, +0.073 ns at the fast corner, which is also the worst hold
+slack of the block.
 
 ``scan_en`` and ``test_mode`` are static and have no budget. ``rst_n`` and
 ``presetn`` are covered by section 5.
@@ -361,30 +383,31 @@ corner (typ_1p20V_25C) in mode func, averaged over the whole workload of
 ================================= ============
 Group                             Power (mW)
 ================================= ============
-Sequential                        19.10
-Combinational                     4.61
-Clock tree and gates              7.87
-Standard cells, total             31.58
+Sequential                        19.08
+Combinational                     4.62
+Clock tree and gates              7.55
+Standard cells, total             31.24
 SRAMs (10)                        16.45
-Block, total                      48.03
+Block, total                      47.69
 ================================= ============
 
 The SRAMs take 34% of the total. Leakage is 0.011 mW. The idle power check
 simulates the same bench on the routed netlist and compares a busy window
 of back-to-back sweeps with an idle window after the pipeline has drained,
-at the typical corner in mode func (R5). Its results are given below.
+at the typical corner in mode func, on wires extracted from the layout with
+the kit's rules (R4). Its results are given below.
 
 ================================= ============ ============
 Figure                            Busy (mW)    Idle (mW)
 ================================= ============ ============
-Standard cells                    33.63        4.21
+Standard cells                    33.31        3.82
 SRAMs (outside the ratio)         19.01        0.99
 ================================= ============ ============
 
-The standard cells draw 12.5% of their full-load power when idle, against a
-limit of 15%. More than half of the idle power is the clock tree and the
-clock gates, which keep toggling with no traffic (*Run record: idle power
-of scd*).
+The standard cells draw 11.5% of their full-load power when idle, against a
+limit of 15%. More than half of the idle power (2.03 mW) is the clock tree
+and the clock gates, which keep toggling with no traffic (*Run record: idle
+power of scd*).
 
 9. SRAM pins
 ============
@@ -417,13 +440,14 @@ the chip.
 
 ``make handoff`` writes the views below from the routed database. The
 models and SPEF files are made on the sign-off command's parasitics of the
-same layout (R6).
+same layout (R5).
 
 ========== ============================================ ========================
 View       Content                                      Corners and modes
 ========== ============================================ ========================
 GDS        the routed block with cells and SRAMs        n/a
-           merged
+           merged, and metal and active fill in its
+           top cell
 LEF        abstract with pins, antenna figures,         n/a
            obstructions on Metal1 to Metal5 and
            TopMetal1, supply straps as pins
@@ -438,6 +462,38 @@ SDC        port budgets, case analysis, reset and       func and shift
            crossing bounds, for the flat netlist only
 ========== ============================================ ========================
 
+``make handoff-check`` reads the views back as the chip will and passed 4 of
+4 (R5). The LEF was read with the kit's technology LEF against the layout's
+DEF, each corner's func model was timed in a wrapper against the flat block
+on the same SPEF (largest difference 7.0 ps, tolerance 20 ps), each mode's
+SDC was read on the routed netlist, and the netlist was proven equal to the
+RTL with scan held off. The shift models were compared by hand with the same
+rule and passed with the same largest difference (*Run record: read-back of
+the hand-off views of scd*, section 2).
+
+The fill step of ``make gds`` places squares on the kit's filler datatypes
+of Metal1 to Metal5, TopMetal1 and Activ, kept off every drawn shape by the
+kit's fill spacing, and Activ only where no cell or SRAM stands. The fill is
+floating and lies under the LEF's obstructions. The share of the die that it
+adds on each layer is given below (R6).
+
+========== ===========
+Layer      Fill added
+           (% of die)
+========== ===========
+Metal1     18.41
+Metal2     23.10
+Metal3     21.51
+Metal4     25.03
+Metal5     29.89
+TopMetal1  31.74
+Activ      6.21
+TopMetal2  none
+========== ===========
+
+The block draws nothing on TopMetal2, fill included. The chip's straps and
+fill over the outline must bring that layer to the kit's density rules.
+
 The following figures and views are estimates or rest on an assumption.
 
 * The SRAMs' timing and power come from the kit's Liberty, which exists at
@@ -451,13 +507,6 @@ The following figures and views are estimates or rest on an assumption.
 * The SPEF comes from the kit's nominal extraction rules, scaled for the
   slow and fast corners.
 
-On this layout ``make handoff`` of commit 1f1236a stops at the antenna step,
-after writing the models, SPEF, SDC, netlist and abstract and before
-copying the GDS. The step requires a gate area on every connected input,
-and the 18 inputs that the design does not read now reach only their
-diodes. The LEF therefore keeps the layout tool's figures of section 2.3,
-without a zero ANTENNAGATEAREA on those 18 pins.
-
 11. Runs
 ========
 
@@ -466,34 +515,40 @@ All runs read the layout of section 1. The commands are given below.
 ===== ============================================================ ================================
 Run   Command                                                      Result
 ===== ============================================================ ================================
-R1    ``signoff run signoff/scd.toml -D build=build/c1 --out       28 checks passed, ir did not
-      build/so-c1``                                                run and record failed (below)
-R2    ``signoff run signoff/scd.toml --only power,ir -D            power and ir passed
-      build=build/c1 --out build/integ-ir-c1``
-R3    ``signoff run signoff/scd_edgefeed.toml -D build=build/c1    power and ir passed
-      --out build/so-edge-c1``
-R4    ``make skew FLOW_DIR=build/c1/flow                           12 rows
-      SKEW_SPEF_DIR=build/so-c1/parasitics``
-R5    ``make check-idle-power FLOW_DIR=build/c1/flow``             passed, 12.5%
-R6    ``make handoff FLOW_DIR=build/c1/flow                        stopped at the antenna step
-      HANDOFF_SPEF_DIR=build/so-c1/parasitics``
+R1    ``signoff run signoff/scd.toml -D build=build/c2 --out       29 checks passed, record
+      build/so-c2``                                                failed (below)
+R2    ``signoff run signoff/scd_edgefeed.toml --only power,ir -D   power and ir passed
+      build=build/c2 --out build/so-edge-c2``
+R3    ``make skew FLOW_DIR=build/c2/flow                           12 rows
+      SKEW_SPEF_DIR=build/so-c2/parasitics``
+R4    ``make own-checks``                                          scan 9 of 9 chains, reset 0
+                                                                   unknown outputs, idle 11.5%,
+                                                                   all passed
+R5    ``make handoff FLOW_DIR=build/c2/flow                        views written, read-back
+      HANDOFF_SPEF_DIR=build/so-c2/parasitics                      passed 4 of 4
+      HANDOFF_DIR=build/handoff-c2``, then ``make handoff-check``
+      with the same folders
+R6    ``make gds``                                                 filled GDS written
 R7    the layout's DEF and netlist, read for pins, straps,         n/a
       diodes and scan chains
 ===== ============================================================ ================================
 
-R4 to R6 also named a technology folder written by the technology set-up
-of the same commit, R6 wrote into a folder of its own, and R4 and R6 kept
-the layout from being rebuilt with ``-o build/c1/flow/final.odb``.
+R3 and R5 kept the layout and the technology set-up from being rebuilt with
+``-o build/c2/flow/final.odb -o build/tech/libraries.tcl``. R4 and R6 ran in
+``build/flow``, whose final DEF is identical to that of section 1.
 
-In R1 the ir check read feed points at x = 28.96 um and 66.76 um, the strap
-positions of the earlier outline of 2,372.16 x 1,591.38 um, which lie on no
-strap of this layout. R2 repeated power and ir with the committed feed
-points, which match this layout. The record check of R1 failed on two
-figures against the recorded ones: a wire length of 2.641 m against 2.396 m,
-and 4,064 excepted endpoints against 4,056. The block is therefore not
-signed off on this layout until the figures are recorded again.
+The record check of R1 failed because the figures recorded for sign-off are
+still those of the layout of commit c1a783e. Three lie outside their
+tolerance, a setup slack of +0.892 ns against +0.694 ns, a wire length of
+2.614 m against 2.396 m and 4,064 excepted endpoints against 4,056. Every
+other check passed, and frozen, rebuilt, levels and faults had nothing to
+judge. The release sign-off, ``make signoff`` from a clean clone, rebuilds
+this layout, and its figures and verdict are given in *Sea-Clutter
+Decorrelator (scd)*, sections 1 and 2.
 
 The following were not run or not checked: the kit's extra DRC rules and
-density rules, capture timing in test, whether the chip's grid tool places
-TopVia2 on pins under the TopMetal1 obstruction, the halo and pin access at
-a chip top, and a read-back of these views by ``make handoff-check``.
+density rules in the runs of these notes, DRC and LVS of the filled GDS
+(R1 read the GDS before fill, and the views read back by R5 carry that GDS
+as well), capture timing in test, whether the chip's grid tool places
+TopVia2 on pins under the TopMetal1 obstruction, and the halo and pin access
+at a chip top.
