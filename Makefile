@@ -127,13 +127,17 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_STAGE).odb
 
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
-	klayout -zz -r flow/gds.py -rd def=$(FLOW_DIR)/final.def -rd out=$@ \
+# The merged layout, then metal and active fill in its top cell
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py flow/fill.py
+	klayout -zz -r flow/gds.py -rd def=$(FLOW_DIR)/final.def -rd out=$(FLOW_DIR)/final_unfilled.gds \
 	    -rd lefs=$(subst $(space),$(comma),$(strip $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))) \
 	    -rd gds=$(subst $(space),$(comma),$(strip $(CELL_GDS) $(MACRO_GDS))) \
 	    -rd map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
 	    > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	tail -1 $(FLOW_DIR)/gds.log
+	klayout -zz -r flow/fill.py -rd gds=$(FLOW_DIR)/final_unfilled.gds -rd out=$@ -rd threads=$(THREADS) \
+	    > $(FLOW_DIR)/fill.log 2>&1 || { tail -20 $(FLOW_DIR)/fill.log; exit 1; }
+	tail -1 $(FLOW_DIR)/fill.log
 
 # Skew and insertion delay by clock, mode and corner on the final layout;
 # SKEW_SPEF_DIR takes the sign-off command's parasitics in place of extraction
