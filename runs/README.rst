@@ -14,7 +14,10 @@ lists them in order, with the stage that each reached. Up to placement the
 slacks are setup and hold at the slow corner in mode func, with ideal clocks
 and estimated parasitics, so hold on the macro inputs is still open by plan.
 For the routed block they are sign-off's, on extracted parasitics, with hold
-at the fast corner, where it is worst.
+at the fast corner, where it is worst. Up to the routed sign-off of commit
+c1a783e the sign-off command timed the cells with the stock flow platform's
+Liberty, revision 0.1.3; from the closure runs on, with the kit's own,
+revision 0.1.4, which the flow uses (``runs/closure.rst``, section 2).
 
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 Record                 Commit  STAT   Stage reached  Setup WNS  TNS      Hold WNS   Overflow   DRC   Cell area
@@ -39,6 +42,31 @@ routed_signoff         46ccac6 17     GDS, full      +0.694     0        +0.119 
 routed_signoff, 8      c1a783e 17     GDS, full      +0.694     0        +0.119     0          0     586,276
                                       sign-off from
                                       a clean clone
+full_deck, 1           c1a783e 17     GDS, DRC with  n/a        n/a      n/a        n/a        13    n/a
+                                      extra and                                                density
+                                      density rules                                            rules
+routing_headroom, 0-10 fc1d3bd 17     judged global  +0.034 to  n/a      n/a        0 to       n/a   n/a
+                       to             route, 10 runs +0.546                         6,838
+                       6af2e73                       (flow)
+closure, so-c1         1f1236a 17     GDS, full      +0.859     0        +0.093     0          0     590,720
+                                      sign-off;
+                                      ir, record
+                                      failed
+closure, so-c2         6af2e73 17     GDS, full      +0.892     0        +0.073     0          0     592,728
+                                      sign-off;
+                                      record failed
+full_deck, 2           50c3e23 17     filled GDS,    n/a        n/a      n/a        n/a        TM2.c n/a
+                                      DRC with                                                 only
+                                      extra and
+                                      density rules
+worst_paths            6af2e73 17     report on      +0.891     0        +0.073     n/a        n/a   n/a
+                                      so-c2's
+                                      parasitics
+handoff                6af2e73 17     views read     n/a        n/a      n/a        n/a        n/a   n/a
+                                      back, 4 of 4
+closure, record        50c3e23 17     filled GDS,    +0.892     0        +0.073     0          0     592,728
+                                      full sign-off
+                                      with --record
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -47,13 +75,13 @@ figures on the final layout are given in the table below.
 ================ ============================= ======== ============
 Record           Figure                        Value    Limit
 ================ ============================= ======== ============
-scan_shift       scan_chains_passed            9        9 of 9
-scan_shift       scan_flops_shifted            5,108    every flop
-reset_x          xreset_unknown_samples        0        0
-reset_x          xreset_ready_cycles           529      n/a
-idle_power       idle_power_mw                 3.975    n/a
-idle_power       busy_power_mw                 32.935   n/a
-idle_power       idle_power_ratio_pct          12.1     15
+closure          scan_chains_passed            9        9 of 9
+closure          scan_flops_shifted            5,108    every flop
+closure          xreset_unknown_samples        0        0
+closure          xreset_ready_cycles           529      n/a
+closure          idle_power_mw                 3.822    n/a
+closure          busy_power_mw                 33.306   n/a
+closure          idle_power_ratio_pct          11.5     15
 ================ ============================= ======== ============
 
 2. CI times

@@ -5,16 +5,16 @@ scd,bench_busy_start_ns,14655
 scd,bench_idle_end_ns,96336
 scd,bench_idle_start_ns,78946
 scd,bench_latency_cycles,18
-scd,cell_area_um2,586276
+scd,cell_area_um2,592728
 scd,core_area_um2,3.65532e+06
-scd,die_area_um2,3.77501e+06
-scd,excepted_endpoints,4056
+scd,die_area_um2,3.76316e+06
+scd,excepted_endpoints,4064
 scd,exceptions,10
-scd,hold_slack_ns,0.119431
+scd,hold_slack_ns,0.073184
 scd,max_delays_ns,8.695
 scd,period_ns,8.695
-scd,power_mw,47.1347
-scd,setup_slack_ns,0.693896
+scd,power_mw,47.69
+scd,setup_slack_ns,0.891553
 scd,synth_cells,23148
-scd,timed_endpoints,24043
-scd,wire_length_um,2.39596e+06
+scd,timed_endpoints,24047
+scd,wire_length_um,2.61396e+06
