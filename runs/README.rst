@@ -67,6 +67,12 @@ handoff                6af2e73 17     views read     n/a        n/a      n/a    
 closure, record        50c3e23 17     filled GDS,    +0.892     0        +0.073     0          0     592,728
                                       full sign-off
                                       with --record
+closure, clean clone   d720b09 17     filled GDS,    +0.892     0        +0.073     0          0     592,728
+                                      full sign-off
+                                      from a clean
+                                      clone
+release                d720b09 17     --release run  +0.892     0        +0.073     0          0     592,728
+                                      in that clone
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -91,7 +97,9 @@ The CI pieces took the times below from a clean clone on this machine, with
 four threads, at ``STAT_COUNT`` 8; ``ci-flow`` includes synthesis and the
 stages through global placement. The whole of ``make ci``, with the bench,
 coverage and mutants of ``ci-bench`` first, took 150 s from a clean clone of
-commit c1a783e at ``STAT_COUNT`` 17.
+commit c1a783e at ``STAT_COUNT`` 17, and ``.ci/run`` took 221 s from a clean
+clone of commit d720b09, with ``make signoff`` running in another clone at
+the same time.
 
 ================== ========
 Target             Time (s)

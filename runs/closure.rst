@@ -158,3 +158,21 @@ Tightest global-route area       99%               86%
 The own checks passed on the same layout (``make own-checks``): 9 of 9 scan
 chains shifted with all 5,108 flops, no control output was unknown after
 reset, and idle power was 3.822 mW against 33.306 mW at full load (11.5%).
+
+7. Clean clone
+==============
+
+``make signoff`` from a clean clone of commit d720b09 rebuilt every stage to
+the filled GDS in 776 s and ended as follows, with the figures of the run
+above within the recorded ones:
+
+::
+
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS scd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  FIGURE scan_chains_passed 9
+  FIGURE xreset_unknown_samples 0
+  FIGURE idle_power_ratio_pct 11.5
+
+The release run and the hand-off views of that clone are in
+``runs/release.rst``.
