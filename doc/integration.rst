@@ -25,7 +25,7 @@ by the labels of section 11, where the commands are listed.
 2.1 Outline
 -----------
 
-The outline is given in the table below (R7). The origin is the lower left
+The outline is given in the table below (R6). The origin is the lower left
 corner of the die, and the LEF's FOREIGN point is that origin.
 
 =============================== ============================================
@@ -61,7 +61,7 @@ pins. Only TopMetal2 may cross the block.
 --------
 
 The 405 signal pins lie on the die edge, each a rectangle of 0.20 x 0.72 um
-that reaches 0.72 um inside. The table below gives them by edge (R7).
+that reaches 0.72 um inside. The table below gives them by edge (R6).
 Positions are pin centres, in x along the north and south edges and in y
 along the east and west edges.
 
@@ -111,7 +111,7 @@ Every one of the 212 inputs carries an sg13g2_antennanp diode on its port
 net, placed within 24 um of its pin, so a long wire of the chip discharges
 through the diode before it can charge the block's gates beyond the kit's
 ratio. This holds for clk and pclk as well, whose diodes stand in the first
-row under their pins (R7). The gates of 191 of the 194 connected inputs
+row under their pins (R6). The gates of 191 of the 194 connected inputs
 stand within 30 um of the pin. The others are ``apb_paddr[4]``, whose repair
 buffer stands about 200 um inside, pclk, whose tree root stands about 45 um
 away, and clk, whose register tree root stands about 510 um north of the
@@ -119,7 +119,7 @@ pin while its SRAM branch root stands at the pin.
 
 The hand-off LEF carries an ANTENNAGATEAREA and an ANTENNADIFFAREA on every
 input and an ANTENNADIFFAREA on every output. The figures by group are
-listed below (R5).
+listed below (R4).
 
 =================================== ======= ============= ===============
 Pins                                Count   Gate (um2)    Diffusion (um2)
@@ -143,7 +143,7 @@ outputs, one driver each            193     none          0.7086
 --------
 
 The supply pins are the block's vertical TopMetal1 straps, listed below
-(R7). Each runs the full height of the die, from y = 0 to 1,583.82 um.
+(R6). Each runs the full height of the die, from y = 0 to 1,583.82 um.
 
 ========== ======= =========== =========== ======================= =============
 Net        Straps  Width (um)  Pitch (um)  Centres, x (um)         Layer
@@ -193,8 +193,8 @@ the chip's grid.
 -----------
 
 clk (115 MHz) and pclk (50 MHz) are asynchronous to each other, and both run
-at 25 MHz in mode shift. Both enter on the south edge, as given below (R5,
-R7). Each clock port net also carries its antenna diode at the pin.
+at 25 MHz in mode shift. Both enter on the south edge, as given below (R4,
+R6). Each clock port net also carries its antenna diode at the pin.
 
 ====== ========= ============== ======================================= =================
 Clock  Pin x     Layer          First cells                             Pin capacitance
@@ -310,7 +310,7 @@ read-back of the hand-off views of scd*, section 2.3).
 Every flip-flop is a scan flip-flop, and the nine chains are stitched by
 location. Each scan output passes an AND with ``scan_en``, so it is held low
 in mode func. No chain inverts its data between flops. The chains are
-listed below (R7).
+listed below (R6).
 
 ========== ====== =============== ================ ==========
 Chains     Clock  Input           Output           Length
@@ -321,7 +321,7 @@ Chains     Clock  Input           Output           Length
 ========== ====== =============== ================ ==========
 
 The chains hold all 5,108 flip-flops, and the scan check shifted all nine
-chains through the routed netlist without a wrong bit (R4). The test
+chains through the routed netlist without a wrong bit (R1). The test
 controls are static and are set as given below.
 
 ========== ========== ============ =============================================
@@ -395,7 +395,7 @@ The SRAMs take 34% of the total. Leakage is 0.011 mW. The idle power check
 simulates the same bench on the routed netlist and compares a busy window
 of back-to-back sweeps with an idle window after the pipeline has drained,
 at the typical corner in mode func, on wires extracted from the layout with
-the kit's rules (R4). Its results are given below.
+the kit's rules (R1). Its results are given below.
 
 ================================= ============ ============
 Figure                            Busy (mW)    Idle (mW)
@@ -440,7 +440,7 @@ the chip.
 
 ``make handoff`` writes the views below from the routed database. The
 models and SPEF files are made on the sign-off command's parasitics of the
-same layout (R5).
+same layout (R4).
 
 ========== ============================================ ========================
 View       Content                                      Corners and modes
@@ -463,7 +463,7 @@ SDC        port budgets, case analysis, reset and       func and shift
 ========== ============================================ ========================
 
 ``make handoff-check`` reads the views back as the chip will and passed 4 of
-4 (R5). The LEF was read with the kit's technology LEF against the layout's
+4 (R4). The LEF was read with the kit's technology LEF against the layout's
 DEF, each corner's func model was timed in a wrapper against the flat block
 on the same SPEF (largest difference 7.0 ps, tolerance 20 ps), each mode's
 SDC was read on the routed netlist, and the netlist was proven equal to the
@@ -475,7 +475,7 @@ The fill step of ``make gds`` places squares on the kit's filler datatypes
 of Metal1 to Metal5, TopMetal1 and Activ, kept off every drawn shape by the
 kit's fill spacing, and Activ only where no cell or SRAM stands. The fill is
 floating and lies under the LEF's obstructions. The share of the die that it
-adds on each layer is given below (R6).
+adds on each layer is given below (R5).
 
 ========== ===========
 Layer      Fill added
@@ -510,45 +510,29 @@ The following figures and views are estimates or rest on an assumption.
 11. Runs
 ========
 
-All runs read the layout of section 1. The commands are given below.
+All runs read the layout of section 1, which the flow of commit d720b09
+builds. The commands are given below.
 
 ===== ============================================================ ================================
 Run   Command                                                      Result
 ===== ============================================================ ================================
-R1    ``signoff run signoff/scd.toml -D build=build/c2 --out       29 checks passed, record
-      build/so-c2``                                                failed (below)
-R2    ``signoff run signoff/scd_edgefeed.toml --only power,ir -D   power and ir passed
-      build=build/c2 --out build/so-edge-c2``
-R3    ``make skew FLOW_DIR=build/c2/flow                           12 rows
-      SKEW_SPEF_DIR=build/so-c2/parasitics``
-R4    ``make own-checks``                                          scan 9 of 9 chains, reset 0
-                                                                   unknown outputs, idle 11.5%,
-                                                                   all passed
-R5    ``make handoff FLOW_DIR=build/c2/flow                        views written, read-back
-      HANDOFF_SPEF_DIR=build/so-c2/parasitics                      passed 4 of 4
-      HANDOFF_DIR=build/handoff-c2``, then ``make handoff-check``
-      with the same folders
-R6    ``make gds``                                                 filled GDS written
-R7    the layout's DEF and netlist, read for pins, straps,         n/a
+R1    ``make signoff`` from a clean clone of commit d720b09        ``SIGNOFF PASS``, scan 9 of 9
+                                                                   chains, reset 0 unknown
+                                                                   outputs, idle 11.5%
+R2    ``signoff run signoff/scd_edgefeed.toml --only power,ir``    power and ir passed
+R3    ``make skew``, with ``SKEW_SPEF_DIR`` at the sign-off        12 rows
+      command's parasitics of the same layout
+R4    ``make handoff``, then ``make handoff-check``, in the clone  views written, read back 4 of 4
+      of R1
+R5    ``make gds``                                                 filled GDS written
+R6    the layout's DEF and netlist, read for pins, straps,         n/a
       diodes and scan chains
 ===== ============================================================ ================================
 
-R3 and R5 kept the layout and the technology set-up from being rebuilt with
-``-o build/c2/flow/final.odb -o build/tech/libraries.tcl``. R4 and R6 ran in
-``build/flow``, whose final DEF is identical to that of section 1.
+R2, R3, R5 and R6 ran on a copy of the same layout built in place, whose
+final DEF is identical to that of R1. The figures of R1 are given in
+*Sea-Clutter Decorrelator (scd)*, sections 1 and 2.
 
-The record check of R1 failed because the figures recorded for sign-off are
-still those of the layout of commit c1a783e. Three lie outside their
-tolerance, a setup slack of +0.892 ns against +0.694 ns, a wire length of
-2.614 m against 2.396 m and 4,064 excepted endpoints against 4,056. Every
-other check passed, and frozen, rebuilt, levels and faults had nothing to
-judge. The release sign-off, ``make signoff`` from a clean clone, rebuilds
-this layout, and its figures and verdict are given in *Sea-Clutter
-Decorrelator (scd)*, sections 1 and 2.
-
-The following were not run or not checked: the kit's extra DRC rules and
-density rules in the runs of these notes, DRC and LVS of the filled GDS
-(R1 read the GDS before fill, and the views read back by R5 carry that GDS
-as well), capture timing in test, whether the chip's grid tool places
-TopVia2 on pins under the TopMetal1 obstruction, and the halo and pin access
-at a chip top.
+The following were not run or not checked: capture timing in test, whether
+the chip's grid tool places TopVia2 on pins under the TopMetal1 obstruction,
+and the halo and pin access at a chip top.

@@ -404,9 +404,10 @@ between the south spine and the north band below Metal5, so every route
 between them crosses there. Each corridor carries a placement blockage that
 limits the cell density to 20%, which keeps the integrator and APB
 registers out and leaves room for the combiner's logic and for repeaters.
-Each input port has an antenna diode (sg13g2_antennanp) beside its buffer,
-so that a long wire at the chip's top level cannot charge an input's gate
-beyond the kit's antenna ratio, whatever the chip's router does.
+Each input port has an antenna diode (sg13g2_antennanp) at its pin, beside
+its buffer, for the long wires of the chip's top level that no check of the
+block sees. The abstract gives each pin's gate and diffusion area, so the
+chip's own antenna check covers the rest.
 
 7.3 Power grid and clock tree
 -----------------------------

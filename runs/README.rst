@@ -43,8 +43,10 @@ routed_signoff, 8      c1a783e 17     GDS, full      +0.694     0        +0.119 
                                       sign-off from
                                       a clean clone
 full_deck, 1           c1a783e 17     GDS, DRC with  n/a        n/a      n/a        n/a        13    n/a
-                                      extra and                                                density
-                                      density rules                                            rules
+                                      extra and
+                                      density rules;
+                                      13 density
+                                      rules failed
 routing_headroom, 0-10 fc1d3bd 17     judged global  +0.034 to  n/a      n/a        0 to       n/a   n/a
                        to             route, 10 runs +0.546                         6,838
                        6af2e73                       (flow)

@@ -2,9 +2,9 @@
 .. equivalence_parameters.rst : reference built at the wrong STAT_COUNT
 .. ============================================================================
 
-================================================
+==================================================
 Run record: equivalence at other STAT_COUNT values
-================================================
+==================================================
 
 1. Cause
 ========

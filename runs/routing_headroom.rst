@@ -2,9 +2,9 @@
 .. routing_headroom.rst : corridor demand beside the combiner pair
 .. ============================================================================
 
-=====================================================
+======================================================
 Run record: routing headroom in the combiner corridors
-=====================================================
+======================================================
 
 1. Starting point
 =================
