@@ -236,8 +236,8 @@ clock tree paths of both clocks.
 The 20 SRAM clock pins hang on their own branch of clk, which leads the
 register leaves so that the SRAM read has more of the cycle. The table below
 gives the late arrivals, with the 5% late derate, at the 4,697 register
-clock pins of clk, the 411 of pclk and the SRAM clock pins (R3). The lead
-is the register mean less the SRAM mean. The figures of mode shift are the
+clock pins of clk, the 411 of pclk and the SRAM clock pins (R3). The SRAM
+clock lead is the register mean less the SRAM mean. The figures of mode shift are the
 same.
 
 ====== ======= ========= ========= ========= ========= ========== ========
