@@ -10,18 +10,12 @@ source $::env(TECH_DIR)/libraries.tcl
 set handoff $::env(HANDOFF_DIR)
 set lef_file $handoff/scd_top.lef
 
-set lines {}
-set failures {}
-proc note {text} {
-    lappend ::lines $text
-}
-proc fail {text} {
-    lappend ::failures $text
-    lappend ::lines "FAIL $text"
-}
+source scripts/readback_report.tcl
 
-with_output_to_variable messages { read_lef $tech_lef }
-with_output_to_variable messages { read_lef $lef_file }
+with_output_to_variable messages {
+    read_lef $tech_lef
+    read_lef $lef_file
+}
 foreach message [regexp -all -inline -line {^.*\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\].*$} $messages] {
     fail "read_lef: $message"
 }
@@ -275,15 +269,5 @@ foreach mterm [$master getMTerms] {
 # Report
 # -----------------------------------------------------------------------------
 
-set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
 note ""
-note "readback_lef: $verdict, [llength $failures] faults"
-set channel [open $::env(REPORT) w]
-puts $channel "LEF read-back: $lef_file with [file tail $tech_lef], against [file tail $::env(DEF)]"
-puts $channel ""
-puts $channel [join $lines "\n"]
-close $channel
-puts [lindex $lines end]
-if {$verdict ne "PASS"} {
-    exit 1
-}
+finish_report "LEF read-back: $lef_file with [file tail $tech_lef], against [file tail $::env(DEF)]" readback_lef

@@ -12,15 +12,7 @@ set handoff $::env(HANDOFF_DIR)
 set sdc_file $handoff/scd_top_$mode.sdc
 set corner slow
 
-set lines {}
-set failures {}
-proc note {text} {
-    lappend ::lines $text
-}
-proc fail {text} {
-    lappend ::failures $text
-    lappend ::lines "FAIL $text"
-}
+source scripts/readback_report.tcl
 
 # Every warning or error of a step, as the layout tool tags them
 proc tool_messages {text} {
@@ -170,14 +162,5 @@ note [format "worst slack on these views at %s: setup %.3f ns, hold %.3f ns" \
 # Report
 # -----------------------------------------------------------------------------
 
-set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
-note "readback_sdc $mode: $verdict, [llength $failures] faults"
-set channel [open $::env(REPORT) w]
-puts $channel "SDC read-back, mode $mode: $sdc_file on scd_top.v, cell and SRAM Liberty at $corner, scd_top_$corner.spef"
-puts $channel ""
-puts $channel [join $lines "\n"]
-close $channel
-puts [lindex $lines end]
-if {$verdict ne "PASS"} {
-    exit 1
-}
+finish_report "SDC read-back, mode $mode: $sdc_file on scd_top.v, cell and SRAM Liberty at $corner, scd_top_$corner.spef" \
+    "readback_sdc $mode"
