@@ -204,19 +204,19 @@ proc use_hook {name} {
     uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
 }
 
-# Extraction of the routed wires, for the timer or for a SPEF file
-proc extract_wires {{use timing}} {
+# Extraction of the routed wires for the timer
+proc extract_wires {} {
     use_hook extraction
-    switch $use {
-        timing  { extract_for_timing $::rcx_rules }
-        spef    { extract_for_spef $::rcx_rules }
-        default { error "extract_wires: timing or spef" }
-    }
+    extract_for_timing $::rcx_rules
 }
 
 # -----------------------------------------------------------------------------
 # Input antenna diodes
 # -----------------------------------------------------------------------------
+
+proc port_diode_name {port} {
+    return "port_diode_[regsub -all {[^A-Za-z0-9]} $port _]"
+}
 
 # Each input's diode, found by its name, on the port's own net; returns the
 # diodes that stood elsewhere, after moving them back when asked
@@ -227,7 +227,7 @@ proc port_diodes_home {move} {
         if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
             continue
         }
-        set diode [$block findInst "port_diode_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"]
+        set diode [$block findInst [port_diode_name [$bterm getName]]]
         if {$diode eq "NULL"} {
             error "input [$bterm getName] has no antenna diode"
         }

@@ -68,8 +68,7 @@ foreach bterm [$block getBTerms] {
     set pin [$bterm getBBox]
     set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
     set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
-    set name "port_diode_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
-    set diode [odb::dbInst_create $block $diode_master $name]
+    set diode [odb::dbInst_create $block $diode_master [port_diode_name [$bterm getName]]]
     [$diode findITerm A] connect $net
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
