@@ -7,8 +7,3 @@
 proc extract_for_timing {rules} {
     extract_parasitics -ext_model_file $rules -for_timing
 }
-
-# Couplings listed, for write_spef
-proc extract_for_spef {rules} {
-    extract_parasitics -ext_model_file $rules
-}
