@@ -50,21 +50,24 @@ handoff-check-lef:
 	    env $(READBACK_ENV) DEF=$(FLOW_DIR)/final.def REPORT=$(READBACK_DIR)/lef.txt \
 	    $(PNR_RUN) scripts/readback_lef.tcl
 
-# Each corner's model in a wrapper against the flat block on the same SPEF
+# Each corner's model of each mode in a wrapper against the flat block on the
+# same SPEF
 handoff-check-liberty:
 	@status=0; \
-	for corner in slow fast; do \
-	    $(READBACK_RUN) $(READBACK_DIR)/liberty_$$corner.txt $(READBACK_DIR)/liberty_$$corner.log bash -c " \
-	        $(READBACK_ENV) WORK_DIR=$(READBACK_DIR)/timing CORNER=$$corner VIEW=flat \
+	for corner in slow fast; do for mode in func shift; do \
+	    lib=$$( [ $$mode = func ] && echo $(TOP)_$$corner.lib || echo $(TOP)_$${corner}_$$mode.lib ); \
+	    $(READBACK_RUN) $(READBACK_DIR)/liberty_$${corner}_$$mode.txt $(READBACK_DIR)/liberty_$${corner}_$$mode.log bash -c " \
+	        $(READBACK_ENV) WORK_DIR=$(READBACK_DIR)/timing CORNER=$$corner MODE=$$mode VIEW=flat \
 	            $(PNR_RUN) scripts/readback_timing.tcl && \
-	        $(READBACK_ENV) WORK_DIR=$(READBACK_DIR)/timing CORNER=$$corner VIEW=model \
+	        $(READBACK_ENV) WORK_DIR=$(READBACK_DIR)/timing CORNER=$$corner MODE=$$mode VIEW=model \
 	            $(PNR_RUN) scripts/readback_timing.tcl && \
-	        python3 scripts/readback_liberty.py --corner $$corner --tolerance-ps $(LIB_TOLERANCE_PS) \
-	            --flat $(READBACK_DIR)/timing/slack_flat_$$corner.txt \
-	            --model $(READBACK_DIR)/timing/slack_model_$$corner.txt \
-	            --sdc $(HANDOFF_DIR)/$(TOP)_func.sdc --out $(READBACK_DIR)/liberty_$$corner.txt" \
+	        python3 scripts/readback_liberty.py --corner $$corner --mode $$mode --lib $$lib \
+	            --tolerance-ps $(LIB_TOLERANCE_PS) \
+	            --flat $(READBACK_DIR)/timing/slack_flat_$${corner}_$$mode.txt \
+	            --model $(READBACK_DIR)/timing/slack_model_$${corner}_$$mode.txt \
+	            --sdc $(HANDOFF_DIR)/$(TOP)_$$mode.sdc --out $(READBACK_DIR)/liberty_$${corner}_$$mode.txt" \
 	        || status=1; \
-	done; \
+	done; done; \
 	exit $$status
 
 # Each mode's constraints on the routed netlist
@@ -93,7 +96,7 @@ BAD_DIR := $(READBACK_DIR)/bad
 
 # case, check target, report, line the report must hold (~ for a space)
 BAD_CASES := lef:handoff-check-lef:lef.txt:^FAIL~obstruction~on~TopMetal2 \
-             liberty:handoff-check-liberty:liberty_slow.txt:^FAIL~vid_in_valid:~setup~slack~differs~by~-(9[5-9]|10[0-5])[.] \
+             liberty:handoff-check-liberty:liberty_slow_func.txt:^FAIL~vid_in_valid:~setup~slack~differs~by~-(9[5-9]|10[0-5])[.] \
              sdc:handoff-check-sdc:sdc_func.txt:^FAIL~matches~nothing:~get_ports~vid_in_vaild \
              netlist:handoff-check-netlist:netlist.txt:^equivalence~exit~+[1-9]
 

@@ -55,7 +55,6 @@ Target                           Time (s)
 ================================ ============
 ``handoff-check``                20 (netlist 13, each other check 1 or less)
 ``handoff-check-bad``            38 (netlist case 30)
-shift models, by hand            2
 ================================ ============
 
 2. Results on the final layout
@@ -157,14 +156,14 @@ tables' first index, and the 10 fF output load between their indices of
 1.3 and 23.4 fF. 20 ps is under half of the 50 ps hold uncertainty, the
 smallest margin that the chip adds at these ports.
 
-The make rule compares the func models only. The shift models were compared
-by hand with the same rule, pointed at a folder of links in which the func
-names lead to the shift SDC and the shift models:
+The make rule compares the model of each mode at each corner. The figures
+above of the shift models came from the same rule pointed at a folder of
+links; once the rule took the modes itself, it gave the same lines:
 
 ::
 
-  readback_liberty slow: PASS, 0 faults, largest difference 7.0 ps at apb_paddr[7], tolerance 20 ps
-  readback_liberty fast: PASS, 0 faults, largest difference 3.3 ps at apb_paddr[7], tolerance 20 ps
+  readback_liberty slow shift: PASS, 0 faults, largest difference 7.0 ps at apb_paddr[7], tolerance 20 ps
+  readback_liberty fast shift: PASS, 0 faults, largest difference 3.3 ps at apb_paddr[7], tolerance 20 ps
 
 Untimed on both sides are the 18 unread inputs, ``scan_en`` and
 ``test_mode`` (case analysis), and in mode func ``scan_out[8:0]``, which
@@ -254,7 +253,8 @@ on the files that sign-off judges, and the separate comparison on sign-off's
 parasitics was dropped. Each corner has a shift-mode model beside the func
 one. The side pins stand at 9.66 um, 23 tracks of Metal3, so the LEF check
 passes. Every input has its diode at its pin, and the clock ports' diodes are
-moved back onto the port nets after the clock tree. Two findings remain notes for the chip. The chip must bound ``rst_n`` and
+moved back onto the port nets after the clock tree. Two findings remain
+notes for the chip. The chip must bound ``rst_n`` and
 ``presetn`` from the block pin with a maximum delay of 8.695 ns, as the
 block's SDC does, because the model cannot hold that bound. The port
 budgets of the SDC count from a register clock pin inside the block, so a
@@ -269,6 +269,5 @@ tool places its TopVia2 on pins under an obstruction of the same layer was
 not tried. The layout side of the antenna step (a connected input without a
 gate area, an input without a diode) was not provoked on this layout.
 Setup and hold were compared per port as the worst over all the port's
-paths, not arc by arc. The shift models were compared outside the make
-rule. The GDS view is the flow's merged GDS that sign-off's DRC and LVS
-read, and it was not read back here.
+paths, not arc by arc. The GDS view is the flow's filled GDS, which
+sign-off's DRC and LVS read; it was not read back here.

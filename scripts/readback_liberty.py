@@ -48,10 +48,11 @@ def text(value):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--mode", required=True)
+    parser.add_argument("--lib", required=True, help="the model's file name")
     parser.add_argument("--flat", required=True)
     parser.add_argument("--model", required=True)
     parser.add_argument("--sdc", required=True)
-    parser.add_argument("--spef-name", help="parasitics of the flat block, if not the hand-off SPEF")
     parser.add_argument("--tolerance-ps", type=float, default=20.0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -100,9 +101,8 @@ def main():
 
     timed = len(rows) - len(untimed)
     with open(args.out, "w") as out:
-        out.write(f"Liberty read-back, corner {args.corner}: port slacks of scd_top_{args.corner}.lib in a wrapper\n")
-        spef = args.spef_name or f"scd_top_{args.corner}.spef"
-        out.write(f"against the routed block on {spef}, both under the func SDC with port\n")
+        out.write(f"Liberty read-back, corner {args.corner}, mode {args.mode}: port slacks of {args.lib} in a\n")
+        out.write(f"wrapper against the routed block on scd_top_{args.corner}.spef, both under the {args.mode} SDC with port\n")
         out.write("delays counted from the clock ports; differences are model minus flat, in ps.\n\n")
         out.write(f"{'port':<22} {'dir':<6} {'setup_flat':>10} {'setup_lib':>10} {'diff':>8} "
                   f"{'hold_flat':>10} {'hold_lib':>10} {'diff':>8}  note\n")
@@ -123,7 +123,7 @@ def main():
             out.write("FAIL no port was compared\n")
         largest = max(worst.values(), key=lambda item: abs(item[0]))
         verdict = "FAIL" if faults else "PASS"
-        out.write(f"readback_liberty {args.corner}: {verdict}, {len(faults)} faults, largest difference "
+        out.write(f"readback_liberty {args.corner} {args.mode}: {verdict}, {len(faults)} faults, largest difference "
                   f"{abs(largest[0]) * 1000:.1f} ps at {largest[1]}, tolerance {args.tolerance_ps:.0f} ps\n")
 
     print(open(args.out).read().splitlines()[-1])

@@ -2,13 +2,16 @@
 # readback_timing.tcl : port slacks of the block, flat or as its model
 # =============================================================================
 #
-# Usage: VIEW=flat or model, CORNER=slow or fast, HANDOFF_DIR, WORK_DIR,
-# run by the layout tool; writes WORK_DIR/slack_VIEW_CORNER.txt
+# Usage: VIEW=flat or model, CORNER=slow or fast, MODE=func or shift,
+# HANDOFF_DIR, WORK_DIR, run by the layout tool; writes
+# WORK_DIR/slack_VIEW_CORNER_MODE.txt
 
 source flow/common.tcl
 
 set view $::env(VIEW)
 set corner $::env(CORNER)
+set mode $::env(MODE)
+set lib [expr {$mode eq "func" ? "scd_top_$corner.lib" : "scd_top_${corner}_$mode.lib"}]
 set handoff $::env(HANDOFF_DIR)
 set work $::env(WORK_DIR)
 file mkdir $work
@@ -20,12 +23,12 @@ file mkdir $work
 # The hand-off SDC counts port delays from a register's clock pin inside the
 # block, which the model does not have. Both views take the delays from the
 # clock port instead, so a difference in slack is a difference in the arcs.
-set channel [open $handoff/scd_top_func.sdc]
+set channel [open $handoff/scd_top_$mode.sdc]
 set sdc [read $channel]
 close $channel
 set pins_removed [regsub -all {\s-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $sdc {} sdc]
 regsub -all -line {^current_design\s.*$} $sdc {} sdc
-set boundary $work/boundary_func.sdc
+set boundary $work/boundary_$mode.sdc
 set channel [open $boundary w]
 puts -nonewline $channel $sdc
 close $channel
@@ -38,7 +41,7 @@ puts "readback_timing: $pins_removed reference pins taken out of the port delays
 switch $view {
     flat {
         open_stage final [list $corner]
-        set spef [expr {[info exists ::env(FLAT_SPEF)] ? $::env(FLAT_SPEF) : "$handoff/scd_top_$corner.spef"}]
+        set spef $handoff/scd_top_$corner.spef
         with_output_to_variable messages { read_spef $spef }
         puts -nonewline $messages
         if {[regexp {\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\]} $messages]} {
@@ -70,7 +73,7 @@ switch $view {
         read_lef $::tech_lef
         read_lef $handoff/scd_top.lef
         define_corners $corner
-        read_liberty -corner $corner $handoff/scd_top_$corner.lib
+        read_liberty -corner $corner $handoff/$lib
         read_verilog $wrapper
         link_design scd_top_wrap
     }
@@ -97,7 +100,7 @@ proc slack_text {value} {
 }
 
 set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
-set table_file $work/slack_${view}_$corner.txt
+set table_file $work/slack_${view}_${corner}_$mode.txt
 set table [open $table_file w]
 puts $table [format "%-22s %-6s %10s %10s" port dir setup hold]
 set timed 0
@@ -118,4 +121,4 @@ foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }
     puts $table [format "%-22s %-6s %10s %10s" $port $direction $setup $hold]
 }
 close $table
-puts "readback_timing: $view $corner, $timed ports timed, table in $table_file"
+puts "readback_timing: $view $corner $mode, $timed ports timed, table in $table_file"
