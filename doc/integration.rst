@@ -108,9 +108,9 @@ west   vid_in_data[15:0]                              1,283.52 to 1,428.42
 ------------
 
 Every one of the 212 inputs carries an sg13g2_antennanp diode on its port
-net, placed within 24 um of its pin, so a long wire of the chip discharges
-through the diode before it can charge the block's gates beyond the kit's
-ratio. This holds for clk and pclk as well, whose diodes stand in the first
+net, placed within 24 um of its pin, so the charge that a long wire of the
+chip collects meets a diode at the pin. The diode's area is in the LEF, and
+the chip's own antenna check decides whether it suffices. This holds for clk and pclk as well, whose diodes stand in the first
 row under their pins (R6). The gates of 191 of the 194 connected inputs
 stand within 30 um of the pin. The others are ``apb_paddr[4]``, whose repair
 buffer stands about 200 um inside, pclk, whose tree root stands about 45 um
@@ -208,10 +208,10 @@ pclk   1,178.40  Metal4         sg13g2_buf_16 (register tree root)      26.0, 27
 4.2 Insertion delay
 -------------------
 
-The insertion delay is the mean clock arrival at the register clock pins,
-taken midway between the early and late arrival. The port budgets of
-section 7 count from it. The table below gives it from the sign-off run
-(R1). Both modes use the same trees, so the figures are equal in func and
+The insertion delay is the sign-off command's mean clock arrival at the
+port registers, the 567 registers of clk and the 300 of pclk that the ports
+reach. The port budgets of section 7 count from it. The table below gives
+it from the sign-off run (R1). Both modes use the same trees, so the figures are equal in func and
 shift.
 
 ====== ======= ========== ========== ==========
@@ -237,8 +237,8 @@ The 20 SRAM clock pins hang on their own branch of clk, which leads the
 register leaves so that the SRAM read has more of the cycle. The table below
 gives the late arrivals, with the 5% late derate, at the 4,697 register
 clock pins of clk, the 411 of pclk and the SRAM clock pins (R3). The SRAM
-clock lead is the register mean less the SRAM mean. The figures of mode shift are the
-same.
+clock lead is the register mean less the SRAM mean. The figures of mode
+shift are the same.
 
 ====== ======= ========= ========= ========= ========= ========== ========
 Clock  Corner  First     Mean      Last      Spread    SRAM mean  Lead
@@ -467,9 +467,9 @@ SDC        port budgets, case analysis, reset and       func and shift
 DEF, each corner's func model was timed in a wrapper against the flat block
 on the same SPEF (largest difference 7.0 ps, tolerance 20 ps), each mode's
 SDC was read on the routed netlist, and the netlist was proven equal to the
-RTL with scan held off. The shift models were compared by hand with the same
-rule and passed with the same largest difference (*Run record: read-back of
-the hand-off views of scd*, section 2).
+RTL with scan held off. The shift models passed the same comparison, with
+the same largest differences, on the views of the same layout built in
+place (*Run record: read-back of the hand-off views of scd*, section 2).
 
 The fill step of ``make gds`` places squares on the kit's filler datatypes
 of Metal1 to Metal5, TopMetal1 and Activ, kept off every drawn shape by the
