@@ -1,17 +1,18 @@
 # =============================================================================
-# scd_capture.sdc : scan capture mode, both clocks at 25 MHz
+# scd_capture.sdc : scan capture mode on the tester's one 25 MHz clock
 # =============================================================================
 
 # -----------------------------------------------------------------------------
-# Clocks
+# Clock
 # -----------------------------------------------------------------------------
 
-create_clock -name clk  -period 40.0 [get_ports clk]
-create_clock -name pclk -period 40.0 [get_ports pclk]
+# The tester drives clk and pclk from one timebase in capture, so a single
+# clock on both ports times every path, the inter-domain paths included
+create_clock -name tclk -period 40.0 [get_ports {clk pclk}]
 
-set_clock_uncertainty -setup 0.30 [get_clocks clk]
-set_clock_uncertainty -setup 0.60 [get_clocks pclk]
-set_clock_uncertainty -hold  0.05 [get_clocks {clk pclk}]
+# pclk's setup uncertainty, the larger of the two domains
+set_clock_uncertainty -setup 0.60 [get_clocks tclk]
+set_clock_uncertainty -hold  0.05 [get_clocks tclk]
 
 # -----------------------------------------------------------------------------
 # Mode
@@ -26,28 +27,20 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports {rst_n presetn}]
 
 # -----------------------------------------------------------------------------
-# Derates, ports, resets and crossings
+# Derates, ports and resets
 # -----------------------------------------------------------------------------
 
+# Both domains' port budgets count from tclk's mean register arrival
+array set domain_clock {clk tclk pclk tclk}
 source [file join [file dirname [info script]] scd_shared.sdc]
 
 # -----------------------------------------------------------------------------
 # Scan enable
 # -----------------------------------------------------------------------------
 
-# The tester changes scan_en 0 to 10 ns after a test-clock edge, counted from
-# the mean register arrival as the other port budgets are. It reaches the
-# flops of both domains, the clock gates' test enables and the scan-out gates.
+# The tester changes scan_en 0 to 10 ns after a test-clock edge. It reaches
+# the flops of both domains, the clock gates' test enables and the scan-out
+# gates.
 set scan_enable [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk] -max 10.0 $scan_enable
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_enable
-set_input_delay {*}[at_mean_arrival pclk] -max 10.0 -add_delay $scan_enable
-set_input_delay {*}[at_mean_arrival pclk] -min 0.0 -add_delay $scan_enable
-
-# The input delay is given on both clocks, since scan_en reaches both domains,
-# so each load also sees it launched by the other clock. Both clocks come from
-# the tester in this mode, so every load is bounded by one test period, in
-# place of the one-period crossing bound of clk, which serves the register
-# crossings, not this port. Hold stays on each load's own clock.
-set_max_delay 40.0 -ignore_clock_latency -from $scan_enable -to [get_clocks clk]
-set_max_delay 40.0 -ignore_clock_latency -from $scan_enable -to [get_clocks pclk]
+set_input_delay {*}[at_mean_arrival tclk] -max 10.0 $scan_enable
+set_input_delay {*}[at_mean_arrival tclk] -min 0.0 $scan_enable

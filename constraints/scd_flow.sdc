@@ -17,7 +17,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk pclk}]
 # Derates, ports, resets and crossings
 # -----------------------------------------------------------------------------
 
+array set domain_clock {clk clk pclk pclk}
 source [file join [file dirname [info script]] scd_shared.sdc]
+source [file join [file dirname [info script]] scd_crossings.sdc]
 
 # -----------------------------------------------------------------------------
 # Test controls

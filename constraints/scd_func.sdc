@@ -26,4 +26,6 @@ set_case_analysis 0 [get_ports test_mode]
 # Derates, ports, resets and crossings
 # -----------------------------------------------------------------------------
 
+array set domain_clock {clk clk pclk pclk}
 source [file join [file dirname [info script]] scd_shared.sdc]
+source [file join [file dirname [info script]] scd_crossings.sdc]

@@ -1,5 +1,5 @@
 # =============================================================================
-# scd_shared.sdc : derates, port budgets, resets and crossings
+# scd_shared.sdc : derates, port budgets and resets
 # =============================================================================
 
 # -----------------------------------------------------------------------------
@@ -19,11 +19,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # -----------------------------------------------------------------------------
-# Port budgets on clk, from the mean clock arrival at the registers
+# Port budgets of the clk domain, from the mean clock arrival at the registers
 # -----------------------------------------------------------------------------
 
+# Each mode names the clock that reaches each domain in domain_clock
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+set outside [at_mean_arrival $domain_clock(clk)]
 
 # Video in, west edge
 set vid_in_inputs  [get_ports {vid_in_valid vid_in_header vid_in_last vid_in_data[*]}]
@@ -66,10 +67,10 @@ set_output_delay {*}$outside -max 4.0 $scan_clk_outputs
 set_output_delay {*}$outside -min 0.0 $scan_clk_outputs
 
 # -----------------------------------------------------------------------------
-# Port budgets on pclk
+# Port budgets of the pclk domain
 # -----------------------------------------------------------------------------
 
-set outside [at_mean_arrival pclk]
+set outside [at_mean_arrival $domain_clock(pclk)]
 
 # APB, south edge
 set apb_inputs  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
@@ -94,19 +95,3 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[8]}]
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # A reset release is resynchronized, so it has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]
-
-# -----------------------------------------------------------------------------
-# Crossings between clk and pclk
-# -----------------------------------------------------------------------------
-
-# Control bits reach clk through scd_sync and the shadow registers are held
-# stable under the synchronized copy_req, so one clk period bounds each crossing
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# The synchronizers settle these crossings, so they have no hold relation
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-
-# Acknowledge, reset state and status reach pclk through scd_sync, and the
-# reject bit and counter snapshots are held under the synchronized copy_ack
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# The synchronizers settle these crossings, so they have no hold relation
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

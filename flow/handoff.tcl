@@ -27,6 +27,37 @@ foreach sdc [glob constraints/scd_*.sdc] {
     close $channel
 }
 
+# The model writer relates every arc of a clock to the clock's first source
+# pin, so tclk of capture, whose sources are both clock ports, would put the
+# arcs of the pclk domain on clk. The capture models are written with one
+# clock of tclk's period on each port instead, with the same budgets, and the
+# chip applies tclk to both pins.
+proc split_test_clock {sdc} {
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    set edits {}
+    lappend edits {create_clock -name tclk -period 40.0 [get_ports {clk pclk}]} \
+        "create_clock -name clk  -period 40.0 \[get_ports clk\]\ncreate_clock -name pclk -period 40.0 \[get_ports pclk\]"
+    lappend edits {[get_clocks tclk]} {[get_clocks {clk pclk}]}
+    lappend edits {array set domain_clock {clk tclk pclk tclk}} {array set domain_clock {clk clk pclk pclk}}
+    foreach {limit added} {{-max 10.0} {} {-min 0.0} {-add_delay }} {
+        lappend edits "set_input_delay {*}\[at_mean_arrival tclk\] $limit \$scan_enable" \
+            "set_input_delay {*}\[at_mean_arrival clk\] $limit $added\$scan_enable\nset_input_delay {*}\[at_mean_arrival pclk\] $limit -add_delay \$scan_enable"
+    }
+    foreach {old new} $edits {
+        if {[string first $old $text] < 0} {
+            error "handoff: capture constraints without '$old'"
+        }
+        set text [string map [list $old $new] $text]
+    }
+    set split [file rootname $sdc]_split.sdc
+    set channel [open $split w]
+    puts -nonewline $channel $text
+    close $channel
+    return $split
+}
+
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
@@ -37,7 +68,11 @@ switch $::env(VIEW) {
         set mode $::env(MODE)
         open_stage final [list $corner]
         set ::clock_tree_built 1
-        read_constraints $out/sdc/[file tail $mode_sdc($mode)]
+        set sdc $out/sdc/[file tail $mode_sdc($mode)]
+        if {$mode eq "capture"} {
+            set sdc [split_test_clock $sdc]
+        }
+        read_constraints $sdc
         set_propagated_clock [all_clocks]
 
         # The model is timed on the sign-off command's parasitics of its

@@ -99,7 +99,13 @@ proc slack_text {value} {
     return [format %.4f $value]
 }
 
-set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+# The test clock of capture has both clock ports for sources
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
 set table_file $work/slack_${view}_${corner}_$mode.txt
 set table [open $table_file w]
 puts $table [format "%-22s %-6s %10s %10s" port dir setup hold]

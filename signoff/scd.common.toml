@@ -59,19 +59,14 @@ name = "shift"
 sdc  = ["constraints/scd_shift.sdc"]
 
 # Test capture: the specification's limits name func and shift only, so the
-# capture clocks and budgets are given here, as those of shift
+# capture clock and budgets are given here. The tester drives both clock
+# ports from one 25 MHz timebase, and tclk takes pclk's setup uncertainty.
 [[mode]]
 name = "capture"
 sdc  = ["constraints/scd_capture.sdc"]
 
 [[timing.clock]]
-name = "clk"
-modes = ["capture"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.3]
-
-[[timing.clock]]
-name = "pclk"
+name = "tclk"
 modes = ["capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.6]
