@@ -142,6 +142,29 @@ proc repair_hold {} {
     set_clock_uncertainty -hold 0.05 $macro_clocks
 }
 
+# Test capture times both domains on one clock, so hold between them is
+# repaired under capture's constraints, after the functional repair
+proc repair_capture_hold {} {
+    use_constraints $::mode_sdc(capture)
+    foreach step {before after} {
+        if {$step eq "after"} {
+            repair_hold
+        }
+        puts [format "capture hold %s repair: wns %.3f ns slow, %.3f ns fast" $step \
+            [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+    }
+    use_constraints $::flow_sdc
+}
+
+# Deleting the clocks also deletes the port delays and exceptions that name
+# them; the case analysis is taken off by hand
+proc use_constraints {sdc} {
+    delete_clock -all
+    unset_case_analysis [get_ports {scan_en test_mode rst_n presetn}]
+    read_constraints $sdc
+    set_propagated_clock [all_clocks]
+}
+
 # Hold at every SRAM input but the clocks, at both corners, one row a pin;
 # pins that no path reaches are listed as untimed
 proc report_macro_hold {file} {
@@ -228,14 +251,23 @@ proc mean_arrival {pins} {
 }
 
 # Registers as the port budgets count them: clock gates and macros left out
-proc macro_lead {} {
+proc register_clock_pins {clock} {
     set registers {}
-    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] ref_name] ne $::macro_cell} {
             lappend registers $pin
         }
     }
-    return [expr {[mean_arrival $registers] - [mean_arrival [get_pins [macro_clock_pins]]]}]
+    return $registers
+}
+
+proc macro_lead {} {
+    return [expr {[mean_arrival [register_clock_pins clk]] - [mean_arrival [get_pins [macro_clock_pins]]]}]
+}
+
+# How far pclk's registers are clocked ahead of clk's, on average
+proc pclk_lead {} {
+    return [expr {[mean_arrival [register_clock_pins clk]] - [mean_arrival [register_clock_pins pclk]]}]
 }
 
 # Takes a buffer out, its loads back onto its input net

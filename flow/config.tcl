@@ -139,6 +139,8 @@ set macro_lead_step   sg13g2_buf_8
 set macro_lead_tolerance 0.05
 set macro_root_cell   sg13g2_buf_8
 set macro_root_height 30.0
+set pclk_delay_step   sg13g2_buf_2
+set pclk_root_height  30.0
 
 # -----------------------------------------------------------------------------
 # Repair after the tree

@@ -98,6 +98,52 @@ puts [format "cts: macro branch leads the registers by %.3f ns at the slow corne
     [macro_lead] $steps]
 
 # -----------------------------------------------------------------------------
+# pclk insertion delay
+# -----------------------------------------------------------------------------
+
+# In test capture both clock ports are driven from the tester's one clock, and
+# pclk's shorter tree would clock its registers ahead of clk's. Buffers between
+# the pclk port and its tree bring pclk's mean arrival to clk's. Functional
+# timing does not change, since the crossings are timed without clock latency
+# and each domain's port budgets count from its own mean arrival.
+set pclk_port [$block findBTerm pclk]
+set pclk_box [$pclk_port getBBox]
+set pclk_location [list [expr {double([$pclk_box xMin] + [$pclk_box xMax]) / 2 / $dbu}] \
+    [expr {double([$pclk_box yMax]) / $dbu + $pclk_root_height}]]
+
+# The port's diode stays on the port net
+proc add_pclk_step {} {
+    set loads {}
+    foreach iterm [[$::pclk_port getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [port_diode_name pclk]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set buffer [insert_buffer -buffer_cell $::pclk_delay_step -load_pins [get_pins $loads] \
+        -buffer_name pclk_delay -net_name pclk_delay -location $::pclk_location]
+    estimate_parasitics -placement
+    return $buffer
+}
+
+# The last buffer stays only if it brings the two means nearer
+set lead [pclk_lead]
+set steps 0
+while {$lead > 0} {
+    set buffer [add_pclk_step]
+    set new_lead [pclk_lead]
+    puts [format "cts: pclk %.3f ns ahead of clk with %d delay buffers" $new_lead [expr {$steps + 1}]]
+    if {abs($new_lead) >= abs($lead)} {
+        drop_buffer $buffer
+        estimate_parasitics -placement
+        break
+    }
+    set lead $new_lead
+    incr steps
+}
+puts [format "cts: pclk registers %.3f ns ahead of clk's at the slow corner, %d delay buffers" \
+    [pclk_lead] $steps]
+
+# -----------------------------------------------------------------------------
 # Spare flops
 # -----------------------------------------------------------------------------
 

@@ -25,6 +25,7 @@ route_globally $reports/9_groute_first.rpt
 
 estimate_parasitics -global_routing
 repair_hold
+repair_capture_hold
 detailed_placement
 global_connect
 
