@@ -122,6 +122,7 @@ final: $(FLOW_DIR)/final.odb
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	DESIGN=$< $(PNR_RUN) scripts/check_spares.tcl 2>&1 | grep -E "^(spares|ok|FAIL|check_|Error)"
+	DESIGN=$< $(PNR_RUN) scripts/check_ports.tcl 2>&1 | grep -E "^(ok|FAIL|check_|Error)"
 	cp $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/final.def
 	cp $(FLOW_DIR)/$(FINAL_STAGE).v $(FLOW_DIR)/final.v
 	cp $< $@
@@ -262,58 +263,49 @@ ci-equiv: $(FLOW_DIR)/$(EQ_STAGE).odb
 ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
 	signoff run signoff/scd.toml --early $(FLOW_DIR)/$(CI_STAGE).def --out $(BUILD)/signoff-early
 
-# Floorplan, scan and spare-cell targets of the placed layout; each check must
-# also fail on a copy broken for its own reason
+# A layout check run on a broken copy, which must fail with the given line:
+# $(call must_fail,SCRIPT,COPY,LINE,WHAT)
+define must_fail
+	@if DESIGN=$(FLOW_DIR)/$(2).def $(PNR_RUN) scripts/$(1) > $(FLOW_DIR)/$(2).log 2>&1; then \
+	    echo "ci-floorplan: the check passed $(4)"; exit 1; \
+	fi
+	@grep -q "$(3)" $(FLOW_DIR)/$(2).log \
+	    || { echo "ci-floorplan: $(4) failed for another reason"; exit 1; }
+	@echo "ci-floorplan: $(4) fails the check, as it must"
+endef
+
+# The buffer that buffer_ports put on vid_in_valid, by its name in the DEF
+VALID_BUFFER = $$(awk '/^NETS/ { nets = 1 } nets && /^ *- vid_in_valid( |$$)/ { found = 1 } \
+    found { print; if (/;/) exit }' $(FLOW_DIR)/$(CI_STAGE).def | grep -o 'input[0-9]*' | head -1)
+
+# Floorplan, scan, port and spare-cell targets of the placed layout; each
+# check must also fail on a copy broken for its own reason
 ci-floorplan: $(FLOW_DIR)/$(CI_STAGE).odb
 	DESIGN=$(FLOW_DIR)/1_floorplan.odb $(PNR_RUN) scripts/check_utilization.tcl \
 	    2>&1 | grep -E "^(ok|FAIL|check_|Error)"
 	awk '/^DIEAREA/ { $$8 = $$8 + 30000 } { print }' $(FLOW_DIR)/1_floorplan.def > $(FLOW_DIR)/tall_die.def
-	@if DESIGN=$(FLOW_DIR)/tall_die.def $(PNR_RUN) scripts/check_utilization.tcl \
-	    > $(FLOW_DIR)/tall_die.log 2>&1; then \
-	    echo "ci-floorplan: the check passed a die 30 um too tall"; exit 1; \
-	fi
-	@grep -q "^FAIL die" $(FLOW_DIR)/tall_die.log \
-	    || { echo "ci-floorplan: the tall die failed for another reason"; exit 1; }
-	@echo "ci-floorplan: the die 30 um too tall fails the check, as it must"
+	$(call must_fail,check_utilization.tcl,tall_die,^FAIL die,a die 30 um too tall)
 	DESIGN=$(FLOW_DIR)/$(CI_STAGE).odb $(PNR_RUN) scripts/check_floorplan.tcl \
 	    2>&1 | grep -E "^(ok|FAIL|check_|Error)"
 	sed -E '/u_map_c0_b0\.u_macro/s/\) FS ;/) W ;/' $(FLOW_DIR)/$(CI_STAGE).def > $(FLOW_DIR)/turned_macro.def
-	@if DESIGN=$(FLOW_DIR)/turned_macro.def $(PNR_RUN) scripts/check_floorplan.tcl \
-	    > $(FLOW_DIR)/turned_macro.log 2>&1; then \
-	    echo "ci-floorplan: the check passed a layout with a turned macro"; exit 1; \
-	fi
-	@grep -q "^FAIL macro u_map_c0_b0.u_macro is R90" $(FLOW_DIR)/turned_macro.log \
-	    || { echo "ci-floorplan: the turned macro failed for another reason"; exit 1; }
-	@echo "ci-floorplan: the layout with a turned macro fails the check, as it must"
+	$(call must_fail,check_floorplan.tcl,turned_macro,^FAIL macro u_map_c0_b0.u_macro is R90,a layout with a turned macro)
+	DESIGN=$(FLOW_DIR)/$(CI_STAGE).odb $(PNR_RUN) scripts/check_ports.tcl \
+	    2>&1 | grep -E "^(ok|FAIL|check_|Error)"
 	sed -E '/^ *- port_diode_vid_in_valid sg13g2_antennanp/s/sg13g2_antennanp/sg13g2_buf_1/' \
 	    $(FLOW_DIR)/$(CI_STAGE).def > $(FLOW_DIR)/bare_input.def
-	@if DESIGN=$(FLOW_DIR)/bare_input.def $(PNR_RUN) scripts/check_floorplan.tcl \
-	    > $(FLOW_DIR)/bare_input.log 2>&1; then \
-	    echo "ci-floorplan: the check passed a layout with an input without its diode"; exit 1; \
-	fi
-	@grep -q "^FAIL 1 of .* inputs without a sg13g2_antennanp: vid_in_valid" $(FLOW_DIR)/bare_input.log \
-	    || { echo "ci-floorplan: the input without its diode failed for another reason"; exit 1; }
-	@echo "ci-floorplan: the layout with an input without its diode fails the check, as it must"
+	$(call must_fail,check_ports.tcl,bare_input,^FAIL 1 of .* ports without the input diode: vid_in_valid,a layout with an input without its diode)
 	sed -E '/^ *- port_diode_vid_in_valid sg13g2_antennanp/s/\( [0-9]+ ([0-9]+) \)/( 200000 \1 )/' \
 	    $(FLOW_DIR)/$(CI_STAGE).def > $(FLOW_DIR)/far_diode.def
-	@if DESIGN=$(FLOW_DIR)/far_diode.def $(PNR_RUN) scripts/check_floorplan.tcl \
-	    > $(FLOW_DIR)/far_diode.log 2>&1; then \
-	    echo "ci-floorplan: the check passed a layout with a diode 200 um from its pin"; exit 1; \
-	fi
-	@grep -q "^FAIL 1 input diodes farther than .* um from their pins: vid_in_valid" $(FLOW_DIR)/far_diode.log \
-	    || { echo "ci-floorplan: the far diode failed for another reason"; exit 1; }
-	@echo "ci-floorplan: the layout with a diode far from its pin fails the check, as it must"
+	$(call must_fail,check_ports.tcl,far_diode,^FAIL 1 ports with the input diode farther than .* um from the pin: vid_in_valid,a layout with a diode 200 um from its pin)
+	buffer=$(VALID_BUFFER); [ -n "$$buffer" ] || { echo "ci-floorplan: no buffer on vid_in_valid"; exit 1; }; \
+	sed -E "/^ *- $$buffer sg13g2_buf_/s/\( [0-9]+ ([0-9]+) \)/( 200000 \1 )/" \
+	    $(FLOW_DIR)/$(CI_STAGE).def > $(FLOW_DIR)/far_buffer.def
+	$(call must_fail,check_ports.tcl,far_buffer,^FAIL 1 ports with the port buffer farther than .* um from the pin: vid_in_valid,a layout with a port buffer 200 um from its pin)
 	DESIGN=$(FLOW_DIR)/$(CI_STAGE).odb $(PNR_RUN) scripts/check_spares.tcl \
 	    2>&1 | grep -E "^(spares|ok|FAIL|check_|Error)"
 	awk '/^ *- spare_c001_/ { skip = 1 } !skip { print } skip && / ;$$/ { skip = 0 }' \
 	    $(FLOW_DIR)/$(CI_STAGE).def > $(FLOW_DIR)/short_spares.def
-	@if DESIGN=$(FLOW_DIR)/short_spares.def $(PNR_RUN) scripts/check_spares.tcl \
-	    > $(FLOW_DIR)/short_spares.log 2>&1; then \
-	    echo "ci-floorplan: the check passed a layout without spare cluster c001"; exit 1; \
-	fi
-	@grep -q "^FAIL [0-9]* complete clusters of [0-9]* cells, [0-9]* inserted" $(FLOW_DIR)/short_spares.log \
-	    || { echo "ci-floorplan: the layout without spare cluster c001 failed for another reason"; exit 1; }
-	@echo "ci-floorplan: the layout without spare cluster c001 fails the check, as it must"
+	$(call must_fail,check_spares.tcl,short_spares,^FAIL [0-9]* complete clusters of [0-9]* cells$(comma) [0-9]* inserted,a layout without spare cluster c001)
 
 # A netlist that names the withdrawn macro must fail to link
 check-withdrawn: $(TECH_DIR)/libraries.tcl

@@ -50,6 +50,8 @@ set pin_layer_horizontal  Metal3
 set history_pin_pitch     3.84
 set south_pin_pitch       4.80
 set side_pin_pitch        9.66
+# The clock ports feed their trees without a port buffer
+set clock_ports           {clk pclk}
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -90,6 +92,8 @@ set routability_target 0.8
 set slew_margin       10
 set cap_margin        10
 set legal_stages      {6_detail}
+# Port buffers and input diodes stand within this distance of their pins
+set port_cell_reach   25.0
 
 # -----------------------------------------------------------------------------
 # Spare cells
@@ -156,7 +160,6 @@ set macro_hold_margin 0.10
 set route_layers      Metal2-Metal5
 set layer_adjustment  {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set antenna_cell      sg13g2_antennanp
-set diode_reach       25.0
 set congestion_rounds 100
 set antenna_margin    30
 set groute_setup_floor -0.10

@@ -27,14 +27,80 @@ global_placement {*}$options
 source flow/stitch.tcl
 
 # -----------------------------------------------------------------------------
-# Port buffers
+# Port buffers and antenna diodes
 # -----------------------------------------------------------------------------
 
 # Every port that switches meets a buffer of its own before any logic. Later
 # setup repair would take some of them out again, so they are kept untouched.
 buffer_ports -inputs -outputs
-set kept 0
-foreach bterm [[ord::get_db_block] getBTerms] {
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_rows [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box yMin] [$box yMax] [$row getOrient] [[$row getSite] getWidth] [$box xMin] [$box xMax] \
+        [lindex [$row getOrigin] 0]
+}]
+set pin_reach [expr {round($port_cell_reach * $dbu)}]
+set taken [dict create]
+
+# Puts an instance on the free row sites nearest its port's pin and fixes it
+# there as FIRM, so that later legalization, which the spare clusters crowd
+# near the edges, cannot push it away from the pin
+proc place_at_pin {inst bterm} {
+    set width [[$inst getMaster] getWidth]
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best {}
+    foreach row $::pin_rows {
+        lassign $row y top orient site left right origin
+        set dy [expr {abs(($y + $top) / 2 - $pin_y)}]
+        set wanted [expr {min(max($pin_x - $width / 2, $left), $right - $width)}]
+        set wanted [expr {$origin + (($wanted - $origin) / $site) * $site}]
+        for {set step 0} {$step * $site <= $::pin_reach} {incr step} {
+            set found {}
+            foreach x [list [expr {$wanted - $step * $site}] [expr {$wanted + $step * $site}]] {
+                if {$x < $left || $x + $width > $right} {
+                    continue
+                }
+                set free 1
+                for {set offset 0} {$offset < $width} {incr offset $site} {
+                    if {[dict exists $::taken "$y [expr {$x + $offset}]"]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set found $x
+                    break
+                }
+            }
+            if {$found ne ""} {
+                set distance [expr {abs($found + $width / 2 - $pin_x) + $dy}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $found $y $orient $site]
+                }
+                break
+            }
+        }
+    }
+    if {$best eq "" || [lindex $best 0] > $::pin_reach} {
+        error "place: no free site within $::port_cell_reach um of pin [$bterm getName] for [$inst getName]"
+    }
+    lassign $best distance x y orient site
+    for {set offset 0} {$offset < $width} {incr offset $site} {
+        dict set ::taken "$y [expr {$x + $offset}]" 1
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    $inst setDoNotTouch 1
+}
+
+# Each port's buffer goes next to its pin first
+set buffered_nets {}
+foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
@@ -42,63 +108,35 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-            incr kept
+            place_at_pin $inst $bterm
+            lappend buffered_nets $net
         }
     }
 }
-puts "place: $kept port buffers kept untouched"
-
-# -----------------------------------------------------------------------------
-# Antenna diodes at the inputs
-# -----------------------------------------------------------------------------
+puts "place: [llength $buffered_nets] port buffers fixed at their pins"
 
 # A long wire at the chip's top level could charge an input's gate beyond the
 # kit's antenna ratio, where no check of the block sees it. Each input gets a
-# diode on the row site nearest its pin, fixed there as FIRM, so that later
-# legalization, which the spare clusters crowd near the edges, cannot push
-# it away from the pin.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
+# diode beside its buffer.
 set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diode_width [$diode_master getWidth]
-set rows [lsort -integer -index 0 [lmap row [$block getRows] {
-    list [[$row getBBox] yMin] [[$row getBBox] yMax] [$row getOrient] [[$row getSite] getWidth] [lindex [$row getOrigin] 0]
-}]]
-set taken [dict create]
 set diodes 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set pin [$bterm getBBox]
-    set pin_y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 1)}]
-    set row [lindex $rows end]
-    foreach candidate $rows {
-        if {$pin_y < [lindex $candidate 1]} {
-            set row $candidate
-            break
-        }
-    }
-    lassign $row y row_top orient site origin
-    set wanted [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - $diode_width)}]
-    set x [expr {$origin + (($wanted - $origin) / $site) * $site}]
-    while {[dict exists $taken "$y $x"]} {
-        incr x $site
-    }
-    for {set step 0} {$step < $diode_width} {incr step $site} {
-        dict set taken "$y [expr {$x + $step}]" 1
-    }
     set diode [odb::dbInst_create $block $diode_master [port_diode_name [$bterm getName]]]
     [$diode findITerm A] connect $net
-    $diode setOrient $orient
-    $diode setLocation $x $y
-    $diode setPlacementStatus FIRM
-    $diode setDoNotTouch 1
+    place_at_pin $diode $bterm
     incr diodes
 }
 puts "place: $diodes antenna diodes at the inputs"
+
+# The nets from the pins to the buffers are kept untouched too, since hold
+# repair would otherwise put delay cells between a pin and its buffer
+foreach net $buffered_nets {
+    $net setDoNotTouch 1
+}
 
 # -----------------------------------------------------------------------------
 # Spare cells

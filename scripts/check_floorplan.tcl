@@ -343,55 +343,6 @@ if {$above} {
 }
 
 # -----------------------------------------------------------------------------
-# Antenna diodes at the inputs
-# -----------------------------------------------------------------------------
-
-set inputs 0
-set bare {}
-set away {}
-set farthest 0.0
-set dbu [$block getDbUnitsPerMicron]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    incr inputs
-    set pin [$bterm getBBox]
-    set nearest {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getName] eq $antenna_cell} {
-            set box [$inst getBBox]
-            set distance [expr {(abs(([$box xMin] + [$box xMax] - [$pin xMin] - [$pin xMax]) / 2.0) +
-                abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0)) / $dbu}]
-            if {$nearest eq "" || $distance < $nearest} {
-                set nearest $distance
-            }
-        }
-    }
-    if {$nearest eq ""} {
-        lappend bare [$bterm getName]
-    } elseif {$nearest > $diode_reach} {
-        lappend away [format "%s %.1f um" [$bterm getName] $nearest]
-    } else {
-        set farthest [expr {max($farthest, $nearest)}]
-    }
-}
-if {$inputs == 0} {
-    fail "no input port found"
-} elseif {[llength $bare]} {
-    fail "[llength $bare] of $inputs inputs without a $antenna_cell: [lrange $bare 0 4]"
-} else {
-    pass "$inputs inputs, each with a $antenna_cell on its net"
-}
-if {[llength $away]} {
-    fail "[llength $away] input diodes farther than $diode_reach um from their pins: [join [lrange $away 0 4] {, }]"
-} elseif {$inputs > 0} {
-    pass [format "every input diode within %.1f um of its pin (at most %.1f um)" $diode_reach $farthest]
-}
-
-# -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
 
