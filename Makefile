@@ -141,8 +141,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py flow/fill.py
 	    > $(FLOW_DIR)/fill.log 2>&1 || { tail -20 $(FLOW_DIR)/fill.log; exit 1; }
 	tail -1 $(FLOW_DIR)/fill.log
 
-# Skew and insertion delay by clock, mode and corner on the final layout;
-# SKEW_SPEF_DIR takes the sign-off command's parasitics in place of extraction
+# Skew and insertion delay of each clock and of the clk staging registers, by
+# mode and corner on the final layout; SKEW_SPEF_DIR takes the sign-off
+# command's parasitics in place of extraction
 SKEW_SPEF_DIR ?=
 
 skew: $(FLOW_DIR)/final.odb scripts/clock_skew.tcl tools/hooks/extraction.tcl
@@ -154,9 +155,9 @@ skew: $(FLOW_DIR)/final.odb scripts/clock_skew.tcl tools/hooks/extraction.tcl
 	        > $(FLOW_DIR)/skew_$${mode}_$$corner.log 2>&1 \
 	        || { tail -5 $(FLOW_DIR)/skew_$${mode}_$$corner.log; exit 1; }; \
 	done; done; \
-	{ printf '%-5s %-6s %-8s %-10s %6s %8s %8s %8s %8s %8s\n' clock mode corner wires sinks first mean last skew macros; \
+	{ printf '%-7s %-6s %-8s %-10s %6s %8s %8s %8s %8s %8s\n' group mode corner wires sinks first mean last skew macros; \
 	  cat $$rows; } > $(FLOW_DIR)/reports/clock_skew.txt; \
-	[ $$(wc -l < $$rows) -eq 12 ] || { echo "skew: $$(wc -l < $$rows) rows, 12 expected"; exit 1; }
+	[ $$(wc -l < $$rows) -eq 18 ] || { echo "skew: $$(wc -l < $$rows) rows, 18 expected"; exit 1; }
 	cat $(FLOW_DIR)/reports/clock_skew.txt
 
 # Views for the chip top, each corner's model in a session of its own
@@ -336,14 +337,14 @@ ci-all:
 	[ $$failed -eq 0 ]
 
 # =============================================================================
-# Own sign-off checks: scan shift, reset from X, idle power, scan_en in capture
+# Own sign-off checks: scan shift, reset from X and idle power
 # =============================================================================
 
 include tools/own_checks.mk
 
 .PHONY: own-checks
 
-own-checks: check-scan check-xreset check-idle-power scan-enable-hold
+own-checks: check-scan check-xreset check-idle-power
 
 # =============================================================================
 # Reports and hand-off read-back

@@ -3,7 +3,7 @@
 # =============================================================================
 
 # Usage, in the layout tool: MODE=func CORNER=slow [SPEF=F.spef] OUT=ROWS clock_skew.tcl
-# Appends one row a clock to OUT. Without SPEF the wires are extracted here.
+# Appends one row to OUT for each clock and one for the clk staging registers. Without SPEF the wires are extracted here.
 
 source flow/common.tcl
 
@@ -45,14 +45,22 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-set out [open $::env(OUT) a]
+# Each clock's registers, and the clk staging registers, which take pclk's
+# shadow registers in capture
+set groups [dict create]
 foreach clock {clk pclk} {
     if {[llength [get_clocks -quiet $clock]] == 0} {
         error "clock_skew: mode $mode has no clock $clock"
     }
+    dict set groups $clock [all_registers -clock $clock -edge_triggered -clock_pins]
+}
+dict set groups staging [get_pins -of_objects [get_cells u_apb.stg_*] -filter "name == CLK"]
+
+set out [open $::env(OUT) a]
+dict for {clock pins} $groups {
     set registers {}
     set macros {}
-    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    foreach pin $pins {
         if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_cell} {
             lappend macros $pin
         } else {
@@ -60,13 +68,13 @@ foreach clock {clk pclk} {
         }
     }
     if {[llength $registers] == 0} {
-        error "clock_skew: no registers on $clock in mode $mode"
+        error "clock_skew: no registers in group $clock in mode $mode"
     }
     set late [arrivals $registers arrival_max_rise]
     set first [tcl::mathfunc::min {*}$late]
     set last [tcl::mathfunc::max {*}$late]
     set macro_mean [expr {[llength $macros] ? [format %.3f [mean [arrivals $macros arrival_max_rise]]] : "-"}]
-    puts $out [format "%-5s %-6s %-8s %-10s %6d %8.3f %8.3f %8.3f %8.3f %8s" $clock $mode $corner $source \
+    puts $out [format "%-7s %-6s %-8s %-10s %6d %8.3f %8.3f %8.3f %8.3f %8s" $clock $mode $corner $source \
         [llength $registers] $first [mean $late] $last [expr {$last - $first}] $macro_mean]
 }
 close $out
