@@ -5,16 +5,16 @@ scd,bench_busy_start_ns,14655
 scd,bench_idle_end_ns,96336
 scd,bench_idle_start_ns,78946
 scd,bench_latency_cycles,18
-scd,cell_area_um2,612052
+scd,cell_area_um2,637439
 scd,core_area_um2,3.65532e+06
 scd,die_area_um2,3.76316e+06
-scd,excepted_endpoints,20418
-scd,exceptions,14
-scd,hold_slack_ns,0.052341
-scd,max_delays_ns,48.695
+scd,excepted_endpoints,4064
+scd,exceptions,12
+scd,hold_slack_ns,0.101829
+scd,max_delays_ns,8.695
 scd,period_ns,8.695
-scd,power_mw,48.0012
-scd,setup_slack_ns,0.861359
+scd,power_mw,48.2744
+scd,setup_slack_ns,0.864339
 scd,synth_cells,23148
 scd,timed_endpoints,40282
-scd,wire_length_um,2.6165e+06
+scd,wire_length_um,2.65188e+06
