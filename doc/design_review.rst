@@ -111,10 +111,10 @@ R11  With the reset synchronizers         serious   rst_n and presetn stay inact
      changes the pclk handshake state               (specification 9.1)
      and is captured by clk's
      synchronizers in the same pulse
-R12  An input delay of 10 ns alone also   serious   A window of 0 to 10 ns from the mean       make scan-enable-hold
-     sets the minimum, so a scan_en rise            clock arrival, the early end held by the   (capture hold at
-     1 ns after the capture edge loads SI           layout's hold repair, the window given to  both corners on every
-     in place of D unseen                           the chip (specification 9.1)               scan_en load)
+R12  An input delay of 10 ns alone also   serious   A window of 0 to 10 ns from the mean       sign-off slack in mode
+     sets the minimum, so a scan_en rise            clock arrival, the early end held by the   capture, setup and
+     1 ns after the capture edge loads SI           layout's hold repair, the window given to  hold at every scan_en
+     in place of D unseen                           the chip (specification 9.1)               load (release 1.2)
 R13  60 clusters on a 150 um square grid  minor     A staggered lattice with one cluster per   spare check in CI,
      leave points about 187 um from a               area step, channels cut off by macros      seen to fail with a
      cluster, and 60 clusters of 14 are             given their own clusters (specification    cluster removed
@@ -141,8 +141,47 @@ ID   Failing case                         Severity  Fix                         
 S7   A cluster with one TIELO and one     minor     Two TIELO and two TIEHI cells in each      sign-off electrical
      TIEHI: the TIELO drives 26 inputs,             cluster, no tie driving more than 8        (fanout) on the
      over the kit's fanout limit of 8               inputs (specification 10.1)                release layout
-S8   A cluster placed beside the vid_in   minor     Each input diode fixed on the row site     diode reach in the CI
-     pins: legalization pushes the                  at its pin before the clusters go in       floorplan check, seen
-     vid_in_valid diode 76 um inward,               (specification 7.2, 10.1)                  to fail with a diode
-     away from the pin it protects                                                             200 um away
+S8   A cluster placed beside the vid_in   minor     Each input diode fixed on the row site     port check in CI and
+     pins: legalization pushes the                  at its pin before the clusters go in       on the final layout,
+     vid_in_valid diode 76 um inward,               (specification 7.2, 10.1)                  seen to fail with a
+     away from the pin it protects                                                             diode 200 um away
+==== ==================================== ========= ========================================== ======================
+
+6. Findings of the release 1.2 and 1.3 review
+=============================================
+
+Release 1.2 times test capture on the tester's one clock and fixes the port
+buffers at their pins. Release 1.3 is a functional change made in metal only
+on the base layers of 1.2. Their plan was reviewed from the requirements and
+the plan alone, together with the sign-off results of release 1.1. The five
+findings are listed below. R17, R18 and R20 are covered by the metal-only
+change of release 1.3, which has not been made yet.
+
+==== ==================================== ========= ========================================== ======================
+ID   Failing case                         Severity  Fix                                        Covered by
+==== ==================================== ========= ========================================== ======================
+R16  Capture on two asynchronous 40 ns    serious   One test clock, tclk, on both clock ports; sign-off of release
+     clocks: scan_en's 10 ns input delay            pclk's tree delayed at its root to clk's   1.2, mode capture
+     on clk also reaches pclk's loads, a            mean arrival, and hold repair run under    on one clock, slack
+     crossing that the sign-off bound of            capture's constraints (specification 6,    at every corner
+     8.695 ns cannot hold                           7.3, 9.1)
+R17  An incremental route of the metal-   serious   Only the changed nets are routed, with     the release 1.3 ECO:
+     only change also reroutes                      every other net held as special wiring,    frozen check and
+     neighbouring nets and clock trunks,            and their wiring is spliced into the       sign-off timing at
+     shifting leaf arrivals on paths                patched layout                             every corner
+     closed to small hold margins
+R18  Every spare is dont_touch, so the    minor     The ECO clears dont_touch on the chosen    the release 1.3 ECO
+     first reconnection of a spare input            spares, reconnects them and sets it again  stage
+     stops the ECO
+R19  Same-edge hold between the domains   minor     One domain per capture cycle stays the     make domain-hold on
+     is closed with 50 ps of uncertainty,           procedure; the integration notes give the  the release 1.2
+     while the chip feeds the two clock             smallest inter-domain margin as the        layout
+     pins through its own trees, so a               largest pin skew at which both may be
+     pclk pin 0.3 ns late fails it                  pulsed, and the scan_en window at the
+                                                    block's clock pins
+R20  The ECO's frozen check compares      minor     The ECO stops unless the rebuilt final     the release 1.3 ECO's
+     with a rebuild, so a tool update               layout has the checksum recorded at        checksum step, seen to
+     that legalizes one cell a site over            release 1.2                                stop on a changed
+     passes while the metal no longer                                                          layout
+     fits the released base layers
 ==== ==================================== ========= ========================================== ======================

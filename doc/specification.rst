@@ -320,14 +320,17 @@ snapshots                          pclk registers by the synchronized copy_ack
 6. Clocks, resets and modes
 ===========================
 
-The clock periods by mode are given below.
+The clock periods by mode are given below. In mode capture the tester drives
+both clock ports from one timebase, so one test clock, tclk, is defined on
+both.
 
-=========== ========== ========== ========== ================== =================
-Clock       func       shift      capture    Setup uncertainty  Hold uncertainty
-=========== ========== ========== ========== ================== =================
-clk         8.695 ns   40 ns      40 ns      300 ps             50 ps
-pclk        20 ns      40 ns      40 ns      600 ps             50 ps
-=========== ========== ========== ========== ================== =================
+=========== =========== ========== ========== ========== ================== =================
+Clock       Ports       func       shift      capture    Setup uncertainty  Hold uncertainty
+=========== =========== ========== ========== ========== ================== =================
+clk         clk         8.695 ns   40 ns                 300 ps             50 ps
+pclk        pclk        20 ns      40 ns                 600 ps             50 ps
+tclk        clk, pclk                         40 ns      600 ps             50 ps
+=========== =========== ========== ========== ========== ================== =================
 
 clk and pclk are asynchronous. In mode func, ``scan_en`` and ``test_mode`` are
 0. In mode shift both are 1, and each domain shifts its own chains: eight
@@ -335,9 +338,11 @@ chains in clk and one in pclk. In mode capture ``test_mode`` is 1 and
 ``scan_en`` is 0, and it is timed as section 9.1 gives. The scan ports, which
 the interface budgets do not name, are given 4.0 ns in and out from the mean
 clock arrival in all three modes, with the same driver and load as the other
-ports, and the interfaces keep their budgets in shift and capture. Timing
-uses 5% derates early and late, with setup and hold at slow_1p08V_125C and
-hold at fast_1p32V_m40C. Power and drop use the typical corner.
+ports, and the interfaces keep their budgets in shift and capture. In capture
+every budget counts from tclk's mean arrival at the registers of both
+domains. Timing uses 5% derates early and late, with setup and hold at
+slow_1p08V_125C and hold at fast_1p32V_m40C. Power and drop use the typical
+corner.
 
 ``rst_n`` resets the clk domain and ``presetn`` the pclk domain. Each is
 asserted asynchronously and released through ``scd_reset_sync``, which
@@ -408,11 +413,15 @@ between the south spine and the north band below Metal5, so every route
 between them crosses there. Each corridor carries a placement blockage that
 limits the cell density to 20%, which keeps the integrator and APB
 registers out and leaves room for the combiner's logic and for repeaters.
-Each input port has an antenna diode (sg13g2_antennanp) at its pin, beside
-its buffer, for the long wires of the chip's top level that no check of the
-block sees. The diode is fixed on the row site nearest its pin, so that later
-legalization cannot move it inward. The abstract gives each pin's gate and diffusion area, so the
-chip's own antenna check covers the rest.
+Every port that switches has a buffer of its own, and each input port also
+has an antenna diode (sg13g2_antennanp) beside its buffer, for the long wires
+of the chip's top level that no check of the block sees. Both are fixed on
+the free row sites nearest the pin, within 25 um, as soon as they are
+inserted and before the spare clusters go in, so that later legalization
+cannot move them inward. The net from the pin to the buffer is kept
+untouched, so repair puts nothing between them. The abstract gives each
+pin's gate and diffusion area, so the chip's own antenna check covers the
+rest.
 
 7.3 Power grid and clock tree
 -----------------------------
@@ -427,7 +436,11 @@ form their own branch, balanced to lead the register leaves by about 0.7 ns
 at the slow corner, which adds to the read cycle and reduces the macros'
 input hold deficit. Hold repair on the macro inputs closes the rest. Port
 registers stay on the register tree near its mean arrival. pclk has a small
-tree in the south spine.
+tree in the south spine. Buffers between the pclk port and that tree bring
+the mean arrival at pclk's registers to clk's at the slow corner, because in
+mode capture both clock ports carry one test clock. Functional timing does
+not depend on that delay: the crossings are bounded without clock latency,
+and each domain's port budgets count from its own mean arrival.
 
 8. Budgets
 ==========
@@ -489,25 +502,27 @@ high.
 synchronizers are bypassed. ``rst_n`` and ``presetn`` stay high (inactive)
 through shift and capture, because with the synchronizers bypassed a reset
 released in a capture cycle would reach the registers and the other domain's
-synchronizers in the same clock pulse. Both clocks run at 25 MHz from the
-tester.
+synchronizers in the same clock pulse. The tester drives both clock ports at
+25 MHz from one timebase.
 
 A pattern shifts in with ``scan_en`` high and both clocks running. For the
 capture, ``scan_en`` falls and one domain's clock is pulsed, while the other
 domain's clock stays low, so no crossing launches and captures in one capture
-cycle. ``scan_en`` then rises again for the shift-out. The crossings therefore
-keep their functional bounds in mode capture.
+cycle. ``scan_en`` then rises again for the shift-out.
+
+Mode capture is timed on the one test clock, so every path between the
+domains, the register crossings included, is checked as a single-cycle path
+for setup and for hold at the same edge. The procedure above does not need
+that same-edge hold, but it is met, so a pattern may also pulse both domains
+in one capture cycle while the clock-pin skew on the chip stays within the
+margin that the integration notes give.
 
 The tester changes ``scan_en`` between 0 and 10 ns after a test-clock edge,
-counted from the mean clock arrival at the registers as the port budgets are.
+counted from tclk's mean arrival at the registers as the port budgets are.
 It reaches the scan-enable pin of every scan flip-flop, the test enable of
-every clock gate and the gate in front of each scan output. The window is
-timed in mode capture in both domains, and its early end is the minimum input
-delay of the layout constraints, so hold repair builds the ``scan_en`` tree
-for it. Because ``scan_en`` reaches both asynchronous domains, its input
-delay on each clock also reaches the other clock's loads. Those paths are
-bounded by one test period (40 ns), since both clocks come from the tester
-in this mode.
+every clock gate and the gate in front of each scan output, and the window
+is timed at every one of them. Its early end is also the minimum input delay
+of the layout constraints, so hold repair builds the ``scan_en`` tree for it.
 
 10. Spare cells
 ===============
