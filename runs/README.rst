@@ -17,7 +17,7 @@ For the routed block they are sign-off's, on extracted parasitics, with hold
 at the fast corner, where it is worst. Up to the routed sign-off of commit
 c1a783e the sign-off command timed the cells with the stock flow platform's
 Liberty, revision 0.1.3; from the closure runs on, with the kit's own,
-revision 0.1.4, which the flow uses (``runs/closure.rst``, section 2).
+revision 0.1.4, which the flow uses (*Run record: closure of scd on the frozen RTL*, section 2).
 
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 Record                 Commit  STAT   Stage reached  Setup WNS  TNS      Hold WNS   Overflow   DRC   Cell area
@@ -114,6 +114,27 @@ release_1_1            644104a 17     filled GDS,    +0.861     0        +0.052 
 release_1_1            644104a 17     --release run  +0.861     0        +0.052     0          0     612,052
                                       in that clone;
                                       sdc failed
+capture_clock, T1      644104a 17     sign-off       +0.861     0        -0.384     n/a        n/a   612,052
+                                      slack of the
+                                      1.1 layout,
+                                      capture on one
+                                      clock; hold
+                                      failed
+capture_clock, T2      5c875af 17     filled GDS,    +0.773     0        +0.065     0          0     621,100
+                       and            full sign-off;
+                       edits          record failed
+capture_clock, T3      02b5f71 17     filled GDS,    +0.864     0        +0.102     0          0     637,439
+                                      full sign-off
+                                      with --record
+port_buffers           644104a 17     final layout   n/a        n/a      n/a        n/a        n/a   n/a
+                                      read by the
+                                      port check
+release_1_2            ffdadca 17     filled GDS,    +0.864     0        +0.102     0          0     637,439
+                                      full sign-off
+                                      from a clean
+                                      clone
+release_1_2            ffdadca 17     --release run  +0.864     0        +0.102     0          0     637,439
+                                      in that clone
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -137,6 +158,15 @@ release_1_1      busy_power_mw                 33.688   n/a
 release_1_1      idle_power_ratio_pct          11.5     15
 release_1_1      scan_en hold, fast, worst     +0.261   >= 0
 release_1_1      spare reach, worst            140.9 um 150 um
+release_1_2      scan_chains_passed            9        9 of 9
+release_1_2      scan_flops_shifted            5,108    every flop
+release_1_2      xreset_unknown_samples        0        0
+release_1_2      idle_power_mw                 4.172    n/a
+release_1_2      busy_power_mw                 33.969   n/a
+release_1_2      idle_power_ratio_pct          12.3     15
+release_1_2      spare reach, worst            142.9 um 150 um
+release_1_2      port buffer reach, worst      19.8 um  25 um
+release_1_2      input diode reach, worst      20.4 um  25 um
 ================ ============================= ======== ============
 
 2. CI times
@@ -147,8 +177,8 @@ four threads, at ``STAT_COUNT`` 8; ``ci-flow`` includes synthesis and the
 stages through global placement. The whole of ``make ci``, with the bench,
 coverage and mutants of ``ci-bench`` first, took 150 s from a clean clone of
 commit c1a783e at ``STAT_COUNT`` 17, and ``.ci/run`` took 221 s from a clean
-clone of commit d720b09, with ``make signoff`` running in another clone at
-the same time.
+clone of commit d720b09 and from a clean clone of commit ffdadca (release
+1.2), each with ``make signoff`` running in another clone at the same time.
 
 ================== ========
 Target             Time (s)

@@ -46,7 +46,7 @@ check failing on a copy of the floorplan whose die is 30 um too tall:
 +0.405 ns where sign-off had reported +0.694 ns. The sign-off command read
 the stock flow platform's copy of the standard-cell Liberty, revision 0.1.3,
 while the flow and the hand-off models read the kit's own, revision 0.1.4
-(``runs/worst_paths.rst``). The configuration now names the kit's files for
+(*Run record: worst paths and clock slew of scd*). The configuration now names the kit's files for
 the three corners, so the block is signed off with the library that it is
 built and modelled with. On the layout of commit c1a783e that library gives
 +0.405 ns of setup slack and +0.098 ns of hold slack at the fast corner.
@@ -108,7 +108,7 @@ needs no more than that feed. The integration notes state both figures.
 
 The kit's extra and density rules ran from ``signoff/scd_fulldeck.toml``.
 Before fill only density rules failed; with the fill of ``make gds`` only
-TM2.c fails, because TopMetal2 is the chip's (``runs/full_deck.rst``).
+TM2.c fails, because TopMetal2 is the chip's (*Run record: full DRC deck of scd*).
 
 6. Sign-off of the final layout
 ===============================
@@ -175,4 +175,4 @@ above within the recorded ones:
   FIGURE idle_power_ratio_pct 11.5
 
 The release run and the hand-off views of that clone are in
-``runs/release.rst``.
+*Run record: release 1.0 of scd*.

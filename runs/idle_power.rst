@@ -81,7 +81,7 @@ port, and compiled a copy of the model with 17. Both were later taken out:
 the layout now gates each scan output with ``scan_en``, the bench no longer
 looks at ``scan_out``, and its model reads ``STAT_COUNT`` from the register
 PARAMS. On the final layout of the clean-clone sign-off run
-(``runs/routed_signoff.rst``, section 8) the simplified check reads 3.975 mW
+(*Run record: routed block and full sign-off of scd*, section 8) the simplified check reads 3.975 mW
 idle against 32.935 mW busy, a ratio of 12.1%.
 
 4. Failing inputs

@@ -54,14 +54,14 @@ Its figures equal those of ``make signoff`` and of ``runs/signoff.csv``:
 setup slack +0.892 ns at the slow corner, hold slack +0.073 ns at the fast
 corner, 592,728 um2 of cells, 2.614 m of wire and 47.69 mW on the workload.
 The extra rules, which a release of this size leaves out, ran clean on the
-same flow's GDS in the full-deck configuration (``runs/full_deck.rst``).
+same flow's GDS in the full-deck configuration (*Run record: full DRC deck of scd*).
 
 3. Hand-off views
 =================
 
 ``make handoff`` wrote the views from the layout and the sign-off command's
 parasitics of that clone, and ``make handoff-check`` read each back
-(``runs/handoff.rst`` describes the checks). The abstract read back as
+(*Run record: read-back of the hand-off views of scd* describes the checks). The abstract read back as
 follows:
 
 ::
