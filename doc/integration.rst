@@ -15,8 +15,8 @@ Registers*, and its design in *Sea-Clutter Decorrelator: Specification*.
 These notes state what the chip must provide around it.
 
 Every figure below was taken from the final layout, built by the flow of
-release 1.1, commit 644104a (final DEF with SHA-256 beginning
-3ff96e67161d83a8), and from its GDS with metal and active fill added by
+release 1.2, commit ffdadca (final DEF with SHA-256 beginning
+040ebd23918b61e9), and from its GDS with metal and active fill added by
 ``make gds``. Each figure names its run by the labels of section 12, where
 the commands are listed.
 
@@ -111,30 +111,31 @@ west   vid_in_data[15:0]                              1,283.52 to 1,428.42
 Every one of the 212 inputs carries an sg13g2_antennanp diode on its port
 net, so the charge that a long wire of the chip collects meets a diode near
 the pin. The diode's area is in the LEF, and the chip's own antenna check
-decides whether it suffices. Each diode is fixed on the row site nearest its
-pin when it is inserted, in the first row under a north or south pin and in
-the first site column beside an east or west pin. Every diode stands within
-18 um of its pin centre, most of which is the margin between die and core
-(R6).
+decides whether it suffices. Every port that switches also has a buffer of
+its own. Each buffer and each diode is fixed on the free row sites nearest
+its pin when it is inserted, before the spare clusters, and the net from
+the pin to the buffer takes no other cell. Every port buffer stands within
+19.8 um and every diode within 20.4 um of its pin centre, most of which is
+the margin between die and core (R6).
 
-The gates of 186 of the 194 connected inputs stand within 30 um of the pin.
-The others are listed below (R6), with the distance from the pin centre to
-the cell centre.
+The gates of every connected input but the two clocks stand within 25 um
+of the pin. The clock ports are listed below (R6), with the distance from
+the pin centre to the cell centre.
 
 =================== ========================================= ==========
 Port                First cell                                Distance
                                                               (um)
 =================== ========================================= ==========
-clk                 sg13g2_buf_16, register tree root         97
-clk                 sg13g2_buf_8, SRAM branch root            32
-pclk                sg13g2_buf_8, register tree root          417
-test_mode           sg13g2_buf_16, repair buffer              71
-apb_paddr[4]        sg13g2_buf_4, repair buffer               195
-apb_paddr[5]        sg13g2_buf_1                              69
-apb_paddr[7]        sg13g2_buf_1                              94
-apb_paddr[9]        sg13g2_buf_1                              85
-vid_in_valid        sg13g2_buf_1, east of spare cluster c076  161
+clk                 sg13g2_buf_16, register tree root         495
+clk                 sg13g2_buf_8, SRAM branch root            35
+pclk                sg13g2_buf_2, first delay buffer ahead    39
+                    of the register tree
 =================== ========================================= ==========
+
+The tree builder placed the root of clk's register tree 495 um from the pin
+(64 um east and 423 um north), where the root of release 1.1 stood 95 um
+west of it, so the clk port net is long and its pin capacitance rose
+(section 4.1).
 
 The hand-off LEF carries an ANTENNAGATEAREA and an ANTENNADIFFAREA on every
 input and an ANTENNADIFFAREA on every output. The figures by group are
@@ -143,12 +144,10 @@ listed below (R4).
 =================================== ======= ============= ===============
 Pins                                Count   Gate (um2)    Diffusion (um2)
 =================================== ======= ============= ===============
-inputs into one sg13g2_buf_1        189     0.1807        2.0154
-apb_paddr[4], into a repair buffer  1       0.3146        2.0154
-hist_out_ready, into a hold delay   1       0.1092        2.0154
-cell
+inputs into one sg13g2_buf_1        190     0.1807        2.0154
+apb_paddr[4], into one sg13g2_buf_4 1       0.3146        2.0154
 test_mode, into one sg13g2_buf_16   1       1.4508        2.0154
-pclk, into one sg13g2_buf_8         1       0.7254        2.0154
+pclk, into one sg13g2_buf_2         1       0.2132        2.0154
 clk, into the tree roots            1       2.1762        2.0154
 sg13g2_buf_16 and sg13g2_buf_8
 inputs the design does not read     18      0             2.0154
@@ -186,18 +185,18 @@ the chip owns over the whole outline.
 The chip feeds the block through TopVia2 from its horizontal TopMetal2
 straps onto the TopMetal1 straps. The static drop inside the block was
 computed for two feeds, at the typical corner with the workload's power of
-48.00 mW, against the limit of 3% on each rail. The results are given
+48.27 mW, against the limit of 3% on each rail. The results are given
 below.
 
 ================================== ======== =================== ===================
 Feed                               Run      VDD                 VSS
 ================================== ======== =================== ===================
-every strap where it crosses a     R1       0.061% (0.734 mV)   0.058% (0.695 mV)
+every strap where it crosses a     R1       0.075% (0.903 mV)   0.065% (0.784 mV)
 TopMetal2 strap of its net, each
 net every 100 um, VDD from y =
 20 um and VSS from y = 70 um (496
 points a net)
-strap ends only, 1 um inside the   R2       0.326% (3.91 mV)    0.327% (3.92 mV)
+strap ends only, 1 um inside the   R2       0.348% (4.17 mV)    0.338% (4.06 mV)
 north and south edges (62 points)
 ================================== ======== =================== ===================
 
@@ -206,9 +205,9 @@ each of its points (R4). The strap-end feed is enough for the block to stay
 within 3%. The chip must therefore connect every TopMetal1 strap of both
 nets at least at its north and south ends, and any further crossing lowers
 the drop. Against a budget of 3% (36 mV) for the whole path from the chip's
-supply to the cells, the block's own drop on the worse rail takes 2.0% of
-the budget with the 100 um feed and 10.9% with the strap-end feed. This
-leaves 35.3 mV or 32.1 mV to the chip's grid.
+supply to the cells, the block's own drop on the worse rail takes 2.5% of
+the budget with the 100 um feed and 11.6% with the strap-end feed. This
+leaves 35.1 mV or 31.8 mV to the chip's grid.
 
 4. Clocks
 =========
@@ -216,8 +215,9 @@ leaves 35.3 mV or 32.1 mV to the chip's grid.
 4.1 Entries
 -----------
 
-clk (115 MHz) and pclk (50 MHz) are asynchronous to each other, and both run
-at 25 MHz in modes shift and capture. Both enter on the south edge, as given
+clk (115 MHz) and pclk (50 MHz) are asynchronous to each other in mode
+func. In modes shift and capture both run at 25 MHz, and in capture the
+tester drives both from one timebase. Both enter on the south edge, as given
 below (R4, R6). Each clock port net also carries its antenna diode at the
 pin.
 
@@ -225,35 +225,37 @@ pin.
 Clock  Pin x     Layer          First cells                             Pin capacitance
        (um)                                                             (slow, fast)
 ====== ========= ============== ======================================= =================
-clk    1,188.00  Metal4         sg13g2_buf_16 (register tree root) and  44.6, 45.0 fF
+clk    1,188.00  Metal4         sg13g2_buf_16 (register tree root) and  87.1, 78.4 fF
                                 sg13g2_buf_8 (SRAM branch root)
-pclk   1,178.40  Metal4         sg13g2_buf_8 (register tree root)       70.3, 58.7 fF
+pclk   1,178.40  Metal4         sg13g2_buf_2 (first of six delay        8.8, 8.2 fF
+                                buffers ahead of the register tree)
 ====== ========= ============== ======================================= =================
 
-The register tree root of clk stands about 95 um west of its pin, in the
-first rows of the core, and the SRAM branch root about 30 um north of the
-pin. The register tree root of pclk stands about 420 um from its pin (310 um
-east and 280 um north), so the pclk port net is long (section 2.3).
+The register tree root of clk stands about 495 um from its pin (64 um east
+and 423 um north), and the SRAM branch root about 35 um north of the pin.
+Six sg13g2_buf_2 cells stand between the pclk pin and the root of pclk's
+register tree. They delay pclk so that its registers' mean arrival matches
+clk's at the slow corner, which test capture on one clock needs (section
+6.2).
 
 4.2 Insertion delay
 -------------------
 
 The insertion delay is the sign-off command's mean clock arrival at the
 port registers, the 567 registers of clk and the 300 of pclk that the ports
-reach. The port budgets of section 7 count from it. The table below gives
-it from the sign-off run (R1). All three modes use the same trees, so the
-figures are equal in func, shift and capture.
+reach, and in mode capture all 5,108 registers of tclk. The port budgets of
+section 7 count from it. The table below gives it from the sign-off run
+(R1). Modes func and shift use the same trees and give the same figures.
 
 ====== ======= ========== ========== ==========
 Clock  Mode    Slow (ns)  Typical    Fast (ns)
                           (ns)
 ====== ======= ========== ========== ==========
-clk    func    1.992      1.271      0.859
-clk    shift   1.992      1.271      0.859
-clk    capture 1.992      1.271      0.859
-pclk   func    1.347      0.844      0.560
-pclk   shift   1.347      0.844      0.560
-pclk   capture 1.347      0.844      0.560
+clk    func    1.977      1.259      0.849
+clk    shift   1.977      1.259      0.849
+pclk   func    1.970      1.232      0.822
+pclk   shift   1.970      1.232      0.822
+tclk   capture 1.977      1.257      0.847
 ====== ======= ========== ========== ==========
 
 To balance a port, the chip must deliver the edge to the block's clock pin
@@ -268,26 +270,32 @@ clock tree paths of both clocks.
 The 20 SRAM clock pins hang on their own branch of clk, which leads the
 register leaves so that the SRAM read has more of the cycle. The table below
 gives the late arrivals, with the 5% late derate, at the 4,697 register
-clock pins of clk, the 411 of pclk and the SRAM clock pins (R3). The SRAM
-clock lead is the register mean less the SRAM mean. The figures of modes
-shift and capture are the same.
+clock pins of clk, the 411 of pclk, the 260 staging registers of clk that
+take the pclk shadow registers, and the SRAM clock pins (R3). The SRAM
+clock lead is the register mean less the SRAM mean. The figures of mode
+shift are the same.
 
-====== ======= ========= ========= ========= ========= ========== ========
-Clock  Corner  First     Mean      Last      Spread    SRAM mean  Lead
-               (ns)      (ns)      (ns)      (ns)      (ns)       (ns)
-====== ======= ========= ========= ========= ========= ========== ========
-clk    slow    1.908     2.117     2.256     0.348     1.346      0.771
-clk    typical 1.245     1.354     1.433     0.188     0.839      0.515
-clk    fast    0.863     0.918     0.979     0.117     0.559      0.359
-pclk   slow    1.387     1.430     1.517     0.130     n/a        n/a
-pclk   typical 0.871     0.899     0.943     0.072     n/a        n/a
-pclk   fast    0.581     0.598     0.613     0.032     n/a        n/a
-====== ======= ========= ========= ========= ========= ========== ========
+======== ======= ========= ========= ========= ========= ========== ========
+Group    Corner  First     Mean      Last      Spread    SRAM mean  Lead
+                 (ns)      (ns)      (ns)      (ns)      (ns)       (ns)
+======== ======= ========= ========= ========= ========= ========== ========
+clk      slow    1.970     2.101     2.244     0.274     1.396      0.705
+clk      typical 1.254     1.341     1.425     0.171     0.876      0.465
+clk      fast    0.843     0.907     0.968     0.125     0.588      0.319
+pclk     slow    2.033     2.089     2.179     0.146     n/a        n/a
+pclk     typical 1.273     1.310     1.370     0.097     n/a        n/a
+pclk     fast    0.853     0.875     0.914     0.060     n/a        n/a
+staging  slow    2.028     2.073     2.102     0.074     n/a        n/a
+staging  typical 1.281     1.315     1.334     0.053     n/a        n/a
+staging  fast    0.855     0.882     0.896     0.041     n/a        n/a
+======== ======= ========= ========= ========= ========= ========== ========
 
-The sign-off run gives a clock skew of 0.327 ns and a spread of the port
-registers around their mean of 0.192 ns on clk (limit 0.5 ns) and 0.084 ns
-on pclk (limit 0.6 ns) at the slow corner, and a worst register clock slew
-of 58 ps at the typical corner (limit 150 ps) (R1).
+pclk's registers are clocked 0.012 ns ahead of clk's mean at the slow
+corner and 0.032 ns ahead at the fast corner. The sign-off run gives a
+clock skew of 0.260 ns and a spread of the port registers around their mean
+of 0.124 ns on clk (limit 0.5 ns) and 0.088 ns on pclk (limit 0.6 ns) at the
+slow corner, 0.137 ns on tclk in capture (limit 1.2 ns), and a worst
+register clock slew of 67 ps at the typical corner (limit 150 ps) (R1).
 
 5. Resets
 =========
@@ -324,17 +332,17 @@ block, at the slow corner, is given below (R1).
 ========== ============ ============
 Reset      func (ns)    shift (ns)
 ========== ============ ============
-rst_n      +8.142       +5.929
-presetn    +8.132       +6.627
+rst_n      +7.886       +6.083
+presetn    +8.123       +6.645
 ========== ============ ============
 
 The chip must apply the same maximum delay of 8.695 ns from the block's
 ``rst_n`` and ``presetn`` pins in its own timing, on the block's netlist and
 parasitics. The Liberty models cannot hold this bound, because they turn
 each reset pin into setup and hold arcs against the clock pin with the
-tree's insertion folded in. On this layout the func models show 1.77 ns
-(``rst_n``) and 1.09 ns (``presetn``) more slack than the flat block at the
-slow corner, and 0.76 ns and 0.47 ns more at the fast corner (R4).
+tree's insertion folded in. On this layout the func models show 1.71 ns
+(``rst_n``) and 1.78 ns (``presetn``) more slack than the flat block at the
+slow corner, and 0.77 ns and 0.74 ns more at the fast corner (R4).
 
 6. Scan
 =======
@@ -359,11 +367,14 @@ controls are set by mode as given below.
 ========== ========== ============ =============================================
 Mode       scan_en    test_mode    Clocks
 ========== ========== ============ =============================================
-func       0          0            clk 115 MHz, pclk 50 MHz
+func       0          0            clk 115 MHz, pclk 50 MHz, asynchronous
 shift      1          1            clk and pclk 25 MHz
-capture    0          1            clk and pclk 25 MHz, one pulsed per capture
-                                   cycle
+capture    0          1            clk and pclk 25 MHz from one timebase, one
+                                   domain pulsed per capture cycle
 ========== ========== ============ =============================================
+
+6.1 Test procedure
+------------------
 
 The tester sets ``test_mode`` high before the test and holds ``rst_n`` and
 ``presetn`` high through shift and capture, because ``test_mode`` bypasses
@@ -374,33 +385,52 @@ captures in one capture cycle. ``scan_en`` then rises for the shift-out.
 
 The chip must change ``scan_en`` between 0 and 10 ns after a test-clock
 edge, counted from the clock edge at the block's mean register arrival as
-the port budgets of section 7 are. ``scan_en`` reaches the scan-enable pin
-of every scan flip-flop, the test enable of every clock gate and the gate in
-front of each scan output, in both domains.
+the port budgets of section 7 are. At the block's clock pins that is the
+window from 1.98 to 10.85 ns after the edge at the pins: the insertion
+delay of section 4.2 is 1.98 ns at the slow corner and 0.85 ns at the fast
+corner, and the window must hold at both. ``scan_en`` reaches the
+scan-enable pin of every scan flip-flop, the test enable of every clock gate
+and the gate in front of each scan output, in both domains, and the
+sign-off command times each of them for the window.
 
-In mode shift the sign-off run found a worst setup slack of +5.929 ns at the
-slow corner, on the reset of a register from ``rst_n``, and a worst hold
-slack of +0.052 ns at the fast corner, from the input ``scan_in[2]`` to the
-first flip-flop of chain 2 (R1). The same run timed mode capture with both
-clocks at 40 ns. Its worst setup slack is +7.162 ns at the slow corner, from
-a pclk shadow register to its clk staging register under the crossing
-bound, and its worst hold slack is +0.052 ns at the fast corner, on the same
-input as in shift (R1).
+6.2 Capture on one clock
+------------------------
 
-The sign-off command's limit on maximum delays stays open in mode capture,
-because ``scan_en`` is bounded there by one test period of 40 ns against a
-limit of 8.695 ns. The report of ``make scan-enable-hold`` stands in for
-it. It times every ``scan_en`` load on its own clock for the window above,
-and it found every load timed, with the worst slacks given below (R1).
+Mode capture is timed on one test clock, tclk, of 40 ns, created on both
+clock ports, so every path between the domains is a single-cycle path
+checked for setup and for hold at the same edge. The procedure needs no
+same-edge hold between the domains, but it is met, with the two clock pins
+driven at the same instant. A pattern may pulse both domains in one capture
+cycle only if the skew between the block's clk and pclk pins stays within
+the smallest same-edge hold slack between the domains, which ``make
+domain-hold`` gives as below (R3). Each row is the worst hold path from one
+domain's registers into the other's, with the 50 ps hold uncertainty of
+capture already taken.
 
-=============================== ======= ============== ==============
-Loads                           Count   Setup, slow    Hold, fast
-                                        (ns)           (ns)
-=============================== ======= ============== ==============
-scan-enable pins of flip-flops  5,108   +25.187        +0.261
-test enables of clock gates     69      +25.156        +0.407
-gates in front of scan outputs  9       +21.814        +0.448
-=============================== ======= ============== ==============
+=============== ========== ========== ==========
+Path            Slow (ns)  Typical    Fast (ns)
+                           (ns)
+=============== ========== ========== ==========
+pclk into clk   +0.563     +0.296     +0.144
+clk into pclk   +0.316     +0.201     +0.128
+=============== ========== ========== ==========
+
+A pclk pin clocked later than the clk pin reduces the margin of the
+clk-into-pclk paths, and a clk pin clocked later that of the pclk-into-clk
+paths.
+The chip may therefore pulse both domains in one capture cycle while its
+clk-to-pclk pin skew stays within 0.128 ns (pclk late) and 0.144 ns (clk
+late) at the fast corner. Beyond that, one domain per capture cycle stays
+the procedure, and the Liberty models, which have no arcs between the
+domains, cannot show the limit.
+
+The sign-off run found the following worst slacks in the test modes (R1).
+In mode shift the worst setup slack is +6.083 ns at the slow corner, on the
+recovery of a register from ``rst_n``, and the worst hold slack +0.102 ns at
+the fast corner, on a scan path inside clk. In mode capture the worst setup
+slack is +21.993 ns at the slow corner, from ``apb_paddr[6]`` into the APB
+read data, and the worst hold slack +0.102 ns at the fast corner, on the
+same scan path as in shift.
 
 7. Port budgets
 ===============
@@ -431,13 +461,12 @@ the chip top. There the Liberty models are to be used, since their arcs
 count from the block's clock pins and include the insertion delay. The
 sign-off run found every port within its budget in all three modes (R1). In
 mode func the output ``vid_in_ready`` keeps the least setup slack of the
-ports, +1.223 ns at the slow corner, and the input ``scan_in[2]`` the least
-hold slack, +0.052 ns at the fast corner. This is also the worst hold slack
-of the block. The 128 history data inputs hold between +0.096 and +0.152 ns
-at the fast corner.
+ports, +1.026 ns at the slow corner, and the input ``apb_pwdata[15]`` the
+least hold slack, +0.123 ns at the fast corner. The 128 history data inputs
+hold between +0.140 and +0.218 ns at the fast corner.
 
 ``test_mode`` is static and has no budget. ``scan_en`` has none in modes
-func and shift, and its window in mode capture is given in section 6.
+func and shift, and its window in mode capture is given in section 6.1.
 ``rst_n`` and ``presetn`` are covered by section 5.
 
 8. Power
@@ -451,14 +480,14 @@ corner (typ_1p20V_25C) in mode func, averaged over the whole workload of
 Group                             Power (mW)
 ================================= ============
 Sequential                        19.12
-Combinational                     4.57
-Clock tree and gates              7.87
-Standard cells, total             31.56
+Combinational                     4.72
+Clock tree and gates              7.99
+Standard cells, total             31.83
 SRAMs (10)                        16.45
-Block, total                      48.00
+Block, total                      48.27
 ================================= ============
 
-The SRAMs take 34% of the total. Leakage is 0.011 mW. The idle power check
+The SRAMs take 34% of the total. Leakage is 0.012 mW. The idle power check
 simulates the same bench on the routed netlist and compares a busy window
 of back-to-back sweeps with an idle window after the pipeline has drained,
 at the typical corner in mode func, on wires extracted from the layout with
@@ -467,12 +496,12 @@ the kit's rules (R1). Its results are given below.
 ================================= ============ ============
 Figure                            Busy (mW)    Idle (mW)
 ================================= ============ ============
-Standard cells                    33.69        3.89
+Standard cells                    33.97        4.17
 SRAMs (outside the ratio)         19.01        0.99
 ================================= ============ ============
 
-The standard cells draw 11.5% of their full-load power when idle, against a
-limit of 15%. More than half of the idle power (2.02 mW, R1) is the clock
+The standard cells draw 12.3% of their full-load power when idle, against a
+limit of 15%. More than half of the idle power (2.24 mW, R1) is the clock
 tree and the clock gates, which keep toggling with no traffic (*Run record:
 idle power of scd*).
 
@@ -508,12 +537,12 @@ the chip.
 The block holds 104 clusters of spare cells for later metal-only changes,
 one within 150 um in x plus y of every logic cell (*Sea-Clutter
 Decorrelator: Specification*, section 10). The largest such distance in
-this layout is 140.9 um (R1). The names of the cells start with
-``spare_``, their inputs are tied and their outputs have no net, and they
-are in the netlist and the GDS of the hand-off. The spare flip-flops have no
-clock and are in no scan chain. Clusters may stand at the signal pins, as
-c076 does beside the diode of ``vid_in_valid`` (section 2.3), but every
-input diode keeps its site at the pin. The chip's own netlist clean-up and
+this layout is 142.9 um, from the input buffer of ``vid_in_data[9]`` to
+cluster c076 (R1). The names of the cells start with ``spare_``, their
+inputs are tied and their outputs have no net, and they are in the netlist
+and the GDS of the hand-off. The spare flip-flops have no clock and are in
+no scan chain. The clusters went in after the port buffers and diodes, so
+every one of those keeps its site at its pin (section 2.3). The chip's own netlist clean-up and
 equivalence runs must keep these cells, and a metal-only change of the
 block is delivered as new views of the same outline and pins.
 
@@ -533,9 +562,9 @@ GDS        the routed block with cells and SRAMs        n/a
 LEF        abstract with pins, antenna figures,         n/a
            obstructions on Metal1 to Metal5 and
            TopMetal1, supply straps as pins
-Liberty    timing models with clock tree paths          slow_1p08V_125C and
-                                                        fast_1p32V_m40C, each
-                                                        in func, shift and
+Liberty    timing models with clock tree paths; the     slow_1p08V_125C and
+           capture models relate each arc to its own    fast_1p32V_m40C, each
+           clock pin                                    in func, shift and
                                                         capture
 Netlist    the routed Verilog netlist, with scan        n/a
 SPEF       the sign-off command's extraction, at a      slow_1p08V_125C and
@@ -553,8 +582,11 @@ the block's south edge, and the grid generator joined them to the TopMetal1
 pins with 7 TopVia2 cuts at each of the 496 crossings of each net, every one
 under a feed point of section 3.2. Each corner's model of each mode was
 timed in a wrapper against the flat block on the same SPEF (largest
-difference 7.1 ps at the slow corner and 2.8 ps at the fast one, tolerance
-20 ps). Each mode's SDC was read on the routed netlist, and the netlist was
+difference 6.8 ps at the slow corner and 3.2 ps at the fast one, tolerance
+20 ps). The capture models are written with one clock of 40 ns on each
+clock pin, because the model writer relates every arc of a clock to the
+first of its source pins; under tclk on both pins, as in the read-back and
+at the chip, they time like the block. Each mode's SDC was read on the routed netlist, and the netlist was
 proven equal to the RTL with scan held off.
 
 The fill step of ``make gds`` places squares on the kit's filler datatypes
@@ -567,11 +599,11 @@ adds on each layer is given below (R5).
 Layer      Fill added
            (% of die)
 ========== ===========
-Metal1     18.19
-Metal2     23.14
-Metal3     21.28
-Metal4     24.82
-Metal5     30.03
+Metal1     17.92
+Metal2     23.03
+Metal3     21.37
+Metal4     24.80
+Metal5     30.01
 TopMetal1  31.74
 Activ      6.16
 TopMetal2  none
@@ -596,20 +628,20 @@ The following figures and views are estimates or rest on an assumption.
 12. Runs
 ========
 
-All runs read the layout of section 1, which the flow of commit 644104a
+All runs read the layout of section 1, which the flow of commit ffdadca
 builds. The commands are given below.
 
 ===== ============================================================ ================================
 Run   Command                                                      Result
 ===== ============================================================ ================================
-R1    ``make signoff`` from a clean clone of commit 644104a        ``SIGNOFF OPEN``, 29 passed, sdc
-                                                                   open (section 6), scan 9 of 9
-                                                                   chains, reset 0 unknown outputs,
-                                                                   idle 11.5%, scan_en 12 of 12 ok
+R1    ``make signoff`` from a clean clone of commit ffdadca        ``SIGNOFF PASS``, 29 passed,
+                                                                   scan 9 of 9 chains, reset 0
+                                                                   unknown outputs, idle 12.3%
 R2    ``signoff run signoff/scd_edgefeed.toml -D build=build       power and ir passed
       --only power,ir -j 4``
-R3    ``make skew``, with ``SKEW_SPEF_DIR`` at the sign-off        12 rows
-      command's parasitics of the same layout
+R3    ``make skew``, with ``SKEW_SPEF_DIR`` at the sign-off        18 rows, 3 corners of domain
+      command's parasitics of the same layout, and ``make          hold
+      domain-hold``
 R4    ``make handoff``, then ``make handoff-check``                views written, read back 5 of 5,
                                                                    the grid trial included
 R5    ``make gds``                                                 filled GDS written
@@ -617,15 +649,13 @@ R6    the layout's DEF and netlist, read for pins, straps,         n/a
       diodes, first cells and scan chains
 ===== ============================================================ ================================
 
-R2 to R6 ran in the same clone as R1. The fill step of R5 and the scan_en
-report, ``make scan-enable-hold`` on the sign-off command's parasitics, ran
-as part of ``make signoff``. The figures of R1 also stand in *Sea-Clutter
-Decorrelator (scd)*, sections 1 and 2.
+R2 to R6 ran in the same clone as R1. The fill step of R5 ran as part of
+``make signoff``. The figures of R1 also stand in *Sea-Clutter Decorrelator
+(scd)*, sections 1 and 2.
 
 The record check of R1 compares the figures with those recorded for this
-layout and passed on all of them. Every check that ran passed except sdc,
-which stays open as in section 6.
+layout and passed on all of them.
 
 The following were not run or not checked: a DRC of the trial grid of R4,
-which stands for one strap pattern only, the chip's own grid, and the halo
-and pin access at a chip top.
+which stands for one strap pattern only, the chip's own grid and clock
+trees, and the halo and pin access at a chip top.
