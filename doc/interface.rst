@@ -49,7 +49,8 @@ apb_pwdata          in     32    pclk
 apb_prdata          out    32    pclk
 apb_pready          out    1     pclk
 apb_pslverr         out    1     pclk
-scan_en             in     1     static    scan shift enable, 0 in functional mode
+scan_en             in     1     tclk      scan shift enable, 0 in functional mode;
+                                           timed on the test clock in capture
 test_mode           in     1     static    bypasses the reset synchronizers, 0 in
                                            functional mode
 scan_in             in     9     clk, pclk scan chain inputs, bits 7 to 0 in clk, bit 8 in pclk
