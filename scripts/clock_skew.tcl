@@ -3,7 +3,8 @@
 # =============================================================================
 
 # Usage, in the layout tool: MODE=func CORNER=slow [SPEF=F.spef] OUT=ROWS clock_skew.tcl
-# Appends one row to OUT for each clock and one for the clk staging registers. Without SPEF the wires are extracted here.
+# Appends one row to OUT for each clock and one for the clk staging
+# registers. Without SPEF the wires are extracted here.
 
 source flow/common.tcl
 
@@ -57,7 +58,7 @@ foreach clock {clk pclk} {
 dict set groups staging [get_pins -of_objects [get_cells u_apb.stg_*] -filter "name == CLK"]
 
 set out [open $::env(OUT) a]
-dict for {clock pins} $groups {
+dict for {group pins} $groups {
     set registers {}
     set macros {}
     foreach pin $pins {
@@ -68,13 +69,13 @@ dict for {clock pins} $groups {
         }
     }
     if {[llength $registers] == 0} {
-        error "clock_skew: no registers in group $clock in mode $mode"
+        error "clock_skew: no registers in group $group in mode $mode"
     }
     set late [arrivals $registers arrival_max_rise]
     set first [tcl::mathfunc::min {*}$late]
     set last [tcl::mathfunc::max {*}$late]
     set macro_mean [expr {[llength $macros] ? [format %.3f [mean [arrivals $macros arrival_max_rise]]] : "-"}]
-    puts $out [format "%-7s %-6s %-8s %-10s %6d %8.3f %8.3f %8.3f %8.3f %8s" $clock $mode $corner $source \
+    puts $out [format "%-7s %-6s %-8s %-10s %6d %8.3f %8.3f %8.3f %8.3f %8s" $group $mode $corner $source \
         [llength $registers] $first [mean $late] $last [expr {$last - $first}] $macro_mean]
 }
 close $out
