@@ -5,17 +5,12 @@
 # Usage: DESIGN=placed .odb or .def, run by the layout tool
 
 source flow/common.tcl
-
-set design_file $::env(DESIGN)
-
 source scripts/check_report.tcl
 
 proc um {value} {
     return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-read_libraries slow
-load $design_file
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]

@@ -5,13 +5,8 @@
 # Usage: DESIGN=placed or routed .odb or .def, run by the layout tool
 
 source flow/common.tcl
-
-set design_file $::env(DESIGN)
-
 source scripts/check_report.tcl
 
-read_libraries slow
-load $design_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

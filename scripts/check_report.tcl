@@ -1,5 +1,5 @@
 # =============================================================================
-# check_report.tcl : result lines and verdict of the layout checks
+# check_report.tcl : layout, result lines and verdict of the layout checks
 # =============================================================================
 
 set failures {}
@@ -13,12 +13,13 @@ proc pass {text} {
     puts "ok   $text"
 }
 
-proc load {path} {
-    if {[file extension $path] eq ".def"} {
-        read_def $path
-    } else {
-        read_db $path
-    }
+# The layout named by DESIGN, .odb or .def, on the slow libraries
+set design_file $::env(DESIGN)
+read_libraries slow
+if {[file extension $design_file] eq ".def"} {
+    read_def $design_file
+} else {
+    read_db $design_file
 }
 
 # A failed check ends the run with an error, so the caller sees it

@@ -6,13 +6,8 @@
 # tool; the expected count comes from the flow's record in FLOW_DIR
 
 source flow/common.tcl
-
-set design_file $::env(DESIGN)
-
 source scripts/check_report.tcl
 
-read_libraries slow
-load $design_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
