@@ -341,4 +341,4 @@ if {$above} {
 # Verdict
 # -----------------------------------------------------------------------------
 
-finish_check check_floorplan $design_file
+finish_check check_floorplan

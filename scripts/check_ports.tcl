@@ -42,7 +42,7 @@ proc judge {what ports bare away farthest} {
     if {$ports == 0} {
         fail "no port found for a $what"
     } elseif {[llength $bare]} {
-        fail "[llength $bare] of $ports ports without the $what: [lrange $bare 0 4]"
+        fail "[llength $bare] of $ports ports without the $what: [lrange $bare 0 $::listed]"
     } else {
         pass "$ports ports, each with its $what"
     }
@@ -66,6 +66,7 @@ proc check_cells {what pattern direction} {
         if {$direction ne "" && [$bterm getIoType] ne $direction} {
             continue
         }
+        # An input that nothing reads needs no buffer
         set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
         if {$pattern ne $::antenna_cell && [llength [lsearch -all -inline -not $cells $::antenna_cell]] == 0} {
             continue
@@ -87,8 +88,6 @@ proc check_cells {what pattern direction} {
 # Port buffers
 # -----------------------------------------------------------------------------
 
-# An input that nothing reads needs no buffer
-
 check_cells "port buffer" sg13g2_buf_* ""
 
 # -----------------------------------------------------------------------------
@@ -101,4 +100,4 @@ check_cells "input diode" $antenna_cell INPUT
 # Verdict
 # -----------------------------------------------------------------------------
 
-finish_check check_ports $design_file
+finish_check check_ports

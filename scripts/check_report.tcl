@@ -23,9 +23,9 @@ if {[file extension $design_file] eq ".def"} {
 }
 
 # A failed check ends the run with an error, so the caller sees it
-proc finish_check {name design} {
+proc finish_check {name} {
     if {[llength $::failures]} {
-        error "$name: [llength $::failures] failure(s) in $design"
+        error "$name: [llength $::failures] failure(s) in $::design_file"
     }
-    puts "$name: $design passed"
+    puts "$name: $::design_file passed"
 }

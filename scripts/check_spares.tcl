@@ -208,4 +208,4 @@ if {$logic == 0 || ![llength $centres]} {
 # Verdict
 # -----------------------------------------------------------------------------
 
-finish_check check_spares $design_file
+finish_check check_spares
