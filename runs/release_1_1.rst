@@ -62,7 +62,7 @@ The open item is the capture mode's pairing of ``scan_en`` with the other
 clock's loads, bounded at one test period against the specification's
 crossing bound (*Run record: test capture mode of scd*). It stands in
 ``signoff/pending`` with a reason starting ``tool:``. The release run
-``SIGNOFF FAIL``, 29 _TEXT
+ended ``SIGNOFF FAIL`` on that item alone, with the other 29 checks passed.
 
 The own checks passed:
 
