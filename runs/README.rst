@@ -17,7 +17,8 @@ For the routed block they are sign-off's, on extracted parasitics, with hold
 at the fast corner, where it is worst. Up to the routed sign-off of commit
 c1a783e the sign-off command timed the cells with the stock flow platform's
 Liberty, revision 0.1.3; from the closure runs on, with the kit's own,
-revision 0.1.4, which the flow uses (*Run record: closure of scd on the frozen RTL*, section 2).
+revision 0.1.4, which the flow uses (*Run record: closure of scd on the
+frozen RTL*, section 2).
 
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 Record                 Commit  STAT   Stage reached  Setup WNS  TNS      Hold WNS   Overflow   DRC   Cell area
@@ -135,6 +136,8 @@ release_1_2            ffdadca 17     filled GDS,    +0.864     0        +0.102 
                                       clone
 release_1_2            ffdadca 17     --release run  +0.864     0        +0.102     0          0     637,439
                                       in that clone
+antenna_strict, a5     ffdadca 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
+                                      on the 1.2 GDS
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their

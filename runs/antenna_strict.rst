@@ -30,13 +30,15 @@ a3    filled GDS of the 1.1 candidate of commit        11 min 31 s 31 rules, 0 m
       6b9b4a3, beside its sign-off record run
 a4    filled GDS of release 1.1 (commit 644104a),      11 min 11 s 31 rules, 0 markers
       beside its release run
+a5    filled GDS of release 1.2 (commit ffdadca),      11 min 31 s 31 rules, 0 markers
+      beside its release run
 ===== ================================================ =========== ============================================
 
 2. Result
 =========
 
 The stricter deck found no marker on the GDS of release 1.0, of the first
-1.1 candidate or of release 1.1, and each antenna ratio of the block
+1.1 candidate, of release 1.1 or of release 1.2, and each antenna ratio of the block
 therefore holds without counting a diode that only a higher metal joins.
 Every input of the block has its own diode at its pin, and the block's own
 routes were repaired against the kit's antenna rules in the flow. The deck
