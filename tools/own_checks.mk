@@ -14,6 +14,7 @@ OWN_NETLIST    ?= $(FLOW_DIR)/$(OWN_STAGE).v
 OWN_SPEF       ?= $(wildcard $(FLOW_DIR)/$(OWN_STAGE).spef)
 SCAN_CHAINS    ?= $(FLOW_DIR)/scan_chains.txt
 IDLE_LIMIT_PCT ?= 15
+DESIGN_JSON    ?= design.json
 
 # Gate-level runs go through the hook with THREADS threads
 OWN_ENV        := SIM_HOOK=tools/gate_sim.sh THREADS=$(THREADS) PNR_RUN='$(PNR_RUN)'
@@ -21,6 +22,7 @@ OWN_ENV        := SIM_HOOK=tools/gate_sim.sh THREADS=$(THREADS) PNR_RUN='$(PNR_R
 SCAN_CHECK     := $(OWN_ENV) python3 scripts/check_scan.py --netlist $(OWN_NETLIST) --chains $(SCAN_CHAINS)
 XRESET_CHECK   := $(OWN_ENV) python3 scripts/check_xreset.py --netlist $(OWN_NETLIST)
 POWER_CHECK     = $(OWN_ENV) python3 scripts/check_idle_power.py --stage $(OWN_STAGE) --flow-dir $(FLOW_DIR) \
+                  --design $(DESIGN_JSON) \
                   $(if $(OWN_SPEF),--spef $(OWN_SPEF))
 
 # -----------------------------------------------------------------------------
