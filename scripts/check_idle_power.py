@@ -34,8 +34,8 @@ def layout_run(script, work, log, settings):
     return open(log).read().splitlines(), time.time() - start
 
 
-def bench_files():
-    design = json.load(open(sim.need_file("design.json")))
+def bench_files(path):
+    design = json.load(open(sim.need_file(path)))
     bench = design["bench"]
     return [sim.need_file(name) for name in bench["files"]], bench["plusargs"]
 
@@ -73,6 +73,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--spef", help="extracted parasitics; placement estimates without it")
+    parser.add_argument("--design", default="design.json", help="design description that names the bench")
     parser.add_argument("--busy", type=int, nargs=2, metavar=("START_NS", "END_NS"))
     parser.add_argument("--idle", type=int, nargs=2, metavar=("START_NS", "END_NS"))
     options = parser.parse_args()
@@ -88,7 +89,7 @@ def main():
     layout_run(os.path.join(HERE, "stage_netlist.tcl"), work, os.path.join(work, "stage_netlist.log"),
                {"STAGE": options.stage, "NETLIST": netlist})
 
-    files, plusargs = bench_files()
+    files, plusargs = bench_files(options.design)
     files = sim.liberty_models(work) + [netlist] + files
 
     # -------------------------------------------------------------------------
