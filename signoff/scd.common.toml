@@ -2,20 +2,9 @@
 # scd.common.toml : sign-off settings shared by the scd runs
 # =============================================================================
 
-design = "design.json"
-
 # A second build folder is judged with -D build=FOLDER
 [vars]
 build = "build"
-
-# -----------------------------------------------------------------------------
-# Files
-# -----------------------------------------------------------------------------
-
-[files]
-synth = "$build/syn/scd_top.v"
-def   = "$build/flow/final.def"
-gds   = "$build/flow/final.gds"
 
 # -----------------------------------------------------------------------------
 # Views
