@@ -3,7 +3,8 @@
 # =============================================================================
 #
 # Usage: DESIGN=.odb or .def of a stage from placement on, run by the layout
-# tool; the expected count comes from the flow's record in FLOW_DIR
+# tool; the expected count comes from the flow's record in FLOW_DIR, and
+# SPARES_USED names the list of spares that a metal-only change used
 
 source flow/common.tcl
 source scripts/check_report.tcl
@@ -43,6 +44,53 @@ if {[llength $short]} {
 }
 
 # -----------------------------------------------------------------------------
+# Spares used by a metal-only change
+# -----------------------------------------------------------------------------
+
+# A spare is in use once an input leaves its cluster's ties or an output has a
+# net. SPARES_USED names the list that a change used; without it none may be.
+proc spare_used {inst prefix} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+                return 1
+            }
+        } elseif {$net eq "NULL" || ![string match ${prefix}_* [$net getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set expected_used {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set channel [open $::env(SPARES_USED)]
+    set expected_used [lsort [split [string trim [read $channel]] \n]]
+    close $channel
+}
+set used {}
+set used_clusters [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_(c\d+))_} [$inst getName] -> prefix number] && [spare_used $inst $prefix]} {
+        lappend used [$inst getName]
+        dict set used_clusters $number 1
+    }
+}
+set used [lsort $used]
+foreach name $used {
+    puts "spares used $name"
+}
+if {$used ne $expected_used} {
+    fail "[llength $used] spares in use, [llength $expected_used] expected: [lrange $used 0 9]"
+} else {
+    pass "[llength $used] spares in use in [dict size $used_clusters] clusters, as expected"
+}
+
+# -----------------------------------------------------------------------------
 # Complete clusters
 # -----------------------------------------------------------------------------
 
@@ -63,6 +111,9 @@ dict for {number insts} $members {
         lappend incomplete c$number
         continue
     }
+    if {[dict exists $used_clusters c$number]} {
+        continue
+    }
     set x0 inf
     set y0 inf
     set x1 -inf
@@ -80,10 +131,11 @@ if {[llength $incomplete]} {
     fail "[llength $incomplete] incomplete clusters: [lrange $incomplete 0 9]"
 }
 set inserted [dict get $record clusters]
-if {[llength $centres] < $inserted || $inserted == 0} {
-    fail "[llength $centres] complete clusters of $cluster_size cells, $inserted inserted"
+set text "[llength $centres] complete clusters of $cluster_size cells, $inserted inserted, [dict size $used_clusters] in use"
+if {[llength $centres] + [dict size $used_clusters] < $inserted || $inserted == 0} {
+    fail $text
 } else {
-    pass "[llength $centres] complete clusters of $cluster_size cells, $inserted inserted"
+    pass $text
 }
 
 # -----------------------------------------------------------------------------
@@ -197,7 +249,12 @@ if {$logic == 0 || ![llength $centres]} {
 } else {
     set text [format "largest distance %.1f um, from %s to cluster %s, over %d logic cells (%d off the rows)" \
         [expr {$worst / $dbu}] $worst_cell $worst_cluster $logic $off_rows]
-    if {$worst > $spare_reach * $dbu} {
+    # The reach rule holds where the clusters were inserted; after a change a
+    # used cluster leaves its area to its neighbours, and the figure is given
+    # for the next change
+    if {[dict size $used_clusters]} {
+        puts "note $text, to the clusters left complete; not held to $spare_reach um after a change"
+    } elseif {$worst > $spare_reach * $dbu} {
         fail "$text, over $spare_reach um"
     } else {
         pass $text
