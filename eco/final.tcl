@@ -1,0 +1,63 @@
+# =============================================================================
+# final.tcl : final database of the metal-only change
+# =============================================================================
+
+source flow/common.tcl
+source eco/config.tcl
+
+set eco_dir $::env(ECO_DIR)
+
+read_libraries {slow fast}
+read_def $eco_dir/final.def
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# dont_touch of the edited database
+# -----------------------------------------------------------------------------
+
+set channel [open $eco_dir/dont_touch.txt]
+set entries [split [string trim [read $channel]] \n]
+close $channel
+foreach entry $entries {
+    lassign $entry kind name
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object eq "NULL"} {
+        error "eco: $kind $name of the dont_touch list is missing"
+    }
+    $object setDoNotTouch 1
+}
+puts "eco: dont_touch set again on [llength $entries] instances and nets"
+
+# -----------------------------------------------------------------------------
+# Checks of the routed change
+# -----------------------------------------------------------------------------
+
+set antenna_nets [check_antennas -report_file $eco_dir/antenna.rpt]
+puts "eco: $antenna_nets nets with antenna violations"
+
+detailed_route -check_only -output_drc $eco_dir/drc.rpt
+set channel [open $eco_dir/drc.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
+puts "eco: $markers router violations"
+
+set channel [open $eco_dir/changed_nets.txt]
+set changed [split [string trim [read $channel]] \n]
+close $channel
+set length 0
+foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        set length [expr {$length + [$wire getLength]}]
+    }
+}
+puts [format "eco: %.1f um of wire on %d changed nets" \
+    [expr {double($length) / [$block getDbUnitsPerMicron]}] [llength $changed]]
+
+if {$antenna_nets > 0 || $markers > 0} {
+    error "eco: FAIL $antenna_nets antenna nets and $markers router violations"
+}
+
+write_db $eco_dir/final.odb
+write_verilog $eco_dir/final.v
+puts "saved $eco_dir/final.odb"
