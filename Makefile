@@ -13,6 +13,7 @@ BUILD       ?= build
 TECH_DIR    := $(BUILD)/tech
 SYN_DIR     := $(BUILD)/syn
 FLOW_DIR    := $(BUILD)/flow
+ECO_DIR     := $(BUILD)/eco
 RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 HASH        := scripts/content_hash.sh
 
@@ -129,17 +130,22 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_STAGE).odb
 
 gds: $(FLOW_DIR)/final.gds
 
-# The merged layout, then metal and active fill in its top cell
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py flow/fill.py
-	klayout -zz -r flow/gds.py -rd def=$(FLOW_DIR)/final.def -rd out=$(FLOW_DIR)/final_unfilled.gds \
+# The merged layout of a folder's final.def, then metal and active fill in its
+# top cell: $(call merge_gds,FOLDER)
+define merge_gds
+	klayout -zz -r flow/gds.py -rd def=$(1)/final.def -rd out=$(1)/final_unfilled.gds \
 	    -rd lefs=$(subst $(space),$(comma),$(strip $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))) \
 	    -rd gds=$(subst $(space),$(comma),$(strip $(CELL_GDS) $(MACRO_GDS))) \
 	    -rd map=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
-	    > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
-	tail -1 $(FLOW_DIR)/gds.log
-	klayout -zz -r flow/fill.py -rd gds=$(FLOW_DIR)/final_unfilled.gds -rd out=$@ -rd threads=$(THREADS) \
-	    > $(FLOW_DIR)/fill.log 2>&1 || { tail -20 $(FLOW_DIR)/fill.log; exit 1; }
-	tail -1 $(FLOW_DIR)/fill.log
+	    > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+	tail -1 $(1)/gds.log
+	klayout -zz -r flow/fill.py -rd gds=$(1)/final_unfilled.gds -rd out=$(1)/final.gds -rd threads=$(THREADS) \
+	    > $(1)/fill.log 2>&1 || { tail -20 $(1)/fill.log; exit 1; }
+	tail -1 $(1)/fill.log
+endef
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py flow/fill.py
+	$(call merge_gds,$(FLOW_DIR))
 
 # Skew and insertion delay of each clock and of the clk staging registers, by
 # mode and corner on the final layout; SKEW_SPEF_DIR takes the sign-off
@@ -160,34 +166,38 @@ skew: $(FLOW_DIR)/final.odb scripts/clock_skew.tcl tools/hooks/extraction.tcl
 	[ $$(wc -l < $$rows) -eq 18 ] || { echo "skew: $$(wc -l < $$rows) rows, 18 expected"; exit 1; }
 	cat $(FLOW_DIR)/reports/clock_skew.txt
 
-# Views for the chip top, each corner's model in a session of its own
-HANDOFF_DIR := $(BUILD)/handoff
+# Views for the chip top, each corner's model in a session of its own, from
+# the released layout: the metal-only change of release 1.3
+HANDOFF_DIR      := $(BUILD)/handoff
+HANDOFF_FLOW_DIR ?= $(ECO_DIR)/flow
+HANDOFF_ENV       = FLOW_DIR=$(HANDOFF_FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
 
 # The models and SPEF come from the sign-off command's parasitics of the same
 # layout, so make signoff runs first
-HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+HANDOFF_SPEF_DIR ?= $(ECO_SIGNOFF_OUT)/parasitics
 HANDOFF_MODES    := func shift capture
 
-handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
+handoff: $(HANDOFF_FLOW_DIR)/final.odb $(HANDOFF_FLOW_DIR)/final.gds flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	    corner=$${pair%%:*}; spef=$(HANDOFF_SPEF_DIR)/$${pair#*:}.spef; \
-	    [ $$spef -nt $(FLOW_DIR)/final.def ] || { echo "handoff: $$spef is missing or older than the layout"; exit 1; }; \
+	    [ $$spef -nt $(HANDOFF_FLOW_DIR)/final.def ] \
+	        || { echo "handoff: $$spef is missing or older than the layout"; exit 1; }; \
 	    cp $$spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
 	    for mode in $(HANDOFF_MODES); do \
-	        VIEW=model CORNER=$$corner MODE=$$mode SPEF=$$spef HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl \
+	        VIEW=model CORNER=$$corner MODE=$$mode SPEF=$$spef $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl \
 	            > $(HANDOFF_DIR)/model_$${corner}_$$mode.log 2>&1 \
 	            || { tail -20 $(HANDOFF_DIR)/model_$${corner}_$$mode.log; exit 1; }; \
 	    done; \
 	done
 	for mode in $(HANDOFF_MODES); do \
-	    VIEW=sdc MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl \
+	    VIEW=sdc MODE=$$mode $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl \
 	        > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
 	done
-	VIEW=abstract HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl \
+	VIEW=abstract $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl \
 	    > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
 	$(MAKE) --no-print-directory handoff-antenna
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/scd_top.gds
+	cp $(HANDOFF_FLOW_DIR)/final.gds $(HANDOFF_DIR)/scd_top.gds
 	@for view in scd_top.gds scd_top.lef scd_top.v scd_top_slow.lib scd_top_fast.lib \
 	        scd_top_slow_shift.lib scd_top_fast_shift.lib scd_top_slow_capture.lib scd_top_fast_capture.lib \
 	        scd_top_slow.spef scd_top_fast.spef scd_top_func.sdc scd_top_shift.sdc scd_top_capture.sdc; do \
@@ -201,14 +211,18 @@ handoff: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds flow/handoff.tcl
 
 .PHONY: signoff
 
-# Every stage to GDS, the sign-off command over both modes, then the project's
-# own checks, which run even when sign-off fails
+# Every stage to GDS and the metal-only change on it, then for each the
+# sign-off command and the project's own checks, which run even when
+# sign-off fails
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
 
-signoff: final gds
+signoff: final gds eco eco-gds eco-synth eco-src
 	@status=0; \
 	signoff run signoff/scd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-checksum-bad || status=1; \
+	signoff run signoff/scd_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 # doc/layout.png is the routed block drawn by this target, without the grid,
@@ -323,7 +337,7 @@ ci-bench:
 	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Every CI piece runs; the closing line counts passes and failures
-CI_TARGETS := ci-bench check-withdrawn ci-flow ci-floorplan ci-early ci-equiv
+CI_TARGETS := ci-bench ci-bench-eco check-withdrawn ci-flow ci-floorplan ci-early ci-equiv
 
 ci-all:
 	@passed=0; failed=0; failures=""; \
@@ -353,3 +367,4 @@ own-checks: check-scan check-xreset check-idle-power
 include mk/reports.mk
 include mk/handoff.mk
 include mk/antenna.mk
+include mk/eco.mk

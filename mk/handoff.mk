@@ -10,7 +10,7 @@
 READBACK_DIR     ?= $(HANDOFF_DIR)/readback
 READBACK_RUN      = scripts/readback_run.sh
 READBACK_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
-READBACK_ENV      = HANDOFF_DIR=$(HANDOFF_DIR)
+READBACK_ENV      = $(HANDOFF_ENV)
 LIB_TOLERANCE_PS ?= 20
 
 # -----------------------------------------------------------------------------
@@ -20,7 +20,7 @@ LIB_TOLERANCE_PS ?= 20
 # Runs after the abstract is written, inside the handoff rule; the LEF is
 # replaced only once every port has its figure
 handoff-antenna:
-	ANTENNA_TABLE=$(HANDOFF_DIR)/port_antenna.txt $(PNR_RUN) scripts/port_antenna.tcl \
+	ANTENNA_TABLE=$(HANDOFF_DIR)/port_antenna.txt FLOW_DIR=$(HANDOFF_FLOW_DIR) $(PNR_RUN) scripts/port_antenna.tcl \
 	    > $(HANDOFF_DIR)/antenna.log 2>&1 || { tail -20 $(HANDOFF_DIR)/antenna.log; exit 1; }
 	tail -1 $(HANDOFF_DIR)/antenna.log
 	python3 scripts/lef_antenna.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/port_antenna.txt \
@@ -49,7 +49,7 @@ handoff-check:
 # Abstract with the kit's tech LEF, against the layout's DEF
 handoff-check-lef:
 	@$(READBACK_RUN) $(READBACK_DIR)/lef.txt $(READBACK_DIR)/lef.log \
-	    env $(READBACK_ENV) DEF=$(FLOW_DIR)/final.def REPORT=$(READBACK_DIR)/lef.txt \
+	    env $(READBACK_ENV) DEF=$(HANDOFF_FLOW_DIR)/final.def REPORT=$(READBACK_DIR)/lef.txt \
 	    $(PNR_RUN) scripts/readback_lef.tcl
 
 # The abstract under a chip's TopMetal2 straps, its vias against the feed points
@@ -92,11 +92,15 @@ handoff-check-sdc:
 	done; \
 	exit $$status
 
-# The routed netlist against the RTL, as ci-equiv proves a stage
-handoff-check-netlist:
+# The routed netlist against the RTL of its release, as ci-equiv proves a
+# stage: the patched RTL for the layout of the change
+HANDOFF_SYN_DIR ?= $(if $(filter $(ECO_DIR)/flow,$(HANDOFF_FLOW_DIR)),$(ECO_DIR)/syn,$(SYN_DIR))
+
+handoff-check-netlist: $(HANDOFF_SYN_DIR)/$(TOP).v
 	@$(READBACK_RUN) $(READBACK_DIR)/netlist.txt $(READBACK_DIR)/netlist.log \
 	    env EQUIV_RUN='$(EQUIV_RUN)' scripts/readback_netlist.sh $(READBACK_DIR)/netlist.txt \
-	    $(READBACK_DIR)/equiv $(SYN_DIR)/rtl.f $(HANDOFF_DIR)/$(TOP).v $(SYN_DIR)/stages STAT_COUNT=$(STAT_COUNT) \
+	    $(READBACK_DIR)/equiv $(HANDOFF_SYN_DIR)/rtl.f $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SYN_DIR)/stages \
+	    STAT_COUNT=$(STAT_COUNT) \
 	    $$(tclsh scripts/liberty_list.tcl $(TECH_DIR)/libraries.tcl slow)
 
 # -----------------------------------------------------------------------------

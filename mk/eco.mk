@@ -1,0 +1,152 @@
+# =============================================================================
+# eco.mk : release 1.3, a metal-only change on the release 1.2 layout
+# =============================================================================
+
+.PHONY: eco-src eco-synth eco eco-gds eco-signoff eco-own-checks eco-checksum-bad ci-bench-eco
+
+ECO_SRC         := $(ECO_DIR)/src
+ECO_SYN_DIR     := $(ECO_DIR)/syn
+ECO_FLOW_DIR    := $(ECO_DIR)/flow
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco
+ECO_PATCHES     := eco/rtl.patch eco/model.patch eco/bench.patch eco/design.patch
+ECO_RTL_FILES    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+BENCH_FILES     := $(wildcard tb/*.sv tb/models/*.v)
+
+# -----------------------------------------------------------------------------
+# Patched copy of the RTL, model, bench and design description
+# -----------------------------------------------------------------------------
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/inputs.sha: FORCE
+	@mkdir -p $(ECO_SRC)
+	@$(HASH) $@ $(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES)
+
+# The copy's description names the copy's files, from the project's root
+$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(ECO_SRC)/base.json
+	cp -r rtl tb $(ECO_SRC)/
+	cp design.json $(ECO_SRC)/base.json
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; \
+	    source, folder, out = sys.argv[1:]; design = json.load(open(source)); \
+	    move = lambda path: folder + "/" + path if path.split("/")[0] in ("rtl", "tb") else path; \
+	    design["files"] = [move(path) for path in design["files"]]; \
+	    design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
+	    design["model"] = move(design["model"]); \
+	    json.dump(design, open(out, "w"), indent=2)' $(ECO_SRC)/base.json $(ECO_SRC) $@
+
+# -----------------------------------------------------------------------------
+# Synthesis of the patched RTL, for the equivalence of the change
+# -----------------------------------------------------------------------------
+
+eco-synth: $(ECO_SYN_DIR)/$(TOP).v
+
+$(ECO_SYN_DIR)/inputs.sha: $(ECO_SRC)/design.json $(TECH_DIR)/libraries.tcl FORCE
+	@mkdir -p $(ECO_SYN_DIR)
+	@printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYN_DIR)/rtl.f
+	@$(HASH) $@ tools/synth.tcl $(ECO_SYN_DIR)/rtl.f $(ECO_RTL_FILES) $(SDC_FILES) $(TECH_DIR)/libraries.tcl \
+	    -- STAT_COUNT=$(STAT_COUNT)
+
+$(ECO_SYN_DIR)/$(TOP).v: $(ECO_SYN_DIR)/inputs.sha
+	@echo "synthesis of the change: log in $(ECO_SYN_DIR)/synth.log"
+	$(SYNTH_RUN) libraries $(TECH_DIR)/libraries.tcl files $(ECO_SYN_DIR)/rtl.f top $(TOP) \
+	    stat $(STAT_COUNT) sdc constraints/scd_flow.sdc out $(ECO_SYN_DIR) > $(ECO_SYN_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(ECO_SYN_DIR)/synth.log; exit 1; }
+	tclsh scripts/cell_count.tcl $@ $(TOP) | tee $(ECO_SYN_DIR)/cell_count.txt
+
+# -----------------------------------------------------------------------------
+# The change on the routed database
+# -----------------------------------------------------------------------------
+
+ECO_SCRIPTS := eco/config.tcl eco/edit.tcl eco/route.tcl eco/splice.py eco/final.tcl
+ECO_ENV      = FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_FLOW_DIR)
+
+eco: $(ECO_FLOW_DIR)/final.odb
+
+$(ECO_FLOW_DIR)/inputs.sha: $(FLOW_DIR)/final.odb FORCE
+	@mkdir -p $(ECO_FLOW_DIR)
+	@$(HASH) $@ $(ECO_SCRIPTS) $(FLOW_COMMON) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def
+
+# Edit, route of the changed nets alone, splice and the final database, each
+# in a session of its own
+$(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/inputs.sha
+	@for step in edit route; do \
+	    echo "change: $$step, log in $(ECO_FLOW_DIR)/$$step.log"; \
+	    $(ECO_ENV) $(PNR_RUN) eco/$$step.tcl > $(ECO_FLOW_DIR)/$$step.log 2>&1 \
+	        || { tail -20 $(ECO_FLOW_DIR)/$$step.log; exit 1; }; \
+	    grep -E "^eco:" $(ECO_FLOW_DIR)/$$step.log; \
+	done
+	python3 eco/splice.py $(ECO_FLOW_DIR)/1_edit.def $(ECO_FLOW_DIR)/2_route.def \
+	    $(ECO_FLOW_DIR)/changed_nets.txt $(ECO_FLOW_DIR)/final.def
+	$(ECO_ENV) $(PNR_RUN) eco/final.tcl > $(ECO_FLOW_DIR)/final.log 2>&1 \
+	    || { tail -20 $(ECO_FLOW_DIR)/final.log; exit 1; }
+	grep -E "^eco:" $(ECO_FLOW_DIR)/final.log
+	DESIGN=$@ SPARES_USED=$(ECO_FLOW_DIR)/spares_used.txt $(PNR_RUN) scripts/check_spares.tcl 2>&1 \
+	    | tee $(ECO_FLOW_DIR)/spares.log | grep -E "^(spares used|ok|FAIL|note|check_|Error)"
+	DESIGN=$@ $(PNR_RUN) scripts/check_ports.tcl 2>&1 | grep -E "^(ok|FAIL|check_|Error)"
+
+eco-gds: $(ECO_FLOW_DIR)/final.gds
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/gds.py flow/fill.py
+	$(call merge_gds,$(ECO_FLOW_DIR))
+
+# The change must stop on a base DEF with one cell a site away
+eco-checksum-bad: $(FLOW_DIR)/final.def
+	@mkdir -p $(ECO_DIR)/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    start = text.index("\nCOMPONENTS "); \
+	    shifted = lambda match: "%s( %d " % (match.group(1), int(match.group(2)) + 480); \
+	    text = text[:start] + re.sub(r"(\+ (?:PLACED|FIXED) )\( (\d+) ", shifted, text[start:], count=1); \
+	    open(sys.argv[2], "w").write(text)' $(FLOW_DIR)/final.def $(ECO_DIR)/bad/moved_cell.def
+	@cmp -s $(FLOW_DIR)/final.def $(ECO_DIR)/bad/moved_cell.def && { echo "eco-checksum-bad: no cell moved"; exit 1; } || true
+	@if BASE_DEF=$(ECO_DIR)/bad/moved_cell.def FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR)/bad \
+	        $(PNR_RUN) eco/edit.tcl > $(ECO_DIR)/bad/edit.log 2>&1; then \
+	    echo "eco-checksum-bad: the change ran on a moved cell"; exit 1; \
+	fi
+	@grep -E "eco: FAIL .* has SHA-256" $(ECO_DIR)/bad/edit.log \
+	    || { echo "eco-checksum-bad: the change stopped for another reason"; exit 1; }
+	@echo "eco-checksum-bad: the change stops on a base DEF that differs from release 1.2, as it must"
+
+# -----------------------------------------------------------------------------
+# Sign-off and the own checks of the change
+# -----------------------------------------------------------------------------
+
+eco-signoff: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.gds $(ECO_SYN_DIR)/$(TOP).v $(ECO_SRC)/design.json
+	signoff run signoff/scd_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT)
+
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_DIR)/own \
+	    SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt DESIGN_JSON=$(ECO_SRC)/design.json
+
+# The change's bench on the patched RTL, beside the base design's in CI
+ci-bench-eco: $(ECO_SRC)/design.json
+	signoff run signoff/scd_eco.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff-ci-eco
+
+# -----------------------------------------------------------------------------
+# Paths of the change, before and after
+# -----------------------------------------------------------------------------
+
+.PHONY: eco-paths
+
+# Worst setup and hold slack of each changed path on the base layout and on
+# the change, each on its own sign-off parasitics, one session a corner
+ECO_PATHS = $(ECO_DIR)/reports/changed_paths.txt
+
+eco-paths: $(ECO_FLOW_DIR)/final.odb scripts/changed_paths.tcl
+	@mkdir -p $(ECO_DIR)/reports
+	@rm -f $(ECO_PATHS).new
+	@for layout in base:$(FLOW_DIR):$(SIGNOFF_OUT) eco:$(ECO_FLOW_DIR):$(ECO_SIGNOFF_OUT); do \
+	    IFS=: read -r label folder parasitics <<< "$$layout"; \
+	    for mode in func shift capture; do for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	        corner=$${pair%%:*}; log=$(ECO_DIR)/reports/changed_paths_$${label}_$${mode}_$$corner.log; \
+	        FLOW_DIR=$$folder MODE=$$mode CORNER=$$corner SPEF=$$parasitics/parasitics/$${pair#*:}.spef \
+	            LABEL=$$label OUT=$(ECO_PATHS).new $(PNR_RUN) scripts/changed_paths.tcl > $$log 2>&1 \
+	            || { tail -5 $$log; rm -f $(ECO_PATHS).new; exit 1; }; \
+	    done; done; \
+	done
+	@mv $(ECO_PATHS).new $(ECO_PATHS)
+	cat $(ECO_PATHS)

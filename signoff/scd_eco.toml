@@ -1,0 +1,55 @@
+# =============================================================================
+# scd_eco.toml : sign-off of release 1.3, the metal-only change
+# =============================================================================
+
+include = ["signoff/scd.limits.toml", "signoff/scd.common.toml", "signoff/scd.feed.toml"]
+name    = "scd-eco"
+
+# The patched copy that make writes from the base design and eco/
+design = "$build/eco/src/design.json"
+
+[files]
+synth = "$build/eco/syn/scd_top.v"
+def   = "$build/eco/flow/final.def"
+gds   = "$build/eco/flow/final.gds"
+
+# Over 21,000 cells the extra rules run on one core for longer than the rest
+# of the sign-off together, as for the base design
+[decks]
+extra_rules = false
+
+# -----------------------------------------------------------------------------
+# Frozen base layers of release 1.2
+# -----------------------------------------------------------------------------
+
+# The change stops unless this DEF has the SHA-256 recorded at release 1.2
+[frozen]
+start  = "$build/flow/final.def"
+keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+reason = "release 1.3 is a metal-only revision of wafers made with the base layers of release 1.2"
+
+# -----------------------------------------------------------------------------
+# Targets of the change (specification, section 11)
+# -----------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Four new gate outputs, five nets that gain or lose a gate pin and three
+# spare tie nets
+[[goal]]
+figure = "nets_rerouted"
+max = 12
