@@ -306,12 +306,16 @@ if {$placement_after ne $placement_before} {
 puts "eco: [dict size $placement_after] instances, each with the master, place and orientation of release 1.2"
 
 # The changed nets lose their wires and are routed again on their own
-foreach name [dict keys $changed] {
+set removed 0
+foreach name [lsort [dict keys $changed]] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
+        puts [format "eco: %s loses %.1f um of wire" $name [expr {double([$wire getLength]) / $dbu}]]
+        set removed [expr {$removed + [$wire getLength]}]
         odb::dbWire_destroy $wire
     }
 }
+puts [format "eco: %.1f um of wire removed from the changed nets" [expr {double($removed) / $dbu}]]
 
 set channel [open $eco_dir/changed_nets.txt w]
 puts $channel [join [lsort [dict keys $changed]] \n]

@@ -44,15 +44,16 @@ puts "eco: $markers router violations"
 set channel [open $eco_dir/changed_nets.txt]
 set changed [split [string trim [read $channel]] \n]
 close $channel
+set dbu [$block getDbUnitsPerMicron]
 set length 0
 foreach name $changed {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
+        puts [format "eco: %s has %.1f um of wire" $name [expr {double([$wire getLength]) / $dbu}]]
         set length [expr {$length + [$wire getLength]}]
     }
 }
-puts [format "eco: %.1f um of wire on %d changed nets" \
-    [expr {double($length) / [$block getDbUnitsPerMicron]}] [llength $changed]]
+puts [format "eco: %.1f um of wire on %d changed nets" [expr {double($length) / $dbu}] [llength $changed]]
 
 if {$antenna_nets > 0 || $markers > 0} {
     error "eco: FAIL $antenna_nets antenna nets and $markers router violations"

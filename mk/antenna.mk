@@ -4,7 +4,8 @@
 
 .PHONY: antenna-strict antenna-strict-bad
 
-ANTENNA_GDS     ?= $(FLOW_DIR)/final.gds
+# The released layout, the metal-only change of release 1.3
+ANTENNA_GDS     ?= $(ECO_DIR)/flow/final.gds
 ANTENNA_DIR     ?= $(BUILD)/antenna-strict
 ANTENNA_TOP     ?= $(TOP)
 ANTENNA_TIMEOUT ?= 3600

@@ -8,7 +8,7 @@ ECO_SRC         := $(ECO_DIR)/src
 ECO_SYN_DIR     := $(ECO_DIR)/syn
 ECO_FLOW_DIR    := $(ECO_DIR)/flow
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco
-ECO_PATCHES     := eco/rtl.patch eco/model.patch eco/bench.patch eco/design.patch
+ECO_PATCHES     := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_RTL_FILES    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 BENCH_FILES     := $(wildcard tb/*.sv tb/models/*.v)
 
@@ -24,19 +24,19 @@ $(ECO_SRC)/inputs.sha: FORCE
 
 # The copy's description names the copy's files, from the project's root
 $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(ECO_SRC)/base.json
-	cp -r rtl tb $(ECO_SRC)/
-	cp design.json $(ECO_SRC)/base.json
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(ECO_SRC)/patched.json
+	cp -r rtl tb design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	    patch -d $(ECO_SRC) -p1 -s --batch --no-backup-if-mismatch < $$patch || exit 1; \
 	done
+	mv $(ECO_SRC)/design.json $(ECO_SRC)/patched.json
 	python3 -c 'import json, sys; \
 	    source, folder, out = sys.argv[1:]; design = json.load(open(source)); \
 	    move = lambda path: folder + "/" + path if path.split("/")[0] in ("rtl", "tb") else path; \
 	    design["files"] = [move(path) for path in design["files"]]; \
 	    design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
 	    design["model"] = move(design["model"]); \
-	    json.dump(design, open(out, "w"), indent=2)' $(ECO_SRC)/base.json $(ECO_SRC) $@
+	    json.dump(design, open(out, "w"), indent=2)' $(ECO_SRC)/patched.json $(ECO_SRC) $@
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL, for the equivalence of the change
