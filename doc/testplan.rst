@@ -156,48 +156,50 @@ Status           each STATUS bit where its value is settled at both ends of the 
 =======
 
 The runs are listed below with the design review findings of *Sea-Clutter
-Decorrelator: Design Review* that each covers. Times are for one run in
-Verilator, as sign-off's bench check measured them.
+Decorrelator: Design Review* that each covers. Each time is the wall time of
+one run of this bench on the base RTL in Verilator 5.046, taken as the median
+of four passes over the twelve runs, made one run at a time on a shared
+machine.
 
 ======================== ========================================================== ========== ============= ========
 Run                      Content                                                    Findings   Interface     Time (s)
 ======================== ========================================================== ========== ============= ========
 ``+test=workload``       two rounds of full sweeps over the four carriers back to   S3         1.4 to 1.6,   0.5
                          back, then 2,000 idle cycles and a SNAPSHOT                           4.5
-``+test=stalls +seed=1`` 70 random sweeps of 0 to 1,040 cells with stray cells and  S3         1.2 to 1.6,   1.3
+``+test=stalls +seed=1`` 70 random sweeps of 0 to 1,040 cells with stray cells and  S3         1.2 to 1.6,   1.4
                          cut sweeps, random stalls on all four streams, random                 4, 5.3
                          commits, writes, STATUS reads, SNAPSHOTs and two REINITs
-``+test=stalls +seed=2`` the same with another seed                                 S3         as above      1.0
-``+test=commits``        24 back-to-back sweeps of 160 cells with every field       R1, S4, S5 4.4, 4.5      0.1
+``+test=stalls +seed=2`` the same with another seed                                 S3         as above      1.4
+``+test=commits``        24 back-to-back sweeps of 160 cells with every field       R1, S4, S5 4.4, 4.5      0.3
                          changed at each header, a second COMMIT rejected while
                          pending, a COMMIT in a 40-cycle gap of an open sweep
-``+test=shadow``         writes to every shadow register right after each COMMIT,   R2, S2     4.4           0.3
+``+test=shadow``         writes to every shadow register right after each COMMIT,   R2, S2     4.4           0.4
                          COMMITs with no video, a header at each of 48 phases of a
                          COMMIT, a second COMMIT rejected while pending
-``+test=resets +seed=1`` ``rst_n``, ``presetn`` and both for 80 ns in mid-traffic   R3, S1, S2 4.1, 4.4 to   6.4
+``+test=resets +seed=1`` ``rst_n``, ``presetn`` and both for 80 ns in mid-traffic   R3, S1, S2 4.1, 4.4 to   7.0
                          from random states, after odd and even commit counts, with            4.6, 5
                          an APB access and a beat offered in the first cycle after
                          each; the three reset sweeps of section 3.1; a COMMIT
                          rejected under ``rst_n``
-``+test=resets +seed=2`` the same with another seed, the COMMIT and the REINIT of   R3, S1, S2 as above      6.4
+``+test=resets +seed=2`` the same with another seed, the COMMIT and the REINIT of   R3, S1, S2 as above      6.8
                          the sweeps on the other offsets
-``+test=reinit``         REINIT during the last cells of a full sweep, with and     R4, S6     5.3           1.3
+``+test=reinit``         REINIT during the last cells of a full sweep, with and     R4, S6     5.3           1.0
                          without ``vid_out`` held, then each carrier's next full
                          sweep from initial values; REINIT at 12 offsets from the
                          start of a sweep; REINIT with cells 0 to 7 held in E2 to
                          E9 for 600 cycles by a withheld history word, and with a
                          header and a cell waiting in the input buffer behind a
                          held ``vid_out``
-``+test=short``          sweeps of 0 to 8 cells back to back in every order of      R5         2.2, 2.3      0.3
+``+test=short``          sweeps of 0 to 8 cells back to back in every order of      R5         2.2, 2.3      0.6
                          carrier and length (1,297 sweeps), and the example of
                          interface 2.3
-``+test=half``           back-to-back sweeps of 512 to 520 cells, on one carrier    R6         1.6           0.3
+``+test=half``           back-to-back sweeps of 512 to 520 cells, on one carrier    R6         1.6           0.5
                          and on changing carriers
-``+test=framing``        cells before any header, sweeps of 1,024, 1,027 and 1,030  S4, S5     1.3, 4.4      0.2
+``+test=framing``        cells before any header, sweeps of 1,024, 1,027 and 1,030  S4, S5     1.3, 4.4      0.3
                          cells, headers in open sweeps, a COMMIT in a gap of an
                          open sweep, a rank change with the flagged header directly
                          after the last cell
-``+test=registers``      register map, masks and errors, every COMMAND combination, R3         4, 5.4, 5.5   0.3
+``+test=registers``      register map, masks and errors, every COMMAND combination, R3         4, 5.4, 5.5   0.4
                          counters, STATUS bits, ``presetn`` alone, a long ``rst_n``
                          with rejected commands
 ======================== ========================================================== ========== ============= ========
@@ -297,10 +299,13 @@ Figure                    Meaning
 ``make bench-verilator`` builds the bench in Verilator and runs every run that
 design.json lists. ``make bench-sim`` runs them in the simulator. Both add the
 kit's SRAM model and a clock-gate cell model, and fail when any run fails. All
-twelve runs take about 16 s in Verilator, of which the two resets runs take
-13 s, and the build about 20 s. In sign-off's gate-level simulation each
-resets run takes about 75 s. The runs must stay under 40 s together,
-because sign-off repeats them for every mutant and in gate-level simulation.
+twelve runs take about 20 s in Verilator, of which the two resets runs take
+14 s, and the build about 20 s. These figures add up the medians of section
+3, and the build was timed twice, at 19.6 s and 20.3 s. The four passes took
+18.4 to 21.5 s each, as the load of the shared machine changed. In sign-off's
+gate-level simulation each resets run takes about 75 s. The runs must stay
+under 40 s together, because sign-off repeats them for every mutant and in
+gate-level simulation.
 
 7. Sensitivity
 ==============
@@ -409,3 +414,170 @@ between 3 clk cycles and the completion may be kept or discarded. Resets are
 asserted and released only clear of the clock edges, so the bench does not
 test a reset that changes at an edge. The reset sweeps run with stall-free
 traffic, and the stalls runs have no resets.
+
+10. Release 1.3
+===============
+
+Release 1.3 changes the output in metal only. The chip's scan converter
+writes its end-of-sweep marker over the last range cell of every sweep, so
+the cell beat on ``vid_out`` that carries ``vid_out_last`` has its detection
+flag, bit 8, at 0 whatever its video and THRESHOLD, and DETECTIONS does not
+count that cell. The video, the header beats, the latency of 18 cycles and
+the throughput are those of 1.2 (*Sea-Clutter Decorrelator: Specification*,
+section 11). The base design keeps the behaviour of 1.2, and its bench and
+the twelve runs of section 3 stay as they are for it. The 1.3 bench has the
+same twelve runs, and its release 1.3 cases run within the framing run, as
+section 10.3 describes.
+
+10.1 Model and checks
+---------------------
+
+The 1.3 bench keeps every run and check of the 1.2 bench. Its model computes
+the video and flag of each cell as before, clears the flag of a cell whose
+beat carries last, and counts the flags that remain. A sweep cut off by a
+header, or one whose last flag comes on a discarded beat after cell 1,023,
+has no cell beat with last on ``vid_out``, so its final cell keeps its flag.
+The 1.3 bench adds the checks below. The monitor makes the first in every
+run, and the release 1.3 cases of the framing run make the other two.
+
+================ ================================================================ =========
+Check            Rule                                                             Interface
+================ ================================================================ =========
+Last cell        a cell beat with ``vid_out_last`` high has bit 8 low             1.4
+Detections       DETECTIONS, read after a SNAPSHOT with the pipeline drained,     4.5
+                 equals the number of flagged cells that the model predicts and
+                 the number seen on ``vid_out``
+Planned video    the video of every last cell equals the video planned for it     1.4
+================ ================================================================ =========
+
+On the 1.3 RTL the workload run gives the same figures of section 5 as on
+the 1.2 RTL, with ``latency_cycles`` at 18 and ``beats_per_kcycle`` at 1000.
+
+10.2 Video of the last cell
+---------------------------
+
+The release 1.3 cases set the video of each last cell through the history
+words, so that it does not depend on the samples. Statistic 0 takes rank 8
+with a weight W, and every other statistic has weight 0. The fabric's word
+for each cell holds one level L in all 16 bytes. At least 9 of the 17 ranked
+values then equal L, even after seven words of that cell have come back with
+a new combined value in byte 0. The value of rank 8 is therefore L, and the
+video is clamp((L * W) >>> OUT_SHIFT, 0, 255). The levels are written while
+the pipeline is drained, and sweeps planned together end on different cells,
+so that each last cell keeps the level planned for it. Every header carries
+azimuth bit 8 set, so that a clear reaching a header beat would change its
+data.
+
+The last-cell cases use W 16, OUT_SHIFT 4 and THRESHOLD 128, which makes the
+video equal to the level. They cover the cases below, and read DETECTIONS
+after each group of sweeps.
+
+=================== ============================================ ======================
+Case                Sweeps, back to back                         Levels of the last
+                                                                 cells
+=================== ============================================ ======================
+Above, at and below 64, 50, 30, 20 and 10 cells                  200, 60, 128, 127
+                                                                 and 255
+One cell            four sweeps of one cell on the four          220, then 128 and
+                    carriers, then two groups of two one-cell    128, then 90 and 90
+                    sweeps with empty sweeps among them
+Back to back        2 to 9 cells, an empty sweep, 100, 99 and    230 for odd lengths
+                    98 cells on one carrier, an empty sweep      and 50 for even ones,
+                                                                 then 200, 30 and 180
+Stalls              33 to 40 cells with random stalls on all     180 for odd lengths
+                    four streams                                 and 100 for even ones
+Cut off             20 cells cut off by a header that opens a    220 on both final
+                    sweep of 30 cells, then 1,024 cells and a    cells, which keep
+                    discarded cell with last, then an empty      their flag, and 70 on
+                    sweep                                        the sweep of 30
+Full sweep          1,024 cells                                  240
+=================== ============================================ ======================
+
+The run fails unless at least one last cell had video above THRESHOLD, one
+had video equal to it and one had video below it, and unless both cut sweeps
+ended on a flagged cell. In the framing run, 17 last cells were above
+THRESHOLD, 3 were at it and 14 were below.
+
+The DETECTIONS rounds commit a new set in each of four rounds, with W from
+8 to 40, OUT_SHIFT from 3 to 6, and THRESHOLD between a third of the largest
+video and the largest. A level at or above the lowest one that reaches
+THRESHOLD makes a flagged video, and a lower level an unflagged one. Each
+round has eight steps. A step plans a sweep of 1, 2 to 40, 41 to 300 or
+1,024 cells, whose last cell is at or above THRESHOLD in seven cases of ten.
+An empty sweep and a second sweep of 1 to 60 cells may follow it back to
+back. The step then drains the pipeline, issues a SNAPSHOT and reads
+DETECTIONS. Rounds 2 and 4 stall all four streams at random. The rounds run
+once with seed 1 and once with seed 2. Each time every random stream of the
+bench is seeded again, so the rounds do not depend on the ``+seed`` of the
+run. For each seed, the run fails unless some DETECTIONS read came after a
+last cell that 1.2 would have flagged and counted, and unless some last cell
+was below THRESHOLD.
+
+10.3 Runs
+---------
+
+Sign-off accepts at most 12 runs in the design's run list, and the base
+design already has twelve. The run list of release 1.3 is therefore the
+twelve runs of section 3, and the release 1.3 cases run within
+``+test=framing``, whose subject is the framing of sweeps. The framing run
+first makes its own steps and checks of section 3, unchanged. Before each of
+the three parts that follow, it asserts ``rst_n`` and ``presetn`` together
+for 80 ns, clear of the clock edges. Each part therefore starts from the
+reset values, with the counters at 0 and a single model state.
+
+The framing run of the 1.3 bench makes the parts below in order.
+
+=================== ============================================================ =========
+Part                Content                                                      Interface
+=================== ============================================================ =========
+Framing             the steps of section 3                                       1.3, 4.4
+Last cells          the cases of section 10.2, with 9 DETECTIONS reads           1.4, 4.5
+Rounds of seed 1    32 steps of section 10.2, with 32 DETECTIONS reads, 24 of    1.4, 4.5
+                    them after a cleared last cell
+Rounds of seed 2    32 steps with another draw, with 32 DETECTIONS reads, 25 of  1.4, 4.5
+                    them after a cleared last cell
+=================== ============================================================ =========
+
+Measured as in section 3, the framing run of the 1.3 bench takes about 1.8 s
+in Verilator, and its twelve runs take about 26 s together, against 20 s for
+the base bench. The 1.3 bench also simulates about a quarter slower than the
+base bench in the runs that do not reach these parts, for a reason not yet
+known.
+
+For a focused run, ``+test=last_cell`` makes the last-cell cases alone, and
+``+test=last_count`` makes the rounds of the seed that ``+seed`` gives, 1 by
+default. The run list names neither.
+
+10.4 Sensitivity
+----------------
+
+The 1.3 bench was run against the 1.2 RTL and against copies of the 1.3 RTL
+with one fault each in the two changed lines. Each of them failed the framing
+run, first at the step listed below. Each also failed the focused runs
+``+test=last_cell`` and ``+test=last_count`` with seeds 1 and 2.
+
+================================================== =========================================
+Fault                                              First failure in the framing run
+================================================== =========================================
+1.2 RTL                                            framing steps, a flagged last cell
+flag of the last cell not cleared                  framing steps, a flagged last cell
+last cell still counted in DETECTIONS              framing steps, DETECTIONS at the first
+                                                   SNAPSHOT
+header and last terms of the clear swapped         framing steps, a flagged last cell
+header term of the clear inverted                  framing steps, a flagged last cell
+header term of the clear left out                  last-cell cases, the header of an empty
+                                                   sweep
+header term of the counter step left out           framing steps, DETECTIONS at the first
+                                                   SNAPSHOT
+header term in place of the last term of the       framing steps, DETECTIONS at the first
+counter step                                       SNAPSHOT
+================================================== =========================================
+
+A run stops at its eighth mismatch, so where the framing steps fail first the
+release 1.3 parts do not run. The focused runs show that those parts alone
+catch each fault. The framing steps have no header with data bit 8 set, so
+only the release 1.3 parts catch a clear that reaches the header of an empty
+sweep. Each failure comes from the bench's own comparisons, so it stands with
+the RTL's assertions removed. On the 1.2 RTL the 1.3 bench also fails every
+run of section 3 except ``reinit``, whose last cells stay below THRESHOLD, so
+the 1.2 design is checked with its own bench.
