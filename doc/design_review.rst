@@ -155,7 +155,8 @@ buffers at their pins. Release 1.3 is a functional change made in metal only
 on the base layers of 1.2. Their plan was reviewed from the requirements and
 the plan alone, together with the sign-off results of release 1.1. The five
 findings are listed below. R17, R18 and R20 are covered by the metal-only
-change of release 1.3, which has not been made yet.
+change of release 1.3 (*Run record: release 1.3 of scd, the metal-only
+change*).
 
 ==== ==================================== ========= ========================================== ======================
 ID   Failing case                         Severity  Fix                                        Covered by
@@ -165,23 +166,23 @@ R16  Capture on two asynchronous 40 ns    serious   One test clock, tclk, on bot
      on clk also reaches pclk's loads, a            mean arrival, and hold repair run under    on one clock, slack
      crossing that the sign-off bound of            capture's constraints (specification 6,    at every corner
      8.695 ns cannot hold                           7.3, 9.1)
-R17  An incremental route of the metal-   serious   Only the changed nets are routed, with     the release 1.3 ECO:
-     only change also reroutes                      every other net held as special wiring,    frozen check and
-     neighbouring nets and clock trunks,            and their wiring is spliced into the       sign-off timing at
-     shifting leaf arrivals on paths                patched layout                             every corner
-     closed to small hold margins
-R18  Every spare is dont_touch, so the    minor     The ECO clears dont_touch on the chosen    the release 1.3 ECO
-     first reconnection of a spare input            spares, reconnects them and sets it again  stage
-     stops the ECO
+R17  An incremental route of the metal-   serious   Only the changed nets are routed, with     sign-off of the
+     only change also reroutes                      every other net held as special wiring,    change: frozen check
+     neighbouring nets and clock trunks,            and their wiring is spliced into the       (12 nets rerouted,
+     shifting leaf arrivals on paths                patched layout (specification 11.4)        clock tree kept) and
+     closed to small hold margins                                                              slack at every corner
+R18  Every spare is dont_touch, so the    minor     The ECO clears dont_touch on the chosen    the change's edit
+     first reconnection of a spare input            spares, reconnects them and sets it again  stage (``make eco``),
+     stops the ECO                                                                             which logs each pin
 R19  Same-edge hold between the domains   minor     One domain per capture cycle stays the     make domain-hold on
      is closed with 50 ps of uncertainty,           procedure; the integration notes give the  the release 1.2
      while the chip feeds the two clock             smallest inter-domain margin as the        layout
      pins through its own trees, so a               largest pin skew at which both may be
      pclk pin 0.3 ns late fails it                  pulsed, and the scan_en window at the
                                                     block's clock pins
-R20  The ECO's frozen check compares      minor     The ECO stops unless the rebuilt final     the release 1.3 ECO's
-     with a rebuild, so a tool update               layout has the checksum recorded at        checksum step, seen to
-     that legalizes one cell a site over            release 1.2                                stop on a changed
-     passes while the metal no longer                                                          layout
-     fits the released base layers
+R20  The ECO's frozen check compares      minor     The ECO stops unless the rebuilt final     ``make
+     with a rebuild, so a tool update               layout has the checksum recorded at        eco-checksum-bad`` in
+     that legalizes one cell a site over            release 1.2                                ``make signoff``: the
+     passes while the metal no longer                                                          change stops on a DEF
+     fits the released base layers                                                             with one cell moved
 ==== ==================================== ========= ========================================== ======================

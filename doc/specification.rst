@@ -136,7 +136,8 @@ RANK field, or 0 where the field is above 16:
 ----------
 
 The video y = clamp(sum >>> OUT_SHIFT, 0, 255), and the detection flag is
-y >= THRESHOLD. The returned history word is {hist_in_data[119:0], c}.
+y >= THRESHOLD. From release 1.3 the flag is 0 on a sweep's last cell
+(section 11). The returned history word is {hist_in_data[119:0], c}.
 
 4. Pipeline
 ===========
@@ -595,3 +596,99 @@ new register needs no reset. SCD and SCE stay tied low, so a used spare flop
 stays outside the scan chains. Unused inputs of a used gate stay on the ties.
 The base layers are unchanged, so the timing, the antenna check and the
 stricter antenna deck are run again on the changed layout.
+
+11. Release 1.3: the last cell's flag
+=====================================
+
+11.1 Rule
+---------
+
+The chip's scan converter writes its end-of-sweep marker over the last range
+cell of every sweep. From release 1.3 the detection flag
+(``vid_out_data[8]``) is therefore 0 on the cell beat that carries
+``vid_out_last``, whatever the video and THRESHOLD, and the detections
+counter does not count that cell. Header beats, the video, the other data
+bits, the latency of 18 cycles, the throughput and every other output stay as
+section 3.5 and *Sea-Clutter Decorrelator: Ports and Registers* give them.
+The base design, release 1.2, sets the flag on every cell beat by section 3.5
+and counts it.
+
+11.2 Logic
+----------
+
+The change is made in metal only, on the base layers of release 1.2, with the
+spare cells of section 10. It therefore adds no register and stands where a
+few gates can make it: behind the output register of the video stream, and
+ahead of the step register of the detections counter. In the RTL patch of
+release 1.3 the flag leaves as ``vid_out_word[8] & ~(vid_out_word[16] &
+~vid_out_word[17])``, where ``vid_out_word`` is the output register of the
+video stream, and the step register takes ``detect_count_inc & ~e16_last``. The gates below make that change.
+
+============== ============== ================================================ =======================
+Gate           Spare cell     Inputs                                           Output
+============== ============== ================================================ =======================
+last inverter  sg13g2_inv_2   the net into the ``vid_out_last`` port buffer    ``eco_last_n``
+flag gate      sg13g2_o21ai_1 A1 the net into the ``vid_out_header`` port      ``eco_flag_n``
+                              buffer, A2 ``eco_last_n``, B1 the net into the
+                              ``vid_out_data[8]`` port buffer
+flag inverter  sg13g2_inv_2   ``eco_flag_n``                                   ``eco_flag``, into the
+                                                                               ``vid_out_data[8]``
+                                                                               port buffer
+step mux       sg13g2_mux2_1  S the ``e16_last`` register's output, A0 the     ``eco_detect_step``, to
+                              step register's old input, A1 its tie low        the step register's D
+============== ============== ================================================ =======================
+
+The flag gates take their three signals at the inputs of the east-edge port
+buffers, after the hold buffers, so that their wires stay near that edge. The
+output paths keep about 2.7 ns of setup slack in release 1.2, and the step
+register's input 1.4 ns, so a gate and a detour fit in both.
+
+11.3 Changed nets and their bound
+---------------------------------
+
+A net is changed where a pin joins or leaves it. The patch changes the
+following nets.
+
+=========================================================== =====
+Nets                                                        Count
+=========================================================== =====
+new gate outputs (``eco_last_n``, ``eco_flag_n``,           4
+``eco_flag``, ``eco_detect_step``)
+flag, last and header nets, the step register's old input   5
+and ``e16_last``, each gaining or losing a gate pin
+tie nets that lose the used inputs (the inverters' tie low  3
+and the flag gate's tie high in one cluster, the mux's tie
+low in the other)
+=========================================================== =====
+
+The bound on rerouted nets is therefore 12. No cell is added, removed,
+resized or moved, and the sign-off configuration of the change holds these
+figures as its own targets.
+
+11.4 Procedure
+--------------
+
+The change runs on the routed database of release 1.2 as make rebuilds it.
+It stops unless that database's final DEF has the SHA-256 recorded at release
+1.2 (040ebd23918b61e9c8dc009d53679be708076b2784e3484122acbf27bbbfc2d7) and the
+database writes that DEF again, so the metal fits the base layers that were
+released. It finds the nets above by query (the port buffers of
+``vid_out_data[8]``, ``vid_out_last`` and ``vid_out_header``, the step
+register ``u_apb.detect_step`` and the register ``u_integ.e16_last``). For
+each gate group it takes the complete cluster (section 10) whose centre has
+the smallest sum of distances, in x plus y, to the nearest pin of each net
+that the group joins and to each load that it takes over. The flag group
+needs two inverters and the o21ai of one cluster, and the step mux is taken
+from the next cluster so chosen. dont_touch is cleared on each spare and port
+buffer that is reconnected and set again after it. The changed nets lose
+their wires.
+
+The router also moves neighbouring nets and clock trunks when it routes a
+database incrementally, so the changed nets are routed in a scratch session
+from the edited DEF in which every other net is held as special wiring. Their
+wiring is then spliced into the edited DEF, which keeps every other line of
+the release 1.2 DEF. Fill and the GDS follow as in the flow. The spare check
+lists the spares used and counts the clusters left complete. The 150 um reach
+of section 10.1 holds where the clusters were inserted; after the change the
+distance from the logic to the nearest complete cluster is reported for the
+next change and is not held to it.
