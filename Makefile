@@ -225,11 +225,11 @@ signoff: final gds eco eco-gds eco-synth eco-src
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
-# doc/layout.png is the routed block drawn by this target, without the grid,
-# at 3.5 um a pixel
-doc-picture: $(FLOW_DIR)/final.odb flow/picture.tcl
-	DEF=$(FLOW_DIR)/final.def IMAGE=doc/layout.png RESOLUTION=3.5 $(VIEW_RUN) flow/picture.tcl \
-	    > $(FLOW_DIR)/doc_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/doc_picture.log; exit 1; }
+# doc/layout.png is the released block, the change of release 1.3, drawn by
+# this target without the grid, at 3.5 um a pixel
+doc-picture: $(ECO_DIR)/flow/final.odb flow/picture.tcl
+	DEF=$(ECO_DIR)/flow/final.def IMAGE=doc/layout.png RESOLUTION=3.5 $(VIEW_RUN) flow/picture.tcl \
+	    > $(ECO_DIR)/flow/doc_picture.log 2>&1 || { tail -20 $(ECO_DIR)/flow/doc_picture.log; exit 1; }
 
 report: $(FLOW_DIR)/reports/6_detail_summary.txt $(FLOW_DIR)/reports/9_groute_map.txt
 
