@@ -5,19 +5,21 @@
 .PHONY: worst-paths
 
 # Worst setup paths by clock, worst hold paths and clock slew, on the sign-off
-# command's parasitics, one session a corner
+# command's parasitics, one session a corner; REPORT_FLOW_DIR and
+# WORST_SPEF_DIR take another layout, such as the change's
 WORST_SPEF_DIR ?= $(BUILD)/signoff-full/parasitics
-WORST_DIR       = $(FLOW_DIR)/reports
+REPORT_FLOW_DIR ?= $(FLOW_DIR)
+WORST_DIR       = $(REPORT_FLOW_DIR)/reports
 WORST_PATHS     = $(WORST_DIR)/worst_paths.txt
 WORST_CORNERS  := slow:slow_1p08V_125C fast:fast_1p32V_m40C typical:typ_1p20V_25C
 
-worst-paths: $(FLOW_DIR)/final.odb scripts/worst_paths.tcl
+worst-paths: $(REPORT_FLOW_DIR)/final.odb scripts/worst_paths.tcl
 	@mkdir -p $(WORST_DIR)
 	@rm -f $(WORST_PATHS) $(WORST_PATHS).new
-	@echo "worst paths of $(FLOW_DIR)/final.odb, mode func, parasitics from $(WORST_SPEF_DIR)" > $(WORST_PATHS).new
+	@echo "worst paths of $(REPORT_FLOW_DIR)/final.odb, mode func, parasitics from $(WORST_SPEF_DIR)" > $(WORST_PATHS).new
 	@for pair in $(WORST_CORNERS); do \
 	    corner=$${pair%%:*}; log=$(WORST_DIR)/worst_paths_$$corner.log; start=$$(date +%s); \
-	    CORNER=$$corner SPEF=$(WORST_SPEF_DIR)/$${pair#*:}.spef OUT=$(WORST_PATHS).new \
+	    FLOW_DIR=$(REPORT_FLOW_DIR) CORNER=$$corner SPEF=$(WORST_SPEF_DIR)/$${pair#*:}.spef OUT=$(WORST_PATHS).new \
 	        $(PNR_RUN) scripts/worst_paths.tcl > $$log 2>&1 || { tail -5 $$log; rm -f $(WORST_PATHS).new; exit 1; }; \
 	    echo "worst-paths: $$corner took $$(( $$(date +%s) - start )) s"; \
 	done
@@ -41,12 +43,12 @@ macro-hold: $(FLOW_DIR)/final.odb scripts/macro_hold.tcl
 # the clock-pin skew that a pattern pulsing both domains can take
 DOMAIN_HOLD = $(WORST_DIR)/domain_hold.txt
 
-domain-hold: $(FLOW_DIR)/final.odb scripts/domain_hold.tcl
+domain-hold: $(REPORT_FLOW_DIR)/final.odb scripts/domain_hold.tcl
 	@mkdir -p $(WORST_DIR)
 	@rm -f $(DOMAIN_HOLD).new
 	@for pair in $(WORST_CORNERS); do \
 	    corner=$${pair%%:*}; log=$(WORST_DIR)/domain_hold_$$corner.log; \
-	    CORNER=$$corner SPEF=$(WORST_SPEF_DIR)/$${pair#*:}.spef OUT=$(DOMAIN_HOLD).new \
+	    FLOW_DIR=$(REPORT_FLOW_DIR) CORNER=$$corner SPEF=$(WORST_SPEF_DIR)/$${pair#*:}.spef OUT=$(DOMAIN_HOLD).new \
 	        $(PNR_RUN) scripts/domain_hold.tcl > $$log 2>&1 || { tail -5 $$log; rm -f $(DOMAIN_HOLD).new; exit 1; }; \
 	done
 	@mv $(DOMAIN_HOLD).new $(DOMAIN_HOLD)
