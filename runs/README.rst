@@ -138,6 +138,14 @@ release_1_2            ffdadca 17     --release run  +0.864     0        +0.102 
                                       in that clone
 antenna_strict, a5     ffdadca 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
                                       on the 1.2 GDS
+release_1_3            b5d4210 17     change of 1.3, +0.864     0        +0.102     0          0     637,439
+                                      full sign-off
+                                      of both from a
+                                      clean clone
+release_1_3            b5d4210 17     --release run  +0.864     0        +0.102     0          0     637,439
+                                      of the change
+antenna_strict, a6     b5d4210 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
+                                      on the 1.3 GDS
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -170,6 +178,16 @@ release_1_2      idle_power_ratio_pct          12.3     15
 release_1_2      spare reach, worst            142.9 um 150 um
 release_1_2      port buffer reach, worst      19.8 um  25 um
 release_1_2      input diode reach, worst      20.4 um  25 um
+release_1_3      scan_chains_passed            9        9 of 9
+release_1_3      scan_flops_shifted            5,108    every flop
+release_1_3      xreset_unknown_samples        0        0
+release_1_3      idle_power_mw                 4.176    n/a
+release_1_3      busy_power_mw                 33.975   n/a
+release_1_3      idle_power_ratio_pct          12.3     15
+release_1_3      spares in use                 4        4
+release_1_3      spare reach, worst            206.6 um reported
+release_1_3      port buffer reach, worst      19.8 um  25 um
+release_1_3      input diode reach, worst      20.4 um  25 um
 ================ ============================= ======== ============
 
 2. CI times
@@ -182,6 +200,9 @@ coverage and mutants of ``ci-bench`` first, took 150 s from a clean clone of
 commit c1a783e at ``STAT_COUNT`` 17, and ``.ci/run`` took 221 s from a clean
 clone of commit d720b09 and from a clean clone of commit ffdadca (release
 1.2), each with ``make signoff`` running in another clone at the same time.
+From a clean clone of commit b5d4210 (release 1.3), which adds the change's
+bench, coverage and mutants in ``ci-bench-eco``, it took 327 s in the same
+way.
 
 ================== ========
 Target             Time (s)
