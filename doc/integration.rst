@@ -14,11 +14,21 @@ behaviour at the ports is given in *Sea-Clutter Decorrelator: Ports and
 Registers*, and its design in *Sea-Clutter Decorrelator: Specification*.
 These notes state what the chip must provide around it.
 
-Every figure below was taken from the final layout, built by the flow of
-release 1.2, commit ffdadca (final DEF with SHA-256 beginning
-040ebd23918b61e9), and from its GDS with metal and active fill added by
-``make gds``. Each figure names its run by the labels of section 12, where
-the commands are listed.
+The block is delivered as release 1.3, a metal-only change of release 1.2:
+the detection flag is 0 on the data beat that carries ``vid_out_last``, and
+the detections counter does not count that cell (*Sea-Clutter Decorrelator:
+Specification*, section 11). Four spare gates were joined and 12 nets
+routed again. The base layers, the cells and their places, the pins, the
+outline and the clock tree are those of release 1.2, commit ffdadca (final
+DEF with SHA-256 beginning 040ebd23918b61e9).
+
+Sections 2 to 9 give the figures of the release 1.2 layout and its GDS with
+metal and active fill added by ``make gds``, except the same-edge hold
+between the domains in section 6.2, which is given for 1.3. On the release
+1.3 layout the sign-off command's slacks moved by at most 0.004 ns and the
+power by 0.006 mW, and the other figures there are unchanged (R7). Sections 10 and 11
+give the spares and the views of release 1.3. Each figure names its run by
+the labels of section 12, where the commands are listed.
 
 2. Outline and pins
 ===================
@@ -403,23 +413,24 @@ same-edge hold between the domains, but it is met, with the two clock pins
 driven at the same instant. A pattern may pulse both domains in one capture
 cycle only if the skew between the block's clk and pclk pins stays within
 the smallest same-edge hold slack between the domains, which ``make
-domain-hold`` gives as below (R3). Each row is the worst hold path from one
-domain's registers into the other's, with the 50 ps hold uncertainty of
-capture already taken.
+domain-hold`` gives as below on the layout of release 1.3 (R11; R3 on that
+of 1.2 gave +0.128 ns where 1.3 gives +0.127 ns). Each row is the worst hold
+path from one domain's registers into the other's, with the 50 ps hold
+uncertainty of capture already taken.
 
 =============== ========== ========== ==========
 Path            Slow (ns)  Typical    Fast (ns)
                            (ns)
 =============== ========== ========== ==========
-pclk into clk   +0.563     +0.296     +0.144
-clk into pclk   +0.316     +0.201     +0.128
+pclk into clk   +0.565     +0.297     +0.144
+clk into pclk   +0.315     +0.200     +0.127
 =============== ========== ========== ==========
 
 A pclk pin clocked later than the clk pin reduces the margin of the
 clk-into-pclk paths, and a clk pin clocked later that of the pclk-into-clk
 paths.
 The chip may therefore pulse both domains in one capture cycle while its
-clk-to-pclk pin skew stays within 0.128 ns (pclk late) and 0.144 ns (clk
+clk-to-pclk pin skew stays within 0.127 ns (pclk late) and 0.144 ns (clk
 late) at the fast corner. Beyond that, one domain per capture cycle stays
 the procedure, and the Liberty models, which have no arcs between the
 domains, cannot show the limit.
@@ -534,11 +545,29 @@ the chip.
 10. Spare cells
 ===============
 
-The block holds 104 clusters of spare cells for later metal-only changes,
-one within 150 um in x plus y of every logic cell (*Sea-Clutter
-Decorrelator: Specification*, section 10). The largest such distance in
-this layout is 142.9 um, from the input buffer of ``vid_in_data[9]`` to
-cluster c076 (R1). The names of the cells start with ``spare_``, their
+The block was built with 104 clusters of spare cells for later metal-only
+changes, one within 150 um in x plus y of every logic cell (*Sea-Clutter
+Decorrelator: Specification*, section 10). The largest such distance in the
+release 1.2 layout is 142.9 um, from the input buffer of ``vid_in_data[9]``
+to cluster c076 (R1). The change of release 1.3 used two inverters and the
+o21ai of cluster c077, near the east edge, and the mux of cluster c031,
+beside the APB registers (R7). The table gives what remains for a
+next change.
+
+=============================================== ==================================
+Item                                            After release 1.3
+=============================================== ==================================
+complete clusters (16 cells, none in use)       102 of 104
+cells left in c077 and c031                     every cell but the four used; the
+                                                tie high of c077 that fed the
+                                                o21ai drives nothing
+largest distance from a logic cell to a         206.6 um, from hold16596 to
+complete cluster                                cluster c040
+=============================================== ==================================
+
+A next change finds a complete cluster within 206.6 um of any logic cell,
+and the nine unused logic cells of c077 and the eleven of c031 nearer
+where those clusters stand. The names of the cells start with ``spare_``, their
 inputs are tied and their outputs have no net, and they are in the netlist
 and the GDS of the hand-off. The spare flip-flops have no clock and are in
 no scan chain. The clusters went in after the port buffers and diodes, so
@@ -549,9 +578,9 @@ block is delivered as new views of the same outline and pins.
 11. Views
 =========
 
-``make handoff`` writes the views below from the routed database. The
-models and SPEF files are made on the sign-off command's parasitics of the
-same layout (R4).
+``make handoff`` writes the views below from the routed database of release
+1.3. The models and SPEF files are made on the sign-off command's parasitics
+of the same layout (R8).
 
 ========== ============================================ ========================
 View       Content                                      Corners and modes
@@ -575,19 +604,23 @@ SDC        port budgets, case analysis, reset and       func, shift and
 ========== ============================================ ========================
 
 ``make handoff-check`` reads the views back as the chip will and passed 5 of
-5 (R4). The LEF was read with the kit's technology LEF against the layout's
-DEF. The abstract was placed at R0 under a trial grid of TopMetal2 straps
+5 on the views of release 1.3 (R8). The LEF was read with the kit's
+technology LEF against the layout's DEF. The abstract was placed at R0 under a trial grid of TopMetal2 straps
 15 um wide, each net every 100 um, VDD from 20 um and VSS from 70 um above
 the block's south edge, and the grid generator joined them to the TopMetal1
 pins with 7 TopVia2 cuts at each of the 496 crossings of each net, every one
 under a feed point of section 3.2. Each corner's model of each mode was
 timed in a wrapper against the flat block on the same SPEF (largest
-difference 6.8 ps at the slow corner and 3.2 ps at the fast one, tolerance
+difference 6.9 ps at the slow corner and 3.3 ps at the fast one, tolerance
 20 ps). The capture models are written with one clock of 40 ns on each
 clock pin, because the model writer relates every arc of a clock to the
 first of its source pins; under tclk on both pins, as in the read-back and
-at the chip, they time like the block. Each mode's SDC was read on the routed netlist, and the netlist was
-proven equal to the RTL with scan held off.
+at the chip, they time like the block. Each mode's SDC was read on the
+routed netlist, and the netlist was proven equal to the patched RTL of
+release 1.3 with scan held off. Against the RTL of release 1.2 the same
+proof fails on ``vid_out_data[8]`` and the counter's step register (R9).
+Each corner's model is written in a session of its own, so the fast models
+carry only the fast corner's delays.
 
 The fill step of ``make gds`` places squares on the kit's filler datatypes
 of Metal1 to Metal5, TopMetal1 and Activ, kept off every drawn shape by the
@@ -628,8 +661,9 @@ The following figures and views are estimates or rest on an assumption.
 12. Runs
 ========
 
-All runs read the layout of section 1, which the flow of commit ffdadca
-builds. The commands are given below.
+R1 to R6 read the layout of release 1.2, which the flow of commit ffdadca
+builds, and R7 to R10 the layout of release 1.3, which commit b5d4210 builds
+from it. The commands are given below.
 
 ===== ============================================================ ================================
 Run   Command                                                      Result
@@ -647,6 +681,17 @@ R4    ``make handoff``, then ``make handoff-check``                views written
 R5    ``make gds``                                                 filled GDS written
 R6    the layout's DEF and netlist, read for pins, straps,         n/a
       diodes, first cells and scan chains
+R7    ``make signoff`` from a clean clone of commit b5d4210        ``SIGNOFF PASS`` for ``scd``
+                                                                   and ``scd-eco``, own checks
+                                                                   pass on both
+R8    ``make handoff``, then ``make handoff-check``, in that       views of 1.3, read back 5 of 5
+      clone
+R9    ``make handoff-check-netlist HANDOFF_SYN_DIR=build/syn``,    fails, as it must
+      the 1.3 netlist against the 1.2 RTL
+R10   ``make antenna-strict`` on the GDS of 1.3                    31 rules, 0 markers
+R11   ``make domain-hold REPORT_FLOW_DIR=build/eco/flow            6 rows
+      WORST_SPEF_DIR=build/signoff-eco/parasitics``, in a working
+      build whose change has the final DEF of R7
 ===== ============================================================ ================================
 
 R2 to R6 ran in the same clone as R1. The fill step of R5 ran as part of
