@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source eco/config.tcl
+source scripts/spare_use.tcl
 
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
@@ -108,26 +109,6 @@ foreach {name cell row pins} $spare_cluster {
     dict incr cluster_cells $cell
 }
 
-proc spare_unused {inst prefix} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal]} {
-            if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-                continue
-            }
-            if {$net ne "NULL"} {
-                return 0
-            }
-        } elseif {$net eq "NULL" || ![string match ${prefix}_* [$net getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-
 proc complete_clusters {} {
     set members [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -143,7 +124,7 @@ proc complete_clusters {} {
         set y 0.0
         foreach inst $insts {
             dict incr cells [[$inst getMaster] getName]
-            set unused [expr {$unused && [spare_unused $inst $prefix]}]
+            set unused [expr {$unused && ![spare_in_use $inst $prefix]}]
             set box [$inst getBBox]
             set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
             set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
@@ -245,7 +226,7 @@ proc join_pin {inst pin net} {
 
 proc spare {prefix cell} {
     set inst [[ord::get_db_block] findInst ${prefix}_$cell]
-    if {$inst eq "NULL" || ![spare_unused $inst $prefix]} {
+    if {$inst eq "NULL" || [spare_in_use $inst $prefix]} {
         error "eco: ${prefix}_$cell is missing or in use"
     }
     lappend ::spares_used [$inst getName]

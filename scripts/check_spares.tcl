@@ -8,6 +8,7 @@
 
 source flow/common.tcl
 source scripts/check_report.tcl
+source scripts/spare_use.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,25 +48,8 @@ if {[llength $short]} {
 # Spares used by a metal-only change
 # -----------------------------------------------------------------------------
 
-# A spare is in use once an input leaves its cluster's ties or an output has a
-# net. SPARES_USED names the list that a change used; without it none may be.
-proc spare_used {inst prefix} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal]} {
-            if {$net ne "NULL" && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
-                return 1
-            }
-        } elseif {$net eq "NULL" || ![string match ${prefix}_* [$net getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-
+# SPARES_USED names the list of spares that a change used; without it none
+# may be in use
 set expected_used {}
 if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
     set channel [open $::env(SPARES_USED)]
@@ -75,7 +59,7 @@ if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
 set used {}
 set used_clusters [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^(spare_(c\d+))_} [$inst getName] -> prefix number] && [spare_used $inst $prefix]} {
+    if {[regexp {^(spare_(c\d+))_} [$inst getName] -> prefix number] && [spare_in_use $inst $prefix]} {
         lappend used [$inst getName]
         dict set used_clusters $number 1
     }
