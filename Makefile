@@ -51,12 +51,17 @@ $(SYN_DIR)/rtl.f: FORCE
 $(SYN_DIR)/inputs.sha: $(TECH_DIR)/libraries.tcl $(SYN_DIR)/rtl.f FORCE
 	@$(HASH) $@ tools/synth.tcl $(SYN_DIR)/rtl.f $(RTL_FILES) $(SDC_FILES) $(TECH_DIR)/libraries.tcl -- STAT_COUNT=$(STAT_COUNT)
 
+# Synthesis of the RTL listed in a folder's rtl.f: $(call synthesize,FOLDER)
+define synthesize
+	@echo "synthesis: STAT_COUNT=$(STAT_COUNT), log in $(1)/synth.log"
+	$(SYNTH_RUN) libraries $(TECH_DIR)/libraries.tcl files $(1)/rtl.f top $(TOP) \
+	    stat $(STAT_COUNT) sdc constraints/scd_flow.sdc out $(1) > $(1)/synth.log 2>&1 \
+	    || { tail -30 $(1)/synth.log; exit 1; }
+	tclsh scripts/cell_count.tcl $(1)/$(TOP).v $(TOP) | tee $(1)/cell_count.txt
+endef
+
 $(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha
-	@echo "synthesis: STAT_COUNT=$(STAT_COUNT), log in $(SYN_DIR)/synth.log"
-	$(SYNTH_RUN) libraries $(TECH_DIR)/libraries.tcl files $(SYN_DIR)/rtl.f top $(TOP) \
-	    stat $(STAT_COUNT) sdc constraints/scd_flow.sdc out $(SYN_DIR) > $(SYN_DIR)/synth.log 2>&1 \
-	    || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
-	tclsh scripts/cell_count.tcl $@ $(TOP) | tee $(SYN_DIR)/cell_count.txt
+	$(call synthesize,$(SYN_DIR))
 
 # -----------------------------------------------------------------------------
 # Layout stages: each reruns when the content of its inputs changes

@@ -51,11 +51,7 @@ $(ECO_SYN_DIR)/inputs.sha: $(ECO_SRC)/design.json $(TECH_DIR)/libraries.tcl FORC
 	    -- STAT_COUNT=$(STAT_COUNT)
 
 $(ECO_SYN_DIR)/$(TOP).v: $(ECO_SYN_DIR)/inputs.sha
-	@echo "synthesis of the change: log in $(ECO_SYN_DIR)/synth.log"
-	$(SYNTH_RUN) libraries $(TECH_DIR)/libraries.tcl files $(ECO_SYN_DIR)/rtl.f top $(TOP) \
-	    stat $(STAT_COUNT) sdc constraints/scd_flow.sdc out $(ECO_SYN_DIR) > $(ECO_SYN_DIR)/synth.log 2>&1 \
-	    || { tail -30 $(ECO_SYN_DIR)/synth.log; exit 1; }
-	tclsh scripts/cell_count.tcl $@ $(TOP) | tee $(ECO_SYN_DIR)/cell_count.txt
+	$(call synthesize,$(ECO_SYN_DIR))
 
 # -----------------------------------------------------------------------------
 # The change on the routed database
