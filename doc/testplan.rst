@@ -158,8 +158,8 @@ Status           each STATUS bit where its value is settled at both ends of the 
 The runs are listed below with the design review findings of *Sea-Clutter
 Decorrelator: Design Review* that each covers. Each time is the wall time of
 one run of this bench on the base RTL in Verilator 5.046, taken as the median
-of four passes over the twelve runs, made one run at a time on a shared
-machine.
+of four passes over the twelve runs, made one run at a time on a machine
+that ran other jobs.
 
 ======================== ========================================================== ========== ============= ========
 Run                      Content                                                    Findings   Interface     Time (s)
@@ -302,7 +302,7 @@ kit's SRAM model and a clock-gate cell model, and fail when any run fails. All
 twelve runs take about 20 s in Verilator, of which the two resets runs take
 14 s, and the build about 20 s. These figures add up the medians of section
 3, and the build was timed twice, at 19.6 s and 20.3 s. The four passes took
-18.4 to 21.5 s each, as the load of the shared machine changed. In sign-off's
+18.4 to 21.5 s each, as the load of the machine changed. In sign-off's
 gate-level simulation each resets run takes about 75 s. The runs must stay
 under 40 s together, because sign-off repeats them for every mutant and in
 gate-level simulation.
