@@ -561,8 +561,8 @@ complete clusters (16 cells, none in use)       102 of 104
 cells left in c077 and c031                     every cell but the four used; the
                                                 tie high of c077 that fed the
                                                 o21ai drives nothing
-largest distance from a logic cell to a         206.6 um, from hold16596 to
-complete cluster                                cluster c040
+largest distance to a complete cluster          206.6 um, from hold16596 to
+                                                cluster c040
 =============================================== ==================================
 
 A next change finds a complete cluster within 206.6 um of any logic cell,

@@ -622,7 +622,8 @@ few gates can make it: behind the output register of the video stream, and
 ahead of the step register of the detections counter. In the RTL patch of
 release 1.3 the flag leaves as ``vid_out_word[8] & ~(vid_out_word[16] &
 ~vid_out_word[17])``, where ``vid_out_word`` is the output register of the
-video stream, and the step register takes ``detect_count_inc & ~e16_last``. The gates below make that change.
+video stream, and the step register takes ``detect_count_inc &
+~e16_last``. The gates below make that change.
 
 ============== ============== ================================================ =======================
 Gate           Spare cell     Inputs                                           Output
@@ -649,17 +650,18 @@ register's input 1.4 ns, so a gate and a detour fit in both.
 A net is changed where a pin joins or leaves it. The patch changes the
 following nets.
 
-=========================================================== =====
-Nets                                                        Count
-=========================================================== =====
-new gate outputs (``eco_last_n``, ``eco_flag_n``,           4
-``eco_flag``, ``eco_detect_step``)
-flag, last and header nets, the step register's old input   5
-and ``e16_last``, each gaining or losing a gate pin
-tie nets that lose the used inputs (the inverters' tie low  3
-and the flag gate's tie high in one cluster, the mux's tie
-low in the other)
-=========================================================== =====
+=========== ====================================================== =====
+Kind        Nets                                                   Count
+=========== ====================================================== =====
+new         the four gate outputs (``eco_last_n``, ``eco_flag_n``, 4
+            ``eco_flag``, ``eco_detect_step``)
+signal      the flag, last and header nets, the step register's    5
+            old input and ``e16_last``, each gaining or losing a
+            gate pin
+tie         the tie nets that lose the used inputs (the            3
+            inverters' tie low and the flag gate's tie high in one
+            cluster, the mux's tie low in the other)
+=========== ====================================================== =====
 
 The bound on rerouted nets is therefore 12. No cell is added, removed,
 resized or moved, and the sign-off configuration of the change holds these

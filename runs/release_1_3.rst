@@ -235,8 +235,7 @@ idle ratio                           12.3%        12.3%
 wire length (um)                     2,651,878    2,652,513
 cell area (um2)                      637,439      637,439
 complete spare clusters              104          102
-largest distance to a complete       142.9        206.6
-cluster (um)
+largest reach to a cluster (um)      142.9        206.6
 ==================================== ============ ============
 
 5. Checks seen to fail
