@@ -662,7 +662,7 @@ The following figures and views are estimates or rest on an assumption.
 ========
 
 R1 to R6 read the layout of release 1.2, which the flow of commit ffdadca
-builds, and R7 to R10 the layout of release 1.3, which commit b5d4210 builds
+builds, and R7 to R10 the layout of release 1.3, which commit f818766 builds
 from it. The commands are given below.
 
 ===== ============================================================ ================================
@@ -681,7 +681,7 @@ R4    ``make handoff``, then ``make handoff-check``                views written
 R5    ``make gds``                                                 filled GDS written
 R6    the layout's DEF and netlist, read for pins, straps,         n/a
       diodes, first cells and scan chains
-R7    ``make signoff`` from a clean clone of commit b5d4210        ``SIGNOFF PASS`` for ``scd``
+R7    ``make signoff`` from a clean clone of commit f818766        ``SIGNOFF PASS`` for ``scd``
                                                                    and ``scd-eco``, own checks
                                                                    pass on both
 R8    ``make handoff``, then ``make handoff-check``, in that       views of 1.3, read back 5 of 5
@@ -690,11 +690,11 @@ R9    ``make handoff-check-netlist HANDOFF_SYN_DIR=build/syn``,    fails, as it 
       the 1.3 netlist against the 1.2 RTL
 R10   ``make antenna-strict`` on the GDS of 1.3                    31 rules, 0 markers
 R11   ``make domain-hold REPORT_FLOW_DIR=build/eco/flow            6 rows
-      WORST_SPEF_DIR=build/signoff-eco/parasitics``, in a working
-      build whose change has the final DEF of R7
+      WORST_SPEF_DIR=build/signoff-eco/parasitics``, in the clone
+      of R7
 ===== ============================================================ ================================
 
-R2 to R6 ran in the same clone as R1. The fill step of R5 ran as part of
+R2 to R6 ran in the same clone as R1, and R8 to R11 in that of R7. The fill step of R5 ran as part of
 ``make signoff``. The figures of R1 also stand in *Sea-Clutter Decorrelator
 (scd)*, sections 1 and 2.
 

@@ -32,14 +32,18 @@ a4    filled GDS of release 1.1 (commit 644104a),      11 min 11 s 31 rules, 0 m
       beside its release run
 a5    filled GDS of release 1.2 (commit ffdadca),      11 min 31 s 31 rules, 0 markers
       beside its release run
+a6    filled GDS of the metal-only change of release   8 min 9 s   31 rules, 0 markers
+      1.3 (commit f818766), beside its release run
 ===== ================================================ =========== ============================================
 
 2. Result
 =========
 
 The stricter deck found no marker on the GDS of release 1.0, of the first
-1.1 candidate, of release 1.1 or of release 1.2, and each antenna ratio of the block
-therefore holds without counting a diode that only a higher metal joins.
+1.1 candidate, of release 1.1, of release 1.2 or of the metal-only change of
+release 1.3, whose 12 rerouted nets could get no new diode, and each antenna
+ratio of the block therefore holds without counting a diode that only a
+higher metal joins.
 Every input of the block has its own diode at its pin, and the block's own
 routes were repaired against the kit's antenna rules in the flow. The deck
 was shown to fail on a gate tied to a large Metal1 plate without a diode

@@ -86,7 +86,7 @@ check of the spliced layout found no violation and no antenna violation.
 2. Runs
 =======
 
-Commit b5d4210 was cloned into an empty folder beside the project, with an
+Commit f818766 was cloned into an empty folder beside the project, with an
 empty ``build/``, and the commands of the table below ran there on four
 threads, the release run beside the antenna deck and the hand-off targets.
 ``.ci/run`` ran in a second clean clone of the same commit, with an empty
@@ -95,23 +95,30 @@ threads, the release run beside the antenna deck and the hand-off targets.
 ================================================ ========== ========================
 Command                                          Time       Result
 ================================================ ========== ========================
-``make signoff``                                 1,305 s    ``SIGNOFF PASS`` for
+``make signoff``                                 1,304 s    ``SIGNOFF PASS`` for
                                                             ``scd`` (30 passed) and
                                                             ``scd-eco`` (31 passed);
                                                             own checks pass on both
-``signoff run signoff/scd_eco.toml --release``   537 s      ``SIGNOFF PASS``, 31
+``signoff run signoff/scd_eco.toml --release``   532 s      ``SIGNOFF PASS``, 31
                                                             passed
-``make handoff``                                 27 s       every view, from the
+``make handoff``                                 30 s       every view, from the
                                                             layout of 1.3
-``make handoff-check``                           32 s       5 passed, 0 failed
-``make handoff-check-bad``                       48 s       each check fails on its
+``make handoff-check``                           29 s       5 passed, 0 failed
+``make handoff-check-bad``                       52 s       each check fails on its
                                                             broken view
-``make handoff-check-netlist`` on the 1.2 RTL    31 s       fails, as it must
-``make antenna-strict``, on the GDS of 1.3       485 s      31 rules, 0 markers
+``make handoff-check-netlist`` on the 1.2 RTL    32 s       fails, as it must
+``make antenna-strict``, on the GDS of 1.3       489 s      31 rules, 0 markers
 ``make eco-paths``, ``make doc-picture``         23 s       60 rows for each layout,
                                                             the picture
-``.ci/run`` (``make ci``)                        327 s      7 passed, 0 failed
+``make domain-hold`` on the layout of 1.3        5 s        6 rows
+``.ci/run`` (``make ci``)                        335 s      7 passed, 0 failed
 ================================================ ========== ========================
+
+A first run of the same commands from a clean clone of commit b5d4210 gave
+the same verdicts and the same final DEFs (``make signoff`` 1,305 s,
+``.ci/run`` 327 s). The commits up to f818766 then shared the spare test of
+the edit stage with the spare check and the synthesis recipe of both
+builds, and the run was repeated on f818766.
 
 ``make signoff`` rebuilt release 1.2 from synthesis to the filled GDS, whose
 final DEF had the recorded SHA-256, then ran the change, its GDS and the
