@@ -44,10 +44,10 @@ u_apb.detect_step   D    step      spare_c031_mux2_1/X         25.6
 
 Cluster c077 stands about 30 um inside the east edge and 80 um south of the
 port buffer of ``vid_out_data[8]``, and c031 32 um from the step register
-among the APB registers. The mux's
-select reaches back 468 um to the ``e16_last`` register near the integrator,
-which the sum of distances accepts because the step register's old input,
-which the mux takes over, already runs 1,010 um. dont_touch was cleared and
+among the APB registers. The mux's select reaches back 468 um to the
+nearest pin of ``e16_last`` near the integrator, which the sum of distances
+accepts because the step register's old input, which the mux takes over,
+already runs 1,010 um. dont_touch was cleared and
 set again on each of the four spares and on the port buffer ``output6654``.
 No cell was added, removed, moved, turned or resized (137,834 instances).
 
@@ -79,8 +79,9 @@ spare_c077_hi_b      tie high of c077, without the flag gate      2.8       0
 Total                                                             1,927.8   2,573.1
 ==================== ============================================ ========= =========
 
-The change added 645.3 um of wire: 14 um on Metal2, 41 on Metal3, 1,357 on
-Metal4 and 1,146 on Metal5 in the routed nets, with 129 vias. The router's
+The changed nets hold 645.3 um more wire than before. By the router's count
+their new wiring lies 14 um on Metal2, 41 um on Metal3, 1,357 um on Metal4
+and 1,146 um on Metal5, with 129 vias. The router's
 check of the spliced layout found no violation and no antenna violation.
 
 2. Runs
@@ -208,7 +209,7 @@ capture   fast     +27.417   +27.416   +0.102    +0.102
 
 The worst paths are those of release 1.2 in every row. The hold rows at the
 slow corner moved by 1 ps on a path in the combiner that holds no changed
-net, and the fast setup row by 3 ps. The worst output hold at the fast
+net, and two setup rows by 3 ps. The worst output hold at the fast
 corner moved from ``vid_out_data[11]`` (+0.205 ns) to ``hist_out_data[10]``
 (+0.209 ns), since the former gained 4 ps. The new wires' coupling to their
 neighbours in extraction is the likely cause of these shifts, which were not
@@ -242,8 +243,12 @@ idle ratio                           12.3%        12.3%
 wire length (um)                     2,651,878    2,652,513
 cell area (um2)                      637,439      637,439
 complete spare clusters              104          102
-largest reach to a cluster (um)      142.9        206.6
+reach to a complete cluster (um)     142.9        206.6
+same-edge hold, fast corner (ns)     +0.128       +0.127
 ==================================== ============ ============
+
+The same-edge hold of 1.3 comes from ``make domain-hold`` on the layout of
+1.3 in the release clone, and that of 1.2 from the release run of 1.2.
 
 5. Checks seen to fail
 ======================
@@ -283,9 +288,8 @@ The following were not run or remain open.
   the GDS of 1.3, nor on that of 1.2. TM2.c stays pending under that
   configuration.
 * The drop with the strap-end feed (``signoff/scd_edgefeed.toml``), ``make
-  skew``, ``make domain-hold`` and ``make worst-paths`` were not run on the
-  layout of 1.3. The clock tree and its nets are unchanged, as the frozen
-  check shows.
+  skew`` and ``make worst-paths`` were not run on the layout of 1.3. The
+  clock tree and its nets are unchanged, as the frozen check shows.
 * After the change the farthest logic cell stands 206.6 um from a complete
   cluster, against 150 um at insertion. The reach is reported and not held
   after a change (*Sea-Clutter Decorrelator: Specification*, section 11.4).
