@@ -26,9 +26,9 @@ Sections 2 to 9 give the figures of the release 1.2 layout and its GDS with
 metal and active fill added by ``make gds``, except the same-edge hold
 between the domains in section 6.2, which is given for 1.3. On the release
 1.3 layout the sign-off command's slacks moved by at most 0.004 ns and the
-power by 0.006 mW, and the other figures there are unchanged (R7). Sections 10 and 11
-give the spares and the views of release 1.3. Each figure names its run by
-the labels of section 12, where the commands are listed.
+power by 0.006 mW, and the other figures there are unchanged (R7). Sections
+10 and 11 give the spares and the views of release 1.3. Each figure names
+its run by the labels of section 12, where the commands are listed.
 
 2. Outline and pins
 ===================
@@ -551,8 +551,8 @@ Decorrelator: Specification*, section 10). The largest such distance in the
 release 1.2 layout is 142.9 um, from the input buffer of ``vid_in_data[9]``
 to cluster c076 (R1). The change of release 1.3 used two inverters and the
 o21ai of cluster c077, near the east edge, and the mux of cluster c031,
-beside the APB registers (R7). The table gives what remains for a
-next change.
+beside the APB registers (R7). The table gives what remains for a next
+change.
 
 =============================================== ==================================
 Item                                            After release 1.3
@@ -566,14 +566,16 @@ largest distance to a complete cluster          206.6 um, from hold16596 to
 =============================================== ==================================
 
 A next change finds a complete cluster within 206.6 um of any logic cell,
-and the nine unused logic cells of c077 and the eleven of c031 nearer
-where those clusters stand. The names of the cells start with ``spare_``, their
-inputs are tied and their outputs have no net, and they are in the netlist
-and the GDS of the hand-off. The spare flip-flops have no clock and are in
-no scan chain. The clusters went in after the port buffers and diodes, so
-every one of those keeps its site at its pin (section 2.3). The chip's own netlist clean-up and
-equivalence runs must keep these cells, and a metal-only change of the
-block is delivered as new views of the same outline and pins.
+and the nine unused logic cells of c077 and the eleven of c031 nearer where
+those clusters stand.
+
+The names of the cells start with ``spare_``. The inputs of every unused
+cell are tied and its outputs have no net, and the cells are in the netlist
+and the GDS of the hand-off. The spare flip-flops have no clock and are in no
+scan chain. The clusters went in after the port buffers and diodes, so every
+one of those keeps its site at its pin (section 2.3). The chip's own netlist
+clean-up and equivalence runs must keep these cells, and a metal-only change
+of the block is delivered as new views of the same outline and pins.
 
 11. Views
 =========
@@ -605,8 +607,8 @@ SDC        port budgets, case analysis, reset and       func, shift and
 
 ``make handoff-check`` reads the views back as the chip will and passed 5 of
 5 on the views of release 1.3 (R8). The LEF was read with the kit's
-technology LEF against the layout's DEF. The abstract was placed at R0 under a trial grid of TopMetal2 straps
-15 um wide, each net every 100 um, VDD from 20 um and VSS from 70 um above
+technology LEF against the layout's DEF. The abstract was placed at R0
+under a trial grid of TopMetal2 straps 15 um wide, each net every 100 um, VDD from 20 um and VSS from 70 um above
 the block's south edge, and the grid generator joined them to the TopMetal1
 pins with 7 TopVia2 cuts at each of the 496 crossings of each net, every one
 under a feed point of section 3.2. Each corner's model of each mode was
@@ -662,8 +664,8 @@ The following figures and views are estimates or rest on an assumption.
 ========
 
 R1 to R6 read the layout of release 1.2, which the flow of commit ffdadca
-builds, and R7 to R10 the layout of release 1.3, which commit f818766 builds
-from it. The commands are given below.
+builds, and R7 to R11 the layout of release 1.3, which commit f818766
+builds from it. The commands are given below.
 
 ===== ============================================================ ================================
 Run   Command                                                      Result
@@ -694,8 +696,8 @@ R11   ``make domain-hold REPORT_FLOW_DIR=build/eco/flow            6 rows
       of R7
 ===== ============================================================ ================================
 
-R2 to R6 ran in the same clone as R1, and R8 to R11 in that of R7. The fill step of R5 ran as part of
-``make signoff``. The figures of R1 also stand in *Sea-Clutter Decorrelator
+R2 to R6 ran in the same clone as R1, and R8 to R11 in that of R7. The fill
+step of R5 ran as part of ``make signoff``. The figures of R1 also stand in *Sea-Clutter Decorrelator
 (scd)*, sections 1 and 2.
 
 The record check of R1 compares the figures with those recorded for this
