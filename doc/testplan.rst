@@ -569,8 +569,8 @@ header term of the clear left out                  last-cell cases, the header o
                                                    sweep
 header term of the counter step left out           framing steps, DETECTIONS at the first
                                                    SNAPSHOT
-header term in place of the last term of the       framing steps, DETECTIONS at the first
-counter step                                       SNAPSHOT
+header term in place of last in the counter step   framing steps, DETECTIONS at the first
+                                                   SNAPSHOT
 ================================================== =========================================
 
 A run stops at its eighth mismatch, so where the framing steps fail first the

@@ -298,5 +298,5 @@ The following were not run or remain open.
   of setup slack, and no other cluster was tried.
 * The bench of release 1.3 simulates about a quarter slower than that of
   1.2, even in runs that never reach the new cases. The cause was not found;
-  the twelve runs take about 28 s together, under the 40 s that section 6 of
+  the twelve runs take about 26 s together, under the 40 s that section 6 of
   the test plan allows.
