@@ -677,8 +677,8 @@ database writes that DEF again, so the metal fits the base layers that were
 released. It finds the nets above by query (the port buffers of
 ``vid_out_data[8]``, ``vid_out_last`` and ``vid_out_header``, the step
 register ``u_apb.detect_step`` and the register ``u_integ.e16_last``). For
-each gate group it takes the complete cluster (section 10) whose centre has
-the smallest sum of distances, in x plus y, to the nearest pin of each net
+each gate group it takes the complete cluster (section 10) whose centre, the
+middle of its cells' bounding box, has the smallest sum of distances, in x plus y, to the nearest pin of each net
 that the group joins and to each load that it takes over. The flag group
 needs two inverters and the o21ai of one cluster, and the step mux is taken
 from the next cluster so chosen. dont_touch is cleared on each spare and port

@@ -2,12 +2,9 @@
 # edit.tcl : spare gates joined on the release 1.2 routed database
 # =============================================================================
 
-source flow/common.tcl
-source eco/config.tcl
+source eco/common.tcl
 source scripts/spare_use.tcl
 
-set eco_dir $::env(ECO_DIR)
-file mkdir $eco_dir
 set base_def [expr {[info exists ::env(BASE_DEF)] ? $::env(BASE_DEF) : "$flow_dir/final.def"}]
 
 # -----------------------------------------------------------------------------
@@ -109,34 +106,6 @@ foreach {name cell row pins} $spare_cluster {
     dict incr cluster_cells $cell
 }
 
-proc complete_clusters {} {
-    set members [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(spare_c\d+)_} [$inst getName] -> prefix]} {
-            dict lappend members $prefix $inst
-        }
-    }
-    set clusters [dict create]
-    dict for {prefix insts} $members {
-        set cells [dict create]
-        set unused 1
-        set x 0.0
-        set y 0.0
-        foreach inst $insts {
-            dict incr cells [[$inst getMaster] getName]
-            set unused [expr {$unused && ![spare_in_use $inst $prefix]}]
-            set box [$inst getBBox]
-            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-        }
-        if {$unused && [lsort -stride 2 $cells] eq [lsort -stride 2 $::cluster_cells]} {
-            set count [llength $insts]
-            dict set clusters $prefix [list [expr {$x / $count}] [expr {$y / $count}]]
-        }
-    }
-    return $clusters
-}
-
 proc iterm_xy {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
@@ -163,8 +132,11 @@ proc net_reach {net x y} {
 proc nearest_cluster {nets loads} {
     set best inf
     set chosen ""
-    dict for {prefix centre} [complete_clusters] {
-        lassign $centre x y
+    dict for {prefix cluster} [spare_clusters $::cluster_cells] {
+        lassign $cluster state x y
+        if {$state ne "complete"} {
+            continue
+        }
         set cost 0.0
         foreach net $nets {
             set cost [expr {$cost + [lindex [net_reach $net $x $y] 0]}]
@@ -287,16 +259,16 @@ if {$placement_after ne $placement_before} {
 puts "eco: [dict size $placement_after] instances, each with the master, place and orientation of release 1.2"
 
 # The changed nets lose their wires and are routed again on their own
-set removed 0
+set removed 0.0
 foreach name [lsort [dict keys $changed]] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        puts [format "eco: %s loses %.1f um of wire" $name [expr {double([$wire getLength]) / $dbu}]]
-        set removed [expr {$removed + [$wire getLength]}]
-        odb::dbWire_destroy $wire
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        puts [format "eco: %s loses %.1f um of wire" $name [wire_um $net]]
+        set removed [expr {$removed + [wire_um $net]}]
+        odb::dbWire_destroy [$net getWire]
     }
 }
-puts [format "eco: %.1f um of wire removed from the changed nets" [expr {double($removed) / $dbu}]]
+puts [format "eco: %.1f um of wire removed from the changed nets" $removed]
 
 set channel [open $eco_dir/changed_nets.txt w]
 puts $channel [join [lsort [dict keys $changed]] \n]

@@ -78,38 +78,15 @@ if {$used ne $expected_used} {
 # Complete clusters
 # -----------------------------------------------------------------------------
 
-set members [dict create]
-foreach inst [$block getInsts] {
-    if {[regexp {^spare_c(\d+)_} [$inst getName] -> number]} {
-        dict lappend members $number $inst
-    }
-}
 set centres {}
 set incomplete {}
-dict for {number insts} $members {
-    set cells [dict create]
-    foreach inst $insts {
-        dict incr cells [[$inst getMaster] getName]
+dict for {prefix cluster} [spare_clusters $content] {
+    lassign $cluster state x y
+    regsub {^spare_} $prefix {} name
+    switch $state {
+        incomplete { lappend incomplete $name }
+        complete   { lappend centres [list $name $x $y] }
     }
-    if {[lsort -stride 2 $cells] ne [lsort -stride 2 $content]} {
-        lappend incomplete c$number
-        continue
-    }
-    if {[dict exists $used_clusters c$number]} {
-        continue
-    }
-    set x0 inf
-    set y0 inf
-    set x1 -inf
-    set y1 -inf
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set x0 [expr {min($x0, [$box xMin])}]
-        set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-        set y1 [expr {max($y1, [$box yMax])}]
-    }
-    lappend centres [list c$number [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
 if {[llength $incomplete]} {
     fail "[llength $incomplete] incomplete clusters: [lrange $incomplete 0 9]"
