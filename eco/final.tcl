@@ -2,10 +2,7 @@
 # final.tcl : final database of the metal-only change
 # =============================================================================
 
-source flow/common.tcl
-source eco/config.tcl
-
-set eco_dir $::env(ECO_DIR)
+source eco/common.tcl
 
 read_libraries {slow fast}
 read_def $eco_dir/final.def
@@ -15,9 +12,7 @@ set block [ord::get_db_block]
 # dont_touch of the edited database
 # -----------------------------------------------------------------------------
 
-set channel [open $eco_dir/dont_touch.txt]
-set entries [split [string trim [read $channel]] \n]
-close $channel
+set entries [read_names $eco_dir/dont_touch.txt]
 foreach entry $entries {
     lassign $entry kind name
     set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
@@ -41,19 +36,16 @@ set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
 puts "eco: $markers router violations"
 
-set channel [open $eco_dir/changed_nets.txt]
-set changed [split [string trim [read $channel]] \n]
-close $channel
-set dbu [$block getDbUnitsPerMicron]
-set length 0
+set changed [read_names $eco_dir/changed_nets.txt]
+set length 0.0
 foreach name $changed {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        puts [format "eco: %s has %.1f um of wire" $name [expr {double([$wire getLength]) / $dbu}]]
-        set length [expr {$length + [$wire getLength]}]
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        puts [format "eco: %s has %.1f um of wire" $name [wire_um $net]]
+        set length [expr {$length + [wire_um $net]}]
     }
 }
-puts [format "eco: %.1f um of wire on %d changed nets" [expr {double($length) / $dbu}] [llength $changed]]
+puts [format "eco: %.1f um of wire on %d changed nets" $length [llength $changed]]
 
 if {$antenna_nets > 0 || $markers > 0} {
     error "eco: FAIL $antenna_nets antenna nets and $markers router violations"

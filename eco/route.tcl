@@ -2,10 +2,7 @@
 # route.tcl : the changed nets routed around the held wiring
 # =============================================================================
 
-source flow/common.tcl
-source eco/config.tcl
-
-set eco_dir $::env(ECO_DIR)
+source eco/common.tcl
 
 # A scratch session from the DEF: the router also moves neighbouring nets
 # and clock trunks when it routes a database incrementally, so every net but
@@ -18,9 +15,7 @@ foreach lef $macro_lefs {
 read_def $eco_dir/1_edit.def
 set block [ord::get_db_block]
 
-set channel [open $eco_dir/changed_nets.txt]
-set changed [split [string trim [read $channel]] \n]
-close $channel
+set changed [read_names $eco_dir/changed_nets.txt]
 foreach name $changed {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] ne "NULL"} {
@@ -88,23 +83,20 @@ if {[lsort $free] ne [lsort $changed]} {
 # Route
 # -----------------------------------------------------------------------------
 
-set_routing_layers -signal $eco_route_layers -clock $eco_route_layers
-dict for {layer adjustment} $eco_adjustment {
+# The flow's layers and adjustments, as for every other signal
+set_routing_layers -signal $route_layers -clock $route_layers
+dict for {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -verbose
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
     -output_drc $eco_dir/2_route_drc.rpt -verbose 1
 
-set length 0
+set length 0.0
 foreach name $changed {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        set length [expr {$length + [$wire getLength]}]
-    }
+    set length [expr {$length + [wire_um [$block findNet $name]]}]
 }
-puts [format "eco: %d changed nets routed, %.1f um of wire" [llength $changed] \
-    [expr {double($length) / [$block getDbUnitsPerMicron]}]]
+puts [format "eco: %d changed nets routed, %.1f um of wire" [llength $changed] $length]
 
 # Only the changed nets' wiring leaves this session, so the held shapes go
 # before the DEF is written

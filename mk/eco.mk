@@ -57,7 +57,7 @@ $(ECO_SYN_DIR)/$(TOP).v: $(ECO_SYN_DIR)/inputs.sha
 # The change on the routed database
 # -----------------------------------------------------------------------------
 
-ECO_SCRIPTS := eco/config.tcl eco/edit.tcl eco/route.tcl eco/splice.py eco/final.tcl scripts/spare_use.tcl
+ECO_SCRIPTS := eco/common.tcl eco/edit.tcl eco/route.tcl eco/splice.py eco/final.tcl scripts/spare_use.tcl
 ECO_ENV      = FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_FLOW_DIR)
 
 eco: $(ECO_FLOW_DIR)/final.odb
