@@ -664,7 +664,7 @@ The following figures and views are estimates or rest on an assumption.
 ========
 
 R1 to R6 read the layout of release 1.2, which the flow of commit ffdadca
-builds, and R7 to R11 the layout of release 1.3, which commit f818766
+builds, and R7 to R11 the layout of release 1.3, which commit abffde6
 builds from it. The commands are given below.
 
 ===== ============================================================ ================================
@@ -683,7 +683,7 @@ R4    ``make handoff``, then ``make handoff-check``                views written
 R5    ``make gds``                                                 filled GDS written
 R6    the layout's DEF and netlist, read for pins, straps,         n/a
       diodes, first cells and scan chains
-R7    ``make signoff`` from a clean clone of commit f818766        ``SIGNOFF PASS`` for ``scd``
+R7    ``make signoff`` from a clean clone of commit abffde6        ``SIGNOFF PASS`` for ``scd``
                                                                    and ``scd-eco``, own checks
                                                                    pass on both
 R8    ``make handoff``, then ``make handoff-check``, in that       views of 1.3, read back 5 of 5

@@ -138,13 +138,36 @@ release_1_2            ffdadca 17     --release run  +0.864     0        +0.102 
                                       in that clone
 antenna_strict, a5     ffdadca 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
                                       on the 1.2 GDS
-release_1_3            f818766 17     change of 1.3, +0.864     0        +0.102     0          0     637,439
-                                      full sign-off
-                                      of both from a
-                                      clean clone
-release_1_3            f818766 17     --release run  +0.864     0        +0.102     0          0     637,439
+release_1_3, E1        6c329b6 17     change of 1.3, +0.864     0        +0.102     0          0     637,439
+                                      its first
+                                      scripts, not
+                                      committed, no
+                                      bench patch;
+                                      power and ir
+                                      failed
+release_1_3, E2        236d449 17     change, full   +0.864     0        +0.102     0          0     637,439
+                                      sign-off with
+                                      the first
+                                      bench patches;
+                                      design failed
+                                      (15 bench
+                                      runs), record
+                                      missing
+release_1_3, E3        af1af6d 17     change, full   +0.864     0        +0.102     0          0     637,439
+                                      sign-off with
+                                      --record
+release_1_3, C1        b5d4210 17     both, full     +0.864     0        +0.102     0          0     637,439
+                                      sign-off from
+                                      a clean clone
+release_1_3, C2        f818766 17     both, full     +0.864     0        +0.102     0          0     637,439
+                                      sign-off from
+                                      a clean clone
+release_1_3            abffde6 17     both, full     +0.864     0        +0.102     0          0     637,439
+                                      sign-off from
+                                      a clean clone
+release_1_3            abffde6 17     --release run  +0.864     0        +0.102     0          0     637,439
                                       of the change
-antenna_strict, a6     f818766 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
+antenna_strict, a6     abffde6 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
                                       on the 1.3 GDS
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
@@ -200,8 +223,8 @@ coverage and mutants of ``ci-bench`` first, took 150 s from a clean clone of
 commit c1a783e at ``STAT_COUNT`` 17, and ``.ci/run`` took 221 s from a clean
 clone of commit d720b09 and from a clean clone of commit ffdadca (release
 1.2), each with ``make signoff`` running in another clone at the same time.
-From a clean clone of commit f818766 (release 1.3), which adds the change's
-bench, coverage and mutants in ``ci-bench-eco``, it took 335 s in the same
+From a clean clone of commit abffde6 (release 1.3), which adds the change's
+bench, coverage and mutants in ``ci-bench-eco``, it took 318 s in the same
 way.
 
 ================== ========

@@ -32,8 +32,8 @@ a4    filled GDS of release 1.1 (commit 644104a),      11 min 11 s 31 rules, 0 m
       beside its release run
 a5    filled GDS of release 1.2 (commit ffdadca),      11 min 31 s 31 rules, 0 markers
       beside its release run
-a6    filled GDS of the metal-only change of release   8 min 9 s   31 rules, 0 markers
-      1.3 (commit f818766), beside its release run
+a6    filled GDS of the metal-only change of release   8 min 55 s  31 rules, 0 markers
+      1.3 (commit abffde6), beside its release run
 ===== ================================================ =========== ============================================
 
 2. Result

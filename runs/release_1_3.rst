@@ -87,7 +87,7 @@ check of the spliced layout found no violation and no antenna violation.
 2. Runs
 =======
 
-Commit f818766 was cloned into an empty folder beside the project, with an
+Commit abffde6 was cloned into an empty folder beside the project, with an
 empty ``build/``, and the commands of the table below ran there on four
 threads, the release run beside the antenna deck and the hand-off targets.
 ``.ci/run`` ran in a second clean clone of the same commit, with an empty
@@ -96,30 +96,31 @@ threads, the release run beside the antenna deck and the hand-off targets.
 ================================================ ========== ========================
 Command                                          Time       Result
 ================================================ ========== ========================
-``make signoff``                                 1,304 s    ``SIGNOFF PASS`` for
+``make signoff``                                 1,350 s    ``SIGNOFF PASS`` for
                                                             ``scd`` (30 passed) and
                                                             ``scd-eco`` (31 passed);
                                                             own checks pass on both
-``signoff run signoff/scd_eco.toml --release``   532 s      ``SIGNOFF PASS``, 31
+``signoff run signoff/scd_eco.toml --release``   554 s      ``SIGNOFF PASS``, 31
                                                             passed
-``make handoff``                                 30 s       every view, from the
+``make handoff``                                 31 s       every view, from the
                                                             layout of 1.3
-``make handoff-check``                           29 s       5 passed, 0 failed
-``make handoff-check-bad``                       52 s       each check fails on its
+``make handoff-check``                           33 s       5 passed, 0 failed
+``make handoff-check-bad``                       55 s       each check fails on its
                                                             broken view
-``make handoff-check-netlist`` on the 1.2 RTL    32 s       fails, as it must
-``make antenna-strict``, on the GDS of 1.3       489 s      31 rules, 0 markers
-``make eco-paths``, ``make doc-picture``         23 s       60 rows for each layout,
+``make handoff-check-netlist`` on the 1.2 RTL    38 s       fails, as it must
+``make antenna-strict``, on the GDS of 1.3       535 s      31 rules, 0 markers
+``make eco-paths``, ``make doc-picture``         25 s       60 rows for each layout,
                                                             the picture
-``make domain-hold`` on the layout of 1.3        5 s        6 rows
-``.ci/run`` (``make ci``)                        335 s      7 passed, 0 failed
+``make domain-hold`` on the layout of 1.3        6 s        6 rows
+``.ci/run`` (``make ci``)                        318 s      7 passed, 0 failed
 ================================================ ========== ========================
 
-A first run of the same commands from a clean clone of commit b5d4210 gave
-the same verdicts and the same final DEFs (``make signoff`` 1,305 s,
-``.ci/run`` 327 s). The commits up to f818766 then shared the spare test of
-the edit stage with the spare check and the synthesis recipe of both
-builds, and the run was repeated on f818766.
+The same commands ran twice before from clean clones, on commit b5d4210
+(run C1: ``make signoff`` 1,305 s, ``.ci/run`` 327 s) and on commit f818766
+(run C2: 1,304 s and 335 s), with the same verdicts and the same final DEFs.
+The commits after each shared code that the change had written twice (the
+spare test, the cluster centres, the synthesis recipe, the list reading and
+the routing settings), and the release run was repeated on the last.
 
 ``make signoff`` rebuilt release 1.2 from synthesis to the filled GDS, whose
 final DEF had the recorded SHA-256, then ran the change, its GDS and the
@@ -130,7 +131,7 @@ change has the SHA-256
 
   2dce91d111094888d5aa587753d691f49df91f08bd0923d27bb4350000d81265
 
-the same as that of the working build whose sign-off run renewed
+the same as that of the working build whose sign-off run (E3) renewed
 ``runs/signoff.csv`` for ``scd-eco``.
 
 3. Sign-off
@@ -265,8 +266,8 @@ Each check of the change was seen to fail on a bad input.
   release 1.2 (``make handoff-check-netlist HANDOFF_SYN_DIR=build/syn``)
   failed, and the points it found differing were ``vid_out_data[8]`` and the
   data input of the counter's step register.
-* A sign-off run of the change in the working build, made before the bench
-  was patched, failed power and ir because the unpatched bench's workload run
+* A sign-off run of the change in the working build (E1), made before the
+  bench was patched, failed power and ir because the unpatched bench's workload run
   failed on the changed netlist: ``vid_out beat 1025: expected header 0 last
   1 data 01ff, seen header 0 last 1 data 00ff``.
 * The patched bench was built in a scratch folder with the RTL of release
@@ -275,8 +276,8 @@ Each check of the change was seen to fail on a bad input.
   two changed RTL lines were each killed by the framing run and by the
   focused runs (*Sea-Clutter Decorrelator: Test Plan*, section 10). The
   sign-off command's own mutant check passed on the change.
-* The first sign-off run of the change listed 15 bench runs, and the design
-  check failed it (``bench/runs: 15 runs (at most 12)``). The cases of
+* The first full sign-off run of the change (E2) listed 15 bench runs, and
+  the design check failed it (``bench/runs: 15 runs (at most 12)``). The cases of
   release 1.3 were then moved into the framing run.
 
 6. Not run and open
