@@ -510,6 +510,7 @@ module scd_integrator #(
   logic signed [21:0] sum_shifted;
   logic [7:0]         video;
   logic               detect;
+  logic               detect_kept;
   logic               vid_write;
   logic               vid_out_full;
   logic [17:0]        vid_word;
@@ -528,7 +529,13 @@ module scd_integrator #(
   end
 
   assign detect    = video >= act_threshold;
-  assign vid_word  = e16_header ? {1'b1, e16_last, e16_payload} : {1'b0, e16_last, 7'd0, detect, video};
+
+  // The scan converter writes its end-of-sweep marker over the last cell, so
+  // that cell never carries a detection (Specification, section 3.5, the
+  // release 1.3 rule).
+  assign detect_kept = detect & ~e16_last;
+
+  assign vid_word  = e16_header ? {1'b1, e16_last, e16_payload} : {1'b0, e16_last, 7'd0, detect_kept, video};
   assign vid_write = advance & e16_valid;
 
   scd_integrator_buffer #(
@@ -549,6 +556,6 @@ module scd_integrator #(
   assign vid_out_last     = vid_out_word[16];
   assign vid_out_data     = vid_out_word[15:0];
   assign vid_out_room     = ~vid_out_full;
-  assign detect_count_inc = vid_write & ~e16_header & detect;
+  assign detect_count_inc = vid_write & ~e16_header & detect_kept;
 
 endmodule
