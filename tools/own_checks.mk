@@ -6,12 +6,13 @@
 .PHONY: own-checks-bad check-scan-bad check-xreset-bad check-idle-power-bad
 
 OWN_DIR        := $(BUILD)/own
+OWN_FLOW_DIR   ?= $(FLOW_DIR)
 
 # The final layout if there is one, else the latest numbered stage
-OWN_STAGE      ?= $(or $(if $(wildcard $(FLOW_DIR)/final.odb),final), \
-                  $(shell ls $(FLOW_DIR) 2>/dev/null | sed -n 's/^\([0-9][0-9]*_[a-z_]*\)\.odb$$/\1/p' | sort -n | tail -1))
-OWN_NETLIST    ?= $(FLOW_DIR)/$(OWN_STAGE).v
-OWN_SPEF       ?= $(wildcard $(FLOW_DIR)/$(OWN_STAGE).spef)
+OWN_STAGE      ?= $(or $(if $(wildcard $(OWN_FLOW_DIR)/final.odb),final), \
+                  $(shell ls $(OWN_FLOW_DIR) 2>/dev/null | sed -n 's/^\([0-9][0-9]*_[a-z_]*\)\.odb$$/\1/p' | sort -n | tail -1))
+OWN_NETLIST    ?= $(OWN_FLOW_DIR)/$(OWN_STAGE).v
+OWN_SPEF       ?= $(wildcard $(OWN_FLOW_DIR)/$(OWN_STAGE).spef)
 SCAN_CHAINS    ?= $(FLOW_DIR)/scan_chains.txt
 IDLE_LIMIT_PCT ?= 15
 DESIGN_JSON    ?= design.json
@@ -21,7 +22,7 @@ OWN_ENV        := SIM_HOOK=tools/gate_sim.sh THREADS=$(THREADS) PNR_RUN='$(PNR_R
 
 SCAN_CHECK     := $(OWN_ENV) python3 scripts/check_scan.py --netlist $(OWN_NETLIST) --chains $(SCAN_CHAINS)
 XRESET_CHECK   := $(OWN_ENV) python3 scripts/check_xreset.py --netlist $(OWN_NETLIST)
-POWER_CHECK     = $(OWN_ENV) python3 scripts/check_idle_power.py --stage $(OWN_STAGE) --flow-dir $(FLOW_DIR) \
+POWER_CHECK     = $(OWN_ENV) python3 scripts/check_idle_power.py --stage $(OWN_STAGE) --flow-dir $(OWN_FLOW_DIR) \
                   --design $(DESIGN_JSON) \
                   $(if $(OWN_SPEF),--spef $(OWN_SPEF))
 
