@@ -25,15 +25,22 @@ source [file join [file dirname [info script]] scd_crossings.sdc]
 # Test controls
 # -----------------------------------------------------------------------------
 
-# scan_en and test_mode stay free here, so that placement and repair see the
-# shift paths at the functional period. The minimum of 0 ns is the early end
-# of the capture window, so hold repair builds the scan_en tree for capture.
-# The mode files fix test_mode, and scan_en in func and shift, by case analysis.
-set test_controls [get_ports {scan_en test_mode}]
-set_input_delay {*}[at_mean_arrival clk] -max 4.0 $test_controls
-set_input_delay {*}[at_mean_arrival clk] -min 0.0 $test_controls
-set_input_delay {*}[at_mean_arrival pclk] -max 4.0 -add_delay $test_controls
-set_input_delay {*}[at_mean_arrival pclk] -min 0.0 -add_delay $test_controls
+# test_mode is set before a test and held through it, and every mode fixes
+# it by case analysis, so no path starts at it. Left free with the functional
+# period, it made repair build a tree of large buffers to every reset pin.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en stays free here, so that placement and repair see the shift paths.
+# It changes only in capture, up to 10 ns after an edge of the 40 ns test
+# clock, so its maximum is taken at the edge itself: a tree that meets the
+# functional period from there still meets capture's window. The minimum of
+# 0 ns is the early end of that window, so hold repair builds the tree for
+# capture.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 0.0 $scan_enable
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 $scan_enable
+set_input_delay {*}[at_mean_arrival pclk] -max 0.0 -add_delay $scan_enable
+set_input_delay {*}[at_mean_arrival pclk] -min 0.0 -add_delay $scan_enable
 
 # scan_en also opens the gate in front of each scan output, added with the
 # chains. It changes only in test, where capture times this path at the test
