@@ -138,14 +138,22 @@ proc repair_hold {} {
     set macro_clocks [get_pins -of_objects [get_cells -hier -filter "ref_name == $::macro_cell"] \
         -filter "name =~ *_CLK"]
     set_clock_uncertainty -hold [expr {0.05 + $::macro_hold_margin - $::hold_margin}] $macro_clocks
-    repair_timing -hold -hold_margin $::hold_margin
+    use_hook hold_repair
+    repair_hold_to_margin $::hold_margin
     set_clock_uncertainty -hold 0.05 $macro_clocks
 }
 
 # Test capture times both domains on one clock, so hold between them is
 # repaired under capture's constraints, after the functional repair
-proc repair_capture_hold {} {
+proc repair_capture_hold {domain_margin} {
     use_constraints $::mode_sdc(capture)
+
+    # Same-edge hold between the domains may be repaired to a margin of its
+    # own, which the integration notes give as the clock-pin skew allowed
+    set domain_pins [domain_capture_pins]
+    puts "capture hold: [llength $domain_pins] registers reached from the other domain"
+    set_clock_uncertainty -hold [expr {0.05 + $domain_margin - $::hold_margin}] $domain_pins
+
     foreach step {before after} {
         if {$step eq "after"} {
             repair_hold
@@ -153,7 +161,55 @@ proc repair_capture_hold {} {
         puts [format "capture hold %s repair: wns %.3f ns slow, %.3f ns fast" $step \
             [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
     }
+    set_clock_uncertainty -hold 0.05 $domain_pins
     use_constraints $::flow_sdc
+}
+
+# The tree is followed from each port through buffers, inverters and clock
+# gates to the cells that it clocks
+proc clocked_cells {port} {
+    set block [ord::get_db_block]
+    set nets [list [[$block findBTerm $port] getNet]]
+    set cells {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master eq $::antenna_cell} {
+                continue
+            }
+            if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {$master ne $::macro_cell && ![string match spare_* [$inst getName]]} {
+                lappend cells [$inst getName]
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+# The clock pins of the registers that the other domain's registers reach
+# with less than a nanosecond of hold slack, in capture
+proc domain_capture_pins {} {
+    set pins {}
+    foreach {from to} {pclk clk clk pclk} {
+        foreach path [find_timing_paths -from [get_cells [clocked_cells $from]] \
+            -to [get_cells [clocked_cells $to]] -path_delay min -slack_max 1.0 \
+            -group_path_count 100000 -endpoint_path_count 1] {
+            set cell [get_cells -of_objects [get_property $path endpoint]]
+            lappend pins "[get_full_name $cell]/CLK"
+        }
+    }
+    return [get_pins [lsort -unique $pins]]
 }
 
 # Deleting the clocks also deletes the port delays and exceptions that name

@@ -50,8 +50,9 @@ set pin_layer_horizontal  Metal3
 set history_pin_pitch     3.84
 set south_pin_pitch       4.80
 set side_pin_pitch        9.66
-# The clock ports feed their trees without a port buffer
+# Each clock port drives one entry buffer at its pin, added with the tree
 set clock_ports           {clk pclk}
+set clock_entry_cell      sg13g2_buf_8
 
 # -----------------------------------------------------------------------------
 # Power grid
@@ -90,6 +91,8 @@ set timing_driven     1
 set routability_driven 1
 set routability_target 0.8
 set slew_margin       10
+# Slack that area and power recovery after the tree leaves on every path
+set recover_setup_margin 0.3
 set cap_margin        10
 set legal_stages      {6_detail}
 # Port buffers and input diodes stand within this distance of their pins
@@ -152,6 +155,10 @@ set pclk_root_height  30.0
 
 set hold_margin       0.05
 set macro_hold_margin 0.10
+# Same-edge hold between the domains in capture, repaired on global-route
+# estimates to 0.04 ns above release 1.2's smallest margin of 0.128 ns, since
+# routing took up to 0.03 ns from it
+set domain_hold_margin 0.17
 
 # -----------------------------------------------------------------------------
 # Routing

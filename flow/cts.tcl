@@ -38,7 +38,8 @@ puts "cts: [llength $macro_pins] macro clock pins on their own branch"
 # Register trees
 # -----------------------------------------------------------------------------
 
-clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
+use_hook clock_tree
+build_clock_tree -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size \
     -max_skew $cts_max_skew -apply_ndr $cts_ndr
 set_propagated_clock [all_clocks]
 
@@ -47,12 +48,106 @@ set_propagated_clock [all_clocks]
 puts "cts: diodes moved back to their ports: [port_diodes_home 1]"
 
 # -----------------------------------------------------------------------------
+# Clock entry
+# -----------------------------------------------------------------------------
+
+# The free site in a row nearest the point, within the reach, or nothing
+proc free_site_near {x y width reach} {
+    set block [ord::get_db_block]
+    set near [expr {$reach + 50 * [$block getDbUnitsPerMicron]}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] > $x - $near && [$box xMin] < $x + $near &&
+            [$box yMax] > $y - $near && [$box yMin] < $y + $near} {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set bottom [$box yMin]
+        set top [$box yMax]
+        set dy [expr {abs(($bottom + $top) / 2 - $y)}]
+        if {$dy > $reach} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        set wanted [expr {$origin + (($x - $width / 2 - $origin) / $site) * $site}]
+        for {set step 0} {$step * $site + $dy <= $reach} {incr step} {
+            set found {}
+            foreach left [list [expr {$wanted - $step * $site}] [expr {$wanted + $step * $site}]] {
+                if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+                    continue
+                }
+                set free 1
+                foreach other $boxes {
+                    lassign $other x0 y0 x1 y1
+                    if {$x0 < $left + $width && $x1 > $left && $y0 < $top && $y1 > $bottom} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set found $left
+                    break
+                }
+            }
+            if {$found ne ""} {
+                set distance [expr {abs($found + $width / 2 - $x) + $dy}]
+                if {$best eq "" || $distance < [lindex $best 0]} {
+                    set best [list $distance $found $bottom [$row getOrient]]
+                }
+                break
+            }
+        }
+    }
+    return $best
+}
+
+# Each clock pin drives one buffer beside it, so the chip's clock driver sees
+# that buffer and a short wire instead of the wire to the tree's root. The
+# register tree, the macro branch and pclk's delay all start at it.
+set entry_reach [expr {round($port_cell_reach * $dbu)}]
+foreach port $clock_ports {
+    set bterm [$block findBTerm $port]
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [port_diode_name $port]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set buffer [insert_buffer -buffer_cell $clock_entry_cell -load_pins [get_pins $loads] \
+        -buffer_name ${port}_entry -net_name ${port}_entry \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]]
+
+    # The tool numbers the names that it is given; the entry keeps the plain one
+    set entry [$block findInst [get_full_name $buffer]]
+    $entry rename ${port}_entry
+    [[$entry findITerm X] getNet] rename ${port}_entry
+    set site [free_site_near $pin_x $pin_y [[$entry getMaster] getWidth] $entry_reach]
+    if {$site eq ""} {
+        error "cts: no free site within $port_cell_reach um of pin $port for its entry buffer"
+    }
+    lassign $site distance x y orient
+    $entry setOrient $orient
+    $entry setLocation $x $y
+    $entry setPlacementStatus FIRM
+    $entry setDoNotTouch 1
+    puts [format "cts: %s entry buffer %.1f um from its pin" $port [expr {double($distance) / $dbu}]]
+}
+
+# -----------------------------------------------------------------------------
 # Macro branch
 # -----------------------------------------------------------------------------
 
-# The branch starts at the clock entry, beside the register tree's root
+# The branch starts at the clock entry buffer, beside the register tree's root
 set clk_port [$block findBTerm clk]
-set clk_net [$clk_port getNet]
+set clk_net [[[$block findInst clk_entry] findITerm X] getNet]
 set port_box [$clk_port getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [$port_box yMax]
@@ -63,7 +158,7 @@ $root setLocation $port_x [expr {$port_y + round($macro_root_height * $dbu)}]
 $root setPlacementStatus PLACED
 global_connect
 
-clock_tree_synthesis -clk_nets clk_macro -buf_list $cts_buffers \
+build_clock_tree -clk_nets clk_macro -buf_list $cts_buffers \
     -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -111,11 +206,12 @@ set pclk_box [$pclk_port getBBox]
 set pclk_location [list [expr {double([$pclk_box xMin] + [$pclk_box xMax]) / 2 / $dbu}] \
     [expr {double([$pclk_box yMax]) / $dbu + $pclk_root_height}]]
 
-# The port's diode stays on the port net
+# Each step goes between the entry buffer and the tree
 proc add_pclk_step {} {
+    set entry_net [[[[ord::get_db_block] findInst pclk_entry] findITerm X] getNet]
     set loads {}
-    foreach iterm [[$::pclk_port getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne [port_diode_name pclk]} {
+    foreach iterm [$entry_net getITerms] {
+        if {[$iterm isInputSignal]} {
             lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }

@@ -25,7 +25,10 @@ route_globally $reports/9_groute_first.rpt
 
 estimate_parasitics -global_routing
 repair_hold
-repair_capture_hold
+
+# The same-edge margin between the domains is set on these estimates, the
+# last before the routed repair, which sees the functional constraints alone
+repair_capture_hold $domain_hold_margin
 detailed_placement
 global_connect
 

@@ -22,12 +22,15 @@ report_worst_slack -min
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 
+# Setup slack beyond the margin goes back to area and power
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
+
 # -----------------------------------------------------------------------------
 # Hold
 # -----------------------------------------------------------------------------
 
 repair_hold
-repair_capture_hold
+repair_capture_hold $hold_margin
 
 # -----------------------------------------------------------------------------
 # Legalize

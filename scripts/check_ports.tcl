@@ -53,6 +53,16 @@ proc judge {what ports bare away farthest} {
     }
 }
 
+# The clock ports get their entry buffers with the tree, so they are held
+# from the tree on
+set with_tree 0
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        set with_tree 1
+        break
+    }
+}
+
 proc check_cells {what pattern direction} {
     set ports 0
     set bare {}
@@ -60,7 +70,7 @@ proc check_cells {what pattern direction} {
     set farthest 0.0
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $::clock_ports} {
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ([$bterm getName] in $::clock_ports && !$::with_tree)} {
             continue
         }
         if {$direction ne "" && [$bterm getIoType] ne $direction} {

@@ -14,42 +14,6 @@ set corner $::env(CORNER)
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 open_signoff_timing domain_hold $corner $spef $mode_sdc(capture)
 
-# -----------------------------------------------------------------------------
-# Registers by clock port
-# -----------------------------------------------------------------------------
-
-# The tree is followed from each port through buffers, inverters and clock
-# gates to the cells that it clocks
-proc clocked_cells {port} {
-    set block [ord::get_db_block]
-    set nets [list [[$block findBTerm $port] getNet]]
-    set cells {}
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {$master eq $::antenna_cell} {
-                continue
-            }
-            if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend nets [$output getNet]
-                    }
-                }
-            } elseif {$master ne $::macro_cell && ![string match spare_* [$inst getName]]} {
-                lappend cells [$inst getName]
-            }
-        }
-    }
-    return [lsort -unique $cells]
-}
-
 set domain(clk) [clocked_cells clk]
 set domain(pclk) [clocked_cells pclk]
 
