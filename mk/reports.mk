@@ -53,3 +53,35 @@ domain-hold: $(REPORT_FLOW_DIR)/final.odb scripts/domain_hold.tcl
 	done
 	@mv $(DOMAIN_HOLD).new $(DOMAIN_HOLD)
 	cat $(DOMAIN_HOLD)
+
+.PHONY: pin-cap pin-cap-bad
+
+# Load of each clock pin on the sign-off command's parasitics at the slow and
+# the fast corner, against the specification's limit; one session a corner
+PIN_CAP       = $(WORST_DIR)/pin_cap.txt
+PIN_CAP_LIMIT ?= 20
+PIN_CORNERS  := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+
+pin-cap: $(REPORT_FLOW_DIR)/final.odb scripts/pin_cap.tcl
+	@mkdir -p $(WORST_DIR)
+	@rm -f $(PIN_CAP).new
+	@for pair in $(PIN_CORNERS); do \
+	    corner=$${pair%%:*}; log=$(WORST_DIR)/pin_cap_$$corner.log; \
+	    FLOW_DIR=$(REPORT_FLOW_DIR) CORNER=$$corner SPEF=$(WORST_SPEF_DIR)/$${pair#*:}.spef \
+	        LIMIT_FF=$(PIN_CAP_LIMIT) OUT=$(PIN_CAP).new $(PNR_RUN) scripts/pin_cap.tcl > $$log 2>&1 \
+	        || { cat $(PIN_CAP).new 2>/dev/null; grep -E "^(Error|pin_cap)" $$log; rm -f $(PIN_CAP).new; exit 1; }; \
+	done
+	@mv $(PIN_CAP).new $(PIN_CAP)
+	cat $(PIN_CAP)
+
+# A limit of 5 fF must fail on the same layout
+pin-cap-bad: $(REPORT_FLOW_DIR)/final.odb scripts/pin_cap.tcl
+	@mkdir -p $(WORST_DIR)
+	@rm -f $(WORST_DIR)/pin_cap_bad.txt
+	@if FLOW_DIR=$(REPORT_FLOW_DIR) CORNER=slow SPEF=$(WORST_SPEF_DIR)/slow_1p08V_125C.spef LIMIT_FF=5 \
+	        OUT=$(WORST_DIR)/pin_cap_bad.txt $(PNR_RUN) scripts/pin_cap.tcl > $(WORST_DIR)/pin_cap_bad.log 2>&1; then \
+	    echo "pin-cap-bad: a limit of 5 fF passed"; exit 1; \
+	fi
+	@grep -E "pin_cap: FAIL at slow, over 5 fF" $(WORST_DIR)/pin_cap_bad.log \
+	    || { echo "pin-cap-bad: failed for another reason"; exit 1; }
+	@echo "pin-cap-bad: a limit of 5 fF fails, as it must"
