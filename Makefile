@@ -67,7 +67,8 @@ $(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha
 # Layout stages: each reruns when the content of its inputs changes
 # -----------------------------------------------------------------------------
 
-FLOW_COMMON := flow/common.tcl flow/config.tcl $(TECH_DIR)/libraries.tcl $(SDC_FILES)
+# Every stage reads the tool hooks through flow/common.tcl
+FLOW_COMMON := flow/common.tcl flow/config.tcl $(TECH_DIR)/libraries.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
 
 INPUTS_1_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(SYN_DIR)/$(TOP).v
 INPUTS_2_scan      := flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb
@@ -78,9 +79,8 @@ INPUTS_6_detail    := flow/detail.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_repair.odb
 INPUTS_7_cts       := flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_detail.odb
 INPUTS_8_timing    := flow/timing.tcl $(FLOW_COMMON) $(FLOW_DIR)/7_cts.odb
 INPUTS_9_groute    := flow/groute.tcl $(FLOW_COMMON) $(FLOW_DIR)/8_timing.odb
-INPUTS_10_route    := flow/route.tcl tools/hooks/extraction.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_groute.odb
-INPUTS_11_eco      := flow/eco.tcl tools/hooks/routed_repair.tcl tools/hooks/extraction.tcl $(FLOW_COMMON) \
-                      $(FLOW_DIR)/10_route.odb
+INPUTS_10_route    := flow/route.tcl $(FLOW_COMMON) $(FLOW_DIR)/9_groute.odb
+INPUTS_11_eco      := flow/eco.tcl $(FLOW_COMMON) $(FLOW_DIR)/10_route.odb
 
 $(FLOW_DIR)/1_floorplan.sha: $(SYN_DIR)/$(TOP).v
 $(FLOW_DIR)/2_scan.sha: $(FLOW_DIR)/1_floorplan.odb
@@ -129,6 +129,9 @@ final: $(FLOW_DIR)/final.odb
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/$(FINAL_STAGE).odb
 	DESIGN=$< $(PNR_RUN) scripts/check_spares.tcl 2>&1 | grep -E "^(spares|ok|FAIL|check_|Error)"
 	DESIGN=$< $(PNR_RUN) scripts/check_ports.tcl 2>&1 | grep -E "^(ok|FAIL|check_|Error)"
+	sed -E '/^ *- clk_entry sg13g2_buf_/s/\( [0-9]+ ([0-9]+) \)/( 200000 \1 )/' \
+	    $(FLOW_DIR)/$(FINAL_STAGE).def > $(FLOW_DIR)/far_entry.def
+	$(call must_fail,check_ports.tcl,far_entry,^FAIL 1 ports with the port buffer farther than .* um from the pin: clk,a layout with the clk entry buffer 200 um from its pin)
 	cp $(FLOW_DIR)/$(FINAL_STAGE).def $(FLOW_DIR)/final.def
 	cp $(FLOW_DIR)/$(FINAL_STAGE).v $(FLOW_DIR)/final.v
 	cp $< $@
@@ -172,14 +175,14 @@ skew: $(FLOW_DIR)/final.odb scripts/clock_skew.tcl tools/hooks/extraction.tcl
 	cat $(FLOW_DIR)/reports/clock_skew.txt
 
 # Views for the chip top, each corner's model in a session of its own, from
-# the released layout: the metal-only change of release 1.3
+# the released layout
 HANDOFF_DIR      := $(BUILD)/handoff
-HANDOFF_FLOW_DIR ?= $(ECO_DIR)/flow
+HANDOFF_FLOW_DIR ?= $(FLOW_DIR)
 HANDOFF_ENV       = FLOW_DIR=$(HANDOFF_FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
 
 # The models and SPEF come from the sign-off command's parasitics of the same
 # layout, so make signoff runs first
-HANDOFF_SPEF_DIR ?= $(ECO_SIGNOFF_OUT)/parasitics
+HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 HANDOFF_MODES    := func shift capture
 
 handoff: $(HANDOFF_FLOW_DIR)/final.odb $(HANDOFF_FLOW_DIR)/final.gds flow/handoff.tcl
@@ -216,25 +219,25 @@ handoff: $(HANDOFF_FLOW_DIR)/final.odb $(HANDOFF_FLOW_DIR)/final.gds flow/handof
 
 .PHONY: signoff
 
-# Every stage to GDS and the metal-only change on it, then for each the
-# sign-off command and the project's own checks, which run even when
-# sign-off fails
+# Every stage to GDS, then the sign-off command and the project's own checks,
+# which run even when sign-off fails, and the checksum that the next
+# metal-only change starts from
 SIGNOFF_OUT ?= $(BUILD)/signoff-full
 
-signoff: final gds eco eco-gds eco-synth eco-src
+signoff: final gds
 	@status=0; \
 	signoff run signoff/scd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=$$?; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) pin-cap pin-cap-bad || status=1; \
+	$(MAKE) eco-base || status=1; \
 	$(MAKE) eco-checksum-bad || status=1; \
-	signoff run signoff/scd_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
-# doc/layout.png is the released block, the change of release 1.3, drawn by
-# this target without the grid, at 3.5 um a pixel
-doc-picture: $(ECO_DIR)/flow/final.odb flow/picture.tcl
-	DEF=$(ECO_DIR)/flow/final.def IMAGE=doc/layout.png RESOLUTION=3.5 $(VIEW_RUN) flow/picture.tcl \
-	    > $(ECO_DIR)/flow/doc_picture.log 2>&1 || { tail -20 $(ECO_DIR)/flow/doc_picture.log; exit 1; }
+# doc/layout.png is the released block, drawn by this target without the
+# grid, at 3.5 um a pixel
+doc-picture: $(FLOW_DIR)/final.odb flow/picture.tcl
+	DEF=$(FLOW_DIR)/final.def IMAGE=doc/layout.png RESOLUTION=3.5 $(VIEW_RUN) flow/picture.tcl \
+	    > $(FLOW_DIR)/doc_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/doc_picture.log; exit 1; }
 
 report: $(FLOW_DIR)/reports/6_detail_summary.txt $(FLOW_DIR)/reports/9_groute_map.txt
 
@@ -287,11 +290,11 @@ ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
 # $(call must_fail,SCRIPT,COPY,LINE,WHAT)
 define must_fail
 	@if DESIGN=$(FLOW_DIR)/$(2).def $(PNR_RUN) scripts/$(1) > $(FLOW_DIR)/$(2).log 2>&1; then \
-	    echo "ci-floorplan: the check passed $(4)"; exit 1; \
+	    echo "$(1): the check passed $(4)"; exit 1; \
 	fi
 	@grep -q "$(3)" $(FLOW_DIR)/$(2).log \
-	    || { echo "ci-floorplan: $(4) failed for another reason"; exit 1; }
-	@echo "ci-floorplan: $(4) fails the check, as it must"
+	    || { echo "$(1): $(4) failed for another reason"; exit 1; }
+	@echo "$(1): $(4) fails the check, as it must"
 endef
 
 # The buffer that buffer_ports put on vid_in_valid, by its name in the DEF
@@ -342,7 +345,7 @@ ci-bench:
 	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Every CI piece runs; the closing line counts passes and failures
-CI_TARGETS := ci-bench ci-bench-eco check-withdrawn ci-flow ci-floorplan ci-early ci-equiv
+CI_TARGETS := ci-bench check-withdrawn ci-flow ci-floorplan ci-early ci-equiv
 
 ci-all:
 	@passed=0; failed=0; failures=""; \
@@ -373,3 +376,4 @@ include mk/reports.mk
 include mk/handoff.mk
 include mk/antenna.mk
 include mk/eco.mk
+include mk/attribution.mk

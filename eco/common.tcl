@@ -1,5 +1,5 @@
 # =============================================================================
-# common.tcl : settings and procedures of the release 1.3 change
+# common.tcl : settings and procedures of a metal-only change
 # =============================================================================
 
 source flow/common.tcl
@@ -7,8 +7,9 @@ source flow/common.tcl
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
 
-# Final DEF of release 1.2, whose base layers the change must fit
-set base_def_sha256   040ebd23918b61e9c8dc009d53679be708076b2784e3484122acbf27bbbfc2d7
+# Final DEF of the release whose base layers a change must fit
+set base_release      1.4
+set base_def_sha256   0000000000000000000000000000000000000000000000000000000000000000
 
 # Names of the nets that the change creates
 set eco_net_prefix    eco_

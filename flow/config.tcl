@@ -156,8 +156,8 @@ set pclk_root_height  30.0
 set hold_margin       0.05
 set macro_hold_margin 0.10
 # Same-edge hold between the domains in capture, repaired on global-route
-# estimates to 0.04 ns above release 1.2's smallest margin of 0.128 ns, since
-# routing took up to 0.03 ns from it
+# estimates to 0.04 ns above release 1.2's smallest margin of 0.128 ns, for
+# what routing moves
 set domain_hold_margin 0.17
 
 # -----------------------------------------------------------------------------

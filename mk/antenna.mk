@@ -4,8 +4,8 @@
 
 .PHONY: antenna-strict antenna-strict-bad
 
-# The released layout, the metal-only change of release 1.3
-ANTENNA_GDS     ?= $(ECO_DIR)/flow/final.gds
+# The released layout
+ANTENNA_GDS     ?= $(FLOW_DIR)/final.gds
 ANTENNA_DIR     ?= $(BUILD)/antenna-strict
 ANTENNA_TOP     ?= $(TOP)
 ANTENNA_TIMEOUT ?= 3600

@@ -1,16 +1,51 @@
 # =============================================================================
-# eco.mk : release 1.3, a metal-only change on the release 1.2 layout
+# eco.mk : a metal-only change on the released layout
 # =============================================================================
 
-.PHONY: eco-src eco-synth eco eco-gds eco-signoff eco-own-checks eco-checksum-bad ci-bench-eco
+.PHONY: eco-base eco-src eco-synth eco eco-gds eco-signoff eco-own-checks eco-checksum-bad
 
 ECO_SRC         := $(ECO_DIR)/src
 ECO_SYN_DIR     := $(ECO_DIR)/syn
 ECO_FLOW_DIR    := $(ECO_DIR)/flow
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco
-ECO_PATCHES     := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_RTL_FILES    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 BENCH_FILES     := $(wildcard tb/*.sv tb/models/*.v)
+ECO_ENV          = FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_FLOW_DIR)
+
+# A change brings its RTL, model and bench patches to eco/ and names its edit
+# script, which writes 1_edit.def, changed_nets.txt, dont_touch.txt and
+# spares_used.txt into the change's folder
+ECO_PATCHES     := $(wildcard eco/*.patch)
+ECO_EDIT        ?=
+
+# -----------------------------------------------------------------------------
+# Base layers
+# -----------------------------------------------------------------------------
+
+# The rebuilt final DEF must have the checksum recorded at the release, and
+# the final database must write it again
+eco-base: $(FLOW_DIR)/final.odb
+	@mkdir -p $(ECO_FLOW_DIR)
+	$(ECO_ENV) $(PNR_RUN) eco/base.tcl > $(ECO_FLOW_DIR)/base.log 2>&1 \
+	    || { grep -E "^(eco:|Error)" $(ECO_FLOW_DIR)/base.log; exit 1; }
+	@grep -E "^eco:" $(ECO_FLOW_DIR)/base.log
+
+# The check must stop on a base DEF with one cell a site away
+eco-checksum-bad: $(FLOW_DIR)/final.def
+	@mkdir -p $(ECO_DIR)/bad
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    start = text.index("\nCOMPONENTS "); \
+	    shifted = lambda match: "%s( %d " % (match.group(1), int(match.group(2)) + 480); \
+	    text = text[:start] + re.sub(r"(\+ (?:PLACED|FIXED) )\( (\d+) ", shifted, text[start:], count=1); \
+	    open(sys.argv[2], "w").write(text)' $(FLOW_DIR)/final.def $(ECO_DIR)/bad/moved_cell.def
+	@cmp -s $(FLOW_DIR)/final.def $(ECO_DIR)/bad/moved_cell.def && { echo "eco-checksum-bad: no cell moved"; exit 1; } || true
+	@if BASE_DEF=$(ECO_DIR)/bad/moved_cell.def FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR)/bad \
+	        $(PNR_RUN) eco/base.tcl > $(ECO_DIR)/bad/base.log 2>&1; then \
+	    echo "eco-checksum-bad: the check passed a moved cell"; exit 1; \
+	fi
+	@grep -E "eco: FAIL .* has SHA-256" $(ECO_DIR)/bad/base.log \
+	    || { echo "eco-checksum-bad: the check stopped for another reason"; exit 1; }
+	@echo "eco-checksum-bad: a base DEF that differs from the release stops the change, as it must"
 
 # -----------------------------------------------------------------------------
 # Patched copy of the RTL, model, bench and design description
@@ -57,23 +92,25 @@ $(ECO_SYN_DIR)/$(TOP).v: $(ECO_SYN_DIR)/inputs.sha
 # The change on the routed database
 # -----------------------------------------------------------------------------
 
-ECO_SCRIPTS := eco/common.tcl eco/edit.tcl eco/route.tcl eco/splice.py eco/final.tcl scripts/spare_use.tcl
-ECO_ENV      = FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_FLOW_DIR)
+ECO_SCRIPTS := eco/common.tcl eco/base.tcl eco/route.tcl eco/splice.py eco/final.tcl scripts/spare_use.tcl
 
 eco: $(ECO_FLOW_DIR)/final.odb
 
 $(ECO_FLOW_DIR)/inputs.sha: $(FLOW_DIR)/final.odb FORCE
+	@[ -n "$(ECO_EDIT)" ] || { echo "eco: no change given; name its edit script in ECO_EDIT"; exit 1; }
 	@mkdir -p $(ECO_FLOW_DIR)
-	@$(HASH) $@ $(ECO_SCRIPTS) $(FLOW_COMMON) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def
+	@$(HASH) $@ $(ECO_EDIT) $(ECO_SCRIPTS) $(FLOW_COMMON) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def
 
-# Edit, route of the changed nets alone, splice and the final database, each
-# in a session of its own
+# Base check, edit, route of the changed nets alone, splice and the final
+# database, each in a session of its own
 $(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/inputs.sha
-	@for step in edit route; do \
-	    echo "change: $$step, log in $(ECO_FLOW_DIR)/$$step.log"; \
-	    $(ECO_ENV) $(PNR_RUN) eco/$$step.tcl > $(ECO_FLOW_DIR)/$$step.log 2>&1 \
-	        || { tail -20 $(ECO_FLOW_DIR)/$$step.log; exit 1; }; \
-	    grep -E "^eco:" $(ECO_FLOW_DIR)/$$step.log; \
+	$(MAKE) --no-print-directory eco-base
+	@for step in edit:$(ECO_EDIT) route:eco/route.tcl; do \
+	    name=$${step%%:*}; script=$${step#*:}; \
+	    echo "change: $$name, log in $(ECO_FLOW_DIR)/$$name.log"; \
+	    $(ECO_ENV) $(PNR_RUN) $$script > $(ECO_FLOW_DIR)/$$name.log 2>&1 \
+	        || { tail -20 $(ECO_FLOW_DIR)/$$name.log; exit 1; }; \
+	    grep -E "^eco:" $(ECO_FLOW_DIR)/$$name.log; \
 	done
 	python3 eco/splice.py $(ECO_FLOW_DIR)/1_edit.def $(ECO_FLOW_DIR)/2_route.def \
 	    $(ECO_FLOW_DIR)/changed_nets.txt $(ECO_FLOW_DIR)/final.def
@@ -89,23 +126,6 @@ eco-gds: $(ECO_FLOW_DIR)/final.gds
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/gds.py flow/fill.py
 	$(call merge_gds,$(ECO_FLOW_DIR))
 
-# The change must stop on a base DEF with one cell a site away
-eco-checksum-bad: $(FLOW_DIR)/final.def
-	@mkdir -p $(ECO_DIR)/bad
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    start = text.index("\nCOMPONENTS "); \
-	    shifted = lambda match: "%s( %d " % (match.group(1), int(match.group(2)) + 480); \
-	    text = text[:start] + re.sub(r"(\+ (?:PLACED|FIXED) )\( (\d+) ", shifted, text[start:], count=1); \
-	    open(sys.argv[2], "w").write(text)' $(FLOW_DIR)/final.def $(ECO_DIR)/bad/moved_cell.def
-	@cmp -s $(FLOW_DIR)/final.def $(ECO_DIR)/bad/moved_cell.def && { echo "eco-checksum-bad: no cell moved"; exit 1; } || true
-	@if BASE_DEF=$(ECO_DIR)/bad/moved_cell.def FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR)/bad \
-	        $(PNR_RUN) eco/edit.tcl > $(ECO_DIR)/bad/edit.log 2>&1; then \
-	    echo "eco-checksum-bad: the change ran on a moved cell"; exit 1; \
-	fi
-	@grep -E "eco: FAIL .* has SHA-256" $(ECO_DIR)/bad/edit.log \
-	    || { echo "eco-checksum-bad: the change stopped for another reason"; exit 1; }
-	@echo "eco-checksum-bad: the change stops on a base DEF that differs from release 1.2, as it must"
-
 # -----------------------------------------------------------------------------
 # Sign-off and the own checks of the change
 # -----------------------------------------------------------------------------
@@ -114,35 +134,5 @@ eco-signoff: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.gds $(ECO_SYN_DIR)/
 	signoff run signoff/scd_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT)
 
 eco-own-checks:
-	$(MAKE) --no-print-directory own-checks FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_DIR)/own \
+	$(MAKE) --no-print-directory own-checks OWN_FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_DIR)/own \
 	    SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt DESIGN_JSON=$(ECO_SRC)/design.json
-
-# The change's bench on the patched RTL, beside the base design's in CI
-ci-bench-eco: $(ECO_SRC)/design.json
-	signoff run signoff/scd_eco.toml -D build=$(BUILD) --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/signoff-ci-eco
-
-# -----------------------------------------------------------------------------
-# Paths of the change, before and after
-# -----------------------------------------------------------------------------
-
-.PHONY: eco-paths
-
-# Worst setup and hold slack of each changed path on the base layout and on
-# the change, each on its own sign-off parasitics, one session a corner
-ECO_PATHS = $(ECO_DIR)/reports/changed_paths.txt
-
-eco-paths: $(ECO_FLOW_DIR)/final.odb scripts/changed_paths.tcl
-	@mkdir -p $(ECO_DIR)/reports
-	@rm -f $(ECO_PATHS).new
-	@for layout in base:$(FLOW_DIR):$(SIGNOFF_OUT) eco:$(ECO_FLOW_DIR):$(ECO_SIGNOFF_OUT); do \
-	    IFS=: read -r label folder parasitics <<< "$$layout"; \
-	    for mode in func shift capture; do for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
-	        corner=$${pair%%:*}; log=$(ECO_DIR)/reports/changed_paths_$${label}_$${mode}_$$corner.log; \
-	        FLOW_DIR=$$folder MODE=$$mode CORNER=$$corner SPEF=$$parasitics/parasitics/$${pair#*:}.spef \
-	            LABEL=$$label OUT=$(ECO_PATHS).new $(PNR_RUN) scripts/changed_paths.tcl > $$log 2>&1 \
-	            || { tail -5 $$log; rm -f $(ECO_PATHS).new; exit 1; }; \
-	    done; done; \
-	done
-	@mv $(ECO_PATHS).new $(ECO_PATHS)
-	cat $(ECO_PATHS)

@@ -1,5 +1,5 @@
 # =============================================================================
-# scd_eco.toml : sign-off of release 1.3, the metal-only change
+# scd_eco.toml : sign-off of a metal-only change on the release layout
 # =============================================================================
 
 include = ["signoff/scd.limits.toml", "signoff/scd.common.toml", "signoff/scd.feed.toml"]
@@ -19,19 +19,21 @@ gds   = "$build/eco/flow/final.gds"
 extra_rules = false
 
 # -----------------------------------------------------------------------------
-# Frozen base layers of release 1.2
+# Frozen base layers of release 1.4
 # -----------------------------------------------------------------------------
 
-# The change stops unless this DEF has the SHA-256 recorded at release 1.2
+# The change stops unless this DEF has the SHA-256 recorded at release 1.4
 [frozen]
 start  = "$build/flow/final.def"
 keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-reason = "release 1.3 is a metal-only revision of wafers made with the base layers of release 1.2"
+reason = "a metal-only change revises wafers made with the base layers of release 1.4"
 
 # -----------------------------------------------------------------------------
-# Targets of the change (specification, section 11)
+# Targets of a change
 # -----------------------------------------------------------------------------
 
+# A change adds its bound on rerouted nets, which the specification derives
+# from its patch
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -47,9 +49,3 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-# Four new gate outputs, five nets that gain or lose a gate pin and three
-# spare tie nets
-[[goal]]
-figure = "nets_rerouted"
-max = 12
