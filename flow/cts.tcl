@@ -128,7 +128,7 @@ foreach port $clock_ports {
     # The tool numbers the names that it is given; the entry keeps the plain one
     set entry [$block findInst [get_full_name $buffer]]
     $entry rename ${port}_entry
-    [[$entry findITerm X] getNet] rename ${port}_entry
+    [[$entry findITerm X] getNet] rename ${port}_entry_net
     set site [free_site_near $pin_x $pin_y [[$entry getMaster] getWidth] $entry_reach]
     if {$site eq ""} {
         error "cts: no free site within $port_cell_reach um of pin $port for its entry buffer"
