@@ -92,7 +92,7 @@ set routability_driven 1
 set routability_target 0.8
 set slew_margin       10
 # Slack that area and power recovery after the tree leaves on every path
-set recover_setup_margin 0.3
+set recover_setup_margin 0.45
 set cap_margin        10
 set legal_stages      {6_detail}
 # Port buffers and input diodes stand within this distance of their pins
