@@ -13,3 +13,16 @@ include = ["signoff/scd.limits.toml", "signoff/scd.common.toml", "signoff/scd.ba
 # deck runs from scd_fulldeck.toml
 [decks]
 extra_rules = false
+
+# -----------------------------------------------------------------------------
+# Area and power (specification, section 8.3)
+# -----------------------------------------------------------------------------
+
+# Release 1.1's cell area and workload power, which release 1.2 exceeded
+[[goal]]
+figure = "cell_area_um2"
+max = 612052
+
+[[goal]]
+figure = "power_mw"
+max = 48.00
