@@ -20,10 +20,10 @@ open_signoff_timing pin_cap $corner $spef $mode_sdc(func)
 # report_net gives the pin, wire and total capacitance in pF, each as a
 # minimum and a maximum; a line that does not read so stops the report
 proc net_loads {net} {
-    set text [with_output_to_variable report_net -digits 5 $net]
+    with_output_to_variable text [list report_net -digits 5 $net]
     set loads {}
     foreach kind {Pin Wire Total} {
-        if {![regexp "$kind capacitance: (\[0-9.e+-\]+)(-(\[0-9.e+-\]+))?" $text -> low - high]} {
+        if {![regexp "$kind capacitance: (\[0-9.\]+)(?:-(\[0-9.\]+))?\n" $text -> low high]} {
             error "pin_cap: no $kind capacitance for $net in\n$text"
         }
         if {$high eq ""} {
