@@ -18,6 +18,9 @@ set mode_sdc(capture) constraints/scd_capture.sdc
 # -----------------------------------------------------------------------------
 
 set utilization       0.53
+# The core that 53% gave the first netlist, kept since release 1.0 as the
+# chip's outline for the block
+set core_size         {2341.44 1561.14}
 set aspect            1.5
 set site_name         CoreSite
 set site_width        0.48
@@ -92,7 +95,7 @@ set routability_driven 1
 set routability_target 0.8
 set slew_margin       10
 # Slack that area and power recovery after the tree leaves on every path
-set recover_setup_margin 0.45
+set recover_setup_margin 0.6
 set cap_margin        10
 set legal_stages      {6_detail}
 # Port buffers and input diodes stand within this distance of their pins

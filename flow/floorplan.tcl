@@ -31,11 +31,18 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+# The released outline stays once the chip has placed it, so a netlist that
+# differs by a few cells keeps the core of the release
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+} else {
+    set core_area [expr {($cell_area + $macro_area) / $utilization}]
+    set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+    set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+}
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.2f%% used" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 # -----------------------------------------------------------------------------
 # Macro arrangement against the core
