@@ -112,6 +112,19 @@ set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin - $hold_margin}] $m
 repair_routed $hold_margin $rcx_rules
 set_clock_uncertainty -hold 0.05 $macro_clocks
 
+# Routing moves the same-edge hold between the domains by up to 0.07 ns from
+# the global-route estimates, so capture's repair runs again on the
+# extracted wires
+use_constraints $mode_sdc(capture)
+set domain_pins [domain_capture_pins]
+set_clock_uncertainty -hold [expr {0.05 + $domain_hold_margin - $hold_margin}] $domain_pins
+set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin - $hold_margin}] $macro_clocks
+repair_routed $hold_margin $rcx_rules
+set_clock_uncertainty -hold 0.05 [concat $domain_pins $macro_clocks]
+puts [format "eco: capture hold %.3f ns slow, %.3f ns fast" \
+    [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+use_constraints $flow_sdc
+
 # -----------------------------------------------------------------------------
 # Antennas and fill
 # -----------------------------------------------------------------------------
