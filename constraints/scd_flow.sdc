@@ -26,9 +26,10 @@ source [file join [file dirname [info script]] scd_crossings.sdc]
 # -----------------------------------------------------------------------------
 
 # test_mode is set before a test and held through it, and every mode fixes
-# it by case analysis, so no path starts at it. Left free with the functional
-# period, it made repair build a tree of large buffers to every reset pin.
-set_case_analysis 0 [get_ports test_mode]
+# it by case analysis, so it has no input delay and no path starts at it.
+# With the functional period from clk's mean arrival it made repair build a
+# tree of large buffers to every reset pin. It stays free, so that the reset
+# bypass behind it is timed from rst_n and presetn, as mode shift times it.
 
 # scan_en stays free here, so that placement and repair see the shift paths.
 # It changes only in capture, up to 10 ns after an edge of the 40 ns test

@@ -34,29 +34,6 @@ source flow/stitch.tcl
 # setup repair would take some of them out again, so they are kept untouched.
 buffer_ports -inputs -outputs
 
-# Inputs under case analysis in the flow's constraints (test_mode) are left
-# out by buffer_ports, so they get the same buffer here
-foreach port [get_ports -filter "direction == input"] {
-    set name [get_full_name $port]
-    if {$name in $clock_ports} {
-        continue
-    }
-    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
-    if {[llength $loads] == 0} {
-        continue
-    }
-    set buffered 0
-    foreach load $loads {
-        if {[string match sg13g2_buf_* [get_property [get_cells -of_objects $load] ref_name]]} {
-            set buffered 1
-        }
-    }
-    if {!$buffered} {
-        insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads -buffer_name input -net_name $name
-        puts "place: port buffer added to $name"
-    }
-}
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_rows [lmap row [$block getRows] {

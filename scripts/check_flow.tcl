@@ -22,8 +22,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Constraints
 # -----------------------------------------------------------------------------
 
-# Asynchronous resets carry a maximum delay in place of an input delay
-set asynchronous_inputs {rst_n presetn}
+# Asynchronous resets carry a maximum delay in place of an input delay, and
+# test_mode, static in every mode, has none
+set asynchronous_inputs {rst_n presetn test_mode}
 
 set sdc $::env(SDC)
 if {[catch {read_constraints $sdc} message]} {
