@@ -139,7 +139,10 @@ set spare_cluster {
 
 set cts_buffers       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size  8
-set cts_max_skew      0.15
+# The tree's report of release 1.3 kept 201 ps back for what legalizing and
+# routing add and found that a limit of about 246 ps leaves room; every
+# picosecond balanced below that costs clock buffers and wire at 115 MHz
+set cts_max_skew      0.25
 # The wide spacing rule on upper tree levels took two tracks a net at the
 # channel mouths, where a gcell beside a macro has four
 set cts_ndr           none
@@ -157,6 +160,10 @@ set pclk_root_height  30.0
 # -----------------------------------------------------------------------------
 
 set hold_margin       0.05
+# Setup slack that the repair on extracted wires keeps at the slow corner:
+# release 1.3's worst path less 0.06 ns. A tree without skew on purpose can
+# clock a capture branch behind its gate 0.26 ns before the launch branch.
+set routed_setup_margin 0.80
 set macro_hold_margin 0.10
 # Same-edge hold between the domains in capture, repaired on global-route
 # estimates to 0.04 ns above release 1.2's smallest margin of 0.128 ns, for

@@ -109,7 +109,7 @@ puts [format "eco: the macro branch leads the registers by %.3f ns at the slow c
 
 set macro_clocks [macro_clock_pins]
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin - $hold_margin}] $macro_clocks
-repair_routed $hold_margin $rcx_rules
+repair_routed $routed_setup_margin $hold_margin $rcx_rules
 set_clock_uncertainty -hold 0.05 $macro_clocks
 
 # Routing moves the same-edge hold between the domains by up to 0.07 ns from
@@ -119,7 +119,7 @@ use_constraints $mode_sdc(capture)
 set domain_pins [domain_capture_pins]
 set_clock_uncertainty -hold [expr {0.05 + $domain_hold_margin - $hold_margin}] $domain_pins
 set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin - $hold_margin}] $macro_clocks
-repair_routed $hold_margin $rcx_rules
+repair_routed 0.0 $hold_margin $rcx_rules
 set_clock_uncertainty -hold 0.05 [concat $domain_pins $macro_clocks]
 puts [format "eco: capture hold %.3f ns slow, %.3f ns fast" \
     [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
