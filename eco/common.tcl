@@ -9,7 +9,7 @@ file mkdir $eco_dir
 
 # Final DEF of the release whose base layers a change must fit
 set base_release      1.4
-set base_def_sha256   fe8979cfe2b2bb9aee837c77ea809b2ca91604059c950495dfc217a3b8dbbe13
+set base_def_sha256   345b48e856be562c2fda0f4bb978f046fd97097d24834c04b27b614303191e32
 
 # Names of the nets that the change creates
 set eco_net_prefix    eco_
