@@ -169,7 +169,7 @@ R16  Capture on two asynchronous 40 ns    serious   One test clock, tclk, on bot
 R17  An incremental route of the metal-   serious   Only the changed nets are routed, with     sign-off of the
      only change also reroutes                      every other net held as special wiring,    change: frozen check
      neighbouring nets and clock trunks,            and their wiring is spliced into the       (12 nets rerouted,
-     shifting leaf arrivals on paths                patched layout (specification 11.4)        clock tree kept) and
+     shifting leaf arrivals on paths                patched layout (specification 11.3)        clock tree kept) and
      closed to small hold margins                                                              slack at every corner
 R18  Every spare is dont_touch, so the    minor     The ECO clears dont_touch on the chosen    the change's edit
      first reconnection of a spare input            spares, reconnects them and sets it again  stage (``make eco``),
@@ -185,4 +185,53 @@ R20  The ECO's frozen check compares      minor     The ECO stops unless the reb
      that legalizes one cell a site over            release 1.2                                ``make signoff``: the
      passes while the metal no longer                                                          change stops on a DEF
      fits the released base layers                                                             with one cell moved
+==== ==================================== ========= ========================================== ======================
+
+7. Findings of the release 1.4 review
+=====================================
+
+Release 1.4 puts the rule of release 1.3 into the RTL, takes back the area
+and power that release 1.2 spent, and gives each clock pin an entry buffer.
+Its plan was reviewed from the requirements, the plan and the sign-off
+results of release 1.3. The six findings are listed below, and each is
+covered by a run of *Run record: release 1.4 of scd* or of *Run record:
+cell area of release 1.2 against 1.1, by cause*.
+
+==== ==================================== ========= ========================================== ======================
+ID   Failing case                         Severity  Fix                                        Covered by
+==== ==================================== ========= ========================================== ======================
+R21  1.2 added 25,387 um2 to 1.1, and     serious   All of 1.2's added area attributed cell    the attribution
+     hold buffers explain 14,584 um2 of             by cell: setup repair on test-control      table on the 1.3
+     it, so removing every added hold               paths that no mode times, and hold         layout (make
+     buffer still leaves about                      repair padding ends beyond the margin;     area-attribution);
+     626,900 um2 against the 612,052 um2            the flow's constraints time the test       the cell-area goal
+     target                                         controls as the modes do, and hold is      of sign-off on the
+                                                    repaired to the margin alone               1.4 layout
+                                                    (specification 8.4); the target stays
+R22  Matching the trees at every corner   serious   pclk stays matched at slow only, its fast  make domain-hold on
+     removes pclk's fast-corner lead,               lead kept, and capture's same-edge hold    the 1.4 layout at
+     which carries 1.2's smallest same-             between the domains repaired to 0.17 ns    slow, typical and
+     edge hold (0.128 ns), leaving about            on global-route estimates (specification   fast
+     0.10 ns that the 0.05 ns repair                8.4)
+     margin does not restore
+R23  The fold rewrites the flag and       serious   Not adopted as a bench edit: the bench is  sign-off's bench,
+     counter lines, where sign-off draws            held fixed through the job; a survivor or  coverage and mutants
+     mutants, while the bench may not               coverage gap of the new lines is listed    on the 1.4 RTL
+     change                                         with its reason (test plan, section 10.4)
+R24  A cell's input capacitance is about  minor     The entry buffer is an sg13g2_buf_8, and   make pin-cap on
+     16% larger at fast, so an entry                the load of each clock pin is held to      sign-off's parasitics
+     buffer can meet 20 fF at slow and              20 fF at slow and at fast on sign-off's    of both corners, and
+     miss it at fast                                parasitics                                 make pin-cap-bad
+R25  1.4's final DEF checksum is          minor     The checksum stop, held-net routing,       make eco-base and
+     recorded for the next metal-only               splice and frozen configuration stay       make
+     change while the scripts that use              behind make targets with 1.4's checksum;   eco-checksum-bad in
+     it would leave main                            only the 1.3 edit script and patches       make signoff
+                                                    leave (specification 11.3)
+R26  The tree stage already passes a      minor     From the report of the 1.3 tree the skew   the tree rows and
+     buffer list, clustering and skew               target is 0.25 ns, the limit that the      trials C5, C6 and X14
+     target, and the records' hold                  report named, and the trees are built      of the release 1.4
+     buffer counts of 1.1 and 1.2 do not            without skew on purpose; the buffer list   record; the
+     add up                                         and clustering stay, since sg13g2_buf_4    attribution's counts
+                                                    leaves cost clock power; the hold buffers
+                                                    of 1.1 and 1.2 counted afresh
 ==== ==================================== ========= ========================================== ======================

@@ -114,11 +114,11 @@ vid_out_data    the input header word, unchanged bits 7:0 video, bit 8 detection
                                                  flag, bits 15:9 zero
 =============== ================================ =================================
 
-From release 1.3 the detection flag is 0 on the cell beat that carries
-``vid_out_last``, whatever the video and THRESHOLD, because the chip's scan
-converter writes its end-of-sweep marker over that cell. The video and every
-other bit of that beat are unchanged. The base design, release 1.2, sets the
-flag on that beat as on any other (*Sea-Clutter Decorrelator:
+The detection flag is 0 on the cell beat that carries ``vid_out_last``,
+whatever the video and THRESHOLD, because the chip's scan converter writes its
+end-of-sweep marker over that cell. The video and every other bit of that
+beat are unchanged. Releases 1.3 and later behave so; releases 1.0 to 1.2 set
+the flag on that beat as on any other (*Sea-Clutter Decorrelator:
 Specification*, section 11).
 
 1.5 History streams
@@ -347,8 +347,8 @@ copy has finished, so the copy never sees a partly written register.
 
 The clk domain counts accepted headers (SWEEPS), framing errors of section 1.3
 (FRAME_ERRORS) and output cell beats with the detection flag set (DETECTIONS),
-each in 32 bits with wrap-around. In release 1.3 the last cell of a sweep
-therefore never counts as a detection. A SNAPSHOT copies the three counters, and
+each in 32 bits with wrap-around. The last cell of a sweep therefore never
+counts as a detection. A SNAPSHOT copies the three counters, and
 the registers read the copy taken by the last SNAPSHOT that completed. The
 counters are cleared by ``rst_n``. The copies read 0 after either reset
 until the next SNAPSHOT.

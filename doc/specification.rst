@@ -136,8 +136,8 @@ RANK field, or 0 where the field is above 16:
 ----------
 
 The video y = clamp(sum >>> OUT_SHIFT, 0, 255), and the detection flag is
-y >= THRESHOLD. From release 1.3 the flag is 0 on a sweep's last cell
-(section 11). The returned history word is {hist_in_data[119:0], c}.
+y >= THRESHOLD, except on a sweep's last cell, where it is 0 (section 11).
+The returned history word is {hist_in_data[119:0], c}.
 
 4. Pipeline
 ===========
@@ -432,12 +432,22 @@ macro's Metal4 VDD!, VDDARRAY! and VSS! pins, and vertical TopMetal1 straps,
 which are the block's supply pins. Signals stay on Metal1 to Metal5 and
 nothing is drawn on TopMetal2.
 
-The clk root enters at the middle of the south edge. The 20 macro clock pins
+Each clock pin drives one sg13g2_buf_8 entry buffer, fixed on the free row
+site nearest the pin, within 25 um, as the port buffers are. The chip's clock
+driver therefore sees the buffer's input, the pin's diode and a short wire,
+at most 20 fF at the slow and at the fast corner, and every branch of the
+domain starts at the buffer. The register trees are balanced without skew on
+purpose, since setup has slack to spare and skew between registers is paid
+in hold buffers, to a skew target of 0.25 ns. The tree builder's report of
+release 1.3 named that as the limit that leaves room for what legalization
+and routing add, and a target of 0.15 ns cost 0.67 mW more clock power.
+
+The clk entry stands at the middle of the south edge. The 20 macro clock pins
 form their own branch, balanced to lead the register leaves by about 0.7 ns
 at the slow corner, which adds to the read cycle and reduces the macros'
 input hold deficit. Hold repair on the macro inputs closes the rest. Port
 registers stay on the register tree near its mean arrival. pclk has a small
-tree in the south spine. Buffers between the pclk port and that tree bring
+tree in the south spine. Buffers between the pclk entry and that tree bring
 the mean arrival at pclk's registers to clk's at the slow corner, because in
 mode capture both clock ports carry one test clock. Functional timing does
 not depend on that delay: the crossings are bounded without clock latency,
@@ -485,6 +495,44 @@ reached within the accepted range. ``STAT_COUNT`` is 17, the top of the
 range, and the planned size is corrected to about 22,000 logic cells, as
 measured. Nothing is added to reach a size. The counts are in the run
 records.
+
+After layout the standard cells, spares and antenna diodes included, take at
+most 612,052 um2, and the workload run at the typical corner takes at most
+48.00 mW, the figures of release 1.1. Every one of the 104 spare clusters
+stays complete and within 150 um of every logic cell (section 10), and the
+idle power of the standard cells stays within 15% of their workload power.
+
+8.4 Repair margins
+------------------
+
+Hold is repaired three times: after the tree on placement estimates, on
+global-route estimates and on the extracted routed layout. Each repair aims
+at the margins below and no further, because a repair never takes a buffer
+out, and padding an end that already meets its margin on one stage's
+estimates is paid again on the next. The flow's constraints time the test
+controls as the signed-off modes do. test_mode has no input delay, since
+every mode fixes it, and the reset bypass behind it stays timed from
+``rst_n`` and ``presetn`` as mode shift times it. scan_en's maximum is taken
+at the clock edge, which is stricter than capture's 10 ns on a 40 ns clock.
+
+=============================== ======= ==================================================
+Margin                          ns      Reason
+=============================== ======= ==================================================
+Hold, every end                 0.05    the hold uncertainty again, for the difference
+                                        between the flow's extraction and sign-off's
+Hold, SRAM inputs               0.10    large hold times that move most between corners
+Same-edge hold between the      0.17    repaired on global-route estimates under capture's
+domains, capture                        constraints: release 1.2's smallest margin of
+                                        0.128 ns and 0.04 ns for routing, which took
+                                        0.01 ns from a 0.10 ns repair in a trial run
+Setup kept by area and power    0.60    recovery after the tree gives the slack beyond this
+recovery                                back in smaller cells; at 0.30 and 0.45 ns, routing
+                                        left the longest port paths 0.1 to 0.2 ns short of
+                                        release 1.3's slack
+Setup kept by the repair on     0.80    release 1.3's worst slack at slow less 0.06 ns; the
+the extracted layout                    balanced tree can clock a capture branch behind its
+                                        gate 0.26 ns before the launch branch
+=============================== ======= ==================================================
 
 9. Design for test
 ==================
@@ -597,100 +645,56 @@ stays outside the scan chains. Unused inputs of a used gate stay on the ties.
 The base layers are unchanged, so the timing, the antenna check and the
 stricter antenna deck are run again on the changed layout.
 
-11. Release 1.3: the last cell's flag
-=====================================
+11. The last cell's flag
+========================
 
 11.1 Rule
 ---------
 
 The chip's scan converter writes its end-of-sweep marker over the last range
-cell of every sweep. From release 1.3 the detection flag
-(``vid_out_data[8]``) is therefore 0 on the cell beat that carries
-``vid_out_last``, whatever the video and THRESHOLD, and the detections
-counter does not count that cell. Header beats, the video, the other data
-bits, the latency of 18 cycles, the throughput and every other output stay as
-section 3.5 and *Sea-Clutter Decorrelator: Ports and Registers* give them.
-The base design, release 1.2, sets the flag on every cell beat by section 3.5
-and counts it.
+cell of every sweep. The detection flag (``vid_out_data[8]``) is therefore 0
+on the cell beat that carries ``vid_out_last``, whatever the video and
+THRESHOLD, and the detections counter does not count that cell. Header beats,
+the video, the other data bits, the latency of 18 cycles, the throughput and
+every other output stay as section 3.5 and *Sea-Clutter Decorrelator: Ports
+and Registers* give them. Releases 1.0 to 1.2 set the flag on every cell beat
+and count it.
 
 11.2 Logic
 ----------
 
-The change is made in metal only, on the base layers of release 1.2, with the
-spare cells of section 10. It therefore adds no register and stands where a
-few gates can make it: behind the output register of the video stream, and
-ahead of the step register of the detections counter. In the RTL patch of
-release 1.3 the flag leaves as ``vid_out_word[8] & ~(vid_out_word[16] &
-~vid_out_word[17])``, where ``vid_out_word`` is the output register of the
-video stream, and the step register takes ``detect_count_inc &
-~e16_last``. The gates below make that change.
+The integrator gates the flag with the last-cell bit at stage E17, ahead of
+the vid_out buffer, and the same gated flag steps the detections counter:
 
-============== ============== ================================================ =======================
-Gate           Spare cell     Inputs                                           Output
-============== ============== ================================================ =======================
-last inverter  sg13g2_inv_2   the net into the ``vid_out_last`` port buffer    ``eco_last_n``
-flag gate      sg13g2_o21ai_1 A1 the net into the ``vid_out_header`` port      ``eco_flag_n``
-                              buffer, A2 ``eco_last_n``, B1 the net into the
-                              ``vid_out_data[8]`` port buffer
-flag inverter  sg13g2_inv_2   ``eco_flag_n``                                   ``eco_flag``, into the
-                                                                               ``vid_out_data[8]``
-                                                                               port buffer
-step mux       sg13g2_mux2_1  S the ``e16_last`` register's output, A0 the     ``eco_detect_step``, to
-                              step register's old input, A1 its tie low        the step register's D
-============== ============== ================================================ =======================
+  detect_kept = (y >= THRESHOLD) and not e16_last
 
-The flag gates take their three signals at the inputs of the east-edge port
-buffers, after the hold buffers, so that their wires stay near that edge. The
-output paths keep about 2.7 ns of setup slack in release 1.2, and the step
-register's input 1.4 ns, so a gate and a detour fit in both.
+``vid_out_data[8]`` therefore leaves the output register, and every output
+is cycle-identical to release 1.3.
 
-11.3 Changed nets and their bound
----------------------------------
+Release 1.3 made the rule in metal only, on the base layers of release 1.2,
+with the spare cells of section 10: two inverters and an o21ai behind the
+output register, and a mux ahead of the counter's step register (commit
+abffde6). Release 1.4 has it in the RTL and the spare clusters are complete
+again.
 
-A net is changed where a pin joins or leaves it. The patch changes the
-following nets.
+11.3 Metal-only changes on release 1.4
+--------------------------------------
 
-=========== ====================================================== =====
-Kind        Nets                                                   Count
-=========== ====================================================== =====
-new         the four gate outputs (``eco_last_n``, ``eco_flag_n``, 4
-            ``eco_flag``, ``eco_detect_step``)
-signal      the flag, last and header nets, the step register's    5
-            old input and ``e16_last``, each gaining or losing a
-            gate pin
-tie         the tie nets that lose the used inputs (the            3
-            inverters' tie low and the flag gate's tie high in one
-            cluster, the mux's tie low in the other)
-=========== ====================================================== =====
-
-The bound on rerouted nets is therefore 12. No cell is added, removed,
-resized or moved, and the sign-off configuration of the change holds these
-figures as its own targets.
-
-11.4 Procedure
---------------
-
-The change runs on the routed database of release 1.2 as make rebuilds it.
-It stops unless that database's final DEF has the SHA-256 recorded at release
-1.2 (040ebd23918b61e9c8dc009d53679be708076b2784e3484122acbf27bbbfc2d7) and the
-database writes that DEF again, so the metal fits the base layers that were
-released. It finds the nets above by query (the port buffers of
-``vid_out_data[8]``, ``vid_out_last`` and ``vid_out_header``, the step
-register ``u_apb.detect_step`` and the register ``u_integ.e16_last``). For
-each gate group it takes the complete cluster (section 10) whose centre, the
-middle of its cells' bounding box, has the smallest sum of distances, in x plus y, to the nearest pin of each net
-that the group joins and to each load that it takes over. The flag group
-needs two inverters and the o21ai of one cluster, and the step mux is taken
-from the next cluster so chosen. dont_touch is cleared on each spare and port
-buffer that is reconnected and set again after it. The changed nets lose
-their wires.
-
-The router also moves neighbouring nets and clock trunks when it routes a
-database incrementally, so the changed nets are routed in a scratch session
-from the edited DEF in which every other net is held as special wiring. Their
-wiring is then spliced into the edited DEF, which keeps every other line of
-the release 1.2 DEF. Fill and the GDS follow as in the flow. The spare check
-lists the spares used and counts the clusters left complete. The 150 um reach
-of section 10.1 holds where the clusters were inserted; after the change the
-distance from the logic to the nearest complete cluster is reported for the
-next change and is not held to it.
+A metal-only change runs on the routed database of release 1.4 as make
+rebuilds it. It stops unless that database's final DEF has the SHA-256
+recorded at release 1.4 and the database writes that DEF again, so that the
+metal fits the base layers that were released. The change brings its RTL,
+model and bench patches to ``eco/``, which make applies to a copy, and an
+edit script that finds its nets by query, takes gates from the nearest
+complete clusters (section 10.3) and writes the edited DEF with the lists of
+changed nets, spares used and dont_touch objects. The router moves
+neighbouring nets and clock trunks when it routes a database incrementally,
+so the changed nets are routed in a scratch session from the edited DEF in
+which every other net is held as special wiring, and their wiring is spliced
+into the edited DEF, which keeps every other line of the release DEF. Fill
+and the GDS follow as in the flow. The change's sign-off configuration keeps
+the base layers, ports, pins, outline and clock tree of release 1.4, and
+holds no cell added, removed, resized or moved. The change adds the bound on
+rerouted nets that its patch gives, counted as in release 1.3: each new gate
+output, each net that gains or loses a gate pin and each tie net that loses
+an input.

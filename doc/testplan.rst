@@ -415,30 +415,32 @@ asserted and released only clear of the clock edges, so the bench does not
 test a reset that changes at an edge. The reset sweeps run with stall-free
 traffic, and the stalls runs have no resets.
 
-10. Release 1.3
-===============
+10. The last cell's flag
+========================
 
-Release 1.3 changes the output in metal only. The chip's scan converter
-writes its end-of-sweep marker over the last range cell of every sweep, so
-the cell beat on ``vid_out`` that carries ``vid_out_last`` has its detection
-flag, bit 8, at 0 whatever its video and THRESHOLD, and DETECTIONS does not
-count that cell. The video, the header beats, the latency of 18 cycles and
-the throughput are those of 1.2 (*Sea-Clutter Decorrelator: Specification*,
-section 11). The base design keeps the behaviour of 1.2, and its bench and
-the twelve runs of section 3 stay as they are for it. The 1.3 bench has the
-same twelve runs, and its release 1.3 cases run within the framing run, as
-section 10.3 describes.
+The chip's scan converter writes its end-of-sweep marker over the last range
+cell of every sweep, so the cell beat on ``vid_out`` that carries
+``vid_out_last`` has its detection flag, bit 8, at 0 whatever its video and
+THRESHOLD, and DETECTIONS does not count that cell. The video, the header
+beats, the latency of 18 cycles and the throughput are unchanged
+(*Sea-Clutter Decorrelator: Specification*, section 11). Release 1.3 made the
+rule in metal only and brought this bench, with the same twelve runs and the
+cases of the rule within the framing run, as section 10.3 describes. From
+release 1.4 the rule is in the RTL and the bench stands in ``tb/``. It is
+held fixed through the release 1.4 work, so that its measures and checks do
+not move with that work, and a fault found in it is listed as an open item,
+not edited.
 
 10.1 Model and checks
 ---------------------
 
-The 1.3 bench keeps every run and check of the 1.2 bench. Its model computes
+The bench keeps every run and check of the release 1.2 bench. Its model computes
 the video and flag of each cell as before, clears the flag of a cell whose
 beat carries last, and counts the flags that remain. A sweep cut off by a
 header, or one whose last flag comes on a discarded beat after cell 1,023,
 has no cell beat with last on ``vid_out``, so its final cell keeps its flag.
-The 1.3 bench adds the checks below. The monitor makes the first in every
-run, and the release 1.3 cases of the framing run make the other two.
+The bench adds the checks below. The monitor makes the first in every run,
+and the cases of the rule in the framing run make the other two.
 
 ================ ================================================================ =========
 Check            Rule                                                             Interface
@@ -450,13 +452,14 @@ Detections       DETECTIONS, read after a SNAPSHOT with the pipeline drained,   
 Planned video    the video of every last cell equals the video planned for it     1.4
 ================ ================================================================ =========
 
-On the 1.3 RTL the workload run gives the same figures of section 5 as on
-the 1.2 RTL, with ``latency_cycles`` at 18 and ``beats_per_kcycle`` at 1000.
+On the release 1.3 and 1.4 RTL the workload run gives the same figures of
+section 5 as on the release 1.2 RTL, with ``latency_cycles`` at 18 and
+``beats_per_kcycle`` at 1000.
 
 10.2 Video of the last cell
 ---------------------------
 
-The release 1.3 cases set the video of each last cell through the history
+The cases of the rule set the video of each last cell through the history
 words, so that it does not depend on the samples. Statistic 0 takes rank 8
 with a weight W, and every other statistic has weight 0. The fabric's word
 for each cell holds one level L in all 16 bytes. At least 9 of the 17 ranked
@@ -510,22 +513,22 @@ DETECTIONS. Rounds 2 and 4 stall all four streams at random. The rounds run
 once with seed 1 and once with seed 2. Each time every random stream of the
 bench is seeded again, so the rounds do not depend on the ``+seed`` of the
 run. For each seed, the run fails unless some DETECTIONS read came after a
-last cell that 1.2 would have flagged and counted, and unless some last cell
+last cell that release 1.2 would have flagged and counted, and unless some last cell
 was below THRESHOLD.
 
 10.3 Runs
 ---------
 
-Sign-off accepts at most 12 runs in the design's run list, and the base
-design already has twelve. The run list of release 1.3 is therefore the
-twelve runs of section 3, and the release 1.3 cases run within
+Sign-off accepts at most 12 runs in the design's run list, and the release
+1.2 design already had twelve. The run list is therefore the twelve runs of
+section 3, and the cases of the rule run within
 ``+test=framing``, whose subject is the framing of sweeps. The framing run
 first makes its own steps and checks of section 3, unchanged. Before each of
 the three parts that follow, it asserts ``rst_n`` and ``presetn`` together
 for 80 ns, clear of the clock edges. Each part therefore starts from the
 reset values, with the counters at 0 and a single model state.
 
-The framing run of the 1.3 bench makes the parts below in order.
+The framing run makes the parts below in order.
 
 =================== ============================================================ =========
 Part                Content                                                      Interface
@@ -538,10 +541,10 @@ Rounds of seed 2    32 steps with another draw, with 32 DETECTIONS reads, 25 of 
                     them after a cleared last cell
 =================== ============================================================ =========
 
-Measured as in section 3, the framing run of the 1.3 bench takes about 1.8 s
-in Verilator, and its twelve runs take about 26 s together, against 20 s for
-the base bench. The 1.3 bench also simulates about a quarter slower than the
-base bench in the runs that do not reach these parts, for a reason not yet
+Measured as in section 3, the framing run takes about 1.8 s in Verilator,
+and the twelve runs take about 26 s together, against 20 s for the release
+1.2 bench. The bench also simulates about a quarter slower than the release
+1.2 bench in the runs that do not reach these parts, for a reason not yet
 known.
 
 For a focused run, ``+test=last_cell`` makes the last-cell cases alone, and
@@ -551,15 +554,15 @@ default. The run list names neither.
 10.4 Sensitivity
 ----------------
 
-The 1.3 bench was run against the 1.2 RTL and against copies of the 1.3 RTL
-with one fault each in the two changed lines. Each of them failed the framing
+At release 1.3 the bench was run against the release 1.2 RTL and against
+copies of the release 1.3 RTL with one fault each in the two changed lines. Each of them failed the framing
 run, first at the step listed below. Each also failed the focused runs
 ``+test=last_cell`` and ``+test=last_count`` with seeds 1 and 2.
 
 ================================================== =========================================
 Fault                                              First failure in the framing run
 ================================================== =========================================
-1.2 RTL                                            framing steps, a flagged last cell
+release 1.2 RTL                                    framing steps, a flagged last cell
 flag of the last cell not cleared                  framing steps, a flagged last cell
 last cell still counted in DETECTIONS              framing steps, DETECTIONS at the first
                                                    SNAPSHOT
@@ -574,10 +577,18 @@ header term in place of last in the counter step   framing steps, DETECTIONS at 
 ================================================== =========================================
 
 A run stops at its eighth mismatch, so where the framing steps fail first the
-release 1.3 parts do not run. The focused runs show that those parts alone
+parts of the rule do not run. The focused runs show that those parts alone
 catch each fault. The framing steps have no header with data bit 8 set, so
-only the release 1.3 parts catch a clear that reaches the header of an empty
+only the parts of the rule catch a clear that reaches the header of an empty
 sweep. Each failure comes from the bench's own comparisons, so it stands with
-the RTL's assertions removed. On the 1.2 RTL the 1.3 bench also fails every
-run of section 3 except ``reinit``, whose last cells stay below THRESHOLD, so
-the 1.2 design is checked with its own bench.
+the RTL's assertions removed. On the release 1.2 RTL the bench also fails
+every run of section 3 except ``reinit``, whose last cells stay below
+THRESHOLD, so releases 1.0 to 1.2 are checked with their own bench, which
+their commits hold.
+
+In release 1.4 the rule is one gate, ``detect_kept``, ahead of the vid_out
+buffer, and the counter step takes the same gated flag. The faults above
+were made in release 1.3's lines and were not made again in these. Sign-off's
+mutant draw on the release 1.4 RTL placed one mutant in the changed lines,
+``vid_write`` held at 0 in the counter step, which the registers run caught,
+and left no survivor there. Its coverage check passed on the same RTL.
