@@ -119,7 +119,7 @@ proc added_kind {stage name master} {
         return netlist
     }
     switch -regexp -- $name {
-        {^(input|output)\d+$} - {^port_diode_} { return port }
+        {^(input|output)\d+$} - {^port_diode_} - {^p?clk_entry$} { return port }
         {^spare_} { return spare }
         {^scan_out_gate_} { return scan_out }
         {^(clkbuf|clkload)} - {^clk_macro_} - {^pclk_delay} { return clock }
