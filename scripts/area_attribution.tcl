@@ -97,14 +97,34 @@ proc read_cells {path} {
 }
 
 # The hold buffer counts of a stage log, in the order of the repairs
+# The hold buffers that a stage's log reports, in order, each count with its
+# kind: after the capture constraints are read they are capture's; before,
+# the last count is the hold repair's and earlier ones the setup repair's,
+# which also mends hold where it took setup slack
 proc hold_counts {log} {
     if {![file isfile $log]} {
         error "attribution: no log $log"
     }
     set channel [open $log]
-    set counts [regexp -all -inline {Inserted (\d+) hold buffers} [read $channel]]
+    set flow {}
+    set capture {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {scd_capture\.sdc} $line]} {
+            set in_capture 1
+        }
+        if {[regexp {Inserted (\d+) hold buffers} $line -> count]} {
+            if {[info exists in_capture]} {
+                lappend capture $count hold_capture
+            } else {
+                lappend flow $count hold_setup
+            }
+        }
+    }
     close $channel
-    return [lmap {all count} $counts { set count }]
+    if {[llength $flow]} {
+        lset flow end hold_flow
+    }
+    return [concat $flow $capture]
 }
 
 proc counter {name} {
@@ -197,12 +217,13 @@ proc attribute_release {release dumps logs csv} {
         } else {
             set counts {}
         }
-        if {[tcl::mathop::+ 0 {*}$counts] != [llength $holds]} {
+        set inserted [tcl::mathop::+ 0 {*}[lmap {count set} $counts { set count }]]
+        if {$inserted != [llength $holds]} {
             error "attribution: $release $stage inserted [llength $holds] hold buffers, its log says $counts"
         }
         set hold_kind [dict create]
         set index 0
-        foreach count $counts set [lrange {hold_flow hold_capture} 0 [expr {[llength $counts] - 1}]] {
+        foreach {count set} $counts {
             foreach pair [lrange $holds $index [expr {$index + $count - 1}]] {
                 dict set hold_kind [lindex $pair 0] $set
             }
@@ -261,7 +282,7 @@ proc attribute_release {release dumps logs csv} {
     return [list $final_area $sums]
 }
 
-set kinds {netlist port spare scan_out tie electrical setup clock hold_flow hold_capture hold_both antenna}
+set kinds {netlist port spare scan_out tie electrical setup clock hold_setup hold_flow hold_capture hold_both antenna}
 set kind_title {
     netlist      "netlist before placement"
     port         "port buffers and input diodes"
@@ -271,6 +292,7 @@ set kind_title {
     electrical   "electrical repair (slew, load, fanout)"
     setup        "setup repair (buffers, rebuilt logic, sizes)"
     clock        "clock tree"
+    hold_setup   "hold buffers of the setup repair"
     hold_flow    "hold repair under the flow SDC"
     hold_capture "hold repair under capture"
     hold_both    "sizes of the hold repairs at global route"
