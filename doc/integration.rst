@@ -14,21 +14,17 @@ behaviour at the ports is given in *Sea-Clutter Decorrelator: Ports and
 Registers*, and its design in *Sea-Clutter Decorrelator: Specification*.
 These notes state what the chip must provide around it.
 
-The block is delivered as release 1.3, a metal-only change of release 1.2:
-the detection flag is 0 on the data beat that carries ``vid_out_last``, and
-the detections counter does not count that cell (*Sea-Clutter Decorrelator:
-Specification*, section 11). Four spare gates were joined and 12 nets
-routed again. The base layers, the cells and their places, the pins, the
-outline and the clock tree are those of release 1.2, commit ffdadca (final
-DEF with SHA-256 beginning 040ebd23918b61e9).
+The block is delivered as release 1.4. The detection flag is 0 on the data
+beat that carries ``vid_out_last``, and the detections counter does not
+count that cell (*Sea-Clutter Decorrelator: Specification*, section 11), as
+in release 1.3, now in every layer. Against 1.3 it takes back cell area and
+power, drives each clock pin from an entry buffer, and keeps the outline,
+the pins and the supply straps. Its base layers are new, so a chip that
+placed release 1.3 takes all of its views again.
 
-Sections 2 to 9 give the figures of the release 1.2 layout and its GDS with
-metal and active fill added by ``make gds``, except the same-edge hold
-between the domains in section 6.2, which is given for 1.3. On the release
-1.3 layout the sign-off command's slacks moved by at most 0.004 ns and the
-power by 0.006 mW, and the other figures there are unchanged (R7). Sections
-10 and 11 give the spares and the views of release 1.3. Each figure names
-its run by the labels of section 12, where the commands are listed.
+Sections 2 to 11 give the figures of the release 1.4 layout and its GDS with
+metal and active fill added by ``make gds``. Each figure names its run by the
+labels of section 12, where the commands are listed.
 
 2. Outline and pins
 ===================
@@ -122,30 +118,14 @@ Every one of the 212 inputs carries an sg13g2_antennanp diode on its port
 net, so the charge that a long wire of the chip collects meets a diode near
 the pin. The diode's area is in the LEF, and the chip's own antenna check
 decides whether it suffices. Every port that switches also has a buffer of
-its own. Each buffer and each diode is fixed on the free row sites nearest
-its pin when it is inserted, before the spare clusters, and the net from
-the pin to the buffer takes no other cell. Every port buffer stands within
-19.8 um and every diode within 20.4 um of its pin centre, most of which is
-the margin between die and core (R6).
-
-The gates of every connected input but the two clocks stand within 25 um
-of the pin. The clock ports are listed below (R6), with the distance from
-the pin centre to the cell centre.
-
-=================== ========================================= ==========
-Port                First cell                                Distance
-                                                              (um)
-=================== ========================================= ==========
-clk                 sg13g2_buf_16, register tree root         495
-clk                 sg13g2_buf_8, SRAM branch root            35
-pclk                sg13g2_buf_2, first delay buffer ahead    39
-                    of the register tree
-=================== ========================================= ==========
-
-The tree builder placed the root of clk's register tree 495 um from the pin
-(64 um east and 423 um north), where the root of release 1.1 stood 95 um
-west of it, so the clk port net is long and its pin capacitance rose
-(section 4.1).
+its own, and each clock pin its entry buffer (section 4.1). Each of these
+buffers and each diode is fixed on the free row sites nearest its pin, the
+port buffers and diodes before the spare clusters and the entry buffers with
+the clock tree, and the net from the pin to the buffer takes no other cell.
+Every port and entry buffer stands within 24.4 um and every diode within
+21.2 um of its pin centre, most of which is the margin between die and core
+(R1). The gates of every connected input therefore stand within 25 um of
+the pin.
 
 The hand-off LEF carries an ANTENNAGATEAREA and an ANTENNADIFFAREA on every
 input and an ANTENNADIFFAREA on every output. The figures by group are
@@ -154,12 +134,10 @@ listed below (R4).
 =================================== ======= ============= ===============
 Pins                                Count   Gate (um2)    Diffusion (um2)
 =================================== ======= ============= ===============
-inputs into one sg13g2_buf_1        190     0.1807        2.0154
-apb_paddr[4], into one sg13g2_buf_4 1       0.3146        2.0154
-test_mode, into one sg13g2_buf_16   1       1.4508        2.0154
-pclk, into one sg13g2_buf_2         1       0.2132        2.0154
-clk, into the tree roots            1       2.1762        2.0154
-sg13g2_buf_16 and sg13g2_buf_8
+inputs into one sg13g2_buf_1        191     0.1807        2.0154
+vid_in_header, into one             1       0.3146        2.0154
+sg13g2_buf_4
+clk and pclk, into one sg13g2_buf_8 2       0.7254        2.0154
 inputs the design does not read     18      0             2.0154
 (apb_paddr[1:0], apb_pwdata[31:16])
 outputs, one driver each            193     none          0.7086
@@ -195,18 +173,18 @@ the chip owns over the whole outline.
 The chip feeds the block through TopVia2 from its horizontal TopMetal2
 straps onto the TopMetal1 straps. The static drop inside the block was
 computed for two feeds, at the typical corner with the workload's power of
-48.27 mW, against the limit of 3% on each rail. The results are given
+47.17 mW, against the limit of 3% on each rail. The results are given
 below.
 
 ================================== ======== =================== ===================
 Feed                               Run      VDD                 VSS
 ================================== ======== =================== ===================
-every strap where it crosses a     R1       0.075% (0.903 mV)   0.065% (0.784 mV)
+every strap where it crosses a     R1       0.066% (0.789 mV)   0.063% (0.750 mV)
 TopMetal2 strap of its net, each
 net every 100 um, VDD from y =
 20 um and VSS from y = 70 um (496
 points a net)
-strap ends only, 1 um inside the   R2       0.348% (4.17 mV)    0.338% (4.06 mV)
+strap ends only, 1 um inside the   R2       0.326% (3.91 mV)    0.335% (4.02 mV)
 north and south edges (62 points)
 ================================== ======== =================== ===================
 
@@ -215,9 +193,9 @@ each of its points (R4). The strap-end feed is enough for the block to stay
 within 3%. The chip must therefore connect every TopMetal1 strap of both
 nets at least at its north and south ends, and any further crossing lowers
 the drop. Against a budget of 3% (36 mV) for the whole path from the chip's
-supply to the cells, the block's own drop on the worse rail takes 2.5% of
-the budget with the 100 um feed and 11.6% with the strap-end feed. This
-leaves 35.1 mV or 31.8 mV to the chip's grid.
+supply to the cells, the block's own drop on the worse rail takes 2.2% of
+the budget with the 100 um feed and 11.2% with the strap-end feed. This
+leaves 35.2 mV or 32.0 mV to the chip's grid.
 
 4. Clocks
 =========
@@ -228,44 +206,48 @@ leaves 35.1 mV or 31.8 mV to the chip's grid.
 clk (115 MHz) and pclk (50 MHz) are asynchronous to each other in mode
 func. In modes shift and capture both run at 25 MHz, and in capture the
 tester drives both from one timebase. Both enter on the south edge, as given
-below (R4, R6). Each clock port net also carries its antenna diode at the
-pin.
+below (R1, R6). Each clock pin drives one sg13g2_buf_8 entry buffer, fixed on
+the free row site nearest the pin as the port buffers are, and carries its
+antenna diode. The load is measured on the sign-off command's parasitics of
+the two corners, wire and both input pins included, against the
+specification's 20 fF (R1).
 
-====== ========= ============== ======================================= =================
-Clock  Pin x     Layer          First cells                             Pin capacitance
-       (um)                                                             (slow, fast)
-====== ========= ============== ======================================= =================
-clk    1,188.00  Metal4         sg13g2_buf_16 (register tree root) and  87.1, 78.4 fF
-                                sg13g2_buf_8 (SRAM branch root)
-pclk   1,178.40  Metal4         sg13g2_buf_2 (first of six delay        8.8, 8.2 fF
-                                buffers ahead of the register tree)
-====== ========= ============== ======================================= =================
+====== ========= ======== =============================== ========== ==========
+Clock  Pin x     Layer    Entry buffer                    Load, slow Load, fast
+       (um)                                               (fF)       (fF)
+====== ========= ======== =============================== ========== ==========
+clk    1,188.00  Metal4   sg13g2_buf_8, 24.4 um from the  13.38      13.99
+                          pin
+pclk   1,178.40  Metal4   sg13g2_buf_8, 20.7 um from the  12.92      13.63
+                          pin
+====== ========= ======== =============================== ========== ==========
 
-The register tree root of clk stands about 495 um from its pin (64 um east
-and 423 um north), and the SRAM branch root about 35 um north of the pin.
-Six sg13g2_buf_2 cells stand between the pclk pin and the root of pclk's
-register tree. They delay pclk so that its registers' mean arrival matches
-clk's at the slow corner, which test capture on one clock needs (section
-6.2).
+Behind the clk entry buffer stand the root of clk's register tree and the
+root of the SRAM branch. Behind the pclk entry buffer five sg13g2_buf_2 delay
+pclk so that its registers' mean arrival matches clk's at the slow corner,
+which test capture on one clock needs (section 6.2). In release 1.3 the clk
+pin drove the register tree root 495 um away directly and carried 87.1 fF at
+the slow corner.
 
 4.2 Insertion delay
 -------------------
 
 The insertion delay is the sign-off command's mean clock arrival at the
-port registers, the 567 registers of clk and the 300 of pclk that the ports
-reach, and in mode capture all 5,108 registers of tclk. The port budgets of
-section 7 count from it. The table below gives it from the sign-off run
-(R1). Modes func and shift use the same trees and give the same figures.
+port registers, the 568 registers of clk and the 300 of pclk that the ports
+reach in mode func, and in mode capture all 5,108 registers of tclk. The
+port budgets of section 7 count from it, and it includes the entry buffer.
+The table below gives it from the sign-off run (R1). Mode shift counts seven
+scan ports more and gives the same figures.
 
 ====== ======= ========== ========== ==========
 Clock  Mode    Slow (ns)  Typical    Fast (ns)
                           (ns)
 ====== ======= ========== ========== ==========
-clk    func    1.977      1.259      0.849
-clk    shift   1.977      1.259      0.849
-pclk   func    1.970      1.232      0.822
-pclk   shift   1.970      1.232      0.822
-tclk   capture 1.977      1.257      0.847
+clk    func    2.107      1.340      0.905
+clk    shift   2.107      1.340      0.905
+pclk   func    2.111      1.322      0.882
+pclk   shift   2.111      1.322      0.882
+tclk   capture 2.107      1.339      0.903
 ====== ======= ========== ========== ==========
 
 To balance a port, the chip must deliver the edge to the block's clock pin
@@ -281,31 +263,33 @@ The 20 SRAM clock pins hang on their own branch of clk, which leads the
 register leaves so that the SRAM read has more of the cycle. The table below
 gives the late arrivals, with the 5% late derate, at the 4,697 register
 clock pins of clk, the 411 of pclk, the 260 staging registers of clk that
-take the pclk shadow registers, and the SRAM clock pins (R3). The SRAM
-clock lead is the register mean less the SRAM mean. The figures of mode
-shift are the same.
+take the pclk shadow registers, and the SRAM clock pins, on the sign-off
+command's parasitics (R3). The SRAM clock lead is the register mean less the
+SRAM mean. The figures of mode shift are the same.
 
 ======== ======= ========= ========= ========= ========= ========== ========
 Group    Corner  First     Mean      Last      Spread    SRAM mean  Lead
                  (ns)      (ns)      (ns)      (ns)      (ns)       (ns)
 ======== ======= ========= ========= ========= ========= ========== ========
-clk      slow    1.970     2.101     2.244     0.274     1.396      0.705
-clk      typical 1.254     1.341     1.425     0.171     0.876      0.465
-clk      fast    0.843     0.907     0.968     0.125     0.588      0.319
-pclk     slow    2.033     2.089     2.179     0.146     n/a        n/a
-pclk     typical 1.273     1.310     1.370     0.097     n/a        n/a
-pclk     fast    0.853     0.875     0.914     0.060     n/a        n/a
-staging  slow    2.028     2.073     2.102     0.074     n/a        n/a
-staging  typical 1.281     1.315     1.334     0.053     n/a        n/a
-staging  fast    0.855     0.882     0.896     0.041     n/a        n/a
+clk      slow    2.082     2.237     2.391     0.309     1.460      0.777
+clk      typical 1.332     1.427     1.531     0.199     0.917      0.510
+clk      fast    0.903     0.966     1.031     0.129     0.621      0.345
+pclk     slow    2.198     2.239     2.287     0.089     n/a        n/a
+pclk     typical 1.375     1.405     1.427     0.052     n/a        n/a
+pclk     fast    0.919     0.939     0.951     0.032     n/a        n/a
+staging  slow    2.082     2.215     2.271     0.189     n/a        n/a
+staging  typical 1.342     1.424     1.464     0.122     n/a        n/a
+staging  fast    0.916     0.973     1.001     0.085     n/a        n/a
 ======== ======= ========= ========= ========= ========= ========== ========
 
-pclk's registers are clocked 0.012 ns ahead of clk's mean at the slow
-corner and 0.032 ns ahead at the fast corner. The sign-off run gives a
-clock skew of 0.260 ns and a spread of the port registers around their mean
-of 0.124 ns on clk (limit 0.5 ns) and 0.088 ns on pclk (limit 0.6 ns) at the
-slow corner, 0.137 ns on tclk in capture (limit 1.2 ns), and a worst
-register clock slew of 67 ps at the typical corner (limit 150 ps) (R1).
+pclk's registers are clocked 0.002 ns after clk's mean at the slow corner
+and 0.027 ns ahead of it at the fast corner, the lead that carries the
+same-edge hold of section 6.2. The sign-off run gives a clock skew of
+0.294 ns and a spread of the port registers around their mean of 0.136 ns
+on clk (limit 0.5 ns) and 0.046 ns on pclk (limit 0.6 ns) at the slow
+corner, 0.147 ns on tclk in capture (limit 1.2 ns), and a worst register
+clock slew of 67 ps at the typical corner (limit 150 ps) (R1). The trees
+are balanced without skew on purpose to a target of 0.25 ns.
 
 5. Resets
 =========
@@ -337,22 +321,18 @@ hold. In mode func each reset is timed to the two flops of its
 synchronizer, and in mode shift ``test_mode`` takes it past the synchronizer
 to every register of its domain. In mode capture both resets are held by
 case analysis and not timed. The worst slack against the bound inside the
-block, at the slow corner, is given below (R1).
-
-========== ============ ============
-Reset      func (ns)    shift (ns)
-========== ============ ============
-rst_n      +7.886       +6.083
-presetn    +8.123       +6.645
-========== ============ ============
+block is +2.067 ns at the slow corner and +6.078 ns at the fast corner, in
+mode shift, from ``rst_n`` through the bypass to the history output
+registers (R1). In mode func no reset path is among the worst paths that
+the sign-off run lists, which reach +0.801 ns.
 
 The chip must apply the same maximum delay of 8.695 ns from the block's
 ``rst_n`` and ``presetn`` pins in its own timing, on the block's netlist and
 parasitics. The Liberty models cannot hold this bound, because they turn
 each reset pin into setup and hold arcs against the clock pin with the
-tree's insertion folded in. On this layout the func models show 1.71 ns
-(``rst_n``) and 1.78 ns (``presetn``) more slack than the flat block at the
-slow corner, and 0.77 ns and 0.74 ns more at the fast corner (R4).
+tree's insertion folded in. On this layout the func models show 1.83 ns
+(``rst_n``) and 1.93 ns (``presetn``) more slack than the flat block at the
+slow corner, and 0.78 ns and 0.80 ns more at the fast corner (R4).
 
 6. Scan
 =======
@@ -396,8 +376,8 @@ captures in one capture cycle. ``scan_en`` then rises for the shift-out.
 The chip must change ``scan_en`` between 0 and 10 ns after a test-clock
 edge, counted from the clock edge at the block's mean register arrival as
 the port budgets of section 7 are. At the block's clock pins that is the
-window from 1.98 to 10.85 ns after the edge at the pins: the insertion
-delay of section 4.2 is 1.98 ns at the slow corner and 0.85 ns at the fast
+window from 2.11 to 10.90 ns after the edge at the pins: the insertion
+delay of section 4.2 is 2.11 ns at the slow corner and 0.90 ns at the fast
 corner, and the window must hold at both. ``scan_en`` reaches the
 scan-enable pin of every scan flip-flop, the test enable of every clock gate
 and the gate in front of each scan output, in both domains, and the
@@ -413,35 +393,36 @@ same-edge hold between the domains, but it is met, with the two clock pins
 driven at the same instant. A pattern may pulse both domains in one capture
 cycle only if the skew between the block's clk and pclk pins stays within
 the smallest same-edge hold slack between the domains, which ``make
-domain-hold`` gives as below on the layout of release 1.3 (R11; R3 on that
-of 1.2 gave +0.128 ns where 1.3 gives +0.127 ns). Each row is the worst hold
-path from one domain's registers into the other's, with the 50 ps hold
-uncertainty of capture already taken.
+domain-hold`` gives as below on the layout of release 1.4 (R3). Each row is
+the worst hold path from one domain's registers into the other's, with the
+50 ps hold uncertainty of capture already taken. Capture's hold repair
+brings these paths to 0.17 ns on global-route estimates and again on the
+extracted layout.
 
 =============== ========== ========== ==========
 Path            Slow (ns)  Typical    Fast (ns)
                            (ns)
 =============== ========== ========== ==========
-pclk into clk   +0.565     +0.297     +0.144
-clk into pclk   +0.315     +0.200     +0.127
+pclk into clk   +0.765     +0.421     +0.206
+clk into pclk   +0.478     +0.288     +0.165
 =============== ========== ========== ==========
 
 A pclk pin clocked later than the clk pin reduces the margin of the
 clk-into-pclk paths, and a clk pin clocked later that of the pclk-into-clk
-paths.
-The chip may therefore pulse both domains in one capture cycle while its
-clk-to-pclk pin skew stays within 0.127 ns (pclk late) and 0.144 ns (clk
-late) at the fast corner. Beyond that, one domain per capture cycle stays
-the procedure, and the Liberty models, which have no arcs between the
-domains, cannot show the limit.
+paths. The chip may therefore pulse both domains in one capture cycle while
+its clk-to-pclk pin skew stays within 0.165 ns (pclk late) and 0.206 ns (clk
+late) at the fast corner. Beyond that, one domain per capture cycle stays the
+procedure, and the Liberty models, which have no arcs between the domains,
+cannot show the limit. Release 1.3 gave 0.127 ns and 0.144 ns.
 
 The sign-off run found the following worst slacks in the test modes (R1).
-In mode shift the worst setup slack is +6.083 ns at the slow corner, on the
-recovery of a register from ``rst_n``, and the worst hold slack +0.102 ns at
-the fast corner, on a scan path inside clk. In mode capture the worst setup
-slack is +21.993 ns at the slow corner, from ``apb_paddr[6]`` into the APB
-read data, and the worst hold slack +0.102 ns at the fast corner, on the
-same scan path as in shift.
+In mode shift the worst setup slack is +2.067 ns at the slow corner, on the
+recovery of a history output register from ``rst_n`` through the reset
+bypass, and the worst hold slack +0.053 ns at the fast corner, from a
+staging register of clk into the map engine's copy of it. In mode capture
+the worst setup slack is +23.148 ns at the slow corner, from
+``apb_paddr[6]`` into the APB read data, and the worst hold slack +0.053 ns
+at the fast corner, on the same path as in shift.
 
 7. Port budgets
 ===============
@@ -471,10 +452,11 @@ mean arrival. It applies to the block's own netlist and cannot be used at
 the chip top. There the Liberty models are to be used, since their arcs
 count from the block's clock pins and include the insertion delay. The
 sign-off run found every port within its budget in all three modes (R1). In
-mode func the output ``vid_in_ready`` keeps the least setup slack of the
-ports, +1.026 ns at the slow corner, and the input ``apb_pwdata[15]`` the
-least hold slack, +0.123 ns at the fast corner. The 128 history data inputs
-hold between +0.140 and +0.218 ns at the fast corner.
+mode func the input ``hist_in_valid`` into the history buffer's clock gate
+keeps the least setup slack of the ports, +2.727 ns at the fast corner, and
+``hist_in_data[120]`` the least hold slack, +0.058 ns at the fast corner. At
+the slow corner no port path is among the worst setup paths that the run
+lists, which reach +0.801 ns.
 
 ``test_mode`` is static and has no budget. ``scan_en`` has none in modes
 func and shift, and its window in mode capture is given in section 6.1.
@@ -490,15 +472,15 @@ corner (typ_1p20V_25C) in mode func, averaged over the whole workload of
 ================================= ============
 Group                             Power (mW)
 ================================= ============
-Sequential                        19.12
-Combinational                     4.72
-Clock tree and gates              7.99
-Standard cells, total             31.83
+Sequential                        18.87
+Combinational                     4.20
+Clock tree and gates              7.66
+Standard cells, total             30.73
 SRAMs (10)                        16.45
-Block, total                      48.27
+Block, total                      47.17
 ================================= ============
 
-The SRAMs take 34% of the total. Leakage is 0.012 mW. The idle power check
+The SRAMs take 35% of the total. Leakage is 0.011 mW. The idle power check
 simulates the same bench on the routed netlist and compares a busy window
 of back-to-back sweeps with an idle window after the pipeline has drained,
 at the typical corner in mode func, on wires extracted from the layout with
@@ -507,14 +489,14 @@ the kit's rules (R1). Its results are given below.
 ================================= ============ ============
 Figure                            Busy (mW)    Idle (mW)
 ================================= ============ ============
-Standard cells                    33.97        4.17
+Standard cells                    32.55        4.02
 SRAMs (outside the ratio)         19.01        0.99
 ================================= ============ ============
 
 The standard cells draw 12.3% of their full-load power when idle, against a
-limit of 15%. More than half of the idle power (2.24 mW, R1) is the clock
-tree and the clock gates, which keep toggling with no traffic (*Run record:
-idle power of scd*).
+limit of 15% (release 1.1: 11.5%). More than half of the idle power
+(2.28 mW, R1) is the clock tree and the clock gates, which keep toggling
+with no traffic (*Run record: idle power of scd*).
 
 9. SRAM pins
 ============
@@ -545,29 +527,14 @@ the chip.
 10. Spare cells
 ===============
 
-The block was built with 104 clusters of spare cells for later metal-only
+The block is built with 104 clusters of spare cells for later metal-only
 changes, one within 150 um in x plus y of every logic cell (*Sea-Clutter
-Decorrelator: Specification*, section 10). The largest such distance in the
-release 1.2 layout is 142.9 um, from the input buffer of ``vid_in_data[9]``
-to cluster c076 (R1). The change of release 1.3 used two inverters and the
-o21ai of cluster c077, near the east edge, and the mux of cluster c031,
-beside the APB registers (R7). The table gives what remains for a next
-change.
-
-=============================================== ==================================
-Item                                            After release 1.3
-=============================================== ==================================
-complete clusters (16 cells, none in use)       102 of 104
-cells left in c077 and c031                     every cell but the four used; the
-                                                tie high of c077 that fed the
-                                                o21ai drives nothing
-largest distance to a complete cluster          206.6 um, from hold16596 to
-                                                cluster c040
-=============================================== ==================================
-
-A next change finds a complete cluster within 206.6 um of any logic cell,
-and the nine unused logic cells of c077 and the eleven of c031 nearer where
-those clusters stand.
+Decorrelator: Specification*, section 10). In the release 1.4 layout all
+104 are complete and none is in use, and the largest such distance is
+142.9 um, from the input buffer of ``vid_in_data[9]`` to cluster c076 (R1).
+A metal-only change on this layout starts from its final DEF, whose SHA-256
+is given in *Sea-Clutter Decorrelator (scd)*, section 1, and uses the
+scripts of the specification's section 11.3.
 
 The names of the cells start with ``spare_``. The inputs of every unused
 cell are tied and its outputs have no net, and the cells are in the netlist
@@ -581,8 +548,8 @@ of the block is delivered as new views of the same outline and pins.
 =========
 
 ``make handoff`` writes the views below from the routed database of release
-1.3. The models and SPEF files are made on the sign-off command's parasitics
-of the same layout (R8).
+1.4. The models and SPEF files are made on the sign-off command's parasitics
+of the same layout (R4).
 
 ========== ============================================ ========================
 View       Content                                      Corners and modes
@@ -606,23 +573,21 @@ SDC        port budgets, case analysis, reset and       func, shift and
 ========== ============================================ ========================
 
 ``make handoff-check`` reads the views back as the chip will and passed 5 of
-5 on the views of release 1.3 (R8). The LEF was read with the kit's
+5 on the views of release 1.4 (R4). The LEF was read with the kit's
 technology LEF against the layout's DEF. The abstract was placed at R0
-under a trial grid of TopMetal2 straps 15 um wide, each net every 100 um, VDD from 20 um and VSS from 70 um above
-the block's south edge, and the grid generator joined them to the TopMetal1
-pins with 7 TopVia2 cuts at each of the 496 crossings of each net, every one
-under a feed point of section 3.2. Each corner's model of each mode was
-timed in a wrapper against the flat block on the same SPEF (largest
-difference 6.9 ps at the slow corner and 3.3 ps at the fast one, tolerance
-20 ps). The capture models are written with one clock of 40 ns on each
-clock pin, because the model writer relates every arc of a clock to the
-first of its source pins; under tclk on both pins, as in the read-back and
-at the chip, they time like the block. Each mode's SDC was read on the
-routed netlist, and the netlist was proven equal to the patched RTL of
-release 1.3 with scan held off. Against the RTL of release 1.2 the same
-proof fails on ``vid_out_data[8]`` and the counter's step register (R9).
-Each corner's model is written in a session of its own, so the fast models
-carry only the fast corner's delays.
+under a trial grid of TopMetal2 straps 15 um wide, each net every 100 um,
+VDD from 20 um and VSS from 70 um above the block's south edge, and the grid
+generator joined them to the TopMetal1 pins at each of the 496 crossings of
+each net, every one under a feed point of section 3.2. Each corner's model
+of each mode was timed in a wrapper against the flat block on the same SPEF
+(largest difference 7.7 ps at the slow corner and 0.8 ps at the fast one,
+tolerance 20 ps). The capture models are written with one clock of 40 ns on
+each clock pin, because the model writer relates every arc of a clock to the
+first of its source pins; under tclk on both pins, as in the read-back and at
+the chip, they time like the block. Each mode's SDC was read on the routed
+netlist, and the netlist was proven equal to the RTL of release 1.4 with
+scan held off. Each corner's model is written in a session of its own, so
+the fast models carry only the fast corner's delays.
 
 The fill step of ``make gds`` places squares on the kit's filler datatypes
 of Metal1 to Metal5, TopMetal1 and Activ, kept off every drawn shape by the
@@ -634,18 +599,21 @@ adds on each layer is given below (R5).
 Layer      Fill added
            (% of die)
 ========== ===========
-Metal1     17.92
-Metal2     23.03
+Metal1     18.30
+Metal2     23.31
 Metal3     21.37
-Metal4     24.80
-Metal5     30.01
+Metal4     24.89
+Metal5     30.20
 TopMetal1  31.74
 Activ      6.16
 TopMetal2  none
 ========== ===========
 
 The block draws nothing on TopMetal2, fill included. The chip's straps and
-fill over the outline must bring that layer to the kit's density rules.
+fill over the outline must bring that layer to the kit's density rules. On
+this GDS the stricter antenna deck found no marker in 31 rules (R7), and the
+kit's full deck with its extra and density rules failed only TM2.c, the
+density of TopMetal2 (R8).
 
 The following figures and views are estimates or rest on an assumption.
 
@@ -663,45 +631,38 @@ The following figures and views are estimates or rest on an assumption.
 12. Runs
 ========
 
-R1 to R6 read the layout of release 1.2, which the flow of commit ffdadca
-builds, and R7 to R11 the layout of release 1.3, which commit abffde6
-builds from it. The commands are given below.
+R1 to R11 read the layout of release 1.4, which commit aaf2728 builds, in
+one clean clone. The commands are given below.
 
 ===== ============================================================ ================================
 Run   Command                                                      Result
 ===== ============================================================ ================================
-R1    ``make signoff`` from a clean clone of commit ffdadca        ``SIGNOFF PASS``, 29 passed,
+R1    ``make signoff`` from a clean clone of commit aaf2728        ``SIGNOFF PASS``, 30 passed,
                                                                    scan 9 of 9 chains, reset 0
-                                                                   unknown outputs, idle 12.3%
+                                                                   unknown outputs, idle 12.3%,
+                                                                   clock pin loads within 20 fF
 R2    ``signoff run signoff/scd_edgefeed.toml -D build=build       power and ir passed
       --only power,ir -j 4``
-R3    ``make skew``, with ``SKEW_SPEF_DIR`` at the sign-off        18 rows, 3 corners of domain
-      command's parasitics of the same layout, and ``make          hold
-      domain-hold``
-R4    ``make handoff``, then ``make handoff-check``                views written, read back 5 of 5,
-                                                                   the grid trial included
-R5    ``make gds``                                                 filled GDS written
+R3    ``make skew SKEW_SPEF_DIR=build/signoff-full/parasitics``    18 rows, 6 rows of domain hold
+      and ``make domain-hold``
+R4    ``make handoff``, then ``make handoff-check`` and ``make     views written, read back 5 of 5,
+      handoff-check-bad``                                          the grid trial included; each
+                                                                   broken view fails
+R5    ``make gds``, within R1                                      filled GDS written
 R6    the layout's DEF and netlist, read for pins, straps,         n/a
-      diodes, first cells and scan chains
-R7    ``make signoff`` from a clean clone of commit abffde6        ``SIGNOFF PASS`` for ``scd``
-                                                                   and ``scd-eco``, own checks
-                                                                   pass on both
-R8    ``make handoff``, then ``make handoff-check``, in that       views of 1.3, read back 5 of 5
-      clone
-R9    ``make handoff-check-netlist HANDOFF_SYN_DIR=build/syn``,    fails, as it must
-      the 1.3 netlist against the 1.2 RTL
-R10   ``make antenna-strict`` on the GDS of 1.3                    31 rules, 0 markers
-R11   ``make domain-hold REPORT_FLOW_DIR=build/eco/flow            6 rows
-      WORST_SPEF_DIR=build/signoff-eco/parasitics``, in the clone
-      of R7
+      diodes and scan chains
+R7    ``make antenna-strict``                                      31 rules, 0 markers
+R8    ``signoff run signoff/scd_fulldeck.toml -D build=build       ``SIGNOFF OPEN``, drc open on
+      --record``                                                   TM2.c alone
+R9    ``signoff run signoff/scd.toml -D build=build --release``    ``SIGNOFF PASS``, 30 passed
+R10   ``make worst-paths``                                         worst paths written
+R11   ``make area-attribution BASE_FLOW_DIR=`` the flow folder of  1.4 against 1.2 attributed,
+      a build of release 1.2 (abffde6's base)                      hold buffers classed
 ===== ============================================================ ================================
 
-R2 to R6 ran in the same clone as R1, and R8 to R11 in that of R7. The fill
-step of R5 ran as part of ``make signoff``. The figures of R1 also stand in *Sea-Clutter Decorrelator
-(scd)*, sections 1 and 2.
-
-The record check of R1 compares the figures with those recorded for this
-layout and passed on all of them.
+The figures of R1 also stand in *Sea-Clutter Decorrelator (scd)*, sections
+1 and 2. The record check of R1 compares the figures with those recorded for
+this layout and passed on all of them.
 
 The following were not run or not checked: a DRC of the trial grid of R4,
 which stands for one strap pattern only, the chip's own grid and clock

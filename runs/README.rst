@@ -169,6 +169,40 @@ release_1_3            abffde6 17     --release run  +0.864     0        +0.102 
                                       of the change
 antenna_strict, a6     abffde6 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
                                       on the 1.3 GDS
+area_attribution       abffde6 17     databases of   n/a        n/a      n/a        n/a        n/a   637,439 and
+                                      1.1 and 1.3,                                               612,052
+                                      read
+release_1_4, X0        b239249 17     global route,  -0.494     -61.04   n/a        1          n/a   n/a
+                                      stopped
+release_1_4, X1 to X16 none    17     trials to GDS, see the     record   n/a        0          n/a   599,719 to
+                                      not committed  flow's own                                  621,153
+                                                     extraction
+release_1_4, C1        99e5246 17     full sign-off, +0.682     0        +0.041     0          0     603,655
+                                      record failed
+release_1_4, C2        none    17     full sign-off, +0.869     0        +0.042     0          0     603,792
+                                      not committed;
+                                      record failed
+release_1_4, C3        none    17     full sign-off, +0.746     0        +0.044     0          0     601,225
+                                      not committed;
+                                      record failed
+release_1_4, C4        none    17     full sign-off, +0.746     0        +0.044     0          0     601,483
+                                      not committed;
+                                      record failed
+release_1_4, C5        2613c2a 17     full sign-off, +0.878     0        +0.032     0          0     605,777
+                                      power goal
+                                      failed
+release_1_4, C6        none    17     full sign-off, +0.549     0        +0.054     0          0     603,223
+                                      not committed;
+                                      record failed
+release_1_4, C7        f4dc28f 17     full sign-off  +0.801     0        +0.053     0          0     603,243
+                                      and --record
+release_1_4            aaf2728 17     full sign-off  +0.801     0        +0.053     0          0     603,243
+                                      from a clean
+                                      clone
+release_1_4            aaf2728 17     --release run  +0.801     0        +0.053     0          0     603,243
+                                      in that clone
+antenna_strict, a7     aaf2728 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
+                                      on the 1.4 GDS
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -211,6 +245,18 @@ release_1_3      spares in use                 4        4
 release_1_3      spare reach, worst            206.6 um reported
 release_1_3      port buffer reach, worst      19.8 um  25 um
 release_1_3      input diode reach, worst      20.4 um  25 um
+release_1_4      scan_chains_passed            9        9 of 9
+release_1_4      scan_flops_shifted            5,108    every flop
+release_1_4      xreset_unknown_samples        0        0
+release_1_4      idle_power_mw                 4.017    n/a
+release_1_4      busy_power_mw                 32.550   n/a
+release_1_4      idle_power_ratio_pct          12.3     15
+release_1_4      spares in use                 0        0
+release_1_4      spare reach, worst            142.9 um 150 um
+release_1_4      port and entry buffer reach   24.4 um  25 um
+release_1_4      input diode reach, worst      21.2 um  25 um
+release_1_4      clock pin load, worst         13.99 fF 20 fF
+release_1_4      same-edge hold, worst         0.165 ns >= 0
 ================ ============================= ======== ============
 
 2. CI times
