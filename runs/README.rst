@@ -271,7 +271,9 @@ clone of commit d720b09 and from a clean clone of commit ffdadca (release
 1.2), each with ``make signoff`` running in another clone at the same time.
 From a clean clone of commit abffde6 (release 1.3), which adds the change's
 bench, coverage and mutants in ``ci-bench-eco``, it took 318 s in the same
-way.
+way. Release 1.4 drops that target with the change's patches, and ``.ci/run``
+took 236 s from a clean clone of commit ef227ff, with other runs on the
+machine.
 
 ================== ========
 Target             Time (s)
