@@ -473,30 +473,10 @@ proc endpoint_class {endpoint} {
 
 # Registers by the clock port whose tree reaches them, as in the domain report
 proc clock_domains {} {
-    set block [ord::get_db_block]
     set domain [dict create]
     foreach port {clk pclk} {
-        set nets [list [[$block findBTerm $port] getNet]]
-        set seen [dict create]
-        while {[llength $nets]} {
-            set net [lindex $nets end]
-            set nets [lrange $nets 0 end-1]
-            if {[dict exists $seen [$net getName]]} continue
-            dict set seen [$net getName] 1
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend nets [$output getNet]
-                        }
-                    }
-                } else {
-                    dict set domain [string map {\\ {}} [$inst getName]] $port
-                }
-            }
+        foreach name [clocked_cells $port] {
+            dict set domain [string map {\\ {}} $name] $port
         }
     }
     return $domain
