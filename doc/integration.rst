@@ -283,8 +283,8 @@ staging  fast    0.916     0.973     1.001     0.085     n/a        n/a
 ======== ======= ========= ========= ========= ========= ========== ========
 
 pclk's registers are clocked 0.002 ns after clk's mean at the slow corner
-and 0.027 ns ahead of it at the fast corner, the lead that carries the
-same-edge hold of section 6.2. The sign-off run gives a clock skew of
+and 0.027 ns ahead of it at the fast corner, which carries the same-edge
+hold of section 6.2. The sign-off run gives a clock skew of
 0.294 ns and a spread of the port registers around their mean of 0.136 ns
 on clk (limit 0.5 ns) and 0.046 ns on pclk (limit 0.6 ns) at the slow
 corner, 0.147 ns on tclk in capture (limit 1.2 ns), and a worst register
