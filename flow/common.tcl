@@ -133,19 +133,25 @@ proc check_spares_kept {stage} {
 
 # The SRAM inputs get a wider hold margin than the registers, because their
 # hold times are large and move most between the corners. The extra
-# uncertainty on the macro clock pins lasts for the repair only.
-proc repair_hold {} {
-    set macro_clocks [get_pins -of_objects [get_cells -hier -filter "ref_name == $::macro_cell"] \
-        -filter "name =~ *_CLK"]
+# uncertainty on the macro clock pins lasts for the repair in SCRIPT only.
+proc with_macro_hold_margin {script} {
+    set macro_clocks [macro_clock_pins]
     set_clock_uncertainty -hold [expr {0.05 + $::macro_hold_margin - $::hold_margin}] $macro_clocks
-    use_hook hold_repair
-    repair_hold_to_margin $::hold_margin
+    uplevel 1 $script
     set_clock_uncertainty -hold 0.05 $macro_clocks
 }
 
+proc repair_hold {} {
+    with_macro_hold_margin {
+        use_hook hold_repair
+        repair_hold_to_margin $::hold_margin
+    }
+}
+
 # Test capture times both domains on one clock, so hold between them is
-# repaired under capture's constraints, after the functional repair
-proc repair_capture_hold {domain_margin} {
+# repaired under capture's constraints, after the functional repair, by
+# repair_hold or by the REPAIR script given
+proc repair_capture_hold {domain_margin {repair repair_hold}} {
     use_constraints $::mode_sdc(capture)
 
     # Same-edge hold between the domains may be repaired to a margin of its
@@ -156,7 +162,7 @@ proc repair_capture_hold {domain_margin} {
 
     foreach step {before after} {
         if {$step eq "after"} {
-            repair_hold
+            uplevel 1 $repair
         }
         puts [format "capture hold %s repair: wns %.3f ns slow, %.3f ns fast" $step \
             [worst_slack -min -corner slow] [worst_slack -min -corner fast]]

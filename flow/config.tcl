@@ -165,9 +165,9 @@ set hold_margin       0.05
 # clock a capture branch behind its gate 0.26 ns before the launch branch.
 set routed_setup_margin 0.80
 set macro_hold_margin 0.10
-# Same-edge hold between the domains in capture, repaired on global-route
-# estimates to 0.04 ns above release 1.2's smallest margin of 0.128 ns, for
-# what routing moves
+# Same-edge hold between the domains in capture, 0.04 ns above release 1.2's
+# smallest margin of 0.128 ns, repaired on global-route estimates and again
+# on the extracted wires
 set domain_hold_margin 0.17
 
 # -----------------------------------------------------------------------------

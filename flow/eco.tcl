@@ -107,23 +107,18 @@ puts [format "eco: the macro branch leads the registers by %.3f ns at the slow c
 # Repair on extracted wires
 # -----------------------------------------------------------------------------
 
-set macro_clocks [macro_clock_pins]
-set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin - $hold_margin}] $macro_clocks
-repair_routed $routed_setup_margin $hold_margin $rcx_rules
-set_clock_uncertainty -hold 0.05 $macro_clocks
+with_macro_hold_margin {
+    repair_routed $routed_setup_margin $hold_margin $rcx_rules
+}
 
-# Routing moves the same-edge hold between the domains by up to 0.07 ns from
-# the global-route estimates, so capture's repair runs again on the
+# Routing took up to 0.05 ns of the same-edge hold between the domains that
+# the global-route repair left, so capture's repair runs again on the
 # extracted wires
-use_constraints $mode_sdc(capture)
-set domain_pins [domain_capture_pins]
-set_clock_uncertainty -hold [expr {0.05 + $domain_hold_margin - $hold_margin}] $domain_pins
-set_clock_uncertainty -hold [expr {0.05 + $macro_hold_margin - $hold_margin}] $macro_clocks
-repair_routed 0.0 $hold_margin $rcx_rules
-set_clock_uncertainty -hold 0.05 [concat $domain_pins $macro_clocks]
-puts [format "eco: capture hold %.3f ns slow, %.3f ns fast" \
-    [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
-use_constraints $flow_sdc
+repair_capture_hold $domain_hold_margin {
+    with_macro_hold_margin {
+        repair_routed 0.0 $hold_margin $rcx_rules
+    }
+}
 
 # -----------------------------------------------------------------------------
 # Antennas and fill

@@ -26,8 +26,8 @@ route_globally $reports/9_groute_first.rpt
 estimate_parasitics -global_routing
 repair_hold
 
-# The same-edge margin between the domains is set on these estimates, the
-# last before the routed repair, which sees the functional constraints alone
+# The same-edge margin between the domains is set on these estimates, and
+# again on the extracted wires of the routed repair
 repair_capture_hold $domain_hold_margin
 detailed_placement
 global_connect
