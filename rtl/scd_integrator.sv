@@ -531,7 +531,7 @@ module scd_integrator #(
   assign detect    = video >= act_threshold;
 
   // The scan converter writes its end-of-sweep marker over the last cell, so
-  // that cell never carries a detection (Specification, section 3.5, the
+  // that cell never carries a detection (Specification, section 11, the
   // release 1.3 rule).
   assign detect_kept = detect & ~e16_last;
 
