@@ -521,10 +521,10 @@ Margin                          ns      Reason
 Hold, every end                 0.05    the hold uncertainty again, for the difference
                                         between the flow's extraction and sign-off's
 Hold, SRAM inputs               0.10    large hold times that move most between corners
-Same-edge hold between the      0.17    repaired on global-route estimates under capture's
-domains, capture                        constraints: release 1.2's smallest margin of
-                                        0.128 ns and 0.04 ns for routing, which took
-                                        0.01 ns from a 0.10 ns repair in a trial run
+Same-edge hold between the      0.17    release 1.2's smallest margin of 0.128 ns and
+domains, capture                        0.04 ns, repaired under capture's constraints on
+                                        global-route estimates and again on the extracted
+                                        wires, since routing took up to 0.05 ns from it
 Setup kept by area and power    0.60    recovery after the tree gives the slack beyond this
 recovery                                back in smaller cells; at 0.30 and 0.45 ns, routing
                                         left the longest port paths 0.1 to 0.2 ns short of
