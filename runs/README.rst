@@ -170,12 +170,12 @@ release_1_3            abffde6 17     --release run  +0.864     0        +0.102 
 antenna_strict, a6     abffde6 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
                                       on the 1.3 GDS
 area_attribution       abffde6 17     databases of   n/a        n/a      n/a        n/a        n/a   637,439 and
-                                      1.1 and 1.3,                                              612,052
+                                      1.1 and 1.3,                                                   612,052
                                       read
 release_1_4, X0        b239249 17     global route,  -0.494     -61.04   n/a        1          n/a   n/a
                                       stopped
-release_1_4, X1 to X16 none    17     trials to GDS, see the     record   n/a        0          n/a   599,719 to
-                                      not committed  flow's own                                 621,153
+release_1_4, X1 to X16 none    17     trials to GDS, see the    record   n/a        0          n/a   599,719 to
+                                      not committed  flow's own                                      621,153
                                                      extraction
 release_1_4, C1        99e5246 17     full sign-off, +0.682     0        +0.041     0          0     603,655
                                       record failed
@@ -203,6 +203,9 @@ release_1_4            aaf2728 17     --release run  +0.801     0        +0.053 
                                       in that clone
 antenna_strict, a7     aaf2728 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
                                       on the 1.4 GDS
+release_1_4, V1        36ed9b6 17     filled GDS,    n/a        n/a      n/a        0          0     603,243
+                                      the release
+                                      DEF rebuilt
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their

@@ -247,6 +247,12 @@ checks::
   eco: build/flow/final.def has the SHA-256 recorded at release 1.4
   eco-checksum-bad: a base DEF that differs from the release stops the change, as it must
 
+After the release, commit 3ab210b ran the routed capture repair through the
+procedure that the other capture repairs use and corrected flow comments,
+and 36ed9b6 corrected a comment of the RTL. ``make final gds`` from those
+scripts in a fresh copy (run V1) wrote the final DEF again with the SHA-256
+above, so the release layout still builds from the final commit.
+
 The attribution of R11 ran with the script of a later commit, which counts
 the entry buffers with the port cells and splits the hold buffers of a
 stage by the constraints read before them, since the 1.4 stages also log
