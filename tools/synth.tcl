@@ -2,7 +2,7 @@
 # synth.tcl : gatesyn synthesis of scd_top
 # =============================================================================
 #
-# Usage: gatesyn tools/synth.tcl libraries TCL files LIST top NAME stat N sdc SDC out DIR
+# Usage: gatesyn tools/synth.tcl libraries TCL files LIST top NAME stat N sdc "SDC ..." out DIR
 
 array set option $argv
 foreach key {libraries files top stat sdc out} {
@@ -51,7 +51,20 @@ close $channel
 
 read_rtl -top $option(top) -parameter STAT_COUNT=$option(stat) {*}$sources
 link_design $option(top)
-read_sdc -read_dir /opt/signoff $option(sdc)
+
+# The grade file sets clk's period for the flow constraints. gatesyn keeps no
+# variable from one read_sdc to the next, so one file sources both, and
+# since a line that it can't run is only a warning, the clock is checked.
+set channel [open $out/constraints.sdc w]
+foreach sdc $option(sdc) {
+    puts $channel "source [file normalize $sdc]"
+}
+puts $channel {puts "synth.tcl: clk at $clk_func_period ns"}
+close $channel
+read_sdc -read_dir /opt/signoff -read_dir [file normalize [file dirname [lindex $option(sdc) end]]] $out/constraints.sdc
+if {[llength [get_clocks -quiet clk]] != 1} {
+    error "synth.tcl: the constraints $option(sdc) gave no clock clk"
+}
 
 # -----------------------------------------------------------------------------
 # Build and write
