@@ -40,6 +40,8 @@ $(TECH_DIR)/libraries.tcl: $(TECH_DIR)/inputs.sha
 # -----------------------------------------------------------------------------
 
 SDC_FILES   := $(wildcard constraints/*.sdc)
+# The layout is built for the 130 MHz grade
+SYNTH_SDC   := constraints/scd_grade_130.sdc constraints/scd_flow.sdc
 
 synth: $(SYN_DIR)/$(TOP).v
 
@@ -55,7 +57,7 @@ $(SYN_DIR)/inputs.sha: $(TECH_DIR)/libraries.tcl $(SYN_DIR)/rtl.f FORCE
 define synthesize
 	@echo "synthesis: STAT_COUNT=$(STAT_COUNT), log in $(1)/synth.log"
 	$(SYNTH_RUN) libraries $(TECH_DIR)/libraries.tcl files $(1)/rtl.f top $(TOP) \
-	    stat $(STAT_COUNT) sdc constraints/scd_flow.sdc out $(1) > $(1)/synth.log 2>&1 \
+	    stat $(STAT_COUNT) sdc "$(SYNTH_SDC)" out $(1) > $(1)/synth.log 2>&1 \
 	    || { tail -30 $(1)/synth.log; exit 1; }
 	tclsh scripts/cell_count.tcl $(1)/$(TOP).v $(TOP) | tee $(1)/cell_count.txt
 endef

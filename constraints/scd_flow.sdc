@@ -6,7 +6,8 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk  -period 8.695 [get_ports clk]
+# The grade file read first gives clk's period
+create_clock -name clk  -period $clk_func_period [get_ports clk]
 create_clock -name pclk -period 20.0  [get_ports pclk]
 
 set_clock_uncertainty -setup 0.30 [get_clocks clk]

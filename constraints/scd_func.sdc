@@ -1,12 +1,13 @@
 # =============================================================================
-# scd_func.sdc : functional mode, clk 115 MHz and pclk 50 MHz
+# scd_func.sdc : functional mode, clk at the grade's period, pclk 50 MHz
 # =============================================================================
 
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk  -period 8.695 [get_ports clk]
+# The grade file read first gives clk's period
+create_clock -name clk  -period $clk_func_period [get_ports clk]
 create_clock -name pclk -period 20.0  [get_ports pclk]
 
 set_clock_uncertainty -setup 0.30 [get_clocks clk]

@@ -92,6 +92,6 @@ set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[8]}]
 
 # rst_n and presetn assert asynchronously and release through scd_reset_sync,
 # so they have no input delay and their wires are bounded by one clk period
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # A reset release is resynchronized, so it has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n presetn}]

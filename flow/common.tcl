@@ -62,9 +62,17 @@ proc stage_number {name} {
     return $number
 }
 
-# A constraint that matches nothing or can't run stops the stage
+# A constraint that matches nothing or can't run stops the stage. The grade
+# file comes first, since every constraints file takes clk's functional
+# period from it.
 proc read_constraints {sdc} {
-    with_output_to_variable messages { read_sdc $sdc }
+    if {![file isfile $::grade_sdc]} {
+        error "constraints: no grade file $::grade_sdc"
+    }
+    with_output_to_variable messages {
+        read_sdc $::grade_sdc
+        read_sdc $sdc
+    }
     puts -nonewline $messages
     if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $messages]} {
         error "constraints: $sdc gave warnings"

@@ -8,6 +8,10 @@
 
 set threads           4
 set top               scd_top
+# The layout is built for the 130 MHz grade, and a report at the 115 MHz
+# grade takes GRADE=115
+set grade             [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 130}]
+set grade_sdc         constraints/scd_grade_$grade.sdc
 set flow_sdc          constraints/scd_flow.sdc
 set mode_sdc(func)    constraints/scd_func.sdc
 set mode_sdc(shift)   constraints/scd_shift.sdc

@@ -39,21 +39,10 @@ lib  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p3
 # Modes
 # -----------------------------------------------------------------------------
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/scd_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/scd_shift.sdc"]
-
-# Test capture: the specification's limits name func and shift only, so the
-# capture clock and budgets are given here. The tester drives both clock
-# ports from one 25 MHz timebase, and tclk takes pclk's setup uncertainty.
-[[mode]]
-name = "capture"
-sdc  = ["constraints/scd_capture.sdc"]
-
+# Each grade's file names the modes and their constraints. Test capture: the
+# specification's limits name func and shift only, so the capture clock and
+# budgets are given here. The tester drives both clock ports from one 25 MHz
+# timebase, and tclk takes pclk's setup uncertainty.
 [[timing.clock]]
 name = "tclk"
 modes = ["capture"]

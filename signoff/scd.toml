@@ -2,7 +2,7 @@
 # scd.toml : sign-off configuration of level scd
 # =============================================================================
 
-include = ["signoff/scd.limits.toml", "signoff/scd.common.toml", "signoff/scd.base.toml", "signoff/scd.feed.toml"]
+include = ["signoff/scd.limits.toml", "signoff/scd.common.toml", "signoff/scd.modes.toml", "signoff/scd.base.toml", "signoff/scd.feed.toml"]
 
 # -----------------------------------------------------------------------------
 # Decks

@@ -2,7 +2,7 @@
 # scd_eco.toml : sign-off of a metal-only change on the release layout
 # =============================================================================
 
-include = ["signoff/scd.limits.toml", "signoff/scd.common.toml", "signoff/scd.feed.toml"]
+include = ["signoff/scd.limits.toml", "signoff/scd.common.toml", "signoff/scd.modes.toml", "signoff/scd.feed.toml"]
 name    = "scd-eco"
 
 # The patched copy that make writes from the base design and eco/
