@@ -15,6 +15,8 @@ OWN_NETLIST    ?= $(OWN_FLOW_DIR)/$(OWN_STAGE).v
 OWN_SPEF       ?= $(wildcard $(OWN_FLOW_DIR)/$(OWN_STAGE).spef)
 SCAN_CHAINS    ?= $(FLOW_DIR)/scan_chains.txt
 IDLE_LIMIT_PCT ?= 15
+# The layout's grade: the bench and the power run take its clk period
+IDLE_GRADE     ?= 130
 DESIGN_JSON    ?= design.json
 
 # Gate-level runs go through the hook with THREADS threads
@@ -23,7 +25,7 @@ OWN_ENV        := SIM_HOOK=tools/gate_sim.sh THREADS=$(THREADS) PNR_RUN='$(PNR_R
 SCAN_CHECK     := $(OWN_ENV) python3 scripts/check_scan.py --netlist $(OWN_NETLIST) --chains $(SCAN_CHAINS)
 XRESET_CHECK   := $(OWN_ENV) python3 scripts/check_xreset.py --netlist $(OWN_NETLIST)
 POWER_CHECK     = $(OWN_ENV) python3 scripts/check_idle_power.py --stage $(OWN_STAGE) --flow-dir $(OWN_FLOW_DIR) \
-                  --design $(DESIGN_JSON) \
+                  --design $(DESIGN_JSON) --grade $(IDLE_GRADE) \
                   $(if $(OWN_SPEF),--spef $(OWN_SPEF))
 
 # -----------------------------------------------------------------------------
@@ -73,7 +75,8 @@ check-xreset-bad:
 	    || { echo "check-xreset-bad: failed for another reason"; exit 1; }
 	@echo "check-xreset-bad: the register without reset fails, as it must"
 
-# A limit of 1%, and an idle window of zero length
+# A limit of 1%, an idle window of zero length, and a grade that has no
+# constraints file
 check-idle-power-bad:
 	@mkdir -p $(OWN_DIR)
 	@if $(POWER_CHECK) --limit-pct 1 --work $(OWN_DIR)/power_limit > $(OWN_DIR)/power_limit.log 2>&1; then \
@@ -89,4 +92,10 @@ check-idle-power-bad:
 	@grep -E "^check_idle_power: (idle window|FAIL)" $(OWN_DIR)/power_zero.log
 	@grep -q "^check_idle_power: FAIL, the idle window has zero length" $(OWN_DIR)/power_zero.log \
 	    || { echo "check-idle-power-bad: the empty window failed for another reason"; exit 1; }
-	@echo "check-idle-power-bad: both fail, as they must"
+	@if $(POWER_CHECK) --limit-pct $(IDLE_LIMIT_PCT) --grade 999 --work $(OWN_DIR)/power_grade \
+	    > $(OWN_DIR)/power_grade.log 2>&1; then \
+	    echo "check-idle-power-bad: a grade without constraints passed"; exit 1; \
+	fi
+	@grep -q "scd_grade_999.sdc" $(OWN_DIR)/power_grade.log \
+	    || { echo "check-idle-power-bad: the unknown grade failed for another reason"; exit 1; }
+	@echo "check-idle-power-bad: all three fail, as they must"
