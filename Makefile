@@ -182,6 +182,12 @@ HANDOFF_DIR      := $(BUILD)/handoff
 HANDOFF_FLOW_DIR ?= $(FLOW_DIR)
 HANDOFF_ENV       = FLOW_DIR=$(HANDOFF_FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
 
+# The models are written and read back at the 115 MHz grade: the arcs of a
+# model do not depend on the period, and the chip times them with the SDC of
+# its own grade, both of which the hand-off carries
+HANDOFF_GRADE    := 115
+HANDOFF_SDC      := $(foreach mode,$(HANDOFF_MODES),$(mode) $(mode)_130)
+
 # The models and SPEF come from the sign-off command's parasitics of the same
 # layout, so make signoff runs first
 HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
@@ -195,22 +201,23 @@ handoff: $(HANDOFF_FLOW_DIR)/final.odb $(HANDOFF_FLOW_DIR)/final.gds flow/handof
 	        || { echo "handoff: $$spef is missing or older than the layout"; exit 1; }; \
 	    cp $$spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
 	    for mode in $(HANDOFF_MODES); do \
-	        VIEW=model CORNER=$$corner MODE=$$mode SPEF=$$spef $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl \
+	        GRADE=$(HANDOFF_GRADE) VIEW=model CORNER=$$corner MODE=$$mode SPEF=$$spef $(HANDOFF_ENV) \
+	            $(PNR_RUN) flow/handoff.tcl \
 	            > $(HANDOFF_DIR)/model_$${corner}_$$mode.log 2>&1 \
 	            || { tail -20 $(HANDOFF_DIR)/model_$${corner}_$$mode.log; exit 1; }; \
 	    done; \
 	done
-	for mode in $(HANDOFF_MODES); do \
-	    VIEW=sdc MODE=$$mode $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl \
-	        > $(HANDOFF_DIR)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$$mode.log; exit 1; }; \
-	done
+	for grade in 115 130; do for mode in $(HANDOFF_MODES); do \
+	    GRADE=$$grade VIEW=sdc MODE=$$mode $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl \
+	        > $(HANDOFF_DIR)/sdc_$${mode}_$$grade.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$${mode}_$$grade.log; exit 1; }; \
+	done; done
 	VIEW=abstract $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl \
 	    > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
 	$(MAKE) --no-print-directory handoff-antenna
 	cp $(HANDOFF_FLOW_DIR)/final.gds $(HANDOFF_DIR)/scd_top.gds
 	@for view in scd_top.gds scd_top.lef scd_top.v scd_top_slow.lib scd_top_fast.lib \
 	        scd_top_slow_shift.lib scd_top_fast_shift.lib scd_top_slow_capture.lib scd_top_fast_capture.lib \
-	        scd_top_slow.spef scd_top_fast.spef scd_top_func.sdc scd_top_shift.sdc scd_top_capture.sdc; do \
+	        scd_top_slow.spef scd_top_fast.spef $(foreach name,$(HANDOFF_SDC),scd_top_$(name).sdc); do \
 	    [ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
 	ls -l $(HANDOFF_DIR)
@@ -221,14 +228,16 @@ handoff: $(HANDOFF_FLOW_DIR)/final.odb $(HANDOFF_FLOW_DIR)/final.gds flow/handof
 
 .PHONY: signoff
 
-# Every stage to GDS, then the sign-off command and the project's own checks,
-# which run even when sign-off fails, and the checksum that the next
-# metal-only change starts from
-SIGNOFF_OUT ?= $(BUILD)/signoff-full
+# Every stage to GDS, then the sign-off command at both grades on the one
+# layout, the project's own checks, which run even when sign-off fails, and
+# the checksum that the next metal-only change starts from
+SIGNOFF_OUT     ?= $(BUILD)/signoff-full
+SIGNOFF_130_OUT ?= $(BUILD)/signoff-130
 
 signoff: final gds
 	@status=0; \
 	signoff run signoff/scd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=$$?; \
+	signoff run signoff/scd_130.toml -D build=$(BUILD) --out $(SIGNOFF_130_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) pin-cap pin-cap-bad || status=1; \
 	$(MAKE) eco-base || status=1; \
@@ -269,12 +278,15 @@ CI_STAGE    := 4_place
 ci: ci-all
 
 # Synthesis through global placement, then the flow's own checks in each
-# constraints file
+# constraints file, the modes at both grades
+CI_FLOW_SDC := 130:scd_flow 115:scd_func 115:scd_shift 115:scd_capture 130:scd_func 130:scd_shift 130:scd_capture
+
 ci-flow: $(FLOW_DIR)/$(CI_STAGE).odb
-	@for sdc in constraints/scd_flow.sdc constraints/scd_func.sdc constraints/scd_shift.sdc constraints/scd_capture.sdc; do \
-	    STAGE=$(CI_STAGE) SDC=$$sdc $(PNR_RUN) scripts/check_flow.tcl > $(FLOW_DIR)/check_flow_$$(basename $$sdc .sdc).log 2>&1 \
-	        || { grep -E "^FAIL|Error" $(FLOW_DIR)/check_flow_$$(basename $$sdc .sdc).log; exit 1; }; \
-	    grep -E "^check_flow" $(FLOW_DIR)/check_flow_$$(basename $$sdc .sdc).log; \
+	@for pair in $(CI_FLOW_SDC); do \
+	    grade=$${pair%%:*}; name=$${pair#*:}; log=$(FLOW_DIR)/check_flow_$${name}_$$grade.log; \
+	    GRADE=$$grade STAGE=$(CI_STAGE) SDC=constraints/$$name.sdc $(PNR_RUN) scripts/check_flow.tcl > $$log 2>&1 \
+	        || { grep -E "^FAIL|Error" $$log; exit 1; }; \
+	    echo "$$name at $$grade MHz: $$(grep -E "^check_flow" $$log)"; \
 	done
 
 # The placed netlist against the RTL; EQ_STAGE=6_detail proves a later stage
@@ -284,9 +296,11 @@ ci-equiv: $(FLOW_DIR)/$(EQ_STAGE).odb
 	$(EQUIV_RUN) $(BUILD)/equiv $(SYN_DIR)/rtl.f $(FLOW_DIR)/$(EQ_STAGE).v $(SYN_DIR)/stages STAT_COUNT=$(STAT_COUNT) \
 	    $$(tclsh scripts/liberty_list.tcl $(TECH_DIR)/libraries.tcl slow)
 
-# Constraints of the placed layout, judged by the sign-off command
+# Constraints of the placed layout, judged by the sign-off command at both
+# grades
 ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
 	signoff run signoff/scd.toml --early $(FLOW_DIR)/$(CI_STAGE).def --out $(BUILD)/signoff-early
+	signoff run signoff/scd_130.toml --early $(FLOW_DIR)/$(CI_STAGE).def --out $(BUILD)/signoff-early-130
 
 # A layout check run on a broken copy, which must fail with the given line:
 # $(call must_fail,SCRIPT,COPY,LINE,WHAT)

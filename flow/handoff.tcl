@@ -3,8 +3,9 @@
 # =============================================================================
 
 # VIEW=model CORNER=slow MODE=func SPEF=F writes one corner's timing model of
-# one mode, VIEW=sdc MODE=func one mode's constraints, and VIEW=abstract the
-# LEF and the netlist; each runs in a session of its own
+# one mode, VIEW=sdc MODE=func one mode's constraints at the grade that GRADE
+# gives, and VIEW=abstract the LEF and the netlist; each runs in a session of
+# its own
 
 source flow/common.tcl
 
@@ -91,7 +92,10 @@ switch $::env(VIEW) {
         set ::clock_tree_built 1
         read_constraints $out/sdc/[file tail $mode_sdc($mode)]
         set_propagated_clock [all_clocks]
-        write_sdc $out/scd_top_$mode.sdc
+
+        # The 115 MHz grade keeps the names of earlier releases
+        set suffix [expr {$grade eq "115" ? "" : "_$grade"}]
+        write_sdc $out/scd_top_$mode$suffix.sdc
     }
     abstract {
         open_stage final typical

@@ -81,10 +81,10 @@ handoff-check-liberty:
 	done; done; \
 	exit $$status
 
-# Each mode's constraints on the routed netlist
+# Each mode's constraints of both grades on the routed netlist
 handoff-check-sdc:
 	@status=0; \
-	for mode in $(HANDOFF_MODES); do \
+	for mode in $(HANDOFF_SDC); do \
 	    $(READBACK_RUN) $(READBACK_DIR)/sdc_$$mode.txt $(READBACK_DIR)/sdc_$$mode.log \
 	        env $(READBACK_ENV) MODE=$$mode REPORT=$(READBACK_DIR)/sdc_$$mode.txt \
 	        $(PNR_RUN) scripts/readback_sdc.tcl \

@@ -40,6 +40,15 @@ def bench_files(path):
     return [sim.need_file(name) for name in bench["files"]], bench["plusargs"]
 
 
+# clk's functional period of a grade, as its constraints file sets it
+def grade_period(grade):
+    path = sim.need_file(os.path.join(os.path.dirname(HERE), "constraints", "scd_grade_%s.sdc" % grade))
+    found = re.findall(r"^set clk_func_period ([0-9.]+)$", open(path).read(), re.M)
+    if len(found) != 1:
+        raise sim.CheckError("%s sets clk_func_period %d times" % (path, len(found)))
+    return found[0]
+
+
 def window(lines, name, override):
     if override:
         start, end = override
@@ -76,13 +85,16 @@ def main():
     parser.add_argument("--design", default="design.json", help="design description that names the bench")
     parser.add_argument("--busy", type=int, nargs=2, metavar=("START_NS", "END_NS"))
     parser.add_argument("--idle", type=int, nargs=2, metavar=("START_NS", "END_NS"))
+    parser.add_argument("--grade", required=True, help="speed grade in MHz, whose clk period the bench runs at")
     options = parser.parse_args()
+    period = grade_period(options.grade)
+    os.environ["GRADE"] = options.grade
 
     work = os.path.abspath(options.work)
     os.makedirs(work, exist_ok=True)
     database = sim.snapshot(os.path.join(options.flow_dir, options.stage + ".odb"), work)
     spef = sim.snapshot(options.spef, work) if options.spef else ""
-    print("%s: stage %s, limit %g%%" % (NAME, options.stage, options.limit_pct))
+    print("%s: stage %s, limit %g%%, clk at %s ns" % (NAME, options.stage, options.limit_pct, period))
 
     # Netlist of the copied database, so simulation and power see one layout
     netlist = os.path.join(work, options.stage + ".v")
@@ -90,6 +102,7 @@ def main():
                {"STAGE": options.stage, "NETLIST": netlist})
 
     files, plusargs = bench_files(options.design)
+    plusargs = plusargs + ["+period_ns=%s" % period]
     files = sim.liberty_models(work) + [netlist] + files
 
     # -------------------------------------------------------------------------

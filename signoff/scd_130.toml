@@ -26,3 +26,12 @@ max = 621340
 [[goal]]
 figure = "power_mw"
 max = 54.9
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The bench's sustained run takes clk's period as a plusarg, so the workload
+# runs at the grade's period
+[power]
+workload = "test=workload +period_ns=7.692"
