@@ -1,30 +1,84 @@
 # =============================================================================
-# reports.mk : timing reports on the final layout
+# reports.mk : timing reports on the final layout or a stage of the flow
 # =============================================================================
+
+# The grade whose file the constraints read first (flow/config.tcl); the
+# layout is built for 130
+GRADE ?= 130
+
+# The reports time the final layout on the sign-off command's parasitics, or
+# with REPORT_STAGE the database of a stage, such as 9_groute, on parasitics
+# estimated from its global routes, else from its placement
+REPORT_STAGE ?= final
 
 .PHONY: worst-paths
 
-# Worst setup paths by clock, worst hold paths and clock slew, on the sign-off
-# command's parasitics, one session a corner; REPORT_FLOW_DIR and
-# WORST_SPEF_DIR take another layout, such as the change's
+# Worst setup paths by clock, worst hold paths and clock slew, one session a
+# corner; REPORT_FLOW_DIR and WORST_SPEF_DIR take another layout, such as the
+# change's, and WORST_DIR another folder for the reports, so that a layout
+# kept read-only is not written
 WORST_SPEF_DIR ?= $(BUILD)/signoff-full/parasitics
 REPORT_FLOW_DIR ?= $(FLOW_DIR)
 WORST_DIR       = $(REPORT_FLOW_DIR)/reports
 WORST_PATHS     = $(WORST_DIR)/worst_paths.txt
 WORST_CORNERS  := slow:slow_1p08V_125C fast:fast_1p32V_m40C typical:typ_1p20V_25C
 
-worst-paths: $(REPORT_FLOW_DIR)/final.odb scripts/worst_paths.tcl
+# The SPEF of a corner's file name, for the final layout only: $(call report_spef,NAME)
+report_spef = $(if $(filter final,$(REPORT_STAGE)),$(WORST_SPEF_DIR)/$(1).spef)
+
+worst-paths: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/worst_paths.tcl
 	@mkdir -p $(WORST_DIR)
 	@rm -f $(WORST_PATHS) $(WORST_PATHS).new
-	@echo "worst paths of $(REPORT_FLOW_DIR)/final.odb, mode func, parasitics from $(WORST_SPEF_DIR)" > $(WORST_PATHS).new
+	@echo "worst paths of $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb at grade $(GRADE)" > $(WORST_PATHS).new
 	@for pair in $(WORST_CORNERS); do \
 	    corner=$${pair%%:*}; log=$(WORST_DIR)/worst_paths_$$corner.log; start=$$(date +%s); \
-	    FLOW_DIR=$(REPORT_FLOW_DIR) CORNER=$$corner SPEF=$(WORST_SPEF_DIR)/$${pair#*:}.spef OUT=$(WORST_PATHS).new \
+	    FLOW_DIR=$(REPORT_FLOW_DIR) GRADE=$(GRADE) STAGE=$(REPORT_STAGE) CORNER=$$corner WORST_TABLES= \
+	        SPEF=$(call report_spef,$${pair#*:}) OUT=$(WORST_PATHS).new \
 	        $(PNR_RUN) scripts/worst_paths.tcl > $$log 2>&1 || { tail -5 $$log; rm -f $(WORST_PATHS).new; exit 1; }; \
 	    echo "worst-paths: $$corner took $$(( $$(date +%s) - start )) s"; \
 	done
 	@mv $(WORST_PATHS).new $(WORST_PATHS)
 	cat $(WORST_PATHS)
+
+.PHONY: endpoint-classes endpoint-classes-bad
+
+# clk's setup endpoints at the slow corner by class of the pipeline, with the
+# worst read of each SRAM and its clock lead, the ready and valid port paths,
+# and the ten worst endpoints; an endpoint that no rule classes stops it
+CLASS_NAME     = endpoint_classes_$(REPORT_STAGE)_$(GRADE)
+CLASS_REPORT   = $(WORST_DIR)/$(CLASS_NAME).txt
+CLASS_BAD_RULE ?= intake
+
+# One session at the slow corner: $(call class_session,OUT,LOG,RULE LEFT OUT)
+define class_session
+FLOW_DIR=$(REPORT_FLOW_DIR) GRADE=$(GRADE) STAGE=$(REPORT_STAGE) CORNER=slow WORST_TABLES=classes \
+    SPEF=$(call report_spef,slow_1p08V_125C) CLASS_DROP=$(3) OUT=$(1) \
+    $(PNR_RUN) scripts/worst_paths.tcl > $(2) 2>&1
+endef
+
+endpoint-classes: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/worst_paths.tcl
+	@mkdir -p $(WORST_DIR)
+	@rm -f $(CLASS_REPORT) $(CLASS_REPORT).new
+	@echo "endpoint classes of $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb at grade $(GRADE)" > $(CLASS_REPORT).new
+	@start=$$(date +%s); \
+	$(call class_session,$(CLASS_REPORT).new,$(WORST_DIR)/$(CLASS_NAME).log,) \
+	    || { grep -E "^(Error|worst_paths)" $(WORST_DIR)/$(CLASS_NAME).log; rm -f $(CLASS_REPORT).new; exit 1; }; \
+	echo "endpoint-classes: took $$(( $$(date +%s) - start )) s"
+	@mv $(CLASS_REPORT).new $(CLASS_REPORT)
+	cat $(CLASS_REPORT)
+
+# The same session without one rule must stop on the endpoints left unclassed
+endpoint-classes-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/worst_paths.tcl
+	@mkdir -p $(WORST_DIR)
+	@rm -f $(WORST_DIR)/$(CLASS_NAME)_bad.txt
+	@if $(call class_session,$(WORST_DIR)/$(CLASS_NAME)_bad.txt,$(WORST_DIR)/$(CLASS_NAME)_bad.log,$(CLASS_BAD_RULE)); \
+	then \
+	    echo "endpoint-classes-bad: the report passed without rule $(CLASS_BAD_RULE)"; exit 1; \
+	fi
+	@grep -E "^Error: .*fit no class rule" $(WORST_DIR)/$(CLASS_NAME)_bad.log \
+	    || { echo "endpoint-classes-bad: failed for another reason"; tail -3 $(WORST_DIR)/$(CLASS_NAME)_bad.log; exit 1; }
+	@grep -m 3 "unclassed endpoint" $(WORST_DIR)/$(CLASS_NAME)_bad.log
+	@echo "endpoint-classes-bad: without rule $(CLASS_BAD_RULE) the report stops on unclassed endpoints, as it must"
 
 .PHONY: macro-hold
 
