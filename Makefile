@@ -240,8 +240,10 @@ signoff: final gds
 	signoff run signoff/scd_130.toml -D build=$(BUILD) --out $(SIGNOFF_130_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) pin-cap pin-cap-bad || status=1; \
-	$(MAKE) eco-base || status=1; \
-	$(MAKE) eco-checksum-bad || status=1; \
+	$(MAKE) eco-base BASE=2.0 || status=1; \
+	$(MAKE) eco-checksum-bad BASE=2.0 || status=1; \
+	$(MAKE) eco-base BASE=1.4 || status=1; \
+	$(MAKE) eco-checksum-bad BASE=1.4 || status=1; \
 	exit $$status
 
 # doc/layout.png is the released block, drawn by this target without the

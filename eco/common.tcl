@@ -7,9 +7,13 @@ source flow/common.tcl
 set eco_dir $::env(ECO_DIR)
 file mkdir $eco_dir
 
-# Final DEF of the release whose base layers a change must fit
-set base_release      1.4
-set base_def_sha256   345b48e856be562c2fda0f4bb978f046fd97097d24834c04b27b614303191e32
+# Release whose base layers a change must fit
+source eco/bases.tcl
+if {![info exists ::env(ECO_BASE)] || ![dict exists $eco_bases $::env(ECO_BASE)]} {
+    error "eco: FAIL no base release given, or none that eco/bases.tcl lists: [dict keys $eco_bases]"
+}
+set base_release      $::env(ECO_BASE)
+set base_def_sha256   [dict get $eco_bases $base_release sha256]
 
 # Names of the nets that the change creates
 set eco_net_prefix    eco_

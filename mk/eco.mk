@@ -1,16 +1,21 @@
 # =============================================================================
-# eco.mk : a metal-only change on the released layout
+# eco.mk : a metal-only change on a released layout
 # =============================================================================
 
-.PHONY: eco-base eco-src eco-synth eco eco-gds eco-signoff eco-own-checks eco-checksum-bad
+.PHONY: eco-base eco-base-source eco-base-layout eco-src eco-synth eco eco-gds eco-signoff eco-own-checks \
+        eco-checksum-bad
+
+# BASE names the release whose wafers the change revises, one of those in
+# eco/bases.tcl (make eco-base BASE=1.4). It has no default, because metal
+# drawn on one release's base layers does not fit another's wafers.
+BASE            ?=
+ECO_TARGETS     := eco-base eco-base-source eco-base-layout eco-src eco-synth eco eco-gds eco-signoff \
+                   eco-own-checks eco-checksum-bad
 
 ECO_SRC         := $(ECO_DIR)/src
 ECO_SYN_DIR     := $(ECO_DIR)/syn
 ECO_FLOW_DIR    := $(ECO_DIR)/flow
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco
-ECO_RTL_FILES    = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-BENCH_FILES     := $(wildcard tb/*.sv tb/models/*.v)
-ECO_ENV          = FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_FLOW_DIR)
 
 # A change brings its RTL, model and bench patches to eco/ and names its edit
 # script, which writes 1_edit.def, changed_nets.txt, dont_touch.txt and
@@ -18,49 +23,136 @@ ECO_ENV          = FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_FLOW_DIR)
 ECO_PATCHES     := $(wildcard eco/*.patch)
 ECO_EDIT        ?=
 
+# The change is judged at the 115 MHz grade, in sign-off and in its own checks
+ECO_GRADE       := 115
+
+ECO_RELEASES     = $(shell echo 'source eco/bases.tcl; puts [dict keys $$eco_bases]' | tclsh)
+
+ifeq ($(BASE),)
+
+$(ECO_TARGETS):
+	@echo "$@: no base release given; name the release of the wafers in BASE, one of: $(ECO_RELEASES)"; exit 1
+
+else
+
+# -----------------------------------------------------------------------------
+# Base release
+# -----------------------------------------------------------------------------
+
+# The release's entry in eco/bases.tcl as KEY=VALUE words
+ECO_BASE_ENTRY  := $(shell echo 'source eco/bases.tcl; \
+    if {[dict exists $$eco_bases {$(BASE)}]} { \
+        dict for {key value} [dict get $$eco_bases {$(BASE)}] { puts "$$key=$$value" } \
+    }' | tclsh)
+eco_base_field   = $(patsubst $(1)=%,%,$(filter $(1)=%,$(ECO_BASE_ENTRY)))
+
+ifeq ($(call eco_base_field,flow),)
+$(error no release $(BASE) with a flow folder in eco/bases.tcl, which lists: $(ECO_RELEASES))
+endif
+
+ECO_BASE_COMMIT := $(call eco_base_field,commit)
+ECO_BASE_SHA256 := $(call eco_base_field,sha256)
+ECO_BASE_FLOW   := $(BUILD)/$(call eco_base_field,flow)
+ECO_ENV          = FLOW_DIR=$(ECO_BASE_FLOW) ECO_DIR=$(ECO_FLOW_DIR) ECO_BASE=$(BASE)
+
+ifeq ($(ECO_BASE_COMMIT),)
+
+# A release without a commit is the head's own build
+ECO_BASE_SRC    := .
+
+eco-base-source:
+
+eco-base-layout: $(ECO_BASE_FLOW)/final.odb
+
+else
+
+# Any other release is built from its commit in a folder of its own, src for
+# the tree and build for that tree's build folder
+ECO_BASE_HOME   := $(patsubst %/build/flow,%,$(ECO_BASE_FLOW))
+ECO_BASE_SRC    := $(ECO_BASE_HOME)/src
+
+ifeq ($(ECO_BASE_HOME),$(ECO_BASE_FLOW))
+$(error release $(BASE) has a commit, so its flow folder in eco/bases.tcl must end in /build/flow)
+endif
+
+eco-base-source:
+	@commit=$$(git rev-parse --verify --quiet '$(ECO_BASE_COMMIT)^{commit}') \
+	    || { echo "eco-base: commit $(ECO_BASE_COMMIT) of release $(BASE) is not in this repository"; exit 1; }; \
+	if [ "$$(cat $(ECO_BASE_HOME)/src.commit 2>/dev/null)" != "$$commit" ]; then \
+	    echo "eco-base: release $(BASE) from commit $$commit into $(ECO_BASE_SRC)"; \
+	    rm -rf $(ECO_BASE_SRC) $(ECO_BASE_HOME)/src.commit; \
+	    mkdir -p $(ECO_BASE_SRC); \
+	    git archive $$commit | tar -x -C $(ECO_BASE_SRC); \
+	    echo $$commit > $(ECO_BASE_HOME)/src.commit; \
+	fi
+
+# The release's own make builds it. The head's make flags and command-line
+# variables are withheld from it, so that the commit alone sets the build, and
+# only a dry run is passed on.
+ECO_BASE_UNSET  := $(foreach override,$(MAKEOVERRIDES),-u $(firstword $(subst =, ,$(override))))
+ECO_BASE_DRY     = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
+
+eco-base-layout: eco-base-source
+	@echo "eco-base: release $(BASE) built by the make of commit $(ECO_BASE_COMMIT) in $(ECO_BASE_HOME)"
+	env -u MAKEFLAGS -u MFLAGS $(ECO_BASE_UNSET) \
+	    $(MAKE) $(ECO_BASE_DRY) --no-print-directory -C $(ECO_BASE_SRC) final BUILD=$(abspath $(ECO_BASE_HOME))/build
+
+endif
+
 # -----------------------------------------------------------------------------
 # Base layers
 # -----------------------------------------------------------------------------
 
-# The rebuilt final DEF must have the checksum recorded at the release, and
-# the final database must write it again
-eco-base: $(FLOW_DIR)/final.odb
+# The base's final DEF must have the SHA-256 recorded at its release, and its
+# final database must write that DEF again. A release not yet recorded stops
+# ahead of its build.
+eco-base: $(TECH_DIR)/libraries.tcl
+	@[ -n "$(ECO_BASE_SHA256)" ] || { echo "eco-base: no SHA-256 recorded for release $(BASE)"; exit 1; }
+	@$(MAKE) --no-print-directory eco-base-layout
 	@mkdir -p $(ECO_FLOW_DIR)
-	$(ECO_ENV) $(PNR_RUN) eco/base.tcl > $(ECO_FLOW_DIR)/base.log 2>&1 \
-	    || { grep -E "^(eco:|Error)" $(ECO_FLOW_DIR)/base.log; exit 1; }
-	@grep -E "^eco:" $(ECO_FLOW_DIR)/base.log
+	$(ECO_ENV) $(PNR_RUN) eco/base.tcl > $(ECO_FLOW_DIR)/base_$(BASE).log 2>&1 \
+	    || { grep -E "^(eco:|Error)" $(ECO_FLOW_DIR)/base_$(BASE).log; exit 1; }
+	@grep -E "^eco:" $(ECO_FLOW_DIR)/base_$(BASE).log
 
-# The check must stop on a base DEF with one cell a site away
-eco-checksum-bad: $(FLOW_DIR)/final.def
+# The check must stop on a base DEF with one cell a site away. A release
+# without a recorded SHA-256 is checked against its unmoved DEF's own.
+eco-checksum-bad: eco-base-layout $(TECH_DIR)/libraries.tcl
 	@mkdir -p $(ECO_DIR)/bad
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    start = text.index("\nCOMPONENTS "); \
 	    shifted = lambda match: "%s( %d " % (match.group(1), int(match.group(2)) + 480); \
 	    text = text[:start] + re.sub(r"(\+ (?:PLACED|FIXED) )\( (\d+) ", shifted, text[start:], count=1); \
-	    open(sys.argv[2], "w").write(text)' $(FLOW_DIR)/final.def $(ECO_DIR)/bad/moved_cell.def
-	@cmp -s $(FLOW_DIR)/final.def $(ECO_DIR)/bad/moved_cell.def && { echo "eco-checksum-bad: no cell moved"; exit 1; } || true
-	@if BASE_DEF=$(ECO_DIR)/bad/moved_cell.def FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR)/bad \
+	    open(sys.argv[2], "w").write(text)' $(ECO_BASE_FLOW)/final.def $(ECO_DIR)/bad/moved_cell.def
+	@cmp -s $(ECO_BASE_FLOW)/final.def $(ECO_DIR)/bad/moved_cell.def && { echo "eco-checksum-bad: no cell moved"; exit 1; } || true
+	@reference=; \
+	if [ -z "$(ECO_BASE_SHA256)" ]; then \
+	    reference=$$(sha256sum $(ECO_BASE_FLOW)/final.def | cut -d' ' -f1); \
+	    echo "eco-checksum-bad: no SHA-256 recorded for release $(BASE), so the moved cell is checked against $$reference"; \
+	fi; \
+	if env BASE_DEF=$(ECO_DIR)/bad/moved_cell.def $${reference:+REFERENCE_SHA256=$$reference} \
+	        FLOW_DIR=$(ECO_BASE_FLOW) ECO_DIR=$(ECO_DIR)/bad ECO_BASE=$(BASE) \
 	        $(PNR_RUN) eco/base.tcl > $(ECO_DIR)/bad/base.log 2>&1; then \
 	    echo "eco-checksum-bad: the check passed a moved cell"; exit 1; \
 	fi
 	@grep -E "eco: FAIL .* has SHA-256" $(ECO_DIR)/bad/base.log \
 	    || { echo "eco-checksum-bad: the check stopped for another reason"; exit 1; }
-	@echo "eco-checksum-bad: a base DEF that differs from the release stops the change, as it must"
+	@echo "eco-checksum-bad: a base DEF of release $(BASE) with one cell moved stops the change, as it must"
 
 # -----------------------------------------------------------------------------
-# Patched copy of the RTL, model, bench and design description
+# Patched copy of the base's RTL, model, bench and design description
 # -----------------------------------------------------------------------------
 
 eco-src: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/inputs.sha: FORCE
+$(ECO_SRC)/inputs.sha: eco-base-source FORCE
 	@mkdir -p $(ECO_SRC)
-	@$(HASH) $@ $(ECO_PATCHES) design.json $(RTL_FILES) $(BENCH_FILES)
+	@$(HASH) $@ $(ECO_PATCHES) $(ECO_BASE_SRC)/design.json \
+	    $$(find $(ECO_BASE_SRC)/rtl $(ECO_BASE_SRC)/tb -type f | sort) -- $(BASE)
 
 # The copy's description names the copy's files, from the project's root
 $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(ECO_SRC)/patched.json
-	cp -r rtl tb design.json $(ECO_SRC)/
+	cp -r $(ECO_BASE_SRC)/rtl $(ECO_BASE_SRC)/tb $(ECO_BASE_SRC)/design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	    patch -d $(ECO_SRC) -p1 -s --batch --no-backup-if-mismatch < $$patch || exit 1; \
 	done
@@ -79,6 +171,9 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
 
 eco-synth: $(ECO_SYN_DIR)/$(TOP).v
 
+ECO_RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                   $(ECO_SRC)/design.json)
+
 $(ECO_SYN_DIR)/inputs.sha: $(ECO_SRC)/design.json $(TECH_DIR)/libraries.tcl FORCE
 	@mkdir -p $(ECO_SYN_DIR)
 	@printf '%s\n' $(ECO_RTL_FILES) > $(ECO_SYN_DIR)/rtl.f
@@ -89,17 +184,20 @@ $(ECO_SYN_DIR)/$(TOP).v: $(ECO_SYN_DIR)/inputs.sha
 	$(call synthesize,$(ECO_SYN_DIR))
 
 # -----------------------------------------------------------------------------
-# The change on the routed database
+# The change on the base's routed database
 # -----------------------------------------------------------------------------
 
-ECO_SCRIPTS := eco/common.tcl eco/base.tcl eco/route.tcl eco/splice.py eco/final.tcl scripts/spare_use.tcl
+ECO_SCRIPTS := eco/bases.tcl eco/common.tcl eco/base.tcl eco/route.tcl eco/splice.py eco/final.tcl \
+               scripts/spare_use.tcl
 
 eco: $(ECO_FLOW_DIR)/final.odb
 
-$(ECO_FLOW_DIR)/inputs.sha: $(FLOW_DIR)/final.odb FORCE
+$(ECO_FLOW_DIR)/inputs.sha: FORCE
 	@[ -n "$(ECO_EDIT)" ] || { echo "eco: no change given; name its edit script in ECO_EDIT"; exit 1; }
+	@$(MAKE) --no-print-directory eco-base-layout
 	@mkdir -p $(ECO_FLOW_DIR)
-	@$(HASH) $@ $(ECO_EDIT) $(ECO_SCRIPTS) $(FLOW_COMMON) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def
+	@$(HASH) $@ $(ECO_EDIT) $(ECO_SCRIPTS) $(FLOW_COMMON) $(ECO_BASE_FLOW)/final.odb $(ECO_BASE_FLOW)/final.def \
+	    -- $(BASE)
 
 # Base check, edit, route of the changed nets alone, splice and the final
 # database, each in a session of its own
@@ -117,9 +215,9 @@ $(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/inputs.sha
 	$(ECO_ENV) $(PNR_RUN) eco/final.tcl > $(ECO_FLOW_DIR)/final.log 2>&1 \
 	    || { tail -20 $(ECO_FLOW_DIR)/final.log; exit 1; }
 	grep -E "^eco:" $(ECO_FLOW_DIR)/final.log
-	DESIGN=$@ SPARES_USED=$(ECO_FLOW_DIR)/spares_used.txt $(PNR_RUN) scripts/check_spares.tcl 2>&1 \
+	DESIGN=$@ SPARES_USED=$(ECO_FLOW_DIR)/spares_used.txt FLOW_DIR=$(ECO_BASE_FLOW) $(PNR_RUN) scripts/check_spares.tcl 2>&1 \
 	    | tee $(ECO_FLOW_DIR)/spares.log | grep -E "^(spares used|ok|FAIL|note|check_|Error)"
-	DESIGN=$@ $(PNR_RUN) scripts/check_ports.tcl 2>&1 | grep -E "^(ok|FAIL|check_|Error)"
+	DESIGN=$@ FLOW_DIR=$(ECO_BASE_FLOW) $(PNR_RUN) scripts/check_ports.tcl 2>&1 | grep -E "^(ok|FAIL|check_|Error)"
 
 eco-gds: $(ECO_FLOW_DIR)/final.gds
 
@@ -131,8 +229,11 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/gds.py flow/fill.py
 # -----------------------------------------------------------------------------
 
 eco-signoff: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.gds $(ECO_SYN_DIR)/$(TOP).v $(ECO_SRC)/design.json
-	signoff run signoff/scd_eco.toml -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT)
+	signoff run signoff/scd_eco.toml -D build=$(BUILD) -D base_flow=$(ECO_BASE_FLOW) --out $(ECO_SIGNOFF_OUT)
 
 eco-own-checks:
-	$(MAKE) --no-print-directory own-checks OWN_FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_DIR)/own \
-	    SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt DESIGN_JSON=$(ECO_SRC)/design.json
+	GRADE=$(ECO_GRADE) $(MAKE) --no-print-directory own-checks IDLE_GRADE=$(ECO_GRADE) \
+	    OWN_FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_DIR)/own \
+	    SCAN_CHAINS=$(ECO_BASE_FLOW)/scan_chains.txt DESIGN_JSON=$(ECO_SRC)/design.json
+
+endif

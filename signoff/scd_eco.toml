@@ -1,5 +1,5 @@
 # =============================================================================
-# scd_eco.toml : sign-off of a metal-only change on the release layout
+# scd_eco.toml : sign-off of a metal-only change on a released layout
 # =============================================================================
 
 include = ["signoff/scd.limits.toml", "signoff/scd.common.toml", "signoff/scd.modes.toml", "signoff/scd.feed.toml"]
@@ -7,6 +7,12 @@ name    = "scd-eco"
 
 # The patched copy that make writes from the base design and eco/
 design = "$build/eco/src/design.json"
+
+# The flow folder of the released layout that the change starts from. make
+# eco-signoff always gives it (-D base_flow=build/base_1_4/build/flow for
+# release 1.4), and without it the head's own build is the base.
+[vars]
+base_flow = "$build/flow"
 
 [files]
 synth = "$build/eco/syn/scd_top.v"
@@ -19,14 +25,14 @@ gds   = "$build/eco/flow/final.gds"
 extra_rules = false
 
 # -----------------------------------------------------------------------------
-# Frozen base layers of release 1.4
+# Frozen base layers of the released layout
 # -----------------------------------------------------------------------------
 
-# The change stops unless this DEF has the SHA-256 recorded at release 1.4
+# The change stops unless this DEF has the SHA-256 recorded at its release
 [frozen]
-start  = "$build/flow/final.def"
+start  = "$base_flow/final.def"
 keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-reason = "a metal-only change revises wafers made with the base layers of release 1.4"
+reason = "a metal-only change revises wafers made with the base layers of the release it starts from"
 
 # -----------------------------------------------------------------------------
 # Targets of a change

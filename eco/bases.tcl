@@ -1,0 +1,21 @@
+# =============================================================================
+# bases.tcl : released layouts that a metal-only change starts from
+# =============================================================================
+
+# For each release: the commit that builds it, its flow folder under the
+# build folder and the SHA-256 of its final DEF. A release without a commit
+# is the head's own build, and takes its commit and a folder of its own once
+# the head moves past it. Release 2.0's SHA-256 is entered when it is
+# released, and until then its base check stops.
+set eco_bases {
+    1.4 {
+        commit  aaf2728
+        flow    base_1_4/build/flow
+        sha256  345b48e856be562c2fda0f4bb978f046fd97097d24834c04b27b614303191e32
+    }
+    2.0 {
+        commit  {}
+        flow    flow
+        sha256  {}
+    }
+}
