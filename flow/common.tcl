@@ -335,6 +335,40 @@ proc macro_lead {} {
     return [expr {[mean_arrival [register_clock_pins clk]] - [mean_arrival [get_pins [macro_clock_pins]]]}]
 }
 
+# Each macro's lead over the earliest register that captures its read data,
+# one "macro lead" pair a macro
+proc read_leads {} {
+    set clock_pin [dict create]
+    foreach pin [register_clock_pins clk] {
+        dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
+    }
+    set leads {}
+    foreach macro [get_cells -hier -filter "ref_name == $::macro_cell"] {
+        set name [get_full_name $macro]
+        set readers {}
+        foreach path [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            set cell_name [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+            if {[dict exists $clock_pin $cell_name]} {
+                lappend readers [dict get $clock_pin $cell_name]
+            }
+        }
+        if {![llength $readers]} {
+            error "read_leads: no register captures the read data of $name"
+        }
+        set earliest 1e9
+        foreach pin $readers {
+            set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+        }
+        lappend leads $name [expr {$earliest - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+    }
+    return $leads
+}
+
+proc smallest_read_lead {} {
+    return [tcl::mathfunc::min {*}[dict values [read_leads]]]
+}
+
 # How far pclk's registers are clocked ahead of clk's, on average
 proc pclk_lead {} {
     return [expr {[mean_arrival [register_clock_pins clk]] - [mean_arrival [register_clock_pins pclk]]}]

@@ -151,9 +151,10 @@ set cts_max_skew      0.25
 # channel mouths, where a gcell beside a macro has four
 set cts_ndr           none
 set macro_clock_pins  {A_CLK B_CLK}
+# Each macro's clock leads the registers that capture its read data by at
+# least this much at the slow corner, which the read cycle at 130 MHz needs
 set macro_lead        0.70
 set macro_lead_step   sg13g2_buf_8
-set macro_lead_tolerance 0.05
 set macro_root_cell   sg13g2_buf_8
 set macro_root_height 30.0
 set pclk_delay_step   sg13g2_buf_2

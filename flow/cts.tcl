@@ -173,23 +173,29 @@ proc add_delay_step {} {
     return $buffer
 }
 
-# Buffers at the branch root delay the macros until they lead the registers
-# by the planned amount; the last one stays only if it brings the clock lead nearer
-set lead [macro_lead]
+# Buffers at the branch root delay the macros for as long as every macro
+# still leads the registers that capture its read data by the planned
+# amount. The read cycle rests on each macro's own lead, not on the mean.
+set lead [smallest_read_lead]
+if {$lead < $macro_lead} {
+    error [format "cts: a macro leads its read registers by %.3f ns with no delay buffer" $lead]
+}
 set steps 0
-while {$lead > $macro_lead} {
+while 1 {
     set buffer [add_delay_step]
-    set new_lead [macro_lead]
-    puts [format "cts: lead %.3f ns with %d delay buffers" $new_lead [expr {$steps + 1}]]
-    if {abs($new_lead - $macro_lead) >= abs($lead - $macro_lead)} {
+    set new_lead [smallest_read_lead]
+    puts [format "cts: smallest read lead %.3f ns with %d delay buffers" $new_lead [expr {$steps + 1}]]
+    if {$new_lead < $macro_lead} {
         drop_buffer $buffer
         estimate_parasitics -placement
         break
     }
-    set lead $new_lead
     incr steps
 }
-puts [format "cts: macro branch leads the registers by %.3f ns at the slow corner, %d delay buffers" \
+dict for {name lead} [read_leads] {
+    puts [format "cts: %s leads its read registers by %.3f ns" $name $lead]
+}
+puts [format "cts: macro branch leads the registers' mean by %.3f ns at the slow corner, %d delay buffers" \
     [macro_lead] $steps]
 
 # -----------------------------------------------------------------------------

@@ -54,8 +54,7 @@ proc drop_delay_step {} {
     error "eco: no delay buffer left on the macro branch"
 }
 
-# Each step is routed and extracted before it is judged, and the last one is
-# taken back if it did not bring the clock lead nearer
+# Each step is routed and extracted before it is judged
 proc reroute_branch {} {
     set block [ord::get_db_block]
     set nets [list [root_net]]
@@ -78,30 +77,19 @@ proc reroute_branch {} {
 }
 
 remove_fillers
-set lead [macro_lead]
-puts [format "eco: lead %.3f ns on routed wires" $lead]
-while {abs($lead - $macro_lead) > $macro_lead_tolerance} {
-    if {$lead > $macro_lead} {
-        set edit add_delay_step
-        set undo drop_delay_step
-    } else {
-        set edit drop_delay_step
-        set undo add_delay_step
-    }
+set lead [smallest_read_lead]
+puts [format "eco: smallest read lead %.3f ns on routed wires" $lead]
+while {$lead < $macro_lead} {
     global_route -start_incremental
-    $edit
+    drop_delay_step
     reroute_branch
-    set new_lead [macro_lead]
-    puts [format "eco: lead %.3f ns after %s" $new_lead $edit]
-    if {abs($new_lead - $macro_lead) >= abs($lead - $macro_lead)} {
-        global_route -start_incremental
-        $undo
-        reroute_branch
-        break
-    }
-    set lead $new_lead
+    set lead [smallest_read_lead]
+    puts [format "eco: smallest read lead %.3f ns after a delay buffer came out" $lead]
 }
-puts [format "eco: the macro branch leads the registers by %.3f ns at the slow corner" [macro_lead]]
+dict for {name lead} [read_leads] {
+    puts [format "eco: %s leads its read registers by %.3f ns" $name $lead]
+}
+puts [format "eco: the macro branch leads the registers' mean by %.3f ns at the slow corner" [macro_lead]]
 
 # -----------------------------------------------------------------------------
 # Repair on extracted wires

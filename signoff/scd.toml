@@ -18,10 +18,11 @@ extra_rules = false
 # Area and power (specification, section 8.3)
 # -----------------------------------------------------------------------------
 
-# Release 1.1's cell area and workload power, which release 1.2 exceeded
+# The one layout's cell area, release 1.4's and 3%, as at the 130 MHz grade,
+# and release 1.1's workload power at 115 MHz
 [[goal]]
 figure = "cell_area_um2"
-max = 612052
+max = 621340
 
 [[goal]]
 figure = "power_mw"
