@@ -98,7 +98,10 @@ set timing_driven     1
 set routability_driven 1
 set routability_target 0.8
 set slew_margin       10
-# Slack that area and power recovery after the tree leaves on every path
+# Slack that area and power recovery after the tree leaves on every path.
+# It is kept at 130 MHz: what a path loses from the tree's estimates to the
+# routed wires is wire and extraction error, which does not scale with the
+# period.
 set recover_setup_margin 0.6
 set cap_margin        10
 set legal_stages      {6_detail}
@@ -165,10 +168,11 @@ set pclk_root_height  30.0
 # -----------------------------------------------------------------------------
 
 set hold_margin       0.05
-# Setup slack that the repair on extracted wires keeps at the slow corner:
-# release 1.3's worst path less 0.06 ns. A tree without skew on purpose can
-# clock a capture branch behind its gate 0.26 ns before the launch branch.
-set routed_setup_margin 0.80
+# Setup slack that the repair on extracted wires keeps at the slow corner at
+# 130 MHz: routing must leave no path within 0.3 ns of failing. The worst
+# paths are the reads at about +0.5 ns, which no cell change moves, and
+# 0.80 ns, the margin of 115 MHz, bought 7 ps there for 830 um2 of cells.
+set routed_setup_margin 0.30
 set macro_hold_margin 0.10
 # Same-edge hold between the domains in capture, 0.04 ns above release 1.2's
 # smallest margin of 0.128 ns, repaired on global-route estimates and again
