@@ -7,6 +7,9 @@ include tools/tools.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
+# The checks' Python modules leave no byte code in the checkout
+export PYTHONDONTWRITEBYTECODE := 1
+
 TOP         := scd_top
 STAT_COUNT  ?= 17
 BUILD       ?= build

@@ -5,8 +5,8 @@
 # For each release: the commit that builds it, its flow folder under the
 # build folder and the SHA-256 of its final DEF. A release without a commit
 # is the head's own build, and takes its commit and a folder of its own once
-# the head moves past it. Release 2.0's SHA-256 is entered when it is
-# released, and until then its base check stops.
+# the head moves past it. A release whose SHA-256 is not entered yet stops
+# its base check.
 set eco_bases {
     1.4 {
         commit  aaf2728
@@ -16,6 +16,6 @@ set eco_bases {
     2.0 {
         commit  {}
         flow    flow
-        sha256  {}
+        sha256  c2171d33845f2394ada9bfe2efd15c8416d5410815ae4d39e53548f99f7a5a0b
     }
 }
