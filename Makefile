@@ -189,12 +189,12 @@ HANDOFF_ENV       = FLOW_DIR=$(HANDOFF_FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
 # model do not depend on the period, and the chip times them with the SDC of
 # its own grade, both of which the hand-off carries
 HANDOFF_GRADE    := 115
-HANDOFF_SDC      := $(foreach mode,$(HANDOFF_MODES),$(mode) $(mode)_130)
 
 # The models and SPEF come from the sign-off command's parasitics of the same
 # layout, so make signoff runs first
 HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 HANDOFF_MODES    := func shift capture
+HANDOFF_SDC      := $(foreach mode,$(HANDOFF_MODES),$(mode) $(mode)_130)
 
 handoff: $(HANDOFF_FLOW_DIR)/final.odb $(HANDOFF_FLOW_DIR)/final.gds flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)

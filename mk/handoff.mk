@@ -83,6 +83,7 @@ handoff-check-liberty:
 
 # Each mode's constraints of both grades on the routed netlist
 handoff-check-sdc:
+	@[ $(words $(HANDOFF_SDC)) -eq 6 ] || { echo "handoff-check-sdc: $(words $(HANDOFF_SDC)) SDC views named, 6 expected"; exit 1; }
 	@status=0; \
 	for mode in $(HANDOFF_SDC); do \
 	    $(READBACK_RUN) $(READBACK_DIR)/sdc_$$mode.txt $(READBACK_DIR)/sdc_$$mode.log \

@@ -10,7 +10,8 @@ import sys
 
 VIEWS = ["scd_top.gds", "scd_top.lef", "scd_top.v", "scd_top_slow.lib", "scd_top_fast.lib",
          "scd_top_slow_shift.lib", "scd_top_fast_shift.lib", "scd_top_slow_capture.lib", "scd_top_fast_capture.lib",
-         "scd_top_slow.spef", "scd_top_fast.spef", "scd_top_func.sdc", "scd_top_shift.sdc", "scd_top_capture.sdc"]
+         "scd_top_slow.spef", "scd_top_fast.spef", "scd_top_func.sdc", "scd_top_shift.sdc", "scd_top_capture.sdc",
+         "scd_top_func_130.sdc", "scd_top_shift_130.sdc", "scd_top_capture_130.sdc"]
 
 
 # Obstruction on TopMetal2
