@@ -279,6 +279,22 @@ if {"hold" in $tables} {
     set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 5 \
         -endpoint_path_count 1 -unique_paths_to_endpoint]
     write_paths "hold, all clocks, corner $corner" $paths min 5
+
+    # The macro clock lead eats into the hold of the registers that capture
+    # the read data
+    set rows {}
+    foreach macro [lsort -dictionary [lmap cell [get_cells -hier -filter "ref_name == $macro_cell"] { get_full_name $cell }]] {
+        set reads [find_timing_paths -path_delay min -from [get_pins $macro/A_CLK] -sort_by_slack \
+            -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        if {[llength $reads] == 0} {
+            error "worst_paths: no hold path from $macro/A_CLK"
+        }
+        set path [lindex $reads 0]
+        lappend rows [list [regsub {\.u_macro$} $macro {}] [llength $reads] \
+            [format %.3f [get_property $path slack]] [get_full_name [get_property $path endpoint]]]
+    }
+    puts $out "\nhold of the registers that capture each SRAM's read data, corner $corner\n"
+    write_table {SRAM "" l registers "" r slack ns r endpoint "" l} $rows
 }
 
 # -----------------------------------------------------------------------------
@@ -665,12 +681,22 @@ if {"classes" in $tables} {
         lassign [path_row $path max $clock_pin] launch endpoint slack
         lassign [clock_leads $clock_pin [get_property $path endpoint_clock_pin]] lead late
         lassign $smallest least least_late least_register
+
+        # The write port's enables and data are clocked by the same lead
+        set port_b [get_pins $macro/B_* -filter "direction == input && name != B_CLK"]
+        set writes [find_timing_paths -path_delay max -to $port_b -sort_by_slack -group_path_count 1]
+        if {[llength $writes] == 0} {
+            error "worst_paths: no path to the port-B inputs of $macro"
+        }
+        set write [lindex $writes 0]
         lappend rows [list [regsub {\.u_macro$} $macro {}] [dict size $registers] [fmt_ns $slack] $endpoint \
-            [fmt_ns $lead] [fmt_ns $late] [fmt_ns $least] [fmt_ns $least_late] [regsub {/CLK$} $least_register {}]]
+            [fmt_ns $lead] [fmt_ns $late] [fmt_ns $least] [fmt_ns $least_late] [regsub {/CLK$} $least_register {}] \
+            [fmt_ns [get_property $write slack]] [regsub {^.*/} [get_full_name [get_property $write endpoint]] {}]]
     }
-    puts $out "\nworst read of each SRAM, from its A_CLK, and the smallest lead over the registers that it reaches\n"
+    puts $out "\nworst read of each SRAM, from its A_CLK, and the smallest lead over the registers that it reaches;\
+        port B: the worst setup at the SRAM's write-port inputs\n"
     write_table {SRAM "" l registers "" r slack ns r endpoint "" l lead ns r "lead late" ns r "least lead" ns r
-        "least late" ns r "least lead at" "" l} $rows
+        "least late" ns r "least lead at" "" l "port B" ns r "at" "" l} $rows
 
     # -------------------------------------------------------------------------
     # Port paths
