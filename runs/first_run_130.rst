@@ -119,15 +119,14 @@ hist_in_valid    in    +0.807   u_integ.u_hist_in.u_head_gate GATE    3     0.72
 ==============================
 
 No endpoint fails and none lies within 0.3 ns of zero at global route. The
-plan's estimates for 130 MHz (section 14 of the specification's plan:
-about -0.20 ns on the map engine's E5 to E6 path, about +0.1 ns on
-vid_in_ready and about +0.2 ns on the ready inputs) were taken from the
-1.4 layout's slacks less the 1.003 ns of period. Synthesis and the repairs
-build these paths for the period that they are given, so at 130 MHz the
-same RTL meets it with cells of about the same total area (603,390 um2
-against 603,243 um2 at 115 MHz).
+estimates made for 130 MHz before any work (about -0.20 ns on the map
+engine's E5 to E6 path, about +0.1 ns on vid_in_ready and about +0.2 ns on
+the ready inputs) were release 1.4's slacks less the 1.003 ns of period.
+Synthesis and the repairs build these paths for the period that they are
+given, so at 130 MHz the same RTL meets it with cells of about the same
+total area (603,390 um2 against 603,243 um2 at 115 MHz).
 
-The fixes were taken in the order that the plan sets:
+The fixes were considered in this order:
 
 * Placement. No class is limited by wire (at most 0.31 ns of a worst
   path), so no grouping or region was added.
@@ -157,7 +156,7 @@ hold, fast (ns)          +0.051     +0.051
 workload power (mW)      47.21      53.20
 cell area (um2)          603,390    603,390
 idle ratio               n/a        11.6%
-busiest tile at route   78%        78%
+busiest 50 um tile       78%        78%
 ======================== ========== ==========
 
 Nothing failed in the timing groups at either grade. A rebuild from commit
