@@ -5,19 +5,38 @@ scd,bench_busy_start_ns,14655
 scd,bench_idle_end_ns,96336
 scd,bench_idle_start_ns,78946
 scd,bench_latency_cycles,18
-scd,cell_area_um2,603243
+scd,cell_area_um2,602305
 scd,core_area_um2,3.65532e+06
 scd,die_area_um2,3.76316e+06
 scd,excepted_endpoints,4064
 scd,exceptions,12
-scd,hold_slack_ns,0.052775
+scd,hold_slack_ns,0.052555
 scd,max_delays_ns,8.695
 scd,period_ns,8.695
-scd,power_mw,47.1713
-scd,setup_slack_ns,0.800654
-scd,synth_cells,23057
+scd,power_mw,47.1805
+scd,setup_slack_ns,1.51533
+scd,synth_cells,23278
 scd,timed_endpoints,40282
-scd,wire_length_um,2.60312e+06
+scd,wire_length_um,2.57698e+06
+scd-130,bench_beats_per_kcycle,1000
+scd-130,bench_busy_end_ns,59217
+scd-130,bench_busy_start_ns,14655
+scd-130,bench_idle_end_ns,96336
+scd-130,bench_idle_start_ns,78946
+scd-130,bench_latency_cycles,18
+scd-130,cell_area_um2,602305
+scd-130,core_area_um2,3.65532e+06
+scd-130,die_area_um2,3.76316e+06
+scd-130,excepted_endpoints,4064
+scd-130,exceptions,12
+scd-130,hold_slack_ns,0.052555
+scd-130,max_delays_ns,7.692
+scd-130,period_ns,7.692
+scd-130,power_mw,53.1629
+scd-130,setup_slack_ns,0.512327
+scd-130,synth_cells,23278
+scd-130,timed_endpoints,40282
+scd-130,wire_length_um,2.57698e+06
 scd-fulldeck,bench_beats_per_kcycle,1000
 scd-fulldeck,bench_busy_end_ns,59217
 scd-fulldeck,bench_busy_start_ns,14655

@@ -12,28 +12,31 @@ Run record: worst paths and clock slew of scd
 ``make worst-paths`` times the routed block in mode func on the parasitics
 of a full sign-off run, one corner a session. It lists the ten worst setup
 endpoints of clk and of pclk and the worst path out of an SRAM at the slow
-corner, the five worst hold endpoints of all clocks at the fast corner, and
-the worst clock slew at the slow and the typical corner. The report is
-``reports/worst_paths.txt`` in the flow folder. Each session's log beside it
-(``worst_paths_slow.log`` and the others) holds the full report of the first
-path of each table. ``WORST_SPEF_DIR`` names the folder of the SPEF files,
-by default that of ``make signoff``.
+corner, the five worst hold endpoints of all clocks and the hold of each
+SRAM's read registers at the fast corner, and the worst clock slew at the
+slow and the typical corner. ``make endpoint-classes`` classes every setup
+endpoint of clk at the slow corner by stage of the pipeline, counts those
+below zero and within 0.3 ns of it, and gives the worst read of each SRAM
+with its clock lead and its worst write-port setup, and the ready and valid
+port paths that run through the intake's interlock and into the skid
+buffers' clock gates. ``GRADE`` selects the grade's constraints.
 
-The run below was made on the final layout, flow of commit 6af2e73 (die
-2,376.00 x 1,583.82 um), with the SPEF files of the sign-off command's full
-run on that layout, run so-c2. The layout's stages are kept from being
-rebuilt by ``-o``:
+The runs below were made on the release 2.0 layout with the SPEF files of
+the sign-off command's run of that layout, at both grades:
 
 ::
 
-  make worst-paths FLOW_DIR=build/c2/flow WORST_SPEF_DIR=build/so-c2/parasitics \
-      -o build/c2/flow/final.odb -o build/tech/libraries.tcl
+  make worst-paths WORST_SPEF_DIR=build/signoff-130/parasitics GRADE=130
+  make worst-paths WORST_SPEF_DIR=build/signoff-130/parasitics GRADE=115
+  make endpoint-classes WORST_SPEF_DIR=build/signoff-130/parasitics GRADE=130
+  make endpoint-classes WORST_SPEF_DIR=build/signoff-130/parasitics GRADE=115
 
 The layout tool reads the kit's standard-cell Liberty (revision 0.1.4) and
-the SRAM Liberty of each corner, the same files as the sign-off command.
-The SPEF files carry the sign-off command's capacitance scale in their
-header, 1.12 at slow, 1 at typical and 0.88 at fast. The three sessions
-took 1 s each with four threads, in at most 276 MB.
+the SRAM Liberty of each corner, the same files as the sign-off command, and
+each session took a few seconds with four threads. The parasitics do not
+depend on the grade, so both grades read the same SPEF files. A record of
+the same report on the layout of commit 6af2e73 is in the history of this
+file.
 
 2. Method
 =========
@@ -77,219 +80,146 @@ update warns of nets without parasitics, when a table has fewer paths than
 it lists, when an endpoint appears twice, and when a number of the report
 does not read as one.
 
-3. Results on the final layout
-==============================
+3. Results at 130 MHz
+=====================
 
-3.1 Setup
+3.1 Classes
+-----------
+
+Every setup endpoint of clk falls in exactly one class. The table gives the
+worst of each at the slow corner, split into cell and wire delay. No
+endpoint is below zero and none lies within 0.3 ns of it.
+
+=============================== ========= ======== ================================= ===== ===== =====
+Class                           Endpoints Worst    End                               Cells Cell  Wire
+                                          (ns)                                             (ns)  (ns)
+=============================== ========= ======== ================================= ===== ===== =====
+E2 to E3 macro read             312       +0.512   u_map.u_chan_c1.read_word[6]      3     7.098 0.001
+E4 to E7 spine                  453       +0.733   u_map.e6_updated_dev[15]          33    6.201 0.015
+E8 to E10 sort and write        1,096     +0.703   u_comb.e8_sorted[2][1]            31    6.128 0.073
+E11 to E17 rank, select, sum    2,279     +0.870   u_integ.e13_stat[4]               14    5.810 0.122
+port paths                      481       +0.550   u_integ.u_hist_out.u_head_gate    4     0.865 0.014
+clock-gate enables, advance     251       +1.265   u_map_c1_b0 A_MEN                 16    4.574 0.240
+crossings, reset bypass         1,113     +1.745   u_integ.u_vid_out.head_valid      25    5.016 0.077
+                                                   RESET_B
+E0 to E1 intake                 135       +1.533   u_intake.hist_open                18    5.037 0.203
+configuration, counters         203       +0.906   u_apb.sweep_count[31]             24    5.939 0.032
+scan pins                       4,697     +1.246   u_map.u_chan_c0.read_word[0] SCD  2     1.263 0.068
+=============================== ========= ======== ================================= ===== ===== =====
+
+3.2 Ten worst endpoints
+-----------------------
+
+The ten worst endpoints of clk are all reads of the c1 pair, E2 to E3. Each
+is three cells after the SRAM's clock pin (the access, the DOUT buffer and
+the bank multiplexer) with at most 1 ps of wire.
+
+==== ===================================== ======== ===== ===== =====
+Rank Endpoint                              Slack    Cells Cell  Wire
+                                           (ns)           (ns)  (ns)
+==== ===================================== ======== ===== ===== =====
+1    u_map.u_chan_c1.read_word[6] (b0)     +0.512   3     7.098 0.001
+2    u_map.u_chan_c1.read_word[16] (b0)    +0.516   3     7.094 0.001
+3    u_map.u_chan_c1.read_word[17] (b0)    +0.517   3     7.093 0.001
+4    u_map.u_chan_c1.read_word[7] (b1)     +0.518   3     7.091 0.001
+5    u_map.u_chan_c1.read_word[19] (b0)    +0.518   3     7.091 0.001
+6    u_map.u_chan_c1.read_word[21] (b0)    +0.518   3     7.091 0.001
+7    u_map.u_chan_c1.read_word[2] (b0)     +0.521   3     7.091 0.001
+8    u_map.u_chan_c1.read_word[5] (b0)     +0.521   3     7.090 0.000
+9    u_map.u_chan_c1.read_word[1] (b0)     +0.523   3     7.089 0.001
+10   u_map.u_chan_c1.read_word[18] (b0)    +0.523   3     7.087 0.001
+==== ===================================== ======== ===== ===== =====
+
+3.3 Reads
 ---------
 
-The table below gives the ten worst endpoints of clk at the slow corner.
-Nine are register paths inside the map engine (u_map), from E5 to E6 and
-from E6 to E7, and one ends at the video input's ready output.
+The worst read of each SRAM is given below with the lead of its clock pin
+over its read registers, as the setup check takes the arrivals (the
+capture's early arrival less the launch's late one) and late against late,
+the measure that the tree stage holds at 0.70 ns or more. The write port's
+worst setup and the hold of the read registers at the fast corner are the
+two checks that a longer lead moves the wrong way.
 
-==== ===================================== ================================== ===== ============= ===== ===== ===== ===== ===== ====== =======
-Rank Startpoint                            Endpoint                           Slack Unit          Limit Cells Cell  Wire  Data  Length Longest
-                                                                              (ns)                            (ns)  (ns)  (ns)  (um)   (um)
-==== ===================================== ================================== ===== ============= ===== ===== ===== ===== ===== ====== =======
-1    u_map.e5_reciprocal[2]$_DFF_P_/CLK    u_map.e6_product[25]$_DFF_P_/D     0.891 u_map         depth 34    7.035 0.017 7.053 287    28
-2    u_map.e5_deviation[1]$_DFF_P_/CLK     u_map.e6_updated_dev[15]$_DFF_P_/D 0.922 u_map         depth 38    6.993 0.015 7.008 280    20
-3    u_intake.next_cell[5]$_DFFE_PP0P_/CLK vid_in_ready                       0.941 u_intake>port wire  13    3.266 0.081 3.347 1,912  1,180
-4    u_map.e5_reciprocal[2]$_DFF_P_/CLK    u_map.e6_product[24]$_DFF_P_/D     1.005 u_map         depth 33    6.924 0.017 6.942 294    28
-5    u_map.e5_deviation[1]$_DFF_P_/CLK     u_map.e6_updated_dev[14]$_DFF_P_/D 1.033 u_map         depth 37    6.881 0.015 6.897 283    20
-6    u_map.e6_exponent[2]$_DFF_P_/CLK      u_map.e7_norm[5]$_DFF_P_/D         1.126 u_map         depth 32    6.684 0.021 6.705 382    78
-7    u_map.e6_exponent[2]$_DFF_P_/CLK      u_map.e7_norm[3]$_DFF_P_/D         1.152 u_map         depth 32    6.660 0.020 6.681 340    31
-8    u_map.e6_exponent[2]$_DFF_P_/CLK      u_map.e7_norm[2]$_DFF_P_/D         1.155 u_map         depth 32    6.663 0.021 6.684 344    39
-9    u_map.e6_exponent[2]$_DFF_P_/CLK      u_map.e7_norm[1]$_DFF_P_/D         1.155 u_map         depth 33    6.649 0.021 6.670 322    26
-10   u_map.e6_exponent[2]$_DFF_P_/CLK      u_map.e7_norm[0]$_DFF_P_/D         1.156 u_map         depth 32    6.657 0.021 6.677 327    26
-==== ===================================== ================================== ===== ============= ===== ===== ===== ===== ===== ====== =======
+============= ======== ====== ========= =========== ========== ==========
+SRAM          Read     Lead   Least     Port B      Port B at  Read hold,
+              (ns)     (ns)   lead,     setup (ns)             fast (ns)
+                              late (ns)
+============= ======== ====== ========= =========== ========== ==========
+u_comb_b0     +0.531   0.599  0.849     +1.575      B_MEN      +1.928
+u_comb_b1     +0.531   0.594  0.848     +1.285      B_MEN      +1.928
+u_map_c0_b0   +0.536   0.580  0.824     +1.750      B_MEN      +1.917
+u_map_c0_b1   +0.532   0.578  0.822     +1.910      B_MEN      +1.917
+u_map_c1_b0   +0.512   0.518  0.759     +1.750      B_MEN      +1.942
+u_map_c1_b1   +0.515   0.518  0.758     +1.818      B_MEN      +1.941
+u_map_c2_b0   +0.663   0.687  0.939     +1.595      B_MEN      +1.887
+u_map_c2_b1   +0.671   0.689  0.941     +1.336      B_MEN      +1.888
+u_map_c3_b0   +0.629   0.653  0.910     +2.150      B_DIN[21]  +1.899
+u_map_c3_b1   +0.635   0.650  0.909     +2.151      B_DIN[21]  +1.900
+============= ======== ====== ========= =========== ========== ==========
 
-The table below gives the ten worst endpoints of pclk. All are APB reads
-from the port ``apb_paddr[5]`` to the read data register of u_apb.
-
-==== ============ ================================ ===== ========== ===== ===== ===== ===== ===== ====== =======
-Rank Startpoint   Endpoint                         Slack Unit       Limit Cells Cell  Wire  Data  Length Longest
-                                                   (ns)                         (ns)  (ns)  (ns)  (um)   (um)
-==== ============ ================================ ===== ========== ===== ===== ===== ===== ===== ====== =======
-1    apb_paddr[5] u_apb.apb_prdata[0]$_DFF_PP0_/D  2.051 port>u_apb wire  16    7.270 0.366 7.636 4,815  1,060
-2    apb_paddr[5] u_apb.apb_prdata[15]$_DFF_PP0_/D 2.252 port>u_apb wire  15    7.141 0.319 7.459 4,902  1,060
-3    apb_paddr[5] u_apb.apb_prdata[4]$_DFF_PP0_/D  2.620 port>u_apb wire  15    6.874 0.301 7.175 5,098  1,060
-4    apb_paddr[5] u_apb.apb_prdata[3]$_DFF_PP0_/D  2.739 port>u_apb wire  15    6.738 0.325 7.063 5,224  1,060
-5    apb_paddr[5] u_apb.apb_prdata[2]$_DFF_PP0_/D  2.854 port>u_apb wire  15    6.646 0.304 6.951 5,220  1,060
-6    apb_paddr[5] u_apb.apb_prdata[12]$_DFF_PP0_/D 3.107 port>u_apb wire  14    6.350 0.321 6.671 4,607  1,060
-7    apb_paddr[5] u_apb.apb_prdata[10]$_DFF_PP0_/D 3.283 port>u_apb wire  15    6.280 0.243 6.523 4,107  1,060
-8    apb_paddr[5] u_apb.apb_prdata[14]$_DFF_PP0_/D 3.290 port>u_apb wire  15    6.238 0.308 6.547 4,803  1,060
-9    apb_paddr[5] u_apb.apb_prdata[8]$_DFF_PP0_/D  3.404 port>u_apb wire  15    6.073 0.320 6.393 4,859  1,060
-10   apb_paddr[5] u_apb.apb_prdata[11]$_DFF_PP0_/D 3.486 port>u_apb wire  16    6.016 0.323 6.339 4,878  1,060
-==== ============ ================================ ===== ========== ===== ===== ===== ===== ===== ====== =======
-
-The worst path out of an SRAM, given below, is the combiner's read of port A,
-E2 to E3. Its SRAM clock arrives at 1.195 ns and the capturing register's at
-1.689 ns, and the access itself takes 6.922 ns.
-
-==== ======================= ===================================== ===== ================ ===== ===== ===== ===== ===== ====== =======
-Rank Startpoint              Endpoint                              Slack Unit             Limit Cells Cell  Wire  Data  Length Longest
-                                                                   (ns)                               (ns)  (ns)  (ns)  (um)   (um)
-==== ======================= ===================================== ===== ================ ===== ===== ===== ===== ===== ====== =======
-1    u_comb_b0.u_macro/A_CLK u_comb.u_chan.read_word[31]$_DFF_P_/D 1.273 u_comb_b0>u_comb sram  3     7.298 0.001 7.300 67     31
-==== ======================= ===================================== ===== ================ ===== ===== ===== ===== ===== ====== =======
-
-3.2 Hold
---------
-
-The table below gives the five worst hold endpoints at the fast corner.
-
-==== ================= =========================================== ===== ============ ===== ===== ===== ===== ===== ====== =======
-Rank Startpoint        Endpoint                                    Slack Unit         Limit Cells Cell  Wire  Data  Length Longest
-                                                                   (ns)                           (ns)  (ns)  (ns)  (um)   (um)
-==== ================= =========================================== ===== ============ ===== ===== ===== ===== ===== ====== =======
-1    hist_in_data[38]  u_integ.u_hist_in.spare_data[38]$_DFF_P_/D  0.073 port>u_integ depth 2     0.130 0.001 0.131 52     37
-2    hist_in_data[88]  u_integ.u_hist_in.spare_data[88]$_DFF_P_/D  0.074 port>u_integ depth 2     0.132 0.001 0.133 55     37
-3    hist_in_data[73]  u_integ.u_hist_in.spare_data[73]$_DFF_P_/D  0.074 port>u_integ depth 2     0.129 0.001 0.131 55     39
-4    hist_in_data[71]  u_integ.u_hist_in.spare_data[71]$_DFF_P_/D  0.074 port>u_integ depth 2     0.129 0.001 0.130 60     39
-5    hist_in_data[124] u_integ.u_hist_in.spare_data[124]$_DFF_P_/D 0.074 port>u_integ depth 2     0.133 0.001 0.134 73     53
-==== ================= =========================================== ===== ============ ===== ===== ===== ===== ===== ====== =======
-
-All five run from the history input port through its input buffer and one
-hold delay cell (``sg13g2_dlygate4sd1_1``) to the spare word register of the
-history input buffer. Their slack is set by the clock arrivals more than by
-the path, so the limit column says little here. The port's minimum input
-delay of 0 counts from the reference register of the port budgets, whose
-clock arrives at 0.714 ns, while the capturing register sits behind the
-spare word's clock gate and receives its clock at 0.823 ns.
-
-3.3 Clock slew
+3.4 Port paths
 --------------
 
-The table below gives the worst clock slew of each clock at the slow and the
-typical corner, on the whole tree and at the register clock pins alone.
+The port paths through the intake's interlock and into the skid buffers'
+clock gates are given below. For an input the row is its worst path, which
+for each of the three ends at a clock gate's enable.
 
-====== ======= ======== ======================== ============ ================================================
-Clock  Corner  Tree     Tree pin                 Registers    Register pin
-               (ps)                              (ps)
-====== ======= ======== ======================== ============ ================================================
-clk    slow    194      clkbuf_leaf_0__00804_/A  106          u_integ.e11_payload[8]$_DFF_P_/CLK
-pclk   slow    162      clkbuf_leaf_0__00757_/A  79           u_apb.u_copy_ack_sync.first_stage$_DFF_PP0_/CLK
-clk    typical 136      clkbuf_leaf_2__00791_/A  70           u_integ.e11_payload[8]$_DFF_P_/CLK
-pclk   typical 108      clkbuf_leaf_0__00757_/A  51           u_apb.u_copy_ack_sync.first_stage$_DFF_PP0_/CLK
-====== ======= ======== ======================== ============ ================================================
+================ ===== ======== ===================================== ===== ===== =====
+Port             Dir   Slack    End                                   Cells Cell  Wire
+                       (ns)                                                 (ns)  (ns)
+================ ===== ======== ===================================== ===== ===== =====
+vid_in_ready     out   +0.563   port (from u_intake.next_cell[3])     17    2.527 0.093
+hist_out_ready   in    +0.550   u_integ.u_hist_out.u_head_gate GATE   4     0.865 0.014
+vid_out_ready    in    +0.757   u_integ.u_vid_out.u_head_gate GATE    5     1.102 0.012
+hist_in_valid    in    +0.602   u_integ.u_hist_in.u_head_gate GATE    3     0.901 0.017
+================ ===== ======== ===================================== ===== ===== =====
 
-The clk tree has 6,762 pins, of which 4,697 are register clock pins, and the
-pclk tree 706 with 411. At the typical corner the worst register pin reads
-70 ps against the 69.3 ps that sign-off reports at the same pin, both under
-the limit of 150 ps, which applies to the register pins only. The worst slew
-of each tree lies on the input of a leaf buffer behind a clock gate.
+3.5 pclk, hold and clock slew
+-----------------------------
 
-3.4 What limits the worst paths
--------------------------------
+The worst pclk endpoints are APB reads from ``apb_paddr[9]`` to the read
+data register, limited by wire, at +4.039 ns and above. The five worst hold
+endpoints at the fast corner are scan data inputs (SCD) at +0.052 to
++0.055 ns, timed in mode func with ``scan_en`` held at 0. The hold of the
+read registers from their SRAM's clock is +1.887 ns or more. The worst clock
+slew at a register clock pin is 106 ps at the slow corner and 69 ps at the
+typical one (clk), under the limit of 150 ps at typical, and the worst on
+the whole tree is 251 ps at the slow corner, on the input of a tree buffer.
 
-The worst clk paths are limited by depth. The product and the updated
-deviation of E6 take 33 to 38 cells and 6.9 to 7.0 ns, with no net longer
-than 28 um and 15 to 17 ps of net delay. The launching clock arrives at
-1.853 ns and the capturing one at 1.655 ns, which costs about 0.1 ns after
-the reconvergence credit of 0.092 ns. The E7 to E8 paths into the
-combiner, which led the table on the layout of commit c1a783e, now keep
-+1.20 ns. There the launching register drove its long net (0.163 pF)
-itself, and here a repair buffer (``sg13g2_buf_2``) takes it (0.155 pF), so
-the register's clock to output falls from 1.05 to 0.35 ns.
+4. Results at 115 MHz
+=====================
 
-The third clk path, from the intake to the ready output ``vid_in_ready``, is
-limited by wire. Its longest net runs 1,180 um, and the last three cells
-with their nets take 0.94 ns of the 3.35 ns. Reported to the port in the
-same set-up, the path shows for example:
+At 115 MHz every path of the tables above is the same, with the same cell
+and wire delays and leads, and every setup slack is 1.003 ns larger: the
+reads +1.515 ns, the spine +1.736 ns, the port paths +1.553 ns and above.
+Hold and slew do not depend on the period.
 
-::
+5. What limits the paths
+========================
 
-   0.1398    0.3712    0.3962    4.8212 v rebuffer3743/X (sg13g2_buf_2)
-   0.0117    0.0814    0.2575    5.1357 v output6639/X (sg13g2_buf_1)
+At 130 MHz the reads are the tightest class, as planned. Their slack follows
+the lead of their SRAM's clock over the read registers, and the c1 pair,
+whose lead is the smallest, holds the ten worst endpoints. The logic
+stages are limited by depth: the spine's deviation update takes 33 cells
+and 6.2 ns with 15 ps of wire. The wire is at most 0.24 ns of any class's
+worst path, at a clock-gate enable of the SRAMs' port A.
 
-The worst pclk paths are limited by wire. The address decode of an APB read
-starts at the south edge, reaches registers across the block and comes back
-to the read data register, 4.1 to 5.2 mm of driver-to-load distance in all.
-Five small repair buffers and inverters drive 0.13 to 0.20 pF each and take
-2.7 ns of the 7.6 ns, for example:
-
-::
-
-   0.1961    0.6284    0.7456   14.7848 ^ rebuffer3083/X (sg13g2_buf_2)
-   0.2028    0.6480    0.5942   15.9322 ^ rebuffer3701/X (sg13g2_buf_2)
-
-The pclk paths keep more than 2 ns of their 20 ns period after the input
-budget of 9.0 ns, so they need no change. The SRAM read keeps +1.27 ns, so
-the read cycle is not the tightest path of this layout, as it was planned
-to be in *Sea-Clutter Decorrelator: Specification*, section 8.1.
-
-3.5 Against the sign-off figures
---------------------------------
-
-Sign-off run so-c2 reports a setup slack of +0.892 ns at the slow corner and
-a hold slack of +0.073 ns at the fast corner. The setup figure is row 1 of
-the clk table (+0.8911 ns here, +0.8916 ns there), and the register paths
-agree. The port paths' budgets count from a register clock pin near the mean
-clock arrival, chosen by timing when the constraints are read, so the
-script reads the SPEF first, as sign-off does. Both then take the same
-register, and the hold figure, row 1 of the hold table, is sign-off's
-+0.073 ns. On the output ``vid_in_ready`` (row 3) sign-off reports
-+1.127 ns. Its timer captures the output delay at the reference register's
-late clock arrival (1.867 ns), where the layout tool takes the early arrival
-(1.642 ns) and credits 0.040 ns of reconvergence pessimism, so this report
-is 0.19 ns more pessimistic there.
-
-The figures against those of the layout of commit c1a783e are given in the
-table below.
-
-================================== ================== ==================
-Figure                             Layout of commit   Final layout
-                                   c1a783e            (so-c2)
-================================== ================== ==================
-Worst setup, clk, this report      +0.406 ns          +0.891 ns
-Worst setup, pclk, this report     +1.173 ns          +2.051 ns
-Worst SRAM read, this report       +1.127 ns          +1.273 ns
-Worst hold, fast, this report      +0.107 ns          +0.073 ns
-Register clock slew, typical       71 ps              70 ps
-Sign-off setup, slow               +0.694 ns          +0.892 ns
-Sign-off hold, fast                +0.119 ns          +0.073 ns
-Sign-off cell Liberty              revision 0.1.3     revision 0.1.4
-================================== ================== ==================
-
-On the layout of commit c1a783e this report read 0.29 ns less setup slack
-than sign-off. The cause was the standard-cell Liberty. Sign-off read the
-stock flow platform's copy, revision 0.1.3, while the flow and this report
-read the kit's own, revision 0.1.4. OpenROAD on the same DEF and SPEF gave
-sign-off's figures with the first and this report's with the second. That
-finding moved sign-off to the kit's Liberty, as *Run record: closure of scd
-on the frozen RTL*, section 2, states. The difference is resolved, and
-sign-off run so-c2 reads revision 0.1.4. The verdict of that run is FAIL
-on its record check alone, because the figures recorded for sign-off
-(setup slack, wire length and excepted endpoints) are still those of the
-layout of commit c1a783e.
-
-4. Failing inputs
+6. Failing inputs
 =================
 
-The rule was run twice on bad parasitics of the final layout, with a flow
-folder outside the build that links ``final.odb``, and both runs failed as
-below. The first names a folder without SPEF files, the second a copy in
-which the slow corner's SPEF holds only its first 1,000 nets.
+``make endpoint-classes-bad`` runs the classes without the intake's rule
+and stops on the 135 endpoints left unclassed. A folder without SPEF files
+stops the report before any table:
 
 ::
 
-  Error: worst_paths.tcl, 25 worst_paths: no parasitics file /tmp/wpbad/empty/slow_1p08V_125C.spef
-  make: *** [mk/reports.mk:18: worst-paths] Error 1
+  Error: worst_paths.tcl, 52 worst_paths: no parasitics file '/tmp/no-such-dir/slow_1p08V_125C.spef'
 
-  [WARNING STA-3366] 32097 nets have no parasitics. See report_parasitic_annotation -report_unannotated.
-  Error: worst_paths.tcl, 40 worst_paths: /tmp/wpbad/part/slow_1p08V_125C.spef gave warnings
-  make: *** [mk/reports.mk:18: worst-paths] Error 1
-
-A failed run leaves no report behind. The stops for a short table, a report
-that disagrees with its path and a figure that is no number were not
-provoked, since no real input was found that gives them.
-
-5. Not checked
+7. Not checked
 ==============
 
 Mode shift was not reported, nor setup at the fast and typical corners or
-hold at the slow corner. The rule itself was not changed to read the SPEF
-before the constraints, so its port paths keep the differences of section
-3.5. The distances are straight from driver to load and leave the routed
-detours out. The limit rule's thresholds of 10% and 500 um were chosen, not
-derived from a model of the drivers.
+hold at the slow corner. The classes follow the instance names of the
+pipeline registers, so a renamed register would fall to the rule of its
+unit, or stop the report. The distances are straight from driver to load
+and leave the routed detours out.
