@@ -43,16 +43,16 @@ scd-fulldeck,bench_busy_start_ns,14655
 scd-fulldeck,bench_idle_end_ns,96336
 scd-fulldeck,bench_idle_start_ns,78946
 scd-fulldeck,bench_latency_cycles,18
-scd-fulldeck,cell_area_um2,603243
+scd-fulldeck,cell_area_um2,602305
 scd-fulldeck,core_area_um2,3.65532e+06
 scd-fulldeck,die_area_um2,3.76316e+06
 scd-fulldeck,excepted_endpoints,4064
 scd-fulldeck,exceptions,12
-scd-fulldeck,hold_slack_ns,0.052775
+scd-fulldeck,hold_slack_ns,0.052555
 scd-fulldeck,max_delays_ns,8.695
 scd-fulldeck,period_ns,8.695
-scd-fulldeck,power_mw,47.1713
-scd-fulldeck,setup_slack_ns,0.800654
-scd-fulldeck,synth_cells,23057
+scd-fulldeck,power_mw,47.1805
+scd-fulldeck,setup_slack_ns,1.51533
+scd-fulldeck,synth_cells,23278
 scd-fulldeck,timed_endpoints,40282
-scd-fulldeck,wire_length_um,2.60312e+06
+scd-fulldeck,wire_length_um,2.57698e+06
