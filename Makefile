@@ -276,7 +276,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 # CI
 # -----------------------------------------------------------------------------
 
-.PHONY: ci ci-all ci-bench ci-flow ci-equiv ci-early ci-floorplan check-withdrawn
+.PHONY: bench-130 ci ci-all ci-bench ci-flow ci-equiv ci-early ci-floorplan check-withdrawn
 
 CI_STAGE    := 4_place
 
@@ -360,6 +360,11 @@ check-withdrawn: $(TECH_DIR)/libraries.tcl
 # =============================================================================
 
 include tools/sim.mk
+
+# The bench's run list with clk at the 130 MHz grade's period; the sign-off
+# command runs it at the default period of 8.695 ns
+bench-130:
+	$(MAKE) --no-print-directory bench-verilator BENCH_PERIOD=7.692 BENCH_DIR=$(BUILD)/bench130
 
 # The sign-off command's lock, design, bench, coverage and mutant checks
 ci-bench:
