@@ -235,3 +235,49 @@ R26  The tree stage already passes a      minor     From the report of the 1.3 t
                                                     leaves cost clock power; the hold buffers
                                                     of 1.1 and 1.2 counted afresh
 ==== ==================================== ========= ========================================== ======================
+
+8. Findings on the release 2.0 plan
+===================================
+
+Release 2.0 adds a 130 MHz grade and signs one layout, built for 130 MHz,
+off at both grades. The six findings on its plan are listed below. Each is
+covered by *Run record: first run of scd at 130 MHz (run F0)*, by the
+release's sign-off, or by its worst-path report (``make endpoint-classes``
+and ``make worst-paths`` on sign-off's parasitics).
+
+==== ==================================== ========= ========================================== ======================
+ID   Failing case                         Severity  Fix                                        Covered by
+==== ==================================== ========= ========================================== ======================
+R27  One locked limits file moved to      serious   Both limits files locked, one for each     make signoff of the
+     130 MHz would leave the 115 MHz                grade, and one layout built for 130 MHz    release commit, with
+     grade without a sign-off                       signed off at both, as scd and scd-130     the verdicts of both
+                                                    (specification 6.2)
+R28  The metal-only scripts kept for 1.4  serious   Released bases: BASE=2.0 checks the head's make eco-base BASE=2.0
+     would rebuild the head, 2.0, and               build against the SHA-256 recorded at 2.0, and BASE=1.4, and make
+     stop on its checksum                           BASE=1.4 builds commit aaf2728 with its    eco-checksum-bad for
+                                                    own make and checks its DEF against 1.4's; each, in make signoff
+                                                    both judged at 115 MHz (specification
+                                                    11.3)
+R29  vid_in_ready, a combinational output serious   The intake and the buffer control may      the port paths of run
+     of the interlock's compares, and the           compute a hazard or a ready a cycle ahead  F0 at global route,
+     ready and valid inputs into the skid           from registers; the paths are listed with  and those of the
+     buffers' clock gates come near zero            their figures at 130 MHz (integration      release's worst-path
+     at 130 MHz, and no RTL fix is                  notes 7): vid_in_ready +0.563 ns,          report
+     allowed in the intake                          hist_out_ready +0.550 ns, vid_out_ready
+                                                    +0.757 ns, hist_in_valid +0.602 ns; none
+                                                    needed a change
+R30  The reset bound moves with the clk   minor     Each grade's constraints carry their own   sign-off of both
+     period, and the margin of mode shift           crossing and reset bounds of one clk       grades in mode shift
+     with it                                        period (specification 5.3, 6)
+R31  The worst logic path is E5 to E6,    minor     Stated in the stage budget table: logic    the class table of run
+     and E6 to E7 has no room to take               can move back into E4 to E5, not forward   F0: the spine's worst,
+     logic                                          (specification 8.2)                        +0.625 ns at global
+                                                                                               route, E5 to E6 into
+                                                                                               e6_updated_dev
+R32  The read margin rests on each        minor     The tree stage adds delay buffers at the   the release's
+     macro's own lead, not on the mean:             branch root only while every macro leads   worst-path report: the
+     balanced on the mean, the c1 pair              its own read registers by at least         worst read of each
+     led its own read registers by                  0.70 ns, and after routing one comes out   macro with its lead
+     0.649 ns at 130 MHz                            while any leads by less (specification
+                                                    7.3)
+==== ==================================== ========= ========================================== ======================

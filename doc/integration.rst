@@ -14,17 +14,18 @@ behaviour at the ports is given in *Sea-Clutter Decorrelator: Ports and
 Registers*, and its design in *Sea-Clutter Decorrelator: Specification*.
 These notes state what the chip must provide around it.
 
-The block is delivered as release 1.4. The detection flag is 0 on the data
-beat that carries ``vid_out_last``, and the detections counter does not
-count that cell (*Sea-Clutter Decorrelator: Specification*, section 11), as
-in release 1.3, now in every layer. Against 1.3 it takes back cell area and
-power, drives each clock pin from an entry buffer, and keeps the outline,
-the pins and the supply straps. Its base layers are new, so a chip that
-placed release 1.3 takes all of its views again.
+The block is delivered as release 2.0, which runs ``clk`` at either of two
+speed grades, 115 MHz or 130 MHz (*Sea-Clutter Decorrelator:
+Specification*, section 6.2). One layout, built for 130 MHz, is signed off
+at both. The function, the latency, the outputs cycle by cycle, the
+outline, the pins and their order, the supply straps, pclk and the test
+clocks, and the port budgets are those of release 1.4. Its base layers are
+new, so a chip that placed release 1.4 takes all of its views again.
 
-Sections 2 to 11 give the figures of the release 1.4 layout and its GDS with
-metal and active fill added by ``make gds``. Each figure names its run by the
-labels of section 12, where the commands are listed.
+Sections 2 to 11 give the figures of the release 2.0 layout and its GDS with
+metal and active fill added by ``make gds``. Where a figure depends on the
+grade it is given at both. Each figure names its run by the labels of
+section 12, where the commands are listed.
 
 2. Outline and pins
 ===================
@@ -122,26 +123,26 @@ its own, and each clock pin its entry buffer (section 4.1). Each of these
 buffers and each diode is fixed on the free row sites nearest its pin, the
 port buffers and diodes before the spare clusters and the entry buffers with
 the clock tree, and the net from the pin to the buffer takes no other cell.
-Every port and entry buffer stands within 24.4 um and every diode within
-21.2 um of its pin centre, most of which is the margin between die and core
-(R1). The gates of every connected input therefore stand within 25 um of
-the pin.
+Every port and entry buffer stands within 20.0 um and every diode within
+20.7 um of its pin centre, against the specification's 25 um (R1). The gates
+of every connected input therefore stand within 25 um of the pin.
 
 The hand-off LEF carries an ANTENNAGATEAREA and an ANTENNADIFFAREA on every
 input and an ANTENNADIFFAREA on every output. The figures by group are
-listed below (R4).
+listed below (R4). Each input that the design reads has one port buffer,
+and the row of those inputs stands for each buffer cell that the hand-off
+LEF shows.
 
-=================================== ======= ============= ===============
-Pins                                Count   Gate (um2)    Diffusion (um2)
-=================================== ======= ============= ===============
-inputs into one sg13g2_buf_1        191     0.1807        2.0154
-vid_in_header, into one             1       0.3146        2.0154
-sg13g2_buf_4
-clk and pclk, into one sg13g2_buf_8 2       0.7254        2.0154
-inputs the design does not read     18      0             2.0154
+=================================== ========= ================= ===============
+Pins                                Count     Gate (um2)        Diffusion (um2)
+=================================== ========= ================= ===============
+inputs into one port buffer, by     188 and 4 0.1807 and 0.2132 2.0154
+buffer cell
+clk and pclk, into one sg13g2_buf_8 2         0.7254            2.0154
+inputs the design does not read     18        0                 2.0154
 (apb_paddr[1:0], apb_pwdata[31:16])
-outputs, one driver each            193     none          0.7086
-=================================== ======= ============= ===============
+outputs, one driver each            193       none              0.7086
+=================================== ========= ================= ===============
 
 3. Supply
 =========
@@ -171,31 +172,32 @@ the chip owns over the whole outline.
 -----------------
 
 The chip feeds the block through TopVia2 from its horizontal TopMetal2
-straps onto the TopMetal1 straps. The static drop inside the block was
-computed for two feeds, at the typical corner with the workload's power of
-47.17 mW, against the limit of 3% on each rail. The results are given
-below.
+straps onto the TopMetal1 straps. The static drop inside the block is
+computed at the typical corner with the workload's power of each grade
+(section 8), against the limit of 3% on each rail. The results are given
+below for two feeds.
 
-================================== ======== =================== ===================
-Feed                               Run      VDD                 VSS
-================================== ======== =================== ===================
-every strap where it crosses a     R1       0.066% (0.789 mV)   0.063% (0.750 mV)
+================================= === ======= ================ =================
+Feed                              Run Grade   VDD              VSS
+================================= === ======= ================ =================
+every strap where it crosses a    R1  115 MHz 0.084% (1.01 mV) 0.066% (0.790 mV)
 TopMetal2 strap of its net, each
 net every 100 um, VDD from y =
 20 um and VSS from y = 70 um (496
 points a net)
-strap ends only, 1 um inside the   R2       0.326% (3.91 mV)    0.335% (4.02 mV)
+the same feed                     R1  130 MHz 0.095% (1.14 mV) 0.074% (0.892 mV)
+strap ends only, 1 um inside the  R2  130 MHz 0.364% (4.36 mV) 0.365% (4.38 mV)
 north and south edges (62 points)
-================================== ======== =================== ===================
+================================= === ======= ================ =================
 
-The feed of R1 is the trial grid of section 11, which placed a via under
-each of its points (R4). The strap-end feed is enough for the block to stay
-within 3%. The chip must therefore connect every TopMetal1 strap of both
-nets at least at its north and south ends, and any further crossing lowers
-the drop. Against a budget of 3% (36 mV) for the whole path from the chip's
-supply to the cells, the block's own drop on the worse rail takes 2.2% of
-the budget with the 100 um feed and 11.2% with the strap-end feed. This
-leaves 35.2 mV or 32.0 mV to the chip's grid.
+The feed of R1 is the trial grid of section 11, which places a via under
+each of its points (R4). The strap-end feed is the coarsest that the chip
+may give. The chip must connect every TopMetal1 strap of both nets at least
+at its north and south ends, and any further crossing lowers the drop. Of a
+budget of 3% (36 mV) for the whole path from the chip's supply to the cells,
+the chip's grid has what the block's worse rail leaves at the grade and feed
+that the chip uses. The strap-end feed is computed at 130 MHz only, where
+the block draws more power than at 115 MHz.
 
 4. Clocks
 =========
@@ -203,52 +205,56 @@ leaves 35.2 mV or 32.0 mV to the chip's grid.
 4.1 Entries
 -----------
 
-clk (115 MHz) and pclk (50 MHz) are asynchronous to each other in mode
-func. In modes shift and capture both run at 25 MHz, and in capture the
-tester drives both from one timebase. Both enter on the south edge, as given
-below (R1, R6). Each clock pin drives one sg13g2_buf_8 entry buffer, fixed on
-the free row site nearest the pin as the port buffers are, and carries its
-antenna diode. The load is measured on the sign-off command's parasitics of
-the two corners, wire and both input pins included, against the
-specification's 20 fF (R1).
+clk (115 MHz or 130 MHz by grade) and pclk (50 MHz) are asynchronous to each
+other in mode func. In modes shift and capture both run at 25 MHz, and in
+capture the tester drives both from one timebase. Both enter on the south
+edge, as given below (R1, R6). Each clock pin drives one sg13g2_buf_8 entry
+buffer, fixed on the free row site nearest the pin as the port buffers are,
+and carries its antenna diode. The load is measured on the sign-off
+command's parasitics of the two corners, wire and both input pins included,
+against the specification's 20 fF (R1). There is one layout, so the clock
+figures of this section hold at both grades.
 
-====== ========= ======== =============================== ========== ==========
-Clock  Pin x     Layer    Entry buffer                    Load, slow Load, fast
-       (um)                                               (fF)       (fF)
-====== ========= ======== =============================== ========== ==========
-clk    1,188.00  Metal4   sg13g2_buf_8, 24.4 um from the  13.38      13.99
-                          pin
-pclk   1,178.40  Metal4   sg13g2_buf_8, 20.7 um from the  12.92      13.63
-                          pin
-====== ========= ======== =============================== ========== ==========
+===== ======== ====== ============= ========== ==========
+Clock Pin x    Layer  Entry buffer  Load, slow Load, fast
+      (um)                          (fF)       (fF)
+===== ======== ====== ============= ========== ==========
+clk   1,188.00 Metal4 sg13g2_buf_8, 12.40      13.22
+                      17.4 um
+                      from the pin
+pclk  1,178.40 Metal4 sg13g2_buf_8, 12.34      13.17
+                      16.9 um
+                      from the pin
+===== ======== ====== ============= ========== ==========
 
 Behind the clk entry buffer stand the root of clk's register tree and the
-root of the SRAM branch. Behind the pclk entry buffer five sg13g2_buf_2 delay
-pclk so that its registers' mean arrival matches clk's at the slow corner,
-which test capture on one clock needs (section 6.2). In release 1.3 the clk
-pin drove the register tree root 495 um away directly and carried 87.1 fF at
-the slow corner.
+root of the SRAM branch, which carries four delay buffers at its root
+(section 4.3). Behind the pclk entry buffer eight sg13g2_buf_2 delay pclk so
+that its registers' mean arrival matches clk's at the slow corner, which
+test capture on one clock needs (section 6.2). Release 1.4 gave 13.38 fF on
+clk and 12.92 fF on pclk at the slow corner. In release 1.3 the clk pin
+drove the register tree root 495 um away directly and carried 87.1 fF at the
+slow corner.
 
 4.2 Insertion delay
 -------------------
 
 The insertion delay is the sign-off command's mean clock arrival at the
-port registers, the 568 registers of clk and the 300 of pclk that the ports
-reach in mode func, and in mode capture all 5,108 registers of tclk. The
-port budgets of section 7 count from it, and it includes the entry buffer.
-The table below gives it from the sign-off run (R1). Mode shift counts seven
-scan ports more and gives the same figures.
+registers that the ports of clk and of pclk reach in modes func and shift,
+and in mode capture at every register of tclk. The port budgets of section 7 count from it,
+and it includes the entry buffer. The table below gives it from the
+sign-off run (R1). Clock arrivals do not depend on the period, so the
+figures hold at both grades.
 
-====== ======= ========== ========== ==========
-Clock  Mode    Slow (ns)  Typical    Fast (ns)
-                          (ns)
-====== ======= ========== ========== ==========
-clk    func    2.107      1.340      0.905
-clk    shift   2.107      1.340      0.905
-pclk   func    2.111      1.322      0.882
-pclk   shift   2.111      1.322      0.882
-tclk   capture 2.107      1.339      0.903
-====== ======= ========== ========== ==========
+===== ======= ========= ============ =========
+Clock Mode    Slow (ns) Typical (ns) Fast (ns)
+===== ======= ========= ============ =========
+clk   func    2.179     1.369        0.911
+clk   shift   2.179     1.369        0.911
+pclk  func    2.159     1.349        0.902
+pclk  shift   2.159     1.349        0.902
+tclk  capture 2.177     1.367        0.910
+===== ======= ========= ============ =========
 
 To balance a port, the chip must deliver the edge to the block's clock pin
 earlier than to its own interface registers by this delay. Because the
@@ -260,36 +266,41 @@ clock tree paths of both clocks.
 --------------------------
 
 The 20 SRAM clock pins hang on their own branch of clk, which leads the
-register leaves so that the SRAM read has more of the cycle. The table below
-gives the late arrivals, with the 5% late derate, at the 4,697 register
-clock pins of clk, the 411 of pclk, the 260 staging registers of clk that
-take the pclk shadow registers, and the SRAM clock pins, on the sign-off
-command's parasitics (R3). The SRAM clock lead is the register mean less the
-SRAM mean. The figures of mode shift are the same.
+register leaves so that the SRAM read has more of the cycle. The branch is
+set on each macro's lead over the registers that capture its read data, at
+least 0.70 ns at the slow corner, late arrival against late arrival
+(*Sea-Clutter Decorrelator: Specification*, section 7.3). The smallest such
+lead on the release layout is 0.758 ns, on ``u_map_c1_b1`` (R11).
 
-======== ======= ========= ========= ========= ========= ========== ========
-Group    Corner  First     Mean      Last      Spread    SRAM mean  Lead
-                 (ns)      (ns)      (ns)      (ns)      (ns)       (ns)
-======== ======= ========= ========= ========= ========= ========== ========
-clk      slow    2.082     2.237     2.391     0.309     1.460      0.777
-clk      typical 1.332     1.427     1.531     0.199     0.917      0.510
-clk      fast    0.903     0.966     1.031     0.129     0.621      0.345
-pclk     slow    2.198     2.239     2.287     0.089     n/a        n/a
-pclk     typical 1.375     1.405     1.427     0.052     n/a        n/a
-pclk     fast    0.919     0.939     0.951     0.032     n/a        n/a
-staging  slow    2.082     2.215     2.271     0.189     n/a        n/a
-staging  typical 1.342     1.424     1.464     0.122     n/a        n/a
-staging  fast    0.916     0.973     1.001     0.085     n/a        n/a
-======== ======= ========= ========= ========= ========= ========== ========
+The table below gives the late arrivals, with the 5% late derate, at the
+register clock pins of clk and of pclk, at the staging registers of clk
+that take the pclk shadow registers, and at the SRAM clock pins, on the
+sign-off command's parasitics (R3). The SRAM lead in the table is the
+register mean less the SRAM mean.
 
-pclk's registers are clocked 0.002 ns after clk's mean at the slow corner
-and 0.027 ns ahead of it at the fast corner, which carries the same-edge
-hold of section 6.2. The sign-off run gives a clock skew of
-0.294 ns and a spread of the port registers around their mean of 0.136 ns
-on clk (limit 0.5 ns) and 0.046 ns on pclk (limit 0.6 ns) at the slow
-corner, 0.147 ns on tclk in capture (limit 1.2 ns), and a worst register
-clock slew of 67 ps at the typical corner (limit 150 ps) (R1). The trees
-are balanced without skew on purpose to a target of 0.25 ns.
+======= ======= ========== ========= ========= =========== ========= =========
+Group   Corner  First (ns) Mean (ns) Last (ns) Spread (ns) SRAM mean Lead (ns)
+                                                           (ns)
+======= ======= ========== ========= ========= =========== ========= =========
+clk     slow    2.120      2.311     2.430     0.310       1.442     0.869
+clk     typical 1.350      1.455     1.540     0.190       0.901     0.554
+clk     fast    0.906      0.971     1.035     0.129       0.608     0.363
+pclk    slow    2.243      2.289     2.558     0.315       n/a       n/a
+pclk    typical 1.390      1.434     1.586     0.196       n/a       n/a
+pclk    fast    0.925      0.960     1.044     0.119       n/a       n/a
+staging slow    2.237      2.310     2.351     0.114       n/a       n/a
+staging typical 1.408      1.449     1.469     0.061       n/a       n/a
+staging fast    0.936      0.962     0.976     0.040       n/a       n/a
+======= ======= ========== ========= ========= =========== ========= =========
+
+pclk's registers are clocked 0.022 ns ahead of clk's mean at the slow
+corner and 0.011 ns ahead of it at the fast corner, which carries the
+same-edge hold of section 6.2. The sign-off run gives a clock skew of 0.413 ns and a spread of
+the port registers around their mean of 0.176 ns on clk (limit 0.5 ns) and
+0.257 ns on pclk (limit 0.6 ns) at the slow corner, 0.239 ns on tclk in
+capture (limit 1.2 ns), and a worst register clock slew of 69 ps at the
+typical corner (limit 150 ps) (R1). The trees are balanced without skew on
+purpose to a target of 0.25 ns.
 
 5. Resets
 =========
@@ -316,23 +327,29 @@ Modes shift and capture        rst_n and presetn held high throughout
 ============================== =================================================
 
 The block's constraints bound each reset from its pin to the registers it
-reaches with ``set_max_delay 8.695 -ignore_clock_latency`` and take it off
-hold. In mode func each reset is timed to the two flops of its
-synchronizer, and in mode shift ``test_mode`` takes it past the synchronizer
-to every register of its domain. In mode capture both resets are held by
-case analysis and not timed. The worst slack against the bound inside the
-block is +2.067 ns at the slow corner and +6.078 ns at the fast corner, in
-mode shift, from ``rst_n`` through the bypass to the history output
-registers (R1). In mode func no reset path is among the worst paths that
-the sign-off run lists, which reach +0.801 ns.
+reaches with a ``set_max_delay`` of one functional clk period of the grade,
+with ``-ignore_clock_latency``, and take it off hold. In mode func each
+reset is timed to the two flops of its synchronizer, and in mode shift
+``test_mode`` takes it past the synchronizer to every register of its
+domain. In mode capture both resets are held by case analysis and not
+timed. The worst slack against the bound inside the block, in mode shift,
+is given below for each grade (R1).
 
-The chip must apply the same maximum delay of 8.695 ns from the block's
-``rst_n`` and ``presetn`` pins in its own timing, on the block's netlist and
-parasitics. The Liberty models cannot hold this bound, because they turn
-each reset pin into setup and hold arcs against the clock pin with the
-tree's insertion folded in. On this layout the func models show 1.83 ns
-(``rst_n``) and 1.93 ns (``presetn``) more slack than the flat block at the
-slow corner, and 0.78 ns and 0.80 ns more at the fast corner (R4).
+======= ========== ========= =========
+Grade   Bound (ns) Slow (ns) Fast (ns)
+======= ========== ========= =========
+115 MHz 8.695      +3.171    +6.520
+130 MHz 7.692      +2.168    +5.517
+======= ========== ========= =========
+
+The chip must apply the maximum delay of its grade, 8.695 ns at 115 MHz or
+7.692 ns at 130 MHz, from the block's ``rst_n`` and ``presetn`` pins in its
+own timing, on the block's netlist and parasitics. The Liberty models cannot
+hold this bound, because they turn each reset pin into setup and hold arcs
+against the clock pin with the tree's insertion folded in. On this layout
+the func models, written at 115 MHz, show 1.95 ns (``rst_n``) and 1.96 ns
+(``presetn``) more slack than the flat block at the slow corner, and 0.80 ns
+and 0.81 ns more at the fast corner (R4).
 
 6. Scan
 =======
@@ -342,22 +359,23 @@ location. Each scan output passes an AND with ``scan_en``, so it is held low
 in mode func. No chain inverts its data between flops. The chains are
 listed below (R6).
 
-========== ====== =============== ================ ==========
-Chains     Clock  Input           Output           Length
-========== ====== =============== ================ ==========
-0 to 6     clk    scan_in[6:0]    scan_out[6:0]    587 each
-7          clk    scan_in[7]      scan_out[7]      588
-8          pclk   scan_in[8]      scan_out[8]      411
-========== ====== =============== ================ ==========
+====== ===== ============ ============= ========
+Chains Clock Input        Output        Length
+====== ===== ============ ============= ========
+0 to 6 clk   scan_in[6:0] scan_out[6:0] 587 each
+7      clk   scan_in[7]   scan_out[7]   588
+8      pclk  scan_in[8]   scan_out[8]   411
+====== ===== ============ ============= ========
 
-The chains hold all 5,108 flip-flops, and the scan check shifted all nine
-chains through the routed netlist without a wrong bit (R1). The test
-controls are set by mode as given below.
+The chains hold all 5,108 flip-flops, and the scan check shifts all nine
+chains through the routed netlist (R1, 9 of 9 chains, no wrong bit). The
+test controls are set by mode as given below.
 
 ========== ========== ============ =============================================
 Mode       scan_en    test_mode    Clocks
 ========== ========== ============ =============================================
-func       0          0            clk 115 MHz, pclk 50 MHz, asynchronous
+func       0          0            clk 115 MHz or 130 MHz, pclk 50 MHz,
+                                   asynchronous
 shift      1          1            clk and pclk 25 MHz
 capture    0          1            clk and pclk 25 MHz from one timebase, one
                                    domain pulsed per capture cycle
@@ -376,12 +394,12 @@ captures in one capture cycle. ``scan_en`` then rises for the shift-out.
 The chip must change ``scan_en`` between 0 and 10 ns after a test-clock
 edge, counted from the clock edge at the block's mean register arrival as
 the port budgets of section 7 are. At the block's clock pins that is the
-window from 2.11 to 10.90 ns after the edge at the pins: the insertion
-delay of section 4.2 is 2.11 ns at the slow corner and 0.90 ns at the fast
-corner, and the window must hold at both. ``scan_en`` reaches the
-scan-enable pin of every scan flip-flop, the test enable of every clock gate
-and the gate in front of each scan output, in both domains, and the
-sign-off command times each of them for the window.
+window from the slow corner's insertion delay of tclk after the edge at the
+pins to 10 ns plus the fast corner's (section 4.2), 2.18 to 10.91 ns, and
+the window must hold at both corners. The window does not depend on the
+grade. ``scan_en`` reaches the scan-enable pin of every scan flip-flop, the
+test enable of every clock gate and the gate in front of each scan output,
+in both domains, and the sign-off command times each of them for the window.
 
 6.2 Capture on one clock
 ------------------------
@@ -389,40 +407,49 @@ sign-off command times each of them for the window.
 Mode capture is timed on one test clock, tclk, of 40 ns, created on both
 clock ports, so every path between the domains is a single-cycle path
 checked for setup and for hold at the same edge. The procedure needs no
-same-edge hold between the domains, but it is met, with the two clock pins
-driven at the same instant. A pattern may pulse both domains in one capture
-cycle only if the skew between the block's clk and pclk pins stays within
-the smallest same-edge hold slack between the domains, which ``make
-domain-hold`` gives as below on the layout of release 1.4 (R3). Each row is
-the worst hold path from one domain's registers into the other's, with the
-50 ps hold uncertainty of capture already taken. Capture's hold repair
-brings these paths to 0.17 ns on global-route estimates and again on the
-extracted layout.
+same-edge hold between the domains, but it is repaired and timed, with the
+two clock pins driven at the same instant. A pattern may pulse both domains
+in one capture cycle only if the skew between the block's clk and pclk pins
+stays within the smallest same-edge hold slack between the domains, which
+``make domain-hold`` gives as below on the layout of release 2.0 (R3).
+Each row is the worst hold path from one domain's registers into the
+other's, with the 50 ps hold uncertainty of capture already taken.
+Capture's hold repair aims these paths at 0.17 ns on global-route estimates
+and again on the flow's extraction of the routed layout. On sign-off's
+parasitics the smallest is 0.155 ns, at the fast corner, against the
+specification's target of at least 0.128 ns at the slow and the fast corner.
+Mode capture runs at 25 MHz at both grades, so these figures hold at both.
 
-=============== ========== ========== ==========
-Path            Slow (ns)  Typical    Fast (ns)
-                           (ns)
-=============== ========== ========== ==========
-pclk into clk   +0.765     +0.421     +0.206
-clk into pclk   +0.478     +0.288     +0.165
-=============== ========== ========== ==========
+============= ========= ======= =========
+Path          Slow (ns) Typical Fast (ns)
+                        (ns)
+============= ========= ======= =========
+pclk into clk +0.531    +0.296  +0.174
+clk into pclk +0.463    +0.264  +0.155
+============= ========= ======= =========
 
 A pclk pin clocked later than the clk pin reduces the margin of the
 clk-into-pclk paths, and a clk pin clocked later that of the pclk-into-clk
 paths. The chip may therefore pulse both domains in one capture cycle while
-its clk-to-pclk pin skew stays within 0.165 ns (pclk late) and 0.206 ns (clk
-late) at the fast corner. Beyond that, one domain per capture cycle stays the
-procedure, and the Liberty models, which have no arcs between the domains,
-cannot show the limit. Release 1.3 gave 0.127 ns and 0.144 ns.
+its clk-to-pclk pin skew stays within the fast corner's smallest margins of
+the table, 0.155 ns with pclk late and 0.174 ns with clk late. Beyond
+that, one domain per capture cycle stays the procedure, and the Liberty
+models, which have no arcs between the domains, cannot show the limit.
+Release 1.4 gave 0.165 ns and 0.206 ns, and release 1.3 0.127 ns and
+0.144 ns.
 
-The sign-off run found the following worst slacks in the test modes (R1).
-In mode shift the worst setup slack is +2.067 ns at the slow corner, on the
-recovery of a history output register from ``rst_n`` through the reset
-bypass, and the worst hold slack +0.053 ns at the fast corner, from a
-staging register of clk into the map engine's copy of it. In mode capture
-the worst setup slack is +23.148 ns at the slow corner, from
-``apb_paddr[6]`` into the APB read data, and the worst hold slack +0.053 ns
-at the fast corner, on the same path as in shift.
+The worst slacks of the sign-off runs in the test modes are given below
+(R1). The reset bound of mode shift moves with the grade (section 5).
+
+======= ========= ====== ============ ============
+Mode    Check     Corner 115 MHz (ns) 130 MHz (ns)
+======= ========= ====== ============ ============
+shift   setup and slow   +3.171       +2.168
+        recovery
+shift   hold      fast   +0.053       +0.053
+capture setup     slow   +23.716      +23.716
+capture hold      fast   +0.053       +0.053
+======= ========= ====== ============ ============
 
 7. Port budgets
 ===============
@@ -432,7 +459,10 @@ budget is the time that the chip's side of a path may take, counted from
 the clock edge at the block's mean register arrival of section 4.2. Each
 input is assumed to be driven by an sg13g2_buf_4 and each output to carry
 10 fF. The minimum delay is 0 ns in both directions, so the chip's side must
-hold its data at least until that edge.
+hold its data at least until that edge. The budgets are the same in ns at
+both grades, because the neighbours' delays and the wire of the chip's
+fabric do not shrink with the block's clock. At 130 MHz the block's own side
+of each clk path therefore has 1.003 ns less than at 115 MHz.
 
 =========== ========================================= ====== ====== ==========
 Interface   Ports                                     Edge   Clock  Budget in
@@ -451,12 +481,31 @@ The hand-off SDC expresses each budget as a port delay with a
 mean arrival. It applies to the block's own netlist and cannot be used at
 the chip top. There the Liberty models are to be used, since their arcs
 count from the block's clock pins and include the insertion delay. The
-sign-off run found every port within its budget in all three modes (R1). In
-mode func the input ``hist_in_valid`` into the history buffer's clock gate
-keeps the least setup slack of the ports, +2.727 ns at the fast corner, and
-``hist_in_data[120]`` the least hold slack, +0.058 ns at the fast corner. At
-the slow corner no port path is among the worst setup paths that the run
-lists, which reach +0.801 ns.
+sign-off runs judge every port against its budget in all three modes at both
+grades (R1, all met).
+
+The port paths nearest their budgets at 130 MHz are the ready output of the
+short-sweep interlock, which the interlock's compares drive from registers,
+and the ready and valid inputs into the clock gates of the skid buffers.
+Their setup slack at the slow corner in mode func is given below, from run
+F0 at global route (*Run record: first run of scd at 130 MHz (run F0)*,
+section 3) and from the release layout on the sign-off command's parasitics
+(R11). None of them took a change.
+
+============== === ============================== ============ ============
+Port           Dir End                            Run F0,      Release,
+                                                  global route 130 MHz (ns)
+                                                  (ns)
+============== === ============================== ============ ============
+vid_in_ready   out the port, from the interlock's +0.600       +0.563
+                   compares
+hist_out_ready in  clock gate of the hist_out     +0.632       +0.550
+                   buffer
+vid_out_ready  in  clock gate of the vid_out      +0.848       +0.757
+                   buffer
+hist_in_valid  in  clock gate of the hist_in      +0.807       +0.602
+                   buffer
+============== === ============================== ============ ============
 
 ``test_mode`` is static and has no budget. ``scan_en`` has none in modes
 func and shift, and its window in mode capture is given in section 6.1.
@@ -465,38 +514,42 @@ func and shift, and its window in mode capture is given in section 6.1.
 8. Power
 ========
 
-The sign-off run measured the power of the workload bench at the typical
-corner (typ_1p20V_25C) in mode func, averaged over the whole workload of
-97 us, which includes an idle stretch. The groups are given below (R1).
+Each sign-off run measures the power of the workload bench at the typical
+corner (typ_1p20V_25C) in mode func, averaged over the whole workload, which
+includes an idle stretch. The workload runs the same cycles at both grades,
+with clk at 8.695 ns for 115 MHz and at 7.692 ns for 130 MHz, so it lasts
+97 us and 86 us. The groups are given below (R1), against the
+specification's 48.00 mW at 115 MHz and 54.9 mW at 130 MHz.
 
-================================= ============
-Group                             Power (mW)
-================================= ============
-Sequential                        18.87
-Combinational                     4.20
-Clock tree and gates              7.66
-Standard cells, total             30.73
-SRAMs (10)                        16.45
-Block, total                      47.17
-================================= ============
+===================== ============ ============
+Group                 115 MHz (mW) 130 MHz (mW)
+===================== ============ ============
+Sequential            19.01        21.41
+Combinational         4.19         4.71
+Clock tree and gates  7.54         8.49
+Standard cells, total 30.74        34.61
+SRAMs (10)            16.45        18.56
+Block, total          47.18        53.16
+===================== ============ ============
 
-The SRAMs take 35% of the total. Leakage is 0.011 mW. The idle power check
-simulates the same bench on the routed netlist and compares a busy window
-of back-to-back sweeps with an idle window after the pipeline has drained,
-at the typical corner in mode func, on wires extracted from the layout with
-the kit's rules (R1). Its results are given below.
+The SRAMs take 35% of the total at 130 MHz. Leakage is 0.011 mW. The idle
+power check simulates the same bench on the routed netlist at the layout's
+grade, 130 MHz, and compares a busy window of back-to-back sweeps with an
+idle window after the pipeline has drained, at the typical corner in mode
+func, on wires extracted from the layout with the kit's rules (R1). Its
+results are given below.
 
-================================= ============ ============
-Figure                            Busy (mW)    Idle (mW)
-================================= ============ ============
-Standard cells                    32.55        4.02
-SRAMs (outside the ratio)         19.01        0.99
-================================= ============ ============
+========================= ========= =========
+Figure                    Busy (mW) Idle (mW)
+========================= ========= =========
+Standard cells            36.77     4.30
+SRAMs (outside the ratio) 21.48     1.12
+========================= ========= =========
 
-The standard cells draw 12.3% of their full-load power when idle, against a
-limit of 15% (release 1.1: 11.5%). More than half of the idle power
-(2.28 mW, R1) is the clock tree and the clock gates, which keep toggling
-with no traffic (*Run record: idle power of scd*).
+The standard cells draw 11.7% of their full-load power when idle, against a
+limit of 15% (release 1.4: 12.3% at 115 MHz). Of the idle power, 2.20 mW
+(R1) is the clock tree and the clock gates, which keep toggling with no
+traffic (*Run record: idle power of scd*).
 
 9. SRAM pins
 ============
@@ -529,12 +582,18 @@ the chip.
 
 The block is built with 104 clusters of spare cells for later metal-only
 changes, one within 150 um in x plus y of every logic cell (*Sea-Clutter
-Decorrelator: Specification*, section 10). In the release 1.4 layout all
-104 are complete and none is in use, and the largest such distance is
-142.9 um, from the input buffer of ``vid_in_data[9]`` to cluster c076 (R1).
-A metal-only change on this layout starts from its final DEF, whose SHA-256
-is given in *Sea-Clutter Decorrelator (scd)*, section 1, and uses the
-scripts of the specification's section 11.3.
+Decorrelator: Specification*, section 10). In the release 2.0 layout all of
+the 104 are complete and none is in use, and the largest such distance is
+143.2 um, from the register ``u_apb.g_stat[15].weight[2]`` to cluster c058
+(R1).
+
+A metal-only change names the release whose wafers it revises, 2.0 or 1.4,
+and starts from that release's final DEF, whose SHA-256 is given in
+*Sea-Clutter Decorrelator (scd)*, section 1 (*Sea-Clutter Decorrelator:
+Specification*, section 11.3). ``make eco-base BASE=2.0`` checks the head's
+build against release 2.0's checksum, and ``make eco-base BASE=1.4`` builds
+commit aaf2728 with its own make and checks it against release 1.4's. A
+change on either base is judged at 115 MHz.
 
 The names of the cells start with ``spare_``. The inputs of every unused
 cell are tied and its outputs have no net, and the cells are in the netlist
@@ -548,8 +607,10 @@ of the block is delivered as new views of the same outline and pins.
 =========
 
 ``make handoff`` writes the views below from the routed database of release
-1.4. The models and SPEF files are made on the sign-off command's parasitics
-of the same layout (R4).
+2.0. The models and SPEF files are made on the sign-off command's parasitics
+of the same layout (R4). The SDC is written for each mode at each grade,
+and the Liberty models under the 115 MHz constraints, because a model's
+arcs do not depend on the period.
 
 ========== ============================================ ========================
 View       Content                                      Corners and modes
@@ -569,25 +630,37 @@ SPEF       the sign-off command's extraction, at a      slow_1p08V_125C and
            capacitance scale of 1.12 (slow) and 0.88    fast_1p32V_m40C
            (fast)
 SDC        port budgets, case analysis, reset and       func, shift and
-           crossing bounds, for the flat netlist only   capture
+           crossing bounds, for the flat netlist only   capture, at 115 MHz and
+                                                        at 130 MHz
 ========== ============================================ ========================
 
-``make handoff-check`` reads the views back as the chip will and passed 5 of
-5 on the views of release 1.4 (R4). The LEF was read with the kit's
-technology LEF against the layout's DEF. The abstract was placed at R0
-under a trial grid of TopMetal2 straps 15 um wide, each net every 100 um,
-VDD from 20 um and VSS from 70 um above the block's south edge, and the grid
-generator joined them to the TopMetal1 pins at each of the 496 crossings of
-each net, every one under a feed point of section 3.2. Each corner's model
-of each mode was timed in a wrapper against the flat block on the same SPEF
-(largest difference 7.7 ps at the slow corner and 0.8 ps at the fast one,
+The SDC files of the two grades are listed below. They differ in clk's
+functional period and in the crossing and reset bounds of one such period.
+
+======= ======================= ===========================
+Mode    115 MHz                 130 MHz
+======= ======================= ===========================
+func    ``scd_top_func.sdc``    ``scd_top_func_130.sdc``
+shift   ``scd_top_shift.sdc``   ``scd_top_shift_130.sdc``
+capture ``scd_top_capture.sdc`` ``scd_top_capture_130.sdc``
+======= ======================= ===========================
+
+``make handoff-check`` reads the views back as the chip will, in five
+checks, and all five passed on the views of release 2.0 (R4). The LEF is read with the kit's technology LEF against the layout's
+DEF. The abstract is placed at R0 under a trial grid of TopMetal2 straps
+15 um wide, each net every 100 um, VDD from 20 um and VSS from 70 um above
+the block's south edge, and the grid generator joins them to the TopMetal1
+pins at each of the 496 crossings of each net, every one under a feed point
+of section 3.2. Each corner's model of each mode is timed in a wrapper
+against the flat block on the same SPEF under the 115 MHz constraints
+(largest difference 2.6 ps at the slow corner and 3.9 ps at the fast one,
 tolerance 20 ps). The capture models are written with one clock of 40 ns on
 each clock pin, because the model writer relates every arc of a clock to the
-first of its source pins; under tclk on both pins, as in the read-back and at
-the chip, they time like the block. Each mode's SDC was read on the routed
-netlist, and the netlist was proven equal to the RTL of release 1.4 with
-scan held off. Each corner's model is written in a session of its own, so
-the fast models carry only the fast corner's delays.
+first of its source pins; under tclk on both pins, as in the read-back and
+at the chip, they time like the block. Each mode's SDC of both grades is
+read on the routed netlist, and the netlist is proven equal to the RTL of
+release 2.0 with scan held off. Each corner's model is written in a session
+of its own, so the fast models carry only the fast corner's delays.
 
 The fill step of ``make gds`` places squares on the kit's filler datatypes
 of Metal1 to Metal5, TopMetal1 and Activ, kept off every drawn shape by the
@@ -595,25 +668,26 @@ kit's fill spacing, and Activ only where no cell or SRAM stands. The fill is
 floating and lies under the LEF's obstructions. The share of the die that it
 adds on each layer is given below (R5).
 
-========== ===========
-Layer      Fill added
-           (% of die)
-========== ===========
-Metal1     18.30
-Metal2     23.31
-Metal3     21.37
-Metal4     24.89
-Metal5     30.20
-TopMetal1  31.74
-Activ      6.16
-TopMetal2  none
-========== ===========
+========= ==========
+Layer     Fill added
+          (% of die)
+========= ==========
+Metal1    18.31
+Metal2    23.01
+Metal3    21.38
+Metal4    25.08
+Metal5    30.28
+TopMetal1 31.74
+Activ     6.16
+TopMetal2 none
+========= ==========
 
 The block draws nothing on TopMetal2, fill included. The chip's straps and
 fill over the outline must bring that layer to the kit's density rules. On
-this GDS the stricter antenna deck found no marker in 31 rules (R7), and the
-kit's full deck with its extra and density rules failed only TM2.c, the
-density of TopMetal2 (R8).
+this GDS the stricter antenna deck gives 0 markers in 31 rules
+(R7), and the kit's full deck with its extra and density rules gives
+a fail of TM2.c alone (R8). Release 1.4's GDS failed only TM2.c, the
+density of TopMetal2, in the full deck.
 
 The following figures and views are estimates or rest on an assumption.
 
@@ -621,48 +695,59 @@ The following figures and views are estimates or rest on an assumption.
   slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m55C only. The fast corner
   pairs cells at -40 C with SRAMs at -55 C.
 * No typical Liberty model is written.
-* Power was computed at the typical corner only, from a simulation without
+* Power is computed at the typical corner only, from a simulation without
   cell delays, so glitch power is left out.
 * The drop figures are static and depend on the feed of section 3.2.
-  Dynamic drop was not analysed.
+  Dynamic drop was not analysed. The strap-end feed is computed at the
+  130 MHz workload only, the larger of the two.
+* The Liberty models are written and checked under the 115 MHz
+  constraints only.
 * The SPEF comes from the kit's nominal extraction rules, scaled for the
   slow and fast corners.
 
 12. Runs
 ========
 
-R1 to R11 read the layout of release 1.4, which commit aaf2728 builds, in
+R1 to R11 read the layout of release 2.0, which commit 56a1d8d builds, in
 one clean clone. The commands are given below.
 
-===== ============================================================ ================================
-Run   Command                                                      Result
-===== ============================================================ ================================
-R1    ``make signoff`` from a clean clone of commit aaf2728        ``SIGNOFF PASS``, 30 passed,
-                                                                   scan 9 of 9 chains, reset 0
-                                                                   unknown outputs, idle 12.3%,
-                                                                   clock pin loads within 20 fF
-R2    ``signoff run signoff/scd_edgefeed.toml -D build=build       power and ir passed
-      --only power,ir -j 4``
-R3    ``make skew SKEW_SPEF_DIR=build/signoff-full/parasitics``    18 rows, 6 rows of domain hold
-      and ``make domain-hold``
-R4    ``make handoff``, then ``make handoff-check`` and ``make     views written, read back 5 of 5,
-      handoff-check-bad``                                          the grid trial included; each
-                                                                   broken view fails
-R5    ``make gds``, within R1                                      filled GDS written
-R6    the layout's DEF and netlist, read for pins, straps,         n/a
-      diodes and scan chains
-R7    ``make antenna-strict``                                      31 rules, 0 markers
-R8    ``signoff run signoff/scd_fulldeck.toml -D build=build       ``SIGNOFF OPEN``, drc open on
-      --record``                                                   TM2.c alone
-R9    ``signoff run signoff/scd.toml -D build=build --release``    ``SIGNOFF PASS``, 30 passed
-R10   ``make worst-paths``                                         worst paths written
-R11   ``make area-attribution BASE_FLOW_DIR=`` the flow folder of  1.4 against 1.2 attributed,
-      a build of release 1.2 (abffde6's base)                      hold buffers classed
-===== ============================================================ ================================
+=== =================================================== ================================
+Run Command                                             Result
+=== =================================================== ================================
+R1  ``make signoff`` from a clean clone of commit       ``SIGNOFF PASS`` for scd and for
+    56a1d8d, which runs the sign-off command at         scd-130, 30 passed each, scan 9
+    115 MHz (``signoff/scd.toml``) and at 130 MHz       of 9 chains, reset 0 unknown
+    (``signoff/scd_130.toml``), the own checks, the     outputs, idle 11.7%, clock pin
+    clock pin loads, and ``make eco-base`` and ``make   loads within 20 fF, both bases
+    eco-checksum-bad`` for BASE=2.0 and BASE=1.4        checked, both moved cells
+                                                        stopped
+R2  ``signoff run signoff/scd_edgefeed.toml -D          power and ir passed
+    build=build --only power,ir -j 4``
+R3  ``make skew                                         18 rows, 6 rows of domain hold
+    SKEW_SPEF_DIR=build/signoff-full/parasitics`` and
+    ``make domain-hold``
+R4  ``make handoff``, then ``make handoff-check`` and   views written, read back 5 of
+    ``make handoff-check-bad``                          5, six SDC views and the grid
+                                                        trial included; each broken
+                                                        view fails
+R5  ``make gds``, within R1                             filled GDS written
+R6  the layout's DEF and netlist, read for pins,        n/a
+    straps, diodes and scan chains
+R7  ``make antenna-strict``                             31 rules, 0 markers
+R8  ``signoff run signoff/scd_fulldeck.toml -D          ``SIGNOFF OPEN``, drc open on
+    build=build``                                       TM2.c alone
+R9  ``signoff run signoff/scd.toml -D build=build       ``SIGNOFF PASS``, 30 passed,
+    --release`` and the same with                       at both grades
+    ``signoff/scd_130.toml``
+R10 ``make worst-paths`` with ``GRADE=130`` and         worst paths written
+    ``GRADE=115``
+R11 ``make endpoint-classes`` with ``GRADE=130`` and    0 endpoints below zero or
+    ``GRADE=115``, on sign-off's parasitics             within 0.3 ns
+=== =================================================== ================================
 
 The figures of R1 also stand in *Sea-Clutter Decorrelator (scd)*, sections
 1 and 2. The record check of R1 compares the figures with those recorded for
-this layout and passed on all of them.
+this layout and passed on all of them at both grades.
 
 The following were not run or not checked: a DRC of the trial grid of R4,
 which stands for one strap pattern only, the chip's own grid and clock

@@ -21,7 +21,8 @@ parameter ``STAT_COUNT`` (section 4.3).
 =================== ====== ===== ========= ============================================
 Port                Dir    Bits  Clock     Function
 =================== ====== ===== ========= ============================================
-clk                 in     1               video clock, 115 MHz
+clk                 in     1               video clock, 115 MHz or 130 MHz by speed
+                                           grade
 rst_n               in     1     async     reset of the clk domain, active low
 pclk                in     1               APB clock, 50 MHz
 presetn             in     1     async     reset of the pclk domain, active low

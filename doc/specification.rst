@@ -7,20 +7,29 @@ Sea-Clutter Decorrelator: Specification
 
 The sea-clutter decorrelator suppresses sea clutter in the noncoherent log
 video of a marine navigation radar that hops over four carriers from pulse to
-pulse. It takes one range cell per ``clk`` cycle at 115 MHz, up to 1,024 cells
-a sweep. For each carrier and range cell it keeps a running log mean and log
-deviation in SRAM and normalizes the sample against them. It then combines
-the latest normalized values of the four carriers by rank, and integrates the
-result with the cell's previous 16 scans, which the chip's memory fabric
-streams in and takes back shifted by one scan. A weighted sum of order
-statistics gives 8-bit video and a detection flag for the scan converter.
+pulse. It takes one range cell per ``clk`` cycle, up to 1,024 cells a sweep,
+at 115 MHz or 130 MHz by speed grade. For each carrier and range cell it
+keeps a running log mean and log deviation in SRAM and normalizes the sample
+against them. It then combines the latest normalized values of the four
+carriers by rank, and integrates the result with the cell's previous 16
+scans, which the chip's memory fabric streams in and takes back shifted by
+one scan. A weighted sum of order statistics gives 8-bit video and a
+detection flag for the scan converter.
 
 The block is one flat level, ``scd`` (top module ``scd_top``), on IHP SG13G2
 with ten RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs. Its ports, stream
 rules, register map and reset behaviour are given in *Sea-Clutter
 Decorrelator: Ports and Registers*, which this document does not repeat.
-Sustained throughput is one cell per clock, 115 Mcells/s, and 14.7 Gb/s on
-each history stream.
+
+Sustained throughput is one cell per clock. The two speed grades are given
+below. One layout, built for 130 MHz, is signed off at both (section 6.2).
+
+=========== ============ ============ ======================
+Grade       clk period   Throughput   Each history stream
+=========== ============ ============ ======================
+115 MHz     8.695 ns     115 Mcells/s 14.7 Gb/s
+130 MHz     7.692 ns     130 Mcells/s 16.6 Gb/s
+=========== ============ ============ ======================
 
 2. Units
 ========
@@ -301,7 +310,8 @@ to be applied before it initializes the maps.
 -------------
 
 The crossings between clk and pclk are listed below. Each is bounded in timing
-by a maximum delay of one ``clk`` period, 8.695 ns.
+by a maximum delay of one functional ``clk`` period of the grade, without
+clock latency: 8.695 ns at 115 MHz and 7.692 ns at 130 MHz.
 
 ===================== ============ ================================================
 Signal                Direction    Scheme
@@ -321,17 +331,18 @@ snapshots                          pclk registers by the synchronized copy_ack
 6. Clocks, resets and modes
 ===========================
 
-The clock periods by mode are given below. In mode capture the tester drives
-both clock ports from one timebase, so one test clock, tclk, is defined on
-both.
+The clock periods by mode are given below, with mode func at each speed
+grade. In mode capture the tester drives both clock ports from one timebase,
+so one test clock, tclk, is defined on both.
 
-=========== =========== ========== ========== ========== ================== =================
-Clock       Ports       func       shift      capture    Setup uncertainty  Hold uncertainty
-=========== =========== ========== ========== ========== ================== =================
-clk         clk         8.695 ns   40 ns                 300 ps             50 ps
-pclk        pclk        20 ns      40 ns                 600 ps             50 ps
-tclk        clk, pclk                         40 ns      600 ps             50 ps
-=========== =========== ========== ========== ========== ================== =================
+=========== =========== ========== ========== ========== ========== ================== =================
+Clock       Ports       func,      func,      shift      capture    Setup uncertainty  Hold uncertainty
+                        115 MHz    130 MHz
+=========== =========== ========== ========== ========== ========== ================== =================
+clk         clk         8.695 ns   7.692 ns   40 ns                 300 ps             50 ps
+pclk        pclk        20 ns      20 ns      40 ns                 600 ps             50 ps
+tclk        clk, pclk                                    40 ns      600 ps             50 ps
+=========== =========== ========== ========== ========== ========== ================== =================
 
 clk and pclk are asynchronous. In mode func, ``scan_en`` and ``test_mode`` are
 0. In mode shift both are 1, and each domain shifts its own chains: eight
@@ -350,6 +361,14 @@ asserted asynchronously and released through ``scd_reset_sync``, which
 ``test_mode`` bypasses. Each domain's reset state reaches the other through
 ``scd_sync``. The reset lengths are derived in section 6.1.
 
+Each reset is bounded from its pin by a maximum delay of one functional
+``clk`` period of the grade, 8.695 ns or 7.692 ns, without clock latency,
+and has no hold check. In mode func the bound reaches the two flops of each
+synchronizer. In mode shift ``test_mode`` takes each reset past its
+synchronizer to every register of its domain, so the same bound times the
+reset bypass, although the clocks run at 25 MHz. In mode capture both resets
+are held by case analysis.
+
 6.1 Minimum reset length
 ------------------------
 
@@ -361,6 +380,51 @@ covers this. The same count in the other direction needs 4 ``clk`` cycles for
 ``presetn``, which 4 ``pclk`` cycles exceed at the functional clocks. Both
 resets are therefore specified at 4 cycles of each clock, whichever is
 longer.
+
+6.2 Speed grades
+----------------
+
+Release 2.0 adds the 130 MHz grade beside the 115 MHz grade of the earlier
+releases. The constraints of the two grades differ only in clk's period in
+mode func and in the crossing and reset bounds of one such period. The function, the latency of
+18 cycles, the outputs cycle by cycle, the macros, the outline, the pins and
+their order, the layers and the grid, the other clocks, the uncertainties,
+the 5% derates, the port budgets and the limits on drop and idle power are
+those of release 1.4. The port budgets stay in ns at both grades, because
+the neighbours' delays and the wire of the chip's fabric do not shrink with
+the block's clock.
+
+One layout, built for 130 MHz, is signed off at both grades, and the limits
+files of both are locked. Each mode's constraints read a grade file first,
+which sets clk's functional period, and take the crossing bounds of section
+5.3 and the reset bound from it. Synthesis and the flow read the 130 MHz
+grade file. The table below gives what each grade reads and what is made or
+judged at it.
+
+======================== =================================== ===================================
+Item                     115 MHz                             130 MHz
+======================== =================================== ===================================
+Grade file               ``constraints/scd_grade_115.sdc``   ``constraints/scd_grade_130.sdc``
+clk period, crossing     8.695 ns                            7.692 ns
+and reset bounds
+Sign-off configuration   scd, ``signoff/scd.toml``           scd-130, ``signoff/scd_130.toml``
+Locked limits            ``signoff/scd.limits.toml``         ``signoff/scd_130.limits.toml``
+Modes                    ``signoff/scd.modes.toml``          ``signoff/scd_130.modes.toml``
+Synthesis and layout     n/a                                 flow constraints at this grade
+Power workload           ``+test=workload`` at the bench's   ``+test=workload +period_ns=7.692``
+                         default period
+Idle-power check         n/a                                 clk at 7.692 ns
+Hand-off SDC             ``scd_top_func.sdc``,               ``scd_top_func_130.sdc``,
+                         ``scd_top_shift.sdc``,              ``scd_top_shift_130.sdc``,
+                         ``scd_top_capture.sdc``             ``scd_top_capture_130.sdc``
+Hand-off Liberty models  written and read back               n/a
+Metal-only change        judged (section 11.3)               n/a
+======================== =================================== ===================================
+
+The Liberty models are written and read back under the 115 MHz constraints
+alone, because a model's arcs do not depend on the period. At the chip they
+are timed under the chip's own constraints, at the grade at which it runs the
+block.
 
 7. Floorplan
 ============
@@ -443,15 +507,28 @@ release 1.3 named that as the limit that leaves room for what legalization
 and routing add, and a target of 0.15 ns cost 0.67 mW more clock power.
 
 The clk entry stands at the middle of the south edge. The 20 macro clock pins
-form their own branch, balanced to lead the register leaves by about 0.7 ns
-at the slow corner, which adds to the read cycle and reduces the macros'
-input hold deficit. Hold repair on the macro inputs closes the rest. Port
-registers stay on the register tree near its mean arrival. pclk has a small
-tree in the south spine. Buffers between the pclk entry and that tree bring
-the mean arrival at pclk's registers to clk's at the slow corner, because in
-mode capture both clock ports carry one test clock. Functional timing does
-not depend on that delay: the crossings are bounded without clock latency,
-and each domain's port budgets count from its own mean arrival.
+form their own branch, which leads the register leaves at the slow corner.
+The lead adds to the read cycle (section 8.1) and reduces the macros' input
+hold deficit, and hold repair on the macro inputs closes the rest. Port
+registers stay on the register tree near its mean arrival.
+
+The read cycle rests on each macro's own lead over the registers that
+capture its read data, not on the mean of all registers. The tree stage
+therefore adds delay buffers at the root of the macro branch only while
+every macro still leads its own read registers by at least 0.70 ns at the
+slow corner, measured late arrival against late arrival on the flow's
+estimates. After routing, delay buffers come out one at a time while any
+macro leads by less. Up to release 1.4 the branch was balanced to 0.70 ns on
+the mean of all registers, which in run F0 at 130 MHz left the c1 pair
+0.649 ns ahead of its own read registers (*Run record: first run of scd at
+130 MHz (run F0)*, section 3).
+
+pclk has a small tree in the south spine. Buffers between the pclk entry and
+that tree bring the mean arrival at pclk's registers to clk's at the slow
+corner, because in mode capture both clock ports carry one test clock.
+Functional timing does not depend on that delay, because the crossings are
+bounded without clock latency and each domain's port budgets count from its
+own mean arrival.
 
 8. Budgets
 ==========
@@ -459,33 +536,67 @@ and each domain's port budgets count from its own mean arrival.
 8.1 Read cycle
 --------------
 
-The read cycle, E2 to E3, is the tightest path. The macro's clock to DOUT is
-6.65 ns at the slow corner, and DOUT may drive only 64 fF, so it is buffered
-at the pin.
+The read cycle, E2 to E3, is the tightest path at both grades. The macro's
+clock to DOUT is 6.65 ns at the slow corner, and DOUT may drive only 64 fF,
+so it is buffered at the pin. The budget at each grade is given below. At
+130 MHz the period less the setup uncertainty is 1.003 ns shorter.
 
-=================================================== ===========
-Item                                                ns
-=================================================== ===========
-Period less setup uncertainty                       8.395
-Macro clock to DOUT with 5% derate                  6.98
-DOUT buffer, channel wire, bank multiplexer, setup  about 0.8
-Margin without the macro clock lead                 about 0.6
-Margin with the 0.7 ns lead, derated on both        about 1.15
+=================================================== =========== ===========
+Item                                                115 MHz     130 MHz
+                                                    (ns)        (ns)
+=================================================== =========== ===========
+Period less setup uncertainty                       8.395       7.392
+Macro clock to DOUT with 5% derate                  6.98        6.98
+DOUT buffer, channel wire, bank multiplexer, setup  about 0.8   about 0.8
+Margin without the macro clock lead                 about +0.6  about -0.39
+Margin with a 0.7 ns lead, derated on both          about +1.15 about +0.16
 branches
-=================================================== ===========
+=================================================== =========== ===========
+
+At 130 MHz the read closes only with the macro clock lead. A lead of
+1.0 ns would give about +0.45 ns. The read path is three cells after the
+macro's clock to DOUT, so its margin moves with the lead of its own macro
+over its read registers, which section 7.3 keeps at 0.70 ns or more for
+every macro.
 
 8.2 Other stages
 ----------------
 
-Other stages have about 7.4 ns for logic and wire after clock-to-output,
-setup, uncertainty and derate. At the slow corner an 8-bit compare takes about
-1.2 ns and an 8 by 8 product about 4 ns. The integrator's sort is a rank by
-counting, because a compare-exchange network of 17 values needs ten layers,
-about 16 ns: E11 holds the 136 compare results, E12 the rank counts, and E13
-selects by equality with RANK_s.
+The time that other stages have for logic and wire, after clock-to-output,
+setup, uncertainty and derate, is given below. At the slow corner an 8-bit
+compare takes about 1.2 ns and an 8 by 8 product about 4 ns at either grade.
 
-8.3 Size
---------
+=================================================== =========== ===========
+Item                                                115 MHz     130 MHz
+                                                    (ns)        (ns)
+=================================================== =========== ===========
+Period less setup uncertainty                       8.395       7.392
+Logic and wire of one stage                         about 7.4   about 6.4
+=================================================== =========== ===========
+
+The integrator's sort is a rank by counting, because a compare-exchange
+network of 17 values needs ten layers, about 16 ns: E11 holds the 136
+compare results, E12 the rank counts, and E13 selects by equality with
+RANK_s.
+
+The spine's stages of the map engine are listed below with the room that
+each has for logic. The worst logic stage is E5 to E6. In run F0 at
+130 MHz the spine's worst endpoint at global route was
+``u_map.e6_updated_dev``, at +0.625 ns (*Run record: first run of scd at
+130 MHz (run F0)*, section 2). Logic can move back from it into E4 to E5,
+and not forward into E6 to E7.
+
+=========== ============================================== ==========================================
+Stage       Logic                                          Room
+=========== ============================================== ==========================================
+E4 to E5    diff, a, e and R from the carrier's map word   can take logic back from E5 to E6
+E5 to E6    p = diff * R, and m' and d'                    the worst logic stage
+E6 to E7    n, and the map write register in the pair      none
+            channel
+=========== ============================================== ==========================================
+
+8.3 Size and targets
+--------------------
 
 The size is counted in the synthesized netlist without buffers and ties.
 ``STAT_COUNT`` moves it most, through the selectors, multipliers and adder
@@ -496,11 +607,30 @@ range, and the planned size is corrected to about 22,000 logic cells, as
 measured. Nothing is added to reach a size. The counts are in the run
 records.
 
-After layout the standard cells, spares and antenna diodes included, take at
-most 612,052 um2, and the workload run at the typical corner takes at most
-48.00 mW, the figures of release 1.1. Every one of the 104 spare clusters
-stays complete and within 150 um of every logic cell (section 10), and the
-idle power of the standard cells stays within 15% of their workload power.
+The targets of release 2.0 are given below. Both sign-off configurations
+judge the one layout, so a target of the layout is the same at both grades.
+Cell area counts the standard cells, spares and antenna diodes included, and
+power is the workload run's at the typical corner.
+
+=================================== ============ ============ ==============================================
+Target                              115 MHz      130 MHz      Basis
+=================================== ============ ============ ==============================================
+Cell area, at most                  621,340 um2  621,340 um2  release 1.4's 603,243 um2 and 3%
+Workload power, at most             48.00 mW     54.9 mW      115 MHz: release 1.1's; 130 MHz: release
+                                                              1.4's 47.17 mW scaled by 130/115, and 3%
+Idle standard-cell power over       n/a          15%          checked at the layout's grade, and reported
+workload power, at most                                       beside release 1.4's 12.3%
+Spare clusters                      104          104          every one complete and within 150 um of every
+                                                              logic cell (section 10)
+Clock pin load at slow and fast,    20 fF        20 fF        section 7.3
+at most
+Same-edge hold between the domains  0.128 ns     0.128 ns     release 1.2's smallest margin
+in capture, slow and fast, at least
+Global-route peak usage, at most    90%          90%          room for detailed routing and for the wires of
+                                                              a later metal-only change
+Hold loss against release 1.4, any  0.1 ns       0.1 ns       the hold that the grade may not take from the
+mode and corner, at most                                      released layout
+=================================== ============ ============ ==============================================
 
 8.4 Repair margins
 ------------------
@@ -509,11 +639,15 @@ Hold is repaired three times: after the tree on placement estimates, on
 global-route estimates and on the extracted routed layout. Each repair aims
 at the margins below and no further, because a repair never takes a buffer
 out, and padding an end that already meets its margin on one stage's
-estimates is paid again on the next. The flow's constraints time the test
-controls as the signed-off modes do. test_mode has no input delay, since
-every mode fixes it, and the reset bypass behind it stays timed from
-``rst_n`` and ``presetn`` as mode shift times it. scan_en's maximum is taken
-at the clock edge, which is stricter than capture's 10 ns on a 40 ns clock.
+estimates is paid again on the next. The repairs run under the flow's
+constraints at 130 MHz. The flow's constraints time the test controls as
+the signed-off modes do. test_mode has no input delay, since every mode
+fixes it, and the reset bypass behind it stays timed from ``rst_n`` and
+``presetn`` as mode shift times it. scan_en's maximum is taken at the clock
+edge, which is stricter than capture's 10 ns on a 40 ns clock.
+
+The hold margins and the same-edge margin are those of release 1.4. The two
+setup margins are set for 130 MHz as the table gives.
 
 =============================== ======= ==================================================
 Margin                          ns      Reason
@@ -526,12 +660,20 @@ domains, capture                        0.04 ns, repaired under capture's constr
                                         global-route estimates and again on the extracted
                                         wires, since routing took up to 0.05 ns from it
 Setup kept by area and power    0.60    recovery after the tree gives the slack beyond this
-recovery                                back in smaller cells; at 0.30 and 0.45 ns, routing
+recovery                                back in smaller cells; what a path loses from the
+                                        tree stage's estimates to routed wires is wire and
+                                        extraction error, which does not shrink with the
+                                        period; in the release 1.4 work, 0.30 and 0.45 ns
                                         left the longest port paths 0.1 to 0.2 ns short of
-                                        release 1.3's slack
-Setup kept by the repair on     0.80    release 1.3's worst slack at slow less 0.06 ns; the
-the extracted layout                    balanced tree can clock a capture branch behind its
-                                        gate 0.26 ns before the launch branch
+                                        release 1.3's slack after routing
+Setup kept by the repair on     0.30    routing leaves no path within 0.3 ns of failing;
+the extracted layout                    at 130 MHz the worst paths are the reads, at about
+                                        +0.5 ns, three cells after the macro's clock to
+                                        DOUT, which no cell change moves, and a target of
+                                        0.80 ns (release 1.3's worst slack less 0.06 ns at
+                                        115 MHz) added 825 um2 of upsized cells for 7 ps
+                                        (runs T1 and T2 of *Run record: release 2.0 of
+                                        scd, the 130 MHz grade*)
 =============================== ======= ==================================================
 
 9. Design for test
@@ -677,24 +819,43 @@ output register, and a mux ahead of the counter's step register (commit
 abffde6). Release 1.4 has it in the RTL and the spare clusters are complete
 again.
 
-11.3 Metal-only changes on release 1.4
---------------------------------------
+11.3 Metal-only changes on a released base
+------------------------------------------
 
-A metal-only change runs on the routed database of release 1.4 as make
-rebuilds it. It stops unless that database's final DEF has the SHA-256
-recorded at release 1.4 and the database writes that DEF again, so that the
-metal fits the base layers that were released. The change brings its RTL,
-model and bench patches to ``eco/``, which make applies to a copy, and an
-edit script that finds its nets by query, takes gates from the nearest
-complete clusters (section 10.3) and writes the edited DEF with the lists of
-changed nets, spares used and dont_touch objects. The router moves
-neighbouring nets and clock trunks when it routes a database incrementally,
-so the changed nets are routed in a scratch session from the edited DEF in
-which every other net is held as special wiring, and their wiring is spliced
-into the edited DEF, which keeps every other line of the release DEF. Fill
-and the GDS follow as in the flow. The change's sign-off configuration keeps
-the base layers, ports, pins, outline and clock tree of release 1.4, and
-holds no cell added, removed, resized or moved. The change adds the bound on
-rerouted nets that its patch gives, counted as in release 1.3: each new gate
-output, each net that gains or loses a gate pin and each tie net that loses
-an input.
+A metal-only change names the release whose wafers it revises, and runs on
+that release's routed database as make rebuilds it. The two bases are given
+below. Each is named by BASE, which has no default, because metal drawn on
+one release's base layers does not fit another's wafers.
+
+=========== ============================== ==============================================
+Base        Command                        Database
+=========== ============================== ==============================================
+2.0         ``make eco-base BASE=2.0``     the head's own build
+1.4         ``make eco-base BASE=1.4``     a tree of commit aaf2728, built by that
+                                           commit's own make in a folder of its own
+=========== ============================== ==============================================
+
+The change stops unless the base's final DEF has the SHA-256 recorded at its
+release in ``eco/bases.tcl`` and the database writes that DEF again, so that
+the metal fits the base layers that were released. Release 1.4's is
+345b48e8 (in full in *Sea-Clutter Decorrelator (scd)*, section 1), and
+release 2.0's is recorded there at its release. ``make eco-checksum-bad``
+with the same BASE gives the check a DEF with one cell moved, which must
+stop it. ``make signoff`` runs both commands for both bases. A change on
+either base is judged at 115 MHz (``signoff/scd_eco.toml``), the one grade
+that both releases share.
+
+The change brings its RTL, model and bench patches to ``eco/``, which make
+applies to a copy of the base's sources, and an edit script that finds its
+nets by query, takes gates from the nearest complete clusters (section 10.3)
+and writes the edited DEF with the lists of changed nets, spares used and
+dont_touch objects. The router moves neighbouring nets and clock trunks when
+it routes a database incrementally, so the changed nets are routed in a
+scratch session from the edited DEF in which every other net is held as
+special wiring, and their wiring is spliced into the edited DEF, which keeps
+every other line of the release DEF. Fill and the GDS follow as in the flow.
+The change's sign-off configuration keeps the base layers, ports, pins,
+outline and clock tree of its base release, and holds no cell added,
+removed, resized or moved. The change adds the bound on rerouted nets that
+its patch gives, counted as in release 1.3: each new gate output, each net
+that gains or loses a gate pin and each tie net that loses an input.

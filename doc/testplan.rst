@@ -84,7 +84,9 @@ initialization after ``rst_n`` is running or due adds nothing, so
 -------------------------
 
 A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). The clk period
-is taken from ``+period_ns`` (default 8.695 ns) and pclk runs at 20 ns. A run
+is taken from ``+period_ns`` (default 8.695 ns, the 115 MHz grade) and pclk
+runs at 20 ns. The power workload of the 130 MHz grade passes
+``+period_ns=7.692`` (section 11). A run
 ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and
 ``$error`` after the first eight mismatches or at the end. A watchdog fails a
 run after 3 ms of simulated time (6 ms in the resets runs), after 20,000
@@ -427,9 +429,9 @@ beats, the latency of 18 cycles and the throughput are unchanged
 rule in metal only and brought this bench, with the same twelve runs and the
 cases of the rule within the framing run, as section 10.3 describes. From
 release 1.4 the rule is in the RTL and the bench stands in ``tb/``. It is
-held fixed through the release 1.4 work, so that its measures and checks do
-not move with that work, and a fault found in it is listed as an open item,
-not edited.
+held fixed through the release 1.4 and 2.0 work, so that its measures and
+checks do not move with that work, and a fault found in it is listed as an
+open item, not edited.
 
 10.1 Model and checks
 ---------------------
@@ -592,3 +594,88 @@ were made in release 1.3's lines and were not made again in these. Sign-off's
 mutant draw on the release 1.4 RTL placed one mutant in the changed lines,
 ``vid_write`` held at 0 in the counter step, which the registers run caught,
 and left no survivor there. Its coverage check passed on the same RTL.
+
+11. Release 2.0: two speed grades
+=================================
+
+Release 2.0 adds a 130 MHz grade for clk beside 115 MHz, and one layout,
+built for 130 MHz, is signed off at both (*Sea-Clutter Decorrelator:
+Specification*, section 6.2). The function, the latency and every output
+cycle by cycle are those of release 1.4, so the bench and its model are
+held fixed, unchanged since release 1.3, as section 10 gives.
+
+11.1 Period
+-----------
+
+The bench takes clk's period from ``+period_ns``, and nothing else in it
+depends on the grade. The run list of section 3 names no period, so it runs
+at the default of 8.695 ns under both sign-off configurations. The 130 MHz
+configuration runs its power workload as ``+test=workload
++period_ns=7.692``, because the sign-off command needs the workload to run
+clk at the period of the grade's constraints, within 1%. The 115 MHz
+configuration runs the workload at the default period.
+
+The idle-power check of the project's own checks runs the same bench on the
+routed netlist at the layout's grade, 130 MHz. It reads clk's period from
+the grade's constraints file and passes it as ``+period_ns``, and it must
+fail on a grade that has no constraints file.
+
+11.2 Checks at each grade
+-------------------------
+
+The checks that take a grade are listed below with the grades, in MHz, at
+which they run.
+
+===================== =========== ================================================
+Check                 Grades      How the grade reaches it
+===================== =========== ================================================
+sign-off timing       115 and 130 modes func, shift and capture with the port
+                                  budgets and the crossing and reset bounds; each
+                                  configuration's modes read its grade file first
+sign-off power        115 and 130 the workload run, at the default period for
+                                  115 MHz and with ``+period_ns=7.692`` for
+                                  130 MHz, each against its own limit
+sign-off area         115 and 130 one layout, one limit of 621,340 um2
+run list and mutants  115         the same design and bench in both
+                                  configurations, at the default period, with
+                                  coverage and mutants
+early sign-off        115 and 130 ``make ci-early``, both configurations on the
+                                  placed layout
+flow constraints      115 and 130 ``make ci-flow``, each mode with each grade file
+                                  and the flow's constraints at 130 MHz
+hand-off SDC          115 and 130 ``make handoff-check`` reads each mode's SDC of
+                                  both grades on the routed netlist
+endpoint classes      115 or 130  ``make endpoint-classes`` with ``GRADE=115`` or
+                                  ``GRADE=130``
+idle power            130         the own check reads clk's period from the
+                                  130 MHz grade file
+Liberty read-back     115         the models are written under the 115 MHz
+                                  constraints
+metal-only change     115         the change's configuration and own checks
+scan and reset from X none        the own checks take no grade
+===================== =========== ================================================
+
+11.3 Limits
+-----------
+
+The sign-off command runs the run list at 115 MHz alone, and at 130 MHz
+only the workload run, in the power check and the idle-power check.
+``make bench-130`` runs all twelve runs in Verilator with clk at 7.692 ns,
+so that the reset sweeps and the copy handshake see the ratio of clk to pclk
+that 130 MHz gives. Eleven pass. The commits run fails on 8 of its COMMIT
+answers, as below.
+
+::
+
+  [12813.3 ns] MISMATCH commits: COMMAND 1 answered pslverr 0, expected 1
+  [13213.3 ns] MISMATCH commits: COMMAND 1 answered pslverr 1, expected 0
+
+The run sends a second COMMIT a fixed number of APB transfers after the
+first in some sweeps and expects it to be rejected, because the staging set
+is locked until the flagged header of the next 160-cell sweep has left E17.
+At 130 MHz that header leaves about 150 ns sooner, before the second
+COMMIT arrives, so the design accepts it, and every later answer of the run
+is off by one commit. This reading comes from the run's stimulus and log,
+not from a waveform. The bench is held fixed, so the miss stands in
+``signoff/pending`` as the project's row ``bench-130``. In timing the
+crossings are bounded by one clk period at each grade.

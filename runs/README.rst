@@ -206,6 +206,32 @@ antenna_strict, a7     aaf2728 17     stricter deck  n/a        n/a      n/a    
 release_1_4, V1        36ed9b6 17     filled GDS,    n/a        n/a      n/a        0          0     603,243
                                       the release
                                       DEF rebuilt
+first_run_130, F0      7137d09 17     global route   +0.393     0        n/a        0          n/a   603,390
+                                      at 130 MHz,    (flow)
+                                      classed
+first_run_130, F0      7137d09 17     GDS, timing    +0.397     0        +0.051     0          n/a   603,390
+                                      and power at   (130 MHz)
+                                      both grades
+release_2_0, T1        34c8bc3 17     GDS, timing    +0.519     0        +0.055     0          n/a   603,130
+                                      and power at   (130 MHz)
+                                      both grades
+release_2_0, T2        e3825d6 17     GDS, timing    +0.512     0        +0.053     0          n/a   602,305
+                                      and power at   (130 MHz)
+                                      both grades
+release_2_0, C1        e3825d6 17     full sign-off  +0.512     0        +0.053     0          0     602,305
+                                      at both        (130 MHz)
+                                      grades, then
+                                      --record
+release_2_0            56a1d8d 17     full sign-off  +0.512     0        +0.053     0          0     602,305
+                                      at both        (130 MHz)
+                                      grades from a
+                                      clean clone
+release_2_0            56a1d8d 17     --release run  +0.512     0        +0.053     0          0     602,305
+                                      at both        (130 MHz)
+                                      grades in that
+                                      clone
+antenna_strict, a8     56a1d8d 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
+                                      on the 2.0 GDS
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -258,6 +284,17 @@ release_1_4      spares in use                 0        0
 release_1_4      spare reach, worst            142.9 um 150 um
 release_1_4      port and entry buffer reach   24.4 um  25 um
 release_1_4      input diode reach, worst      21.2 um  25 um
+release_2_0      scan_chains_passed            9        9 of 9
+release_2_0      scan_flops_shifted            5,108    every flop
+release_2_0      xreset_unknown_samples        0        0
+release_2_0      idle_power_mw, 130 MHz        4.299    n/a
+release_2_0      busy_power_mw, 130 MHz        36.775   n/a
+release_2_0      idle_power_ratio_pct          11.7     15
+release_2_0      spares in use                 0        0
+release_2_0      spare reach, worst            143.2 um 150 um
+release_2_0      port and entry buffer reach   20.0 um  25 um
+release_2_0      input diode reach, worst      20.7 um  25 um
+release_2_0      bench runs at 7.692 ns        11 of 12 12 of 12
 release_1_4      clock pin load, worst         13.99 fF 20 fF
 release_1_4      same-edge hold, worst         0.165 ns >= 0
 ================ ============================= ======== ============

@@ -36,8 +36,8 @@ Every setup endpoint of clk falls in exactly one class. The script stops on
 an endpoint that no rule classes, and ``make endpoint-classes-bad`` shows it
 stopping with the intake rule left out (135 endpoints unclassed). The intake,
 the clk side of the APB slave and the scan pins are classes of their own,
-beside the stages that the plan names. The table gives each class at the
-slow corner.
+beside the stages of the specification's pipeline. The table gives each
+class at the slow corner.
 
 =============================== ========= ======= ============= ========
 Class                           Endpoints Below 0 0 to 0.3 ns   Worst
@@ -102,8 +102,8 @@ u_map_c3_b0   +0.490   u_map.u_chan_c3.read_word[10]    0.512    0.771
 u_map_c3_b1   +0.495   u_map.u_chan_c3.read_word[3]     0.510    0.770
 ============= ======== ================================ ======== =========
 
-The port paths that the plan listed at risk are given below. An input's row
-is its worst path into a skid buffer's clock gate.
+The port paths listed at risk before the run (design review, R29) are given
+below. An input's row is its worst path into a skid buffer's clock gate.
 
 ================ ===== ======== ===================================== ===== ====== =====
 Port             Dir   Slack    End                                   Cells Cell   Wire
