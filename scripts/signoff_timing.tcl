@@ -19,15 +19,19 @@ proc open_signoff_timing {name corner spef sdc} {
     read_constraints $sdc
     set_propagated_clock [all_clocks]
 
-    # Nets that the SPEF leaves out are only warned of at the first timing
-    # update
+    stop_on_warnings $name $messages $spef
+}
+
+# Nets without parasitics are only warned of at the first timing update, so
+# the update runs here, and a warning of it or of MESSAGES stops the caller
+proc stop_on_warnings {name messages what} {
     with_output_to_variable update_messages {
         worst_slack -max
     }
     append messages $update_messages
     puts -nonewline $messages
     if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $messages]} {
-        error "$name: $spef gave warnings"
+        error "$name: $what gave warnings"
     }
 }
 
@@ -79,14 +83,7 @@ proc open_stage_timing {name stage corner sdc} {
     if {$::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
-    with_output_to_variable update_messages {
-        worst_slack -max
-    }
-    append messages $update_messages
-    puts -nonewline $messages
-    if {[regexp {\[(WARNING|ERROR) [A-Z]+-[0-9]+\]} $messages]} {
-        error "$name: the estimates of $stage gave warnings"
-    }
+    stop_on_warnings $name $messages "the estimates of $stage"
 
     if {$routed > 0} {
         append source ", $routed of $wired nets of two or more pins routed"
