@@ -508,7 +508,7 @@ and routing add, and a target of 0.15 ns cost 0.67 mW more clock power.
 
 The clk entry stands at the middle of the south edge. The 20 macro clock pins
 form their own branch, which leads the register leaves at the slow corner.
-The lead adds to the read cycle (section 8.1) and reduces the macros' input
+This lead adds to the read cycle (section 8.1) and reduces the macros' input
 hold deficit, and hold repair on the macro inputs closes the rest. Port
 registers stay on the register tree near its mean arrival.
 
@@ -555,8 +555,8 @@ branches
 
 At 130 MHz the read closes only with the macro clock lead. A lead of
 1.0 ns would give about +0.45 ns. The read path is three cells after the
-macro's clock to DOUT, so its margin moves with the lead of its own macro
-over its read registers, which section 7.3 keeps at 0.70 ns or more for
+macro's clock to DOUT, so its margin moves with how far its own macro's clock
+leads its read registers, which section 7.3 keeps at 0.70 ns or more for
 every macro.
 
 8.2 Other stages

@@ -66,7 +66,7 @@ slow corner.
 Run F0 had no endpoint below zero and none within 0.3 ns at global route
 or at sign-off. The reads were the worst class at +0.393 ns, and every read
 path is three cells behind the macro's clock to DOUT with at most 4 ps of
-wire. Their slack is set by the lead of the macro's clock over the register
+wire. Their slack is set by how far the macro's clock leads the register
 that captures the data. The tree stage balanced the macro branch to 0.70 ns
 on the mean of all registers, and the read registers in the pair channels
 are clocked ahead of that mean, so the c1 pair led its own read registers by

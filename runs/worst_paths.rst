@@ -133,8 +133,8 @@ Rank Endpoint                              Slack    Cells Cell  Wire
 3.3 Reads
 ---------
 
-The worst read of each SRAM is given below with the lead of its clock pin
-over its read registers, as the setup check takes the arrivals (the
+The worst read of each SRAM is given below with how far its clock pin leads
+its read registers, as the setup check takes the arrivals (the
 capture's early arrival less the launch's late one) and late against late,
 the measure that the tree stage holds at 0.70 ns or more. The write port's
 worst setup and the hold of the read registers at the fast corner are the
@@ -198,7 +198,7 @@ Hold and slew do not depend on the period.
 ========================
 
 At 130 MHz the reads are the tightest class, as planned. Their slack follows
-the lead of their SRAM's clock over the read registers, and the c1 pair,
+how far their SRAM's clock leads the read registers, and the c1 pair,
 whose lead is the smallest, holds the ten worst endpoints. The logic
 stages are limited by depth: the spine's deviation update takes 33 cells
 and 6.2 ns with 15 ps of wire. The wire is at most 0.24 ns of any class's
