@@ -837,9 +837,9 @@ Base        Command                        Database
 
 The change stops unless the base's final DEF has the SHA-256 recorded at its
 release in ``eco/bases.tcl`` and the database writes that DEF again, so that
-the metal fits the base layers that were released. Release 1.4's is
-345b48e8 (in full in *Sea-Clutter Decorrelator (scd)*, section 1), and
-release 2.0's is recorded there at its release. ``make eco-checksum-bad``
+the metal fits the base layers that were released. Release 1.4's begins
+345b48e8 and release 2.0's c2171d33, both in full in *Sea-Clutter
+Decorrelator (scd)*, section 1. ``make eco-checksum-bad``
 with the same BASE gives the check a DEF with one cell moved, which must
 stop it. ``make signoff`` runs both commands for both bases. A change on
 either base is judged at 115 MHz (``signoff/scd_eco.toml``), the one grade
