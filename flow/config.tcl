@@ -171,7 +171,7 @@ set hold_margin       0.05
 # Setup slack that the repair on extracted wires keeps at the slow corner at
 # 130 MHz: routing must leave no path within 0.3 ns of failing. The worst
 # paths are the reads at about +0.5 ns, which no cell change moves, and
-# 0.80 ns, the margin of 115 MHz, bought 7 ps there for 830 um2 of cells.
+# 0.80 ns, the margin of 115 MHz, bought 7 ps there for 825 um2 of cells.
 set routed_setup_margin 0.30
 set macro_hold_margin 0.10
 # Same-edge hold between the domains in capture, 0.04 ns above release 1.2's
