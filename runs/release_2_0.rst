@@ -205,7 +205,9 @@ The reports of R3, R10 and R11 were compared with those of run C1, from
 which the integration notes and *Run record: worst paths and clock slew of
 scd* took their figures, and are equal line for line but for the tables
 that the worst-path report gained after C1 and the names of the parasitics
-folders.
+folders. After the release, a config comment changed the hash of every
+stage's inputs, and a rebuild from the flow of commit 333b6a1 wrote the same
+final DEF (SHA-256 c2171d33...), on which ``make eco-base BASE=2.0`` passed.
 
 7. Open items
 =============
