@@ -33,15 +33,6 @@ proc root_net {} {
     return [[[[ord::get_db_block] findInst clk_macro_root] findITerm X] getNet]
 }
 
-proc add_delay_step {} {
-    set root [[ord::get_db_block] findInst clk_macro_root]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    lassign [$root getLocation] x y
-    insert_buffer -buffer_cell $::macro_lead_step -net [[root_net] getName] \
-        -buffer_name clk_macro_delay -net_name clk_macro_delay \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-
 # Takes out the delay buffer next to the root
 proc drop_delay_step {} {
     foreach iterm [[root_net] getITerms] {
