@@ -96,7 +96,6 @@ proc read_cells {path} {
     return $cells
 }
 
-# The hold buffer counts of a stage log, in the order of the repairs
 # The hold buffers that a stage's log reports, in order, each count with its
 # kind: after the capture constraints are read they are capture's; before,
 # the last count is the hold repair's and earlier ones the setup repair's,
