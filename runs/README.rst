@@ -232,6 +232,14 @@ release_2_0            56a1d8d 17     --release run  +0.512     0        +0.053 
                                       clone
 antenna_strict, a8     56a1d8d 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
                                       on the 2.0 GDS
+release_2_0, R8        56a1d8d 17     filled GDS,    +1.515     0        +0.053     0          TM2.c 602,305
+                                      DRC with       (115 MHz)                                 only
+                                      extra and
+                                      density rules
+release_2_0, R2        56a1d8d 17     drop with the  n/a        n/a      n/a        n/a        n/a   n/a
+                                      strap ends
+                                      fed, 130 MHz;
+                                      0.365%
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
