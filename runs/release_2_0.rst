@@ -201,6 +201,18 @@ R11   ``make endpoint-classes`` at both grades         n/a   0 endpoints below z
                                                              0.3 ns at 130 MHz
 ===== ================================================ ===== ===================================
 
+The closing lines of the sign-off runs were these:
+
+::
+
+  R1  SIGNOFF PASS scd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      figures: ... power_mw=47.18 period_ns=8.695 setup_slack_ns=1.5153 hold_slack_ns=0.052555 ...
+  R1  SIGNOFF PASS scd-130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+      figures: ... power_mw=53.163 period_ns=7.692 setup_slack_ns=0.51233 hold_slack_ns=0.052555 ...
+  R8  SIGNOFF OPEN scd-fulldeck (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, faults
+  R9  SIGNOFF PASS scd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  R9  SIGNOFF PASS scd-130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The reports of R3, R10 and R11 were compared with those of run C1, from
 which the integration notes and *Run record: worst paths and clock slew of
 scd* took their figures, and are equal line for line but for the tables
