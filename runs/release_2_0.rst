@@ -220,6 +220,8 @@ that the worst-path report gained after C1 and the names of the parasitics
 folders. After the release, a config comment changed the hash of every
 stage's inputs, and a rebuild from the flow of commit 333b6a1 wrote the same
 final DEF (SHA-256 c2171d33...), on which ``make eco-base BASE=2.0`` passed.
+Commit 0fb0081 took an unused procedure out of the ECO stage, and that
+stage, rebuilt, wrote the same DEF again.
 
 7. Open items
 =============
