@@ -333,10 +333,60 @@ Every sweep is processed with exactly one configuration set. A set
 committed by a COMMAND that completed before a header was accepted applies to
 that header's whole sweep and to all later sweeps until the next COMMIT. For a
 header accepted while the COMMAND transfer is in progress, the order is free:
-the sweep uses either the old set or the new one, entirely. A set stays
-pending until the header that carries it has passed the whole pipeline, or is
-applied at once when no sweep is open and no beat is in the pipeline. A
-second COMMIT in that time is rejected, and software retries it.
+the sweep uses either the old set or the new one, entirely.
+
+An accepted COMMIT leaves its set pending. While a sweep is open or a beat
+accepted on ``vid_in`` has not yet been loaded into stage E16 of the
+pipeline, the next header accepted takes the set, and the set stays pending
+up to and including the ``clk`` edge that loads this header into E16, the
+release edge. That edge is the one at which the header leaves E15, however
+long a stall holds it in E15 or earlier. A stall that holds it in E16, E17
+or the output buffer comes after the release. Without stalls the release
+edge is 16 cycles after the header's ``vid_in`` transfer and 2 cycles
+before its ``vid_out`` transfer. With stalls it is at least 16 cycles after
+the first and at least 2 before the second. Otherwise, with no sweep open
+and every accepted beat past E16, the set is applied at once and is pending
+for a few cycles only.
+
+A second COMMIT while a set is pending is rejected, and software retries
+it. The request of a COMMAND crosses into the ``clk`` domain through a
+two-flop synchronizer, whose first stage loads at the first ``clk`` rising
+edge after the ``pclk`` edge that ends the setup phase (``apb_psel`` high and
+``apb_penable`` low). The second stage loads at the next ``clk`` edge, and
+the command is decided at the edge after that, the third, with the pending
+state as it stood before this deciding edge. A COMMIT is therefore rejected
+when the release edge is the deciding edge or a later one, and accepted
+when the release edge comes before it. Simulation, which has no
+metastability, follows this rule exactly.
+
+In silicon the first stage can resolve one edge late when a ``clk`` edge
+falls close to the ``pclk`` edge, so the deciding edge lies more than 2 and
+at most 4 ``clk`` periods after the end of the setup phase. Seen from the
+APB, a COMMIT whose release edge comes at most 2 ``clk`` periods after the
+end of its setup phase is accepted, one whose release edge comes more than
+4 ``clk`` periods after it is rejected, and in between either answer is
+allowed. That window of 2 ``clk`` cycles falls within the first two
+``pclk`` cycles of the access phase at both speed grades.
+
+=============================== ==========================================================
+COMMIT outcome                  What follows
+=============================== ==========================================================
+accepted                        the set is pending for the next header while a sweep is
+                                open or a beat is short of E16, and is applied at once
+                                otherwise
+rejected (``apb_pslverr``)      nothing changes in the ``clk`` domain: the pending set is
+                                taken and released as before, and the shadow values reach
+                                it only with a later COMMIT that is accepted, or with the
+                                copy that it fetches after the next ``rst_n`` (section 5.2)
+cut short by ``presetn``        the ``clk`` domain keeps the copy if it had answered and
+                                discards it otherwise (section 5.4)
+=============================== ==========================================================
+
+After a COMMIT cut short by ``presetn``, STATUS.SHADOW_STALE is set in either
+case. A kept set that waits for a header reads as STATUS.COMMIT_PENDING once
+the status synchronizers have refilled. STATUS does not tell a discarded
+copy from a kept set that was applied at once with no traffic, so software
+writes the registers again and commits.
 
 Register writes after a COMMIT, even in the next cycle, never reach the set
 that it committed. Writes to configuration registers during a copy that the

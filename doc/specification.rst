@@ -268,7 +268,11 @@ THRESHOLD
 
 A header takes the commit flag when it is accepted while the staging set is
 pending and no earlier header has taken it. The set stays pending, and the
-staging registers unchanged, until the flagged header is loaded into E16.
+staging registers unchanged, up to and including the edge that loads the
+flagged header into E16 (``cfg_release``), where the last group of active
+registers loads. That is the edge at which the header leaves E15, however
+long a stall has held it there or earlier. A stall that holds it in E16 or
+E17 comes after the release.
 While a set is pending, no sweep is open, the input buffer and E1 to E16 hold
 no beat, and no initialization is running, the intake applies it at once:
 every active register loads from the staging set at one edge (``cfg_apply``).
@@ -294,7 +298,10 @@ state rises while it waits.
 ------------
 
 On a rising synchronized ``copy_req`` the clk side checks the command: it
-rejects a COMMIT while a set is pending. Otherwise it copies the shadow
+rejects a COMMIT while a set is pending. The check is made at the third clk
+edge after ``copy_req`` rises, behind the two synchronizer stages, with the
+pending state as it stood before that edge, so a set released at that very
+edge still rejects the COMMIT. Otherwise it copies the shadow
 registers into the staging set, unless a set is pending there, and then waits
 3 cycles. If the synchronized
 request falls or the synchronized pclk reset state rises in that time, it
