@@ -2,8 +2,8 @@
 # own_checks.mk : scan, reset and idle power checks of scd
 # =============================================================================
 
-.PHONY: check-scan check-xreset check-idle-power
-.PHONY: own-checks-bad check-scan-bad check-xreset-bad check-idle-power-bad
+.PHONY: check-scan check-xreset check-idle-power check-bench-netlist
+.PHONY: own-checks-bad check-scan-bad check-xreset-bad check-idle-power-bad check-bench-netlist-bad
 
 OWN_DIR        := $(BUILD)/own
 OWN_FLOW_DIR   ?= $(FLOW_DIR)
@@ -15,8 +15,11 @@ OWN_NETLIST    ?= $(OWN_FLOW_DIR)/$(OWN_STAGE).v
 OWN_SPEF       ?= $(wildcard $(OWN_FLOW_DIR)/$(OWN_STAGE).spef)
 SCAN_CHAINS    ?= $(FLOW_DIR)/scan_chains.txt
 IDLE_LIMIT_PCT ?= 15
-# The layout's grade: the bench and the power run take its clk period
+# The bench and the power run take each grade's clk period in turn
+IDLE_GRADES    ?= 115 130
 IDLE_GRADE     ?= 130
+BENCH_GRADE    ?= 130
+BENCH_JOBS     ?= 3
 DESIGN_JSON    ?= design.json
 
 # Gate-level runs go through the hook with THREADS threads
@@ -27,6 +30,8 @@ XRESET_CHECK   := $(OWN_ENV) python3 scripts/check_xreset.py --netlist $(OWN_NET
 POWER_CHECK     = $(OWN_ENV) python3 scripts/check_idle_power.py --stage $(OWN_STAGE) --flow-dir $(OWN_FLOW_DIR) \
                   --design $(DESIGN_JSON) --grade $(IDLE_GRADE) \
                   $(if $(OWN_SPEF),--spef $(OWN_SPEF))
+BENCH_CHECK    := $(OWN_ENV) python3 scripts/check_bench_netlist.py --netlist $(OWN_NETLIST) \
+                  --design $(DESIGN_JSON) --grade $(BENCH_GRADE) --jobs $(BENCH_JOBS)
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -39,13 +44,22 @@ check-xreset:
 	$(XRESET_CHECK) --work $(OWN_DIR)/xreset
 
 check-idle-power:
-	$(POWER_CHECK) --limit-pct $(IDLE_LIMIT_PCT) --work $(OWN_DIR)/power
+	@for grade in $(IDLE_GRADES); do \
+	    $(MAKE) --no-print-directory check-idle-power-grade IDLE_GRADE=$$grade || exit 1; \
+	done
+
+.PHONY: check-idle-power-grade
+check-idle-power-grade:
+	$(POWER_CHECK) --limit-pct $(IDLE_LIMIT_PCT) --work $(OWN_DIR)/power_$(IDLE_GRADE)
+
+check-bench-netlist:
+	$(BENCH_CHECK) --work $(OWN_DIR)/bench_$(BENCH_GRADE)
 
 # -----------------------------------------------------------------------------
 # Bad inputs: each must fail, and for the reason given
 # -----------------------------------------------------------------------------
 
-own-checks-bad: check-scan-bad check-xreset-bad check-idle-power-bad
+own-checks-bad: check-scan-bad check-xreset-bad check-idle-power-bad check-bench-netlist-bad
 
 # One flop of chain 5 fed from two flops back, and one scan input of chain 3
 # tied low
@@ -99,3 +113,17 @@ check-idle-power-bad:
 	@grep -q "scd_grade_999.sdc" $(OWN_DIR)/power_grade.log \
 	    || { echo "check-idle-power-bad: the unknown grade failed for another reason"; exit 1; }
 	@echo "check-idle-power-bad: all three fail, as they must"
+
+# The release 2.0 bench's commits run on the netlist
+check-bench-netlist-bad: $(OLD_BENCH)
+	@mkdir -p $(OWN_DIR)
+	@if $(BENCH_CHECK) --bench $(OLD_BENCH) --runs +test=commits --work $(OWN_DIR)/bench_old \
+	    > $(OWN_DIR)/bench_old.log 2>&1; then \
+	    echo "check-bench-netlist-bad: the release 2.0 commits run passed"; exit 1; \
+	fi
+	@grep -E "^(BENCH_NETLIST|check_bench_netlist: FAIL)" $(OWN_DIR)/bench_old.log
+	@grep -q "^BENCH_NETLIST test-commits  *FAIL" $(OWN_DIR)/bench_old.log \
+	    || { echo "check-bench-netlist-bad: failed for another reason"; exit 1; }
+	@grep -q "MISMATCH commits: COMMAND 1 answered pslverr" $(OWN_DIR)/bench_old/test-commits.log \
+	    || { echo "check-bench-netlist-bad: the commits run failed without a wrong COMMIT answer"; exit 1; }
+	@echo "check-bench-netlist-bad: the release 2.0 commits run fails, as it must"

@@ -84,4 +84,42 @@ bench-sim: $(BENCH_DIR)/files.f
 	done; \
 	[ $$failed -eq 0 ] || { echo "bench-sim: $$failed runs failed"; exit 1; }
 
+# -----------------------------------------------------------------------------
+# Trace of the commits run: COMMIT answers against the pending set's release
+# -----------------------------------------------------------------------------
+
+TRACE_DIR     ?= $(BENCH_DIR)/trace
+TRACE_PERIODS ?= 8.695 7.692
+
+.PHONY: commit-trace commit-trace-bad
+
+# The bench's own verdict is printed and not judged here; the table's rule
+# check is the target's result
+commit-trace: $(BENCH_DIR)/files.f
+	@mkdir -p $(TRACE_DIR)
+	@for period in $(TRACE_PERIODS); do \
+	    vcd=$(TRACE_DIR)/commits_$$period.vcd; rm -f $$vcd; \
+	    $(SIM) sim -f $(BENCH_DIR)/files.f scripts/commit_trace_top.sv -DFUNCTIONAL --top commit_trace_top \
+	        --seed 1 --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(TRACE_DIR)/cache \
+	        +test=commits +vcd=$$vcd +period_ns=$$period > $(TRACE_DIR)/commits_$$period.log 2>&1 || true; \
+	    echo "commits run at $$period ns: $$(grep -E '^BENCH (PASS|FAIL)' $(TRACE_DIR)/commits_$$period.log)"; \
+	    status=0; python3 scripts/commit_trace.py $$vcd --period $$period > $(TRACE_DIR)/commits_$$period.txt || status=$$?; \
+	    cat $(TRACE_DIR)/commits_$$period.txt; [ $$status -eq 0 ] || exit 1; \
+	done
+
+# The 7.692 ns trace with apb_pslverr read from apb_pready, so that every
+# COMMIT looks rejected: the rule check must fail on it
+commit-trace-bad:
+	@vcd=$(TRACE_DIR)/commits_7.692.vcd; [ -s $$vcd ] || { echo "commit-trace-bad: no trace, run make commit-trace"; exit 1; }; \
+	ready=$$(awk '$$1 == "$$var" && $$5 == "apb_pready" { print $$4; exit }' $$vcd); \
+	[ -n "$$ready" ] || { echo "commit-trace-bad: no apb_pready in the trace"; exit 1; }; \
+	awk -v id="$$ready" '$$1 == "$$var" && $$5 == "apb_pslverr" { $$4 = id } { print }' $$vcd > $(TRACE_DIR)/bad.vcd; \
+	if python3 scripts/commit_trace.py $(TRACE_DIR)/bad.vcd --period 7.692 > $(TRACE_DIR)/bad.txt; then \
+	    echo "commit-trace-bad: a trace with every COMMIT rejected passed"; exit 1; \
+	fi; \
+	tail -1 $(TRACE_DIR)/bad.txt; \
+	grep -qE "^commit_trace: [1-9][0-9]* answers differ from the rule" $(TRACE_DIR)/bad.txt \
+	    || { echo "commit-trace-bad: failed for another reason"; exit 1; }; \
+	echo "commit-trace-bad: the altered trace fails, as it must"
+
 FORCE:
