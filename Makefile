@@ -242,6 +242,7 @@ signoff: final gds
 	signoff run signoff/scd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=$$?; \
 	signoff run signoff/scd_130.toml -D build=$(BUILD) --out $(SIGNOFF_130_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) bench-130 bench-130-bad check-bench-netlist-bad || status=1; \
 	$(MAKE) pin-cap pin-cap-bad || status=1; \
 	$(MAKE) eco-base BASE=2.0 || status=1; \
 	$(MAKE) eco-checksum-bad BASE=2.0 || status=1; \
@@ -276,7 +277,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 # CI
 # -----------------------------------------------------------------------------
 
-.PHONY: bench-130 ci ci-all ci-bench ci-flow ci-equiv ci-early ci-floorplan check-withdrawn
+.PHONY: bench-130 bench-130-bad ci ci-all ci-bench ci-flow ci-equiv ci-early ci-floorplan check-withdrawn
 
 CI_STAGE    := 4_place
 
@@ -361,17 +362,39 @@ check-withdrawn: $(TECH_DIR)/libraries.tcl
 
 include tools/sim.mk
 
+# The bench of release 2.0, whose commits run fails at 130 MHz, from git
+OLD_BENCH_COMMIT := 56a1d8d
+OLD_BENCH_DIR    := $(BUILD)/bench_$(OLD_BENCH_COMMIT)
+OLD_BENCH        := $(OLD_BENCH_DIR)/scd_model.sv $(OLD_BENCH_DIR)/scd_tb.sv
+
+$(OLD_BENCH_DIR)/%.sv:
+	@mkdir -p $(OLD_BENCH_DIR)
+	git show $(OLD_BENCH_COMMIT):tb/$*.sv > $@.new && mv $@.new $@
+
 # The bench's run list with clk at the 130 MHz grade's period; the sign-off
 # command runs it at the default period of 8.695 ns
 bench-130:
 	$(MAKE) --no-print-directory bench-verilator BENCH_PERIOD=7.692 BENCH_DIR=$(BUILD)/bench130
+
+# The bench of release 2.0, whose commits run fails at 130 MHz, must fail
+# here too
+bench-130-bad: $(OLD_BENCH)
+	@if $(MAKE) --no-print-directory bench-verilator BENCH_PERIOD=7.692 BENCH_DIR=$(BUILD)/bench130-bad \
+	    BENCH_SOURCES="$(OLD_BENCH)" BENCH_RUNS=+test=commits > $(BUILD)/bench130-bad.log 2>&1; then \
+	    echo "bench-130-bad: the release 2.0 commits run passed"; exit 1; \
+	fi
+	@grep -E "^(pass|FAIL) " $(BUILD)/bench130-bad.log
+	@grep -q "^FAIL  test-commits" $(BUILD)/bench130-bad.log \
+	    && grep -q "MISMATCH commits: COMMAND 1 answered pslverr" $(BUILD)/bench130-bad/verilator/test-commits.log \
+	    || { echo "bench-130-bad: failed for another reason"; exit 1; }
+	@echo "bench-130-bad: the release 2.0 commits run fails, as it must"
 
 # The sign-off command's lock, design, bench, coverage and mutant checks
 ci-bench:
 	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # Every CI piece runs; the closing line counts passes and failures
-CI_TARGETS := ci-bench check-withdrawn ci-flow ci-floorplan ci-early ci-equiv
+CI_TARGETS := ci-bench bench-130 check-withdrawn ci-flow ci-floorplan ci-early ci-equiv
 
 ci-all:
 	@passed=0; failed=0; failures=""; \
@@ -392,7 +415,7 @@ include tools/own_checks.mk
 
 .PHONY: own-checks
 
-own-checks: check-scan check-xreset check-idle-power
+own-checks: check-scan check-xreset check-idle-power check-bench-netlist
 
 # =============================================================================
 # Reports and hand-off read-back

@@ -232,7 +232,7 @@ eco-signoff: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.gds $(ECO_SYN_DIR)/
 	signoff run signoff/scd_eco.toml -D build=$(BUILD) -D base_flow=$(ECO_BASE_FLOW) --out $(ECO_SIGNOFF_OUT)
 
 eco-own-checks:
-	GRADE=$(ECO_GRADE) $(MAKE) --no-print-directory own-checks IDLE_GRADE=$(ECO_GRADE) \
+	GRADE=$(ECO_GRADE) $(MAKE) --no-print-directory own-checks IDLE_GRADES=$(ECO_GRADE) BENCH_GRADE=$(ECO_GRADE) \
 	    OWN_FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_DIR)/own \
 	    SCAN_CHAINS=$(ECO_BASE_FLOW)/scan_chains.txt DESIGN_JSON=$(ECO_SRC)/design.json
 

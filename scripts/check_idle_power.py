@@ -40,15 +40,6 @@ def bench_files(path):
     return [sim.need_file(name) for name in bench["files"]], bench["plusargs"]
 
 
-# clk's functional period of a grade, as its constraints file sets it
-def grade_period(grade):
-    path = sim.need_file(os.path.join(os.path.dirname(HERE), "constraints", "scd_grade_%s.sdc" % grade))
-    found = re.findall(r"^set clk_func_period ([0-9.]+)$", open(path).read(), re.M)
-    if len(found) != 1:
-        raise sim.CheckError("%s sets clk_func_period %d times" % (path, len(found)))
-    return found[0]
-
-
 def window(lines, name, override):
     if override:
         start, end = override
@@ -87,7 +78,7 @@ def main():
     parser.add_argument("--idle", type=int, nargs=2, metavar=("START_NS", "END_NS"))
     parser.add_argument("--grade", required=True, help="speed grade in MHz, whose clk period the bench runs at")
     options = parser.parse_args()
-    period = grade_period(options.grade)
+    period = sim.grade_period(options.grade)
     os.environ["GRADE"] = options.grade
 
     work = os.path.abspath(options.work)

@@ -40,6 +40,16 @@ def kit_path(path):
     return need_file(os.path.join(need_env("PDK_ROOT"), "ihp-sg13g2", "libs.ref", path))
 
 
+# clk's functional period of a speed grade, as its constraints file sets it
+def grade_period(grade):
+    path = need_file(os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                                  "constraints", "scd_grade_%s.sdc" % grade))
+    found = re.findall(r"^set clk_func_period ([0-9.]+)$", open(path).read(), re.M)
+    if len(found) != 1:
+        raise CheckError("%s sets clk_func_period %d times" % (path, len(found)))
+    return found[0]
+
+
 def macro_models():
     return [kit_path("sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
             kit_path("sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v")]
