@@ -95,6 +95,7 @@ def trace(path):
     release_cycles = []
     open_commit = None
     model_pending = 0
+    ends = []
     for time, changes in parse_changes(handle, ids):
         before = dict(state)
         for code, value in changes:
@@ -116,6 +117,7 @@ def trace(path):
                 model_pending = 1
             elif before.get("cfg_release") == 1 or before.get("cfg_apply") == 1:
                 model_pending = 0
+                ends.append(clk_cycle)
         if before.get("pclk") == 0 and state.get("pclk") == 1:
             pclk_cycle += 1
             setup = before.get("apb_psel") == 1 and before.get("apb_penable") == 0
@@ -128,7 +130,7 @@ def trace(path):
                 open_commit["error"] = before.get("apb_pslverr")
                 commits.append(open_commit)
                 open_commit = None
-    return commits, release_cycles
+    return commits, release_cycles, ends
 
 
 def main():
@@ -137,7 +139,7 @@ def main():
     parser.add_argument("--period", required=True, help="clk period of the run in ns")
     options = parser.parse_args()
     try:
-        commits, releases = trace(options.vcd)
+        commits, releases, ends = trace(options.vcd)
     except (TraceError, OSError) as error:
         print("%s: FAIL, %s" % (NAME, error))
         return 1
@@ -155,7 +157,20 @@ def main():
             print("%-4d %10.1f %7s %9s %8s %8s %8s %6s %6s" % (number, commit["access_time"], "-", "-", "-", "-",
                                                          "-", "error" if commit["error"] else "ok", "-"))
             continue
-        nearest = min(releases, key=lambda cycle: abs(cycle - seen))
+        # The pending set's release or apply edge, else the last one before
+        if commit["pending"]:
+            later = [cycle for cycle in ends if cycle >= seen]
+            nearest = later[0] if later else None
+        else:
+            earlier = [cycle for cycle in ends if cycle < seen]
+            nearest = earlier[-1] if earlier else None
+        if nearest is None:
+            print("%-4d %10.1f %7d %9d %8s %8s %8d %6s %6s" % (
+                number, commit["access_time"], seen, commit["pending"], "-", "-",
+                commit["end_pclk"] - commit["access_pclk"], "reject" if commit["error"] else "accept",
+                "reject" if commit["expected"] else "accept"))
+            wrong += commit["error"] != commit["expected"] or commit["pending"] != commit["expected"]
+            continue
         expected = commit["expected"]
         answer = commit["error"]
         if answer != expected or commit["pending"] != expected:
