@@ -281,3 +281,49 @@ R32  The read margin rests on each        minor     The tree stage adds delay bu
      0.649 ns at 130 MHz                            while any leads by less (specification
                                                     7.3)
 ==== ==================================== ========= ========================================== ======================
+
+9. Findings on the release 2.1 plan
+===================================
+
+Release 2.1 changes the testbench so that it passes at both grades and its
+expectations at a crossing follow from the documents at any ratio of clk to
+pclk. The seven findings on its plan are listed below. The commits and
+resets runs are those of the testbench at both periods (``make
+bench-verilator`` at 8.695 ns, ``make bench-130`` at 7.692 ns), described in
+*Sea-Clutter Decorrelator: Test Plan*, section 12.
+
+==== ==================================== ========= ========================================== ======================
+ID   Failing case                         Severity  Fix                                        Covered by
+==== ==================================== ========= ========================================== ======================
+R33  The flagged header stands in E16     minor     One statement in both documents: the set   commits, the step
+     while vid_out_ready holds the                  stays pending up to and including the      that stalls the
+     pipeline, and a COMMIT arrives; a              edge that loads the flagged header into    flagged header in
+     release before the last group loads            E16, however long a stall holds it in E15  E15, E16 and E17
+     would mix two sets in one sweep                or earlier (specification 4.5, interface   while a COMMIT
+                                                    4.4)                                       arrives
+R34  Probes one pclk cycle apart skip the serious   The interface states the synchronizer      commits, the step
+     same clk cycles, so a release one              depth and the deciding edge; for each      across the release,
+     cycle late would answer every probe            pclk offset the flagged header is also     at both periods
+     alike                                          delayed by 0, 1 and 2 clk cycles, and the
+                                                    run fails if an edge next to the release
+                                                    was not probed
+R35  A design fault fixed in metal only   serious   The trace decides the branch: the design   *Run record: release
+     would fail the base level under a              answered every COMMIT by the rule, so the  2.1 of scd, the bench
+     bench changed in tb/                           fault is the bench's, the base keeps its   at both grades*,
+                                                    RTL and the bench changes in tb/           section 2
+R36  The rejected second COMMIT still     minor     The flagged header is held in the          commits, at both
+     rests on the APB's latency                     pipeline by a stall until the second       periods
+                                                    answer is seen
+R37  What follows a rejected, accepted    minor     The interface states each outcome in a     commits and resets
+     or cut-short COMMIT was stated too             table, with what STATUS shows after a
+     simply                                         COMMIT cut short by presetn (interface
+                                                    4.4)
+R38  CI runs the changed bench at         minor     CI runs the list at 7.692 ns on the RTL    CI (make bench-130)
+     8.695 ns only                                  beside the sign-off command's run at
+                                                    8.695 ns
+R39  Resets placed in each cycle of a     minor     Resets, COMMITs and REINITs are placed     resets, seeds 1 and
+     count sized at 115 MHz miss the end            against handshake events seen at the       2, at both periods
+     of a transfer at 130 MHz                       ports through to the return to idle, and
+                                                    the run reports which transfer cycles
+                                                    each reset hit
+==== ==================================== ========= ========================================== ======================
