@@ -246,8 +246,11 @@ completes in its first access cycle. A write to a configuration register
 completes in its first access cycle, except while a configuration copy is in
 progress (section 4.4), when it is held with ``apb_pready`` low until the
 copy has finished. A write to COMMAND holds ``apb_pready`` low until the
-command has been carried out in the clk domain, 8 or 9 ``pclk`` cycles at the
-functional clocks.
+command has been carried out in the clk domain and the copy handshake has
+returned to idle, 8 or 9 ``pclk`` cycles with ``clk`` at 115 MHz and 7 to 9
+with ``clk`` at 130 MHz. The count varies with the phase of the two clocks,
+and 7 occurs at 130 MHz only where a ``clk`` edge closely follows the end of
+the setup phase.
 
 ``apb_prdata`` holds the data of the last read that completed until the next
 read completes, and is 0 after ``presetn``. ``apb_pslverr`` is high in the
