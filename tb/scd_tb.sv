@@ -1110,6 +1110,18 @@ module scd_tb;
     end
   endfunction
 
+  // Wait cycles of a COMMAND transfer with a bit set (Specification 5.1 and
+  // 5.2). The acknowledge rises at the sixth clk edge after the setup phase
+  // ends, the request falls at the third pclk edge after that, the
+  // acknowledge falls at the third clk edge after the request, and apb_pready
+  // rises at the third pclk edge after that. At 130 MHz the first crossing
+  // can take one pclk cycle less than the 8 of 115 MHz.
+  function automatic int command_waits(bit longest);
+    int rise = int'($floor((longest ? 6.0 : 5.0) * period_ns / PCLK_NS)) + 1;
+    int fall = int'($floor((longest ? 3.0 : 2.0) * period_ns / PCLK_NS)) + 1;
+    return rise + fall + 4;
+  endfunction
+
   function automatic void command_end(apb_request_t request, bit must_accept, int counts [3], bit error,
                                       int waits, bit abandoned, real start);
     bit [31:0] bits   = request.data;
@@ -1123,13 +1135,15 @@ module scd_tb;
     if (bits[2:0] != 3'd0 && !abandoned && !error && clk_reset_time > start && clk_reset_time < access + 4 * period_ns)
       fail($sformatf("COMMAND %0h completed without error, though rst_n fell %0.1f ns into its access phase",
                      bits, clk_reset_time - access));
-    if (bits[2:0] != 3'd0 && !abandoned && !error && clk_reset_time < start && pclk_settled(start) && waits < 8)
+    if (bits[2:0] != 3'd0 && !abandoned && !error && clk_reset_time < start && pclk_settled(start)
+        && waits < command_waits(0))
       fail($sformatf("COMMAND %0h completed after %0d wait cycles, too early to have been carried out", bits, waits));
     if (bits[2:0] == 3'd0 && !abandoned && (waits != 0 || error) && pclk_settled(start) && !reset_window)
       fail($sformatf("COMMAND %0h with no bit set took %0d wait cycles, pslverr %0b", bits, waits, error));
     if (bits[2:0] != 3'd0 && !abandoned && clk_side_idle(start) && clk_reset_time < start && pclk_settled(start)
-        && (waits < 8 || waits > 10))
-      fail($sformatf("COMMAND %0h held pready low for %0d cycles, expected 8 to 10", bits, waits));
+        && (waits < command_waits(0) || waits > command_waits(1) + 1))
+      fail($sformatf("COMMAND %0h held pready low for %0d cycles, expected %0d to %0d", bits, waits,
+                     command_waits(0), command_waits(1) + 1));
     if (bits[2:0] != 3'd0 && !abandoned && !rst_n && start > clk_reset_time + 4 * PCLK_NS
         && (waits != 0 || !error))
       fail($sformatf("COMMAND %0h during rst_n took %0d wait cycles, pslverr %0b", bits, waits, error));
