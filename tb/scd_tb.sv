@@ -380,6 +380,35 @@ module scd_tb;
   int          cut_cells;
   int          cut_cells_flagged;
 
+  // Pipeline tracked by beat number, 0 for a bubble
+  int          input_seqs [$];
+  int          input_cells [$];
+  int          stage_seqs [17];
+  int          stage_cells [17];
+  int          vid_out_seqs [$];
+  int          hist_in_words;
+  int          hist_out_words;
+  int          incoming_seq;
+  int          incoming_cell;
+  bit          stall_made;
+  int          tracked_cycles;
+  int          tracked_beats;
+
+  // Flagged header and its hold
+  int          cells_taken;
+  int          words_taken;
+  int          flag_seq;
+  int          flag_cells;
+  int          flag_accept;
+  int          flag_release;
+  bit          hold_armed;
+  int          hold_stage;
+  int          hold_from_seq;
+  int          hold_stage_seen;
+  int          hold_cycles;
+  int          holds_taken;
+  int          longest_hold;
+
   // ===========================================================================
   // Messages, random numbers, watchdog
   // ===========================================================================
@@ -514,6 +543,17 @@ module scd_tb;
   // Video source, history fabric and sinks
   // ===========================================================================
 
+  // The word of the cell hold_stage - 9 beats behind the flagged header is
+  // withheld, so that the pipeline stops when that cell reaches E9 with the
+  // header in hold_stage (Specification 4.2). Only a header accepted after
+  // the hold was armed counts, so the header of an earlier set is never held.
+  function automatic bit word_withheld();
+    if (!hold_armed || flag_seq <= hold_from_seq) return 0;
+    if (words_taken != flag_cells + hold_stage - 10) return 0;
+    if (stall_free) stall_made = 1;
+    return 1;
+  endfunction
+
   function automatic void replan_history();
     beat_t offered;
     offered.header = vid_in_header;
@@ -522,6 +562,8 @@ module scd_tb;
     offered.gap    = 0;
     hist_return_cells.delete();
     stim.replan(vid_in_valid && !vid_fire, offered);
+    cells_taken = 0;
+    words_taken = 0;
   endfunction
 
   always @(negedge clk) if (stim != null) begin
@@ -560,7 +602,7 @@ module scd_tb;
     end
     if (!hist_in_valid) begin
       for (int k = 0; k < 4; k++) hist_in_data[32*k +: 32] = fabric_random.next_random();
-      if (stim.cells.size() > 0 && !hist_hold
+      if (stim.cells.size() > 0 && !hist_hold && !word_withheld()
           && (hist_stall_percent == 0 || !fabric_random.chance(hist_stall_percent))) begin
         hist_in_valid = 1'b1;
         hist_in_data  = hist_store[stim.cells[0]];
@@ -605,7 +647,15 @@ module scd_tb;
       scoreboard.header(frame_carrier, vid_in_data, vid_in_last);
       beat_records.push_back(record);
       accepted_beats++;
-      if (set_outstanding && set_carrier_seq < 0 && cycle > set_end_cycle) set_carrier_seq = beat_seq;
+      if (set_outstanding && set_carrier_seq < 0 && cycle > set_end_cycle) begin
+        set_carrier_seq = beat_seq;
+        flag_seq        = beat_seq;
+        flag_cells      = cells_taken;
+        flag_accept     = cycle;
+        flag_release    = -1;
+      end
+      incoming_seq  = beat_seq;
+      incoming_cell = -1;
       headers_seen++;
     end else if (!frame_open || frame_next >= CELLS) begin
       count_frame_errors++;
@@ -623,6 +673,9 @@ module scd_tb;
       if (vid_in_last) frame_open = 0;
       last_cell_index = index;
       cells_seen++;
+      cells_taken++;
+      incoming_seq  = beat_seq;
+      incoming_cell = index;
     end
     vid_fire = 1'b1;
   endfunction
@@ -637,6 +690,7 @@ module scd_tb;
     hist_return_cells.push_back(index);
     scoreboard.add_history(index, hist_in_data);
     hist_count++;
+    words_taken++;
     hist_fire = 1'b1;
   endfunction
 
@@ -653,7 +707,7 @@ module scd_tb;
       return;
     end
     record = cell_records.pop_front();
-    if (stall_free && record.epoch == epoch) begin
+    if (stall_free && !stall_made && record.epoch == epoch) begin
       if (cycle != record.cycle + 11)
         fail($sformatf("cell %0d returned its history %0d cycles after acceptance, expected 11",
                        record.index, cycle - record.cycle));
@@ -682,7 +736,7 @@ module scd_tb;
     end
     record  = beat_records.pop_front();
     latency = cycle - record.cycle;
-    if (stall_free && record.epoch == epoch) begin
+    if (stall_free && !stall_made && record.epoch == epoch) begin
       exact_latency++;
       if (latency != LATENCY)
         fail($sformatf("beat %0d latency %0d cycles without stalls, expected %0d", record.seq, latency, LATENCY));
@@ -750,7 +804,7 @@ module scd_tb;
     if (vid_in_ready === 1'b1 && interlock)
       fail($sformatf("vid_in_ready high while cell %0d was accepted %0d cycles ago",
                      frame_next, cycle - last_accept[frame_next]));
-    exact = stall_free && !reset_window && !reinit_window && rst_n;
+    exact = stall_free && !stall_made && !reset_window && !reinit_window && rst_n;
     if (exact) exact_ready++;
     if (exact && vid_in_ready !== !interlock)
       fail($sformatf("vid_in_ready %0b, expected %0b from the interlock rule (predicted cell %0d)",
@@ -763,7 +817,7 @@ module scd_tb;
     end
     if (reset_window && (!clk_released || cycle - release_cycle < INIT_CYCLES) && hist_in_ready !== 1'b0)
       fail("hist_in_ready high during reset or initialization");
-    if (stall_free && !reset_window && rst_n && hist_in_ready !== (hist_count < 2))
+    if (stall_free && !stall_made && !reset_window && rst_n && hist_in_ready !== (hist_count < 2))
       fail($sformatf("hist_in_ready %0b with %0d words in the input buffer", hist_in_ready, hist_count));
   endfunction
 
@@ -792,6 +846,121 @@ module scd_tb;
     hist_out_waiting = hist_out_valid === 1'b1 && hist_out_ready !== 1'b1;
     vid_out_offered  = video;
     hist_out_offered = hist_out_data;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Pipeline tracking (Specification 4.2 and 4.4)
+  // ---------------------------------------------------------------------------
+
+  function automatic void clear_pipeline();
+    input_seqs.delete();
+    input_cells.delete();
+    vid_out_seqs.delete();
+    foreach (stage_seqs[k]) begin
+      stage_seqs[k]  = 0;
+      stage_cells[k] = -1;
+    end
+    hist_in_words  = 0;
+    hist_out_words = 0;
+    incoming_seq   = 0;
+  endfunction
+
+  // 0 in the input buffer, 1 to 16 in E1 to E16, 17 in the vid_out buffer,
+  // 18 once it has left
+  function automatic int stage_of(int seq);
+    foreach (input_seqs[i]) if (input_seqs[i] == seq) return 0;
+    for (int k = 1; k <= 16; k++) if (stage_seqs[k] == seq) return k;
+    foreach (vid_out_seqs[i]) if (vid_out_seqs[i] == seq) return 17;
+    return 18;
+  endfunction
+
+  function automatic bit pipeline_advance();
+    return vid_out_seqs.size() < 2 && hist_out_words < 2 && (stage_cells[9] < 0 || hist_in_words > 0);
+  endfunction
+
+  // Interlock before acceptance
+  function automatic bit predicted_hazard();
+    if (!frame_open || frame_next >= CELLS) return 0;
+    foreach (input_cells[i]) if (input_cells[i] == frame_next) return 1;
+    for (int k = 1; k <= 7; k++) if (stage_cells[k] == frame_next) return 1;
+    return 0;
+  endfunction
+
+  // Interlock at entry to E1
+  function automatic bit head_blocked();
+    if (input_cells.size() == 0 || input_cells[0] < 0) return 0;
+    for (int k = 1; k <= 8; k++) if (stage_cells[k] == input_cells[0]) return 1;
+    return 0;
+  endfunction
+
+  // A deliberate stall voids the stall-free rules of Ports and Registers 1.6
+  // and 2.2 until the pipeline drains, so the ports are then compared with
+  // the tracked pipeline in every cycle (Ports and Registers 1.2, 1.5, 2.1)
+  function automatic void check_tracked_ports();
+    bit ready;
+    if (!stall_free || !stall_made || reset_window || reinit_window || !rst_n) return;
+    tracked_cycles++;
+    ready = input_seqs.size() < 2 && !predicted_hazard();
+    if (vid_out_valid !== (vid_out_seqs.size() > 0))
+      fail($sformatf("vid_out_valid %0b with %0d beats in the tracked vid_out buffer", vid_out_valid,
+                     vid_out_seqs.size()));
+    if (hist_out_valid !== (hist_out_words > 0))
+      fail($sformatf("hist_out_valid %0b with %0d words in the tracked hist_out buffer", hist_out_valid,
+                     hist_out_words));
+    if (hist_in_ready !== (hist_in_words < 2))
+      fail($sformatf("hist_in_ready %0b with %0d words in the tracked hist_in buffer", hist_in_ready,
+                     hist_in_words));
+    if (vid_in_ready !== ready)
+      fail($sformatf("vid_in_ready %0b, expected %0b with %0d beats in the tracked input buffer", vid_in_ready,
+                     ready, input_seqs.size()));
+  endfunction
+
+  function automatic void track_edge(bit vid_out_taken, bit hist_out_taken, bit hist_in_taken);
+    bit advance = pipeline_advance();
+    bit pop     = advance && input_seqs.size() > 0 && !head_blocked();
+    if (!advance && hold_armed && flag_seq > hold_from_seq && stage_cells[9] >= 0 && hist_in_words == 0) begin
+      hold_cycles++;
+      if (hold_stage_seen == 0) hold_stage_seen = stage_of(flag_seq);
+    end
+
+    // Port transfers, vid_out in the order of acceptance (Ports and Registers 1.4)
+    if (vid_out_taken && vid_out_seqs.size() > 0) begin
+      if (stall_free && stall_made) begin
+        tracked_beats++;
+        if (vid_out_seqs[0] != output_seq)
+          fail($sformatf("beat %0d on vid_out, beat %0d tracked at the head of its buffer", output_seq,
+                         vid_out_seqs[0]));
+      end
+      void'(vid_out_seqs.pop_front());
+    end
+    if (hist_out_taken && hist_out_words > 0) hist_out_words--;
+    if (hist_in_taken) hist_in_words++;
+
+    // Advance, the release edge being the one that loads the flagged header
+    // into E16 (Specification 4.5)
+    if (advance) begin
+      if (stage_seqs[16] != 0) vid_out_seqs.push_back(stage_seqs[16]);
+      if (stage_cells[9] >= 0) begin
+        hist_in_words--;
+        hist_out_words++;
+      end
+      if (flag_seq > 0 && stage_seqs[15] == flag_seq) flag_release = cycle;
+      for (int k = 16; k > 1; k--) begin
+        stage_seqs[k]  = stage_seqs[k-1];
+        stage_cells[k] = stage_cells[k-1];
+      end
+      stage_seqs[1]  = 0;
+      stage_cells[1] = -1;
+      if (pop) begin
+        stage_seqs[1]  = input_seqs.pop_front();
+        stage_cells[1] = input_cells.pop_front();
+      end
+    end
+    if (incoming_seq != 0) begin
+      input_seqs.push_back(incoming_seq);
+      input_cells.push_back(incoming_cell);
+      incoming_seq = 0;
+    end
   endfunction
 
   function automatic void track_commit_release();
@@ -843,13 +1012,21 @@ module scd_tb;
   end
 
   function automatic void monitor_edge();
+    bit hist_in_taken;
+    bit hist_out_taken;
+    bit vid_out_taken;
     check_handshake_source();
     check_held_outputs();
     check_ready_rules();
+    check_tracked_ports();
+    hist_in_taken  = hist_in_valid === 1'b1 && hist_in_ready === 1'b1;
+    hist_out_taken = hist_out_valid === 1'b1 && hist_out_ready === 1'b1;
+    vid_out_taken  = vid_out_valid === 1'b1 && vid_out_ready === 1'b1;
     if (vid_in_valid === 1'b1 && vid_in_ready === 1'b1) accept_beat();
-    if (hist_in_valid === 1'b1 && hist_in_ready === 1'b1) take_history_word();
-    if (hist_out_valid === 1'b1 && hist_out_ready === 1'b1) history_returned();
-    if (vid_out_valid === 1'b1 && vid_out_ready === 1'b1) video_out();
+    if (hist_in_taken) take_history_word();
+    if (hist_out_taken) history_returned();
+    if (vid_out_taken) video_out();
+    track_edge(vid_out_taken, hist_out_taken, hist_in_taken);
     while (consume_at.size() > 0 && consume_at[0] <= cycle) begin
       void'(consume_at.pop_front());
       hist_count--;
@@ -903,6 +1080,8 @@ module scd_tb;
     reinit_optional  = 0;
     reset_window     = 1;
     clk_released     = 0;
+    stall_made       = 0;
+    clear_pipeline();
     epoch++;
     hist_in_valid = 1'b0;
     hist_fire     = 1'b0;
@@ -1406,6 +1585,8 @@ module scd_tb;
       wait_drained();
       hist_count = 0;
       consume_at.delete();
+      clear_pipeline();
+      stall_made = 0;
     end
     epoch++;
     stall_free = on;
@@ -1558,6 +1739,37 @@ module scd_tb;
     snapshot_and_check();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Flagged header held by a stall
+  // ---------------------------------------------------------------------------
+
+  // The next header to take a pending set is held in the given stage, E10 to
+  // E17, until release_hold. A stall that takes effect in another stage is a
+  // fault of the advance rule or of the hold (Specification 4.2).
+  function automatic void hold_flagged_header(int stage);
+    hold_stage      = stage;
+    hold_from_seq   = beat_seq;
+    hold_stage_seen = 0;
+    hold_cycles     = 0;
+    hold_armed      = 1;
+  endfunction
+
+  function automatic void release_hold();
+    hold_armed = 0;
+    if (hold_stage_seen == 0) return;
+    holds_taken++;
+    if (hold_cycles > longest_hold) longest_hold = hold_cycles;
+    if (hold_stage_seen != hold_stage)
+      fail($sformatf("the stall took effect with the flagged header in E%0d, planned E%0d", hold_stage_seen,
+                     hold_stage));
+  endfunction
+
+  // Ports and Registers 4.4: a COMMIT decided after the release edge is
+  // accepted
+  task automatic wait_flag_release();
+    while (flag_seq > 0 && flag_release < 0) @(posedge clk);
+  endtask
+
   // R1: a new set at every header of back-to-back sweeps
   task automatic test_commits();
     bit error;
@@ -1569,7 +1781,15 @@ module scd_tb;
     for (int sweep = 0; sweep < 24; sweep++) begin
       wait (headers_seen > sweep);
       wait_cycles(LATENCY + 6);
+      wait_flag_release();
       command(CMD_COMMIT, 0, error);
+
+      // The next header takes the set and is held in E15 until the transfers
+      // of this sweep are done. The set then stays pending for the STATUS
+      // read and the second COMMIT, which must be rejected (Ports and
+      // Registers 4.4, 4.6), and with clk fast against pclk the sweeps cannot
+      // run ahead of the transfers.
+      hold_flagged_header(15);
       if (sweep % 3 == 1) begin
         wait_cycles(4);
         check_status(ST_PENDING, ST_PENDING);
@@ -1578,12 +1798,18 @@ module scd_tb;
       end else begin
         write_config(random_config(stim));
       end
+      release_hold();
     end
     wait_drained();
     wait_cycles(20);
     check_status(0, ST_PENDING);
+    $display("%s: flagged header held in E15 in %0d of 24 sweeps, for up to %0d cycles", test_name, holds_taken,
+             longest_hold);
 
+    // The flagged header is held until the STATUS read has completed, so
+    // that the set is pending at any clk period (Ports and Registers 4.4)
     step("commit in a 40-cycle gap of an open sweep");
+    set_stall_free(1);
     write_config(random_config(stim));
     stim.header(1);
     stim.cells_from(1, 0, 80, 0);
@@ -1592,9 +1818,13 @@ module scd_tb;
     wait_cell_index(79);
     wait_cycles(2);
     command(CMD_COMMIT, 0, error);
+    hold_flagged_header(15);
     check_status(ST_PENDING, ST_PENDING);
+    release_hold();
     wait_drained();
     snapshot_and_check();
+    $display("%s: %0d cycles and %0d beats checked against the tracked pipeline", test_name, tracked_cycles,
+             tracked_beats);
   endtask
 
   // R2: writes right behind a commit, headers at varied phases of it
@@ -2556,6 +2786,15 @@ module scd_tb;
     traffic_done  = 0;
     stale_state   = 1;
     stale_dirty   = 0;
+    stall_made    = 0;
+    flag_seq      = 0;
+    flag_release  = -1;
+    hold_armed    = 0;
+    hold_stage    = 0;
+    holds_taken   = 0;
+    longest_hold  = 0;
+    tracked_cycles = 0;
+    tracked_beats = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
