@@ -137,6 +137,12 @@ module scd_tb;
   localparam int MAX_ERRORS    = 8;
   localparam int STALL_LIMIT   = 20000;
   localparam real PCLK_NS      = 20.0;
+  localparam real EDGE_NS      = 0.0011;
+  localparam int RELEASE_EDGE  = 16;
+  localparam int DECIDE_EDGE   = 3;
+  localparam int FIRST_OFFSET  = -4;
+  localparam int LAST_OFFSET   = 3;
+  localparam int PROBE_ROUNDS  = 3;
 
   localparam bit [11:0] ADDR_COMMAND      = 12'h000;
   localparam bit [11:0] ADDR_STATUS       = 12'h004;
@@ -408,6 +414,17 @@ module scd_tb;
   int          hold_cycles;
   int          holds_taken;
   int          longest_hold;
+
+  // Deciding edge of the last COMMAND
+  real         clk_edge_ns;
+  real         clk_step_ns;
+  real         pclk_edge_ns;
+  real         setup_end_ns;
+  int          setup_edges;
+  int          decide_cycle;
+  bit          decide_ambiguous;
+  int          probe_count [int];
+  int          probes_ambiguous;
 
   // ===========================================================================
   // Messages, random numbers, watchdog
@@ -1002,8 +1019,32 @@ module scd_tb;
                      handshake_early[3:2], handshake_early[1:0], now[3:2], now[1:0]));
   endfunction
 
+  // The deciding edge of a COMMAND is the third clk edge after the pclk edge
+  // that ends its setup phase (Ports and Registers 4.4). Edges of the two
+  // clocks within 1 ps of each other leave the order open.
+  always @(posedge pclk) begin
+    pclk_edge_ns = $realtime;
+    if (presetn === 1'b1 && apb_psel === 1'b1 && apb_penable === 1'b0 && apb_pwrite === 1'b1
+        && apb_paddr[11:2] == ADDR_COMMAND[11:2]) begin
+      setup_end_ns     = $realtime;
+      setup_edges      = 0;
+      decide_cycle     = -1;
+      decide_ambiguous = $realtime - clk_edge_ns < EDGE_NS;
+    end
+  end
+
   always @(posedge clk) begin
     cycle++;
+    clk_step_ns = $realtime - clk_edge_ns;
+    clk_edge_ns = $realtime;
+    if (setup_edges < DECIDE_EDGE) begin
+      if ($realtime - setup_end_ns < EDGE_NS) begin
+        decide_ambiguous = 1;
+      end else begin
+        setup_edges++;
+        if (setup_edges == DECIDE_EDGE) decide_cycle = cycle;
+      end
+    end
     if (!checks_armed) begin
       if (!rst_n && cycle >= 3) checks_armed = 1;
     end else begin
@@ -1770,9 +1811,102 @@ module scd_tb;
     while (flag_seq > 0 && flag_release < 0) @(posedge clk);
   endtask
 
+  // Ports and Registers 4.4: a COMMIT while a set is pending is rejected
+  // when the release edge is its deciding edge or a later one
+  function automatic bit rejected_by_release();
+    return flag_release < 0 || decide_cycle <= flag_release;
+  endfunction
+
+  // An open sweep, a set pending for the next header, and another set in the
+  // shadow registers for a second COMMIT
+  task automatic pending_for_next_header(int carrier);
+    bit error;
+    while (set_outstanding) @(posedge clk);
+    write_config(random_config(stim));
+    stim.header(carrier);
+    stim.cells_from(carrier, 0, 20, 0);
+    wait_headers(1);
+    command(CMD_COMMIT, 0, error);
+    write_config(random_config(stim));
+    wait_plan_done();
+  endtask
+
+  // With no header accepted during a COMMAND transfer the order is not free
+  // (Ports and Registers 4.4), so one model state must remain
+  function automatic void check_single_state();
+    if (scoreboard.states.size() != 1)
+      fail($sformatf("%0d model states open after a COMMIT with no header in its transfer",
+                     scoreboard.states.size()));
+  endfunction
+
+  // The setup phase of the COMMIT ends on a pclk edge clear of the clk edges.
+  // The flagged header is then placed so that the deciding edge, the third
+  // clk edge after that pclk edge, falls target edges after the release edge,
+  // 16 edges after the header's transfer without stalls. The answer is judged
+  // from the edges that the monitor saw (Ports and Registers 4.4).
+  task automatic release_probe(int target, int carrier);
+    bit  error;
+    real period;
+    real setup;
+    real header_ns;
+    int  edge_before;
+    int  header_edge;
+    int  offset;
+    pending_for_next_header(carrier);
+
+    // Setup end and header edge
+    @(negedge clk);
+    period = clk_step_ns;
+    setup  = pclk_edge_ns;
+    do begin
+      setup      += PCLK_NS;
+      edge_before = cycle + int'($floor((setup - clk_edge_ns) / period));
+      header_edge = edge_before + DECIDE_EDGE - RELEASE_EDGE - target;
+      header_ns   = clk_edge_ns + (header_edge - cycle) * period;
+    end while (header_edge < cycle + 2 || setup - 15.0 < $realtime
+               || setup - (clk_edge_ns + (edge_before - cycle) * period) < EDGE_NS
+               || clk_edge_ns + (edge_before + 1 - cycle) * period - setup < EDGE_NS);
+
+    // The header is offered at the falling edge before its transfer, and the
+    // request reaches the APB master between the falling edges before the
+    // setup phase
+    fork
+      begin
+        #(header_ns - 0.75 * period - $realtime);
+        stim.header((carrier + 1) % CARRIERS);
+        stim.cells_from((carrier + 1) % CARRIERS, 0, 20);
+      end
+      begin
+        #(setup - 15.0 - $realtime);
+        command(CMD_COMMIT, -1, error);
+      end
+    join
+    wait_flag_release();
+    check_single_state();
+
+    // Ports and Registers 2.1: nothing holds vid_in_ready low here
+    if (flag_accept != header_edge)
+      fail($sformatf("flagged header accepted at edge %0d, planned %0d", flag_accept, header_edge));
+
+    // Judged against the exact rule, or left open by coinciding edges
+    offset = decide_cycle - flag_release;
+    if (decide_ambiguous) begin
+      probes_ambiguous++;
+    end else begin
+      if (!probe_count.exists(offset)) probe_count[offset] = 0;
+      probe_count[offset]++;
+      if (error != rejected_by_release())
+        fail($sformatf("COMMIT decided %0d edges after the release edge answered pslverr %0b", offset, error));
+    end
+
+    // The next sweep takes the second set if it was accepted
+    stim.sweep((carrier + 2) % CARRIERS, 12);
+  endtask
+
   // R1: a new set at every header of back-to-back sweeps
   task automatic test_commits();
-    bit error;
+    bit    error;
+    string counts;
     startup();
     set_stall_free(1);
     write_config(random_config(stim));
@@ -1822,6 +1956,25 @@ module scd_tb;
     check_status(ST_PENDING, ST_PENDING);
     release_hold();
     wait_drained();
+    snapshot_and_check();
+
+    step("COMMIT decided at each clk edge around the release edge");
+    set_stall_free(1);
+    for (int round = 0; round < PROBE_ROUNDS; round++)
+      for (int target = FIRST_OFFSET; target <= LAST_OFFSET; target++)
+        release_probe(target, (round + target + 8) % CARRIERS);
+    wait_drained();
+
+    // Every offset of the window probed
+    counts = "";
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      counts = {counts, $sformatf(" %0d:%0d", offset, probe_count.exists(offset) ? probe_count[offset] : 0)};
+      if (!probe_count.exists(offset))
+        fail($sformatf("no COMMIT decided %0d edges after the release edge", offset));
+    end
+    $display("%s: probes per offset of the deciding edge from the release edge:%s, %0d left open by coinciding edges",
+             test_name, counts, probes_ambiguous);
+
     snapshot_and_check();
     $display("%s: %0d cycles and %0d beats checked against the tracked pipeline", test_name, tracked_cycles,
              tracked_beats);
@@ -2795,6 +2948,13 @@ module scd_tb;
     longest_hold  = 0;
     tracked_cycles = 0;
     tracked_beats = 0;
+    clk_edge_ns   = 0.0;
+    clk_step_ns   = 0.0;
+    pclk_edge_ns  = 0.0;
+    setup_end_ns  = 0.0;
+    setup_edges   = DECIDE_EDGE;
+    decide_cycle  = -1;
+    probes_ambiguous = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
