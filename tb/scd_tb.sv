@@ -1805,6 +1805,11 @@ module scd_tb;
                      hold_stage));
   endfunction
 
+  task automatic wait_hold_taken();
+    for (int i = 0; i < 400 && hold_stage_seen == 0; i++) @(posedge clk);
+    if (hold_stage_seen == 0) fail("the flagged header was never held");
+  endtask
+
   // Ports and Registers 4.4: a COMMIT decided after the release edge is
   // accepted
   task automatic wait_flag_release();
@@ -1903,6 +1908,26 @@ module scd_tb;
     stim.sweep((carrier + 2) % CARRIERS, 12);
   endtask
 
+  // A withheld history word stops the pipeline with the flagged header in
+  // E15, E16 or E17 (Specification 4.2), and a COMMIT arrives during the
+  // stall. In E15 the set is still pending, from E16 on it has been released
+  // (Specification 4.5, Ports and Registers 4.4).
+  task automatic held_header_commit(int stage, int carrier);
+    bit error;
+    pending_for_next_header(carrier);
+    hold_flagged_header(stage);
+    stim.header((carrier + 1) % CARRIERS);
+    stim.cells_from((carrier + 1) % CARRIERS, 0, 30);
+    stim.sweep((carrier + 2) % CARRIERS, 12);
+    wait_hold_taken();
+    command(CMD_COMMIT, (stage <= 15) ? 1 : 0, error);
+    release_hold();
+    check_single_state();
+    if (!decide_ambiguous && error != rejected_by_release())
+      fail($sformatf("COMMIT with the flagged header held in E%0d answered pslverr %0b against its release edge",
+                     stage, error));
+  endtask
+
   // R1: a new set at every header of back-to-back sweeps
   task automatic test_commits();
     bit    error;
@@ -1975,6 +2000,10 @@ module scd_tb;
     $display("%s: probes per offset of the deciding edge from the release edge:%s, %0d left open by coinciding edges",
              test_name, counts, probes_ambiguous);
 
+    step("COMMIT with the flagged header held in E15, E16 and E17");
+    set_stall_free(1);
+    for (int stage = 15; stage <= 17; stage++) held_header_commit(stage, stage % CARRIERS);
+    wait_drained();
     snapshot_and_check();
     $display("%s: %0d cycles and %0d beats checked against the tracked pipeline", test_name, tracked_cycles,
              tracked_beats);
