@@ -137,6 +137,12 @@ module scd_tb;
   localparam int MAX_ERRORS    = 8;
   localparam int STALL_LIMIT   = 20000;
   localparam real PCLK_NS      = 20.0;
+  localparam real EDGE_NS      = 0.0011;
+  localparam int RELEASE_EDGE  = 16;
+  localparam int DECIDE_EDGE   = 3;
+  localparam int FIRST_OFFSET  = -4;
+  localparam int LAST_OFFSET   = 3;
+  localparam int PROBE_ROUNDS  = 3;
 
   localparam bit [11:0] ADDR_COMMAND      = 12'h000;
   localparam bit [11:0] ADDR_STATUS       = 12'h004;
@@ -380,6 +386,46 @@ module scd_tb;
   int          cut_cells;
   int          cut_cells_flagged;
 
+  // Pipeline tracked by beat number, 0 for a bubble
+  int          input_seqs [$];
+  int          input_cells [$];
+  int          stage_seqs [17];
+  int          stage_cells [17];
+  int          vid_out_seqs [$];
+  int          hist_in_words;
+  int          hist_out_words;
+  int          incoming_seq;
+  int          incoming_cell;
+  bit          stall_made;
+  int          tracked_cycles;
+  int          tracked_beats;
+
+  // Flagged header and its hold
+  int          cells_taken;
+  int          words_taken;
+  int          flag_seq;
+  int          flag_cells;
+  int          flag_accept;
+  int          flag_release;
+  bit          hold_armed;
+  int          hold_stage;
+  int          hold_from_seq;
+  int          hold_stage_seen;
+  int          hold_cycles;
+  int          holds_taken;
+  int          longest_hold;
+
+  // Deciding edge of the last COMMAND
+  real         clk_edge_ns;
+  real         clk_step_ns;
+  real         pclk_edge_ns;
+  real         setup_end_ns;
+  int          setup_edges;
+  int          decide_cycle;
+  bit          decide_ambiguous;
+  int          probe_count [int];
+  int          probes_ambiguous;
+
   // ===========================================================================
   // Messages, random numbers, watchdog
   // ===========================================================================
@@ -514,6 +560,17 @@ module scd_tb;
   // Video source, history fabric and sinks
   // ===========================================================================
 
+  // The word of the cell hold_stage - 9 beats behind the flagged header is
+  // withheld, so that the pipeline stops when that cell reaches E9 with the
+  // header in hold_stage (Specification 4.2). Only a header accepted after
+  // the hold was armed counts, so the header of an earlier set is never held.
+  function automatic bit word_withheld();
+    if (!hold_armed || flag_seq <= hold_from_seq) return 0;
+    if (words_taken != flag_cells + hold_stage - 10) return 0;
+    if (stall_free) stall_made = 1;
+    return 1;
+  endfunction
+
   function automatic void replan_history();
     beat_t offered;
     offered.header = vid_in_header;
@@ -522,6 +579,8 @@ module scd_tb;
     offered.gap    = 0;
     hist_return_cells.delete();
     stim.replan(vid_in_valid && !vid_fire, offered);
+    cells_taken = 0;
+    words_taken = 0;
   endfunction
 
   always @(negedge clk) if (stim != null) begin
@@ -560,7 +619,7 @@ module scd_tb;
     end
     if (!hist_in_valid) begin
       for (int k = 0; k < 4; k++) hist_in_data[32*k +: 32] = fabric_random.next_random();
-      if (stim.cells.size() > 0 && !hist_hold
+      if (stim.cells.size() > 0 && !hist_hold && !word_withheld()
           && (hist_stall_percent == 0 || !fabric_random.chance(hist_stall_percent))) begin
         hist_in_valid = 1'b1;
         hist_in_data  = hist_store[stim.cells[0]];
@@ -605,7 +664,15 @@ module scd_tb;
       scoreboard.header(frame_carrier, vid_in_data, vid_in_last);
       beat_records.push_back(record);
       accepted_beats++;
-      if (set_outstanding && set_carrier_seq < 0 && cycle > set_end_cycle) set_carrier_seq = beat_seq;
+      if (set_outstanding && set_carrier_seq < 0 && cycle > set_end_cycle) begin
+        set_carrier_seq = beat_seq;
+        flag_seq        = beat_seq;
+        flag_cells      = cells_taken;
+        flag_accept     = cycle;
+        flag_release    = -1;
+      end
+      incoming_seq  = beat_seq;
+      incoming_cell = -1;
       headers_seen++;
     end else if (!frame_open || frame_next >= CELLS) begin
       count_frame_errors++;
@@ -623,6 +690,9 @@ module scd_tb;
       if (vid_in_last) frame_open = 0;
       last_cell_index = index;
       cells_seen++;
+      cells_taken++;
+      incoming_seq  = beat_seq;
+      incoming_cell = index;
     end
     vid_fire = 1'b1;
   endfunction
@@ -637,6 +707,7 @@ module scd_tb;
     hist_return_cells.push_back(index);
     scoreboard.add_history(index, hist_in_data);
     hist_count++;
+    words_taken++;
     hist_fire = 1'b1;
   endfunction
 
@@ -653,7 +724,7 @@ module scd_tb;
       return;
     end
     record = cell_records.pop_front();
-    if (stall_free && record.epoch == epoch) begin
+    if (stall_free && !stall_made && record.epoch == epoch) begin
       if (cycle != record.cycle + 11)
         fail($sformatf("cell %0d returned its history %0d cycles after acceptance, expected 11",
                        record.index, cycle - record.cycle));
@@ -682,7 +753,7 @@ module scd_tb;
     end
     record  = beat_records.pop_front();
     latency = cycle - record.cycle;
-    if (stall_free && record.epoch == epoch) begin
+    if (stall_free && !stall_made && record.epoch == epoch) begin
       exact_latency++;
       if (latency != LATENCY)
         fail($sformatf("beat %0d latency %0d cycles without stalls, expected %0d", record.seq, latency, LATENCY));
@@ -750,7 +821,7 @@ module scd_tb;
     if (vid_in_ready === 1'b1 && interlock)
       fail($sformatf("vid_in_ready high while cell %0d was accepted %0d cycles ago",
                      frame_next, cycle - last_accept[frame_next]));
-    exact = stall_free && !reset_window && !reinit_window && rst_n;
+    exact = stall_free && !stall_made && !reset_window && !reinit_window && rst_n;
     if (exact) exact_ready++;
     if (exact && vid_in_ready !== !interlock)
       fail($sformatf("vid_in_ready %0b, expected %0b from the interlock rule (predicted cell %0d)",
@@ -763,7 +834,7 @@ module scd_tb;
     end
     if (reset_window && (!clk_released || cycle - release_cycle < INIT_CYCLES) && hist_in_ready !== 1'b0)
       fail("hist_in_ready high during reset or initialization");
-    if (stall_free && !reset_window && rst_n && hist_in_ready !== (hist_count < 2))
+    if (stall_free && !stall_made && !reset_window && rst_n && hist_in_ready !== (hist_count < 2))
       fail($sformatf("hist_in_ready %0b with %0d words in the input buffer", hist_in_ready, hist_count));
   endfunction
 
@@ -792,6 +863,121 @@ module scd_tb;
     hist_out_waiting = hist_out_valid === 1'b1 && hist_out_ready !== 1'b1;
     vid_out_offered  = video;
     hist_out_offered = hist_out_data;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Pipeline tracking (Specification 4.2 and 4.4)
+  // ---------------------------------------------------------------------------
+
+  function automatic void clear_pipeline();
+    input_seqs.delete();
+    input_cells.delete();
+    vid_out_seqs.delete();
+    foreach (stage_seqs[k]) begin
+      stage_seqs[k]  = 0;
+      stage_cells[k] = -1;
+    end
+    hist_in_words  = 0;
+    hist_out_words = 0;
+    incoming_seq   = 0;
+  endfunction
+
+  // 0 in the input buffer, 1 to 16 in E1 to E16, 17 in the vid_out buffer,
+  // 18 once it has left
+  function automatic int stage_of(int seq);
+    foreach (input_seqs[i]) if (input_seqs[i] == seq) return 0;
+    for (int k = 1; k <= 16; k++) if (stage_seqs[k] == seq) return k;
+    foreach (vid_out_seqs[i]) if (vid_out_seqs[i] == seq) return 17;
+    return 18;
+  endfunction
+
+  function automatic bit pipeline_advance();
+    return vid_out_seqs.size() < 2 && hist_out_words < 2 && (stage_cells[9] < 0 || hist_in_words > 0);
+  endfunction
+
+  // Interlock before acceptance
+  function automatic bit predicted_hazard();
+    if (!frame_open || frame_next >= CELLS) return 0;
+    foreach (input_cells[i]) if (input_cells[i] == frame_next) return 1;
+    for (int k = 1; k <= 7; k++) if (stage_cells[k] == frame_next) return 1;
+    return 0;
+  endfunction
+
+  // Interlock at entry to E1
+  function automatic bit head_blocked();
+    if (input_cells.size() == 0 || input_cells[0] < 0) return 0;
+    for (int k = 1; k <= 8; k++) if (stage_cells[k] == input_cells[0]) return 1;
+    return 0;
+  endfunction
+
+  // A deliberate stall voids the stall-free rules of Ports and Registers 1.6
+  // and 2.2 until the pipeline drains, so the ports are then compared with
+  // the tracked pipeline in every cycle (Ports and Registers 1.2, 1.5, 2.1)
+  function automatic void check_tracked_ports();
+    bit ready;
+    if (!stall_free || !stall_made || reset_window || reinit_window || !rst_n) return;
+    tracked_cycles++;
+    ready = input_seqs.size() < 2 && !predicted_hazard();
+    if (vid_out_valid !== (vid_out_seqs.size() > 0))
+      fail($sformatf("vid_out_valid %0b with %0d beats in the tracked vid_out buffer", vid_out_valid,
+                     vid_out_seqs.size()));
+    if (hist_out_valid !== (hist_out_words > 0))
+      fail($sformatf("hist_out_valid %0b with %0d words in the tracked hist_out buffer", hist_out_valid,
+                     hist_out_words));
+    if (hist_in_ready !== (hist_in_words < 2))
+      fail($sformatf("hist_in_ready %0b with %0d words in the tracked hist_in buffer", hist_in_ready,
+                     hist_in_words));
+    if (vid_in_ready !== ready)
+      fail($sformatf("vid_in_ready %0b, expected %0b with %0d beats in the tracked input buffer", vid_in_ready,
+                     ready, input_seqs.size()));
+  endfunction
+
+  function automatic void track_edge(bit vid_out_taken, bit hist_out_taken, bit hist_in_taken);
+    bit advance = pipeline_advance();
+    bit pop     = advance && input_seqs.size() > 0 && !head_blocked();
+    if (!advance && hold_armed && flag_seq > hold_from_seq && stage_cells[9] >= 0 && hist_in_words == 0) begin
+      hold_cycles++;
+      if (hold_stage_seen == 0) hold_stage_seen = stage_of(flag_seq);
+    end
+
+    // Port transfers, vid_out in the order of acceptance (Ports and Registers 1.4)
+    if (vid_out_taken && vid_out_seqs.size() > 0) begin
+      if (stall_free && stall_made) begin
+        tracked_beats++;
+        if (vid_out_seqs[0] != output_seq)
+          fail($sformatf("beat %0d on vid_out, beat %0d tracked at the head of its buffer", output_seq,
+                         vid_out_seqs[0]));
+      end
+      void'(vid_out_seqs.pop_front());
+    end
+    if (hist_out_taken && hist_out_words > 0) hist_out_words--;
+    if (hist_in_taken) hist_in_words++;
+
+    // Advance, the release edge being the one that loads the flagged header
+    // into E16 (Specification 4.5)
+    if (advance) begin
+      if (stage_seqs[16] != 0) vid_out_seqs.push_back(stage_seqs[16]);
+      if (stage_cells[9] >= 0) begin
+        hist_in_words--;
+        hist_out_words++;
+      end
+      if (flag_seq > 0 && stage_seqs[15] == flag_seq) flag_release = cycle;
+      for (int k = 16; k > 1; k--) begin
+        stage_seqs[k]  = stage_seqs[k-1];
+        stage_cells[k] = stage_cells[k-1];
+      end
+      stage_seqs[1]  = 0;
+      stage_cells[1] = -1;
+      if (pop) begin
+        stage_seqs[1]  = input_seqs.pop_front();
+        stage_cells[1] = input_cells.pop_front();
+      end
+    end
+    if (incoming_seq != 0) begin
+      input_seqs.push_back(incoming_seq);
+      input_cells.push_back(incoming_cell);
+      incoming_seq = 0;
+    end
   endfunction
 
   function automatic void track_commit_release();
@@ -833,8 +1019,32 @@ module scd_tb;
                      handshake_early[3:2], handshake_early[1:0], now[3:2], now[1:0]));
   endfunction
 
+  // The deciding edge of a COMMAND is the third clk edge after the pclk edge
+  // that ends its setup phase (Ports and Registers 4.4). Edges of the two
+  // clocks within 1 ps of each other leave the order open.
+  always @(posedge pclk) begin
+    pclk_edge_ns = $realtime;
+    if (presetn === 1'b1 && apb_psel === 1'b1 && apb_penable === 1'b0 && apb_pwrite === 1'b1
+        && apb_paddr[11:2] == ADDR_COMMAND[11:2]) begin
+      setup_end_ns     = $realtime;
+      setup_edges      = 0;
+      decide_cycle     = -1;
+      decide_ambiguous = $realtime - clk_edge_ns < EDGE_NS;
+    end
+  end
+
   always @(posedge clk) begin
     cycle++;
+    clk_step_ns = $realtime - clk_edge_ns;
+    clk_edge_ns = $realtime;
+    if (setup_edges < DECIDE_EDGE) begin
+      if ($realtime - setup_end_ns < EDGE_NS) begin
+        decide_ambiguous = 1;
+      end else begin
+        setup_edges++;
+        if (setup_edges == DECIDE_EDGE) decide_cycle = cycle;
+      end
+    end
     if (!checks_armed) begin
       if (!rst_n && cycle >= 3) checks_armed = 1;
     end else begin
@@ -843,13 +1053,21 @@ module scd_tb;
   end
 
   function automatic void monitor_edge();
+    bit hist_in_taken;
+    bit hist_out_taken;
+    bit vid_out_taken;
     check_handshake_source();
     check_held_outputs();
     check_ready_rules();
+    check_tracked_ports();
+    hist_in_taken  = hist_in_valid === 1'b1 && hist_in_ready === 1'b1;
+    hist_out_taken = hist_out_valid === 1'b1 && hist_out_ready === 1'b1;
+    vid_out_taken  = vid_out_valid === 1'b1 && vid_out_ready === 1'b1;
     if (vid_in_valid === 1'b1 && vid_in_ready === 1'b1) accept_beat();
-    if (hist_in_valid === 1'b1 && hist_in_ready === 1'b1) take_history_word();
-    if (hist_out_valid === 1'b1 && hist_out_ready === 1'b1) history_returned();
-    if (vid_out_valid === 1'b1 && vid_out_ready === 1'b1) video_out();
+    if (hist_in_taken) take_history_word();
+    if (hist_out_taken) history_returned();
+    if (vid_out_taken) video_out();
+    track_edge(vid_out_taken, hist_out_taken, hist_in_taken);
     while (consume_at.size() > 0 && consume_at[0] <= cycle) begin
       void'(consume_at.pop_front());
       hist_count--;
@@ -903,6 +1121,8 @@ module scd_tb;
     reinit_optional  = 0;
     reset_window     = 1;
     clk_released     = 0;
+    stall_made       = 0;
+    clear_pipeline();
     epoch++;
     hist_in_valid = 1'b0;
     hist_fire     = 1'b0;
@@ -1110,6 +1330,18 @@ module scd_tb;
     end
   endfunction
 
+  // Wait cycles of a COMMAND transfer with a bit set (Specification 5.1 and
+  // 5.2). The acknowledge rises at the sixth clk edge after the setup phase
+  // ends, the request falls at the third pclk edge after that, the
+  // acknowledge falls at the third clk edge after the request, and apb_pready
+  // rises at the third pclk edge after that. At 130 MHz the first crossing
+  // can take one pclk cycle less than the 8 of 115 MHz.
+  function automatic int command_waits(bit longest);
+    int rise = int'($floor((longest ? 6.0 : 5.0) * period_ns / PCLK_NS)) + 1;
+    int fall = int'($floor((longest ? 3.0 : 2.0) * period_ns / PCLK_NS)) + 1;
+    return rise + fall + 4;
+  endfunction
+
   function automatic void command_end(apb_request_t request, bit must_accept, int counts [3], bit error,
                                       int waits, bit abandoned, real start);
     bit [31:0] bits   = request.data;
@@ -1123,13 +1355,15 @@ module scd_tb;
     if (bits[2:0] != 3'd0 && !abandoned && !error && clk_reset_time > start && clk_reset_time < access + 4 * period_ns)
       fail($sformatf("COMMAND %0h completed without error, though rst_n fell %0.1f ns into its access phase",
                      bits, clk_reset_time - access));
-    if (bits[2:0] != 3'd0 && !abandoned && !error && clk_reset_time < start && pclk_settled(start) && waits < 8)
+    if (bits[2:0] != 3'd0 && !abandoned && !error && clk_reset_time < start && pclk_settled(start)
+        && waits < command_waits(0))
       fail($sformatf("COMMAND %0h completed after %0d wait cycles, too early to have been carried out", bits, waits));
     if (bits[2:0] == 3'd0 && !abandoned && (waits != 0 || error) && pclk_settled(start) && !reset_window)
       fail($sformatf("COMMAND %0h with no bit set took %0d wait cycles, pslverr %0b", bits, waits, error));
     if (bits[2:0] != 3'd0 && !abandoned && clk_side_idle(start) && clk_reset_time < start && pclk_settled(start)
-        && (waits < 8 || waits > 10))
-      fail($sformatf("COMMAND %0h held pready low for %0d cycles, expected 8 to 10", bits, waits));
+        && (waits < command_waits(0) || waits > command_waits(1) + 1))
+      fail($sformatf("COMMAND %0h held pready low for %0d cycles, expected %0d to %0d", bits, waits,
+                     command_waits(0), command_waits(1) + 1));
     if (bits[2:0] != 3'd0 && !abandoned && !rst_n && start > clk_reset_time + 4 * PCLK_NS
         && (waits != 0 || !error))
       fail($sformatf("COMMAND %0h during rst_n took %0d wait cycles, pslverr %0b", bits, waits, error));
@@ -1392,6 +1626,8 @@ module scd_tb;
       wait_drained();
       hist_count = 0;
       consume_at.delete();
+      clear_pipeline();
+      stall_made = 0;
     end
     epoch++;
     stall_free = on;
@@ -1544,9 +1780,158 @@ module scd_tb;
     snapshot_and_check();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Flagged header held by a stall
+  // ---------------------------------------------------------------------------
+
+  // The next header to take a pending set is held in the given stage, E10 to
+  // E17, until release_hold. A stall that takes effect in another stage is a
+  // fault of the advance rule or of the hold (Specification 4.2).
+  function automatic void hold_flagged_header(int stage);
+    hold_stage      = stage;
+    hold_from_seq   = beat_seq;
+    hold_stage_seen = 0;
+    hold_cycles     = 0;
+    hold_armed      = 1;
+  endfunction
+
+  function automatic void release_hold();
+    hold_armed = 0;
+    if (hold_stage_seen == 0) return;
+    holds_taken++;
+    if (hold_cycles > longest_hold) longest_hold = hold_cycles;
+    if (hold_stage_seen != hold_stage)
+      fail($sformatf("the stall took effect with the flagged header in E%0d, planned E%0d", hold_stage_seen,
+                     hold_stage));
+  endfunction
+
+  task automatic wait_hold_taken();
+    for (int i = 0; i < 400 && hold_stage_seen == 0; i++) @(posedge clk);
+    if (hold_stage_seen == 0) fail("the flagged header was never held");
+  endtask
+
+  // Ports and Registers 4.4: a COMMIT decided after the release edge is
+  // accepted
+  task automatic wait_flag_release();
+    while (flag_seq > 0 && flag_release < 0) @(posedge clk);
+  endtask
+
+  // Ports and Registers 4.4: a COMMIT while a set is pending is rejected
+  // when the release edge is its deciding edge or a later one
+  function automatic bit rejected_by_release();
+    return flag_release < 0 || decide_cycle <= flag_release;
+  endfunction
+
+  // An open sweep, a set pending for the next header, and another set in the
+  // shadow registers for a second COMMIT
+  task automatic pending_for_next_header(int carrier);
+    bit error;
+    while (set_outstanding) @(posedge clk);
+    write_config(random_config(stim));
+    stim.header(carrier);
+    stim.cells_from(carrier, 0, 20, 0);
+    wait_headers(1);
+    command(CMD_COMMIT, 0, error);
+    write_config(random_config(stim));
+    wait_plan_done();
+  endtask
+
+  // With no header accepted during a COMMAND transfer the order is not free
+  // (Ports and Registers 4.4), so one model state must remain
+  function automatic void check_single_state();
+    if (scoreboard.states.size() != 1)
+      fail($sformatf("%0d model states open after a COMMIT with no header in its transfer",
+                     scoreboard.states.size()));
+  endfunction
+
+  // The setup phase of the COMMIT ends on a pclk edge clear of the clk edges.
+  // The flagged header is then placed so that the deciding edge, the third
+  // clk edge after that pclk edge, falls target edges after the release edge,
+  // 16 edges after the header's transfer without stalls. The answer is judged
+  // from the edges that the monitor saw (Ports and Registers 4.4).
+  task automatic release_probe(int target, int carrier);
+    bit  error;
+    real period;
+    real setup;
+    real header_ns;
+    int  edge_before;
+    int  header_edge;
+    int  offset;
+    pending_for_next_header(carrier);
+
+    // Setup end and header edge
+    @(negedge clk);
+    period = clk_step_ns;
+    setup  = pclk_edge_ns;
+    do begin
+      setup      += PCLK_NS;
+      edge_before = cycle + int'($floor((setup - clk_edge_ns) / period));
+      header_edge = edge_before + DECIDE_EDGE - RELEASE_EDGE - target;
+      header_ns   = clk_edge_ns + (header_edge - cycle) * period;
+    end while (header_edge < cycle + 2 || setup - 15.0 < $realtime
+               || setup - (clk_edge_ns + (edge_before - cycle) * period) < EDGE_NS
+               || clk_edge_ns + (edge_before + 1 - cycle) * period - setup < EDGE_NS);
+
+    // The header is offered at the falling edge before its transfer, and the
+    // request reaches the APB master between the falling edges before the
+    // setup phase
+    fork
+      begin
+        #(header_ns - 0.75 * period - $realtime);
+        stim.header((carrier + 1) % CARRIERS);
+        stim.cells_from((carrier + 1) % CARRIERS, 0, 20);
+      end
+      begin
+        #(setup - 15.0 - $realtime);
+        command(CMD_COMMIT, -1, error);
+      end
+    join
+    wait_flag_release();
+    check_single_state();
+
+    // Ports and Registers 2.1: nothing holds vid_in_ready low here
+    if (flag_accept != header_edge)
+      fail($sformatf("flagged header accepted at edge %0d, planned %0d", flag_accept, header_edge));
+
+    // Judged against the exact rule, or left open by coinciding edges
+    offset = decide_cycle - flag_release;
+    if (decide_ambiguous) begin
+      probes_ambiguous++;
+    end else begin
+      if (!probe_count.exists(offset)) probe_count[offset] = 0;
+      probe_count[offset]++;
+      if (error != rejected_by_release())
+        fail($sformatf("COMMIT decided %0d edges after the release edge answered pslverr %0b", offset, error));
+    end
+
+    // The next sweep takes the second set if it was accepted
+    stim.sweep((carrier + 2) % CARRIERS, 12);
+  endtask
+
+  // A withheld history word stops the pipeline with the flagged header in
+  // E15, E16 or E17 (Specification 4.2), and a COMMIT arrives during the
+  // stall. In E15 the set is still pending, from E16 on it has been released
+  // (Specification 4.5, Ports and Registers 4.4).
+  task automatic held_header_commit(int stage, int carrier);
+    bit error;
+    pending_for_next_header(carrier);
+    hold_flagged_header(stage);
+    stim.header((carrier + 1) % CARRIERS);
+    stim.cells_from((carrier + 1) % CARRIERS, 0, 30);
+    stim.sweep((carrier + 2) % CARRIERS, 12);
+    wait_hold_taken();
+    command(CMD_COMMIT, (stage <= 15) ? 1 : 0, error);
+    release_hold();
+    check_single_state();
+    if (!decide_ambiguous && error != rejected_by_release())
+      fail($sformatf("COMMIT with the flagged header held in E%0d answered pslverr %0b against its release edge",
+                     stage, error));
+  endtask
+
   // R1: a new set at every header of back-to-back sweeps
   task automatic test_commits();
-    bit error;
+    bit    error;
+    string counts;
     startup();
     set_stall_free(1);
     write_config(random_config(stim));
@@ -1555,7 +1940,15 @@ module scd_tb;
     for (int sweep = 0; sweep < 24; sweep++) begin
       wait (headers_seen > sweep);
       wait_cycles(LATENCY + 6);
+      wait_flag_release();
       command(CMD_COMMIT, 0, error);
+
+      // The next header takes the set and is held in E15 until the transfers
+      // of this sweep are done. The set then stays pending for the STATUS
+      // read and the second COMMIT, which must be rejected (Ports and
+      // Registers 4.4, 4.6), and with clk fast against pclk the sweeps cannot
+      // run ahead of the transfers.
+      hold_flagged_header(15);
       if (sweep % 3 == 1) begin
         wait_cycles(4);
         check_status(ST_PENDING, ST_PENDING);
@@ -1564,12 +1957,18 @@ module scd_tb;
       end else begin
         write_config(random_config(stim));
       end
+      release_hold();
     end
     wait_drained();
     wait_cycles(20);
     check_status(0, ST_PENDING);
+    $display("%s: flagged header held in E15 in %0d of 24 sweeps, for up to %0d cycles", test_name, holds_taken,
+             longest_hold);
 
+    // The flagged header is held until the STATUS read has completed, so
+    // that the set is pending at any clk period (Ports and Registers 4.4)
     step("commit in a 40-cycle gap of an open sweep");
+    set_stall_free(1);
     write_config(random_config(stim));
     stim.header(1);
     stim.cells_from(1, 0, 80, 0);
@@ -1578,9 +1977,36 @@ module scd_tb;
     wait_cell_index(79);
     wait_cycles(2);
     command(CMD_COMMIT, 0, error);
+    hold_flagged_header(15);
     check_status(ST_PENDING, ST_PENDING);
+    release_hold();
     wait_drained();
     snapshot_and_check();
+
+    step("COMMIT decided at each clk edge around the release edge");
+    set_stall_free(1);
+    for (int round = 0; round < PROBE_ROUNDS; round++)
+      for (int target = FIRST_OFFSET; target <= LAST_OFFSET; target++)
+        release_probe(target, (round + target + 8) % CARRIERS);
+    wait_drained();
+
+    // Every offset of the window probed
+    counts = "";
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      counts = {counts, $sformatf(" %0d:%0d", offset, probe_count.exists(offset) ? probe_count[offset] : 0)};
+      if (!probe_count.exists(offset))
+        fail($sformatf("no COMMIT decided %0d edges after the release edge", offset));
+    end
+    $display("%s: probes per offset of the deciding edge from the release edge:%s, %0d left open by coinciding edges",
+             test_name, counts, probes_ambiguous);
+
+    step("COMMIT with the flagged header held in E15, E16 and E17");
+    set_stall_free(1);
+    for (int stage = 15; stage <= 17; stage++) held_header_commit(stage, stage % CARRIERS);
+    wait_drained();
+    snapshot_and_check();
+    $display("%s: %0d cycles and %0d beats checked against the tracked pipeline", test_name, tracked_cycles,
+             tracked_beats);
   endtask
 
   // R2: writes right behind a commit, headers at varied phases of it
@@ -2542,6 +2968,22 @@ module scd_tb;
     traffic_done  = 0;
     stale_state   = 1;
     stale_dirty   = 0;
+    stall_made    = 0;
+    flag_seq      = 0;
+    flag_release  = -1;
+    hold_armed    = 0;
+    hold_stage    = 0;
+    holds_taken   = 0;
+    longest_hold  = 0;
+    tracked_cycles = 0;
+    tracked_beats = 0;
+    clk_edge_ns   = 0.0;
+    clk_step_ns   = 0.0;
+    pclk_edge_ns  = 0.0;
+    setup_end_ns  = 0.0;
+    setup_edges   = DECIDE_EDGE;
+    decide_cycle  = -1;
+    probes_ambiguous = 0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
