@@ -1282,7 +1282,11 @@ module scd_tb;
     request.expect_error = expect_error;
     apb_queue.push_back(request);
     ticket = ++apb_issued;
-    wait (apb_completed >= ticket);
+
+    // Waits on a change of the count rather than on the comparison. The
+    // simulator inlines this task at every call site and would otherwise
+    // evaluate one comparison for each site in every scheduling pass.
+    while (apb_completed < ticket) @(apb_completed);
   endtask
 
   task automatic reg_write(bit [11:0] addr, bit [31:0] data);
@@ -1420,15 +1424,12 @@ module scd_tb;
 
   task automatic wait_headers(int count);
     int target = headers_seen + count;
-    wait (headers_seen >= target);
+    while (headers_seen < target) @(headers_seen);
   endtask
 
   task automatic wait_cell_index(int index);
-    int seen;
-    do begin
-      seen = cells_seen;
-      wait (cells_seen > seen);
-    end while (last_cell_index != index);
+    do @(cells_seen);
+    while (last_cell_index != index);
   endtask
 
   // ===========================================================================
