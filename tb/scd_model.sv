@@ -421,15 +421,16 @@ package scd_model_pkg;
       end
     endfunction
 
+    // A header accepted during a COMMIT transfer takes the set or leaves it
+    // pending (Ports and Registers 4.4). Both states are kept even where the
+    // set equals the one in use, because they answer a later COMMIT apart.
     function void apply_header(op_t op);
       scd_model grown [$];
       scd_model taker;
       scd_model state;
-      scd_cfg_t base;
       foreach (states[i]) begin
         state = states[i];
-        base  = state.pending_valid ? state.pending : state.cfg;
-        if (state.inflight_valid && !state.inflight_taken && state.inflight_cfg != base) begin
+        if (state.inflight_valid && !state.inflight_taken) begin
           taker = state.clone();
           forks++;
           taker.pending        = state.inflight_cfg;
