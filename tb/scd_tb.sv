@@ -129,14 +129,15 @@ module scd_tb;
   // Constants
   // ===========================================================================
 
-  localparam int LATENCY       = 18;
-  localparam int INIT_CYCLES   = 512;
-  localparam int REINIT_SLACK  = 48;
-  localparam int FETCH_SLACK   = 400;
-  localparam int APB_LIMIT     = 400;
-  localparam int MAX_ERRORS    = 8;
-  localparam int STALL_LIMIT   = 20000;
-  localparam real PCLK_NS      = 20.0;
+  localparam int     LATENCY      = 18;
+  localparam int     INIT_CYCLES  = 512;
+  localparam int     REINIT_SLACK = 48;
+  localparam int     FETCH_SLACK  = 400;
+  localparam int     APB_LIMIT    = 400;
+  localparam int     MAX_ERRORS   = 8;
+  localparam int     STALL_LIMIT  = 20000;
+  localparam real    PCLK_NS      = 20.0;
+  localparam longint PCLK_PS      = 20000;
 
   localparam bit [11:0] ADDR_COMMAND      = 12'h000;
   localparam bit [11:0] ADDR_STATUS       = 12'h004;
@@ -421,17 +422,18 @@ module scd_tb;
   // Clocks
   // ===========================================================================
 
+  int clk_period_ps;
+  int clk_high_ps;
+
   initial begin
-    int period_ps;
-    int high_ps;
     period_ns = 8.695;
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps = int'(period_ns * 1000.0);
-    high_ps   = period_ps / 2;
+    clk_period_ps = int'(period_ns * 1000.0);
+    clk_high_ps   = clk_period_ps / 2;
     clk = 1'b0;
     forever begin
-      #((period_ps - high_ps) / 1000.0) clk = 1'b1;
-      #(high_ps / 1000.0) clk = 1'b0;
+      #((clk_period_ps - clk_high_ps) / 1000.0) clk = 1'b1;
+      #(clk_high_ps / 1000.0) clk = 1'b0;
     end
   end
 
@@ -1110,6 +1112,34 @@ module scd_tb;
     end
   endfunction
 
+  // Wait cycles of a COMMAND over every phase of clk against the pclk edge
+  // that ends the setup phase. The clk side answers at the sixth clk edge
+  // after that edge and drops its acknowledge at the third after the
+  // request falls (Specification 5.2). The pclk side acts at the third pclk
+  // edge after each change, behind its synchronizer, and the master sees
+  // apb_pready one edge after it is raised (Specification 5.1, 5.3). At
+  // 7.692 ns a clk edge at most 4 ps after the end of the setup phase gives
+  // 7 wait cycles, one fewer than Ports and Registers 4.1 gives.
+  int command_waits_low;
+  int command_waits_high;
+
+  function automatic void command_wait_bounds();
+    longint answer;
+    longint drop;
+    longint fall;
+    longint waits;
+    command_waits_low  = 1 << 20;
+    command_waits_high = 0;
+    for (longint phase = 1; phase <= clk_period_ps; phase++) begin
+      answer = phase + 5 * clk_period_ps;
+      drop   = (answer / PCLK_PS + 3) * PCLK_PS;
+      fall   = phase + ((drop - phase) / clk_period_ps + 3) * clk_period_ps;
+      waits  = answer / PCLK_PS + (fall - drop) / PCLK_PS + 6;
+      if (waits < command_waits_low) command_waits_low = int'(waits);
+      if (waits > command_waits_high) command_waits_high = int'(waits);
+    end
+  endfunction
+
   function automatic void command_end(apb_request_t request, bit must_accept, int counts [3], bit error,
                                       int waits, bit abandoned, real start);
     bit [31:0] bits   = request.data;
@@ -1123,13 +1153,15 @@ module scd_tb;
     if (bits[2:0] != 3'd0 && !abandoned && !error && clk_reset_time > start && clk_reset_time < access + 4 * period_ns)
       fail($sformatf("COMMAND %0h completed without error, though rst_n fell %0.1f ns into its access phase",
                      bits, clk_reset_time - access));
-    if (bits[2:0] != 3'd0 && !abandoned && !error && clk_reset_time < start && pclk_settled(start) && waits < 8)
+    if (bits[2:0] != 3'd0 && !abandoned && !error && clk_reset_time < start && pclk_settled(start)
+        && waits < command_waits_low)
       fail($sformatf("COMMAND %0h completed after %0d wait cycles, too early to have been carried out", bits, waits));
     if (bits[2:0] == 3'd0 && !abandoned && (waits != 0 || error) && pclk_settled(start) && !reset_window)
       fail($sformatf("COMMAND %0h with no bit set took %0d wait cycles, pslverr %0b", bits, waits, error));
     if (bits[2:0] != 3'd0 && !abandoned && clk_side_idle(start) && clk_reset_time < start && pclk_settled(start)
-        && (waits < 8 || waits > 10))
-      fail($sformatf("COMMAND %0h held pready low for %0d cycles, expected 8 to 10", bits, waits));
+        && (waits < command_waits_low || waits > command_waits_high))
+      fail($sformatf("COMMAND %0h held pready low for %0d cycles, expected %0d to %0d", bits, waits,
+                     command_waits_low, command_waits_high));
     if (bits[2:0] != 3'd0 && !abandoned && !rst_n && start > clk_reset_time + 4 * PCLK_NS
         && (waits != 0 || !error))
       fail($sformatf("COMMAND %0h during rst_n took %0d wait cycles, pslverr %0b", bits, waits, error));
@@ -2564,6 +2596,9 @@ module scd_tb;
     presetn = 1'b0;
     void'($value$plusargs("period_ns=%f", period_ns));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    command_wait_bounds();
+    $display("%s: a COMMAND waits %0d to %0d pclk cycles at this clk period", test_name, command_waits_low,
+             command_waits_high);
     if (!(test_name inside {"workload", "stalls", "commits", "shadow", "resets", "reinit", "short", "half",
                             "framing", "registers", "last_cell", "last_count"})) begin
       fail($sformatf("no test named %s", test_name));
