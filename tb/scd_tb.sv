@@ -129,15 +129,16 @@ module scd_tb;
   // Constants
   // ===========================================================================
 
-  localparam int     LATENCY      = 18;
-  localparam int     INIT_CYCLES  = 512;
-  localparam int     REINIT_SLACK = 48;
-  localparam int     FETCH_SLACK  = 400;
-  localparam int     APB_LIMIT    = 400;
-  localparam int     MAX_ERRORS   = 8;
-  localparam int     STALL_LIMIT  = 20000;
-  localparam real    PCLK_NS      = 20.0;
-  localparam longint PCLK_PS      = 20000;
+  localparam int     LATENCY       = 18;
+  localparam int     INIT_CYCLES   = 512;
+  localparam int     REINIT_SLACK  = 48;
+  localparam int     FETCH_SLACK   = 400;
+  localparam int     APB_LIMIT     = 400;
+  localparam int     MAX_ERRORS    = 8;
+  localparam int     STALL_LIMIT   = 20000;
+  localparam real    PCLK_NS       = 20.0;
+  localparam real    PCLK_START_NS = 3.3;
+  localparam longint PCLK_PS       = 20000;
 
   localparam bit [11:0] ADDR_COMMAND      = 12'h000;
   localparam bit [11:0] ADDR_STATUS       = 12'h004;
@@ -261,6 +262,7 @@ module scd_tb;
   int unsigned seed;
   int          errors;
   real         period_ns;
+  real         reset_ns;
   real         watchdog_ns;
   int          cycle;
 
@@ -439,7 +441,7 @@ module scd_tb;
 
   initial begin
     pclk = 1'b0;
-    #(3.3);
+    #(PCLK_START_NS);
     forever begin
       #(PCLK_NS / 2.0) pclk = 1'b1;
       #(PCLK_NS / 2.0) pclk = 1'b0;
@@ -976,6 +978,7 @@ module scd_tb;
   int           apb_completed;
   bit           apb_error;
   bit [31:0]    apb_value;
+  int           apb_waits;
 
   always @(negedge pclk) if (stim != null) begin
     if (!apb_busy) begin
@@ -1287,6 +1290,7 @@ module scd_tb;
       apb_transfer(request.write, request.addr, request.data, rdata, error, waits, abandoned);
       apb_error = error;
       apb_value = rdata;
+      apb_waits = waits;
       case (request.kind)
         APB_COMMAND: command_end(request, must_accept, counts, error, waits, abandoned, start);
         APB_WRITE:   if (!abandoned) write_end(request, error, waits, start);
@@ -1695,14 +1699,10 @@ module scd_tb;
   endtask
 
   // Resets are applied between clock edges of both domains, and released
-  // 80 ns later, also clear of the edges, so that no edge sees them change.
+  // one reset length later, also clear of the edges, so that no edge sees
+  // them change
   task automatic wait_reset_moment();
-    real phase;
-    @(negedge clk);
-    #(0.6 + 0.1 * command_random.random_range(0, 15));
-    phase = $realtime - 3.3;
-    phase = phase - 10.0 * $floor(phase / 10.0);
-    if (phase < 0.4 || phase > 9.6) #(0.8);
+    #((reset_moment(now_ps(), now_ps() + 4 * PCLK_PS) - now_ps()) / 1000.0);
   endtask
 
   task automatic reset_pulse(int kind, real skew);
@@ -1712,7 +1712,7 @@ module scd_tb;
       begin
         if (kind != 1) assert_clk_reset();
         if (kind != 0) assert_pclk_reset();
-        #(80.0);
+        #(reset_ns);
         if (kind == 2 && skew > 0) begin
           release_clk_reset();
           #(skew);
@@ -1723,7 +1723,7 @@ module scd_tb;
         end
       end
       begin
-        #(80.0 + (kind == 2 ? skew : 0.0));
+        #(reset_ns + (kind == 2 ? skew : 0.0));
         if (kind == 1) reg_check(ADDR_COMB_RANK);
         else begin
           addr = command_random.chance(50) ? ADDR_OUTPUT : ADDR_INIT_DEV;
@@ -1733,18 +1733,11 @@ module scd_tb;
     join
   endtask
 
-  // Each sweep runs from the start of the access phase, or from the release
-  // of rst_n, until past the end of an undisturbed copy handshake
-  localparam int  COPY_OFFSETS   = 26;
-  localparam int  FETCH_OFFSETS  = 34;
-  localparam int  FETCH_COMMANDS = 16;
-  localparam real RESET_NS       = 80.0;
-
   // kind 0 is rst_n alone, 1 presetn alone, 2 both
   task automatic reset_once(int kind);
     if (kind != 1) assert_clk_reset();
     if (kind != 0) assert_pclk_reset();
-    #(RESET_NS);
+    #(reset_ns);
     if (kind != 0) release_pclk_reset();
     if (kind != 1) release_clk_reset();
   endtask
@@ -1769,47 +1762,337 @@ module scd_tb;
     if (kind != 0) check_config_registers();
   endtask
 
-  task automatic cut_command(int kind, int offset, bit [31:0] bits);
-    bit error;
-    int started;
+  // ===========================================================================
+  // Reset placement
+  // ===========================================================================
+
+  localparam longint EDGE_CLEAR_PS  = 400;
+  localparam longint MOMENT_STEP_PS = 50;
+
+  function automatic longint to_ps(real ns);
+    return longint'(ns * 1000.0);
+  endfunction
+
+  function automatic longint now_ps();
+    return to_ps($realtime);
+  endfunction
+
+  // Rising clk edges up to a time, and the time of rising edge number n
+  function automatic longint clk_edges(longint at);
+    longint first;
+    first = clk_period_ps - clk_high_ps;
+    if (at < first) return 0;
+    return (at - first) / clk_period_ps + 1;
+  endfunction
+
+  function automatic longint clk_edge_at(longint number);
+    return clk_period_ps - clk_high_ps + (number - 1) * clk_period_ps;
+  endfunction
+
+  // Rising pclk edges up to a time
+  function automatic longint pclk_edges(longint at);
+    longint first;
+    first = to_ps(PCLK_START_NS) + PCLK_PS / 2;
+    if (at < first) return 0;
+    return (at - first) / PCLK_PS + 1;
+  endfunction
+
+  function automatic longint nearer(longint distance, longint phase, longint edge_phase);
+    longint gap;
+    gap = phase > edge_phase ? phase - edge_phase : edge_phase - phase;
+    return gap < distance ? gap : distance;
+  endfunction
+
+  // Distance from a time to the nearest edge, rising or falling, of either clock
+  function automatic longint edge_distance(longint at);
+    longint clk_phase;
+    longint pclk_phase;
+    longint distance;
+    clk_phase  = at % clk_period_ps;
+    pclk_phase = (at - to_ps(PCLK_START_NS)) % (PCLK_PS / 2);
+    distance   = nearer(PCLK_PS, clk_phase, 0);
+    distance   = nearer(distance, clk_phase, clk_period_ps - clk_high_ps);
+    distance   = nearer(distance, clk_phase, clk_period_ps);
+    distance   = nearer(distance, pclk_phase, 0);
+    distance   = nearer(distance, pclk_phase, PCLK_PS / 2);
+    return distance;
+  endfunction
+
+  // The next falling pclk edge after a time
+  function automatic longint pclk_fall_after(longint at);
+    longint first;
+    first = to_ps(PCLK_START_NS) + PCLK_PS;
+    if (at < first) return first;
+    return first + ((at - first) / PCLK_PS + 1) * PCLK_PS;
+  endfunction
+
+  // Time from a moment to the next rising clk edge
+  function automatic longint clk_room(longint at);
+    return clk_edge_at(clk_edges(at) + 1) - at;
+  endfunction
+
+  // A random moment after from and before to at which a reset is asserted,
+  // and released after its length, clear of every edge of both clocks; -1 if the
+  // window has none. The release can also be asked to leave some room
+  // before the next rising clk edge, or to fall in the high half of pclk.
+  function automatic longint reset_moment(longint from, longint to, longint room = 0, bit high_half = 0);
+    longint moments [$];
+    longint release_at;
+    for (longint at = from + EDGE_CLEAR_PS; at < to; at += MOMENT_STEP_PS) begin
+      release_at = at + to_ps(reset_ns);
+      if (edge_distance(at) < EDGE_CLEAR_PS || edge_distance(release_at) < EDGE_CLEAR_PS) continue;
+      if (clk_room(release_at) < room) continue;
+      if (high_half && release_at < pclk_fall_after(release_at) - PCLK_PS / 2) continue;
+      moments.push_back(at);
+    end
+    if (moments.size() == 0) return -1;
+    return moments[command_random.random_range(0, moments.size() - 1)];
+  endfunction
+
+  task automatic reset_at(int kind, longint at);
+    #((at - now_ps()) / 1000.0);
+    reset_once(kind);
+  endtask
+
+  task automatic reset_clear(int kind, longint room = 0, bit high_half = 0);
+    reset_at(kind, reset_moment(now_ps(), now_ps() + 4 * PCLK_PS, room, high_half));
+  endtask
+
+  // A reset in clk cycle target after origin, counted in rising clk edges
+  // from origin, or in the setup phase before it for target -1. A window too
+  // short to hold a clear moment passes the reset to the next cycles, and
+  // hit returns the cycle that it fell in.
+  task automatic reset_in_cycle(int kind, longint origin, longint setup, int target, output int hit);
+    longint base;
+    longint from;
+    longint to;
+    longint at;
+    base = clk_edges(origin);
+    from = target < 0 ? setup : target == 0 ? origin : clk_edge_at(base + target);
+    to   = target < 0 ? origin : clk_edge_at(base + target + 1);
+    at   = reset_moment(from, to);
+    if (at < 0) at = reset_moment(to, to + 3 * clk_period_ps);
+    reset_at(kind, at);
+    hit = at < origin ? -1 : int'(clk_edges(at) - base);
+  endtask
+
+  // ===========================================================================
+  // Reset sweeps across the copy handshakes
+  // ===========================================================================
+
+  localparam int     SWEEP_PASSES = 4;
+  localparam longint ROOM_PS      = 2500;
+
+  string reset_names [3] = '{"rst_n alone", "presetn alone", "both resets"};
+  bit    sweep_hits [string];
+
+  // Measured on undisturbed transfers: the cycle of the completion edge and
+  // the last cycle of the idle pclk cycle after it
+  int    copy_complete;
+  int    copy_last;
+  int    fetch_complete;
+  int    fetch_last;
+  int    fetch_pclk_complete;
+  int    fetch_pclk_last;
+  int    sweep_margin;
+
+  function automatic string hit_key(string sweep, int kind, int cycle);
+    return $sformatf("%s/%0d/%0d", sweep, kind, cycle);
+  endfunction
+
+  function automatic bit was_hit(string sweep, int kind, int cycle);
+    return sweep_hits.exists(hit_key(sweep, kind, cycle));
+  endfunction
+
+  // One line for each kind with the cycles that it hit, against the
+  // transfer's cycles from first to last, each of which must be hit
+  function automatic void report_sweep(string sweep, string what, string kind_name, int kind, int first,
+                                       string unit, int complete, int last);
+    int    low;
+    int    high;
+    string lead;
+    string missing;
+    low     = last + 100;
+    high    = first - 100;
+    missing = "";
+    for (int cycle = first - 1; cycle <= last + 4 * sweep_margin; cycle++) begin
+      if (!was_hit(sweep, kind, cycle)) continue;
+      if (cycle < low) low = cycle;
+      if (cycle > high) high = cycle;
+    end
+    for (int cycle = first; cycle <= last; cycle++)
+      if (!was_hit(sweep, kind, cycle)) missing = {missing, $sformatf(" %0d", cycle)};
+    lead = "";
+    if (low < 0) begin
+      lead = "the setup phase and ";
+      low  = 0;
+    end
+    $display("%s: %s, %s hit %s%s cycles %0d to %0d; undisturbed, it completes in cycle %0d and is idle to %0d",
+             test_name, what, kind_name, lead, unit, low, high, complete, last);
+    if (missing != "")
+      fail($sformatf("%s, %s missed %s cycles%s", what, kind_name, unit, missing));
+  endfunction
+
+  // Undisturbed COMMAND copies of both kinds of the sweep. Their setup
+  // phases start 11 pclk cycles apart, so that the ends of the setup phases
+  // fall at spread phases of clk. Cycles count rising clk edges after the
+  // pclk edge that ends the setup phase.
+  task automatic time_commands(int count);
+    bit        error;
+    bit [31:0] bits;
+    longint    setup;
+    longint    origin;
+    longint    done;
+    int        low;
+    int        complete;
+    low   = 1 << 20;
+    setup = pclk_fall_after(now_ps() + PCLK_PS);
+    for (int i = 0; i < count; i++) begin
+      bits = (i % 4 == 3) ? CMD_REINIT | CMD_SNAPSHOT : CMD_COMMIT | CMD_SNAPSHOT;
+      while (setup - 2000 < now_ps()) setup += PCLK_PS;
+      #((setup - 2000 - now_ps()) / 1000.0);
+      command(bits, -1, error);
+      done     = now_ps();
+      origin   = to_ps(apb_setup_time + PCLK_NS / 2.0);
+      complete = int'(clk_edges(done) - clk_edges(origin));
+      if (complete < low) low = complete;
+      if (complete > copy_complete) copy_complete = complete;
+      if (int'(clk_edges(done + PCLK_PS) - clk_edges(origin)) > copy_last)
+        copy_last = int'(clk_edges(done + PCLK_PS) - clk_edges(origin));
+      if (bits[1]) wait_ready();
+      setup += 11 * PCLK_PS;
+    end
+    $display("%s: %0d undisturbed COMMAND copies completed in clk cycles %0d to %0d after the setup phase",
+             test_name, count, low, copy_complete);
+  endtask
+
+  // The copy after rst_n holds configuration writes until it has finished
+  // (Ports and Registers 4.4), so the first write that waits marks its end.
+  // Each write gives the shadow register its own value, so that the copy
+  // takes the same set whichever write it meets. Each copy is cut off by
+  // the next rst_n as soon as its write completes.
+  task automatic time_fetches(int count);
+    longint origin;
+    longint done;
+    int     tries;
+    int     low;
+    int     complete;
+    low = 1 << 20;
+    for (int i = 0; i < count; i++) begin
+      reset_clear(0);
+      origin = now_ps();
+      tries  = 0;
+      do begin
+        reg_write(ADDR_COMB_RANK, config_register(shadow, ADDR_COMB_RANK));
+        tries++;
+      end while (apb_waits == 0 && tries < 40);
+      done = now_ps();
+      if (apb_waits == 0) fail("no register write was held by the copy after rst_n");
+      complete = int'(clk_edges(done) - clk_edges(origin));
+      if (complete < low) low = complete;
+      if (complete > fetch_complete) fetch_complete = complete;
+      if (int'(clk_edges(done + PCLK_PS) - clk_edges(origin)) > fetch_last)
+        fetch_last = int'(clk_edges(done + PCLK_PS) - clk_edges(origin));
+      if (int'(pclk_edges(done) - pclk_edges(origin)) > fetch_pclk_complete)
+        fetch_pclk_complete = int'(pclk_edges(done) - pclk_edges(origin));
+    end
+    fetch_pclk_last = fetch_pclk_complete + 1;
+    check_recovery(0);
+    $display("%s: %0d copies after rst_n released their held write in clk cycles %0d to %0d after the release",
+             test_name, count, low, fetch_complete);
+  endtask
+
+  // Cycle 0 needs room for a clear moment between the end of the setup
+  // phase and the next rising clk edge, so its command waits for such a phase
+  task automatic cut_command(int kind, int target, bit [31:0] bits);
+    bit     error;
+    int     started;
+    int     hit;
+    longint setup;
+    longint origin;
     wait_cycles(command_random.random_range(20, 200));
     write_config(random_config(command_random));
     commit_until_accepted();
     while (set_outstanding) @(posedge clk);
     write_config(random_config(command_random));
+    if (target == 0) begin
+      setup = pclk_fall_after(now_ps() + 4000);
+      while (clk_room(setup + PCLK_PS / 2) < ROOM_PS) setup += PCLK_PS;
+      #((setup - 2000 - now_ps()) / 1000.0);
+    end
     started = apb_started;
     fork
       command(bits, -1, error);
       begin
         wait (apb_started > started);
-        #(apb_setup_time + PCLK_NS / 2.0 + offset * period_ns - $realtime);
-        wait_reset_moment();
-        reset_once(kind);
+        origin = to_ps(apb_setup_time + PCLK_NS / 2.0);
+        reset_in_cycle(kind, origin, to_ps(apb_setup_time), target, hit);
+        sweep_hits[hit_key("copy", kind, hit)] = 1;
       end
     join
     check_recovery(kind);
   endtask
 
-  task automatic cut_fetch(int kind, int offset);
+  task automatic cut_fetch(int kind, int target);
+    int hit;
     wait_cycles(command_random.random_range(20, 200));
     random_shadow_writes(2);
-    wait_reset_moment();
-    reset_once(0);
-    #(offset * period_ns);
-    wait_reset_moment();
-    reset_once(kind);
+    reset_clear(0, target == 0 ? ROOM_PS : 0);
+    reset_in_cycle(kind, now_ps(), 0, target, hit);
+    sweep_hits[hit_key("fetch", kind, hit)] = 1;
     check_recovery(kind);
   endtask
 
-  task automatic command_behind_fetch(int offset, bit [31:0] bits);
-    bit error;
+  // The setup phase starts at the falling pclk edge after target rising
+  // edges from the release of rst_n. For cycle 0 the release falls while
+  // pclk is high, so that such a falling edge exists.
+  task automatic command_behind_fetch(int target, bit [31:0] bits);
+    bit     error;
+    longint origin;
+    longint setup;
     wait_cycles(command_random.random_range(20, 200));
     random_shadow_writes(2);
-    wait_reset_moment();
-    reset_once(0);
-    #(offset * PCLK_NS);
+    reset_clear(0, 0, target == 0);
+    origin = now_ps();
+    setup  = to_ps(PCLK_START_NS) + PCLK_PS * (target + pclk_edges(origin));
+    if (setup <= origin) setup += PCLK_PS;
+    if (setup - 2000 > now_ps()) #((setup - 2000 - now_ps()) / 1000.0);
     command(bits, -1, error);
+    sweep_hits[hit_key("command", 0, int'(pclk_edges(to_ps(apb_setup_time)) - pclk_edges(origin)))] = 1;
     check_recovery(0);
+  endtask
+
+  // Each sweep places one reset in every cycle of an undisturbed transfer
+  // and a margin of one pclk cycle past its idle cycle, then repeats the
+  // cycles that a short window passed on
+  task automatic sweep_copy();
+    for (int pass = 0; pass < SWEEP_PASSES; pass++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int target = -1; target <= copy_last + sweep_margin; target++)
+          if (pass == 0 || (target <= copy_last && !was_hit("copy", kind, target)))
+            cut_command(kind, target, ((target + seed) % 2 == 0) ? CMD_COMMIT | CMD_SNAPSHOT
+                                                                 : CMD_REINIT | CMD_SNAPSHOT);
+    for (int kind = 0; kind < 3; kind++)
+      report_sweep("copy", "COMMAND copy", reset_names[kind], kind, -1, "clk", copy_complete, copy_last);
+  endtask
+
+  task automatic sweep_fetch();
+    for (int pass = 0; pass < SWEEP_PASSES; pass++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int target = 0; target <= fetch_last + sweep_margin; target++)
+          if (pass == 0 || (target <= fetch_last && !was_hit("fetch", kind, target))) cut_fetch(kind, target);
+    for (int kind = 0; kind < 3; kind++)
+      report_sweep("fetch", "copy after rst_n", reset_names[kind], kind, 0, "clk", fetch_complete, fetch_last);
+  endtask
+
+  task automatic sweep_commands();
+    for (int pass = 0; pass < SWEEP_PASSES; pass++)
+      for (int target = 0; target <= fetch_pclk_last + 1; target++)
+        if (pass == 0 || (target <= fetch_pclk_last && !was_hit("command", 0, target)))
+          command_behind_fetch(target, ((target + seed) % 2 == 0) ? CMD_REINIT | CMD_SNAPSHOT
+                                                                  : CMD_COMMIT | CMD_SNAPSHOT);
+    report_sweep("command", "copy after rst_n", "COMMAND setup phases", 0, 0, "pclk", fetch_pclk_complete,
+                 fetch_pclk_last);
   endtask
 
   task automatic test_resets();
@@ -1849,19 +2132,19 @@ module scd_tb;
       if (kind != 0) check_config_registers();
     end
 
+    step("undisturbed copies at this clk period");
+    sweep_margin = int'((PCLK_PS + clk_period_ps - 1) / clk_period_ps);
+    time_commands(16);
+    time_fetches(40);
+
     step("each reset at every clk cycle of a COMMAND copy");
-    for (int reset_kind = 0; reset_kind < 3; reset_kind++)
-      for (int offset = 0; offset < COPY_OFFSETS; offset++)
-        cut_command(reset_kind, offset,
-                    ((offset + seed) % 2 == 0) ? CMD_COMMIT | CMD_SNAPSHOT : CMD_REINIT | CMD_SNAPSHOT);
+    sweep_copy();
 
     step("each reset at every clk cycle of the copy after rst_n");
-    for (int reset_kind = 0; reset_kind < 3; reset_kind++)
-      for (int offset = 0; offset < FETCH_OFFSETS; offset++) cut_fetch(reset_kind, offset);
+    sweep_fetch();
 
     step("a COMMAND at every pclk cycle of the copy after rst_n");
-    for (int offset = 0; offset < FETCH_COMMANDS; offset++)
-      command_behind_fetch(offset, ((offset + seed) % 2 == 0) ? CMD_REINIT | CMD_SNAPSHOT : CMD_COMMIT | CMD_SNAPSHOT);
+    sweep_commands();
 
     step("commands rejected while rst_n is held");
     wait_cycles(50);
@@ -2172,7 +2455,7 @@ module scd_tb;
     wait_cycles(30);
     #(2.1);
     assert_pclk_reset();
-    #(80.0);
+    #(reset_ns);
     release_pclk_reset();
     wait_cycles(12);
     check_config_registers();
@@ -2597,6 +2880,10 @@ module scd_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     command_wait_bounds();
+
+    // Each reset lasts 4 cycles of the slower clock, the minimum of Ports
+    // and Registers 5.1
+    reset_ns = 4.0 * (period_ns > PCLK_NS ? period_ns : PCLK_NS);
     $display("%s: a COMMAND waits %0d to %0d pclk cycles at this clk period", test_name, command_waits_low,
              command_waits_high);
     if (!(test_name inside {"workload", "stalls", "commits", "shadow", "resets", "reinit", "short", "half",
