@@ -1426,6 +1426,12 @@ module scd_tb;
     while (reset_window || reinit_window) @(posedge clk);
   endtask
 
+  // STATUS follows the clk domain within three pclk cycles (Ports and
+  // Registers 4.6), however fast clk runs
+  task automatic wait_status_lag();
+    repeat (3) @(posedge pclk);
+  endtask
+
   task automatic set_stall_free(bit on);
     if (on) begin
       vid_out_hold = 0;
@@ -1453,7 +1459,7 @@ module scd_tb;
     release_clk_reset();
     wait_ready();
     read_params();
-    wait_cycles(12);
+    wait_status_lag();
     check_status(0, 32'hf);
     check_config_registers();
   endtask
@@ -1623,6 +1629,7 @@ module scd_tb;
   // R2: writes right behind a commit, headers at varied phases of it
   task automatic test_shadow();
     bit       error;
+    int       cells;
     scd_cfg_t next;
     startup();
     set_stall_free(1);
@@ -1644,9 +1651,15 @@ module scd_tb;
     stim.sweep(1, 30);
     wait_drained();
 
+    // The second header comes one cycle after the first sweep's last cell.
+    // The sweep is long enough for that header to follow a COMMIT started at
+    // phase 0 after it has completed and the bus is idle again, and the
+    // phases run past the header (Ports and Registers 4.4).
     step("header at every phase of the commit");
-    for (int phase = 0; phase < 48; phase++) begin
-      stim.sweep(phase % 4, 40);
+    cells = int'((command_waits_high + 4) * PCLK_NS / period_ns) + 1;
+    if (cells < 40) cells = 40;
+    for (int phase = 0; phase < cells + 8; phase++) begin
+      stim.sweep(phase % 4, cells);
       stim.sweep((phase + 1) % 4, 20);
       wait_headers(1);
       wait_cycles(phase);
@@ -1655,16 +1668,21 @@ module scd_tb;
       wait_drained();
     end
 
+    // The sweep stays open until the second COMMIT has been answered, so
+    // that the first set is still pending however long the register writes
+    // take at this clk period (Ports and Registers 4.4)
     step("a second commit while the first is pending");
     commit_until_accepted();
-    stim.sweep(2, 300);
-    stim.sweep(3, 50);
+    stim.header(2);
+    stim.cells_from(2, 0, 300, 0);
     wait_headers(1);
     wait_cycles(5);
     command(CMD_COMMIT, 0, error);
     write_config(random_config(stim));
     command(CMD_COMMIT, 1, error);
     check_status(ST_PENDING, ST_PENDING);
+    stim.cells_from(2, 300, 1);
+    stim.sweep(3, 50);
     wait_headers(1);
     wait_cycles(LATENCY + 8);
     command(CMD_COMMIT, 0, error);
@@ -2418,22 +2436,28 @@ module scd_tb;
     snapshot_and_check();
     if (count_detections == 0) fail("no detection in the register test traffic");
 
+    // The sweep stays open until STATUS has been read, so that the set is
+    // pending however long the register writes take at this clk period
+    // (Ports and Registers 4.4)
     step("pending commit seen in status, reinit and init_busy");
-    stim.sweep(3, 400);
+    stim.header(3);
+    stim.cells_from(3, 0, 400, 0);
     wait_headers(1);
     write_config(random_config(stim));
     command(CMD_COMMIT | CMD_SNAPSHOT, 0, error);
     wait_cycles(6);
     check_status(ST_PENDING, ST_PENDING);
     check_counters();
+    stim.cells_from(3, 400, 1);
     wait_drained();
     wait_cycles(20);
+    wait_status_lag();
     check_status(0, ST_PENDING);
     command(CMD_REINIT | CMD_SNAPSHOT, 0, error);
     wait_cycles(100);
     check_status(ST_INIT_BUSY, ST_INIT_BUSY);
     wait_ready();
-    wait_cycles(16);
+    wait_status_lag();
     check_status(0, ST_INIT_BUSY);
     stim.sweep(0, 100);
     wait_drained();
@@ -2477,11 +2501,13 @@ module scd_tb;
     command(CMD_SNAPSHOT, 1, error);
     write_config(random_config(stim));
     check_config_registers();
+    // Half the initialization's 512 cycles after the release, in clk cycles
+    // at any period (Ports and Registers 5.2, 5.3)
     release_clk_reset();
-    #(2500.0);
+    wait_cycles(INIT_CYCLES / 2);
     check_status(ST_INIT_BUSY, ST_INIT_BUSY | ST_CLK_RESET);
     wait_ready();
-    wait_cycles(16);
+    wait_status_lag();
     check_status(0, ST_INIT_BUSY | ST_CLK_RESET | ST_STALE);
     check_counters();
     stim.sweep(2, 100);
@@ -2556,7 +2582,7 @@ module scd_tb;
     wait_reset_moment();
     reset_once(2);
     wait_ready();
-    wait_cycles(12);
+    wait_status_lag();
     check_status(0, 32'hf);
     check_config_registers();
   endtask
