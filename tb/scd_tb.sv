@@ -1785,7 +1785,8 @@ module scd_tb;
   // ===========================================================================
 
   localparam longint EDGE_CLEAR_PS  = 400;
-  localparam longint MOMENT_STEP_PS = 50;
+  localparam longint CLOSE_CLEAR_PS = 50;
+  localparam longint MOMENT_STEP_PS = 25;
 
   function automatic longint to_ps(real ns);
     return longint'(ns * 1000.0);
@@ -1850,21 +1851,28 @@ module scd_tb;
   endfunction
 
   // A random moment after from and before to at which a reset is asserted,
-  // and released after its length, clear of every edge of both clocks; -1 if the
-  // window has none. The release can also be asked to leave some room
-  // before the next rising clk edge, or to fall in the high half of pclk.
+  // and released after its length, clear of every edge of both clocks; -1 if
+  // the window has none. A window too short for 400 ps of clearance takes
+  // 50 ps, which still keeps every edge apart from the reset in simulation.
+  // The release can also be asked to leave some room before the next rising
+  // clk edge, or to fall in the high half of pclk.
   function automatic longint reset_moment(longint from, longint to, longint room = 0, bit high_half = 0);
     longint moments [$];
     longint release_at;
-    for (longint at = from + EDGE_CLEAR_PS; at < to; at += MOMENT_STEP_PS) begin
-      release_at = at + to_ps(reset_ns);
-      if (edge_distance(at) < EDGE_CLEAR_PS || edge_distance(release_at) < EDGE_CLEAR_PS) continue;
-      if (clk_room(release_at) < room) continue;
-      if (high_half && release_at < pclk_fall_after(release_at) - PCLK_PS / 2) continue;
-      moments.push_back(at);
+    longint clearance;
+    clearance = EDGE_CLEAR_PS;
+    repeat (2) begin
+      for (longint at = from + clearance; at < to; at += MOMENT_STEP_PS) begin
+        release_at = at + to_ps(reset_ns);
+        if (edge_distance(at) < clearance || edge_distance(release_at) < clearance) continue;
+        if (clk_room(release_at) < room) continue;
+        if (high_half && release_at < pclk_fall_after(release_at) - PCLK_PS / 2) continue;
+        moments.push_back(at);
+      end
+      if (moments.size() > 0) return moments[command_random.random_range(0, moments.size() - 1)];
+      clearance = CLOSE_CLEAR_PS;
     end
-    if (moments.size() == 0) return -1;
-    return moments[command_random.random_range(0, moments.size() - 1)];
+    return -1;
   endfunction
 
   task automatic reset_at(int kind, longint at);
@@ -1873,7 +1881,10 @@ module scd_tb;
   endtask
 
   task automatic reset_clear(int kind, longint room = 0, bit high_half = 0);
-    reset_at(kind, reset_moment(now_ps(), now_ps() + 4 * PCLK_PS, room, high_half));
+    longint at;
+    at = reset_moment(now_ps(), now_ps() + 4 * PCLK_PS, room, high_half);
+    if (at < 0) at = reset_moment(now_ps(), now_ps() + 4 * PCLK_PS);
+    reset_at(kind, at);
   endtask
 
   // A reset in clk cycle target after origin, counted in rising clk edges
@@ -1889,7 +1900,7 @@ module scd_tb;
     from = target < 0 ? setup : target == 0 ? origin : clk_edge_at(base + target);
     to   = target < 0 ? origin : clk_edge_at(base + target + 1);
     at   = reset_moment(from, to);
-    if (at < 0) at = reset_moment(to, to + 3 * clk_period_ps);
+    if (at < 0) at = reset_moment(to, to + 3 * clk_period_ps + PCLK_PS);
     reset_at(kind, at);
     hit = at < origin ? -1 : int'(clk_edges(at) - base);
   endtask
@@ -1898,8 +1909,7 @@ module scd_tb;
   // Reset sweeps across the copy handshakes
   // ===========================================================================
 
-  localparam int     SWEEP_PASSES = 4;
-  localparam longint ROOM_PS      = 2500;
+  localparam int SWEEP_PASSES = 4;
 
   string reset_names [3] = '{"rst_n alone", "presetn alone", "both resets"};
   bit    sweep_hits [string];
@@ -2021,12 +2031,15 @@ module scd_tb;
   endtask
 
   // Cycle 0 needs room for a clear moment between the end of the setup
-  // phase and the next rising clk edge, so its command waits for such a phase
+  // phase and the next rising clk edge, so its command waits for the phase
+  // with the most room in the next 64 pclk cycles, or for the first with a
+  // third of a clk period
   task automatic cut_command(int kind, int target, bit [31:0] bits);
     bit     error;
     int     started;
     int     hit;
     longint setup;
+    longint best;
     longint origin;
     wait_cycles(command_random.random_range(20, 200));
     write_config(random_config(command_random));
@@ -2035,8 +2048,12 @@ module scd_tb;
     write_config(random_config(command_random));
     if (target == 0) begin
       setup = pclk_fall_after(now_ps() + 4000);
-      while (clk_room(setup + PCLK_PS / 2) < ROOM_PS) setup += PCLK_PS;
-      #((setup - 2000 - now_ps()) / 1000.0);
+      best  = setup;
+      for (int i = 0; i < 64 && clk_room(best + PCLK_PS / 2) < clk_period_ps / 3; i++) begin
+        if (clk_room(setup + PCLK_PS / 2) > clk_room(best + PCLK_PS / 2)) best = setup;
+        setup += PCLK_PS;
+      end
+      #((best - 2000 - now_ps()) / 1000.0);
     end
     started = apb_started;
     fork
@@ -2055,7 +2072,7 @@ module scd_tb;
     int hit;
     wait_cycles(command_random.random_range(20, 200));
     random_shadow_writes(2);
-    reset_clear(0, target == 0 ? ROOM_PS : 0);
+    reset_clear(0, target == 0 ? clk_period_ps / 3 : 0);
     reset_in_cycle(kind, now_ps(), 0, target, hit);
     sweep_hits[hit_key("fetch", kind, hit)] = 1;
     check_recovery(kind);
