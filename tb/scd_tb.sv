@@ -2097,9 +2097,11 @@ module scd_tb;
     check_recovery(0);
   endtask
 
-  // Each sweep places one reset in every cycle of an undisturbed transfer
-  // and a margin of one pclk cycle past its idle cycle, then repeats the
-  // cycles that a short window passed on
+  // Each sweep places one reset in every cycle of an undisturbed transfer,
+  // which completes once the handshake has returned to idle (Ports and
+  // Registers 4.4, Specification 5.1, 5.2), and a margin of one pclk cycle
+  // past the idle cycle after it. It then repeats the cycles that a short
+  // window passed on.
   task automatic sweep_copy();
     for (int pass = 0; pass < SWEEP_PASSES; pass++)
       for (int kind = 0; kind < 3; kind++)
