@@ -129,20 +129,22 @@ module scd_tb;
   // Constants
   // ===========================================================================
 
-  localparam int LATENCY       = 18;
-  localparam int INIT_CYCLES   = 512;
-  localparam int REINIT_SLACK  = 48;
-  localparam int FETCH_SLACK   = 400;
-  localparam int APB_LIMIT     = 400;
-  localparam int MAX_ERRORS    = 8;
-  localparam int STALL_LIMIT   = 20000;
-  localparam real PCLK_NS      = 20.0;
-  localparam real EDGE_NS      = 0.0011;
-  localparam int RELEASE_EDGE  = 16;
-  localparam int DECIDE_EDGE   = 3;
-  localparam int FIRST_OFFSET  = -4;
-  localparam int LAST_OFFSET   = 3;
-  localparam int PROBE_ROUNDS  = 3;
+  localparam int     LATENCY       = 18;
+  localparam int     INIT_CYCLES   = 512;
+  localparam int     REINIT_SLACK  = 48;
+  localparam int     FETCH_SLACK   = 400;
+  localparam int     APB_LIMIT     = 400;
+  localparam int     MAX_ERRORS    = 8;
+  localparam int     STALL_LIMIT   = 20000;
+  localparam real    PCLK_NS       = 20.0;
+  localparam real    PCLK_START_NS = 3.3;
+  localparam longint PCLK_PS       = 20000;
+  localparam real    EDGE_NS       = 0.0011;
+  localparam int     RELEASE_EDGE  = 16;
+  localparam int     DECIDE_EDGE   = 3;
+  localparam int     FIRST_OFFSET  = -4;
+  localparam int     LAST_OFFSET   = 3;
+  localparam int     PROBE_ROUNDS  = 3;
 
   localparam bit [11:0] ADDR_COMMAND      = 12'h000;
   localparam bit [11:0] ADDR_STATUS       = 12'h004;
@@ -266,6 +268,7 @@ module scd_tb;
   int unsigned seed;
   int          errors;
   real         period_ns;
+  real         reset_ns;
   real         watchdog_ns;
   int          cycle;
 
@@ -467,23 +470,24 @@ module scd_tb;
   // Clocks
   // ===========================================================================
 
+  int clk_period_ps;
+  int clk_high_ps;
+
   initial begin
-    int period_ps;
-    int high_ps;
     period_ns = 8.695;
     void'($value$plusargs("period_ns=%f", period_ns));
-    period_ps = int'(period_ns * 1000.0);
-    high_ps   = period_ps / 2;
+    clk_period_ps = int'(period_ns * 1000.0);
+    clk_high_ps   = clk_period_ps / 2;
     clk = 1'b0;
     forever begin
-      #((period_ps - high_ps) / 1000.0) clk = 1'b1;
-      #(high_ps / 1000.0) clk = 1'b0;
+      #((clk_period_ps - clk_high_ps) / 1000.0) clk = 1'b1;
+      #(clk_high_ps / 1000.0) clk = 1'b0;
     end
   end
 
   initial begin
     pclk = 1'b0;
-    #(3.3);
+    #(PCLK_START_NS);
     forever begin
       #(PCLK_NS / 2.0) pclk = 1'b1;
       #(PCLK_NS / 2.0) pclk = 1'b0;
@@ -1194,6 +1198,7 @@ module scd_tb;
   int           apb_completed;
   bit           apb_error;
   bit [31:0]    apb_value;
+  int           apb_waits;
 
   always @(negedge pclk) if (stim != null) begin
     if (!apb_busy) begin
@@ -1330,16 +1335,32 @@ module scd_tb;
     end
   endfunction
 
-  // Wait cycles of a COMMAND transfer with a bit set (Specification 5.1 and
-  // 5.2). The acknowledge rises at the sixth clk edge after the setup phase
-  // ends, the request falls at the third pclk edge after that, the
-  // acknowledge falls at the third clk edge after the request, and apb_pready
-  // rises at the third pclk edge after that. At 130 MHz the first crossing
-  // can take one pclk cycle less than the 8 of 115 MHz.
-  function automatic int command_waits(bit longest);
-    int rise = int'($floor((longest ? 6.0 : 5.0) * period_ns / PCLK_NS)) + 1;
-    int fall = int'($floor((longest ? 3.0 : 2.0) * period_ns / PCLK_NS)) + 1;
-    return rise + fall + 4;
+  // Wait cycles of a COMMAND over every phase of clk against the pclk edge
+  // that ends the setup phase. The clk side answers at the sixth clk edge
+  // after that edge and drops its acknowledge at the third after the
+  // request falls (Specification 5.2). The pclk side acts at the third pclk
+  // edge after each change, behind its synchronizer, and the master sees
+  // apb_pready one edge after it is raised (Specification 5.1, 5.3). At
+  // 7.692 ns a clk edge at most 4 ps after the end of the setup phase gives
+  // 7 wait cycles, one fewer than Ports and Registers 4.1 gives.
+  int command_waits_low;
+  int command_waits_high;
+
+  function automatic void command_wait_bounds();
+    longint answer;
+    longint drop;
+    longint fall;
+    longint waits;
+    command_waits_low  = 1 << 20;
+    command_waits_high = 0;
+    for (longint phase = 1; phase <= clk_period_ps; phase++) begin
+      answer = phase + 5 * clk_period_ps;
+      drop   = (answer / PCLK_PS + 3) * PCLK_PS;
+      fall   = phase + ((drop - phase) / clk_period_ps + 3) * clk_period_ps;
+      waits  = answer / PCLK_PS + (fall - drop) / PCLK_PS + 6;
+      if (waits < command_waits_low) command_waits_low = int'(waits);
+      if (waits > command_waits_high) command_waits_high = int'(waits);
+    end
   endfunction
 
   function automatic void command_end(apb_request_t request, bit must_accept, int counts [3], bit error,
@@ -1356,14 +1377,14 @@ module scd_tb;
       fail($sformatf("COMMAND %0h completed without error, though rst_n fell %0.1f ns into its access phase",
                      bits, clk_reset_time - access));
     if (bits[2:0] != 3'd0 && !abandoned && !error && clk_reset_time < start && pclk_settled(start)
-        && waits < command_waits(0))
+        && waits < command_waits_low)
       fail($sformatf("COMMAND %0h completed after %0d wait cycles, too early to have been carried out", bits, waits));
     if (bits[2:0] == 3'd0 && !abandoned && (waits != 0 || error) && pclk_settled(start) && !reset_window)
       fail($sformatf("COMMAND %0h with no bit set took %0d wait cycles, pslverr %0b", bits, waits, error));
     if (bits[2:0] != 3'd0 && !abandoned && clk_side_idle(start) && clk_reset_time < start && pclk_settled(start)
-        && (waits < command_waits(0) || waits > command_waits(1) + 1))
+        && (waits < command_waits_low || waits > command_waits_high))
       fail($sformatf("COMMAND %0h held pready low for %0d cycles, expected %0d to %0d", bits, waits,
-                     command_waits(0), command_waits(1) + 1));
+                     command_waits_low, command_waits_high));
     if (bits[2:0] != 3'd0 && !abandoned && !rst_n && start > clk_reset_time + 4 * PCLK_NS
         && (waits != 0 || !error))
       fail($sformatf("COMMAND %0h during rst_n took %0d wait cycles, pslverr %0b", bits, waits, error));
@@ -1489,6 +1510,7 @@ module scd_tb;
       apb_transfer(request.write, request.addr, request.data, rdata, error, waits, abandoned);
       apb_error = error;
       apb_value = rdata;
+      apb_waits = waits;
       case (request.kind)
         APB_COMMAND: command_end(request, must_accept, counts, error, waits, abandoned, start);
         APB_WRITE:   if (!abandoned) write_end(request, error, waits, start);
@@ -1516,7 +1538,11 @@ module scd_tb;
     request.expect_error = expect_error;
     apb_queue.push_back(request);
     ticket = ++apb_issued;
-    wait (apb_completed >= ticket);
+
+    // Waits on a change of the count rather than on the comparison. The
+    // simulator inlines this task at every call site and would otherwise
+    // evaluate one comparison for each site in every scheduling pass.
+    while (apb_completed < ticket) @(apb_completed);
   endtask
 
   task automatic reg_write(bit [11:0] addr, bit [31:0] data);
@@ -1620,6 +1646,12 @@ module scd_tb;
     while (reset_window || reinit_window) @(posedge clk);
   endtask
 
+  // STATUS follows the clk domain within three pclk cycles (Ports and
+  // Registers 4.6), however fast clk runs
+  task automatic wait_status_lag();
+    repeat (3) @(posedge pclk);
+  endtask
+
   task automatic set_stall_free(bit on);
     if (on) begin
       vid_out_hold = 0;
@@ -1649,22 +1681,19 @@ module scd_tb;
     release_clk_reset();
     wait_ready();
     read_params();
-    wait_cycles(12);
+    wait_status_lag();
     check_status(0, 32'hf);
     check_config_registers();
   endtask
 
   task automatic wait_headers(int count);
     int target = headers_seen + count;
-    wait (headers_seen >= target);
+    while (headers_seen < target) @(headers_seen);
   endtask
 
   task automatic wait_cell_index(int index);
-    int seen;
-    do begin
-      seen = cells_seen;
-      wait (cells_seen > seen);
-    end while (last_cell_index != index);
+    do @(cells_seen);
+    while (last_cell_index != index);
   endtask
 
   // ===========================================================================
@@ -2012,6 +2041,7 @@ module scd_tb;
   // R2: writes right behind a commit, headers at varied phases of it
   task automatic test_shadow();
     bit       error;
+    int       cells;
     scd_cfg_t next;
     startup();
     set_stall_free(1);
@@ -2033,9 +2063,15 @@ module scd_tb;
     stim.sweep(1, 30);
     wait_drained();
 
+    // The second header comes one cycle after the first sweep's last cell.
+    // The sweep is long enough for that header to follow a COMMIT started at
+    // phase 0 after it has completed and the bus is idle again, and the
+    // phases run past the header (Ports and Registers 4.4).
     step("header at every phase of the commit");
-    for (int phase = 0; phase < 48; phase++) begin
-      stim.sweep(phase % 4, 40);
+    cells = int'((command_waits_high + 4) * PCLK_NS / period_ns) + 1;
+    if (cells < 40) cells = 40;
+    for (int phase = 0; phase < cells + 8; phase++) begin
+      stim.sweep(phase % 4, cells);
       stim.sweep((phase + 1) % 4, 20);
       wait_headers(1);
       wait_cycles(phase);
@@ -2044,16 +2080,21 @@ module scd_tb;
       wait_drained();
     end
 
+    // The sweep stays open until the second COMMIT has been answered, so
+    // that the first set is still pending however long the register writes
+    // take at this clk period (Ports and Registers 4.4)
     step("a second commit while the first is pending");
     commit_until_accepted();
-    stim.sweep(2, 300);
-    stim.sweep(3, 50);
+    stim.header(2);
+    stim.cells_from(2, 0, 300, 0);
     wait_headers(1);
     wait_cycles(5);
     command(CMD_COMMIT, 0, error);
     write_config(random_config(stim));
     command(CMD_COMMIT, 1, error);
     check_status(ST_PENDING, ST_PENDING);
+    stim.cells_from(2, 300, 1);
+    stim.sweep(3, 50);
     wait_headers(1);
     wait_cycles(LATENCY + 8);
     command(CMD_COMMIT, 0, error);
@@ -2088,14 +2129,10 @@ module scd_tb;
   endtask
 
   // Resets are applied between clock edges of both domains, and released
-  // 80 ns later, also clear of the edges, so that no edge sees them change.
+  // one reset length later, also clear of the edges, so that no edge sees
+  // them change
   task automatic wait_reset_moment();
-    real phase;
-    @(negedge clk);
-    #(0.6 + 0.1 * command_random.random_range(0, 15));
-    phase = $realtime - 3.3;
-    phase = phase - 10.0 * $floor(phase / 10.0);
-    if (phase < 0.4 || phase > 9.6) #(0.8);
+    #((reset_moment(now_ps(), now_ps() + 4 * PCLK_PS) - now_ps()) / 1000.0);
   endtask
 
   task automatic reset_pulse(int kind, real skew);
@@ -2105,7 +2142,7 @@ module scd_tb;
       begin
         if (kind != 1) assert_clk_reset();
         if (kind != 0) assert_pclk_reset();
-        #(80.0);
+        #(reset_ns);
         if (kind == 2 && skew > 0) begin
           release_clk_reset();
           #(skew);
@@ -2116,7 +2153,7 @@ module scd_tb;
         end
       end
       begin
-        #(80.0 + (kind == 2 ? skew : 0.0));
+        #(reset_ns + (kind == 2 ? skew : 0.0));
         if (kind == 1) reg_check(ADDR_COMB_RANK);
         else begin
           addr = command_random.chance(50) ? ADDR_OUTPUT : ADDR_INIT_DEV;
@@ -2126,18 +2163,11 @@ module scd_tb;
     join
   endtask
 
-  // Each sweep runs from the start of the access phase, or from the release
-  // of rst_n, until past the end of an undisturbed copy handshake
-  localparam int  COPY_OFFSETS   = 26;
-  localparam int  FETCH_OFFSETS  = 34;
-  localparam int  FETCH_COMMANDS = 16;
-  localparam real RESET_NS       = 80.0;
-
   // kind 0 is rst_n alone, 1 presetn alone, 2 both
   task automatic reset_once(int kind);
     if (kind != 1) assert_clk_reset();
     if (kind != 0) assert_pclk_reset();
-    #(RESET_NS);
+    #(reset_ns);
     if (kind != 0) release_pclk_reset();
     if (kind != 1) release_clk_reset();
   endtask
@@ -2162,47 +2192,356 @@ module scd_tb;
     if (kind != 0) check_config_registers();
   endtask
 
-  task automatic cut_command(int kind, int offset, bit [31:0] bits);
-    bit error;
-    int started;
+  // ===========================================================================
+  // Reset placement
+  // ===========================================================================
+
+  localparam longint EDGE_CLEAR_PS  = 400;
+  localparam longint CLOSE_CLEAR_PS = 50;
+  localparam longint MOMENT_STEP_PS = 25;
+
+  function automatic longint to_ps(real ns);
+    return longint'(ns * 1000.0);
+  endfunction
+
+  function automatic longint now_ps();
+    return to_ps($realtime);
+  endfunction
+
+  // Rising clk edges up to a time, and the time of rising edge number n
+  function automatic longint clk_edges(longint at);
+    longint first;
+    first = clk_period_ps - clk_high_ps;
+    if (at < first) return 0;
+    return (at - first) / clk_period_ps + 1;
+  endfunction
+
+  function automatic longint clk_edge_at(longint number);
+    return clk_period_ps - clk_high_ps + (number - 1) * clk_period_ps;
+  endfunction
+
+  // Rising pclk edges up to a time
+  function automatic longint pclk_edges(longint at);
+    longint first;
+    first = to_ps(PCLK_START_NS) + PCLK_PS / 2;
+    if (at < first) return 0;
+    return (at - first) / PCLK_PS + 1;
+  endfunction
+
+  function automatic longint nearer(longint distance, longint phase, longint edge_phase);
+    longint gap;
+    gap = phase > edge_phase ? phase - edge_phase : edge_phase - phase;
+    return gap < distance ? gap : distance;
+  endfunction
+
+  // Distance from a time to the nearest edge, rising or falling, of either clock
+  function automatic longint edge_distance(longint at);
+    longint clk_phase;
+    longint pclk_phase;
+    longint distance;
+    clk_phase  = at % clk_period_ps;
+    pclk_phase = (at - to_ps(PCLK_START_NS)) % (PCLK_PS / 2);
+    distance   = nearer(PCLK_PS, clk_phase, 0);
+    distance   = nearer(distance, clk_phase, clk_period_ps - clk_high_ps);
+    distance   = nearer(distance, clk_phase, clk_period_ps);
+    distance   = nearer(distance, pclk_phase, 0);
+    distance   = nearer(distance, pclk_phase, PCLK_PS / 2);
+    return distance;
+  endfunction
+
+  // The next falling pclk edge after a time
+  function automatic longint pclk_fall_after(longint at);
+    longint first;
+    first = to_ps(PCLK_START_NS) + PCLK_PS;
+    if (at < first) return first;
+    return first + ((at - first) / PCLK_PS + 1) * PCLK_PS;
+  endfunction
+
+  // Time from a moment to the next rising clk edge
+  function automatic longint clk_room(longint at);
+    return clk_edge_at(clk_edges(at) + 1) - at;
+  endfunction
+
+  // A random moment after from and before to at which a reset is asserted,
+  // and released after its length, clear of every edge of both clocks; -1 if
+  // the window has none. A window too short for 400 ps of clearance takes
+  // 50 ps, which still keeps every edge apart from the reset in simulation.
+  // The release can also be asked to leave some room before the next rising
+  // clk edge, or to fall in the high half of pclk.
+  function automatic longint reset_moment(longint from, longint to, longint room = 0, bit high_half = 0);
+    longint moments [$];
+    longint release_at;
+    longint clearance;
+    clearance = EDGE_CLEAR_PS;
+    repeat (2) begin
+      for (longint at = from + clearance; at < to; at += MOMENT_STEP_PS) begin
+        release_at = at + to_ps(reset_ns);
+        if (edge_distance(at) < clearance || edge_distance(release_at) < clearance) continue;
+        if (clk_room(release_at) < room) continue;
+        if (high_half && release_at < pclk_fall_after(release_at) - PCLK_PS / 2) continue;
+        moments.push_back(at);
+      end
+      if (moments.size() > 0) return moments[command_random.random_range(0, moments.size() - 1)];
+      clearance = CLOSE_CLEAR_PS;
+    end
+    return -1;
+  endfunction
+
+  task automatic reset_at(int kind, longint at);
+    #((at - now_ps()) / 1000.0);
+    reset_once(kind);
+  endtask
+
+  task automatic reset_clear(int kind, longint room = 0, bit high_half = 0);
+    longint at;
+    at = reset_moment(now_ps(), now_ps() + 4 * PCLK_PS, room, high_half);
+    if (at < 0) at = reset_moment(now_ps(), now_ps() + 4 * PCLK_PS);
+    reset_at(kind, at);
+  endtask
+
+  // A reset in clk cycle target after origin, counted in rising clk edges
+  // from origin, or in the setup phase before it for target -1. A window too
+  // short to hold a clear moment passes the reset to the next cycles, and
+  // hit returns the cycle that it fell in.
+  task automatic reset_in_cycle(int kind, longint origin, longint setup, int target, output int hit);
+    longint base;
+    longint from;
+    longint to;
+    longint at;
+    base = clk_edges(origin);
+    from = target < 0 ? setup : target == 0 ? origin : clk_edge_at(base + target);
+    to   = target < 0 ? origin : clk_edge_at(base + target + 1);
+    at   = reset_moment(from, to);
+    if (at < 0) at = reset_moment(to, to + 3 * clk_period_ps + PCLK_PS);
+    reset_at(kind, at);
+    hit = at < origin ? -1 : int'(clk_edges(at) - base);
+  endtask
+
+  // ===========================================================================
+  // Reset sweeps across the copy handshakes
+  // ===========================================================================
+
+  localparam int SWEEP_PASSES = 4;
+
+  string reset_names [3] = '{"rst_n alone", "presetn alone", "both resets"};
+  bit    sweep_hits [string];
+
+  // Measured on undisturbed transfers: the cycle of the completion edge and
+  // the last cycle of the idle pclk cycle after it
+  int    copy_complete;
+  int    copy_last;
+  int    fetch_complete;
+  int    fetch_last;
+  int    fetch_pclk_complete;
+  int    fetch_pclk_last;
+  int    sweep_margin;
+
+  function automatic string hit_key(string sweep, int kind, int cycle);
+    return $sformatf("%s/%0d/%0d", sweep, kind, cycle);
+  endfunction
+
+  function automatic bit was_hit(string sweep, int kind, int cycle);
+    return sweep_hits.exists(hit_key(sweep, kind, cycle));
+  endfunction
+
+  // One line for each kind with the cycles that it hit, against the
+  // transfer's cycles from first to last, each of which must be hit
+  function automatic void report_sweep(string sweep, string what, string kind_name, int kind, int first,
+                                       string unit, int complete, int last);
+    int    low;
+    int    high;
+    string lead;
+    string missing;
+    low     = last + 100;
+    high    = first - 100;
+    missing = "";
+    for (int cycle = first - 1; cycle <= last + 4 * sweep_margin; cycle++) begin
+      if (!was_hit(sweep, kind, cycle)) continue;
+      if (cycle < low) low = cycle;
+      if (cycle > high) high = cycle;
+    end
+    for (int cycle = first; cycle <= last; cycle++)
+      if (!was_hit(sweep, kind, cycle)) missing = {missing, $sformatf(" %0d", cycle)};
+    lead = "";
+    if (low < 0) begin
+      lead = "the setup phase and ";
+      low  = 0;
+    end
+    $display("%s: %s, %s hit %s%s cycles %0d to %0d; undisturbed, it completes in cycle %0d and is idle to %0d",
+             test_name, what, kind_name, lead, unit, low, high, complete, last);
+    if (missing != "")
+      fail($sformatf("%s, %s missed %s cycles%s", what, kind_name, unit, missing));
+  endfunction
+
+  // Undisturbed COMMAND copies of both kinds of the sweep. Their setup
+  // phases start 11 pclk cycles apart, so that the ends of the setup phases
+  // fall at spread phases of clk. Cycles count rising clk edges after the
+  // pclk edge that ends the setup phase.
+  task automatic time_commands(int count);
+    bit        error;
+    bit [31:0] bits;
+    longint    setup;
+    longint    origin;
+    longint    done;
+    int        low;
+    int        complete;
+    low   = 1 << 20;
+    setup = pclk_fall_after(now_ps() + PCLK_PS);
+    for (int i = 0; i < count; i++) begin
+      bits = (i % 4 == 3) ? CMD_REINIT | CMD_SNAPSHOT : CMD_COMMIT | CMD_SNAPSHOT;
+      while (setup - 2000 < now_ps()) setup += PCLK_PS;
+      #((setup - 2000 - now_ps()) / 1000.0);
+      command(bits, -1, error);
+      done     = now_ps();
+      origin   = to_ps(apb_setup_time + PCLK_NS / 2.0);
+      complete = int'(clk_edges(done) - clk_edges(origin));
+      if (complete < low) low = complete;
+      if (complete > copy_complete) copy_complete = complete;
+      if (int'(clk_edges(done + PCLK_PS) - clk_edges(origin)) > copy_last)
+        copy_last = int'(clk_edges(done + PCLK_PS) - clk_edges(origin));
+      if (bits[1]) wait_ready();
+      setup += 11 * PCLK_PS;
+    end
+    $display("%s: %0d undisturbed COMMAND copies completed in clk cycles %0d to %0d after the setup phase",
+             test_name, count, low, copy_complete);
+  endtask
+
+  // The copy after rst_n holds configuration writes until it has finished
+  // (Ports and Registers 4.4), so the first write that waits marks its end.
+  // Each write gives the shadow register its own value, so that the copy
+  // takes the same set whichever write it meets. Each copy is cut off by
+  // the next rst_n as soon as its write completes.
+  task automatic time_fetches(int count);
+    longint origin;
+    longint done;
+    int     tries;
+    int     low;
+    int     complete;
+    low = 1 << 20;
+    for (int i = 0; i < count; i++) begin
+      reset_clear(0);
+      origin = now_ps();
+      tries  = 0;
+      do begin
+        reg_write(ADDR_COMB_RANK, config_register(shadow, ADDR_COMB_RANK));
+        tries++;
+      end while (apb_waits == 0 && tries < 40);
+      done = now_ps();
+      if (apb_waits == 0) fail("no register write was held by the copy after rst_n");
+      complete = int'(clk_edges(done) - clk_edges(origin));
+      if (complete < low) low = complete;
+      if (complete > fetch_complete) fetch_complete = complete;
+      if (int'(clk_edges(done + PCLK_PS) - clk_edges(origin)) > fetch_last)
+        fetch_last = int'(clk_edges(done + PCLK_PS) - clk_edges(origin));
+      if (int'(pclk_edges(done) - pclk_edges(origin)) > fetch_pclk_complete)
+        fetch_pclk_complete = int'(pclk_edges(done) - pclk_edges(origin));
+    end
+    fetch_pclk_last = fetch_pclk_complete + 1;
+    check_recovery(0);
+    $display("%s: %0d copies after rst_n released their held write in clk cycles %0d to %0d after the release",
+             test_name, count, low, fetch_complete);
+  endtask
+
+  // Cycle 0 needs room for a clear moment between the end of the setup
+  // phase and the next rising clk edge, so its command waits for the phase
+  // with the most room in the next 64 pclk cycles, or for the first with a
+  // third of a clk period
+  task automatic cut_command(int kind, int target, bit [31:0] bits);
+    bit     error;
+    int     started;
+    int     hit;
+    longint setup;
+    longint best;
+    longint origin;
     wait_cycles(command_random.random_range(20, 200));
     write_config(random_config(command_random));
     commit_until_accepted();
     while (set_outstanding) @(posedge clk);
     write_config(random_config(command_random));
+    if (target == 0) begin
+      setup = pclk_fall_after(now_ps() + 4000);
+      best  = setup;
+      for (int i = 0; i < 64 && clk_room(best + PCLK_PS / 2) < clk_period_ps / 3; i++) begin
+        if (clk_room(setup + PCLK_PS / 2) > clk_room(best + PCLK_PS / 2)) best = setup;
+        setup += PCLK_PS;
+      end
+      #((best - 2000 - now_ps()) / 1000.0);
+    end
     started = apb_started;
     fork
       command(bits, -1, error);
       begin
         wait (apb_started > started);
-        #(apb_setup_time + PCLK_NS / 2.0 + offset * period_ns - $realtime);
-        wait_reset_moment();
-        reset_once(kind);
+        origin = to_ps(apb_setup_time + PCLK_NS / 2.0);
+        reset_in_cycle(kind, origin, to_ps(apb_setup_time), target, hit);
+        sweep_hits[hit_key("copy", kind, hit)] = 1;
       end
     join
     check_recovery(kind);
   endtask
 
-  task automatic cut_fetch(int kind, int offset);
+  task automatic cut_fetch(int kind, int target);
+    int hit;
     wait_cycles(command_random.random_range(20, 200));
     random_shadow_writes(2);
-    wait_reset_moment();
-    reset_once(0);
-    #(offset * period_ns);
-    wait_reset_moment();
-    reset_once(kind);
+    reset_clear(0, target == 0 ? clk_period_ps / 3 : 0);
+    reset_in_cycle(kind, now_ps(), 0, target, hit);
+    sweep_hits[hit_key("fetch", kind, hit)] = 1;
     check_recovery(kind);
   endtask
 
-  task automatic command_behind_fetch(int offset, bit [31:0] bits);
-    bit error;
+  // The setup phase starts at the falling pclk edge after target rising
+  // edges from the release of rst_n. For cycle 0 the release falls while
+  // pclk is high, so that such a falling edge exists.
+  task automatic command_behind_fetch(int target, bit [31:0] bits);
+    bit     error;
+    longint origin;
+    longint setup;
     wait_cycles(command_random.random_range(20, 200));
     random_shadow_writes(2);
-    wait_reset_moment();
-    reset_once(0);
-    #(offset * PCLK_NS);
+    reset_clear(0, 0, target == 0);
+    origin = now_ps();
+    setup  = to_ps(PCLK_START_NS) + PCLK_PS * (target + pclk_edges(origin));
+    if (setup <= origin) setup += PCLK_PS;
+    if (setup - 2000 > now_ps()) #((setup - 2000 - now_ps()) / 1000.0);
     command(bits, -1, error);
+    sweep_hits[hit_key("command", 0, int'(pclk_edges(to_ps(apb_setup_time)) - pclk_edges(origin)))] = 1;
     check_recovery(0);
+  endtask
+
+  // Each sweep places one reset in every cycle of an undisturbed transfer,
+  // which completes once the handshake has returned to idle (Ports and
+  // Registers 4.4, Specification 5.1, 5.2), and a margin of one pclk cycle
+  // past the idle cycle after it. It then repeats the cycles that a short
+  // window passed on.
+  task automatic sweep_copy();
+    for (int pass = 0; pass < SWEEP_PASSES; pass++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int target = -1; target <= copy_last + sweep_margin; target++)
+          if (pass == 0 || (target <= copy_last && !was_hit("copy", kind, target)))
+            cut_command(kind, target, ((target + seed) % 2 == 0) ? CMD_COMMIT | CMD_SNAPSHOT
+                                                                 : CMD_REINIT | CMD_SNAPSHOT);
+    for (int kind = 0; kind < 3; kind++)
+      report_sweep("copy", "COMMAND copy", reset_names[kind], kind, -1, "clk", copy_complete, copy_last);
+  endtask
+
+  task automatic sweep_fetch();
+    for (int pass = 0; pass < SWEEP_PASSES; pass++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int target = 0; target <= fetch_last + sweep_margin; target++)
+          if (pass == 0 || (target <= fetch_last && !was_hit("fetch", kind, target))) cut_fetch(kind, target);
+    for (int kind = 0; kind < 3; kind++)
+      report_sweep("fetch", "copy after rst_n", reset_names[kind], kind, 0, "clk", fetch_complete, fetch_last);
+  endtask
+
+  task automatic sweep_commands();
+    for (int pass = 0; pass < SWEEP_PASSES; pass++)
+      for (int target = 0; target <= fetch_pclk_last + 1; target++)
+        if (pass == 0 || (target <= fetch_pclk_last && !was_hit("command", 0, target)))
+          command_behind_fetch(target, ((target + seed) % 2 == 0) ? CMD_REINIT | CMD_SNAPSHOT
+                                                                  : CMD_COMMIT | CMD_SNAPSHOT);
+    report_sweep("command", "copy after rst_n", "COMMAND setup phases", 0, 0, "pclk", fetch_pclk_complete,
+                 fetch_pclk_last);
   endtask
 
   task automatic test_resets();
@@ -2242,19 +2581,19 @@ module scd_tb;
       if (kind != 0) check_config_registers();
     end
 
+    step("undisturbed copies at this clk period");
+    sweep_margin = int'((PCLK_PS + clk_period_ps - 1) / clk_period_ps);
+    time_commands(16);
+    time_fetches(40);
+
     step("each reset at every clk cycle of a COMMAND copy");
-    for (int reset_kind = 0; reset_kind < 3; reset_kind++)
-      for (int offset = 0; offset < COPY_OFFSETS; offset++)
-        cut_command(reset_kind, offset,
-                    ((offset + seed) % 2 == 0) ? CMD_COMMIT | CMD_SNAPSHOT : CMD_REINIT | CMD_SNAPSHOT);
+    sweep_copy();
 
     step("each reset at every clk cycle of the copy after rst_n");
-    for (int reset_kind = 0; reset_kind < 3; reset_kind++)
-      for (int offset = 0; offset < FETCH_OFFSETS; offset++) cut_fetch(reset_kind, offset);
+    sweep_fetch();
 
     step("a COMMAND at every pclk cycle of the copy after rst_n");
-    for (int offset = 0; offset < FETCH_COMMANDS; offset++)
-      command_behind_fetch(offset, ((offset + seed) % 2 == 0) ? CMD_REINIT | CMD_SNAPSHOT : CMD_COMMIT | CMD_SNAPSHOT);
+    sweep_commands();
 
     step("commands rejected while rst_n is held");
     wait_cycles(50);
@@ -2528,22 +2867,28 @@ module scd_tb;
     snapshot_and_check();
     if (count_detections == 0) fail("no detection in the register test traffic");
 
+    // The sweep stays open until STATUS has been read, so that the set is
+    // pending however long the register writes take at this clk period
+    // (Ports and Registers 4.4)
     step("pending commit seen in status, reinit and init_busy");
-    stim.sweep(3, 400);
+    stim.header(3);
+    stim.cells_from(3, 0, 400, 0);
     wait_headers(1);
     write_config(random_config(stim));
     command(CMD_COMMIT | CMD_SNAPSHOT, 0, error);
     wait_cycles(6);
     check_status(ST_PENDING, ST_PENDING);
     check_counters();
+    stim.cells_from(3, 400, 1);
     wait_drained();
     wait_cycles(20);
+    wait_status_lag();
     check_status(0, ST_PENDING);
     command(CMD_REINIT | CMD_SNAPSHOT, 0, error);
     wait_cycles(100);
     check_status(ST_INIT_BUSY, ST_INIT_BUSY);
     wait_ready();
-    wait_cycles(16);
+    wait_status_lag();
     check_status(0, ST_INIT_BUSY);
     stim.sweep(0, 100);
     wait_drained();
@@ -2565,7 +2910,7 @@ module scd_tb;
     wait_cycles(30);
     #(2.1);
     assert_pclk_reset();
-    #(80.0);
+    #(reset_ns);
     release_pclk_reset();
     wait_cycles(12);
     check_config_registers();
@@ -2587,11 +2932,13 @@ module scd_tb;
     command(CMD_SNAPSHOT, 1, error);
     write_config(random_config(stim));
     check_config_registers();
+    // Half the initialization's 512 cycles after the release, in clk cycles
+    // at any period (Ports and Registers 5.2, 5.3)
     release_clk_reset();
-    #(2500.0);
+    wait_cycles(INIT_CYCLES / 2);
     check_status(ST_INIT_BUSY, ST_INIT_BUSY | ST_CLK_RESET);
     wait_ready();
-    wait_cycles(16);
+    wait_status_lag();
     check_status(0, ST_INIT_BUSY | ST_CLK_RESET | ST_STALE);
     check_counters();
     stim.sweep(2, 100);
@@ -2666,7 +3013,7 @@ module scd_tb;
     wait_reset_moment();
     reset_once(2);
     wait_ready();
-    wait_cycles(12);
+    wait_status_lag();
     check_status(0, 32'hf);
     check_config_registers();
   endtask
@@ -3005,6 +3352,13 @@ module scd_tb;
     presetn = 1'b0;
     void'($value$plusargs("period_ns=%f", period_ns));
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    command_wait_bounds();
+
+    // Each reset lasts 4 cycles of the slower clock, the minimum of Ports
+    // and Registers 5.1
+    reset_ns = 4.0 * (period_ns > PCLK_NS ? period_ns : PCLK_NS);
+    $display("%s: a COMMAND waits %0d to %0d pclk cycles at this clk period", test_name, command_waits_low,
+             command_waits_high);
     if (!(test_name inside {"workload", "stalls", "commits", "shadow", "resets", "reinit", "short", "half",
                             "framing", "registers", "last_cell", "last_count"})) begin
       fail($sformatf("no test named %s", test_name));
