@@ -249,8 +249,9 @@ copy has finished. A write to COMMAND holds ``apb_pready`` low until the
 command has been carried out in the clk domain and the copy handshake has
 returned to idle, 8 or 9 ``pclk`` cycles with ``clk`` at 115 MHz and 7 to 9
 with ``clk`` at 130 MHz. The count varies with the phase of the two clocks,
-and 7 occurs at 130 MHz only where a ``clk`` edge closely follows the end of
-the setup phase.
+and 7 occurs at 130 MHz only where a ``clk`` edge follows the end of the
+setup phase by less than 4 ps in simulation, which in silicon falls within
+the synchronizer's resolution window.
 
 ``apb_prdata`` holds the data of the last read that completed until the next
 read completes, and is 0 after ``presetn``. ``apb_pslverr`` is high in the

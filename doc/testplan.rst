@@ -85,8 +85,9 @@ initialization after ``rst_n`` is running or due adds nothing, so
 
 A run is selected by ``+test=NAME`` and ``+seed=N`` (default 1). The clk period
 is taken from ``+period_ns`` (default 8.695 ns, the 115 MHz grade) and pclk
-runs at 20 ns. The power workload of the 130 MHz grade passes
-``+period_ns=7.692`` (section 11). A run
+runs at 20 ns. Every run passes at both grades, 8.695 ns and 7.692 ns
+(section 12), and its expectations at a crossing between the clocks follow
+from the documents at any ratio of the two. A run
 ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and
 ``$error`` after the first eight mismatches or at the end. A watchdog fails a
 run after 3 ms of simulated time (6 ms in the resets runs), after 20,000
@@ -100,7 +101,9 @@ run prints what it checked before its verdict.
 The monitor and the APB master make the checks below in every run. A stall-free
 beat is one accepted and delivered while the sinks are high in every cycle and
 the fabric offers every word it can, with no disturbance since the pipeline
-last drained.
+last drained. A stall that the bench makes on purpose (section 3.2) ends
+stall-free flow until the pipeline next drains, and the checks against the
+tracked pipeline stand in for the stall-free ones meanwhile.
 
 ================ ================================================================ =========
 Check            Rule                                                             Interface
@@ -141,10 +144,13 @@ Commands         a COMMIT rejected while a set is pending in an open sweep,     
                  accepted when none can be, rejected in the first access cycle    5.2
                  while ``rst_n`` is held, completed within 8 pclk cycles of
                  ``rst_n`` falling during it and with an error if it fell within
-                 4 clk cycles of the access phase, ``apb_pready`` low for 8 to
-                 10 cycles otherwise, and for at least 8 cycles on any COMMAND
-                 with a bit set that completes without an error or a reset,
-                 one held behind the copy after ``rst_n`` included
+                 4 clk cycles of the access phase, ``apb_pready`` low otherwise
+                 for as many cycles as the copy handshake gives over every
+                 phase of the clocks at the run's clk period (8 or 9 at
+                 8.695 ns, 7 to 9 at 7.692 ns), and for at least the fewest of
+                 them on any COMMAND with a bit set that completes without an
+                 error or a reset, one held behind the copy after ``rst_n``
+                 included
 Counters         SWEEPS, FRAME_ERRORS and DETECTIONS within the counts seen at    4.5
                  the start and end of the SNAPSHOT, exact when idle, 0 after
                  either reset, and 0 from a SNAPSHOT cut off by ``rst_n``
@@ -159,49 +165,53 @@ Status           each STATUS bit where its value is settled at both ends of the 
 
 The runs are listed below with the design review findings of *Sea-Clutter
 Decorrelator: Design Review* that each covers. Each time is the wall time of
-one run of this bench on the base RTL in Verilator 5.046, taken as the median
-of four passes over the twelve runs, made one run at a time on a machine
-that ran other jobs.
+one run of the release 2.1 bench in Verilator 5.046 with clk at 8.695 ns,
+taken as the median of four passes over the twelve runs, made one run at a
+time on a machine that ran other jobs. Section 12 gives the times at both
+grades.
 
 ======================== ========================================================== ========== ============= ========
 Run                      Content                                                    Findings   Interface     Time (s)
 ======================== ========================================================== ========== ============= ========
-``+test=workload``       two rounds of full sweeps over the four carriers back to   S3         1.4 to 1.6,   0.5
+``+test=workload``       two rounds of full sweeps over the four carriers back to   S3         1.4 to 1.6,   0.2
                          back, then 2,000 idle cycles and a SNAPSHOT                           4.5
-``+test=stalls +seed=1`` 70 random sweeps of 0 to 1,040 cells with stray cells and  S3         1.2 to 1.6,   1.4
+``+test=stalls +seed=1`` 70 random sweeps of 0 to 1,040 cells with stray cells and  S3         1.2 to 1.6,   0.7
                          cut sweeps, random stalls on all four streams, random                 4, 5.3
                          commits, writes, STATUS reads, SNAPSHOTs and two REINITs
-``+test=stalls +seed=2`` the same with another seed                                 S3         as above      1.4
-``+test=commits``        24 back-to-back sweeps of 160 cells with every field       R1, S4, S5 4.4, 4.5      0.3
-                         changed at each header, a second COMMIT rejected while
-                         pending, a COMMIT in a 40-cycle gap of an open sweep
-``+test=shadow``         writes to every shadow register right after each COMMIT,   R2, S2     4.4           0.4
+``+test=stalls +seed=2`` the same with another seed                                 S3         as above      0.5
+``+test=commits``        24 back-to-back sweeps of 160 cells with every field       R1, S4,    4.4, 4.5      0.2
+                         changed at each header, the flagged header held in E15     S5, R33,
+                         until each sweep's transfers are done, a second COMMIT     R34, R36
+                         rejected while pending, a COMMIT in a 40-cycle gap of an
+                         open sweep, 24 release probes and the three held stages
+                         of section 3.2
+``+test=shadow``         writes to every shadow register right after each COMMIT,   R2, S2     4.4           0.2
                          COMMITs with no video, a header at each of 48 phases of a
                          COMMIT, a second COMMIT rejected while pending
-``+test=resets +seed=1`` ``rst_n``, ``presetn`` and both for 80 ns in mid-traffic   R3, S1, S2 4.1, 4.4 to   7.0
-                         from random states, after odd and even commit counts, with            4.6, 5
+``+test=resets +seed=1`` ``rst_n``, ``presetn`` and both for 80 ns in mid-traffic   R3, S1,    4.1, 4.4 to   2.5
+                         from random states, after odd and even commit counts, with S2, R39    4.6, 5
                          an APB access and a beat offered in the first cycle after
                          each; the three reset sweeps of section 3.1; a COMMIT
                          rejected under ``rst_n``
-``+test=resets +seed=2`` the same with another seed, the COMMIT and the REINIT of   R3, S1, S2 as above      6.8
+``+test=resets +seed=2`` the same with another seed, the COMMIT and the REINIT of   R3, S1, S2 as above      2.6
                          the sweeps on the other offsets
-``+test=reinit``         REINIT during the last cells of a full sweep, with and     R4, S6     5.3           1.0
+``+test=reinit``         REINIT during the last cells of a full sweep, with and     R4, S6     5.3           0.3
                          without ``vid_out`` held, then each carrier's next full
                          sweep from initial values; REINIT at 12 offsets from the
                          start of a sweep; REINIT with cells 0 to 7 held in E2 to
                          E9 for 600 cycles by a withheld history word, and with a
                          header and a cell waiting in the input buffer behind a
                          held ``vid_out``
-``+test=short``          sweeps of 0 to 8 cells back to back in every order of      R5         2.2, 2.3      0.6
+``+test=short``          sweeps of 0 to 8 cells back to back in every order of      R5         2.2, 2.3      0.3
                          carrier and length (1,297 sweeps), and the example of
                          interface 2.3
-``+test=half``           back-to-back sweeps of 512 to 520 cells, on one carrier    R6         1.6           0.5
+``+test=half``           back-to-back sweeps of 512 to 520 cells, on one carrier    R6         1.6           0.3
                          and on changing carriers
-``+test=framing``        cells before any header, sweeps of 1,024, 1,027 and 1,030  S4, S5     1.3, 4.4      0.3
+``+test=framing``        cells before any header, sweeps of 1,024, 1,027 and 1,030  S4, S5     1.3, 4.4      0.8
                          cells, headers in open sweeps, a COMMIT in a gap of an
                          open sweep, a rank change with the flagged header directly
                          after the last cell
-``+test=registers``      register map, masks and errors, every COMMAND combination, R3         4, 5.4, 5.5   0.4
+``+test=registers``      register map, masks and errors, every COMMAND combination, R3         4, 5.4, 5.5   0.1
                          counters, STATUS bits, ``presetn`` alone, a long ``rst_n``
                          with rejected commands
 ======================== ========================================================== ========== ============= ========
@@ -212,32 +222,140 @@ which covers R6 beyond ``half``.
 3.1 Reset sweeps
 ----------------
 
-Each resets run sweeps the resets across the two copy handshakes as listed
-below. Every reset lasts exactly 80 ns, the minimum of interface 5.1, and is
-asserted and released clear of the edges of both clocks, after a random wait
-of 20 to 200 clk cycles with stall-free traffic flowing and a random set
-committed. Offsets are counted in clk cycles, so that each falls in another
-clk cycle, and every pclk cycle of the window receives two or three of them.
+Each resets run first times undisturbed copies at the clk period of the run,
+so that its sweeps cover the whole copy handshake at any ratio of clk to
+pclk. A COMMAND copy is timed from the pclk edge that ends its setup phase
+to the edge at which ``apb_pready`` completes it. Sixteen are timed, with
+their setup phases 11 pclk cycles apart so that they end at spread phases of
+clk, one in four a REINIT with SNAPSHOT and the others a COMMIT with
+SNAPSHOT. The copy after ``rst_n`` holds configuration writes until it has
+finished (interface 4.4), so forty such copies are timed from the release of
+``rst_n`` to the completion of the first write that waits, each cut off by
+the next ``rst_n``. The longest of each, with one idle pclk cycle added, is
+the span that every reset kind must hit.
 
-=================== ======================= ============ ================= ====================================
-Sweep               Offset 0 at             Offsets      Resets            Command
-=================== ======================= ============ ================= ====================================
-COMMAND copy        start of the access     0 to 25 clk  ``rst_n``,        COMMIT with SNAPSHOT, or REINIT with
-                    phase                   cycles       ``presetn``, both SNAPSHOT, alternating by offset
-Own copy after      release of a first      0 to 33 clk  ``rst_n``,        none
-``rst_n``           ``rst_n``               cycles       ``presetn``, both
-COMMAND behind the  release of ``rst_n``    0 to 15 pclk none              REINIT with SNAPSHOT, or COMMIT with
-own copy                                    cycles                         SNAPSHOT, alternating by offset
-=================== ======================= ============ ================= ====================================
+The sweeps are listed below. Cycles count rising clk edges after the origin.
 
-An undisturbed COMMAND completes 8 to 10 pclk cycles after its access phase
-starts, at most 200 ns or 23 clk cycles later, which the 26 offsets pass.
-After ``rst_n`` the own copy starts at most 3 clk and 3 pclk cycles after
-the release and takes as long as a COMMAND, so it ends within about 290 ns,
-which the 34 offsets of 8.695 ns pass. Seed 1 cuts the COMMIT at odd offsets
-and seed 2 at even ones, so the two runs together cut each command at every
-offset. After each reset the recovery checks of section 2 are made, and each
-episode of the first sweep starts with a COMMIT that must be accepted.
+=================== ========================== ================= ===================================
+Sweep               Origin                     Resets            Command
+=================== ========================== ================= ===================================
+COMMAND copy        pclk edge that ends the    ``rst_n``,        COMMIT with SNAPSHOT, or REINIT
+                    setup phase, and the setup ``presetn``, both with SNAPSHOT, alternating by cycle
+                    phase before it
+Own copy after      release of a first         ``rst_n``,        none
+``rst_n``           ``rst_n``                  ``presetn``, both
+COMMAND behind the  release of ``rst_n``, in   none              REINIT with SNAPSHOT, or COMMIT
+own copy            pclk cycles                                  with SNAPSHOT, alternating by cycle
+=================== ========================== ================= ===================================
+
+Every reset lasts four cycles of the slower clock, the minimum of interface
+5.1, and is asserted and released at least 400 ps from every edge of both
+clocks, or 50 ps where the cycle is shorter. Each sweep runs one pclk cycle
+past its span. A cycle whose window cannot hold a reset is repeated in up to
+three more passes. The run prints the cycles that each kind hit and fails if
+any cycle of the span was missed. After each reset the recovery checks of
+section 2 are made, and each episode of the first sweep starts with a COMMIT
+that must be accepted. The spans measured in both resets runs are given
+below.
+
+======================================== =========== ===========
+Figure                                   8.695 ns    7.692 ns
+======================================== =========== ===========
+COMMAND wait cycles                      8 to 9      7 to 9
+COMMAND copy completes, clk cycle        20 to 23    23 to 26
+COMMAND copy span, clk cycles            -1 to 26    -1 to 28
+Own copy's held write, clk cycle         31 to 37    34 to 41
+Own copy span, clk cycles                0 to 39     0 to 44
+COMMAND behind the copy, pclk cycles     0 to 18     0 to 17
+======================================== =========== ===========
+
+Cycle -1 stands for the setup phase. The held write completes two pclk edges
+after the handshake has returned to idle, so the own copy's span errs long.
+The sweeps of release 2.0, sized in clk cycles at 8.695 ns (26, 34 and 16
+offsets), leave cycles 26 to 28 of the COMMAND copy, 34 to 44 of the own copy
+and pclk cycles 16 and 17 of the command behind it untested at 7.692 ns.
+Under this check they fail at both periods.
+
+3.2 Release of a pending set
+----------------------------
+
+The commits run checks how a COMMIT meets the release of a pending set
+(interface 4.4). The header that takes the set is called the flagged header.
+Its release edge is the clk edge that loads it into E16, and the deciding
+edge of a COMMIT is the third clk edge after the pclk edge that ends its
+setup phase.
+
+The bench tracks every beat through the input buffer, E1 to E16 and the
+``vid_out`` buffer by the advance rule of *Sea-Clutter Decorrelator:
+Specification*, section 4.2, from the transfers seen at the ports, and takes
+the release edge from that record. The monitor records the pclk edge that
+ends the setup phase of each COMMAND and counts the clk edges after it.
+
+A stall that holds the flagged header in stage S is made by withholding the
+history word of the cell S - 9 beats behind it, so the pipeline stops when
+that cell reaches E9. The hold is armed after a COMMIT has been accepted in
+an open sweep, acts only on a header accepted after that, and is lifted when
+the awaited answer has been seen on the APB. From the first withheld word
+until the pipeline next drains, the checks below replace the stall-free
+checks of section 2.
+
+============== ================================================================ ==============
+Check          Rule                                                             Document
+============== ================================================================ ==============
+Tracked ports  ``vid_out_valid``, ``hist_out_valid``, ``hist_in_ready`` and     spec. 4.2, 4.4
+               ``vid_in_ready`` equal the tracked buffers and interlock in
+               every cycle
+Order          each ``vid_out`` beat is the head of the tracked ``vid_out``     1.4
+               buffer
+Stall stage    the stall takes effect with the flagged header in the planned    spec. 4.2
+               stage
+Release rule   a COMMIT while a set is pending is rejected when the release     4.4
+               edge is its deciding edge or a later one, accepted otherwise
+One state      one model state remains after a COMMIT with no header accepted   4.4
+               during its transfer
+============== ================================================================ ==============
+
+The run is made of the steps below.
+
+=============== ============================================================ =====================
+Step            Content                                                      Expected answers
+=============== ============================================================ =====================
+Back to back    24 sweeps of 160 cells, a COMMIT 24 cycles after each        COMMIT accepted,
+                header, the next header held in E15 until the sweep's        STATUS pending,
+                transfers are done, and in every third sweep from the        second COMMIT
+                second a STATUS read and a second COMMIT                     rejected
+Gap             a COMMIT in a 40-cycle gap of an open sweep, the next        accepted, pending
+                header held in E15 until STATUS has been read
+Release probes  8 offsets of the deciding edge from the release edge,        rejected at offsets
+                -4 to +3, three times each                                   up to 0, accepted
+                                                                             after
+Held stages     a COMMIT with the flagged header held in E15, E16 and E17    rejected, accepted,
+                                                                             accepted
+=============== ============================================================ =====================
+
+Each probe opens a sweep of 20 cells without last, commits a set for the
+next header and writes another set. It takes the first pclk edge that lies
+more than 1 ps from every clk edge as the end of the setup phase, and offers
+the flagged header so that it transfers at the edge that puts the deciding
+edge the planned number of edges after the release edge. Rather than taking
+every pclk offset with the header delayed by 0, 1 and 2 clk cycles, each
+probe computes the header's delay that puts the deciding edge on its planned
+offset, so every offset is reached at any ratio of the clocks, and the three
+rounds take three pclk phases for each offset. A sweep of 12 cells follows, which takes the
+second set where it was accepted. A probe whose edges lie within 1 ps of
+each other is counted as not probed, and the run fails unless every offset
+from -4 to +3 was probed. The figures of the run at the two grades are given
+below.
+
+======= ===================== ================ ============ =====================
+Grade   Probes per offset     Sweeps held in   Longest hold Tracked
+                              E15
+======= ===================== ================ ============ =====================
+115 MHz 3 at each of -4 to +3 3 of 24          4 cycles     4,267 cycles,
+                                                            3,719 beats
+130 MHz 3 at each of -4 to +3 8 of 24          36 cycles    4,556 cycles,
+                                                            3,719 beats
+======= ===================== ================ ============ =====================
 
 4. Review findings
 ==================
@@ -254,8 +372,9 @@ R1   commits, stalls                a new set at every header of back-to-back sw
 R2   shadow                         writes in the cycles after each COMMIT, COMMITs with
                                     no video, a header at 48 phases of a COMMIT
 R3   resets, registers              every reset alone and together at every clk cycle of a
-                                    COMMAND copy and of the own copy, odd and even commit
-                                    counts, COMMITs rejected under ``rst_n``, recovery
+                                    COMMAND copy and of the own copy, measured at the run's
+                                    clk period, odd and even commit counts, COMMITs
+                                    rejected under ``rst_n``, recovery
 R4   reinit                         REINIT at the last cells of a sweep, with ``vid_out``
                                     held, and with cells waiting in E2 to E9
 R5   short                          every pair of carrier and length of 0 to 8 cells
@@ -276,6 +395,16 @@ S5   commits, framing               ranks and weights changed at headers that di
 S6   reinit                         REINIT with a cell in the input buffer, in E2 to E9,
                                     or in the second input buffer entry, each write-back
                                     before the initialization
+R33  commits                        a COMMIT with the flagged header held in E15, E16 and
+                                    E17, and the set of every sweep checked by the model
+R34  commits                        the deciding edge at each offset from -4 to +3 of the
+                                    release edge, at both grades
+R36  commits                        the second COMMIT of a sweep rejected with the flagged
+                                    header held in E15 until its answer
+R37  commits, resets                the outcomes of a rejected, accepted and cut-short
+                                    COMMIT kept by the model (section 1.2)
+R39  resets                         resets placed over each copy's measured length, with
+                                    the cycles that each kind hit printed and checked
 ==== ============================== =====================================================
 
 5. Figures
@@ -299,15 +428,18 @@ Figure                    Meaning
 ==========
 
 ``make bench-verilator`` builds the bench in Verilator and runs every run that
-design.json lists. ``make bench-sim`` runs them in the simulator. Both add the
-kit's SRAM model and a clock-gate cell model, and fail when any run fails. All
-twelve runs take about 20 s in Verilator, of which the two resets runs take
-14 s, and the build about 20 s. These figures add up the medians of section
-3, and the build was timed twice, at 19.6 s and 20.3 s. The four passes took
-18.4 to 21.5 s each, as the load of the machine changed. In sign-off's
-gate-level simulation each resets run takes about 75 s. The runs must stay
+design.json lists at 8.695 ns, and ``make bench-130`` runs them at 7.692 ns.
+``make bench-sim`` runs them in the simulator. Each adds the kit's SRAM model
+and a clock-gate cell model, and fails when any run fails. All twelve runs
+take about 9 s in Verilator at either grade, of which the two resets runs
+take 5 to 6 s (section 12), and the build about 20 s. The four passes took
+8.6 to 11.0 s each, as the load of the machine changed. The runs must stay
 under 40 s together, because sign-off repeats them for every mutant and in
-gate-level simulation.
+gate-level simulation. Sign-off's gate-level simulation of the twelve runs on
+the synthesized and the final netlists, from four start states each, took
+149 s in the run of section 12. The project's own check ``make
+check-bench-netlist`` runs the list on the final netlist at 7.692 ns in the
+simulator, three runs at a time, in about 25 s.
 
 7. Sensitivity
 ==============
@@ -359,14 +491,15 @@ from 4 and 3 clk cycles to 20.
 8. Mutants
 ==========
 
-Sign-off's mutant check with its default draw gives the figures below.
-Mutants that sign-off proved equivalent or set aside were replaced by others
-of the draw.
+Sign-off's mutant check with its default draw gives the figures below for
+the release 2.1 bench, the same as for the release 2.0 bench on the same
+RTL. Mutants that sign-off proved equivalent or set aside were replaced by
+others of the draw.
 
 ========= ========== ========== ==============================================
 Draw      Caught     Survivors  Replaced
 ========= ========== ========== ==============================================
-all       29 of 30   30         25 proved equivalent, 2 and 7 set aside
+all       29 of 30   30         1 proved equivalent, 2 and 7 set aside
 control   20 of 20   none       none
 ========= ========== ========== ==============================================
 
@@ -382,6 +515,24 @@ Number Change                                           Reason it cannot be obse
                                                         is accepted, so the reset value is always
                                                         overwritten before a cell uses it
 ====== ================================================ =========================================
+
+In more detail, ``act_comb_rank`` is read only when E9 loads a valid beat
+(the E9 value is the sorted byte that it selects), and byte 0 of
+``hist_out_data`` and a cell's video come only from a cell beat that leaves
+E9. After ``rst_n`` every valid bit is clear and ``vid_in_ready`` stays low
+until the intake runs (interface 5.2). The intake leaves its fetch state only
+on ``cfg_apply``, and the same edge loads ``act_comb_rank`` from the staging
+set, which the own copy has just filled, because no set is pending after
+``rst_n`` and ``fetch_req`` stays high until a copy with COMMIT is carried
+out (specification 4.5, 5.2). The initialization then takes 512 cycles, so
+the first beat reaches E9 at least 521 cycles after the reset value was
+overwritten. Both resets together behave alike (interface 5.5), and
+``presetn`` alone leaves the clk domain running. Only ``scan_en`` high, which
+opens every clock gate, lets the register's value reach ``hist_out_data``
+outside a valid beat, and scan shift lies outside the functional behaviour
+that the runs check. A run with ``scan_en`` raised across an ``rst_n`` pulse
+gave the same ``hist_out_data`` on the RTL and on the mutant, because the
+sorted bytes were equal there, so no test was added.
 
 Survivors 13, 91, 96 and 107 of the earlier draw are now caught, by the
 ``apb_prdata`` check in every run (13), by the two new re-initialization steps
@@ -428,10 +579,10 @@ beats, the latency of 18 cycles and the throughput are unchanged
 (*Sea-Clutter Decorrelator: Specification*, section 11). Release 1.3 made the
 rule in metal only and brought this bench, with the same twelve runs and the
 cases of the rule within the framing run, as section 10.3 describes. From
-release 1.4 the rule is in the RTL and the bench stands in ``tb/``. It is
+release 1.4 the rule is in the RTL and the bench stands in ``tb/``. It was
 held fixed through the release 1.4 and 2.0 work, so that its measures and
-checks do not move with that work, and a fault found in it is listed as an
-open item, not edited.
+checks did not move with that work. Release 2.1 changed it (section 12), and
+it is held fixed again for later work on speed, power or area.
 
 10.1 Model and checks
 ---------------------
@@ -543,11 +694,17 @@ Rounds of seed 2    32 steps with another draw, with 32 DETECTIONS reads, 25 of 
                     them after a cleared last cell
 =================== ============================================================ =========
 
-Measured as in section 3, the framing run takes about 1.8 s in Verilator,
-and the twelve runs take about 26 s together, against 20 s for the release
-1.2 bench. The bench also simulates about a quarter slower than the release
-1.2 bench in the runs that do not reach these parts, for a reason not yet
-known.
+At release 1.3, measured as in section 3, the framing run took about 1.8 s
+in Verilator, and the twelve runs about 26 s together, against 20 s for the
+release 1.2 bench. The bench also simulated about a quarter slower than the
+release 1.2 bench in the runs that do not reach these parts. Release 2.1
+found the cause: Verilator inlines the APB call at every call site, each
+copy added a comparison with the completion count that was evaluated in
+every scheduling pass, and the last-cell cases added 64 such sites to the
+194 of the release 1.2 bench. The wait now resumes on a change of the count
+instead, which took the short run from 2.88 to 0.67 billion instructions
+(the release 1.2 bench with the same change: 0.70), and every run printed
+the same lines before and after the change at both grades.
 
 For a focused run, ``+test=last_cell`` makes the last-cell cases alone, and
 ``+test=last_count`` makes the rounds of the seed that ``+seed`` gives, 1 by
@@ -601,8 +758,10 @@ and left no survivor there. Its coverage check passed on the same RTL.
 Release 2.0 adds a 130 MHz grade for clk beside 115 MHz, and one layout,
 built for 130 MHz, is signed off at both (*Sea-Clutter Decorrelator:
 Specification*, section 6.2). The function, the latency and every output
-cycle by cycle are those of release 1.4, so the bench and its model are
-held fixed, unchanged since release 1.3, as section 10 gives.
+cycle by cycle are those of release 1.4, so the bench and its model were
+held fixed for release 2.0, unchanged since release 1.3, as section 10
+gives. Release 2.1 changed the bench so that it passes at both grades
+(section 12).
 
 11.1 Period
 -----------
@@ -616,9 +775,11 @@ clk at the period of the grade's constraints, within 1%. The 115 MHz
 configuration runs the workload at the default period.
 
 The idle-power check of the project's own checks runs the same bench on the
-routed netlist at the layout's grade, 130 MHz. It reads clk's period from
-the grade's constraints file and passes it as ``+period_ns``, and it must
-fail on a grade that has no constraints file.
+routed netlist at each grade in turn, 115 MHz and 130 MHz (at release 2.0 at
+130 MHz alone). It reads clk's period from the grade's constraints file and
+passes it as ``+period_ns``, and it must fail on a grade that has no
+constraints file. The run list on the final netlist (section 12) reads the
+period the same way.
 
 11.2 Checks at each grade
 -------------------------
@@ -639,6 +800,9 @@ sign-off area         115 and 130 one layout, one limit of 621,340 um2
 run list and mutants  115         the same design and bench in both
                                   configurations, at the default period, with
                                   coverage and mutants
+run list on RTL       130         ``make bench-130``, in CI and in make signoff
+run list on netlist   130         ``make check-bench-netlist``, the own check on
+                                  the final netlist
 early sign-off        115 and 130 ``make ci-early``, both configurations on the
                                   placed layout
 flow constraints      115 and 130 ``make ci-flow``, each mode with each grade file
@@ -647,8 +811,8 @@ hand-off SDC          115 and 130 ``make handoff-check`` reads each mode's SDC o
                                   both grades on the routed netlist
 endpoint classes      115 or 130  ``make endpoint-classes`` with ``GRADE=115`` or
                                   ``GRADE=130``
-idle power            130         the own check reads clk's period from the
-                                  130 MHz grade file
+idle power            115 and 130 the own check reads clk's period from each
+                                  grade file in turn
 Liberty read-back     115         the models are written under the 115 MHz
                                   constraints
 metal-only change     115         the change's configuration and own checks
@@ -659,23 +823,167 @@ scan and reset from X none        the own checks take no grade
 -----------
 
 The sign-off command runs the run list at 115 MHz alone, and at 130 MHz
-only the workload run, in the power check and the idle-power check.
-``make bench-130`` runs all twelve runs in Verilator with clk at 7.692 ns,
-so that the reset sweeps and the copy handshake see the ratio of clk to pclk
-that 130 MHz gives. Eleven pass. The commits run fails on 8 of its COMMIT
-answers, as below.
-
-::
-
-  [12813.3 ns] MISMATCH commits: COMMAND 1 answered pslverr 0, expected 1
-  [13213.3 ns] MISMATCH commits: COMMAND 1 answered pslverr 1, expected 0
-
-The run sends a second COMMIT a fixed number of APB transfers after the
-first in some sweeps and expects it to be rejected, because the staging set
-is locked until the flagged header of the next 160-cell sweep has left E17.
-At 130 MHz that header leaves about 150 ns sooner, before the second
-COMMIT arrives, so the design accepts it, and every later answer of the run
-is off by one commit. This reading comes from the run's stimulus and log,
-not from a waveform. The bench is held fixed, so the miss stands in
-``signoff/pending`` as the project's row ``bench-130``. In timing the
+only the workload run, in the power check. At release 2.0 ``make bench-130``
+ran all twelve runs with clk at 7.692 ns and the commits run failed on 8 of
+its COMMIT answers. Section 12 gives the cause and the changes of release
+2.1, after which all twelve pass at both grades. In timing the
 crossings are bounded by one clk period at each grade.
+
+12. Release 2.1: the bench at both grades
+=========================================
+
+At release 2.0 the commits run failed at 7.692 ns, because its second
+COMMIT of a sweep came a fixed number of APB transfers after the first and
+met the pending set after its release (*Run record: release 2.1 of scd, the
+bench at both grades*, section 2). Release 2.1 changes the bench and its
+model so that every run passes at both grades, and each expectation or
+stimulus that depends on when a clk event falls against APB traffic is
+derived from what the bench sees at the ports. The RTL is unchanged. No
+check was removed or loosened, and the run list stays at the twelve runs of
+section 3.
+
+12.1 Changes
+------------
+
+The changes are listed below with the document that decides each.
+
+=========================================== ===================================================== ==============
+Change                                      Reason                                                Document
+=========================================== ===================================================== ==============
+commits run: the next header held in E15    the second COMMIT was rejected only where the sweep   4.4, spec. 4.2
+until the sweep's transfers are answered    outlasted the APB transfers, not at 130 MHz
+commits run: release probes and the held    the rule at each clk edge around the release (R34)    4.4, spec. 4.5
+stages E15, E16 and E17 (section 3.2)       and under a stall (R33)
+pipeline tracked from the ports during a    a deliberate stall voids the stall-free rules, so     spec. 4.2, 4.4
+deliberate stall                            each cycle is checked against the tracked buffers
+COMMAND wait cycles worked out over every   the fixed 8 to 10 failed at 7.692 ns where a clk      4.1, spec. 5.2
+phase of the clocks at the run's period     edge follows the setup phase by less than 4 ps
+resets runs: sweeps over each copy's        sweeps sized in clk cycles at 8.695 ns left the end   5.1, 4.4, 4.6
+measured length, with a per-kind report     of the copy untested at 7.692 ns (R39)
+model: a header during a COMMIT transfer    with an unchanged set the model kept the set          4.4
+keeps both outcomes, also for an unchanged  pending after the header had taken it, and expected
+set                                         a later COMMIT to be rejected
+STATUS reads after an initialization wait   they waited 12 or 16 clk cycles for a lag that        4.6
+3 pclk cycles                               is counted in pclk cycles
+registers run: INIT_BUSY read 256 clk       it was read 2,500 ns after the release                5.2, 5.3
+cycles after the release of a long
+``rst_n``
+registers and shadow runs: the sweep        a 400- or 300-cell sweep raced 21 register writes     4.4
+stays open until the STATUS read or the
+second COMMIT's answer
+APB, header and cell waits resume on a      each call site added a comparison evaluated in every  none
+change of their count                       scheduling pass (section 10.3)
+=========================================== ===================================================== ==============
+
+12.2 Places read for fixed timing
+---------------------------------
+
+Every run and the shared monitor were read for expectations or stimulus
+that rest on a fixed number of pclk transfers or on clk cycles sized at one
+grade. The places left as they are, with the reason, are listed below.
+
+============================================ ==============================================================
+Place                                        Reason it holds at any ratio, or its limit
+============================================ ==============================================================
+a COMMAND cut by ``rst_n`` within 4 clk      the clk side cannot answer before the sixth clk edge, and the
+periods must end with an error; a copy cut   carry needs the request at the fourth, so both bounds are in
+by ``presetn`` within 3 is discarded         clk periods
+zero-bit commands, the 4-pclk window in      pclk-side effects only, as the clk reset asserts
+``rst_n``, completion within 8 pclk cycles   asynchronously
+of ``rst_n``
+windows of 4 and 6 pclk cycles in the        the lag of three pclk cycles and the refill of six of
+STATUS expectation                           interface 4.6, counted from events the bench sees; the 6 also
+                                             covers the reset synchronizer's 3 clk edges for clk periods up
+                                             to about 23 ns
+INIT_BUSY during a REINIT                    margins of 40 clk cycles against a lag of 3 pclk cycles, inside
+                                             an initialization of 512 cycles
+FETCH_SLACK (400 clk cycles)                 no bound is documented; the copy takes at most about 17 pclk
+                                             cycles, 45 clk cycles at 7.692 ns
+REINIT_SLACK, the REINIT settling of 40      the clk side's decision and drain, counted in clk cycles alone
+cycles and the 20-cycle low run
+recovery within 1,000 cycles, the APB wait   each within one clock domain
+limit, read data and write completion
+workload, stalls, short and half             no expectation ties APB traffic to clk events
+shadow, COMMIT with no video                 the set is applied before the COMMAND completes
+shadow, LATENCY + 8 after the flagged        clk cycles alone (the release is 16 cycles after the header)
+header
+reinit                                       150 cycles into an initialization of 512; the other steps
+                                             are ordered by beat sequence
+framing, COMMIT in a 300-cycle gap           the sweep stays open with about ten times the time needed
+commits, 20 clk cycles after the drain       a clk count for the status lag of 3 pclk cycles, met at both
+before STATUS reads no set pending           grades and for clk periods down to about 3 ns
+the set's hand-over in the bench             the bench hands a set to the first header after the COMMAND
+                                             completes, and a header accepted between the clk side's
+                                             answer and the completion takes it earlier in the block, so
+                                             the bench keeps a set outstanding longer than the block,
+                                             which only leaves out STATUS checks
+a rejected COMMIT moves the header count     a STATUS read in an open sweep after a rejected COMMIT could
+that the STATUS expectation starts from      expect COMMIT_PENDING after the set's release; no run reaches
+                                             the case at either grade
+============================================ ==============================================================
+
+12.3 Runs at both grades
+------------------------
+
+The twelve runs before and after the change are given below, as the median
+wall time in ms of passes made one run at a time in Verilator on a machine
+that ran other jobs. The figures before are three passes of the release
+2.0 bench, those after four passes of the release 2.1 bench.
+
+======================== ========== ========== ========== ==========
+Run                      8.695 ns,  8.695 ns,  7.692 ns,  7.692 ns,
+                         2.0        2.1        2.0        2.1
+======================== ========== ========== ========== ==========
+``+test=workload``       685        220        678        158
+``+test=stalls +seed=1`` 1,987      700        1,807      493
+``+test=stalls +seed=2`` 2,308      534        1,796      574
+``+test=commits``        248        172        150 fail   202
+``+test=shadow``         437        171        500        202
+``+test=resets +seed=1`` 8,917      2,491      9,354      2,842
+``+test=resets +seed=2`` 8,838      2,591      9,441      3,376
+``+test=reinit``         1,310      332        1,248      302
+``+test=short``          625        254        582        184
+``+test=half``           479        266        473        184
+``+test=framing``        1,916      777        1,930      500
+``+test=registers``      384        134        345        80
+total                    28,134     8,642      28,304     9,097
+======================== ========== ========== ========== ==========
+
+Every run of the release 2.1 bench passed in every pass at both grades. On
+the final netlist of release 2.0, ``make check-bench-netlist`` passed all
+twelve runs at 7.692 ns, and sign-off's gate-level simulation passed all
+twelve at 8.695 ns on the synthesized and the final netlist from four start
+states each. ``make commit-trace`` on the release 2.1 bench traced 87 COMMITs
+at each grade and found every answer by the rule of interface 4.4.
+
+12.4 Coverage and mutants
+-------------------------
+
+Sign-off's coverage and mutant checks on the RTL of release 2.0 give the
+figures below for the two benches.
+
+============================== =================== ===================
+Figure                         Release 2.0 bench   Release 2.1 bench
+============================== =================== ===================
+Lines                          100% (689 of 689)   100% (689 of 689)
+Branches                       99.55% (223 of 224) 99.55% (223 of 224)
+Mutants, all                   29 of 30            29 of 30
+Mutants, control               20 of 20            20 of 20
+RTL simulation in the check    24.2 s              9.1 s
+============================== =================== ===================
+
+The branch not reached is the test bypass of the reset synchronizer, as
+before, and the survivor is mutant 30 of section 8 in both.
+
+12.5 Limits
+-----------
+
+The plan asked for each pclk offset with the flagged header delayed by 0, 1
+and 2 clk cycles. The probes compute the delay instead (section 3.2), which
+reaches every offset at any ratio. Beyond the two grades, all twelve runs
+also passed with clk at 3.0, 4.0, 5.0, 6.1, 10.0, 12.5 and 20.0 ns, once
+each. The checks against the tracked pipeline are made only during a
+deliberate stall. Two places of section 12.2 are listed with their limit rather than
+changed. A COMMAND waits 7 pclk cycles at 7.692 ns only where a clk edge
+follows the setup phase by less than 4 ps, and the bench accepts it because
+its bound follows the handshake at every phase.
