@@ -80,3 +80,72 @@ its RTL, and the bench in ``tb/`` is changed directly. ``make
 commit-trace-bad`` reads the 130 MHz trace with ``apb_pslverr`` taken from
 ``apb_pready``, so that every COMMIT looks rejected, and the rule check fails
 on it (13 answers differ).
+
+3. Bench changes
+================
+
+The bench and model were changed in ``tb/`` on the RTL of release 2.0, and
+*Sea-Clutter Decorrelator: Test Plan*, section 12, lists every change with
+its reason and the document section that decides it, and every place read
+for fixed timing. In short, the commits run holds the header that takes a
+set in E15 with a withheld history word until the sweep's transfers are
+answered, probes the deciding edge at each offset from -4 to +3 of the
+release edge, and holds the flagged header in E15, E16 and E17 while a
+COMMIT arrives. The resets runs time undisturbed copies at the run's clk
+period and sweep each reset kind over the whole measured span. A COMMAND's
+wait cycles are worked out over every phase of the clocks, the model keeps
+both outcomes for a header during a COMMIT transfer even when the set is
+unchanged, and the APB waits no longer slow the simulation.
+
+Two documents changed with the bench. *Sea-Clutter Decorrelator: Ports and
+Registers*, section 4.4, states the deciding edge, the window in silicon,
+the release edge under any stall and the outcome of each COMMIT, and
+section 4.1 gives 7 to 9 wait cycles at 130 MHz, where it gave 8 or 9 for
+both grades. A probe of the new bench placed a COMMAND whose setup phase
+ended 2 ps before a clk edge at 7.692 ns, and it completed after 7 wait
+cycles, as the handshake gives at that phase.
+
+4. Runs at both grades
+======================
+
+The twelve runs, before and after, are given below as the total of the
+medians in ms (test plan, section 12.3, gives each run).
+
+=================== =================== ===================
+Bench               8.695 ns            7.692 ns
+=================== =================== ===================
+release 2.0         12 pass, 28,134     11 pass, 28,304
+release 2.1         12 pass, 8,642      12 pass, 9,097
+=================== =================== ===================
+
+On the RTL of release 2.0 and its final netlist the release 2.1 bench gave
+the results below.
+
+======================================= =============================================
+Check                                   Result
+======================================= =============================================
+``make bench-verilator`` (8.695 ns)     12 of 12
+``make bench-130`` (7.692 ns)           12 of 12
+``make check-bench-netlist`` (final     12 of 12 at 7.692 ns, about 25 s
+netlist, 7.692 ns)
+sign-off bench, gatesim, coverage and   bench 16 of 16, gatesim 24 of 24 (synthesized
+mutants (8.695 ns)                      and final netlists), lines 100%, branches
+                                        99.55%, mutants 29 of 30 and 20 of 20
+``make commit-trace``                   87 COMMITs at each grade, 0 answers that
+                                        differ from the rule
+other clk periods                       12 of 12 at 3.0, 4.0, 5.0, 6.1, 10.0, 12.5
+                                        and 20.0 ns
+``make bench-130-bad`` and             the release 2.0 bench's commits run fails at
+``check-bench-netlist-bad``             7.692 ns on the RTL and on the netlist, with
+                                        the wrong COMMIT answers, as it must
+======================================= =============================================
+
+Coverage and mutants equal those of the release 2.0 bench on the same RTL
+(lines 100%, branches 223 of 224, mutants 29 of 30 and 20 of 20), and the
+survivor is mutant 30, ``act_comb_rank`` never reset, whose reset value no
+output shows outside scan shift (test plan, section 8). Each new check of
+the bench was seen to fail once on a scratch edit that was not committed:
+the release rule one edge off, the held-stage expectations swapped, an
+offset left unprobed, the withheld word one cell off, the tracked pipeline
+one stage off, a release one stage early in a copy of the RTL, reset sweeps
+cut two cycles short, and the wait-cycle bound lowered by one.
