@@ -135,7 +135,7 @@ mutants (8.695 ns)                      and final netlists), lines 100%, branche
                                         differ from the rule
 other clk periods                       12 of 12 at 3.0, 4.0, 5.0, 6.1, 10.0, 12.5
                                         and 20.0 ns
-``make bench-130-bad`` and             the release 2.0 bench's commits run fails at
+``make bench-130-bad`` and              the release 2.0 bench's commits run fails at
 ``check-bench-netlist-bad``             7.692 ns on the RTL and on the netlist, with
                                         the wrong COMMIT answers, as it must
 ======================================= =============================================
