@@ -21,6 +21,10 @@ at both. The function, the latency, the outputs cycle by cycle, the
 outline, the pins and their order, the supply straps, pclk and the test
 clocks, and the port budgets are those of release 1.4. Its base layers are
 new, so a chip that placed release 1.4 takes all of its views again.
+Release 2.1 changes the testbench alone and rebuilds the layout of release
+2.0 to the same final DEF, so a chip that placed release 2.0 keeps its
+views, and the figures below stand for both. Its runs are listed in *Run
+record: release 2.1 of scd, the bench at both grades*.
 
 Sections 2 to 11 give the figures of the release 2.0 layout and its GDS with
 metal and active fill added by ``make gds``. Where a figure depends on the

@@ -240,6 +240,16 @@ release_2_0, R2        56a1d8d 17     drop with the  n/a        n/a      n/a    
                                       strap ends
                                       fed, 130 MHz;
                                       0.365%
+release_2_1, R1        859136d 17     full sign-off  +0.512     0        +0.053     0          0     602,305
+                                      at both        (130 MHz)
+                                      grades from a
+                                      clean clone
+release_2_1, R2        859136d 17     --release run  +0.512     0        +0.053     0          0     602,305
+                                      at both        (130 MHz)
+                                      grades in that
+                                      clone
+antenna_strict, a9     859136d 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
+                                      on the 2.1 GDS
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -303,6 +313,15 @@ release_2_0      spare reach, worst            143.2 um 150 um
 release_2_0      port and entry buffer reach   20.0 um  25 um
 release_2_0      input diode reach, worst      20.7 um  25 um
 release_2_0      bench runs at 7.692 ns        11 of 12 12 of 12
+release_2_1      scan_chains_passed            9        9 of 9
+release_2_1      xreset_unknown_samples        0        0
+release_2_1      idle_power_mw, 115 MHz        3.858    n/a
+release_2_1      busy_power_mw, 115 MHz        32.593   n/a
+release_2_1      idle_power_ratio_pct, 115 MHz 11.8     15
+release_2_1      idle_power_ratio_pct, 130 MHz 11.7     15
+release_2_1      bench runs at 7.692 ns, RTL   12 of 12 12 of 12
+release_2_1      bench runs at 7.692 ns, final 12 of 12 12 of 12
+                 netlist
 release_1_4      clock pin load, worst         13.99 fF 20 fF
 release_1_4      same-edge hold, worst         0.165 ns >= 0
 ================ ============================= ======== ============
@@ -321,7 +340,9 @@ From a clean clone of commit abffde6 (release 1.3), which adds the change's
 bench, coverage and mutants in ``ci-bench-eco``, it took 318 s in the same
 way. Release 1.4 drops that target with the change's patches, and ``.ci/run``
 took 236 s from a clean clone of commit ef227ff, with other runs on the
-machine.
+machine. Release 2.1 adds ``bench-130``, the run list at 7.692 ns on the
+RTL, and ``.ci/run`` took 313 s from a clean clone of commit 859136d, with
+``make signoff`` running in another clone.
 
 ================== ========
 Target             Time (s)
@@ -345,3 +366,7 @@ check-idle-power     51
 own-checks           65
 own-checks-bad       62
 ==================== ========
+
+These times were taken at release 1.4. From release 2.1 ``check-idle-power``
+runs at both grades, about 50 s each, and ``check-bench-netlist`` runs the
+list on the final netlist in about 25 s.
