@@ -149,3 +149,74 @@ the release rule one edge off, the held-stage expectations swapped, an
 offset left unprobed, the withheld word one cell off, the tracked pipeline
 one stage off, a release one stage early in a copy of the RTL, reset sweeps
 cut two cycles short, and the wait-cycle bound lowered by one.
+
+5. Release runs
+===============
+
+The release is commit 859136d. The runs below were made in one clean clone
+of it, whose build folder started empty, and ``.ci/run`` in another.
+
+=== =================================================== =============================================
+Run Command                                             Result
+=== =================================================== =============================================
+R1  ``make signoff``                                    ``SIGNOFF PASS`` for scd and for scd-130, 30
+                                                        passed each; scan 9 of 9 chains, reset 0
+                                                        unknown outputs, idle 11.8% at 115 MHz and
+                                                        11.7% at 130 MHz, the run list on the final
+                                                        netlist 12 of 12 at 7.692 ns; ``make
+                                                        bench-130`` 12 of 12, its bad input and the
+                                                        netlist check's bad input failing as they
+                                                        must; clock pin loads 12.40 / 13.22 fF;
+                                                        both bases checked and both moved cells
+                                                        stopped; 1,937 s
+R2  ``signoff run signoff/scd.toml -D build=build       ``SIGNOFF PASS``, 30 passed, at both grades,
+    --release`` and the same with                       side by side in about 13 minutes
+    ``signoff/scd_130.toml``
+R3  ``make handoff``, ``make handoff-check`` and        views written; read back 5 of 5, six SDC
+    ``make handoff-check-bad``                          views and the grid trial included; each
+                                                        broken view fails
+R4  ``make antenna-strict``                             31 rules, 0 markers
+R5  ``.ci/run`` in an empty home                        7 passed, 0 failed, 313 s
+=== =================================================== =============================================
+
+The final DEF of R1 has the SHA-256 of release 2.0::
+
+  c2171d33845f2394ada9bfe2efd15c8416d5410815ae4d39e53548f99f7a5a0b
+
+Against release 2.0 the hand-off views of R3 are the same files, except
+that the GDS differs in the date fields of its library and structure
+records alone (255 records of 10,193,928) and each SPEF in its date line.
+The layout's figures of R1 equal those of 2.0, as below.
+
+================================= ============== ============== ============== ==============
+Figure                            2.0, 115 MHz   2.1, 115 MHz   2.0, 130 MHz   2.1, 130 MHz
+================================= ============== ============== ============== ==============
+Setup WNS, func, slow (ns)        +1.515         +1.515         +0.512         +0.512
+Hold WNS, fast (ns)               +0.053         +0.053         +0.053         +0.053
+Cell area (um2)                   602,305        602,305        602,305        602,305
+Workload power (mW)               47.18          47.21          53.16          53.17
+Idle over full load               not run        11.8%          11.7%          11.7%
+================================= ============== ============== ============== ==============
+
+The workload power moved by 0.03 and 0.01 mW because the bench reads
+STATUS after its first initialization three pclk cycles later rather than 12
+clk cycles later, which moves the workload's window by 34 ns
+(``bench_busy_start_ns`` 14,655 to 14,621). The record check compares each
+run's figures with those recorded at 2.0 in ``runs/signoff.csv`` and passed
+on all 21 at both grades.
+
+6. Open items and what was not run
+==================================
+
+* The sign-off command runs the run list at 8.695 ns only. The run at
+  7.692 ns is the project's own check in ``make signoff`` and CI.
+* The full DRC deck, the edge-feed drop, ``make skew``, ``make
+  domain-hold``, ``make worst-paths`` and ``make endpoint-classes`` were
+  not run again, because the layout is the same DEF as 2.0's, where they
+  were run.
+* The places of the bench listed in *Sea-Clutter Decorrelator: Test Plan*,
+  section 12.2, keep a clk count for a pclk-side lag or leave out a STATUS
+  check, each with its limit.
+* Mutant 30 survives, with the argument of the test plan, section 8.
+* STATUS does not tell a COMMIT cut short by ``presetn`` and discarded from
+  one kept and applied at once with no traffic (interface 4.4).
