@@ -1,5 +1,5 @@
 # =============================================================================
-# own_checks.mk : scan, reset and idle power checks of scd
+# own_checks.mk : gate-level own checks of scd
 # =============================================================================
 
 .PHONY: check-scan check-xreset check-idle-power check-bench-netlist
