@@ -110,7 +110,6 @@ def trace(path):
                 release_cycles.append(clk_cycle)
             if before.get("copy_start") == 1 and open_commit is not None and "seen_cycle" not in open_commit:
                 open_commit["seen_cycle"] = clk_cycle
-                open_commit["seen_time"] = time / 1000.0
                 open_commit["pending"] = before.get("cfg_pending")
                 open_commit["expected"] = model_pending
             if before.get("copy_carry") == 1 and (before.get("copy_command") or 0) & 1:
@@ -151,9 +150,11 @@ def main():
     print("%-4s %10s %7s %9s %8s %8s %8s %6s %6s" % ("n", "setup_ns", "seen", "pending", "release",
                                                    "offset", "pclk", "answer", "rule"))
     wrong = 0
+    undecided = 0
     for number, commit in enumerate(commits, 1):
         seen = commit.get("seen_cycle")
         if seen is None:
+            undecided += 1
             print("%-4d %10.1f %7s %9s %8s %8s %8s %6s %6s" % (number, commit["access_time"], "-", "-", "-", "-",
                                                          "-", "error" if commit["error"] else "ok", "-"))
             continue
@@ -179,6 +180,7 @@ def main():
             number, commit["access_time"], seen, commit["pending"], nearest, seen - nearest,
             commit["end_pclk"] - commit["access_pclk"], "reject" if answer else "accept",
             "reject" if expected else "accept"))
+    print("%s: %d COMMITs never reached the clk side's check" % (NAME, undecided))
     print("%s: %d answers differ from the rule" % (NAME, wrong))
     return 1 if wrong else 0
 
