@@ -179,6 +179,23 @@ R4  ``make antenna-strict``                             31 rules, 0 markers
 R5  ``.ci/run`` in an empty home                        7 passed, 0 failed, 313 s
 === =================================================== =============================================
 
+The closing lines of R1 and R2, and two lines of the run list at 7.692 ns
+within R1 (``make bench-130``), read as below.
+
+::
+
+  SIGNOFF PASS scd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS scd-130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  check_idle_power: PASS, idle power is 11.8% of full load
+  check_idle_power: PASS, idle power is 11.7% of full load
+  check_bench_netlist: PASS, 12 of 12 runs at clk 7.692 ns
+  bench-130-bad: the release 2.0 commits run fails, as it must
+  check-bench-netlist-bad: the release 2.0 commits run fails, as it must
+  commits: probes per offset of the deciding edge from the release edge:
+    -4:3 -3:3 -2:3 -1:3 0:3 1:3 2:3 3:3, 0 left open by coinciding edges
+  resets: COMMAND copy, both resets hit the setup phase and clk cycles 0 to 31;
+    undisturbed, it completes in cycle 26 and is idle to 28
+
 The final DEF of R1 has the SHA-256 of release 2.0::
 
   c2171d33845f2394ada9bfe2efd15c8416d5410815ae4d39e53548f99f7a5a0b
