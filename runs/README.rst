@@ -240,6 +240,17 @@ release_2_0, R2        56a1d8d 17     drop with the  n/a        n/a      n/a    
                                       strap ends
                                       fed, 130 MHz;
                                       0.365%
+release_2_1, trace     487e905 17     commits run    n/a        n/a      n/a        n/a        n/a   n/a
+                                      traced at both
+                                      grades, every
+                                      answer by the
+                                      rule: a bench
+                                      fault
+release_2_1, trace     9a436f3 17     the same with  n/a        n/a      n/a        n/a        n/a   n/a
+                                      the 2.1 bench,
+                                      87 COMMITs at
+                                      each grade by
+                                      the rule
 release_2_1, R1        859136d 17     full sign-off  +0.512     0        +0.053     0          0     602,305
                                       at both        (130 MHz)
                                       grades from a
