@@ -10,14 +10,36 @@ SHELL       := /bin/bash
 # The checks' Python modules leave no byte code in the checkout
 export PYTHONDONTWRITEBYTECODE := 1
 
-TOP         := scd_top
 STAT_COUNT  ?= 17
 BUILD       ?= build
-TECH_DIR    := $(BUILD)/tech
-SYN_DIR     := $(BUILD)/syn
-FLOW_DIR    := $(BUILD)/flow
+
+# The level: scd, or the derivative scd-w16 on 1024x16 macros, which builds
+# in a folder of its own and reads scd's layout settings under its own
+LEVEL       ?= scd
+ifeq ($(LEVEL),scd)
+TOP           := scd_top
+DESIGN_JSON   := design.json
+LEVEL_DIR     := $(BUILD)
+FLOW_SETTINGS := flow/config.tcl
+FLOORPLAN_PLAN := flow/floorplan_columns.tcl
+SYNTH_GRADE   := 130
+else ifeq ($(LEVEL),scd-w16)
+TOP           := scd_w16_top
+DESIGN_JSON   := designs/scd_w16.json
+LEVEL_DIR     := $(BUILD)/w16
+FLOW_SETTINGS := flow/config.tcl flow/scd_w16_config.tcl
+FLOORPLAN_PLAN := flow/floorplan_rows.tcl
+SYNTH_GRADE   := 115
+export FLOW_CONFIG := flow/scd_w16_config.tcl
+else
+$(error LEVEL is scd or scd-w16, not $(LEVEL))
+endif
+
+TECH_DIR    := $(LEVEL_DIR)/tech
+SYN_DIR     := $(LEVEL_DIR)/syn
+FLOW_DIR    := $(LEVEL_DIR)/flow
 ECO_DIR     := $(BUILD)/eco
-RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 HASH        := scripts/content_hash.sh
 
 export TECH_DIR FLOW_DIR PDK_ROOT
@@ -33,18 +55,18 @@ all: flow
 tech: $(TECH_DIR)/libraries.tcl
 
 $(TECH_DIR)/inputs.sha: FORCE
-	@$(HASH) $@ flow/tech_setup.tcl design.json -- $(PDK_ROOT)
+	@$(HASH) $@ flow/tech_setup.tcl $(DESIGN_JSON) -- $(PDK_ROOT)
 
 $(TECH_DIR)/libraries.tcl: $(TECH_DIR)/inputs.sha
-	tclsh flow/tech_setup.tcl design.json $(TECH_DIR)
+	tclsh flow/tech_setup.tcl $(DESIGN_JSON) $(TECH_DIR)
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 
 SDC_FILES   := $(wildcard constraints/*.sdc)
-# The layout is built for the 130 MHz grade
-SYNTH_SDC   := constraints/scd_grade_130.sdc constraints/scd_flow.sdc
+# scd's layout is built for the 130 MHz grade, and the derivative's for 115 MHz
+SYNTH_SDC   := constraints/scd_grade_$(SYNTH_GRADE).sdc constraints/scd_flow.sdc
 
 synth: $(SYN_DIR)/$(TOP).v
 
@@ -73,9 +95,9 @@ $(SYN_DIR)/$(TOP).v: $(SYN_DIR)/inputs.sha
 # -----------------------------------------------------------------------------
 
 # Every stage reads the tool hooks through flow/common.tcl
-FLOW_COMMON := flow/common.tcl flow/config.tcl $(TECH_DIR)/libraries.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
+FLOW_COMMON := flow/common.tcl $(FLOW_SETTINGS) $(TECH_DIR)/libraries.tcl $(SDC_FILES) $(wildcard tools/hooks/*.tcl)
 
-INPUTS_1_floorplan := flow/floorplan.tcl $(FLOW_COMMON) $(SYN_DIR)/$(TOP).v
+INPUTS_1_floorplan := flow/floorplan.tcl $(FLOORPLAN_PLAN) $(FLOW_COMMON) $(SYN_DIR)/$(TOP).v
 INPUTS_2_scan      := flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb
 INPUTS_3_pdn       := flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_scan.odb
 INPUTS_4_place     := flow/place.tcl flow/stitch.tcl flow/spares.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.odb

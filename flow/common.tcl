@@ -2,7 +2,12 @@
 # common.tcl : libraries, constraints and checkpoints for every stage
 # =============================================================================
 
-source flow/config.tcl
+# A level other than scd names its own settings, which read scd's first
+if {[info exists ::env(FLOW_CONFIG)]} {
+    source $::env(FLOW_CONFIG)
+} else {
+    source flow/config.tcl
+}
 source $::env(TECH_DIR)/libraries.tcl
 
 set flow_dir $::env(FLOW_DIR)

@@ -30,6 +30,7 @@ set site_name         CoreSite
 set site_width        0.48
 set row_height        3.78
 set core_margin_min   11.0
+set floorplan_plan    flow/floorplan_columns.tcl
 
 # Macro arrangement, in um from the core's lower left corner
 set macro_cell        RM_IHPSG13_2P_512x32_c2_bm_bist

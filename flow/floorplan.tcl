@@ -45,31 +45,6 @@ puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.2f%% used"
     [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
 # -----------------------------------------------------------------------------
-# Macro arrangement against the core
-# -----------------------------------------------------------------------------
-
-set macro_master [[ord::get_db] findMaster $macro_cell]
-set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
-set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
-set pair_height [expr {2 * $macro_height + $pair_channel}]
-set column_height [expr {2 * $pair_height + $pair_gap}]
-set needed_width [expr {3 * $macro_width + 2 * $column_clearance}]
-
-# The target is the specification's, so a core too small for the macros stops
-# the flow rather than being widened here
-if {$core_width < $needed_width} {
-    error [format "floorplan: %.0f%% utilization gives a core %.2f um wide, and the macros need %.2f um" \
-        [expr {$utilization * 100}] $core_width $needed_width]
-}
-if {$core_height < $column_height + 2 * $macro_halo} {
-    error [format "floorplan: the core is %.2f um tall, and the macro columns need %.2f um" \
-        $core_height $column_height]
-}
-if {[llength $macros] != 10} {
-    error "floorplan: [llength $macros] macros found, 10 expected"
-}
-
-# -----------------------------------------------------------------------------
 # Outline, rows and tracks
 # -----------------------------------------------------------------------------
 
@@ -102,47 +77,12 @@ make_tracks TopMetal1 -x_offset $top_track_offset -x_pitch $top_track_pitch \
 set_routing_layers -signal $signal_layers
 
 # -----------------------------------------------------------------------------
-# Macros
+# Helpers of the macro plans
 # -----------------------------------------------------------------------------
-
-# Each pair faces across its channel: bank 0 mirrored with its pins up, bank 1
-# upright with its pins down, so bit i of both banks has the same x
-set west_x $core_x0
-set east_x [expr {$core_x1 - $macro_width}]
-set middle_x [expr {($core_x0 + $core_x1 - $macro_width) / 2}]
-set south_y $core_y0
-set north_y [expr {$core_y0 + $pair_height + $pair_gap}]
-set spine_y [expr {$core_y0 + $spine_split + ($spine_split - $pair_height) / 2}]
-
-set pair_origin(map_c0) [list $west_x $south_y]
-set pair_origin(map_c1) [list $west_x $north_y]
-set pair_origin(map_c2) [list $east_x $south_y]
-set pair_origin(map_c3) [list $east_x $north_y]
-set pair_origin(comb)   [list $middle_x $spine_y]
 
 proc on_grid {value} {
     return [expr {round($value * 200) / 200.0}]
 }
-
-foreach inst $macros {
-    set name [$inst getName]
-    if {![regexp {^u_(map_c[0-3]|comb)_b([01])\.} $name -> pair bank]} {
-        error "floorplan: no place for macro $name"
-    }
-    lassign $pair_origin($pair) x y
-    if {$bank == 0} {
-        set orientation MX
-    } else {
-        set orientation R0
-        set y [expr {$y + $macro_height + $pair_channel}]
-    }
-    place_macro -macro_name $name -location [list [on_grid $x] [on_grid $y]] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
-}
-
-# -----------------------------------------------------------------------------
-# Halos, channel mouths and rows
-# -----------------------------------------------------------------------------
 
 proc add_blockage {x0 y0 x1 y1 soft {max_density 0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -157,49 +97,6 @@ proc add_blockage {x0 y0 x1 y1 soft {max_density 0}} {
     }
     return $blockage
 }
-
-foreach inst $macros {
-    set box [$inst getBBox]
-    add_blockage \
-        [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box yMin]) / $dbu - $macro_halo}] \
-        [expr {double([$box xMax]) / $dbu + $macro_halo}] [expr {double([$box yMax]) / $dbu + $macro_halo}] 0
-}
-
-# Soft blockages keep the placer's logic out of each channel's open end, where
-# the global routes into the channel crowd
-foreach pair {map_c0 map_c1 map_c2 map_c3 comb} {
-    lassign $pair_origin($pair) x y
-    set channel_y0 [expr {$y + $macro_height + $macro_halo}]
-    set channel_y1 [expr {$y + $macro_height + $pair_channel - $macro_halo}]
-    set west_end [list $x [expr {$x + $mouth_depth}]]
-    set east_end [list [expr {$x + $macro_width - $mouth_depth}] [expr {$x + $macro_width}]]
-    switch $pair {
-        map_c0 - map_c1 { set mouths [list $east_end] }
-        map_c2 - map_c3 { set mouths [list $west_end] }
-        comb            { set mouths [list $west_end $east_end] }
-    }
-    foreach mouth $mouths {
-        lassign $mouth mouth_x0 mouth_x1
-        add_blockage $mouth_x0 $channel_y0 $mouth_x1 $channel_y1 1
-    }
-}
-
-# The corridors beside the combiner pair carry every route between the south
-# spine and the north band. Left open, they fill with integrator and APB
-# registers, whose own nets then take the tracks; a density limit leaves room
-# for the combiner's logic and the buffers of the long routes only.
-set comb_y0 [expr {[lindex $pair_origin(comb) 1] - $macro_halo}]
-set comb_y1 [expr {[lindex $pair_origin(comb) 1] + $pair_height + $macro_halo}]
-add_blockage [expr {$west_x + $macro_width + $macro_halo}] $comb_y0 [expr {$middle_x - $macro_halo}] $comb_y1 \
-    0 $corridor_density
-add_blockage [expr {$middle_x + $macro_width + $macro_halo}] $comb_y0 [expr {$east_x - $macro_halo}] $comb_y1 \
-    0 $corridor_density
-
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# -----------------------------------------------------------------------------
-# Pins
-# -----------------------------------------------------------------------------
 
 proc bus_bits {pattern} {
     return [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
@@ -220,33 +117,13 @@ proc place_edge {ports edge layer start pitch} {
     }
 }
 
-# History streams across the middle of the north edge, in and out by bit
-set history [list hist_in_valid hist_in_ready]
-foreach in_bit [bus_bits hist_in_data*] out_bit [bus_bits hist_out_data*] {
-    lappend history $in_bit $out_bit
-}
-lappend history hist_out_valid hist_out_ready
-set history_start [expr {$die_width / 2 - ([llength $history] - 1) * $history_pin_pitch / 2}]
-place_edge $history north $pin_layer_vertical $history_start $history_pin_pitch
+# -----------------------------------------------------------------------------
+# Macros, blockages and pins
+# -----------------------------------------------------------------------------
 
-# Video in on the west edge and video out on the east edge, both in the north band
-set band_middle [expr {($core_y0 + $column_height + $macro_halo + $core_y1) / 2}]
-set video_in [concat vid_in_valid vid_in_ready vid_in_header vid_in_last [bus_bits vid_in_data*]]
-set video_out [concat vid_out_valid vid_out_ready vid_out_header vid_out_last [bus_bits vid_out_data*]]
-set side_start [expr {$band_middle - ([llength $video_in] - 1) * $side_pin_pitch / 2}]
-place_edge $video_in west $pin_layer_horizontal $side_start $side_pin_pitch
-set side_start [expr {$band_middle - ([llength $video_out] - 1) * $side_pin_pitch / 2}]
-place_edge $video_out east $pin_layer_horizontal $side_start $side_pin_pitch
-
-# APB and pclk west of the clock entry, resets and test east of it
-set south_west [concat apb_psel apb_penable apb_pwrite [bus_bits apb_paddr*] [bus_bits apb_pwdata*] \
-    [bus_bits apb_prdata*] apb_pready apb_pslverr pclk presetn]
-set south_east [concat rst_n scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]]
-set middle [expr {$die_width / 2}]
-place_edge clk south $pin_layer_vertical $middle $south_pin_pitch
-place_edge $south_west south $pin_layer_vertical \
-    [expr {$middle - [llength $south_west] * $south_pin_pitch}] $south_pin_pitch
-place_edge $south_east south $pin_layer_vertical [expr {$middle + $south_pin_pitch}] $south_pin_pitch
+# Each level's arrangement of its macros, with the blockages and pins that
+# follow from it
+source $floorplan_plan
 
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
