@@ -1,5 +1,5 @@
 # =============================================================================
-# scd.common.toml : sign-off settings shared by the scd runs
+# scd.common.toml : sign-off settings shared by the scd levels
 # =============================================================================
 
 # A second build folder is judged with -D build=FOLDER
@@ -138,13 +138,6 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = "test_mode"
 driver = "sg13g2_buf_4"
-
-# -----------------------------------------------------------------------------
-# Macros
-# -----------------------------------------------------------------------------
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 # -----------------------------------------------------------------------------
 # Scan

@@ -19,6 +19,9 @@ synth = "$build/eco/syn/scd_top.v"
 def   = "$build/eco/flow/final.def"
 gds   = "$build/eco/flow/final.gds"
 
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 # Over 21,000 cells the extra rules run on one core for longer than the rest
 # of the sign-off together, as for the base design
 [decks]
