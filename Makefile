@@ -23,6 +23,10 @@ LEVEL_DIR     := $(BUILD)
 FLOW_SETTINGS := flow/config.tcl
 FLOORPLAN_PLAN := flow/floorplan_columns.tcl
 SYNTH_GRADE   := 130
+CONFIGS       := signoff/scd.toml signoff/scd_130.toml
+CI_FLOW_SDC   := 130:scd_flow 115:scd_func 115:scd_shift 115:scd_capture 130:scd_func 130:scd_shift 130:scd_capture
+LOWER_MACRO   := u_map_c0_b0
+LISTED_CASE   := listed_macro
 else ifeq ($(LEVEL),scd-w16)
 TOP           := scd_w16_top
 DESIGN_JSON   := designs/scd_w16.json
@@ -30,6 +34,10 @@ LEVEL_DIR     := $(BUILD)/w16
 FLOW_SETTINGS := flow/config.tcl flow/scd_w16_config.tcl
 FLOORPLAN_PLAN := flow/floorplan_rows.tcl
 SYNTH_GRADE   := 115
+CONFIGS       := signoff/scd_w16.toml
+CI_FLOW_SDC   := 115:scd_flow 115:scd_func 115:scd_shift 115:scd_capture
+LOWER_MACRO   := u_map_c0_mean
+LISTED_CASE   := listed_w16_macro
 export FLOW_CONFIG := flow/scd_w16_config.tcl
 else
 $(error LEVEL is scd or scd-w16, not $(LEVEL))
@@ -306,8 +314,7 @@ CI_STAGE    := 4_place
 ci: ci-all
 
 # Synthesis through global placement, then the flow's own checks in each
-# constraints file, the modes at both grades
-CI_FLOW_SDC := 130:scd_flow 115:scd_func 115:scd_shift 115:scd_capture 130:scd_func 130:scd_shift 130:scd_capture
+# constraints file, the modes at each grade of the level
 
 ci-flow: $(FLOW_DIR)/$(CI_STAGE).odb
 	@for pair in $(CI_FLOW_SDC); do \
@@ -324,11 +331,13 @@ ci-equiv: $(FLOW_DIR)/$(EQ_STAGE).odb
 	$(EQUIV_RUN) $(BUILD)/equiv $(SYN_DIR)/rtl.f $(FLOW_DIR)/$(EQ_STAGE).v $(SYN_DIR)/stages STAT_COUNT=$(STAT_COUNT) \
 	    $$(tclsh scripts/liberty_list.tcl $(TECH_DIR)/libraries.tcl slow)
 
-# Constraints of the placed layout, judged by the sign-off command at both
-# grades
+# Constraints of the placed layout, judged by the sign-off command at each
+# grade of the level
 ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
-	signoff run signoff/scd.toml --early $(FLOW_DIR)/$(CI_STAGE).def --out $(BUILD)/signoff-early
-	signoff run signoff/scd_130.toml --early $(FLOW_DIR)/$(CI_STAGE).def --out $(BUILD)/signoff-early-130
+	@for config in $(CONFIGS); do \
+	    out=$(LEVEL_DIR)/signoff-early$$(basename $$config .toml | sed -E 's/^scd(_w16)?//; s/_/-/'); \
+	    signoff run $$config --early $(FLOW_DIR)/$(CI_STAGE).def --out $$out || exit 1; \
+	done
 
 # A layout check run on a broken copy, which must fail with the given line:
 # $(call must_fail,SCRIPT,COPY,LINE,WHAT)
@@ -354,8 +363,8 @@ ci-floorplan: $(FLOW_DIR)/$(CI_STAGE).odb
 	$(call must_fail,check_utilization.tcl,tall_die,^FAIL die,a die 30 um too tall)
 	DESIGN=$(FLOW_DIR)/$(CI_STAGE).odb $(PNR_RUN) scripts/check_floorplan.tcl \
 	    2>&1 | grep -E "^(ok|FAIL|check_|Error)"
-	sed -E '/u_map_c0_b0\.u_macro/s/\) FS ;/) W ;/' $(FLOW_DIR)/$(CI_STAGE).def > $(FLOW_DIR)/turned_macro.def
-	$(call must_fail,check_floorplan.tcl,turned_macro,^FAIL macro u_map_c0_b0.u_macro is R90,a layout with a turned macro)
+	sed -E '/$(LOWER_MACRO)\.u_macro/s/\) FS ;/) W ;/' $(FLOW_DIR)/$(CI_STAGE).def > $(FLOW_DIR)/turned_macro.def
+	$(call must_fail,check_floorplan.tcl,turned_macro,^FAIL macro $(LOWER_MACRO).u_macro is R90,a layout with a turned macro)
 	DESIGN=$(FLOW_DIR)/$(CI_STAGE).odb $(PNR_RUN) scripts/check_ports.tcl \
 	    2>&1 | grep -E "^(ok|FAIL|check_|Error)"
 	sed -E '/^ *- port_diode_vid_in_valid sg13g2_antennanp/s/sg13g2_antennanp/sg13g2_buf_1/' \
@@ -376,7 +385,7 @@ ci-floorplan: $(FLOW_DIR)/$(CI_STAGE).odb
 
 # A netlist that names the withdrawn macro must fail to link
 check-withdrawn: $(TECH_DIR)/libraries.tcl
-	PNR_RUN='$(PNR_RUN)' scripts/check_withdrawn.sh $(TECH_DIR) $(BUILD)/withdrawn
+	PNR_RUN='$(PNR_RUN)' scripts/check_withdrawn.sh $(TECH_DIR) $(LEVEL_DIR)/withdrawn $(LISTED_CASE)
 
 # =============================================================================
 # Testbench targets

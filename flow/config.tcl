@@ -40,6 +40,7 @@ set column_clearance  100.0
 set spine_split       540.0
 set macro_halo        10.0
 set mouth_depth       40.0
+set channel_mouths    6
 set corridor_density  20
 
 # Routing tracks on Metal1 to Metal5, and TopMetal1 for the supply straps

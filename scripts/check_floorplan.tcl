@@ -29,7 +29,12 @@ if {[dict size $macros] != 10} {
     fail "[dict size $macros] macros, 10 expected"
 }
 dict for {name inst} $macros {
-    if {![regexp {^u_(map_c[0-3]|comb)_b([01])\.} $name -> pair bank]} {
+    # Bank 0 of a pair is the lower, mirrored macro: scd's bank b0, or the
+    # derivative's mean and u_comb_h0
+    if {[regexp {^u_(map_c[0-3])_(mean|dev)\.} $name -> pair half]} {
+        set bank [expr {$half eq "mean" ? 0 : 1}]
+    } elseif {![regexp {^u_(map_c[0-3]|comb)_b([01])\.} $name -> pair bank] &&
+              ![regexp {^u_(comb)_h([01])\.} $name -> pair bank]} {
         fail "macro $name belongs to no pair"
         continue
     }
@@ -84,8 +89,8 @@ dict for {name inst} $macros {
         fail "macro $name has no keep-out of $macro_halo um"
     }
 }
-if {$soft != 6} {
-    fail "$soft soft blockages at the channel mouths, 6 expected"
+if {$soft != $channel_mouths} {
+    fail "$soft soft blockages at the channel mouths, $channel_mouths expected"
 } else {
     pass "halos on [dict size $macros] macros and $soft channel mouths"
 }

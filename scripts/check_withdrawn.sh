@@ -3,12 +3,13 @@
 # check_withdrawn.sh : a netlist with the withdrawn macro must fail to link
 # =============================================================================
 #
-# Usage: PNR_RUN='..' scripts/check_withdrawn.sh TECH_DIR OUT_DIR
+# Usage: PNR_RUN='..' scripts/check_withdrawn.sh TECH_DIR OUT_DIR [LISTED_CASE]
 
 set -uo pipefail
 
 tech_dir=$1
 out=$2
+listed=${3:-listed_macro}
 withdrawn=RM_IHPSG13_2P_1024x32_c2_bm_bist
 mkdir -p "$out"
 
@@ -26,11 +27,11 @@ link() {
 }
 
 # The listed macro must link, so a failure below is the withdrawn cell's
-link listed_macro
+link "$listed"
 status=$?
 if [ $status -ne 0 ]; then
     echo "check_withdrawn: FAIL, the listed macro does not link (exit $status)"
-    tail -5 "$out/listed_macro.log"
+    tail -5 "$out/$listed.log"
     exit 1
 fi
 
