@@ -97,6 +97,11 @@ foreach {x0 x1} $gap_edges {
         0 $gap_density
 }
 
+# The band under the south row is kept for the south ports' buffers and
+# diodes and the clock entry buffers, which the tree stage adds once the
+# rows are full. The blockage is soft, since those cells are fixed in it.
+add_blockage $core_x0 $core_y0 $core_x1 [expr {$south_y - $macro_halo}] 1
+
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # -----------------------------------------------------------------------------

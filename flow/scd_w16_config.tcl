@@ -30,8 +30,9 @@ set end_gap           30.0
 set gap_min           50.0
 set north_band_min    400.0
 set gap_density       30
-# One channel, open at the core's edges, with no blockage at its ends
-set channel_mouths    0
+# One channel, open at the core's edges, with no blockage at its ends; the
+# one soft blockage keeps the band of rows under the south row
+set channel_mouths    1
 # The clk pin and the APB cross the rows in the gap west of column c2
 set entry_gap         2
 
