@@ -3,7 +3,7 @@
 # equiv.sh : eqcheck proof of a layout netlist against the RTL
 # =============================================================================
 #
-# Usage: tools/equiv.sh WORK_DIR RTL_LIST NETLIST STAGES_DIR STAT_COUNT=N[,..] LIBERTY..
+# Usage: [TOP=module] tools/equiv.sh WORK_DIR RTL_LIST NETLIST STAGES_DIR STAT_COUNT=N[,..] LIBERTY..
 
 set -euo pipefail
 
@@ -14,6 +14,7 @@ stages=$4
 parameters=$5
 shift 5
 libraries=("$@")
+top=${TOP:-scd_top}
 
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so the work folder is resolved and the inputs go one folder below
@@ -44,7 +45,7 @@ for parameter in ${parameters//,/ }; do
     parameter_args+=(-G "$parameter")
 done
 mapfile -t sources < "$rtl_list"
-gatesyn ref --top scd_top "${lib_args[@]}" "${parameter_args[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" "${lib_args[@]}" "${parameter_args[@]}" --remove-port scan_out \
     -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${sources[@]}"
 
 # The netlist's copy loses the scan outputs too; the chains are compared in
@@ -74,8 +75,8 @@ fi
     echo "input_paths:"
     echo "  - ['in/ref.v', 'in/ref.v.boxes']"
     echo "  - ['in/net.v', 'in/ref.v.boxes']"
-    echo "verilog_design1_top: 'scd_top'"
-    echo "verilog_design2_top: 'scd_top'"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
     printf "liberty_files: ["
     first=1
     for lib in "${libraries[@]}"; do
