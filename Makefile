@@ -328,7 +328,7 @@ ci-flow: $(FLOW_DIR)/$(CI_STAGE).odb
 EQ_STAGE    ?= $(CI_STAGE)
 
 ci-equiv: $(FLOW_DIR)/$(EQ_STAGE).odb
-	$(EQUIV_RUN) $(BUILD)/equiv $(SYN_DIR)/rtl.f $(FLOW_DIR)/$(EQ_STAGE).v $(SYN_DIR)/stages STAT_COUNT=$(STAT_COUNT) \
+	TOP=$(TOP) $(EQUIV_RUN) $(LEVEL_DIR)/equiv $(SYN_DIR)/rtl.f $(FLOW_DIR)/$(EQ_STAGE).v $(SYN_DIR)/stages STAT_COUNT=$(STAT_COUNT) \
 	    $$(tclsh scripts/liberty_list.tcl $(TECH_DIR)/libraries.tcl slow)
 
 # Constraints of the placed layout, judged by the sign-off command at each
@@ -350,9 +350,11 @@ define must_fail
 	@echo "$(1): $(4) fails the check, as it must"
 endef
 
-# The buffer that buffer_ports put on vid_in_valid, by its name in the DEF
+# The buffer on vid_in_valid, by its name in the DEF: the cell on the port's
+# net that is not the diode
 VALID_BUFFER = $$(awk '/^NETS/ { nets = 1 } nets && /^ *- vid_in_valid( |$$)/ { found = 1 } \
-    found { print; if (/;/) exit }' $(FLOW_DIR)/$(CI_STAGE).def | grep -o 'input[0-9]*' | head -1)
+    found { print; if (/;/) exit }' $(FLOW_DIR)/$(CI_STAGE).def | grep -oE '\( [^ ]+ A \)' | grep -v port_diode \
+    | awk '{ print $$2; exit }')
 
 # Floorplan, scan, port and spare-cell targets of the placed layout; each
 # check must also fail on a copy broken for its own reason
@@ -422,7 +424,7 @@ bench-130-bad: $(OLD_BENCH)
 
 # The sign-off command's lock, design, bench, coverage and mutant checks
 ci-bench:
-	signoff run signoff/scd.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	signoff run $(firstword $(CONFIGS)) --only lock,design,bench,coverage,mutants --out $(LEVEL_DIR)/signoff-ci
 
 # Every CI piece runs; the closing line counts passes and failures
 CI_TARGETS := ci-bench bench-130 check-withdrawn ci-flow ci-floorplan ci-early ci-equiv
