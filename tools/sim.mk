@@ -6,16 +6,22 @@ VERILATOR     ?= verilator
 BENCH_DIR     ?= build/bench
 BENCH_THREADS ?= 4
 
-DESIGN_FIELD   = python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+# The design description that names the RTL, bench, clk period and macros;
+# designs/scd_w16.json runs the bench on the derivative
+DESIGN_JSON   ?= design.json
+
+DESIGN_FIELD   = python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(eval(sys.argv[1]))'
 BENCH_RTL     := $(shell $(DESIGN_FIELD) '" ".join(d["files"])')
 BENCH_SOURCES := $(shell $(DESIGN_FIELD) '" ".join(d["bench"]["files"])')
 BENCH_TOP     := $(shell $(DESIGN_FIELD) 'd["bench"]["top"]')
 BENCH_PERIOD  := $(shell $(DESIGN_FIELD) 'd["clocks"][0]["period_ns"]')
 BENCH_RUNS    ?= $(shell $(DESIGN_FIELD) '" ".join(a.replace(" ", ",") for a in d["bench"]["plusargs"])')
 
+BENCH_MACROS  := $(shell $(DESIGN_FIELD) '" ".join(d["macros"])')
+
 SRAM_VERILOG  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_MODELS  := $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-                 $(SRAM_VERILOG)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                 $(foreach macro,$(BENCH_MACROS),$(SRAM_VERILOG)/$(macro).v) \
                  tb/models/sg13g2_slgcp_1.v
 
 # A run passes on exit code 0, BENCH PASS as the last line of its own
