@@ -128,4 +128,68 @@ commit-trace-bad:
 	    || { echo "commit-trace-bad: failed for another reason"; exit 1; }; \
 	echo "commit-trace-bad: the altered trace fails, as it must"
 
+# -----------------------------------------------------------------------------
+# scd_top and scd_w16_top side by side: every output compared at every edge
+# -----------------------------------------------------------------------------
+
+SIDE_BASE_JSON ?= design.json
+SIDE_JSON      ?= designs/scd_w16.json
+SIDE_DIR       ?= build/side-by-side
+SIDE_SEEDS     ?= 1 2 3 4
+SIDE_PERIOD    ?= $(BENCH_PERIOD)
+SIDE_TB        := tests/w16/side_by_side_tb.sv
+
+# A field's entries over both descriptions, scd's first, each once
+SIDE_UNION      = python3 -c 'import json, sys; items = [x for name in sys.argv[2:] for x in json.load(open(name))[sys.argv[1]]]; print(" ".join(dict.fromkeys(items)))'
+SIDE_RTL       := $(shell $(SIDE_UNION) files $(SIDE_BASE_JSON) $(SIDE_JSON))
+SIDE_MACROS    := $(shell $(SIDE_UNION) macros $(SIDE_BASE_JSON) $(SIDE_JSON))
+SIDE_MODELS    := $(SRAM_VERILOG)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(foreach macro,$(SIDE_MACROS),$(SRAM_VERILOG)/$(macro).v) \
+                  tb/models/sg13g2_slgcp_1.v
+
+SIDE_SIM        = $(SIM) sim -f $(SIDE_DIR)/files.f -DFUNCTIONAL --top side_by_side_tb --seed 1 \
+                  --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(SIDE_DIR)/cache \
+                  +period_ns=$(SIDE_PERIOD)
+
+# A run passes on exit code 0, the PASS line last, and no mismatch or
+# failed assertion anywhere
+SIDE_VERDICT    = tail -n 1 $$log | grep -q '^SIDE-BY-SIDE PASS' \
+                  && ! grep -qE 'MISMATCH|SIDE-BY-SIDE FAIL|ERROR|[Ee]rror:' $$log
+
+.PHONY: side-by-side side-by-side-bad
+
+$(SIDE_DIR)/files.f: FORCE
+	@mkdir -p $(SIDE_DIR)
+	@printf '%s\n' $(SIDE_MODELS) $(SIDE_RTL) $(SIDE_TB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+side-by-side: $(SIDE_DIR)/files.f
+	@failed=0; \
+	for seed in $(SIDE_SEEDS); do \
+	    log=$(SIDE_DIR)/seed_$$seed.log; \
+	    start=$$(date +%s%N); rc=0; \
+	    $(SIDE_SIM) +seed=$$seed > $$log 2>&1 || rc=$$?; \
+	    ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	    if [ $$rc -eq 0 ] && $(SIDE_VERDICT); then \
+	        echo "pass  seed-$$seed  $$ms ms  $$(tail -n 1 $$log)"; \
+	    else \
+	        echo "FAIL  seed-$$seed  $$ms ms, log in $$log"; grep -E 'MISMATCH|FAIL|rror' $$log | head -5 || true; \
+	        failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "side-by-side: $$failed runs failed"; exit 1; }
+
+# Seed 1 with bit 0 of one header's vid_in_data inverted on scd_w16_top's input
+# only, after the initialization: the run must stop on vid_out_data
+side-by-side-bad: $(SIDE_DIR)/files.f
+	@log=$(SIDE_DIR)/bad.log; \
+	if $(SIDE_SIM) +seed=1 +flip_vid_in > $$log 2>&1; then \
+	    echo "side-by-side-bad: the run with a flipped input bit passed"; exit 1; \
+	fi; \
+	grep -E '^(flip|MISMATCH)' $$log; \
+	grep -m 1 '^MISMATCH' $$log | grep -q '^MISMATCH vid_out_data at clk cycle' \
+	    && ! grep -q 'ERROR' $$log \
+	    || { echo "side-by-side-bad: failed for another reason, log in $$log"; exit 1; }; \
+	echo "side-by-side-bad: the run with a flipped input bit fails, as it must"
+
 FORCE:
