@@ -27,6 +27,7 @@ CONFIGS       := signoff/scd.toml signoff/scd_130.toml
 CI_FLOW_SDC   := 130:scd_flow 115:scd_func 115:scd_shift 115:scd_capture 130:scd_func 130:scd_shift 130:scd_capture
 LOWER_MACRO   := u_map_c0_b0
 LISTED_CASE   := listed_macro
+DOC_PICTURE   := doc/layout.png
 else ifeq ($(LEVEL),scd-w16)
 TOP           := scd_w16_top
 DESIGN_JSON   := designs/scd_w16.json
@@ -38,6 +39,7 @@ CONFIGS       := signoff/scd_w16.toml
 CI_FLOW_SDC   := 115:scd_flow 115:scd_func 115:scd_shift 115:scd_capture
 LOWER_MACRO   := u_map_c0_mean
 LISTED_CASE   := listed_w16_macro
+DOC_PICTURE   := doc/layout_w16.png
 export FLOW_CONFIG := flow/scd_w16_config.tcl
 else
 $(error LEVEL is scd or scd-w16, not $(LEVEL))
@@ -261,16 +263,26 @@ handoff: $(HANDOFF_FLOW_DIR)/final.odb $(HANDOFF_FLOW_DIR)/final.gds flow/handof
 
 .PHONY: signoff
 
-# Every stage to GDS, then the sign-off command at both grades on the one
-# layout, the project's own checks, which run even when sign-off fails, and
-# the checksum that the next metal-only change starts from
 SIGNOFF_OUT     ?= $(BUILD)/signoff-full
 SIGNOFF_130_OUT ?= $(BUILD)/signoff-130
+SIGNOFF_W16_OUT ?= $(BUILD)/w16/signoff-full
 
+# Any target on the derivative: make w16-TARGET is make LEVEL=scd-w16 TARGET
+W16 := $(MAKE) --no-print-directory LEVEL=scd-w16
+
+w16-%:
+	@$(W16) $*
+
+# Both layouts to GDS, then the sign-off command on scd at both grades and
+# on scd-w16 at 115 MHz, the project's own checks, which run even when
+# sign-off fails, and the checksums that the next metal-only changes start
+# from
 signoff: final gds
+	@$(W16) final gds
 	@status=0; \
 	signoff run signoff/scd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=$$?; \
 	signoff run signoff/scd_130.toml -D build=$(BUILD) --out $(SIGNOFF_130_OUT) || status=1; \
+	signoff run signoff/scd_w16.toml -D build=$(BUILD) --out $(SIGNOFF_W16_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) bench-130 bench-130-bad check-bench-netlist-bad || status=1; \
 	$(MAKE) pin-cap pin-cap-bad || status=1; \
@@ -278,12 +290,16 @@ signoff: final gds
 	$(MAKE) eco-checksum-bad BASE=2.0 || status=1; \
 	$(MAKE) eco-base BASE=1.4 || status=1; \
 	$(MAKE) eco-checksum-bad BASE=1.4 || status=1; \
+	$(W16) own-checks check-bench-netlist-bad pin-cap pin-cap-bad domain-hold || status=1; \
+	$(MAKE) side-by-side side-by-side-bad || status=1; \
+	$(W16) eco-base BASE=2.2-w16 || status=1; \
+	$(W16) eco-checksum-bad BASE=2.2-w16 || status=1; \
 	exit $$status
 
-# doc/layout.png is the released block, drawn by this target without the
-# grid, at 3.5 um a pixel
+# doc/layout.png and doc/layout_w16.png are the released blocks, drawn by
+# this target without the grid, at 3.5 um a pixel
 doc-picture: $(FLOW_DIR)/final.odb flow/picture.tcl
-	DEF=$(FLOW_DIR)/final.def IMAGE=doc/layout.png RESOLUTION=3.5 $(VIEW_RUN) flow/picture.tcl \
+	DEF=$(FLOW_DIR)/final.def IMAGE=$(DOC_PICTURE) RESOLUTION=3.5 $(VIEW_RUN) flow/picture.tcl \
 	    > $(FLOW_DIR)/doc_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/doc_picture.log; exit 1; }
 
 report: $(FLOW_DIR)/reports/6_detail_summary.txt $(FLOW_DIR)/reports/9_groute_map.txt
@@ -427,7 +443,9 @@ ci-bench:
 	signoff run $(firstword $(CONFIGS)) --only lock,design,bench,coverage,mutants --out $(LEVEL_DIR)/signoff-ci
 
 # Every CI piece runs; the closing line counts passes and failures
-CI_TARGETS := ci-bench bench-130 check-withdrawn ci-flow ci-floorplan ci-early ci-equiv
+CI_TARGETS := ci-bench bench-130 check-withdrawn ci-flow ci-floorplan ci-early ci-equiv \
+              w16-ci-bench w16-check-withdrawn w16-ci-flow w16-ci-floorplan w16-ci-early w16-ci-equiv \
+              side-by-side side-by-side-bad
 
 ci-all:
 	@passed=0; failed=0; failures=""; \

@@ -18,4 +18,9 @@ set eco_bases {
         flow    flow
         sha256  c2171d33845f2394ada9bfe2efd15c8416d5410815ae4d39e53548f99f7a5a0b
     }
+    2.2-w16 {
+        commit  {}
+        flow    w16/flow
+        sha256  {}
+    }
 }
