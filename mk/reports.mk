@@ -2,9 +2,9 @@
 # reports.mk : timing reports on the final layout or a stage of the flow
 # =============================================================================
 
-# The grade whose file the constraints read first (flow/config.tcl); the
-# layout is built for 130
-GRADE ?= 130
+# The grade whose file the constraints read first (flow/config.tcl): the one
+# that the level's layout is built for, 130 for scd and 115 for scd-w16
+GRADE ?= $(SYNTH_GRADE)
 
 # The reports time the final layout on the sign-off command's parasitics, or
 # with REPORT_STAGE the database of a stage, such as 9_groute, on parasitics
@@ -17,7 +17,7 @@ REPORT_STAGE ?= final
 # corner; REPORT_FLOW_DIR and WORST_SPEF_DIR take another layout, such as the
 # change's, and WORST_DIR another folder for the reports, so that a layout
 # kept read-only is not written
-WORST_SPEF_DIR ?= $(BUILD)/signoff-full/parasitics
+WORST_SPEF_DIR ?= $(LEVEL_DIR)/signoff-full/parasitics
 REPORT_FLOW_DIR ?= $(FLOW_DIR)
 WORST_DIR       = $(REPORT_FLOW_DIR)/reports
 WORST_PATHS     = $(WORST_DIR)/worst_paths.txt

@@ -70,7 +70,7 @@ proc unit_of {name} {
     if {![string match */* $name]} {
         return port
     }
-    if {[regexp {^(u_map_c[0-9]_b[0-9]|u_comb_b[0-9])\.u_macro/} $name -> macro]} {
+    if {[regexp {^(u_map_c[0-9]_(?:b[0-9]|mean|dev)|u_comb_[bh][0-9])\.u_macro/} $name -> macro]} {
         return $macro
     }
     if {[regexp {^(u_map\.u_chan_c[0-9])\.} $name -> channel]} {
