@@ -2,9 +2,7 @@
 // scd_top_wrapper.sv : scd_w16_top under the name scd_top
 // =============================================================================
 
-module scd_top #(
-  parameter int STAT_COUNT = 17
-) (
+module scd_top (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         pclk,
@@ -45,9 +43,8 @@ module scd_top #(
   output logic         apb_pslverr
 );
 
-  scd_w16_top #(
-    .STAT_COUNT (STAT_COUNT)
-  ) u_w16 (
+  // The sign-off bench check finds the design by its instance name
+  scd_w16_top dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .pclk           (pclk),
