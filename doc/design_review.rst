@@ -327,3 +327,48 @@ R39  Resets placed in each cycle of a     minor     Resets, COMMITs and REINITs 
                                                     the run reports which transfer cycles
                                                     each reset hit
 ==== ==================================== ========= ========================================== ======================
+
+10. Findings on the release 2.2 plan
+====================================
+
+Release 2.2 adds the derivative scd-w16 on ten 1024x16 two-port macros
+beside scd, whose layout stays that of release 2.0. The plan was read with
+the requirements, the specification, the interface document and the kit's
+views of both macros. The seven findings are listed below. The runs are
+recorded in *Run record: release 2.2, the derivative scd-w16*.
+
+==== ==================================== ========= ========================================== ======================
+ID   Failing case                         Severity  Fix                                        Covered by
+==== ==================================== ========= ========================================== ======================
+R40  The plan named func and shift only   serious   scd-w16 shares scd's capture mode on       sign-off of scd-w16,
+     for scd-w16, so a scan pattern                 tclk, with pclk's tree matched to clk's    mode capture; make
+     whose scan_en falls just after a               mean arrival, the same-edge hold target    w16-domain-hold; the
+     tclk edge, and the same-edge hold              and a capture SDC in the hand-off          capture SDC view
+     between the domains, go untimed                (specification 12.7)
+R41  81 APB pins and the clk entry in     serious   A band of eight rows under the south row   make w16-ci-floorplan
+     one gap 50 to 60 um wide: about 560            holds every south port's buffer and        (port cells within
+     sites of port cells against about              diode and both clock entry buffers; a      25 um of their pins)
+     400 within reach, and the middle of            soft blockage keeps the placer's logic
+     the south edge falls on a macro                out of it (specification 12.5)
+R42  A 0.70 ns lead is worth about        minor     Budget restated with the lead after        sign-off slack of
+     0.55 ns after derate on both                   derate on both branches and the clock      scd-w16; make
+     branches, and clock to DOUT grows              slew at the macro pins held to about       w16-worst-paths (each
+     by 0.1 ns at 0.6 ns of clock slew              0.2 ns (specification 12.3)                macro's read and lead)
+R43  Four reads and three writes a beat   minor     The derivative's own power goal, and the   sign-off power and ir
+     take about 23.5 mW of macro power              drop run again over the initialization,    of scd-w16; signoff/
+     against 18.0 mW, and the                       when all twenty ports write in every       scd_w16_init.toml
+     initialization writes twenty ports             cycle (specification 12.6)
+     at once
+R44  About 230 nets cross the north row   minor     Each gap is named with its traffic, the    scripts/gap_traffic.py
+     through its gaps with no traffic or            gaps carry a density limit of 30%, and     on the final layout;
+     density limit given, and advance               advance's tree is recorded from the        the advance record
+     fans out up to 4 mm                            routed layout (specification 12.5)
+R45  A flow that reads the 130 MHz grade  minor     The derivative's flow reads the 115 MHz    flow settings of
+     file chases a read that cannot                 grade file with its own routed repair      scd-w16; scd's final
+     close there and upsizes cells                  margin; scd's flow and grade files are     DEF rebuilt unchanged
+     elsewhere                                      unchanged (specification 12.3)             in make signoff
+R46  A REINIT while vid_out_ready is low  minor     Port A's writes are enabled by the         make side-by-side
+     writes cells 0 to 511 and skips 512            initialization alone, and its DIN and BM   (REINITs with
+     to 1023 if port A keeps its gating             are zero outside it (specification 12.2)   vid_out_ready held
+     by advance                                                                                low); reinit
+==== ==================================== ========= ========================================== ======================

@@ -20,6 +20,8 @@ The block is one flat level, ``scd`` (top module ``scd_top``), on IHP SG13G2
 with ten RM_IHPSG13_2P_512x32_c2_bm_bist two-port SRAMs. Its ports, stream
 rules, register map and reset behaviour are given in *Sea-Clutter
 Decorrelator: Ports and Registers*, which this document does not repeat.
+A derivative on ten 1024x16 macros, ``scd-w16``, has the same ports and
+function and is described in section 12.
 
 Sustained throughput is one cell per clock. The two speed grades are given
 below. One layout, built for 130 MHz, is signed off at both (section 6.2).
@@ -866,3 +868,175 @@ outline and clock tree of its base release, and holds no cell added,
 removed, resized or moved. The change adds the bound on rerouted nets that
 its patch gives, counted as in release 1.3: each new gate output, each net
 that gains or loses a gate pin and each tie net that loses an input.
+
+12. Derivative scd-w16
+======================
+
+12.1 Level and names
+--------------------
+
+The derivative ``scd-w16`` (top module ``scd_w16_top``) is a second form of
+the block for chips whose floorplans take a near-square macro better than a
+685 um strip. It uses ten RM_IHPSG13_2P_1024x16_c2_bm_bist two-port SRAMs,
+402.61 by 385.37 um each (0.1552 mm2), with all pins on one 402 um edge and
+Metal1 to Metal4 blocked. Its ports, stream rules, register map, reset
+behaviour, latency of 18 cycles, port edges and budgets, clocks and modes
+(func, shift and capture) are scd's, and every output is cycle-identical to
+scd's for the same inputs. It is offered at 115 MHz only.
+
+The derivative reuses every unit of scd unchanged. Each bank-pair port of
+``scd_map_bank`` (section 7.2) reaches two full-depth macros through
+``scd_w16_pair_bridge``, which holds no register, so the latency and every
+stage of section 4.1 stay as they are. The names that the derivative adds
+are listed below.
+
+======================== ================================================================
+Item                     Derivative
+======================== ================================================================
+Design description       ``designs/scd_w16.json``
+Sign-off configuration   ``signoff/scd_w16.toml``, including the locked
+                         ``signoff/scd_w16.limits.toml``
+Layout settings          ``flow/scd_w16_config.tcl`` over scd's ``flow/config.tcl``
+Macro plan               ``flow/floorplan_rows.tcl``
+Build folder             ``build/w16``, made by ``make LEVEL=scd-w16`` or ``make w16-TARGET``
+Hand-off views           ``scd_w16_top.*``
+Bench wrapper            ``tests/w16/scd_top_wrapper.sv``, a module named ``scd_top`` that
+                         holds only ``scd_w16_top`` as ``dut``
+======================== ================================================================
+
+12.2 Memories
+-------------
+
+Each map keeps its mean and its deviation in separate full-depth macros, so
+the read cycle has no bank select. Both ports take the address cell[9:0].
+The macros are listed below.
+
+================================= ===================================== =======================
+Instances                         Content                               Word
+================================= ===================================== =======================
+u_map_c0_mean ... u_map_c3_mean   log mean of carrier c                 mean[15:0]
+u_map_c0_dev ... u_map_c3_dev     log deviation of carrier c            deviation[15:0]
+u_comb_h0, u_comb_h1              combiner history of carriers 0 and    byte k is carrier
+                                  1, and of carriers 2 and 3            (2h+k)'s latest value
+================================= ===================================== =======================
+
+Each beat reads its carrier's two map macros and both combiner macros on
+port A at E2, and writes its carrier's two map macros at E8 and the one
+combiner macro that holds its carrier at E10 on port B, with B_BM selecting
+the byte. The bridge returns the 32-bit word of the two macros on both bank
+inputs of the read register, so the bank multiplexer of ``scd_map_bank``
+has one input and synthesis removes it. The interlock of section 4.4 is
+unchanged: two beats of one cell stay 9 slots apart, which also keeps a
+macro's two ports off one word.
+
+The initialization takes 512 cycles, as in scd, because its length is seen
+at the ports. Port B writes cells 0 to 511 and port A cells 512 to 1023 in
+the same cycles, with the same word. Port A's writes are enabled by the
+initialization alone and never by advance, so a stall during a REINIT
+cannot leave the upper half behind, and port A's DIN and BM are zero
+outside the initialization. The memory enables are held low in mode shift.
+
+12.3 Read cycle
+---------------
+
+The 1024x16 macro's clock to DOUT is about 7.30 ns at the slow corner and
+0.2 ns of clock slew, and about 0.1 ns more at 0.6 ns. The read path has no
+bank multiplexer. The budget at 115 MHz is given below, with scd's lead of
+0.70 ns of each macro's clock over its own read registers, which is worth
+about 0.55 ns after the 5% derate on both clock branches.
+
+=================================================== ===========
+Item                                                115 MHz
+                                                    (ns)
+=================================================== ===========
+Period less setup uncertainty                       8.395
+Macro clock to DOUT with 5% derate, 0.2 ns slew     about 7.67
+DOUT buffer, wire, setup                            about 0.6
+Margin without the macro clock lead                 about +0.13
+Margin with the 0.70 ns lead, derated on both       about +0.68
+branches
+=================================================== ===========
+
+The lead is therefore kept, the slew at the macro clock pins is held to
+about 0.2 ns, and the read registers stand at the macro pins. At 130 MHz
+the same sums give about -0.33 ns even with the lead, so no 130 MHz grade is
+offered. The derivative's flow reads the 115 MHz grade file. Its routed
+repair keeps 0.30 ns of setup slack, as scd's at 130 MHz, because the reads
+keep about 0.7 ns and no cell change moves them further.
+
+12.4 Outline
+------------
+
+The outline follows section 7.1's rule. The first synthesis of the
+derivative gave 427,485 um2 of cells, and the ten macros take
+1,551,538 um2, so 53% gives a core of 2,366.88 by 1,576.26 um at 3:2 and a
+die of 2,398.56 by 1,598.94 um (3.835 mm2), within the limit of
+3,870,000 um2.
+
+12.5 Floorplan
+--------------
+
+The macros stand in two rows that face each other across one channel 180 um
+tall. A stacked pair of these macros is 851 um tall, so scd's columns do not
+fit under a core 1,576 um tall. The mean macros of carriers 0 to 3 and
+u_comb_h0 stand west to east in the south row, mirrored (MX, pins up), and
+each deviation macro and u_comb_h1 stands above its partner in the north
+row, upright (R0, pins down), so that bit i of both lines up across the
+channel. The regions are listed below, with y from the die's south edge.
+
+============== ====================== ================================================
+Region         y (um)                 Content
+============== ====================== ================================================
+South band     11.34 to 41.58         eight rows for the south ports' buffers and
+                                      diodes and both clock entry buffers
+South row      51.58 to 436.95        mean macros and u_comb_h0, pins up
+Channel        436.95 to 616.95       read and write registers at the pins, the
+                                      shared normalize-and-update pipeline, the
+                                      combiner logic
+North row      616.95 to 1,002.32     deviation macros and u_comb_h1, pins down
+North band     1,012.32 to 1,587.60   intake at the west, APB slave, join under the
+                                      history pins, sort and weighted sum, output
+                                      stage at the east edge
+============== ====================== ================================================
+
+The columns stand 30 um from the core's edges with gaps of 73.46 um between
+them. Metal5 runs east-west and TopMetal1 carries the grid, so a route
+between the channel and the north band or the south ports passes a gap of a
+row or an end of the channel. Each gap carries a placement blockage that
+limits the cell density to 30%, which leaves room for repeaters. A soft
+blockage keeps the placer's logic out of the south band, whose cells are
+fixed at their pins before the tree stage adds the clock entry buffers. The
+clk pin stands under the gap west of column c2, the APB pins and pclk west
+of it, and the resets and test pins east of it, so the clock trunk and the
+APB pass that gap and the one west of it. The measured traffic of each gap
+of the north row is recorded in *Run record: release 2.2, the derivative
+scd-w16* (``scripts/gap_traffic.py`` on the final DEF).
+
+advance starts in the north band, where the output and history buffers
+stand, and reaches the clock gates of every stage and the port enables of
+every macro. Its tree is built by the repair of the flow, whose buffers the
+gap density limits leave room for.
+
+12.6 Power and drop
+-------------------
+
+Each beat reads four macros and writes three, against two and two in scd.
+At the typical corner that is about 205 pJ a beat against 157 pJ, about
+23.5 mW of macro power at 115 MHz against 18.0 mW. The derivative's power
+goal is scd's 48.00 mW with its 18.0 mW of macro accesses replaced by
+23.5 mW: 53.50 mW, in ``signoff/scd_w16.toml``. The static drop is judged on
+the workload and again over the initialization, when all twenty ports write
+in every cycle (``signoff/scd_w16_init.toml``, the window from 500 to
+4,300 ns of the workload run). The feed points are those of the chip's
+straps, every 100 um on each rail, drawn from the derivative's own layout
+(``signoff/scd_w16.feed.toml``).
+
+12.7 Test
+---------
+
+The derivative has scd's scan structure (eight chains in clk and one in
+pclk), scd's mode capture on tclk with pclk's tree matched to clk's mean
+arrival, the same-edge hold between the domains of at least 0.128 ns, and
+the capture SDC in its hand-off. Its spare clusters follow section 10, and
+its metal-only base is ``make LEVEL=scd-w16 eco-base BASE=2.2-w16`` on the
+derivative's final DEF, recorded in ``eco/bases.tcl`` at its release.
