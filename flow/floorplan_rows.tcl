@@ -16,7 +16,8 @@ if {[llength $macros] != 10} {
 
 # Five columns, each a mean or comb_h0 macro in the south row under its
 # partner in the north row. The gaps share what the macros leave of the core
-# width after the two end gaps.
+# width after the two end gaps, which are as wide as the halo, so that no
+# row stands beside the outer macros.
 set column_count 5
 set inner_gap [expr {($core_width - $column_count * $macro_width - 2 * $end_gap) / ($column_count - 1)}]
 if {$inner_gap < $gap_min} {
@@ -37,6 +38,22 @@ set column 0
 foreach name $column_names {
     set column_x($name) [expr {$core_x0 + $end_gap + $column * ($macro_width + $inner_gap)}]
     incr column
+}
+
+# The rows of a gap take their supply from the TopMetal1 straps that cross
+# them, the grid's straps alternating VDD and VSS at half its pitch from
+# the core's west edge. A gap whose rows miss a strap of either net would be
+# cut off from it, so each must hold one of both.
+foreach column [lrange $column_names 1 end] previous [lrange $column_names 0 end-1] {
+    set rows_x0 [expr {$column_x($previous) + $macro_width + $macro_halo + $tm1_width / 2}]
+    set rows_x1 [expr {$column_x($column) - $macro_halo - $tm1_width / 2}]
+    foreach net {VDD VSS} start [list $tm1_offset [expr {$tm1_offset + $tm1_pitch / 2}]] {
+        set first [expr {$core_x0 + $start + ceil(($rows_x0 - $core_x0 - $start) / $tm1_pitch) * $tm1_pitch}]
+        if {$first > $rows_x1} {
+            error [format "floorplan: the rows of the gap west of column %s, %.2f to %.2f um, hold no %s strap" \
+                $column $rows_x0 $rows_x1 $net]
+        }
+    }
 }
 
 # -----------------------------------------------------------------------------

@@ -26,7 +26,7 @@ set floorplan_plan    flow/floorplan_rows.tcl
 set macro_cell        RM_IHPSG13_2P_1024x16_c2_bm_bist
 set south_band        30.24
 set pair_channel      180.0
-set end_gap           30.0
+set end_gap           10.0
 set gap_min           50.0
 set north_band_min    400.0
 set gap_density       30
