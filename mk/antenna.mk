@@ -4,9 +4,9 @@
 
 .PHONY: antenna-strict antenna-strict-bad
 
-# The released layout
+# The released layout of the level, in a folder of its own
 ANTENNA_GDS     ?= $(FLOW_DIR)/final.gds
-ANTENNA_DIR     ?= $(BUILD)/antenna-strict
+ANTENNA_DIR     ?= $(LEVEL_DIR)/antenna-strict
 ANTENNA_TOP     ?= $(TOP)
 ANTENNA_TIMEOUT ?= 3600
 ANTENNA_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
