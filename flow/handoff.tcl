@@ -83,7 +83,7 @@ switch $::env(VIEW) {
             error "handoff: no sign-off parasitics $spef; run make signoff first"
         }
         read_spef $spef
-        set name [expr {$mode eq "func" ? "scd_top_$corner" : "scd_top_${corner}_$mode"}]
+        set name [expr {$mode eq "func" ? "${top}_$corner" : "${top}_${corner}_$mode"}]
         write_timing_model -corner $corner -library_name $name $out/$name.lib
     }
     sdc {
@@ -95,12 +95,12 @@ switch $::env(VIEW) {
 
         # The 115 MHz grade keeps the names of earlier releases
         set suffix [expr {$grade eq "115" ? "" : "_$grade"}]
-        write_sdc $out/scd_top_$mode$suffix.sdc
+        write_sdc $out/${top}_$mode$suffix.sdc
     }
     abstract {
         open_stage final typical
-        write_abstract_lef -bloat_occupied_layers $out/scd_top.lef
-        write_verilog $out/scd_top.v
+        write_abstract_lef -bloat_occupied_layers $out/$top.lef
+        write_verilog $out/$top.v
     }
     default {
         error "handoff: VIEW is model, sdc or abstract"

@@ -5,11 +5,12 @@
 # Usage: HANDOFF_DIR, WORK_DIR, REPORT, FEED (default signoff/scd.feed.toml),
 # run by the layout tool
 
-source flow/config.tcl
+# Layout settings of the level
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.tcl"}]
 source $::env(TECH_DIR)/libraries.tcl
 
 set handoff $::env(HANDOFF_DIR)
-set lef_file $handoff/scd_top.lef
+set lef_file $handoff/$top.lef
 set work $::env(WORK_DIR)
 set feed_file [expr {[info exists ::env(FEED)] ? $::env(FEED) : "signoff/scd.feed.toml"}]
 file mkdir $work

@@ -4,11 +4,12 @@
 #
 # Usage: HANDOFF_DIR, DEF (the layout's), REPORT, run by the layout tool
 
-source flow/config.tcl
+# Layout settings of the level
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.tcl"}]
 source $::env(TECH_DIR)/libraries.tcl
 
 set handoff $::env(HANDOFF_DIR)
-set lef_file $handoff/scd_top.lef
+set lef_file $handoff/$top.lef
 
 source scripts/readback_report.tcl
 
@@ -72,7 +73,7 @@ set pitch_of [dict create north $history_pin_pitch south $south_pin_pitch \
     west $side_pin_pitch east $side_pin_pitch]
 
 # Ports of the hand-off netlist
-set channel [open $handoff/scd_top.v]
+set channel [open $handoff/$top.v]
 set ports {}
 while {[gets $channel line] >= 0} {
     if {[regexp {^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+)\s*;} $line -> direction msb lsb name]} {

@@ -4,12 +4,13 @@
 #
 # Usage: MODE=func, shift or capture, HANDOFF_DIR, REPORT, run by the layout tool
 
-source flow/config.tcl
+# Layout settings of the level
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.tcl"}]
 source $::env(TECH_DIR)/libraries.tcl
 
 set mode $::env(MODE)
 set handoff $::env(HANDOFF_DIR)
-set sdc_file $handoff/scd_top_$mode.sdc
+set sdc_file $handoff/${top}_$mode.sdc
 set corner slow
 
 source scripts/readback_report.tcl
@@ -72,14 +73,14 @@ define_corners $corner
 foreach lib [dict get $liberty $corner] {
     read_liberty -corner $corner $lib
 }
-read_verilog $handoff/scd_top.v
+read_verilog $handoff/$top.v
 link_design $top
 
 with_output_to_variable messages { read_sdc $sdc_file }
 foreach message [tool_messages $messages] {
     fail "read_sdc: $message"
 }
-with_output_to_variable messages { read_spef $handoff/scd_top_$corner.spef }
+with_output_to_variable messages { read_spef $handoff/${top}_$corner.spef }
 foreach message [tool_messages $messages] {
     fail "read_spef: $message"
 }
@@ -164,5 +165,5 @@ note [format "worst slack on these views at %s: setup %.3f ns, hold %.3f ns" \
 # Report
 # -----------------------------------------------------------------------------
 
-finish_report "SDC read-back, mode $mode: $sdc_file on scd_top.v, cell and SRAM Liberty at $corner, scd_top_$corner.spef" \
+finish_report "SDC read-back, mode $mode: $sdc_file on $top.v, cell and SRAM Liberty at $corner, ${top}_$corner.spef" \
     "readback_sdc $mode"

@@ -11,7 +11,7 @@ source flow/common.tcl
 set view $::env(VIEW)
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set lib [expr {$mode eq "func" ? "scd_top_$corner.lib" : "scd_top_${corner}_$mode.lib"}]
+set lib [expr {$mode eq "func" ? "${top}_$corner.lib" : "${top}_${corner}_$mode.lib"}]
 set handoff $::env(HANDOFF_DIR)
 set work $::env(WORK_DIR)
 file mkdir $work
@@ -23,7 +23,7 @@ file mkdir $work
 # The hand-off SDC counts port delays from a register's clock pin inside the
 # block, which the model does not have. Both views take the delays from the
 # clock port instead, so a difference in slack is a difference in the arcs.
-set channel [open $handoff/scd_top_$mode.sdc]
+set channel [open $handoff/${top}_$mode.sdc]
 set sdc [read $channel]
 close $channel
 set pins_removed [regsub -all {\s-reference_pin\s+\[get_pins\s+\{[^\}]*\}\]} $sdc {} sdc]
@@ -41,7 +41,7 @@ puts "readback_timing: $pins_removed reference pins taken out of the port delays
 switch $view {
     flat {
         open_stage final [list $corner]
-        set spef $handoff/scd_top_$corner.spef
+        set spef $handoff/${top}_$corner.spef
         with_output_to_variable messages { read_spef $spef }
         puts -nonewline $messages
         if {[regexp {\[(?:WARNING|ERROR) [A-Z]+-[0-9]+\]} $messages]} {
@@ -50,7 +50,7 @@ switch $view {
     }
     model {
         # A wrapper with the block's ports, the block a cell of its Liberty
-        set channel [open $handoff/scd_top.v]
+        set channel [open $handoff/$top.v]
         set ports {}
         set declarations {}
         while {[gets $channel line] >= 0} {
@@ -62,20 +62,20 @@ switch $view {
             }
         }
         close $channel
-        set wrapper $work/scd_top_wrap.v
+        set wrapper $work/${top}_wrap.v
         set channel [open $wrapper w]
-        puts $channel "module scd_top_wrap ([join $ports {, }]);"
+        puts $channel "module ${top}_wrap ([join $ports {, }]);"
         puts $channel [join $declarations "\n"]
-        puts $channel "  scd_top u_block ([join [lmap port $ports { format ".%s(%s)" $port $port }] {, }]);"
+        puts $channel "  $top u_block ([join [lmap port $ports { format ".%s(%s)" $port $port }] {, }]);"
         puts $channel "endmodule"
         close $channel
 
         read_lef $::tech_lef
-        read_lef $handoff/scd_top.lef
+        read_lef $handoff/$top.lef
         define_corners $corner
         read_liberty -corner $corner $handoff/$lib
         read_verilog $wrapper
-        link_design scd_top_wrap
+        link_design ${top}_wrap
     }
     default {
         error "readback_timing: VIEW is flat or model"
