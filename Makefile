@@ -27,6 +27,10 @@ CONFIGS       := signoff/scd.toml signoff/scd_130.toml
 CI_FLOW_SDC   := 130:scd_flow 115:scd_func 115:scd_shift 115:scd_capture 130:scd_func 130:scd_shift 130:scd_capture
 LOWER_MACRO   := u_map_c0_b0
 LISTED_CASE   := listed_macro
+HANDOFF_GRADES := 115 130
+HANDOFF_SDC_COUNT := 6
+HANDOFF_SIGNOFF = $(SIGNOFF_OUT)
+FEED_FILE     ?= signoff/scd.feed.toml
 else ifeq ($(LEVEL),scd-w16)
 TOP           := scd_w16_top
 DESIGN_JSON   := designs/scd_w16.json
@@ -38,6 +42,10 @@ CONFIGS       := signoff/scd_w16.toml
 CI_FLOW_SDC   := 115:scd_flow 115:scd_func 115:scd_shift 115:scd_capture
 LOWER_MACRO   := u_map_c0_mean
 LISTED_CASE   := listed_w16_macro
+HANDOFF_GRADES := 115
+HANDOFF_SDC_COUNT := 3
+HANDOFF_SIGNOFF := $(LEVEL_DIR)/signoff-full
+FEED_FILE     ?= signoff/scd_w16.feed.toml
 export FLOW_CONFIG := flow/scd_w16_config.tcl
 else
 $(error LEVEL is scd or scd-w16, not $(LEVEL))
@@ -210,8 +218,8 @@ skew: $(FLOW_DIR)/final.odb scripts/clock_skew.tcl tools/hooks/extraction.tcl
 	cat $(FLOW_DIR)/reports/clock_skew.txt
 
 # Views for the chip top, each corner's model in a session of its own, from
-# the released layout
-HANDOFF_DIR      := $(BUILD)/handoff
+# the released layout of the level
+HANDOFF_DIR      := $(LEVEL_DIR)/handoff
 HANDOFF_FLOW_DIR ?= $(FLOW_DIR)
 HANDOFF_ENV       = FLOW_DIR=$(HANDOFF_FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
 
@@ -221,10 +229,13 @@ HANDOFF_ENV       = FLOW_DIR=$(HANDOFF_FLOW_DIR) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_GRADE    := 115
 
 # The models and SPEF come from the sign-off command's parasitics of the same
-# layout, so make signoff runs first
-HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+# layout, so the level's full sign-off run comes first
+HANDOFF_SPEF_DIR ?= $(HANDOFF_SIGNOFF)/parasitics
 HANDOFF_MODES    := func shift capture
-HANDOFF_SDC      := $(foreach mode,$(HANDOFF_MODES),$(mode) $(mode)_130)
+
+# SDC views by mode and grade; the 115 MHz grade keeps the names of earlier
+# releases, without a suffix
+HANDOFF_SDC      := $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),$(mode)$(if $(filter 115,$(grade)),,_$(grade))))
 
 handoff: $(HANDOFF_FLOW_DIR)/final.odb $(HANDOFF_FLOW_DIR)/final.gds flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR)
@@ -240,17 +251,17 @@ handoff: $(HANDOFF_FLOW_DIR)/final.odb $(HANDOFF_FLOW_DIR)/final.gds flow/handof
 	            || { tail -20 $(HANDOFF_DIR)/model_$${corner}_$$mode.log; exit 1; }; \
 	    done; \
 	done
-	for grade in 115 130; do for mode in $(HANDOFF_MODES); do \
+	for grade in $(HANDOFF_GRADES); do for mode in $(HANDOFF_MODES); do \
 	    GRADE=$$grade VIEW=sdc MODE=$$mode $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl \
 	        > $(HANDOFF_DIR)/sdc_$${mode}_$$grade.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$${mode}_$$grade.log; exit 1; }; \
 	done; done
 	VIEW=abstract $(HANDOFF_ENV) $(PNR_RUN) flow/handoff.tcl \
 	    > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
 	$(MAKE) --no-print-directory handoff-antenna
-	cp $(HANDOFF_FLOW_DIR)/final.gds $(HANDOFF_DIR)/scd_top.gds
-	@for view in scd_top.gds scd_top.lef scd_top.v scd_top_slow.lib scd_top_fast.lib \
-	        scd_top_slow_shift.lib scd_top_fast_shift.lib scd_top_slow_capture.lib scd_top_fast_capture.lib \
-	        scd_top_slow.spef scd_top_fast.spef $(foreach name,$(HANDOFF_SDC),scd_top_$(name).sdc); do \
+	cp $(HANDOFF_FLOW_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	@for view in $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_slow.lib $(TOP)_fast.lib \
+	        $(TOP)_slow_shift.lib $(TOP)_fast_shift.lib $(TOP)_slow_capture.lib $(TOP)_fast_capture.lib \
+	        $(TOP)_slow.spef $(TOP)_fast.spef $(foreach name,$(HANDOFF_SDC),$(TOP)_$(name).sdc); do \
 	    [ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
 	ls -l $(HANDOFF_DIR)

@@ -53,9 +53,7 @@ handoff-check-lef:
 	    $(PNR_RUN) scripts/readback_lef.tcl
 
 # The abstract under a chip's TopMetal2 straps, its vias against the feed points
-# of the drop analysis
-FEED_FILE ?= signoff/scd.feed.toml
-
+# of the level's drop analysis (FEED_FILE)
 handoff-check-grid:
 	@$(READBACK_RUN) $(READBACK_DIR)/grid.txt $(READBACK_DIR)/grid.log \
 	    env $(READBACK_ENV) WORK_DIR=$(READBACK_DIR)/grid FEED=$(FEED_FILE) REPORT=$(READBACK_DIR)/grid.txt \
@@ -72,7 +70,7 @@ handoff-check-liberty:
 	            $(PNR_RUN) scripts/readback_timing.tcl && \
 	        $(READBACK_ENV) WORK_DIR=$(READBACK_DIR)/timing CORNER=$$corner MODE=$$mode VIEW=model \
 	            $(PNR_RUN) scripts/readback_timing.tcl && \
-	        python3 scripts/readback_liberty.py --corner $$corner --mode $$mode --lib $$lib \
+	        python3 scripts/readback_liberty.py --top $(TOP) --corner $$corner --mode $$mode --lib $$lib \
 	            --tolerance-ps $(LIB_TOLERANCE_PS) \
 	            --flat $(READBACK_DIR)/timing/slack_flat_$${corner}_$$mode.txt \
 	            --model $(READBACK_DIR)/timing/slack_model_$${corner}_$$mode.txt \
@@ -81,9 +79,9 @@ handoff-check-liberty:
 	done; done; \
 	exit $$status
 
-# Each mode's constraints of both grades on the routed netlist
+# Each mode's constraints at every grade of the level on the routed netlist
 handoff-check-sdc:
-	@[ $(words $(HANDOFF_SDC)) -eq 6 ] || { echo "handoff-check-sdc: $(words $(HANDOFF_SDC)) SDC views named, 6 expected"; exit 1; }
+	@[ $(words $(HANDOFF_SDC)) -eq $(HANDOFF_SDC_COUNT) ] || { echo "handoff-check-sdc: $(words $(HANDOFF_SDC)) SDC views named, $(HANDOFF_SDC_COUNT) expected"; exit 1; }
 	@status=0; \
 	for mode in $(HANDOFF_SDC); do \
 	    $(READBACK_RUN) $(READBACK_DIR)/sdc_$$mode.txt $(READBACK_DIR)/sdc_$$mode.log \
@@ -99,7 +97,7 @@ HANDOFF_SYN_DIR ?= $(if $(filter $(ECO_DIR)/flow,$(HANDOFF_FLOW_DIR)),$(ECO_DIR)
 
 handoff-check-netlist: $(HANDOFF_SYN_DIR)/$(TOP).v
 	@$(READBACK_RUN) $(READBACK_DIR)/netlist.txt $(READBACK_DIR)/netlist.log \
-	    env EQUIV_RUN='$(EQUIV_RUN)' scripts/readback_netlist.sh $(READBACK_DIR)/netlist.txt \
+	    env TOP=$(TOP) EQUIV_RUN='$(EQUIV_RUN)' scripts/readback_netlist.sh $(READBACK_DIR)/netlist.txt \
 	    $(READBACK_DIR)/equiv $(HANDOFF_SYN_DIR)/rtl.f $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SYN_DIR)/stages \
 	    STAT_COUNT=$(STAT_COUNT) \
 	    $$(tclsh scripts/liberty_list.tcl $(TECH_DIR)/libraries.tcl slow)
@@ -121,7 +119,7 @@ handoff-check-bad:
 	@for item in $(foreach case,$(BAD_CASES),'$(case)'); do \
 	    IFS=: read -r case check report pattern <<< "$$item"; \
 	    pattern=$${pattern//\~/ }; \
-	    python3 scripts/handoff_bad.py $$case $(HANDOFF_DIR) $(BAD_DIR)/$$case/views; \
+	    python3 scripts/handoff_bad.py --top $(TOP) --sdc '$(HANDOFF_SDC)' $$case $(HANDOFF_DIR) $(BAD_DIR)/$$case/views; \
 	    if $(READBACK_MAKE) $$check HANDOFF_DIR=$(BAD_DIR)/$$case/views \
 	            READBACK_DIR=$(BAD_DIR)/$$case > $(BAD_DIR)/$$case.log 2>&1; then \
 	        echo "handoff-check-bad: $$check passed the broken $$case view"; exit 1; \

@@ -8,10 +8,13 @@ import os
 import re
 import sys
 
-VIEWS = ["scd_top.gds", "scd_top.lef", "scd_top.v", "scd_top_slow.lib", "scd_top_fast.lib",
-         "scd_top_slow_shift.lib", "scd_top_fast_shift.lib", "scd_top_slow_capture.lib", "scd_top_fast_capture.lib",
-         "scd_top_slow.spef", "scd_top_fast.spef", "scd_top_func.sdc", "scd_top_shift.sdc", "scd_top_capture.sdc",
-         "scd_top_func_130.sdc", "scd_top_shift_130.sdc", "scd_top_capture_130.sdc"]
+
+# Views of a hand-off, by the block's top module and its SDC view names
+def views(top, sdc_names):
+    names = [".gds", ".lef", ".v", "_slow.lib", "_fast.lib", "_slow_shift.lib", "_fast_shift.lib",
+             "_slow_capture.lib", "_fast_capture.lib", "_slow.spef", "_fast.spef"]
+    names += [f"_{name}.sdc" for name in sdc_names]
+    return [top + name for name in names]
 
 
 # Obstruction on TopMetal2
@@ -68,16 +71,18 @@ def broken_netlist(text):
 
 
 CASES = {
-    "lef": ("scd_top.lef", broken_lef),
-    "grid": ("scd_top.lef", broken_grid),
-    "liberty": ("scd_top_slow.lib", broken_liberty),
-    "sdc": ("scd_top_func.sdc", broken_sdc),
-    "netlist": ("scd_top.v", broken_netlist),
+    "lef": (".lef", broken_lef),
+    "grid": (".lef", broken_grid),
+    "liberty": ("_slow.lib", broken_liberty),
+    "sdc": ("_func.sdc", broken_sdc),
+    "netlist": (".v", broken_netlist),
 }
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True, help="the block's top module")
+    parser.add_argument("--sdc", required=True, help="SDC view names, such as 'func func_130'")
     parser.add_argument("case", choices=sorted(CASES))
     parser.add_argument("handoff_dir")
     parser.add_argument("out_dir")
@@ -85,8 +90,9 @@ def main():
 
     # Every other view is linked, so each check reads a whole hand-off
     os.makedirs(args.out_dir, exist_ok=True)
-    view, breaker = CASES[args.case]
-    for name in VIEWS:
+    suffix, breaker = CASES[args.case]
+    view = args.top + suffix
+    for name in views(args.top, args.sdc.split()):
         source = os.path.realpath(os.path.join(args.handoff_dir, name))
         target = os.path.join(args.out_dir, name)
         if os.path.lexists(target):

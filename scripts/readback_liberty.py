@@ -47,6 +47,7 @@ def text(value):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True, help="the block's top module")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--mode", required=True)
     parser.add_argument("--lib", required=True, help="the model's file name")
@@ -102,7 +103,7 @@ def main():
     timed = len(rows) - len(untimed)
     with open(args.out, "w") as out:
         out.write(f"Liberty read-back, corner {args.corner}, mode {args.mode}: port slacks of {args.lib} in a\n")
-        out.write(f"wrapper against the routed block on scd_top_{args.corner}.spef, both under the {args.mode} SDC with port\n")
+        out.write(f"wrapper against the routed block on {args.top}_{args.corner}.spef, both under the {args.mode} SDC with port\n")
         out.write("delays counted from the clock ports; differences are model minus flat, in ps.\n\n")
         out.write(f"{'port':<22} {'dir':<6} {'setup_flat':>10} {'setup_lib':>10} {'diff':>8} "
                   f"{'hold_flat':>10} {'hold_lib':>10} {'diff':>8}  note\n")
