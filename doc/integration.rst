@@ -649,6 +649,14 @@ shift   ``scd_top_shift.sdc``   ``scd_top_shift_130.sdc``
 capture ``scd_top_capture.sdc`` ``scd_top_capture_130.sdc``
 ======= ======================= ===========================
 
+The derivative scd-w16 is handed off in the same way under the name of its
+top module, from ``scd_w16_top.gds`` to ``scd_w16_top_capture.sdc``, by
+``make LEVEL=scd-w16 handoff``. It is offered at 115 MHz only, so each mode
+has one SDC view (``scd_w16_top_func.sdc``, ``scd_w16_top_shift.sdc`` and
+``scd_w16_top_capture.sdc``). Its grid trial fails on short TopMetal1 pieces
+of its supply pins, as given in *Run record: hand-off views of scd-w16*,
+section 3.
+
 ``make handoff-check`` reads the views back as the chip will, in five
 checks, and all five passed on the views of release 2.0 (R4). The LEF is read with the kit's technology LEF against the layout's
 DEF. The abstract is placed at R0 under a trial grid of TopMetal2 straps

@@ -261,6 +261,13 @@ release_2_1, R2        859136d 17     --release run  +0.512     0        +0.053 
                                       clone
 antenna_strict, a9     859136d 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
                                       on the 2.1 GDS
+w16_handoff, H2-H5     6b4b619 17     scd-w16 views  +0.691     0        +0.051     n/a        n/a   n/a
+                                      read back, 4
+                                      of 5; grid
+                                      trial failed
+w16_handoff, H6        6aec93d 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
+                                      on the scd-w16
+                                      GDS
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
