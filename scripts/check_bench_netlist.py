@@ -5,7 +5,6 @@
 
 import argparse
 import concurrent.futures
-import json
 import os
 import sys
 
@@ -47,13 +46,14 @@ def main():
 
     try:
         period = sim.grade_period(options.grade)
-        design = json.load(open(sim.need_file(options.design)))
-        bench = [sim.need_file(name) for name in (options.bench or design["bench"]["files"])]
+        design = sim.read_design(options.design)
         runs = options.runs or design["bench"]["plusargs"]
         work = os.path.abspath(options.work)
         os.makedirs(work, exist_ok=True)
         netlist = sim.snapshot(options.netlist, work)
-        files = sim.kit_models() + [netlist] + bench
+        sim.need_top(netlist, design)
+        bench, instance = sim.netlist_bench(design, work, options.bench)
+        files = sim.kit_models(design) + [netlist] + bench
     except (sim.CheckError, OSError, KeyError, ValueError) as error:
         sim.fail(NAME, str(error))
     print("%s: %d runs on %s at clk %s ns" % (NAME, len(runs), options.netlist, period))

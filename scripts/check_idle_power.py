@@ -4,7 +4,6 @@
 # =============================================================================
 
 import argparse
-import json
 import os
 import re
 import shlex
@@ -32,12 +31,6 @@ def layout_run(script, work, log, settings):
     if status != 0:
         raise sim.CheckError("%s exited with %d, see %s" % (script, status, log))
     return open(log).read().splitlines(), time.time() - start
-
-
-def bench_files(path):
-    design = json.load(open(sim.need_file(path)))
-    bench = design["bench"]
-    return [sim.need_file(name) for name in bench["files"]], bench["plusargs"]
 
 
 def window(lines, name, override):
@@ -92,9 +85,15 @@ def main():
     layout_run(os.path.join(HERE, "stage_netlist.tcl"), work, os.path.join(work, "stage_netlist.log"),
                {"STAGE": options.stage, "NETLIST": netlist})
 
-    files, plusargs = bench_files(options.design)
-    plusargs = plusargs + ["+period_ns=%s" % period]
-    files = sim.liberty_models(work) + [netlist] + files
+    design = sim.read_design(options.design)
+    sim.need_top(netlist, design)
+    bench, instance = sim.netlist_bench(design, work)
+    plusargs = design["bench"]["plusargs"] + ["+period_ns=%s" % period]
+    files = sim.liberty_models(work, design) + [netlist] + bench
+
+    # A wrapper puts the netlist one instance below the bench's dut
+    scope_sim = ".".join([SCOPE_SIM] + ([instance] if instance else []))
+    scope_saif = "/".join([SCOPE_SAIF] + ([instance] if instance else []))
 
     # -------------------------------------------------------------------------
     # Workload run for the windows, then one run per window with activity
@@ -114,7 +113,7 @@ def main():
         status, lines, seconds = sim.simulate(
             files + [os.path.join(HERE, "activity_top.sv")], "activity_top",
             os.path.join(work, name + ".log"), plusargs + ["+stop_ns=%d" % end],
-            activity=(saif[name], SCOPE_SIM, start))
+            activity=(saif[name], scope_sim, start))
         print("%s: %s activity run took %.1f s" % (NAME, name, seconds))
         if status != 0 or not sim.lines_with(lines, "ACTIVITY stop at"):
             raise sim.CheckError("the %s activity run did not reach its end (exit %d)" % (name, status))
@@ -127,7 +126,7 @@ def main():
     # -------------------------------------------------------------------------
 
     lines, seconds = layout_run(os.path.join(HERE, "idle_power.tcl"), work, os.path.join(work, "idle_power.log"), {
-        "STAGE": options.stage, "SAIF_SCOPE": SCOPE_SAIF, "SAIF_BUSY": saif["busy"],
+        "STAGE": options.stage, "SAIF_SCOPE": scope_saif, "SAIF_BUSY": saif["busy"],
         "SAIF_IDLE": saif["idle"], "SPEF": spef, "REPORTS": work})
     print("%s: power took %.1f s" % (NAME, seconds))
     for line in sim.lines_with(lines, "POWER parasitics"):

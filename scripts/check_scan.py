@@ -41,12 +41,15 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--design", default="design.json", help="design description that names the top and macros")
     parser.add_argument("--cut-chain", type=int, help="tie low the scan input of this chain's middle flop")
     parser.add_argument("--skip-chain", type=int, help="feed this chain's middle flop from two flops back")
     options = parser.parse_args()
 
+    design = sim.read_design(options.design)
     chains = read_chains(options.chains)
     netlist = sim.snapshot(options.netlist, options.work)
+    sim.need_top(netlist, design)
     text = open(netlist).read()
 
     # Every scan flop of the netlist but the spares must sit in exactly one listed chain
@@ -82,8 +85,9 @@ def main():
         clock, names = chains[port]
         arguments += ["+length%d=%d" % (port, len(names)), "+pclk%d=%d" % (port, clock == "pclk")]
 
+    bench, instance = sim.netlist_bench(design, options.work, [BENCH])
     log = os.path.join(options.work, "scan_shift.log")
-    status, lines, seconds = sim.simulate(sim.kit_models() + [netlist, BENCH], "scan_shift_tb", log, arguments)
+    status, lines, seconds = sim.simulate(sim.kit_models(design) + [netlist] + bench, "scan_shift_tb", log, arguments)
     chain_lines = sim.lines_with(lines, "SCAN chain ")
     verdict = sim.lines_with(lines, "SCAN PASS") + sim.lines_with(lines, "SCAN FAIL")
     for line in chain_lines + verdict:

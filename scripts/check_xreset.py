@@ -19,10 +19,13 @@ def main():
     parser = argparse.ArgumentParser(description="Reset a netlist from all X and look for unknown control outputs.")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--design", default="design.json", help="design description that names the top and macros")
     parser.add_argument("--tie-reset", metavar="INSTANCE", help="tie this register's RESET_B inactive")
     options = parser.parse_args()
 
+    design = sim.read_design(options.design)
     netlist = sim.snapshot(options.netlist, options.work)
+    sim.need_top(netlist, design)
     print("%s: %s" % (NAME, options.netlist))
 
     if options.tie_reset:
@@ -31,8 +34,9 @@ def main():
         open(netlist, "w").write(text)
         print("%s: RESET_B of %s tied inactive" % (NAME, name))
 
+    bench, instance = sim.netlist_bench(design, options.work, [BENCH])
     log = os.path.join(options.work, "xreset.log")
-    status, lines, seconds = sim.simulate(sim.kit_models() + [netlist, BENCH], "xreset_tb", log)
+    status, lines, seconds = sim.simulate(sim.kit_models(design) + [netlist] + bench, "xreset_tb", log)
     results = sim.lines_with(lines, "XRESET ")
     for line in results:
         print(line)

@@ -2,6 +2,7 @@
 # netlist_sim.py : shared steps of the gate-level checks
 # =============================================================================
 
+import json
 import os
 import re
 import shutil
@@ -50,24 +51,24 @@ def grade_period(grade):
     return found[0]
 
 
-def macro_models():
-    return [kit_path("sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"),
-            kit_path("sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v")]
+def macro_models(design):
+    return [kit_path("sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")] + \
+        [kit_path("sg13g2_sram/verilog/%s.v" % name) for name in design["macros"]]
 
 
 # The kit's own cell models, with UDP flops and latches that hold X until a
 # reset or a known load. The simulator shifts them exactly behind clock gates
 # and the clock tree, where Icarus loses bits unless Q has a delay.
-def kit_models():
+def kit_models(design):
     return [kit_path("sg13g2_stdcell/verilog/sg13g2_udp.v"),
-            kit_path("sg13g2_stdcell/verilog/sg13g2_stdcell.v")] + macro_models()
+            kit_path("sg13g2_stdcell/verilog/sg13g2_stdcell.v")] + macro_models(design)
 
 
 # Cell models built from the Liberty functions. The simulator writes the
 # activity of their pins, which the power analysis needs, and none for the
 # pins of the kit's models. Liberty describes the clock gate by a state table
 # that Yosys skips, so the bench's own model of sg13g2_slgcp_1 stands in.
-def liberty_models(work):
+def liberty_models(work, design):
     liberty = kit_path("sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib")
     models = os.path.join(work, "sg13g2_liberty_cells.v")
     status = subprocess.call(["yosys", "-q", "-l", models + ".log", "-p",
@@ -77,7 +78,7 @@ def liberty_models(work):
         raise CheckError("Yosys could not build cell models from %s, see %s.log" % (liberty, models))
     with open(models, "w") as handle:
         handle.write("`timescale 1ns/1ps\n" + open(models + ".body").read())
-    return [models, need_file("tb/models/sg13g2_slgcp_1.v")] + macro_models()
+    return [models, need_file("tb/models/sg13g2_slgcp_1.v")] + macro_models(design)
 
 
 # The flow may rewrite a stage while a check runs, so every check works on
@@ -104,6 +105,68 @@ def reconnect(text, instance, pin, net):
     if count != 1:
         raise CheckError("instance %s has %d %s connections" % (instance, count, pin))
     return text[:start] + body + text[end:]
+
+
+# -----------------------------------------------------------------------------
+# Design description
+# -----------------------------------------------------------------------------
+
+BENCH_TOP = "scd_top"
+
+
+def read_design(path):
+    try:
+        design = json.load(open(need_file(path)))
+    except ValueError as error:
+        raise CheckError("%s is not JSON: %s" % (path, error))
+    missing = [key for key in ("top", "macros", "bench") if key not in design]
+    if missing:
+        raise CheckError("%s has no %s" % (path, " or ".join(missing)))
+    return design
+
+
+def need_top(netlist, design):
+    if not re.search(r"^\s*module\s+%s\b" % re.escape(design["top"]), open(netlist).read(), re.M):
+        raise CheckError("%s has no module %s" % (netlist, design["top"]))
+
+
+# The benches instantiate scd_top. A level with another top lists a wrapper
+# of that name among its bench files, outside tb/.
+def wrapper_sources(design):
+    if design["top"] == BENCH_TOP:
+        return []
+    sources = [name for name in design["bench"]["files"] if os.path.normpath(name).split(os.sep)[0] != "tb"]
+    if not sources:
+        raise CheckError("top %s has no wrapper named %s among the bench files" % (design["top"], BENCH_TOP))
+    return sources
+
+
+# A netlist keeps no parameters, so each wrapper is copied without the
+# parameter overrides of the top it instantiates. Returns the copies and the
+# top's instance name in them, which the activity scope needs.
+def netlist_wrappers(design, work):
+    top = re.escape(design["top"])
+    copies = []
+    instances = []
+    for name in wrapper_sources(design):
+        text = re.sub(r"\b(%s)\s*#\s*\((?:[^()]|\([^()]*\))*\)" % top, r"\1", open(need_file(name)).read())
+        instances += re.findall(r"^\s*%s\s+(\w+)\s*\(" % top, text, re.M)
+        copy = os.path.join(work, "netlist_" + os.path.basename(name))
+        with open(copy, "w") as handle:
+            handle.write(text)
+        copies.append(copy)
+    if copies and len(instances) != 1:
+        raise CheckError("the wrappers instantiate %s %d times" % (design["top"], len(instances)))
+    return copies, "".join(instances)
+
+
+# The bench files of a netlist run: FILES or the description's, with the
+# wrappers in their netlist copies, added where FILES lack them
+def netlist_bench(design, work, files=None):
+    sources = wrapper_sources(design)
+    copies, instance = netlist_wrappers(design, work)
+    kept = [need_file(name) for name in (files or design["bench"]["files"]) if name not in sources]
+    return kept + copies, instance
 
 
 # -----------------------------------------------------------------------------
