@@ -17,7 +17,7 @@ REPORT_STAGE ?= final
 # corner; REPORT_FLOW_DIR and WORST_SPEF_DIR take another layout, such as the
 # change's, and WORST_DIR another folder for the reports, so that a layout
 # kept read-only is not written
-WORST_SPEF_DIR ?= $(BUILD)/signoff-full/parasitics
+WORST_SPEF_DIR ?= $(LEVEL_DIR)/signoff-full/parasitics
 REPORT_FLOW_DIR ?= $(FLOW_DIR)
 WORST_DIR       = $(REPORT_FLOW_DIR)/reports
 WORST_PATHS     = $(WORST_DIR)/worst_paths.txt
