@@ -1,11 +1,11 @@
 # =============================================================================
-# own_checks.mk : gate-level own checks of scd
+# own_checks.mk : gate-level own checks of each level
 # =============================================================================
 
 .PHONY: check-scan check-xreset check-idle-power check-bench-netlist
 .PHONY: own-checks-bad check-scan-bad check-xreset-bad check-idle-power-bad check-bench-netlist-bad
 
-OWN_DIR        := $(BUILD)/own
+OWN_DIR        := $(LEVEL_DIR)/own
 OWN_FLOW_DIR   ?= $(FLOW_DIR)
 
 # The final layout if there is one, else the latest numbered stage
@@ -15,22 +15,27 @@ OWN_NETLIST    ?= $(OWN_FLOW_DIR)/$(OWN_STAGE).v
 OWN_SPEF       ?= $(wildcard $(OWN_FLOW_DIR)/$(OWN_STAGE).spef)
 SCAN_CHAINS    ?= $(FLOW_DIR)/scan_chains.txt
 IDLE_LIMIT_PCT ?= 15
-# The bench and the power run take each grade's clk period in turn
-IDLE_GRADES    ?= 115 130
-IDLE_GRADE     ?= 130
-BENCH_GRADE    ?= 130
+# The power run takes each grade's clk period in turn, and the bench and the
+# bad cases the fastest grade of the level
+IDLE_GRADES    ?= $(GRADES)
+IDLE_GRADE     ?= $(lastword $(GRADES))
+BENCH_GRADE    ?= $(lastword $(GRADES))
 BENCH_JOBS     ?= 3
 DESIGN_JSON    ?= design.json
+# The scan and reset checks name the description for a level other than scd
+# only; the value brings its own leading space, so scd's commands stay as
+# they were
+LEVEL_DESIGN   := $(if $(filter-out design.json,$(DESIGN_JSON)), --design $(DESIGN_JSON))
 
 # Gate-level runs go through the hook with THREADS threads
 OWN_ENV        := SIM_HOOK=tools/gate_sim.sh THREADS=$(THREADS) PNR_RUN='$(PNR_RUN)'
 
-SCAN_CHECK     := $(OWN_ENV) python3 scripts/check_scan.py --netlist $(OWN_NETLIST) --chains $(SCAN_CHAINS)
-XRESET_CHECK   := $(OWN_ENV) python3 scripts/check_xreset.py --netlist $(OWN_NETLIST)
+SCAN_CHECK     := $(OWN_ENV) python3 scripts/check_scan.py --netlist $(OWN_NETLIST) --chains $(SCAN_CHAINS)$(LEVEL_DESIGN)
+XRESET_CHECK   := $(OWN_ENV) python3 scripts/check_xreset.py --netlist $(OWN_NETLIST)$(LEVEL_DESIGN)
 POWER_CHECK     = $(OWN_ENV) python3 scripts/check_idle_power.py --stage $(OWN_STAGE) --flow-dir $(OWN_FLOW_DIR) \
                   --design $(DESIGN_JSON) --grade $(IDLE_GRADE) \
                   $(if $(OWN_SPEF),--spef $(OWN_SPEF))
-BENCH_CHECK    := $(OWN_ENV) python3 scripts/check_bench_netlist.py --netlist $(OWN_NETLIST) \
+BENCH_CHECK     = $(OWN_ENV) python3 scripts/check_bench_netlist.py --netlist $(OWN_NETLIST) \
                   --design $(DESIGN_JSON) --grade $(BENCH_GRADE) --jobs $(BENCH_JOBS)
 
 # -----------------------------------------------------------------------------
@@ -114,7 +119,10 @@ check-idle-power-bad:
 	    || { echo "check-idle-power-bad: the unknown grade failed for another reason"; exit 1; }
 	@echo "check-idle-power-bad: all three fail, as they must"
 
-# The release 2.0 bench's commits run on the netlist
+# The release 2.0 bench's commits run on the netlist. It fails at the 130 MHz
+# grade's period only, so every level runs it there; without timing the
+# period only paces the bench.
+check-bench-netlist-bad: BENCH_GRADE := 130
 check-bench-netlist-bad: $(OLD_BENCH)
 	@mkdir -p $(OWN_DIR)
 	@if $(BENCH_CHECK) --bench $(OLD_BENCH) --runs +test=commits --work $(OWN_DIR)/bench_old \
