@@ -261,6 +261,11 @@ release_2_1, R2        859136d 17     --release run  +0.512     0        +0.053 
                                       clone
 antenna_strict, a9     859136d 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
                                       on the 2.1 GDS
+w16_own_checks         e132663 17     scd-w16 final  +0.691     n/a      +0.051     n/a        n/a   n/a
+                                      layout, own    (115 MHz)
+                                      checks on
+                                      sign-off's
+                                      slack run
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -335,6 +340,17 @@ release_2_1      bench runs at 7.692 ns, final 12 of 12 12 of 12
                  netlist
 release_1_4      clock pin load, worst         13.99 fF 20 fF
 release_1_4      same-edge hold, worst         0.165 ns >= 0
+w16_own_checks   scan_chains_passed            9        9 of 9
+w16_own_checks   scan_flops_shifted            5,107    every flop
+w16_own_checks   xreset_unknown_samples        0        0
+w16_own_checks   xreset_ready_cycles           529      n/a
+w16_own_checks   idle_power_mw, 115 MHz        3.732    n/a
+w16_own_checks   busy_power_mw, 115 MHz        32.178   n/a
+w16_own_checks   idle_power_ratio_pct, 115 MHz 11.6     15
+w16_own_checks   bench runs at 8.695 ns, final 12 of 12 12 of 12
+                 netlist
+w16_own_checks   clock pin load, worst         13.23 fF 20 fF
+w16_own_checks   same-edge hold, worst         0.153 ns 0.128 ns
 ================ ============================= ======== ============
 
 2. CI times
