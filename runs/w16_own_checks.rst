@@ -34,11 +34,14 @@ reset checks read through ``--design`` on a level other than scd.
 
 The benches instantiate ``scd_top``. A netlist whose top has another name
 runs under the description's bench files outside ``tb/``, here
-``tests/w16/scd_top_wrapper.sv``. That wrapper passes ``STAT_COUNT`` to
+``tests/w16/scd_top_wrapper.sv``. That wrapper passed ``STAT_COUNT`` to
 ``scd_w16_top``, which a netlist does not declare, and the simulator stopped
-on it. The checks therefore simulate a copy of the wrapper without the
-parameter override. The netlist sits one instance lower (``u_w16``), and the
-power check takes its activity scope from the copy.
+on it. The checks first simulated a copy of the wrapper without the
+override. The wrapper now passes no parameter and names the derivative's
+instance ``dut``, as the sign-off command's bench and mutant checks need
+(*Run record: release 2.2, the derivative scd-w16*), so the checks read it
+as it is. The netlist sits one instance lower, and the power check takes
+its activity scope from the wrapper.
 
 The release 2.0 bench's commits run passed on the derivative's netlist at
 8.695 ns (``check_bench_netlist: PASS, 1 of 1 runs at clk 8.695 ns``),

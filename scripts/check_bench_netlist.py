@@ -52,7 +52,7 @@ def main():
         os.makedirs(work, exist_ok=True)
         netlist = sim.snapshot(options.netlist, work)
         sim.need_top(netlist, design)
-        bench, instance = sim.netlist_bench(design, work, options.bench)
+        bench, instance = sim.netlist_bench(design, options.bench)
         files = sim.kit_models(design) + [netlist] + bench
     except (sim.CheckError, OSError, KeyError, ValueError) as error:
         sim.fail(NAME, str(error))

@@ -87,7 +87,7 @@ def main():
 
     design = sim.read_design(options.design)
     sim.need_top(netlist, design)
-    bench, instance = sim.netlist_bench(design, work)
+    bench, instance = sim.netlist_bench(design)
     plusargs = design["bench"]["plusargs"] + ["+period_ns=%s" % period]
     files = sim.liberty_models(work, design) + [netlist] + bench
 

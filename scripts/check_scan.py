@@ -85,7 +85,7 @@ def main():
         clock, names = chains[port]
         arguments += ["+length%d=%d" % (port, len(names)), "+pclk%d=%d" % (port, clock == "pclk")]
 
-    bench, instance = sim.netlist_bench(design, options.work, [BENCH])
+    bench, instance = sim.netlist_bench(design, [BENCH])
     log = os.path.join(options.work, "scan_shift.log")
     status, lines, seconds = sim.simulate(sim.kit_models(design) + [netlist] + bench, "scan_shift_tb", log, arguments)
     chain_lines = sim.lines_with(lines, "SCAN chain ")

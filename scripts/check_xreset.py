@@ -34,7 +34,7 @@ def main():
         open(netlist, "w").write(text)
         print("%s: RESET_B of %s tied inactive" % (NAME, name))
 
-    bench, instance = sim.netlist_bench(design, options.work, [BENCH])
+    bench, instance = sim.netlist_bench(design, [BENCH])
     log = os.path.join(options.work, "xreset.log")
     status, lines, seconds = sim.simulate(sim.kit_models(design) + [netlist] + bench, "xreset_tb", log)
     results = sim.lines_with(lines, "XRESET ")

@@ -141,32 +141,23 @@ def wrapper_sources(design):
     return sources
 
 
-# A netlist keeps no parameters, so each wrapper is copied without the
-# parameter overrides of the top it instantiates. Returns the copies and the
-# top's instance name in them, which the activity scope needs.
-def netlist_wrappers(design, work):
+# The top's instance name in the wrappers, which the activity scope needs
+def wrapper_instance(design):
     top = re.escape(design["top"])
-    copies = []
     instances = []
     for name in wrapper_sources(design):
-        text = re.sub(r"\b(%s)\s*#\s*\((?:[^()]|\([^()]*\))*\)" % top, r"\1", open(need_file(name)).read())
-        instances += re.findall(r"^\s*%s\s+(\w+)\s*\(" % top, text, re.M)
-        copy = os.path.join(work, "netlist_" + os.path.basename(name))
-        with open(copy, "w") as handle:
-            handle.write(text)
-        copies.append(copy)
-    if copies and len(instances) != 1:
+        instances += re.findall(r"^\s*%s\s+(\w+)\s*\(" % top, open(need_file(name)).read(), re.M)
+    if wrapper_sources(design) and len(instances) != 1:
         raise CheckError("the wrappers instantiate %s %d times" % (design["top"], len(instances)))
-    return copies, "".join(instances)
+    return "".join(instances)
 
 
 # The bench files of a netlist run: FILES or the description's, with the
-# wrappers in their netlist copies, added where FILES lack them
-def netlist_bench(design, work, files=None):
+# wrappers added where FILES lack them
+def netlist_bench(design, files=None):
     sources = wrapper_sources(design)
-    copies, instance = netlist_wrappers(design, work)
     kept = [need_file(name) for name in (files or design["bench"]["files"]) if name not in sources]
-    return kept + copies, instance
+    return kept + [need_file(name) for name in sources], wrapper_instance(design)
 
 
 # -----------------------------------------------------------------------------
