@@ -193,3 +193,4 @@ set antenna_margin    30
 set groute_setup_floor -0.10
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_rounds    3
+set antenna_rounds_min 0

@@ -30,8 +30,12 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
 # Antennas
 # -----------------------------------------------------------------------------
 
+# The router's check reads the wires alone, and the sign-off check adds a
+# macro input's own metal from its LEF, so a level whose nets into the
+# macros run long repairs at least once with the margin
 set rounds 0
-while {[check_antennas -report_file $reports/10_route_antenna.rpt] > 0 && $rounds < $antenna_rounds} {
+while {([check_antennas -report_file $reports/10_route_antenna.rpt] > 0 || $rounds < $antenna_rounds_min)
+       && $rounds < $antenna_rounds} {
     repair_antennas $antenna_cell -ratio_margin $antenna_margin
     check_placement
     detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \

@@ -44,3 +44,13 @@ set entry_gap         2
 # routed repair works to the same 0.3 ns as scd at 130 MHz, and no cell
 # change moves the reads further
 set routed_setup_margin 0.30
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# The address nets run up to 2 mm into the macros, whose input pins carry
+# metal of their own that only the sign-off antenna check counts: the first
+# routed layout had one such net at a ratio of 201.2 against 200 there and
+# 197.0 in the router's check. One repair round with the margin always runs.
+set antenna_rounds_min 1
