@@ -832,8 +832,8 @@ again.
 ------------------------------------------
 
 A metal-only change names the release whose wafers it revises, and runs on
-that release's routed database as make rebuilds it. The two bases are given
-below. Each is named by BASE, which has no default, because metal drawn on
+that release's routed database as make rebuilds it. The bases of scd are
+given below, and the derivative's is given in section 12.7. Each is named by BASE, which has no default, because metal drawn on
 one release's base layers does not fit another's wafers.
 
 =========== ============================== ==============================================
@@ -1038,5 +1038,8 @@ The derivative has scd's scan structure (eight chains in clk and one in
 pclk), scd's mode capture on tclk with pclk's tree matched to clk's mean
 arrival, the same-edge hold between the domains of at least 0.128 ns, and
 the capture SDC in its hand-off. Its spare clusters follow section 10, and
-its metal-only base is ``make LEVEL=scd-w16 eco-base BASE=2.2-w16`` on the
-derivative's final DEF, recorded in ``eco/bases.tcl`` at its release.
+its metal-only base is checked by ``make LEVEL=scd-w16 eco-base
+BASE=2.2-w16`` against the derivative's final DEF, whose SHA-256 is recorded
+in ``eco/bases.tcl`` at release 2.2 and begins f6d952f7. ``make
+LEVEL=scd-w16 eco-checksum-bad BASE=2.2-w16`` gives the check a DEF with one
+cell moved, which must stop it, and ``make signoff`` runs both.

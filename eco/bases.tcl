@@ -21,6 +21,6 @@ set eco_bases {
     2.2-w16 {
         commit  {}
         flow    w16/flow
-        sha256  {}
+        sha256  f6d952f73e6d29c7611e4c72b16ca9f0fe150cc3d3e87e64855b4dd956b29bd7
     }
 }
