@@ -363,6 +363,15 @@ if {"slew" in $tables} {
         puts $out [format $format $clock [llength $pins] [format %.3f $worst] $worst_pin \
             [llength $flops] [format %.3f $flop_worst] $flop_pin]
     }
+
+    # The SRAM clock pins, whose slew moves the macros' clock to DOUT
+    set macro_pins {}
+    foreach pin $macro_clock_pins {
+        set macro_pins [concat $macro_pins [get_pins -of_objects [get_cells -hier -filter "ref_name == $macro_cell"] \
+            -filter "name == $pin"]]
+    }
+    lassign [worst_slew $macro_pins] macro_worst macro_pin
+    puts $out [format "\nSRAM clock pins %d, worst slew %.3f ns at %s" [llength $macro_pins] $macro_worst $macro_pin]
 }
 
 # -----------------------------------------------------------------------------
