@@ -999,23 +999,47 @@ North band     1,012.32 to 1,587.60   intake at the west, APB slave, join under 
                                       stage at the east edge
 ============== ====================== ================================================
 
-The columns stand 30 um from the core's edges with gaps of 73.46 um between
-them. Metal5 runs east-west and TopMetal1 carries the grid, so a route
-between the channel and the north band or the south ports passes a gap of a
-row or an end of the channel. Each gap carries a placement blockage that
+The outer columns stand one halo (10 um) from the core's edges, so no row
+stands beside them, and the inner gaps are 83.46 um wide. The rows of a gap
+take their supply from the TopMetal1 straps that cross them, VDD and VSS
+37.8 um apart, so the rows of each gap (63.46 um between the halos) must hold
+a strap of both nets, which the macro plan checks. Metal5 runs east-west
+and TopMetal1 carries the grid, so a route between the channel and the
+north band or the south ports passes a gap of a row or an end of the
+channel. Each gap carries a placement blockage that
 limits the cell density to 30%, which leaves room for repeaters. A soft
 blockage keeps the placer's logic out of the south band, whose cells are
 fixed at their pins before the tree stage adds the clock entry buffers. The
 clk pin stands under the gap west of column c2, the APB pins and pclk west
 of it, and the resets and test pins east of it, so the clock trunk and the
-APB pass that gap and the one west of it. The measured traffic of each gap
-of the north row is recorded in *Run record: release 2.2, the derivative
-scd-w16* (``scripts/gap_traffic.py`` on the final DEF).
+APB pass that gap and the one west of it. Each gap of the north row is
+named below with its traffic, as ``scripts/gap_traffic.py`` counted it on
+the final DEF of release 2.2: the nets that cross the row's middle line in
+the gap, grouped by their port or by the unit that most of their cells
+belong to, with repeater and clock-tree nets apart. Every gap has a density
+limit of 30%.
+
+=============== ===================== ===== ===============================================
+Gap             x (um)                Nets  Traffic
+=============== ===================== ===== ===============================================
+West end        0 to 25.84            5     repeaters only, no rows
+c0 to c1        428.45 to 511.91      60    APB slave 29, repeaters 29
+c1 to c2        914.52 to 997.98      77    clock trunks and repeaters 26, APB 23,
+                                            intake E1 address and beat tag 17, map 11
+c2 to c3        1,400.59 to 1,484.04  35    map 15, repeaters 12, APB 4, integrator 2
+c3 to comb      1,886.65 to 1,970.11  38    combiner E9 to E10 19, integrator 6, map 6
+East end        2,372.72 to 2,398.56  0     none
+=============== ===================== ===== ===============================================
+
 
 advance starts in the north band, where the output and history buffers
 stand, and reaches the clock gates of every stage and the port enables of
-every macro. Its tree is built by the repair of the flow, whose buffers the
-gap density limits leave room for.
+every macro across the die. It is a combination of three buffer
+states, so its tree is built by the flow's repair from the placed loads,
+and the gaps' density limits leave room for its repeaters where it crosses
+the north row. On the final layout its worst path, from the history input
+buffer's head register to the read gate of carrier 3's channel, keeps
++1.512 ns at the slow corner (``make w16-endpoint-classes``).
 
 12.6 Power and drop
 -------------------
