@@ -987,3 +987,82 @@ deliberate stall. Two places of section 12.2 are listed with their limit rather 
 changed. A COMMAND waits 7 pclk cycles at 7.692 ns only where a clk edge
 follows the setup phase by less than 4 ps, and the bench accepts it because
 its bound follows the handshake at every phase.
+
+13. Release 2.2: the derivative scd-w16
+=======================================
+
+The derivative scd-w16 has scd's ports and function, and every output must
+be cycle-identical to scd's (*Sea-Clutter Decorrelator: Specification*,
+section 12). The bench and model of release 2.1 are held fixed for it. Two
+benches judge it: the held bench through a wrapper, and a side-by-side run
+against scd.
+
+13.1 Held bench
+---------------
+
+The bench instantiates ``scd_top``. The derivative's bench file list
+(``designs/scd_w16.json``) adds ``tests/w16/scd_top_wrapper.sv``, a module
+named ``scd_top`` with scd's ports that holds only ``scd_w16_top``, as
+``dut``, with no logic and no parameter. The sign-off command runs the
+twelve runs on the derivative's RTL and synthesized netlist at 8.695 ns,
+with coverage and mutants, and the own checks run them on its final
+netlist (``make w16-check-bench-netlist``). Nothing in ``tb/`` changed.
+
+13.2 Side by side
+-----------------
+
+``make side-by-side`` runs ``tests/w16/side_by_side_tb.sv`` in the
+simulator, four seeds by default. It drives ``scd_top`` and ``scd_w16_top``
+from one seeded stimulus and compares every output port of the two,
+four-state, before every clk edge and every pclk edge, through:
+
+* the initialization after each reset, and REINITs, some with
+  ``vid_out_ready`` held low through the initialization;
+* gaps on ``vid_in_valid`` and ``hist_in_valid``, and ``hist_out_ready`` and
+  ``vid_out_ready`` low;
+* ``rst_n`` alone and ``presetn`` alone at random points of the traffic,
+  some within an APB transfer;
+* COMMITs of random configurations (ranks, weights, rates, shift and
+  threshold), accepted and refused;
+* headers of all four carriers, short sweeps, long sweeps and sweeps over
+  1,024 cells.
+
+It counts each kind of event and fails if a planned kind never happened. A
+seed compares about 285,000 to 295,000 cycles (about 200,000 clk and 87,000
+pclk edges), with 96,000 to 100,000 input beats, 265 to 349 COMMITs, 20 to 25
+REINITs of which 12 with the output held, and 27 to 32 resets of each
+domain alone. ``make side-by-side-bad`` runs seed 1 with bit 0 of one
+header's ``vid_in_data`` inverted on the derivative's input alone, after the
+initialization, and passes only if the run fails with a MISMATCH line; it
+fails on ``vid_out_data`` 18 cycles after the header. Both run in CI and in
+``make signoff``.
+
+13.3 Coverage and mutants
+-------------------------
+
+Sign-off's coverage and mutant checks on the derivative's RTL (run P4 of
+*Run record: release 2.2, the derivative scd-w16*) give the figures below,
+beside scd's of release 2.1.
+
+============================== =================== ===================
+Figure                         scd (release 2.1)   scd-w16
+============================== =================== ===================
+Lines                          100% (689 of 689)   100% (692 of 692)
+Branches                       99.55% (223 of 224) 99.57% (229 of 230)
+Mutants, all                   29 of 30            30 of 30
+Mutants, control               20 of 20            20 of 20
+============================== =================== ===================
+
+The branch not reached is the test bypass of the reset synchronizer in both.
+The mutants are a sample of 30 drawn from each design's RTL, and the
+derivative's sample did not include mutant 30 of scd's (section 8), so the
+argument of section 8 stands for it too.
+
+13.4 Limits
+-----------
+
+The side-by-side run has no metastability and no delays, so it compares the
+two designs' cycle behaviour and not their timing, which sign-off judges.
+Both designs see the same clocks, so it says nothing about a ratio of clk
+to pclk other than the run's. The held bench reaches the derivative only
+through its ports, as it does scd.
