@@ -653,9 +653,8 @@ The derivative scd-w16 is handed off in the same way under the name of its
 top module, from ``scd_w16_top.gds`` to ``scd_w16_top_capture.sdc``, by
 ``make LEVEL=scd-w16 handoff``. It is offered at 115 MHz only, so each mode
 has one SDC view (``scd_w16_top_func.sdc``, ``scd_w16_top_shift.sdc`` and
-``scd_w16_top_capture.sdc``). Its grid trial fails on short TopMetal1 pieces
-of its supply pins, as given in *Run record: hand-off views of scd-w16*,
-section 3.
+``scd_w16_top_capture.sdc``). Section 13 gives what differs from scd at
+the chip.
 
 ``make handoff-check`` reads the views back as the chip will, in five
 checks, and all five passed on the views of release 2.0 (R4). The LEF is read with the kit's technology LEF against the layout's
@@ -764,3 +763,50 @@ this layout and passed on all of them at both grades.
 The following were not run or not checked: a DRC of the trial grid of R4,
 which stands for one strap pattern only, the chip's own grid and clock
 trees, and the halo and pin access at a chip top.
+
+13. Derivative scd-w16
+======================
+
+The derivative scd-w16 (top module ``scd_w16_top``) has scd's ports, port
+edges and order, budgets, clocks, modes and test procedure, and is offered
+at 115 MHz only. What differs at the chip is given in the table below, from
+the final layout of release 2.2 (run P4 of *Run record: release 2.2, the
+derivative scd-w16*, and the own checks on that layout).
+
+=============================== ============================================
+Item                            scd-w16
+=============================== ============================================
+Die                             2,398.56 x 1,598.94 um (3.835 mm2), class
+                                BLOCK
+Core                            2,366.88 x 1,576.26 um, from (15.84, 11.34)
+                                um
+Macros                          ten RM_IHPSG13_2P_1024x16_c2_bm_bist, in two
+                                rows (section 12 of the specification)
+North pins                      260, Metal4 at 3.84 um, 702.24 to
+                                1,696.80 um, in scd's order
+South pins                      105, Metal4 at 4.80 um, 556.80 to
+                                1,056.00 um, in scd's order, clk at 955.20 um
+East and west pins              20 each, Metal3 at 9.66 um, 1,208.34 to
+                                1,391.88 um, in scd's order
+Supply pins                     32 VDD and 31 VSS TopMetal1 straps, 2.2 um
+                                wide at 75.6 um, full height
+Feed points of the drop         VDD every 100 um from 20 um and VSS from
+                                70 um on every strap, 512 and 496 points
+                                (``signoff/scd_w16.feed.toml``)
+Static drop                     0.067% VDD and 0.060% VSS on the workload,
+                                0.033% and 0.037% over the initialization
+Clock pin load                  clk 12.38 and pclk 12.42 fF at slow, 13.21
+                                and 13.24 fF at fast
+Same-edge hold in capture       0.179 ns at worst (fast, pclk to clk)
+Workload power, typical         51.69 mW, of which 21.36 mW in the macros
+Hand-off views                  ``scd_w16_top.*``, with the SDC of the
+                                115 MHz grade only
+Metal-only base                 release 2.2-w16, final DEF SHA-256
+                                f6d952f7... (specification, section 12.7)
+=============================== ============================================
+
+The macros draw more in the initialization than in any traffic, because
+all twenty ports write in every cycle of its 512: 81.7 mW at the typical
+corner over that window, 76.7 mW of it in the macros. The drop stays below
+0.04% on each rail with the feed above. Both blocks can stand in one
+library, because every view is named by its own top module.
