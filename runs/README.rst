@@ -273,6 +273,29 @@ w16_own_checks         e132663 17     scd-w16 final  +0.691     n/a      +0.051 
                                       checks on
                                       sign-off's
                                       slack run
+release_2_2, T1        e2bedc1 17     tree stage,    +0.43      0        n/a        n/a        n/a   n/a
+                                      failed: no     (place)
+                                      site for the
+                                      pclk entry
+release_2_2, P1        a4eb035 17     full sign-off, +0.691     0        +0.051     0          0     583,940
+                                      bench files
+                                      missing
+release_2_2, P2        2320148 17     full sign-off, +0.691     0        +0.051     0          0     583,940
+                                      drop: feed
+                                      points on no
+                                      strap
+release_2_2, P3        b67c888 17     full sign-off, +0.851     0        +0.049     0          0     583,647
+                                      one antenna
+                                      net at 201.2
+release_2_2, P4        a1dc9a9 17     full sign-off, +0.851     0        +0.049     0          0     583,647
+                                      SIGNOFF PASS,
+                                      --record
+release_2_2, A1        a1dc9a9 17     P4 layout at   -0.152     n/a      n/a        0          n/a   583,647
+                                      130 MHz,       (130 MHz)
+                                      analysis
+release_2_2, P5        a1dc9a9 17     drop while     n/a        n/a      n/a        n/a        n/a   n/a
+                                      initializing,
+                                      0.037%
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -358,6 +381,16 @@ w16_own_checks   bench runs at 8.695 ns, final 12 of 12 12 of 12
                  netlist
 w16_own_checks   clock pin load, worst         13.23 fF 20 fF
 w16_own_checks   same-edge hold, worst         0.153 ns 0.128 ns
+release_2_2      scan_chains_passed, scd-w16   9        9 of 9
+release_2_2      xreset_unknown_samples,       0        0
+                 scd-w16
+release_2_2      idle_power_ratio_pct, scd-w16 11.5     15
+release_2_2      bench runs at 8.695 ns, final 12 of 12 12 of 12
+                 netlist, scd-w16
+release_2_2      clock pin load, worst,        13.24 fF 20 fF
+                 scd-w16
+release_2_2      same-edge hold, worst,        0.179 ns 0.128 ns
+                 scd-w16
 ================ ============================= ======== ============
 
 2. CI times

@@ -156,9 +156,37 @@ of both are equal. scd's check gave the lines below.
   readback_liberty fast func: PASS, 0 faults, largest difference 3.9 ps at apb_paddr[7], tolerance 20 ps
   5 passed, 0 failed
 
-6. Not checked
-==============
+6. Not checked in these runs
+============================
 
 The derivative's full sign-off, its drop analysis with these feed points,
 the kit's full DRC deck on its GDS and a chip grid other than the trial's
-were not run.
+were not run in H1 to H8.
+
+7. Rerun on the mended grid
+===========================
+
+The grid trial's failure came from the floorplan: gaps whose rows missed a
+strap of one net, where the grid generator added short pieces (*Run
+record: release 2.2, the derivative scd-w16*, section 3). With the end gaps
+as wide as the halo and the strap rule checked by the macro plan, every
+TopMetal1 strap runs the full height. On the layout of commit a1dc9a9 and
+the parasitics of run P4 of that record, ``make w16-handoff``, ``make
+w16-handoff-check`` and ``make w16-handoff-check-bad`` gave the lines below.
+
+::
+
+  readback_lef: PASS, 0 faults
+  readback_grid: PASS, 0 faults
+  pins VDD 32 full-height straps on TopMetal1, x 29.44 to 2373.04 um in the block
+  pins VSS 31 full-height straps on TopMetal1, x 67.24 to 2335.24 um in the block
+  readback_liberty slow func: PASS, 0 faults, largest difference 4.0 ps at apb_paddr[7], tolerance 20 ps
+  readback_liberty fast func: PASS, 0 faults, largest difference 3.2 ps at apb_paddr[6], tolerance 20 ps
+  readback_sdc func: PASS, 0 faults
+  readback_netlist: PASS, the netlist equals the RTL with scan held off
+  5 passed, 0 failed
+  handoff-check-bad: every check fails on its broken view, as it must
+
+The stricter antenna deck on that layout's GDS (``make
+w16-antenna-strict``) found 0 markers in 31 rules in 785 s, and its bad case
+failed as it must.

@@ -127,3 +127,28 @@ same lines as before.
 The full sign-off run of the derivative was not made, so its parasitics
 come from the slack check alone. ``domain-hold`` reports the margin and
 does not judge it, so the comparison with 0.128 ns is made here.
+
+6. Rerun on the final layout
+============================
+
+The layout changed after these runs: the end gaps became as wide as the
+halo and the routing stage gained one antenna repair round (*Run record:
+release 2.2, the derivative scd-w16*, sections 3 and 4). On the final
+layout of commit a1dc9a9, with the parasitics of that record's run P4,
+``make w16-own-checks w16-own-checks-bad BENCH_JOBS=1`` and ``make
+w16-pin-cap w16-pin-cap-bad w16-domain-hold`` gave the figures below, and
+every bad input failed as it must.
+
+=============================== =====================
+Figure                          scd-w16, final layout
+=============================== =====================
+Scan chains, flops              9 of 9, 5,107
+Unknown after reset, ready      0 in 1,222 samples,
+                                529 cycles
+Idle ratio, 115 MHz             11.5% (3.692 of
+                                32.087 mW)
+Run list on the final netlist   12 of 12 at 8.695 ns
+Clock pin load, worst           13.24 fF (pclk, fast)
+Same-edge hold, worst           0.179 ns (fast, pclk
+                                to clk)
+=============================== =====================
