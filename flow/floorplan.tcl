@@ -117,6 +117,26 @@ proc place_edge {ports edge layer start pitch} {
     }
 }
 
+# The history pins interleave in and out by bit across the middle of the
+# north edge, and the video pins stand on the west and east edges about the
+# given height
+proc place_stream_pins {band_middle} {
+    set history [list hist_in_valid hist_in_ready]
+    foreach in_bit [bus_bits hist_in_data*] out_bit [bus_bits hist_out_data*] {
+        lappend history $in_bit $out_bit
+    }
+    lappend history hist_out_valid hist_out_ready
+    set history_start [expr {$::die_width / 2 - ([llength $history] - 1) * $::history_pin_pitch / 2}]
+    place_edge $history north $::pin_layer_vertical $history_start $::history_pin_pitch
+
+    set video_in [concat vid_in_valid vid_in_ready vid_in_header vid_in_last [bus_bits vid_in_data*]]
+    set video_out [concat vid_out_valid vid_out_ready vid_out_header vid_out_last [bus_bits vid_out_data*]]
+    set side_start [expr {$band_middle - ([llength $video_in] - 1) * $::side_pin_pitch / 2}]
+    place_edge $video_in west $::pin_layer_horizontal $side_start $::side_pin_pitch
+    set side_start [expr {$band_middle - ([llength $video_out] - 1) * $::side_pin_pitch / 2}]
+    place_edge $video_out east $::pin_layer_horizontal $side_start $::side_pin_pitch
+}
+
 # -----------------------------------------------------------------------------
 # Macros, blockages and pins
 # -----------------------------------------------------------------------------

@@ -109,23 +109,9 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Pins
 # -----------------------------------------------------------------------------
 
-# History streams across the middle of the north edge, in and out by bit
-set history [list hist_in_valid hist_in_ready]
-foreach in_bit [bus_bits hist_in_data*] out_bit [bus_bits hist_out_data*] {
-    lappend history $in_bit $out_bit
-}
-lappend history hist_out_valid hist_out_ready
-set history_start [expr {$die_width / 2 - ([llength $history] - 1) * $history_pin_pitch / 2}]
-place_edge $history north $pin_layer_vertical $history_start $history_pin_pitch
-
-# Video in on the west edge and video out on the east edge, both in the north band
-set band_middle [expr {($core_y0 + $column_height + $macro_halo + $core_y1) / 2}]
-set video_in [concat vid_in_valid vid_in_ready vid_in_header vid_in_last [bus_bits vid_in_data*]]
-set video_out [concat vid_out_valid vid_out_ready vid_out_header vid_out_last [bus_bits vid_out_data*]]
-set side_start [expr {$band_middle - ([llength $video_in] - 1) * $side_pin_pitch / 2}]
-place_edge $video_in west $pin_layer_horizontal $side_start $side_pin_pitch
-set side_start [expr {$band_middle - ([llength $video_out] - 1) * $side_pin_pitch / 2}]
-place_edge $video_out east $pin_layer_horizontal $side_start $side_pin_pitch
+# History streams across the middle of the north edge, and video in and out
+# on the west and east edges about the middle of the north band
+place_stream_pins [expr {($core_y0 + $column_height + $macro_halo + $core_y1) / 2}]
 
 # APB and pclk west of the clock entry, resets and test east of it
 set south_west [concat apb_psel apb_penable apb_pwrite [bus_bits apb_paddr*] [bus_bits apb_pwdata*] \
