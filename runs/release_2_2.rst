@@ -116,9 +116,11 @@ full height, stood partly on no wire.
 The fix went into the floorplan (commit b67c888). The end gaps are now as
 wide as the halo, so no row stands beside the outer macros, which widens
 the inner gaps to 83.46 um, and the macro plan stops unless the rows of
-every gap hold a strap of both nets. With the old end gaps it stops with
-``floorplan: the rows of the gap west of column c1, 459.55 to 510.81 um,
-hold no VSS strap``, as it must. Every TopMetal1 strap now runs the full
+every gap hold a strap of both nets. Run once on the synthesized netlist
+with a settings file that sources ``flow/scd_w16_config.tcl`` and sets
+``end_gap`` back to 30 (``FLOW_CONFIG=FILE`` on the floorplan stage), it
+stops with ``floorplan: the rows of the gap west of column c1, 459.55 to
+510.81 um, hold no VSS strap``, as it must. Every TopMetal1 strap now runs the full
 height and no row is removed. The feed point script also places a point
 only on a piece of strap that lies under the chip's strap, which leaves
 scd's points as they were.
