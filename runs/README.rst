@@ -296,6 +296,20 @@ release_2_2, A1        a1dc9a9 17     P4 layout at   -0.152     n/a      n/a    
 release_2_2, P5        a1dc9a9 17     drop while     n/a        n/a      n/a        n/a        n/a   n/a
                                       initializing,
                                       0.037%
+release_2_2, R1        7a63f84 17     full sign-off, +0.512     0        +0.053     0          0     602,305
+                                      scd and        (130 MHz)
+                                      scd-130 from a
+                                      clean clone
+release_2_2, R1        7a63f84 17     full sign-off, +0.851     0        +0.049     0          0     583,647
+                                      scd-w16, same
+                                      clone
+release_2_2, R2        7a63f84 17     --release run  +0.512,    0        +0.053,    0          0     602,305,
+                                      at all three   +0.851              +0.049                      583,647
+antenna_strict, a10    7a63f84 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
+                                      on both GDS
+release_2_2, R8        a1dc9a9 17     scd-w16 with   +0.851     0        +0.049     0          TM2.c 583,647
+                                      extra and                                                only
+                                      density rules
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their

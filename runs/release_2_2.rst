@@ -261,3 +261,80 @@ stays within its goal of 53.50 mW. Its read is 0.46 ns tighter, from the
 repaired for 130 MHz and the derivative for 115 MHz, which is why scd's
 logic paths keep more slack at 115 MHz and the derivative has 3% less cell
 area.
+
+6. Release runs
+===============
+
+Release 2.2 is commit 7a63f84. The runs below were made from a clean clone
+of it, with the build folder under ``/var/cache`` and the lock beside the
+clone, while other runs used the machine. The full DRC deck of the
+derivative (R8) and the drop over the initialization (R9) ran on the
+layout of commit a1dc9a9 in the working tree, whose final DEF has the same
+SHA-256 as the release's.
+
+=== =================================================== ==================================
+Run Command                                             Result
+=== =================================================== ==================================
+R1  ``make signoff``                                    ``SIGNOFF PASS`` for scd, scd-130
+                                                        and scd-w16, 30 passed each; every
+                                                        own check passed; 3,251 s
+R2  ``signoff run signoff/scd.toml --release``,         ``SIGNOFF PASS`` at each, 30
+                                                        passed; 920, 895 and 806 s
+    the same with ``signoff/scd_130.toml`` and with
+    ``signoff/scd_w16.toml``
+R3  ``make handoff``, ``handoff-check`` and             17 views, read back 5 of 5;
+    ``handoff-check-bad``                               every broken view fails; 138 s
+R4  the same with ``LEVEL=scd-w16``                     14 views, read back 5 of 5 with
+                                                        the grid trial; every broken view
+                                                        fails; 136 s
+R5  ``make antenna-strict``                             31 rules, 0 markers, 1,031 s
+R6  ``make w16-antenna-strict``                         31 rules, 0 markers, 939 s
+R7  ``.ci/run`` from a clean clone, empty HOME          15 passed, 0 failed, 629 s
+R8  ``signoff run signoff/scd_w16_fulldeck.toml         ``SIGNOFF OPEN``, drc open on
+    --record``                                          TM2.c alone, 2,829 s for the deck
+R9  ``signoff run signoff/scd_w16_init.toml --only      power and ir passed, 0.033% VDD,
+    power,ir``                                          0.037% VSS
+=== =================================================== ==================================
+
+The closing lines of R1's three sign-off runs and of the checks that follow
+them are given below.
+
+::
+
+  SIGNOFF PASS scd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS scd-130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS scd-w16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  check_idle_power: PASS, idle power is 11.8% of full load
+  check_idle_power: PASS, idle power is 11.7% of full load
+  check_bench_netlist: PASS, 12 of 12 runs at clk 7.692 ns
+  eco: build/flow/final.def has the SHA-256 recorded at release 2.0
+  eco: build/base_1_4/build/flow/final.def has the SHA-256 recorded at release 1.4
+  check_idle_power: PASS, idle power is 11.5% of full load
+  check_bench_netlist: PASS, 12 of 12 runs at clk 8.695 ns
+  pass  seed-4  922 ms  SIDE-BY-SIDE PASS 294621 cycles compared (205347 clk, 89274 pclk), seed 4
+  side-by-side-bad: the run with a flipped input bit fails, as it must
+  eco: build/w16/flow/final.def has the SHA-256 recorded at release 2.2-w16
+  make signoff exit 0 after 3251 s
+
+Every figure of R1 equals the run that it repeats: scd's and scd-130's
+those of release 2.1 (power 47.21 and 53.17 mW, setup +1.515 and +0.512 ns,
+hold +0.053 ns), scd-w16's those of P4 (power 51.69 mW, setup +0.851 ns,
+hold +0.049 ns). The final DEFs have the SHA-256 c2171d33... (scd) and
+f6d952f7... (scd-w16). The record check compared each with
+``runs/signoff.csv`` and passed at each level.
+
+7. Not run or open
+==================
+
+* The derivative's mutant sample did not draw scd's surviving mutant; the
+  argument of the test plan, section 8, holds for it.
+* The derivative has the base check of its release but no sign-off
+  configuration for a metal-only change of its own.
+* ``make w16-domain-hold`` reports the same-edge hold and does not judge
+  the 0.128 ns bound, as for scd; the figure was compared by hand.
+* The 130 MHz timing of the derivative is an analysis, not a target.
+* The drop fed at the strap ends alone and the endpoint classes at
+  130 MHz were not run on the derivative. Its clock spread is given by
+  ``make w16-skew``: clk's 4,696 register sinks within 0.310 ns at the slow
+  corner, and the SRAM clock pins at a mean of 1.189 ns against the
+  registers' 2.047 ns.
