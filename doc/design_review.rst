@@ -350,10 +350,13 @@ R41  81 APB pins and the clk entry in     serious   A band of eight rows under t
      sites of port cells against about              diode and both clock entry buffers; a      25 um of their pins)
      400 within reach, and the middle of            soft blockage keeps the placer's logic
      the south edge falls on a macro                out of it (specification 12.5)
-R42  A 0.70 ns lead is worth about        minor     Budget restated with the lead after        sign-off slack of
+R42  A 0.70 ns lead is worth about        minor     Budget restated with the clock lead after  sign-off slack of
      0.55 ns after derate on both                   derate on both branches and the clock      scd-w16; make
-     branches, and clock to DOUT grows              slew at the macro pins held to about       w16-worst-paths (each
-     by 0.1 ns at 0.6 ns of clock slew              0.2 ns (specification 12.3)                macro's read and lead)
+     branches, and clock to DOUT grows              slew at the macro pins held to about       w16-endpoint-classes
+     by 0.1 ns at 0.6 ns of clock slew              0.2 ns (specification 12.3)                (each macro's read
+                                                                                               and lead) and
+                                                                                               w16-worst-paths (SRAM
+                                                                                               clock slew)
 R43  Four reads and three writes a beat   minor     The derivative's own power goal, and the   sign-off power and ir
      take about 23.5 mW of macro power              drop run again over the initialization,    of scd-w16; signoff/
      against 18.0 mW, and the                       when all twenty ports write in every       scd_w16_init.toml

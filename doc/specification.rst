@@ -957,9 +957,9 @@ Margin with the 0.70 ns lead, derated on both       about +0.68
 branches
 =================================================== ===========
 
-The lead is therefore kept, the slew at the macro clock pins is held to
+The clock lead is therefore kept, the slew at the macro clock pins is held to
 about 0.2 ns, and the read registers stand at the macro pins. At 130 MHz
-the same sums give about -0.33 ns even with the lead, so no 130 MHz grade is
+the same sums give about -0.33 ns even with that lead, so no 130 MHz grade is
 offered. The derivative's flow reads the 115 MHz grade file. Its routed
 repair keeps 0.30 ns of setup slack, as scd's at 130 MHz, because the reads
 keep about 0.7 ns and no cell change moves them further.
