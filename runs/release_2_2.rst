@@ -230,9 +230,12 @@ never pushed below 0.85 ns of slack there.
 5.2 scd against scd-w16
 -----------------------
 
-The two levels are compared below at 115 MHz. scd's figures are those of
-run R1 of release 2.1 (the 2.0 layout, built for 130 MHz and timed at
-115 MHz here), and scd-w16's those of run P4.
+The two levels are compared below at 115 MHz, from the release run R1
+(section 6), whose figures equal those of release 2.1 for scd and of P4 for
+scd-w16. scd's layout is 2.0's, built for 130 MHz and timed at 115 MHz
+here. The reads and worst paths come from ``make endpoint-classes`` with
+``GRADE=115`` on each layout (*Run record: worst paths and clock slew of
+scd* for scd), and the global-route figures from each flow's stage 9.
 
 ========================================= ====================== ======================
 Figure                                    scd                    scd-w16
