@@ -121,9 +121,10 @@ with a settings file that sources ``flow/scd_w16_config.tcl`` and sets
 ``end_gap`` back to 30 (``FLOW_CONFIG=FILE`` on the floorplan stage), it
 stops with ``floorplan: the rows of the gap west of column c1, 459.55 to
 510.81 um, hold no VSS strap``, as it must. Every TopMetal1 strap now runs the full
-height and no row is removed. The feed point script also places a point
-only on a piece of strap that lies under the chip's strap, which leaves
-scd's points as they were.
+height and no row is removed. For a while the feed point script placed a
+point only on a piece of strap, which would let a grid with cut straps pass
+the drop check; it was put back as it was, so that a cut strap fails that check
+again, and it draws the same points from the mended grid.
 
 Run P3 on the mended floorplan passed 28 checks and failed one: ``net3073
 on Metal4 at u_map_c1_dev.u_macro/A_ADDR[2] (ratio 201.21, at most

@@ -53,7 +53,9 @@ for block in re.split(r"^\s*- ", special.group(0), flags=re.M)[1:]:
     for x0, y0, x1, y1 in re.findall(
             r"TopMetal1 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", block):
         if x0 == x1:
-            straps.setdefault(net, {}).setdefault(int(x0) / units, []).append((int(y0) / units, int(y1) / units))
+            ends = straps.setdefault(net, {}).setdefault(int(x0) / units, [height, 0.0])
+            ends[0] = min(ends[0], int(y0) / units)
+            ends[1] = max(ends[1], int(y1) / units)
 
 for net in NETS:
     if not straps.get(net):
@@ -64,19 +66,14 @@ for net in NETS:
 for net in NETS:
     points = []
     for x in sorted(straps[net]):
-        pieces = straps[net][x]
-        low = min(bottom for bottom, top in pieces)
-        high = max(top for bottom, top in pieces)
+        low, high = straps[net][x]
         if pitch is None:
             # One micron in from each end of the strap
             points.append('["TopMetal1", %.2f, %.2f]' % (x, low + 1.0))
             points.append('["TopMetal1", %.2f, %.2f]' % (x, high - 1.0))
             continue
-        # A strap that the grid cut beside the macros is fed only where a
-        # piece of it lies under the chip's strap
         y = offsets.get(net, pitch / 2)
         while y < height:
-            if any(bottom <= y <= top for bottom, top in pieces):
-                points.append('["TopMetal1", %.2f, %.2f]' % (x, y))
+            points.append('["TopMetal1", %.2f, %.2f]' % (x, y))
             y += pitch
     print("sources.%s = [%s]" % (net, ",\n    ".join(points)))
