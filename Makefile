@@ -48,7 +48,7 @@ LISTED_CASE   := listed_w16_macro
 DOC_PICTURE   := doc/layout_w16.png
 HANDOFF_GRADES := 115
 HANDOFF_SDC_COUNT := 3
-HANDOFF_SIGNOFF := $(LEVEL_DIR)/signoff-full
+HANDOFF_SIGNOFF = $(SIGNOFF_W16_OUT)
 FEED_FILE     ?= signoff/scd_w16.feed.toml
 export FLOW_CONFIG := flow/scd_w16_config.tcl
 else
@@ -344,7 +344,6 @@ ci: ci-all
 
 # Synthesis through global placement, then the flow's own checks in each
 # constraints file, the modes at each grade of the level
-
 ci-flow: $(FLOW_DIR)/$(CI_STAGE).odb
 	@for pair in $(CI_FLOW_SDC); do \
 	    grade=$${pair%%:*}; name=$${pair#*:}; log=$(FLOW_DIR)/check_flow_$${name}_$$grade.log; \
@@ -364,8 +363,8 @@ ci-equiv: $(FLOW_DIR)/$(EQ_STAGE).odb
 # grade of the level
 ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
 	@for config in $(CONFIGS); do \
-	    out=$(LEVEL_DIR)/signoff-early$$(basename $$config .toml | sed -E 's/^scd(_w16)?//; s/_/-/'); \
-	    signoff run $$config --early $(FLOW_DIR)/$(CI_STAGE).def --out $$out || exit 1; \
+	    signoff run $$config --early $(FLOW_DIR)/$(CI_STAGE).def \
+	        --out $(LEVEL_DIR)/signoff-early-$$(basename $$config .toml) || exit 1; \
 	done
 
 # A layout check run on a broken copy, which must fail with the given line:

@@ -5,9 +5,7 @@
 # Usage: HANDOFF_DIR, WORK_DIR, REPORT, FEED (default signoff/scd.feed.toml),
 # run by the layout tool
 
-# Layout settings of the level
-source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.tcl"}]
-source $::env(TECH_DIR)/libraries.tcl
+source flow/common.tcl
 
 set handoff $::env(HANDOFF_DIR)
 set lef_file $handoff/$top.lef

@@ -141,23 +141,18 @@ def wrapper_sources(design):
     return sources
 
 
-# The top's instance name in the wrappers, which the activity scope needs
-def wrapper_instance(design):
-    top = re.escape(design["top"])
-    instances = []
-    for name in wrapper_sources(design):
-        instances += re.findall(r"^\s*%s\s+(\w+)\s*\(" % top, open(need_file(name)).read(), re.M)
-    if wrapper_sources(design) and len(instances) != 1:
-        raise CheckError("the wrappers instantiate %s %d times" % (design["top"], len(instances)))
-    return "".join(instances)
-
-
 # The bench files of a netlist run: FILES or the description's, with the
-# wrappers added where FILES lack them
+# wrappers added where FILES lack them, and the top's instance name in the
+# wrappers, which the activity scope needs
 def netlist_bench(design, files=None):
     sources = wrapper_sources(design)
+    instances = []
+    for name in sources:
+        instances += re.findall(r"^\s*%s\s+(\w+)\s*\(" % re.escape(design["top"]), open(need_file(name)).read(), re.M)
+    if sources and len(instances) != 1:
+        raise CheckError("the wrappers instantiate %s %d times" % (design["top"], len(instances)))
     kept = [need_file(name) for name in (files or design["bench"]["files"]) if name not in sources]
-    return kept + [need_file(name) for name in sources], wrapper_instance(design)
+    return kept + [need_file(name) for name in sources], "".join(instances)
 
 
 # -----------------------------------------------------------------------------

@@ -4,9 +4,7 @@
 #
 # Usage: HANDOFF_DIR, DEF (the layout's), REPORT, run by the layout tool
 
-# Layout settings of the level
-source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.tcl"}]
-source $::env(TECH_DIR)/libraries.tcl
+source flow/common.tcl
 
 set handoff $::env(HANDOFF_DIR)
 set lef_file $handoff/$top.lef

@@ -4,9 +4,7 @@
 #
 # Usage: MODE=func, shift or capture, HANDOFF_DIR, REPORT, run by the layout tool
 
-# Layout settings of the level
-source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.tcl"}]
-source $::env(TECH_DIR)/libraries.tcl
+source flow/common.tcl
 
 set mode $::env(MODE)
 set handoff $::env(HANDOFF_DIR)
