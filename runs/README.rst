@@ -310,6 +310,10 @@ antenna_strict, a10    7a63f84 17     stricter deck  n/a        n/a      n/a    
 release_2_2, R8        a1dc9a9 17     scd-w16 with   +0.851     0        +0.049     0          TM2.c 583,647
                                       extra and                                                only
                                       density rules
+release_2_2, R10       6fb3fba 17     read-back and  n/a        n/a      n/a        n/a        n/a   n/a
+                                      own checks
+                                      again after
+                                      the release
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their

@@ -330,7 +330,7 @@ f6d952f7... (scd-w16). The record check compared each with
 The commits after 7a63f84 change documents and records, put the feed
 point script back as it was, and fold repeated code in the read-back
 scripts, the netlist checks and the makefile. None is an input of the
-flow. On the release clone at commit 6fb3fba, ``make handoff-check`` and
+flow. In run R10, on the release clone at commit 6fb3fba, ``make handoff-check`` and
 ``make w16-handoff-check`` passed 5 of 5 each, ``make
 w16-handoff-check-bad`` failed each broken view as it must, ``make
 w16-check-idle-power`` gave 11.5%, ``make w16-check-scan`` 9 of 9 chains
