@@ -13,8 +13,9 @@ export PYTHONDONTWRITEBYTECODE := 1
 STAT_COUNT  ?= 17
 BUILD       ?= build
 
-# The level: scd, or the derivative scd-w16 on 1024x16 macros, which builds
-# in a folder of its own and reads scd's layout settings under its own
+# The level: scd, the derivative scd-w16 on 1024x16 macros, or scd in the
+# compact outline, scd-compact; the other levels build in folders of their
+# own and read scd's layout settings under their own
 LEVEL       ?= scd
 ifeq ($(LEVEL),scd)
 TOP           := scd_top
@@ -51,9 +52,32 @@ HANDOFF_SDC_COUNT := 3
 HANDOFF_SIGNOFF = $(SIGNOFF_W16_OUT)
 FEED_FILE     ?= signoff/scd_w16.feed.toml
 export FLOW_CONFIG := flow/scd_w16_config.tcl
+else ifeq ($(LEVEL),scd-compact)
+TOP           := scd_top
+DESIGN_JSON   := designs/scd_compact.json
+LEVEL_DIR     := $(BUILD)/compact
+FLOW_SETTINGS := flow/config.tcl flow/scd_compact_config.tcl
+FLOORPLAN_PLAN := flow/floorplan_compact.tcl
+SYNTH_GRADE   := 130
+LAYOUT_GRADE  := 115
+GRADES        := 115
+CONFIGS       := signoff/scd_compact.toml
+CI_FLOW_SDC   := 115:scd_flow 115:scd_func 115:scd_shift 115:scd_capture
+LOWER_MACRO   := u_map_c0_b0
+LISTED_CASE   := listed_macro
+DOC_PICTURE   := doc/layout_compact.png
+HANDOFF_GRADES := 115
+HANDOFF_SDC_COUNT := 3
+HANDOFF_SIGNOFF = $(SIGNOFF_COMPACT_OUT)
+FEED_FILE     ?= signoff/scd_compact.feed.toml
+export FLOW_CONFIG := flow/scd_compact_config.tcl
 else
-$(error LEVEL is scd or scd-w16, not $(LEVEL))
+$(error LEVEL is scd, scd-w16 or scd-compact, not $(LEVEL))
 endif
+
+# The grade that the level's layout is built for; the compact level is
+# synthesized as scd is and laid out for 115 MHz
+LAYOUT_GRADE  ?= $(SYNTH_GRADE)
 
 TECH_DIR    := $(LEVEL_DIR)/tech
 SYN_DIR     := $(LEVEL_DIR)/syn
@@ -279,12 +303,19 @@ handoff: $(HANDOFF_FLOW_DIR)/final.odb $(HANDOFF_FLOW_DIR)/final.gds flow/handof
 SIGNOFF_OUT     ?= $(BUILD)/signoff-full
 SIGNOFF_130_OUT ?= $(BUILD)/signoff-130
 SIGNOFF_W16_OUT ?= $(BUILD)/w16/signoff-full
+SIGNOFF_COMPACT_OUT ?= $(BUILD)/compact/signoff-full
 
 # Any target on the derivative: make w16-TARGET is make LEVEL=scd-w16 TARGET
 W16 := $(MAKE) --no-print-directory LEVEL=scd-w16
 
 w16-%:
 	@$(W16) $*
+
+# And make compact-TARGET is make LEVEL=scd-compact TARGET
+COMPACT := $(MAKE) --no-print-directory LEVEL=scd-compact
+
+compact-%:
+	@$(COMPACT) $*
 
 # Both layouts to GDS, then the sign-off command on scd at both grades and
 # on scd-w16 at 115 MHz, the project's own checks, which run even when

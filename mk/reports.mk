@@ -3,8 +3,8 @@
 # =============================================================================
 
 # The grade whose file the constraints read first (flow/config.tcl): the one
-# that the level's layout is built for, 130 for scd and 115 for scd-w16
-GRADE ?= $(SYNTH_GRADE)
+# that the level's layout is built for, 130 for scd and 115 for the others
+GRADE ?= $(LAYOUT_GRADE)
 
 # The reports time the final layout on the sign-off command's parasitics, or
 # with REPORT_STAGE the database of a stage, such as 9_groute, on parasitics
@@ -90,23 +90,39 @@ macro-hold: $(FLOW_DIR)/final.odb scripts/macro_hold.tcl
 	    > $(WORST_DIR)/signoff_macro_hold.log 2>&1 || { tail -5 $(WORST_DIR)/signoff_macro_hold.log; exit 1; }
 	@grep -h "^macro hold" $(FLOW_DIR)/8_timing.log $(FLOW_DIR)/11_eco.log $(WORST_DIR)/signoff_macro_hold.log
 
-.PHONY: domain-hold
+.PHONY: domain-hold domain-hold-bad
 
 # Same-edge hold between the clk and pclk registers in capture, on the
 # sign-off command's parasitics, one session a corner; the smallest margin is
-# the clock-pin skew that a pattern pulsing both domains can take
-DOMAIN_HOLD = $(WORST_DIR)/domain_hold.txt
+# the clock-pin skew that a pattern pulsing both domains can take. The slow
+# and the fast corner are judged against the specification's least margin,
+# and the typical corner is reported beside them.
+DOMAIN_HOLD     = $(WORST_DIR)/domain_hold.txt
+DOMAIN_HOLD_MIN ?= 0.128
 
 domain-hold: $(REPORT_FLOW_DIR)/final.odb scripts/domain_hold.tcl
 	@mkdir -p $(WORST_DIR)
 	@rm -f $(DOMAIN_HOLD).new
-	@for pair in $(WORST_CORNERS); do \
-	    corner=$${pair%%:*}; log=$(WORST_DIR)/domain_hold_$$corner.log; \
+	@status=0; for pair in $(WORST_CORNERS); do \
+	    corner=$${pair%%:*}; log=$(WORST_DIR)/domain_hold_$$corner.log; minimum=; \
+	    [ $$corner = typical ] || minimum=$(DOMAIN_HOLD_MIN); \
 	    FLOW_DIR=$(REPORT_FLOW_DIR) CORNER=$$corner SPEF=$(WORST_SPEF_DIR)/$${pair#*:}.spef OUT=$(DOMAIN_HOLD).new \
-	        $(PNR_RUN) scripts/domain_hold.tcl > $$log 2>&1 || { tail -5 $$log; rm -f $(DOMAIN_HOLD).new; exit 1; }; \
-	done
-	@mv $(DOMAIN_HOLD).new $(DOMAIN_HOLD)
-	cat $(DOMAIN_HOLD)
+	        MIN_NS=$$minimum $(PNR_RUN) scripts/domain_hold.tcl > $$log 2>&1 \
+	        || { grep -E "^Error|domain_hold" $$log | tail -2; status=1; }; \
+	done; \
+	cat $(DOMAIN_HOLD).new; mv $(DOMAIN_HOLD).new $(DOMAIN_HOLD); exit $$status
+
+# A least margin of 1 ns must fail on the same layout, at the slow corner
+domain-hold-bad: $(REPORT_FLOW_DIR)/final.odb scripts/domain_hold.tcl
+	@mkdir -p $(WORST_DIR)
+	@rm -f $(WORST_DIR)/domain_hold_bad.txt
+	@if FLOW_DIR=$(REPORT_FLOW_DIR) CORNER=slow SPEF=$(WORST_SPEF_DIR)/slow_1p08V_125C.spef MIN_NS=1.0 \
+	        OUT=$(WORST_DIR)/domain_hold_bad.txt $(PNR_RUN) scripts/domain_hold.tcl > $(WORST_DIR)/domain_hold_bad.log 2>&1; then \
+	    echo "domain-hold-bad: a least margin of 1 ns passed"; exit 1; \
+	fi
+	@grep -E "domain_hold: FAIL at slow, .* below 1.000 ns" $(WORST_DIR)/domain_hold_bad.log \
+	    || { echo "domain-hold-bad: failed for another reason"; tail -3 $(WORST_DIR)/domain_hold_bad.log; exit 1; }
+	@echo "domain-hold-bad: a least margin of 1 ns fails, as it must"
 
 .PHONY: pin-cap pin-cap-bad
 
@@ -139,3 +155,14 @@ pin-cap-bad: $(REPORT_FLOW_DIR)/final.odb scripts/pin_cap.tcl
 	@grep -E "pin_cap: FAIL at slow, over 5 fF" $(WORST_DIR)/pin_cap_bad.log \
 	    || { echo "pin-cap-bad: failed for another reason"; exit 1; }
 	@echo "pin-cap-bad: a limit of 5 fF fails, as it must"
+
+.PHONY: region-report
+
+# Cell area by unit in each region of the compact level's floorplan, with
+# its density limit, at a stage such as 4_place or 9_groute
+region-report: $(FLOW_DIR)/$(REPORT_STAGE).odb scripts/region_report.tcl flow/regions.tcl
+	@mkdir -p $(FLOW_DIR)/reports
+	STAGE=$(REPORT_STAGE) $(PNR_RUN) scripts/region_report.tcl > $(FLOW_DIR)/reports/regions_$(REPORT_STAGE).log 2>&1 \
+	    || { grep -E "^Error" $(FLOW_DIR)/reports/regions_$(REPORT_STAGE).log; exit 1; }
+	@sed -n '/^regions of/,$$p' $(FLOW_DIR)/reports/regions_$(REPORT_STAGE).log | grep -v "^\[" \
+	    | tee $(FLOW_DIR)/reports/regions_$(REPORT_STAGE).txt
