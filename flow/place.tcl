@@ -18,7 +18,20 @@ if {$timing_driven} {
         lappend options -routability_driven -routability_target_rc_metric $routability_target
     }
 }
+
+# A level whose floorplan gives its units regions keeps them there through
+# global placement
+if {[array exists region_plan]} {
+    source flow/regions.tcl
+    set regions [read_regions $flow_dir/regions.txt]
+    set units [label_units [ord::get_db_block]]
+    set made [create_unit_regions [ord::get_db_block] $regions $units]
+}
 global_placement {*}$options
+if {[array exists region_plan]} {
+    remove_unit_regions $made
+    report_regions [ord::get_db_block] $regions $units
+}
 
 # -----------------------------------------------------------------------------
 # Scan chains

@@ -1,0 +1,177 @@
+# =============================================================================
+# floorplan_compact.tcl : two macro columns at the core's west and east edges
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Macro arrangement against the core
+# -----------------------------------------------------------------------------
+
+set macro_master [[ord::get_db] findMaster $macro_cell]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+set pair_height [expr {2 * $macro_height + $pair_channel}]
+set column_height [expr {2 * $pair_height + $pair_gap + $comb_gap + $macro_height}]
+set spine_width [expr {$core_width - 2 * $macro_width}]
+
+if {$spine_width < 2 * $column_clearance} {
+    error [format "floorplan: the core is %.2f um wide, which leaves a spine of %.2f um" $core_width $spine_width]
+}
+if {$core_height < $column_height + 2 * $macro_halo} {
+    error [format "floorplan: the core is %.2f um tall, and the macro columns need %.2f um" \
+        $core_height $column_height]
+}
+if {[llength $macros] != 10} {
+    error "floorplan: [llength $macros] macros found, 10 expected"
+}
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The map pairs face across their channels as in scd, bank 0 mirrored with
+# its pins up and bank 1 upright with its pins down. Each combiner bank
+# stands alone at the north end of a column with its pins up, into the strip
+# of rows above it.
+set west_x $core_x0
+set east_x [expr {$core_x1 - $macro_width}]
+set south_y $core_y0
+set north_y [expr {$core_y0 + $pair_height + $pair_gap}]
+set comb_y [expr {$north_y + $pair_height + $comb_gap}]
+
+set pair_origin(map_c0) [list $west_x $south_y]
+set pair_origin(map_c1) [list $west_x $north_y]
+set pair_origin(map_c2) [list $east_x $south_y]
+set pair_origin(map_c3) [list $east_x $north_y]
+set bank_origin(comb_b0) [list $west_x $comb_y]
+set bank_origin(comb_b1) [list $east_x $comb_y]
+
+foreach inst $macros {
+    set name [$inst getName]
+    if {[regexp {^u_(map_c[0-3])_b([01])\.} $name -> pair bank]} {
+        lassign $pair_origin($pair) x y
+        if {$bank == 0} {
+            set orientation MX
+        } else {
+            set orientation R0
+            set y [expr {$y + $macro_height + $pair_channel}]
+        }
+    } elseif {[regexp {^u_(comb_b[01])\.} $name -> bank]} {
+        lassign $bank_origin($bank) x y
+        set orientation MX
+    } else {
+        error "floorplan: no place for macro $name"
+    }
+    place_macro -macro_name $name -location [list [on_grid $x] [on_grid $y]] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# -----------------------------------------------------------------------------
+# Halos, channel mouths and corridors
+# -----------------------------------------------------------------------------
+
+foreach inst $macros {
+    set box [$inst getBBox]
+    add_blockage \
+        [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box yMin]) / $dbu - $macro_halo}] \
+        [expr {double([$box xMax]) / $dbu + $macro_halo}] [expr {double([$box yMax]) / $dbu + $macro_halo}] 0
+}
+
+# Soft blockages keep the placer's logic out of each channel's open end,
+# which faces the spine
+foreach pair {map_c0 map_c1 map_c2 map_c3} {
+    lassign $pair_origin($pair) x y
+    set channel_y0($pair) [expr {$y + $macro_height + $macro_halo}]
+    set channel_y1($pair) [expr {$y + $macro_height + $pair_channel - $macro_halo}]
+    if {$pair in {map_c0 map_c1}} {
+        set mouth_x0 [expr {$x + $macro_width - $mouth_depth}]
+    } else {
+        set mouth_x0 $x
+    }
+    add_blockage $mouth_x0 $channel_y0($pair) [expr {$mouth_x0 + $mouth_depth}] $channel_y1($pair) 1
+}
+
+# The map engine in the south spine reaches the carrier 1 and 3 channels
+# through the spine beside them, where the integrator stands. A density limit
+# in front of each mouth leaves tracks for those routes and their buffers.
+foreach pair {map_c1 map_c3} {
+    if {$pair eq "map_c1"} {
+        set corridor_x0 [expr {$west_x + $macro_width + $macro_halo}]
+    } else {
+        set corridor_x0 [expr {$east_x - $macro_halo - $corridor_width}]
+    }
+    add_blockage $corridor_x0 [expr {$channel_y0($pair) - $corridor_margin}] \
+        [expr {$corridor_x0 + $corridor_width}] [expr {$channel_y1($pair) + $corridor_margin}] 0 $corridor_density
+}
+
+# The intake's outputs leave the west strip for the map engine round the
+# corner of u_comb_b0, where half a routing cell lies over the macro. The
+# same limit keeps that corner of the spine open for them, below the rows
+# of the history pins' port cells, which are fixed.
+set strip_y0 [expr {$comb_y + $macro_height}]
+add_blockage [expr {$west_x + $macro_width + $macro_halo}] [expr {$strip_y0 - $corridor_margin}] \
+    [expr {$west_x + $macro_width + $macro_halo + $corridor_width}] \
+    [expr {$core_y1 - $port_band_rows * $row_height}] 0 $corridor_density
+
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# -----------------------------------------------------------------------------
+# Regions
+# -----------------------------------------------------------------------------
+
+# The regions of the specification's floorplan table with their density
+# limits and the units planned in each, for the report of the placed layout
+set spine_x0 [expr {$west_x + $macro_width}]
+set spine_x1 $east_x
+set split_y [expr {$core_y0 + $spine_split}]
+set region_boxes [list \
+    south_spine [list $spine_x0 $core_y0 $spine_x1 $split_y] \
+    north_spine [list $spine_x0 $split_y $spine_x1 $core_y1] \
+    west_strip  [list $core_x0 $strip_y0 $spine_x0 $core_y1] \
+    east_strip  [list $spine_x1 $strip_y0 $core_x1 $core_y1] \
+    west_column [list $core_x0 $core_y0 $spine_x0 $strip_y0] \
+    east_column [list $spine_x1 $core_y0 $core_x1 $strip_y0]]
+set table [open $flow_dir/regions.txt w]
+puts $table "# region x0 y0 x1 y1 (um) density limit (%) units"
+foreach {name box} $region_boxes {
+    puts $table [format "%-12s %9.2f %9.2f %9.2f %9.2f %4d  %s" $name {*}$box \
+        [lindex $region_plan($name) 0] [lrange $region_plan($name) 1 end]]
+}
+close $table
+
+source flow/regions.tcl
+set over [plan_regions $block [read_regions $flow_dir/regions.txt] [label_units $block] $region_growth]
+if {[llength $over]} {
+    error "floorplan: the units planned in $over are over the region's density limit"
+}
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# The video pins share the height of the north strips, whose rows hold
+# their port cells, at the widest pitch on the Metal3 tracks that fits
+set strip_y0 [expr {$comb_y + $macro_height + $macro_halo}]
+set video_pins [expr {[llength [get_ports vid_in_*]]}]
+set strip_pitch [expr {floor(($core_y1 - $strip_y0) / $video_pins / $track_pitch_y) * $track_pitch_y}]
+set side_pin_pitch [expr {min($side_pin_pitch, $strip_pitch)}]
+place_stream_pins [expr {($strip_y0 + $core_y1) / 2}]
+puts [format "floorplan: north strips %.2f um of rows, video pins every %.2f um" \
+    [expr {$core_y1 - $strip_y0}] $side_pin_pitch]
+
+# APB and pclk west of the clock entry, resets and test east of it, about
+# the middle of the south edge under the spine
+set south_west [concat apb_psel apb_penable apb_pwrite [bus_bits apb_paddr*] [bus_bits apb_pwdata*] \
+    [bus_bits apb_prdata*] apb_pready apb_pslverr pclk presetn]
+set south_east [concat rst_n scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]]
+set middle [expr {$die_width / 2}]
+place_edge clk south $pin_layer_vertical $middle $south_pin_pitch
+place_edge $south_west south $pin_layer_vertical \
+    [expr {$middle - [llength $south_west] * $south_pin_pitch}] $south_pin_pitch
+place_edge $south_east south $pin_layer_vertical [expr {$middle + $south_pin_pitch}] $south_pin_pitch
+
+# The rows along the south pins are kept for their buffers and diodes and
+# the clock entry buffers, which the tree stage adds once the spine is full.
+# The blockage is soft, since those cells are fixed in it.
+set south_x0 [expr {$middle - [llength $south_west] * $south_pin_pitch - $port_cell_reach}]
+set south_x1 [expr {$middle + ([llength $south_east] + 1) * $south_pin_pitch + $port_cell_reach}]
+add_blockage $south_x0 $core_y0 $south_x1 [expr {$core_y0 + $port_band_rows * $row_height}] 1

@@ -1,0 +1,46 @@
+# =============================================================================
+# scd_compact_config.tcl : layout settings of scd-compact over scd's
+# =============================================================================
+
+source flow/config.tcl
+
+# -----------------------------------------------------------------------------
+# Run
+# -----------------------------------------------------------------------------
+
+# The compact level is offered at 115 MHz only; GRADE=130 times it once at
+# the 130 MHz grade as an analysis
+set grade             [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 115}]
+set grade_sdc         constraints/scd_grade_$grade.sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The chip's outline for this form of the block: 60% starting utilization,
+# with the core from the first netlist
+set utilization       0.60
+unset core_size
+set floorplan_plan    flow/floorplan_compact.tcl
+
+# Two columns of five macros at the west and east core edges, in um
+set comb_gap          40.0
+# Four channel mouths, and the band of rows along the south pins
+set channel_mouths    5
+# Rows along an edge that the port cells of its pins take
+set port_band_rows    4
+# Routes from the map engine in the south spine reach the carrier 1 and 3
+# channels through these corridors at their mouths
+set corridor_width    80.0
+set corridor_margin   40.0
+
+# Each region's density limit in percent and the units placed in it. The
+# limits take the synthesized area of the units grown by region_growth, the
+# ratio of scd's routed cell area to its synthesized area less the spares.
+set region_growth     1.35
+set region_plan(south_spine) {50}
+set region_plan(north_spine) {65}
+set region_plan(west_strip)  {50 intake}
+set region_plan(east_strip)  {50 integ.vid_out}
+set region_plan(west_column) {40}
+set region_plan(east_column) {40}
