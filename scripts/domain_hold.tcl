@@ -2,10 +2,12 @@
 # domain_hold.tcl : same-edge hold between clk and pclk in capture
 # =============================================================================
 
-# Usage, in the layout tool: CORNER=fast SPEF=F.spef OUT=FILE domain_hold.tcl
+# Usage, in the layout tool: CORNER=fast SPEF=F.spef OUT=FILE [MIN_NS=0.128]
+# domain_hold.tcl
 # Appends one row for each direction: the worst hold path from one domain's
 # registers to the other's on the test clock, and the register count of each
-# domain. A direction that no path joins stops the report.
+# domain. A direction that no path joins stops the report, and with MIN_NS
+# so does a worst hold below it.
 
 source flow/common.tcl
 
@@ -21,6 +23,8 @@ set domain(pclk) [clocked_cells pclk]
 # Worst hold path each way
 # -----------------------------------------------------------------------------
 
+set minimum [expr {[info exists ::env(MIN_NS)] && $::env(MIN_NS) ne "" ? $::env(MIN_NS) : ""}]
+set short {}
 set out [open $::env(OUT) a]
 foreach {from to} {pclk clk clk pclk} {
     set paths [find_timing_paths -from [get_cells $domain($from)] -to [get_cells $domain($to)] \
@@ -29,9 +33,20 @@ foreach {from to} {pclk clk clk pclk} {
         error "domain_hold: no path from $from to $to registers"
     }
     set path [lindex $paths 0]
-    puts $out [format "%-8s %-4s to %-4s %5d to %5d registers, worst hold %7.3f ns at %s" $corner $from $to \
-        [llength $domain($from)] [llength $domain($to)] [get_property $path slack] \
-        [get_full_name [get_property $path endpoint]]]
+    set slack [get_property $path slack]
+    set verdict ""
+    if {$minimum ne ""} {
+        set verdict [expr {$slack < $minimum ? " FAIL" : " ok"}]
+        if {$slack < $minimum} {
+            lappend short "$from to $to"
+        }
+    }
+    puts $out [format "%-8s %-4s to %-4s %5d to %5d registers, worst hold %7.3f ns at %s%s" $corner $from $to \
+        [llength $domain($from)] [llength $domain($to)] $slack \
+        [get_full_name [get_property $path endpoint]] $verdict]
 }
 close $out
+if {[llength $short]} {
+    error [format "domain_hold: FAIL at %s, %s below %.3f ns" $corner [join $short " and "] $minimum]
+}
 puts "domain_hold: $corner done"

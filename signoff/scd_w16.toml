@@ -14,7 +14,7 @@ name    = "scd-w16"
 extra_rules = false
 
 # -----------------------------------------------------------------------------
-# Area and power (specification, section 16)
+# Area and power (specification, section 12.6)
 # -----------------------------------------------------------------------------
 
 # scd's bar for the one layout at 115 and 130 MHz
