@@ -25,6 +25,8 @@ set floorplan_plan    flow/floorplan_compact.tcl
 
 # Two columns of five macros at the west and east core edges, in um
 set comb_gap          40.0
+# The combiner banks stand alone, one at the north end of each column
+set lone_banks        {comb}
 # Four channel mouths, and the band of rows along the south pins
 set channel_mouths    5
 # Rows along an edge that the port cells of its pins take

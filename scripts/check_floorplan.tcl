@@ -38,10 +38,16 @@ dict for {name inst} $macros {
         fail "macro $name belongs to no pair"
         continue
     }
+    # A bank that stands alone, as the compact level's combiner banks do,
+    # has its pins up
+    set alone [expr {[info exists lone_banks] && $pair in $lone_banks}]
     set orient [$inst getOrient]
-    set wanted [expr {$bank == 0 ? "MX" : "R0"}]
+    set wanted [expr {$bank == 0 || $alone ? "MX" : "R0"}]
     if {$orient ne $wanted} {
         fail "macro $name is $orient, $wanted expected"
+    }
+    if {$alone} {
+        continue
     }
     set box [$inst getBBox]
     dict set pairs $pair $bank [list [um [$box xMin]] [um [$box yMin]] [um [$box yMax]]]

@@ -2,9 +2,15 @@
 # check_utilization.tcl : starting utilization and outline of the floorplan
 # =============================================================================
 #
-# Usage: DESIGN=floorplan .odb or .def, run by the layout tool
+# Usage: DESIGN=floorplan .odb or .def [UTILIZATION=0.53], run by the layout tool
 
 source flow/common.tcl
+
+# UTILIZATION judges the floorplan against another level's target, which must
+# fail
+if {[info exists ::env(UTILIZATION)]} {
+    set utilization $::env(UTILIZATION)
+}
 
 read_libraries slow
 if {[file extension $::env(DESIGN)] eq ".def"} {
