@@ -1,21 +1,24 @@
 #!/usr/bin/env python3
 # =============================================================================
-# gap_traffic.py : nets through the gaps of scd-w16's macro rows
+# gap_traffic.py : nets through the passages between macros
 # =============================================================================
 
-# Usage: scripts/gap_traffic.py FINAL.def
-# Each macro row blocks Metal1 to Metal4 and Metal5 runs east-west, so a net
-# that joins the channel to the north band or to the south ports passes a
-# gap of the row. A net counts once for each gap where a vertical wire of it
-# crosses the row's middle line. Nets are grouped by their port or by the
-# unit that most of their cells belong to.
+# Usage: scripts/gap_traffic.py FINAL.def [REGIONS]
+# The macros block Metal1 to Metal4 and Metal5 runs east-west, so routes
+# between the units pass the gaps between macros. For scd-w16 these are the
+# gaps of each macro row, crossed at the row's middle line. With the compact
+# level's region table they are the spine, crossed at the line between its
+# south and north regions, and the mouths of the two north strips into the
+# spine. A net counts once for each line that a wire of it crosses at right
+# angles. Nets are grouped by their port or by the unit that most of their
+# cells belong to.
 
 import re
 import sys
 from collections import Counter, defaultdict
 
-if len(sys.argv) != 2:
-    sys.exit("usage: gap_traffic.py FINAL.def")
+if len(sys.argv) not in (2, 3):
+    sys.exit("usage: gap_traffic.py FINAL.def [REGIONS]")
 text = open(sys.argv[1]).read()
 
 units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
@@ -24,35 +27,49 @@ if not units:
 dbu = int(units.group(1))
 
 # -----------------------------------------------------------------------------
-# Macro rows
+# Crossing lines: (name, vertical wires or not, fixed coordinate, low, high)
 # -----------------------------------------------------------------------------
 
-macro_size = (402.61, 385.37)
-rows = defaultdict(list)
-for name, x, y in re.findall(r"^\s*- (u_\w+)\.u_macro RM_IHPSG13_2P_1024x16_c2_bm_bist\s*\+ \w+ \( (-?\d+) (-?\d+) \)",
-                             text, re.M):
-    rows[int(y)].append((int(x), name))
-if sorted(len(macros) for macros in rows.values()) != [5, 5]:
-    sys.exit("gap_traffic: %s holds no two rows of five 1024x16 macros" % sys.argv[1])
-
-die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
-if not die:
-    sys.exit("gap_traffic: no DIEAREA in %s" % sys.argv[1])
-die_x0, die_x1 = int(die.group(1)), int(die.group(3))
-
-width = round(macro_size[0] * dbu)
-height = round(macro_size[1] * dbu)
 gaps = []
-for row_y, macros in sorted(rows.items()):
-    row = "south" if not gaps else "north"
-    macros.sort()
-    edges = [die_x0] + [edge for x, name in macros for edge in (x, x + width)] + [die_x1]
-    line_y = row_y + height // 2
-    for index in range(0, len(edges), 2):
-        gaps.append((row, index // 2, edges[index], edges[index + 1], line_y))
+if len(sys.argv) == 3:
+    region = {}
+    for line in open(sys.argv[2]):
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            region[words[0]] = [round(float(value) * dbu) for value in words[1:5]]
+    for name in ("south_spine", "north_spine", "west_strip", "east_strip"):
+        if name not in region:
+            sys.exit("gap_traffic: no region %s in %s" % (name, sys.argv[2]))
+    south, north = region["south_spine"], region["north_spine"]
+    west, east = region["west_strip"], region["east_strip"]
+    gaps.append(("spine at y %.2f" % (south[3] / dbu), True, south[3], south[0], south[2]))
+    gaps.append(("west strip mouth", False, west[2], west[1], west[3]))
+    gaps.append(("east strip mouth", False, east[0], east[1], east[3]))
+else:
+    macro_size = (402.61, 385.37)
+    rows = defaultdict(list)
+    for name, x, y in re.findall(r"^\s*- (u_\w+)\.u_macro RM_IHPSG13_2P_1024x16_c2_bm_bist\s*\+ \w+ \( (-?\d+) (-?\d+) \)",
+                                 text, re.M):
+        rows[int(y)].append((int(x), name))
+    if sorted(len(macros) for macros in rows.values()) != [5, 5]:
+        sys.exit("gap_traffic: %s holds no two rows of five 1024x16 macros" % sys.argv[1])
 
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not die:
+        sys.exit("gap_traffic: no DIEAREA in %s" % sys.argv[1])
+    die_x0, die_x1 = int(die.group(1)), int(die.group(3))
+
+    width = round(macro_size[0] * dbu)
+    height = round(macro_size[1] * dbu)
+    for row_y, macros in sorted(rows.items()):
+        row = "south" if not gaps else "north"
+        macros.sort()
+        edges = [die_x0] + [edge for x, name in macros for edge in (x, x + width)] + [die_x1]
+        line_y = row_y + height // 2
+        for index in range(0, len(edges), 2):
+            gaps.append(("%s row gap %d" % (row, index // 2), True, line_y, edges[index], edges[index + 1]))
 # -----------------------------------------------------------------------------
-# Vertical wires across each row's middle
+# Wires across each line
 # -----------------------------------------------------------------------------
 
 nets_section = text[text.index("\nNETS "):text.index("\nEND NETS")]
@@ -77,12 +94,11 @@ for block in re.split(r"\n\s*- ", nets_section)[1:]:
         x0, y0 = int(x0), int(y0)
         x1 = x0 if x1 == "*" else int(x1)
         y1 = y0 if y1 == "*" else int(y1)
-        if x0 != x1:
-            continue
-        low, high = min(y0, y1), max(y0, y1)
         for gap in gaps:
-            row, index, gap_x0, gap_x1, line_y = gap
-            if gap_x0 <= x0 <= gap_x1 and low <= line_y <= high:
+            name, vertical, line, low, high = gap
+            if vertical and x0 == x1 and low <= x0 <= high and min(y0, y1) <= line <= max(y0, y1):
+                crossings[gap].add(net)
+            if not vertical and y0 == y1 and low <= y0 <= high and min(x0, x1) <= line <= max(x0, x1):
                 crossings[gap].add(net)
 
 # -----------------------------------------------------------------------------
@@ -93,10 +109,10 @@ for block in re.split(r"\n\s*- ", nets_section)[1:]:
 def unit(net):
     return owner.get(net, "repeaters")
 
-print("%-6s %-4s %9s %9s %6s  %s" % ("row", "gap", "x0 um", "x1 um", "nets", "largest groups"))
+print("%-18s %9s %9s %6s  %s" % ("passage", "from um", "to um", "nets", "largest groups"))
 for gap in gaps:
-    row, index, gap_x0, gap_x1, line_y = gap
+    name, vertical, line, low, high = gap
     nets = crossings[gap]
-    groups = Counter(unit(net) for net in nets).most_common(4)
-    print("%-6s %-4d %9.2f %9.2f %6d  %s" % (row, index, gap_x0 / dbu, gap_x1 / dbu, len(nets),
-                                             ", ".join("%s %d" % group for group in groups)))
+    groups = Counter(unit(net) for net in nets).most_common(5)
+    print("%-18s %9.2f %9.2f %6d  %s" % (name, low / dbu, high / dbu, len(nets),
+                                         ", ".join("%s %d" % group for group in groups)))
