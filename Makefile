@@ -30,6 +30,7 @@ CI_FLOW_SDC   := 130:scd_flow 115:scd_func 115:scd_shift 115:scd_capture 130:scd
 LOWER_MACRO   := u_map_c0_b0
 LISTED_CASE   := listed_macro
 DOC_PICTURE   := doc/layout.png
+OTHER_UTILIZATION := 0.60
 HANDOFF_GRADES := 115 130
 HANDOFF_SDC_COUNT := 6
 HANDOFF_SIGNOFF = $(SIGNOFF_OUT)
@@ -46,6 +47,7 @@ CONFIGS       := signoff/scd_w16.toml
 CI_FLOW_SDC   := 115:scd_flow 115:scd_func 115:scd_shift 115:scd_capture
 LOWER_MACRO   := u_map_c0_mean
 LISTED_CASE   := listed_w16_macro
+OTHER_UTILIZATION := 0.60
 DOC_PICTURE   := doc/layout_w16.png
 HANDOFF_GRADES := 115
 HANDOFF_SDC_COUNT := 3
@@ -66,6 +68,8 @@ CI_FLOW_SDC   := 115:scd_flow 115:scd_func 115:scd_shift 115:scd_capture
 LOWER_MACRO   := u_map_c0_b0
 LISTED_CASE   := listed_macro
 DOC_PICTURE   := doc/layout_compact.png
+# The floorplan check must fail on each level at the other levels' target
+OTHER_UTILIZATION := 0.53
 HANDOFF_GRADES := 115
 HANDOFF_SDC_COUNT := 3
 HANDOFF_SIGNOFF = $(SIGNOFF_COMPACT_OUT)
@@ -317,31 +321,36 @@ COMPACT := $(MAKE) --no-print-directory LEVEL=scd-compact
 compact-%:
 	@$(COMPACT) $*
 
-# Both layouts to GDS, then the sign-off command on scd at both grades and
-# on scd-w16 at 115 MHz, the project's own checks, which run even when
-# sign-off fails, and the checksums that the next metal-only changes start
-# from
+# The three layouts to GDS, then the sign-off command on scd at both grades
+# and on scd-w16 and scd-compact at 115 MHz, the project's own checks, which
+# run even when sign-off fails, and the checksums that the next metal-only
+# changes start from
 signoff: final gds
 	@$(W16) final gds
+	@$(COMPACT) final gds
 	@status=0; \
 	signoff run signoff/scd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=$$?; \
 	signoff run signoff/scd_130.toml -D build=$(BUILD) --out $(SIGNOFF_130_OUT) || status=1; \
 	signoff run signoff/scd_w16.toml -D build=$(BUILD) --out $(SIGNOFF_W16_OUT) || status=1; \
+	signoff run signoff/scd_compact.toml -D build=$(BUILD) --out $(SIGNOFF_COMPACT_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) bench-130 bench-130-bad check-bench-netlist-bad || status=1; \
-	$(MAKE) pin-cap pin-cap-bad || status=1; \
+	$(MAKE) pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
 	$(MAKE) eco-base BASE=2.0 || status=1; \
 	$(MAKE) eco-checksum-bad BASE=2.0 || status=1; \
 	$(MAKE) eco-base BASE=1.4 || status=1; \
 	$(MAKE) eco-checksum-bad BASE=1.4 || status=1; \
-	$(W16) own-checks check-bench-netlist-bad pin-cap pin-cap-bad domain-hold || status=1; \
+	$(W16) own-checks check-bench-netlist-bad pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
 	$(MAKE) side-by-side side-by-side-bad || status=1; \
 	$(W16) eco-base BASE=2.2-w16 || status=1; \
 	$(W16) eco-checksum-bad BASE=2.2-w16 || status=1; \
+	$(COMPACT) own-checks check-bench-netlist-bad pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
+	$(COMPACT) eco-base BASE=2.3-compact || status=1; \
+	$(COMPACT) eco-checksum-bad BASE=2.3-compact || status=1; \
 	exit $$status
 
-# doc/layout.png and doc/layout_w16.png are the released blocks, drawn by
-# this target without the grid, at 3.5 um a pixel
+# doc/layout.png, doc/layout_w16.png and doc/layout_compact.png are the
+# released blocks, drawn by this target without the grid, at 3.5 um a pixel
 doc-picture: $(FLOW_DIR)/final.odb flow/picture.tcl
 	DEF=$(FLOW_DIR)/final.def IMAGE=$(DOC_PICTURE) RESOLUTION=3.5 $(VIEW_RUN) flow/picture.tcl \
 	    > $(FLOW_DIR)/doc_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/doc_picture.log; exit 1; }
@@ -422,6 +431,13 @@ ci-floorplan: $(FLOW_DIR)/$(CI_STAGE).odb
 	    2>&1 | grep -E "^(ok|FAIL|check_|Error)"
 	awk '/^DIEAREA/ { $$8 = $$8 + 30000 } { print }' $(FLOW_DIR)/1_floorplan.def > $(FLOW_DIR)/tall_die.def
 	$(call must_fail,check_utilization.tcl,tall_die,^FAIL die,a die 30 um too tall)
+	@if UTILIZATION=$(OTHER_UTILIZATION) DESIGN=$(FLOW_DIR)/1_floorplan.odb $(PNR_RUN) scripts/check_utilization.tcl \
+	        > $(FLOW_DIR)/other_utilization.log 2>&1; then \
+	    echo "check_utilization.tcl: the floorplan passed at $(OTHER_UTILIZATION) utilization"; exit 1; \
+	fi
+	@grep -q "^FAIL utilization .* target $(subst 0.,,$(OTHER_UTILIZATION))%" $(FLOW_DIR)/other_utilization.log \
+	    || { echo "check_utilization.tcl: the floorplan at $(OTHER_UTILIZATION) failed for another reason"; exit 1; }
+	@echo "check_utilization.tcl: the floorplan judged at $(OTHER_UTILIZATION) utilization fails the check, as it must"
 	DESIGN=$(FLOW_DIR)/$(CI_STAGE).odb $(PNR_RUN) scripts/check_floorplan.tcl \
 	    2>&1 | grep -E "^(ok|FAIL|check_|Error)"
 	sed -E '/$(LOWER_MACRO)\.u_macro/s/\) FS ;/) W ;/' $(FLOW_DIR)/$(CI_STAGE).def > $(FLOW_DIR)/turned_macro.def
@@ -488,7 +504,8 @@ ci-bench:
 # Every CI piece runs; the closing line counts passes and failures
 CI_TARGETS := ci-bench bench-130 check-withdrawn ci-flow ci-floorplan ci-early ci-equiv \
               w16-ci-bench w16-check-withdrawn w16-ci-flow w16-ci-floorplan w16-ci-early w16-ci-equiv \
-              side-by-side side-by-side-bad
+              side-by-side side-by-side-bad \
+              compact-check-withdrawn compact-ci-flow compact-ci-floorplan compact-ci-early compact-ci-equiv
 
 ci-all:
 	@passed=0; failed=0; failures=""; \
