@@ -375,3 +375,45 @@ R46  A REINIT while vid_out_ready is low  minor     Port A's writes are enabled 
      to 1023 if port A keeps its gating             are zero outside it (specification 12.2)   vid_out_ready held
      by advance                                                                                low); reinit
 ==== ==================================== ========= ========================================== ======================
+
+11. Findings on the release 2.3 plan
+====================================
+
+Release 2.3 adds the level scd-compact, scd's RTL in a smaller 3:2 outline at
+60% starting utilization, beside scd, scd-130 and scd-w16, whose layouts
+stay as released. The plan was read with the requirements, the
+specification and the area of the first synthesis by unit. The five
+findings are listed below. The runs are recorded in *Run record: release
+2.3, scd in the compact outline*.
+
+==== ==================================== ========= ========================================== ======================
+ID   Failing case                         Severity  Fix                                        Covered by
+==== ==================================== ========= ========================================== ======================
+R47  The north units do not fit the       serious   Each region is sized from the first        the floorplan's plan
+     north spine: the integrator's                  synthesis's area per unit and has a        table and make
+     selectors, products and adder tree             density limit; the intake and output       compact-region-report
+     alone are about 0.335 mm2 routed,              stage keep to the north strips; the        at placement and
+     62% to 86% of the 0.39 mm2 above               spine takes the rest, with the drop        global route; global
+     y = 1,000 um before the rank                   judged with the integrator in the 830 um   route (no overflow,
+     counts and history buffers                     spine (specification 13.3)                 peak usage); sign-off
+                                                                                               ir of scd-compact
+R48  60% starting utilization against     serious   60% is the compact level's own target,     make compact-ci-
+     the specification's 53%: the CI                53% stays that of scd, scd-130 and         floorplan, whose check
+     floorplan check would fail the                 scd-w16, and the check reads each          must also fail at 53%;
+     level or check nothing                         level's own figure (specification 13.2)    ci-floorplan and w16-
+                                                                                               ci-floorplan at 60%
+R49  With the combiner banks pins down    minor     The combiner banks stand pins up (MX)      the trial floorplan
+     onto an 80 um channel, the north               under the north strips (specification      (117.79 um of rows);
+     strips keep about 78 um of rows,               13.3)                                      the floorplan check
+     too few for the intake and the                                                            (lone banks MX)
+     port cells
+R50  The video pins lie beyond a 685 um   minor     The intake and the vid_in buffer stand in  make compact-worst-
+     column, so an intake in the spine              the west strip beside the pins, the        paths and compact-
+     adds about 0.4 ns of wire to                   output stage in the east strip             endpoint-classes (video
+     vid_in_ready                                   (specification 13.3)                       in interface); the
+                                                                                               130 MHz analysis
+R51  The die limit of 3,350,000 um2 left  minor     The level is synthesized with scd's        the first synthesis's
+     0.55% of headroom, about 0.443 mm2             script and settings and takes its outline  cell area against the
+     of synthesized cells                           from that netlist; the limit is            rule; sign-off
+                                                    3,360,000 um2 (specification 13.2)         die_area_um2
+==== ==================================== ========= ========================================== ======================

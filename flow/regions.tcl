@@ -151,6 +151,10 @@ proc plan_regions {block regions units growth} {
             dict incr area [dict get $units [$inst getName]] [expr {[$master getWidth] * [$master getHeight]}]
         }
     }
+    puts [format "%-16s %9s" unit "synth um2"]
+    foreach {unit unit_area} [lsort -stride 2 -index 1 -integer -decreasing $area] {
+        puts [format "%-16s %9.0f" $unit [expr {double($unit_area) / $dbu / $dbu}]]
+    }
     set over {}
     puts [format "%-12s %9s %9s %8s %6s  %s" region "rows um2" "unit um2" planned limit units]
     foreach region $regions {
