@@ -37,6 +37,25 @@ scd-130,setup_slack_ns,0.512327
 scd-130,synth_cells,23278
 scd-130,timed_endpoints,40282
 scd-130,wire_length_um,2.57698e+06
+scd-compact,bench_beats_per_kcycle,1000
+scd-compact,bench_busy_end_ns,59183
+scd-compact,bench_busy_start_ns,14621
+scd-compact,bench_idle_end_ns,96301
+scd-compact,bench_idle_start_ns,78911
+scd-compact,bench_latency_cycles,18
+scd-compact,cell_area_um2,601207
+scd-compact,core_area_um2,3.22778e+06
+scd-compact,die_area_um2,3.32774e+06
+scd-compact,excepted_endpoints,4064
+scd-compact,exceptions,12
+scd-compact,hold_slack_ns,0.044917
+scd-compact,max_delays_ns,8.695
+scd-compact,period_ns,8.695
+scd-compact,power_mw,47.5526
+scd-compact,setup_slack_ns,0.900676
+scd-compact,synth_cells,23278
+scd-compact,timed_endpoints,40282
+scd-compact,wire_length_um,2.49334e+06
 scd-fulldeck,bench_beats_per_kcycle,1000
 scd-fulldeck,bench_busy_end_ns,59217
 scd-fulldeck,bench_busy_start_ns,14655
