@@ -23,4 +23,9 @@ set eco_bases {
         flow    w16/flow
         sha256  f6d952f73e6d29c7611e4c72b16ca9f0fe150cc3d3e87e64855b4dd956b29bd7
     }
+    2.3-compact {
+        commit  {}
+        flow    compact/flow
+        sha256  316db5e9d0ac4a330377f84712a077673afa5f3251ddaba68fd8467a4782568f
+    }
 }
