@@ -148,12 +148,14 @@ if {[llength $over]} {
 # Pins
 # -----------------------------------------------------------------------------
 
-# The video pins share the height of the north strips, whose rows hold
-# their port cells, at the widest pitch on the Metal3 tracks that fits
+# The video pins stand within the height of the north strips, whose rows
+# hold their port cells
 set strip_y0 [expr {$comb_y + $macro_height + $macro_halo}]
-set video_pins [expr {[llength [get_ports vid_in_*]]}]
-set strip_pitch [expr {floor(($core_y1 - $strip_y0) / $video_pins / $track_pitch_y) * $track_pitch_y}]
-set side_pin_pitch [expr {min($side_pin_pitch, $strip_pitch)}]
+set video_span [expr {[llength [get_ports vid_in_*]] * $side_pin_pitch}]
+if {$video_span > $core_y1 - $strip_y0} {
+    error [format "floorplan: the video pins take %.2f um, and the north strips have %.2f um of rows" \
+        $video_span [expr {$core_y1 - $strip_y0}]]
+}
 place_stream_pins [expr {($strip_y0 + $core_y1) / 2}]
 puts [format "floorplan: north strips %.2f um of rows, video pins every %.2f um" \
     [expr {$core_y1 - $strip_y0}] $side_pin_pitch]

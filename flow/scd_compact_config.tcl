@@ -29,6 +29,9 @@ set comb_gap          40.0
 set lone_banks        {comb}
 # Four channel mouths, and the band of rows along the south pins
 set channel_mouths    5
+# The video pins stand in the north strips, 117.79 um of rows, at the
+# widest pitch of Metal3 tracks that holds all twenty there
+set side_pin_pitch    5.88
 # Rows along an edge that the port cells of its pins take
 set port_band_rows    4
 # Routes from the map engine in the south spine reach the carrier 1 and 3
