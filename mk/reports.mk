@@ -156,7 +156,7 @@ pin-cap-bad: $(REPORT_FLOW_DIR)/final.odb scripts/pin_cap.tcl
 	    || { echo "pin-cap-bad: failed for another reason"; exit 1; }
 	@echo "pin-cap-bad: a limit of 5 fF fails, as it must"
 
-.PHONY: region-report
+.PHONY: region-report region-report-bad
 
 # Cell area by unit in each region of the compact level's floorplan, with
 # its density limit, at a stage such as 4_place or 9_groute
@@ -166,3 +166,15 @@ region-report: $(FLOW_DIR)/$(REPORT_STAGE).odb scripts/region_report.tcl flow/re
 	    || { grep -E "^Error" $(FLOW_DIR)/reports/regions_$(REPORT_STAGE).log; exit 1; }
 	@sed -n '/^regions of/,$$p' $(FLOW_DIR)/reports/regions_$(REPORT_STAGE).log | grep -v "^\[" \
 	    | tee $(FLOW_DIR)/reports/regions_$(REPORT_STAGE).txt
+
+# The same report with every limit at 10% must stop
+region-report-bad: $(FLOW_DIR)/$(REPORT_STAGE).odb scripts/region_report.tcl flow/regions.tcl
+	@mkdir -p $(FLOW_DIR)/reports
+	awk '/^#/ { print; next } { $$6 = 10; print }' $(FLOW_DIR)/regions.txt > $(FLOW_DIR)/reports/regions_bad.txt
+	@if STAGE=$(REPORT_STAGE) REGIONS=$(FLOW_DIR)/reports/regions_bad.txt $(PNR_RUN) scripts/region_report.tcl \
+	        > $(FLOW_DIR)/reports/regions_bad.log 2>&1; then \
+	    echo "region-report-bad: limits of 10% passed"; exit 1; \
+	fi
+	@grep -E "region_report: .* over the density limit" $(FLOW_DIR)/reports/regions_bad.log \
+	    || { echo "region-report-bad: failed for another reason"; exit 1; }
+	@echo "region-report-bad: limits of 10% stop the report, as it must"
