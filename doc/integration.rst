@@ -810,3 +810,56 @@ all twenty ports write in every cycle of its 512: 81.7 mW at the typical
 corner over that window, 76.7 mW of it in the macros. The drop stays below
 0.04% on each rail with the feed above. Both blocks can stand in one
 library, because every view is named by its own top module.
+
+14. Compact level scd-compact
+=============================
+
+The compact level scd-compact is scd itself (top module ``scd_top``) in a
+smaller outline, with scd's ports, port order, budgets, clocks, modes and
+test procedure, offered at 115 MHz only. A chip takes one form of the
+block, so both sets of views carry the cell name ``scd_top``: scd's stand in
+``build/handoff`` and the compact level's in ``build/compact/handoff``. The
+two are told apart by the abstract's size (``SIZE`` in the LEF, and the GDS
+outline), 2,376.00 by 1,583.82 um for scd and 2,234.40 by 1,489.32 um for
+the compact level, and by the video pins' place and pitch. A chip must
+never read both sets into one library. What differs at the chip is given
+in the table below, from the final layout of release 2.3 (*Run record:
+release 2.3, scd in the compact outline*, run P2, and the own checks on
+that layout).
+
+=============================== ============================================
+Item                            scd-compact
+=============================== ============================================
+Die                             2,234.40 x 1,489.32 um (3.328 mm2), class
+                                BLOCK
+Core                            2,200.80 x 1,466.64 um, from (16.80, 11.34)
+                                um
+Macros                          ten RM_IHPSG13_2P_512x32_c2_bm_bist, in two
+                                columns (section 13 of the specification)
+North pins                      260, Metal4 at 3.84 um, 620.16 to
+                                1,614.72 um, in scd's order
+South pins                      105, Metal4 at 4.80 um, 719.04 to
+                                1,218.24 um, in scd's order, clk at
+                                1,117.44 um
+East and west pins              20 each, Metal3 at 5.88 um, 1,363.32 to
+                                1,475.04 um, in scd's order
+Supply pins                     29 VDD and 29 VSS TopMetal1 straps, 2.2 um
+                                wide at 75.6 um, full height
+Feed points of the drop         VDD every 100 um from 20 um and VSS from
+                                70 um on every strap, 435 points each
+                                (``signoff/scd_compact.feed.toml``)
+Static drop                     0.084% VDD and 0.058% VSS on the workload
+Clock pin load                  clk 12.36 and pclk 12.36 fF at slow, 13.19
+                                and 13.19 fF at fast
+Same-edge hold in capture       0.176 ns at worst (fast, clk to pclk)
+Workload power, typical         47.55 mW, of which 16.46 mW in the macros
+Hand-off views                  ``scd_top.*`` in ``build/compact/handoff``,
+                                with the SDC of the 115 MHz grade only
+Metal-only base                 release 2.3-compact, final DEF SHA-256
+                                316db5e9... (specification, section 13.6)
+=============================== ============================================
+
+The video pins stand higher on the west and east edges than scd's, in the
+north strips above the combiner banks, at 5.88 um instead of 9.66 um, so a
+chip that routed to scd's video pins must route again. The north and south
+pins keep scd's order and pitch and shift with the narrower die.

@@ -1067,3 +1067,196 @@ BASE=2.2-w16`` against the derivative's final DEF, whose SHA-256 is recorded
 in ``eco/bases.tcl`` at release 2.2 and begins f6d952f7. ``make
 LEVEL=scd-w16 eco-checksum-bad BASE=2.2-w16`` gives the check a DEF with one
 cell moved, which must stop it, and ``make signoff`` runs both.
+
+13. Compact level scd-compact
+=============================
+
+13.1 Level and names
+--------------------
+
+The level ``scd-compact`` is scd in a smaller outline, for a chip whose
+floorplan leaves the block less room. It has scd's RTL, top module
+``scd_top``, ports, function, latency, port edges and budgets, clocks, modes
+(func, shift and capture) and targets at 115 MHz. Only the layout differs:
+floorplan, macro and pin placement, grid, trees, repair and routing. It is
+offered at 115 MHz only, and its flow reads the 115 MHz grade file. scd,
+scd-130 and scd-w16 keep their layouts. The names of the level are listed
+below.
+
+======================== ================================================================
+Item                     Compact level
+======================== ================================================================
+Design description       ``designs/scd_compact.json``
+Sign-off configuration   ``signoff/scd_compact.toml``, including the locked
+                         ``signoff/scd_compact.limits.toml``
+Layout settings          ``flow/scd_compact_config.tcl`` over scd's ``flow/config.tcl``
+Macro plan and regions   ``flow/floorplan_compact.tcl`` and ``flow/regions.tcl``
+Build folder             ``build/compact``, made by ``make LEVEL=scd-compact`` or ``make
+                         compact-TARGET``
+Hand-off views           ``scd_top.*`` in ``build/compact/handoff``
+======================== ================================================================
+
+The held bench reaches ``scd_top`` directly. Since a chip takes one form of
+the block, the hand-off views keep the cell name ``scd_top``, and the
+abstract's size tells the two outlines apart (*Sea-Clutter Decorrelator:
+Integration Notes*, section 14).
+
+13.2 Outline
+------------
+
+The outline follows the rule of section 7.1 at 60% starting utilization,
+the compact level's own target, which the chip's outline sets. The 53% of
+section 7.1 stays the target of scd, scd-130 and scd-w16, and the floorplan
+check in CI reads each level's own figure. The level is synthesized with
+scd's script and settings, so its first netlist has scd's 431,201 um2 of
+cells. With the ten macros' 1,506,501 um2, 60% gives a core of 2,200.80 by
+1,466.64 um (60.03% used) and a die of 2,234.40 by 1,489.32 um
+(3.328 mm2), 11.6% under scd's 3.763 mm2 and within the limit of
+3,360,000 um2, which allows about 0.447 mm2 of synthesized cells.
+
+13.3 Floorplan
+--------------
+
+scd's columns do not fit. Two facing pairs on each side and the combiner
+pair between them need a core at least 3 x 685.49 + 2 x 100 = 2,256 um wide,
+and at 2,200.80 um the corridors beside the combiner pair would be about
+72 um wide less two halos, for every route between the south spine and the
+north band. The compact level therefore has two columns of five macros at
+the west and east core edges and a spine between them, 829.82 um wide, free
+of macros over the full height.
+
+Each column holds the pairs of two carriers as in section 7.2, carrier 0 (or
+2) at the south and carrier 1 (or 3) 40 um above it, with 80 um channels
+that open into the spine. Each pair keeps its bank multiplexer, read
+register and write register at the pins, so the map read cycle is scd's.
+One combiner bank stands 40 um above each column's upper pair, u_comb_b0 in
+the west and u_comb_b1 in the east, mirrored (MX, pins up) into the north
+strip above it, which keeps 117.79 um of rows there. With the pins down onto
+an 80 um channel the strips would keep about 78 um, too few for the intake
+and the port cells. The regions are listed below, with x and y from the
+die's south-west corner. Each density limit stands against the first
+synthesis's area of the units placed there, grown by 1.35 (scd's routed
+cell area over its synthesized area), which the floorplan checks.
+
+============ ===================== ===================== ======= ==========================================
+Region       x (um)                y (um)                Limit   Content
+============ ===================== ===================== ======= ==========================================
+West column  16.80 to 702.29       11.34 to 1,350.19     40%     carrier 0 pair (south), carrier 1 pair,
+                                                                 u_comb_b0 at the north end; the pairs'
+                                                                 channel logic; channels open east
+East column  1,532.11 to 2,217.60  11.34 to 1,350.19     40%     carrier 2 pair, carrier 3 pair,
+                                                                 u_comb_b1; channels open west
+South spine  702.29 to 1,532.11    11.34 to 551.34       50%     APB slave, synchronizers and
+                                                                 configuration registers, clock entries,
+                                                                 the weighted sum (active weights,
+                                                                 products and partial sums, E14 to E17)
+North spine  702.29 to 1,532.11    551.34 to 1,477.98    65%     map engine (E4 to E7) about the carrier 1
+                                                                 and 3 mouths, join, rank by counting and
+                                                                 selection (E10 to E13), combiner logic
+                                                                 and read register, history buffers under
+                                                                 the history pins
+West strip   16.80 to 702.29       1,350.19 to 1,477.98  50%     intake and the vid_in buffer beside the
+                                                                 video in pins, u_comb_b0's DOUT buffers
+East strip   1,532.11 to 2,217.60  1,350.19 to 1,477.98  50%     output stage and the vid_out buffer beside
+                                                                 the video out pins, u_comb_b1's DOUT
+                                                                 buffers
+============ ===================== ===================== ======= ==========================================
+
+The intake and the output stage stay in their strips through global
+placement. The units of the spine are placed by timing and wire length, and
+the table gives where they stand in the released layout. The weighted sum
+stands beside the configuration registers whose weights it multiplies, and
+the map engine between the four channel mouths. The first arrangement kept
+every unit in its planned region, the whole map engine in the south spine
+and the integrator above it, and failed at global route, because each unit
+spread over its region (*Run record: release 2.3, scd in the compact
+outline*, run T1). The first synthesis's area by unit and each region's
+density at global route are given in that record.
+
+Every macro has a 10 um halo. Soft blockages 40 um deep keep the placer's
+logic out of the four channel mouths, and a soft blockage of four rows
+along the south pins keeps room for their buffers and diodes and for both
+clock entry buffers. Three blockages limit the cell density to 20%, each
+80 um wide: one in front of the carrier 1 and one in front of the carrier 3
+channel mouth, 40 um beyond the channel at each side, through which the map
+engine reaches those channels past the integrator, and one at the corner
+where the west strip meets the spine, from 40 um below the strip to four
+rows below the core's edge, through which the intake's outputs leave the
+strip.
+
+The history pins stand across the middle of the north edge, interleaved in
+and out by bit, as in scd. The video pins stand in the north strips, video
+in on the west edge and video out on the east edge, on Metal3 at 5.88 um,
+so that every port cell stands within 25 um of its pin. The clk pin stands
+at the middle of the south edge, the APB pins and pclk west of it and the
+resets and test pins east of it.
+
+Metal5 runs east and west over the columns between the grid's straps, so
+the spine carries every north-south route. The nets that cross the line
+between the south and north spine and the mouths of the north strips are
+listed below, as ``scripts/gap_traffic.py`` counted them on the released
+layout, grouped by their port or by the unit that most of their cells
+belong to, with repeater and clock-tree nets apart.
+
+==================== ===== ===========================================================
+Passage              Nets  Traffic
+==================== ===== ===========================================================
+Spine at y = 551.34  529   integrator 194, repeaters 158, APB 99, map engine 77
+West strip mouth     288   repeaters 211, intake 49, integrator 13, map engine 12
+East strip mouth     154   repeaters 103, integrator 51
+==================== ===== ===========================================================
+
+The spine's line carries the configuration from the APB registers to the
+units, the weighted sum's inputs from the selection, and the map engine's
+routes to the carrier 0 and 2 channels. The strips' mouths carry the
+combiner banks' DOUT, buffered at the pins, to the read register in the
+spine, with the intake's E1 outputs in the west and the output stage's
+inputs in the east.
+
+13.4 Read cycles
+----------------
+
+The map read cycle is scd's (section 8.1): each pair's read register stands
+in its channel at the pins. The combiner read register takes both banks'
+DOUT in every bit, and the banks stand about 830 um apart across the spine,
+so the farthest leg of that read is about 1.1 mm of wire, buffered in the
+strips at the pins. The budget is given below, with the lead of 0.70 ns of
+each macro's clock over its own read registers (section 7.3).
+
+=================================================== =========== ===========
+Item                                                115 MHz     130 MHz
+                                                    (ns)        (ns)
+=================================================== =========== ===========
+Period less setup uncertainty                       8.395       7.392
+Macro clock to DOUT with 5% derate                  6.98        6.98
+DOUT buffers, up to 1.1 mm of wire, setup           about 1.3   about 1.3
+Margin without the macro clock lead                 about +0.1  about -0.9
+Margin with a 0.70 ns lead, derated on both         about +0.65 about -0.35
+branches
+=================================================== =========== ===========
+
+The combiner read therefore closes at 115 MHz with the lead and not at
+130 MHz, so the level is offered at 115 MHz only. Its flow reads the 115 MHz
+grade file, and its routed repair keeps 0.30 ns of setup slack, as scd's.
+
+13.5 Power and drop
+-------------------
+
+The compact level has scd's netlist and workload, so its power goal is
+scd's 48.00 mW at 115 MHz and its cell area goal scd's 621,340 um2, both in
+``signoff/scd_compact.toml``. The integrator's power stands in the 830 um
+spine instead of scd's north band across the core, so the static drop is
+judged on the level's own layout, fed from the chip's straps every 100 um on
+each rail (``signoff/scd_compact.feed.toml``).
+
+13.6 Test
+---------
+
+The compact level has scd's scan structure (eight chains in clk and one in
+pclk), capture on tclk with the same-edge hold between the domains of at
+least 0.128 ns, and the capture SDC in its hand-off. Its spare clusters
+follow section 10, and its metal-only base is checked by ``make
+compact-eco-base BASE=2.3-compact`` against its final DEF, whose SHA-256 is
+recorded in ``eco/bases.tcl`` at release 2.3 and begins 316db5e9. ``make
+compact-eco-checksum-bad BASE=2.3-compact`` gives the check a DEF with one
+cell moved, which must stop it, and ``make signoff`` runs both.

@@ -1066,3 +1066,50 @@ two designs' cycle behaviour and not their timing, which sign-off judges.
 Both designs see the same clocks, so it says nothing about a ratio of clk
 to pclk other than the run's. The held bench reaches the derivative only
 through its ports, as it does scd.
+
+14. Release 2.3: the compact level scd-compact
+==============================================
+
+The compact level scd-compact has scd's RTL and top module, so the bench,
+model and their runs are scd's, held fixed (*Sea-Clutter Decorrelator:
+Specification*, section 13). Only the layout differs, so what this section
+adds judges the layout.
+
+14.1 Bench
+----------
+
+The sign-off command runs the twelve runs on the compact level's RTL and
+synthesized netlist at 8.695 ns, with coverage and mutants, and ``make
+compact-check-bench-netlist`` runs them on its final netlist. The bench
+instantiates ``scd_top`` directly. Coverage and mutants on the compact
+level's sign-off (run P2 of *Run record: release 2.3, scd in the compact
+outline*) are scd's, since the RTL is the same: lines 100% (689 of 689),
+branches 99.55% (223 of 224), mutants 29 of 30 of all and 20 of 20 of
+control. The survivor is mutant 30 of section 8.
+
+14.2 Layout checks
+------------------
+
+Each check below runs on the compact level's own layout and must also fail
+on the bad input given.
+
+=============================== ================================== ==================================
+Check                           Command                            Bad input, which must fail
+=============================== ================================== ==================================
+Utilization, outline, pins,     ``make compact-ci-floorplan``      the floorplan judged at 53%, a die
+macros, chains, layers                                             30 um too tall, a turned macro
+Port cells within 25 um         ``make compact-ci-floorplan``      a diode or buffer 200 um away
+Spare clusters                  ``make compact-ci-floorplan``      cluster c001 taken out
+Same-edge hold in capture,      ``make compact-domain-hold``       ``make compact-domain-hold-bad``,
+0.128 ns at slow and fast                                          a least margin of 1 ns
+Clock pin loads, 20 fF          ``make compact-pin-cap``           ``make compact-pin-cap-bad``, 5 fF
+Metal-only base                 ``make compact-eco-base            ``make compact-eco-checksum-bad``,
+                                BASE=2.3-compact``                 one cell moved
+Region densities within their   ``make compact-region-report``     ``make compact-region-report-bad``,
+limits                                                             every limit at 10%
+=============================== ================================== ==================================
+
+The floorplan check reads each level's own utilization, so scd's and
+scd-w16's floorplans must fail it at 60%, and the compact level's at 53%.
+``make domain-hold`` and ``make domain-hold-bad`` judge scd's and
+scd-w16's layouts the same way, and ``make signoff`` runs all of them.
