@@ -345,6 +345,7 @@ signoff: final gds
 	$(W16) eco-base BASE=2.2-w16 || status=1; \
 	$(W16) eco-checksum-bad BASE=2.2-w16 || status=1; \
 	$(COMPACT) own-checks check-bench-netlist-bad pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
+	$(COMPACT) region-report region-report-bad REPORT_STAGE=9_groute || status=1; \
 	$(COMPACT) eco-base BASE=2.3-compact || status=1; \
 	$(COMPACT) eco-checksum-bad BASE=2.3-compact || status=1; \
 	exit $$status
