@@ -90,9 +90,9 @@ foreach pair {map_c0 map_c1 map_c2 map_c3} {
     add_blockage $mouth_x0 $channel_y0($pair) [expr {$mouth_x0 + $mouth_depth}] $channel_y1($pair) 1
 }
 
-# The map engine in the south spine reaches the carrier 1 and 3 channels
-# through the spine beside them, where the integrator stands. A density limit
-# in front of each mouth leaves tracks for those routes and their buffers.
+# The carrier 1 and 3 channels open into the middle of the spine, which the
+# integrator fills. A density limit in front of each mouth leaves tracks
+# there for the routes into the channel and their buffers.
 foreach pair {map_c1 map_c3} {
     if {$pair eq "map_c1"} {
         set corridor_x0 [expr {$west_x + $macro_width + $macro_halo}]

@@ -34,8 +34,8 @@ set channel_mouths    5
 set side_pin_pitch    5.88
 # Rows along an edge that the port cells of its pins take
 set port_band_rows    4
-# Routes from the map engine in the south spine reach the carrier 1 and 3
-# channels through these corridors at their mouths
+# Corridors of limited density at the carrier 1 and 3 channel mouths and at
+# the west strip's corner into the spine
 set corridor_width    80.0
 set corridor_margin   40.0
 
