@@ -137,6 +137,30 @@ proc place_stream_pins {band_middle} {
     place_edge $video_out east $::pin_layer_horizontal $side_start $::side_pin_pitch
 }
 
+# A hard blockage of the halo's width round each macro
+proc add_macro_halos {macros} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        add_blockage \
+            [expr {double([$box xMin]) / $dbu - $::macro_halo}] [expr {double([$box yMin]) / $dbu - $::macro_halo}] \
+            [expr {double([$box xMax]) / $dbu + $::macro_halo}] [expr {double([$box yMax]) / $dbu + $::macro_halo}] 0
+    }
+}
+
+# The clk pin at the given x on the south edge, the APB pins and pclk west of
+# it and the resets and test pins east of it; returns the x range of the row
+proc place_south_pins {clk_x} {
+    set south_west [concat apb_psel apb_penable apb_pwrite [bus_bits apb_paddr*] [bus_bits apb_pwdata*] \
+        [bus_bits apb_prdata*] apb_pready apb_pslverr pclk presetn]
+    set south_east [concat rst_n scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]]
+    set west_x [expr {$clk_x - [llength $south_west] * $::south_pin_pitch}]
+    place_edge clk south $::pin_layer_vertical $clk_x $::south_pin_pitch
+    place_edge $south_west south $::pin_layer_vertical $west_x $::south_pin_pitch
+    place_edge $south_east south $::pin_layer_vertical [expr {$clk_x + $::south_pin_pitch}] $::south_pin_pitch
+    return [list $west_x [expr {$clk_x + [llength $south_east] * $::south_pin_pitch}]]
+}
+
 # -----------------------------------------------------------------------------
 # Macros, blockages and pins
 # -----------------------------------------------------------------------------

@@ -66,12 +66,7 @@ foreach inst $macros {
 # Halos, channel mouths and rows
 # -----------------------------------------------------------------------------
 
-foreach inst $macros {
-    set box [$inst getBBox]
-    add_blockage \
-        [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box yMin]) / $dbu - $macro_halo}] \
-        [expr {double([$box xMax]) / $dbu + $macro_halo}] [expr {double([$box yMax]) / $dbu + $macro_halo}] 0
-}
+add_macro_halos $macros
 
 # Soft blockages keep the placer's logic out of each channel's open end, where
 # the global routes into the channel crowd
@@ -114,11 +109,4 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 place_stream_pins [expr {($core_y0 + $column_height + $macro_halo + $core_y1) / 2}]
 
 # APB and pclk west of the clock entry, resets and test east of it
-set south_west [concat apb_psel apb_penable apb_pwrite [bus_bits apb_paddr*] [bus_bits apb_pwdata*] \
-    [bus_bits apb_prdata*] apb_pready apb_pslverr pclk presetn]
-set south_east [concat rst_n scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]]
-set middle [expr {$die_width / 2}]
-place_edge clk south $pin_layer_vertical $middle $south_pin_pitch
-place_edge $south_west south $pin_layer_vertical \
-    [expr {$middle - [llength $south_west] * $south_pin_pitch}] $south_pin_pitch
-place_edge $south_east south $pin_layer_vertical [expr {$middle + $south_pin_pitch}] $south_pin_pitch
+place_south_pins [expr {$die_width / 2}]

@@ -69,12 +69,7 @@ foreach inst $macros {
 # Halos, channel mouths and corridors
 # -----------------------------------------------------------------------------
 
-foreach inst $macros {
-    set box [$inst getBBox]
-    add_blockage \
-        [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box yMin]) / $dbu - $macro_halo}] \
-        [expr {double([$box xMax]) / $dbu + $macro_halo}] [expr {double([$box yMax]) / $dbu + $macro_halo}] 0
-}
+add_macro_halos $macros
 
 # Soft blockages keep the placer's logic out of each channel's open end,
 # which faces the spine
@@ -162,18 +157,11 @@ puts [format "floorplan: north strips %.2f um of rows, video pins every %.2f um"
 
 # APB and pclk west of the clock entry, resets and test east of it, about
 # the middle of the south edge under the spine
-set south_west [concat apb_psel apb_penable apb_pwrite [bus_bits apb_paddr*] [bus_bits apb_pwdata*] \
-    [bus_bits apb_prdata*] apb_pready apb_pslverr pclk presetn]
-set south_east [concat rst_n scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]]
-set middle [expr {$die_width / 2}]
-place_edge clk south $pin_layer_vertical $middle $south_pin_pitch
-place_edge $south_west south $pin_layer_vertical \
-    [expr {$middle - [llength $south_west] * $south_pin_pitch}] $south_pin_pitch
-place_edge $south_east south $pin_layer_vertical [expr {$middle + $south_pin_pitch}] $south_pin_pitch
+lassign [place_south_pins [expr {$die_width / 2}]] south_x0 south_x1
 
-# The rows along the south pins are kept for their buffers and diodes and
-# the clock entry buffers, which the tree stage adds once the spine is full.
-# The blockage is soft, since those cells are fixed in it.
-set south_x0 [expr {$middle - [llength $south_west] * $south_pin_pitch - $port_cell_reach}]
-set south_x1 [expr {$middle + ([llength $south_east] + 1) * $south_pin_pitch + $port_cell_reach}]
-add_blockage $south_x0 $core_y0 $south_x1 [expr {$core_y0 + $port_band_rows * $row_height}] 1
+# The rows along the south pins, from the port cells' reach west of the row
+# to one pitch and that reach east of it, are kept for their buffers and
+# diodes and the clock entry buffers, which the tree stage adds once the
+# spine is full. The blockage is soft, since those cells are fixed in it.
+add_blockage [expr {$south_x0 - $port_cell_reach}] $core_y0 \
+    [expr {$south_x1 + $south_pin_pitch + $port_cell_reach}] [expr {$core_y0 + $port_band_rows * $row_height}] 1

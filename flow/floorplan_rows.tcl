@@ -89,12 +89,7 @@ foreach inst $macros {
 # Halos, gaps and rows
 # -----------------------------------------------------------------------------
 
-foreach inst $macros {
-    set box [$inst getBBox]
-    add_blockage \
-        [expr {double([$box xMin]) / $dbu - $macro_halo}] [expr {double([$box yMin]) / $dbu - $macro_halo}] \
-        [expr {double([$box xMax]) / $dbu + $macro_halo}] [expr {double([$box yMax]) / $dbu + $macro_halo}] 0
-}
+add_macro_halos $macros
 
 # Every route between the channel and the north band or the south ports
 # passes a gap of the rows. A density limit keeps the placer's logic from
@@ -132,15 +127,9 @@ place_stream_pins [expr {($band_y0 + $core_y1) / 2}]
 # The clk entry stands under the gap that the clock trunk and the APB take
 # north, APB and pclk west of it, resets and test east of it. Their port
 # cells stand in the band of rows under the south row.
-set south_west [concat apb_psel apb_penable apb_pwrite [bus_bits apb_paddr*] [bus_bits apb_pwdata*] \
-    [bus_bits apb_prdata*] apb_pready apb_pslverr pclk presetn]
-set south_east [concat rst_n scan_en test_mode [bus_bits scan_in*] [bus_bits scan_out*]]
 set entry_x [expr {$column_x([lindex $column_names $entry_gap]) - $inner_gap / 2}]
 set entry_x [expr {round($entry_x / $south_pin_pitch) * $south_pin_pitch}]
-place_edge clk south $pin_layer_vertical $entry_x $south_pin_pitch
-place_edge $south_west south $pin_layer_vertical \
-    [expr {$entry_x - [llength $south_west] * $south_pin_pitch}] $south_pin_pitch
-place_edge $south_east south $pin_layer_vertical [expr {$entry_x + $south_pin_pitch}] $south_pin_pitch
+place_south_pins $entry_x
 
 puts [format "floorplan: columns at %s um, gaps %.2f um inside and %.2f um at the ends" \
     [join [lmap name $column_names { format %.2f $column_x($name) }] ", "] $inner_gap $end_gap]
