@@ -314,6 +314,26 @@ release_2_2, R10       6fb3fba 17     read-back and  n/a        n/a      n/a    
                                       own checks
                                       again after
                                       the release
+release_2_3, S1        fed07db 17     synthesis,     n/a        n/a      n/a        n/a        n/a   431,201
+                                      scd-compact
+release_2_3, T1        n/a     17     global route,  +0.451     0        -0.043     3,609      n/a   n/a
+                                      every unit in
+                                      a region
+release_2_3, T2        n/a     17     tree stage,    n/a        n/a      n/a        n/a        n/a   n/a
+                                      no site for
+                                      the clk entry
+release_2_3, T3        n/a     17     global route,  +0.988     0        +0.030     1          n/a   n/a
+                                      south band
+release_2_3, T4        a75e69f 17     global route,  +0.749     0        +0.034     0          n/a   n/a
+                                      corner
+                                      corridor
+release_2_3, P1        2aefefc 17     full sign-off, +0.901     0        +0.045     0          0     601,210
+                                      record missing
+release_2_3, P2        bb2b73f 17     full sign-off  +0.901     0        +0.045     0          0     601,210
+                                      with --record,
+                                      SIGNOFF PASS
+release_2_3, A1        bb2b73f 17     P2 layout at   -0.103     n/a      n/a        0          n/a   601,210
+                                      130 MHz
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -409,6 +429,20 @@ release_2_2      clock pin load, worst,        13.24 fF 20 fF
                  scd-w16
 release_2_2      same-edge hold, worst,        0.179 ns 0.128 ns
                  scd-w16
+release_2_3, O1  scan_chains_passed,           9        9 of 9
+                 scd-compact
+release_2_3, O1  xreset_unknown_samples,       0        0
+                 scd-compact
+release_2_3, O1  idle_power_ratio_pct,         11.6     15
+                 scd-compact
+release_2_3, O1  bench runs at 8.695 ns, final 12 of 12 12 of 12
+                 netlist, scd-compact
+release_2_3, O1  clock pin load, worst,        13.19 fF 20 fF
+                 scd-compact
+release_2_3, O1  same-edge hold, worst,        0.176 ns 0.128 ns
+                 scd-compact
+release_2_3, O1  spare reach, worst,           141.9 um 150 um
+                 scd-compact
 ================ ============================= ======== ============
 
 2. CI times
