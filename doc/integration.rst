@@ -719,50 +719,49 @@ The following figures and views are estimates or rest on an assumption.
 12. Runs
 ========
 
-R1 to R11 read the layout of release 2.0, which commit 56a1d8d builds, in
-one clean clone. The commands are given below.
+R1 to R9 read the layouts of release 2.3, which commit d7fe766 builds, in
+one clean clone; R10 is the compact level's full deck, run on the working
+tree's layout with the same final DEF. The commands are given below.
 
 === =================================================== ================================
 Run Command                                             Result
 === =================================================== ================================
-R1  ``make signoff`` from a clean clone of commit       ``SIGNOFF PASS`` for scd and for
-    56a1d8d, which runs the sign-off command at         scd-130, 30 passed each, scan 9
-    115 MHz (``signoff/scd.toml``) and at 130 MHz       of 9 chains, reset 0 unknown
-    (``signoff/scd_130.toml``), the own checks, the     outputs, idle 11.7%, clock pin
-    clock pin loads, and ``make eco-base`` and ``make   loads within 20 fF, both bases
-    eco-checksum-bad`` for BASE=2.0 and BASE=1.4        checked, both moved cells
-                                                        stopped
-R2  ``signoff run signoff/scd_edgefeed.toml -D          power and ir passed
-    build=build --only power,ir -j 4``
-R3  ``make skew                                         18 rows, 6 rows of domain hold
-    SKEW_SPEF_DIR=build/signoff-full/parasitics`` and
-    ``make domain-hold``
-R4  ``make handoff``, then ``make handoff-check`` and   views written, read back 5 of
-    ``make handoff-check-bad``                          5, six SDC views and the grid
-                                                        trial included; each broken
-                                                        view fails
-R5  ``make gds``, within R1                             filled GDS written
-R6  the layout's DEF and netlist, read for pins,        n/a
-    straps, diodes and scan chains
-R7  ``make antenna-strict``                             31 rules, 0 markers
-R8  ``signoff run signoff/scd_fulldeck.toml -D          ``SIGNOFF OPEN``, drc open on
-    build=build``                                       TM2.c alone
-R9  ``signoff run signoff/scd.toml -D build=build       ``SIGNOFF PASS``, 30 passed,
-    --release`` and the same with                       at both grades
-    ``signoff/scd_130.toml``
-R10 ``make worst-paths`` with ``GRADE=130`` and         worst paths written
-    ``GRADE=115``
-R11 ``make endpoint-classes`` with ``GRADE=130`` and    0 endpoints below zero or
-    ``GRADE=115``, on sign-off's parasitics             within 0.3 ns
+R1  ``make signoff`` from a clean clone of commit       ``SIGNOFF PASS`` for scd,
+    d7fe766, which runs the sign-off command on scd     scd-130, scd-w16 and
+    at 115 MHz and 130 MHz, on scd-w16 and on           scd-compact, 30 passed each;
+    scd-compact, the own checks of the three layouts,   every own check and bad input
+    the clock pin loads and same-edge hold of each,     as it must be; the three final
+    the side-by-side run, the compact level's region    DEFs with their recorded SHA-256
+    densities, and the base checks of releases 2.0,
+    1.4, 2.2-w16 and 2.3-compact
+R2  ``signoff run CONFIG --release`` with               ``SIGNOFF PASS`` at each
+    ``signoff/scd.toml``, ``scd_130.toml``,
+    ``scd_w16.toml`` and ``scd_compact.toml``
+R3  ``make handoff``, ``handoff-check`` and             views written, read back 5 of
+    ``handoff-check-bad``                               5; each broken view fails
+R4  the same with ``LEVEL=scd-w16``                     the same, for ``scd_w16_top``
+R5  the same with ``LEVEL=scd-compact``                 the same, for the compact
+                                                        ``scd_top``
+R6  ``make antenna-strict`` on each level               31 rules, 0 markers on each GDS
+R7  ``.ci/run`` from a clean clone, empty HOME          20 passed, 0 failed
+R8  ``make compact-worst-paths`` and                    worst paths, clock slew and
+    ``compact-endpoint-classes``, at 115 MHz and with   endpoint classes written; no
+    ``GRADE=130``, and ``make compact-skew``            endpoint of clk within 0.3 ns at
+                                                        115 MHz
+R9  ``make skew SKEW_SPEF_DIR=build/signoff-full/       18 rows
+    parasitics``
+R10 ``signoff run signoff/scd_compact_fulldeck.toml     ``SIGNOFF OPEN``, drc open on
+    --record``                                          TM2.c alone
 === =================================================== ================================
 
 The figures of R1 also stand in *Sea-Clutter Decorrelator (scd)*, sections
-1 and 2. The record check of R1 compares the figures with those recorded for
-this layout and passed on all of them at both grades.
+1 and 2, and in the run record of release 2.3. The record check of R1
+compares each level's figures with those recorded for its layout and
+passed at every level.
 
-The following were not run or not checked: a DRC of the trial grid of R4,
-which stands for one strap pattern only, the chip's own grid and clock
-trees, and the halo and pin access at a chip top.
+The following were not run or not checked: a DRC of the trial grid of the
+hand-off read-back, which stands for one strap pattern only, the chip's own
+grid and clock trees, and the halo and pin access at a chip top.
 
 13. Derivative scd-w16
 ======================

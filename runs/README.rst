@@ -327,13 +327,32 @@ release_2_3, T3        n/a     17     global route,  +0.988     0        +0.030 
 release_2_3, T4        a75e69f 17     global route,  +0.749     0        +0.034     0          n/a   n/a
                                       corner
                                       corridor
-release_2_3, P1        2aefefc 17     full sign-off, +0.901     0        +0.045     0          0     601,210
+release_2_3, P1        2aefefc 17     full sign-off, +0.901     0        +0.045     0          0     601,207
                                       record missing
-release_2_3, P2        bb2b73f 17     full sign-off  +0.901     0        +0.045     0          0     601,210
+release_2_3, P2        bb2b73f 17     full sign-off  +0.901     0        +0.045     0          0     601,207
                                       with --record,
                                       SIGNOFF PASS
-release_2_3, A1        bb2b73f 17     P2 layout at   -0.103     n/a      n/a        0          n/a   601,210
+release_2_3, A1        bb2b73f 17     P2 layout at   -0.103     n/a      n/a        0          n/a   601,207
                                       130 MHz
+release_2_3, R1        d7fe766 17     full sign-off, +0.512     0        +0.053     0          0     602,305
+                                      scd and        (130 MHz)
+                                      scd-130 from a
+                                      clean clone
+release_2_3, R1        d7fe766 17     full sign-off, +0.851     0        +0.049     0          0     583,647
+                                      scd-w16, same
+                                      clone
+release_2_3, R1        d7fe766 17     full sign-off, +0.901     0        +0.045     0          0     601,207
+                                      scd-compact,
+                                      same clone
+release_2_3, R2        d7fe766 17     --release run  +0.512,    0        +0.053,    0          0     602,305,
+                                      at all four    +0.851,             +0.049,                     583,647,
+                                                     +0.901              +0.045                      601,207
+release_2_3, R6        d7fe766 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
+                                      on the three
+                                      GDS
+release_2_3, R10       5c1c72c 17     scd-compact    +0.901     0        +0.045     0          TM2.c 601,207
+                                      with extra and                                           only
+                                      density rules
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their

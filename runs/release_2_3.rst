@@ -2,9 +2,9 @@
 .. release_2_3.rst : release 2.3, scd in the compact outline
 .. ============================================================================
 
-=================================================
+===================================================
 Run record: release 2.3, scd in the compact outline
-=================================================
+===================================================
 
 1. Release
 ==========
@@ -38,7 +38,7 @@ LEVEL=scd-compact synth``, commit fed07db, ``STAT_COUNT`` 17): 23,288 cells,
 22,062 of them logic, 1,205 buffers and 11 ties, and 431,201 um2 of cells at
 the floorplan, scd's figures, since the netlist is scd's. Section 7.1's rule
 at 60% gives a core of 2,200.80 by 1,466.64 um (60.03%) and a die of
-2,234.40 by 1,489.32 um, 3,327,782 um2 against the limit of 3,360,000 um2
+2,234.40 by 1,489.32 um, 3,327,737 um2 against the limit of 3,360,000 um2
 (R51). The floorplan log lists the area of each unit, from which the
 regions were sized. The main units are given below.
 
@@ -151,7 +151,7 @@ row for the level yet::
           error run: runs/signoff.csv has no row for scd-compact: run once with --record, and commit it
   SIGNOFF FAIL scd-compact (not signed off): 29 passed; failed: record
 
-The figures were setup +0.901 ns, hold +0.045 ns, cell area 601,210 um2,
+The figures were setup +0.901 ns, hold +0.045 ns, cell area 601,207 um2,
 workload power 47.55 mW, wire length 2,493,300 um and drop 0.084% on VDD and
 0.058% on VSS.
 
@@ -217,3 +217,134 @@ wire, its longest leg 659 um.
 
 The table below sets scd's figures of the release run against the compact
 level's, both at 115 MHz.
+
+================================ =============================== ===============================
+Figure                           scd                             scd-compact
+================================ =============================== ===============================
+Die                              2,376.00 x 1,583.82 um,         2,234.40 x 1,489.32 um,
+                                 3,763,156 um2                   3,327,737 um2
+Cell area                        602,305 um2                     601,207 um2
+Workload power, typical          47.21 mW                        47.55 mW
+Idle ratio at 115 MHz            11.8%                           11.6%
+Setup WNS at 115 MHz, slow       +1.515 ns, a map read           +0.901 ns, a combiner read
+Map reads, worst to best         +1.515 to +1.674 ns             +1.071 to +1.648 ns
+Combiner reads                   +1.534 ns                       +0.900 and +0.913 ns
+vid_in_ready                     +1.553 ns (worst port path)     +0.925 ns
+Hold WNS, fast                   +0.053 ns                       +0.045 ns
+Global route                     0 overflow, busiest 50 um tile  0 overflow, busiest 50 um tile
+                                 77%                             72%
+Wire length                      2,576,978 um                    2,493,300 um
+Static drop, VDD and VSS         0.084% and 0.066%               0.084% and 0.058%
+================================ =============================== ===============================
+
+The compact level's die is 11.6% smaller, with the same cells, about the
+same power and 3% less wire. It gives up about 0.6 ns of setup at the
+reads: the combiner's banks stand 830 um apart across the spine, and the
+worst map read, from u_map_c2_b1, keeps +1.071 ns against scd's +1.515 ns.
+The read slacks are from ``make endpoint-classes GRADE=115`` and ``make
+compact-endpoint-classes`` on each level's sign-off parasitics of R1; the
+global-route figures from each level's ``9_groute`` stage of R1 read by
+``scripts/congestion_map.py``; the rest from R1's sign-off reports and own
+checks.
+
+6. Release runs
+===============
+
+Release 2.3 is commit d7fe766. The runs below were made from a clean clone
+of it, with the build folder under ``/var/cache`` and the lock beside the
+clone, while other runs used the machine. The compact level's full deck
+(R10) ran on the layout of the working tree, whose final DEF has the same
+SHA-256 as the release's. Before d7fe766, the last change to the flow's
+inputs moved the halo blockages and the south pin row of the three macro
+plans into two procedures of the floorplan script; a rebuild of the three
+levels in a copy of the tree gave the same three final DEFs, and R1 checks
+them again.
+
+=== =================================================== ==================================
+Run Command                                             Result
+=== =================================================== ==================================
+R1  ``make signoff``                                    ``SIGNOFF PASS`` for scd, scd-130,
+                                                        scd-w16 and scd-compact, 30 passed
+                                                        each; every own check passed and
+                                                        every bad input failed; 4,921 s
+R2  ``signoff run CONFIG --release`` with               ``SIGNOFF PASS`` at each, 30
+    ``signoff/scd.toml``, ``scd_130.toml``,             passed; 908, 915, 977 and 820 s
+    ``scd_w16.toml`` and ``scd_compact.toml``
+R3  ``make handoff``, ``handoff-check`` and             17 views, read back 5 of 5;
+    ``handoff-check-bad``                               every broken view fails; 306 s
+R4  the same with ``LEVEL=scd-w16``                     14 views, read back 5 of 5;
+                                                        every broken view fails; 141 s
+R5  the same with ``LEVEL=scd-compact``                 14 views, read back 5 of 5;
+                                                        every broken view fails; 244 s
+R6  ``make antenna-strict``, ``w16-antenna-strict``     31 rules, 0 markers on each;
+    and ``compact-antenna-strict``                      974, 974 and 816 s
+R7  ``.ci/run`` from a clean clone, empty HOME          20 passed, 0 failed, 708 s
+R8  ``make compact-worst-paths``,                       the same figures as A1 and
+    ``compact-endpoint-classes`` (115 MHz and           section 5; region densities as at
+    ``GRADE=130``), ``compact-skew`` and                global route
+    ``compact-region-report REPORT_STAGE=final``
+R9  ``make skew SKEW_SPEF_DIR=build/signoff-full/       18 rows
+    parasitics``
+R10 ``signoff run signoff/scd_compact_fulldeck.toml     ``SIGNOFF OPEN``, drc open on
+    --record``                                          TM2.c alone; 1,770 s, 1,761 s of
+                                                        it the deck
+=== =================================================== ==================================
+
+The closing lines of R1's four sign-off runs and of the checks that follow
+them are given below.
+
+::
+
+  SIGNOFF PASS scd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS scd-130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS scd-w16: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  SIGNOFF PASS scd-compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  fast     clk  to pclk  4697 to   411 registers, worst hold   0.155 ns at u_apb.sweep_copy[10]$_DFF_PP0_/D ok
+  domain-hold-bad: a least margin of 1 ns fails, as it must
+  eco: build/flow/final.def has the SHA-256 recorded at release 2.0
+  eco: build/base_1_4/build/flow/final.def has the SHA-256 recorded at release 1.4
+  eco: build/w16/flow/final.def has the SHA-256 recorded at release 2.2-w16
+  check_idle_power: PASS, idle power is 11.6% of full load
+  check_bench_netlist: PASS, 12 of 12 runs at clk 8.695 ns
+  fast     clk  to pclk  4697 to   411 registers, worst hold   0.176 ns at u_apb.u_pending_sync.first_stage$_DFF_PP0_/D ok
+  region-report-bad: limits of 10% stop the report, as it must
+  eco: build/compact/flow/final.def has the SHA-256 recorded at release 2.3-compact
+
+Every figure of R1 equals the run that it repeats: scd's and scd-130's
+those of releases 2.0 to 2.2 (power 47.21 and 53.17 mW, setup +1.515 and
++0.512 ns, hold +0.053 ns), scd-w16's those of release 2.2 (power
+51.69 mW, setup +0.851 ns, hold +0.049 ns) and scd-compact's those of P2
+(power 47.55 mW, setup +0.901 ns, hold +0.045 ns). The record check
+compared each with ``runs/signoff.csv`` and passed at each level. The
+same-edge hold is now judged on every layout: 0.155 ns on scd, 0.179 ns on
+scd-w16 and 0.176 ns on scd-compact at worst, each at the fast corner.
+
+R10's only open item is TopMetal2's global density, as on the other
+levels::
+
+  OPEN  drc          3 of 4 items passed, 1761 s
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1117.20, 744.66) in scd_top
+  SIGNOFF OPEN scd-compact-fulldeck (not signed off): 28 passed; open: drc
+
+7. Not run or open
+==================
+
+* The compact level is offered at 115 MHz only; at 130 MHz its combiner
+  reads and vid_in_ready fail (A1), which is an analysis and not a target.
+* Only the intake and the output stage are held in regions through global
+  placement. The planned arrangement with every unit in its region failed
+  (T1) and was not tried again with other boxes or limits, so the spine's
+  arrangement is the placer's.
+* T1 to T3 ran on the working tree before commit a75e69f, with the settings
+  that the table of section 2.2 gives, and are not kept as commits.
+* The compact level has the metal-only base check of its release and no
+  sign-off configuration of its own for a metal-only change; neither has
+  scd-w16.
+* The full deck of the compact level (R10) ran on the working tree's layout
+  with the release's final DEF, not in the release clone.
+* The mean y of the unit groups in section 2.2 comes from a one-off awk
+  command over the final DEF, which the repository does not keep.
+* The sign-off command's rtl check left 650 of 18,634 compare points of the
+  compact level on 20,000 random cycles in R1, as for scd; the netlist
+  read-back of R5 proves the routed netlist equal to the RTL with
+  ``scan_en`` held at 0.
