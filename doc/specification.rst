@@ -1220,8 +1220,8 @@ The map read cycle is scd's (section 8.1): each pair's read register stands
 in its channel at the pins. The combiner read register takes both banks'
 DOUT in every bit, and the banks stand about 830 um apart across the spine,
 so the farthest leg of that read is about 1.1 mm of wire, buffered in the
-strips at the pins. The budget is given below, with the lead of 0.70 ns of
-each macro's clock over its own read registers (section 7.3).
+strips at the pins. The budget is given below, with each macro's clock
+0.70 ns ahead of its own read registers (section 7.3).
 
 =================================================== =========== ===========
 Item                                                115 MHz     130 MHz
@@ -1235,8 +1235,8 @@ Margin with a 0.70 ns lead, derated on both         about +0.65 about -0.35
 branches
 =================================================== =========== ===========
 
-The combiner read therefore closes at 115 MHz with the lead and not at
-130 MHz, so the level is offered at 115 MHz only. Its flow reads the 115 MHz
+The combiner read therefore closes at 115 MHz with that clock lead and not
+at 130 MHz, so the level is offered at 115 MHz only. Its flow reads the 115 MHz
 grade file, and its routed repair keeps 0.30 ns of setup slack, as scd's.
 
 13.5 Power and drop
