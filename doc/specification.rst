@@ -1178,8 +1178,9 @@ logic out of the four channel mouths, and a soft blockage of four rows
 along the south pins keeps room for their buffers and diodes and for both
 clock entry buffers. Three blockages limit the cell density to 20%, each
 80 um wide: one in front of the carrier 1 and one in front of the carrier 3
-channel mouth, 40 um beyond the channel at each side, through which the map
-engine reaches those channels past the integrator, and one at the corner
+channel mouth, 40 um beyond the channel at each side, which keep tracks for
+the routes into those channels in the crowded middle of the spine, and one
+at the corner
 where the west strip meets the spine, from 40 um below the strip to four
 rows below the core's edge, through which the intake's outputs leave the
 strip.
