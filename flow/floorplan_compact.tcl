@@ -143,17 +143,17 @@ if {[llength $over]} {
 # Pins
 # -----------------------------------------------------------------------------
 
-# The video pins stand within the height of the north strips, whose rows
-# hold their port cells
-set strip_y0 [expr {$comb_y + $macro_height + $macro_halo}]
+# The video pins stand within the height of the north strips' rows, above
+# the combiner banks' halos, which hold their port cells
+set rows_y0 [expr {$strip_y0 + $macro_halo}]
 set video_span [expr {[llength [get_ports vid_in_*]] * $side_pin_pitch}]
-if {$video_span > $core_y1 - $strip_y0} {
+if {$video_span > $core_y1 - $rows_y0} {
     error [format "floorplan: the video pins take %.2f um, and the north strips have %.2f um of rows" \
-        $video_span [expr {$core_y1 - $strip_y0}]]
+        $video_span [expr {$core_y1 - $rows_y0}]]
 }
-place_stream_pins [expr {($strip_y0 + $core_y1) / 2}]
+place_stream_pins [expr {($rows_y0 + $core_y1) / 2}]
 puts [format "floorplan: north strips %.2f um of rows, video pins every %.2f um" \
-    [expr {$core_y1 - $strip_y0}] $side_pin_pitch]
+    [expr {$core_y1 - $rows_y0}] $side_pin_pitch]
 
 # APB and pclk west of the clock entry, resets and test east of it, about
 # the middle of the south edge under the spine

@@ -71,6 +71,22 @@ proc read_regions {path} {
     return $regions
 }
 
+# Area in um2 of the rows whose middle lies in a box, within the box
+proc rows_area {block box} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $box x0 y0 x1 y1
+    set area 0.0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set middle [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
+        set width [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+        if {$middle >= $y0 && $middle < $y1 && $width > 0} {
+            set area [expr {$area + double($width) * [$row_box dy] / $dbu / $dbu}]
+        }
+    }
+    return $area
+}
+
 # Cell area of each region by unit against the rows in it, with the density
 # limit; placed cells count by their centres. Returns the regions over their
 # limit.
@@ -78,22 +94,8 @@ proc report_regions {block regions units} {
     set dbu [$block getDbUnitsPerMicron]
     foreach region $regions {
         lassign $region name box limit planned
-        set rows($name) 0.0
+        set rows($name) [rows_area $block $box]
         set used($name) [dict create]
-    }
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        foreach region $regions {
-            lassign $region name box
-            lassign $box x0 y0 x1 y1
-            set middle [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
-            if {$middle >= $y0 && $middle < $y1} {
-                set width [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
-                if {$width > 0} {
-                    set rows($name) [expr {$rows($name) + double($width) * [$row_box dy] / $dbu / $dbu}]
-                }
-            }
-        }
     }
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -159,16 +161,7 @@ proc plan_regions {block regions units growth} {
     puts [format "%-12s %9s %9s %8s %6s  %s" region "rows um2" "unit um2" planned limit units]
     foreach region $regions {
         lassign $region name box limit planned
-        lassign $box x0 y0 x1 y1
-        set rows 0.0
-        foreach row [$block getRows] {
-            set row_box [$row getBBox]
-            set middle [expr {([$row_box yMin] + [$row_box yMax]) / 2}]
-            set width [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
-            if {$middle >= $y0 && $middle < $y1 && $width > 0} {
-                set rows [expr {$rows + double($width) * [$row_box dy] / $dbu / $dbu}]
-            }
-        }
+        set rows [rows_area $block $box]
         set unit_area 0.0
         foreach unit $planned {
             if {[dict exists $area $unit]} {
@@ -197,7 +190,6 @@ proc create_unit_regions {block regions units} {
         set db_region [odb::dbRegion_create $block $name]
         odb::dbBox_create $db_region {*}$box
         lappend made $db_region
-        set members($name) 0
         foreach unit $planned {
             set member_region($unit) $db_region
         }
