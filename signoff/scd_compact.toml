@@ -14,7 +14,7 @@ name    = "scd-compact"
 extra_rules = false
 
 # -----------------------------------------------------------------------------
-# Area and power (specification, section 8.3)
+# Area and power (specification, sections 8.3 and 13.5)
 # -----------------------------------------------------------------------------
 
 # scd's goals: the same netlist at 115 MHz in a smaller outline

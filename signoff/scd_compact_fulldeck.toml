@@ -5,7 +5,7 @@
 include = ["signoff/scd_compact.limits.toml", "signoff/scd.common.toml", "signoff/scd.modes.toml", "signoff/scd_compact.base.toml", "signoff/scd_compact.feed.toml"]
 name    = "scd-compact-fulldeck"
 
-# The extra rules take over an hour on a die of this size
+# The extra rules took about half an hour on this die, on one core each
 patience = 4
 
 # -----------------------------------------------------------------------------
