@@ -353,6 +353,11 @@ release_2_3, R6        d7fe766 17     stricter deck  n/a        n/a      n/a    
 release_2_3, R10       5c1c72c 17     scd-compact    +0.901     0        +0.045     0          TM2.c 601,207
                                       with extra and                                           only
                                       density rules
+release_2_3, V1        c3bfc85 17     the three      n/a        n/a      n/a        n/a        n/a   n/a
+                                      levels rebuilt
+                                      to the final
+                                      DEF, same
+                                      SHA-256s
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their

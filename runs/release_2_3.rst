@@ -326,6 +326,16 @@ levels::
           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1117.20, 744.66) in scd_top
   SIGNOFF OPEN scd-compact-fulldeck (not signed off): 28 passed; open: drc
 
+The commits after d7fe766 change documents, records and sign-off comments,
+and in commit c3bfc85 two inputs of the flow, ``flow/regions.tcl`` and
+``flow/floorplan_compact.tcl``, with no change of function: the rows of a
+box are measured by one procedure for the plan and the report, an unused
+variable is taken out, and the strips' first row has a name of its own.
+In run V1 the three levels rebuilt from that tree in a copy gave the final DEFs
+c2171d33..., f6d952f7... and 316db5e9... again, and ``make
+compact-region-report`` and ``compact-region-report-bad`` at 9_groute gave
+the figures of section 2.2. The release runs were not repeated on it.
+
 7. Not run or open
 ==================
 
