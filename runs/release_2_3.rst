@@ -39,13 +39,14 @@ LEVEL=scd-compact synth``, commit fed07db, ``STAT_COUNT`` 17): 23,288 cells,
 the floorplan, scd's figures, since the netlist is scd's. Section 7.1's rule
 at 60% gives a core of 2,200.80 by 1,466.64 um (60.03%) and a die of
 2,234.40 by 1,489.32 um, 3,327,737 um2 against the limit of 3,360,000 um2
-(R51). The floorplan log lists the area of each unit, from which the
-regions were sized. The main units are given below.
+(R51). The floorplan log lists the area of each unit (from commit bb2b73f
+on), from which the regions were sized; the stream buffers of u_integ are
+counted apart. The main units are given below.
 
 =========================== ============ =========================================
 Unit                        um2          Region planned
 =========================== ============ =========================================
-u_integ, less its buffers   251,060      spine (the integrator)
+u_integ, less its streams   251,060      spine (the integrator)
 u_apb                       51,669       south spine
 u_map, less its channels    37,346       south spine
 u_intake                    17,895       west strip
