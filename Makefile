@@ -61,17 +61,16 @@ LEVEL_DIR     := $(BUILD)/compact
 FLOW_SETTINGS := flow/config.tcl flow/scd_compact_config.tcl
 FLOORPLAN_PLAN := flow/floorplan_compact.tcl
 SYNTH_GRADE   := 130
-LAYOUT_GRADE  := 115
-GRADES        := 115
-CONFIGS       := signoff/scd_compact.toml
-CI_FLOW_SDC   := 115:scd_flow 115:scd_func 115:scd_shift 115:scd_capture
+GRADES        := 115 130
+CONFIGS       := signoff/scd_compact.toml signoff/scd_compact_130.toml
+CI_FLOW_SDC   := 130:scd_flow 115:scd_func 115:scd_shift 115:scd_capture 130:scd_func 130:scd_shift 130:scd_capture
 LOWER_MACRO   := u_map_c0_b0
 LISTED_CASE   := listed_macro
 DOC_PICTURE   := doc/layout_compact.png
 # The floorplan check must fail on each level at the other levels' target
 OTHER_UTILIZATION := 0.53
-HANDOFF_GRADES := 115
-HANDOFF_SDC_COUNT := 3
+HANDOFF_GRADES := 115 130
+HANDOFF_SDC_COUNT := 6
 HANDOFF_SIGNOFF = $(SIGNOFF_COMPACT_OUT)
 FEED_FILE     ?= signoff/scd_compact.feed.toml
 export FLOW_CONFIG := flow/scd_compact_config.tcl
@@ -79,8 +78,7 @@ else
 $(error LEVEL is scd, scd-w16 or scd-compact, not $(LEVEL))
 endif
 
-# The grade that the level's layout is built for; the compact level is
-# synthesized as scd is and laid out for 115 MHz
+# The grade that the level's layout is built for
 LAYOUT_GRADE  ?= $(SYNTH_GRADE)
 
 TECH_DIR    := $(LEVEL_DIR)/tech
@@ -308,6 +306,7 @@ SIGNOFF_OUT     ?= $(BUILD)/signoff-full
 SIGNOFF_130_OUT ?= $(BUILD)/signoff-130
 SIGNOFF_W16_OUT ?= $(BUILD)/w16/signoff-full
 SIGNOFF_COMPACT_OUT ?= $(BUILD)/compact/signoff-full
+SIGNOFF_COMPACT_130_OUT ?= $(BUILD)/compact/signoff-130
 
 # Any target on the derivative: make w16-TARGET is make LEVEL=scd-w16 TARGET
 W16 := $(MAKE) --no-print-directory LEVEL=scd-w16
@@ -321,8 +320,8 @@ COMPACT := $(MAKE) --no-print-directory LEVEL=scd-compact
 compact-%:
 	@$(COMPACT) $*
 
-# The three layouts to GDS, then the sign-off command on scd at both grades
-# and on scd-w16 and scd-compact at 115 MHz, the project's own checks, which
+# The three layouts to GDS, then the sign-off command on scd and scd-compact
+# at both grades and on scd-w16 at 115 MHz, the project's own checks, which
 # run even when sign-off fails, and the checksums that the next metal-only
 # changes start from
 signoff: final gds
@@ -333,6 +332,7 @@ signoff: final gds
 	signoff run signoff/scd_130.toml -D build=$(BUILD) --out $(SIGNOFF_130_OUT) || status=1; \
 	signoff run signoff/scd_w16.toml -D build=$(BUILD) --out $(SIGNOFF_W16_OUT) || status=1; \
 	signoff run signoff/scd_compact.toml -D build=$(BUILD) --out $(SIGNOFF_COMPACT_OUT) || status=1; \
+	signoff run signoff/scd_compact_130.toml -D build=$(BUILD) --out $(SIGNOFF_COMPACT_130_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) bench-130 bench-130-bad check-bench-netlist-bad || status=1; \
 	$(MAKE) pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \

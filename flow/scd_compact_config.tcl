@@ -8,9 +8,9 @@ source flow/config.tcl
 # Run
 # -----------------------------------------------------------------------------
 
-# The compact level is offered at 115 MHz only; GRADE=130 times it once at
-# the 130 MHz grade as an analysis
-set grade             [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 115}]
+# The compact layout is built for the 130 MHz grade and signed off at both,
+# as scd's; a report at the 115 MHz grade takes GRADE=115
+set grade             [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 130}]
 set grade_sdc         constraints/scd_grade_$grade.sdc
 
 # -----------------------------------------------------------------------------
@@ -49,3 +49,12 @@ set region_plan(west_strip)  {50 intake}
 set region_plan(east_strip)  {50 integ.vid_out}
 set region_plan(west_column) {40}
 set region_plan(east_column) {40}
+
+# -----------------------------------------------------------------------------
+# Repair after the tree
+# -----------------------------------------------------------------------------
+
+# Setup slack that the repair on extracted wires keeps at the slow corner at
+# 130 MHz, as for scd: routing must leave no path within 0.3 ns of failing,
+# and the SRAM reads, which no cell change moves, are the worst paths
+set routed_setup_margin 0.30
