@@ -58,3 +58,15 @@ set region_plan(east_column) {40}
 # 130 MHz, as for scd: routing must leave no path within 0.3 ns of failing,
 # and the SRAM reads, which no cell change moves, are the worst paths
 set routed_setup_margin 0.30
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+set macro_branch      columns
+set macro_root_cell   sg13g2_buf_16
+set macro_repeater_cell sg13g2_buf_16
+set macro_repeater_pitch 400.0
+set macro_leaf_cell   sg13g2_buf_8
+set macro_branch_offset 20.0
+set macro_leaf_reach  100.0
