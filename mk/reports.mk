@@ -178,3 +178,34 @@ region-report-bad: $(FLOW_DIR)/$(REPORT_STAGE).odb scripts/region_report.tcl flo
 	@grep -E "region_report: .* over the density limit" $(FLOW_DIR)/reports/regions_bad.log \
 	    || { echo "region-report-bad: failed for another reason"; exit 1; }
 	@echo "region-report-bad: limits of 10% stop the report, as it must"
+
+.PHONY: unit-places unit-places-bad
+
+# Cell count, area, mean place and middle 80% of each unit group, the units
+# as flow/regions.tcl labels them, at REPORT_STAGE; a group without cells
+# stops it
+UNIT_PLACES   = $(WORST_DIR)/unit_places_$(REPORT_STAGE).txt
+UNIT_BAD_RULE ?= nothing map {^u_map\.e9_} {}
+
+unit-places: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/unit_places.tcl flow/regions.tcl
+	@mkdir -p $(WORST_DIR)
+	@rm -f $(UNIT_PLACES) $(UNIT_PLACES).new
+	@start=$$(date +%s); \
+	FLOW_DIR=$(REPORT_FLOW_DIR) STAGE=$(REPORT_STAGE) OUT=$(UNIT_PLACES).new $(PNR_RUN) scripts/unit_places.tcl \
+	    > $(WORST_DIR)/unit_places_$(REPORT_STAGE).log 2>&1 \
+	    || { grep -E "^Error" $(WORST_DIR)/unit_places_$(REPORT_STAGE).log; rm -f $(UNIT_PLACES).new; exit 1; }; \
+	echo "unit-places: took $$(( $$(date +%s) - start )) s"
+	@mv $(UNIT_PLACES).new $(UNIT_PLACES)
+	cat $(UNIT_PLACES)
+
+# A rule ahead of the others that no cell fits must stop the report
+unit-places-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/unit_places.tcl flow/regions.tcl
+	@mkdir -p $(WORST_DIR)
+	@rm -f $(WORST_DIR)/unit_places_bad.txt
+	@if FLOW_DIR=$(REPORT_FLOW_DIR) STAGE=$(REPORT_STAGE) OUT=$(WORST_DIR)/unit_places_bad.txt \
+	        EXTRA_GROUP='$(UNIT_BAD_RULE)' $(PNR_RUN) scripts/unit_places.tcl > $(WORST_DIR)/unit_places_bad.log 2>&1; then \
+	    echo "unit-places-bad: a group that no cell fits passed"; exit 1; \
+	fi
+	@grep -E "^Error: .*unit_places: no cells in group $(firstword $(UNIT_BAD_RULE))" $(WORST_DIR)/unit_places_bad.log \
+	    || { echo "unit-places-bad: failed for another reason"; tail -3 $(WORST_DIR)/unit_places_bad.log; exit 1; }
+	@echo "unit-places-bad: a group that no cell fits stops the report, as it must"
