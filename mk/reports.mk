@@ -43,8 +43,10 @@ worst-paths: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/worst_paths.tcl
 .PHONY: endpoint-classes endpoint-classes-bad
 
 # clk's setup endpoints at the slow corner by class of the pipeline, with the
-# worst read of each SRAM and its clock lead, the ready and valid port paths,
-# and the ten worst endpoints; an endpoint that no rule classes stops it
+# worst read of each SRAM, its clock lead and the worst setup at its port-A
+# and port-B inputs, the ready and valid port paths, and the ten worst
+# endpoints; then hold at the SRAM inputs at the fast corner. An endpoint that
+# no rule classes stops it.
 CLASS_NAME     = endpoint_classes_$(REPORT_STAGE)_$(GRADE)
 CLASS_REPORT   = $(WORST_DIR)/$(CLASS_NAME).txt
 CLASS_BAD_RULE ?= intake
@@ -56,6 +58,13 @@ FLOW_DIR=$(REPORT_FLOW_DIR) GRADE=$(GRADE) STAGE=$(REPORT_STAGE) CORNER=slow WOR
     $(PNR_RUN) scripts/worst_paths.tcl > $(2) 2>&1
 endef
 
+# One session at the fast corner: $(call sram_hold_session,OUT,LOG,SRAM INPUTS)
+define sram_hold_session
+FLOW_DIR=$(REPORT_FLOW_DIR) GRADE=$(GRADE) STAGE=$(REPORT_STAGE) CORNER=fast WORST_TABLES=sram_hold \
+    SPEF=$(call report_spef,fast_1p32V_m40C) SRAM_INPUTS="$(3)" OUT=$(1) \
+    $(PNR_RUN) scripts/worst_paths.tcl > $(2) 2>&1
+endef
+
 endpoint-classes: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/worst_paths.tcl
 	@mkdir -p $(WORST_DIR)
 	@rm -f $(CLASS_REPORT) $(CLASS_REPORT).new
@@ -63,7 +72,11 @@ endpoint-classes: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/worst_paths.tcl
 	@start=$$(date +%s); \
 	$(call class_session,$(CLASS_REPORT).new,$(WORST_DIR)/$(CLASS_NAME).log,) \
 	    || { grep -E "^(Error|worst_paths)" $(WORST_DIR)/$(CLASS_NAME).log; rm -f $(CLASS_REPORT).new; exit 1; }; \
-	echo "endpoint-classes: took $$(( $$(date +%s) - start )) s"
+	echo "endpoint-classes: slow took $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); \
+	$(call sram_hold_session,$(CLASS_REPORT).new,$(WORST_DIR)/$(CLASS_NAME)_fast.log,) \
+	    || { grep -E "^(Error|worst_paths)" $(WORST_DIR)/$(CLASS_NAME)_fast.log; rm -f $(CLASS_REPORT).new; exit 1; }; \
+	echo "endpoint-classes: fast took $$(( $$(date +%s) - start )) s"
 	@mv $(CLASS_REPORT).new $(CLASS_REPORT)
 	cat $(CLASS_REPORT)
 
@@ -79,6 +92,30 @@ endpoint-classes-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/worst_paths
 	    || { echo "endpoint-classes-bad: failed for another reason"; tail -3 $(WORST_DIR)/$(CLASS_NAME)_bad.log; exit 1; }
 	@grep -m 3 "unclassed endpoint" $(WORST_DIR)/$(CLASS_NAME)_bad.log
 	@echo "endpoint-classes-bad: without rule $(CLASS_BAD_RULE) the report stops on unclassed endpoints, as it must"
+
+.PHONY: sram-inputs-bad
+
+# The SRAM tables must stop on inputs that no path reaches, at the slow
+# corner, and on a name that is no input pin, at the fast corner
+SRAM_UNTIMED_INPUT ?= DLY
+SRAM_NOT_INPUT     ?= DOUT
+
+sram-inputs-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/worst_paths.tcl
+	@mkdir -p $(WORST_DIR)
+	@rm -f $(WORST_DIR)/sram_inputs_bad.txt
+	@if FLOW_DIR=$(REPORT_FLOW_DIR) GRADE=$(GRADE) STAGE=$(REPORT_STAGE) CORNER=slow WORST_TABLES=classes \
+	        SPEF=$(call report_spef,slow_1p08V_125C) SRAM_INPUTS="$(SRAM_UNTIMED_INPUT)" OUT=$(WORST_DIR)/sram_inputs_bad.txt \
+	        $(PNR_RUN) scripts/worst_paths.tcl > $(WORST_DIR)/sram_inputs_bad_slow.log 2>&1; then \
+	    echo "sram-inputs-bad: port inputs $(SRAM_UNTIMED_INPUT) passed"; exit 1; \
+	fi
+	@grep -E "^Error: .*no max path to the port-A inputs" $(WORST_DIR)/sram_inputs_bad_slow.log \
+	    || { echo "sram-inputs-bad: slow failed for another reason"; tail -3 $(WORST_DIR)/sram_inputs_bad_slow.log; exit 1; }
+	@if $(call sram_hold_session,$(WORST_DIR)/sram_inputs_bad.txt,$(WORST_DIR)/sram_inputs_bad_fast.log,$(SRAM_NOT_INPUT)); then \
+	    echo "sram-inputs-bad: port inputs $(SRAM_NOT_INPUT) passed"; exit 1; \
+	fi
+	@grep -E "^Error: .*A_$(SRAM_NOT_INPUT) is no input pin" $(WORST_DIR)/sram_inputs_bad_fast.log \
+	    || { echo "sram-inputs-bad: fast failed for another reason"; tail -3 $(WORST_DIR)/sram_inputs_bad_fast.log; exit 1; }
+	@echo "sram-inputs-bad: inputs that no path reaches and a name that is no input stop the SRAM tables, as they must"
 
 .PHONY: macro-hold
 

@@ -8,11 +8,12 @@
 #   CORNER=slow STAGE=9_groute OUT=FILE worst_paths.tcl
 # Appends the corner's tables to OUT: setup and clock slew at slow, clock slew
 # at typical, hold at fast, or the tables that WORST_TABLES names (setup,
-# slew, hold, classes). The final layout is timed in mode func and a stage
-# under the flow's constraints, unless REPORT_SDC names others; GRADE picks
-# the grade file read first (flow/config.tcl). CLASS_DROP leaves the classing
-# rule of that name out, so that its endpoints stay unclassed and the classes
-# table stops.
+# slew, hold, classes, sram_hold). The final layout is timed in mode func and
+# a stage under the flow's constraints, unless REPORT_SDC names others; GRADE
+# picks the grade file read first (flow/config.tcl). CLASS_DROP leaves the
+# classing rule of that name out, so that its endpoints stay unclassed and the
+# classes table stops. SRAM_INPUTS names the SRAM port inputs that the SRAM
+# tables time, without their port letter.
 
 source flow/common.tcl
 
@@ -32,7 +33,7 @@ switch $corner {
 }
 set tables [env_or WORST_TABLES $tables]
 foreach table $tables {
-    if {$table ni {setup slew hold classes}} {
+    if {$table ni {setup slew hold classes sram_hold}} {
         error "worst_paths: no table $table"
     }
 }
@@ -526,6 +527,45 @@ proc fmt_ns {value} {
     return [format %.3f $value]
 }
 
+# The inputs of a port that the macro's Liberty checks against the port's
+# clock: address, enables, bit mask and data. The DLY pins have no check, and
+# the BIST pins are checked against their own clocks.
+set sram_inputs [env_or SRAM_INPUTS {ADDR MEN REN WEN BM DIN}]
+
+proc port_inputs {macro port} {
+    set by_name [dict create]
+    foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+        dict lappend by_name [regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] {}] $pin
+    }
+    set pins {}
+    foreach name $::sram_inputs {
+        if {![dict exists $by_name ${port}_$name]} {
+            error "worst_paths: ${port}_$name is no input pin of $macro"
+        }
+        lappend pins {*}[dict get $by_name ${port}_$name]
+    }
+    return $pins
+}
+
+# Worst path of DELAY (max or min) to a port's inputs: slack, pin, and how
+# many of the inputs a path reaches
+proc worst_input_path {macro port delay} {
+    set pins [port_inputs $macro $port]
+    set paths [find_timing_paths -path_delay $delay -to $pins -sort_by_slack -group_path_count [llength $pins] \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {[llength $paths] == 0} {
+        error "worst_paths: no $delay path to the port-$port inputs of $macro ([join $::sram_inputs {, }])"
+    }
+    set reached [lsort -unique [lmap path $paths { get_full_name [get_property $path endpoint] }]]
+    set path [lindex $paths 0]
+    return [list [get_property $path slack] [regsub {^.*/} [get_full_name [get_property $path endpoint]] {}] \
+        [llength $reached] [llength $pins]]
+}
+
+proc sram_names {} {
+    return [lsort -dictionary [lmap cell [get_cells -hier -filter "ref_name == $::macro_cell"] { get_full_name $cell }]]
+}
+
 if {"classes" in $tables} {
     set dropped [env_or CLASS_DROP ""]
     if {$dropped ne ""} {
@@ -664,8 +704,7 @@ if {"classes" in $tables} {
     # -------------------------------------------------------------------------
 
     set rows {}
-    set macros [lmap cell [get_cells -hier -filter "ref_name == $macro_cell"] { get_full_name $cell }]
-    foreach macro [lsort -dictionary $macros] {
+    foreach macro [sram_names] {
         set clock_pin [get_pins $macro/A_CLK]
         set reads [find_timing_paths -path_delay max -from $clock_pin -sort_by_slack -group_path_count 1000 \
             -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -691,21 +730,18 @@ if {"classes" in $tables} {
         lassign [clock_leads $clock_pin [get_property $path endpoint_clock_pin]] lead late
         lassign $smallest least least_late least_register
 
-        # The write port's enables and data are clocked by the same lead
-        set port_b [get_pins $macro/B_* -filter "direction == input && name != B_CLK"]
-        set writes [find_timing_paths -path_delay max -to $port_b -sort_by_slack -group_path_count 1]
-        if {[llength $writes] == 0} {
-            error "worst_paths: no path to the port-B inputs of $macro"
-        }
-        set write [lindex $writes 0]
+        # Both ports' inputs are clocked by the same lead as the read
+        lassign [worst_input_path $macro A max] read_slack read_pin
+        lassign [worst_input_path $macro B max] write_slack write_pin
         lappend rows [list [regsub {\.u_macro$} $macro {}] [dict size $registers] [fmt_ns $slack] $endpoint \
             [fmt_ns $lead] [fmt_ns $late] [fmt_ns $least] [fmt_ns $least_late] [regsub {/CLK$} $least_register {}] \
-            [fmt_ns [get_property $write slack]] [regsub {^.*/} [get_full_name [get_property $write endpoint]] {}]]
+            [fmt_ns $read_slack] $read_pin [fmt_ns $write_slack] $write_pin]
     }
     puts $out "\nworst read of each SRAM, from its A_CLK, and the smallest lead over the registers that it reaches;\
-        port B: the worst setup at the SRAM's write-port inputs\n"
+        port A and port B: the worst setup at the SRAM's read-port and write-port inputs\
+        ([join $sram_inputs {, }])\n"
     write_table {SRAM "" l registers "" r slack ns r endpoint "" l lead ns r "lead late" ns r "least lead" ns r
-        "least late" ns r "least lead at" "" l "port B" ns r "at" "" l} $rows
+        "least late" ns r "least lead at" "" l "port A" ns r "at" "" l "port B" ns r "at" "" l} $rows
 
     # -------------------------------------------------------------------------
     # Port paths
@@ -778,6 +814,27 @@ if {"classes" in $tables} {
     write_paths "setup, the ten worst endpoints of clk, corner $corner" [lrange [dict values $worst] 0 9] max 10
     puts $out [format "\n%d endpoints of clk: %d below 0, %d within %.1f ns of zero (0 <= slack < %.1f)" \
         $ends $negative $near $near_margin $near_margin]
+}
+
+# -----------------------------------------------------------------------------
+# Hold at each SRAM's port inputs
+# -----------------------------------------------------------------------------
+
+# A session times one corner, so this table stands apart from the SRAM table
+# of the classes, whose setup and leads are the slow corner's
+if {"sram_hold" in $tables} {
+    set rows {}
+    foreach macro [sram_names] {
+        set row [list [regsub {\.u_macro$} $macro {}]]
+        foreach port {A B} {
+            lassign [worst_input_path $macro $port min] slack pin reached count
+            lappend row [fmt_ns $slack] $pin "$reached of $count"
+        }
+        lappend rows $row
+    }
+    puts $out "\nworst hold at each SRAM's port-A and port-B inputs ([join $sram_inputs {, }]), corner $corner;\
+        timed: the inputs that a path reaches\n"
+    write_table {SRAM "" l "port A" ns r at "" l timed "" r "port B" ns r at "" l timed "" r} $rows
 }
 
 close $out
