@@ -93,13 +93,56 @@ spine held its units at 25.2% and the north spine at 47.7%, and HPWL rose by
 about half against T2. The route overflowed by 3,609 tracks, worst at the
 mouths of the carrier 0 and 2 channels (123% in a 40 um tile at x 640 to
 680 um, y 240 to 280 um). The cause is the arrangement, not the room: the
-regions held apart units that exchange many bits. Where the placer arranged
-the spine freely (T4, below), the weighted sum (the active weights and E14
-to E17) stands beside the APB's configuration registers that hold its
-weights, at a mean y of 394 um against the APB's 328 um, and the map engine
-(E4 to E7) between the channel mouths, at a mean y of 829 um; T1 had put
-the one north and the other south of y = 551 um. The regions were
-therefore kept only for the two units whose place the ports fix (R50).
+regions held apart units that exchange many bits. In the released layout,
+whose spine the placer arranged freely (T4, below), the weighted sum's
+registers (the active weights and E14 to E16) have their mean y at
+395.9 um, 51 um north of the APB's registers that hold the weights
+(344.8 um), though they spread over most of the spine's height. The map
+engine's E4 to E7 registers stand between the channel mouths, at a mean y
+of 830.9 um. T1 had put the one north and the other south of y = 551 um.
+The regions were therefore kept only for the two units whose place the
+ports fix (R50).
+
+The places of the unit groups in the released layout are given below, from
+``make compact-unit-places`` (``scripts/unit_places.tcl``) at stage final,
+on the final database of the release run, whose DEF has the SHA-256
+316db5e9.... A group takes the cells that ``flow/regions.tcl`` labels with
+its unit. The register groups hold the named registers alone, because
+synthesis names no logic cell, and the unit's logic counts in the unit's
+own row. Means are by count, of the cells' centres, and the middle 80% runs
+from the 10th to the 90th percentile. At 9_groute of the same build every
+mean y below is within 1 um of its final figure.
+
+============================ ====== ========= ========= ================= ===========
+Group                        Cells  Mean x    Mean y    Middle 80% in y   First
+                                    (um)      (um)      (um)              recorded
+                                                                          (um)
+============================ ====== ========= ========= ================= ===========
+Weighted sum registers       579    1,229.5   395.9     164.4 to 1,037.6  394
+APB weight registers         136    1,162.5   344.8     179.6 to 485.7    328
+APB slave, other cells       3,318  1,032.9   384.2     73.7 to 618.0     n/a
+Map engine E4 to E7          305    780.4     830.9     553.8 to 1,166.1  829
+registers
+Map engine, other cells      4,595  967.7     631.2     243.8 to 856.2    n/a
+Integrator and sort          16,388 1,225.5   715.0     236.2 to 1,203.9  n/a
+Combiner                     1,305  997.2     1,267.3   1,162.3 to        n/a
+                                                        1,362.7
+Intake                       1,490  532.3     1,349.2   1,135.9 to        n/a
+                                                        1,457.2
+Output stage                 141    1,723.9   1,380.7   1,366.5 to        n/a
+                                                        1,423.2
+Repeaters without a unit     17     1,103.4   48.4      13.2 to 88.8      n/a
+============================ ====== ========= ========= ================= ===========
+
+The report's other rows are the map channels, the combiner channel, the
+history buffers, the reset synchronizers and the spares, and no cell is
+left to the row of cells that no rule takes. This record first gave three of
+these figures otherwise. The weighted sum's 394 um and the map engine's
+829 um were measured at the cells' lower-left corners, half a row (1.9 um)
+under the centres that the report takes. The APB's 328 um was the mean of
+all the APB's named cells at their corners, not of its weight registers,
+which stand at 344.8 um. The weighted sum's group is also named E14 to E16 now, since E17
+is the output stage's vid_out buffer.
 
 T2 placed the spine by timing and wire length. The tree stage stopped with
 ``cts: no free site within 25.0 um of pin clk for its entry buffer``: the
@@ -174,9 +217,9 @@ final netlist at 8.695 ns, the clock pins' load 13.19 fF at worst (fast),
 the same-edge hold 0.176 ns at worst (fast, clk to pclk), 86 complete spare
 clusters with every logic cell within 141.9 um of one, port cells within
 19.9 um of their pins, and the base check of release 2.3-compact with its
-moved cell stopped. Each bad input failed as it must. The mean y of each
-group above was read from the final DEF's placements by a one-off awk
-command over the registers' names, which the repository does not keep.
+moved cell stopped. Each bad input failed as it must. The places of the
+unit groups in section 2.2 are from ``make compact-unit-places`` on this
+layout's final database.
 
 5. Analyses
 ===========
@@ -337,6 +380,15 @@ c2171d33..., f6d952f7... and 316db5e9... again, and ``make
 compact-region-report`` and ``compact-region-report-bad`` at 9_groute gave
 the figures of section 2.2. The release runs were not repeated on it.
 
+Run V2, at commit 74d2d87, ran ``make compact-unit-places`` on the final
+database of the release runs' build folder, read in place with
+``REPORT_FLOW_DIR``, and wrote the table of section 2.2 in 4 s. ``make
+compact-unit-places-bad`` saw a rule ahead of the others that no cell fits
+stop it::
+
+  Error: unit_places.tcl, 156 unit_places: no cells in group nothing
+  unit-places-bad: a group that no cell fits stops the report, as it must
+
 7. Not run or open
 ==================
 
@@ -353,8 +405,8 @@ the figures of section 2.2. The release runs were not repeated on it.
   scd-w16.
 * The full deck of the compact level (R10) ran on the working tree's layout
   with the release's final DEF, not in the release clone.
-* The mean y of the unit groups in section 2.2 comes from a one-off awk
-  command over the final DEF, which the repository does not keep.
+* ``make compact-unit-places`` ran after the release (run V2), not in the
+  release runs, and section 2.2's places are its figures.
 * The sign-off command's rtl check left 650 of 18,634 compare points of the
   compact level on 20,000 random cycles in R1, as for scd; the netlist
   read-back of R5 proves the routed netlist equal to the RTL with
