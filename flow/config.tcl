@@ -162,8 +162,6 @@ set macro_lead        0.70
 set macro_lead_step   sg13g2_buf_8
 set macro_root_cell   sg13g2_buf_8
 set macro_root_height 30.0
-# The macro branch is built by the tree builder
-set macro_branch      tree
 set pclk_delay_step   sg13g2_buf_2
 set pclk_root_height  30.0
 

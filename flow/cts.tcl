@@ -158,123 +158,8 @@ $root setLocation $port_x [expr {$port_y + round($macro_root_height * $dbu)}]
 $root setPlacementStatus PLACED
 global_connect
 
-# A clock buffer at a point in um, from one net to another
-proc add_branch_buffer {name cell input output x y} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $output
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# Repeaters every macro_repeater_pitch along a path of straight runs,
-# {x y x y ...} in um, from a net at its first point; returns the net at its
-# last point
-proc add_branch_run {name input points} {
-    set block [ord::get_db_block]
-    set length 0.0
-    foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
-        set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
-    }
-    set steps [expr {int(ceil($length / $::macro_repeater_pitch)) - 1}]
-    set net $input
-    for {set step 1} {$step <= $steps} {incr step} {
-        # The point at this share of the path's length
-        set left [expr {$length * $step / ($steps + 1)}]
-        foreach {x0 y0} [lrange $points 0 end-2] {x1 y1} [lrange $points 2 end] {
-            set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-            if {$left <= $run} {
-                set fraction [expr {$run > 0 ? $left / $run : 0.0}]
-                set x [expr {$x0 + ($x1 - $x0) * $fraction}]
-                set y [expr {$y0 + ($y1 - $y0) * $fraction}]
-                break
-            }
-            set left [expr {$left - $run}]
-        }
-        set output [odb::dbNet_create $block ${name}_$step]
-        $output setSigType CLOCK
-        add_branch_buffer ${name}_$step $::macro_repeater_cell $net $output $x $y
-        set net $output
-    }
-    return $net
-}
-
-if {$macro_branch eq "tree"} {
-    build_clock_tree -clk_nets clk_macro -buf_list $cts_buffers \
-        -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr
-} else {
-    # Columns: a repeated trunk from the root along the south edge to each
-    # macro column's inner edge and up that edge, and from the trunk a
-    # repeated run to one leaf beside each group of clock pins that stand
-    # within macro_leaf_reach of each other, such as a pair's pins in its
-    # channel. The macros' clock paths are kept as fast as the wire allows,
-    # so that the part of each that its read registers do not share is
-    # short and the lead survives the derates.
-    set core [$block getCoreArea]
-    set core_middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
-    set root_x [expr {double($port_x) / $dbu}]
-    set root_y [expr {double($port_y) / $dbu + $macro_root_height}]
-    set columns [dict create]
-    foreach pin $macro_pins {
-        lassign [split $pin /] inst_name pin_name
-        set inst [$block findInst $inst_name]
-        lassign [pin_centre [$inst findITerm $pin_name]] x y
-        set box [$inst getBBox]
-        set side [expr {$x < $core_middle ? "west" : "east"}]
-        set inner [expr {double($side eq "west" ? [$box xMax] : [$box xMin]) / $dbu}]
-        dict lappend columns $side [list $inst_name $pin_name $x $y $inner]
-    }
-    set leaf_count 0
-    dict for {side pins} $columns {
-        set inner [lindex $pins 0 4]
-        set trunk_x [expr {$side eq "west" ? $inner + $macro_branch_offset : $inner - $macro_branch_offset}]
-
-        # Leaf groups, by the pins' height in the column
-        set groups {}
-        foreach pin [lsort -real -index 3 $pins] {
-            if {[llength $groups] && [lindex $pin 3] - [lindex $groups end end 3] <= $macro_leaf_reach} {
-                lset groups end [concat [lindex $groups end] [list $pin]]
-            } else {
-                lappend groups [list $pin]
-            }
-        }
-
-        # A hub at the column's south corner, and from it a repeated run up
-        # the column's inner edge and across to each leaf
-        set hub_net [odb::dbNet_create $block clk_macro_$side]
-        $hub_net setSigType CLOCK
-        set run_net [add_branch_run clk_macro_${side}_south $macro_net [list $root_x $root_y $trunk_x $root_y]]
-        add_branch_buffer clk_macro_$side $macro_repeater_cell $run_net $hub_net $trunk_x $root_y
-        foreach group $groups {
-            set xs [lmap pin $group { lindex $pin 2 }]
-            set ys [lmap pin $group { lindex $pin 3 }]
-            set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-            set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-            set leaf_net [odb::dbNet_create $block clk_macro_leaf_$leaf_count]
-            $leaf_net setSigType CLOCK
-            set run_net [add_branch_run clk_macro_run_$leaf_count $hub_net [list $trunk_x $root_y $trunk_x $y $x $y]]
-            add_branch_buffer clk_macro_leaf_$leaf_count $macro_leaf_cell $run_net $leaf_net $x $y
-            foreach pin $group {
-                set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
-                $iterm disconnect
-                $iterm connect $leaf_net
-            }
-            puts [format "cts: %s column leaf %d at %.0f %.0f drives %d macro clock pins" $side $leaf_count $x $y \
-                [llength $group]]
-            incr leaf_count
-        }
-    }
-    global_connect
-}
+build_clock_tree -clk_nets clk_macro -buf_list $cts_buffers \
+    -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -apply_ndr $cts_ndr
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -288,24 +173,102 @@ proc add_delay_step {} {
     return $buffer
 }
 
-# Buffers at the branch root delay the macros for as long as every macro
-# still leads the registers that capture its read data by the planned
-# amount. The read cycle rests on each macro's own lead, not on the mean.
-set lead [smallest_read_lead]
-if {$lead < $macro_lead} {
-    error [format "cts: a macro leads its read registers by %.3f ns with no delay buffer" $lead]
-}
-set steps 0
-while 1 {
-    set buffer [add_delay_step]
-    set new_lead [smallest_read_lead]
-    puts [format "cts: smallest read lead %.3f ns with %d delay buffers" $new_lead [expr {$steps + 1}]]
-    if {$new_lead < $macro_lead} {
-        drop_buffer $buffer
-        estimate_parasitics -placement
-        break
+# The clock gate in front of a register's clock pin
+proc clock_gate_of {pin} {
+    set block [ord::get_db_block]
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    while 1 {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq {}} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
     }
-    incr steps
+}
+
+# Each macro's lead over its read registers as the setup check takes it,
+# the registers early and the macro late, by the clock gate of the registers
+proc gate_leads {} {
+    set leads [dict create]
+    foreach macro [get_cells -hier -filter "ref_name == $::macro_cell"] {
+        set name [get_full_name $macro]
+        set launch [get_property [get_pins $name/A_CLK] arrival_max_rise]
+        foreach path [find_timing_paths -from [get_pins $name/A_CLK] -path_delay max \
+                -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint_clock_pin]
+            if {$pin eq ""} {
+                continue
+            }
+            set gate [clock_gate_of [get_full_name $pin]]
+            if {$gate eq ""} {
+                error "cts: the read register [get_full_name $pin] of $name has no clock gate"
+            }
+            set lead [expr {[get_property $pin arrival_min_rise] - $launch}]
+            if {![dict exists $leads $gate] || $lead < [dict get $leads $gate]} {
+                dict set leads $gate $lead
+            }
+        }
+    }
+    return $leads
+}
+
+if {[info exists read_gate_lead]} {
+    # Each pair channel's read registers sit behind a clock gate of their
+    # own. Buffers between the register tree and that gate clock them later
+    # until every macro that they read leads them by read_gate_lead, the
+    # registers early and the macro late. The read registers' only other
+    # paths are the copy into E4, with several ns to spare, and the macros'
+    # own inputs keep the branch as built.
+    set steps 0
+    dict for {gate lead} [gate_leads] {
+        set gate_steps 0
+        while {$lead < $read_gate_lead} {
+            if {$gate_steps == $read_gate_steps_max} {
+                error [format "cts: %s leads by %.3f ns after %d delay buffers" $gate $lead $gate_steps]
+            }
+            set location [lmap value [[[ord::get_db_block] findInst $gate] getLocation] {
+                expr {double($value) / $dbu}
+            }]
+            insert_buffer -buffer_cell $read_gate_step -load_pins [get_pins $gate/CLK] \
+                -buffer_name [string map {. _} $gate]_delay -net_name [string map {. _} $gate]_delay \
+                -location $location
+            estimate_parasitics -placement
+            incr gate_steps
+            set lead [dict get [gate_leads] $gate]
+        }
+        puts [format "cts: %s clocks its read registers %.3f ns after the macros with %d delay buffers" \
+            $gate $lead $gate_steps]
+    }
+} else {
+    # Buffers at the branch root delay the macros for as long as every macro
+    # still leads the registers that capture its read data by the planned
+    # amount. The read cycle rests on each macro's own lead, not on the mean.
+    set lead [smallest_read_lead]
+    if {$lead < $macro_lead} {
+        error [format "cts: a macro leads its read registers by %.3f ns with no delay buffer" $lead]
+    }
+    set steps 0
+    while 1 {
+        set buffer [add_delay_step]
+        set new_lead [smallest_read_lead]
+        puts [format "cts: smallest read lead %.3f ns with %d delay buffers" $new_lead [expr {$steps + 1}]]
+        if {$new_lead < $macro_lead} {
+            drop_buffer $buffer
+            estimate_parasitics -placement
+            break
+        }
+        incr steps
+    }
 }
 dict for {name lead} [read_leads] {
     puts [format "cts: %s leads its read registers by %.3f ns" $name $lead]

@@ -63,10 +63,9 @@ set routed_setup_margin 0.30
 # Clock tree
 # -----------------------------------------------------------------------------
 
-set macro_branch      columns
-set macro_root_cell   sg13g2_buf_16
-set macro_repeater_cell sg13g2_buf_16
-set macro_repeater_pitch 400.0
-set macro_leaf_cell   sg13g2_buf_8
-set macro_branch_offset 20.0
-set macro_leaf_reach  100.0
+# Each macro leads its read registers by this much at the slow corner with
+# the registers early and the macro late, from delay buffers in front of
+# the registers' clock gate
+set read_gate_lead    0.85
+set read_gate_step    sg13g2_buf_2
+set read_gate_steps_max 12
