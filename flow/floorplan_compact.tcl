@@ -107,6 +107,11 @@ add_blockage [expr {$west_x + $macro_width + $macro_halo}] [expr {$strip_y0 - $c
     [expr {$west_x + $macro_width + $macro_halo + $corridor_width}] \
     [expr {$core_y1 - $port_band_rows * $row_height}] 0 $corridor_density
 
+# The bank's own pin nets run east along its top edge to the same corner, so
+# the limit also covers the strip's east end above the bank
+add_blockage [expr {$west_x + $macro_width - $corridor_width}] [expr {$strip_y0 + $macro_halo}] \
+    [expr {$west_x + $macro_width}] [expr {$core_y1 - $port_band_rows * $row_height}] 0 $corridor_density
+
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # -----------------------------------------------------------------------------
