@@ -114,6 +114,44 @@ add_blockage [expr {$west_x + $macro_width - $corridor_width}] [expr {$strip_y0 
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The gaps between the two pairs and below each combiner bank face no pins.
+# A cell there reaches the spine only through the gap's mouth, whose tracks
+# the channels' and the strip's nets need, so the rows stop at the gaps.
+set gap_rows 0
+foreach x [list $west_x $east_x] {
+    foreach y [list [expr {$south_y + $pair_height}] [expr {$north_y + $pair_height}]] gap [list $pair_gap $comb_gap] {
+        set x0 [expr {round(($x - $macro_halo) * $dbu)}]
+        set x1 [expr {round(($x + $macro_width + $macro_halo) * $dbu)}]
+        set y0 [expr {round($y * $dbu)}]
+        set y1 [expr {round(($y + $gap) * $dbu)}]
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+                continue
+            }
+            set site [$row getSite]
+            set site_width [$site getWidth]
+            lassign [$row getOrigin] origin_x origin_y
+            set orient [$row getOrient]
+            set name [$row getName]
+            set sites_left [expr {max(0, ($x0 - $origin_x) / $site_width)}]
+            set right_x [expr {$origin_x + (($x1 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+            set sites_right [expr {max(0, ([$box xMax] - $right_x) / $site_width)}]
+            odb::dbRow_destroy $row
+            if {$sites_left > 0} {
+                odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL \
+                    $sites_left $site_width
+            }
+            if {$sites_right > 0} {
+                odb::dbRow_create $block ${name}_east $site $right_x $origin_y $orient HORIZONTAL \
+                    $sites_right $site_width
+            }
+            incr gap_rows
+        }
+    }
+}
+puts "floorplan: $gap_rows rows cut at the gaps between pairs and below the combiner banks"
+
 # -----------------------------------------------------------------------------
 # Regions
 # -----------------------------------------------------------------------------
