@@ -36,7 +36,7 @@
   "model": "tb/scd_model.sv",
   "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/scd_compact_config.tcl", "sdc": ["constraints/scd_grade_115.sdc", "constraints/scd_flow.sdc"]},
+  "flow": {"config": "flow/scd_compact_config.tcl", "sdc": ["constraints/scd_grade_130.sdc", "constraints/scd_flow.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -51,13 +51,12 @@ set region_plan(west_column) {40}
 set region_plan(east_column) {40}
 
 # -----------------------------------------------------------------------------
-# Repair after the tree
+# Scan
 # -----------------------------------------------------------------------------
 
-# Setup slack that the repair on extracted wires keeps at the slow corner at
-# 130 MHz, as for scd: routing must leave no path within 0.3 ns of failing,
-# and the SRAM reads, which no cell change moves, are the worst paths
-set routed_setup_margin 0.30
+# The read registers, which the tree clocks late (below), start and end no
+# chain
+set chain_end_exclude {u_map.u_chan_c*.read_word* u_comb.u_chan.read_word*}
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -69,3 +68,12 @@ set routed_setup_margin 0.30
 set read_gate_lead    0.85
 set read_gate_step    sg13g2_buf_2
 set read_gate_steps_max 12
+
+# -----------------------------------------------------------------------------
+# Repair after the tree
+# -----------------------------------------------------------------------------
+
+# Setup slack that the repair on extracted wires keeps at the slow corner at
+# 130 MHz, as for scd: routing must leave no path within 0.3 ns of failing,
+# and the SRAM reads, which no cell change moves, are the worst paths
+set routed_setup_margin 0.30

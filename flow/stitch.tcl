@@ -65,7 +65,21 @@ proc fit_to_end {inst} {
         return 0
     }
     set q_net [[$inst findITerm Q] getNet]
-    return [expr {[llength [$q_net getBTerms]] == 0}]
+    return [expr {[llength [$q_net getBTerms]] == 0 && [fit_to_start $inst]}]
+}
+
+# The registers that a level's tree clocks late on purpose take neither end
+# of a chain, since the scan pins' registers are held to the port skew bound
+proc fit_to_start {inst} {
+    if {![info exists ::chain_end_exclude]} {
+        return 1
+    }
+    foreach pattern $::chain_end_exclude {
+        if {[string match $pattern [$inst getName]]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # Cuts the flops into vertical stripes of equal count; each chain runs up the
@@ -92,6 +106,15 @@ proc order_chains {entries count} {
             error "stitch: chain $chain has no flop that may end it"
         }
         set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+
+        set start 0
+        while {$start < [llength $order] - 1 && ![fit_to_start [lindex $order $start]]} {
+            incr start
+        }
+        if {$start == [llength $order] - 1} {
+            error "stitch: chain $chain has no flop that may start it"
+        }
+        set order [concat [list [lindex $order $start]] [lreplace $order $start $start]]
         lappend chains $order
     }
     return $chains
