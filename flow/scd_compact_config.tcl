@@ -77,3 +77,13 @@ set read_gate_steps_max 12
 # 130 MHz, as for scd: routing must leave no path within 0.3 ns of failing,
 # and the SRAM reads, which no cell change moves, are the worst paths
 set routed_setup_margin 0.30
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Metal5 carries no cell pins, and over the columns only the macro grid's
+# straps, so the router keeps 15% of it back instead of 30%. The west strip's
+# mouth above u_comb_b0, where the bank's pin nets, the intake's outputs and
+# the strip's clock branches turn into the spine, needs those tracks.
+set layer_adjustment  {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.15}
