@@ -55,6 +55,14 @@ ECO_BASE_SHA256 := $(call eco_base_field,sha256)
 ECO_BASE_FLOW   := $(BUILD)/$(call eco_base_field,flow)
 ECO_ENV          = FLOW_DIR=$(ECO_BASE_FLOW) ECO_DIR=$(ECO_FLOW_DIR) ECO_BASE=$(BASE)
 
+# The release's level, scd where it names none. The change is made and
+# judged with that level's settings, so make must be run at that level.
+ECO_BASE_LEVEL  := $(or $(call eco_base_field,level),scd)
+
+ifneq ($(ECO_BASE_LEVEL),$(LEVEL))
+$(error release $(BASE) is a layout of level $(ECO_BASE_LEVEL); run make LEVEL=$(ECO_BASE_LEVEL) with BASE=$(BASE), not LEVEL=$(LEVEL))
+endif
+
 ifeq ($(ECO_BASE_COMMIT),)
 
 # A release without a commit is the head's own build
@@ -67,12 +75,16 @@ eco-base-layout: $(ECO_BASE_FLOW)/final.odb
 else
 
 # Any other release is built from its commit in a folder of its own, src for
-# the tree and build for that tree's build folder
-ECO_BASE_HOME   := $(patsubst %/build/flow,%,$(ECO_BASE_FLOW))
+# the tree and build for that tree's build folder, whose flow folder is
+# build/flow, or build/LEVEL_FOLDER/flow for a level that builds in a folder
+# of its own (base_2_3_compact/build/compact/flow)
+ECO_BASE_PARTS  := $(subst /build/, ,$(call eco_base_field,flow))
+ECO_BASE_HOME   := $(BUILD)/$(firstword $(ECO_BASE_PARTS))
 ECO_BASE_SRC    := $(ECO_BASE_HOME)/src
+ECO_BASE_INNER  := $(if $(filter 2,$(words $(ECO_BASE_PARTS))),$(word 2,$(ECO_BASE_PARTS)))
 
-ifeq ($(ECO_BASE_HOME),$(ECO_BASE_FLOW))
-$(error release $(BASE) has a commit, so its flow folder in eco/bases.tcl must end in /build/flow)
+ifeq ($(and $(filter flow %/flow,$(ECO_BASE_INNER)),$(filter 1 2,$(words $(subst /, ,$(ECO_BASE_INNER))))),)
+$(error release $(BASE) has a commit, so its flow folder in eco/bases.tcl must be FOLDER/build/flow or FOLDER/build/LEVEL_FOLDER/flow, not $(call eco_base_field,flow))
 endif
 
 eco-base-source:
@@ -86,16 +98,18 @@ eco-base-source:
 	    echo $$commit > $(ECO_BASE_HOME)/src.commit; \
 	fi
 
-# The release's own make builds it. The head's make flags and command-line
-# variables are withheld from it, so that the commit alone sets the build, and
-# only a dry run is passed on.
+# The release's own make builds it, at the release's level where it names
+# one. The head's make flags and command-line variables are withheld from it,
+# so that the commit alone sets the build, and only a dry run is passed on.
 ECO_BASE_UNSET  := $(foreach override,$(MAKEOVERRIDES),-u $(firstword $(subst =, ,$(override))))
 ECO_BASE_DRY     = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
+ECO_BASE_MAKE_LEVEL := $(addprefix LEVEL=,$(call eco_base_field,level))
 
 eco-base-layout: eco-base-source
 	@echo "eco-base: release $(BASE) built by the make of commit $(ECO_BASE_COMMIT) in $(ECO_BASE_HOME)"
 	env -u MAKEFLAGS -u MFLAGS $(ECO_BASE_UNSET) \
-	    $(MAKE) $(ECO_BASE_DRY) --no-print-directory -C $(ECO_BASE_SRC) final BUILD=$(abspath $(ECO_BASE_HOME))/build
+	    $(MAKE) $(ECO_BASE_DRY) --no-print-directory -C $(ECO_BASE_SRC) $(ECO_BASE_MAKE_LEVEL) final \
+	    BUILD=$(abspath $(ECO_BASE_HOME))/build
 
 endif
 
