@@ -3,35 +3,48 @@
 # =============================================================================
 
 # For each release: the commit that builds it, the level that the release's
-# make builds it as, its flow folder under the build folder and the SHA-256
-# of its final DEF. A release without a commit is the head's own build, and
-# takes its commit and a folder of its own once the head moves past it. A
-# release built from a commit has its folder's src for the tree and build for
-# that tree's build folder, so its flow folder is FOLDER/build/flow, or
-# FOLDER/build/LEVEL_FOLDER/flow for a level that builds in a folder of its
-# own. A release without a level is scd, the default of every make. A release
-# whose SHA-256 is not entered yet stops its base check.
+# make builds it as, its flow folder under the build folder, the grades at
+# which its wafers are sold and the SHA-256 of its final DEF. A release
+# without a commit is the head's own build, and takes its commit and a folder
+# of its own once the head moves past it. A release built from a commit has
+# its folder's src for the tree and build for that tree's build folder, so
+# its flow folder is FOLDER/build/flow, or FOLDER/build/LEVEL_FOLDER/flow for
+# a level that builds in a folder of its own. A release without a level is
+# scd, the default of every make. A change on a release is judged at each of
+# its grades. A release whose SHA-256 is not entered yet stops its base
+# check.
 set eco_bases {
     1.4 {
         commit  aaf2728
         flow    base_1_4/build/flow
+        grades  {115}
         sha256  345b48e856be562c2fda0f4bb978f046fd97097d24834c04b27b614303191e32
     }
     2.0 {
         commit  {}
         flow    flow
+        grades  {115 130}
         sha256  c2171d33845f2394ada9bfe2efd15c8416d5410815ae4d39e53548f99f7a5a0b
     }
     2.2-w16 {
         commit  {}
         level   scd-w16
         flow    w16/flow
+        grades  {115}
         sha256  f6d952f73e6d29c7611e4c72b16ca9f0fe150cc3d3e87e64855b4dd956b29bd7
     }
     2.3-compact {
         commit  d7fe766
         level   scd-compact
         flow    base_2_3_compact/build/compact/flow
+        grades  {115}
         sha256  316db5e9d0ac4a330377f84712a077673afa5f3251ddaba68fd8467a4782568f
+    }
+    2.4-compact {
+        commit  {}
+        level   scd-compact
+        flow    compact/flow
+        grades  {115 130}
+        sha256  {}
     }
 }

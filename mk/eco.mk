@@ -23,9 +23,6 @@ ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco
 ECO_PATCHES     := $(wildcard eco/*.patch)
 ECO_EDIT        ?=
 
-# The change is judged at the 115 MHz grade, in sign-off and in its own checks
-ECO_GRADE       := 115
-
 ECO_RELEASES     = $(shell echo 'source eco/bases.tcl; puts [dict keys $$eco_bases]' | tclsh)
 
 ifeq ($(BASE),)
@@ -39,10 +36,11 @@ else
 # Base release
 # -----------------------------------------------------------------------------
 
-# The release's entry in eco/bases.tcl as KEY=VALUE words
+# The release's entry in eco/bases.tcl as KEY=VALUE words, a list's items
+# joined by commas
 ECO_BASE_ENTRY  := $(shell echo 'source eco/bases.tcl; \
     if {[dict exists $$eco_bases {$(BASE)}]} { \
-        dict for {key value} [dict get $$eco_bases {$(BASE)}] { puts "$$key=$$value" } \
+        dict for {key value} [dict get $$eco_bases {$(BASE)}] { puts "$$key=[join $$value ,]" } \
     }' | tclsh)
 eco_base_field   = $(patsubst $(1)=%,%,$(filter $(1)=%,$(ECO_BASE_ENTRY)))
 
@@ -61,6 +59,24 @@ ECO_BASE_LEVEL  := $(or $(call eco_base_field,level),scd)
 
 ifneq ($(ECO_BASE_LEVEL),$(LEVEL))
 $(error release $(BASE) is a layout of level $(ECO_BASE_LEVEL); run make LEVEL=$(ECO_BASE_LEVEL) with BASE=$(BASE), not LEVEL=$(LEVEL))
+endif
+
+# The grades at which the release's wafers are sold: the change is judged at
+# each, by the metal-only configuration of the grade, signoff/scd_eco.toml at
+# 115 MHz and signoff/scd_eco_GRADE.toml at any other, each with its own
+# output folder, and by the own checks that depend on the grade
+ECO_GRADES      := $(subst $(comma), ,$(call eco_base_field,grades))
+eco_config       = signoff/scd_eco$(if $(filter 115,$(1)),,_$(1)).toml
+eco_signoff_out  = $(ECO_SIGNOFF_OUT)$(if $(filter 115,$(1)),,-$(1))
+
+ifeq ($(ECO_GRADES),)
+$(error release $(BASE) names no grades in eco/bases.tcl, so no change on it can be judged)
+endif
+
+ECO_CONFIGS     := $(foreach grade,$(ECO_GRADES),$(call eco_config,$(grade)))
+
+ifneq ($(filter-out $(wildcard $(ECO_CONFIGS)),$(ECO_CONFIGS)),)
+$(error release $(BASE) is sold at grades $(ECO_GRADES), and $(filter-out $(wildcard $(ECO_CONFIGS)),$(ECO_CONFIGS)) is missing, so a change on it cannot be judged at each)
 endif
 
 ifeq ($(ECO_BASE_COMMIT),)
@@ -242,12 +258,35 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/gds.py flow/fill.py
 # Sign-off and the own checks of the change
 # -----------------------------------------------------------------------------
 
+# The configuration of each grade of the base in turn, one run at a time;
+# every grade is run, and any that does not pass fails the target.
+# ECO_SIGNOFF_JOBS, when given, caps the sign-off command's parallel jobs on a
+# shared machine.
+ECO_SIGNOFF_JOBS ?=
+eco_signoff_run  = signoff run $(call eco_config,$(1)) -D build=$(BUILD) -D base_flow=$(ECO_BASE_FLOW) \
+                   --out $(call eco_signoff_out,$(1))$(if $(ECO_SIGNOFF_JOBS), -j $(ECO_SIGNOFF_JOBS))
+
 eco-signoff: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.gds $(ECO_SYN_DIR)/$(TOP).v $(ECO_SRC)/design.json
-	signoff run signoff/scd_eco.toml -D build=$(BUILD) -D base_flow=$(ECO_BASE_FLOW) --out $(ECO_SIGNOFF_OUT)
+	@status=0; \
+	$(foreach grade,$(ECO_GRADES), \
+	    echo "eco-signoff: release $(BASE) at $(grade) MHz"; \
+	    echo "$(call eco_signoff_run,$(grade))"; \
+	    $(call eco_signoff_run,$(grade)) || status=1;) \
+	exit $$status
+
+# The scan and reset checks do not depend on the grade and run once, with the
+# idle ratio at each grade of the base and the bench's run list at its first;
+# the run list then runs again at each further grade
+ECO_OWN_ARGS     = OWN_FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_DIR)/own \
+                   SCAN_CHAINS=$(ECO_BASE_FLOW)/scan_chains.txt DESIGN_JSON=$(ECO_SRC)/design.json
 
 eco-own-checks:
-	GRADE=$(ECO_GRADE) $(MAKE) --no-print-directory own-checks IDLE_GRADES=$(ECO_GRADE) BENCH_GRADE=$(ECO_GRADE) \
-	    OWN_FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_DIR)/own \
-	    SCAN_CHAINS=$(ECO_BASE_FLOW)/scan_chains.txt DESIGN_JSON=$(ECO_SRC)/design.json
+	status=0; \
+	GRADE=$(firstword $(ECO_GRADES)) $(MAKE) --no-print-directory own-checks IDLE_GRADES="$(ECO_GRADES)" \
+	    BENCH_GRADE=$(firstword $(ECO_GRADES)) $(ECO_OWN_ARGS) || status=1; \
+	for grade in $(wordlist 2,$(words $(ECO_GRADES)),$(ECO_GRADES)); do \
+	    GRADE=$$grade $(MAKE) --no-print-directory check-bench-netlist BENCH_GRADE=$$grade $(ECO_OWN_ARGS) || status=1; \
+	done; \
+	exit $$status
 
 endif
