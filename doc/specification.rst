@@ -427,7 +427,8 @@ Hand-off SDC             ``scd_top_func.sdc``,               ``scd_top_func_130.
                          ``scd_top_shift.sdc``,              ``scd_top_shift_130.sdc``,
                          ``scd_top_capture.sdc``             ``scd_top_capture_130.sdc``
 Hand-off Liberty models  written and read back               n/a
-Metal-only change        judged (section 11.3)               n/a
+Metal-only change        judged (section 11.3)               judged on a base sold at 130 MHz,
+                                                             ``signoff/scd_eco_130.toml``
 ======================== =================================== ===================================
 
 The Liberty models are written and read back under the 115 MHz constraints
@@ -836,13 +837,13 @@ that release's routed database as make rebuilds it. The bases of scd are
 given below, and the derivative's is given in section 12.7. Each is named by BASE, which has no default, because metal drawn on
 one release's base layers does not fit another's wafers.
 
-=========== ============================== ==============================================
-Base        Command                        Database
-=========== ============================== ==============================================
-2.0         ``make eco-base BASE=2.0``     the head's own build
-1.4         ``make eco-base BASE=1.4``     a tree of commit aaf2728, built by that
+=========== ============================== ============================================== ============
+Base        Command                        Database                                       Grades (MHz)
+=========== ============================== ============================================== ============
+2.0         ``make eco-base BASE=2.0``     the head's own build                           115 and 130
+1.4         ``make eco-base BASE=1.4``     a tree of commit aaf2728, built by that        115
                                            commit's own make in a folder of its own
-=========== ============================== ==============================================
+=========== ============================== ============================================== ============
 
 The change stops unless the base's final DEF has the SHA-256 recorded at its
 release in ``eco/bases.tcl`` and the database writes that DEF again, so that
@@ -850,9 +851,13 @@ the metal fits the base layers that were released. Release 1.4's begins
 345b48e8 and release 2.0's c2171d33, both in full in *Sea-Clutter
 Decorrelator (scd)*, section 1. ``make eco-checksum-bad``
 with the same BASE gives the check a DEF with one cell moved, which must
-stop it. ``make signoff`` runs both commands for both bases. A change on
-either base is judged at 115 MHz (``signoff/scd_eco.toml``), the one grade
-that both releases share.
+stop it. ``make signoff`` runs both commands for both bases. A change is
+judged at every grade at which its base's wafers are sold, as
+``eco/bases.tcl`` lists them: by ``signoff/scd_eco.toml`` at 115 MHz and
+``signoff/scd_eco_130.toml`` at 130 MHz, which differ as ``scd.toml`` and
+``scd_130.toml`` do, and by the idle ratio and the bench's run list on its
+netlist at each grade. A change on 2.0 is thus judged at both grades, and one
+on 1.4 at 115 MHz.
 
 The change brings its RTL, model and bench patches to ``eco/``, which make
 applies to a copy of the base's sources, and an edit script that finds its
@@ -1258,6 +1263,10 @@ pclk), capture on tclk with the same-edge hold between the domains of at
 least 0.128 ns, and the capture SDC in its hand-off. Its spare clusters
 follow section 10, and its metal-only base is checked by ``make
 compact-eco-base BASE=2.3-compact`` against its final DEF, whose SHA-256 is
-recorded in ``eco/bases.tcl`` at release 2.3 and begins 316db5e9. ``make
+recorded in ``eco/bases.tcl`` at release 2.3 and begins 316db5e9. The base
+is built from a tree of commit d7fe766 by that commit's own make at level
+scd-compact, in a folder of its own, as 1.4's is. ``make
 compact-eco-checksum-bad BASE=2.3-compact`` gives the check a DEF with one
-cell moved, which must stop it, and ``make signoff`` runs both.
+cell moved, which must stop it, and ``make signoff`` runs both. The head's
+compact build is listed as base 2.4-compact, at 115 and 130 MHz, without a
+SHA-256 until its release records one, so its base check stops.
