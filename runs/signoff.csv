@@ -43,38 +43,38 @@ scd-compact,bench_busy_start_ns,14621
 scd-compact,bench_idle_end_ns,96301
 scd-compact,bench_idle_start_ns,78911
 scd-compact,bench_latency_cycles,18
-scd-compact,cell_area_um2,600443
+scd-compact,cell_area_um2,600429
 scd-compact,core_area_um2,3.22778e+06
 scd-compact,die_area_um2,3.32774e+06
 scd-compact,excepted_endpoints,4064
 scd-compact,exceptions,12
-scd-compact,hold_slack_ns,0.038269
+scd-compact,hold_slack_ns,0.039961
 scd-compact,max_delays_ns,8.695
 scd-compact,period_ns,8.695
-scd-compact,power_mw,47.8306
-scd-compact,setup_slack_ns,1.57727
+scd-compact,power_mw,47.4367
+scd-compact,setup_slack_ns,1.27135
 scd-compact,synth_cells,23278
 scd-compact,timed_endpoints,40282
-scd-compact,wire_length_um,2.45355e+06
+scd-compact,wire_length_um,2.44906e+06
 scd-compact-130,bench_beats_per_kcycle,1000
 scd-compact-130,bench_busy_end_ns,59183
 scd-compact-130,bench_busy_start_ns,14621
 scd-compact-130,bench_idle_end_ns,96301
 scd-compact-130,bench_idle_start_ns,78911
 scd-compact-130,bench_latency_cycles,18
-scd-compact-130,cell_area_um2,600443
+scd-compact-130,cell_area_um2,600429
 scd-compact-130,core_area_um2,3.22778e+06
 scd-compact-130,die_area_um2,3.32774e+06
 scd-compact-130,excepted_endpoints,4064
 scd-compact-130,exceptions,12
-scd-compact-130,hold_slack_ns,0.038269
+scd-compact-130,hold_slack_ns,0.039961
 scd-compact-130,max_delays_ns,7.692
 scd-compact-130,period_ns,7.692
-scd-compact-130,power_mw,53.8874
-scd-compact-130,setup_slack_ns,0.574274
+scd-compact-130,power_mw,53.443
+scd-compact-130,setup_slack_ns,0.268346
 scd-compact-130,synth_cells,23278
 scd-compact-130,timed_endpoints,40282
-scd-compact-130,wire_length_um,2.45355e+06
+scd-compact-130,wire_length_um,2.44906e+06
 scd-compact-fulldeck,bench_beats_per_kcycle,1000
 scd-compact-fulldeck,bench_busy_end_ns,59183
 scd-compact-fulldeck,bench_busy_start_ns,14621
