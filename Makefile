@@ -346,8 +346,11 @@ signoff: final gds
 	$(W16) eco-checksum-bad BASE=2.2-w16 || status=1; \
 	$(COMPACT) own-checks check-bench-netlist-bad pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
 	$(COMPACT) region-report region-report-bad REPORT_STAGE=9_groute || status=1; \
+	$(COMPACT) unit-places unit-places-bad || status=1; \
 	$(COMPACT) eco-base BASE=2.3-compact || status=1; \
 	$(COMPACT) eco-checksum-bad BASE=2.3-compact || status=1; \
+	$(COMPACT) eco-base BASE=2.4-compact || status=1; \
+	$(COMPACT) eco-checksum-bad BASE=2.4-compact || status=1; \
 	exit $$status
 
 # doc/layout.png, doc/layout_w16.png and doc/layout_compact.png are the

@@ -45,6 +45,6 @@ set eco_bases {
         level   scd-compact
         flow    compact/flow
         grades  {115 130}
-        sha256  {}
+        sha256  dafc8cc01515d0323855869c55c80c68863e41edc75548d0fd66e464aaa4f0a9
     }
 }
