@@ -417,3 +417,49 @@ R51  The die limit of 3,350,000 um2 left  minor     The level is synthesized wit
      of synthesized cells                           from that netlist; the limit is            rule; sign-off
                                                     3,360,000 um2 (specification 13.2)         die_area_um2
 ==== ==================================== ========= ========================================== ======================
+
+12. Findings on the release 2.4 plan
+====================================
+
+Release 2.4 builds the compact layout for the 130 MHz grade and signs it off
+at both grades, as release 2.0 did for scd, with the RTL, outline, pins,
+budgets and every other target of release 2.3. The plan was read with the
+requirements, the specification and the 2.3 compact layout timed at
+130 MHz. The five findings are listed below. The runs are recorded in *Run
+record: release 2.4, scd-compact at the 130 MHz grade*.
+
+==== ==================================== ========= ========================================== ======================
+ID   Failing case                         Severity  Fix                                        Covered by
+==== ==================================== ========= ========================================== ======================
+R52  e1_cell and e1_valid feed the ready  serious   The macros' clock branch stays as the tree make compact-endpoint-
+     cone and also port A's address and,            builder makes it, and the lead comes from  classes GRADE=130 at
+     through advance, its enable on all             delay in front of the read registers'      global route (T4) and
+     ten macros. A cone fix that pulls              clock gates, so port A and port B keep     the worst-path record
+     them to the west strip's west end              their setup. Every macro's port A and port at 130 MHz
+     puts u_map_c2_b0's control pins                B inputs are classed with their slack, and
+     about 3 mm away, while a larger                the ready cone and the E1 registers are
+     macro lead takes 0.2 to 0.4 ns from            left where the placer puts them, since
+     the same inputs                                vid_in_ready keeps its margin
+                                                    (specification 13.7)
+R53  A change on 2.0's wafers that takes  serious   Each base in eco/bases.tcl names its       the bases' grades; the
+     a spare near a read leg passes at              grades, make eco-signoff runs the          test change on base
+     115 MHz, with about 1 ns more slack,           configuration of each grade of the base    2.0 judged under both
+     and is never timed at 130 MHz,                 and eco-own-checks the idle ratio and the  configurations (run
+     though those wafers are sold at 130            run list at each, 7.692 ns among them for  E1)
+     MHz                                            2.0 (specification 11.3)
+R54  The workload is cycle-identical, so  minor     The 115 MHz goal binds; the 130 MHz        power at both grades
+     48.00 mW at 115 MHz gives at most              configuration keeps scd-130's goal for the in the release run
+     about 54.3 mW at 130 MHz against the           same netlist (specification 13.7)
+     goal of 54.9 mW
+R55  The plan compared u_map_c2_b1        minor     The loss is 0.60 ns. Each macro's lead is  the worst-path
+     (+1.071 ns) with scd's worst read, a           given early against late and late against  record's read of each
+     carrier 1 read; scd's own                      late, and the map reads are a class that   macro with its leads,
+     u_map_c2_b1 keeps +1.674 ns, so the            the clock change must not lower            in both compact
+     same macro lost about 0.60 ns                                                             layouts
+R56  Both combiner banks are MX, so bit   minor     The margin comes from the clock of the     the combiner reads'
+     i's two pins stand about 1,515 um              read registers, not from their place; the  legs in the worst-path
+     apart, and moving the read register            DOUT repeaters are the repair's            record
+     toward one bank lengthens the other
+     leg
+==== ==================================== ========= ========================================== ======================
+

@@ -1067,8 +1067,8 @@ The derivative has scd's scan structure (eight chains in clk and one in
 pclk), scd's mode capture on tclk with pclk's tree matched to clk's mean
 arrival, the same-edge hold between the domains of at least 0.128 ns, and
 the capture SDC in its hand-off. Its spare clusters follow section 10, and
-its metal-only base is checked by ``make LEVEL=scd-w16 eco-base
-BASE=2.2-w16`` against the derivative's final DEF, whose SHA-256 is recorded
+its metal-only base, sold at 115 MHz, is checked by ``make LEVEL=scd-w16
+eco-base BASE=2.2-w16`` against the derivative's final DEF, whose SHA-256 is recorded
 in ``eco/bases.tcl`` at release 2.2 and begins f6d952f7. ``make
 LEVEL=scd-w16 eco-checksum-bad BASE=2.2-w16`` gives the check a DEF with one
 cell moved, which must stop it, and ``make signoff`` runs both.
@@ -1082,23 +1082,27 @@ cell moved, which must stop it, and ``make signoff`` runs both.
 The level ``scd-compact`` is scd in a smaller outline, for a chip whose
 floorplan leaves the block less room. It has scd's RTL, top module
 ``scd_top``, ports, function, latency, port edges and budgets, clocks, modes
-(func, shift and capture) and targets at 115 MHz. Only the layout differs:
-floorplan, macro and pin placement, grid, trees, repair and routing. It is
-offered at 115 MHz only, and its flow reads the 115 MHz grade file. scd,
-scd-130 and scd-w16 keep their layouts. The names of the level are listed
-below.
+(func, shift and capture) and targets. Only the layout differs: floorplan,
+macro and pin placement, grid, trees, repair and routing. As scd, it is
+offered at 115 MHz and at the 130 MHz grade of section 12 from one layout,
+which its flow builds for 130 MHz from the 130 MHz grade file. The level
+``scd-compact-130`` judges that layout at 130 MHz. scd, scd-130 and scd-w16
+keep their layouts. The names of the two levels are listed below.
 
 ======================== ================================================================
 Item                     Compact level
 ======================== ================================================================
 Design description       ``designs/scd_compact.json``
-Sign-off configuration   ``signoff/scd_compact.toml``, including the locked
-                         ``signoff/scd_compact.limits.toml``
+Sign-off configuration   ``signoff/scd_compact.toml`` at 115 MHz and
+                         ``signoff/scd_compact_130.toml`` at 130 MHz, including the
+                         locked ``signoff/scd_compact.limits.toml`` and
+                         ``signoff/scd_compact_130.limits.toml``
 Layout settings          ``flow/scd_compact_config.tcl`` over scd's ``flow/config.tcl``
 Macro plan and regions   ``flow/floorplan_compact.tcl`` and ``flow/regions.tcl``
 Build folder             ``build/compact``, made by ``make LEVEL=scd-compact`` or ``make
                          compact-TARGET``
-Hand-off views           ``scd_top.*`` in ``build/compact/handoff``
+Hand-off views           ``scd_top.*`` in ``build/compact/handoff``, with each mode's SDC
+                         at both grades
 ======================== ================================================================
 
 The held bench reaches ``scd_top`` directly. Since a chip takes one form of
@@ -1181,14 +1185,20 @@ density at global route are given in that record.
 Every macro has a 10 um halo. Soft blockages 40 um deep keep the placer's
 logic out of the four channel mouths, and a soft blockage of four rows
 along the south pins keeps room for their buffers and diodes and for both
-clock entry buffers. Three blockages limit the cell density to 20%, each
+clock entry buffers. Four blockages limit the cell density to 20%, each
 80 um wide: one in front of the carrier 1 and one in front of the carrier 3
 channel mouth, 40 um beyond the channel at each side, which keep tracks for
-the routes into those channels in the crowded middle of the spine, and one
-at the corner
-where the west strip meets the spine, from 40 um below the strip to four
-rows below the core's edge, through which the intake's outputs leave the
-strip.
+the routes into those channels in the crowded middle of the spine, one at
+the corner where the west strip meets the spine, from 40 um below the strip
+to four rows below the core's edge, through which the intake's outputs leave
+the strip, and one over the strip's east end above u_comb_b0, along whose
+top edge the bank's own pin nets run to that corner. The 40 um gaps between
+the two pairs of a column and below each combiner bank face no pins, and
+have no rows, because a cell there could reach the spine only through the
+gap's mouth. The router keeps 30% of Metal2 to Metal4 back for the detailed
+router and 15% of Metal5, which carries no cell pins, so that the west
+strip's mouth holds the bank's pin nets, the intake's outputs and the
+strip's clock branches.
 
 The history pins stand across the middle of the north edge, interleaved in
 and out by bit, as in scd. The video pins stand in the north strips, video
@@ -1226,31 +1236,71 @@ The map read cycle is scd's (section 8.1): each pair's read register stands
 in its channel at the pins. The combiner read register takes both banks'
 DOUT in every bit, and the banks stand about 830 um apart across the spine,
 so the farthest leg of that read is about 1.1 mm of wire, buffered in the
-strips at the pins. The budget is given below, with each macro's clock
-0.70 ns ahead of its own read registers (section 7.3).
+strips at the pins. Both banks are mirrored, so bit i's two pins stand about
+1,515 um apart, and a read register bit placed nearer one bank lengthens the
+other leg. The read's margin therefore comes from the clock.
+
+At 130 MHz each macro must lead the registers that capture its read data by
+about 1 ns, as the setup check takes it: the registers' clock early and the
+macro's late. The layout takes the lead from the registers' side. Each pair
+channel's 32 read registers, and the combiner's, stand behind a clock gate of
+their own (section 7.3), and buffers between the register tree and that gate
+clock them later, until every macro that they read leads them by 0.85 ns on
+the tree stage's estimates. The macros' own branch is the tree builder's from
+the clk entry buffer, as in release 2.3, so port A (address and enable from
+the intake's E1 registers and advance) and port B keep their timing. The
+read registers' only other paths are the copies into E4, with more than 2 ns
+to spare, and their hold at the fast corner takes DOUT's fastest arc of
+about 2.35 ns.
+
+A macro branch split from the read registers' branch near them cannot give
+that lead. The registers' branch below their clock gate is about 0.55 ns
+long, so a macro clocked from a point near the gate leads them by less, and
+a dedicated branch from the clk entry costs 0.13 to 0.15 ns for each buffer
+stage at the slow corner, so that the combiner banks, about 2 mm from the
+clk pin, lead by about 0.42 ns (*Run record: release 2.4, scd-compact at the
+130 MHz grade*, run T1).
+
+The read cycle of the released layout at both grades is given below, from
+the sign-off command's parasitics at the slow corner. The leads are the
+smallest of any macro over its own read registers.
 
 =================================================== =========== ===========
 Item                                                115 MHz     130 MHz
                                                     (ns)        (ns)
 =================================================== =========== ===========
 Period less setup uncertainty                       8.395       7.392
-Macro clock to DOUT with 5% derate                  6.98        6.98
-DOUT buffers, up to 1.1 mm of wire, setup           about 1.3   about 1.3
-Margin without the macro clock lead                 about +0.1  about -0.9
-Margin with a 0.70 ns lead, derated on both         about +0.65 about -0.35
-branches
+Lead, registers early and macro late                0.938       0.938
+Lead, both late                                     1.267       1.267
+Worst combiner read (u_comb_b1)                     +1.393      +0.390
+Worst map read (u_map_c0_b0)                        +1.836      +0.833
+Worst setup at a port-A input (u_map_c2_b0, A_MEN)  +2.195      +1.192
+Worst setup at a port-B input (u_map_c2, B_DIN)     +2.803      +1.800
+Read registers' hold at the fast corner             +1.695      +1.695
 =================================================== =========== ===========
 
-The combiner read therefore closes at 115 MHz with that clock lead and not
-at 130 MHz, so the level is offered at 115 MHz only. Its flow reads the 115 MHz
-grade file, and its routed repair keeps 0.30 ns of setup slack, as scd's.
+The routed repair keeps 0.30 ns of setup slack at 130 MHz, as scd's: no path
+may end routing within 0.3 ns of failing, and the reads, which no cell
+change moves, are among the worst paths.
+
+The ready cone of vid_in_ready and the E1 registers are left where the
+placer puts them in the west strip. Every input of the cone is an intake
+register, and e1_cell and e1_valid also drive port A of all ten macros
+through advance, so pulling them toward the pin would lengthen those paths.
+With the macros' branch unchanged, vid_in_ready keeps +0.639 ns at 130 MHz
+and port A +1.192 ns.
 
 13.5 Power and drop
 -------------------
 
-The compact level has scd's netlist and workload, so its power goal is
-scd's 48.00 mW at 115 MHz and its cell area goal scd's 621,340 um2, both in
-``signoff/scd_compact.toml``. The integrator's power stands in the 830 um
+The compact level has scd's netlist and workload, so its goals are scd's:
+621,340 um2 of cells, 48.00 mW at 115 MHz in ``signoff/scd_compact.toml``
+and 54.9 mW at 130 MHz in ``signoff/scd_compact_130.toml``. The workload is
+cycle-identical at both grades, so power at 130 MHz is at most the 115 MHz
+figure times 130/115 (scd measured 1.127), and a layout within 48.00 mW at
+115 MHz is within about 54.3 mW at 130 MHz. The 115 MHz goal is therefore
+the one that binds, and the repair for 130 MHz upsizes nothing that is
+already met. The integrator's power stands in the 830 um
 spine instead of scd's north band across the core, so the static drop is
 judged on the level's own layout, fed from the chip's straps every 100 um on
 each rail (``signoff/scd_compact.feed.toml``).
@@ -1260,13 +1310,18 @@ each rail (``signoff/scd_compact.feed.toml``).
 
 The compact level has scd's scan structure (eight chains in clk and one in
 pclk), capture on tclk with the same-edge hold between the domains of at
-least 0.128 ns, and the capture SDC in its hand-off. Its spare clusters
-follow section 10, and its metal-only base is checked by ``make
-compact-eco-base BASE=2.3-compact`` against its final DEF, whose SHA-256 is
-recorded in ``eco/bases.tcl`` at release 2.3 and begins 316db5e9. The base
-is built from a tree of commit d7fe766 by that commit's own make at level
-scd-compact, in a folder of its own, as 1.4's is. ``make
-compact-eco-checksum-bad BASE=2.3-compact`` gives the check a DEF with one
-cell moved, which must stop it, and ``make signoff`` runs both. The head's
-compact build is listed as base 2.4-compact, at 115 and 130 MHz, without a
-SHA-256 until its release records one, so its base check stops.
+least 0.128 ns, and the capture SDC in its hand-off. No chain starts or ends
+on a read register, which the tree clocks late (section 13.4), because the
+scan pins' registers are held to the port skew bound. Capture runs on the
+tester's clock at both grades, so the same-edge hold is one figure for both.
+Its spare clusters follow section 10. Two compact layouts are released
+bases, release 2.3's sold at 115 MHz and release 2.4's at 115 and
+130 MHz. Release 2.3's is built from a tree of commit d7fe766 by that
+commit's own make at level scd-compact, in a folder of its own, as 1.4's
+is, and ``make compact-eco-base BASE=2.3-compact`` checks its final DEF
+against the SHA-256 recorded in ``eco/bases.tcl``, which begins 316db5e9.
+Release 2.4's is the head's compact build, ``BASE=2.4-compact``, whose
+SHA-256 begins dafc8cc0. ``make compact-eco-checksum-bad`` with either base
+gives the check a DEF with one cell moved, which must stop it, and ``make
+signoff`` runs all four commands. The compact level has no metal-only
+change configuration of its own.
