@@ -815,16 +815,17 @@ library, because every view is named by its own top module.
 
 The compact level scd-compact is scd itself (top module ``scd_top``) in a
 smaller outline, with scd's ports, port order, budgets, clocks, modes and
-test procedure, offered at 115 MHz only. A chip takes one form of the
+test procedure, offered at 115 MHz and, as scd-compact-130, at 130 MHz from
+one layout, as scd is. A chip takes one form of the
 block, so both sets of views carry the cell name ``scd_top``: scd's stand in
 ``build/handoff`` and the compact level's in ``build/compact/handoff``. The
 two are told apart by the abstract's size (``SIZE`` in the LEF, and the GDS
 outline), 2,376.00 by 1,583.82 um for scd and 2,234.40 by 1,489.32 um for
 the compact level, and by the video pins' place and pitch. A chip must
 never read both sets into one library. What differs at the chip is given
-in the table below, from the final layout of release 2.3 (*Run record:
-release 2.3, scd in the compact outline*, run P2, and the own checks on
-that layout).
+in the table below, from the final layout of release 2.4 (*Run record:
+release 2.4, scd-compact at the 130 MHz grade*, run P3, and the own checks
+on that layout).
 
 =============================== ============================================
 Item                            scd-compact
@@ -847,15 +848,19 @@ Supply pins                     29 VDD and 29 VSS TopMetal1 straps, 2.2 um
 Feed points of the drop         VDD every 100 um from 20 um and VSS from
                                 70 um on every strap, 435 points each
                                 (``signoff/scd_compact.feed.toml``)
-Static drop                     0.084% VDD and 0.058% VSS on the workload
-Clock pin load                  clk 12.36 and pclk 12.36 fF at slow, 13.19
-                                and 13.19 fF at fast
-Same-edge hold in capture       0.176 ns at worst (fast, clk to pclk)
-Workload power, typical         47.55 mW, of which 16.46 mW in the macros
+Static drop                     0.085% VDD and 0.072% VSS on the workload
+                                at 115 MHz, 0.096% and 0.081% at 130 MHz
+Clock pin load                  clk 12.33 and pclk 12.33 fF at slow, 13.17
+                                and 13.17 fF at fast
+Same-edge hold in capture       0.157 ns at worst (fast, clk to pclk), the
+                                same at both grades
+Workload power, typical         47.44 mW at 115 MHz, 53.44 mW at 130 MHz
 Hand-off views                  ``scd_top.*`` in ``build/compact/handoff``,
-                                with the SDC of the 115 MHz grade only
-Metal-only base                 release 2.3-compact, final DEF SHA-256
-                                316db5e9... (specification, section 13.6)
+                                with each mode's SDC at both grades
+Metal-only bases                release 2.3-compact (SHA-256 316db5e9...)
+                                at 115 MHz and release 2.4-compact
+                                (dafc8cc0...) at 115 and 130 MHz
+                                (specification, section 13.6)
 =============================== ============================================
 
 The video pins stand higher on the west and east edges than scd's, in the

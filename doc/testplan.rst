@@ -1113,3 +1113,40 @@ The floorplan check reads each level's own utilization, so scd's and
 scd-w16's floorplans must fail it at 60%, and the compact level's at 53%.
 ``make domain-hold`` and ``make domain-hold-bad`` judge scd's and
 scd-w16's layouts the same way, and ``make signoff`` runs all of them.
+
+15. Release 2.4: the compact level at 130 MHz
+=============================================
+
+Release 2.4 signs the compact layout off at 115 MHz (scd-compact) and at
+130 MHz (scd-compact-130) from one build, with scd's RTL, so the bench,
+model and runs are scd's, held fixed (*Sea-Clutter Decorrelator:
+Specification*, section 13). The sign-off command runs the twelve runs on
+the RTL and the synthesized netlist at 8.695 ns in both configurations, and
+``make compact-own-checks`` runs them on the final netlist at 7.692 ns, the
+faster grade of the level. Section 14's layout checks run on the new layout
+unchanged. The checks below are added, each with the bad input that must
+fail.
+
+=============================== ======================================== ============================================
+Check                           Command                                  Bad input, which must fail
+=============================== ======================================== ============================================
+Idle ratio at both grades       ``make compact-own-checks``, at most 15% ``make compact-own-checks-bad``
+Run list at 7.692 ns            ``make compact-own-checks``, on the      ``make compact-check-bench-netlist-bad``,
+                                final netlist                            release 2.0's bench
+Reads, leads, port inputs       ``make compact-endpoint-classes          ``make compact-sram-inputs-bad``, inputs
+                                GRADE=130``, each SRAM's read with its   that no path reaches
+                                lead and its port-A and port-B inputs
+Unit places of the layout       ``make compact-unit-places``             ``make compact-unit-places-bad``, a group
+                                                                         that no cell fits
+Metal-only bases                ``make compact-eco-base                  ``make compact-eco-checksum-bad`` with each
+                                BASE=2.3-compact`` and                   base, one cell moved
+                                ``BASE=2.4-compact``
+Metal-only change               ``make eco-signoff BASE=2.0`` and        a base with no grades, or a grade without a
+                                ``eco-own-checks BASE=2.0``, at each     configuration, stops make
+                                grade of the base
+=============================== ======================================== ============================================
+
+The test change ``tests/cases/eco_spare_buffer.tcl`` joins one spare buffer
+into a map read leg of base 2.0 and keeps the function, so that the judging
+of a metal-only change at both grades can be shown without an RTL patch.
+
