@@ -81,19 +81,19 @@ scd-compact-fulldeck,bench_busy_start_ns,14621
 scd-compact-fulldeck,bench_idle_end_ns,96301
 scd-compact-fulldeck,bench_idle_start_ns,78911
 scd-compact-fulldeck,bench_latency_cycles,18
-scd-compact-fulldeck,cell_area_um2,601207
+scd-compact-fulldeck,cell_area_um2,600429
 scd-compact-fulldeck,core_area_um2,3.22778e+06
 scd-compact-fulldeck,die_area_um2,3.32774e+06
 scd-compact-fulldeck,excepted_endpoints,4064
 scd-compact-fulldeck,exceptions,12
-scd-compact-fulldeck,hold_slack_ns,0.044917
+scd-compact-fulldeck,hold_slack_ns,0.039961
 scd-compact-fulldeck,max_delays_ns,8.695
 scd-compact-fulldeck,period_ns,8.695
-scd-compact-fulldeck,power_mw,47.5526
-scd-compact-fulldeck,setup_slack_ns,0.900676
+scd-compact-fulldeck,power_mw,47.4367
+scd-compact-fulldeck,setup_slack_ns,1.27135
 scd-compact-fulldeck,synth_cells,23278
 scd-compact-fulldeck,timed_endpoints,40282
-scd-compact-fulldeck,wire_length_um,2.49334e+06
+scd-compact-fulldeck,wire_length_um,2.44906e+06
 scd-fulldeck,bench_beats_per_kcycle,1000
 scd-fulldeck,bench_busy_end_ns,59217
 scd-fulldeck,bench_busy_start_ns,14655
