@@ -358,6 +358,43 @@ release_2_3, V1        c3bfc85 17     the three      n/a        n/a      n/a    
                                       to the final
                                       DEF, same
                                       SHA-256s
+release_2_4, T0        3f575c8 17     tree stage,    n/a        n/a      n/a        n/a        n/a   n/a
+                                      lead 0.374 ns
+release_2_4, T1        42431f7 17     tree stage,    n/a        n/a      n/a        n/a        n/a   n/a
+                                      lead 0.420 ns
+release_2_4, T2        f92fc2b 17     global route,  +0.433     0        n/a        1          n/a   n/a
+                                      read gate
+                                      delays
+release_2_4, T3        0378d9d 17     global route,  +0.360     0        n/a        2          n/a   n/a
+                                      strip corridor
+release_2_4, T4        2f01ebf 17     global route,  +0.561     0        n/a        0          n/a   n/a
+                                      gap rows cut
+release_2_4, P1        2f01ebf 17     full sign-off, +0.574     0        +0.038     0          0     600,443
+                                      port skew      (130 MHz)
+release_2_4, P2        b2b4892 17     global route,  +0.445     0        n/a        2          n/a   n/a
+                                      scan ends
+                                      moved
+release_2_4, P3        8dfd914 17     full sign-off  +0.268     0        +0.040     0          0     600,430
+                                      with --record, (130 MHz)
+                                      SIGNOFF PASS
+release_2_4, A1        a5ece4e 17     P3 layout,     +0.272     n/a      n/a        0          n/a   600,430
+                                      worst paths at
+                                      130 MHz
+release_2_4, A2        a5ece4e 17     2.3 layout at  -0.102     n/a      +0.045     0          n/a   601,207
+                                      130 MHz
+release_2_4, R1        0b82e09 17     full sign-off, +0.268     0        +0.040     0          0     600,430
+                                      all five       (compact,
+                                      levels from a  130 MHz)
+                                      clean clone
+release_2_4, R2        0b82e09 17     --release at   +0.512,    0        +0.053,    0          0     602,305,
+                                      all five       +0.851,             +0.049,                     583,647,
+                                                     +0.268              +0.040                      600,430
+release_2_4, R6        0b82e09 17     stricter deck  n/a        n/a      n/a        n/a        0     n/a
+                                      on the three
+                                      GDS
+release_2_4, R9        0b82e09 17     scd-compact    +1.271     0        +0.040     0          TM2.c  600,430
+                                      with extra and
+                                      density rules
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -466,6 +503,22 @@ release_2_3, O1  clock pin load, worst,        13.19 fF 20 fF
 release_2_3, O1  same-edge hold, worst,        0.176 ns 0.128 ns
                  scd-compact
 release_2_3, O1  spare reach, worst,           141.9 um 150 um
+                 scd-compact
+release_2_4, O1  scan_chains_passed,           9        9 of 9
+                 scd-compact
+release_2_4, O1  xreset_unknown_samples,       0        0
+                 scd-compact
+release_2_4, O1  idle_power_ratio_pct,         12.6     15
+                 scd-compact, 115 MHz
+release_2_4, O1  idle_power_ratio_pct,         12.5     15
+                 scd-compact, 130 MHz
+release_2_4, O1  bench runs at 7.692 ns, final 12 of 12 12 of 12
+                 netlist, scd-compact
+release_2_4, O1  clock pin load, worst,        13.17 fF 20 fF
+                 scd-compact
+release_2_4, O1  same-edge hold, worst,        0.157 ns 0.128 ns
+                 scd-compact
+release_2_4, O1  spare reach, worst,           142.7 um 150 um
                  scd-compact
 ================ ============================= ======== ============
 
