@@ -1084,7 +1084,7 @@ floorplan leaves the block less room. It has scd's RTL, top module
 ``scd_top``, ports, function, latency, port edges and budgets, clocks, modes
 (func, shift and capture) and targets. Only the layout differs: floorplan,
 macro and pin placement, grid, trees, repair and routing. As scd, it is
-offered at 115 MHz and at the 130 MHz grade of section 12 from one layout,
+offered at 115 MHz and at the 130 MHz grade of section 6.2 from one layout,
 which its flow builds for 130 MHz from the 130 MHz grade file. The level
 ``scd-compact-130`` judges that layout at 130 MHz. scd, scd-130 and scd-w16
 keep their layouts. The names of the two levels are listed below.
