@@ -246,3 +246,28 @@ unit-places-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/unit_places.tcl 
 	@grep -E "^Error: .*unit_places: no cells in group $(firstword $(UNIT_BAD_RULE))" $(WORST_DIR)/unit_places_bad.log \
 	    || { echo "unit-places-bad: failed for another reason"; tail -3 $(WORST_DIR)/unit_places_bad.log; exit 1; }
 	@echo "unit-places-bad: a group that no cell fits stops the report, as it must"
+
+.PHONY: read-clock read-clock-bad
+
+# Each read clock gate's branch, its macros' arrival and leads and the worst
+# setup from its registers, at the slow corner, on the final layout with
+# sign-off's parasitics or at REPORT_STAGE on estimates
+READ_CLOCK = $(WORST_DIR)/read_clock_$(REPORT_STAGE).txt
+
+read-clock: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/read_clock.tcl
+	@mkdir -p $(WORST_DIR)
+	FLOW_DIR=$(REPORT_FLOW_DIR) STAGE=$(REPORT_STAGE) SPEF=$(call report_spef,slow_1p08V_125C) OUT=$(READ_CLOCK) \
+	    $(PNR_RUN) scripts/read_clock.tcl > $(WORST_DIR)/read_clock_$(REPORT_STAGE).log 2>&1 \
+	    || { grep -E "^Error" $(WORST_DIR)/read_clock_$(REPORT_STAGE).log; exit 1; }
+	cat $(READ_CLOCK)
+
+# A least lead of 3 ns must stop the same report
+read-clock-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/read_clock.tcl
+	@mkdir -p $(WORST_DIR)
+	@if FLOW_DIR=$(REPORT_FLOW_DIR) STAGE=$(REPORT_STAGE) SPEF=$(call report_spef,slow_1p08V_125C) LEAD_MIN=3.0 \
+	        OUT=$(WORST_DIR)/read_clock_bad.txt $(PNR_RUN) scripts/read_clock.tcl > $(WORST_DIR)/read_clock_bad.log 2>&1; then \
+	    echo "read-clock-bad: a least lead of 3 ns passed"; exit 1; \
+	fi
+	@grep -E "read_clock: FAIL, .* lead below 3.000 ns" $(WORST_DIR)/read_clock_bad.log \
+	    || { echo "read-clock-bad: failed for another reason"; tail -3 $(WORST_DIR)/read_clock_bad.log; exit 1; }
+	@echo "read-clock-bad: a least lead of 3 ns stops the report, as it must"
