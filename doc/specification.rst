@@ -1249,17 +1249,17 @@ clock them later, until every macro that they read leads them by 0.85 ns on
 the tree stage's estimates. The macros' own branch is the tree builder's from
 the clk entry buffer, as in release 2.3, so port A (address and enable from
 the intake's E1 registers and advance) and port B keep their timing. The
-read registers' only other paths are the copies into E4, with more than 2 ns
-to spare, and their hold at the fast corner takes DOUT's fastest arc of
-about 2.35 ns.
+read registers' only other paths are the copies into E4, which keep
+1.77 ns or more at 130 MHz, and their hold at the fast corner takes DOUT's
+fastest arc of about 2.35 ns.
 
 A macro branch split from the read registers' branch near them cannot give
-that lead. The registers' branch below their clock gate is about 0.55 ns
-long, so a macro clocked from a point near the gate leads them by less, and
-a dedicated branch from the clk entry costs 0.13 to 0.15 ns for each buffer
-stage at the slow corner, so that the combiner banks, about 2 mm from the
-clk pin, lead by about 0.42 ns (*Run record: release 2.4, scd-compact at the
-130 MHz grade*, run T1).
+that lead. The registers' branch below their clock gate is 0.53 to 0.74 ns
+long in the compact layouts, so a macro clocked from a point near the gate
+leads them by less, and a dedicated branch from the clk entry, three to
+five buffers deep, left the combiner banks, about 2 mm from the clk pin,
+0.42 ns ahead (*Run record: release 2.4, scd-compact at the 130 MHz grade*,
+runs T1 and A3).
 
 The read cycle of the released layout at both grades is given below, from
 the sign-off command's parasitics at the slow corner. The leads are the

@@ -1136,6 +1136,9 @@ Run list at 7.692 ns            ``make compact-own-checks``, on the      ``make 
 Reads, leads, port inputs       ``make compact-endpoint-classes          ``make compact-sram-inputs-bad``, inputs
                                 GRADE=130``, each SRAM's read with its   that no path reaches
                                 lead and its port-A and port-B inputs
+Read clock gates                ``make compact-read-clock``, each gate's ``make compact-read-clock-bad``, a least
+                                branch, its macros' leads and the worst  lead of 3 ns
+                                setup from its registers
 Unit places of the layout       ``make compact-unit-places``             ``make compact-unit-places-bad``, a group
                                                                          that no cell fits
 Metal-only bases                ``make compact-eco-base                  ``make compact-eco-checksum-bad`` with each

@@ -37,9 +37,10 @@ the clk synchronizer, the worst recovery path, did not show among the
 -------------------------
 
 Run T0 is release 2.3's compact flow with the 130 MHz grade file and nothing
-else (commit 3f575c8). It stopped at the tree: the tree builder made a
-register tree of 1.454 to 1.604 ns at the slow corner, against 1.982 to
-2.070 ns in release 2.3's layout, and the macros' branch took 0.94 ns, so
+else (commit 3f575c8). It stopped at the tree: by the tree stage's log,
+the tree builder made a register tree of 1.454 to 1.604 ns at the slow
+corner, against 1.982 to 2.070 ns in release 2.3's layout, and the macros'
+branch took 0.94 ns, so
 u_comb_b0 led its read registers by 0.374 ns with no delay buffer, below
 the flow's floor of 0.70 ns::
 
@@ -102,29 +103,29 @@ T1 took the plan's first step, a macro branch of its own that leaves the
 register tree early. A branch of repeated runs (sg13g2_buf_16 every 400 um)
 from the clk entry along the south edge and up each column's inner edge was
 three to five buffers deep in place of the tree builder's five levels, but
-each stage costs 0.13 to 0.15 ns at the slow corner, and the combiner banks,
-about 2 mm from the clk pin, led by 0.420 ns. A split near the read
-registers fares no better: each pair channel's 32 read registers stand
-behind a clock gate of their own, and the registers' branch below that gate
-is about 0.55 ns long (u_comb's gate clocks at 1.321 ns and its read
-registers at 1.655 to 1.707 ns on T0's tree), so a macro clocked from a
-point near the gate leads them by less.
+the combiner banks, about 2 mm from the clk pin, led by 0.420 ns. A split
+near the read registers fares no better: each pair channel's 32 read
+registers stand behind a clock gate of their own, and the registers' branch
+below that gate is 0.55 to 0.74 ns long in the 2.3 layout (run A3 below), so
+a macro clocked from a point near the gate leads them by less.
 
 T2 therefore takes the lead from the registers' side. The macros keep the
-tree builder's branch, and buffers (sg13g2_buf_2, seven or eight) between
-the register tree and each read clock gate clock that gate's registers
-later until every macro leads them by 0.85 ns, the registers early and the
-macro late, on the tree stage's estimates. The read registers' only other
-paths, the copies into E4, had 3.07 ns or more before the change. T2 met
+tree builder's branch, and buffers (sg13g2_buf_2, seven or eight by the tree
+stage's log) between the register tree and each read clock gate clock that
+gate's registers later until every macro leads them by 0.85 ns, the
+registers early and the macro late, on the tree stage's estimates. The read
+registers' only other paths are the copies into E4, which had 2.99 ns or
+more in the 2.3 layout at 130 MHz (A3). T2 met
 setup with +0.433 ns but overflowed by one track on Metal5 at the north-east
 corner of u_comb_b0 (698.4, 1353.6 to 705.6, 1360.8 um), where the bank's pin
 nets, the intake's outputs and the strip's clock branches turn into the
 spine. T3 carried the 20% corridor west over the strip's east end above the
 bank. The corner cleared, but the route overflowed by two tracks at the
 mouth of the gap between the carrier 0 and carrier 1 pairs, where the
-placer had put 143 cells, most of them read-data gates (a22oi, nand2),
-whose nets leave only through that mouth. T4 cuts the rows of the four
-pinless gaps, and routed with no overflow and +0.561 ns.
+placer had put cells whose nets leave only through that mouth; the
+congestion report names carrier 0's read words among the nets there. T4
+cuts the rows of the four pinless gaps, and routed with no overflow and
++0.561 ns.
 
 At T4's global route every class has 0.56 ns or more, no endpoint lies
 within 0.3 ns of zero, every read's lead is 0.97 to 1.06 ns early against
@@ -276,6 +277,17 @@ the combiner reads' legs (R56) are 721 to 1,153 um of wire with 0.034 to
 +0.639 ns (16 cells), hist_out_ready +0.500 ns, vid_out_ready +0.731 ns and
 hist_in_valid +0.683 ns. The read registers' hold at the fast corner is
 1.695 ns or more, and the slew at the macro clock pins 0.045 ns at worst.
+
+Run A3 tabled each read clock gate on both compact layouts at 130 MHz, on
+their own sign-off parasitics (``make LEVEL=scd-compact read-clock
+GRADE=130``). The branch below each gate, from its clock input to its
+registers' latest arrival, is 0.55 to 0.74 ns in the 2.3 layout and 0.53 to
+0.63 ns in the 2.4 layout. In the 2.4 layout the gates' clock inputs stand
+at 2.40 to 2.45 ns and the macros' A_CLK at 1.63 to 1.68 ns, so the macros
+lead by 0.94 to 1.06 ns early against late, and the worst path from the read
+registers, the copy into E4, has +1.771 ns (carrier 2), against +2.988 ns
+in the 2.3 layout. ``make compact-read-clock-bad`` sees a least lead of
+3 ns stop the report.
 
 5.2 The 2.3 and 2.4 compact layouts
 -----------------------------------
@@ -431,6 +443,8 @@ processes were ended; R9 replaces it.
   whose record had no rows for the change's two configurations, so both
   sign-off runs failed the lock and record checks; every other check
   passed. It was not run again from the release commit.
+* The test change's own stops (a placement that differs from the base's,
+  no read register within the leg's depth) were not seen to fail.
 * Neither scd-compact nor scd-w16 has a metal-only change configuration of
   its own; their bases are checked, not a change on them.
 * The 2.3 layout's idle ratio at 130 MHz was not measured.
