@@ -227,8 +227,8 @@ if {[info exists read_gate_lead]} {
     # own. Buffers between the register tree and that gate clock them later
     # until every macro that they read leads them by read_gate_lead, the
     # registers early and the macro late. The read registers' only other
-    # paths are the copy into E4, with several ns to spare, and the macros'
-    # own inputs keep the branch as built.
+    # paths are the copies into E4, which keep well over a nanosecond, and
+    # the macros' own inputs keep the branch as built.
     set steps 0
     dict for {gate lead} [gate_leads] {
         set gate_steps 0
