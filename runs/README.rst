@@ -395,6 +395,15 @@ release_2_4, R6        0b82e09 17     stricter deck  n/a        n/a      n/a    
 release_2_4, R9        0b82e09 17     scd-compact    +1.271     0        +0.040     0          TM2.c  600,430
                                       with extra and
                                       density rules
+release_2_4, A3        cfed065 17     read clock     n/a        n/a      n/a        n/a        n/a   n/a
+                                      gates, 2.3 and
+                                      2.4 layouts at
+                                      130 MHz
+release_2_4, V1        789d88c 17     the three      n/a        n/a      n/a        n/a        n/a   n/a
+                                      levels rebuilt
+                                      to the final
+                                      DEF, same
+                                      SHA-256s
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their

@@ -414,6 +414,13 @@ R1; the one open item is the TopMetal2 density row of
         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
   SIGNOFF OPEN scd-compact-fulldeck (not signed off): 28 passed; open: drc
 
+After the release commit, commit cfed065 added the read clock report
+(``make read-clock``, run A3), and commit 789d88c changed a comment of the
+tree stage. Run V1 rebuilt scd, scd-w16 and scd-compact from 789d88c in a
+copy, to the final DEFs c2171d33..., f6d952f7... and dafc8cc0... again, and
+``.ci/run`` passed on commit ee3f3c9 (20 passed, 658 s, on an idle
+machine).
+
 A first run of the full deck on P3's layout in the working tree was
 stopped when the machine was loaded with the release runs, and its
 processes were ended; R9 replaces it.
