@@ -380,7 +380,7 @@ c2171d33..., f6d952f7... and 316db5e9... again, and ``make
 compact-region-report`` and ``compact-region-report-bad`` at 9_groute gave
 the figures of section 2.2. The release runs were not repeated on it.
 
-Run V2, at commit 74d2d87, ran ``make compact-unit-places`` on the final
+Run V2, at commit 664a313, ran ``make compact-unit-places`` on the final
 database of the release runs' build folder, read in place with
 ``REPORT_FLOW_DIR``, and wrote the table of section 2.2 in 4 s. ``make
 compact-unit-places-bad`` saw a rule ahead of the others that no cell fits
