@@ -431,16 +431,16 @@ record: release 2.4, scd-compact at the 130 MHz grade*.
 ==== ==================================== ========= ========================================== ======================
 ID   Failing case                         Severity  Fix                                        Covered by
 ==== ==================================== ========= ========================================== ======================
-R52  e1_cell and e1_valid feed the ready  serious   The macros' clock branch stays as the tree make compact-endpoint-
-     cone and also port A's address and,            builder makes it, and the lead comes from  classes GRADE=130 at
-     through advance, its enable on all             delay in front of the read registers'      global route (T4) and
-     ten macros. A cone fix that pulls              clock gates, so port A and port B keep     the worst-path record
-     them to the west strip's west end              their setup. Every macro's port A and port at 130 MHz
-     puts u_map_c2_b0's control pins                B inputs are classed with their slack, and
+R52  e1_cell and e1_valid feed the ready  serious   The macros' clock branch stays as the tree make
+     cone and also port A's address and,            builder makes it, and the clock lead comes compact-endpoint-classes
+     through advance, its enable on all             from delay in front of the read registers' GRADE=130 at global
+     ten macros. A cone fix that pulls              clock gates, so port A and port B keep     route (T4) and the
+     them to the west strip's west end              their setup. Every macro's port A and port worst-path record at
+     puts u_map_c2_b0's control pins                B inputs are classed with their slack, and 130 MHz
      about 3 mm away, while a larger                the ready cone and the E1 registers are
      macro lead takes 0.2 to 0.4 ns from            left where the placer puts them, since
      the same inputs                                vid_in_ready keeps its margin
-                                                    (specification 13.7)
+                                                    (specification 13.4)
 R53  A change on 2.0's wafers that takes  serious   Each base in eco/bases.tcl names its       the bases' grades; the
      a spare near a read leg passes at              grades, make eco-signoff runs the          test change on base
      115 MHz, with about 1 ns more slack,           configuration of each grade of the base    2.0 judged under both
@@ -449,17 +449,17 @@ R53  A change on 2.0's wafers that takes  serious   Each base in eco/bases.tcl n
      MHz                                            2.0 (specification 11.3)
 R54  The workload is cycle-identical, so  minor     The 115 MHz goal binds; the 130 MHz        power at both grades
      48.00 mW at 115 MHz gives at most              configuration keeps scd-130's goal for the in the release run
-     about 54.3 mW at 130 MHz against the           same netlist (specification 13.7)
+     about 54.3 mW at 130 MHz against the           same netlist (specification 13.5)
      goal of 54.9 mW
-R55  The plan compared u_map_c2_b1        minor     The loss is 0.60 ns. Each macro's lead is  the worst-path
-     (+1.071 ns) with scd's worst read, a           given early against late and late against  record's read of each
-     carrier 1 read; scd's own                      late, and the map reads are a class that   macro with its leads,
-     u_map_c2_b1 keeps +1.674 ns, so the            the clock change must not lower            in both compact
-     same macro lost about 0.60 ns                                                             layouts
+R55  The plan compared u_map_c2_b1        minor     The loss is 0.60 ns, of which 0.04 ns lies the worst-path
+     (+1.071 ns) with scd's worst read, a           in the lead and the rest in the read path. record's read of each
+     carrier 1 read; scd's own                      Each macro's lead is given early against   macro with its leads,
+     u_map_c2_b1 keeps +1.674 ns, so the            late and late against late, and the map    in both compact
+     same macro lost about 0.60 ns                  reads are a class that the clock change    layouts
+                                                    must not lower
 R56  Both combiner banks are MX, so bit   minor     The margin comes from the clock of the     the combiner reads'
      i's two pins stand about 1,515 um              read registers, not from their place; the  legs in the worst-path
      apart, and moving the read register            DOUT repeaters are the repair's            record
      toward one bank lengthens the other
      leg
 ==== ==================================== ========= ========================================== ======================
-

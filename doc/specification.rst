@@ -1242,7 +1242,7 @@ other leg. The read's margin therefore comes from the clock.
 
 At 130 MHz each macro must lead the registers that capture its read data by
 about 1 ns, as the setup check takes it: the registers' clock early and the
-macro's late. The layout takes the lead from the registers' side. Each pair
+macro's late. The layout takes the clock lead from the registers' side. Each pair
 channel's 32 read registers, and the combiner's, stand behind a clock gate of
 their own (section 7.3), and buffers between the register tree and that gate
 clock them later, until every macro that they read leads them by 0.85 ns on

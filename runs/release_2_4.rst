@@ -109,7 +109,7 @@ registers stand behind a clock gate of their own, and the registers' branch
 below that gate is 0.55 to 0.74 ns long in the 2.3 layout (run A3 below), so
 a macro clocked from a point near the gate leads them by less.
 
-T2 therefore takes the lead from the registers' side. The macros keep the
+T2 therefore takes the clock lead from the registers' side. The macros keep the
 tree builder's branch, and buffers (sg13g2_buf_2, seven or eight by the tree
 stage's log) between the register tree and each read clock gate clock that
 gate's registers later until every macro leads them by 0.85 ns, the
@@ -134,7 +134,7 @@ worst port-A input +0.972 ns (u_map_c3_b0, A_MEN) and the worst port-B input
 +0.996 ns (u_map_c2_b0, B_MEN). The busiest 50 um tile is at 76% and every
 region lies within its limit. No DOUT repeater, ready-cone gate or E1
 register needed a change, since neither the reads nor the ports came near
-zero once the lead stood. The placement of the released layout is shown in
+zero once the clock lead stood. The placement of the released layout is shown in
 ``runs/compact_130_placement.png`` (``make LEVEL=scd-compact
 build/compact/flow/4_place.png``), with no cells in the gaps.
 
@@ -431,19 +431,19 @@ processes were ended; R9 replaces it.
 * The plan's first clock step, a macro branch split from the read
   registers' branch near them, was tried as a branch of its own from the
   clk entry (T1) and reasoned about near the read clock gates, not built
-  there; the lead comes from delaying the read registers instead. The
+  there; the clock lead comes from delaying the read registers instead. The
   read clock gates' delay is set on the tree stage's estimates (0.85 ns),
   and the routed leads are 0.94 to 1.06 ns early against late.
 * The DOUT repeaters, the ready cone and the E1 registers were not changed,
-  since no read or port path came near zero once the lead stood; their
+  since no read or port path came near zero once the clock lead stood; their
   figures are those of the placer and the repair.
 * At 130 MHz one endpoint of clk ends within 0.3 ns of zero in sign-off:
   vid_in_valid to ``u_intake.sweep_carrier[1]``, +0.272 ns, where the
   flow's own extraction read +0.421 ns.
 * The idle ratio rose from 11.6% to 12.6% at 115 MHz; the cause was not
   analysed.
-* Working-tree runs that are not commits: T0 with the lead floor at
-  0.30 ns, and two forms of T4 (section 2.2). Their figures decided
+* Working-tree runs that are not commits: T0 with the flow's floor on
+  the clock lead at 0.30 ns, and two forms of T4 (section 2.2). Their figures decided
   nothing that the committed runs do not show.
 * Run E1, the metal-only test change on base 2.0 at both grades, ran in a
   copy whose tree lacked the locked limits file of scd-compact-130 and
