@@ -452,11 +452,11 @@ R54  The workload is cycle-identical, so  minor     The 115 MHz goal binds; the 
      about 54.3 mW at 130 MHz against the           same netlist (specification 13.5)
      goal of 54.9 mW
 R55  The plan compared u_map_c2_b1        minor     The loss is 0.60 ns, of which 0.04 ns lies the worst-path
-     (+1.071 ns) with scd's worst read, a           in the lead and the rest in the read path. record's read of each
-     carrier 1 read; scd's own                      Each macro's lead is given early against   macro with its leads,
-     u_map_c2_b1 keeps +1.674 ns, so the            late and late against late, and the map    in both compact
-     same macro lost about 0.60 ns                  reads are a class that the clock change    layouts
-                                                    must not lower
+     (+1.071 ns) with scd's worst read, a           in the clock lead and the rest in the read record's read of each
+     carrier 1 read; scd's own                      path. Each macro's lead is given early     macro with its leads,
+     u_map_c2_b1 keeps +1.674 ns, so the            against late and late against late, and    in both compact
+     same macro lost about 0.60 ns                  the map reads are a class that the clock   layouts
+                                                    change must not lower
 R56  Both combiner banks are MX, so bit   minor     The margin comes from the clock of the     the combiner reads'
      i's two pins stand about 1,515 um              read registers, not from their place; the  legs in the worst-path
      apart, and moving the read register            DOUT repeaters are the repair's            record
