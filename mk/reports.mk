@@ -256,7 +256,7 @@ READ_CLOCK = $(WORST_DIR)/read_clock_$(REPORT_STAGE).txt
 
 read-clock: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/read_clock.tcl
 	@mkdir -p $(WORST_DIR)
-	FLOW_DIR=$(REPORT_FLOW_DIR) STAGE=$(REPORT_STAGE) SPEF=$(call report_spef,slow_1p08V_125C) OUT=$(READ_CLOCK) \
+	FLOW_DIR=$(REPORT_FLOW_DIR) GRADE=$(GRADE) STAGE=$(REPORT_STAGE) SPEF=$(call report_spef,slow_1p08V_125C) OUT=$(READ_CLOCK) \
 	    $(PNR_RUN) scripts/read_clock.tcl > $(WORST_DIR)/read_clock_$(REPORT_STAGE).log 2>&1 \
 	    || { grep -E "^Error" $(WORST_DIR)/read_clock_$(REPORT_STAGE).log; exit 1; }
 	cat $(READ_CLOCK)
@@ -264,7 +264,7 @@ read-clock: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/read_clock.tcl
 # A least lead of 3 ns must stop the same report
 read-clock-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/read_clock.tcl
 	@mkdir -p $(WORST_DIR)
-	@if FLOW_DIR=$(REPORT_FLOW_DIR) STAGE=$(REPORT_STAGE) SPEF=$(call report_spef,slow_1p08V_125C) LEAD_MIN=3.0 \
+	@if FLOW_DIR=$(REPORT_FLOW_DIR) GRADE=$(GRADE) STAGE=$(REPORT_STAGE) SPEF=$(call report_spef,slow_1p08V_125C) LEAD_MIN=3.0 \
 	        OUT=$(WORST_DIR)/read_clock_bad.txt $(PNR_RUN) scripts/read_clock.tcl > $(WORST_DIR)/read_clock_bad.log 2>&1; then \
 	    echo "read-clock-bad: a least lead of 3 ns passed"; exit 1; \
 	fi
