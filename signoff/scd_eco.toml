@@ -2,59 +2,11 @@
 # scd_eco.toml : sign-off of a metal-only change on a released layout
 # =============================================================================
 
-include = ["signoff/scd.limits.toml", "signoff/scd.common.toml", "signoff/scd.modes.toml", "signoff/scd.feed.toml"]
+include = ["signoff/scd.limits.toml", "signoff/scd.common.toml", "signoff/scd.modes.toml", "signoff/scd.feed.toml", "signoff/scd_eco.base.toml"]
 name    = "scd-eco"
-
-# The patched copy that make writes from the base design and eco/
-design = "$build/eco/src/design.json"
 
 # The flow folder of the released layout that the change starts from. make
 # eco-signoff always gives it (-D base_flow=build/base_1_4/build/flow for
 # release 1.4), and without it the head's own build is the base.
 [vars]
 base_flow = "$build/flow"
-
-[files]
-synth = "$build/eco/syn/scd_top.v"
-def   = "$build/eco/flow/final.def"
-gds   = "$build/eco/flow/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-# Over 21,000 cells the extra rules run on one core for longer than the rest
-# of the sign-off together, as for the base design
-[decks]
-extra_rules = false
-
-# -----------------------------------------------------------------------------
-# Frozen base layers of the released layout
-# -----------------------------------------------------------------------------
-
-# The change stops unless this DEF has the SHA-256 recorded at its release
-[frozen]
-start  = "$base_flow/final.def"
-keep   = ["base_layers", "ports", "pins", "outline", "clock_tree"]
-reason = "a metal-only change revises wafers made with the base layers of the release it starts from"
-
-# -----------------------------------------------------------------------------
-# Targets of a change
-# -----------------------------------------------------------------------------
-
-# A change adds its bound on rerouted nets, which the specification derives
-# from its patch
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
