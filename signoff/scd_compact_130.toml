@@ -14,7 +14,7 @@ name    = "scd-compact-130"
 extra_rules = false
 
 # -----------------------------------------------------------------------------
-# Area and power (specification, section 13.9)
+# Area and power (specification, sections 8.3 and 13.5)
 # -----------------------------------------------------------------------------
 
 # scd-130's goals for the same netlist. The workload is cycle-identical at
