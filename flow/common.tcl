@@ -370,6 +370,29 @@ proc read_leads {} {
     return $leads
 }
 
+# The clock gate in front of a register's clock pin
+proc clock_gate_of {pin} {
+    set block [ord::get_db_block]
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    while 1 {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq {}} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {[$inst findITerm GCLK] ne "NULL"} {
+            return [$inst getName]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
 proc smallest_read_lead {} {
     return [tcl::mathfunc::min {*}[dict values [read_leads]]]
 }

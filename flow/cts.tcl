@@ -173,29 +173,6 @@ proc add_delay_step {} {
     return $buffer
 }
 
-# The clock gate in front of a register's clock pin
-proc clock_gate_of {pin} {
-    set block [ord::get_db_block]
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    while 1 {
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq {}} {
-            return {}
-        }
-        set inst [$driver getInst]
-        if {[$inst findITerm GCLK] ne "NULL"} {
-            return [$inst getName]
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-}
-
 # Each macro's lead over its read registers as the setup check takes it,
 # the registers early and the macro late, by the clock gate of the registers
 proc gate_leads {} {

@@ -24,25 +24,6 @@ if {$stage eq "final"} {
 # Read registers by clock gate
 # -----------------------------------------------------------------------------
 
-# The clock gate ahead of a clock pin, back through the tree's buffers
-proc gate_ahead {pin} {
-    set start [get_full_name $pin]
-    while 1 {
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {[llength $driver] != 1} {
-            error "read_clock: no clock gate ahead of $start"
-        }
-        set cell [get_cells -of_objects $driver]
-        if {[string match sg13g2_*lgcp* [get_property $cell ref_name]]} {
-            return [get_full_name $cell]
-        }
-        set pin [get_pins -of_objects $cell -filter "direction == input"]
-        if {[llength $pin] != 1} {
-            error "read_clock: [get_full_name $cell] on the clock of $start is no buffer"
-        }
-    }
-}
-
 # The registers that capture each macro's read data, grouped by the clock
 # gate ahead of their clock pins
 set gates [dict create]
@@ -54,7 +35,10 @@ foreach macro [lsort -dictionary [lmap cell [get_cells -hier -filter "ref_name =
     }
     foreach path $paths {
         set register_pin [get_property $path endpoint_clock_pin]
-        set gate [gate_ahead $register_pin]
+        set gate [clock_gate_of [get_full_name $register_pin]]
+        if {$gate eq ""} {
+            error "read_clock: no clock gate ahead of [get_full_name $register_pin]"
+        }
         dict set gates $gate registers [get_full_name $register_pin] 1
         dict set gates $gate macros $macro 1
     }
