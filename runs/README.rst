@@ -404,6 +404,27 @@ release_2_4, V1        789d88c 17     the three      n/a        n/a      n/a    
                                       to the final
                                       DEF, same
                                       SHA-256s
+release_2_4, E1        ed5a47f 17     metal-only     +1.427,    0        n/a        n/a        0     n/a
+                                      test change on +0.424
+                                      base 2.0 at
+                                      both grades;
+                                      lock and
+                                      record failed
+                                      in the copy
+release_2_4, R3-R5     0b82e09 17     hand-off and   n/a        n/a      n/a        n/a        n/a   n/a
+                                      read-back of
+                                      the three
+                                      levels
+release_2_4, R7        726b831 17     CI, 20 passed  n/a        n/a      n/a        n/a        n/a   n/a
+release_2_4, R8        0b82e09 17     compact        +0.272     n/a      n/a        n/a        n/a   600,430
+                                      endpoint       (130 MHz)
+                                      classes at
+                                      both grades
+release_2_4, V2        0bb689b 17     the three      n/a        n/a      n/a        n/a        n/a   n/a
+                                      levels rebuilt
+                                      to the final
+                                      DEF, same
+                                      SHA-256s
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their

@@ -40,9 +40,8 @@ Run T0 is release 2.3's compact flow with the 130 MHz grade file and nothing
 else (commit 3f575c8). It stopped at the tree: by the tree stage's log,
 the tree builder made a register tree of 1.454 to 1.604 ns at the slow
 corner, against 1.982 to 2.070 ns in release 2.3's layout, and the macros'
-branch took 0.94 ns, so
-u_comb_b0 led its read registers by 0.374 ns with no delay buffer, below
-the flow's floor of 0.70 ns::
+branch took 0.94 ns, so u_comb_b0 led its read registers by 0.374 ns with no
+delay buffer, below the flow's floor of 0.70 ns::
 
   Error: cts.tcl, 182 cts: a macro leads its read registers by 0.374 ns with no delay buffer
 
@@ -115,8 +114,8 @@ stage's log) between the register tree and each read clock gate clock that
 gate's registers later until every macro leads them by 0.85 ns, the
 registers early and the macro late, on the tree stage's estimates. The read
 registers' only other paths are the copies into E4, which had 2.99 ns or
-more in the 2.3 layout at 130 MHz (A3). T2 met
-setup with +0.433 ns but overflowed by one track on Metal5 at the north-east
+more in the 2.3 layout at 130 MHz (A3). T2 met setup with +0.433 ns but
+overflowed by one track on Metal5 at the north-east
 corner of u_comb_b0 (698.4, 1353.6 to 705.6, 1360.8 um), where the bank's pin
 nets, the intake's outputs and the strip's clock branches turn into the
 spine. T3 carried the 20% corridor west over the strip's east end above the
@@ -242,10 +241,10 @@ zero and one is within 0.3 ns of it. The ten worst are given below.
 10  u_comb_b1 A_CLK          u_comb.u_chan.read_word[2] D             +0.464  4     7.547  0.044  820
 === ======================== ======================================== ======= ===== ====== ====== =======
 
-The combiner reads are limited by the macro's clock-to-DOUT time, about
-6 ns of each path's cell delay, and their wire is 0.06 ns or less. The
-three intake paths from vid_in_valid take up to 1.6 mm of wire through the
-west strip's corridor and have 4.0 ns of the period outside the block.
+The combiner reads have 7.5 to 7.7 ns of cell delay, most of it the
+macro's clock arrival and clock-to-DOUT time, and 0.07 ns of wire delay or
+less. The three intake paths from vid_in_valid run over 1.3 to 1.6 mm of
+wire, with 4.0 ns of the period taken outside the block.
 
 The read of each macro is given below with its lead early against late,
 beside scd's layout of release 2.0 and release 2.3's compact layout, both
@@ -331,14 +330,15 @@ which may account for the idle ratio; that was not analysed further.
 
 Run E1 judged the test change ``tests/cases/eco_spare_buffer.tcl`` on base
 2.0 with four threads, in a copy of commit 2cee6d2 with the changes of
-commits f380c63, 2b3e73c and ed5a47f. The
-change joins the spare sg13g2_buf_4 of cluster c012 into the net that feeds
+commits f380c63, 2b3e73c and ed5a47f. The change joins the spare
+sg13g2_buf_4 of cluster c012 into the net that feeds
 ``u_map.u_chan_c0.read_word[0]``: three nets, 99.7 um of wire, no cell
 added, removed, resized or moved. ``make eco-signoff BASE=2.0`` ran
 ``signoff/scd_eco.toml`` at 8.695 ns and ``signoff/scd_eco_130.toml`` at
 7.692 ns, about 24 min each with ``-j 4``. The changed read became the
 worst setup path at both grades, +1.427 ns at 115 MHz and +0.424 ns at
-130 MHz, 0.219 ns below the same path on 2.0. Both runs ended::
+130 MHz, against release 2.0's worst setup of +1.515 ns and +0.512 ns. Both
+runs ended::
 
   SIGNOFF FAIL scd-eco (not signed off): 29 passed; failed: lock, record
   SIGNOFF FAIL scd-eco-130 (not signed off): 29 passed; failed: lock, record
@@ -417,9 +417,17 @@ R1; the one open item is the TopMetal2 density row of
 After the release commit, commit cfed065 added the read clock report
 (``make read-clock``, run A3), and commit 789d88c changed a comment of the
 tree stage. Run V1 rebuilt scd, scd-w16 and scd-compact from 789d88c in a
-copy, to the final DEFs c2171d33..., f6d952f7... and dafc8cc0... again, and
-``.ci/run`` passed on commit ee3f3c9 (20 passed, 658 s, on an idle
-machine).
+copy, to the final DEFs c2171d33..., f6d952f7... and dafc8cc0... again.
+Commit 0051394 then put the files, freeze and targets of the two
+metal-only configurations into one included file (both validate, and with
+``--only frozen,goals,design`` on run E1's build they give the items of
+before), and the walk from a register's clock pin to its clock gate moved
+from the tree stage into ``flow/common.tcl`` for the read clock report as
+well. Run V2 rebuilt the three levels from that tree to the same three
+final DEFs, and ``make compact-read-clock`` gave the table of A3 again.
+``.ci/run`` passed from clean clones on commits ee3f3c9 (658 s), 004af89
+(634 s) and 1f00fa3 (671 s), 20 passed each, on a machine without other
+runs.
 
 A first run of the full deck on P3's layout in the working tree was
 stopped when the machine was loaded with the release runs, and its
@@ -442,9 +450,9 @@ processes were ended; R9 replaces it.
   flow's own extraction read +0.421 ns.
 * The idle ratio rose from 11.6% to 12.6% at 115 MHz; the cause was not
   analysed.
-* Working-tree runs that are not commits: T0 with the flow's floor on
-  the clock lead at 0.30 ns, and two forms of T4 (section 2.2). Their figures decided
-  nothing that the committed runs do not show.
+* Working-tree runs that are not commits: T0 with the flow's floor on the
+  clock lead at 0.30 ns, and two forms of T4 (section 2.2). The committed
+  runs and the 2.3 layout's classes show the same causes.
 * Run E1, the metal-only test change on base 2.0 at both grades, ran in a
   copy whose tree lacked the locked limits file of scd-compact-130 and
   whose record had no rows for the change's two configurations, so both
