@@ -195,6 +195,9 @@ run list 12 of 12 on the final netlist at 7.692 ns, the clock pin loads
 12.33 fF at slow and 13.17 fF at fast, capture's same-edge hold 0.157 ns at
 fast, 74 spare clusters complete within 142.7 um of every logic cell, and
 every port cell within 19.9 um of its pin. Each bad input failed as it must.
+``make compact-own-checks-bad`` and ``compact-sram-inputs-bad``, which make
+signoff does not run, were run on this layout after the release runs and
+failed as they must.
 The region densities at global route are given below (``make
 compact-region-report REPORT_STAGE=9_groute``).
 
