@@ -78,8 +78,10 @@ else
 $(error LEVEL is scd, scd-w16 or scd-compact, not $(LEVEL))
 endif
 
-# The grade that the level's layout is built for
-LAYOUT_GRADE  ?= $(SYNTH_GRADE)
+# The grade that the level's layout is built for. Every layout stage runs at
+# this grade alone, whatever GRADE a report or sign-off run was given, so a
+# report on a stale build cannot rebuild a stage at another grade.
+LAYOUT_GRADE  := $(SYNTH_GRADE)
 
 TECH_DIR    := $(LEVEL_DIR)/tech
 SYN_DIR     := $(LEVEL_DIR)/syn
@@ -173,7 +175,7 @@ $(FLOW_DIR)/%.sha: $(TECH_DIR)/libraries.tcl FORCE
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.sha
 	@echo "layout: $*, log in $(FLOW_DIR)/$*.log"
 	@start=$$(date +%s); \
-	NETLIST=$(SYN_DIR)/$(TOP).v $(PNR_RUN) flow/$(word 2,$(subst _, ,$*)).tcl > $(FLOW_DIR)/$*.log 2>&1 \
+	GRADE=$(LAYOUT_GRADE) NETLIST=$(SYN_DIR)/$(TOP).v $(PNR_RUN) flow/$(word 2,$(subst _, ,$*)).tcl > $(FLOW_DIR)/$*.log 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }; \
 	echo "layout: $* took $$(( $$(date +%s) - start )) s"
 
@@ -541,3 +543,4 @@ include mk/handoff.mk
 include mk/antenna.mk
 include mk/eco.mk
 include mk/attribution.mk
+include mk/grade.mk

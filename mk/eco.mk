@@ -116,14 +116,16 @@ eco-base-source:
 
 # The release's own make builds it, at the release's level where it names
 # one. The head's make flags and command-line variables are withheld from it,
-# so that the commit alone sets the build, and only a dry run is passed on.
+# and so is a GRADE in the environment, which that commit's layout stages
+# would read, so that the commit alone sets the build, and only a dry run is
+# passed on.
 ECO_BASE_UNSET  := $(foreach override,$(MAKEOVERRIDES),-u $(firstword $(subst =, ,$(override))))
 ECO_BASE_DRY     = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n)
 ECO_BASE_MAKE_LEVEL := $(addprefix LEVEL=,$(call eco_base_field,level))
 
 eco-base-layout: eco-base-source
 	@echo "eco-base: release $(BASE) built by the make of commit $(ECO_BASE_COMMIT) in $(ECO_BASE_HOME)"
-	env -u MAKEFLAGS -u MFLAGS $(ECO_BASE_UNSET) \
+	env -u MAKEFLAGS -u MFLAGS -u GRADE $(ECO_BASE_UNSET) \
 	    $(MAKE) $(ECO_BASE_DRY) --no-print-directory -C $(ECO_BASE_SRC) $(ECO_BASE_MAKE_LEVEL) final \
 	    BUILD=$(abspath $(ECO_BASE_HOME))/build
 
