@@ -41,16 +41,16 @@ DESIGN_JSON   := designs/scd_w16.json
 LEVEL_DIR     := $(BUILD)/w16
 FLOW_SETTINGS := flow/config.tcl flow/scd_w16_config.tcl
 FLOORPLAN_PLAN := flow/floorplan_rows.tcl
-SYNTH_GRADE   := 115
-GRADES        := 115
-CONFIGS       := signoff/scd_w16.toml
-CI_FLOW_SDC   := 115:scd_flow 115:scd_func 115:scd_shift 115:scd_capture
+SYNTH_GRADE   := 130
+GRADES        := 115 130
+CONFIGS       := signoff/scd_w16.toml signoff/scd_w16_130.toml
+CI_FLOW_SDC   := 130:scd_flow 115:scd_func 115:scd_shift 115:scd_capture 130:scd_func 130:scd_shift 130:scd_capture
 LOWER_MACRO   := u_map_c0_mean
 LISTED_CASE   := listed_w16_macro
 OTHER_UTILIZATION := 0.60
 DOC_PICTURE   := doc/layout_w16.png
-HANDOFF_GRADES := 115
-HANDOFF_SDC_COUNT := 3
+HANDOFF_GRADES := 115 130
+HANDOFF_SDC_COUNT := 6
 HANDOFF_SIGNOFF = $(SIGNOFF_W16_OUT)
 FEED_FILE     ?= signoff/scd_w16.feed.toml
 export FLOW_CONFIG := flow/scd_w16_config.tcl
@@ -113,7 +113,7 @@ $(TECH_DIR)/libraries.tcl: $(TECH_DIR)/inputs.sha
 # -----------------------------------------------------------------------------
 
 SDC_FILES   := $(wildcard constraints/*.sdc)
-# scd's layout is built for the 130 MHz grade, and the derivative's for 115 MHz
+# Every level's layout is built for the 130 MHz grade
 SYNTH_SDC   := constraints/scd_grade_$(SYNTH_GRADE).sdc constraints/scd_flow.sdc
 
 synth: $(SYN_DIR)/$(TOP).v
@@ -124,7 +124,8 @@ $(SYN_DIR)/rtl.f: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYN_DIR)/inputs.sha: $(TECH_DIR)/libraries.tcl $(SYN_DIR)/rtl.f FORCE
-	@$(HASH) $@ tools/synth.tcl $(SYN_DIR)/rtl.f $(RTL_FILES) $(SDC_FILES) $(TECH_DIR)/libraries.tcl -- STAT_COUNT=$(STAT_COUNT)
+	@$(HASH) $@ tools/synth.tcl $(SYN_DIR)/rtl.f $(RTL_FILES) $(SDC_FILES) $(TECH_DIR)/libraries.tcl \
+	    -- STAT_COUNT=$(STAT_COUNT) SYNTH_SDC="$(SYNTH_SDC)"
 
 # Synthesis of the RTL listed in a folder's rtl.f: $(call synthesize,FOLDER)
 define synthesize

@@ -9,17 +9,19 @@ source flow/config.tcl
 # -----------------------------------------------------------------------------
 
 set top               scd_w16_top
-# The derivative is offered at 115 MHz only; GRADE=130 times it once at the
-# 130 MHz grade as an analysis
-set grade             [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 115}]
+# The derivative's layout is built for the 130 MHz grade and signed off at
+# both, as scd's; a report at the 115 MHz grade takes GRADE=115
+set grade             [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 130}]
 set grade_sdc         constraints/scd_grade_$grade.sdc
 
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The core comes from the first netlist at 53% utilization
-unset core_size
+# The core that 53% gave the release 2.2 netlist, kept as the chip's outline
+# for the derivative, so that its pins, gap-row straps and the chip's feed
+# points stay where they are for a netlist synthesized at another grade
+set core_size         {2366.88 1576.26}
 set floorplan_plan    flow/floorplan_rows.tcl
 
 # Macro rows, in um
@@ -40,9 +42,9 @@ set entry_gap         2
 # Repair
 # -----------------------------------------------------------------------------
 
-# The reads keep about 0.7 ns at 115 MHz with the macro clock lead, so the
-# routed repair works to the same 0.3 ns as scd at 130 MHz, and no cell
-# change moves the reads further
+# Setup slack that the repair on extracted wires keeps at the slow corner at
+# 130 MHz, as for scd: routing must leave no path within 0.3 ns of failing,
+# and the SRAM reads, which no cell change moves, are the worst paths
 set routed_setup_margin 0.30
 
 # -----------------------------------------------------------------------------

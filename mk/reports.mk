@@ -3,7 +3,7 @@
 # =============================================================================
 
 # The grade whose file the constraints read first (flow/config.tcl): the one
-# that the level's layout is built for, 130 for scd and 115 for the others
+# that the level's layout is built for, 130 at every level
 GRADE ?= $(LAYOUT_GRADE)
 
 # The reports time the final layout on the sign-off command's parasitics, or
@@ -271,3 +271,38 @@ read-clock-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/read_clock.tcl
 	@grep -E "read_clock: FAIL, .* lead below 3.000 ns" $(WORST_DIR)/read_clock_bad.log \
 	    || { echo "read-clock-bad: failed for another reason"; tail -3 $(WORST_DIR)/read_clock_bad.log; exit 1; }
 	@echo "read-clock-bad: a least lead of 3 ns stops the report, as it must"
+
+.PHONY: reset-tree reset-tree-bad
+
+# The clk-domain reset from its synchronizer: tree cells, fan-out per cell,
+# depth to each reset pin, and the worst recovery at slow and removal at fast
+RESET_TREE := $(WORST_DIR)/reset_tree_$(REPORT_STAGE)_$(GRADE).txt
+
+# One corner's session, CORNER:SPEF_NAME in the shell's $$pair:
+# $(call reset_session,OUT,LOG,SOURCE)
+define reset_session
+FLOW_DIR=$(REPORT_FLOW_DIR) GRADE=$(GRADE) STAGE=$(REPORT_STAGE) CORNER=$${pair%%:*} \
+    SPEF=$(if $(filter final,$(REPORT_STAGE)),$(WORST_SPEF_DIR)/$${pair#*:}.spef) OUT=$(1) $(if $(3),RESET_SOURCE=$(3)) \
+    $(PNR_RUN) scripts/reset_tree.tcl > $(2) 2>&1
+endef
+
+reset-tree: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/reset_tree.tcl
+	@mkdir -p $(WORST_DIR)
+	@echo "clk reset tree of $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb at grade $(GRADE)" > $(RESET_TREE).new
+	@for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	    $(call reset_session,$(RESET_TREE).new,$(WORST_DIR)/reset_tree_$${pair%%:*}.log,) \
+	        || { grep -E "^(Error|reset_tree)" $(WORST_DIR)/reset_tree_$${pair%%:*}.log; rm -f $(RESET_TREE).new; exit 1; }; \
+	done
+	@mv $(RESET_TREE).new $(RESET_TREE)
+	cat $(RESET_TREE)
+
+# A source that names no register must stop the report
+reset-tree-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/reset_tree.tcl
+	@mkdir -p $(WORST_DIR)
+	@pair=slow:slow_1p08V_125C; \
+	if $(call reset_session,$(WORST_DIR)/reset_tree_bad.txt,$(WORST_DIR)/reset_tree_bad.log,u_clk_reset.no_stage); then \
+	    echo "reset-tree-bad: the report passed without its source"; exit 1; \
+	fi
+	@grep -E "^Error: .*0 registers named u_clk_reset.no_stage" $(WORST_DIR)/reset_tree_bad.log \
+	    || { echo "reset-tree-bad: failed for another reason"; tail -3 $(WORST_DIR)/reset_tree_bad.log; exit 1; }
+	@echo "reset-tree-bad: a source that names no register stops the report, as it must"
