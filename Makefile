@@ -308,6 +308,7 @@ handoff: $(HANDOFF_FLOW_DIR)/final.odb $(HANDOFF_FLOW_DIR)/final.gds flow/handof
 SIGNOFF_OUT     ?= $(BUILD)/signoff-full
 SIGNOFF_130_OUT ?= $(BUILD)/signoff-130
 SIGNOFF_W16_OUT ?= $(BUILD)/w16/signoff-full
+SIGNOFF_W16_130_OUT ?= $(BUILD)/w16/signoff-130
 SIGNOFF_COMPACT_OUT ?= $(BUILD)/compact/signoff-full
 SIGNOFF_COMPACT_130_OUT ?= $(BUILD)/compact/signoff-130
 
@@ -323,8 +324,8 @@ COMPACT := $(MAKE) --no-print-directory LEVEL=scd-compact
 compact-%:
 	@$(COMPACT) $*
 
-# The three layouts to GDS, then the sign-off command on scd and scd-compact
-# at both grades and on scd-w16 at 115 MHz, the project's own checks, which
+# The three layouts to GDS, then the sign-off command on each level at both
+# grades, the project's own checks, which
 # run even when sign-off fails, and the checksums that the next metal-only
 # changes start from
 signoff: final gds
@@ -334,6 +335,7 @@ signoff: final gds
 	signoff run signoff/scd.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=$$?; \
 	signoff run signoff/scd_130.toml -D build=$(BUILD) --out $(SIGNOFF_130_OUT) || status=1; \
 	signoff run signoff/scd_w16.toml -D build=$(BUILD) --out $(SIGNOFF_W16_OUT) || status=1; \
+	signoff run signoff/scd_w16_130.toml -D build=$(BUILD) --out $(SIGNOFF_W16_130_OUT) || status=1; \
 	signoff run signoff/scd_compact.toml -D build=$(BUILD) --out $(SIGNOFF_COMPACT_OUT) || status=1; \
 	signoff run signoff/scd_compact_130.toml -D build=$(BUILD) --out $(SIGNOFF_COMPACT_130_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
