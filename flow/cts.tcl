@@ -199,33 +199,10 @@ proc gate_leads {} {
     return $leads
 }
 
-if {[info exists read_gate_lead]} {
-    # Each pair channel's read registers sit behind a clock gate of their
-    # own. Buffers between the register tree and that gate clock them later
-    # until every macro that they read leads them by read_gate_lead, the
-    # registers early and the macro late. The read registers' only other
-    # paths are the copies into E4, which keep well over a nanosecond, and
-    # the macros' own inputs keep the branch as built.
+# A level that clocks its read registers late from their gates keeps the
+# macros' branch without the root delay, unless its settings ask for both
+if {[info exists read_gate_lead] && ![info exists read_gate_root_delay]} {
     set steps 0
-    dict for {gate lead} [gate_leads] {
-        set gate_steps 0
-        while {$lead < $read_gate_lead} {
-            if {$gate_steps == $read_gate_steps_max} {
-                error [format "cts: %s leads by %.3f ns after %d delay buffers" $gate $lead $gate_steps]
-            }
-            set location [lmap value [[[ord::get_db_block] findInst $gate] getLocation] {
-                expr {double($value) / $dbu}
-            }]
-            insert_buffer -buffer_cell $read_gate_step -load_pins [get_pins $gate/CLK] \
-                -buffer_name [string map {. _} $gate]_delay -net_name [string map {. _} $gate]_delay \
-                -location $location
-            estimate_parasitics -placement
-            incr gate_steps
-            set lead [dict get [gate_leads] $gate]
-        }
-        puts [format "cts: %s clocks its read registers %.3f ns after the macros with %d delay buffers" \
-            $gate $lead $gate_steps]
-    }
 } else {
     # Buffers at the branch root delay the macros for as long as every macro
     # still leads the registers that capture its read data by the planned
@@ -245,6 +222,34 @@ if {[info exists read_gate_lead]} {
             break
         }
         incr steps
+    }
+}
+
+if {[info exists read_gate_lead]} {
+    # Each pair channel's read registers sit behind a clock gate of their
+    # own. Buffers between the register tree and that gate clock them later
+    # until every macro that they read leads them by read_gate_lead, the
+    # registers early and the macro late. The read registers' only other
+    # paths are the copies into E4, which keep well over a nanosecond, and
+    # the macros' own inputs keep the branch as built.
+    dict for {gate lead} [gate_leads] {
+        set gate_steps 0
+        while {$lead < $read_gate_lead} {
+            if {$gate_steps == $read_gate_steps_max} {
+                error [format "cts: %s leads by %.3f ns after %d delay buffers" $gate $lead $gate_steps]
+            }
+            set location [lmap value [[[ord::get_db_block] findInst $gate] getLocation] {
+                expr {double($value) / $dbu}
+            }]
+            insert_buffer -buffer_cell $read_gate_step -load_pins [get_pins $gate/CLK] \
+                -buffer_name [string map {. _} $gate]_delay -net_name [string map {. _} $gate]_delay \
+                -location $location
+            estimate_parasitics -placement
+            incr gate_steps
+            set lead [dict get [gate_leads] $gate]
+        }
+        puts [format "cts: %s clocks its read registers %.3f ns after the macros with %d delay buffers" \
+            $gate $lead $gate_steps]
     }
 }
 dict for {name lead} [read_leads] {

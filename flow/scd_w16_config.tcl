@@ -39,6 +39,28 @@ set channel_mouths    1
 set entry_gap         2
 
 # -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+# The read registers, which the tree clocks late (below), start and end no
+# chain
+set chain_end_exclude {u_map.u_chan_c*.read_word* u_comb.u_chan.read_word*}
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The macros keep the branch of release 2.2 with its root delay, so their
+# port-A and port-B inputs keep their timing. The 1024x16 macro's clock to
+# DOUT is about 7.3 ns at slow, so delay buffers in front of each pair
+# channel's read clock gate then clock the read registers later, until each
+# macro leads them by this much with the registers early and the macro late.
+set read_gate_root_delay 1
+set read_gate_lead    0.95
+set read_gate_step    sg13g2_buf_2
+set read_gate_steps_max 12
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 

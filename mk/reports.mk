@@ -306,3 +306,33 @@ reset-tree-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/reset_tree.tcl
 	@grep -E "^Error: .*0 registers named u_clk_reset.no_stage" $(WORST_DIR)/reset_tree_bad.log \
 	    || { echo "reset-tree-bad: failed for another reason"; tail -3 $(WORST_DIR)/reset_tree_bad.log; exit 1; }
 	@echo "reset-tree-bad: a source that names no register stops the report, as it must"
+
+.PHONY: gap-density gap-density-bad
+
+# Cell density in each gap of the macro rows against its limit, at a stage
+# such as 9_groute or on the final layout
+GAP_DENSITY := $(WORST_DIR)/gap_density_$(REPORT_STAGE).txt
+
+gap-density: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/gap_density.tcl
+	@mkdir -p $(WORST_DIR)
+	DESIGN=$(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb OUT=$(GAP_DENSITY) $(PNR_RUN) scripts/gap_density.tcl \
+	    > $(WORST_DIR)/gap_density.log 2>&1 || { grep -E "^(Error|gap_density)" $(WORST_DIR)/gap_density.log; cat $(GAP_DENSITY); exit 1; }
+	@grep "^gap_density" $(WORST_DIR)/gap_density.log
+	cat $(GAP_DENSITY)
+
+# A copy of the layout with 1,000 cells moved to a corner of the first gap
+# must fail
+gap-density-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/gap_density.tcl
+	@mkdir -p $(WORST_DIR)
+	awk 'NR == FNR { if (/PARTIAL/ && !corner) corner = $$8 " " $$9; next } \
+	    /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    inside && moved < 1000 && /\+ PLACED \( [0-9]+ [0-9]+ \)/ && !/u_macro/ { \
+	        sub(/\+ PLACED \( [0-9]+ [0-9]+ \)/, "+ PLACED ( " corner " )"); moved++ } { print }' \
+	    $(REPORT_FLOW_DIR)/$(REPORT_STAGE).def $(REPORT_FLOW_DIR)/$(REPORT_STAGE).def > $(WORST_DIR)/gap_crowded.def
+	@if DESIGN=$(WORST_DIR)/gap_crowded.def OUT=$(WORST_DIR)/gap_density_bad.txt \
+	        $(PNR_RUN) scripts/gap_density.tcl > $(WORST_DIR)/gap_density_bad.log 2>&1; then \
+	    echo "gap-density-bad: a gap with 1,000 cells moved into it passed"; exit 1; \
+	fi
+	@grep -E "^Error: .*FAIL [0-9]+ of [0-9]+ gaps over their density limit" $(WORST_DIR)/gap_density_bad.log \
+	    || { echo "gap-density-bad: failed for another reason"; tail -3 $(WORST_DIR)/gap_density_bad.log; exit 1; }
+	@echo "gap-density-bad: a layout with 1,000 cells moved into a gap fails the check, as it must"
