@@ -149,7 +149,8 @@ FLOW_COMMON := flow/common.tcl $(FLOW_SETTINGS) $(TECH_DIR)/libraries.tcl $(SDC_
 INPUTS_1_floorplan := flow/floorplan.tcl $(FLOORPLAN_PLAN) flow/regions.tcl $(FLOW_COMMON) $(SYN_DIR)/$(TOP).v
 INPUTS_2_scan      := flow/scan.tcl $(FLOW_COMMON) $(FLOW_DIR)/1_floorplan.odb
 INPUTS_3_pdn       := flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/2_scan.odb
-INPUTS_4_place     := flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/regions.tcl $(FLOW_COMMON) $(FLOW_DIR)/3_pdn.odb
+INPUTS_4_place     := flow/place.tcl flow/stitch.tcl flow/reset_tree.tcl flow/spares.tcl flow/regions.tcl $(FLOW_COMMON) \
+                      $(FLOW_DIR)/3_pdn.odb
 INPUTS_5_repair    := flow/repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/4_place.odb
 INPUTS_6_detail    := flow/detail.tcl $(FLOW_COMMON) $(FLOW_DIR)/5_repair.odb
 INPUTS_7_cts       := flow/cts.tcl $(FLOW_COMMON) $(FLOW_DIR)/6_detail.odb

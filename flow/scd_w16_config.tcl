@@ -39,6 +39,18 @@ set channel_mouths    1
 set entry_gap         2
 
 # -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# The clk-domain reset reaches 851 loads, up to 2 mm from its synchronizer.
+# After placement it gets a tree of 8 loads a cell, grouped by place, in
+# four levels from the leaves up, in place of synthesis' and the repair's
+# chains of small buffers.
+set reset_tree_source u_clk_reset.second_stage
+set reset_tree_fanout 8
+set reset_tree_cells  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
