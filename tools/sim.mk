@@ -193,3 +193,48 @@ side-by-side-bad: $(SIDE_DIR)/files.f
 	echo "side-by-side-bad: the run with a flipped input bit fails, as it must"
 
 FORCE:
+
+# -----------------------------------------------------------------------------
+# Initialization window of the drop runs
+# -----------------------------------------------------------------------------
+
+# The workload run at each grade's period with a trace of the ports, and the
+# drop configuration whose window must lie inside that run's initialization
+INIT_DIR     ?= $(LEVEL_DIR)/init
+INIT_CONFIGS ?= 8.695:signoff/scd_w16_init.toml 7.692:signoff/scd_w16_init_130.toml
+
+# One trace a period, the period in the shell's $$period
+define init_trace
+$(SIM) sim -f $(INIT_DIR)/files.f scripts/init_window_top.sv -DFUNCTIONAL --top init_window_top \
+    --seed 1 --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) --cache $(INIT_DIR)/cache \
+    +test=workload +vcd=$(INIT_DIR)/workload_$$period.vcd +period_ns=$$period > $(INIT_DIR)/workload_$$period.log 2>&1 \
+    || { tail -5 $(INIT_DIR)/workload_$$period.log; exit 1; }
+endef
+
+.PHONY: init-window init-window-bad
+
+$(INIT_DIR)/files.f: FORCE
+	@mkdir -p $(INIT_DIR)
+	@printf '%s\n' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+init-window: $(INIT_DIR)/files.f
+	@status=0; for pair in $(INIT_CONFIGS); do \
+	    period=$${pair%%:*}; config=$${pair#*:}; \
+	    $(init_trace); \
+	    echo "workload at $$period ns: $$(grep -E '^BENCH (PASS|FAIL)' $(INIT_DIR)/workload_$$period.log)"; \
+	    python3 scripts/init_window.py $(INIT_DIR)/workload_$$period.vcd --config $$config --period $$period || status=1; \
+	done; exit $$status
+
+# The first configuration's window judged on the last period's trace must
+# fail, since that initialization ends sooner
+init-window-bad:
+	@first=$(firstword $(INIT_CONFIGS)); last=$(lastword $(INIT_CONFIGS)); \
+	vcd=$(INIT_DIR)/workload_$${last%%:*}.vcd; [ -s $$vcd ] || { echo "init-window-bad: no trace, run make init-window"; exit 1; }; \
+	if python3 scripts/init_window.py $$vcd --config $${first#*:} --period $${last%%:*} > $(INIT_DIR)/bad.txt; then \
+	    cat $(INIT_DIR)/bad.txt; echo "init-window-bad: the window of $${first#*:} passed at $${last%%:*} ns"; exit 1; \
+	fi; \
+	grep "FAIL" $(INIT_DIR)/bad.txt; \
+	grep -q "^init_window: FAIL the window leaves the initialization" $(INIT_DIR)/bad.txt \
+	    || { echo "init-window-bad: failed for another reason"; exit 1; }; \
+	echo "init-window-bad: the window of $${first#*:} judged at $${last%%:*} ns fails, as it must"
