@@ -119,19 +119,38 @@ scd-w16,bench_busy_start_ns,14621
 scd-w16,bench_idle_end_ns,96301
 scd-w16,bench_idle_start_ns,78911
 scd-w16,bench_latency_cycles,18
-scd-w16,cell_area_um2,583647
+scd-w16,cell_area_um2,596636
 scd-w16,core_area_um2,3.73082e+06
 scd-w16,die_area_um2,3.83515e+06
 scd-w16,excepted_endpoints,4062
 scd-w16,exceptions,12
-scd-w16,hold_slack_ns,0.049497
+scd-w16,hold_slack_ns,0.031784
 scd-w16,max_delays_ns,8.695
 scd-w16,period_ns,8.695
-scd-w16,power_mw,51.6937
-scd-w16,setup_slack_ns,0.850878
-scd-w16,synth_cells,22702
-scd-w16,timed_endpoints,40397
-scd-w16,wire_length_um,2.35529e+06
+scd-w16,power_mw,51.507
+scd-w16,setup_slack_ns,1.39796
+scd-w16,synth_cells,22807
+scd-w16,timed_endpoints,40404
+scd-w16,wire_length_um,2.27082e+06
+scd-w16-130,bench_beats_per_kcycle,1000
+scd-w16-130,bench_busy_end_ns,59183
+scd-w16-130,bench_busy_start_ns,14621
+scd-w16-130,bench_idle_end_ns,96301
+scd-w16-130,bench_idle_start_ns,78911
+scd-w16-130,bench_latency_cycles,18
+scd-w16-130,cell_area_um2,596636
+scd-w16-130,core_area_um2,3.73082e+06
+scd-w16-130,die_area_um2,3.83515e+06
+scd-w16-130,excepted_endpoints,4062
+scd-w16-130,exceptions,12
+scd-w16-130,hold_slack_ns,0.031784
+scd-w16-130,max_delays_ns,7.692
+scd-w16-130,period_ns,7.692
+scd-w16-130,power_mw,58.0184
+scd-w16-130,setup_slack_ns,0.394965
+scd-w16-130,synth_cells,22807
+scd-w16-130,timed_endpoints,40404
+scd-w16-130,wire_length_um,2.27082e+06
 scd-w16-fulldeck,bench_beats_per_kcycle,1000
 scd-w16-fulldeck,bench_busy_end_ns,59183
 scd-w16-fulldeck,bench_busy_start_ns,14621
