@@ -1,0 +1,284 @@
+# =============================================================================
+# idle_groups.tcl : busy and idle power by group and cell class
+# =============================================================================
+
+source flow/common.tcl
+
+set stage $::env(STAGE)
+set scope $::env(SAIF_SCOPE)
+set rows [open $::env(ROWS) w]
+open_stage $stage typical
+read_constraints $mode_sdc(func)
+
+set block [ord::get_db_block]
+
+if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+} else {
+    estimate_parasitics -placement
+}
+
+# -----------------------------------------------------------------------------
+# Library cells
+# -----------------------------------------------------------------------------
+
+# Fill cells and cells without a Liberty model count in no class. The report
+# holds the classes' sum against the design's total, which shows that they
+# draw no power.
+set kinds [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[dict exists $kinds $name]} {
+        continue
+    }
+    set cell [lindex [get_lib_cells -quiet */$name] 0]
+    if {$cell eq "" || $name in $fill_cells} {
+        dict set kinds $name none
+    } elseif {[$master isBlock]} {
+        dict set kinds $name macro
+    } elseif {[get_property $cell is_clock_gate]} {
+        dict set kinds $name gate
+    } elseif {[get_property $cell is_sequential]} {
+        dict set kinds $name sequential
+    } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        dict set kinds $name buffer
+    } else {
+        dict set kinds $name logic
+    }
+}
+
+proc kind_of {inst} {
+    return [dict get $::kinds [[$inst getMaster] getName]]
+}
+
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+# -----------------------------------------------------------------------------
+# Read-gate delay buffers
+# -----------------------------------------------------------------------------
+
+# The tree stage names each buffer ahead of a clock gate after that gate,
+# dots made underscores, and the layout tool numbers the name. The chain is
+# followed back from the gate's clock input as long as the driver carries
+# the gate's name.
+set delay_buffers [dict create]
+set gate_chains [dict create]
+foreach inst [$block getInsts] {
+    if {[kind_of $inst] ne "gate"} {
+        continue
+    }
+    set gate [$inst getName]
+    set prefix "[string map {. _} $gate]_delay"
+    set chain {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {} || [kind_of $driver] ne "buffer" || ![string match $prefix* [$driver getName]]} {
+            break
+        }
+        lappend chain [$driver getName]
+        dict set delay_buffers [$driver getName] $gate
+        set net [[$driver findITerm A] getNet]
+    }
+    if {[llength $chain]} {
+        dict set gate_chains $gate $chain
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Clock tree buffers
+# -----------------------------------------------------------------------------
+
+# Buffers and inverters reached from the clock ports through the tree, the
+# delay buffers and the clock gates
+set tree_buffers [dict create]
+set seen [dict create]
+set nets {}
+foreach port $clock_ports {
+    lappend nets [[$block findBTerm $port] getNet]
+}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $seen $name] || [string match spare_* $name]} {
+            continue
+        }
+        set kind [kind_of $inst]
+        if {$kind ni {buffer gate}} {
+            continue
+        }
+        dict set seen $name 1
+        if {$kind eq "buffer" && ![dict exists $delay_buffers $name]} {
+            dict set tree_buffers $name 1
+        }
+        lappend nets {*}[output_nets $inst]
+    }
+}
+
+# Every cell that the tree stage names as a clock buffer must lie on the tree
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(clkbuf_|clk_macro_|pclk_delay|[a-z]+_entry$)} $name] && ![dict exists $tree_buffers $name]} {
+        error "idle_groups: clock buffer $name is not on a clock port's tree"
+    }
+    if {[regexp {_delay[0-9]*$} $name] && ![dict exists $tree_buffers $name] && ![dict exists $delay_buffers $name]} {
+        error "idle_groups: delay buffer $name drives no clock gate and is not on a clock port's tree"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Classes
+# -----------------------------------------------------------------------------
+
+# Rules in order, the first that holds takes a cell. The resizer's buffers
+# carry its own names; synthesis names its cells _N_ or by their register,
+# and the resizer's remapped gates, inverters among them, count as logic.
+set repair_names {^(rebuffer|split|hold|fanout|load_slew|max_cap|max_length|wire|input|output)[0-9]+$}
+set logic_names {^(_[0-9]+_|remap[0-9]+)$}
+set class_rules {
+    macros                  {$kind eq "macro"}
+    spare_cells             {[string match spare_* $name]}
+    clock_gates             {$kind eq "gate"}
+    read_gate_delays        {[dict exists $::delay_buffers $name]}
+    clock_tree_buffers      {[dict exists $::tree_buffers $name]}
+    registers               {$kind eq "sequential"}
+    repair_buffers          {$kind eq "buffer" && [regexp $::repair_names $name]}
+    other_logic             {$kind eq "logic" || ($kind eq "buffer" && [regexp $::logic_names $name])}
+}
+set drop [expr {[info exists ::env(DROP_CLASS)] ? $::env(DROP_CLASS) : ""}]
+if {$drop ne ""} {
+    if {![dict exists $class_rules $drop]} {
+        error "idle_groups: no class $drop to leave out"
+    }
+    set class_rules [dict remove $class_rules $drop]
+}
+
+proc class_of {inst} {
+    set name [$inst getName]
+    set kind [kind_of $inst]
+    dict for {class rule} $::class_rules {
+        if $rule {
+            return $class
+        }
+    }
+    return ""
+}
+
+set class_of_name [dict create]
+set unclassed {}
+foreach inst [$block getInsts] {
+    if {[kind_of $inst] eq "none"} {
+        continue
+    }
+    set class [class_of $inst]
+    if {$class eq ""} {
+        lappend unclassed "[$inst getName] ([[$inst getMaster] getName])"
+    } else {
+        dict set class_of_name [$inst getName] $class
+    }
+}
+if {[llength $unclassed]} {
+    foreach cell [lrange $unclassed 0 9] {
+        puts "idle_groups: unclassed cell $cell"
+    }
+    error "idle_groups: [llength $unclassed] cells fit no class rule"
+}
+
+# The timer's instances by the database's names, which keep their escapes
+set instance_class {}
+foreach instance [get_cells -hierarchical *] {
+    set name [[sta::sta_to_db_inst $instance] getName]
+    if {[dict exists $class_of_name $name]} {
+        lappend instance_class $instance $name [dict get $class_of_name $name]
+    }
+}
+if {[llength $instance_class] / 3 != [dict size $class_of_name]} {
+    error "idle_groups: the timer holds [expr {[llength $instance_class] / 3}] of [dict size $class_of_name] cells"
+}
+
+set counts [dict create]
+dict for {name class} $class_of_name {
+    dict incr counts $class
+}
+dict for {class rule} $class_rules {
+    puts $rows "cells $class [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]"
+}
+dict for {gate chain} $gate_chains {
+    puts $rows "chain $gate [llength $chain]"
+}
+
+# -----------------------------------------------------------------------------
+# Windows
+# -----------------------------------------------------------------------------
+
+set pins [get_pins -hierarchical *]
+set corner [sta::cmd_corner]
+
+# design_power gives internal, switching, leakage and total for the design,
+# then for the sequential, combinational, clock, macro and pad groups
+foreach window {busy idle} {
+    read_saif -scope $scope $::env(SAIF_[string toupper $window])
+
+    set annotated 0
+    foreach pin $pins {
+        if {[lindex [get_property $pin activity] 2] eq "saif"} {
+            incr annotated
+        }
+    }
+    puts $rows "annotated $window $annotated [llength $pins]"
+
+    set power [sta::design_power $corner]
+    if {[llength $power] != 24} {
+        error "idle_groups: power of [llength $power] values, not 24"
+    }
+    foreach group {design sequential combinational clock macro pad} {
+        puts $rows "group $window $group [lrange $power 0 3]"
+        set power [lrange $power 4 end]
+    }
+
+    set sums [dict create]
+    set chain_sums [dict create]
+    foreach {instance name class} $instance_class {
+        set values [sta::instance_power $instance $corner]
+        if {![dict exists $sums $class]} {
+            dict set sums $class {0.0 0.0 0.0 0.0}
+        }
+        dict set sums $class [lmap sum [dict get $sums $class] value $values { expr {$sum + $value} }]
+        if {$class eq "read_gate_delays"} {
+            set gate [dict get $delay_buffers $name]
+            if {![dict exists $chain_sums $gate]} {
+                dict set chain_sums $gate 0.0
+            }
+            dict set chain_sums $gate [expr {[dict get $chain_sums $gate] + [lindex $values 3]}]
+        }
+    }
+    dict for {class rule} $class_rules {
+        puts $rows "class $window $class [expr {[dict exists $sums $class] ? [dict get $sums $class] : {0.0 0.0 0.0 0.0}}]"
+    }
+    dict for {gate total} $chain_sums {
+        puts $rows "chain_power $window $gate $total"
+    }
+}
+
+close $rows
+puts "idle_groups: rows written to $::env(ROWS)"
