@@ -548,3 +548,4 @@ include mk/antenna.mk
 include mk/eco.mk
 include mk/attribution.mk
 include mk/grade.mk
+include mk/idle.mk
