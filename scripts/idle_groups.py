@@ -41,8 +41,11 @@ POINTS_TOLERANCE = 0.005
 TITLE = "Idle power by group and cell class"
 COMPARE_TITLE = "Idle power compared by group and cell class"
 HEADER_KEYS = ("Level", "Layout", "SHA-256", "DEF SHA-256", "Activity", "Windows", "Parasitics", "Annotated", "Own check",
-               "Basis", "Busy power", "Idle power", "Idle ratio")
-SECTIONS = ("1. Power by group", "2. Power by cell class", "3. Idle power by kind", "4. Read clock gates")
+               "Basis", "Depth", "Busy power", "Idle power", "Idle ratio")
+SECTIONS = ("1. Power by group", "2. Power by cell class", "3. Idle power by kind", "4. Read clock gates",
+            "5. Clock tree branches")
+SECTION_KEYS = ("groups", "classes", "kinds", "gates", "branches")
+BRANCH_TITLES = {"macros": "macro branch", "ungated": "ahead of gates", "gated": "behind gates"}
 
 
 def sha256(path):
@@ -129,7 +132,8 @@ def run_session(options, activity, parasitics):
 
 
 def read_rows(lines):
-    facts = {"cells": {}, "chain": {}, "annotated": {}, "group": {}, "class": {}, "chain_power": {}}
+    facts = {"cells": {}, "chain": {}, "annotated": {}, "group": {}, "class": {}, "chain_power": {},
+             "branch": {}, "branch_power": {}}
     patterns = {
         "cells": r"cells (\w+) (\d+)$",
         "chain": r"chain (\S+) (\d+)$",
@@ -137,6 +141,8 @@ def read_rows(lines):
         "group": r"group (busy|idle) (\w+) (\S+) (\S+) (\S+) (\S+)$",
         "class": r"class (busy|idle) (\w+) (\S+) (\S+) (\S+) (\S+)$",
         "chain_power": r"chain_power (busy|idle) (\S+) (\S+)$",
+        "branch": r"branch (\w+)_(macros|ungated|gated) (\d+) (\d+)$",
+        "branch_power": r"branch_power (busy|idle) (\w+_(?:macros|ungated|gated)) (\S+)$",
     }
     for line in lines:
         kind = line.split(" ", 1)[0]
@@ -150,6 +156,8 @@ def read_rows(lines):
             facts[kind][fields[0]] = int(fields[1])
         elif kind == "annotated":
             facts[kind][fields[0]] = (int(fields[1]), int(fields[2]))
+        elif kind == "branch":
+            facts[kind]["%s_%s" % fields[:2]] = (int(fields[2]), int(fields[3]))
         elif kind in ("group", "class"):
             # watts from the timer, milliwatts from here on
             facts[kind].setdefault(fields[0], {})[fields[1]] = [1e3 * number(value, line) for value in fields[2:]]
@@ -168,7 +176,25 @@ def read_rows(lines):
         raise sim.CheckError("the session counted classes %s" % ", ".join(sorted(facts["cells"])))
     if set(facts["chain"]) != set(facts["chain_power"].get("idle", {})):
         raise sim.CheckError("the session gave delay chains without power, or power without a chain")
+    for name in WINDOWS:
+        if set(facts["branch"]) != set(facts["branch_power"].get(name, {})):
+            raise sim.CheckError("the session gave tree branches without %s power, or power without a branch" % name)
+        tree = facts["class"][name]["clock_tree_buffers"][3]
+        if abs(sum(facts["branch_power"][name].values()) - tree) > SUM_TOLERANCE * facts["group"][name]["design"][3]:
+            raise sim.CheckError("the tree branches' %s power is not the clock tree buffers'" % name)
+    if sum(count for count, depth in facts["branch"].values()) != facts["cells"]["clock_tree_buffers"]:
+        raise sim.CheckError("the tree branches do not hold every clock tree buffer")
     return facts
+
+
+def branch_title(name):
+    port, part = name.rsplit("_", 1)
+    return "%s, %s" % (port, BRANCH_TITLES[part])
+
+
+def branch_order(name):
+    port, part = name.rsplit("_", 1)
+    return (port != "clk", port, list(BRANCH_TITLES).index(part))
 
 
 # =============================================================================
@@ -216,6 +242,7 @@ def write_report(options, period, windows, parasitics, check_power, facts, layou
          % (facts["annotated"]["busy"] + facts["annotated"]["idle"])),
         ("Own check", "busy %.4f mW, idle %.4f mW" % (check_power["busy"], check_power["idle"])),
         ("Basis", "typical corner, shares and ratio points of standard-cell power"),
+        ("Depth", "most buffers from the clock port down to a cell of the branch"),
         ("Busy power", "%.4f mW" % busy),
         ("Idle power", "%.4f mW" % standard["idle"]),
         ("Idle ratio", "%.2f%%" % ratio),
@@ -260,6 +287,15 @@ def write_report(options, period, windows, parasitics, check_power, facts, layou
                                "%.4f" % facts["chain_power"]["idle"][gate]))
     out.append(gate_row % ("all gates", sum(facts["chain"].values()),
                            "%.4f" % classes["busy"]["read_gate_delays"][3], "%.4f" % classes["idle"]["read_gate_delays"][3]))
+
+    branch_row = "%-26s  %6s  %6s  %9s  %9s  %9s"
+    out += ["", SECTIONS[4], "-" * len(SECTIONS[4]), ""]
+    out.append(branch_row % ("Branch", "Cells", "Depth", "Busy mW", "Idle mW", "Ratio pts"))
+    for name in sorted(facts["branch"], key=branch_order):
+        count, depth = facts["branch"][name]
+        values = [facts["branch_power"][window][name] for window in WINDOWS]
+        out.append(branch_row % (branch_title(name), count, depth, "%.4f" % values[0], "%.4f" % values[1],
+                                 "%.2f" % (100.0 * values[1] / busy)))
 
     text = "\n".join(out) + "\n"
     read_report_text(text, options.out)
@@ -312,8 +348,8 @@ def read_report_text(text, where):
     lines = text.splitlines()
     if len(lines) < 2 or lines[0] != TITLE or lines[1] != "=" * len(TITLE):
         raise sim.CheckError("%s is no idle groups report" % where)
-    report = {"header": {}, "groups": {}, "classes": {}, "kinds": {}, "gates": {}}
-    columns = {"groups": 5, "classes": 6, "kinds": 4, "gates": 3}
+    report = {"header": {}, "groups": {}, "classes": {}, "kinds": {}, "gates": {}, "branches": {}}
+    columns = {"groups": 5, "classes": 6, "kinds": 4, "gates": 3, "branches": 5}
     section = None
     found = []
     for line_number, line in enumerate(lines[2:], 3):
@@ -322,7 +358,7 @@ def read_report_text(text, where):
             continue
         if line in SECTIONS:
             section_title = line
-            section = ("groups", "classes", "kinds", "gates")[SECTIONS.index(line)]
+            section = SECTION_KEYS[SECTIONS.index(line)]
             found.append(line)
             continue
         if section is None:
@@ -331,7 +367,7 @@ def read_report_text(text, where):
                 raise sim.CheckError("unparsed line in %s: %r" % (place, line))
             report["header"][key] = line[12:].strip()
             continue
-        if re.match(r"^(Group|Class|Gate) ", line):
+        if re.match(r"^(Group|Class|Gate|Branch) ", line):
             continue
         name, values = table_row(line, columns[section], place)
         report[section][name] = values
@@ -385,35 +421,63 @@ def compare(options):
     out.append("%-12s%s" % ("Points", "a row's idle change over the busy power after, and for the busy row"))
     out.append("%-12s%s" % ("", "the idle power before over the busy power after less over before"))
 
-    def table(title, names, rows, counted):
-        head = "%-26s %6s %6s %6s  %9s %9s %8s  %9s %9s %8s  %6s"
+    # Rows as (cells, depth, busy mW, idle mW), None where a table has no such column
+    def rows_of(report, section):
+        rows = {}
+        for name, values in report[section].items():
+            if section == "groups":
+                rows[name] = (None, None, values[0], values[2])
+            elif section == "classes":
+                rows[name] = (values[0], None, values[1], values[3])
+            else:
+                rows[name] = tuple(values[:4])
+        return rows
+
+    head = "%-26s %6s %6s %6s  %5s %5s  %9s %9s %8s  %9s %9s %8s  %6s"
+
+    def table(title, names, section, missing=None):
+        pair = (rows_of(before, section), rows_of(after, section))
         out.extend(["", title, "-" * len(title), ""])
-        out.append(head % ("", "Cells", "", "", "Idle mW", "", "", "Busy mW", "", "", "Ratio"))
-        out.append(head % ("", "before", "after", "change", "before", "after", "change", "before", "after", "change", "pts"))
+        out.append(head % ("", "Cells", "", "", "Depth", "", "Idle mW", "", "", "Busy mW", "", "", "Ratio"))
+        out.append(head % ("", "before", "after", "change", "before", "after", "before", "after", "change",
+                           "before", "after", "change", "pts"))
         total = 0.0
         for name in names:
-            pair = [rows[0].get(name), rows[1].get(name)]
-            if pair[0] is None or pair[1] is None:
+            rows = [side.get(name, missing) for side in pair]
+            if None in rows:
                 raise sim.CheckError("row %s is in one report only" % name)
-            cells = [row[0] for row in pair] if counted else None
-            busy_mw = [row[1 if counted else 0] for row in pair]
-            idle_mw = [row[3 if counted else 2] for row in pair]
+            cells, depth, busy_mw, idle_mw = zip(*rows)
             points = 100.0 * (idle_mw[1] - idle_mw[0]) / busy[1]
             total += points
-            out.append(head % (name, *(("%d" % cells[0], "%d" % cells[1], "%+d" % (cells[1] - cells[0])) if cells else ("", "", "")),
+            counts = ("%d" % cells[0], "%d" % cells[1], "%+d" % (cells[1] - cells[0])) if cells[0] is not None else ("", "", "")
+            depths = ("%d" % depth[0], "%d" % depth[1]) if depth[0] is not None else ("", "")
+            out.append(head % (name, *counts, *depths,
                                "%.4f" % idle_mw[0], "%.4f" % idle_mw[1], "%+.4f" % (idle_mw[1] - idle_mw[0]),
                                "%.4f" % busy_mw[0], "%.4f" % busy_mw[1], "%+.4f" % (busy_mw[1] - busy_mw[0]),
                                "%+.2f" % points))
-        out.append(head % ("busy power", "", "", "", "", "", "", "%.4f" % busy[0], "%.4f" % busy[1],
+        return total
+
+    def closing(title, total):
+        out.append(head % ("busy power", "", "", "", "", "", "", "", "", "%.4f" % busy[0], "%.4f" % busy[1],
                            "%+.4f" % (busy[1] - busy[0]), "%+.2f" % busy_points))
         total += busy_points
         if abs(total - (ratio[1] - ratio[0])) > POINTS_TOLERANCE:
             raise sim.CheckError("the rows of %s add to %+.3f points, the ratio moved %+.3f"
                                  % (title, total, ratio[1] - ratio[0]))
-        out.append(head % ("idle ratio", "", "", "", "", "", "", "", "", "", "%+.2f" % total))
+        out.append(head % ("idle ratio", "", "", "", "", "", "", "", "", "", "", "", "%+.2f" % total))
 
-    table("1. Groups", list(GROUPS), (before["groups"], after["groups"]), False)
-    table("2. Cell classes", [CLASS_TITLES[c] for c in CLASSES], (before["classes"], after["classes"]), True)
+    closing("the groups", table("1. Groups", GROUPS, "groups"))
+    classes = [CLASS_TITLES[name] for name in CLASSES]
+    closing("the classes", table("2. Cell classes", classes, "classes"))
+
+    # A branch that one layout lacks counts as empty there
+    branches = list(after["branches"]) + [name for name in before["branches"] if name not in after["branches"]]
+    tree = table("3. Clock tree branches", branches, "branches", (0, 0, 0.0, 0.0))
+    tree_rows = [rows_of(report, "classes")[CLASS_TITLES["clock_tree_buffers"]] for report in (before, after)]
+    tree_points = 100.0 * (tree_rows[1][3] - tree_rows[0][3]) / busy[1]
+    if abs(tree - tree_points) > POINTS_TOLERANCE:
+        raise sim.CheckError("the tree branches add to %+.3f points, the clock tree buffers to %+.3f" % (tree, tree_points))
+    out.append(head % ("clock tree buffers", "", "", "", "", "", "", "", "", "", "", "", "%+.2f" % tree))
 
     text = "\n".join(out) + "\n"
     with open(options.out + ".new", "w") as handle:

@@ -104,15 +104,16 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 
 # Buffers and inverters reached from the clock ports through the tree, the
-# delay buffers and the clock gates
+# delay buffers and the clock gates, each with its port, whether a clock gate
+# stands above it, and its level: the buffers from the port down to it
 set tree_buffers [dict create]
 set seen [dict create]
 set nets {}
 foreach port $clock_ports {
-    lappend nets [[$block findBTerm $port] getNet]
+    lappend nets [list [[$block findBTerm $port] getNet] $port 0 0]
 }
 while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net port gated level
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
@@ -128,10 +129,61 @@ while {[llength $nets]} {
             continue
         }
         dict set seen $name 1
+        set below [list $port [expr {$gated || $kind eq "gate"}] [expr {$level + ($kind eq "buffer")}]]
         if {$kind eq "buffer" && ![dict exists $delay_buffers $name]} {
-            dict set tree_buffers $name 1
+            dict set tree_buffers $name $below
         }
-        lappend nets {*}[output_nets $inst]
+        foreach output [output_nets $inst] {
+            lappend nets [list $output {*}$below]
+        }
+    }
+}
+
+# Whether a tree cell clocks macros alone
+set macro_only [dict create]
+proc clocks_macros_only {inst} {
+    set name [$inst getName]
+    if {![dict exists $::macro_only $name]} {
+        set only 1
+        set sinks 0
+        foreach net [output_nets $inst] {
+            foreach iterm [$net getITerms] {
+                set sink [$iterm getInst]
+                if {![$iterm isInputSignal] || [[$sink getMaster] getName] eq $::antenna_cell} {
+                    continue
+                }
+                incr sinks
+                set kind [kind_of $sink]
+                if {$kind eq "buffer" && [dict exists $::tree_buffers [$sink getName]]} {
+                    set only [expr {$only && [clocks_macros_only $sink]}]
+                } elseif {$kind ne "macro"} {
+                    set only 0
+                }
+            }
+        }
+        dict set ::macro_only $name [expr {$only && $sinks > 0}]
+    }
+    return [dict get $::macro_only $name]
+}
+
+# Branches of the tree: the macros' own branch, and each port's buffers ahead
+# of the clock gates, which run in every cycle, and behind them
+set tree_branch [dict create]
+set branch_count [dict create]
+set branch_levels [dict create]
+dict for {name facts} $tree_buffers {
+    lassign $facts port gated level
+    if {[clocks_macros_only [$block findInst $name]]} {
+        set branch ${port}_macros
+    } elseif {$gated} {
+        set branch ${port}_gated
+    } else {
+        set branch ${port}_ungated
+    }
+    dict set tree_branch $name $branch
+    dict incr branch_count $branch
+    if {![dict exists $branch_levels $branch] || $level > [dict get $branch_levels $branch]} {
+        dict set branch_levels $branch $level
     }
 }
 
@@ -226,6 +278,9 @@ dict for {class rule} $class_rules {
 dict for {gate chain} $gate_chains {
     puts $rows "chain $gate [llength $chain]"
 }
+dict for {branch count} $branch_count {
+    puts $rows "branch $branch $count [dict get $branch_levels $branch]"
+}
 
 # -----------------------------------------------------------------------------
 # Windows
@@ -258,6 +313,7 @@ foreach window {busy idle} {
 
     set sums [dict create]
     set chain_sums [dict create]
+    set branch_sums [dict create]
     foreach {instance name class} $instance_class {
         set values [sta::instance_power $instance $corner]
         if {![dict exists $sums $class]} {
@@ -270,6 +326,12 @@ foreach window {busy idle} {
                 dict set chain_sums $gate 0.0
             }
             dict set chain_sums $gate [expr {[dict get $chain_sums $gate] + [lindex $values 3]}]
+        } elseif {$class eq "clock_tree_buffers"} {
+            set branch [dict get $tree_branch $name]
+            if {![dict exists $branch_sums $branch]} {
+                dict set branch_sums $branch 0.0
+            }
+            dict set branch_sums $branch [expr {[dict get $branch_sums $branch] + [lindex $values 3]}]
         }
     }
     dict for {class rule} $class_rules {
@@ -277,6 +339,9 @@ foreach window {busy idle} {
     }
     dict for {gate total} $chain_sums {
         puts $rows "chain_power $window $gate $total"
+    }
+    dict for {branch total} $branch_sums {
+        puts $rows "branch_power $window $branch $total"
     }
 }
 
