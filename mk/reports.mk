@@ -320,13 +320,13 @@ gap-density: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/gap_density.tcl
 	@grep "^gap_density" $(WORST_DIR)/gap_density.log
 	cat $(GAP_DENSITY)
 
-# A copy of the layout with 1,000 cells moved to a corner of the first gap
-# must fail
+# A copy of the layout with 1,000 cells other than fill moved to a corner of
+# the first gap must fail
 gap-density-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/gap_density.tcl
 	@mkdir -p $(WORST_DIR)
 	awk 'NR == FNR { if (/PARTIAL/ && !corner) corner = $$8 " " $$9; next } \
 	    /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-	    inside && moved < 1000 && /\+ PLACED \( [0-9]+ [0-9]+ \)/ && !/u_macro/ { \
+	    inside && moved < 1000 && /\+ PLACED \( [0-9]+ [0-9]+ \)/ && !/u_macro|sg13g2_fill_/ { \
 	        sub(/\+ PLACED \( [0-9]+ [0-9]+ \)/, "+ PLACED ( " corner " )"); moved++ } { print }' \
 	    $(REPORT_FLOW_DIR)/$(REPORT_STAGE).def $(REPORT_FLOW_DIR)/$(REPORT_STAGE).def > $(WORST_DIR)/gap_crowded.def
 	@if DESIGN=$(WORST_DIR)/gap_crowded.def OUT=$(WORST_DIR)/gap_density_bad.txt \

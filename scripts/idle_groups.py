@@ -18,13 +18,14 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 WINDOWS = ("busy", "idle")
 GROUPS = ("sequential", "combinational", "clock")
 OUTSIDE = ("macro", "pad")
-CLASSES = ("clock_tree_buffers", "read_gate_delays", "clock_gates", "registers", "repair_buffers",
-           "spare_cells", "other_logic")
+CLASSES = ("clock_tree_buffers", "read_gate_delays", "clock_gates", "registers", "reset_tree_buffers",
+           "repair_buffers", "spare_cells", "other_logic")
 CLASS_TITLES = {
     "clock_tree_buffers": "clock tree buffers",
     "read_gate_delays": "read-gate delay buffers",
     "clock_gates": "clock gates",
     "registers": "registers",
+    "reset_tree_buffers": "reset tree buffers",
     "repair_buffers": "repair buffers",
     "spare_cells": "spare cells",
     "other_logic": "other logic",

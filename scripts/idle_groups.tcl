@@ -203,7 +203,8 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 
 # Rules in order, the first that holds takes a cell. The resizer's buffers
-# carry its own names; synthesis names its cells _N_ or by their register,
+# carry its own names, and the place stage names the reset tree's buffers
+# reset_tree_LEVEL_N; synthesis names its cells _N_ or by their register,
 # and the resizer's remapped gates, inverters among them, count as logic.
 set repair_names {^(rebuffer|split|hold|fanout|load_slew|max_cap|max_length|wire|input|output)[0-9]+$}
 set logic_names {^(_[0-9]+_|remap[0-9]+)$}
@@ -214,6 +215,7 @@ set class_rules {
     read_gate_delays        {[dict exists $::delay_buffers $name]}
     clock_tree_buffers      {[dict exists $::tree_buffers $name]}
     registers               {$kind eq "sequential"}
+    reset_tree_buffers      {$kind eq "buffer" && [string match reset_tree_* $name]}
     repair_buffers          {$kind eq "buffer" && [regexp $::repair_names $name]}
     other_logic             {$kind eq "logic" || ($kind eq "buffer" && [regexp $::logic_names $name])}
 }
