@@ -463,3 +463,73 @@ R56  Both combiner banks are MX, so bit   minor     The margin comes from the cl
      toward one bank lengthens the other
      leg
 ==== ==================================== ========= ========================================== ======================
+
+13. Findings on the release 2.5 plan
+====================================
+
+Release 2.5 builds the derivative's layout for the 130 MHz grade and signs
+it off at both grades, as releases 2.0 and 2.4 did for scd and
+scd-compact, with the RTL, outline, pins, budgets and every other target of
+release 2.2. The plan was read with the requirements, the specification and
+the 2.2 layout timed at 130 MHz. The nine findings are listed below. The
+runs are recorded in *Run record: release 2.5, scd-w16 at the 130 MHz
+grade*.
+
+==== ==================================== ========= ========================================== ======================
+ID   Failing case                         Severity  Fix                                        Covered by
+==== ==================================== ========= ========================================== ======================
+R57  The derivative's flow sized its core serious   The core is fixed at release 2.2's         the first run's
+     from the first netlist at 53%, and             2,366.88 by 1,576.26 um in the             floorplan (T0) against
+     its chip feed points are fixed. A              derivative's settings; the 130 MHz netlist 2.2's die, and the
+     netlist about 1% larger after                  fills 53.04% of it (specification 12.4)    drop at both grades in
+     synthesis at 130 MHz moves the core                                                       the release run
+     by about 2.4 um, so a feed point
+     misses the TopMetal1 straps, a gap
+     row can lose a strap of one net, and
+     the die no longer matches the
+     integration notes
+R58  The metal-only targets copy scd's    serious   The metal-only targets take the level's    the test change on
+     design description, choose the                 description, top, configuration per grade, 2.0, 2.4-compact and
+     configuration by grade alone with              limits, feed and macro names; each level   2.5-w16 at both
+     scd's limits and feed, and the test            whose base is sold has a configuration at  grades, the older
+     change names scd's macro and a bank            each grade of that base (specification     bases through the
+     multiplexer leg. On 2.5-w16 the test           11.3)                                      change stage, and the
+     change stops with no such instance,                                                       change's stops on bad
+     synthesis of scd_w16_top fails, and                                                       inputs
+     sign-off would judge the
+     derivative's die against scd's
+     smaller die goal
+R59  The base checks of 2.0 and           serious   The read-gate delay, the reset tree, the   the three levels
+     2.4-compact build from the head's              core and the repair margin are the         rebuilt in a clean
+     flow, so a grade written into a                derivative's settings; the shared scripts  clone and their
+     stage's output, or a reset tree                act on them only where a level sets them,  SHA-256 compared (run
+     added in a shared script, changes              and each shared change is judged by        V1), and the release
+     c2171d33... or dafc8cc0... and stops           rebuilding the three levels                run's base checks
+     make signoff
+R60  53.50 mW times 130/115 is 60.48 mW,  minor     The 130 MHz goal is 60.48 mW, and the 115  power at both grades
+     not 60.4                                       MHz goal binds (specification 12.6)        in the release run
+R61  The initialization window of 500 to  minor     The 130 MHz drop over the initialization   the initialization
+     4,300 ns was set from 115 MHz                  takes its window from its own run's rst_n  drop at 130 MHz
+     cycles; at 130 MHz the                         and vid_in_ready (specification 12.6)
+     initialization ends sooner and the
+     window runs into traffic
+R62  The build-grade check was planned on minor     Every layout stage runs at the level's     make build-grade and
+     the compact level only, while the              build grade whatever GRADE a report is     build-grade-bad on the
+     derivative is the level whose build            given, and a base's make gets no GRADE     compact and derivative
+     grade changes, and a base's own make           (specification 6.2)                        builds, and a base
+     inherits GRADE from the environment                                                       build with GRADE in
+                                                                                               the environment
+R63  The read-gate method adds no delay   minor     The macros keep release 2.2's branch with  the first runs'
+     at the macros' branch root, so                 its three root delay buffers; the read     classes of port A and
+     dropping 2.2's root delay would move           registers take their lead from delay in    port B (T0, T1)
+     port A and port B inputs earlier               front of their gates (specification 12.3)
+R64  vid_in_ready, the ready inputs, port minor     The first run classes them, and the reset  the first run's
+     A and port B and the E4 copies of              chain is reported before the tree replaces endpoint classes and
+     the derivative were bounded only by            it                                         make w16-reset-tree on
+     the worst slack at 130 MHz, and the                                                       the 2.2 layout
+     reset chain's depth came from no
+     record
+R65  Same-edge hold in capture and the    minor     Only the idle ratio and the drop are run   the derivative's own
+     clock pins' load do not depend on              at both grades                             checks
+     the grade
+==== ==================================== ========= ========================================== ======================

@@ -436,6 +436,17 @@ alone, because a model's arcs do not depend on the period. At the chip they
 are timed under the chip's own constraints, at the grade at which it runs the
 block.
 
+Each level's layout is built at its build grade alone, 130 MHz for all
+three levels since release 2.5. Every layout stage that make runs takes that
+grade, whatever GRADE a report or a sign-off run is given on make's command
+line or in the environment, so a report on a build whose stages are stale
+rebuilds them as the flow would. A base built from its own commit by that
+commit's make is given no GRADE either. ``make build-grade`` rebuilds a
+level's stages from 8_timing with the other grade on the command line and
+compares the final DEF's SHA-256 with the one before, and ``make
+build-grade-bad`` lets the other grade into the stages of a copy, which
+changes the DEF and must fail the comparison.
+
 7. Floorplan
 ============
 
@@ -887,7 +898,9 @@ the block for chips whose floorplans take a near-square macro better than a
 Metal1 to Metal4 blocked. Its ports, stream rules, register map, reset
 behaviour, latency of 18 cycles, port edges and budgets, clocks and modes
 (func, shift and capture) are scd's, and every output is cycle-identical to
-scd's for the same inputs. It is offered at 115 MHz only.
+scd's for the same inputs. Since release 2.5 its layout is built for the
+130 MHz grade and signed off from that one build at 115 MHz (level
+``scd-w16``) and at 130 MHz (level ``scd-w16-130``).
 
 The derivative reuses every unit of scd unchanged. Each bank-pair port of
 ``scd_map_bank`` (section 7.2) reaches two full-depth macros through
@@ -901,6 +914,8 @@ Item                     Derivative
 Design description       ``designs/scd_w16.json``
 Sign-off configuration   ``signoff/scd_w16.toml``, including the locked
                          ``signoff/scd_w16.limits.toml``
+Sign-off at 130 MHz      ``signoff/scd_w16_130.toml``, including the locked
+                         ``signoff/scd_w16_130.limits.toml``
 Layout settings          ``flow/scd_w16_config.tcl`` over scd's ``flow/config.tcl``
 Macro plan               ``flow/floorplan_rows.tcl``
 Build folder             ``build/w16``, made by ``make LEVEL=scd-w16`` or ``make w16-TARGET``
@@ -946,28 +961,40 @@ outside the initialization. The memory enables are held low in mode shift.
 
 The 1024x16 macro's clock to DOUT is about 7.30 ns at the slow corner and
 0.2 ns of clock slew, and about 0.1 ns more at 0.6 ns. The read path has no
-bank multiplexer. The budget at 115 MHz is given below, with scd's lead of
-0.70 ns of each macro's clock over its own read registers, which is worth
-about 0.55 ns after the 5% derate on both clock branches.
+bank multiplexer, and the read registers stand at the macro pins. Release
+2.2 estimated the budget from these figures and offered no 130 MHz grade,
+since its sums gave about -0.33 ns at 130 MHz with a lead of 0.70 ns. Its
+routed layout measured better: timed at 130 MHz it kept +0.048 ns on the
+worst read at the smallest lead, 0.561 ns early against late. The budget
+below is measured on the release 2.5 layout in sign-off's parasitics at the
+slow corner, on the worst read (u_comb_h0 to its read register, ``make
+w16-endpoint-classes``).
 
-=================================================== ===========
-Item                                                115 MHz
-                                                    (ns)
-=================================================== ===========
-Period less setup uncertainty                       8.395
-Macro clock to DOUT with 5% derate, 0.2 ns slew     about 7.67
-DOUT buffer, wire, setup                            about 0.6
-Margin without the macro clock lead                 about +0.13
-Margin with the 0.70 ns lead, derated on both       about +0.68
-branches
-=================================================== ===========
+=================================================== =========== ===========
+Item                                                115 MHz     130 MHz
+                                                    (ns)        (ns)
+=================================================== =========== ===========
+Period less setup uncertainty                       8.395       7.392
+A_CLK to the read register's D, with 5% derate      7.607       7.607
+Lead of the macro over the register, the register   0.947       0.947
+early and the macro late
+Register setup and clock pessimism                  0.301       0.301
+Slack                                               +1.434      +0.431
+=================================================== =========== ===========
 
-The clock lead is therefore kept, the slew at the macro clock pins is held to
-about 0.2 ns, and the read registers stand at the macro pins. At 130 MHz
-the same sums give about -0.33 ns even with that lead, so no 130 MHz grade is
-offered. The derivative's flow reads the 115 MHz grade file. Its routed
-repair keeps 0.30 ns of setup slack, as scd's at 130 MHz, because the reads
-keep about 0.7 ns and no cell change moves them further.
+The macros keep release 2.2's clock branch, with its three delay buffers at
+the root, so their port-A and port-B inputs keep their timing. The read
+registers take the lead from their own side instead: each pair channel's
+read registers sit behind a clock gate of their own, and delay buffers
+(``sg13g2_buf_2``, four or five to a gate) between the register tree and
+that gate clock them later, until every macro that they read leads them by
+0.95 ns at the tree stage, the registers early and the macro late. On the
+final layout the leads are 0.947 to 1.065 ns early against late and 1.270
+to 1.402 ns late against late. Only the copies into E4 start at the read
+registers, and they keep 3.51 ns or more at 130 MHz, so no read register
+starts or ends a scan chain, whose scan-out paths would lose the same
+delay. The routed repair keeps 0.30 ns of setup slack at 130 MHz, as scd's
+does, because the reads are the worst paths and no cell change moves them.
 
 12.4 Outline
 ------------
@@ -976,7 +1003,10 @@ The outline follows section 7.1's rule. The first synthesis of the
 derivative gave 427,485 um2 of cells, and the ten macros take
 1,551,538 um2, so 53% gives a core of 2,366.88 by 1,576.26 um at 3:2 and a
 die of 2,398.56 by 1,598.94 um (3.835 mm2), within the limit of
-3,870,000 um2.
+3,870,000 um2. The core is fixed at that size in the derivative's settings,
+so that a netlist synthesized at another grade keeps the die, the pins, the
+gap rows' straps and the chip's feed points. The netlist synthesized at
+130 MHz has 427,444 um2 of cells and fills 53.04% of it.
 
 12.5 Floorplan
 --------------
@@ -1053,12 +1083,28 @@ Each beat reads four macros and writes three, against two and two in scd.
 At the typical corner that is about 205 pJ a beat against 157 pJ, about
 23.5 mW of macro power at 115 MHz against 18.0 mW. The derivative's power
 goal is scd's 48.00 mW with its 18.0 mW of macro accesses replaced by
-23.5 mW: 53.50 mW, in ``signoff/scd_w16.toml``. The static drop is judged on
-the workload and again over the initialization, when all twenty ports write
-in every cycle (``signoff/scd_w16_init.toml``, the window from 500 to
-4,300 ns of the workload run). The feed points are those of the chip's
-straps, every 100 um on each rail, drawn from the derivative's own layout
-(``signoff/scd_w16.feed.toml``).
+23.5 mW: 53.50 mW, in ``signoff/scd_w16.toml``. The workload is
+cycle-identical at both grades, so power at 130 MHz is at most the 115 MHz
+figure times 130/115, and leakage does not scale at all. The 130 MHz goal,
+60.48 mW in ``signoff/scd_w16_130.toml``, is 53.50 mW times 130/115, so the
+115 MHz goal is the one that binds. The static drop is judged on the
+workload and again over the initialization, when all twenty ports write in
+every cycle. In the workload run rst_n rises at 108 ns at both grades, and
+vid_in_ready rises at 4,700 ns at 115 MHz and at 4,181 ns at 130 MHz, 528
+and 529 clk cycles later. The window of the drop at each grade lies inside its own
+initialization, which ``make w16-init-window`` reads from a trace of the
+ports and checks, as listed below.
+
+======= ================================== ===================== =============
+Grade   Configuration                      Initialization (ns)   Window (ns)
+======= ================================== ===================== =============
+115 MHz ``signoff/scd_w16_init.toml``      108 to 4,700          500 to 4,300
+130 MHz ``signoff/scd_w16_init_130.toml``  108 to 4,181          500 to 3,800
+======= ================================== ===================== =============
+
+The feed points are those of the chip's straps, every 100 um on each rail,
+drawn from the release 2.2 layout (``signoff/scd_w16.feed.toml``), which the
+fixed core keeps on the straps.
 
 12.7 Test
 ---------
@@ -1067,11 +1113,48 @@ The derivative has scd's scan structure (eight chains in clk and one in
 pclk), scd's mode capture on tclk with pclk's tree matched to clk's mean
 arrival, the same-edge hold between the domains of at least 0.128 ns, and
 the capture SDC in its hand-off. Its spare clusters follow section 10, and
-its metal-only base, sold at 115 MHz, is checked by ``make LEVEL=scd-w16
-eco-base BASE=2.2-w16`` against the derivative's final DEF, whose SHA-256 is recorded
-in ``eco/bases.tcl`` at release 2.2 and begins f6d952f7. ``make
-LEVEL=scd-w16 eco-checksum-bad BASE=2.2-w16`` gives the check a DEF with one
-cell moved, which must stop it, and ``make signoff`` runs both.
+two derivative layouts are released bases. Release 2.2's, sold at 115 MHz,
+is built from a tree of commit 7a63f84 by that commit's own make at level
+scd-w16, in a folder of its own, and ``make LEVEL=scd-w16 eco-base
+BASE=2.2-w16`` checks its final DEF against the SHA-256 recorded in
+``eco/bases.tcl``, which begins f6d952f7. Release 2.5's, sold at 115 and
+130 MHz, is the head's derivative build, ``BASE=2.5-w16``, whose SHA-256
+begins 174159ef. ``make LEVEL=scd-w16 eco-checksum-bad`` with either base
+gives the check a DEF with one cell moved, which must stop it, and ``make
+signoff`` runs all four commands. The idle ratio and the drop are judged at
+both grades; the same-edge hold in capture and the clock pins' load do not
+depend on the grade and are judged once.
+
+12.8 Reset tree
+---------------
+
+The clk-domain reset leaves the synchronizer's bypass multiplexer for 845
+register reset pins and five other loads across the die. Synthesis and the
+electrical repair built it as chains of small buffers: in the release 2.2
+layout 255 cells, 203 of them ``sg13g2_buf_1``, up to 38 cells deep and
+5.99 ns from the synchronizer at the slow corner (``make w16-reset-tree``).
+Since release 2.5 the place stage takes out the buffers behind the
+multiplexer and builds a tree of its own from the derivative's settings
+(``reset_tree_source``, ``reset_tree_fanout`` and ``reset_tree_cells`` in
+``flow/scd_w16_config.tcl``). The loads are split by place into groups of at
+most eight, each driven by one cell, and the cells are grouped the same way
+level by level, so that the tree below is built. Its nets are kept as built
+by the later repairs.
+
+======= ===================== ===== ===============================
+Level   Cell                  Cells Loads a cell
+======= ===================== ===== ===============================
+1       ``sg13g2_buf_16``     1     2, beside the multiplexer
+2       ``sg13g2_buf_8``      2     7 and 7
+3       ``sg13g2_buf_8``      14    up to 8
+4       ``sg13g2_buf_4``      106   up to 8 reset pins or loads
+======= ===================== ===== ===============================
+
+Every reset pin is five cells from the synchronizer, the multiplexer
+included, and 1.80 ns from its output at the slow corner. In sign-off's
+parasitics the worst recovery is +5.772 ns at 115 MHz and +4.769 ns at
+130 MHz, against +1.511 and +0.508 ns on release 2.2's chains, and the
+worst removal at the fast corner is +0.571 ns, against +0.313 ns.
 
 13. Compact level scd-compact
 =============================
