@@ -347,6 +347,8 @@ signoff: final gds
 	$(MAKE) eco-base BASE=1.4 || status=1; \
 	$(MAKE) eco-checksum-bad BASE=1.4 || status=1; \
 	$(W16) own-checks check-bench-netlist-bad pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
+	$(W16) gap-density gap-density-bad REPORT_STAGE=9_groute || status=1; \
+	$(W16) reset-tree reset-tree-bad read-clock read-clock-bad init-window init-window-bad || status=1; \
 	$(MAKE) side-by-side side-by-side-bad || status=1; \
 	$(W16) eco-base BASE=2.2-w16 || status=1; \
 	$(W16) eco-checksum-bad BASE=2.2-w16 || status=1; \
@@ -357,6 +359,9 @@ signoff: final gds
 	$(COMPACT) eco-checksum-bad BASE=2.3-compact || status=1; \
 	$(COMPACT) eco-base BASE=2.4-compact || status=1; \
 	$(COMPACT) eco-checksum-bad BASE=2.4-compact || status=1; \
+	$(W16) build-grade build-grade-bad || status=1; \
+	$(COMPACT) build-grade build-grade-bad || status=1; \
+	$(COMPACT) base-build-grade BASE=2.3-compact || status=1; \
 	exit $$status
 
 # doc/layout.png, doc/layout_w16.png and doc/layout_compact.png are the

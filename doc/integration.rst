@@ -769,10 +769,12 @@ grid and clock trees, and the halo and pin access at a chip top.
 ======================
 
 The derivative scd-w16 (top module ``scd_w16_top``) has scd's ports, port
-edges and order, budgets, clocks, modes and test procedure, and is offered
-at 115 MHz only. What differs at the chip is given in the table below, from
-the final layout of release 2.2 (run P4 of *Run record: release 2.2, the
-derivative scd-w16*, and the own checks on that layout).
+edges and order, budgets, clocks, modes and test procedure. Since release
+2.5 it is offered at 115 MHz and, as scd-w16-130, at 130 MHz from one
+layout, whose die, core, pins and supply straps are those of release 2.2.
+What differs at the chip is given in the table below, from the final layout
+of release 2.5 (run P1 of *Run record: release 2.5, scd-w16 at the 130 MHz
+grade*, and the own checks on that layout).
 
 =============================== ============================================
 Item                            scd-w16
@@ -794,22 +796,27 @@ Supply pins                     32 VDD and 31 VSS TopMetal1 straps, 2.2 um
 Feed points of the drop         VDD every 100 um from 20 um and VSS from
                                 70 um on every strap, 512 and 496 points
                                 (``signoff/scd_w16.feed.toml``)
-Static drop                     0.067% VDD and 0.060% VSS on the workload,
-                                0.033% and 0.037% over the initialization
-Clock pin load                  clk 12.38 and pclk 12.42 fF at slow, 13.21
-                                and 13.24 fF at fast
-Same-edge hold in capture       0.179 ns at worst (fast, pclk to clk)
-Workload power, typical         51.69 mW, of which 21.36 mW in the macros
-Hand-off views                  ``scd_w16_top.*``, with the SDC of the
-                                115 MHz grade only
-Metal-only base                 release 2.2-w16, final DEF SHA-256
-                                f6d952f7... (specification, section 12.7)
+Static drop, workload           0.068% VDD and 0.078% VSS at 115 MHz,
+                                0.076% and 0.087% at 130 MHz
+Static drop, initialization     0.034% VDD and 0.046% VSS at 115 MHz,
+                                INIT130 at 130 MHz
+Clock pin load                  clk 12.61 and pclk 13.09 fF at slow, 13.38
+                                and 13.76 fF at fast
+Same-edge hold in capture       0.138 ns at worst (fast, clk to pclk)
+Workload power, typical         51.51 mW at 115 MHz and 58.02 mW at
+                                130 MHz
+Hand-off views                  ``scd_w16_top.*``, with the SDC of both
+                                grades, ``_130`` for 130 MHz
+Metal-only bases                release 2.2-w16 at 115 MHz, final DEF
+                                SHA-256 f6d952f7..., and release 2.5-w16 at
+                                both grades, 174159ef... (specification,
+                                section 12.7)
 =============================== ============================================
 
 The macros draw more in the initialization than in any traffic, because
 all twenty ports write in every cycle of its 512: 81.7 mW at the typical
-corner over that window, 76.7 mW of it in the macros. The drop stays below
-0.04% on each rail with the feed above. Both blocks can stand in one
+corner over that window at 115 MHz. The drop stays below 0.05% on each
+rail with the feed above, at both grades. Both blocks can stand in one
 library, because every view is named by its own top module.
 
 14. Compact level scd-compact

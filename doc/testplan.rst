@@ -1153,3 +1153,45 @@ The test change ``tests/cases/eco_spare_buffer.tcl`` joins one spare buffer
 into a map read leg of base 2.0 and keeps the function, so that the judging
 of a metal-only change at both grades can be shown without an RTL patch.
 
+
+16. Release 2.5: the derivative at 130 MHz
+==========================================
+
+Release 2.5 signs the derivative's layout off at 115 MHz (scd-w16) and at
+130 MHz (scd-w16-130) from one build. The RTL, bench and model are those of
+release 2.2, held fixed (*Sea-Clutter Decorrelator: Specification*,
+section 12). The sign-off command runs the twelve runs on the RTL and the
+synthesized netlist at 8.695 ns in both configurations, and make
+w16-own-checks runs them on the final netlist at 7.692 ns, the faster
+grade of the level. The side-by-side run against scd is unchanged, since the
+RTL is. The checks below are added, each with the bad input that must fail.
+
+=============================== ======================================== ============================================
+Check                           Command                                  Bad input, which must fail
+=============================== ======================================== ============================================
+Idle ratio at both grades       ``make w16-own-checks``, at most 15%     ``make w16-own-checks-bad``
+Run list at 7.692 ns            ``make w16-own-checks``, on the final    ``make w16-check-bench-netlist-bad``,
+                                netlist                                  release 2.0's bench
+Reads, leads, port inputs       ``make w16-endpoint-classes GRADE=130``, ``make w16-sram-inputs-bad``, inputs that no
+                                each SRAM's read with its lead and its   path reaches
+                                port-A and port-B inputs
+Read clock gates                ``make w16-read-clock``, each gate's     ``make w16-read-clock-bad``, a least lead of
+                                branch, its macros' leads and the worst  3 ns
+                                setup from its registers
+Reset tree                      ``make w16-reset-tree``, cells, fan-out, ``make w16-reset-tree-bad``, a source that
+                                depth, recovery at slow and removal at   names no register
+                                fast
+Gap densities                   ``make w16-gap-density``, each macro-row ``make w16-gap-density-bad``, 1,000 cells
+                                gap against its limit                    moved into a gap
+Initialization windows          ``make w16-init-window``, each grade's   ``make w16-init-window-bad``, the 115 MHz
+                                drop window inside its own run's         window on the 7.692 ns run
+                                initialization
+Build grade                     ``make w16-build-grade`` and ``compact-  ``make w16-build-grade-bad``, the other
+                                build-grade``, the final DEF unchanged   grade let into the stages of a copy
+                                by a report's GRADE
+Idle split                      ``make w16-idle-groups``, the idle ratio ``make w16-idle-groups-bad``, a class left
+                                by group and cell class                  out, another grade, a short scope and
+                                                                         another layout
+=============================== ======================================== ============================================
+
+The metal-only checks of every level are listed in section 17.

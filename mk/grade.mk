@@ -51,3 +51,15 @@ build-grade-bad: $(FLOW_DIR)/final.odb
 
 grade-bad-rebuild:
 	$(call grade_rebuild,$(GRADE_BAD_DIR)/flow,LAYOUT_GRADE=$(REPORT_OTHER_GRADE))
+
+.PHONY: base-build-grade
+
+# A base built from its own commit, with a stage made stale and the other
+# grade in the environment: its base check must still find the SHA-256
+# recorded at its release, since that commit's make is given no GRADE
+base-build-grade: $(TECH_DIR)/libraries.tcl
+	@[ -n "$(ECO_BASE_COMMIT)" ] || { echo "base-build-grade: release $(BASE) is the head's own build"; exit 1; }
+	@$(MAKE) --no-print-directory eco-base-layout > /dev/null
+	rm -f $(ECO_BASE_FLOW)/$(GRADE_STALE_STAGE).sha
+	GRADE=$(REPORT_OTHER_GRADE) $(MAKE) --no-print-directory eco-base BASE=$(BASE)
+	@echo "base-build-grade: release $(BASE) rebuilt from $(GRADE_STALE_STAGE) with GRADE=$(REPORT_OTHER_GRADE) in the environment keeps its SHA-256"
