@@ -12,10 +12,13 @@ BASE            ?=
 ECO_TARGETS     := eco-base eco-base-source eco-base-layout eco-src eco-synth eco eco-gds eco-signoff \
                    eco-own-checks eco-checksum-bad
 
-ECO_SRC         := $(ECO_DIR)/src
-ECO_SYN_DIR     := $(ECO_DIR)/syn
-ECO_FLOW_DIR    := $(ECO_DIR)/flow
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff-eco
+# Each base has a folder of its own, so that changes on two bases can be made
+# and judged side by side
+ECO_HOME        := $(ECO_DIR)/$(BASE)
+ECO_SRC         := $(ECO_HOME)/src
+ECO_SYN_DIR     := $(ECO_HOME)/syn
+ECO_FLOW_DIR    := $(ECO_HOME)/flow
+ECO_SIGNOFF_OUT ?= $(ECO_HOME)/signoff
 
 # A change brings its RTL, model and bench patches to eco/ and names its edit
 # script, which writes 1_edit.def, changed_nets.txt, dont_touch.txt and
@@ -62,11 +65,13 @@ $(error release $(BASE) is a layout of level $(ECO_BASE_LEVEL); run make LEVEL=$
 endif
 
 # The grades at which the release's wafers are sold: the change is judged at
-# each, by the metal-only configuration of the grade, signoff/scd_eco.toml at
-# 115 MHz and signoff/scd_eco_GRADE.toml at any other, each with its own
-# output folder, and by the own checks that depend on the grade
+# each, by the level's metal-only configuration of the grade, LEVEL_eco.toml
+# at 115 MHz and LEVEL_eco_GRADE.toml at any other (signoff/scd_w16_eco.toml,
+# signoff/scd_compact_eco_130.toml), each with its own output folder, and by
+# the own checks that depend on the grade
 ECO_GRADES      := $(subst $(comma), ,$(call eco_base_field,grades))
-eco_config       = signoff/scd_eco$(if $(filter 115,$(1)),,_$(1)).toml
+ECO_CONFIG_STEM := signoff/$(subst -,_,$(LEVEL))_eco
+eco_config       = $(ECO_CONFIG_STEM)$(if $(filter 115,$(1)),,_$(1)).toml
 eco_signoff_out  = $(ECO_SIGNOFF_OUT)$(if $(filter 115,$(1)),,-$(1))
 
 ifeq ($(ECO_GRADES),)
@@ -142,31 +147,31 @@ eco-base: $(TECH_DIR)/libraries.tcl
 	@[ -n "$(ECO_BASE_SHA256)" ] || { echo "eco-base: no SHA-256 recorded for release $(BASE)"; exit 1; }
 	@$(MAKE) --no-print-directory eco-base-layout
 	@mkdir -p $(ECO_FLOW_DIR)
-	$(ECO_ENV) $(PNR_RUN) eco/base.tcl > $(ECO_FLOW_DIR)/base_$(BASE).log 2>&1 \
-	    || { grep -E "^(eco:|Error)" $(ECO_FLOW_DIR)/base_$(BASE).log; exit 1; }
-	@grep -E "^eco:" $(ECO_FLOW_DIR)/base_$(BASE).log
+	$(ECO_ENV) $(PNR_RUN) eco/base.tcl > $(ECO_FLOW_DIR)/base.log 2>&1 \
+	    || { grep -E "^(eco:|Error)" $(ECO_FLOW_DIR)/base.log; exit 1; }
+	@grep -E "^eco:" $(ECO_FLOW_DIR)/base.log
 
 # The check must stop on a base DEF with one cell a site away. A release
 # without a recorded SHA-256 is checked against its unmoved DEF's own.
 eco-checksum-bad: eco-base-layout $(TECH_DIR)/libraries.tcl
-	@mkdir -p $(ECO_DIR)/bad
+	@mkdir -p $(ECO_HOME)/bad
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	    start = text.index("\nCOMPONENTS "); \
 	    shifted = lambda match: "%s( %d " % (match.group(1), int(match.group(2)) + 480); \
 	    text = text[:start] + re.sub(r"(\+ (?:PLACED|FIXED) )\( (\d+) ", shifted, text[start:], count=1); \
-	    open(sys.argv[2], "w").write(text)' $(ECO_BASE_FLOW)/final.def $(ECO_DIR)/bad/moved_cell.def
-	@cmp -s $(ECO_BASE_FLOW)/final.def $(ECO_DIR)/bad/moved_cell.def && { echo "eco-checksum-bad: no cell moved"; exit 1; } || true
+	    open(sys.argv[2], "w").write(text)' $(ECO_BASE_FLOW)/final.def $(ECO_HOME)/bad/moved_cell.def
+	@cmp -s $(ECO_BASE_FLOW)/final.def $(ECO_HOME)/bad/moved_cell.def && { echo "eco-checksum-bad: no cell moved"; exit 1; } || true
 	@reference=; \
 	if [ -z "$(ECO_BASE_SHA256)" ]; then \
 	    reference=$$(sha256sum $(ECO_BASE_FLOW)/final.def | cut -d' ' -f1); \
 	    echo "eco-checksum-bad: no SHA-256 recorded for release $(BASE), so the moved cell is checked against $$reference"; \
 	fi; \
-	if env BASE_DEF=$(ECO_DIR)/bad/moved_cell.def $${reference:+REFERENCE_SHA256=$$reference} \
-	        FLOW_DIR=$(ECO_BASE_FLOW) ECO_DIR=$(ECO_DIR)/bad ECO_BASE=$(BASE) \
-	        $(PNR_RUN) eco/base.tcl > $(ECO_DIR)/bad/base.log 2>&1; then \
+	if env BASE_DEF=$(ECO_HOME)/bad/moved_cell.def $${reference:+REFERENCE_SHA256=$$reference} \
+	        FLOW_DIR=$(ECO_BASE_FLOW) ECO_DIR=$(ECO_HOME)/bad ECO_BASE=$(BASE) \
+	        $(PNR_RUN) eco/base.tcl > $(ECO_HOME)/bad/base.log 2>&1; then \
 	    echo "eco-checksum-bad: the check passed a moved cell"; exit 1; \
 	fi
-	@grep -E "eco: FAIL .* has SHA-256" $(ECO_DIR)/bad/base.log \
+	@grep -E "eco: FAIL .* has SHA-256" $(ECO_HOME)/bad/base.log \
 	    || { echo "eco-checksum-bad: the check stopped for another reason"; exit 1; }
 	@echo "eco-checksum-bad: a base DEF of release $(BASE) with one cell moved stops the change, as it must"
 
@@ -174,28 +179,21 @@ eco-checksum-bad: eco-base-layout $(TECH_DIR)/libraries.tcl
 # Patched copy of the base's RTL, model, bench and design description
 # -----------------------------------------------------------------------------
 
+# The level's description in the base's tree (designs/scd_w16.json for
+# scd-w16), with the RTL, the bench and every other file that it names, such
+# as the derivative's bench wrapper; the copy's description is always
+# design.json in the copy
 eco-src: $(ECO_SRC)/design.json
+
+ECO_SOURCE      := python3 eco/source.py
 
 $(ECO_SRC)/inputs.sha: eco-base-source FORCE
 	@mkdir -p $(ECO_SRC)
-	@$(HASH) $@ $(ECO_PATCHES) $(ECO_BASE_SRC)/design.json \
-	    $$(find $(ECO_BASE_SRC)/rtl $(ECO_BASE_SRC)/tb -type f | sort) -- $(BASE)
+	@inputs=$$($(ECO_SOURCE) --inputs $(ECO_BASE_SRC) $(DESIGN_JSON)); \
+	$(HASH) $@ eco/source.py $(ECO_PATCHES) $$inputs -- $(BASE) $(DESIGN_JSON)
 
-# The copy's description names the copy's files, from the project's root
 $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(ECO_SRC)/patched.json
-	cp -r $(ECO_BASE_SRC)/rtl $(ECO_BASE_SRC)/tb $(ECO_BASE_SRC)/design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 -s --batch --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	mv $(ECO_SRC)/design.json $(ECO_SRC)/patched.json
-	python3 -c 'import json, sys; \
-	    source, folder, out = sys.argv[1:]; design = json.load(open(source)); \
-	    move = lambda path: folder + "/" + path if path.split("/")[0] in ("rtl", "tb") else path; \
-	    design["files"] = [move(path) for path in design["files"]]; \
-	    design["bench"]["files"] = [move(path) for path in design["bench"]["files"]]; \
-	    design["model"] = move(design["model"]); \
-	    json.dump(design, open(out, "w"), indent=2)' $(ECO_SRC)/patched.json $(ECO_SRC) $@
+	$(ECO_SOURCE) $(ECO_BASE_SRC) $(DESIGN_JSON) $(ECO_SRC) $(ECO_PATCHES)
 
 # -----------------------------------------------------------------------------
 # Synthesis of the patched RTL, for the equivalence of the change
@@ -222,13 +220,16 @@ $(ECO_SYN_DIR)/$(TOP).v: $(ECO_SYN_DIR)/inputs.sha
 ECO_SCRIPTS := eco/bases.tcl eco/common.tcl eco/base.tcl eco/route.tcl eco/splice.py eco/final.tcl \
                scripts/spare_use.tcl
 
+# The edit script and each file that it sources
+ECO_EDIT_FILES   = $(if $(ECO_EDIT),$(ECO_EDIT) $(shell sed -nE 's/^source +([^ ]+).*/\1/p' $(ECO_EDIT)))
+
 eco: $(ECO_FLOW_DIR)/final.odb
 
 $(ECO_FLOW_DIR)/inputs.sha: FORCE
 	@[ -n "$(ECO_EDIT)" ] || { echo "eco: no change given; name its edit script in ECO_EDIT"; exit 1; }
 	@$(MAKE) --no-print-directory eco-base-layout
 	@mkdir -p $(ECO_FLOW_DIR)
-	@$(HASH) $@ $(ECO_EDIT) $(ECO_SCRIPTS) $(FLOW_COMMON) $(ECO_BASE_FLOW)/final.odb $(ECO_BASE_FLOW)/final.def \
+	@$(HASH) $@ $(ECO_EDIT_FILES) $(ECO_SCRIPTS) $(FLOW_COMMON) $(ECO_BASE_FLOW)/final.odb $(ECO_BASE_FLOW)/final.def \
 	    -- $(BASE)
 
 # Base check, edit, route of the changed nets alone, splice and the final
@@ -263,10 +264,13 @@ $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.odb flow/gds.py flow/fill.py
 # The configuration of each grade of the base in turn, one run at a time;
 # every grade is run, and any that does not pass fails the target.
 # ECO_SIGNOFF_JOBS, when given, caps the sign-off command's parallel jobs on a
-# shared machine.
-ECO_SIGNOFF_JOBS ?=
+# shared machine, and ECO_SIGNOFF_FLAGS passes further options, such as
+# --record on a change's first run.
+ECO_SIGNOFF_JOBS  ?=
+ECO_SIGNOFF_FLAGS ?=
 eco_signoff_run  = signoff run $(call eco_config,$(1)) -D build=$(BUILD) -D base_flow=$(ECO_BASE_FLOW) \
-                   --out $(call eco_signoff_out,$(1))$(if $(ECO_SIGNOFF_JOBS), -j $(ECO_SIGNOFF_JOBS))
+                   -D eco=$(ECO_HOME) --out $(call eco_signoff_out,$(1))$(if $(ECO_SIGNOFF_JOBS), -j $(ECO_SIGNOFF_JOBS)) \
+                   $(ECO_SIGNOFF_FLAGS)
 
 eco-signoff: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.gds $(ECO_SYN_DIR)/$(TOP).v $(ECO_SRC)/design.json
 	@status=0; \
@@ -279,7 +283,7 @@ eco-signoff: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.gds $(ECO_SYN_DIR)/
 # The scan and reset checks do not depend on the grade and run once, with the
 # idle ratio at each grade of the base and the bench's run list at its first;
 # the run list then runs again at each further grade
-ECO_OWN_ARGS     = OWN_FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_DIR)/own \
+ECO_OWN_ARGS     = OWN_FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_HOME)/own \
                    SCAN_CHAINS=$(ECO_BASE_FLOW)/scan_chains.txt DESIGN_JSON=$(ECO_SRC)/design.json
 
 eco-own-checks:

@@ -1,0 +1,13 @@
+# =============================================================================
+# scd_compact_eco.base.toml : top, macro and base of a change on scd-compact
+# =============================================================================
+
+# make eco-signoff always gives the base's flow folder and the change's
+# folder; without them the head's own build of scd-compact is the base
+[vars]
+top       = "scd_top"
+base_flow = "$build/compact/flow"
+eco       = "$build/eco/2.4-compact"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
