@@ -352,6 +352,8 @@ signoff: final gds
 	$(MAKE) side-by-side side-by-side-bad || status=1; \
 	$(W16) eco-base BASE=2.2-w16 || status=1; \
 	$(W16) eco-checksum-bad BASE=2.2-w16 || status=1; \
+	$(W16) eco-base BASE=2.5-w16 || status=1; \
+	$(W16) eco-checksum-bad BASE=2.5-w16 || status=1; \
 	$(COMPACT) own-checks check-bench-netlist-bad pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
 	$(COMPACT) region-report region-report-bad REPORT_STAGE=9_groute || status=1; \
 	$(COMPACT) unit-places unit-places-bad || status=1; \

@@ -27,9 +27,9 @@ set eco_bases {
         sha256  c2171d33845f2394ada9bfe2efd15c8416d5410815ae4d39e53548f99f7a5a0b
     }
     2.2-w16 {
-        commit  {}
+        commit  7a63f84
         level   scd-w16
-        flow    w16/flow
+        flow    base_2_2_w16/build/w16/flow
         grades  {115}
         sha256  f6d952f73e6d29c7611e4c72b16ca9f0fe150cc3d3e87e64855b4dd956b29bd7
     }
@@ -46,5 +46,12 @@ set eco_bases {
         flow    compact/flow
         grades  {115 130}
         sha256  dafc8cc01515d0323855869c55c80c68863e41edc75548d0fd66e464aaa4f0a9
+    }
+    2.5-w16 {
+        commit  {}
+        level   scd-w16
+        flow    w16/flow
+        grades  {115 130}
+        sha256  {}
     }
 }

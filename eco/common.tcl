@@ -13,7 +13,8 @@ if {![info exists ::env(ECO_BASE)] || ![dict exists $eco_bases $::env(ECO_BASE)]
     error "eco: FAIL no base release given, or none that eco/bases.tcl lists: [dict keys $eco_bases]"
 }
 set base_release      $::env(ECO_BASE)
-set base_def_sha256   [dict get $eco_bases $base_release sha256]
+set base_entry        [dict get $eco_bases $base_release]
+set base_def_sha256   [expr {[dict exists $base_entry sha256] ? [dict get $base_entry sha256] : ""}]
 
 # Names of the nets that the change creates
 set eco_net_prefix    eco_
@@ -34,3 +35,4 @@ proc wire_um {net} {
     }
     return [expr {double([$wire getLength]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
+
