@@ -36,3 +36,33 @@ proc wire_um {net} {
     return [expr {double([$wire getLength]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# -----------------------------------------------------------------------------
+# Placement of the base
+# -----------------------------------------------------------------------------
+
+# Master, place, orientation and status of every instance
+proc placement_record {} {
+    set record [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set record [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    return $record
+}
+
+# An edit changes connections only: no cell added, removed, moved, turned or
+# resized since the record taken before it
+proc check_placement {before} {
+    set after [placement_record]
+    set differ {}
+    foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+        if {![dict exists $before $name] || ![dict exists $after $name]
+                || [dict get $before $name] ne [dict get $after $name]} {
+            lappend differ $name
+        }
+    }
+    if {[llength $differ]} {
+        error "eco: FAIL the placement differs from release $::base_release at [llength $differ] instances: [lrange $differ 0 4]"
+    }
+    puts "eco: [dict size $after] instances, each with the master, place and orientation of release $::base_release"
+}

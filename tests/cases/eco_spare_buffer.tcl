@@ -3,37 +3,23 @@
 # =============================================================================
 
 # A metal-only change that keeps the function, for trying the change's stages
-# on a base (make eco BASE=2.0 ECO_EDIT=tests/cases/eco_spare_buffer.tcl). The
-# spare sg13g2_buf_4 of the nearest complete cluster is joined into the net
-# that feeds the read register of bit 0 of macro u_map_c0_b0's read port, and
-# takes over that register's data input, so the read leg gains one buffer
-# and its wire to the cluster. It needs no patch in eco/. Run by make after
-# the base check, with FLOW_DIR at the base's flow folder and ECO_DIR at the
-# change's; it writes 1_edit.def, changed_nets.txt, dont_touch.txt and
-# spares_used.txt there, as eco/route.tcl and eco/final.tcl read them.
+# on a base of any level (make eco BASE=2.0 ECO_EDIT=tests/cases/eco_spare_buffer.tcl,
+# with LEVEL at the base's level for another base). The spare sg13g2_buf_4 of
+# the nearest complete cluster is joined into the net that feeds the read
+# register of bit 0 of the level's first map macro, and takes over that
+# register's data input, so the read leg gains one buffer and its wire to the
+# cluster. It needs no patch in eco/. Run by make after the base check, with
+# FLOW_DIR at the base's flow folder and ECO_DIR at the change's; it writes
+# 1_edit.def, changed_nets.txt, dont_touch.txt and spares_used.txt there, as
+# eco/route.tcl and eco/final.tcl read them.
 
 source eco/common.tcl
 source scripts/spare_use.tcl
-
-# The read port's data pin whose leg takes the buffer, and how many cells the
-# leg may pass through between that pin and its register (the bank
-# multiplexer and its output stage, specification section 8.1)
-set read_macro   u_map_c0_b0.u_macro
-set read_pin     {A_DOUT[0]}
-set leg_depth    3
+source tests/cases/eco_read_legs.tcl
 
 open_stage final {slow}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc placement_record {} {
-    set record [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set record [$inst getName] \
-            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-    }
-    return $record
-}
 set placement_before [placement_record]
 
 # -----------------------------------------------------------------------------
@@ -72,6 +58,9 @@ set macro [$block findInst $read_macro]
 if {$macro eq "NULL"} {
     error "eco: no instance $read_macro"
 }
+if {[[$macro getMaster] getName] ne $macro_cell} {
+    error "eco: $read_macro is a [[$macro getMaster] getName], not the level's macro $macro_cell"
+}
 set pin_term [$macro findITerm $read_pin]
 if {$pin_term eq "NULL" || [$pin_term getNet] eq "NULL"} {
     error "eco: $read_macro/$read_pin is missing or has no net"
@@ -103,7 +92,7 @@ if {$register_pin eq ""} {
     error "eco: no register within $leg_depth cells of $read_macro/$read_pin"
 }
 set register [$register_pin getInst]
-puts "eco: read leg $read_macro/$read_pin through [join $cells {, }]"
+puts "eco: read leg $read_macro/$read_pin through [expr {[llength $cells] ? [join $cells {, }] : {no cell}}]"
 puts "eco: read register [$register getName] ([[$register getMaster] getName]), its D on net [$leg_net getName]"
 
 # -----------------------------------------------------------------------------
@@ -236,12 +225,7 @@ join_pin $register D $read_out
 # Checks and wiring
 # -----------------------------------------------------------------------------
 
-# No cell added, removed, moved, turned or resized
-set placement_after [placement_record]
-if {$placement_after ne $placement_before} {
-    error "eco: FAIL the placement differs from release $base_release"
-}
-puts "eco: [dict size $placement_after] instances, each with the master, place and orientation of release $base_release"
+check_placement $placement_before
 
 # The changed nets lose their wires and are routed again on their own
 set removed 0.0
