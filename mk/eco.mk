@@ -3,14 +3,14 @@
 # =============================================================================
 
 .PHONY: eco-base eco-base-source eco-base-layout eco-src eco-synth eco eco-gds eco-signoff eco-own-checks \
-        eco-checksum-bad
+        eco-checksum-bad eco-case-bad
 
 # BASE names the release whose wafers the change revises, one of those in
 # eco/bases.tcl (make eco-base BASE=1.4). It has no default, because metal
 # drawn on one release's base layers does not fit another's wafers.
 BASE            ?=
 ECO_TARGETS     := eco-base eco-base-source eco-base-layout eco-src eco-synth eco eco-gds eco-signoff \
-                   eco-own-checks eco-checksum-bad
+                   eco-own-checks eco-checksum-bad eco-case-bad
 
 # Each base has a folder of its own, so that changes on two bases can be made
 # and judged side by side
@@ -174,6 +174,49 @@ eco-checksum-bad: eco-base-layout $(TECH_DIR)/libraries.tcl
 	@grep -E "eco: FAIL .* has SHA-256" $(ECO_HOME)/bad/base.log \
 	    || { echo "eco-checksum-bad: the check stopped for another reason"; exit 1; }
 	@echo "eco-checksum-bad: a base DEF of release $(BASE) with one cell moved stops the change, as it must"
+
+# -----------------------------------------------------------------------------
+# Stops of the test change
+# -----------------------------------------------------------------------------
+
+# The test change on copies of the base, each damaged by
+# tests/cases/eco_case_bad.tcl as a wrong base would differ, must stop with
+# the given line; an edit that moves a cell must stop at the placement check
+# that every edit script ends with
+ECO_CASE        := tests/cases/eco_spare_buffer.tcl
+ECO_CASE_DIR     = $(ECO_HOME)/case-bad
+
+eco-case-bad: eco-base-layout $(TECH_DIR)/libraries.tcl
+	@rm -rf $(ECO_CASE_DIR)
+	@stops() { \
+	    damage=$$1; line=$$2; work=$(ECO_CASE_DIR)/$$damage; flow=$$work; script=$(ECO_CASE); \
+	    mkdir -p $$work; \
+	    if [ $$damage = moved_cell ]; then \
+	        flow=$(ECO_BASE_FLOW); script=tests/cases/eco_moved_cell.tcl; \
+	    elif ! DAMAGE=$$damage OUT_DIR=$$work FLOW_DIR=$(ECO_BASE_FLOW) $(PNR_RUN) tests/cases/eco_case_bad.tcl \
+	            > $$work/damage.log 2>&1; then \
+	        tail -5 $$work/damage.log; echo "eco-case-bad: no base with $$damage"; return 1; \
+	    fi; \
+	    if FLOW_DIR=$$flow ECO_DIR=$$work/eco ECO_BASE=$(BASE) $(PNR_RUN) $$script > $$work/case.log 2>&1; then \
+	        echo "eco-case-bad: the change passed a base with $$damage"; return 1; \
+	    fi; \
+	    rm -f $$work/final.odb; \
+	    grep -m1 -E "$$line" $$work/case.log | sed "s/^/$$damage: /" \
+	        || { tail -5 $$work/case.log; echo "eco-case-bad: a base with $$damage stopped the change for another reason"; return 1; }; \
+	}; \
+	status=0; \
+	stops renamed_macro  "eco: no instance " || status=1; \
+	stops other_master   "eco: .* is a sg13g2_inv_2, not the level's macro $(MACRO_NAMES)" || status=1; \
+	stops no_net         "eco: .*/A_DOUT\[0\] is missing or has no net" || status=1; \
+	stops open_leg       "eco: spare_c[0-9]+_buf_4 drives 0 nets, one expected" || status=1; \
+	stops two_loads      "eco: net .* of the read leg has [0-9]+ loads and no register" || status=1; \
+	stops deep_leg       "eco: no register within [0-9]+ cells of " || status=1; \
+	stops no_cluster     "eco: no complete spare cluster left" || status=1; \
+	stops renamed_spares "eco: spare_c[0-9]+_buf_4 is missing or in use" || status=1; \
+	stops net_taken      "eco: net eco_read_buffer exists already" || status=1; \
+	stops moved_cell     "eco: FAIL the placement differs from release $(BASE) at 1 instances" || status=1; \
+	[ $$status -eq 0 ] || exit 1; \
+	echo "eco-case-bad: every damaged base and the edit that moves a cell stop the change on release $(BASE) for their own reasons, as they must"
 
 # -----------------------------------------------------------------------------
 # Patched copy of the base's RTL, model, bench and design description
