@@ -325,11 +325,12 @@ eco-signoff: $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.gds $(ECO_SYN_DIR)/
 
 # The scan and reset checks do not depend on the grade and run once, with the
 # idle ratio at each grade of the base and the bench's run list at its first;
-# the run list then runs again at each further grade
+# the run list then runs again at each further grade. They read the change's
+# netlist and the copy's description, so both are made first.
 ECO_OWN_ARGS     = OWN_FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_HOME)/own \
                    SCAN_CHAINS=$(ECO_BASE_FLOW)/scan_chains.txt DESIGN_JSON=$(ECO_SRC)/design.json
 
-eco-own-checks:
+eco-own-checks: $(ECO_FLOW_DIR)/final.odb $(ECO_SRC)/design.json
 	status=0; \
 	GRADE=$(firstword $(ECO_GRADES)) $(MAKE) --no-print-directory own-checks IDLE_GRADES="$(ECO_GRADES)" \
 	    BENCH_GRADE=$(firstword $(ECO_GRADES)) $(ECO_OWN_ARGS) || status=1; \
