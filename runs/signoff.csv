@@ -94,6 +94,44 @@ scd-compact-fulldeck,setup_slack_ns,1.27135
 scd-compact-fulldeck,synth_cells,23278
 scd-compact-fulldeck,timed_endpoints,40282
 scd-compact-fulldeck,wire_length_um,2.44906e+06
+scd-eco,bench_beats_per_kcycle,1000
+scd-eco,bench_busy_end_ns,59183
+scd-eco,bench_busy_start_ns,14621
+scd-eco,bench_idle_end_ns,96301
+scd-eco,bench_idle_start_ns,78911
+scd-eco,bench_latency_cycles,18
+scd-eco,cell_area_um2,602305
+scd-eco,core_area_um2,3.65532e+06
+scd-eco,die_area_um2,3.76316e+06
+scd-eco,excepted_endpoints,4064
+scd-eco,exceptions,12
+scd-eco,hold_slack_ns,0.052555
+scd-eco,max_delays_ns,8.695
+scd-eco,period_ns,8.695
+scd-eco,power_mw,47.2068
+scd-eco,setup_slack_ns,1.4274
+scd-eco,synth_cells,23278
+scd-eco,timed_endpoints,40282
+scd-eco,wire_length_um,2.57706e+06
+scd-eco-130,bench_beats_per_kcycle,1000
+scd-eco-130,bench_busy_end_ns,59183
+scd-eco-130,bench_busy_start_ns,14621
+scd-eco-130,bench_idle_end_ns,96301
+scd-eco-130,bench_idle_start_ns,78911
+scd-eco-130,bench_latency_cycles,18
+scd-eco-130,cell_area_um2,602305
+scd-eco-130,core_area_um2,3.65532e+06
+scd-eco-130,die_area_um2,3.76316e+06
+scd-eco-130,excepted_endpoints,4064
+scd-eco-130,exceptions,12
+scd-eco-130,hold_slack_ns,0.052555
+scd-eco-130,max_delays_ns,7.692
+scd-eco-130,period_ns,7.692
+scd-eco-130,power_mw,53.1717
+scd-eco-130,setup_slack_ns,0.424404
+scd-eco-130,synth_cells,23278
+scd-eco-130,timed_endpoints,40282
+scd-eco-130,wire_length_um,2.57706e+06
 scd-fulldeck,bench_beats_per_kcycle,1000
 scd-fulldeck,bench_busy_end_ns,59217
 scd-fulldeck,bench_busy_start_ns,14655
