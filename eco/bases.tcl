@@ -52,6 +52,6 @@ set eco_bases {
         level   scd-w16
         flow    w16/flow
         grades  {115 130}
-        sha256  {}
+        sha256  174159ef0002a9d2ff1a465c15823de7c1b9beaabeb9983d8b21dc90a72e710f
     }
 }
