@@ -195,16 +195,16 @@ scd-w16-fulldeck,bench_busy_start_ns,14621
 scd-w16-fulldeck,bench_idle_end_ns,96301
 scd-w16-fulldeck,bench_idle_start_ns,78911
 scd-w16-fulldeck,bench_latency_cycles,18
-scd-w16-fulldeck,cell_area_um2,583647
+scd-w16-fulldeck,cell_area_um2,596636
 scd-w16-fulldeck,core_area_um2,3.73082e+06
 scd-w16-fulldeck,die_area_um2,3.83515e+06
 scd-w16-fulldeck,excepted_endpoints,4062
 scd-w16-fulldeck,exceptions,12
-scd-w16-fulldeck,hold_slack_ns,0.049497
+scd-w16-fulldeck,hold_slack_ns,0.031784
 scd-w16-fulldeck,max_delays_ns,8.695
 scd-w16-fulldeck,period_ns,8.695
-scd-w16-fulldeck,power_mw,51.6937
-scd-w16-fulldeck,setup_slack_ns,0.850878
-scd-w16-fulldeck,synth_cells,22702
-scd-w16-fulldeck,timed_endpoints,40397
-scd-w16-fulldeck,wire_length_um,2.35529e+06
+scd-w16-fulldeck,power_mw,51.507
+scd-w16-fulldeck,setup_slack_ns,1.39796
+scd-w16-fulldeck,synth_cells,22807
+scd-w16-fulldeck,timed_endpoints,40404
+scd-w16-fulldeck,wire_length_um,2.27082e+06
