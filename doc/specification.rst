@@ -844,9 +844,11 @@ again.
 ------------------------------------------
 
 A metal-only change names the release whose wafers it revises, and runs on
-that release's routed database as make rebuilds it. The bases of scd are
-given below, and the derivative's is given in section 12.7. Each is named by BASE, which has no default, because metal drawn on
-one release's base layers does not fit another's wafers.
+that release's routed database as make rebuilds it, at the level of that
+release (``make LEVEL=scd-w16 eco-base BASE=2.5-w16``). The bases of scd are
+given below, the derivative's in section 12.7 and the compact level's in
+section 13.6. Each is named by BASE, which has no default, because metal
+drawn on one release's base layers does not fit another's wafers.
 
 =========== ============================== ============================================== ============
 Base        Command                        Database                                       Grades (MHz)
@@ -862,16 +864,34 @@ the metal fits the base layers that were released. Release 1.4's begins
 345b48e8 and release 2.0's c2171d33, both in full in *Sea-Clutter
 Decorrelator (scd)*, section 1. ``make eco-checksum-bad``
 with the same BASE gives the check a DEF with one cell moved, which must
-stop it. ``make signoff`` runs both commands for both bases. A change is
+stop it. ``make signoff`` runs both commands for every base. A change is
 judged at every grade at which its base's wafers are sold, as
-``eco/bases.tcl`` lists them: by ``signoff/scd_eco.toml`` at 115 MHz and
-``signoff/scd_eco_130.toml`` at 130 MHz, which differ as ``scd.toml`` and
-``scd_130.toml`` do, and by the idle ratio and the bench's run list on its
-netlist at each grade. A change on 2.0 is thus judged at both grades, and one
-on 1.4 at 115 MHz.
+``eco/bases.tcl`` lists them, by the metal-only configuration of its level
+at that grade, and by the idle ratio and the bench's run list on its netlist
+at each grade. Each configuration takes its level's locked limits, modes,
+feed points, design description, top and macro, and its level's power goal,
+as listed below; the change's files, freeze and cell targets stand once in
+``signoff/scd_eco.common.toml``.
+
+=============== ================================ ==================================== =========
+Level           115 MHz                          130 MHz                              Power goal
+                                                                                      (mW)
+=============== ================================ ==================================== =========
+scd             ``signoff/scd_eco.toml``         ``signoff/scd_eco_130.toml``         48.00,
+                                                                                      54.9
+scd-w16         ``signoff/scd_w16_eco.toml``     ``signoff/scd_w16_eco_130.toml``     53.50,
+                                                                                      60.48
+scd-compact     ``signoff/scd_compact_eco.toml`` ``signoff/scd_compact_eco_130.toml`` 48.00,
+                                                                                      54.9
+=============== ================================ ==================================== =========
+
+A change on 2.0, 2.4-compact or 2.5-w16 is thus judged at both grades, and
+one on 1.4, 2.2-w16 or 2.3-compact at 115 MHz. Each base's change is made in
+a folder of its own, ``build/eco/BASE``.
 
 The change brings its RTL, model and bench patches to ``eco/``, which make
-applies to a copy of the base's sources, and an edit script that finds its
+applies to a copy of the level's description and every file that it names
+in the base's sources, and an edit script that finds its
 nets by query, takes gates from the nearest complete clusters (section 10.3)
 and writes the edited DEF with the lists of changed nets, spares used and
 dont_touch objects. The router moves neighbouring nets and clock trunks when
@@ -881,7 +901,8 @@ special wiring, and their wiring is spliced into the edited DEF, which keeps
 every other line of the release DEF. Fill and the GDS follow as in the flow.
 The change's sign-off configuration keeps the base layers, ports, pins,
 outline and clock tree of its base release, and holds no cell added,
-removed, resized or moved. The change adds the bound on rerouted nets that
+removed, resized or moved; every edit script ends by checking that no cell's
+master, place or orientation differs from the base's. The change adds the bound on rerouted nets that
 its patch gives, counted as in release 1.3: each new gate output, each net
 that gains or loses a gate pin and each tie net that loses an input.
 
@@ -1406,5 +1427,6 @@ against the SHA-256 recorded in ``eco/bases.tcl``, which begins 316db5e9.
 Release 2.4's is the head's compact build, ``BASE=2.4-compact``, whose
 SHA-256 begins dafc8cc0. ``make compact-eco-checksum-bad`` with either base
 gives the check a DEF with one cell moved, which must stop it, and ``make
-signoff`` runs all four commands. The compact level has no metal-only
-change configuration of its own.
+signoff`` runs all four commands. A change on release 2.3's compact base is
+judged by ``signoff/scd_compact_eco.toml`` at 115 MHz, and one on release
+2.4's by that file and ``signoff/scd_compact_eco_130.toml`` (section 11.3).

@@ -1195,3 +1195,38 @@ Idle split                      ``make w16-idle-groups``, the idle ratio ``make 
 =============================== ======================================== ============================================
 
 The metal-only checks of every level are listed in section 17.
+
+17. Metal-only changes on every level
+=====================================
+
+A metal-only change is made and judged with its base's level: its design
+description, top, macro, limits, feed points and configuration at each
+grade at which the base is sold (*Sea-Clutter Decorrelator:
+Specification*, section 11.3). The test change
+``tests/cases/eco_spare_buffer.tcl`` joins the spare buffer of the nearest
+complete cluster into the read leg of bit 0 of the level's first map macro
+(``tests/cases/eco_read_legs.tcl``: u_map_c0_b0 through the bank
+multiplexer in scd and scd-compact, u_map_c0_mean straight to its read
+register in scd-w16) and keeps the function, so it needs no RTL patch. The
+checks are listed below, with L the level and B the base.
+
+=============================== ============================================ ========================================
+Check                           Command                                      Bad input, which must fail
+=============================== ============================================ ========================================
+Base of the change              ``make LEVEL=L eco-base BASE=B`` for every   ``make LEVEL=L eco-checksum-bad
+                                base of eco/bases.tcl, its SHA-256 and its   BASE=B``, one cell moved
+                                database's DEF
+Base built at its own grade     ``make LEVEL=scd-compact base-build-grade    ``eco-checksum-bad`` with the same base
+                                BASE=2.3-compact``, a stale stage rebuilt
+                                with GRADE=115 in the environment
+Stops of the test change        the test change on every base of the level,  ``make LEVEL=L eco-case-bad BASE=B``,
+                                its read leg found by the level's top        nine damaged copies of the base and an
+                                                                             edit that moves a cell, each with its
+                                                                             own line
+Sign-off of the change          ``make LEVEL=L eco-signoff BASE=B            a base with no grades, or a grade
+                                ECO_EDIT=...``, the level's configuration at without a configuration, stops make
+                                each grade of the base
+Own checks of the change        ``make LEVEL=L eco-own-checks BASE=B         the own checks' bad inputs (section 15)
+                                ECO_EDIT=...``, scan, reset, the idle ratio
+                                at each grade and the run list at each grade
+=============================== ============================================ ========================================
