@@ -1005,8 +1005,8 @@ Slack                                               +1.434      +0.431
 
 The macros keep release 2.2's clock branch, with its three delay buffers at
 the root, so their port-A and port-B inputs keep their timing. The read
-registers take the lead from their own side instead: each pair channel's
-read registers sit behind a clock gate of their own, and delay buffers
+registers are clocked later instead: each pair channel's read registers
+sit behind a clock gate of their own, and delay buffers
 (``sg13g2_buf_2``, four or five to a gate) between the register tree and
 that gate clock them later, until every macro that they read leads them by
 0.95 ns at the tree stage, the registers early and the macro late. On the
