@@ -75,6 +75,44 @@ scd-compact-130,setup_slack_ns,0.268346
 scd-compact-130,synth_cells,23278
 scd-compact-130,timed_endpoints,40282
 scd-compact-130,wire_length_um,2.44906e+06
+scd-compact-eco,bench_beats_per_kcycle,1000
+scd-compact-eco,bench_busy_end_ns,59183
+scd-compact-eco,bench_busy_start_ns,14621
+scd-compact-eco,bench_idle_end_ns,96301
+scd-compact-eco,bench_idle_start_ns,78911
+scd-compact-eco,bench_latency_cycles,18
+scd-compact-eco,cell_area_um2,600429
+scd-compact-eco,core_area_um2,3.22778e+06
+scd-compact-eco,die_area_um2,3.32774e+06
+scd-compact-eco,excepted_endpoints,4064
+scd-compact-eco,exceptions,12
+scd-compact-eco,hold_slack_ns,0.039961
+scd-compact-eco,max_delays_ns,8.695
+scd-compact-eco,period_ns,8.695
+scd-compact-eco,power_mw,47.4368
+scd-compact-eco,setup_slack_ns,1.27135
+scd-compact-eco,synth_cells,23278
+scd-compact-eco,timed_endpoints,40282
+scd-compact-eco,wire_length_um,2.44906e+06
+scd-compact-eco-130,bench_beats_per_kcycle,1000
+scd-compact-eco-130,bench_busy_end_ns,59183
+scd-compact-eco-130,bench_busy_start_ns,14621
+scd-compact-eco-130,bench_idle_end_ns,96301
+scd-compact-eco-130,bench_idle_start_ns,78911
+scd-compact-eco-130,bench_latency_cycles,18
+scd-compact-eco-130,cell_area_um2,600429
+scd-compact-eco-130,core_area_um2,3.22778e+06
+scd-compact-eco-130,die_area_um2,3.32774e+06
+scd-compact-eco-130,excepted_endpoints,4064
+scd-compact-eco-130,exceptions,12
+scd-compact-eco-130,hold_slack_ns,0.039961
+scd-compact-eco-130,max_delays_ns,7.692
+scd-compact-eco-130,period_ns,7.692
+scd-compact-eco-130,power_mw,53.4431
+scd-compact-eco-130,setup_slack_ns,0.268346
+scd-compact-eco-130,synth_cells,23278
+scd-compact-eco-130,timed_endpoints,40282
+scd-compact-eco-130,wire_length_um,2.44906e+06
 scd-compact-fulldeck,bench_beats_per_kcycle,1000
 scd-compact-fulldeck,bench_busy_end_ns,59183
 scd-compact-fulldeck,bench_busy_start_ns,14621
