@@ -275,7 +275,8 @@ read-clock-bad: $(REPORT_FLOW_DIR)/$(REPORT_STAGE).odb scripts/read_clock.tcl
 .PHONY: reset-tree reset-tree-bad
 
 # The clk-domain reset from its synchronizer: tree cells, fan-out per cell,
-# depth to each reset pin, and the worst recovery at slow and removal at fast
+# depth to each reset pin, and the worst recovery and removal at the slow and
+# the fast corner
 RESET_TREE := $(WORST_DIR)/reset_tree_$(REPORT_STAGE)_$(GRADE).txt
 
 # One corner's session, CORNER:SPEF_NAME in the shell's $$pair:

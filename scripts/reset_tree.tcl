@@ -80,26 +80,30 @@ foreach cell $tree_cells {
 set source_fanout [llength [get_pins -quiet -of_objects [get_nets -of_objects $source_pin] -filter "direction == input"]]
 
 # -----------------------------------------------------------------------------
-# Worst recovery or removal
+# Worst recovery and removal
 # -----------------------------------------------------------------------------
 
-set delay [expr {$corner eq "fast" ? "min" : "max"}]
-set check [expr {$corner eq "fast" ? "removal" : "recovery"}]
-set paths [find_timing_paths -from $source_pin -to $leaves -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-if {[llength $paths] != 1} {
-    error "reset_tree: no $check path from [get_full_name $source_pin]"
-}
-set path [lindex $paths 0]
-set points [get_property $path points]
-set stages 0
-foreach point $points {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output"} {
-        incr stages
+# The worst path to the reset pins for one check: its slack, endpoint, cells
+# from the synchronizer's clock pin and delay from its output
+proc worst_reset_path {delay} {
+    set paths [find_timing_paths -from $::source_pin -to $::leaves -path_delay $delay \
+        -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] != 1} {
+        error "reset_tree: no [expr {$delay eq "max" ? "recovery" : "removal"}] path from [get_full_name $::source_pin]"
     }
+    set path [lindex $paths 0]
+    set points [get_property $path points]
+    set stages 0
+    foreach point $points {
+        if {[get_property [get_property $point pin] direction] eq "output"} {
+            incr stages
+        }
+    }
+    set delay_ns [expr {[get_property $path arrival] - [get_property [lindex $points 0] arrival]}]
+    return [list [get_property $path slack] [get_full_name [get_property $path endpoint]] $stages $delay_ns]
 }
-set launch [get_property [lindex $points 0] arrival]
-set arrival [get_property $path arrival]
+set recovery [worst_reset_path max]
+set removal [worst_reset_path min]
 
 # -----------------------------------------------------------------------------
 # Report
@@ -123,8 +127,10 @@ if {[llength $tree_cells]} {
 }
 puts $out [format "  reset pins %d, other loads %d, depth in cells %s" [llength $leaves] $logic_loads \
     [join [lmap depth [lsort -integer [dict keys $leaf_depth]] { set x "$depth:[dict get $leaf_depth $depth]" }] " "]]
-puts $out [format "  worst %s %.3f ns to %s: %d cells from the synchronizer's clock pin, %.3f ns from its output" \
-    $check [get_property $path slack] [get_full_name [get_property $path endpoint]] $stages \
-    [expr {$arrival - $launch}]]
+foreach {check worst} [list recovery $recovery removal $removal] {
+    lassign $worst slack endpoint stages delay_ns
+    puts $out [format "  worst %s %.3f ns to %s: %d cells from the synchronizer's clock pin, %.3f ns from its output" \
+        $check $slack $endpoint $stages $delay_ns]
+}
 close $out
 puts "reset_tree: $corner, [llength $leaves] reset pins, [llength $tree_cells] tree cells"
