@@ -1175,7 +1175,8 @@ Every reset pin is five cells from the synchronizer, the multiplexer
 included, and 1.80 ns from its output at the slow corner. In sign-off's
 parasitics the worst recovery is +5.772 ns at 115 MHz and +4.769 ns at
 130 MHz, against +1.511 and +0.508 ns on release 2.2's chains, and the
-worst removal at the fast corner is +0.571 ns, against +0.313 ns.
+worst removal is +1.425 ns at the slow corner and +0.571 ns at the fast
+corner, against +0.914 and +0.313 ns.
 
 13. Compact level scd-compact
 =============================
