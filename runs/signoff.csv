@@ -227,6 +227,44 @@ scd-w16-130,setup_slack_ns,0.394965
 scd-w16-130,synth_cells,22807
 scd-w16-130,timed_endpoints,40404
 scd-w16-130,wire_length_um,2.27082e+06
+scd-w16-eco,bench_beats_per_kcycle,1000
+scd-w16-eco,bench_busy_end_ns,59183
+scd-w16-eco,bench_busy_start_ns,14621
+scd-w16-eco,bench_idle_end_ns,96301
+scd-w16-eco,bench_idle_start_ns,78911
+scd-w16-eco,bench_latency_cycles,18
+scd-w16-eco,cell_area_um2,596636
+scd-w16-eco,core_area_um2,3.73082e+06
+scd-w16-eco,die_area_um2,3.83515e+06
+scd-w16-eco,excepted_endpoints,4062
+scd-w16-eco,exceptions,12
+scd-w16-eco,hold_slack_ns,0.031784
+scd-w16-eco,max_delays_ns,8.695
+scd-w16-eco,period_ns,8.695
+scd-w16-eco,power_mw,51.5071
+scd-w16-eco,setup_slack_ns,1.36379
+scd-w16-eco,synth_cells,22807
+scd-w16-eco,timed_endpoints,40404
+scd-w16-eco,wire_length_um,2.2709e+06
+scd-w16-eco-130,bench_beats_per_kcycle,1000
+scd-w16-eco-130,bench_busy_end_ns,59183
+scd-w16-eco-130,bench_busy_start_ns,14621
+scd-w16-eco-130,bench_idle_end_ns,96301
+scd-w16-eco-130,bench_idle_start_ns,78911
+scd-w16-eco-130,bench_latency_cycles,18
+scd-w16-eco-130,cell_area_um2,596636
+scd-w16-eco-130,core_area_um2,3.73082e+06
+scd-w16-eco-130,die_area_um2,3.83515e+06
+scd-w16-eco-130,excepted_endpoints,4062
+scd-w16-eco-130,exceptions,12
+scd-w16-eco-130,hold_slack_ns,0.031784
+scd-w16-eco-130,max_delays_ns,7.692
+scd-w16-eco-130,period_ns,7.692
+scd-w16-eco-130,power_mw,58.0186
+scd-w16-eco-130,setup_slack_ns,0.360791
+scd-w16-eco-130,synth_cells,22807
+scd-w16-eco-130,timed_endpoints,40404
+scd-w16-eco-130,wire_length_um,2.2709e+06
 scd-w16-fulldeck,bench_beats_per_kcycle,1000
 scd-w16-fulldeck,bench_busy_end_ns,59183
 scd-w16-fulldeck,bench_busy_start_ns,14621
