@@ -719,45 +719,34 @@ The following figures and views are estimates or rest on an assumption.
 12. Runs
 ========
 
-R1 to R9 read the layouts of release 2.4, which commit 0b82e09 builds, in
-two clean clones; R7 is CI on a later commit whose flow inputs are the
+R1 to R4 read the layouts of release 2.5, which commit 3aff98e builds, in
+two clean clones; R5 is CI on a later commit whose flow inputs are the
 same. The commands are given below.
 
 === =================================================== ================================
 Run Command                                             Result
 === =================================================== ================================
-R1  ``make signoff`` in a clean clone of commit 0b82e09 ``SIGNOFF PASS`` for scd,
-                                                        scd-130, scd-w16, scd-compact
-                                                        and scd-compact-130, 30 passed
-                                                        each; every own check, region
-                                                        report, unit places and base
-                                                        check passed, every bad input
-                                                        failed as it must
+R1  ``make signoff`` in a clean clone of commit 3aff98e ``SIGNOFF PASS`` for scd,
+                                                        scd-130, scd-w16, scd-w16-130,
+                                                        scd-compact and scd-compact-130,
+                                                        30 passed each; every own check,
+                                                        report and base check passed,
+                                                        every bad input failed as it
+                                                        must
 R2  in a second clean clone, ``make final gds`` of the  the three final DEFs with the
-    three levels, then ``signoff run CONFIG --release`` SHA-256 c2171d33..., f6d952f7...
-    at the five configurations, two at a time with ``-j and dafc8cc0...; ``SIGNOFF
+    three levels, then ``signoff run CONFIG --release`` SHA-256 c2171d33..., 174159ef...
+    at the six configurations, two at a time with ``-j  and dafc8cc0...; ``SIGNOFF
     4``                                                 PASS``, 30 passed, at each
-R3  ``make handoff handoff-check handoff-check-bad`` in views written, 5 of 5 read back,
-    the clone of R2                                     each broken view fails
-R4  the same with ``LEVEL=scd-w16``                     the same, for ``scd_w16_top``
-R5  the same with ``LEVEL=scd-compact``                 the same, with six SDC views,
-                                                        both grades' func, shift and
-                                                        capture
-R6  ``make antenna-strict`` on each level in the clone  31 rules, 0 markers on each GDS
+R3  ``make handoff handoff-check handoff-check-bad`` at views written, 5 of 5 read back,
+    each level in the clone of R2                       each broken view fails, six SDC
+                                                        views for each level
+R4  ``make antenna-strict`` on each level in the clone  31 rules, 0 markers on each GDS
     of R2
-R7  ``.ci/run`` in a clean clone of commit 726b831,     20 passed, 0 failed, the compact
-    whose flow inputs are those of 0b82e09, with an     level's early sign-off at both
-    empty HOME                                          grades among them
-R8  ``make compact-endpoint-classes GRADE=130`` and     the tables of run A1 again; at
-    ``GRADE=115`` in the clone of R1                    130 MHz 0 endpoints below 0 and
-                                                        1 within 0.3 ns
-R9  ``signoff run signoff/scd_compact_fulldeck.toml     ``SIGNOFF OPEN``, drc open on
-    --record`` in the clone of R1                       TM2.c alone (pending row), 28
-                                                        passed
+R5  ``.ci/run`` in a clean clone with an empty HOME     R5_RESULT
 === =================================================== ================================
 
 The figures of R1 also stand in *Sea-Clutter Decorrelator (scd)*, sections
-1 and 2, and in the run record of release 2.4. The record check of R1
+1 and 2, and in the run record of release 2.5. The record check of R1
 compares each level's figures with those recorded for its layout and
 passed at every level.
 

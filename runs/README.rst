@@ -425,6 +425,57 @@ release_2_4, V2        0bb689b 17     the three      n/a        n/a      n/a    
                                       to the final
                                       DEF, same
                                       SHA-256s
+release_2_5, T0        b2abe1d 17     global route,  -0.063     -5.704   n/a        0          n/a   n/a
+                                      2.2 flow at
+                                      130 MHz, core
+                                      fixed
+release_2_5, T1        13eada0 17     global route,  +0.160     0        n/a        0          n/a   n/a
+                                      read gate
+                                      delays
+release_2_5, T2        a615e74 17     global route,  +0.389     0        n/a        0          n/a   n/a
+                                      reset tree
+release_2_5, P1        33b05a3 17     full sign-off  +0.395     0        +0.032     0          0     596,636
+                                      with --record, (130 MHz)
+                                      SIGNOFF PASS
+                                      at both grades
+release_2_5, A2        33b05a3 17     2.2 layout at  -0.152     n/a      +0.049     0          n/a   583,647
+                                      130 MHz
+release_2_5, V1        33b05a3 17     the three      n/a        n/a      n/a        n/a        n/a   n/a
+                                      levels rebuilt
+                                      in a clean
+                                      clone, same
+                                      SHA-256s
+release_2_5, A3        df79841 17     idle split,    n/a        n/a      n/a        n/a        n/a   n/a
+                                      compact 2.3
+                                      and 2.4,
+                                      derivative 2.2
+                                      and 2.5
+release_2_5, M4-M5     7b925d6 17     metal-only     +1.427,    0        +0.053,    n/a        0     602,305,
+                                      test change on +1.271              +0.040                      600,429
+                                      2.0 and
+                                      2.4-compact,
+                                      both grades,
+                                      SIGNOFF PASS
+release_2_5, M13-M14   3aff98e 17     metal-only     +1.364,    0        +0.032     n/a        0     596,636
+                                      test change on +0.361
+                                      2.5-w16, both
+                                      grades,
+                                      SIGNOFF PASS
+release_2_5, R1        3aff98e 17     full sign-off, +0.395     0        +0.032     0          0     596,636
+                                      all six levels (scd-w16,
+                                      from a clean   130 MHz)
+                                      clone
+release_2_5, R2        3aff98e 17     --release at   +0.512,    0        +0.053,    0          0     602,305,
+                                      all six        +0.395,             +0.032,                     596,636,
+                                                     +0.268              +0.040                      600,429
+release_2_5, R3-R4     3aff98e 17     hand-off,      n/a        n/a      n/a        n/a        0     n/a
+                                      read-back and
+                                      stricter deck
+                                      of the three
+                                      levels
+release_2_5, R6        3aff98e 17     scd-w16 with   +1.398     0        +0.032     0          TM2.c  596,636
+                                      extra and
+                                      density rules
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -550,6 +601,20 @@ release_2_4, O1  same-edge hold, worst,        0.157 ns 0.128 ns
                  scd-compact
 release_2_4, O1  spare reach, worst,           142.7 um 150 um
                  scd-compact
+release_2_5, R1  scan_chains_passed, scd-w16   9        9 of 9
+release_2_5, R1  xreset_unknown_samples,       0        0
+                 scd-w16
+release_2_5, R1  idle_power_ratio_pct,         11.8     15
+                 scd-w16, 115 MHz
+release_2_5, R1  idle_power_ratio_pct,         11.7     15
+                 scd-w16, 130 MHz
+release_2_5, R1  bench runs at 7.692 ns, final 12 of 12 12 of 12
+                 netlist, scd-w16
+release_2_5, R1  clock pin load, worst,        13.76 fF 20 fF
+                 scd-w16
+release_2_5, R1  same-edge hold, worst,        0.138 ns 0.128 ns
+                 scd-w16
+release_2_5, R1  spare reach, worst, scd-w16   141.9 um 150 um
 ================ ============================= ======== ============
 
 2. CI times
