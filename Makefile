@@ -326,9 +326,8 @@ compact-%:
 	@$(COMPACT) $*
 
 # The three layouts to GDS, then the sign-off command on each level at both
-# grades, the project's own checks, which
-# run even when sign-off fails, and the checksums that the next metal-only
-# changes start from
+# grades, the project's own checks, which run even when sign-off fails, and
+# the checksums that the next metal-only changes start from
 signoff: final gds
 	@$(W16) final gds
 	@$(COMPACT) final gds

@@ -42,7 +42,7 @@ set entry_gap         2
 # Placement
 # -----------------------------------------------------------------------------
 
-# The clk-domain reset reaches 851 loads, up to 2 mm from its synchronizer.
+# The clk-domain reset reaches 848 loads, up to 2 mm from its synchronizer.
 # After placement it gets a tree of 8 loads a cell, grouped by place, in
 # four levels from the leaves up, in place of synthesis' and the repair's
 # chains of small buffers.
