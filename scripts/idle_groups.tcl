@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/common.tcl
+source scripts/saif_activity.tcl
 
 set stage $::env(STAGE)
 set scope $::env(SAIF_SCOPE)
@@ -296,12 +297,7 @@ set corner [sta::cmd_corner]
 foreach window {busy idle} {
     read_saif -scope $scope $::env(SAIF_[string toupper $window])
 
-    set annotated 0
-    foreach pin $pins {
-        if {[lindex [get_property $pin activity] 2] eq "saif"} {
-            incr annotated
-        }
-    }
+    set annotated [saif_annotated $pins]
     puts $rows "annotated $window $annotated [llength $pins]"
 
     set power [sta::design_power $corner]

@@ -31,16 +31,6 @@ proc pin_net {} {
     return [[[find_inst $::read_macro] findITerm $::read_pin] getNet]
 }
 
-proc input_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
 proc move_pin {iterm net} {
     touch [$iterm getInst]
     $iterm disconnect

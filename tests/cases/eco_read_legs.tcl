@@ -17,3 +17,14 @@ set read_legs {
 set read_macro [dict get $read_legs $top macro]
 set read_pin   [dict get $read_legs $top pin]
 set leg_depth  [dict get $read_legs $top depth]
+
+# The input pins that a net drives, which the leg is walked by
+proc input_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}

@@ -26,16 +26,6 @@ set placement_before [placement_record]
 # The read leg, found by query
 # -----------------------------------------------------------------------------
 
-proc input_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
 proc output_net {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
