@@ -742,7 +742,10 @@ R3  ``make handoff handoff-check handoff-check-bad`` at views written, 5 of 5 re
                                                         views for each level
 R4  ``make antenna-strict`` on each level in the clone  31 rules, 0 markers on each GDS
     of R2
-R5  ``.ci/run`` in a clean clone with an empty HOME     R5_RESULT
+R5  ``.ci/run`` in a clean clone with an empty HOME     20 passed, 0 failed, the
+                                                        derivative's flow and early
+                                                        sign-off at both grades among
+                                                        them
 === =================================================== ================================
 
 The figures of R1 also stand in *Sea-Clutter Decorrelator (scd)*, sections

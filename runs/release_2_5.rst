@@ -525,10 +525,15 @@ R3  ``make handoff handoff-check handoff-check-bad`` at views written, 5 of 5 re
                                                         level, both grades' func, shift and capture
 R4  ``make antenna-strict`` at each level in the clone  31 rules, 0 markers on each GDS
     of R2
-R5  ``.ci/run`` in a clean clone with an empty HOME     R5_RESULT
+R5  ``.ci/run`` in a clean clone with an empty HOME     20 passed, 0 failed, 415 s on commit
+                                                        2e44ae8, and on the later heads (section 8)
 R6  ``signoff run signoff/scd_w16_fulldeck.toml         ``SIGNOFF OPEN``, drc open on TM2.c alone
     --record`` on the release layout in the main        (pending row), 28 passed, record written
     checkout
+V1  the three levels built in a clean clone of commit   c2171d33..., 174159ef... and dafc8cc0...,
+    33b05a3, after the shared scripts changed           368 s
+V2  the three levels built in a clean clone of commit   the same three final DEFs, 191 s
+    42fe9fd, after the release
 === =================================================== ==========================================
 
 The closing lines of R1's six sign-off runs were::
