@@ -438,6 +438,10 @@ release_2_5, P1        33b05a3 17     full sign-off  +0.395     0        +0.032 
                                       with --record, (130 MHz)
                                       SIGNOFF PASS
                                       at both grades
+release_2_5, A1        eb216c0 17     P1 layout,     +0.395     n/a      n/a        0          n/a   596,636
+                                      worst paths
+                                      and reset tree
+                                      at 130 MHz
 release_2_5, A2        33b05a3 17     2.2 layout at  -0.152     n/a      +0.049     0          n/a   583,647
                                       130 MHz
 release_2_5, V1        33b05a3 17     the three      n/a        n/a      n/a        n/a        n/a   n/a
@@ -450,7 +454,7 @@ release_2_5, A3        df79841 17     idle split,    n/a        n/a      n/a    
                                       and 2.4,
                                       derivative 2.2
                                       and 2.5
-release_2_5, M4-M5     7b925d6 17     metal-only     +1.427,    0        +0.053,    n/a        0     602,305,
+release_2_5, M4-M5     cb1c72e 17     metal-only     +1.427,    0        +0.053,    n/a        0     602,305,
                                       test change on +1.271              +0.040                      600,429
                                       2.0 and
                                       2.4-compact,

@@ -48,7 +48,7 @@ those of the runs that followed.
 
 ============================ ========= ======= ======= ======= ======= ======= =======
 Class                        Endpoints T0      T0      T1      T1      T2      T2
-                                       below 0 worst   below 0 worst   below 0 worst
+                             (T2)      below 0 worst   below 0 worst   below 0 worst
                                                (ns)            (ns)            (ns)
 ============================ ========= ======= ======= ======= ======= ======= =======
 E2-E3 macro read             546       160     -0.063  0       +0.481  0       +0.475
@@ -107,7 +107,7 @@ T2  a615e74 T1 with the clk reset's buffers replaced by a tree of +0.389 ns, 0 w
             multiplexer                                           81%, gaps 0.0%
 === ======= ===================================================== ==========================================
 
-T0 failed on the reads alone, so T1 took the lead from the registers' side,
+T0 failed on the reads alone, so T1 took the macros' lead from the registers' side,
 as the compact layout does at 130 MHz. The tree stage added four or five
 ``sg13g2_buf_2`` in front of each of the five read clock gates, and the
 macros' branch kept its three delay buffers, so port A and port B kept
@@ -116,8 +116,9 @@ their timing within 0.2 ns (worst +1.677 and +1.785 ns). The reads gained
 4.31 ns or more, since the read register that ended a scan chain in T0 (its
 scan-out path, 1.306 ns) no longer does.
 
-T2 is not a fix of a failing path but the planned reset tree. Its first form
-put the tree's top cell at the middle of its loads, and the repair then
+T2 is not a fix of a failing path but the planned reset tree. Its first
+form, run in the working tree and not kept as a commit, put the tree's top
+cell at the middle of its loads, and the repair then
 strung nine buffers from the multiplexer to it (16 cells to the worst
 reset pin at global route). With the top cell beside the multiplexer the
 routed layout has five cells to every reset pin. T2 is the layout that was
@@ -192,7 +193,7 @@ global route or on the final layout (``make w16-gap-density``, limit 30%).
 
 The tables below come from ``make w16-endpoint-classes GRADE=130`` and
 ``make w16-worst-paths GRADE=130`` on the final layout with the sign-off
-command's parasitics of P1, corner slow, mode func. No endpoint of clk lies
+command's parasitics of P1, corner slow, mode func (run A1). No endpoint of clk lies
 below 0 or within 0.3 ns of it, of 11,081. The ten worst endpoints are
 given first.
 
@@ -391,8 +392,8 @@ read register in every scd_top layout, and none in scd_w16_top, whose pair
 bridge gives both banks one word, so synthesis drops the multiplexer.
 
 The runs M1 to M14 were made from commits of the repository with the lock
-beside them: M1 to M9 in a clone at commits 7b6bceb to 7b925d6, whose
-content main holds, and M10 to M14 in the main checkout at the tree of
+beside them: M1 to M9 in a clone, on commits that this repository holds
+as 7ae293b to cb1c72e, and M10 to M14 in the main checkout at the tree of
 commit 3aff98e, where base 2.5-w16's SHA-256 is entered, with the rows of
 M13 added for M14. The layout steps ran with four threads and the sign-off command
 with ``-j 4``.
@@ -414,7 +415,7 @@ M6  the five with  ``make eco-case-bad``                               ten stops
     a SHA-256                                                          reason
 M7  all six        ``make eco-base eco-checksum-bad``                  the recorded SHA-256 on five, 2.5-w16 then
                                                                        without one; each stops on a moved cell
-M8  the five       ``make eco-own-checks``                             passed after commit bd9479f; three
+M8  the five       ``make eco-own-checks``                             passed after commit 05bf581; three
                                                                        earlier runs failed on a missing copy of
                                                                        the design description
 M9  2.2-w16        ``signoff run signoff/scd_w16_eco.toml --only       the level's copy, netlist and macro read;
@@ -525,8 +526,8 @@ R3  ``make handoff handoff-check handoff-check-bad`` at views written, 5 of 5 re
                                                         level, both grades' func, shift and capture
 R4  ``make antenna-strict`` at each level in the clone  31 rules, 0 markers on each GDS
     of R2
-R5  ``.ci/run`` in a clean clone with an empty HOME     20 passed, 0 failed, 415 s on commit
-                                                        2e44ae8, and on the later heads (section 8)
+R5  ``.ci/run`` in a clean clone with an empty HOME     20 passed, 0 failed, on commits 2ff7fc5
+                                                        (663 s), 2e44ae8 (415 s) and fa7375a (403 s)
 R6  ``signoff run signoff/scd_w16_fulldeck.toml         ``SIGNOFF OPEN``, drc open on TM2.c alone
     --record`` on the release layout in the main        (pending row), 28 passed, record written
     checkout
