@@ -720,8 +720,9 @@ The following figures and views are estimates or rest on an assumption.
 ========
 
 R1 to R4 read the layouts of release 2.5, which commit 3aff98e builds, in
-two clean clones; R5 is CI on a later commit whose flow inputs are the
-same. The commands are given below.
+two clean clones; R5 is CI on later commits, whose flow inputs differ from
+3aff98e's by one comment in the derivative's settings, and which build the
+same three final DEFs. The commands are given below.
 
 === =================================================== ================================
 Run Command                                             Result
@@ -807,9 +808,10 @@ Metal-only bases                release 2.2-w16 at 115 MHz, final DEF
 
 The macros draw more in the initialization than in any traffic, because
 all twenty ports write in every cycle of its 512: 81.7 mW at the typical
-corner over that window at 115 MHz and 92.3 mW at 130 MHz. The drop stays below 0.06% on each
-rail with the feed above, at both grades. Both blocks can stand in one
-library, because every view is named by its own top module.
+corner over that window at 115 MHz and 92.3 mW at 130 MHz. The drop stays
+below 0.06% on each rail with the feed above, at both grades. Both blocks
+can stand in one library, because every view is named by its own top
+module.
 
 14. Compact level scd-compact
 =============================

@@ -1011,10 +1011,10 @@ sit behind a clock gate of their own, and delay buffers
 that gate clock them later, until every macro that they read leads them by
 0.95 ns at the tree stage, the registers early and the macro late. On the
 final layout the leads are 0.947 to 1.065 ns early against late and 1.270
-to 1.402 ns late against late. Only the copies into E4 start at the read
-registers, and they keep 3.51 ns or more at 130 MHz, so no read register
-starts or ends a scan chain, whose scan-out paths would lose the same
-delay. The routed repair keeps 0.30 ns of setup slack at 130 MHz, as scd's
+to 1.402 ns late against late. The read registers' functional paths, the
+copies into E4, keep 3.51 ns or more at 130 MHz. No read register starts
+or ends a scan chain, since a scan path from a register clocked late would
+lose the same delay. The routed repair keeps 0.30 ns of setup slack at 130 MHz, as scd's
 does, because the reads are the worst paths and no cell change moves them.
 
 12.4 Outline

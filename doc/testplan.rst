@@ -1161,8 +1161,8 @@ Release 2.5 signs the derivative's layout off at 115 MHz (scd-w16) and at
 130 MHz (scd-w16-130) from one build. The RTL, bench and model are those of
 release 2.2, held fixed (*Sea-Clutter Decorrelator: Specification*,
 section 12). The sign-off command runs the twelve runs on the RTL and the
-synthesized netlist at 8.695 ns in both configurations, and make
-w16-own-checks runs them on the final netlist at 7.692 ns, the faster
+synthesized netlist at 8.695 ns in both configurations, and ``make
+w16-own-checks`` runs them on the final netlist at 7.692 ns, the faster
 grade of the level. The side-by-side run against scd is unchanged, since the
 RTL is. The checks below are added, each with the bad input that must fail.
 
@@ -1179,16 +1179,16 @@ Read clock gates                ``make w16-read-clock``, each gate's     ``make 
                                 branch, its macros' leads and the worst  3 ns
                                 setup from its registers
 Reset tree                      ``make w16-reset-tree``, cells, fan-out, ``make w16-reset-tree-bad``, a source that
-                                depth, recovery at slow and removal at   names no register
-                                fast
+                                depth, recovery and removal at the slow  names no register
+                                and the fast corner
 Gap densities                   ``make w16-gap-density``, each macro-row ``make w16-gap-density-bad``, 1,000 cells
                                 gap against its limit                    moved into a gap
 Initialization windows          ``make w16-init-window``, each grade's   ``make w16-init-window-bad``, the 115 MHz
                                 drop window inside its own run's         window on the 7.692 ns run
                                 initialization
-Build grade                     ``make w16-build-grade`` and ``compact-  ``make w16-build-grade-bad``, the other
-                                build-grade``, the final DEF unchanged   grade let into the stages of a copy
-                                by a report's GRADE
+Build grade                     ``make build-grade`` on the derivative   ``make build-grade-bad`` on each, the
+                                and compact builds, the final DEF        other grade let into the stages of a copy
+                                unchanged by a report's GRADE
 Idle split                      ``make w16-idle-groups``, the idle ratio ``make w16-idle-groups-bad``, a class left
                                 by group and cell class                  out, another grade, a short scope and
                                                                          another layout
@@ -1226,7 +1226,7 @@ Stops of the test change        the test change on every base of the level,  ``m
 Sign-off of the change          ``make LEVEL=L eco-signoff BASE=B            a base with no grades, or a grade
                                 ECO_EDIT=...``, the level's configuration at without a configuration, stops make
                                 each grade of the base
-Own checks of the change        ``make LEVEL=L eco-own-checks BASE=B         the own checks' bad inputs (section 15)
+Own checks of the change        ``make LEVEL=L eco-own-checks BASE=B         the own checks' bad inputs (section 16)
                                 ECO_EDIT=...``, scan, reset, the idle ratio
                                 at each grade and the run list at each grade
 =============================== ============================================ ========================================
