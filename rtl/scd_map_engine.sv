@@ -199,6 +199,46 @@ module scd_map_engine (
   end
 
   // ---------------------------------------------------------------------------
+  // Initialization deviation
+  // ---------------------------------------------------------------------------
+
+  // A copy of the active INIT_DEV that holds while an initialization runs, so
+  // that a flagged header entering E5 meanwhile cannot change the words still
+  // to be written. It loads with the active set outside an initialization and
+  // once more at the end of one, to take up a set loaded during it.
+  logic        init_was_active;
+  logic        init_dev_load;
+  logic        init_dev_clk;
+  logic [15:0] init_dev;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_was_active <= 1'b0;
+    end else begin
+      init_was_active <= init_active;
+    end
+  end
+
+  assign init_dev_load = ~init_active & (config_load | init_was_active);
+
+  scd_clock_gate u_init_dev_gate (
+    .clk         (clk),
+    .enable      (init_dev_load),
+    .test_enable (scan_en),
+    .gclk        (init_dev_clk)
+  );
+
+  always_ff @(posedge init_dev_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      init_dev <= 16'h0100;
+    end else if (config_load) begin
+      init_dev <= stg_init_dev;
+    end else begin
+      init_dev <= act_init_dev;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // E5: difference, magnitude, exponent and reciprocal
   // ---------------------------------------------------------------------------
 
@@ -421,7 +461,7 @@ module scd_map_engine (
     end
   end
 
-  assign init_word = {act_init_dev, 16'h0000};
+  assign init_word = {init_dev, 16'h0000};
 
   scd_map_bank u_chan_c0 (
     .clk          (clk),
