@@ -166,7 +166,7 @@ is then more than 18. No beat is lost or reordered by a stall.
 2.1 Conditions
 --------------
 
-``vid_in_ready`` is low in a cycle in which any of the following holds:
+``vid_in_ready`` is low exactly in the cycles in which one of the following holds:
 
 * the clk domain is in reset, or fetching its configuration or initializing
   the maps (section 5);
@@ -185,8 +185,10 @@ of the next beat before it arrives: the next index of the open sweep, or 0
 after a header that opened a sweep. With no sweep open there is no
 prediction and no hold.
 
-Rule: in a cycle without stalls, ``vid_in_ready`` is low if a cell beat with
-the predicted index was accepted at one of the last 8 edges.
+Rule: ``vid_in_ready`` is low while a cell beat with the predicted index waits
+in the input buffer or stands in E1 to E7 (*Sea-Clutter Decorrelator:
+Specification*, section 4.2). In a cycle without stalls these are the cell
+beats accepted at the last 8 edges.
 
 The rule holds the beat whatever it turns out to be, a header or a stray cell
 included. It binds only when a sweep of 7 cells or fewer is followed by
@@ -245,7 +247,9 @@ The APB slave decodes ``apb_paddr[11:2]``; bits 1:0 are ignored. A read
 completes in its first access cycle. A write to a configuration register
 completes in its first access cycle, except while a configuration copy is in
 progress (section 4.4), when it is held with ``apb_pready`` low until the
-copy has finished. A write to COMMAND holds ``apb_pready`` low until the
+copy has finished. A write to a read-only register or to an address not in
+the map completes in its first access cycle, also during a copy. A write to
+COMMAND holds ``apb_pready`` low until the
 command has been carried out in the clk domain and the copy handshake has
 returned to idle, 8 or 9 ``pclk`` cycles with ``clk`` at 115 MHz and 7 to 9
 with ``clk`` at 130 MHz. The count varies with the phase of the two clocks,
@@ -257,9 +261,13 @@ the synchronizer's resolution window.
 read completes, and is 0 after ``presetn``. ``apb_pslverr`` is high in the
 completing cycle of a transfer to an address
 that is not in the map, of a write to a read-only register, and of a
-rejected command. A transfer with an error changes nothing. Fields not listed
-read as 0 and ignore writes. No transfer completes while the pclk domain is
-in reset.
+rejected command. A read of an address not in the map returns 0, which
+``apb_prdata`` then holds as the last read's data. A transfer with an error
+changes no register. Fields not listed read as 0 and ignore writes. No
+transfer completes while the pclk domain is in reset. The pclk domain leaves
+reset at the second ``pclk`` edge after ``presetn`` rises, so a transfer
+whose setup phase comes at or before that edge completes at the fourth edge
+at the earliest.
 
 4.2 Register map
 ----------------
@@ -411,6 +419,9 @@ until the next SNAPSHOT.
 4.6 Status
 ----------
 
+INIT_BUSY is 1 from ``rst_n``, and from a REINIT, until the initialization
+ends, the copy after ``rst_n`` and the wait for write-back included.
+CLK_IN_RESET is 1 while the clk domain is in reset.
 STATUS.COMMIT_PENDING, CLK_IN_RESET and INIT_BUSY come from the clk domain
 through synchronizers and lag it by up to three ``pclk`` cycles. After
 ``presetn`` they read 0 until their synchronizers have refilled, for up to 6
@@ -459,10 +470,12 @@ reset. If the pclk domain is in reset at the time, the copy waits for it.
 An initialization writes every word of the ten memories: mean 0 and
 deviation INIT_DEV in the maps, 0 in every byte of the combiner history. It
 takes 512 cycles. After rst_n it runs with the configuration just copied. A
-REINIT command lowers ``vid_in_ready`` within 2 cycles of being accepted in the
-clk domain; beats accepted before that use the old maps. The initialization
-starts once every accepted cell has written back its words, and runs with
-the configuration in use at that time. Beats accepted after it use the
+REINIT lowers ``vid_in_ready`` at the fourth ``clk`` edge after its deciding
+edge (section 4.4). Beats accepted up to that edge use the old maps. The
+initialization starts once every accepted cell has written back its words,
+and runs with the configuration in use at that time. A COMMAND with COMMIT
+and REINIT whose set is applied at once (section 4.4) applies it before the
+initialization, which then writes its INIT_DEV. Beats accepted after it use the
 initial values. For a beat accepted while the REINIT transfer is in
 progress, the order is free. A REINIT carried out while an initialization is
 running or due (after ``rst_n``, or from an earlier REINIT) adds nothing: the
