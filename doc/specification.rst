@@ -96,7 +96,7 @@ n               clamp(128 + ((p + 2^(3+e)) >>> (4 + e)), 0, 255)
 =============== ==================================================================
 
 R is 2^8 times the reciprocal of the mantissa 1 + j/32, so p / 2^(8+e) is
-diff / d to within 3%, and n rounds 16 times that to the nearest step. The
+diff / d to within 3.2%, and n rounds 16 times that to the nearest step. The
 32-entry table R is a constant of the RTL.
 
 3.2 Map update
@@ -267,6 +267,12 @@ WEIGHT_s            E14             E13
 OUT_SHIFT,          E17             E16
 THRESHOLD
 =================== =============== ==================================
+
+The initialization writes a copy of the active INIT_DEV, which loads with it
+while no initialization runs and holds while one does, so a flagged header
+that enters E5 during an initialization does not change the deviation that it
+writes. The copy takes up a value loaded during an initialization at the
+edge after it ends.
 
 A header takes the commit flag when it is accepted while the staging set is
 pending and no earlier header has taken it. The set stays pending, and the
