@@ -253,6 +253,9 @@ module scd_tb;
     int  epoch;
     int  seq;
     int  index;
+    int  carrier;
+    int  sample;
+    bit  readback;
   } accept_t;
 
   scd_scoreboard scoreboard;
@@ -333,6 +336,8 @@ module scd_tb;
   bit          command_in_reset;
   int          low_run;
   real         init_done_time;
+  int          ready_fall_cycle;
+  int          init_end_cycle;
 
   // Commands and counters
   bit          apb_busy;
@@ -402,6 +407,17 @@ module scd_tb;
   bit          stall_made;
   int          tracked_cycles;
   int          tracked_beats;
+
+  // Map words read back after an initialization
+  bit          readback_armed;
+  bit [15:0]   readback_dev;
+  scd_cfg_t    readback_cfg;
+  bit [31:0]   readback_map   [CARRIERS][CELLS];
+  bit [31:0]   readback_comb  [CELLS];
+  bit          readback_seen  [CARRIERS][CELLS];
+  bit          readback_wrong [CARRIERS][CELLS];
+  int          readback_words;
+  int          e5_offsets [int];
 
   // Flagged header and its hold
   int          cells_taken;
@@ -655,8 +671,9 @@ module scd_tb;
     beat_seq++;
     record.cycle = cycle;
     record.epoch = epoch;
-    record.seq   = beat_seq;
-    record.index = -1;
+    record.seq      = beat_seq;
+    record.index    = -1;
+    record.readback = 0;
     if (reinit_committed)
       fail("beat accepted after the REINIT transfer completed and before the initialization");
     if (vid_in_header) begin
@@ -682,9 +699,12 @@ module scd_tb;
       count_frame_errors++;
       if (frame_open && vid_in_last) frame_open = 0;
     end else begin
-      index        = frame_next;
+      index           = frame_next;
       frame_next++;
-      record.index = index;
+      record.index    = index;
+      record.carrier  = frame_carrier;
+      record.sample   = int'(vid_in_data);
+      record.readback = readback_armed;
       last_accept[index] = cycle;
       scoreboard.cell_beat(frame_carrier, index, vid_in_data, vid_in_last);
       beat_records.push_back(record);
@@ -728,6 +748,7 @@ module scd_tb;
       return;
     end
     record = cell_records.pop_front();
+    if (record.readback) readback_result(record, hist_out_data[7:0]);
     if (stall_free && !stall_made && record.epoch == epoch) begin
       if (cycle != record.cycle + 11)
         fail($sformatf("cell %0d returned its history %0d cycles after acceptance, expected 11",
@@ -812,6 +833,7 @@ module scd_tb;
       reinit_committed = 0;
       reinit_window    = 0;
       init_done_time   = $realtime;
+      init_end_cycle   = cycle;
       initializations++;
       scoreboard.reinit();
       check_note();
@@ -831,6 +853,7 @@ module scd_tb;
       fail($sformatf("vid_in_ready %0b, expected %0b from the interlock rule (predicted cell %0d)",
                      vid_in_ready, !interlock, frame_open ? frame_next : -1));
     if (vid_in_ready !== 1'b1) begin
+      if (low_run == 0) ready_fall_cycle = cycle;
       low_run++;
     end else begin
       if (low_run > 0) ready_rose(low_run);
@@ -842,9 +865,14 @@ module scd_tb;
       fail($sformatf("hist_in_ready %0b with %0d words in the input buffer", hist_in_ready, hist_count));
   endfunction
 
+  function automatic void check_scan_out();
+    if (scan_out !== 9'd0) fail($sformatf("scan_out %03h in functional mode", scan_out));
+  endfunction
+
   function automatic void check_held_outputs();
     bit [17:0] video;
     video = {vid_out_header, vid_out_last, vid_out_data};
+    check_scan_out();
     if (!rst_n) begin
       if (vid_in_ready !== 1'b0 || hist_in_ready !== 1'b0 || vid_out_valid !== 1'b0 || hist_out_valid !== 1'b0)
         fail("stream handshake outputs not low in reset");
@@ -1050,6 +1078,7 @@ module scd_tb;
       end
     end
     if (!checks_armed) begin
+      check_scan_out();
       if (!rst_n && cycle >= 3) checks_armed = 1;
     end else begin
       monitor_edge();
@@ -2611,10 +2640,200 @@ module scd_tb;
     snapshot_and_check();
   endtask
 
+  // ===========================================================================
+  // Map words after an initialization
+  // ===========================================================================
+
+  localparam int INIT_DEV_EDGE  = 5;
+  localparam int E5_OFFSET_LOW  = -1;
+  localparam int E5_OFFSET_HIGH = 4;
+  localparam int READ_SAMPLE    = 300;
+  localparam int CLEAR_SAMPLE   = 0;
+  localparam int OPEN_CELLS     = 10;
+  localparam int OPEN_SAMPLE    = 100;
+
+  function automatic scd_cfg_t init_dev_config(bit [15:0] init_dev);
+    scd_cfg_t cfg;
+    cfg           = reset_config();
+    cfg.comb_rank = 2'd3;
+    cfg.init_dev  = init_dev;
+    return cfg;
+  endfunction
+
+  function automatic string edge_name(string origin, int offset);
+    return $sformatf("%s%s%0d", origin, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  function automatic void flat_sweep(int carrier, int count, int sample, bit close = 1);
+    stim.header(carrier);
+    for (int i = 0; i < count; i++) stim.add_beat(0, close && i == count - 1, 16'(sample));
+  endfunction
+
+  // Every map word is taken to hold mean 0 and deviation init_dev, and each
+  // combined value returned on hist_out is compared with what that gives
+  function automatic void arm_readback(bit [15:0] init_dev, scd_cfg_t cfg);
+    foreach (readback_map[k, i]) begin
+      readback_map[k][i]   = {init_dev, 16'h0000};
+      readback_seen[k][i]  = 0;
+      readback_wrong[k][i] = 0;
+    end
+    foreach (readback_comb[i]) readback_comb[i] = 32'd0;
+    readback_dev   = init_dev;
+    readback_cfg   = cfg;
+    readback_words = 0;
+    readback_armed = 1;
+  endfunction
+
+  function automatic void readback_result(accept_t record, bit [7:0] seen);
+    bit [31:0] map;
+    bit [31:0] comb;
+    int        norm;
+    int        expected;
+    map  = readback_map[record.carrier][record.index];
+    comb = readback_comb[record.index];
+    norm = normalize(record.sample, int'(map[15:0]), int'(map[31:16]));
+    comb[8*record.carrier +: 8] = norm[7:0];
+    readback_map[record.carrier][record.index] = map_update(record.sample, map, readback_cfg);
+    readback_comb[record.index] = comb;
+    expected = combine(comb, int'(readback_cfg.comb_rank));
+    readback_seen[record.carrier][record.index] = 1;
+    if (int'(seen) == expected || readback_wrong[record.carrier][record.index]) return;
+    readback_wrong[record.carrier][record.index] = 1;
+    readback_words++;
+    if (readback_words == 1)
+      fail($sformatf("carrier %0d cell %0d read back %0d, INIT_DEV %04h in every map word gives %0d",
+                     record.carrier, record.index, seen, readback_dev, expected));
+  endfunction
+
+  // Each carrier is read over every cell and then swept with samples of 0.
+  // A first read gives 128 or more and a sample of 0 leaves the carrier's
+  // combiner byte at 128 or less, so no byte left by an earlier carrier can
+  // hide a word that gives a lower value. Carrier 2 goes first.
+  task automatic read_back_maps(string what);
+    int order [CARRIERS] = '{2, 0, 1, 3};
+    int missing;
+    foreach (order[i]) begin
+      flat_sweep(order[i], CELLS, READ_SAMPLE);
+      if (i < CARRIERS - 1) flat_sweep(order[i], CELLS, CLEAR_SAMPLE);
+    end
+    wait_drained();
+    readback_armed = 0;
+    missing = 0;
+    foreach (readback_seen[k, i]) if (!readback_seen[k][i]) missing++;
+    if (missing > 0) fail($sformatf("%s: %0d map words not read back", what, missing));
+    if (readback_words > 0)
+      fail($sformatf("%s: %0d of %0d map words read back with another INIT_DEV than %04h", what, readback_words,
+                     CARRIERS * CELLS, readback_dev));
+  endtask
+
+  // A sweep of carrier 0 left open, its cells written back
+  task automatic open_sweep();
+    flat_sweep(0, OPEN_CELLS, OPEN_SAMPLE, 0);
+    wait_drained();
+  endtask
+
+  // The maps at INIT_DEV 0x0100, then an open sweep and a set with INIT_DEV
+  // 0x0003 pending for the next header. A REINIT follows, and the flagged
+  // header is accepted header_back edges before the last edge at which the
+  // REINIT leaves vid_in_ready high, the open sweep's last cell gap edges
+  // before the header. Edges count from the REINIT's deciding edge, and the
+  // initialization's 512 cycles end at the edge before vid_in_ready is seen
+  // high again.
+  task automatic reinit_behind_header(int header_back, int gap);
+    bit        error;
+    real       period;
+    real       setup;
+    real       last_ns;
+    real       header_ns;
+    int        open_edges;
+    int        edge_before;
+    int        decide;
+    int        header_edge;
+    int        last_edge;
+    int        start;
+    int        offset;
+    bit [15:0] expected;
+    string     position;
+
+    // Maps at 0x0100, and the edges that a REINIT leaves vid_in_ready high
+    foreach (hist_store[i]) hist_store[i] = '0;
+    reg_write(ADDR_INIT_DEV, 32'h0100);
+    command(CMD_COMMIT, 0, error);
+    while (set_outstanding) @(posedge clk);
+    do begin
+      command(CMD_REINIT, 0, error);
+      wait_ready();
+    end while (decide_ambiguous);
+    open_edges = ready_fall_cycle - 1 - decide_cycle;
+
+    open_sweep();
+    reg_write(ADDR_INIT_DEV, 32'h0003);
+    command(CMD_COMMIT, 0, error);
+
+    // Setup end clear of the clk edges, and the last cell still ahead
+    @(negedge clk);
+    period = clk_step_ns;
+    setup  = pclk_edge_ns;
+    do begin
+      setup      += PCLK_NS;
+      edge_before = cycle + int'($floor((setup - clk_edge_ns) / period));
+      decide      = edge_before + DECIDE_EDGE;
+      header_edge = decide + open_edges - header_back;
+      last_edge   = header_edge - gap;
+    end while (last_edge < cycle + 2 || setup - 15.0 < $realtime
+               || setup - (clk_edge_ns + (edge_before - cycle) * period) < EDGE_NS
+               || clk_edge_ns + (edge_before + 1 - cycle) * period - setup < EDGE_NS);
+    last_ns   = clk_edge_ns + (last_edge - cycle) * period;
+    header_ns = clk_edge_ns + (header_edge - cycle) * period;
+
+    fork
+      begin
+        #(last_ns - 0.75 * period - $realtime);
+        stim.add_beat(0, 1, 16'(OPEN_SAMPLE));
+      end
+      begin
+        #(header_ns - 0.75 * period - $realtime);
+        stim.header(1);
+      end
+      begin
+        #(setup - 15.0 - $realtime);
+        command(CMD_REINIT, 0, error);
+      end
+    join
+    wait_ready();
+
+    if (decide_cycle != decide)
+      fail($sformatf("REINIT decided at edge %0d, planned %0d", decide_cycle, decide));
+    if (last_accept[OPEN_CELLS] != last_edge)
+      fail($sformatf("last cell accepted at edge %0d, planned %0d", last_accept[OPEN_CELLS], last_edge));
+    if (flag_accept != header_edge)
+      fail($sformatf("flagged header accepted at edge %0d, planned %0d", flag_accept, header_edge));
+
+    // A header that enters E5 at the start edge S or before has loaded its
+    // set by the first write
+    start    = init_end_cycle - INIT_CYCLES - 1;
+    offset   = flag_accept + INIT_DEV_EDGE - start;
+    expected = (offset <= 0) ? 16'h0003 : 16'h0100;
+    if (!e5_offsets.exists(offset)) e5_offsets[offset] = 0;
+    e5_offsets[offset]++;
+    position = $sformatf("header at %s, last cell at %s", edge_name("D", header_edge - decide),
+                         edge_name("D", last_edge - decide));
+    $display("%s: %s, E5 at %s, INIT_DEV %04h expected", test_name, position, edge_name("S", offset), expected);
+
+    // Carrier 1 is closed by a cell of sample 0, which gives 128 whatever
+    // the word, so that it hides nothing in carrier 2
+    arm_readback(expected, init_dev_config(16'h0003));
+    stim.add_beat(0, 1, 16'(CLEAR_SAMPLE));
+    read_back_maps(position);
+  endtask
+
   // R4: re-initialization in the last cells of a full sweep
   task automatic test_reinit();
     bit       error;
     scd_cfg_t cfg;
+    int       header_backs [9] = '{0, 0, 1, 0, 0, 0, 2, 1, 0};
+    int       gaps         [9] = '{5, 6, 6, 7, 8, 9, 8, 9, 10};
+    string    counts;
     startup();
     set_stall_free(1);
     cfg = random_config(stim);
@@ -2700,6 +2919,53 @@ module scd_tb;
     set_stall_free(1);
     for (int carrier = 0; carrier < CARRIERS; carrier++) stim.sweep(carrier, 16);
     wait_drained();
+    snapshot_and_check();
+
+    // Pairs of header edge before the last open edge and last cell gap,
+    // from E5 before the start to E5 at the fourth edge after it
+    step("flagged header entering E5 around the start of a re-initialization");
+    set_stall_free(1);
+    write_config(init_dev_config(16'h0100));
+    foreach (gaps[i]) reinit_behind_header(header_backs[i], gaps[i]);
+    counts = "";
+    for (int offset = E5_OFFSET_LOW; offset <= E5_OFFSET_HIGH; offset++) begin
+      if (!e5_offsets.exists(offset)) begin
+        e5_offsets[offset] = 0;
+        fail($sformatf("no flagged header entered E5 at %s for the start S of an initialization",
+                       edge_name("S", offset)));
+      end
+      counts = {counts, $sformatf(" %s:%0d", edge_name("S", offset), e5_offsets[offset])};
+    end
+    $display("%s: positions by the edge of E5 against the start S of the initialization:%s", test_name, counts);
+
+    step("second re-initialization with no COMMIT between");
+    command(CMD_REINIT, 0, error);
+    wait_ready();
+    arm_readback(16'h0003, init_dev_config(16'h0003));
+    read_back_maps("second re-initialization");
+
+    // Cell 10 of carrier 0 closes the open sweep after the initialization
+    step("re-initialization with a set pending and no header");
+    open_sweep();
+    reg_write(ADDR_INIT_DEV, 32'h0400);
+    command(CMD_COMMIT, 0, error);
+    command(CMD_REINIT, 0, error);
+    wait_ready();
+    check_status(ST_PENDING, ST_PENDING);
+    arm_readback(16'h0003, init_dev_config(16'h0400));
+    stim.add_beat(0, 1, 16'(CLEAR_SAMPLE));
+    read_back_maps("set pending");
+
+    step("COMMIT applied at once, then re-initialization");
+    reg_write(ADDR_INIT_DEV, 32'h0200);
+    command(CMD_COMMIT, 0, error);
+    while (set_outstanding) @(posedge clk);
+    wait_status_lag();
+    check_status(0, ST_PENDING);
+    command(CMD_REINIT, 0, error);
+    wait_ready();
+    arm_readback(16'h0200, init_dev_config(16'h0200));
+    read_back_maps("set applied at once");
     snapshot_and_check();
   endtask
 
@@ -3301,6 +3567,7 @@ module scd_tb;
     set_carrier_seq = -1;
     set_idle_run  = 0;
     low_run       = 0;
+    readback_armed = 0;
     reinit_optional = 0;
     command_in_reset = 0;
     apb_started   = 0;
