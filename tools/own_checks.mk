@@ -4,6 +4,7 @@
 
 .PHONY: check-scan check-xreset check-idle-power check-bench-netlist
 .PHONY: own-checks-bad check-scan-bad check-xreset-bad check-idle-power-bad check-bench-netlist-bad
+.PHONY: scan-out-bad
 
 OWN_DIR        := $(LEVEL_DIR)/own
 OWN_FLOW_DIR   ?= $(FLOW_DIR)
@@ -135,3 +136,23 @@ check-bench-netlist-bad: $(OLD_BENCH)
 	@grep -q "MISMATCH commits: COMMAND 1 answered pslverr" $(OWN_DIR)/bench_old/test-commits.log \
 	    || { echo "check-bench-netlist-bad: the commits run failed without a wrong COMMIT answer"; exit 1; }
 	@echo "check-bench-netlist-bad: the release 2.0 commits run fails, as it must"
+
+# The final netlist with the scan_en input of one scan-out gate tied high, so
+# that the end of its chain reaches the port in mode func: the bench's check
+# that scan_out is 0 must fail the run. The simulation starts from X, so the
+# chain's last flop shows at the port from the first cycle.
+SCAN_OUT_GATE   ?= 3
+SCAN_OUT_DIR     = $(OWN_DIR)/scan_out_bad
+
+scan-out-bad:
+	@mkdir -p $(SCAN_OUT_DIR)
+	python3 scripts/scan_out_bad.py $(OWN_NETLIST) $(SCAN_OUT_DIR)/netlist.v --gate $(SCAN_OUT_GATE)
+	@if $(OWN_ENV) python3 scripts/check_bench_netlist.py --netlist $(SCAN_OUT_DIR)/netlist.v \
+	    --design $(DESIGN_JSON) --grade $(BENCH_GRADE) --runs +test=short --work $(SCAN_OUT_DIR)/bench \
+	    > $(SCAN_OUT_DIR)/bench.log 2>&1; then \
+	    echo "scan-out-bad: the bench passed a netlist whose scan_out[$(SCAN_OUT_GATE)] follows its chain"; exit 1; \
+	fi
+	@grep -E "^(BENCH_NETLIST|check_bench_netlist: FAIL)" $(SCAN_OUT_DIR)/bench.log
+	@grep -m1 "scan_out [0-9a-fxzXZ]* in functional mode" $(SCAN_OUT_DIR)/bench/test-short.log \
+	    || { echo "scan-out-bad: the run failed for another reason"; exit 1; }
+	@echo "scan-out-bad: the open scan-out gate fails the bench, as it must"
