@@ -73,6 +73,8 @@ HANDOFF_GRADES := 115 130
 HANDOFF_SDC_COUNT := 6
 HANDOFF_SIGNOFF = $(SIGNOFF_COMPACT_OUT)
 FEED_FILE     ?= signoff/scd_compact.feed.toml
+# Chain 3 ends on a counter bit that stays 0 in every run
+SCAN_OUT_GATE := 4
 export FLOW_CONFIG := flow/scd_compact_config.tcl
 else
 $(error LEVEL is scd, scd-w16 or scd-compact, not $(LEVEL))
@@ -339,13 +341,13 @@ signoff: final gds
 	signoff run signoff/scd_compact.toml -D build=$(BUILD) --out $(SIGNOFF_COMPACT_OUT) || status=1; \
 	signoff run signoff/scd_compact_130.toml -D build=$(BUILD) --out $(SIGNOFF_COMPACT_130_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) bench-130 bench-130-bad check-bench-netlist-bad || status=1; \
+	$(MAKE) bench-130 bench-130-bad check-bench-netlist-bad scan-out-bad || status=1; \
 	$(MAKE) pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
 	$(MAKE) eco-base BASE=2.0 || status=1; \
 	$(MAKE) eco-checksum-bad BASE=2.0 || status=1; \
 	$(MAKE) eco-base BASE=1.4 || status=1; \
 	$(MAKE) eco-checksum-bad BASE=1.4 || status=1; \
-	$(W16) own-checks check-bench-netlist-bad pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
+	$(W16) own-checks check-bench-netlist-bad scan-out-bad pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
 	$(W16) gap-density gap-density-bad REPORT_STAGE=9_groute || status=1; \
 	$(W16) reset-tree reset-tree-bad read-clock read-clock-bad init-window init-window-bad || status=1; \
 	$(MAKE) side-by-side side-by-side-bad || status=1; \
@@ -353,7 +355,7 @@ signoff: final gds
 	$(W16) eco-checksum-bad BASE=2.2-w16 || status=1; \
 	$(W16) eco-base BASE=2.5-w16 || status=1; \
 	$(W16) eco-checksum-bad BASE=2.5-w16 || status=1; \
-	$(COMPACT) own-checks check-bench-netlist-bad pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
+	$(COMPACT) own-checks check-bench-netlist-bad scan-out-bad pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
 	$(COMPACT) region-report region-report-bad REPORT_STAGE=9_groute || status=1; \
 	$(COMPACT) unit-places unit-places-bad || status=1; \
 	$(COMPACT) eco-base BASE=2.3-compact || status=1; \

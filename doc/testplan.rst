@@ -123,7 +123,7 @@ Handshake source ``vid_in_ready``, ``hist_in_ready`` and both output valids do  
                  not change between clock edges while the inputs do
 Held outputs     data, header and last of an idle stream hold the last beat       1.2
                  offered, 0 after reset, and an offered beat does not change
-                 until it transfers
+                 until it transfers; ``scan_out`` is 0 in every cycle
 Reset outputs    both readies and both output valids low in reset, and            5.2, 5.3
                  ``hist_in_ready`` low for 512 cycles after it
 Recovery         after every reset of the sweeps of section 3.1, an output beat   5
@@ -546,9 +546,16 @@ nothing.
 =========
 
 Scan shift is not exercised. ``scan_en`` and ``test_mode`` stay low in every
-run, and ``scan_out`` is not checked, because after layout the scan chains
-drive it in every mode and the gate-level runs on the final netlist must pass.
-The ``test_mode`` bypass of the reset synchronizers is left to the scan shift
+run, and the monitor checks in every ``clk`` cycle of every run that
+``scan_out`` is 0, as the AND with ``scan_en`` in front of each scan output
+gives in mode func (*Sea-Clutter Decorrelator: Integration Notes*, section
+6). The check runs on the RTL, in the sign-off command's runs on the
+synthesized and final netlists, in ``make check-bench-netlist`` and on the
+netlist of a metal-only change on a base of release 2.6 or later. A change
+on an older base runs the bench of the base's own commit, which does not
+check ``scan_out``. ``make scan-out-bad`` runs the short sweeps run on a copy
+of the final netlist in which the ``scan_en`` input of one scan-out gate is
+tied high, and the run must fail on this check. The ``test_mode`` bypass of the reset synchronizers is left to the scan shift
 check on the netlist, and its arm in ``scd_reset_sync`` is the one branch of
 the RTL that the runs leave uncovered (223 of 224).
 
