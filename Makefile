@@ -343,6 +343,8 @@ signoff: final gds
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) bench-130 bench-130-bad check-bench-netlist-bad scan-out-bad || status=1; \
 	$(MAKE) pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
+	$(MAKE) eco-base BASE=2.6 || status=1; \
+	$(MAKE) eco-checksum-bad BASE=2.6 || status=1; \
 	$(MAKE) eco-base BASE=2.0 || status=1; \
 	$(MAKE) eco-checksum-bad BASE=2.0 || status=1; \
 	$(MAKE) eco-base BASE=1.4 || status=1; \
@@ -351,6 +353,8 @@ signoff: final gds
 	$(W16) gap-density gap-density-bad REPORT_STAGE=9_groute || status=1; \
 	$(W16) reset-tree reset-tree-bad read-clock read-clock-bad init-window init-window-bad || status=1; \
 	$(MAKE) side-by-side side-by-side-bad || status=1; \
+	$(W16) eco-base BASE=2.6-w16 || status=1; \
+	$(W16) eco-checksum-bad BASE=2.6-w16 || status=1; \
 	$(W16) eco-base BASE=2.2-w16 || status=1; \
 	$(W16) eco-checksum-bad BASE=2.2-w16 || status=1; \
 	$(W16) eco-base BASE=2.5-w16 || status=1; \
@@ -358,6 +362,8 @@ signoff: final gds
 	$(COMPACT) own-checks check-bench-netlist-bad scan-out-bad pin-cap pin-cap-bad domain-hold domain-hold-bad || status=1; \
 	$(COMPACT) region-report region-report-bad REPORT_STAGE=9_groute || status=1; \
 	$(COMPACT) unit-places unit-places-bad || status=1; \
+	$(COMPACT) eco-base BASE=2.6-compact || status=1; \
+	$(COMPACT) eco-checksum-bad BASE=2.6-compact || status=1; \
 	$(COMPACT) eco-base BASE=2.3-compact || status=1; \
 	$(COMPACT) eco-checksum-bad BASE=2.3-compact || status=1; \
 	$(COMPACT) eco-base BASE=2.4-compact || status=1; \

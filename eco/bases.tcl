@@ -21,8 +21,8 @@ set eco_bases {
         sha256  345b48e856be562c2fda0f4bb978f046fd97097d24834c04b27b614303191e32
     }
     2.0 {
-        commit  {}
-        flow    flow
+        commit  2a140e4
+        flow    base_2_0/build/flow
         grades  {115 130}
         sha256  c2171d33845f2394ada9bfe2efd15c8416d5410815ae4d39e53548f99f7a5a0b
     }
@@ -41,17 +41,37 @@ set eco_bases {
         sha256  316db5e9d0ac4a330377f84712a077673afa5f3251ddaba68fd8467a4782568f
     }
     2.4-compact {
-        commit  {}
+        commit  2a140e4
         level   scd-compact
-        flow    compact/flow
+        flow    base_2_4_compact/build/compact/flow
         grades  {115 130}
         sha256  dafc8cc01515d0323855869c55c80c68863e41edc75548d0fd66e464aaa4f0a9
     }
     2.5-w16 {
+        commit  2a140e4
+        level   scd-w16
+        flow    base_2_5_w16/build/w16/flow
+        grades  {115 130}
+        sha256  174159ef0002a9d2ff1a465c15823de7c1b9beaabeb9983d8b21dc90a72e710f
+    }
+    2.6 {
+        commit  {}
+        flow    flow
+        grades  {115 130}
+        sha256  666eebe9bef624d50b8d8db4cdc46604710da0170e5e5dccd0caa203b28f4c96
+    }
+    2.6-compact {
+        commit  {}
+        level   scd-compact
+        flow    compact/flow
+        grades  {115 130}
+        sha256  e0113cb000ae5b20eddb137d174275a3e8226838ef6d7d6c73e5ac5f0eefc45f
+    }
+    2.6-w16 {
         commit  {}
         level   scd-w16
         flow    w16/flow
         grades  {115 130}
-        sha256  174159ef0002a9d2ff1a465c15823de7c1b9beaabeb9983d8b21dc90a72e710f
+        sha256  5c8f83e4a1bc2fdbfe7565c4d37d56171b1f6197aa9ee58761a9bdde828169e5
     }
 }

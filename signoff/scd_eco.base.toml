@@ -7,7 +7,7 @@
 [vars]
 top       = "scd_top"
 base_flow = "$build/flow"
-eco       = "$build/eco/2.0"
+eco       = "$build/eco/2.6"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

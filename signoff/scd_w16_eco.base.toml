@@ -7,7 +7,7 @@
 [vars]
 top       = "scd_w16_top"
 base_flow = "$build/w16/flow"
-eco       = "$build/eco/2.5-w16"
+eco       = "$build/eco/2.6-w16"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x16_c2_bm_bist"
