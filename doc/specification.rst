@@ -271,8 +271,10 @@ THRESHOLD
 The initialization writes a copy of the active INIT_DEV, which loads with it
 while no initialization runs and holds while one does, so a flagged header
 that enters E5 during an initialization does not change the deviation that it
-writes. The copy takes up a value loaded during an initialization at the
-edge after it ends.
+writes. A header that enters E5 at the edge at which the initialization
+starts still loads the copy, so the initialization writes its INIT_DEV. The
+copy takes up a value loaded during an initialization at the edge after it
+ends.
 
 A header takes the commit flag when it is accepted while the staging set is
 pending and no earlier header has taken it. The set stays pending, and the
@@ -851,7 +853,7 @@ again.
 
 A metal-only change names the release whose wafers it revises, and runs on
 that release's routed database as make rebuilds it, at the level of that
-release (``make LEVEL=scd-w16 eco-base BASE=2.5-w16``). The bases of scd are
+release (``make LEVEL=scd-w16 eco-base BASE=2.6-w16``). The bases of scd are
 given below, the derivative's in section 12.7 and the compact level's in
 section 13.6. Each is named by BASE, which has no default, because metal
 drawn on one release's base layers does not fit another's wafers.
@@ -859,7 +861,9 @@ drawn on one release's base layers does not fit another's wafers.
 =========== ============================== ============================================== ============
 Base        Command                        Database                                       Grades (MHz)
 =========== ============================== ============================================== ============
-2.0         ``make eco-base BASE=2.0``     the head's own build                           115 and 130
+2.6         ``make eco-base BASE=2.6``     the head's own build                           115 and 130
+2.0         ``make eco-base BASE=2.0``     a tree of commit 2a140e4, built by that        115 and 130
+                                           commit's own make in a folder of its own
 1.4         ``make eco-base BASE=1.4``     a tree of commit aaf2728, built by that        115
                                            commit's own make in a folder of its own
 =========== ============================== ============================================== ============
@@ -867,8 +871,10 @@ Base        Command                        Database                             
 The change stops unless the base's final DEF has the SHA-256 recorded at its
 release in ``eco/bases.tcl`` and the database writes that DEF again, so that
 the metal fits the base layers that were released. Release 1.4's begins
-345b48e8 and release 2.0's c2171d33, both in full in *Sea-Clutter
-Decorrelator (scd)*, section 1. ``make eco-checksum-bad``
+345b48e8, release 2.0's c2171d33 and release 2.6's 666eebe9, each in full in
+*Sea-Clutter Decorrelator (scd)*, section 1. The bases released before 2.6
+carry the RTL that lets a flagged header change INIT_DEV during an
+initialization (section 4.5), and a change on them keeps it. ``make eco-checksum-bad``
 with the same BASE gives the check a DEF with one cell moved, which must
 stop it. ``make signoff`` runs both commands for every base. A change is
 judged at every grade at which its base's wafers are sold, as
@@ -891,8 +897,8 @@ scd-compact     ``signoff/scd_compact_eco.toml`` ``signoff/scd_compact_eco_130.t
                                                                                       54.9
 =============== ================================ ==================================== =========
 
-A change on 2.0, 2.4-compact or 2.5-w16 is thus judged at both grades, and
-one on 1.4, 2.2-w16 or 2.3-compact at 115 MHz. Each base's change is made in
+A change on 2.0, 2.4-compact, 2.5-w16 or a base of release 2.6 is thus
+judged at both grades, and one on 1.4, 2.2-w16 or 2.3-compact at 115 MHz. Each base's change is made in
 a folder of its own, ``build/eco/BASE``.
 
 The change brings its RTL, model and bench patches to ``eco/``, which make
@@ -1140,15 +1146,17 @@ The derivative has scd's scan structure (eight chains in clk and one in
 pclk), scd's mode capture on tclk with pclk's tree matched to clk's mean
 arrival, the same-edge hold between the domains of at least 0.128 ns, and
 the capture SDC in its hand-off. Its spare clusters follow section 10, and
-two derivative layouts are released bases. Release 2.2's, sold at 115 MHz,
-is built from a tree of commit 7a63f84 by that commit's own make at level
-scd-w16, in a folder of its own, and ``make LEVEL=scd-w16 eco-base
+three derivative layouts are released bases. Release 2.2's, sold at
+115 MHz, is built from a tree of commit 7a63f84 by that commit's own make at
+level scd-w16, in a folder of its own, and ``make LEVEL=scd-w16 eco-base
 BASE=2.2-w16`` checks its final DEF against the SHA-256 recorded in
 ``eco/bases.tcl``, which begins f6d952f7. Release 2.5's, sold at 115 and
-130 MHz, is the head's derivative build, ``BASE=2.5-w16``, whose SHA-256
-begins 174159ef. ``make LEVEL=scd-w16 eco-checksum-bad`` with either base
+130 MHz, is built in the same way from a tree of commit 2a140e4
+(``BASE=2.5-w16``, SHA-256 174159ef...). Release 2.6's, sold at both grades,
+is the head's derivative build, ``BASE=2.6-w16``, whose SHA-256 begins
+5c8f83e4. ``make LEVEL=scd-w16 eco-checksum-bad`` with any of the three
 gives the check a DEF with one cell moved, which must stop it, and ``make
-signoff`` runs all four commands. The idle ratio and the drop are judged at
+signoff`` runs all six commands. The idle ratio and the drop are judged at
 both grades; the same-edge hold in capture and the clock pins' load do not
 depend on the grade and are judged once.
 
@@ -1425,15 +1433,17 @@ least 0.128 ns, and the capture SDC in its hand-off. No chain starts or ends
 on a read register, which the tree clocks late (section 13.4), because the
 scan pins' registers are held to the port skew bound. Capture runs on the
 tester's clock at both grades, so the same-edge hold is one figure for both.
-Its spare clusters follow section 10. Two compact layouts are released
-bases, release 2.3's sold at 115 MHz and release 2.4's at 115 and
-130 MHz. Release 2.3's is built from a tree of commit d7fe766 by that
-commit's own make at level scd-compact, in a folder of its own, as 1.4's
-is, and ``make compact-eco-base BASE=2.3-compact`` checks its final DEF
-against the SHA-256 recorded in ``eco/bases.tcl``, which begins 316db5e9.
-Release 2.4's is the head's compact build, ``BASE=2.4-compact``, whose
-SHA-256 begins dafc8cc0. ``make compact-eco-checksum-bad`` with either base
-gives the check a DEF with one cell moved, which must stop it, and ``make
-signoff`` runs all four commands. A change on release 2.3's compact base is
-judged by ``signoff/scd_compact_eco.toml`` at 115 MHz, and one on release
-2.4's by that file and ``signoff/scd_compact_eco_130.toml`` (section 11.3).
+Its spare clusters follow section 10. Three compact layouts are released
+bases, release 2.3's sold at 115 MHz and those of releases 2.4 and 2.6 at
+115 and 130 MHz. Release 2.3's is built from a tree of commit d7fe766 by
+that commit's own make at level scd-compact, in a folder of its own, as
+1.4's is, and ``make compact-eco-base BASE=2.3-compact`` checks its final
+DEF against the SHA-256 recorded in ``eco/bases.tcl``, which begins
+316db5e9. Release 2.4's is built in the same way from a tree of commit
+2a140e4 (``BASE=2.4-compact``, SHA-256 dafc8cc0...). Release 2.6's is the
+head's compact build, ``BASE=2.6-compact``, whose SHA-256 begins e0113cb0.
+``make compact-eco-checksum-bad`` with any of the three gives the check a
+DEF with one cell moved, which must stop it, and ``make signoff`` runs all
+six commands. A change on release 2.3's compact base is judged by
+``signoff/scd_compact_eco.toml`` at 115 MHz, and one on release 2.4's or
+2.6's by that file and ``signoff/scd_compact_eco_130.toml`` (section 11.3).
