@@ -59,11 +59,19 @@ after it
 ``presetn`` after the release of ``rst_n``       interface 4.6, SHADOW_STALE set or clear until the next
                                                  5.2            COMMIT
 copy after ``rst_n`` racing an APB write         interface 5.2  shadow values before or after the write
-INIT_DEV of a re-initialization                  interface 5.3  set in use, set pending, or the set of a
+INIT_DEV of a re-initialization                  interface 5.3  set in use when it starts: the one in use
+                                                                at the REINIT, a pending set that the same
+                                                                COMMAND applies at once, or the set of a
                                                                 header that had not reached E5
 beat accepted while a REINIT is in progress      interface 5.3  placed by the initialization's 512 or more
                                                                 cycles of ``vid_in_ready`` low
 ================================================ ============== ==========================================
+
+The model keeps these INIT_DEV outcomes for every initialization, a pending
+set's even where nothing applies it and a header's after it has entered E5
+during the initialization, which is more than interface 5.3 allows. The reinit
+run therefore reads every map word back and checks the INIT_DEV that each
+holds (section 3).
 
 The clk side answers a copy no earlier than two synchronizer edges, one edge
 and three wait cycles after ``copy_req`` rises at the start of the access
@@ -201,7 +209,11 @@ Run                      Content                                                
                          start of a sweep; REINIT with cells 0 to 7 held in E2 to
                          E9 for 600 cycles by a withheld history word, and with a
                          header and a cell waiting in the input buffer behind a
-                         held ``vid_out``
+                         held ``vid_out``; all 4,096 map words read back after a
+                         REINIT whose flagged header enters E5 from one edge
+                         before to four edges after the initialization starts,
+                         after a second REINIT, with a set pending and after a
+                         set applied at once
 ``+test=short``          sweeps of 0 to 8 cells back to back in every order of      R5         2.2, 2.3      0.3
                          carrier and length (1,297 sweeps), and the example of
                          interface 2.3
@@ -555,7 +567,12 @@ netlist of a metal-only change on a base of release 2.6 or later. A change
 on an older base runs the bench of the base's own commit, which does not
 check ``scan_out``. ``make scan-out-bad`` runs the short sweeps run on a copy
 of the final netlist in which the ``scan_en`` input of one scan-out gate is
-tied high, and the run must fail on this check. The ``test_mode`` bypass of the reset synchronizers is left to the scan shift
+tied high, and the run must fail on this check. The check sees a lost or
+rewired gate only where the last flop of its chain is not 0 in some cycle of
+a run. On the release 2.6 compact layout chain 3 ends on bit 29 of the
+framing error counter, which stays 0 in every run, so the loss of that gate
+alone would pass the bench, and ``make compact-scan-out-bad`` ties gate 4
+instead. The ``test_mode`` bypass of the reset synchronizers is left to the scan shift
 check on the netlist, and its arm in ``scd_reset_sync`` is the one branch of
 the RTL that the runs leave uncovered (223 of 224).
 
