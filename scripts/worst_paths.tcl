@@ -444,8 +444,8 @@ set class_rules {
         "a write register of a pair channel (the map's load at E7, the combiner's at E9)"
     e8_e10         e8_e10    {[regexp {^u_comb\.(e[89]_|e10_|act_)|^u_integ\.(e10_|u_hist_in\.|u_hist_out\.)} $inst]}
         "an E8 to E10 register of u_comb or u_integ, COMB_RANK, the hist_in and hist_out buffers"
-    e4_e7          e4_e7     {[regexp {^u_(map|comb)\.e[4-7]_|^u_map\.act_} $inst]}
-        "an E4 to E7 register of u_map or u_comb, the map rates and INIT_DEV"
+    e4_e7          e4_e7     {[regexp {^u_(map|comb)\.e[4-7]_|^u_map\.(act_|init_dev\[|init_was_active\$)} $inst]}
+        "an E4 to E7 register of u_map or u_comb, the map rates and INIT_DEV, the initialization's copy of INIT_DEV"
     e11_e17        e11_e17   {[regexp {^u_integ\.(e1[1-7]_|act_|u_vid_out\.)} $inst]}
         "an E11 to E17 register of u_integ, its active configuration, the vid_out buffer"
     intake         e0_e1     {[regexp {^u_intake\.} $inst]}
