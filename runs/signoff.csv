@@ -119,19 +119,19 @@ scd-compact-fulldeck,bench_busy_start_ns,14621
 scd-compact-fulldeck,bench_idle_end_ns,96301
 scd-compact-fulldeck,bench_idle_start_ns,78911
 scd-compact-fulldeck,bench_latency_cycles,18
-scd-compact-fulldeck,cell_area_um2,600429
-scd-compact-fulldeck,core_area_um2,3.22778e+06
+scd-compact-fulldeck,cell_area_um2,598431
+scd-compact-fulldeck,core_area_um2,3.22919e+06
 scd-compact-fulldeck,die_area_um2,3.32774e+06
-scd-compact-fulldeck,excepted_endpoints,4064
+scd-compact-fulldeck,excepted_endpoints,4098
 scd-compact-fulldeck,exceptions,12
-scd-compact-fulldeck,hold_slack_ns,0.039961
+scd-compact-fulldeck,hold_slack_ns,0.026407
 scd-compact-fulldeck,max_delays_ns,8.695
 scd-compact-fulldeck,period_ns,8.695
-scd-compact-fulldeck,power_mw,47.4367
-scd-compact-fulldeck,setup_slack_ns,1.27135
-scd-compact-fulldeck,synth_cells,23278
-scd-compact-fulldeck,timed_endpoints,40282
-scd-compact-fulldeck,wire_length_um,2.44906e+06
+scd-compact-fulldeck,power_mw,47.4811
+scd-compact-fulldeck,setup_slack_ns,1.36871
+scd-compact-fulldeck,synth_cells,23341
+scd-compact-fulldeck,timed_endpoints,40439
+scd-compact-fulldeck,wire_length_um,2.43514e+06
 scd-eco,bench_beats_per_kcycle,1000
 scd-eco,bench_busy_end_ns,59183
 scd-eco,bench_busy_start_ns,14621
@@ -171,24 +171,24 @@ scd-eco-130,synth_cells,23278
 scd-eco-130,timed_endpoints,40282
 scd-eco-130,wire_length_um,2.57706e+06
 scd-fulldeck,bench_beats_per_kcycle,1000
-scd-fulldeck,bench_busy_end_ns,59217
-scd-fulldeck,bench_busy_start_ns,14655
-scd-fulldeck,bench_idle_end_ns,96336
-scd-fulldeck,bench_idle_start_ns,78946
+scd-fulldeck,bench_busy_end_ns,59183
+scd-fulldeck,bench_busy_start_ns,14621
+scd-fulldeck,bench_idle_end_ns,96301
+scd-fulldeck,bench_idle_start_ns,78911
 scd-fulldeck,bench_latency_cycles,18
-scd-fulldeck,cell_area_um2,602305
+scd-fulldeck,cell_area_um2,610212
 scd-fulldeck,core_area_um2,3.65532e+06
 scd-fulldeck,die_area_um2,3.76316e+06
-scd-fulldeck,excepted_endpoints,4064
+scd-fulldeck,excepted_endpoints,4098
 scd-fulldeck,exceptions,12
-scd-fulldeck,hold_slack_ns,0.052555
+scd-fulldeck,hold_slack_ns,0.047449
 scd-fulldeck,max_delays_ns,8.695
 scd-fulldeck,period_ns,8.695
-scd-fulldeck,power_mw,47.1805
-scd-fulldeck,setup_slack_ns,1.51533
-scd-fulldeck,synth_cells,23278
-scd-fulldeck,timed_endpoints,40282
-scd-fulldeck,wire_length_um,2.57698e+06
+scd-fulldeck,power_mw,47.9092
+scd-fulldeck,setup_slack_ns,1.48481
+scd-fulldeck,synth_cells,23341
+scd-fulldeck,timed_endpoints,40439
+scd-fulldeck,wire_length_um,2.56075e+06
 scd-w16,bench_beats_per_kcycle,1000
 scd-w16,bench_busy_end_ns,59183
 scd-w16,bench_busy_start_ns,14621
@@ -271,16 +271,16 @@ scd-w16-fulldeck,bench_busy_start_ns,14621
 scd-w16-fulldeck,bench_idle_end_ns,96301
 scd-w16-fulldeck,bench_idle_start_ns,78911
 scd-w16-fulldeck,bench_latency_cycles,18
-scd-w16-fulldeck,cell_area_um2,596636
+scd-w16-fulldeck,cell_area_um2,594176
 scd-w16-fulldeck,core_area_um2,3.73082e+06
 scd-w16-fulldeck,die_area_um2,3.83515e+06
-scd-w16-fulldeck,excepted_endpoints,4062
+scd-w16-fulldeck,excepted_endpoints,4096
 scd-w16-fulldeck,exceptions,12
-scd-w16-fulldeck,hold_slack_ns,0.031784
+scd-w16-fulldeck,hold_slack_ns,0.035102
 scd-w16-fulldeck,max_delays_ns,8.695
 scd-w16-fulldeck,period_ns,8.695
-scd-w16-fulldeck,power_mw,51.507
-scd-w16-fulldeck,setup_slack_ns,1.39796
-scd-w16-fulldeck,synth_cells,22807
-scd-w16-fulldeck,timed_endpoints,40404
-scd-w16-fulldeck,wire_length_um,2.27082e+06
+scd-w16-fulldeck,power_mw,51.4723
+scd-w16-fulldeck,setup_slack_ns,1.39765
+scd-w16-fulldeck,synth_cells,22739
+scd-w16-fulldeck,timed_endpoints,40561
+scd-w16-fulldeck,wire_length_um,2.24245e+06
