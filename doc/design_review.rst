@@ -252,12 +252,12 @@ R27  One locked limits file moved to      serious   Both limits files locked, on
      130 MHz would leave the 115 MHz                grade, and one layout built for 130 MHz    release commit, with
      grade without a sign-off                       signed off at both, as scd and scd-130     the verdicts of both
                                                     (specification 6.2)
-R28  The metal-only scripts kept for 1.4  serious   Released bases: BASE=2.0 checks the head's make eco-base BASE=2.0
-     would rebuild the head, 2.0, and               build against the SHA-256 recorded at 2.0, and BASE=1.4, and make
-     stop on its checksum                           BASE=1.4 builds commit aaf2728 with its    eco-checksum-bad for
-                                                    own make and checks its DEF against 1.4's; each, in make signoff
-                                                    both judged at 115 MHz (specification
-                                                    11.3)
+R28  The metal-only scripts kept for 1.4  serious   Released bases: the newest base of a level make eco-base BASE=2.6,
+     would rebuild the head, 2.0, and               is the head's build, every other is built  2.0 and 1.4, and make
+     stop on its checksum                           from its commit with that commit's own     eco-checksum-bad for
+                                                    make (2.0 from 2a140e4, 1.4 from aaf2728), each, in make signoff
+                                                    and each DEF is checked against its
+                                                    release's SHA-256 (specification 11.3)
 R29  vid_in_ready, a combinational output serious   The intake and the buffer control may      the port paths of run
      of the interlock's compares, and the           compute a hazard or a ready a cycle ahead  F0 at global route,
      ready and valid inputs into the skid           from registers; the paths are listed with  and those of the

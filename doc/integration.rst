@@ -14,19 +14,18 @@ behaviour at the ports is given in *Sea-Clutter Decorrelator: Ports and
 Registers*, and its design in *Sea-Clutter Decorrelator: Specification*.
 These notes state what the chip must provide around it.
 
-The block is delivered as release 2.0, which runs ``clk`` at either of two
+The block is delivered as release 2.6, which runs ``clk`` at either of two
 speed grades, 115 MHz or 130 MHz (*Sea-Clutter Decorrelator:
 Specification*, section 6.2). One layout, built for 130 MHz, is signed off
-at both. The function, the latency, the outputs cycle by cycle, the
-outline, the pins and their order, the supply straps, pclk and the test
-clocks, and the port budgets are those of release 1.4. Its base layers are
-new, so a chip that placed release 1.4 takes all of its views again.
-Release 2.1 changes the testbench alone and rebuilds the layout of release
-2.0 to the same final DEF, so a chip that placed release 2.0 keeps its
-views, and the figures below stand for both. Its runs are listed in *Run
-record: release 2.1 of scd, the bench at both grades*.
+at both. The outline, the pins and their order, the supply straps, pclk and
+the test clocks, and the port budgets are those of release 2.0, and the
+outputs are cycle by cycle those of release 2.0 but where an initialization
+meets a flagged header, which now leaves every map word with one INIT_DEV
+(*Sea-Clutter Decorrelator: Specification*, section 4.5). The netlist and
+base layers are new, so a chip that placed an earlier release takes all of
+its views again.
 
-Sections 2 to 11 give the figures of the release 2.0 layout and its GDS with
+Sections 2 to 11 give the figures of the release 2.6 layout and its GDS with
 metal and active fill added by ``make gds``. Where a figure depends on the
 grade it is given at both. Each figure names its run by the labels of
 section 12, where the commands are listed.
@@ -37,7 +36,7 @@ section 12, where the commands are listed.
 2.1 Outline
 -----------
 
-The outline is given in the table below (R6). The origin is the lower left
+The outline is given in the table below (R4). The origin is the lower left
 corner of the die, and the LEF's FOREIGN point is that origin.
 
 =============================== ============================================
@@ -73,7 +72,7 @@ pins. Only TopMetal2 may cross the block.
 --------
 
 The 405 signal pins lie on the die edge, each a rectangle of 0.20 x 0.72 um
-that reaches 0.72 um inside. The table below gives them by edge (R6).
+that reaches 0.72 um inside. The table below gives them by edge (R4).
 Positions are pin centres, in x along the north and south edges and in y
 along the east and west edges.
 
@@ -127,8 +126,8 @@ its own, and each clock pin its entry buffer (section 4.1). Each of these
 buffers and each diode is fixed on the free row sites nearest its pin, the
 port buffers and diodes before the spare clusters and the entry buffers with
 the clock tree, and the net from the pin to the buffer takes no other cell.
-Every port and entry buffer stands within 20.0 um and every diode within
-20.7 um of its pin centre, against the specification's 25 um (R1). The gates
+Every port and entry buffer stands within 19.8 um and every diode within
+20.4 um of its pin centre, against the specification's 25 um (R1). The gates
 of every connected input therefore stand within 25 um of the pin.
 
 The hand-off LEF carries an ANTENNAGATEAREA and an ANTENNADIFFAREA on every
@@ -140,9 +139,9 @@ LEF shows.
 =================================== ========= ================= ===============
 Pins                                Count     Gate (um2)        Diffusion (um2)
 =================================== ========= ================= ===============
-inputs into one port buffer, by     188 and 4 0.1807 and 0.2132 2.0154
-buffer cell
-clk and pclk, into one sg13g2_buf_8 2         0.7254            2.0154
+inputs into one port buffer, by     191 and 3 0.1807 and 0.7254 2.0154
+buffer cell (``presetn``, clk and
+pclk into one sg13g2_buf_8 each)
 inputs the design does not read     18        0                 2.0154
 (apb_paddr[1:0], apb_pwdata[31:16])
 outputs, one driver each            193       none              0.7086
@@ -155,7 +154,7 @@ outputs, one driver each            193       none              0.7086
 --------
 
 The supply pins are the block's vertical TopMetal1 straps, listed below
-(R6). Each runs the full height of the die, from y = 0 to 1,583.82 um.
+(R4). Each runs the full height of the die, from y = 0 to 1,583.82 um.
 
 ========== ======= =========== =========== ======================= =============
 Net        Straps  Width (um)  Pitch (um)  Centres, x (um)         Layer
@@ -184,13 +183,13 @@ below for two feeds.
 ================================= === ======= ================ =================
 Feed                              Run Grade   VDD              VSS
 ================================= === ======= ================ =================
-every strap where it crosses a    R1  115 MHz 0.084% (1.01 mV) 0.066% (0.790 mV)
+every strap where it crosses a    R1  115 MHz 0.080% (0.96 mV) 0.061% (0.734 mV)
 TopMetal2 strap of its net, each
 net every 100 um, VDD from y =
 20 um and VSS from y = 70 um (496
 points a net)
-the same feed                     R1  130 MHz 0.095% (1.14 mV) 0.074% (0.892 mV)
-strap ends only, 1 um inside the  R2  130 MHz 0.364% (4.36 mV) 0.365% (4.38 mV)
+the same feed                     R1  130 MHz 0.090% (1.09 mV) 0.069% (0.827 mV)
+strap ends only, 1 um inside the  R2  130 MHz 0.394% (4.72 mV) 0.369% (4.42 mV)
 north and south edges (62 points)
 ================================= === ======= ================ =================
 
@@ -212,7 +211,7 @@ the block draws more power than at 115 MHz.
 clk (115 MHz or 130 MHz by grade) and pclk (50 MHz) are asynchronous to each
 other in mode func. In modes shift and capture both run at 25 MHz, and in
 capture the tester drives both from one timebase. Both enter on the south
-edge, as given below (R1, R6). Each clock pin drives one sg13g2_buf_8 entry
+edge, as given below (R1, R4). Each clock pin drives one sg13g2_buf_8 entry
 buffer, fixed on the free row site nearest the pin as the port buffers are,
 and carries its antenna diode. The load is measured on the sign-off
 command's parasitics of the two corners, wire and both input pins included,
@@ -223,22 +222,16 @@ figures of this section hold at both grades.
 Clock Pin x    Layer  Entry buffer  Load, slow Load, fast
       (um)                          (fF)       (fF)
 ===== ======== ====== ============= ========== ==========
-clk   1,188.00 Metal4 sg13g2_buf_8, 12.40      13.22
-                      17.4 um
-                      from the pin
-pclk  1,178.40 Metal4 sg13g2_buf_8, 12.34      13.17
-                      16.9 um
-                      from the pin
+clk   1,188.00 Metal4 sg13g2_buf_8  12.49      13.29
+pclk  1,178.40 Metal4 sg13g2_buf_8  12.52      13.31
 ===== ======== ====== ============= ========== ==========
 
 Behind the clk entry buffer stand the root of clk's register tree and the
-root of the SRAM branch, which carries four delay buffers at its root
-(section 4.3). Behind the pclk entry buffer eight sg13g2_buf_2 delay pclk so
+root of the SRAM branch, which carries six delay buffers at its root
+(section 4.3). Behind the pclk entry buffer three sg13g2_buf_2 delay pclk so
 that its registers' mean arrival matches clk's at the slow corner, which
-test capture on one clock needs (section 6.2). Release 1.4 gave 13.38 fF on
-clk and 12.92 fF on pclk at the slow corner. In release 1.3 the clk pin
-drove the register tree root 495 um away directly and carried 87.1 fF at the
-slow corner.
+test capture on one clock needs (section 6.2). Each entry buffer stands
+within the 19.8 um of every port buffer (section 2.3).
 
 4.2 Insertion delay
 -------------------
@@ -253,11 +246,11 @@ figures hold at both grades.
 ===== ======= ========= ============ =========
 Clock Mode    Slow (ns) Typical (ns) Fast (ns)
 ===== ======= ========= ============ =========
-clk   func    2.179     1.369        0.911
-clk   shift   2.179     1.369        0.911
-pclk  func    2.159     1.349        0.902
-pclk  shift   2.159     1.349        0.902
-tclk  capture 2.177     1.367        0.910
+clk   func    2.332     1.480        0.996
+clk   shift   2.332     1.480        0.996
+pclk  func    2.327     1.441        0.944
+pclk  shift   2.327     1.441        0.944
+tclk  capture 2.331     1.477        0.992
 ===== ======= ========= ============ =========
 
 To balance a port, the chip must deliver the edge to the block's clock pin
@@ -274,7 +267,8 @@ register leaves so that the SRAM read has more of the cycle. The branch is
 set on each macro's lead over the registers that capture its read data, at
 least 0.70 ns at the slow corner, late arrival against late arrival
 (*Sea-Clutter Decorrelator: Specification*, section 7.3). The smallest such
-lead on the release layout is 0.758 ns, on ``u_map_c1_b1`` (R11).
+lead on the release layout is 0.752 ns, on ``u_map_c3_b0`` and
+``u_map_c3_b1`` (R3).
 
 The table below gives the late arrivals, with the 5% late derate, at the
 register clock pins of clk and of pclk, at the staging registers of clk
@@ -286,24 +280,24 @@ register mean less the SRAM mean.
 Group   Corner  First (ns) Mean (ns) Last (ns) Spread (ns) SRAM mean Lead (ns)
                                                            (ns)
 ======= ======= ========== ========= ========= =========== ========= =========
-clk     slow    2.120      2.311     2.430     0.310       1.442     0.869
-clk     typical 1.350      1.455     1.540     0.190       0.901     0.554
-clk     fast    0.906      0.971     1.035     0.129       0.608     0.363
-pclk    slow    2.243      2.289     2.558     0.315       n/a       n/a
-pclk    typical 1.390      1.434     1.586     0.196       n/a       n/a
-pclk    fast    0.925      0.960     1.044     0.119       n/a       n/a
-staging slow    2.237      2.310     2.351     0.114       n/a       n/a
-staging typical 1.408      1.449     1.469     0.061       n/a       n/a
-staging fast    0.936      0.962     0.976     0.040       n/a       n/a
+clk     slow    2.311      2.474     2.556     0.245       1.657     0.817
+clk     typical 1.490      1.573     1.627     0.136       1.044     0.529
+clk     fast    1.008      1.061     1.105     0.097       0.712     0.349
+pclk    slow    2.415      2.464     2.506     0.091       n/a       n/a
+pclk    typical 1.494      1.529     1.548     0.053       n/a       n/a
+pclk    fast    0.980      1.003     1.018     0.038       n/a       n/a
+staging slow    2.345      2.397     2.444     0.099       n/a       n/a
+staging typical 1.506      1.541     1.571     0.065       n/a       n/a
+staging fast    1.026      1.052     1.072     0.046       n/a       n/a
 ======= ======= ========== ========= ========= =========== ========= =========
 
-pclk's registers are clocked 0.022 ns ahead of clk's mean at the slow
-corner and 0.011 ns ahead of it at the fast corner, which carries the
-same-edge hold of section 6.2. The sign-off run gives a clock skew of 0.413 ns and a spread of
-the port registers around their mean of 0.176 ns on clk (limit 0.5 ns) and
-0.257 ns on pclk (limit 0.6 ns) at the slow corner, 0.239 ns on tclk in
-capture (limit 1.2 ns), and a worst register clock slew of 69 ps at the
-typical corner (limit 150 ps) (R1). The trees are balanced without skew on
+pclk's registers are clocked 0.010 ns ahead of clk's mean at the slow
+corner and 0.058 ns ahead of it at the fast corner, which carries the
+same-edge hold of section 6.2. The sign-off run gives a clock skew of
+0.229 ns and a spread of the port registers around their mean of 0.151 ns
+on clk (limit 0.5 ns) and 0.042 ns on pclk (limit 0.6 ns) at the slow
+corner, 0.151 ns on tclk in capture (limit 1.2 ns), and a worst register
+clock slew of 66 ps at the typical corner (limit 150 ps) (R1). The trees are balanced without skew on
 purpose to a target of 0.25 ns.
 
 5. Resets
@@ -342,18 +336,16 @@ is given below for each grade (R1).
 ======= ========== ========= =========
 Grade   Bound (ns) Slow (ns) Fast (ns)
 ======= ========== ========= =========
-115 MHz 8.695      +3.171    +6.520
-130 MHz 7.692      +2.168    +5.517
+115 MHz 8.695      +3.044    +6.470
+130 MHz 7.692      +2.041    +5.467
 ======= ========== ========= =========
 
 The chip must apply the maximum delay of its grade, 8.695 ns at 115 MHz or
 7.692 ns at 130 MHz, from the block's ``rst_n`` and ``presetn`` pins in its
 own timing, on the block's netlist and parasitics. The Liberty models cannot
 hold this bound, because they turn each reset pin into setup and hold arcs
-against the clock pin with the tree's insertion folded in. On this layout
-the func models, written at 115 MHz, show 1.95 ns (``rst_n``) and 1.96 ns
-(``presetn``) more slack than the flat block at the slow corner, and 0.80 ns
-and 0.81 ns more at the fast corner (R4).
+against the clock pin with the tree's insertion folded in, so their slack
+at a reset pin does not show the bound.
 
 6. Scan
 =======
@@ -361,17 +353,19 @@ and 0.81 ns more at the fast corner (R4).
 Every flip-flop is a scan flip-flop, and the nine chains are stitched by
 location. Each scan output passes an AND with ``scan_en``, so it is held low
 in mode func. No chain inverts its data between flops. The chains are
-listed below (R6).
+listed below (R1).
 
 ====== ===== ============ ============= ========
 Chains Clock Input        Output        Length
 ====== ===== ============ ============= ========
-0 to 6 clk   scan_in[6:0] scan_out[6:0] 587 each
-7      clk   scan_in[7]   scan_out[7]   588
+0 to 2 clk   scan_in[2:0] scan_out[2:0] 589 each
+3      clk   scan_in[3]   scan_out[3]   590
+4 to 6 clk   scan_in[6:4] scan_out[6:4] 589 each
+7      clk   scan_in[7]   scan_out[7]   590
 8      pclk  scan_in[8]   scan_out[8]   411
 ====== ===== ============ ============= ========
 
-The chains hold all 5,108 flip-flops, and the scan check shifts all nine
+The chains hold all 5,125 flip-flops, and the scan check shifts all nine
 chains through the routed netlist (R1, 9 of 9 chains, no wrong bit). The
 test controls are set by mode as given below.
 
@@ -399,7 +393,7 @@ The chip must change ``scan_en`` between 0 and 10 ns after a test-clock
 edge, counted from the clock edge at the block's mean register arrival as
 the port budgets of section 7 are. At the block's clock pins that is the
 window from the slow corner's insertion delay of tclk after the edge at the
-pins to 10 ns plus the fast corner's (section 4.2), 2.18 to 10.91 ns, and
+pins to 10 ns plus the fast corner's (section 4.2), 2.33 to 10.99 ns, and
 the window must hold at both corners. The window does not depend on the
 grade. ``scan_en`` reaches the scan-enable pin of every scan flip-flop, the
 test enable of every clock gate and the gate in front of each scan output,
@@ -415,12 +409,12 @@ same-edge hold between the domains, but it is repaired and timed, with the
 two clock pins driven at the same instant. A pattern may pulse both domains
 in one capture cycle only if the skew between the block's clk and pclk pins
 stays within the smallest same-edge hold slack between the domains, which
-``make domain-hold`` gives as below on the layout of release 2.0 (R3).
+``make domain-hold`` gives as below on the layout of release 2.6 (R1).
 Each row is the worst hold path from one domain's registers into the
 other's, with the 50 ps hold uncertainty of capture already taken.
 Capture's hold repair aims these paths at 0.17 ns on global-route estimates
 and again on the flow's extraction of the routed layout. On sign-off's
-parasitics the smallest is 0.155 ns, at the fast corner, against the
+parasitics the smallest is 0.166 ns, at the fast corner, against the
 specification's target of at least 0.128 ns at the slow and the fast corner.
 Mode capture runs at 25 MHz at both grades, so these figures hold at both.
 
@@ -428,19 +422,17 @@ Mode capture runs at 25 MHz at both grades, so these figures hold at both.
 Path          Slow (ns) Typical Fast (ns)
                         (ns)
 ============= ========= ======= =========
-pclk into clk +0.531    +0.296  +0.174
-clk into pclk +0.463    +0.264  +0.155
+pclk into clk +0.713    +0.360  +0.178
+clk into pclk +0.338    +0.236  +0.166
 ============= ========= ======= =========
 
 A pclk pin clocked later than the clk pin reduces the margin of the
 clk-into-pclk paths, and a clk pin clocked later that of the pclk-into-clk
 paths. The chip may therefore pulse both domains in one capture cycle while
 its clk-to-pclk pin skew stays within the fast corner's smallest margins of
-the table, 0.155 ns with pclk late and 0.174 ns with clk late. Beyond
+the table, 0.166 ns with pclk late and 0.178 ns with clk late. Beyond
 that, one domain per capture cycle stays the procedure, and the Liberty
 models, which have no arcs between the domains, cannot show the limit.
-Release 1.4 gave 0.165 ns and 0.206 ns, and release 1.3 0.127 ns and
-0.144 ns.
 
 The worst slacks of the sign-off runs in the test modes are given below
 (R1). The reset bound of mode shift moves with the grade (section 5).
@@ -448,11 +440,11 @@ The worst slacks of the sign-off runs in the test modes are given below
 ======= ========= ====== ============ ============
 Mode    Check     Corner 115 MHz (ns) 130 MHz (ns)
 ======= ========= ====== ============ ============
-shift   setup and slow   +3.171       +2.168
+shift   setup and slow   +3.044       +2.041
         recovery
-shift   hold      fast   +0.053       +0.053
-capture setup     slow   +23.716      +23.716
-capture hold      fast   +0.053       +0.053
+shift   hold      fast   +0.049       +0.049
+capture setup     slow   +22.557      +22.557
+capture hold      fast   +0.047       +0.047
 ======= ========= ====== ============ ============
 
 7. Port budgets
@@ -494,20 +486,20 @@ and the ready and valid inputs into the clock gates of the skid buffers.
 Their setup slack at the slow corner in mode func is given below, from run
 F0 at global route (*Run record: first run of scd at 130 MHz (run F0)*,
 section 3) and from the release layout on the sign-off command's parasitics
-(R11). None of them took a change.
+(R3). None of them took a change.
 
 ============== === ============================== ============ ============
 Port           Dir End                            Run F0,      Release,
                                                   global route 130 MHz (ns)
                                                   (ns)
 ============== === ============================== ============ ============
-vid_in_ready   out the port, from the interlock's +0.600       +0.563
+vid_in_ready   out the port, from the interlock's +0.600       +0.641
                    compares
-hist_out_ready in  clock gate of the hist_out     +0.632       +0.550
+hist_out_ready in  clock gate of the hist_out     +0.632       +0.671
                    buffer
-vid_out_ready  in  clock gate of the vid_out      +0.848       +0.757
+vid_out_ready  in  clock gate of the vid_out      +0.848       +1.302
                    buffer
-hist_in_valid  in  clock gate of the hist_in      +0.807       +0.602
+hist_in_valid  in  clock gate of the hist_in      +0.807       +0.735
                    buffer
 ============== === ============================== ============ ============
 
@@ -528,15 +520,15 @@ specification's 48.00 mW at 115 MHz and 54.9 mW at 130 MHz.
 ===================== ============ ============
 Group                 115 MHz (mW) 130 MHz (mW)
 ===================== ============ ============
-Sequential            19.01        21.41
-Combinational         4.19         4.71
-Clock tree and gates  7.54         8.49
-Standard cells, total 30.74        34.61
+Sequential            18.81        21.18
+Combinational         4.44         4.99
+Clock tree and gates  8.20         9.23
+Standard cells, total 31.45        35.40
 SRAMs (10)            16.45        18.56
-Block, total          47.18        53.16
+Block, total          47.91        53.96
 ===================== ============ ============
 
-The SRAMs take 35% of the total at 130 MHz. Leakage is 0.011 mW. The idle
+The SRAMs take 34% of the total at 130 MHz. Leakage is 0.011 mW. The idle
 power check simulates the same bench on the routed netlist at the layout's
 grade, 130 MHz, and compares a busy window of back-to-back sweeps with an
 idle window after the pipeline has drained, at the typical corner in mode
@@ -546,14 +538,14 @@ results are given below.
 ========================= ========= =========
 Figure                    Busy (mW) Idle (mW)
 ========================= ========= =========
-Standard cells            36.77     4.30
+Standard cells            37.68     4.64
 SRAMs (outside the ratio) 21.48     1.12
 ========================= ========= =========
 
-The standard cells draw 11.7% of their full-load power when idle, against a
-limit of 15% (release 1.4: 12.3% at 115 MHz). Of the idle power, 2.20 mW
-(R1) is the clock tree and the clock gates, which keep toggling with no
-traffic (*Run record: idle power of scd*).
+The standard cells draw 12.3% of their full-load power when idle, against a
+limit of 15%. Of the idle power, 2.61 mW is the clock tree and the clock
+gates, which keep toggling with no traffic (``make idle-groups`` on the same
+layout, run R3).
 
 9. SRAM pins
 ============
@@ -586,18 +578,18 @@ the chip.
 
 The block is built with 104 clusters of spare cells for later metal-only
 changes, one within 150 um in x plus y of every logic cell (*Sea-Clutter
-Decorrelator: Specification*, section 10). In the release 2.0 layout all of
+Decorrelator: Specification*, section 10). In the release 2.6 layout all of
 the 104 are complete and none is in use, and the largest such distance is
-143.2 um, from the register ``u_apb.g_stat[15].weight[2]`` to cluster c058
-(R1).
+142.9 um, from the port buffer ``input8260`` to cluster c076 (R1).
 
-A metal-only change names the release whose wafers it revises, 2.0 or 1.4,
-and starts from that release's final DEF, whose SHA-256 is given in
+A metal-only change names the release whose wafers it revises, 2.6, 2.0 or
+1.4, and starts from that release's final DEF, whose SHA-256 is given in
 *Sea-Clutter Decorrelator (scd)*, section 1 (*Sea-Clutter Decorrelator:
-Specification*, section 11.3). ``make eco-base BASE=2.0`` checks the head's
-build against release 2.0's checksum, and ``make eco-base BASE=1.4`` builds
-commit aaf2728 with its own make and checks it against release 1.4's. A
-change on either base is judged at 115 MHz.
+Specification*, section 11.3). ``make eco-base BASE=2.6`` checks the head's
+build against release 2.6's checksum, and ``make eco-base BASE=2.0`` and
+``BASE=1.4`` build commits 2a140e4 and aaf2728 with their own make and
+check them against their releases'. A change on 2.6 or 2.0 is judged at
+115 and 130 MHz, one on 1.4 at 115 MHz.
 
 The names of the cells start with ``spare_``. The inputs of every unused
 cell are tied and its outputs have no net, and the cells are in the netlist
@@ -611,7 +603,7 @@ of the block is delivered as new views of the same outline and pins.
 =========
 
 ``make handoff`` writes the views below from the routed database of release
-2.0. The models and SPEF files are made on the sign-off command's parasitics
+2.6. The models and SPEF files are made on the sign-off command's parasitics
 of the same layout (R4). The SDC is written for each mode at each grade,
 and the Liberty models under the 115 MHz constraints, because a model's
 arcs do not depend on the period.
@@ -650,44 +642,42 @@ capture ``scd_top_capture.sdc`` ``scd_top_capture_130.sdc``
 ======= ======================= ===========================
 
 The derivative scd-w16 is handed off in the same way under the name of its
-top module, from ``scd_w16_top.gds`` to ``scd_w16_top_capture.sdc``, by
-``make LEVEL=scd-w16 handoff``. It is offered at 115 MHz only, so each mode
-has one SDC view (``scd_w16_top_func.sdc``, ``scd_w16_top_shift.sdc`` and
-``scd_w16_top_capture.sdc``). Section 13 gives what differs from scd at
-the chip.
+top module, from ``scd_w16_top.gds`` to ``scd_w16_top_capture_130.sdc``, by
+``make LEVEL=scd-w16 handoff``, with the SDC of both grades. Section 13
+gives what differs from scd at the chip.
 
 ``make handoff-check`` reads the views back as the chip will, in five
-checks, and all five passed on the views of release 2.0 (R4). The LEF is read with the kit's technology LEF against the layout's
+checks, and all five passed on the views of release 2.6 (R4). The LEF is read with the kit's technology LEF against the layout's
 DEF. The abstract is placed at R0 under a trial grid of TopMetal2 straps
 15 um wide, each net every 100 um, VDD from 20 um and VSS from 70 um above
 the block's south edge, and the grid generator joins them to the TopMetal1
 pins at each of the 496 crossings of each net, every one under a feed point
 of section 3.2. Each corner's model of each mode is timed in a wrapper
 against the flat block on the same SPEF under the 115 MHz constraints
-(largest difference 2.6 ps at the slow corner and 3.9 ps at the fast one,
+(largest difference 5.0 ps at the slow corner and 4.5 ps at the fast one,
 tolerance 20 ps). The capture models are written with one clock of 40 ns on
 each clock pin, because the model writer relates every arc of a clock to the
 first of its source pins; under tclk on both pins, as in the read-back and
 at the chip, they time like the block. Each mode's SDC of both grades is
 read on the routed netlist, and the netlist is proven equal to the RTL of
-release 2.0 with scan held off. Each corner's model is written in a session
+release 2.6 with scan held off. Each corner's model is written in a session
 of its own, so the fast models carry only the fast corner's delays.
 
 The fill step of ``make gds`` places squares on the kit's filler datatypes
 of Metal1 to Metal5, TopMetal1 and Activ, kept off every drawn shape by the
 kit's fill spacing, and Activ only where no cell or SRAM stands. The fill is
 floating and lies under the LEF's obstructions. The share of the die that it
-adds on each layer is given below (R5).
+adds on each layer is given below (R1).
 
 ========= ==========
 Layer     Fill added
           (% of die)
 ========= ==========
-Metal1    18.31
-Metal2    23.01
-Metal3    21.38
-Metal4    25.08
-Metal5    30.28
+Metal1    18.22
+Metal2    23.16
+Metal3    21.36
+Metal4    24.95
+Metal5    30.26
 TopMetal1 31.74
 Activ     6.16
 TopMetal2 none
@@ -696,9 +686,8 @@ TopMetal2 none
 The block draws nothing on TopMetal2, fill included. The chip's straps and
 fill over the outline must bring that layer to the kit's density rules. On
 this GDS the stricter antenna deck gives 0 markers in 31 rules
-(R7), and the kit's full deck with its extra and density rules gives
-a fail of TM2.c alone (R8). Release 1.4's GDS failed only TM2.c, the
-density of TopMetal2, in the full deck.
+(R5), and the kit's full deck with its extra and density rules gives
+a fail of TM2.c alone (R6).
 
 The following figures and views are estimates or rest on an assumption.
 
@@ -719,38 +708,39 @@ The following figures and views are estimates or rest on an assumption.
 12. Runs
 ========
 
-R1 to R4 read the layouts of release 2.5, which commit 3aff98e builds, in
-two clean clones; R5 is CI on later commits, whose flow inputs differ from
-3aff98e's by one comment in the derivative's settings, and which build the
-same three final DEFs. The commands are given below.
+R1 reads the layouts of release 2.6 in a clean clone of commit 6add432. The
+other runs read the same three layouts, built in the main checkout to the
+same final DEFs. The commands are given below.
 
 === =================================================== ================================
 Run Command                                             Result
 === =================================================== ================================
-R1  ``make signoff`` in a clean clone of commit 3aff98e ``SIGNOFF PASS`` for scd,
+R1  ``make signoff`` in a clean clone of commit 6add432 ``SIGNOFF PASS`` for scd,
                                                         scd-130, scd-w16, scd-w16-130,
                                                         scd-compact and scd-compact-130,
                                                         30 passed each; every own check,
                                                         report and base check passed,
                                                         every bad input failed as it
                                                         must
-R2  in a second clean clone, ``make final gds`` of the  the three final DEFs with the
-    three levels, then ``signoff run CONFIG --release`` SHA-256 c2171d33..., 174159ef...
-    at the six configurations, two at a time with ``-j  and dafc8cc0...; ``SIGNOFF
-    4``                                                 PASS``, 30 passed, at each
-R3  ``make handoff handoff-check handoff-check-bad`` at views written, 5 of 5 read back,
-    each level in the clone of R2                       each broken view fails, six SDC
+R2  ``signoff run signoff/scd_edgefeed.toml --only      power and ir passed, 0.394% VDD,
+    power,ir``                                          0.369% VSS
+R3  ``make worst-paths`` and ``endpoint-classes`` at    0 endpoints of clk below zero or
+    each level, ``skew`` and ``idle-groups`` on scd     within 0.3 ns at 130 MHz; scd's
+                                                        tree and idle split
+R4  ``make handoff handoff-check handoff-check-bad`` at views written, 5 of 5 read back,
+    each level                                          each broken view fails, six SDC
                                                         views for each level
-R4  ``make antenna-strict`` on each level in the clone  31 rules, 0 markers on each GDS
-    of R2
-R5  ``.ci/run`` in a clean clone with an empty HOME     20 passed, 0 failed, the
-                                                        derivative's flow and early
-                                                        sign-off at both grades among
-                                                        them
+R5  ``make antenna-strict`` at each level               31 rules, 0 markers on each GDS
+R6  ``signoff run CONFIG --record`` with each level's   ``SIGNOFF OPEN``, drc open on
+    full-deck configuration                             TM2.c alone
+R7  ``signoff run signoff/scd_w16_init.toml`` and       power and ir passed at both
+    ``scd_w16_init_130.toml``, ``--only power,ir``      grades
+R8  ``.ci/run`` in a clean clone with an empty HOME     20 passed, 0 failed, on commit 639f932,
+                                                        925 s
 === =================================================== ================================
 
 The figures of R1 also stand in *Sea-Clutter Decorrelator (scd)*, sections
-1 and 2, and in the run record of release 2.5. The record check of R1
+1 and 2, and in the run record of release 2.6. The record check of R1
 compares each level's figures with those recorded for its layout and
 passed at every level.
 
@@ -766,8 +756,7 @@ edges and order, budgets, clocks, modes and test procedure. Since release
 2.5 it is offered at 115 MHz and, as scd-w16-130, at 130 MHz from one
 layout, whose die, core, pins and supply straps are those of release 2.2.
 What differs at the chip is given in the table below, from the final layout
-of release 2.5 (run P1 of *Run record: release 2.5, scd-w16 at the 130 MHz
-grade*, and the own checks on that layout).
+of release 2.6 (runs R1, R7 and the own checks of R1).
 
 =============================== ============================================
 Item                            scd-w16
@@ -789,26 +778,26 @@ Supply pins                     32 VDD and 31 VSS TopMetal1 straps, 2.2 um
 Feed points of the drop         VDD every 100 um from 20 um and VSS from
                                 70 um on every strap, 512 and 496 points
                                 (``signoff/scd_w16.feed.toml``)
-Static drop, workload           0.068% VDD and 0.078% VSS at 115 MHz,
-                                0.076% and 0.087% at 130 MHz
-Static drop, initialization     0.034% VDD and 0.046% VSS at 115 MHz,
-                                0.039% and 0.051% at 130 MHz
-Clock pin load                  clk 12.61 and pclk 13.09 fF at slow, 13.38
-                                and 13.76 fF at fast
-Same-edge hold in capture       0.138 ns at worst (fast, clk to pclk)
-Workload power, typical         51.51 mW at 115 MHz and 58.02 mW at
+Static drop, workload           0.072% VDD and 0.081% VSS at 115 MHz,
+                                0.081% and 0.091% at 130 MHz
+Static drop, initialization     0.049% VDD and 0.050% VSS at 115 MHz,
+                                0.056% and 0.056% at 130 MHz
+Clock pin load                  clk 12.42 and pclk 12.45 fF at slow, 13.23
+                                and 13.26 fF at fast
+Same-edge hold in capture       0.152 ns at worst (fast, clk to pclk)
+Workload power, typical         51.47 mW at 115 MHz and 57.98 mW at
                                 130 MHz
 Hand-off views                  ``scd_w16_top.*``, with the SDC of both
                                 grades, ``_130`` for 130 MHz
 Metal-only bases                release 2.2-w16 at 115 MHz, final DEF
-                                SHA-256 f6d952f7..., and release 2.5-w16 at
-                                both grades, 174159ef... (specification,
-                                section 12.7)
+                                SHA-256 f6d952f7..., and releases 2.5-w16
+                                (174159ef...) and 2.6-w16 (5c8f83e4...) at
+                                both grades (specification, section 12.7)
 =============================== ============================================
 
 The macros draw more in the initialization than in any traffic, because
-all twenty ports write in every cycle of its 512: 81.7 mW at the typical
-corner over that window at 115 MHz and 92.3 mW at 130 MHz. The drop stays
+all twenty ports write in every cycle of its 512: 81.9 mW at the typical
+corner over that window at 115 MHz and 92.5 mW at 130 MHz. The drop stays
 below 0.06% on each rail with the feed above, at both grades. Both blocks
 can stand in one library, because every view is named by its own top
 module.
@@ -827,15 +816,15 @@ outline), 2,376.00 by 1,583.82 um for scd and 2,234.40 by 1,489.32 um for
 the compact level, and by the video pins' place and pitch. A chip must
 never read both sets into one library. What differs at the chip is given
 in the table below, from the final layout of release 2.4 (*Run record:
-release 2.4, scd-compact at the 130 MHz grade*, run P3, and the own checks
-on that layout).
+release 2.6, one INIT_DEV for every initialization*, run R1, and the own
+checks of R1).
 
 =============================== ============================================
 Item                            scd-compact
 =============================== ============================================
 Die                             2,234.40 x 1,489.32 um (3.328 mm2), class
                                 BLOCK
-Core                            2,200.80 x 1,466.64 um, from (16.80, 11.34)
+Core                            2,201.76 x 1,466.64 um, from (16.32, 11.34)
                                 um
 Macros                          ten RM_IHPSG13_2P_512x32_c2_bm_bist, in two
                                 columns (section 13 of the specification)
@@ -851,22 +840,27 @@ Supply pins                     29 VDD and 29 VSS TopMetal1 straps, 2.2 um
 Feed points of the drop         VDD every 100 um from 20 um and VSS from
                                 70 um on every strap, 435 points each
                                 (``signoff/scd_compact.feed.toml``)
-Static drop                     0.085% VDD and 0.072% VSS on the workload
-                                at 115 MHz, 0.096% and 0.081% at 130 MHz
+Static drop                     0.092% VDD and 0.057% VSS on the workload
+                                at 115 MHz, 0.104% and 0.064% at 130 MHz
 Clock pin load                  clk 12.33 and pclk 12.33 fF at slow, 13.17
                                 and 13.17 fF at fast
-Same-edge hold in capture       0.157 ns at worst (fast, clk to pclk), the
+Same-edge hold in capture       0.146 ns at worst (fast, clk to pclk), the
                                 same at both grades
-Workload power, typical         47.44 mW at 115 MHz, 53.44 mW at 130 MHz
+Workload power, typical         47.48 mW at 115 MHz, 53.50 mW at 130 MHz
 Hand-off views                  ``scd_top.*`` in ``build/compact/handoff``,
                                 with each mode's SDC at both grades
 Metal-only bases                release 2.3-compact (SHA-256 316db5e9...)
-                                at 115 MHz and release 2.4-compact
-                                (dafc8cc0...) at 115 and 130 MHz
+                                at 115 MHz and releases 2.4-compact
+                                (dafc8cc0...) and 2.6-compact
+                                (e0113cb0...) at 115 and 130 MHz
                                 (specification, section 13.6)
 =============================== ============================================
 
 The video pins stand higher on the west and east edges than scd's, in the
 north strips above the combiner banks, at 5.88 um instead of 9.66 um, so a
 chip that routed to scd's video pins must route again. The north and south
-pins keep scd's order and pitch and shift with the narrower die.
+pins keep scd's order and pitch and shift with the narrower die. The
+compact level sizes its core from its netlist, so the release 2.6 core is
+0.96 um wider than release 2.4's and starts 0.48 um further west, and the
+supply straps stand 0.48 um further west with it. The die and the signal
+pins are those of release 2.4.

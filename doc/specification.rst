@@ -999,8 +999,8 @@ bank multiplexer, and the read registers stand at the macro pins. Release
 since its sums gave about -0.33 ns at 130 MHz with a lead of 0.70 ns. Its
 routed layout measured better: timed at 130 MHz it kept +0.048 ns on the
 worst read at the smallest lead, 0.561 ns early against late. The budget
-below is measured on the release 2.5 layout in sign-off's parasitics at the
-slow corner, on the worst read (u_comb_h0 to its read register, ``make
+below is measured on the release 2.6 layout in sign-off's parasitics at the
+slow corner, on the worst read (u_map_c0_mean to its read register, ``make
 w16-endpoint-classes``).
 
 =================================================== =========== ===========
@@ -1009,22 +1009,24 @@ Item                                                115 MHz     130 MHz
 =================================================== =========== ===========
 Period less setup uncertainty                       8.395       7.392
 A_CLK to the read register's D, with 5% derate      7.607       7.607
-Lead of the macro over the register, the register   0.947       0.947
+Lead of the macro over the register, the register   0.910       0.910
 early and the macro late
-Register setup and clock pessimism                  0.301       0.301
-Slack                                               +1.434      +0.431
+Register setup and clock pessimism                  0.300       0.300
+Slack                                               +1.398      +0.395
 =================================================== =========== ===========
 
-The macros keep release 2.2's clock branch, with its three delay buffers at
-the root, so their port-A and port-B inputs keep their timing. The read
-registers are clocked later instead: each pair channel's read registers
-sit behind a clock gate of their own, and delay buffers
-(``sg13g2_buf_2``, four or five to a gate) between the register tree and
-that gate clock them later, until every macro that they read leads them by
+The macros keep release 2.2's clock branch, with the delay buffers that the
+rule of section 7.3 puts at its root (five on the release 2.6 layout), so
+their port-A and port-B inputs keep their timing. The read registers are
+clocked later instead: each pair channel's read registers sit behind a
+clock gate of their own, and delay buffers (``sg13g2_buf_2``, six to a gate
+on the release 2.6 layout) between the register tree and that gate clock
+them later, until every macro that they read leads them by
 0.95 ns at the tree stage, the registers early and the macro late. On the
-final layout the leads are 0.947 to 1.065 ns early against late and 1.270
-to 1.402 ns late against late. The read registers' functional paths, the
-copies into E4, keep 3.51 ns or more at 130 MHz. No read register starts
+final layout the leads are 0.907 to 1.064 ns early against late and 1.203
+to 1.377 ns late against late (``make w16-read-clock``). The read
+registers' functional paths, the copies into E4, keep 3.40 ns or more at
+130 MHz. No read register starts
 or ends a scan chain, since a scan path from a register clocked late would
 lose the same delay. The routed repair keeps 0.30 ns of setup slack at 130 MHz, as scd's
 does, because the reads are the worst paths and no cell change moves them.
@@ -1039,7 +1041,8 @@ die of 2,398.56 by 1,598.94 um (3.835 mm2), within the limit of
 3,870,000 um2. The core is fixed at that size in the derivative's settings,
 so that a netlist synthesized at another grade keeps the die, the pins, the
 gap rows' straps and the chip's feed points. The netlist synthesized at
-130 MHz has 427,444 um2 of cells and fills 53.04% of it.
+130 MHz from the release 2.6 RTL has 427,460 um2 of cells and fills
+53.04% of it.
 
 12.5 Floorplan
 --------------
@@ -1163,7 +1166,7 @@ depend on the grade and are judged once.
 12.8 Reset tree
 ---------------
 
-The clk-domain reset leaves the synchronizer's bypass multiplexer for 845
+The clk-domain reset leaves the synchronizer's bypass multiplexer for 862
 register reset pins and five other loads across the die. Synthesis and the
 electrical repair built it as chains of small buffers: in the release 2.2
 layout 255 cells, 203 of them ``sg13g2_buf_1``, up to 38 cells deep and
@@ -1182,15 +1185,15 @@ Level   Cell                  Cells Loads a cell
 1       ``sg13g2_buf_16``     1     2, beside the multiplexer
 2       ``sg13g2_buf_8``      2     7 and 7
 3       ``sg13g2_buf_8``      14    up to 8
-4       ``sg13g2_buf_4``      106   up to 8 reset pins or loads
+4       ``sg13g2_buf_4``      109   up to 8 reset pins or loads
 ======= ===================== ===== ===============================
 
 Every reset pin is five cells from the synchronizer, the multiplexer
-included, and 1.80 ns from its output at the slow corner. In sign-off's
-parasitics the worst recovery is +5.772 ns at 115 MHz and +4.769 ns at
-130 MHz, against +1.511 and +0.508 ns on release 2.2's chains, and the
-worst removal is +1.425 ns at the slow corner and +0.571 ns at the fast
-corner, against +0.914 and +0.313 ns.
+included, and at most 1.76 ns from its output at the slow corner. In
+sign-off's parasitics the worst recovery is +5.703 ns at 115 MHz and
++4.700 ns at 130 MHz, against +1.511 and +0.508 ns on release 2.2's chains,
+and the worst removal is +1.388 ns at the slow corner and +0.525 ns at the
+fast corner, against +0.914 and +0.313 ns.
 
 13. Compact level scd-compact
 =============================
@@ -1236,9 +1239,9 @@ The outline follows the rule of section 7.1 at 60% starting utilization,
 the compact level's own target, which the chip's outline sets. The 53% of
 section 7.1 stays the target of scd, scd-130 and scd-w16, and the floorplan
 check in CI reads each level's own figure. The level is synthesized with
-scd's script and settings, so its first netlist has scd's 431,201 um2 of
-cells. With the ten macros' 1,506,501 um2, 60% gives a core of 2,200.80 by
-1,466.64 um (60.03% used) and a die of 2,234.40 by 1,489.32 um
+scd's script and settings, so its netlist has scd's cells, 432,598 um2 from
+the release 2.6 RTL. With the ten macros' 1,506,501 um2, 60% gives a core of
+2,201.76 by 1,466.64 um (60.05% used) and a die of 2,234.40 by 1,489.32 um
 (3.328 mm2), 11.6% under scd's 3.763 mm2 and within the limit of
 3,360,000 um2, which allows about 0.447 mm2 of synthesized cells.
 
@@ -1247,10 +1250,10 @@ cells. With the ten macros' 1,506,501 um2, 60% gives a core of 2,200.80 by
 
 scd's columns do not fit. Two facing pairs on each side and the combiner
 pair between them need a core at least 3 x 685.49 + 2 x 100 = 2,256 um wide,
-and at 2,200.80 um the corridors beside the combiner pair would be about
-72 um wide less two halos, for every route between the south spine and the
+and at 2,201.76 um the corridors beside the combiner pair would be about
+73 um wide less two halos, for every route between the south spine and the
 north band. The compact level therefore has two columns of five macros at
-the west and east core edges and a spine between them, 829.82 um wide, free
+the west and east core edges and a spine between them, 830.78 um wide, free
 of macros over the full height.
 
 Each column holds the pairs of two carriers as in section 7.2, carrier 0 (or
@@ -1269,23 +1272,23 @@ cell area over its synthesized area), which the floorplan checks.
 ============ ===================== ===================== ======= ==========================================
 Region       x (um)                y (um)                Limit   Content
 ============ ===================== ===================== ======= ==========================================
-West column  16.80 to 702.29       11.34 to 1,350.19     40%     carrier 0 pair (south), carrier 1 pair,
+West column  16.32 to 701.81       11.34 to 1,350.19     40%     carrier 0 pair (south), carrier 1 pair,
                                                                  u_comb_b0 at the north end; the pairs'
                                                                  channel logic; channels open east
-East column  1,532.11 to 2,217.60  11.34 to 1,350.19     40%     carrier 2 pair, carrier 3 pair,
+East column  1,532.59 to 2,218.08  11.34 to 1,350.19     40%     carrier 2 pair, carrier 3 pair,
                                                                  u_comb_b1; channels open west
-South spine  702.29 to 1,532.11    11.34 to 551.34       50%     APB slave, synchronizers and
+South spine  701.81 to 1,532.59    11.34 to 551.34       50%     APB slave, synchronizers and
                                                                  configuration registers, clock entries,
                                                                  the weighted sum (active weights,
                                                                  products and partial sums, E14 to E17)
-North spine  702.29 to 1,532.11    551.34 to 1,477.98    65%     map engine (E4 to E7) about the carrier 1
+North spine  701.81 to 1,532.59    551.34 to 1,477.98    65%     map engine (E4 to E7) about the carrier 1
                                                                  and 3 mouths, join, rank by counting and
                                                                  selection (E10 to E13), combiner logic
                                                                  and read register, history buffers under
                                                                  the history pins
-West strip   16.80 to 702.29       1,350.19 to 1,477.98  50%     intake and the vid_in buffer beside the
+West strip   16.32 to 701.81       1,350.19 to 1,477.98  50%     intake and the vid_in buffer beside the
                                                                  video in pins, u_comb_b0's DOUT buffers
-East strip   1,532.11 to 2,217.60  1,350.19 to 1,477.98  50%     output stage and the vid_out buffer beside
+East strip   1,532.59 to 2,218.08  1,350.19 to 1,477.98  50%     output stage and the vid_out buffer beside
                                                                  the video out pins, u_comb_b1's DOUT
                                                                  buffers
 ============ ===================== ===================== ======= ==========================================
@@ -1329,16 +1332,16 @@ resets and test pins east of it.
 Metal5 runs east and west over the columns between the grid's straps, so
 the spine carries every north-south route. The nets that cross the line
 between the south and north spine and the mouths of the north strips are
-listed below, as ``scripts/gap_traffic.py`` counted them on the released
-layout, grouped by their port or by the unit that most of their cells
+listed below, as ``scripts/gap_traffic.py`` counted them on the release
+2.6 layout, grouped by their port or by the unit that most of their cells
 belong to, with repeater and clock-tree nets apart.
 
 ==================== ===== ===========================================================
 Passage              Nets  Traffic
 ==================== ===== ===========================================================
-Spine at y = 551.34  529   integrator 194, repeaters 158, APB 99, map engine 77
-West strip mouth     288   repeaters 211, intake 49, integrator 13, map engine 12
-East strip mouth     154   repeaters 103, integrator 51
+Spine at y = 551.34  613   integrator 286, repeaters 168, map engine 111, APB 41
+West strip mouth     257   repeaters 185, intake 45, map engine 15, integrator 9
+East strip mouth     164   repeaters 104, integrator 58
 ==================== ===== ===========================================================
 
 The spine's line carries the configuration from the APB registers to the
@@ -1369,7 +1372,8 @@ the tree stage's estimates. The macros' own branch is the tree builder's from
 the clk entry buffer, as in release 2.3, so port A (address and enable from
 the intake's E1 registers and advance) and port B keep their timing. The
 read registers' only other paths are the copies into E4, which keep
-1.77 ns or more at 130 MHz, and their hold at the fast corner takes DOUT's
+2.39 ns or more at 130 MHz (``make compact-read-clock``), and their hold at
+the fast corner takes DOUT's
 fastest arc of about 2.35 ns.
 
 A macro branch split from the read registers' branch near them cannot give
@@ -1389,13 +1393,13 @@ Item                                                115 MHz     130 MHz
                                                     (ns)        (ns)
 =================================================== =========== ===========
 Period less setup uncertainty                       8.395       7.392
-Lead, registers early and macro late                0.938       0.938
-Lead, both late                                     1.267       1.267
-Worst combiner read (u_comb_b1)                     +1.393      +0.390
-Worst map read (u_map_c0_b0)                        +1.836      +0.833
-Worst setup at a port-A input (u_map_c2_b0, A_MEN)  +2.195      +1.192
-Worst setup at a port-B input (u_map_c2, B_DIN)     +2.803      +1.800
-Read registers' hold at the fast corner             +1.695      +1.695
+Lead, registers early and macro late                0.900       0.900
+Lead, both late                                     1.196       1.196
+Worst combiner read (u_comb_b0)                     +1.372      +0.369
+Worst map read (u_map_c1_b0)                        +1.710      +0.708
+Worst setup at a port-A input (u_map_c2_b0, A_ADDR) +1.648      +0.645
+Worst setup at a port-B input (u_map_c3_b0, B_DIN)  +2.210      +1.207
+Read registers' hold at the fast corner             +1.755      +1.755
 =================================================== =========== ===========
 
 The routed repair keeps 0.30 ns of setup slack at 130 MHz, as scd's: no path
@@ -1406,8 +1410,8 @@ The ready cone of vid_in_ready and the E1 registers are left where the
 placer puts them in the west strip. Every input of the cone is an intake
 register, and e1_cell and e1_valid also drive port A of all ten macros
 through advance, so pulling them toward the pin would lengthen those paths.
-With the macros' branch unchanged, vid_in_ready keeps +0.639 ns at 130 MHz
-and port A +1.192 ns.
+With the macros' branch unchanged, vid_in_ready keeps +0.588 ns at 130 MHz
+and port A +0.645 ns.
 
 13.5 Power and drop
 -------------------
