@@ -1254,3 +1254,29 @@ Own checks of the change        ``make LEVEL=L eco-own-checks BASE=B         the
                                 ECO_EDIT=...``, scan, reset, the idle ratio
                                 at each grade and the run list at each grade
 =============================== ============================================ ========================================
+
+18. Release 2.6: one INIT_DEV for every initialization
+======================================================
+
+Release 2.6 mends the map engine's initialization (*Sea-Clutter
+Decorrelator: Specification*, section 4.5), so the bench is open for this
+release and is held fixed again as it stands after it. The model, the cell
+models and the pending list stay held fixed. The reinit run gains the read-back
+of every map word after four kinds of REINIT (section 3), and the monitor
+checks ``scan_out`` in every cycle again (section 9). The checks below are
+added, each with the input that must fail.
+
+=============================== ======================================== ============================================
+Check                           Command                                  Bad input, which must fail
+=============================== ======================================== ============================================
+One INIT_DEV in every map word  the reinit run, in ``make                the reinit run on the map engine of
+                                bench-verilator``, ``bench-130`` and the release 2.5 (commit 2a140e4): the header
+                                sign-off command's runs                  that enters E5 one edge after the start
+                                                                         fails
+``scan_out`` low in mode func   every run, on the RTL and on the         ``make scan-out-bad`` at each level, one
+                                netlists                                 scan-out gate's ``scan_en`` input tied
+                                                                         high
+=============================== ======================================== ============================================
+
+The coverage and mutant figures of the release run are given in *Run
+record: release 2.6, one INIT_DEV for every initialization*, section 8.
