@@ -480,6 +480,28 @@ release_2_5, R3-R4     3aff98e 17     hand-off,      n/a        n/a      n/a    
 release_2_5, R6        3aff98e 17     scd-w16 with   +1.398     0        +0.032     0          TM2.c  596,636
                                       extra and
                                       density rules
+release_2_6, S1-S3     6add432 17     full sign-off  +0.482,    0        +0.047,    0          0     610,212,
+                                      with --record  +0.395,             +0.035,                     594,176,
+                                      of scd,        +0.366              +0.026                      598,431
+                                      scd-w16 and
+                                      scd-compact
+                                      from the
+                                      mended RTL
+                                      (130 MHz)
+release_2_6, R1        6add432 17     full sign-off, +0.366     0        +0.026     0          0     598,431
+                                      all six levels (compact,
+                                      from a clean   130 MHz)
+                                      clone
+release_2_6, R3-R5     6add432 17     reports,       n/a        n/a      n/a        n/a        0     n/a
+                                      hand-off,
+                                      read-back and
+                                      stricter deck
+                                      of the three
+                                      levels
+release_2_6, R6        639f932 17     the three      +1.485,    0        +0.047,    0          TM2.c 610,212,
+                                      levels with    +1.398,             +0.035,                     594,176,
+                                      extra and      +1.369              +0.026                      598,431
+                                      density rules
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their
@@ -619,6 +641,26 @@ release_2_5, R1  clock pin load, worst,        13.76 fF 20 fF
 release_2_5, R1  same-edge hold, worst,        0.138 ns 0.128 ns
                  scd-w16
 release_2_5, R1  spare reach, worst, scd-w16   141.9 um 150 um
+release_2_6, R1  scan_chains_passed, each      9        9 of 9
+                 level
+release_2_6, R1  xreset_unknown_samples, each  0        0
+                 level
+release_2_6, R1  idle_power_ratio_pct, scd,    12.5,    15
+                 115 and 130 MHz               12.3
+release_2_6, R1  idle_power_ratio_pct,         12.3,    15
+                 scd-w16, 115 and 130 MHz      12.1
+release_2_6, R1  idle_power_ratio_pct,         13.0,    15
+                 scd-compact, 115 and 130 MHz  12.9
+release_2_6, R1  bench runs at 7.692 ns, final 12 of 12 12 of 12
+                 netlist, each level
+release_2_6, R1  scan-out gate tied high,      fails    fails
+                 each level
+release_2_6, R1  same-edge hold, worst, scd,   0.166,   0.128 ns
+                 scd-w16, scd-compact          0.152,
+                                               0.146 ns
+release_2_6, R1  spare reach, worst, scd,      142.9,   150 um
+                 scd-w16, scd-compact          141.3,
+                                               140.8 um
 ================ ============================= ======== ============
 
 2. CI times
