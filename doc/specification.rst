@@ -1441,13 +1441,13 @@ Its spare clusters follow section 10. Three compact layouts are released
 bases, release 2.3's sold at 115 MHz and those of releases 2.4 and 2.6 at
 115 and 130 MHz. Release 2.3's is built from a tree of commit d7fe766 by
 that commit's own make at level scd-compact, in a folder of its own, as
-1.4's is, and ``make compact-eco-base BASE=2.3-compact`` checks its final
-DEF against the SHA-256 recorded in ``eco/bases.tcl``, which begins
-316db5e9. Release 2.4's is built in the same way from a tree of commit
-2a140e4 (``BASE=2.4-compact``, SHA-256 dafc8cc0...). Release 2.6's is the
-head's compact build, ``BASE=2.6-compact``, whose SHA-256 begins e0113cb0.
-``make compact-eco-checksum-bad`` with any of the three gives the check a
-DEF with one cell moved, which must stop it, and ``make signoff`` runs all
-six commands. A change on release 2.3's compact base is judged by
+1.4's is, and ``make LEVEL=scd-compact eco-base BASE=2.3-compact`` checks
+its final DEF against the SHA-256 recorded in ``eco/bases.tcl``, which
+begins 316db5e9. Release 2.4's is built in the same way from a tree of
+commit 2a140e4 (``BASE=2.4-compact``, SHA-256 dafc8cc0...). Release 2.6's
+is the head's compact build, ``BASE=2.6-compact``, whose SHA-256 begins
+e0113cb0. ``make LEVEL=scd-compact eco-checksum-bad`` with any of the three
+gives the check a DEF with one cell moved, which must stop it, and ``make
+signoff`` runs all six commands. A change on release 2.3's compact base is judged by
 ``signoff/scd_compact_eco.toml`` at 115 MHz, and one on release 2.4's or
 2.6's by that file and ``signoff/scd_compact_eco_130.toml`` (section 11.3).

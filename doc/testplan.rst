@@ -1127,8 +1127,8 @@ Spare clusters                  ``make compact-ci-floorplan``      cluster c001 
 Same-edge hold in capture,      ``make compact-domain-hold``       ``make compact-domain-hold-bad``,
 0.128 ns at slow and fast                                          a least margin of 1 ns
 Clock pin loads, 20 fF          ``make compact-pin-cap``           ``make compact-pin-cap-bad``, 5 fF
-Metal-only base                 ``make compact-eco-base            ``make compact-eco-checksum-bad``,
-                                BASE=2.3-compact``                 one cell moved
+Metal-only base                 ``make LEVEL=scd-compact eco-base  ``make LEVEL=scd-compact
+                                BASE=2.3-compact``                 eco-checksum-bad``, one cell moved
 Region densities within their   ``make compact-region-report``     ``make compact-region-report-bad``,
 limits                                                             every limit at 10%
 =============================== ================================== ==================================
@@ -1165,8 +1165,8 @@ Read clock gates                ``make compact-read-clock``, each gate's ``make 
                                 setup from its registers
 Unit places of the layout       ``make compact-unit-places``             ``make compact-unit-places-bad``, a group
                                                                          that no cell fits
-Metal-only bases                ``make compact-eco-base                  ``make compact-eco-checksum-bad`` with each
-                                BASE=2.3-compact`` and                   base, one cell moved
+Metal-only bases                ``make LEVEL=scd-compact eco-base        ``make LEVEL=scd-compact eco-checksum-bad``
+                                BASE=2.3-compact`` and                   with each base, one cell moved
                                 ``BASE=2.4-compact``
 Metal-only change               ``make eco-signoff BASE=2.0`` and        a base with no grades, or a grade without a
                                 ``eco-own-checks BASE=2.0``, at each     configuration, stops make
