@@ -572,9 +572,10 @@ rewired gate only where the last flop of its chain is not 0 in some cycle of
 a run. On the release 2.6 compact layout chain 3 ends on bit 29 of the
 framing error counter, which stays 0 in every run, so the loss of that gate
 alone would pass the bench, and ``make compact-scan-out-bad`` ties gate 4
-instead. The ``test_mode`` bypass of the reset synchronizers is left to the scan shift
-check on the netlist, and its arm in ``scd_reset_sync`` is the one branch of
-the RTL that the runs leave uncovered (223 of 224).
+instead. The ``test_mode`` bypass of the reset synchronizers is left to the
+scan shift check on the netlist, and its arm in ``scd_reset_sync`` is the
+one branch of the RTL that the runs leave uncovered (228 of 229 covered in
+the release 2.6 run).
 
 Latency, ready and history timing are checked exactly only without stalls.
 With stalls only their bounds are checked. STATUS.SHADOW_STALE is checked
