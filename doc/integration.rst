@@ -724,9 +724,9 @@ R1  ``make signoff`` in a clean clone of commit 6add432 ``SIGNOFF PASS`` for scd
                                                         must
 R2  ``signoff run signoff/scd_edgefeed.toml --only      power and ir passed, 0.394% VDD,
     power,ir``                                          0.369% VSS
-R3  ``make worst-paths`` and ``endpoint-classes`` at    0 endpoints of clk below zero or
-    each level, ``skew`` and ``idle-groups`` on scd     within 0.3 ns at 130 MHz; scd's
-                                                        tree and idle split
+R3  ``make worst-paths``, ``endpoint-classes``,         0 endpoints of clk below zero or
+    ``report`` and ``doc-picture`` at each level,       within 0.3 ns at 130 MHz; scd's
+    ``skew`` and ``idle-groups`` on scd                 tree and idle split
 R4  ``make handoff handoff-check handoff-check-bad`` at views written, 5 of 5 read back,
     each level                                          each broken view fails, six SDC
                                                         views for each level
@@ -735,8 +735,8 @@ R6  ``signoff run CONFIG --record`` with each level's   ``SIGNOFF OPEN``, drc op
     full-deck configuration                             TM2.c alone
 R7  ``signoff run signoff/scd_w16_init.toml`` and       power and ir passed at both
     ``scd_w16_init_130.toml``, ``--only power,ir``      grades
-R8  ``.ci/run`` in a clean clone with an empty HOME     20 passed, 0 failed, on commit 639f932,
-                                                        925 s
+R8  ``.ci/run`` in a clean clone with an empty HOME     20 passed, 0 failed, on commits
+                                                        639f932 and ac466d5
 === =================================================== ================================
 
 The figures of R1 also stand in *Sea-Clutter Decorrelator (scd)*, sections

@@ -502,6 +502,13 @@ release_2_6, R6        639f932 17     the three      +1.485,    0        +0.047,
                                       levels with    +1.398,             +0.035,                     594,176,
                                       extra and      +1.369              +0.026                      598,431
                                       density rules
+release_2_6, R2, R7    6add432 17     drop with the  n/a        n/a      n/a        n/a        n/a   n/a
+                                      strap-end feed
+                                      (scd) and over
+                                      the
+                                      initialization
+                                      (scd-w16)
+release_2_6, R8        ac466d5 17     CI, 20 passed  n/a        n/a      n/a        n/a        n/a   n/a
 ====================== ======= ====== ============== ========== ======== ========== ========== ===== ==============
 
 The project's own checks measure what the sign-off command does not. Their

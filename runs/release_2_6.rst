@@ -129,15 +129,15 @@ weakness is listed in the test plan, section 9.
 The three levels were laid out again from commit beee4c1's RTL with the
 flow, settings and constraints of release 2.5, which the RTL change leaves
 unchanged (``make final gds`` at each level, then ``signoff run CONFIG
---record`` at the six configurations, commit 6add432). The outlines, pins
-and grids are those of release 2.5: the DEF's PINS and SPECIALNETS sections
-of scd are byte for byte those of release 2.0's layout, and those of
-scd-w16 those of release 2.5's (base builds of commit 2a140e4 in the main
-checkout). The compact level sizes its core from the netlist at 60%, so
+--record`` at the six configurations, commit 6add432). The dies and signal
+pins of all three levels are those of release 2.5, and so are the cores and
+grids of scd and scd-w16: the DEF's PINS and SPECIALNETS sections of scd
+are byte for byte those of release 2.0's layout, and those of scd-w16 those
+of release 2.5's (base builds of commit 2a140e4 in the main checkout). The compact level sizes its core from the netlist at 60%, so
 its core is one site pair wider than in release 2.4 (2,201.76 against
 2,200.80 um) on the same die, and its macros, regions and TopMetal1 supply
-straps moved 0.48 um west; its signal pins are those of release 2.4. The table below
-compares the sign-off figures with those recorded for release 2.5 at each
+straps moved 0.48 um west; its signal pins are those of release 2.4. The
+table below compares the sign-off figures with those recorded for release 2.5 at each
 configuration (``runs/signoff.csv`` before and after).
 
 =============== ========= ========== ======== ========= ============ ======== ==========
@@ -241,10 +241,10 @@ R1  ``make signoff`` in a clean clone of commit 6add432 ``SIGNOFF PASS`` for all
                                                         as it must; exit 0 after 10,140 s
 R2  ``signoff run signoff/scd_edgefeed.toml --only      0.394% VDD, 0.369% VSS at 130 MHz
     power,ir``
-R3  ``make worst-paths`` and ``endpoint-classes`` at    0 endpoints of clk below zero or within
-    each level, ``read-clock`` on the derivative and    0.3 ns at 130 MHz (section 5)
-    the compact level, ``skew`` and ``idle-groups`` on
-    scd
+R3  ``make worst-paths``, ``endpoint-classes``,         0 endpoints of clk below zero or within
+    ``report`` and ``doc-picture`` at each level,       0.3 ns at 130 MHz (section 5); busiest
+    ``read-clock`` on the derivative and the compact    global-route tile 69%, 60% and 81%
+    level, ``skew`` and ``idle-groups`` on scd
 R4  ``make handoff handoff-check handoff-check-bad`` at views written, 5 of 5 read back, each
     each level                                          broken view fails, six SDC views a level
 R5  ``make antenna-strict`` at each level               31 rules, 0 markers on each GDS
@@ -252,12 +252,11 @@ R6  ``signoff run CONFIG --record`` with each level's   ``SIGNOFF OPEN``, drc op
     full-deck configuration, beside R1                  alone (pending row), 28 passed each
 R7  ``signoff run signoff/scd_w16_init.toml`` and       0.049% VDD, 0.050% VSS at 115 MHz;
     ``scd_w16_init_130.toml``, ``--only power,ir``      0.056% and 0.056% at 130 MHz
-R8  ``.ci/run`` in a clean clone with an empty HOME     20 passed, 0 failed, on commit 639f932,
-                                                        925 s
+R8  ``.ci/run`` in a clean clone with an empty HOME     20 passed, 0 failed, on commit 639f932
+                                                        (925 s) and on ac466d5 (760 s)
 === =================================================== ==========================================
 
-The figures of R1 equal those recorded at
-6add432 at every configuration, as the record check found, and the report
+The figures of R1 equal those recorded at 6add432 at every configuration, as the record check found, and the report
 files of R1 and of the recording runs differ only in the bench's wall
 time. The closing lines of R1's six sign-off runs were::
 
@@ -321,5 +320,9 @@ tree buffers and clock gates).
 * scd's power at 115 MHz rose by 0.73 mW to 47.91 mW, 0.09 mW under the
   goal, and its cell area by 7,907 um2; the cause was not analysed.
 * The compact layout's core is one site pair wider than in release 2.4,
-  because the level sizes its core from the netlist; the die and pins are
-  those of release 2.4 (section 5).
+  because the level sizes its core from the netlist; the die and signal
+  pins are those of release 2.4 (section 5).
+* ``make endpoint-classes`` at commit 6add432 stops on the new registers of
+  the map engine, which no class rule took; the rule came in commit 883d8c4,
+  after the release commit, and R3 ran with it. The report is not part of
+  ``make signoff`` or CI.
