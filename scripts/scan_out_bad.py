@@ -26,13 +26,15 @@ def main():
         print("scan_out_bad: FAIL, %d instances named %s in %s" % (len(instances), name, options.netlist))
         return 1
     instance = instances[0]
-    body, count = re.subn(r"\.%s\(([^()]*)\)" % re.escape(options.pin), ".%s(1'b1)" % options.pin, instance.group(1))
-    if count != 1:
-        print("scan_out_bad: FAIL, %s has %d connections of pin %s" % (name, count, options.pin))
+    pins = list(re.finditer(r"\.%s\(([^()]*)\)" % re.escape(options.pin), instance.group(1)))
+    if len(pins) != 1:
+        print("scan_out_bad: FAIL, %s has %d connections of pin %s" % (name, len(pins), options.pin))
         return 1
-    old_net = re.search(r"\.%s\(([^()]*)\)" % re.escape(options.pin), instance.group(1)).group(1).strip()
+    old_net = pins[0].group(1).strip()
 
-    text = text[:instance.start(1)] + body + text[instance.end(1):]
+    start = instance.start(1) + pins[0].start()
+    end = instance.start(1) + pins[0].end()
+    text = text[:start] + ".%s(1'b1)" % options.pin + text[end:]
     open(options.copy, "w").write(text)
     print("scan_out_bad: %s pin %s tied high in place of %s" % (name, options.pin, old_net))
     return 0
